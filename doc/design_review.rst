@@ -75,8 +75,8 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
    * - R12
      - The locked cell limit of 64,000 is twice the planned 32,000.
      - minor
-     - Not changed. The limit is a ceiling, because synthesis settings alone move the count by half. The planned size is held by the project's own count at the first synthesis, with ``N_REPLAY_DESC`` set to come nearest 32,000.
-     - cell count at first synthesis, in the run table
+     - Not changed at review. The limit is a ceiling, because synthesis settings alone move the count by half. The first synthesis gave 40,323 cells with ``N_REPLAY_DESC`` at 16, its least setting, so the plan was corrected to about 40,000 cells and the limit to 80,000.
+     - cell count at first synthesis (size-01), size check in sign-off
    * - S1
      - A write waiting in plane A's queue was replayed on B after its path failed and then answered. Nothing removed its descriptor from A's queue, so it later went out on A and overwrote a newer write to the same address, or sent another packet's bytes once its TID had been reused.
      - serious

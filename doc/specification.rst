@@ -6,7 +6,7 @@ It sits between the payload processor (the host) and two cross-strapped switch p
 It forwards the host's requests to the planes, returns one copy of each response, and keeps traffic moving when a plane, or the path through a plane to one destination, fails.
 The part keeps the pinout of the part it replaces.
 
-The chip is built in IHP SG13G2 as one flat layout of about 32,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
+The chip is built in IHP SG13G2 as one flat layout of about 40,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
 It runs from one 133.3 MHz core clock (``clk``, 7.5 ns).
 SPI control runs on a second clock (``spi_sclk``, 10 MHz), and scan runs on a third (``scan_clk``, 40 MHz), both asynchronous to the core clock.
 The chip has three modes, ``func`` (the main mode), ``shift`` and ``capture``.
@@ -25,7 +25,7 @@ Sizing parameter               ``N_REPLAY_DESC``, planned 32, allowed 16 to 48
 =============================  ==========================================================
 
 The chip is not partitioned.
-At 32,000 cells a flat layout takes minutes, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
+At 40,000 cells a flat layout takes minutes, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
 
 
 Pins and pad ring
@@ -299,7 +299,9 @@ Units and pipeline
      - 200
 
 The cell estimates add to 32,400.
-The replay engine moves the total most, by about 250 cells per descriptor, and ``N_REPLAY_DESC`` is set at the first synthesis of the whole chip to come nearest 32,000 cells.
+The replay engine moves the total most, by about 250 cells per descriptor, and ``N_REPLAY_DESC`` is set at the first synthesis of the whole chip to come nearest the planned size.
+The first synthesis gave 40,323 cells with ``N_REPLAY_DESC`` at its least setting of 16 (43,024 at 32 and 46,429 at 48), so the planned size is corrected to about 40,000 cells.
+No function can be cut to reach the first estimate, and the units other than the replay engine came out larger than their estimates.
 
 Memories
 ~~~~~~~~
@@ -1194,5 +1196,6 @@ hold buffers                                     under 8% of cells    shift fals
 scan chains                                      16, within 5%        four per group
 ===============================================  ===================  =====================================
 
-The locked cell limit of 64,000 is a ceiling, because synthesis settings alone move the count by half.
-The planned size of about 32,000 cells is held by the project's own count at the first synthesis, with ``N_REPLAY_DESC`` set to come nearest to it.
+The cell limit of 80,000 is twice the corrected plan of about 40,000 cells, because synthesis settings alone move the count by half.
+The planned size is held by the project's own count at the first synthesis, with ``N_REPLAY_DESC`` set to come nearest to it.
+The die outline is fixed at the RTL freeze as a goal of at most 5,953,600 um2, which is the 2,440 um square of section Floorplan, so a later change that needs a larger die is seen at sign-off.

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 cells; synthesis settings alone move the count by half
-cells = 64000
+# planned size is about 40,000 cells, corrected from 32,000 at the first synthesis with the
+# replay descriptors at 16; synthesis settings alone move the count by half
+cells = 80000
 
 [limits]
 # 2% per rail at 1.25 times the heaviest load of the mode, which is 1.6% at the load itself
@@ -99,3 +100,9 @@ max = 4.0
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 28
+
+# outline at RTL freeze: 2,440 um square, set by the 22 pads of the west, north and east sides,
+# around a core sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5953600

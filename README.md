@@ -35,7 +35,7 @@ slow, typical and fast corners, decks included); run-10 to run-13 are partial ru
 | Static IR drop, functional workload | <= 1.6% per rail at the load | 0.29% (sign-off, fed at the supply pads, 53.5 mW) | run-09 (8f4c3c3) |
 | Static IR drop, shift workload | <= 1.6% per rail at the load | VDD 0.548%, VSS 0.390% (project script) | run-13 (cda921d) |
 | Starting utilization | 52% | 51.9% at the floorplan (59.1% after routing) | run-08, run-09 |
-| Size | about 32,000 cells planned, 64,000 ceiling | 40,323 cells with `N_REPLAY_DESC` = 16 | size-01 (41b1c73) |
+| Size | about 40,000 cells planned, 80,000 ceiling | 40,323 cells with `N_REPLAY_DESC` = 16 | size-01 (41b1c73) |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.085, **missed** | bench workload (95f85ff) |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | bench workload (95f85ff) |
 | Line and branch coverage | >= 90% | 98.1% lines, 97.1% branches | sign-off coverage (95f85ff) |
