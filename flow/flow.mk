@@ -8,7 +8,7 @@ SYNTH_SDC ?= $(FLOW_SDC)
 SYNTH_PARAMS ?=
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: views synth floorplan place cts groute route eco gds signoff flow-ci check-floorplan check-floorplan-bad check-place-bad equiv early picture FORCE
+.PHONY: views views-check views-check-bad views-trace-bad synth floorplan place cts groute route eco gds signoff flow-ci check-floorplan check-floorplan-bad check-place-bad equiv early picture FORCE
 FORCE:
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -92,35 +92,123 @@ eco: $(FLOW_DIR)/5_5_eco_shift.odb
 # the seal ring and the tiles of Activ and GatPoly fill
 $(eval $(call stage,6_1_fill,$(FLOW_DIR)/5_5_eco_shift.odb flow/fill.json flow/fill_core.json,fill.tcl,5_5_eco_shift))
 
-FINAL_DIR := $(FLOW_DIR)/final
+FLOW_FINAL := $(FLOW_DIR)/final
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
 $(FLOW_DIR)/sealring.gds: flow/config.mk
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd output=$@ > $(FLOW_DIR)/sealring.log 2>&1
 
-$(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/6_1_fill.odb $(FLOW_DIR)/sealring.gds flow/gds.py
-	@mkdir -p $(FINAL_DIR)
-	cp $(FLOW_DIR)/6_1_fill.def $(FINAL_DIR)/$(TOP).def
-	cp $(FLOW_DIR)/6_1_fill.odb $(FINAL_DIR)/$(TOP).odb
-	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(TOP).def --lef $(LEF_TECH) $(LEF_STDCELL) $(LEF_IO) $(LEF_BONDPAD) $(LEF_SRAM) \
+$(FLOW_FINAL)/$(TOP).gds: $(FLOW_DIR)/6_1_fill.odb $(FLOW_DIR)/sealring.gds flow/gds.py
+	@mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_DIR)/6_1_fill.def $(FLOW_FINAL)/$(TOP).def
+	cp $(FLOW_DIR)/6_1_fill.odb $(FLOW_FINAL)/$(TOP).odb
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_FINAL)/$(TOP).def --lef $(LEF_TECH) $(LEF_STDCELL) $(LEF_IO) $(LEF_BONDPAD) $(LEF_SRAM) \
 	  --map $(GDS_MAP) --gds $(GDS_FILES) --seal $(FLOW_DIR)/sealring.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --fill-inset $(ACTIV_FILL_INSET) --out $@.new > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	mv -f $@.new $@
 
-gds: $(FINAL_DIR)/$(TOP).gds
+gds: $(FLOW_FINAL)/$(TOP).gds
 
-# hand-off views beside the GDS: netlist, abstract LEF, SDC, and Liberty and SPEF per corner
-VIEWS_DIR := $(FINAL_DIR)/views
+# Hand-off views of the final database, each mode and each corner in a session of its own.
+# FINAL_DIR may name the final folder of another build, whose files are then read as they stand
+# and never rebuilt.
+FINAL_DIR ?= $(FLOW_FINAL)
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_DB = $(FINAL_DIR)/$(TOP).odb
+VIEW_CHAINS ?= $(FINAL_DIR)/../3_2_stitch.chains
 VIEW_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_MODES := func shift capture
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef .chains $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef))
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).gds flow/views.tcl $(FLOW_SDC)
+# one session: step, corner, mode, log
+define run_view
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEWS_DIR) VIEW_DB=$(FINAL_DIR)/$(TOP).odb VIEW_SDC=$(FLOW_SDC) VIEW_RCX_RULES=$(VIEW_RCX_RULES) \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+	VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_DIR=$(VIEWS_DIR) VIEW_DB=$(VIEW_DB) VIEW_CHAINS=$(VIEW_CHAINS) \
+	  VIEW_RCX_RULES=$(VIEW_RCX_RULES) $(PNR_RUN) -log $(VIEWS_DIR)/$(4).log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$(4).log; exit 1; }
+endef
 
-views: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
-	cp $(FLOW_DIR)/$(lastword $(sort $(notdir $(wildcard $(FLOW_DIR)/*.chains)))) $(VIEWS_DIR)/$(TOP).chains
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@.new
+	mv -f $@.new $@
+
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).chains &: $(FINAL_DIR)/$(TOP).gds flow/views.tcl
+	$(call run_view,netlist,slow,,netlist)
+	@grep -h "^chain order" $(VIEWS_DIR)/netlist.log
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).gds flow/views.tcl constraints/%.sdc
+	$(call run_view,sdc,slow,$*,sdc_$*)
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/$(TOP).gds flow/views.tcl constraints/func.sdc
+	$(call run_view,corner,$*,,$*)
+
+views: $(VIEW_FILES) views-check
+	@echo "$(VIEW_DB) $$(date -u -r $(VIEW_DB) +%FT%TZ), views written at HEAD $$(git rev-parse --short HEAD)" > $(VIEWS_DIR)/origin
+	@cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
+	@echo "views of $$(cat $(VIEWS_DIR)/origin) in $(VIEWS_DIR)"
+
+# The chain order against the scan shift simulation of the hand-off netlist: the bench shifts
+# random data through every chain, and the order monitor checks each listed flop against the
+# one before it after every shift. The bench reads its pins without the bit brackets.
+VIEWS_CHECK_DIR ?= $(BUILD)/views-check
+
+$(VIEWS_CHECK_DIR)/scan_taps.svh: $(VIEWS_DIR)/$(TOP).v tests/scan/taps.py
+	@mkdir -p $(@D)
+	python3 tests/scan/taps.py $< $@
+
+# the cell models come from the scan checks, whose folder is named after this file is read
+$(VIEWS_CHECK_DIR)/obj/order_sim: $(VIEWS_CHECK_DIR)/scan_taps.svh $(VIEWS_DIR)/$(TOP).v \
+    tests/scan/cells.v tests/scan/clock_gates.v tests/scan/scan_tb.sv tests/scan/order_tb.sv
+	$(MAKE) --no-print-directory $(SCAN_DIR)/liberty_cells.v
+	$(SCAN_VERILATOR:scan_tb=scan_order_tb) -I$(VIEWS_CHECK_DIR) --Mdir $(VIEWS_CHECK_DIR)/obj -o order_sim $(SCAN_MODELS) \
+	  tests/scan/clock_gates.v $(VIEWS_DIR)/$(TOP).v tests/scan/scan_tb.sv tests/scan/order_tb.sv > $(VIEWS_CHECK_DIR)/build.log 2>&1 \
+	  || { grep -m 10 "%Error" $(VIEWS_CHECK_DIR)/build.log; exit 1; }
+
+# one run of the simulation: chain order file, name
+define run_order_sim
+	@sed -E 's/ (scan_in|scan_out) ([a-z]+_[a-z]+)\[([0-9]+)\]/ \1 \2\3/g' $(1) > $(VIEWS_CHECK_DIR)/$(2).bench.chains
+	@cd $(VIEWS_CHECK_DIR) && ./obj/order_sim +order=$(abspath $(1)) +chains=$(2).bench.chains \
+	  +verilator+rand+reset+2 +verilator+seed+1 > $(2).log 2>&1; echo $$? > $(2).status
+endef
+
+views-check: $(VIEWS_CHECK_DIR)/obj/order_sim $(VIEWS_DIR)/$(TOP).chains
+	$(call run_order_sim,$(VIEWS_DIR)/$(TOP).chains,order)
+	@grep -h -E "^(PASS|FAIL) scan (shift|order)" $(VIEWS_CHECK_DIR)/order.log | head -12
+	@test "$$(cat $(VIEWS_CHECK_DIR)/order.status)" = 0 && grep -q "^PASS scan shift" $(VIEWS_CHECK_DIR)/order.log \
+	  && grep -q "^PASS scan order" $(VIEWS_CHECK_DIR)/order.log
+
+# two neighbours of chain 9 swapped in a chain order file: input, output
+VIEWS_SWAP_CHAIN := 9
+VIEWS_SWAP_AT := 200
+define swap_flops
+	@mkdir -p $(dir $(2))
+	@awk -v chain=$(VIEWS_SWAP_CHAIN) -v at=$(VIEWS_SWAP_AT) '/^chain / { current = $$2; position = -1 } \
+	  /^  / { position++ } current == chain && position == at { held = $$0; next } \
+	  { print } current == chain && position == at + 1 { print held }' $(1) > $(2)
+	@! cmp -s $(1) $(2) || { echo "no flops swapped in $(1)"; exit 1; }
+endef
+
+# the simulation must fail on the hand-off order with the swap
+views-check-bad: $(VIEWS_CHECK_DIR)/obj/order_sim $(VIEWS_DIR)/$(TOP).chains
+	$(call swap_flops,$(VIEWS_DIR)/$(TOP).chains,$(VIEWS_CHECK_DIR)/swapped.chains)
+	$(call run_order_sim,$(VIEWS_CHECK_DIR)/swapped.chains,swapped)
+	@if [ "$$(cat $(VIEWS_CHECK_DIR)/swapped.status)" = 0 ]; then echo "the scan shift simulation passed a swapped chain order"; exit 1; fi
+	@grep -q "^FAIL scan order: chain $(VIEWS_SWAP_CHAIN) position $(VIEWS_SWAP_AT) " $(VIEWS_CHECK_DIR)/swapped.log \
+	  || { echo "the simulation failed, but not at the swap:"; grep -h "FAIL" $(VIEWS_CHECK_DIR)/swapped.log | head -5; exit 1; }
+	@echo "the scan shift simulation failed on the swapped chain order, as it must:"; grep -h "^FAIL" $(VIEWS_CHECK_DIR)/swapped.log | head -5
+
+# and the trace of the chains in the final database must stop on the stitched order with the swap
+views-trace-bad: $(FINAL_DIR)/$(TOP).gds
+	$(call swap_flops,$(VIEW_CHAINS),$(VIEWS_CHECK_DIR)/trace/stitched.chains)
+	@if VIEW_STEP=netlist VIEW_CORNER=slow VIEW_DIR=$(VIEWS_CHECK_DIR)/trace VIEW_DB=$(VIEW_DB) \
+	    VIEW_CHAINS=$(VIEWS_CHECK_DIR)/trace/stitched.chains $(PNR_RUN) -log $(VIEWS_CHECK_DIR)/trace/netlist.log flow/views.tcl > /dev/null 2>&1; then \
+	  echo "the chain trace passed a swapped stitching order"; exit 1; fi
+	@grep -q "chain $(VIEWS_SWAP_CHAIN) holds .* where stitching put" $(VIEWS_CHECK_DIR)/trace/netlist.log \
+	  || { echo "the chain trace failed, but not at the swap:"; grep -h "rror" $(VIEWS_CHECK_DIR)/trace/netlist.log | head -5; exit 1; }
+	@echo "the chain trace failed on the swapped stitching order, as it must:"; grep -h -o "chain $(VIEWS_SWAP_CHAIN) holds .*" $(VIEWS_CHECK_DIR)/trace/netlist.log
 
 # The chip from a clean checkout to GDS, then the sign-off command and the project's own
 # checks on the final database. Both run whatever the other gives, and their failures are
