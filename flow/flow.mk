@@ -8,7 +8,7 @@ SYNTH_SDC ?= $(FLOW_SDC)
 SYNTH_PARAMS ?=
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: views views-check views-check-bad views-trace-bad synth floorplan place cts groute route eco gds signoff flow-ci check-floorplan check-floorplan-bad check-place-bad equiv early picture FORCE
+.PHONY: views views-check views-check-bad views-trace-bad ir-maps ir-maps-bad synth floorplan place cts groute route eco gds signoff flow-ci check-floorplan check-floorplan-bad check-place-bad equiv early picture FORCE
 FORCE:
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -209,6 +209,27 @@ views-trace-bad: $(FINAL_DIR)/$(TOP).gds
 	@grep -q "chain $(VIEWS_SWAP_CHAIN) holds .* where stitching put" $(VIEWS_CHECK_DIR)/trace/netlist.log \
 	  || { echo "the chain trace failed, but not at the swap:"; grep -h "rror" $(VIEWS_CHECK_DIR)/trace/netlist.log | head -5; exit 1; }
 	@echo "the chain trace failed on the swapped stitching order, as it must:"; grep -h -o "chain $(VIEWS_SWAP_CHAIN) holds .*" $(VIEWS_CHECK_DIR)/trace/netlist.log
+
+# IR maps of each rail for doc/: the functional workload from sign-off's voltages, the shift
+# workload from the project's own analysis
+SIGNOFF_OUT ?= $(BUILD)/signoff
+IR_SHIFT_OUT ?= $(CHECKS_DIR)/ir_shift
+
+ir-maps:
+	$(PYTHON_EXE) flow/ir_map.py --workload functional --voltages $(SIGNOFF_OUT)/ir --out doc/ir_func
+	$(PYTHON_EXE) flow/ir_map.py --workload shift --voltages $(IR_SHIFT_OUT) --out doc/ir_shift
+
+# a missing voltage file and one with a short line must each stop the maps
+ir-maps-bad:
+	@mkdir -p $(BUILD)/ir-maps-bad
+	@for entry in $(BUILD)/ir-maps-bad/none:"no voltage file" tests/cases/ir_garbled:"not understood"; do \
+	  folder=$${entry%%:*}; expected=$${entry#*:}; \
+	  if $(PYTHON_EXE) flow/ir_map.py --workload case --voltages $$folder --out $(BUILD)/ir-maps-bad/map > $(BUILD)/ir-maps-bad/log 2>&1; then \
+	    echo "the IR maps were drawn from $$folder"; exit 1; fi; \
+	  grep -q "^FAIL IR map case: .*$$expected" $(BUILD)/ir-maps-bad/log \
+	    || { echo "the IR maps stopped on $$folder, but not with '$$expected':"; cat $(BUILD)/ir-maps-bad/log; exit 1; }; \
+	  echo "the IR maps stopped on $$folder, as they must: $$(grep -h '^FAIL' $(BUILD)/ir-maps-bad/log)"; \
+	done
 
 # The chip from a clean checkout to GDS, then the sign-off command and the project's own
 # checks on the final database. Both run whatever the other gives, and their failures are
