@@ -256,7 +256,26 @@ if {$step eq "corner"} {
   # parasitics and the corners differ in their cell libraries alone.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-  write_spef $out/${top}_$corner.spef
+
+  # The extraction takes the pin shapes of the unrouted nets between the bond pads and their pad
+  # cells as wire, about 1.6 pF on each, which lies on the board's side of the pad pin and which
+  # the pad cells' Liberty already counts. Those nets are left out of the SPEF.
+  set nets {}
+  set pad_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      incr pad_nets
+    } else {
+      lappend nets [$net getName]
+    }
+  }
+  if {$pad_nets != 64} {
+    error "$pad_nets nets reach a chip port, where the pad ring has 64 signal pads"
+  }
+  write_spef -nets $nets $out/${top}_$corner.spef
   read_spef $out/${top}_$corner.spef
 
   write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib.raw
