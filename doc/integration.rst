@@ -1,8 +1,9 @@
 Prospero-RPM integration notes
 ==============================
 
-Prospero-RPM goes on the payload board between the payload processor and the two switch planes, in the place of the part whose pinout it keeps.
-These notes give what the board and its software must provide.
+Prospero-RPM is a flat chip of 2,440 um by 2,440 um in IHP SG13G2, with 82 pads on four sides, a seal ring and fill.
+It goes on the payload board between the payload processor and the two switch planes, in the place of the part whose pinout it keeps.
+These notes give what the board and the tester must provide, how the part is brought up and tested, and what the hand-off views contain.
 Pins, timing and registers are defined in the Prospero-RPM interface and the Prospero-RPM specification.
 
 
@@ -22,11 +23,24 @@ Supply     Pads   Place
 =========  =====  =====================================================
 
 All supply pads must be bonded.
-The core grid is designed for an IR drop of 1.6% per rail at the heaviest load with all five core pairs connected, and a missing pad voids that figure.
+The IR figures below assume all five core pairs connected, and a missing pad voids them.
 The pad order of each side is given in the Prospero-RPM specification, section Pins and pad ring.
+Bond pads are 70 um squares whose centres lie 105 um inside the die edge.
+Signal pads follow each other at 80 um, and a supply pad is 86 um from its neighbours because of the I/O fillers beside it.
+The centres of the supply bond pads are listed below, from the die's lower left corner, and those of every pad are in the LEF view.
+
+=========  ==================================================================================
+Supply     Bond pad centres (um)
+=========  ==================================================================================
+``VDD``    (105, 1178) W, (1178, 2335) N, (2335, 1262) E, (572, 105) S, (1896, 105) S
+``VSS``    (105, 1264) W, (1264, 2335) N, (2335, 1176) E, (704, 105) S, (2028, 105) S
+``IOVDD``  (105, 2075) W, (2075, 2335) N, (2335, 365) E, (1048, 105) S
+``IOVSS``  (105, 366) W, (366, 2335) N, (2335, 2074) E, (1392, 105) S
+=========  ==================================================================================
 
 All transmit pins drive 16 mA cells sized for 10 pF each.
-A board trace with more load than that slows the clock-to-out beyond the 12 ns budget.
+A board trace with more than 10 pF slows the clock-to-out beyond the 12 ns budget.
+The views give each signal pin the load of its pad cell, 0.244 pF on an input at the slow corner, and leave out the bond pad metal on the board's side of the pad pin.
 
 
 Board clock and sync
@@ -35,6 +49,7 @@ Board clock and sync
 The board clock source feeds ``clk`` of the part, the host and both planes with one 133.3 MHz clock.
 It also drives ``sync``, high for one cycle in every four, launched with the same edge as the port data.
 The board must keep ``sync`` within 0.5 ns of the clock edge at the part's pin, and the data windows of the Prospero-RPM interface, section Pin timing, include any skew of the board clock between the senders and the part.
+All port timing counts from the clock edge at the ``clk`` pin.
 
 The part locks its slot phase at the first ``sync`` after a core reset and keeps ``sync`` running from then on.
 A ``sync`` that moves or goes missing is reported (STATUS bit 7 and counter 0x001B).
@@ -66,8 +81,30 @@ Until STATUS bit 9 is set, SPI reads return 0xDEAD and writes are lost, so softw
 The quiet period keeps out responses to requests sent before the reset.
 It covers planes whose round trip is below 123 us, and DRAIN_TIMEOUT must exceed the same round trip in operation.
 
-A core reset in operation drops all requests in flight without a response, and the host must treat its outstanding requests as lost.
-The SPI interface survives a core reset, and a command held across it is not executed twice.
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock domain has a reset of its own, and a reset of one leaves the other running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - Domain
+     - Reset
+     - Effect in the domain
+     - Seen from the other domain
+   * - core
+     - ``rst_n`` low
+     - Every core flop is reset, the transmit pins go idle (FRAME low, data 0x00), the receive ports close, and requests in flight are dropped without a response.
+     - The SPI shift logic goes on. Reads return 0xDEAD and writes are discarded until STATUS bit 9 is set, and a command held across the reset is neither repeated nor applied.
+   * - SPI
+     - ``spi_cs_n`` high
+     - The SPI shift logic is cleared at any bit, and the held request state is kept.
+     - The packet ports are not affected. A read that had already crossed to the core completes there without effect.
+
+The host must treat its outstanding requests as lost after a core reset.
+The scan clock domain runs only in test mode, which is left through a core reset (see Test procedure).
 
 
 Switch planes and destinations
@@ -109,46 +146,248 @@ The replay assumes that a failed plane delivers nothing after the failover, and 
 To take a working plane out of service, software therefore first swaps in a route table that avoids it, waits REQUEST_TIMEOUT + DRAIN_TIMEOUT + 10 ticks (114 ticks, 219 us, at the reset values), and only then sets the CONTROL bit, so that nothing is left to replay.
 
 
-Test mode
----------
+Test procedure
+--------------
 
-On the tester, ``test_mode`` is held high for the whole test.
-``rst_n`` then resets all flops directly, the memories are disabled, and ``scan_clk`` clocks all groups.
-
-=====================================  =====================================================
-Item                                   Value
-=====================================  =====================================================
-``scan_clk``                           25 ns period, high for 12.5 ns
-input drive (scan-in, ``scan_en``)     16 to 18 ns after each rising edge of ``scan_clk``
-output strobe (scan-out)               2 ns before the next rising edge
-load on each scan-out pin              10 pF
-shift                                  ``scan_en`` high, one bit per ``scan_clk`` period
-capture                                ``scan_en`` low for one or more ``scan_clk`` periods
-=====================================  =====================================================
-
-In shift the four clock groups clock one stagger step apart, and the last group clocks about 14 ns after the ``scan_clk`` pin at the slow corner.
-The input and strobe times above lie outside that spread at both corners.
-``scan_en`` can change in any period, because each group's clock switch changes over only while its clock is low.
-The scan pin map is given in the Prospero-RPM specification, section Test mode and scan, and the chain lengths and order with the final netlist.
+On the tester the part is a scan test object of 7,061 scan flops in 16 chains.
+With ``test_mode`` high the SRAMs are disabled, the synchronizers are bypassed, ``rst_n`` drives every flop's reset directly, and ``scan_clk`` clocks all four groups and the SPI shift logic.
 The SRAMs are not covered by scan and have no BIST access at the pins.
+
+A test runs as follows.
+
+1. With ``clk`` and ``scan_clk`` low, raise ``test_mode`` and keep it high for the whole test. ``clk``, ``sync``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` and the receive pins that carry no scan-in are held at constant levels.
+2. Hold ``rst_n`` high while shifting and capturing. A low ``rst_n`` clears every flop, and all scan-out pins then read 0.
+3. Shift with ``scan_en`` high, one bit per ``scan_clk`` period into each chain. A pattern takes 442 periods, and the chains of 441 flops are padded with one leading bit.
+4. Capture with ``scan_en`` low for one or more periods. All four groups then clock on the same edge.
+5. Shift the response out while the next pattern is shifted in.
+6. Leave test mode through a core reset. With ``clk`` and ``scan_clk`` low, take ``test_mode`` low, and hold ``rst_n`` low for at least one core cycle with ``test_mode`` low and ``clk`` running. ``rst_n`` may already be low when ``test_mode`` falls, or be pulsed low afterwards.
+
+Every flop holds scan data when ``test_mode`` falls, and until ``rst_n`` rises again the pins carry no meaning and the transmit pins can change at any edge.
+From the rise of ``rst_n`` the part starts as after any core reset, ready 16,642 cycles later, and its registers and route tables must be written again as under SPI bring-up.
+The reasons are given in the Prospero-RPM specification, section Test mode and scan.
+
+Shift groups and stagger
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift, group k clocks k stagger steps after group 0, and each step is six ``sg13g2_dlygate4sd3_1``, about 3.6 ns at the slow corner and 1.56 ns at the fast corner.
+Each chain stays inside its group, so no shift path crosses groups, and ``scan_en`` can change in any period, because each group's clock switch changes over only while its clock is low.
+
+=====  ============  ==========  =======================  ========================  =========================
+Group  Quadrant      Chains      Scan-in pins             Scan-out pins             Shift clock behind group 0
+=====  ============  ==========  =======================  ========================  =========================
+0      south-west    0 to 3      ``h_rxd[0]`` to ``[3]``  ``h_txd[0]`` to ``[3]``   none
+1      north-west    4 to 7      ``h_rxd[4]`` to ``[7]``  ``h_txd[4]`` to ``[7]``   one step
+2      north-east    8 to 11     ``a_rxd[4]`` to ``[7]``  ``a_txd[4]`` to ``[7]``   two steps
+3      south-east    12 to 15    ``b_rxd[4]`` to ``[7]``  ``b_txd[4]`` to ``[7]``   three steps
+=====  ============  ==========  =======================  ========================  =========================
+
+Group 3 clocks about 14 ns after the ``scan_clk`` pin at the slow corner.
+Chains 3, 7, 9, 11 and 15 hold 442 flops and the others 441.
+The least separation between the latest clock of one group and the earliest of the next is 1.304 ns at the fast corner against the specification's 1 ns (run-13).
+
+Tester timing
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - ``scan_clk``
+     - 25 ns period, high for 12.5 ns
+   * - input drive (scan-in, ``scan_en``, ``rst_n`` and other inputs)
+     - 16 to 18 ns after each rising edge of ``scan_clk``
+   * - output strobe (scan-out)
+     - 23 ns after the rising edge, 2 ns before the next one
+   * - load on each scan-out pin
+     - 10 pF
+
+The input and strobe times lie outside the spread of the four groups at both corners.
+The constraints of the ``shift`` and ``capture`` modes state the same timing, and the document Timing constraints derives it.
+
+Chain order file
+~~~~~~~~~~~~~~~~
+
+The chain order is the hand-off view ``prospero_chip.chains``, a text file of one header line per chain followed by its flops in shift order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Line
+     - Meaning
+   * - ``chain 9 group 2 length 442 scan_in a_rxd[5] scan_out a_txd[5]``
+     - chain number, shift group, number of flops, and the chip pins at its two ends
+   * - two spaces and an instance name
+     - One flop. The flop nearest the scan-in pin comes first, and the flop that drives the scan-out pin last.
+
+Instance names are those of the final netlist, written without Verilog's escape (``u_core.u_spi_slave.miso_out$_DFF_NN0_``).
+At each shift edge the first flop takes the bit on the scan-in pin, and every other flop the bit of the flop before it.
+No chain inverts its data.
+The first flop of chain 0 is the SPI ``miso`` flop, which takes its bit at the falling edge of the scan clock, half a period after the other flops and before the tester changes its inputs, so the chain still shifts one bit a period.
+
+The file is traced in the final database from each scan-out buffer back through the repair buffers to its scan-in pad, and must agree flop for flop with the order that stitching wrote, with every flop on its group's clock.
+It is then checked by the scan shift simulation of the hand-off netlist, in which a monitor compares every listed flop with the one before it after every shift (``make views-check``).
+The same simulation fails on the file with two neighbours of chain 9 swapped (``make views-check-bad``), which the scan shift simulation without the monitor passed, because it reads only the lengths and pins (record views-01).
 
 
 Hand-off views
 --------------
 
-The build produces the following views for chip integration from a clean checkout.
+``make views`` writes the views from the final database into ``build/views`` and runs the chain order check.
+``FINAL_DIR`` names the final folder of another build, whose database is then read as it stands.
+Each mode and each corner is written in a session of its own, so that no view takes another's libraries or constraints.
+The folder also holds ``origin``, which names the database, its date and the commit of the scripts, and ``SHA256SUMS``.
 
-=====================  =============================================================
-View                   Content
-=====================  =============================================================
-GDS                    the filled layout with seal ring
-netlist                the final Verilog netlist, with the scan chain order
-LEF                    the chip abstract
-Liberty                timing views at the slow and fast corners
-SPEF                   parasitics of the routed chip
-SDC                    constraints of the ``func``, ``shift`` and ``capture`` modes
-IR maps                static IR drop of the functional and shift workloads
-=====================  =============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
 
-The figures behind each view are in the run table, with the run and commit that produced them.
-Figures that rest on the kit's SRAM abstracts and their typical models only are estimates.
+   * - View
+     - How it is made
+     - What it leaves out
+   * - ``prospero_chip.gds``
+     - a copy of the flow's final GDS, the routed chip merged with the kit's cells, pads and SRAMs, the seal ring and all fill
+     - Nothing. The kit's extra DRC rules have not been run on it.
+   * - ``prospero_chip.v``
+     - written from the final database by the router
+     - fill, decap, pad-ring filler, corner and bond pad cells, and all supply connections, since the supplies are no ports of the netlist
+   * - ``prospero_chip.chains``
+     - traced in the final database and checked as described under Chain order file
+     - nothing of the chains, and the SRAMs are not scanned
+   * - ``prospero_chip.lef``
+     - an abstract of the whole die, written by the router, with each signal pin on its bond pad on Metal5 and each supply on the bond pads of its pads on TopMetal2
+     - everything inside the die, which it blocks on every layer
+   * - ``prospero_chip_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - each mode's constraints as the timer reads them on the routed chip, with propagated clocks, and the driving cells and 10 pF loads that model the board or the tester
+     - the reasons for the exceptions, which the document Timing constraints gives, since the timer writes every object list out in full
+   * - ``prospero_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one cell for the chip, timed in ``func`` on the extracted parasitics, from ``func.sdc`` without its driving cell, which the model would otherwise count into every arc
+     - the test modes, the path exceptions that end at the pins, among them the multicycle paths to the transmit pins, which the integrator applies from the SDC, and the board's driver and load
+   * - ``prospero_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the parasitics of every routed net with coupling, extracted from the final database with the kit's extraction rules
+     - The 64 nets between the bond pads and their pad cells, whose pin shapes the extraction would take as about 1.6 pF of wire each, so the timer sees the pad cells' pin loads there. The three files carry the same values, because the rules hold a single process model.
+
+=======  =======  =========  ===========  ====================
+Corner   ``VDD``  ``IOVDD``  Temperature  SRAM model
+=======  =======  =========  ===========  ====================
+slow     1.08 V   3.0 V      125 C        1.08 V, 125 C
+typ      1.20 V   3.3 V      25 C         1.20 V, 25 C
+fast     1.32 V   3.6 V      -40 C        1.32 V, -55 C
+=======  =======  =========  ===========  ====================
+
+The SRAMs appear in every view through the kit's abstracts, a LEF outline with pins and blockages and a Liberty model, so any figure that rests on them is an estimate.
+That covers the timing of paths into and out of the SRAMs inside the Liberty views, the capacitance of wires that run into or over an SRAM, and the SRAMs' share of the IR maps.
+The output pads' Liberty limit of 2.1 pF lies below the 10 pF board load, and the pads' tables, which reach 15 pF, give the timing into that load.
+
+The views of record views-01 were written from run-13's database (commit cda921d) by the scripts of commit 0ab1854.
+Timed on them at the slow corner in ``func``, the worst setup path has 0.63 ns of slack, against 0.69 ns on sign-off's parasitics of the same layout, and ``h_txd[3]`` leaves 1.89 ns of its output budget, against 1.78 ns.
+
+
+IR maps
+-------
+
+The maps show the static drop of each rail over the die at the load of each workload, one pixel for 10 um, with the worst pin crossed and the supply pads as black squares.
+The functional workload (all ports saturated, probes running, a full replay in progress) comes from sign-off's voltages, and the shift workload (random data through every chain at 40 MHz) from the project's own shift analysis.
+``make ir-maps`` draws them, with ``SIGNOFF_OUT`` naming the sign-off output folder, and stops on a missing or unreadable voltage file.
+Static drop is proportional to the load, so the figure at 1.25 times the load is 1.25 times the drop.
+All figures are estimates, because the SRAMs draw their current at the pins of their abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 7 16 30 11 7 18
+
+   * - Workload
+     - Rail
+     - Worst at the load
+     - Where
+     - At 1.25 x load
+     - Limit
+     - Run
+   * - functional
+     - ``VDD``
+     - 3.35 mV (0.279%)
+     - (1196, 1240) um, at the core centre
+     - 0.349%
+     - 2%
+     - sign-off of run-09 (8f4c3c3)
+   * - functional
+     - ``VSS``
+     - 3.44 mV (0.287%)
+     - (1336, 1410) um, north-east of the core centre
+     - 0.359%
+     - 2%
+     - sign-off of run-09 (8f4c3c3)
+   * - shift
+     - ``VDD``
+     - 6.58 mV (0.548%)
+     - (939, 937) um, at the north edge of the tracker SRAM
+     - 0.685%
+     - 2%
+     - shift analysis of run-13 (cda921d)
+   * - shift
+     - ``VSS``
+     - 4.68 mV (0.390%)
+     - (985, 1267) um, at the east end of the route tables
+     - 0.487%
+     - 2%
+     - shift analysis of run-13 (cda921d)
+
+The functional maps rest on run-09's layout, the last on which the whole sign-off ran, and not on the final one.
+They must be drawn again from the final sign-off run with ``make ir-maps``.
+
+.. figure:: ir_func_vdd.png
+   :width: 340
+
+   ``VDD``, functional workload (sign-off of run-09)
+
+.. figure:: ir_func_vss.png
+   :width: 340
+
+   ``VSS``, functional workload (sign-off of run-09)
+
+.. figure:: ir_shift_vdd.png
+   :width: 340
+
+   ``VDD``, shift workload (shift analysis of run-13)
+
+.. figure:: ir_shift_vss.png
+   :width: 340
+
+   ``VSS``, shift workload (shift analysis of run-13)
+
+
+Open limits
+-----------
+
+The chip is not signed off.
+No run has yet given SIGNOFF PASS.
+The last complete sign-off (run-09) ran on an earlier layout, and the final layout of run-13 was judged by a partial run.
+The limits below stand open with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Limit
+     - Figure
+     - Run
+   * - clock insertion from the ``clk`` pin, at most 3.5 ns
+     - 2.415 ns at the slow corner on sign-off's parasitics, and 4.227 ns on the project's own extraction, which delays the edge by about 1.9 ns before the pad
+     - run-13 (cda921d)
+   * - sustained rate, at most 4.0 core cycles per byte
+     - 4.085 on the worst port direction
+     - bench workload of run-09 (8f4c3c3)
+   * - mutants caught, 26 of 30 and 14 of 20 in control logic
+     - 25 of 30 and 12 of 20
+     - sign-off mutants (95f85ff)
+   * - gate-level resets run
+     - fails where the bench leaves test mode without the core reset that the test procedure requires
+     - run-11 (6fa9ed3)
+   * - shift-mode port skew of the sign-off command, at most 0.75 ns
+     - port registers up to 5.72 ns from their mean, by the stagger's design
+     - run-12 (1f5a84d)
+   * - the kit's extra DRC rules
+     - not run
+     - run-13 (cda921d)

@@ -84,7 +84,8 @@ own checks, and ends with a `N passed, N failed` line.
 | `make floorplan`, `make place` | die, pads, macros, scan swap, power grid; placement, clock re-hanging by quadrant, chain stitching |
 | `make cts`, `make route`, `make eco`, `make gds` | clock trees and hold repair in every mode; routing and antennas; the ECO stage on the routed database; fill, seal ring and the merged GDS |
 | `make signoff` | the whole chip from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make views` | hand-off views beside the GDS: netlist with its chain order, abstract LEF, SDC, and Liberty and SPEF for the slow and fast corners |
+| `make views` | hand-off views in `build/views` from the final database (or `FINAL_DIR`): filled GDS, netlist, chain order checked in the scan shift simulation, abstract LEF, SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners |
+| `make ir-maps` | pictures of each rail's static IR drop for both workloads in `doc/`, from sign-off's voltages (`SIGNOFF_OUT`) and the shift analysis |
 | `make bench`, `make bench-sim` | the chip-pin testbench in Verilator and in the simulator |
 | `make model`, `make model-faults` | the two Murphi models of the protocol and of the response pipeline (needs Debian's `rumur`) |
 | `make checks` | the project's own checks of `checks/README.rst` |
