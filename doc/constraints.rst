@@ -318,7 +318,7 @@ Constraints at each stage
    * - floorplan, scan swap, global placement, stitching, detailed placement
      - ``func.sdc``, with ideal clocks
    * - after the clock tree, with setup and hold repair (``4_1_cts``)
-     - ``func.sdc`` again with ``::clock_tree_built`` set to 1, so that the clocks propagate
+     - ``func.sdc`` again with ``::clock_tree_built`` set to 1, so that the clocks propagate and the tree's insertion delay counts against every port budget
    * - hold repair in the test modes (``4_2_shift``, ``4_3_capture``)
      - ``shift.sdc``, then ``capture.sdc``, each in a session of its own with ``::clock_tree_built`` set to 1
    * - early check in CI

@@ -111,8 +111,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 
-# Port budgets count from the mean arrival at the registers once the tree stands, so the
-# constraints are read again before any repair.
+# Port delays count from the board's clock edge at the clk pad, not from the registers, so the
+# tree's insertion delay counts against every port budget once the clocks propagate. The
+# constraints are read again with the tree built, before any repair.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
