@@ -14,6 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # scan_en high selects SCD at every scan flop and opens every clock gate through SCE
 set_case_analysis 1 [get_ports scan_en]
+# rst_n clears every flop directly in test mode, so the tester holds it high while it shifts and
+# pulses it only with scan_en low, where capture.sdc times it
+set_case_analysis 1 [get_ports rst_n]
 # with scan_en high the latch of each switch's undelayed branch stays closed, so that branch is held
 # low and the group gets its delayed copy alone (the timer cannot carry the constant through the latch)
 set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *u_capture_gate] -filter "direction == output"]
@@ -36,6 +39,11 @@ set_input_delay -clock scan_clk -max 18.0 $tester_inputs
 set_input_delay -clock scan_clk -min 16.0 $tester_inputs
 set_output_delay -clock scan_clk -max 2.0 [all_outputs]
 set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+
+# The tester strobes only the sixteen scan-out pins in shift. The other outputs show their
+# functional registers shifting through the chains and are not compared, so their paths are cut.
+set unstrobed_outputs [get_ports {h_txf a_txd[0] a_txd[1] a_txd[2] a_txd[3] a_txf b_txd[0] b_txd[1] b_txd[2] b_txd[3] b_txf spi_miso}]
+set_false_path -to $unstrobed_outputs
 
 # the tester changes inputs after the falling edge at 12.5 ns has passed, so a falling-edge register
 # (the spi miso flop, cleared by rst_n in test mode) first sees them at the next falling edge, and
