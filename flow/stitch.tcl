@@ -1,4 +1,5 @@
 source flow/setup.tcl
+read_constraints
 
 set block [ord::get_db_block]
 
@@ -245,13 +246,41 @@ set band_plan(2) {1 increasing decreasing}
 set band_plan(3) {2 decreasing decreasing}
 set lane_pitch [ord::microns_to_dbu 20.0]
 
-# A chain ends neither on a synchronizer's first stage nor on a flop without a reset, whose
-# RESET_B is tied high: with rst_n low in test mode every scan-out pin must then read 0.
+# functional port registers: the registers at either end of a path that func.sdc times from a
+# clocked input or to an output; the asynchronous inputs rst_n and spi_cs_n have no clock
+set port_registers {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {[get_property $path startpoint_clock] ne ""} {
+    dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] getName] 1
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] getName] 1
+}
+if {[dict size $port_registers] == 0} {
+  error "func.sdc times no path between a port and a register"
+}
+puts "functional port registers: [dict size $port_registers]"
+
+# The chain ends are the registers on the shift-mode port paths, and the sign-off configuration
+# lists each of them as clocked apart for the stagger, which takes it out of the port skew check
+# in every mode. No chain therefore starts or ends on a functional port register, nor on a
+# synchronizer's first stage. A chain also ends on a flop with a reset, because with rst_n low in
+# test mode every scan-out pin must read 0, and a flop whose RESET_B is tied high would show its
+# data there.
 proc is_first_stage {inst} {
   return [regexp {(^|\.)u_(reset_)?sync[a-z0-9_]*\.stage1} [$inst getName]]
 }
+proc is_port_register {inst} {
+  return [dict exists $::port_registers [$inst getName]]
+}
+proc may_start_chain {inst} {
+  return [expr {![is_first_stage $inst] && ![is_port_register $inst]}]
+}
 proc may_end_chain {inst} {
-  if {[is_first_stage $inst]} {
+  if {![may_start_chain $inst]} {
     return 0
   }
   set reset [$inst findITerm RESET_B]
@@ -324,13 +353,30 @@ for {set group 0} {$group < 4} {incr group} {
       }
     }
     set ordered [concat $front $rising]
+
+    # first flop, from the falling-edge front where there is one, since that must lead
+    set candidates [expr {[llength $front] ? [llength $front] : [llength $ordered] - 1}]
+    set index 0
+    while {$index < $candidates - 1 && ![may_start_chain [lindex $ordered $index]]} {
+      incr index
+    }
+    set ordered [concat [list [lindex $ordered $index]] [lreplace $ordered $index $index]]
+    set head [lindex $ordered 0]
+    if {![may_start_chain $head]} {
+      if {![dict exists $falling $head] || [is_first_stage $head]} {
+        error "chain $chain starts on a synchronizer's first stage or a functional port register"
+      }
+      puts "chain $chain starts on [$head getName], a functional port register on the falling edge, which must lead"
+    }
+
+    # last flop
     set index [expr {[llength $ordered] - 1}]
-    while {$index > 0 && ![may_end_chain [lindex $ordered $index]]} {
+    while {$index > 1 && ![may_end_chain [lindex $ordered $index]]} {
       incr index -1
     }
     set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
     if {![may_end_chain [lindex $ordered end]]} {
-      error "chain $chain ends on a synchronizer's first stage or a flop without a reset"
+      error "chain $chain ends on a synchronizer's first stage, a functional port register or a flop without a reset"
     }
 
     # stitch
