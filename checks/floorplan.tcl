@@ -371,6 +371,53 @@ if {[llength $lengths] == 16} {
 }
 verdict chains $problems
 
+# The sign-off configuration lists every chain end under [[timing.offset]], and nothing else.
+# The list follows the chain order, so it goes stale whenever the chains are stitched again.
+set problems {}
+set offsets_file [expr {[info exists ::env(CHECK_OFFSETS)] ? $::env(CHECK_OFFSETS) : "signoff/prospero.toml"}]
+set handle [open $offsets_file]
+set table ""
+set collecting 0
+set listed {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\[\[?([a-z_.]+)\]} $line -> table]} {
+    set collecting 0
+    continue
+  }
+  if {$table ne "timing.offset"} {
+    continue
+  }
+  if {[regexp {^name\s*=} $line]} {
+    set collecting 1
+  } elseif {[regexp {^[a-z_]+\s*=} $line]} {
+    set collecting 0
+  }
+  if {$collecting} {
+    foreach {quoted name} [regexp -all -inline {"([^"]*)"} $line] {
+      dict set listed $name 1
+    }
+  }
+}
+close $handle
+set ends {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {[info exists chain_flops($chain)] && [llength $chain_flops($chain)]} {
+    dict set ends [string map {\\ {}} [lindex $chain_flops($chain) 0]] "chain $chain starts"
+    dict set ends [string map {\\ {}} [lindex $chain_flops($chain) end]] "chain $chain ends"
+  }
+}
+foreach name [dict keys $listed] {
+  if {![dict exists $ends $name]} {
+    lappend problems "$offsets_file lists $name under \[\[timing.offset\]\], which ends no chain"
+  }
+}
+dict for {name end} $ends {
+  if {![dict exists $listed $name]} {
+    lappend problems "$end on $name, which $offsets_file does not list under \[\[timing.offset\]\]"
+  }
+}
+verdict chain_ends $problems
+
 # each SRAM on the group clock of the flop nearest its clock pin
 set problems {}
 set group_of {}

@@ -65,6 +65,10 @@ Every register takes its clock through one multiplexer, ``u_mux0`` to ``u_mux3``
      - 0
      - clock
      - clock
+   * - ``rst_n``
+     -
+     - 1
+     -
    * - ``u_switch1..3/u_capture_gate/GCLK``
      -
      - 0
@@ -79,6 +83,8 @@ The cell's enable passes through an internal latch, so the timer does not carry 
 In ``shift`` the undelayed branch is therefore held at 0 at its gate output, and in ``capture`` the delayed branch is, which states what the latch does while ``scan_en`` is steady.
 Group k then sees ``scan_clk`` through k stagger steps in ``shift`` and undelayed in ``capture``.
 In ``func`` the board ties ``scan_clk`` low, and the case analysis says so, because the pin otherwise reaches the switch latches as an unclocked input.
+In ``shift`` the tester holds ``rst_n`` high, because in test mode the pin clears every flop directly and a reset would empty the chains.
+It pulses ``rst_n`` only with ``scan_en`` low, where ``capture.sdc`` times it like any other input.
 
 The clock gates (``sg13g2_slgcp_1``) check their enable against the rising edge of their clock through the cell's own setup and hold arcs, so no ``set_clock_gating_check`` is written.
 In ``func`` and ``capture`` the enable is timed from its register like any data pin, and in ``shift`` it is cut, as described under Test modes.
@@ -257,6 +263,7 @@ In ``shift`` group k is clocked k stagger steps after the ``scan_clk`` pad, and 
 Group 3 clocks about 14 ns after the pad edge at the slow corner (pad and trunk, three steps, switch, multiplexer and tree).
 The tester drives inputs 16 to 18 ns after the pad edge, once group 3 has clocked, and strobes outputs 2 ns before the next pad edge.
 Both test files state this as an input delay of 16 ns minimum and 18 ns maximum on every data input, ``rst_n`` included, and an output delay of 2 ns maximum and 0 ns minimum on every output, all against ``scan_clk`` at its pad.
+In ``shift`` the case analysis holds ``rst_n`` constant, so its delay times nothing there.
 
 Hold into group 3 from the tester is then 16 + d > 14 + 0.05 + hold time at the slow corner.
 An input driven at 18 ns reaches a group 0 flop well before that group's next edge, about 27 ns after the first one.
@@ -265,13 +272,34 @@ The tester's inputs change after the falling edge at 12.5 ns has passed, so a re
 Both test files move the setup check of such paths there with ``set_multicycle_path -setup 2 -fall_to scan_clk``, and the hold check follows to the falling edge at 12.5 ns, which the inputs must not disturb.
 The only such register is the SPI ``miso`` flop, which ``rst_n`` clears in test mode.
 The separation between the groups is set by the stagger, which the stagger script measures at both corners, and no constraint states it.
-Sign-off's port skew check holds the registers on port paths of all four groups to one mean, and the stagger puts them up to 5.57 ns from it at the slow corner (run-09), so that item fails in ``shift`` by design and stands in ``signoff/pending``.
 Each chain stays inside one group, so no shift path crosses groups.
 
 ``scan_en`` is held by case analysis in both test modes, so its own change is not timed.
 The tester changes it 16 to 18 ns after the pad edge like any input.
 By then every copy of the scan clock has risen, and the next rising edge of any copy is at least 25 ns after the pad edge, so each switch latch has more than 5 ns of setup and about 2 ns of hold at the slow corner.
 The scan shift simulation across shift, capture and shift covers the switch itself.
+
+Port registers in shift
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the test modes sign-off's clock check holds every register on a port path to within 0.75 ns of the mean clock arrival over all clock pins of the mode.
+In ``shift`` that mean lies between the four staggered groups, about 7.7 ns after the ``scan_clk`` pad at the slow corner, and no group is near it.
+The only port paths left in ``shift`` are the chains' own, from each scan-in pin to the first flop of its chain and from the last flop to its scan-out pin.
+``signoff/prospero.toml`` therefore lists the 32 chain ends under ``[[timing.offset]]``, one entry for each group, as registers clocked apart for pin timing.
+The list names the ends in the chain order of the final layout, and it must follow the chain order file whenever the chains are stitched again.
+The floorplan and scan check in CI fails when a chain end is missing from the list or a listed register ends no chain.
+
+A listed register leaves the port skew check in every mode, so the stitching keeps functional port registers off the chain ends.
+A functional port register is one at either end of a path that ``func.sdc`` times from a clocked input or to an output, 55 on ``clk`` and 5 on ``spi_sclk``.
+The one exception is ``u_spi_slave.miso_out``, the only flop on the falling edge.
+It must lead its chain, because only there does it make a whole shift stage, so it starts chain 0 and is listed.
+The ``spi_sclk`` port skew in ``func`` is then held on the other four SPI port registers, while ``miso_out`` keeps its setup and hold checks to ``spi_miso``.
+All 55 port registers of ``clk`` are held in full.
+
+Two other kinds of path reached the ports in ``shift`` and were removed at their cause.
+``rst_n`` reached the reset pins of 5,333 flops until the case analysis held it high.
+The outputs that carry no scan data (``h_txf``, ``a_txd[3:0]``, ``a_txf``, ``b_txd[3:0]``, ``b_txf`` and ``spi_miso``) show their functional registers shifting through the chains.
+The tester does not strobe them in ``shift``, so ``shift.sdc`` cuts the paths to them, as listed under Functional paths in shift.
 
 Functional paths in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,6 +324,9 @@ Timed against the stagger, they would need several nanoseconds of hold padding e
    * - SRAM address, data and mask
      - None is written. The case analysis on ``test_mode`` holds ``A_MEN`` low through each wrapper, and the macros check these pins only when ``A_MEN`` is high.
      - the wrapper's enable ``enable & ~test_mode``, traced by the timer itself, and the assertion ``memories_off_in_test_mode`` in ``rpm_core``
+   * - outputs ``h_txf``, ``a_txd[3:0]``, ``a_txf``, ``b_txd[3:0]``, ``b_txf``, ``spi_miso``
+     - The tester compares only the sixteen scan-out pins in shift, and these carry no scan data.
+     - the scan pin map of the specification, the chain order file, which names each chain's scan-out pin, and the scan shift simulation, which strobes only those pins
 
 The flops become scan flops only in the flow, after the floorplan.
 ``shift.sdc`` collects the scan flops and the clock gates by their cells and writes each false path only where such cells exist.
@@ -362,4 +393,7 @@ The structure check passes on both without an ``[[allow]]`` entry, so the latche
 
 The full sign-off of run-09 timed the routed layout with extracted parasitics in all three modes at the slow, typical and fast corners.
 Slack, electrical limits, exceptions, the constrained paths and the SDC checks passed.
-Of the clock checks only the port skew in ``shift`` failed, as described under Stagger and tester timing.
+Of the clock checks only the port skew in ``shift`` failed, because every register of the four groups was held to one mean.
+
+The partial sign-off of run pd-02 timed the final layout with the constraints as they stand now, in all three modes at the three corners.
+Slack, the clock checks with the shift port skew, the SDC checks, the constrained paths and the exceptions passed.

@@ -20,3 +20,5 @@ run-10,2026-12-21,c1e88bb,signoff --only,0.742,0.00,-0.019,0,0,,,chains end on f
 run-11,2026-12-21,6fa9ed3,signoff --only,0.819,0.00,-0.013,0,0,,,hold margin 0.1 ns and rtl passes with test_mode low; one SRAM input 3% over its slew limit and one capture hold end 13 ps short
 run-12,2026-12-21,1f5a84d,signoff --only,0.687,0.00,0.053,0,0,813564,47439,ECO in three passes: slack and limits and routing and constrained pass; shift port skew open as a fault of the command
 run-13,2026-12-21,cda921d,signoff --only,0.687,0.00,0.053,0,0,813564,47439,drc passes (main rules and density: Activ 35.89% and GatPoly 16.00%; 965 Pad.fR markers of the kit's pads not counted; extra rules not run); slack and limits and routing pass
+pd-01,2026-12-21,6e07f44 with the shift constraints and stitching of f7c2023 and 7c7102f and offsets for groups 1 to 3 in the work tree,signoff --only,0.687,0.00,0.053,0,0,813564,47439,layout rebuilt from the stitching equals run-13's; shift port registers fall from 5336 to the 32 chain ends; shift port skew still fails on group 0's 8 ends against the mean of all clock pins
+pd-02,2026-12-21,7c7102f with the chain-end list of the commit that records this run,signoff --only,0.687,0.00,0.053,0,0,813564,47439,32 chain ends listed under timing.offset: clocks 15 of 15 with no shift port register held; slack and sdc and constrained and exceptions and structure pass

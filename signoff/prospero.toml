@@ -76,6 +76,41 @@ driver = "sg13g2_buf_4"
 name = ["u_pad_h_txd*/pad", "u_pad_h_txf/pad", "u_pad_a_txd*/pad", "u_pad_a_txf/pad", "u_pad_b_txd*/pad", "u_pad_b_txf/pad", "u_pad_spi_miso/pad"]
 reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF slow, 4.2 typical, 6.5 fast) and within its delay tables, which reach 15 pF"
 
+# In shift the four clock groups are clocked zero to three stagger steps after the scan_clk pad,
+# each at least 1 ns after the one before at both corners, so that no shift path needs hold
+# padding between groups. Their mean arrival lies between the groups, and none of them is near it.
+# The registers on the shift-mode port paths are the chain ends, from each chain's scan-in pin and
+# to its scan-out pin, named here in the chain order of the final layout. The stitching keeps
+# functional port registers off the chain ends, except the falling-edge u_spi_slave.miso_out, which
+# must lead its chain.
+[[timing.offset]]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_request_tracker.error_write_data[38]$_DFFE_PN0P_",
+        "u_core.u_b_ingress.g_buffer[0].g_byte[8].value[3]$_DFF_P_", "u_core.u_a_egress.u_reader.current_tid[6]$_DFFE_PN0P_",
+        "u_core.u_a_rx.crc[12]$_DFFE_PN1P_", "u_core.u_a_egress.u_reader.next_tid[7]$_DFFE_PN0P_",
+        "u_core.u_host_merge.arrival[4]$_DFFE_PN0P_", "u_core.u_dup_filter.alloc_dest[4]$_DFFE_PN0P_"]
+reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
+
+[[timing.offset]]
+name = ["u_core.u_request_tracker.sequence_count[6]$_DFFE_PN0P_", "u_core.u_request_tracker.idle_queue[44]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.ready_map[236]$_DFFE_PN0P_", "u_core.u_request_tracker.ready_map[196]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[45]$_DFFE_PN0P_", "u_core.u_request_tracker.queued_b[181]$_DFFE_PN0P_",
+        "u_core.u_a_egress.stored[1]$_DFF_PN0_", "u_core.u_a_egress.read_pointer[4]$_DFFE_PN0P_"]
+reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
+
+[[timing.offset]]
+name = ["u_core.u_request_tracker.free_map[172]$_DFFE_PN1P_", "u_core.u_request_tracker.queued_b[221]$_DFFE_PN0P_",
+        "u_core.u_dup_ram.read_data[43]$_DFFE_PP_", "u_core.u_request_tracker.queued_b[165]$_DFFE_PN0P_",
+        "u_core.u_dup_ram.read_data[52]$_DFFE_PP_", "u_core.u_health_monitor.interval_count[8]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.queued_a[167]$_DFFE_PN0P_", "u_core.u_replay_engine.building[308]$_DFFE_PN0P_"]
+reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
+
+[[timing.offset]]
+name = ["u_core.u_csr.counter[70]$_DFFE_PN0P_", "u_core.u_a_egress.cut_draining$_DFFE_PN0P_",
+        "u_core.quiet_count[4]$_DFFE_PN0P_", "u_core.u_csr.counter[74]$_DFFE_PN0P_",
+        "u_core.u_host_merge.refusal[127]$_DFFE_PN0P_", "u_core.tick_divider[3]$_DFF_PN0_",
+        "u_core.u_host_merge.refusal[144]$_DFFE_PN0P_", "u_core.u_host_ingress.refused_status[15]$_DFFE_PN0P_"]
+reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
