@@ -11,6 +11,12 @@ CHECK_SPEF ?=
 CHECK_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 export CHECK_DB CHECK_SPEF CHECK_RCX_RULES
 
+# the clock checks read sign-off's extraction of each corner, which make signoff writes here
+CHECK_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+CHECK_SPEF_SLOW ?= $(CHECK_SPEF_DIR)/slow_1p08V_125C.spef
+CHECK_SPEF_FAST ?= $(CHECK_SPEF_DIR)/fast_1p32V_m40C.spef
+export CHECK_SPEF_SLOW CHECK_SPEF_FAST
+
 .PHONY: checks checks-selftest checks-selftest-layout clock-tree stagger hold-share clock-tree-bad stagger-bad hold-share-bad xcheck xcheck-bad \
   scan-sim scan-sim-bad ir-shift ir-shift-bad ir-func
 

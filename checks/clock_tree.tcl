@@ -1,102 +1,33 @@
-# insertion delay and skew of the core clock at every clock pin, SRAMs included
-
 set insertion_limit 3.5
 set skew_limit 0.6
-set corners {slow fast}
+source checks/corner_session.tcl
 
-# Each corner is timed in a session of its own, with only its own libraries loaded, because
-# arrivals read in a session with both corners mix them. This session then starts one per corner.
+# verdict over both corners
 if {![info exists ::env(CHECK_CORNER)]} {
   set failed 0
   set summary {}
-  foreach corner $corners {
-    set ::env(CHECK_CORNER) $corner
-    set status [catch {exec [info nameofexecutable] -threads 4 -no_init -no_splash -exit [info script] 2>@1} output]
-    set figures {}
-    set reason "the $corner corner gave no figures"
-    foreach line [split $output "\n"] {
-      if {[regexp {^(clock tree|  )} $line]} {
-        puts $line
-      }
-      if {[regexp {^FIGURE ([a-z]+) (\S+) (\S+) (\S+)$} $line - name latest skew pins]} {
-        set figures [list $latest $skew $pins]
-      }
-      if {[regexp {^ERROR (.*)$} $line - message]} {
-        set reason "$corner corner: $message"
-      }
-    }
-    if {$status != 0 || [llength $figures] != 3} {
-      puts "FAIL clock tree: $reason"
-      exit 1
-    }
-    lassign $figures latest skew pins
-    if {$latest > $insertion_limit || $skew > $skew_limit} {
+  dict for {corner figures} [corner_figures [info script] "clock tree" 4] {
+    lassign $figures insertion skew
+    if {$insertion > $insertion_limit || $skew > $skew_limit} {
       set failed 1
     }
-    lappend summary [format "%s insertion %.3f ns, skew %.3f ns" $corner $latest $skew]
+    lappend summary [format "%s insertion %.3f ns, skew %.3f ns" $corner $insertion $skew]
   }
   set verdict [expr {$failed ? "FAIL" : "PASS"}]
   puts "$verdict clock tree: [join $summary {; }] (limits $insertion_limit ns and $skew_limit ns)"
   exit $failed
 }
 
-proc give_up {message} {
-  puts "ERROR $message"
-  exit 1
-}
+set corner [open_corner "clock tree" constraints/func.sdc]
 
-# one corner
-set corner $::env(CHECK_CORNER)
-set database $::env(CHECK_DB)
-if {![file exists $database]} {
-  give_up "no database $database"
+# Insertion counts from the pad pin of the clk pad cell, where the board's edge is defined. The
+# input cell and the tree lie behind it, and the board driver's delay into the pad does not count.
+set pad_pin [get_pins u_pad_clk/pad]
+set pad_late [get_property $pad_pin arrival_max_rise]
+set pad_early [get_property $pad_pin arrival_min_rise]
+if {![string is double -strict $pad_late] || ![string is double -strict $pad_early]} {
+  give_up "no clock arrival at u_pad_clk/pad"
 }
-set suffix [expr {$corner eq "slow" ? "SLOW" : "FAST"}]
-read_liberty $::env(LIB_STDCELL_$suffix)
-read_liberty $::env(LIB_IO_$suffix)
-foreach lib $::env(LIB_SRAM_$suffix) {
-  read_liberty $lib
-}
-read_db $database
-if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
-  source $::env(CHECK_CASE)
-}
-
-# no tree means a group selector still drives its sinks directly
-for {set group 0} {$group < 4} {incr group} {
-  set selector [get_pins -quiet u_core.u_clock_groups.u_mux$group.u_mux/X]
-  if {[llength $selector] != 1} {
-    give_up "no group clock selector u_mux$group in $database"
-  }
-  set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $selector] -filter "direction == input"]]
-  if {$loads > 16} {
-    give_up "no clock tree in $database: the selector of group $group drives $loads pins"
-  }
-}
-
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $::env(RC_SETUP)
-
-# parasitics: a given SPEF, else extracted wires once the database is routed, else estimates
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
-  }
-}
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "from $::env(CHECK_SPEF)"
-} elseif {$routed > 0} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $::env(CHECK_RCX_RULES)
-  set parasitics "extracted from $routed routed nets"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from the placement"
-}
-puts "clock tree $corner: parasitics $parasitics"
 
 # every register and SRAM clock pin that the core clock reaches
 set clock [get_clocks clk]
@@ -138,13 +69,26 @@ set by_late [lsort -real -decreasing -index 2 $pins]
 set by_early [lsort -real -increasing -index 1 $pins]
 set latest [lindex $by_late 0 2]
 set earliest [lindex $by_early 0 1]
+set insertion [expr {$latest - $pad_late}]
 set skew [expr {$latest - $earliest - $common}]
-puts [format "clock tree %s: %d clock pins (%d SRAM), arrivals %.3f to %.3f ns, skew %.3f ns less %.3f ns shared up to %s at %.3f ns" \
-  $corner [llength $pins] $sram_pins $earliest $latest $skew $common [get_full_name $shared] [get_property $shared arrival_max_rise]]
+puts [format "clock tree %s: %d clock pins (%d SRAM), insertion %.3f to %.3f ns from the pad pin, skew %.3f ns less %.3f ns shared up to %s" \
+  $corner [llength $pins] $sram_pins [expr {$earliest - $pad_early}] $insertion $skew $common [get_full_name $shared]]
+puts [format "clock tree %s: the board driver reaches the pad pin at %.3f ns, which is left out" $corner $pad_late]
 foreach entry [lrange $by_late 0 4] {
-  puts [format "  latest   %.3f ns  %s" [lindex $entry 2] [lindex $entry 0]]
+  puts [format "  latest   %.3f ns  %s" [expr {[lindex $entry 2] - $pad_late}] [lindex $entry 0]]
 }
 foreach entry [lrange $by_early 0 4] {
-  puts [format "  earliest %.3f ns  %s" [lindex $entry 1] [lindex $entry 0]]
+  puts [format "  earliest %.3f ns  %s" [expr {[lindex $entry 1] - $pad_early}] [lindex $entry 0]]
 }
-puts [format "FIGURE %s %.4f %.4f %d" $corner $latest $skew [llength $pins]]
+
+# Sign-off records the clock arrival as the mean of the early and late arrival over every clock
+# pin, counted from the port with the board driver. The same figure is given here, so that the two
+# can be compared on one definition.
+set sum 0.0
+foreach entry $pins {
+  set sum [expr {$sum + ([lindex $entry 1] + [lindex $entry 2]) / 2.0}]
+}
+set mean_arrival [expr {$sum / [llength $pins]}]
+puts [format "clock tree %s: mean arrival %.3f ns from the clk port over every clock pin" $corner $mean_arrival]
+
+puts [format "FIGURE %s %.4f %.4f %d %.4f" $corner $insertion $skew [llength $pins] $mean_arrival]

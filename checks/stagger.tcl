@@ -1,32 +1,11 @@
-# clock windows of the four shift groups and their separation
-
 set separation_limit 1.0
-set corners {slow fast}
+source checks/corner_session.tcl
 
-# one session a corner, as in the clock tree check
+# verdict over both corners
 if {![info exists ::env(CHECK_CORNER)]} {
   set failed 0
   set summary {}
-  foreach corner $corners {
-    set ::env(CHECK_CORNER) $corner
-    set status [catch {exec [info nameofexecutable] -threads 4 -no_init -no_splash -exit [info script] 2>@1} output]
-    set figures {}
-    set reason "the $corner corner gave no figures"
-    foreach line [split $output "\n"] {
-      if {[regexp {^(stagger|  )} $line]} {
-        puts $line
-      }
-      if {[regexp {^FIGURE ([a-z]+) (\S+) (\S+) (\S+)$} $line - name first second third]} {
-        set figures [list $first $second $third]
-      }
-      if {[regexp {^ERROR (.*)$} $line - message]} {
-        set reason "$corner corner: $message"
-      }
-    }
-    if {$status != 0 || [llength $figures] != 3} {
-      puts "FAIL stagger: $reason"
-      exit 1
-    }
+  dict for {corner figures} [corner_figures [info script] stagger 3] {
     foreach separation $figures {
       if {$separation < $separation_limit} {
         set failed 1
@@ -39,62 +18,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
   exit $failed
 }
 
-proc give_up {message} {
-  puts "ERROR $message"
-  exit 1
-}
-
-# one corner
-set corner $::env(CHECK_CORNER)
-set database $::env(CHECK_DB)
-if {![file exists $database]} {
-  give_up "no database $database"
-}
-set suffix [expr {$corner eq "slow" ? "SLOW" : "FAST"}]
-read_liberty $::env(LIB_STDCELL_$suffix)
-read_liberty $::env(LIB_IO_$suffix)
-foreach lib $::env(LIB_SRAM_$suffix) {
-  read_liberty $lib
-}
-read_db $database
-if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
-  source $::env(CHECK_CASE)
-}
-
-for {set group 0} {$group < 4} {incr group} {
-  set selector [get_pins -quiet u_core.u_clock_groups.u_mux$group.u_mux/X]
-  if {[llength $selector] != 1} {
-    give_up "no group clock selector u_mux$group in $database"
-  }
-  set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $selector] -filter "direction == input"]]
-  if {$loads > 16} {
-    give_up "no clock tree in $database: the selector of group $group drives $loads pins"
-  }
-}
-
-set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-source $::env(RC_SETUP)
-
-# parasitics: a given SPEF, else extracted wires once the database is routed, else estimates
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
-  }
-}
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "from $::env(CHECK_SPEF)"
-} elseif {$routed > 0} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $::env(CHECK_RCX_RULES)
-  set parasitics "extracted from $routed routed nets"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from the placement"
-}
-puts "stagger $corner: parasitics $parasitics"
+set corner [open_corner stagger constraints/shift.sdc]
 
 # group members: register and SRAM clock pins behind each selector, through buffers and gates
 foreach pin [all_registers -clock_pins] {

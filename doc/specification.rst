@@ -987,7 +987,9 @@ Each crossing is bounded by one core period (7.5 ns) in the functional constrain
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-Insertion delay from the ``clk`` pad must be at most 3.5 ns, and skew at most 0.6 ns.
+Insertion delay must be at most 3.5 ns, and skew at most 0.6 ns.
+Insertion counts from the pad pin of the ``clk`` pad cell ``u_pad_clk``, where the board's clock edge is defined and where the port budgets are timed.
+The pad cell and the whole tree lie behind that pin, and the delay of the board's driver into the pad does not count.
 Skew counts all clock pins, the SRAMs included.
 The budget at the slow corner is built up as follows.
 
@@ -1007,6 +1009,7 @@ The pad's core-side pin lies at about (365 um, 320 um) from the die origin and t
 It is buffered on Metal4 and Metal5 at double width and spacing.
 A budget of 1.0 ns allows 0.57 ns per mm for that wire.
 The total leaves 0.6 ns of the 3.5 ns limit for the first tree to use, and the clock tree run gives the real figure.
+On sign-off's parasitics of the final layout the latest clock pin is 2.118 ns behind the pad pin at the slow corner and 0.922 ns at the fast one, with 0.459 ns and 0.190 ns of skew (run pd-03).
 
 Staggered shift
 ~~~~~~~~~~~~~~~

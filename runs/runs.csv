@@ -22,3 +22,4 @@ run-12,2026-12-21,1f5a84d,signoff --only,0.687,0.00,0.053,0,0,813564,47439,ECO i
 run-13,2026-12-21,cda921d,signoff --only,0.687,0.00,0.053,0,0,813564,47439,drc passes (main rules and density: Activ 35.89% and GatPoly 16.00%; 965 Pad.fR markers of the kit's pads not counted; extra rules not run); slack and limits and routing pass
 pd-01,2026-12-21,6e07f44 with the shift constraints and stitching of f7c2023 and 7c7102f and offsets for groups 1 to 3 in the work tree,signoff --only,0.687,0.00,0.053,0,0,813564,47439,layout rebuilt from the stitching equals run-13's; shift port registers fall from 5336 to the 32 chain ends; shift port skew still fails on group 0's 8 ends against the mean of all clock pins
 pd-02,2026-12-21,7c7102f with the chain-end list of the commit that records this run,signoff --only,0.687,0.00,0.053,0,0,813564,47439,32 chain ends listed under timing.offset: clocks 15 of 15 with no shift port register held; slack and sdc and constrained and exceptions and structure pass
+pd-03,2026-12-21,d95c72c with the clock check edits of the commit that records this run,checks,0.687,0.00,0.053,0,0,813564,47439,clock tree on sign-off's parasitics of pd-02 from the clk pad pin: 2.118 ns slow and 0.922 ns fast with skew 0.459 and 0.190 ns; own extraction had put 1.62 pF of pin shapes on the pad net (4.227 ns); mean arrival 2.171 and 0.940 ns against sign-off's 2.172 and 0.940
