@@ -41,7 +41,7 @@ The phase-0 edge is the edge at which the board launches a byte and ``sync``, as
    * - ``spi_miso``
      - changes after a falling edge of ``spi_sclk``, valid 40 ns before the next rising edge, held to the rising edge
    * - ``test_mode``
-     - static in operation (low) and in test (high)
+     - static in operation (low) and in test (high), changed only while ``clk`` and ``scan_clk`` are low, and left through a core reset (see Test mode)
    * - ``scan_clk``, ``scan_en``
      - see Test mode
 
@@ -393,3 +393,12 @@ capture clocking                       all groups on the same edge
 A change of ``scan_en`` adds or removes no clock edge in any group.
 Outputs that are not scan-outs are driven by their functional registers and carry no meaning in test mode.
 Chain lengths and order are given with the final netlist.
+
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+Every flop holds scan data when ``test_mode`` falls, so test mode is left through a core reset.
+``rst_n`` must be low for at least one core cycle with ``test_mode`` low, either held low across the fall of ``test_mode`` or pulsed low after it.
+Until ``rst_n`` rises, the pins carry no meaning, and the transmit pins can change at any edge.
+From the rise of ``rst_n`` on, the pins behave as after any core reset (see Core reset alone), with the route tables cleared and every register at its reset value.
+The reasons are given in the Prospero-RPM specification, section Test mode and scan.

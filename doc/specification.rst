@@ -948,6 +948,19 @@ The testbench assertion ``memories_off_in_test_mode`` in ``rpm_core`` checks tha
 In ``func`` the reverse holds, and the scan data pins of the scan flops carry a false path, because ``scan_en`` is held low and no scan flop captures its scan data.
 The proof behind each exception is given in the document Timing constraints.
 
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+Test mode is left through a core reset, because after shift or capture every flop holds scan data.
+``test_mode`` changes only while ``clk`` and ``scan_clk`` are both low, so that no group clock gets a short pulse at the clock multiplexer.
+``rst_n`` must then be low for at least one core cycle with ``test_mode`` low.
+It may already be low when ``test_mode`` falls, or it may be pulsed low afterwards.
+
+From the rise of ``test_mode`` until ``rst_n`` rises again, the pins carry no meaning.
+In the core cycles between the fall of ``test_mode`` and the fall of ``rst_n``, the functional registers start from scan data, and the transmit pins can change at any edge.
+After ``rst_n`` rises, the release goes through the steps of a core reset, so the sweep clears the route tables with the other memories, and the part is ready 16,642 cycles later.
+The registers and route tables must then be written again.
+
 
 Clocking
 --------
