@@ -969,13 +969,19 @@ def run_resets():
     run.spi_read(20, m.REG_OWN_ID)
     run.check()
 
-    # test mode in capture with rst_n high: the memories keep their contents
+    # test mode in capture with rst_n high, left through a core reset one cycle after test_mode falls: the
+    # sweep clears the route tables, and the first read after ready is answered with no route
     run.begin("capture", 2)
     run.test_mode(10, 1, 200)
-    slot = run.spi_read(200, m.REG_ROUTE_ACTIVE + 0x11)
-    slot = run.spi_read(slot, m.REG_ROUTE_ACTIVE + 0x12)
-    run.read(slot, 0x11, 0x1700)
-    run.check()
+    run.system.at(run.base + 10, lambda system: system.core_reset(0))
+    release = 10 + 200 * 25 // 30 + 6
+    run.system.at(run.base + release, lambda system: system.core_reset(0))
+    slot = run.spi_read(release + 100, m.REG_STATUS, mask=0x03FF, comment="sweep done, ports closed")
+    slot = run.spi_read(slot, m.REG_ROUTE_ACTIVE + 0x11, comment="route table cleared")
+    ready = release + (m.SWEEP_CYCLES + m.QUIET_CYCLES) // m.SLOT_CYCLES + 20
+    run.read(ready, 0x11, 0x1700, "read after ready, answered with no route")
+    run.check(settle=ready + 100)
+    setup(run, routes, [(m.REG_CONTROL, 0x10)], number=7)
 
     # test mode entered while both planes send: scan-out pins read 0 (or the chains) whatever the transmit
     # registers hold, and the core is reset before it leaves test mode

@@ -1072,9 +1072,11 @@ module prospero_tb;
   endtask
 
   // test mode: 1 captures with rst_n high, 2 shifts and captures with rst_n low, 3 shifts with rst_n high and
-  // then resets the core. Scan-out pins are checked in 2 and 3. They read 0 while rst_n holds every chain in
-  // reset, and in 3 each one reads 0 throughout (the RTL ties its scan-out buffer low) or repeats its scan-in
-  // after as many clocks as its chain has flops (a stitched netlist).
+  // resets the core before test_mode falls. Scan-out pins are checked in 2 and 3. They read 0 while rst_n holds
+  // every chain in reset, and in 3 each one reads 0 throughout (the RTL ties its scan-out buffer low) or repeats
+  // its scan-in after as many clocks as its chain has flops (a stitched netlist). Every mode leaves test mode
+  // through a core reset, 1 with rst_n falling one core cycle after test_mode, and the pins are judged again
+  // only after rst_n has risen.
 
   function automatic bit scan_in_bit(int chain);
     return chain < 8 ? h_rxd[chain] : chain < 12 ? a_rxd[chain - 4] : b_rxd[chain - 8];
@@ -1156,16 +1158,27 @@ module prospero_tb;
     h_rxd = 8'h00;
     a_rxd = 8'h00;
     b_rxd = 8'h00;
-    if (mode != 1) begin
-      repeat (4) @(posedge clk);
+
+    // first functional cycle on scan data, with the port monitors off
+    if (mode == 1) begin
+      monitor_enable = 1'b0;
+      @(posedge clk);
       #(period_ns / 4.0);
-      rst_n = 1'b1;
-      core_open_cycle = cycle + RESET_TO_READY_CYCLES;
-      own_id = 8'h00;
-      request_timeout = 40;
-      plane_failed_by_command[PLANE_A] = 1'b0;
-      plane_failed_by_command[PLANE_B] = 1'b0;
+      rst_n = 1'b0;
+      foreach (collecting[port]) begin
+        collecting[port] = 1'b0;
+      end
+      monitor_enable = 1'b1;
     end
+
+    repeat (4) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    core_open_cycle = cycle + RESET_TO_READY_CYCLES;
+    own_id = 8'h00;
+    request_timeout = 40;
+    plane_failed_by_command[PLANE_A] = 1'b0;
+    plane_failed_by_command[PLANE_B] = 1'b0;
     @(posedge clk);
     board_enable = 1'b1;
     pin_check_from = cycle + 200;
