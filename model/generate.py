@@ -410,6 +410,20 @@ def run_duplicates():
     run.check()
     counters(run, 0, {m.COUNT_REFUSED: 4, m.COUNT_TIMEOUTS: 64}, clear=False)
     run.check()
+
+    # a failover of plane B sends each of 14 unanswered requests once on plane A, in their order, also when
+    # plane A answers only after the whole set has gone out
+    run.begin("replay", 6)
+    run.path(0, m.PLANE_B, 0x52, "dead")
+    run.path(0, m.PLANE_A, 0x52, latency=240)
+    for index in range(14):
+        run.read(10, 0x52, 0x0600 + index)
+    slot = run.spi_write(80, m.REG_CONTROL, 0x18, "fail plane B")
+    run.check(settle=slot + 700)
+    slot = run.spi_write(0, m.REG_CONTROL, 0x10, "restore plane B")
+    run.path(slot, m.PLANE_B, 0x52, latency=16)
+    run.path(slot, m.PLANE_A, 0x52, latency=8)
+    run.check()
     return run
 
 
@@ -723,6 +737,17 @@ def run_health():
     run.check()
     counters(run, 0, {m.COUNT_REFUSED: 0, m.COUNT_REMOTE_DROPPED: 0}, clear=False)
     run.check()
+
+    # a sweep that waits at a due probe for longer than PROBE_INTERVAL goes on once the probe has left,
+    # and the sweeps after it probe plane A again
+    run.begin("resume", 6)
+    slot = run.spi_write(0, m.REG_PROBE_OVERDUE, 255)
+    run.spi_write(slot, m.REG_CONTROL, 0x11, "probes on")
+    for index in range(48):
+        run.write(300, 0x14, 0x0A00 + index % 4)
+    run.probes(m.PLANE_A, 1250, 1950, 2, 40)
+    run.probes(m.PLANE_B, 1250, 1950, 2, 40)
+    run.check()
     return run
 
 
@@ -826,6 +851,20 @@ def run_errors():
     run.read(10, 0x13, 0x0B02, "read right behind it")
     run.check()
     counters(run, 0, {m.COUNT_FRAMING: 1})
+    run.check()
+
+    # refusals while the host transmitter is full: both planes send 16-byte remote writes back to back, so
+    # that a long packet waits behind the one being sent, and refused reads arrive one every 8 slots
+    run.begin("refusals", 8)
+    for index in range(7):
+        for plane, source in ((m.PLANE_A, 0x92), (m.PLANE_B, 0x93)):
+            tid = 0x20 + 2 * index + plane
+            wire = m.with_crc(m.packet(m.WRITE_RESPONSE, HOST_ID, source, tid, 0x0A00 + tid, bytes(range(8))))
+            run.inject(10, plane, wire, "remote write from %02x" % source)
+    for index in range(12):
+        run.read(45, 0x60, 0x0A80 + index, "read with no route")
+    run.check()
+    counters(run, 0, {m.COUNT_REFUSED: 12, m.COUNT_REMOTE_DROPPED: 0})
     run.check()
     return run
 
