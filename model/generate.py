@@ -986,6 +986,14 @@ def run_registers():
     slot = run.spi_read(0, m.REG_STATUS, expect=0x00C0, mask=0x00C0)
     slot = run.spi_read(slot, m.REG_COUNTER + m.COUNT_SYNC, expect=1, at_least=True)
     run.check()
+
+    # a 16-byte read is the last host packet for a while: the last word of its slot takes the 16-byte
+    # response from plane A, which reaches the host as the plane sent it
+    run.begin("payload", 8)
+    run.path(0, m.PLANE_A, 0x11, latency=40)
+    tid = run.next_tid()
+    run.host(10, m.packet(m.READ, 0x11, HOST_ID, tid, 0x1610, bytes(8)), "read with eight payload bytes")
+    run.check()
     return run
 
 
