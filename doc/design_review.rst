@@ -5,6 +5,7 @@ The architecture was reviewed against the requirements before design work began,
 Each row gives a fault that was shown with a concrete case, its severity, the fix now in the Prospero-RPM specification or the reason for none, and the test or run that covers it.
 Rows R1 to R12 come from the first review of the architecture, and rows S1 to S6 from a second reading of the fixed architecture, in which nothing was run.
 Rows M1 to M9 and P1 to P4 are the counterexamples of the message model and the pipeline model (document Protocol models), and rows D1 to D8 come from the decisions taken after them and from the later model runs.
+Rows G1 and on come from holding the RTL against the specification where mutants survived the testbench.
 
 Testbench runs are named as in the testbench, with the scenario in parentheses, and a model fault by the value of the model's ``FAULT`` constant.
 
@@ -212,3 +213,8 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - serious
      - The replay takes the failed plane out of the destination's current and pending sets, so W2 starts a new set and waits. A restore takes effect only once the replay is done.
      - message model fault 14 (with a plane restore)
+   * - G1
+     - Refused reads arrived one every 8 slots while both planes kept the host transmitter busy with 16-byte remote writes. The transmitter had already chosen the packet after the one it was sending, so the first refusal left at the second packet boundary after its verdict and three refusals waited at once. The specification said that a waiting refusal leaves at the next boundary.
+     - minor
+     - None in the RTL, because choosing ahead is what lets the first word of a packet be read in time. The specification now says that a refusal is taken when the next packet is chosen, so it can wait behind the packet being sent and the one already chosen, and that at most three wait. The queue keeps four entries, and the fourth is never filled.
+     - errors run (refusals), with the testbench's check that every packet chosen after a refusal's verdict is a refusal until its answer

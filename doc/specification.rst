@@ -702,9 +702,10 @@ Remote requests are kept apart, in a queue of 16 TIDs in flops beside the ready 
 A rotating pointer alone could not keep that order, because the allocator hands out TIDs across a wrap.
 A remote request that finds the queue full, or no TID free, is dropped and counted in counter 0x1D.
 Refusals are sent from a refusal queue of four entries in flops.
-A refused packet and its error response are both at least 8 bytes long, so the refusal queue cannot overflow while it has priority.
-
-At each packet boundary the host transmitter sends a refusal if one waits, and otherwise alternates between the ready map and the head of the remote queue when both have a packet.
+The host transmitter chooses each packet while the one before it is sent, so that the packet's first word has been read when its slot comes.
+When it chooses, it takes a refusal if one waits, and otherwise alternates between the ready map and the head of the remote queue when both have a packet.
+A refusal can therefore wait behind the packet being sent and the one already chosen.
+Refused packets and their error responses are at least 8 bytes long, so at most three refusals wait at once and the queue cannot overflow.
 The order of responses to the host is therefore free.
 Remote requests reach the host in the order in which their last bytes arrived at the part, so the requests of one remote source keep their order when they travel through one plane.
 The testbench compares the packets to the host as sets, apart from that order.
