@@ -664,6 +664,58 @@ module prospero_tb;
     end
     expect_host_match(item);
     workload_host_tx(item);
+    refusal_order(item);
+  endtask
+
+  // a refusal waits behind the packet being sent and the one already chosen, but it is chosen at the first
+  // boundary after its verdict, so every later packet up to its answer is a refusal too
+
+  longint host_start_slot[$];
+  bit host_start_refusal[$];
+
+  function automatic bit is_refusal_answer(packet item);
+    return item.bytes.size() == 8 && item.bytes[0] == 8'hD0 && item.bytes[4] == 8'h00
+           && (item.bytes[5] == 8'h02 || item.bytes[5] == 8'h03);
+  endfunction
+
+  task automatic refusal_order(packet item);
+    longint verdict;
+    int passed;
+    bit refusal;
+    refusal = is_refusal_answer(item);
+    host_start_slot.push_back(item.first_slot);
+    host_start_refusal.push_back(refusal);
+    while (host_start_slot.size() > 0 && item.first_slot - host_start_slot[0] > 400) begin
+      void'(host_start_slot.pop_front());
+      void'(host_start_refusal.pop_front());
+    end
+    if (!refusal) begin
+      return;
+    end
+
+    verdict = -1;
+    for (int i = host_sent.size() - 1; i >= 0 && verdict < 0; i--) begin
+      if (host_sent[i].last_slot < item.first_slot && host_sent[i].bytes.size() >= 4 && host_sent[i].bytes[1] == item.bytes[2]
+          && host_sent[i].bytes[2] == item.bytes[1] && host_sent[i].bytes[3] == item.bytes[3]) begin
+        verdict = host_sent[i].last_slot;
+      end
+    end
+    if (verdict < 0 || (reset_cycle >= 0 && reset_cycle >= verdict * 4 - 8)) begin
+      return;
+    end
+
+    // the first packet that starts after the verdict may have been chosen before it
+    passed = 0;
+    for (int i = 0; i < host_start_slot.size() - 1; i++) begin
+      if (host_start_slot[i] > verdict + 2) begin
+        passed++;
+        if (passed > 1 && !host_start_refusal[i]) begin
+          fail($sformatf("refusal %s answered after packet %0d from the end of its request, which was not a refusal",
+                         text(item.bytes), passed));
+          return;
+        end
+      end
+    end
   endtask
 
   task automatic match_response(packet item);
