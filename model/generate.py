@@ -748,6 +748,26 @@ def run_health():
     run.probes(m.PLANE_A, 1250, 1950, 2, 40)
     run.probes(m.PLANE_B, 1250, 1950, 2, 40)
     run.check()
+
+    # 63 reads live to 0x40 on a dead path leave one bit of its window idle. Once probes are on, plane B's
+    # probe to 0x10 takes the next TID, whose low bits are that bit, and the 64th read to 0x40 reads the
+    # window in the slot after the probe's read: it is accepted, because only 63 are live to 0x40
+    run.begin("lastbit", 7)
+    slot = run.spi_write(0, m.REG_REQUEST_TIMEOUT, 12)
+    slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 0)
+    slot = run.spi_write(slot, m.REG_CONTROL, 0x10, "probes off")
+    run.path(0, m.PLANE_A, 0x40, "dead")
+    for index in range(63):
+        run.read(slot, 0x40, 0x0B00 + index)
+    slot = run.spi_write(slot + 63 * 8 + 20, m.REG_CONTROL, 0x11, "probes on")
+    # two slots after the frame the window read lands one slot after the probe's; a change of the
+    # sweep's or the allocator's timing moves that slot, and the read is then no longer adjacent
+    run.read(slot + 2, 0x40, 0x0B40, "the 64th read to 0x40")
+    run.check()
+    slot = run.spi_write(0, m.REG_REQUEST_TIMEOUT, 40)
+    slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 3)
+    run.path(slot, m.PLANE_A, 0x40, latency=8)
+    run.check()
     return run
 
 
