@@ -271,6 +271,7 @@ module prospero_tb;
       workload_drive(port, drive_bytes[port].size() > 0);
       if (drive_bytes[port].size() > 0) begin
         value = drive_bytes[port].pop_front();
+        rx_in_slot[int'(slot + 1)] = 1'b1;
         first = drive_first[port].pop_front();
         if (drive_bytes[port].size() == 0 && driving[port] != null) begin
           driving[port].last_slot = slot + 1;
@@ -496,6 +497,7 @@ module prospero_tb;
       for (int port = HOST; port <= PLANE_B; port++) begin
         monitor_port(port, frames[port], values[port]);
       end
+      held_slot_end();
       host_busy_slots += tx_busy[HOST];
       host_busy_history[int'(slot)] = host_busy_slots;
       workload_slot();
@@ -524,6 +526,9 @@ module prospero_tb;
       receive_total[port] = (data & 8'h0F) <= 8 ? 8 + (data & 8'h0F) : 16;
     end
     tx_busy[port] = collecting[port];
+    if (collecting[port]) begin
+      tx_in_slot[int'(slot)] = 1'b1;
+    end
     if (collecting[port]) begin
       // a fixed array, because pushing to a queue in an array of queues kept one element in this simulator
       collected[port][collected_count[port]] = data;
@@ -597,6 +602,44 @@ module prospero_tb;
       end
       tx_last[port] = now[port];
     end
+  end
+
+  // After a strobe held for one cycle the part keeps its old slots, whose phase-0 edge is the board's phase-3
+  // edge, until a board slot has passed in which no port direction carried a byte. A transmit byte spans the
+  // last cycle of the board slot before the one in which the monitor sees it, so a slot is idle only when the
+  // next one shows no transmit byte either.
+
+  bit held_slots = 1'b0;
+  longint held_from = 0;
+  bit rx_in_slot[int];
+  bit tx_in_slot[int];
+  logic [26:0] held_pins_before;
+  bit held_pins_known = 1'b0;
+
+  task automatic held_start();
+    held_slots = 1'b1;
+    held_from = slot;
+  endtask
+
+  task automatic held_slot_end();
+    int ended;
+    ended = int'(slot) - 1;
+    if (held_slots && ended > held_from && !rx_in_slot.exists(ended) && !tx_in_slot.exists(ended)
+        && !tx_in_slot.exists(int'(slot))) begin
+      held_slots = 1'b0;
+    end
+    rx_in_slot.delete(int'(slot) - 16);
+    tx_in_slot.delete(int'(slot) - 16);
+  endtask
+
+  always @(negedge clk) begin
+    logic [26:0] pins;
+    pins = {h_txf, h_txd, a_txf, a_txd, b_txf, b_txd};
+    if (held_slots && rst_n && !test_mode && held_pins_known && pins != held_pins_before && phase != 2'd3) begin
+      fail($sformatf("transmit pins moved to new slots at a board phase-%0d edge before an idle slot", phase));
+    end
+    held_pins_before = pins;
+    held_pins_known = 1'b1;
   end
 
   // scoreboard of host requests and their responses
@@ -1469,6 +1512,9 @@ module prospero_tb;
               end
               @(posedge clk);
               @(posedge clk);
+            end
+            if (argument == 1) begin
+              held_start();
             end
           end else begin
             sync_drop = vectors[at + 2];
