@@ -1014,6 +1014,16 @@ def run_registers():
     tid = run.next_tid()
     run.host(10, m.packet(m.READ, 0x11, HOST_ID, tid, 0x1610, bytes(8)), "read with eight payload bytes")
     run.check()
+
+    # the strobe one cycle late while plane A sends a write, and a second write launched 9 to 16 slots after
+    # the first: where no slot in between was idle on every port, the second write leaves on the old slots
+    run.begin("held", 9)
+    for trial in range(8):
+        start = 20 + 60 * trial
+        run.host(start, m.packet(m.WRITE, 0x11, HOST_ID, run.next_tid(), 0x1620 + trial), "plain write")
+        run.sync(start + 4, 1, 1, "strobe and board launch one cycle later")
+        run.host(start + 9 + trial, m.packet(m.WRITE, 0x11, HOST_ID, run.next_tid(), 0x1630 + trial), "plain write behind it")
+    run.check()
     return run
 
 
