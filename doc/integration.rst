@@ -131,6 +131,7 @@ The input and strobe times above lie outside that spread at both corners.
 ``scan_en`` can change in any period, because each group's clock switch changes over only while its clock is low.
 The scan pin map is given in the Prospero-RPM specification, section Test mode and scan, and the chain lengths and order with the final netlist.
 The SRAMs are not covered by scan and have no BIST access at the pins.
+A test that goes on in functional mode leaves test mode through a core reset, as the Prospero-RPM specification, section Test mode and scan, requires, and then configures the part again.
 
 
 Hand-off views
