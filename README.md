@@ -38,8 +38,8 @@ slow, typical and fast corners, decks included); run-10 to run-13 are partial ru
 | Size | about 32,000 cells planned, 64,000 ceiling | 40,323 cells with `N_REPLAY_DESC` = 16 | size-01 (41b1c73) |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.085, **missed** | bench workload (95f85ff) |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | bench workload (95f85ff) |
-| Line and branch coverage | >= 90% | 98.4% lines, 97.2% branches | sign-off coverage (3d27732) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, **missed**; 14 of 20 in control | sign-off mutants (3d27732) |
+| Line and branch coverage | >= 90% | 98.4% lines, 97.2% branches | sign-off coverage (dbeb8ac) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, **missed**; 14 of 20 in control | sign-off mutants (dbeb8ac) |
 | LVS | clean | 25 of 25 items passed | run-09 (8f4c3c3) |
 | DRC | no marker | the kit's main rules pass with density (965 bond-pad markers inside the kit's pad cells are noted by the command, not counted); the extra rules were not run | run-13 (cda921d) |
 | Routing, antennas | no violation | 0 router violations, antennas pass | run-09 (8f4c3c3) |
@@ -51,7 +51,7 @@ slow, typical and fast corners, decks included); run-10 to run-13 are partial ru
   confirmed by partial runs only.
 - The rate figure misses by 0.085 cycles per byte: plane B idles 29 slots while the first replay set
   is found after a failover, and 30 slots while its queue head waits for the last replayed answers.
-- Six mutants of the overall draw survive, two more than its bar allows, while the control draw
+- Five mutants of the overall draw survive, one more than its bar allows, while the control draw
   meets its bar; `signoff/pending` gives the test tried for each survivor and why it cannot reach it.
 - The gate-level resets run passes on the synthesized and on a routed netlist in a partial sign-off,
   now that the bench leaves test mode through a core reset as the specification requires; the next
