@@ -528,8 +528,6 @@ module prospero_tb;
     tx_busy[port] = collecting[port];
     if (collecting[port]) begin
       tx_in_slot[int'(slot)] = 1'b1;
-    end
-    if (collecting[port]) begin
       // a fixed array, because pushing to a queue in an array of queues kept one element in this simulator
       collected[port][collected_count[port]] = data;
       collected_count[port]++;
