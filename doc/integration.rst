@@ -152,6 +152,7 @@ Test procedure
 On the tester the part is a scan test object of 7,061 scan flops in 16 chains.
 With ``test_mode`` high the SRAMs are disabled, the synchronizers are bypassed, ``rst_n`` drives every flop's reset directly, and ``scan_clk`` clocks all four groups and the SPI shift logic.
 The SRAMs are not covered by scan and have no BIST access at the pins.
+A test that goes on in functional mode leaves test mode through a core reset, as the Prospero-RPM specification, section Test mode and scan, requires, and then configures the part again.
 
 A test runs as follows.
 

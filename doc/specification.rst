@@ -704,9 +704,10 @@ Remote requests are kept apart, in a queue of 16 TIDs in flops beside the ready 
 A rotating pointer alone could not keep that order, because the allocator hands out TIDs across a wrap.
 A remote request that finds the queue full, or no TID free, is dropped and counted in counter 0x1D.
 Refusals are sent from a refusal queue of four entries in flops.
-A refused packet and its error response are both at least 8 bytes long, so the refusal queue cannot overflow while it has priority.
-
-At each packet boundary the host transmitter sends a refusal if one waits, and otherwise alternates between the ready map and the head of the remote queue when both have a packet.
+The host transmitter chooses each packet while the one before it is sent, so that the packet's first word has been read when its slot comes.
+When it chooses, it takes a refusal if one waits, and otherwise alternates between the ready map and the head of the remote queue when both have a packet.
+A refusal can therefore wait behind the packet being sent and the one already chosen.
+Refused packets and their error responses are at least 8 bytes long, so at most three refusals wait at once and the queue cannot overflow.
 The order of responses to the host is therefore free.
 Remote requests reach the host in the order in which their last bytes arrived at the part, so the requests of one remote source keep their order when they travel through one plane.
 The testbench compares the packets to the host as sets, apart from that order.
@@ -949,6 +950,19 @@ The macros check address, data and mask only while ``A_MEN`` is high, and the wr
 The testbench assertion ``memories_off_in_test_mode`` in ``rpm_core`` checks that no memory is enabled in test mode.
 In ``func`` the reverse holds, and the scan data pins of the scan flops carry a false path, because ``scan_en`` is held low and no scan flop captures its scan data.
 The proof behind each exception is given in the document Timing constraints.
+
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+Test mode is left through a core reset, because after shift or capture every flop holds scan data.
+``test_mode`` changes only while ``clk`` and ``scan_clk`` are both low, so that no group clock gets a short pulse at the clock multiplexer.
+``rst_n`` must then be low for at least one core cycle with ``test_mode`` low.
+It may already be low when ``test_mode`` falls, or it may be pulsed low afterwards.
+
+From the rise of ``test_mode`` until ``rst_n`` rises again, the pins carry no meaning.
+In the core cycles between the fall of ``test_mode`` and the fall of ``rst_n``, the functional registers start from scan data, and the transmit pins can change at any edge.
+After ``rst_n`` rises, the release goes through the steps of a core reset, so the sweep clears the route tables with the other memories, and the part is ready 16,642 cycles later.
+The registers and route tables must then be written again.
 
 
 Clocking

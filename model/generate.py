@@ -410,6 +410,20 @@ def run_duplicates():
     run.check()
     counters(run, 0, {m.COUNT_REFUSED: 4, m.COUNT_TIMEOUTS: 64}, clear=False)
     run.check()
+
+    # a failover of plane B sends each of 14 unanswered requests once on plane A, in their order, also when
+    # plane A answers only after the whole set has gone out
+    run.begin("replay", 6)
+    run.path(0, m.PLANE_B, 0x52, "dead")
+    run.path(0, m.PLANE_A, 0x52, latency=240)
+    for index in range(14):
+        run.read(10, 0x52, 0x0600 + index)
+    slot = run.spi_write(80, m.REG_CONTROL, 0x18, "fail plane B")
+    run.check(settle=slot + 700)
+    slot = run.spi_write(0, m.REG_CONTROL, 0x10, "restore plane B")
+    run.path(slot, m.PLANE_B, 0x52, latency=16)
+    run.path(slot, m.PLANE_A, 0x52, latency=8)
+    run.check()
     return run
 
 
@@ -723,6 +737,37 @@ def run_health():
     run.check()
     counters(run, 0, {m.COUNT_REFUSED: 0, m.COUNT_REMOTE_DROPPED: 0}, clear=False)
     run.check()
+
+    # a sweep that waits at a due probe for longer than PROBE_INTERVAL goes on once the probe has left,
+    # and the sweeps after it probe plane A again
+    run.begin("resume", 6)
+    slot = run.spi_write(0, m.REG_PROBE_OVERDUE, 255)
+    run.spi_write(slot, m.REG_CONTROL, 0x11, "probes on")
+    for index in range(48):
+        run.write(300, 0x14, 0x0A00 + index % 4)
+    run.probes(m.PLANE_A, 1250, 1950, 2, 40)
+    run.probes(m.PLANE_B, 1250, 1950, 2, 40)
+    run.check()
+
+    # 63 reads live to 0x40 on a dead path leave one bit of its window idle. Once probes are on, plane B's
+    # probe to 0x10 takes the next TID, whose low bits are that bit, and the 64th read to 0x40 reads the
+    # window in the slot after the probe's read: it is accepted, because only 63 are live to 0x40
+    run.begin("lastbit", 7)
+    slot = run.spi_write(0, m.REG_REQUEST_TIMEOUT, 12)
+    slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 0)
+    slot = run.spi_write(slot, m.REG_CONTROL, 0x10, "probes off")
+    run.path(0, m.PLANE_A, 0x40, "dead")
+    for index in range(63):
+        run.read(slot, 0x40, 0x0B00 + index)
+    slot = run.spi_write(slot + 63 * 8 + 20, m.REG_CONTROL, 0x11, "probes on")
+    # two slots after the frame the window read lands one slot after the probe's; a change of the
+    # sweep's or the allocator's timing moves that slot, and the read is then no longer adjacent
+    run.read(slot + 2, 0x40, 0x0B40, "the 64th read to 0x40")
+    run.check()
+    slot = run.spi_write(0, m.REG_REQUEST_TIMEOUT, 40)
+    slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 3)
+    run.path(slot, m.PLANE_A, 0x40, latency=8)
+    run.check()
     return run
 
 
@@ -826,6 +871,20 @@ def run_errors():
     run.read(10, 0x13, 0x0B02, "read right behind it")
     run.check()
     counters(run, 0, {m.COUNT_FRAMING: 1})
+    run.check()
+
+    # refusals while the host transmitter is full: both planes send 16-byte remote writes back to back, so
+    # that a long packet waits behind the one being sent, and refused reads arrive one every 8 slots
+    run.begin("refusals", 8)
+    for index in range(7):
+        for plane, source in ((m.PLANE_A, 0x92), (m.PLANE_B, 0x93)):
+            tid = 0x20 + 2 * index + plane
+            wire = m.with_crc(m.packet(m.WRITE_RESPONSE, HOST_ID, source, tid, 0x0A00 + tid, bytes(range(8))))
+            run.inject(10, plane, wire, "remote write from %02x" % source)
+    for index in range(12):
+        run.read(45, 0x60, 0x0A80 + index, "read with no route")
+    run.check()
+    counters(run, 0, {m.COUNT_REFUSED: 12, m.COUNT_REMOTE_DROPPED: 0})
     run.check()
     return run
 
@@ -947,6 +1006,24 @@ def run_registers():
     slot = run.spi_read(0, m.REG_STATUS, expect=0x00C0, mask=0x00C0)
     slot = run.spi_read(slot, m.REG_COUNTER + m.COUNT_SYNC, expect=1, at_least=True)
     run.check()
+
+    # a 16-byte read is the last host packet for a while: the last word of its slot takes the 16-byte
+    # response from plane A, which reaches the host as the plane sent it
+    run.begin("payload", 8)
+    run.path(0, m.PLANE_A, 0x11, latency=40)
+    tid = run.next_tid()
+    run.host(10, m.packet(m.READ, 0x11, HOST_ID, tid, 0x1610, bytes(8)), "read with eight payload bytes")
+    run.check()
+
+    # the strobe one cycle late while plane A sends a write, and a second write launched 9 to 16 slots after
+    # the first: where no slot in between was idle on every port, the second write leaves on the old slots
+    run.begin("held", 9)
+    for trial in range(8):
+        start = 20 + 60 * trial
+        run.host(start, m.packet(m.WRITE, 0x11, HOST_ID, run.next_tid(), 0x1620 + trial), "plain write")
+        run.sync(start + 4, 1, 1, "strobe and board launch one cycle later")
+        run.host(start + 9 + trial, m.packet(m.WRITE, 0x11, HOST_ID, run.next_tid(), 0x1630 + trial), "plain write behind it")
+    run.check()
     return run
 
 
@@ -969,13 +1046,19 @@ def run_resets():
     run.spi_read(20, m.REG_OWN_ID)
     run.check()
 
-    # test mode in capture with rst_n high: the memories keep their contents
+    # test mode in capture with rst_n high, left through a core reset one cycle after test_mode falls: the
+    # sweep clears the route tables, and the first read after ready is answered with no route
     run.begin("capture", 2)
     run.test_mode(10, 1, 200)
-    slot = run.spi_read(200, m.REG_ROUTE_ACTIVE + 0x11)
-    slot = run.spi_read(slot, m.REG_ROUTE_ACTIVE + 0x12)
-    run.read(slot, 0x11, 0x1700)
-    run.check()
+    run.system.at(run.base + 10, lambda system: system.core_reset(0))
+    release = 10 + 200 * 25 // 30 + 6
+    run.system.at(run.base + release, lambda system: system.core_reset(0))
+    slot = run.spi_read(release + 100, m.REG_STATUS, mask=0x03FF, comment="sweep done, ports closed")
+    slot = run.spi_read(slot, m.REG_ROUTE_ACTIVE + 0x11, comment="route table cleared")
+    ready = release + (m.SWEEP_CYCLES + m.QUIET_CYCLES) // m.SLOT_CYCLES + 20
+    run.read(ready, 0x11, 0x1700, "read after ready, answered with no route")
+    run.check(settle=ready + 100)
+    setup(run, routes, [(m.REG_CONTROL, 0x10)], number=7)
 
     # test mode entered while both planes send: scan-out pins read 0 (or the chains) whatever the transmit
     # registers hold, and the core is reset before it leaves test mode

@@ -271,6 +271,7 @@ module prospero_tb;
       workload_drive(port, drive_bytes[port].size() > 0);
       if (drive_bytes[port].size() > 0) begin
         value = drive_bytes[port].pop_front();
+        rx_in_slot[int'(slot + 1)] = 1'b1;
         first = drive_first[port].pop_front();
         if (drive_bytes[port].size() == 0 && driving[port] != null) begin
           driving[port].last_slot = slot + 1;
@@ -496,6 +497,7 @@ module prospero_tb;
       for (int port = HOST; port <= PLANE_B; port++) begin
         monitor_port(port, frames[port], values[port]);
       end
+      held_slot_end();
       host_busy_slots += tx_busy[HOST];
       host_busy_history[int'(slot)] = host_busy_slots;
       workload_slot();
@@ -525,6 +527,7 @@ module prospero_tb;
     end
     tx_busy[port] = collecting[port];
     if (collecting[port]) begin
+      tx_in_slot[int'(slot)] = 1'b1;
       // a fixed array, because pushing to a queue in an array of queues kept one element in this simulator
       collected[port][collected_count[port]] = data;
       collected_count[port]++;
@@ -599,6 +602,44 @@ module prospero_tb;
     end
   end
 
+  // After a strobe held for one cycle the part keeps its old slots, whose phase-0 edge is the board's phase-3
+  // edge, until a board slot has passed in which no port direction carried a byte. A transmit byte spans the
+  // last cycle of the board slot before the one in which the monitor sees it, so a slot is idle only when the
+  // next one shows no transmit byte either.
+
+  bit held_slots = 1'b0;
+  longint held_from = 0;
+  bit rx_in_slot[int];
+  bit tx_in_slot[int];
+  logic [26:0] held_pins_before;
+  bit held_pins_known = 1'b0;
+
+  task automatic held_start();
+    held_slots = 1'b1;
+    held_from = slot;
+  endtask
+
+  task automatic held_slot_end();
+    int ended;
+    ended = int'(slot) - 1;
+    if (held_slots && ended > held_from && !rx_in_slot.exists(ended) && !tx_in_slot.exists(ended)
+        && !tx_in_slot.exists(int'(slot))) begin
+      held_slots = 1'b0;
+    end
+    rx_in_slot.delete(int'(slot) - 16);
+    tx_in_slot.delete(int'(slot) - 16);
+  endtask
+
+  always @(negedge clk) begin
+    logic [26:0] pins;
+    pins = {h_txf, h_txd, a_txf, a_txd, b_txf, b_txd};
+    if (held_slots && rst_n && !test_mode && held_pins_known && pins != held_pins_before && phase != 2'd3) begin
+      fail($sformatf("transmit pins moved to new slots at a board phase-%0d edge before an idle slot", phase));
+    end
+    held_pins_before = pins;
+    held_pins_known = 1'b1;
+  end
+
   // scoreboard of host requests and their responses
 
   packet outstanding[int][$];
@@ -664,6 +705,58 @@ module prospero_tb;
     end
     expect_host_match(item);
     workload_host_tx(item);
+    refusal_order(item);
+  endtask
+
+  // a refusal waits behind the packet being sent and the one already chosen, but it is chosen at the first
+  // boundary after its verdict, so every later packet up to its answer is a refusal too
+
+  longint host_start_slot[$];
+  bit host_start_refusal[$];
+
+  function automatic bit is_refusal_answer(packet item);
+    return item.bytes.size() == 8 && item.bytes[0] == 8'hD0 && item.bytes[4] == 8'h00
+           && (item.bytes[5] == 8'h02 || item.bytes[5] == 8'h03);
+  endfunction
+
+  task automatic refusal_order(packet item);
+    longint verdict;
+    int passed;
+    bit refusal;
+    refusal = is_refusal_answer(item);
+    host_start_slot.push_back(item.first_slot);
+    host_start_refusal.push_back(refusal);
+    while (host_start_slot.size() > 0 && item.first_slot - host_start_slot[0] > 400) begin
+      void'(host_start_slot.pop_front());
+      void'(host_start_refusal.pop_front());
+    end
+    if (!refusal) begin
+      return;
+    end
+
+    verdict = -1;
+    for (int i = host_sent.size() - 1; i >= 0 && verdict < 0; i--) begin
+      if (host_sent[i].last_slot < item.first_slot && host_sent[i].bytes.size() >= 4 && host_sent[i].bytes[1] == item.bytes[2]
+          && host_sent[i].bytes[2] == item.bytes[1] && host_sent[i].bytes[3] == item.bytes[3]) begin
+        verdict = host_sent[i].last_slot;
+      end
+    end
+    if (verdict < 0 || (reset_cycle >= 0 && reset_cycle >= verdict * 4 - 8)) begin
+      return;
+    end
+
+    // the first packet that starts after the verdict may have been chosen before it
+    passed = 0;
+    for (int i = 0; i < host_start_slot.size() - 1; i++) begin
+      if (host_start_slot[i] > verdict + 2) begin
+        passed++;
+        if (passed > 1 && !host_start_refusal[i]) begin
+          fail($sformatf("refusal %s answered after packet %0d from the end of its request, which was not a refusal",
+                         text(item.bytes), passed));
+          return;
+        end
+      end
+    end
   endtask
 
   task automatic match_response(packet item);
@@ -1072,9 +1165,11 @@ module prospero_tb;
   endtask
 
   // test mode: 1 captures with rst_n high, 2 shifts and captures with rst_n low, 3 shifts with rst_n high and
-  // then resets the core. Scan-out pins are checked in 2 and 3. They read 0 while rst_n holds every chain in
-  // reset, and in 3 each one reads 0 throughout (the RTL ties its scan-out buffer low) or repeats its scan-in
-  // after as many clocks as its chain has flops (a stitched netlist).
+  // resets the core before test_mode falls. Scan-out pins are checked in 2 and 3. They read 0 while rst_n holds
+  // every chain in reset, and in 3 each one reads 0 throughout (the RTL ties its scan-out buffer low) or repeats
+  // its scan-in after as many clocks as its chain has flops (a stitched netlist). Every mode leaves test mode
+  // through a core reset, 1 with rst_n falling one core cycle after test_mode, and the pins are judged again
+  // only after rst_n has risen.
 
   function automatic bit scan_in_bit(int chain);
     return chain < 8 ? h_rxd[chain] : chain < 12 ? a_rxd[chain - 4] : b_rxd[chain - 8];
@@ -1156,16 +1251,27 @@ module prospero_tb;
     h_rxd = 8'h00;
     a_rxd = 8'h00;
     b_rxd = 8'h00;
-    if (mode != 1) begin
-      repeat (4) @(posedge clk);
+
+    // first functional cycle on scan data, with the port monitors off
+    if (mode == 1) begin
+      monitor_enable = 1'b0;
+      @(posedge clk);
       #(period_ns / 4.0);
-      rst_n = 1'b1;
-      core_open_cycle = cycle + RESET_TO_READY_CYCLES;
-      own_id = 8'h00;
-      request_timeout = 40;
-      plane_failed_by_command[PLANE_A] = 1'b0;
-      plane_failed_by_command[PLANE_B] = 1'b0;
+      rst_n = 1'b0;
+      foreach (collecting[port]) begin
+        collecting[port] = 1'b0;
+      end
+      monitor_enable = 1'b1;
     end
+
+    repeat (4) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    core_open_cycle = cycle + RESET_TO_READY_CYCLES;
+    own_id = 8'h00;
+    request_timeout = 40;
+    plane_failed_by_command[PLANE_A] = 1'b0;
+    plane_failed_by_command[PLANE_B] = 1'b0;
     @(posedge clk);
     board_enable = 1'b1;
     pin_check_from = cycle + 200;
@@ -1404,6 +1510,9 @@ module prospero_tb;
               end
               @(posedge clk);
               @(posedge clk);
+            end
+            if (argument == 1) begin
+              held_start();
             end
           end else begin
             sync_drop = vectors[at + 2];
