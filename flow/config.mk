@@ -24,25 +24,28 @@ export RC_SETUP := $(PLATFORM_DIR)/setRC.tcl
 # floorplan
 export DIE_SIDE := 2440
 export CORE_UTILIZATION := 52
-# core side in um, set from the synthesis of the RTL as it stood before the freeze (run run-08),
-# which grew 12% in cells after run-04; empty sizes it from the netlist
-export CORE_SIDE ?= 1525.44
+# core side in um; empty sizes it from the netlist for the starting utilization, which the replay
+# engine's ready sets moved from 1,525 to about 1,670 um (run-14)
+export CORE_SIDE ?=
 export IO_SEALRING_OFFSET := 70
 export IO_BONDPAD_SIZE := 70
 export IO_FILLERS := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 
 # macros
-export MACRO_CHANNEL := 40
+# the crossing of the channels between the four replay banks overflowed in global routing at 40 um
+export MACRO_CHANNEL := 60
 export MACRO_PIN_CHANNEL := 60
 export MACRO_HALO := 10
 
 # power grid
 export GRID_TOP_WIDTH := 6.0
 export GRID_TOP_PITCH := 150.0
-export GRID_RING_WIDTH := 20.0
+# with the core at 1,670 um the ring's outer edge comes within 10 um of the pad row
+export GRID_RING_WIDTH := 15.0
 export GRID_RING_SPACING := 5.0
 export GRID_RING_OFFSET := 20.0
-export GRID_PAD_STRAP_WIDTH := 40.0
+# TopMetal wider than 30 um needs slits (Slt.c in the kit's extra rules)
+export GRID_PAD_STRAP_WIDTH := 28.0
 export GRID_MACRO_WIDTH := 2.0
 export GRID_MACRO_PITCH := 20.0
 
@@ -52,7 +55,9 @@ export SIGNAL_MAX_LAYER := Metal5
 export GRID_LAYERS := TopMetal1 TopMetal2
 
 # placement
-export PLACE_DENSITY := 0.60
+# cells spread evenly over the free area, since the ready sets' logic crowded the routes where
+# it was packed to 0.6
+export PLACE_DENSITY := uniform
 export SCAN_CHAINS := 16
 export SCAN_GROUPS := 4
 export SCAN_BALANCE_PCT := 5
@@ -66,8 +71,10 @@ export HOLD_MARGIN := 0.1
 export ECO_LIMIT_MARGIN := 10
 
 # global routing
-export ROUTE_ADJUST_METAL2 := 0.65
-export ROUTE_ADJUST_METAL3 := 0.5
+# 0.65 and 0.5 left 188 overflowing tracks on one placement and 0.55 and 0.4 half as many, and
+# the router closed in seconds at either
+export ROUTE_ADJUST_METAL2 := 0.55
+export ROUTE_ADJUST_METAL3 := 0.4
 export ROUTE_ADJUST_UPPER := 0.15
 
 # detailed routing and fill

@@ -37,30 +37,44 @@ set strap_width $::env(GRID_PAD_STRAP_WIDTH)
 
 # The core's straps reach the ring through the band where the pad straps run, so a pad strap
 # moves sideways, 2 um at a time, until it keeps 5 um from every wire of the other net on its
-# layer along its length.
+# layer along its length, and either covers a wire of its own net or keeps 5 um from it too,
+# since a narrower gap breaks the layer's spacing and a partial overlap widens the metal past
+# the width that needs slits.
 proc clear_of_other_net {net layer xc span} {
   global block strap_width
-  set other [$block findNet [expr {[$net getName] eq "VDD" ? "VSS" : "VDD"}]]
   lassign $span low high
   set boxes {}
-  foreach swire [$other getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $layer} {
-        continue
-      }
-      set by0 [ord::dbu_to_microns [$box yMin]]
-      set by1 [ord::dbu_to_microns [$box yMax]]
-      if {$by1 > $low && $by0 < $high} {
-        lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  foreach candidate [list $net [$block findNet [expr {[$net getName] eq "VDD" ? "VSS" : "VDD"}]]] {
+    set same [expr {$candidate eq $net}]
+    foreach swire [$candidate getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set by0 [ord::dbu_to_microns [$box yMin]]
+        set by1 [ord::dbu_to_microns [$box yMax]]
+        set bx0 [ord::dbu_to_microns [$box xMin]]
+        set bx1 [ord::dbu_to_microns [$box xMax]]
+        # a wire of the strap's own net across its path, such as the ring, joins it
+        if {$same && $bx1 - $bx0 > $by1 - $by0} {
+          continue
+        }
+        if {$by1 > $low && $by0 < $high} {
+          lappend boxes [list $bx0 $bx1 $same]
+        }
       }
     }
   }
   foreach shift {0 2 -2 4 -4 6 -6 8 -8 10 -10 12 -12 14 -14 16 -16 18 -18 20 -20 22 -22 24 -24 26 -26 28 -28 30 -30} {
     set x [expr {$xc + $shift}]
+    set sx0 [expr {$x - $strap_width / 2.0}]
+    set sx1 [expr {$x + $strap_width / 2.0}]
     set clear 1
     foreach box $boxes {
-      lassign $box bx0 bx1
-      if {$x - $strap_width / 2.0 < $bx1 + 5.0 && $x + $strap_width / 2.0 > $bx0 - 5.0} {
+      lassign $box bx0 bx1 same
+      set near [expr {$sx0 < $bx1 + 5.0 && $sx1 > $bx0 - 5.0}]
+      set covers [expr {$sx0 <= $bx0 && $sx1 >= $bx1}]
+      if {$near && !($same && $covers)} {
         set clear 0
         break
       }
@@ -111,11 +125,13 @@ foreach inst [$block getInsts] {
   set gap 5.0
   set px0 [expr {min(max($xc - $strap_width / 2.0, $x0), $x1 - $strap_width)}]
   set px1 [expr {$px0 + $strap_width}]
+  # the piece in the pad stops at the strap's end, which lies inside the jog when the core is
+  # close to the pad row, or it would cross the other net's ring wire
   if {$y1 < $core_y0} {
-    set pieces [list [list $px0 [expr {$y1 - $depth}] $px1 [expr {$y1 + $jog}]] \
+    set pieces [list [list $px0 [expr {$y1 - $depth}] $px1 [expr {min($y1 + $jog, $core_y0 - $reach)}]] \
       [list [expr {$xc - $strap_width / 2.0}] [expr {$y1 + $gap}] [expr {$xc + $strap_width / 2.0}] [expr {$core_y0 - $reach}]]]
   } elseif {$y0 > $core_y1} {
-    set pieces [list [list $px0 [expr {$y0 - $jog}] $px1 [expr {$y0 + $depth}]] \
+    set pieces [list [list $px0 [expr {max($y0 - $jog, $core_y1 + $reach)}] $px1 [expr {$y0 + $depth}]] \
       [list [expr {$xc - $strap_width / 2.0}] [expr {$core_y1 + $reach}] [expr {$xc + $strap_width / 2.0}] [expr {$y0 - $gap}]]]
   } else {
     continue
