@@ -186,7 +186,7 @@ Two host requests to one destination
 A and B copies of one response
   Whatever their offset, the same cycle included, exactly one copy reaches the host, and the other is counted as a duplicate.
   Which copy is delivered is free.
-  The entry is freed once every copy that was sent is back, or once the drain timeout has passed.
+  The entry is freed once every copy that was sent is back, or once the drain timeout has passed since the request was answered by its first response or its timeout.
   A copy that arrives after that is counted as a stray, or, where the TID has been given again to the same destination, taken as the new request's response.
   The drain timeout must exceed the planes' longest round trip, and no path may deliver one response twice, to rule out the second case.
 
@@ -205,6 +205,7 @@ A swap and queued requests
 A failover and queued or replayed requests
   Every unanswered request of the failed scope, whether it had been sent on the failed path or was still queued there, and every posted packet and host response still queued there, is sent on the surviving plane in the original order, before any later packet to the same destinations.
   Their descriptors on the failed plane are never sent afterwards.
+  A packet that the failed plane is sending when the failure is declared ends at once with an inverted CRC, and is replayed unless its last byte had already left the part's slot reader.
   A replayed request may already have reached its destination with only its response lost, so the destination can see a write again, followed by the replays of every later unanswered write, and it ends with the newest.
   A plain write that had already been sent on the failed plane is not replayed.
   Each request still gets one packet at the host.
@@ -215,6 +216,7 @@ A timeout and later requests
   A request that times out keeps its place in the order until its entry is freed, so a later request to the same destination that a swap moves to the other plane waits until every sent copy of it is back or the drain timeout has passed.
   A request none of whose copies had left when it timed out is never sent.
   A redundant request that times out after one copy has left still sends the other, whose response is then counted as a duplicate.
+  Where that other copy is queued for a failed plane, it is cancelled instead, and the failed plane never sends it, also after a restore.
 
 Redundant writes
   The second copy of a redundant write can reach the destination after a later write to it, and a destination that is sent redundant writes must drop a copy of a write that it has already applied.

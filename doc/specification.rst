@@ -270,7 +270,7 @@ Units and pipeline
      - 4 x 256x32
      - 1,200
    * - ``replay_engine``
-     - ordered replay after a failover, ``N_REPLAY_DESC`` descriptors in flops
+     - ordered replay after a failover, a ready set per plane and the sets of a replay, ``N_REPLAY_DESC`` descriptors each in flops
      -
      - 8,000
    * - ``health_monitor``
@@ -387,7 +387,7 @@ The plane set, the permission to cut through and the ordering epoch are decided 
 The TID is found in two registered stages of a search from the rotating pointer (phases 3 and 0), committed to the tracker at phase 1, and its window bit is made live at phase 2.
 The packet's bytes are written into the slot one byte at a time through the bit mask, as they arrive.
 The slot keeps the packet as received, and byte 3 is replaced by the allocated TID as the packet is read out for a plane, in packets of types 0x1, 0x2, 0x3 and 0x8 only.
-A descriptor (TID, kind, destination, epoch bit) is pushed into the queue of each plane that the packet will go to.
+A descriptor (TID, kind, destination, epoch bit and issue sequence number) is pushed into the queue of each plane that the packet will go to.
 
 When that plane's queue is empty, its transmit port is between packets, no replay or overdue probe waits for it, and the ordering rule lets the packet leave at once, the transmit port starts it straight from the receive path (cut-through).
 The offer stands from the decision until the packet's last byte has arrived, so a plane that falls idle while the packet arrives still takes it.
@@ -431,7 +431,6 @@ Tracker entry and states
 
 A tracker entry is 48 bits and holds the destination (8 bits), the packet's source ID (8), the plane set (2), the kind (3), the state (2), the number of copies out (2), the ordering epoch bit (1), the issue sequence number (11) and a stamp (11).
 The host's TID and the packet length stay in the replay slot, which is the slot of the entry's TID.
-The issue sequence number is wide enough for 256 live entries to compare correctly across a wrap.
 The order of the fields belongs to the RTL.
 The kinds are request (expects a response), posted (plain write or a packet of an unknown type), host response, probe, and remote request.
 
@@ -444,11 +443,25 @@ A cancelled descriptor that is still waiting in a queue would otherwise come ali
 Each TID therefore also has a flag per plane that is set when a descriptor is pushed and cleared when the queue drops that descriptor, sent or discarded.
 
 The stamp counts in units of 64 core cycles, and a tick is four units (256 cycles).
-It is written at allocation, again when the entry is replayed, and again when it becomes answered.
+It is written at allocation, again when the entry is replayed, and again when it becomes answered, by its first good response or by its timeout.
 The request timeout therefore counts from allocation and starts again at a replay, and the drain timeout counts from the answer.
 A limit of N ticks is passed when the age (the unit counter minus the stamp) exceeds 4N units, so no entry expires before N full ticks.
 Ageing visits the entries in turn in the tracker's spare cycles, and with 256 entries live a full pass can take 1,024 cycles.
 A timeout of N ticks therefore takes effect no earlier than N x 256 and no later than N x 256 + 1,280 cycles after the stamp.
+
+The age is an 11-bit difference, so it is correct up to 2,047 units.
+The largest age that is compared is a limit of 255 ticks (1,020 units) plus 20 units for a late visit.
+A timed-out request is not aged while it waits for delivery to the host, and it waits at most 512 host packets of 16 bytes (512 units), because the host transmitter takes the ready map and the remote queue in turn and the map's pointer passes every TID once per round.
+Its drain age is therefore at most 1,552 units when it is first compared, well within the 11 bits.
+
+The issue sequence number counts the ordered packets from the host (requests, writes and packets of other types), and a host response takes the number of the next ordered packet.
+Sequence numbers are compared only as differences in the replay engine.
+When a scope starts, the engine places its reference 1,024 numbers behind the next number, so it orders correctly every entry allocated within the 1,024 ordered packets before the scope started and the 1,023 after it.
+The host sends at most one ordered packet every 32 cycles, so each side of the window spans at least 32,768 cycles (128 ticks).
+A request can be replayed only while it is issued, which lasts at most REQUEST_TIMEOUT ticks and 1,280 cycles from its allocation, and as long again from a replay.
+A posted packet can be replayed only while it is queued, which the ordering rule bounds by REQUEST_TIMEOUT + DRAIN_TIMEOUT ticks of the packets ahead of it, since a request that times out counts until its entry is freed.
+The replay order is therefore exact while both twice REQUEST_TIMEOUT and the sum of REQUEST_TIMEOUT and DRAIN_TIMEOUT are at most 118 ticks, which the reset values (80 and 104 ticks) meet.
+With larger settings a packet that has waited behind more than 1,024 ordered packets can be replayed after a younger packet to its destination.
 
 .. list-table:: Entry states
    :header-rows: 1
@@ -467,6 +480,8 @@ The transitions are these.
 
 * A request or probe becomes answered at its first good response, or when its age passes the request timeout (probe timeout for a probe). A request that has not left can time out too. The error response for a request is written into its slot, and the entry leaves the replay engine.
 * A timeout cancels the unsent copies of a request of which no copy has left. When one copy of a redundant request has left, the other is still sent, because it holds the request's place ahead of later packets on its plane, and its response is then a late copy.
+* A copy that is still queued for a failed plane is never sent by that plane. A timeout cancels such a copy whether or not another copy has left, and a replay of that plane cancels it when the plane fails after the timeout (see Failover scope and replay).
+* The error response overwrites the request bytes in the slot, so it is written only once every copy still queued has been read out or cancelled.
 * A posted packet or host response is freed when all its copies have been sent or cancelled.
 * A remote request is freed once it has been delivered to the host.
 * An answered entry is freed when its packet to the host has been delivered (where there is one), no queued flag is set, and either every copy that was sent is back or its age has passed the drain timeout.
@@ -554,6 +569,7 @@ A packet counts from its allocation until its first good response is accepted, o
 A request that times out counts until its entry is freed, because a copy that has left may still reach the destination until every sent copy is back or the drain timeout has passed.
 A redundant request counts once, in the set {A, B}, and leaves on both planes.
 The egress queue reads the health entry of its head's destination at each packet boundary, and holds the head while the rule forbids it to leave.
+A replay changes the rule for the destinations in its scope, as given under Failover scope and replay.
 Cut-through is taken only when the rule lets the packet leave at once.
 The counts change by read-modify-write of the health entry, from allocation, answer, send and timeout, so, as in the duplicate decision, each health write is forwarded into the registered entries of the same destination still in the pipeline.
 This covers a route swap and a failover alike, and a replayed request keeps its place in the set under which it was allocated.
@@ -648,11 +664,36 @@ Failover scope and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A failover has a scope, either a whole plane or one destination on a plane.
+A plane failure puts every destination in the scope, and a path failure puts its own destination.
 A failure sets the replay-pending flag of its plane (STATUS bit 4 for A, bit 5 for B).
 
-The replay engine scans the tracker for the entries of every failed scope of that plane that still need the failed path.
-These are the requests in the issued state with a copy on the failed path, whether that copy was sent or is still queued, and no copy on the surviving plane, together with the posted packets and host responses still queued for the failed path.
-It keeps the ``N_REPLAY_DESC`` oldest of them by issue sequence number and sends them on the surviving plane from their replay slots, oldest first, while it scans for the next set.
+The entries that a failure of plane P would replay are the replay candidates of P.
+They are the requests in the issued state whose plane set is P alone, whether their copy was sent or is still queued, and the posted packets and host responses in the issued state whose plane set is P alone and whose copy is still queued.
+A redundant request has a copy on each plane, so it is not a candidate, and a failure only cancels its copy on the failed plane.
+
+Ready sets
+^^^^^^^^^^
+
+The replay engine keeps a ready set for each plane, so that a replay can start sending in the cycle in which its failure is declared.
+A ready set holds up to ``N_REPLAY_DESC`` candidates of its plane, each with its TID, destination and issue sequence number, in issue order.
+It is always a prefix of the plane's candidates in issue order, which means that every candidate older than its newest member is a member.
+A set that holds every candidate of its plane is complete.
+
+* A host packet that is a candidate when it is allocated joins the end of the set if the set is complete and has room. If the set is full, the packet stays out and the set is no longer complete.
+* A member leaves when its request is answered, when its copy for the set's plane is cancelled, or sent in the case of a posted packet or host response, and when the replay engine takes its entry. A member whose entry has timed out, or been freed and its TID given again, may stay in the set. It is recognised when the engine takes it, by its state or by an issue sequence number that no longer matches, and is passed over.
+* A replay onto a plane, or the cancel of the failed copy of a redundant request, makes an old entry a candidate of the surviving plane out of issue order. It therefore empties the surviving plane's ready set and marks it incomplete.
+* While no scope is being replayed, the engine fills an incomplete set again during one pass of the tracker's ageing visit, which reads every live entry. It sorts the candidates that the visit reads, and those allocated during the pass, and keeps the ``N_REPLAY_DESC`` oldest of them. The result replaces the set at the end of the pass, and the set is complete if no candidate was left out. The pass uses no tracker cycles of its own.
+
+Replay
+^^^^^^
+
+Scopes are replayed one at a time, in the order in which their failures were declared.
+When the scope of plane F starts, the members of F's ready set that lie in the scope become the first replay set at once.
+The engine sends them on the surviving plane S from their replay slots, oldest first.
+Meanwhile it scans the tracker for the candidates of the scope that are not in that set, keeps the ``N_REPLAY_DESC`` oldest of them by issue sequence number as the next set, and sends that set when the first has gone.
+It scans again for the set after it while each set is sent, and when its ready set held nothing usable the first set comes from the first scan.
+A timed-out request of the scope whose copy is still queued for F is found by the same scan, and only that copy is cancelled.
+
 Taking an entry clears its queued flag for the failed plane, so the failed plane's queue discards that descriptor without sending it.
 It also changes the entry's plane set and writes its stamp again, and the replayed copy is out once its send has finished.
 A copy sent on the failed path before the failover stays out until the drain timeout, because no response to it will come.
@@ -660,22 +701,44 @@ The replay does not wait for those copies to be answered or to drain, because th
 A redundant request that already has a copy on the surviving plane is not replayed, and only its copy on the failed plane is cancelled.
 When the replay engine takes an entry, or cancels the failed copy of a redundant request, it also takes the failed plane out of the current and pending sets of the entry's destination, and a set of the failed plane alone becomes the surviving plane.
 The replayed packets then belong to a set that names the plane they travel on, so that after a restore a new packet routed to the restored plane waits for them as a change of set.
-A send that is already running on the failed path may finish, since the path delivers nothing.
+
+When a plane fails, a packet that its transmit port is sending ends with its next byte and an inverted CRC, so that its receiver drops it.
+Its copy is still queued until its last byte has been read from the slot, so the replay sends it on the surviving plane.
+A copy whose last byte has been read finishes with its CRC and is not replayed.
+A plane failed by command can still be delivering, and the cut keeps it from handing the destination a packet that the replay then sends a second time.
+A path failure cuts the packet under way to its destination in the same way.
 
 A replayed request may already have reached its destination, with only its response lost, and it is then applied twice.
 Because the replay follows issue order and every unanswered request after it is replayed too, the destination ends with the newest write, and no request that the host has seen answered is undone.
 This rests on the assumptions in What the design assumes of the planes.
 
-A replay descriptor obeys the ordering rule like a queue head, so a packet of a pending set is not replayed until the current count of its destination is zero.
-While a replay descriptor is held, the surviving plane's queue goes ahead, and the packets that the replay waits for are among those it sends.
-While the flag of plane F is set, a packet to a destination whose path on F has failed is never cut through.
-On the surviving plane, a queue head to such a destination leaves only when its issue sequence number is older than that of every entry of its destination still to be replayed, and it waits until the replay engine's first scan has ended.
-On the failed plane itself, a queue head to a destination whose path there has failed waits while the flag is set, and is discarded once the replay engine has taken its entry.
-
-A response that arrives for an entry held as a descriptor removes it.
-The flag clears when every replay descriptor has been sent and a scan finds nothing left to replay in any failed scope of that plane.
+A response that arrives for an entry held in a set removes it.
+The scope ends once every descriptor of it has been sent and a scan has found nothing outside the sets already taken.
+The flag clears at the end of the last scope of that plane.
 A probe in a failed scope is not replayed and ends by its timeout.
 An entry is replayed even when its destination's path on the other plane has failed too, and it then ends with its response or its request timeout.
+When the surviving plane has failed as a whole, nothing can be sent, so the scope ends without taking further entries.
+A descriptor that was offered to that plane before it failed is dropped as if sent, and the entries that were not taken stay queued on their failed plane, to be sent after its restore or to end by their request timeout.
+
+Ordering during a replay
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A replay descriptor obeys the ordering rule like a queue head, so a packet of a pending set is not replayed until the current count of its destination is zero.
+While a replay descriptor is held, the surviving plane's queue goes ahead, and the packets that the replay waits for are among those it sends.
+While the flag of plane F is set, a packet to a destination in a failed scope of F is never cut through.
+On the failed plane itself, a queue head to such a destination waits while the flag is set, and is discarded once the replay engine has taken its entry.
+A plane that has failed as a whole sends nothing at all.
+
+On the surviving plane, a queue head to a destination in a failed scope of F leaves only when no entry of its destination older than it is still to be replayed.
+The replay engine decides this while it replays the scope that holds the destination.
+Every member of the set being sent to that destination must be younger than the head, and the candidates not yet in a set must be known to be younger too.
+They are known to be younger than the newest member of the set being sent when that set came from a ready set or from a finished scan, and none are left once a scan has found nothing outside the sets.
+Until then the head waits.
+
+A take that empties the failed plane out of a destination's sets can leave both its current and its pending set naming the surviving plane S.
+A queue head of that pending set on S may then leave without waiting for the current count to reach zero, under the rule above while the flag is set and at once after it has cleared.
+Every packet of the current set that has still to reach the destination travels on S ahead of it, either from the queue or as a replay that the rule makes it wait for, and S delivers in order.
+A replay descriptor of that pending set still waits for the current count, because it goes ahead of the queue.
 
 What the design assumes of the planes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -696,7 +759,8 @@ Host-ready map and host transmitter
 The ``host_merge`` unit keeps a 256-bit ready map, one bit per TID whose replay slot holds a response for the host.
 Accepted responses and the error responses for timed-out requests are marked in it.
 The host transmitter picks the next ready TID in cyclic order from a rotating pointer and sends its slot.
-The bit is cleared once the slot reader has taken the whole slot, which counts as delivery.
+The bit is cleared when the TID is loaded into the host slot reader, so that the search cannot pick the TID a second time while its words are still being read.
+The reader counts as delivery the moment that it holds the whole slot, and only then may the entry be freed and its slot written again.
 
 Remote requests are kept apart, in a queue of 16 TIDs in flops beside the ready map, in the order in which their last bytes arrived.
 A rotating pointer alone could not keep that order, because the allocator hands out TIDs across a wrap.
