@@ -5,6 +5,7 @@ The architecture was reviewed against the requirements before design work began,
 Each row gives a fault that was shown with a concrete case, its severity, the fix now in the Prospero-RPM specification or the reason for none, and the test or run that covers it.
 Rows R1 to R12 come from the first review of the architecture, and rows S1 to S6 from a second reading of the fixed architecture, in which nothing was run.
 Rows M1 to M9 and P1 to P4 are the counterexamples of the message model and the pipeline model (document Protocol models), and rows D1 to D8 come from the decisions taken after them and from the later model runs.
+Rows F1 to F14 come from the review of the replay change (ready sets and the head rule on the surviving plane), made by a reviewer who had only the requirements and the specification, with its fixes folded into the specification before the RTL was changed.
 
 Testbench runs are named as in the testbench, with the scenario in parentheses, and a model fault by the value of the model's ``FAULT`` constant.
 
@@ -212,3 +213,73 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - serious
      - The replay takes the failed plane out of the destination's current and pending sets, so W2 starts a new set and waits. A restore takes effect only once the replay is done.
      - message model fault 14 (with a plane restore)
+   * - F1
+     - A path scope of 0x11 on A held the replay of y1, a pending-set write, while x1, the write it waited for, sat on B behind x2 to 0x22. Plane A then failed by command, and its scope queued behind the running one. x2 waited for that scope to start, x1 behind it, y1 for x1, so neither scope could end.
+     - serious
+     - A later failure of the plane being replayed joins the running scope (up to four destinations or the whole plane), and the scan starts again. A replay that the ordering rule holds when the scope grows is taken back and offered again after the older entries of the grown scope, and the engine goes on taking while an offered replay is held. On a plane whose path has failed, a head to that destination leaves the queue unsent, so it holds up nothing.
+     - not covered by a run: the loop needs a path failure from misses while a replay is held, and the bench's miss rules then fail paths on the other plane as well; the parts of the fix are exercised by the ordering run (failcopy, pendfail)
+   * - F2
+     - Plane A failed, and plane B failed before A's replay had offered P, a posted write queued on A. The scope ended without taking P, so its count kept the destination's later packets waiting after B's restore, and a timed-out request's copy queued for A was never cancelled.
+     - serious
+     - When the surviving plane has failed as a whole the scope runs on without sending: posted packets and host responses are dropped and freed, requests are left to their timeout, and a descriptor offered before the failure is dropped as if sent. Both scopes end, so both planes can be restored.
+     - ordering run (bothfail)
+   * - F3
+     - 0x90 had current set {B} and a pending set {A} when A failed. The take of the pending write waited, so the sets still named A, and a new write w joined the pending set on failed A. After the scope ended w stayed there and later reached 0x90 behind a newer write.
+     - serious
+     - A new packet that joins a pending set naming a failed plane, or a plane whose path to the destination has failed, is sent on the other plane, as the take will rename the set.
+     - ordering run (pendfail)
+   * - F4
+     - Write C was cut through on A when A failed at its byte 7. It was the only member of A's ready set, so its replay started on B while bytes 8 to 15 still arrived. C's CRC then failed, but nothing cancelled the copy on B, which ended with a good CRC.
+     - serious
+     - A member is taken only once its host packet has ended, and one that ended with an error is passed over. The take sets the entry's queued flag for the surviving plane, so a cancel, an answer or a timeout stops the replayed copy like any other.
+     - ordering run (badcopy, cutcopy)
+   * - F5
+     - X, a read in A's ready set, timed out and stayed in the set. After 2,048 host packets TID 9 went to Y, a write to another destination with the same 11-bit sequence number, and the path failure of X's destination replayed Y in X's place, ahead of an older write of Y's destination.
+     - serious
+     - A member leaves its set when its entry times out or is freed. The take also checks the entry's kind, plane set and destination, and a refill keeps each entry once.
+     - pipeline model (ready set with TID reuse and a 2-bit sequence number)
+   * - F6
+     - P1, a posted member being sent on A, could leave the set at its first byte under one reading of sent. A failed at byte 3, P1 was cut and still queued, and Q behind it was replayed first from the set.
+     - serious
+     - A posted packet or host response leaves the set only when its queued flag clears (last byte read) or its copy is cancelled.
+     - ordering run (cutcopy)
+   * - F7
+     - A plane failed by command still held W1 in flight. The replay sent W1 on B at once, W2 followed on B, and W1's old copy then arrived over A.
+     - serious
+     - None in the design. A plane failed by command must meet the assumption of a silent failed path, and software stops a working plane before it sets the CONTROL bit (row D5). The text now says so.
+     - not covered by a run (row D5)
+   * - F8
+     - Plane A was failed while its ready set was empty and complete. Read as written, every head on B waited for the first scan, up to 256 slots, with nothing to replay.
+     - serious
+     - A ready set that was complete at the declaration leaves nothing outside it, so a head needs only the check against the set. A failure that comes before the refill of an emptied set still starts from a scan, and the text says so.
+     - workload run (port rate 4.000)
+   * - F9
+     - A posted write waited at A's head behind a timed-out read whose free waited for its delivery to the host. After about 1,360 host packets the write lay outside the 1,024 of the sequence window and was sorted behind a younger write to its destination.
+     - serious
+     - A timed-out request stops counting once its copies are back or drained, delivered or not. Every host packet takes its own number. The window condition is given per replay and for the refill.
+     - reference model test; not covered by a run, which would need over 1,024 host packets behind a held head
+   * - F10
+     - The engine holds four sets of N_REPLAY_DESC descriptors, so at 16 it has 64 in flops where the estimate assumed about 32.
+     - serious
+     - Not changed. The count is recorded at synthesis against the locked ceiling of 80,000 cells, and the units text gives the four sets.
+     - synthesis cell count (size-02)
+   * - F11
+     - A 12-byte write whose words were all read by byte 6 was failed at byte 8. The specification finished it and did not replay it, while the interface cut it and did not replay it, so no copy arrived.
+     - minor
+     - Both documents say that a copy whose last data byte has been read finishes with its CRC and is not replayed, and that for a copy cut through the last data byte is the one taken from the host receive path.
+     - ordering run (cutcopy, sending)
+   * - F12
+     - A host response took the number of the next ordered packet, so a host response and a write to one destination had the same number and the head rule gave two orders.
+     - minor
+     - Every host packet takes its own issue sequence number.
+     - every run, through the sequence numbers of the queue descriptors; no run makes two numbers meet
+   * - F13
+     - A redundant read timed out with its copy on B queued behind a held head, so its error response waited past the interface's bound.
+     - minor
+     - The interface gives the extra wait, and the TID is marked ready only after the error response is written.
+     - ordering run (failcopy)
+   * - F14
+     - Refusals take priority at the host transmitter, so a timed-out entry could wait for delivery past the 11-bit drain age.
+     - minor
+     - The ageing visit marks a timed-out entry whose copies are back or drained while it waits for delivery, so no age is compared after that.
+     - not covered by a run, which would need the host transmitter starved by refusals for about 1,000 units

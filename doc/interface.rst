@@ -205,7 +205,7 @@ A swap and queued requests
 A failover and queued or replayed requests
   Every unanswered request of the failed scope, whether it had been sent on the failed path or was still queued there, and every posted packet and host response still queued there, is sent on the surviving plane in the original order, before any later packet to the same destinations.
   Their descriptors on the failed plane are never sent afterwards.
-  A packet that the failed plane is sending when the failure is declared ends at once with an inverted CRC, and is replayed unless its last byte had already left the part's slot reader.
+  A packet that the failed plane is sending when the failure is declared ends with its next data byte and an inverted CRC, and is replayed, unless its last data byte had already been read (from its slot, or from the host receive path when it was cut through). Such a packet finishes with its CRC and is not replayed.
   A replayed request may already have reached its destination with only its response lost, so the destination can see a write again, followed by the replays of every later unanswered write, and it ends with the newest.
   A plain write that had already been sent on the failed plane is not replayed.
   Each request still gets one packet at the host.
@@ -274,6 +274,7 @@ A tick is 256 core cycles, and the request is allocated between the arrival of i
 With REQUEST_TIMEOUT = N, the error response starts no earlier than N x 256 cycles after the phase-0 edge of the request's byte 0.
 It starts no later than N x 256 + 1,280 cycles after the phase-0 edge at which the request's last byte was sampled, plus any wait for the host transmitter.
 A replay starts the window again, so for a replayed request the upper bound counts from the phase-0 edge at which its replay's byte 0 leaves on the surviving plane.
+When a copy of the request is still queued behind a packet that the ordering rule holds, the error response also waits until that copy has been sent or cancelled, because it replaces the request bytes in the slot.
 
 A host packet with a CRC error is dropped and counted in 0x10, and no response is sent.
 If it was already being cut through, the plane sees it end with an inverted CRC.

@@ -300,6 +300,8 @@ Units and pipeline
 
 The cell estimates add to 32,400.
 The replay engine moves the total most, by about 250 cells per descriptor, and ``N_REPLAY_DESC`` is set at the first synthesis of the whole chip to come nearest 32,000 cells.
+The engine holds four sets of ``N_REPLAY_DESC`` descriptors (the two ready sets, the set being sent and the set being built), so at its least setting of 16 it has 64 descriptors in flops.
+The first synthesis gave 40,323 cells with two sets of 16, and the count of each later synthesis is recorded with its run, against the locked ceiling of 80,000 cells.
 
 Memories
 ~~~~~~~~
@@ -451,17 +453,18 @@ A timeout of N ticks therefore takes effect no earlier than N x 256 and no later
 
 The age is an 11-bit difference, so it is correct up to 2,047 units.
 The largest age that is compared is a limit of 255 ticks (1,020 units) plus 20 units for a late visit.
-A timed-out request is not aged while it waits for delivery to the host, and it waits at most 512 host packets of 16 bytes (512 units), because the host transmitter takes the ready map and the remote queue in turn and the map's pointer passes every TID once per round.
-Its drain age is therefore at most 1,552 units when it is first compared, well within the 11 bits.
+A timed-out request is aged against its drain timeout while it waits for delivery to the host, and one whose copies are back or drained is marked so, after which its age is never compared again.
+No compared age therefore passes 1,040 units, well within the 11 bits.
 
-The issue sequence number counts the ordered packets from the host (requests, writes and packets of other types), and a host response takes the number of the next ordered packet.
+The issue sequence number counts the packets from the host, one number each, so that no two live entries share a number.
 Sequence numbers are compared only as differences in the replay engine.
-When a scope starts, the engine places its reference 1,024 numbers behind the next number, so it orders correctly every entry allocated within the 1,024 ordered packets before the scope started and the 1,023 after it.
-The host sends at most one ordered packet every 32 cycles, so each side of the window spans at least 32,768 cycles (128 ticks).
-A request can be replayed only while it is issued, which lasts at most REQUEST_TIMEOUT ticks and 1,280 cycles from its allocation, and as long again from a replay.
-A posted packet can be replayed only while it is queued, which the ordering rule bounds by REQUEST_TIMEOUT + DRAIN_TIMEOUT ticks of the packets ahead of it, since a request that times out counts until its entry is freed.
-The replay order is therefore exact while both twice REQUEST_TIMEOUT and the sum of REQUEST_TIMEOUT and DRAIN_TIMEOUT are at most 118 ticks, which the reset values (80 and 104 ticks) meet.
-With larger settings a packet that has waited behind more than 1,024 ordered packets can be replayed after a younger packet to its destination.
+When a scope or a refill starts, the engine places its reference 1,024 numbers behind the next number, so it orders correctly every entry allocated within the 1,024 host packets before the start and the 1,023 after it.
+The host sends at most one packet every 32 cycles, so each side of the window spans at least 32,768 cycles (128 ticks).
+A request can be replayed only while it is issued, which lasts at most REQUEST_TIMEOUT ticks and 1,280 cycles from its allocation and as long again from each replay, and each replay needs a failure of the plane that then carries it.
+A posted packet can be replayed only while it is queued, which the ordering rule bounds by REQUEST_TIMEOUT + DRAIN_TIMEOUT ticks and 2,560 cycles of ageing, since a timed-out request ahead of it counts only until its copies are back or drained (see the transitions below), delivered to the host or not.
+The replay order is therefore exact while REQUEST_TIMEOUT times one more than the replays of a request, and REQUEST_TIMEOUT + DRAIN_TIMEOUT, are each at most 118 ticks.
+The reset values give 80 ticks for a request replayed once and 104 ticks for the sum.
+With larger settings a packet that has waited behind more than 1,024 host packets can be replayed after a younger packet to its destination.
 
 .. list-table:: Entry states
    :header-rows: 1
@@ -481,7 +484,8 @@ The transitions are these.
 * A request or probe becomes answered at its first good response, or when its age passes the request timeout (probe timeout for a probe). A request that has not left can time out too. The error response for a request is written into its slot, and the entry leaves the replay engine.
 * A timeout cancels the unsent copies of a request of which no copy has left. When one copy of a redundant request has left, the other is still sent, because it holds the request's place ahead of later packets on its plane, and its response is then a late copy.
 * A copy that is still queued for a failed plane is never sent by that plane. A timeout cancels such a copy whether or not another copy has left, and a replay of that plane cancels it when the plane fails after the timeout (see Failover scope and replay).
-* The error response overwrites the request bytes in the slot, so it is written only once every copy still queued has been read out or cancelled.
+* The error response overwrites the request bytes in the slot, so it is written only once every copy still queued has been read out or cancelled, and the TID is marked ready for the host only after that write. A copy held behind a queue head that the ordering rule holds delays the error response by that wait.
+* A timed-out request stops counting in the ordering rule once no copy of it is queued and every sent copy is back or its drain timeout has passed, whether or not its error response has reached the host. The ageing visit marks it so, and it is freed at its delivery.
 * A posted packet or host response is freed when all its copies have been sent or cancelled.
 * A remote request is freed once it has been delivered to the host.
 * An answered entry is freed when its packet to the host has been delivered (where there is one), no queued flag is set, and either every copy that was sent is back or its age has passed the drain timeout.
@@ -680,31 +684,46 @@ It is always a prefix of the plane's candidates in issue order, which means that
 A set that holds every candidate of its plane is complete.
 
 * A host packet that is a candidate when it is allocated joins the end of the set if the set is complete and has room. If the set is full, the packet stays out and the set is no longer complete.
-* A member leaves when its request is answered, when its copy for the set's plane is cancelled, or sent in the case of a posted packet or host response, and when the replay engine takes its entry. A member whose entry has timed out, or been freed and its TID given again, may stay in the set. It is recognised when the engine takes it, by its state or by an issue sequence number that no longer matches, and is passed over.
+* A member leaves when its request is answered or times out, when its entry is freed, when the replay engine takes it, and, for a posted packet or host response, when its queued flag for the set's plane clears, that is when its last byte has been read or its copy is cancelled.
 * A replay onto a plane, or the cancel of the failed copy of a redundant request, makes an old entry a candidate of the surviving plane out of issue order. It therefore empties the surviving plane's ready set and marks it incomplete.
-* While no scope is being replayed, the engine fills an incomplete set again during one pass of the tracker's ageing visit, which reads every live entry. It sorts the candidates that the visit reads, and those allocated during the pass, and keeps the ``N_REPLAY_DESC`` oldest of them. The result replaces the set at the end of the pass, and the set is complete if no candidate was left out. The pass uses no tracker cycles of its own.
+* While no scope is being replayed, the engine fills an incomplete set again during one pass of the tracker's ageing visit, which reads every live entry. It sorts the candidates that the visit reads, and those allocated during the pass, each once, by their difference from a reference taken as the pass starts, as a scope does. It keeps the ``N_REPLAY_DESC`` oldest, and the result replaces the set at the end of the pass, complete if no candidate was left out. The pass uses no tracker cycles of its own.
+
+A failure that comes before the refill of a set has ended, such as a second failure soon after the first, starts its replay from a scan.
 
 Replay
 ^^^^^^
 
-Scopes are replayed one at a time, in the order in which their failures were declared.
-When the scope of plane F starts, the members of F's ready set that lie in the scope become the first replay set at once.
+Scopes of different planes are replayed one at a time, in the order in which their failures were declared.
+A later failure of the plane whose scope is being replayed joins that scope, which then covers up to four destinations or the whole plane.
+A head that waited for a scope queued behind the running one could hold the very packets that the running replay waits for, so a failure of the same plane is never queued behind it.
+
+The replay of a scope of plane F starts a few cycles after the failure is declared, once the host packets that were routed before the declaration have been allocated.
+The members of F's ready set that lie in the scope then become the first replay set.
 The engine sends them on the surviving plane S from their replay slots, oldest first.
 Meanwhile it scans the tracker for the candidates of the scope that are not in that set, keeps the ``N_REPLAY_DESC`` oldest of them by issue sequence number as the next set, and sends that set when the first has gone.
 It scans again for the set after it while each set is sent, and when its ready set held nothing usable the first set comes from the first scan.
+When the scope grows, the scan starts again.
 A timed-out request of the scope whose copy is still queued for F is found by the same scan, and only that copy is cancelled.
 
-Taking an entry clears its queued flag for the failed plane, so the failed plane's queue discards that descriptor without sending it.
-It also changes the entry's plane set and writes its stamp again, and the replayed copy is out once its send has finished.
+The engine takes an entry only once its host packet has ended, so that the slot it sends from is whole, and a host packet that ends with a CRC or framing error is passed over.
+At the take the engine checks the entry's state, kind, plane set, destination and issue sequence number, so that an entry freed and given again since it was found is passed over.
+Taking an entry clears its queued flag for the failed plane, so the failed plane's queue discards that descriptor without sending it, and sets its queued flag for the surviving plane.
+A cancel, an accepted response or a timeout therefore stops the replayed copy like any other copy, and one that is being sent ends with an inverted CRC.
+The take also changes the entry's plane set and writes its stamp again, and the replayed copy is out once its send has finished.
 A copy sent on the failed path before the failover stays out until the drain timeout, because no response to it will come.
 The replay does not wait for those copies to be answered or to drain, because the failed path is assumed silent.
 A redundant request that already has a copy on the surviving plane is not replayed, and only its copy on the failed plane is cancelled.
 When the replay engine takes an entry, or cancels the failed copy of a redundant request, it also takes the failed plane out of the current and pending sets of the entry's destination, and a set of the failed plane alone becomes the surviving plane.
 The replayed packets then belong to a set that names the plane they travel on, so that after a restore a new packet routed to the restored plane waits for them as a change of set.
 
-When a plane fails, a packet that its transmit port is sending ends with its next byte and an inverted CRC, so that its receiver drops it.
-Its copy is still queued until its last byte has been read from the slot, so the replay sends it on the surviving plane.
-A copy whose last byte has been read finishes with its CRC and is not replayed.
+Taken entries are offered to the surviving plane's queue one at a time.
+While the queue holds an offered descriptor back under the ordering rule, the engine goes on taking, so that cancels and drops are not held up, and one more taken entry can wait beside the offered one.
+Of that entry and the next one of the set, the older is offered first.
+When the scope grows while the queue holds an offered descriptor back, the engine takes it back and offers it again in issue order, after any older entry that the grown scope adds.
+
+When a plane fails, a packet that its transmit port is sending ends with its next data byte and an inverted CRC, so that its receiver drops it.
+Its copy is still queued until its last data byte has been read, from the slot or, for a packet cut through, from the host receive path, so the replay sends it on the surviving plane.
+A copy whose last data byte has been read finishes with its CRC and is not replayed.
 A plane failed by command can still be delivering, and the cut keeps it from handing the destination a packet that the replay then sends a second time.
 A path failure cuts the packet under way to its destination in the same way.
 
@@ -713,12 +732,15 @@ Because the replay follows issue order and every unanswered request after it is 
 This rests on the assumptions in What the design assumes of the planes.
 
 A response that arrives for an entry held in a set removes it.
-The scope ends once every descriptor of it has been sent and a scan has found nothing outside the sets already taken.
-The flag clears at the end of the last scope of that plane.
+The scope ends once every descriptor of it has been sent and a scan that started after the scope last grew has found nothing outside the sets already taken.
+The flag clears at the end of the scope.
 A probe in a failed scope is not replayed and ends by its timeout.
 An entry is replayed even when its destination's path on the other plane has failed too, and it then ends with its response or its request timeout.
-When the surviving plane has failed as a whole, nothing can be sent, so the scope ends without taking further entries.
-A descriptor that was offered to that plane before it failed is dropped as if sent, and the entries that were not taken stay queued on their failed plane, to be sent after its restore or to end by their request timeout.
+
+When the surviving plane has failed as a whole, nothing can be sent, and the scope runs on without sending.
+Each of its candidates is taken as usual, but a posted packet or host response is dropped and freed, and a request is left without a queued copy to end by its request timeout.
+A descriptor that was offered to the surviving plane before it failed is dropped by that plane as if sent.
+The scope then ends, so that both planes can be restored, and neither plane sends an old packet afterwards.
 
 Ordering during a replay
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -726,13 +748,16 @@ Ordering during a replay
 A replay descriptor obeys the ordering rule like a queue head, so a packet of a pending set is not replayed until the current count of its destination is zero.
 While a replay descriptor is held, the surviving plane's queue goes ahead, and the packets that the replay waits for are among those it sends.
 While the flag of plane F is set, a packet to a destination in a failed scope of F is never cut through.
-On the failed plane itself, a queue head to such a destination waits while the flag is set, and is discarded once the replay engine has taken its entry.
-A plane that has failed as a whole sends nothing at all.
+A plane that has failed as a whole sends nothing, and discards the descriptors whose queued flag has been cleared.
+On a plane whose path to a destination has failed, a queue head to that destination leaves the queue unsent while the flag is set.
+Its queued flag stays set, so the replay takes its entry, and the queue behind it is not held up.
 
 On the surviving plane, a queue head to a destination in a failed scope of F leaves only when no entry of its destination older than it is still to be replayed.
 The replay engine decides this while it replays the scope that holds the destination.
-Every member of the set being sent to that destination must be younger than the head, and the candidates not yet in a set must be known to be younger too.
-They are known to be younger than the newest member of the set being sent when that set came from a ready set or from a finished scan, and none are left once a scan has found nothing outside the sets.
+Every entry of that destination still to be sent, in the set, offered or waiting beside the offered one, must be younger than the head, and the candidates not yet in a set must be known to be younger too.
+They are known to be younger than the newest member of the set being sent when that set came from a ready set or from a finished scan, and none are left when the ready set was complete at the declaration or a scan has found nothing outside the sets.
+A complete ready set with no member to the head's destination therefore lets the head go at once.
+After the scope grows, the head waits for the end of the new scan.
 Until then the head waits.
 
 A take that empties the failed plane out of a destination's sets can leave both its current and its pending set naming the surviving plane S.
@@ -740,13 +765,16 @@ A queue head of that pending set on S may then leave without waiting for the cur
 Every packet of the current set that has still to reach the destination travels on S ahead of it, either from the queue or as a replay that the rule makes it wait for, and S delivers in order.
 A replay descriptor of that pending set still waits for the current count, because it goes ahead of the queue.
 
+Until a take renames it, a pending set can still name a failed plane, or a plane whose path to the destination has failed.
+A new packet that joins such a set is sent on the other plane, as the take will rename the set, and never waits on the failed plane.
+
 What the design assumes of the planes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The replay, the free on the last copy and the ordering rule hold only if the planes and destinations behave as listed below.
 The protocol models check the design under these assumptions, and model faults show what breaks without the silent failed path, without the loss rule and with a response delivered twice (see the document Protocol models).
 
-* A path that has been declared failed is silent until it is restored. It delivers nothing after the failover, in either direction, so no copy sent on it before the failover can reach the destination behind a replay.
+* A path that has been declared failed is silent until it is restored. It delivers nothing after the failover, in either direction, so no copy sent on it before the failover can reach the destination behind a replay. A plane failed by command must meet this too, so software stops a working plane from delivering before it sets the CONTROL bit, because the replay starts at once.
 * A path delivers in order in each direction, and once it has lost a packet for a destination it delivers no later packet for that destination in that direction until it is declared failed. A response delivered behind a lost one would let the replay of the older request undo the newer write.
 * A path never delivers one response twice, and never delivers one request twice. A duplicate response that arrives after its entry has been freed and its TID reused would be taken as the answer to the new request.
 * A destination that is sent redundant writes drops the second copy of a write that it has already applied.
