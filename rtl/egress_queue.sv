@@ -16,6 +16,7 @@ module egress_queue
   input  logic [2:0]  push_kind,
   input  logic [7:0]  push_dest,
   input  logic        push_epoch,
+  input  logic [10:0] push_sequence,
   input  logic        push_cut,
   output logic        push_done,
   output logic        push_stored,
@@ -36,6 +37,10 @@ module egress_queue
   input  logic        replay_epoch,
   input  logic [7:0]  replay_dest,
   output logic        replay_taken,
+  output logic        replay_held,
+  output logic [7:0]  head_dest,
+  output logic [10:0] head_sequence,
+  input  logic        head_clear,
 
   // probes: into an empty queue, or ahead of the head once overdue
   input  logic        probe_valid,
@@ -52,6 +57,7 @@ module egress_queue
   output health_op_t  check_op,
   input  logic        check_done,
   input  logic        check_allowed,
+  input  logic        check_discard,
 
   // cut-through from the host receive path
   input  logic         cut_offer,
@@ -193,8 +199,10 @@ module egress_queue
   logic               flag_now;
   logic [127:0]       cut_window;
   logic               check_allowed_q;
+  logic               check_discard_q;
   logic               alloc_ok_q;
   logic [7:0]         alloc_tid_q;
+  logic               replay_drop;
 
   assign take_phase = (phase == TAKE_PHASE);
   assign queue_empty = (stored == 9'd0) && !head_valid && !head_reading;
@@ -210,7 +218,7 @@ module egress_queue
       ram_enable = 1'b1;
       ram_write = 1'b1;
       ram_address = write_pointer;
-      ram_write_data = {12'd0, push_epoch, push_dest, push_kind, push_tid};
+      ram_write_data = {1'b0, push_sequence, push_epoch, push_dest, push_kind, push_tid};
     end
     if ((phase == 2'd3) && !head_valid && !head_reading && (stored != 9'd0)) begin
       ram_enable = 1'b1;
@@ -245,7 +253,7 @@ module egress_queue
         if (head_read_stage == 2'd1) begin
           head_reading <= 1'b0;
           head_valid <= 1'b1;
-          head <= egress_descriptor_t'(ram_read_data[19:0]);
+          head <= egress_descriptor_t'(ram_read_data[30:0]);
         end
       end
       if (head_pop) begin
@@ -255,8 +263,9 @@ module egress_queue
     end
   end
 
-  // choice of the next packet, made in this plane's take phase
-  assign choosing = take_phase && load_ready && !cut_active && !plane_failed;
+  // choice of the next packet, made in this plane's take phase; a packet chosen during a cut-through waits in
+  // the reader until the cut-through has ended, so that a replay is ready when the plane comes free
+  assign choosing = take_phase && load_ready && !plane_failed;
 
   // a replay waits in the mailbox until the ordering rule lets it go, and the queue goes ahead meanwhile
   assign replay_first = replay_valid && !replay_skip;
@@ -277,8 +286,11 @@ module egress_queue
     replay_taken = 1'b0;
     head_pop = 1'b0;
     probe_taken = 1'b0;
-    // a failed plane sends nothing, but it still drops the descriptors whose copies were taken over
-    if (take_phase && plane_failed && (choose_state == CHOOSE) && !replay_first && head_valid && !flag_now) begin
+    // a failed plane sends nothing, but it still drops the descriptors whose copies were taken over, and a
+    // replay offered to it before it failed, which it gives back as if sent
+    if (replay_drop) begin
+      replay_taken = 1'b1;
+    end else if (take_phase && plane_failed && (choose_state == CHOOSE) && !replay_first && head_valid && !flag_now) begin
       head_pop = 1'b1;
     end else if (push_direct) begin
       load_valid = 1'b1;
@@ -307,6 +319,9 @@ module egress_queue
             end
           end else if (!flag_now) begin
             head_pop = 1'b1;
+          end else if (check_discard_q && !check_stale && !fence_match) begin
+            // a head on its own failed path leaves the queue unsent, and the replay takes its entry
+            head_pop = 1'b1;
           end else if (check_go) begin
             load_valid = 1'b1;
             load_tid = head.tid;
@@ -333,11 +348,17 @@ module egress_queue
     end
   end
 
+  assign replay_drop = take_phase && plane_failed && replay_valid && (choose_state == CHOOSE);
+
+  // the mailbox is held by the ordering rule and not under a check, so the engine may take it back
+  assign replay_held = replay_valid && replay_skip && (choose_state == CHOOSE) && !plane_failed;
+
   // check and allocation results arrive between take phases and wait in registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       choose_state <= CHOOSE;
       check_allowed_q <= 1'b0;
+      check_discard_q <= 1'b0;
       alloc_ok_q <= 1'b0;
       alloc_tid_q <= 8'd0;
       probe_dest_q <= 8'd0;
@@ -359,7 +380,7 @@ module egress_queue
                 target_replay <= 1'b1;
                 choose_state <= CHECK;
               end
-            end else if (probe_valid && (probe_overdue || (queue_empty && !arriving && !push_valid))) begin
+            end else if (probe_valid && (probe_overdue || (queue_empty && !cut_active && !arriving && !push_valid))) begin
               choose_state <= PROBE_ALLOC;
               probe_dest_q <= probe_dest;
               replay_skip <= 1'b0;
@@ -375,6 +396,7 @@ module egress_queue
         CHECK: begin
           if (check_done) begin
             check_allowed_q <= check_allowed;
+            check_discard_q <= check_discard && !target_replay;
             choose_state <= CHECK_WAIT;
           end
           if (fence_match) begin
@@ -385,7 +407,9 @@ module egress_queue
           if (fence_match) begin
             check_stale <= 1'b1;
           end
-          if (choosing) begin
+          if (plane_failed) begin
+            choose_state <= CHOOSE;
+          end else if (choosing) begin
             choose_state <= CHOOSE;
             if (target_replay && !check_go) begin
               replay_skip <= 1'b1;
@@ -416,6 +440,8 @@ module egress_queue
   assign check_valid = (choose_state == CHECK);
   always_comb begin
     check_op = '0;
+    check_op.plane = 1'(PLANE);
+    check_op.clear = head_clear;
     if (target_replay) begin
       check_op.dest = replay_dest;
       check_op.epoch = replay_epoch;
@@ -474,9 +500,9 @@ module egress_queue
 
   assign loading_tid = read_tid;
 
-  // descriptor bits above 18 and the load report are not needed here
+  // the top descriptor bit and the load report are not needed here
   logic unused_reader;
-  assign unused_reader = ^{ram_read_data[31:20], reader_loaded, reader_loaded_tid, reader_current_tid};
+  assign unused_reader = ^{ram_read_data[31], reader_loaded, reader_loaded_tid, reader_current_tid};
 
   // cut-through stream straight from the host receive buffer; a probe that has been chosen goes first
   // the port takes a first byte in the slot that shows the last crc byte, so a cut-through follows with no gap
@@ -561,9 +587,9 @@ module egress_queue
   // a copy whose last byte has been read gives its queued flag back in the next take phase, unless a cancel
   // got there first; plain writes and host responses are then released to the tracker
   assign cut_ending = cut_taking && source_last && !cut_killed;
-  assign release_now = (reader_sent && (reader_sent_kind != KIND_PROBE)) || cut_ending;
-  assign release_now_tid = cut_active ? cut_active_tid : reader_sent_tid;
-  assign release_now_kind = cut_active ? cut_active_kind : reader_sent_kind;
+  assign release_now = (reader_sent && (reader_sent_kind != KIND_PROBE)) || cut_ending || replay_drop;
+  assign release_now_tid = replay_drop ? replay_tid : (cut_active ? cut_active_tid : reader_sent_tid);
+  assign release_now_kind = replay_drop ? replay_kind : (cut_active ? cut_active_kind : reader_sent_kind);
   assign release_cancelled = cancel_valid && (cancel_tid == release_tid);
   assign release_go = take_phase && release_valid && !release_cancelled;
   assign take_valid = release_go;
@@ -571,6 +597,8 @@ module egress_queue
   assign releasing = release_valid || release_now;
   assign releasing_tid = release_valid ? release_tid : release_now_tid;
   assign pop_tid = head.tid;
+  assign head_dest = head.dest;
+  assign head_sequence = head.issue_sequence;
   assign take_tid = release_tid;
 
   always_ff @(posedge clk or negedge rst_n) begin

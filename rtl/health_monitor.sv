@@ -36,6 +36,7 @@ module health_monitor
   input  health_op_t [5:0]  op,
   output logic [5:0]        op_done,
   output logic              op_allowed,
+  output logic              op_discard,
   output logic [31:0]       op_entry,
 
   // failover state
@@ -117,6 +118,11 @@ module health_monitor
   logic [1:0]         route_planes;
   logic [1:0]         chosen;
   logic               flag_wait;
+  logic [1:0]         in_failed_scope;
+  logic               own_path_wait;
+  logic               surviving_wait;
+  logic               merged_sets;
+  logic [1:0]         pending_usable;
   logic [1:0]         host_set;
   logic               joins_current;
   logic               takes_over;
@@ -303,8 +309,18 @@ module health_monitor
   assign old_entry = ((phase == 2'd3) && x_written && (x_written_dest == y_op.dest)) ? x_written_entry : health_entry_t'(ram_read_data);
   assign usable = ~plane_failed & ~old_entry.failed;
 
-  // while a plane's replay is pending, traffic to a destination whose path on it failed waits
-  assign flag_wait = (plane_pending[0] && old_entry.failed[0]) || (plane_pending[1] && old_entry.failed[1]);
+  // while a plane's replay is pending, a destination whose path on it failed, or every destination when the
+  // plane failed as a whole, is in its scope: no cut-through to it
+  assign in_failed_scope = plane_pending & (old_entry.failed | plane_failed);
+  assign flag_wait = (in_failed_scope != 2'b00);
+
+  // a head on its own failed path waits for the flag, and a head on the surviving plane for the replay engine
+  assign own_path_wait = plane_pending[cur_op.plane] && old_entry.failed[cur_op.plane];
+  assign surviving_wait = in_failed_scope[!cur_op.plane] && !cur_op.clear;
+
+  // a replay that moved both plane sets of the destination onto this plane lets a pending head go
+  assign merged_sets = (old_entry.pending_set == (cur_op.plane ? PLANE_B : PLANE_A)) &&
+                       (old_entry.current_set == old_entry.pending_set);
 
   // plane choice for a host packet
   always_comb begin
@@ -325,9 +341,15 @@ module health_monitor
     takes_over = 1'b0;
     starts_pending = 1'b0;
     joins_pending = 1'b0;
+    // a pending set that names a failed plane or path sends its new packets on the other plane, as a take
+    // will rename it
+    pending_usable = old_entry.pending_set & usable;
+    if (pending_usable == 2'b00) begin
+      pending_usable = ~old_entry.pending_set & usable;
+    end
     if (chosen != 2'b00) begin
       if (old_entry.pending_set != 2'b00) begin
-        host_set = old_entry.pending_set;
+        host_set = pending_usable;
         joins_pending = 1'b1;
       end else if (chosen == old_entry.current_set) begin
         joins_current = 1'b1;
@@ -342,7 +364,8 @@ module health_monitor
     end
   end
 
-  assign check_ok = (cur_op.epoch == old_entry.epoch) && !(cur_op.guard && flag_wait);
+  assign check_ok = ((cur_op.epoch == old_entry.epoch) || (cur_op.guard && merged_sets)) &&
+                    !(cur_op.guard && (own_path_wait || surviving_wait));
 
   always_comb begin
     new_entry = old_entry;
@@ -463,6 +486,7 @@ module health_monitor
       host_epoch <= 1'b0;
       op_done <= '0;
       op_allowed <= 1'b0;
+      op_discard <= 1'b0;
       op_entry <= 32'd0;
       walk_probe_plane <= 2'b00;
     end else begin
@@ -476,6 +500,7 @@ module health_monitor
       end
       if ((compute_x || (compute_y && !y_host))) begin
         op_allowed <= check_ok;
+        op_discard <= cur_op.guard && own_path_wait;
         op_entry <= old_entry;
         if (compute_x && (x_client < 3'(SWEEP_CLIENT))) begin
           op_done[x_client] <= 1'b1;

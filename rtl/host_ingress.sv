@@ -27,6 +27,7 @@ module host_ingress
   input  logic        alloc_done,
   input  logic        alloc_ok,
   input  logic [7:0]  alloc_tid,
+  input  logic [10:0] alloc_sequence,
   output logic [7:0]  entry_source,
   output logic [2:0]  entry_kind,
 
@@ -55,6 +56,9 @@ module host_ingress
   output logic [2:0]  push_kind,
   output logic [7:0]  push_dest,
   output logic        push_epoch,
+  output logic [10:0] push_sequence,
+  output logic        open_valid,
+  output logic [7:0]  open_tid,
   output logic [1:0]  push_cut,
   input  logic [1:0]  push_done,
 
@@ -97,6 +101,7 @@ module host_ingress
   logic [15:0]  refused_status;
   logic         entered;
   logic [7:0]   tid;
+  logic [10:0]  issue_sequence;
   logic [1:0]   planes;
   logic         epoch;
   logic [1:0]   cut_planes;
@@ -150,6 +155,7 @@ module host_ingress
       refused_status <= 16'd0;
       entered <= 1'b0;
       tid <= 8'd0;
+      issue_sequence <= 11'd0;
       planes <= 2'b00;
       epoch <= 1'b0;
       cut_planes <= 2'b00;
@@ -246,6 +252,7 @@ module host_ingress
           end
         end else begin
           tid <= alloc_tid;
+          issue_sequence <= alloc_sequence;
           if (planes == 2'b00) begin
             refused <= 1'b1;
             refused_status <= STATUS_NO_ROUTE;
@@ -332,6 +339,9 @@ module host_ingress
   assign push_kind = kind;
   assign push_dest = dest;
   assign push_epoch = epoch;
+  assign push_sequence = issue_sequence;
+  assign open_valid = entered && !complete;
+  assign open_tid = tid;
   assign push_cut = cut_allowed;
 
   // slot words in phase 0, each once its four bytes are in

@@ -25,6 +25,8 @@ package prospero_pkg;
   localparam logic [2:0] KIND_OTHER = 3'd5;
   // a request that timed out keeps its place in the ordering rule until its entry is freed
   localparam logic [2:0] KIND_EXPIRED = 3'd6;
+  // a timed-out request whose copies are back or drained counts no more while it waits for the host
+  localparam logic [2:0] KIND_SPENT = 3'd7;
 
   // posted packets are done once sent, ordered ones count per plane, and some keep byte 3 as the host sent it
   function automatic logic kind_posted(input logic [2:0] kind);
@@ -75,8 +77,11 @@ package prospero_pkg;
     logic [6:0] current_count;
   } health_entry_t;
 
-  // one read-modify-write of a health entry
+  // one read-modify-write of a health entry; a queue's check names its plane, and clear says that the
+  // replay engine has nothing older left to replay to the head's destination
   typedef struct packed {
+    logic       plane;
+    logic       clear;
     logic [7:0] dest;
     logic       decrement;
     logic       epoch;
@@ -91,6 +96,7 @@ package prospero_pkg;
 
   // one word of an egress queue
   typedef struct packed {
+    logic [10:0] issue_sequence;
     logic        epoch;
     logic [7:0]  dest;
     logic [2:0]  kind;

@@ -5,6 +5,7 @@ module replay_engine
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [1:0]  plane_failed,
 
   // failover scopes
   input  logic        scope_valid,
@@ -13,11 +14,13 @@ module replay_engine
   input  logic [7:0]  scope_dest,
   output logic        scope_ready,
 
-  // tracker scan
+  // tracker scan, and the entries that the ageing visit reads
   output logic           scan_valid,
   output logic [7:0]     scan_tid,
   input  logic           scan_grant,
   input  logic           scan_result_valid,
+  input  logic           age_view_valid,
+  input  logic           age_step,
   input  logic [7:0]     scan_result_tid,
   input  logic [7:0]     scan_dest,
   input  logic [2:0]     scan_kind,
@@ -28,16 +31,40 @@ module replay_engine
   input  logic [10:0]    sequence_now,
   input  logic [255:0]   free_entries,
 
-  // responses remove descriptors
+  // host packets as they are entered in the tracker
+  input  logic           entered_valid,
+  input  logic [7:0]     entered_tid,
+  input  logic [7:0]     entered_dest,
+  input  logic [2:0]     entered_kind,
+  input  logic [1:0]     entered_planes,
+  input  logic [10:0]    entered_sequence,
+
+  // events that end a candidate
   input  logic        answered_valid,
   input  logic [7:0]  answered_tid,
+  input  logic [1:0]  cancel_valid,
+  input  logic [7:0]  cancel_tid,
+  input  logic [1:0]  release_valid,
+  input  logic [1:0][7:0] release_tid,
+  input  logic        ended_valid,
+  input  logic [7:0]  ended_tid,
+
+  // the host packet still arriving, whose slot is not yet whole
+  input  logic        arriving_valid,
+  input  logic [7:0]  arriving_tid,
+  input  logic        finishing_valid,
+  input  logic [7:0]  finishing_tid,
 
   // taking an entry over to the surviving plane
   output logic        take_valid,
   output logic [7:0]  take_tid,
   output logic        take_plane,
+  output logic [10:0] take_sequence,
+  output logic [7:0]  take_check_dest,
+  output logic        take_drop,
   input  logic        take_done,
   input  logic        take_go,
+  input  logic        take_moved,
   input  logic [2:0]  take_kind,
   input  logic        take_epoch,
   input  logic [7:0]  take_dest,
@@ -49,6 +76,12 @@ module replay_engine
   output logic        replay_epoch,
   output logic [7:0]  replay_dest,
   input  logic [1:0]  replay_taken,
+  input  logic [1:0]  replay_held,
+
+  // queue heads of the surviving plane
+  input  logic [1:0][7:0]  head_dest,
+  input  logic [1:0][10:0] head_sequence,
+  output logic [1:0]       head_clear,
 
   // end of a scope
   output logic [1:0]  plane_pending_clear,
@@ -59,36 +92,51 @@ module replay_engine
 
   typedef enum logic [2:0] {
     SCOPE_IDLE,
+    SCOPE_WAIT,
     SCOPE_SCAN,
     SCOPE_DRAIN,
     SCOPE_CLEAR
   } scope_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     SEND_IDLE,
-    SEND_TAKE,
-    SEND_MAILBOX
+    SEND_TAKE
   } send_state_t;
 
+  // sets in flight carry keys, the sequence number less the scope's reference
   typedef struct packed {
     logic        valid;
+    logic        dead;
+    logic [7:0]  dest;
     logic [10:0] key;
     logic [7:0]  tid;
   } descriptor_t;
 
-  // the sending set is already in order, so it drops the keys
   typedef struct packed {
     logic        valid;
+    logic        posted;
+    logic [7:0]  dest;
+    logic [10:0] issue_sequence;
     logic [7:0]  tid;
-  } sending_t;
+  } member_t;
+
+  localparam int INDEX_BITS = $clog2(DESCRIPTORS);
+  localparam int SCOPE_DESTINATIONS = 4;
 
   logic [3:0][9:0]  scope_queue;
   logic [2:0]       scope_count;
   scope_state_t     scope_state;
+  logic [2:0]       scope_wait;
   logic             plane;
   logic             all;
-  logic [7:0]       dest;
+  logic [SCOPE_DESTINATIONS-1:0]      dest_valid;
+  logic [SCOPE_DESTINATIONS-1:0][7:0] dest;
+  logic [2:0]       absorb_index;
+  logic             absorb;
+  logic             absorb_room;
+  logic [1:0]       absorb_slot;
   logic [10:0]      reference;
+  logic [10:0]      reference_next;
   logic [8:0]       scan_pointer;
   logic [1:0]       scan_outstanding;
   logic [7:0]       scan_group;
@@ -96,13 +144,31 @@ module replay_engine
   logic             scan_here;
   logic [2:0]       scan_step;
 
-  descriptor_t [DESCRIPTORS-1:0] building;
-  sending_t [DESCRIPTORS-1:0]    sending;
+  member_t [1:0][DESCRIPTORS-1:0]  ready;
+  member_t [1:0][DESCRIPTORS-1:0]  ready_next;
+  logic [1:0]                      complete;
+  descriptor_t [DESCRIPTORS-1:0]   building;
+  descriptor_t [DESCRIPTORS-1:0]   sending;
+  logic             building_overflow;
   logic             sending_any;
   logic             building_any;
 
-  logic             candidate_valid;
+  // what the engine knows of the entries still to be replayed
+  logic             known;
+  logic             beyond_empty;
+  logic [10:0]      floor_key;
+
+  // refill of an incomplete ready set during one ageing pass
+  logic             refilling;
+  logic             refill_plane;
+  logic [8:0]       refill_steps;
+  logic             refill_done;
+  logic             refill_start;
+  logic [1:0]       ready_any;
+  logic [1:0]       append_blocked;
+
   logic             result_valid;
+  logic             result_entered;
   logic             result_live;
   logic [7:0]       result_dest;
   logic [2:0]       result_kind;
@@ -110,32 +176,98 @@ module replay_engine
   logic [1:0]       result_planes;
   logic [10:0]      result_sequence;
   logic [7:0]       result_tid;
+  logic             candidate_valid;
+  logic [10:0]      candidate_key;
+  logic [7:0]       candidate_tid;
+  logic [7:0]       candidate_dest;
   logic             insert_valid;
   logic [10:0]      insert_key;
   logic [7:0]       insert_tid;
-  logic [DESCRIPTORS-1:0] stays_q;
-  logic [10:0]      candidate_key;
-  logic [7:0]       candidate_tid;
+  logic [7:0]       insert_dest;
   logic [DESCRIPTORS-1:0] stays;
   logic [DESCRIPTORS-1:0] in_sending;
   logic             in_scope;
+  logic [1:0]       result_candidate;
+  logic             result_posted;
+
+  // ending events, registered once so that they reach every set in the same cycle
+  logic             answered_q;
+  logic [7:0]       answered_tid_q;
+  logic [1:0]       cancel_q;
+  logic [7:0]       cancel_tid_q;
+  logic [1:0]       release_q;
+  logic [1:0][7:0]  release_tid_q;
+  logic             taken_q;
+  logic [7:0]       taken_tid_q;
+  logic             moved_q;
+  logic             taken_plane_q;
+  logic             ended_q;
+  logic [7:0]       ended_tid_q;
 
   send_state_t      send_state;
   logic [1:0]       replay_taken_q;
   logic             same_plane_queued;
   logic             set_move;
   logic             scan_end;
+  logic             load_ready;
+  logic             surviving_failed;
+  logic             member_arriving;
+
+  // a replay held by the ordering rule when the scope grows is parked, so that older entries of the grown
+  // scope can go ahead of it
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  tid;
+    logic [10:0] key;
+    logic [7:0]  dest;
+    logic [2:0]  kind;
+    logic        epoch;
+  } parked_t;
+
+  parked_t          parked;
+  parked_t          taken_entry;
+  logic             park_wanted;
+  logic             offer_parked;
+  logic             mailbox_free;
+  logic             withdraw;
+  logic [10:0]      mailbox_key;
+  logic [DESCRIPTORS-1:0] in_building;
 
   // scopes wait in a short queue, two places are kept free for pulses in flight
   assign scope_ready = (scope_count < 3'd3);
+
+  // a later failure of the plane being replayed joins the running scope, because a head that waited for a
+  // scope queued behind it could hold the packets that the running replay waits for
+  always_comb begin
+    absorb_index = 3'd4;
+    for (int index = 3; index >= 0; index--) begin
+      if ((3'(index) < scope_count) && (scope_queue[index][8] == plane)) begin
+        absorb_index = 3'(index);
+      end
+    end
+    absorb_room = 1'b0;
+    absorb_slot = 2'd0;
+    for (int slot = SCOPE_DESTINATIONS - 1; slot >= 0; slot--) begin
+      if (!dest_valid[slot]) begin
+        absorb_room = 1'b1;
+        absorb_slot = 2'(slot);
+      end
+    end
+    absorb = ((scope_state == SCOPE_SCAN) || (scope_state == SCOPE_DRAIN)) && (absorb_index != 3'd4) &&
+             (all || absorb_room || scope_queue[absorb_index[1:0]][9]);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scope_queue <= '0;
       scope_count <= 3'd0;
     end else begin
-      if ((scope_state == SCOPE_IDLE) && (scope_count != 3'd0)) begin
-        scope_queue[2:0] <= scope_queue[3:1];
+      if (((scope_state == SCOPE_IDLE) && (scope_count != 3'd0)) || absorb) begin
+        for (int index = 0; index < 3; index++) begin
+          if (!absorb || (3'(index) >= absorb_index)) begin
+            scope_queue[index] <= scope_queue[index + 1];
+          end
+        end
         if (scope_valid) begin
           scope_queue[scope_count - 3'd1] <= {scope_all, scope_plane, scope_dest};
         end else begin
@@ -148,10 +280,43 @@ module replay_engine
     end
   end
 
-  // scan results pass three registers before they are sorted in, one result arrives per slot at most
+  // ending events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answered_q <= 1'b0;
+      answered_tid_q <= 8'd0;
+      cancel_q <= 2'b00;
+      cancel_tid_q <= 8'd0;
+      release_q <= 2'b00;
+      release_tid_q <= '0;
+      taken_q <= 1'b0;
+      taken_tid_q <= 8'd0;
+      moved_q <= 1'b0;
+      taken_plane_q <= 1'b0;
+      ended_q <= 1'b0;
+      ended_tid_q <= 8'd0;
+    end else begin
+      ended_q <= ended_valid;
+      ended_tid_q <= ended_tid;
+      answered_q <= answered_valid;
+      answered_tid_q <= answered_tid;
+      cancel_q <= cancel_valid;
+      cancel_tid_q <= cancel_tid;
+      release_q <= release_valid;
+      release_tid_q <= release_tid;
+      taken_q <= take_done;
+      taken_tid_q <= take_tid;
+      moved_q <= take_done && take_moved;
+      taken_plane_q <= plane;
+    end
+  end
+
+  // scan results, ageing views and entered packets pass three registers before they are sorted in;
+  // the tracker gives views in phases 0 and 2 and enters packets in phase 1, so they never meet
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+      result_entered <= 1'b0;
       result_live <= 1'b0;
       result_dest <= 8'd0;
       result_kind <= 3'd0;
@@ -160,24 +325,53 @@ module replay_engine
       result_sequence <= 11'd0;
       result_tid <= 8'd0;
     end else begin
-      result_valid <= scan_result_valid && (scope_state == SCOPE_SCAN);
-      result_live <= scan_live;
-      result_dest <= scan_dest;
-      result_kind <= scan_kind;
-      result_state <= scan_state;
-      result_planes <= scan_planes;
-      result_sequence <= scan_sequence;
-      result_tid <= scan_result_tid;
+      result_valid <= (scan_result_valid && (scope_state == SCOPE_SCAN)) || (age_view_valid && refilling);
+      result_entered <= entered_valid;
+      if (entered_valid) begin
+        result_live <= 1'b1;
+        result_dest <= entered_dest;
+        result_kind <= entered_kind;
+        result_state <= STATE_ISSUED;
+        result_planes <= entered_planes;
+        result_sequence <= entered_sequence;
+        result_tid <= entered_tid;
+      end else begin
+        result_live <= scan_live;
+        result_dest <= scan_dest;
+        result_kind <= scan_kind;
+        result_state <= scan_state;
+        result_planes <= scan_planes;
+        result_sequence <= scan_sequence;
+        result_tid <= scan_result_tid;
+      end
     end
   end
 
-  // a candidate: unanswered, in the scope, and not already being sent
+  function automatic logic covers(input logic [7:0] target);
+    logic hit;
+    hit = all;
+    for (int slot = 0; slot < SCOPE_DESTINATIONS; slot++) begin
+      hit = hit || (dest_valid[slot] && (dest[slot] == target));
+    end
+    return hit;
+  endfunction
+
+  // candidates of each plane, and of the scope being replayed
+  assign result_posted = kind_posted(result_kind);
+
   always_comb begin
-    in_scope = result_live && (result_state == STATE_ISSUED) &&
-               (result_kind != KIND_PROBE) && (result_kind != KIND_REMOTE) &&
-               result_planes[plane] && (all || (result_dest == dest));
+    for (int target = 0; target < 2; target++) begin
+      result_candidate[target] = result_live && (result_state == STATE_ISSUED) &&
+                                 ((result_kind == KIND_REQUEST) || result_posted) &&
+                                 (result_planes == ((target == 0) ? PLANE_A : PLANE_B));
+    end
+    // a timed-out request is taken only to cancel a copy still queued for the failed plane
+    in_scope = result_live && result_planes[plane] && covers(result_dest) &&
+               (((result_state == STATE_ISSUED) && (result_kind != KIND_PROBE) && (result_kind != KIND_REMOTE)) ||
+                (result_kind == KIND_EXPIRED));
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
       in_sending[slot] = sending[slot].valid && (sending[slot].tid == result_tid);
+      in_building[slot] = building[slot].valid && !building[slot].dead && (building[slot].tid == result_tid);
     end
   end
 
@@ -186,17 +380,25 @@ module replay_engine
       candidate_valid <= 1'b0;
       candidate_key <= 11'd0;
       candidate_tid <= 8'd0;
+      candidate_dest <= 8'd0;
     end else begin
-      candidate_valid <= result_valid && in_scope && (in_sending == '0);
+      // an entry read twice in one pass is kept once
+      if (refilling) begin
+        candidate_valid <= (result_valid || result_entered) && result_candidate[refill_plane] && (in_building == '0);
+      end else begin
+        candidate_valid <= result_valid && in_scope && (in_sending == '0) && (in_building == '0);
+      end
       candidate_key <= result_sequence - reference;
       candidate_tid <= result_tid;
+      candidate_dest <= result_dest;
     end
   end
 
-  // building set, oldest first: entries older than the candidate stay, the rest move down one place
+  // building set, oldest first: entries older than the candidate stay, the rest move down one place; a refill
+  // can insert in consecutive cycles, so the places are found in the cycle of the insertion
   always_comb begin
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-      stays[slot] = building[slot].valid && (building[slot].key <= candidate_key);
+      stays[slot] = building[slot].valid && (building[slot].key <= insert_key);
     end
   end
 
@@ -205,31 +407,47 @@ module replay_engine
       insert_valid <= 1'b0;
       insert_key <= 11'd0;
       insert_tid <= 8'd0;
-      stays_q <= '0;
+      insert_dest <= 8'd0;
     end else begin
       insert_valid <= candidate_valid;
       insert_key <= candidate_key;
       insert_tid <= candidate_tid;
-      stays_q <= stays;
+      insert_dest <= candidate_dest;
     end
   end
 
+  // an entry that ends while it waits in the building set is marked dead and keeps its place
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       building <= '0;
+      building_overflow <= 1'b0;
     end else begin
       if (insert_valid) begin
-        if (!stays_q[0]) begin
-          building[0] <= '{valid: 1'b1, key: insert_key, tid: insert_tid};
+        if (building[DESCRIPTORS-1].valid) begin
+          building_overflow <= 1'b1;
+        end
+        if (!stays[0]) begin
+          building[0] <= '{valid: 1'b1, dead: 1'b0, dest: insert_dest, key: insert_key, tid: insert_tid};
         end
         for (int slot = 1; slot < DESCRIPTORS; slot++) begin
-          if (!stays_q[slot]) begin
-            building[slot] <= stays_q[slot - 1] ? '{valid: 1'b1, key: insert_key, tid: insert_tid} : building[slot - 1];
+          if (!stays[slot]) begin
+            building[slot] <= stays[slot - 1] ? '{valid: 1'b1, dead: 1'b0, dest: insert_dest, key: insert_key, tid: insert_tid} :
+                                                  building[slot - 1];
           end
         end
       end
-      if (set_move) begin
+      for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+        if ((answered_q && (building[slot].tid == answered_tid_q)) || (ended_q && (building[slot].tid == ended_tid_q)) ||
+            (refilling && cancel_q[refill_plane] && (building[slot].tid == cancel_tid_q)) ||
+            (refilling && release_q[refill_plane] && (building[slot].tid == release_tid_q[refill_plane]))) begin
+          if (!(insert_valid && !stays[slot])) begin
+            building[slot].dead <= 1'b1;
+          end
+        end
+      end
+      if (set_move || refill_done || absorb || (scope_state == SCOPE_WAIT) || ((scope_state == SCOPE_IDLE) && !refilling)) begin
         building <= '0;
+        building_overflow <= 1'b0;
       end
     end
   end
@@ -238,10 +456,102 @@ module replay_engine
     building_any = 1'b0;
     sending_any = 1'b0;
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-      building_any = building_any || building[slot].valid;
+      building_any = building_any || (building[slot].valid && !building[slot].dead);
       sending_any = sending_any || sending[slot].valid;
     end
   end
+
+  // ready sets: a hole closes by one place a cycle, ended members leave, and a packet entered while the set
+  // holds every candidate of its plane joins the end
+  always_comb begin
+    for (int target = 0; target < 2; target++) begin
+      logic hole_below;
+      logic [INDEX_BITS:0] tail;
+      hole_below = 1'b0;
+      ready_any[target] = 1'b0;
+      for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+        hole_below = hole_below || !ready[target][slot].valid;
+        if (hole_below) begin
+          ready_next[target][slot] = (slot == DESCRIPTORS - 1) ? member_t'(0) : ready[target][slot + 1];
+        end else begin
+          ready_next[target][slot] = ready[target][slot];
+        end
+      end
+      for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+        if ((answered_q && (ready_next[target][slot].tid == answered_tid_q)) ||
+            (ended_q && (ready_next[target][slot].tid == ended_tid_q)) ||
+            (cancel_q[target] && (ready_next[target][slot].tid == cancel_tid_q)) ||
+            (release_q[target] && ready_next[target][slot].posted && (ready_next[target][slot].tid == release_tid_q[target])) ||
+            (taken_q && (taken_plane_q == 1'(target)) && (ready_next[target][slot].tid == taken_tid_q))) begin
+          ready_next[target][slot].valid = 1'b0;
+        end
+      end
+      tail = '0;
+      for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+        ready_any[target] = ready_any[target] || ready[target][slot].valid;
+        if (ready_next[target][slot].valid) begin
+          tail = (INDEX_BITS + 1)'(slot + 1);
+        end
+      end
+      append_blocked[target] = result_entered && result_candidate[target] && (tail == (INDEX_BITS + 1)'(DESCRIPTORS));
+      if (result_entered && result_candidate[target] && complete[target] && !append_blocked[target]) begin
+        ready_next[target][tail[INDEX_BITS-1:0]] = '{valid: 1'b1, posted: result_posted, dest: result_dest,
+                                                     issue_sequence: result_sequence, tid: result_tid};
+      end
+      if (moved_q && (taken_plane_q != 1'(target))) begin
+        ready_next[target] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= '0;
+      complete <= 2'b11;
+    end else begin
+      ready <= ready_next;
+      for (int target = 0; target < 2; target++) begin
+        if (append_blocked[target] || (moved_q && (taken_plane_q != 1'(target)))) begin
+          complete[target] <= 1'b0;
+        end
+      end
+      if (refill_done) begin
+        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+          ready[refill_plane][slot] <= '{valid: building[slot].valid && !building[slot].dead, posted: 1'b0, dest: building[slot].dest,
+                                         issue_sequence: building[slot].key + reference, tid: building[slot].tid};
+        end
+        complete[refill_plane] <= !building_overflow;
+      end
+    end
+  end
+
+  // a refill runs while no scope does, and is given up when one arrives
+  assign load_ready = !insert_valid && !candidate_valid && !result_valid && !result_entered;
+  assign refill_done = refilling && (refill_steps == 9'd257) && load_ready && !answered_q && !ended_q && (cancel_q == 2'b00) &&
+                       (release_q == 2'b00);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refilling <= 1'b0;
+      refill_plane <= 1'b0;
+      refill_steps <= 9'd0;
+    end else begin
+      if (refilling && age_step && (refill_steps != 9'd257)) begin
+        refill_steps <= refill_steps + 9'd1;
+      end
+      if (refilling && ((scope_count != 3'd0) || refill_done)) begin
+        refilling <= 1'b0;
+      end else if (refill_start) begin
+        refilling <= 1'b1;
+        refill_plane <= complete[0];
+        refill_steps <= 9'd0;
+      end
+    end
+  end
+
+  // the pass starts with the ageing pointer anywhere, and an entry read just before the start is read again
+  // after 256 steps, so the pass ends after 257
+  assign refill_start = !refilling && (scope_state == SCOPE_IDLE) && (scope_count == 3'd0) && (complete != 2'b11) && load_ready;
 
   // scan of all 256 entries, one result per granted read
   // free entries are passed over without a read, a group of eight in one cycle
@@ -263,17 +573,30 @@ module replay_engine
   assign scan_end = (scope_state == SCOPE_SCAN) && scan_pointer[8] && (scan_outstanding == 2'd0) &&
                     !scan_result_valid && !result_valid && !candidate_valid && !insert_valid;
   assign set_move = scan_end && building_any && !sending_any;
+  assign reference_next = sequence_now - 11'd1024;
+
+  // with the surviving plane failed as a whole too, the scope runs on and its entries are dropped
+  assign surviving_failed = plane_failed[!plane];
+  assign take_drop = surviving_failed;
+
+  // a member is taken only once its host packet has ended and its slot is whole
+  assign member_arriving = (arriving_valid && (arriving_tid == sending[0].tid)) || (finishing_valid && (finishing_tid == sending[0].tid));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scope_state <= SCOPE_IDLE;
+      scope_wait <= 3'd0;
       plane <= 1'b0;
       all <= 1'b0;
-      dest <= 8'd0;
+      dest_valid <= '0;
+      dest <= '0;
       reference <= 11'd0;
       scan_pointer <= 9'd0;
       scan_outstanding <= 2'd0;
       plane_pending_clear <= 2'b00;
+      known <= 1'b0;
+      beyond_empty <= 1'b0;
+      floor_key <= 11'd0;
     end else begin
       plane_pending_clear <= 2'b00;
       if (scan_grant) begin
@@ -284,39 +607,90 @@ module replay_engine
         scan_pointer <= scan_pointer + {6'd0, scan_step};
       end
       scan_outstanding <= scan_outstanding + {1'b0, scan_grant} - {1'b0, scan_result_valid};
+      if (refill_start) begin
+        reference <= reference_next;
+      end
       case (scope_state)
         SCOPE_IDLE: begin
           if (scope_count != 3'd0) begin
             all <= scope_queue[0][9];
             plane <= scope_queue[0][8];
-            dest <= scope_queue[0][7:0];
-            reference <= sequence_now - 11'd1024;
+            dest_valid <= {{(SCOPE_DESTINATIONS - 1){1'b0}}, !scope_queue[0][9]};
+            dest[0] <= scope_queue[0][7:0];
+            scope_wait <= 3'd0;
+            known <= 1'b0;
+            scope_state <= SCOPE_WAIT;
+          end
+        end
+        // packets routed before the failure are entered within a few cycles of it, and join the ready set first
+        SCOPE_WAIT: begin
+          scope_wait <= scope_wait + 3'd1;
+          if ((scope_wait == 3'd7) && load_ready) begin
+            reference <= reference_next;
             scan_pointer <= 9'd0;
+            scan_outstanding <= 2'd0;
+            known <= complete[plane] || ready_any[plane];
+            beyond_empty <= complete[plane];
+            floor_key <= 11'd0;
+            for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+              if (ready[plane][slot].valid) begin
+                floor_key <= ready[plane][slot].issue_sequence - reference_next;
+              end
+            end
             scope_state <= SCOPE_SCAN;
           end
         end
         SCOPE_SCAN: begin
-          if (scan_end) begin
-            if (!building_any && !sending_any) begin
+          if (absorb) begin
+            // the scope grows, so the scan starts again and only its end tells what is left
+            if (scope_queue[absorb_index[1:0]][9]) begin
+              all <= 1'b1;
+            end else if (!all) begin
+              dest_valid[absorb_slot] <= 1'b1;
+              dest[absorb_slot] <= scope_queue[absorb_index[1:0]][7:0];
+            end
+            scan_pointer <= 9'd0;
+            known <= 1'b0;
+          end else if (scan_end) begin
+            if (!building_any && !sending_any && !parked.valid && (replay_valid == 2'b00)) begin
               scope_state <= SCOPE_CLEAR;
-            end else if (!building_any || !sending_any) begin
+            end else if (!building_any) begin
+              // nothing is left outside the set being sent
+              known <= 1'b1;
+              beyond_empty <= 1'b1;
+              scope_state <= SCOPE_DRAIN;
+            end else if (set_move) begin
               // the next set is searched while this one goes out
               scan_pointer <= 9'd0;
-              if (!building_any) begin
-                scope_state <= SCOPE_DRAIN;
+              known <= 1'b1;
+              beyond_empty <= !building_overflow;
+              for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+                if (building[slot].valid) begin
+                  floor_key <= building[slot].key;
+                end
               end
             end
           end
         end
         SCOPE_DRAIN: begin
-          if (!sending_any) begin
+          if (absorb) begin
+            if (scope_queue[absorb_index[1:0]][9]) begin
+              all <= 1'b1;
+            end else if (!all) begin
+              dest_valid[absorb_slot] <= 1'b1;
+              dest[absorb_slot] <= scope_queue[absorb_index[1:0]][7:0];
+            end
             scan_pointer <= 9'd0;
+            known <= 1'b0;
             scope_state <= SCOPE_SCAN;
+          end else if (!sending_any && !parked.valid && (replay_valid == 2'b00) && (send_state == SEND_IDLE)) begin
+            scope_state <= SCOPE_CLEAR;
           end
         end
         default: begin
           // the plane's flag clears once no other scope of that plane waits
           plane_pending_clear[plane] <= !same_plane_queued;
+          known <= 1'b0;
           scope_state <= SCOPE_IDLE;
         end
       endcase
@@ -334,10 +708,22 @@ module replay_engine
     end
   end
 
-  // sending set, oldest first
+  // sending set, oldest first; the first comes from the ready set, the others from the scan
+  // a take goes on while the mailbox waits, so that cancels and drops are not held up; an entry taken
+  // meanwhile waits in the parked place, and the older of the parked entry and the set goes out first
+  assign mailbox_free = (replay_valid == 2'b00) || ((replay_valid & replay_taken_q) != 2'b00);
+  assign withdraw = park_wanted && ((replay_valid & replay_held) != 2'b00) && !parked.valid && (send_state == SEND_IDLE);
+  assign offer_parked = parked.valid && (send_state == SEND_IDLE) && (mailbox_free || withdraw) &&
+                        (!sending[0].valid || (parked.key < sending[0].key));
+  assign taken_entry = '{valid: 1'b1, tid: sending[0].tid, key: sending[0].key, dest: take_dest, kind: take_kind,
+                         epoch: take_epoch};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= '0;
+      parked <= '0;
+      park_wanted <= 1'b0;
+      mailbox_key <= 11'd0;
       send_state <= SEND_IDLE;
       take_valid <= 1'b0;
       replay_valid <= 2'b00;
@@ -348,50 +734,78 @@ module replay_engine
       count_replayed <= 1'b0;
     end else begin
       count_replayed <= 1'b0;
-      if (set_move) begin
+
+      // mailbox
+      if ((replay_valid & replay_taken_q) != 2'b00) begin
+        replay_valid <= 2'b00;
+        count_replayed <= !surviving_failed;
+        park_wanted <= 1'b0;
+      end else if (absorb && (replay_valid != 2'b00)) begin
+        park_wanted <= 1'b1;
+      end
+      if (withdraw) begin
+        // the queue holds the replay and is not checking it, so it can be taken back
+        replay_valid <= 2'b00;
+        parked <= '{valid: 1'b1, tid: replay_tid, key: mailbox_key, dest: replay_dest, kind: replay_kind, epoch: replay_epoch};
+        park_wanted <= 1'b0;
+      end else if (offer_parked) begin
+        replay_valid <= plane ? PLANE_A : PLANE_B;
+        replay_tid <= parked.tid;
+        replay_kind <= parked.kind;
+        replay_epoch <= parked.epoch;
+        replay_dest <= parked.dest;
+        mailbox_key <= parked.key;
+        parked.valid <= 1'b0;
+      end
+      if (parked.valid && !offer_parked && ((answered_valid && (parked.tid == answered_tid)) || (ended_q && (parked.tid == ended_tid_q)))) begin
+        parked.valid <= 1'b0;
+      end
+
+      // takes
+      if ((scope_state == SCOPE_WAIT) && (scope_wait == 3'd7) && load_ready) begin
         for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-          sending[slot].valid <= building[slot].valid;
-          sending[slot].tid <= building[slot].tid;
+          sending[slot] <= '{valid: ready[plane][slot].valid && covers(ready[plane][slot].dest), dead: 1'b0,
+                             dest: ready[plane][slot].dest, key: ready[plane][slot].issue_sequence - reference_next,
+                             tid: ready[plane][slot].tid};
+        end
+      end else if (set_move) begin
+        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+          sending[slot] <= building[slot];
+          sending[slot].valid <= building[slot].valid && !building[slot].dead;
         end
       end else begin
-        if (answered_valid) begin
-          for (int slot = 1; slot < DESCRIPTORS; slot++) begin
-            if (sending[slot].tid == answered_tid) begin
-              sending[slot].valid <= 1'b0;
-            end
+        for (int slot = 1; slot < DESCRIPTORS; slot++) begin
+          if ((answered_valid && (sending[slot].tid == answered_tid)) || (ended_q && (sending[slot].tid == ended_tid_q))) begin
+            sending[slot].valid <= 1'b0;
           end
         end
         case (send_state)
           SEND_IDLE: begin
-            if (sending[0].valid) begin
+            if (sending[0].valid && !member_arriving && !offer_parked && (mailbox_free || !parked.valid) &&
+                !(parked.valid && (parked.key < sending[0].key))) begin
               take_valid <= 1'b1;
               send_state <= SEND_TAKE;
-            end else if (sending_any) begin
-              sending <= {sending_t'(0), sending[DESCRIPTORS-1:1]};
-            end
-          end
-          SEND_TAKE: begin
-            if (take_done) begin
-              take_valid <= 1'b0;
-              if (take_go) begin
-                replay_valid <= plane ? PLANE_A : PLANE_B;
-                replay_tid <= sending[0].tid;
-                replay_kind <= take_kind;
-                replay_epoch <= take_epoch;
-                replay_dest <= take_dest;
-                send_state <= SEND_MAILBOX;
-              end else begin
-                sending <= {sending_t'(0), sending[DESCRIPTORS-1:1]};
-                send_state <= SEND_IDLE;
-              end
+            end else if (sending_any && !sending[0].valid) begin
+              sending <= {descriptor_t'(0), sending[DESCRIPTORS-1:1]};
             end
           end
           default: begin
-            if ((replay_valid & replay_taken_q) != 2'b00) begin
-              replay_valid <= 2'b00;
-              count_replayed <= 1'b1;
-              sending <= {sending_t'(0), sending[DESCRIPTORS-1:1]};
+            if (take_done) begin
+              take_valid <= 1'b0;
+              sending <= {descriptor_t'(0), sending[DESCRIPTORS-1:1]};
               send_state <= SEND_IDLE;
+              if (take_go) begin
+                if (mailbox_free) begin
+                  replay_valid <= plane ? PLANE_A : PLANE_B;
+                  replay_tid <= taken_entry.tid;
+                  replay_kind <= taken_entry.kind;
+                  replay_epoch <= taken_entry.epoch;
+                  replay_dest <= taken_entry.dest;
+                  mailbox_key <= taken_entry.key;
+                end else begin
+                  parked <= taken_entry;
+                end
+              end
             end
           end
         endcase
@@ -411,10 +825,39 @@ module replay_engine
 
   assign take_tid = sending[0].tid;
   assign take_plane = plane;
+  assign take_sequence = sending[0].key + reference;
+  assign take_check_dest = sending[0].dest;
+
+  // a surviving-plane head leaves once no older entry of its destination is still to be replayed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_clear <= 2'b00;
+    end else begin
+      for (int queue = 0; queue < 2; queue++) begin
+        logic [10:0] head_key;
+        logic        older_left;
+        head_key = head_sequence[queue] - reference;
+        older_left = (parked.valid && (parked.dest == head_dest[queue]) && (parked.key <= head_key)) ||
+                     ((replay_valid != 2'b00) && (replay_dest == head_dest[queue]) && (mailbox_key <= head_key));
+        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+          if (sending[slot].valid && (sending[slot].dest == head_dest[queue]) && (sending[slot].key <= head_key)) begin
+            older_left = 1'b1;
+          end
+        end
+        head_clear[queue] <= ((scope_state == SCOPE_SCAN) || (scope_state == SCOPE_DRAIN)) && (plane != 1'(queue)) && known &&
+                             covers(head_dest[queue]) && !older_left && (beyond_empty || (head_key < floor_key));
+      end
+    end
+  end
 
   building_in_issue_order : assert property (
     @(posedge clk) disable iff (!rst_n)
     ((building[0].valid && building[1].valid) |-> (building[0].key <= building[1].key))
+  );
+
+  ready_set_in_issue_order : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ((ready[0][0].valid && ready[0][1].valid) |-> ((ready[0][1].issue_sequence - ready[0][0].issue_sequence) < 11'd1024))
   );
 
 endmodule

@@ -43,6 +43,15 @@ module request_tracker
   input  logic [1:0]  host_planes,
   input  logic        host_epoch,
   output logic [10:0] sequence_now,
+  output logic [10:0] alloc_sequence,
+
+  // host packets as they are entered, for the ready sets
+  output logic        entered_valid,
+  output logic [7:0]  entered_tid,
+  output logic [7:0]  entered_dest,
+  output logic [2:0]  entered_kind,
+  output logic [1:0]  entered_planes,
+  output logic [10:0] entered_sequence,
 
   // decision: read in phase 0, entry in phase 2, update in phase 3
   input  logic        decision_read_valid,
@@ -71,8 +80,12 @@ module request_tracker
   input  logic        take_valid,
   input  logic [7:0]  take_tid,
   input  logic        take_plane,
+  input  logic [10:0] take_sequence,
+  input  logic [7:0]  take_check_dest,
+  input  logic        take_drop,
   output logic        take_done,
   output logic        take_go,
+  output logic        take_moved,
   output logic [2:0]  take_kind,
   output logic        take_epoch,
   output logic [7:0]  take_dest,
@@ -82,6 +95,8 @@ module request_tracker
   input  logic [7:0]  scan_tid,
   output logic        scan_grant,
   output logic        scan_result_valid,
+  output logic        age_view_valid,
+  output logic        age_step,
   output logic [7:0]  scan_result_tid,
   output logic [7:0]  scan_dest,
   output logic [2:0]  scan_kind,
@@ -106,6 +121,8 @@ module request_tracker
   output logic [1:0]  cancel_valid,
   output logic [7:0]  cancel_tid,
   output logic [255:0] free_entries,
+  output logic        ended_valid,
+  output logic [7:0]  ended_tid,
   output logic [255:0] ready_map,
   input  logic        ready_clear_valid,
   input  logic [7:0]  ready_clear_tid,
@@ -219,6 +236,12 @@ module request_tracker
   logic              forward_event;
   logic [1:0]        forward_state;
   logic [1:0]        forward_copies;
+  logic [10:0]       forward_stamp;
+  logic              event_take_match;
+  logic              event_spent;
+  logic              event_spent_blocked;
+  logic [1:0]        timeout_keep;
+  logic [7:0]        view_tid;
   tracker_entry_t    p3_write_entry;
   logic [1:0]        decision_flags;
   logic [1:0]        decision_cancelled;
@@ -383,6 +406,7 @@ module request_tracker
       alloc_done <= 5'd0;
       alloc_ok <= 1'b0;
       alloc_tid <= 8'd0;
+      alloc_sequence <= 11'd0;
       alloc_pointer <= 8'd0;
       sequence_count <= 11'd0;
       window_live_valid <= 1'b0;
@@ -395,18 +419,27 @@ module request_tracker
         alloc_done[alloc_client] <= 1'b1;
         alloc_ok <= alloc_client_commit;
         alloc_tid <= alloc_tid_q;
+        alloc_sequence <= sequence_count;
       end
       if (commit) begin
         alloc_pointer <= alloc_tid_q + 8'd1;
         window_live_valid <= commit_window;
         window_live_dest <= alloc_client_dest;
         window_live_bit <= alloc_tid_q[5:0];
-        if ((alloc_client == 3'd0) && kind_ordered(host_kind)) begin
+        // every host packet takes its own number, so that no two compare equal
+        if (alloc_client == 3'd0) begin
           sequence_count <= sequence_count + 11'd1;
         end
       end
     end
   end
+
+  assign entered_valid = commit && (alloc_client == 3'd0);
+  assign entered_tid = alloc_tid_q;
+  assign entered_dest = alloc_client_dest;
+  assign entered_kind = host_kind;
+  assign entered_planes = host_planes;
+  assign entered_sequence = sequence_count;
 
   // event choice in phase 2, replay takes first and ageing last
   always_comb begin
@@ -464,12 +497,14 @@ module request_tracker
   assign peek_limit = (peek_view.kind == KIND_PROBE) ? probe_timeout : request_timeout;
   assign peek_action = ((peek_view.state == STATE_ISSUED) && ((peek_view.kind == KIND_REQUEST) || (peek_view.kind == KIND_PROBE)) &&
                         (peek_age > {1'b0, peek_limit, 2'b00})) ||
-                       ((peek_view.state == STATE_ANSWERED) && ((peek_view.copies == 2'd0) || (peek_age > {1'b0, drain_timeout, 2'b00})));
+                       ((peek_view.state == STATE_ANSWERED) && ((peek_view.copies == 2'd0) || (peek_age > {1'b0, drain_timeout, 2'b00}))) ||
+                       ((peek_view.state == STATE_DELIVER) && (peek_view.kind == KIND_EXPIRED) &&
+                        ((peek_view.copies == 2'd0) || (peek_age > {1'b0, drain_timeout, 2'b00})));
   assign peek_skip = (phase == 2'd2) && peek_pending && (age_pointer == peek_tid) && !peek_action;
 
-  // the ageing look needs only the state, kind, copies and stamp
+  // the ageing look and the view for the ready sets leave these fields
   logic unused_peek;
-  assign unused_peek = ^{peek_view.planes, peek_view.epoch, peek_view.issue_sequence, peek_view.source, peek_view.dest};
+  assign unused_peek = ^{peek_view.epoch, peek_view.source};
 
   assign event_busy = (idle_count > 3'd1) || health_pending;
   assign scan_early = (phase == 2'd0) && scan_valid && !decision_read_valid;
@@ -526,25 +561,30 @@ module request_tracker
       forward_event <= 1'b0;
       forward_state <= 2'd0;
       forward_copies <= 2'd0;
+      forward_stamp <= 11'd0;
     end else if (phase == 2'd3) begin
       forward_event <= p3_write && (decision_tid_q == event_tid);
       forward_state <= p3_write_entry.state;
       forward_copies <= p3_write_entry.copies;
+      forward_stamp <= p3_write_entry.stamp;
     end else begin
       forward_event <= 1'b0;
     end
   end
 
-  // a decision changes only the state and the copies, so only those take the forwarded value
+  // a decision changes only the state, the copies and the stamp, so only those take the forwarded value
   always_comb begin
     event_view = tracker_entry_t'(ram_read_data);
     if (forward_event) begin
       event_view.state = forward_state;
       event_view.copies = forward_copies;
+      event_view.stamp = forward_stamp;
     end
   end
-  // one lookup of each map serves the event engine and the decision, which use it in different phases
-  assign lookup_tid = (phase == 2'd2) ? decision_tid_q : event_tid;
+  // one lookup of each map serves the event engine and the decision, which use it in different phases; an
+  // ageing peek in phase 0 excludes a decision read, so its phase 2 lookup is free
+  assign view_tid = peek_pending ? peek_tid : decision_tid_q;
+  assign lookup_tid = (phase == 2'd2) ? view_tid : event_tid;
   assign lookup_live = !free_map[lookup_tid];
   assign lookup_flags = {queued_b[lookup_tid], queued_a[lookup_tid]};
 
@@ -593,6 +633,7 @@ module request_tracker
       event_probe_miss <= 1'b0;
       event_copies_cut <= 2'd0;
       event_posted_done <= 1'b0;
+      event_spent <= 1'b0;
     end else if (phase == 2'd0) begin
       event_write <= 1'b0;
       event_new <= event_view;
@@ -609,6 +650,7 @@ module request_tracker
       event_timeout <= 1'b0;
       event_probe_miss <= 1'b0;
       event_copies_cut <= 2'd0;
+      event_spent <= 1'b0;
       if (event_active && event_view_live) begin
         case (event_kind)
           EVENT_FINISH: begin
@@ -638,15 +680,27 @@ module request_tracker
               event_posted_done <= (event_view.kind == KIND_EXPIRED);
             end
           end
+          // an entry freed and given again since it was found has another sequence number, and is passed over
           EVENT_TAKE: begin
-            if ((event_view.state == STATE_ISSUED) && (event_view.kind != KIND_PROBE) && (event_view.kind != KIND_REMOTE) &&
-                event_view.planes[event_plane]) begin
+            // the plane set moves too, so that the next scan passes the entry over
+            if ((event_view.kind == KIND_EXPIRED) && event_view.planes[event_plane] && event_take_match) begin
+              event_write <= 1'b1;
+              event_cancel <= event_plane ? PLANE_B : PLANE_A;
+              event_new.planes <= event_plane ? PLANE_A : PLANE_B;
+            end else if ((event_view.state == STATE_ISSUED) && (event_view.kind != KIND_PROBE) && (event_view.kind != KIND_REMOTE) &&
+                         event_view.planes[event_plane] && event_take_match) begin
               event_write <= 1'b1;
               event_cancel <= event_plane ? PLANE_B : PLANE_A;
               event_new.planes <= event_plane ? PLANE_A : PLANE_B;
               event_health <= 1'b1;
               event_health_op.remove <= event_plane ? PLANE_B : PLANE_A;
-              if (event_view.planes != 2'b11) begin
+              // with both planes failed nothing is sent: a posted packet is dropped and a request is left to its timeout
+              if (take_drop) begin
+                if (kind_posted(event_view.kind) && (event_view.planes != 2'b11)) begin
+                  event_free <= 1'b1;
+                  event_health_op.decrement <= 1'b1;
+                end
+              end else if (event_view.planes != 2'b11) begin
                 // a replay starts the request timeout again
                 event_new.stamp <= age_clock;
                 event_go <= 1'b1;
@@ -661,6 +715,8 @@ module request_tracker
               event_cancel <= 2'b11;
               event_health <= 1'b1;
               event_health_op.miss <= event_view.planes;
+              // the drain timeout counts from the answer
+              event_new.stamp <= age_clock;
               if (event_view.kind == KIND_REQUEST) begin
                 event_new.state <= STATE_DELIVER;
                 event_new.kind <= KIND_EXPIRED;
@@ -673,6 +729,15 @@ module request_tracker
             end else if ((event_view.state == STATE_ANSWERED) && ((event_view.copies == 2'd0) || event_drained)) begin
               event_free <= 1'b1;
               event_posted_done <= (event_view.kind == KIND_EXPIRED);
+            end else if ((event_view.state == STATE_DELIVER) && (event_view.kind == KIND_EXPIRED) &&
+                         ((event_view.copies == 2'd0) || event_drained)) begin
+              // its copies are back or drained, so its place in the ordering ends before the host takes it
+              event_write <= 1'b1;
+              event_new.kind <= KIND_SPENT;
+              event_new.copies <= 2'd0;
+              event_spent <= 1'b1;
+              event_health <= 1'b1;
+              event_health_op.decrement <= 1'b1;
             end
           end
           default: begin
@@ -685,6 +750,11 @@ module request_tracker
   // phase 1: the commit goes first, a displaced event is tried again
   assign event_granted = (phase == 2'd1) && event_active && !commit;
 
+  assign event_take_match = (event_view.issue_sequence == take_sequence) && (event_view.dest == take_check_dest);
+
+  // a copy still queued holds the request's place, so a timed-out request stays counted until it leaves
+  assign event_spent_blocked = event_spent && (event_flags != 2'b00);
+
   // a posted packet whose copy on the failed plane has been read out in full is not sent again, also while
   // that queue has yet to give the flag back
   always_comb begin
@@ -692,9 +762,9 @@ module request_tracker
     event_released = (event_kind == EVENT_TAKE) && kind_posted(event_new.kind) && releasing[event_plane] &&
                      (releasing_tid[event_plane] == event_tid);
     // a timeout cancels the unsent copies only when no copy has left, since a copy still queued behind a sent
-    // one holds the request's place on its plane
-    event_cancelled = event_cancel & event_flags & ~(event_released ? (event_plane ? PLANE_B : PLANE_A) : 2'b00) &
-                      ((event_timeout && (event_flags != event_new.planes)) ? 2'b00 : 2'b11);
+    // one holds the request's place on its plane; a failed plane sends nothing, so its copy goes in any case
+    timeout_keep = (event_timeout && (event_flags != event_new.planes)) ? ~plane_failed : 2'b00;
+    event_cancelled = event_cancel & event_flags & ~(event_released ? (event_plane ? PLANE_B : PLANE_A) : 2'b00) & ~timeout_keep;
     event_take_ok = !kind_posted(event_new.kind) || (event_flags[event_plane] && !event_released);
   end
 
@@ -717,20 +787,24 @@ module request_tracker
     delivered_accept = event_granted && (event_kind == EVENT_DELIVERED);
     take_done = event_granted && (event_kind == EVENT_TAKE);
     take_go = event_go && event_live && event_take_ok;
+    take_moved = (event_kind == EVENT_TAKE) && event_write && event_live;
     take_kind = event_new.kind;
     take_epoch = event_new.epoch;
     take_dest = event_new.dest;
+    age_view_valid = 1'b0;
     if (phase == 2'd2) begin
       scan_result_valid = scan_early_pending;
-      scan_result_tid = decision_tid_q;
-      scan_dest = decision_view.dest;
-      scan_kind = decision_view.kind;
-      scan_state = decision_view.state;
-      scan_planes = decision_view.planes;
-      scan_sequence = decision_view.issue_sequence;
+      age_view_valid = peek_pending;
+      scan_result_tid = view_tid;
+      scan_dest = peek_pending ? peek_view.dest : decision_view.dest;
+      scan_kind = peek_pending ? peek_view.kind : decision_view.kind;
+      scan_state = peek_pending ? peek_view.state : decision_view.state;
+      scan_planes = peek_pending ? peek_view.planes : decision_view.planes;
+      scan_sequence = peek_pending ? peek_view.issue_sequence : decision_view.issue_sequence;
       scan_live = lookup_live;
     end else begin
       scan_result_valid = (phase == 2'd0) && event_active && (event_kind == EVENT_SCAN);
+      age_view_valid = (phase == 2'd0) && event_active && (event_kind == EVENT_AGE);
       scan_result_tid = event_tid;
       scan_dest = event_view.dest;
       scan_kind = event_view.kind;
@@ -741,10 +815,12 @@ module request_tracker
     end
   end
 
+  assign age_step = (event_granted && (event_kind == EVENT_AGE) && (age_pointer == event_tid)) || peek_skip || age_skip;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_pointer <= 8'd0;
-    end else if ((event_granted && (event_kind == EVENT_AGE) && (age_pointer == event_tid)) || peek_skip || age_skip) begin
+    end else if (age_step) begin
       age_pointer <= age_pointer + 8'd1;
     end
   end
@@ -767,7 +843,7 @@ module request_tracker
           ram_write = 1'b1;
           ram_address = alloc_tid_q;
           ram_write_data = commit_entry;
-        end else if (event_active && event_write && event_live) begin
+        end else if (event_active && event_write && event_live && !event_spent_blocked) begin
           ram_enable = 1'b1;
           ram_write = 1'b1;
           ram_address = event_tid;
@@ -836,6 +912,9 @@ module request_tracker
     p3_write_entry = decision_entry_q;
     p3_write_entry.state = decision_new_state;
     p3_write_entry.copies = decision_copies[1:0];
+    if ((decision_new_state == STATE_ANSWERED) && (decision_entry_q.state == STATE_ISSUED)) begin
+      p3_write_entry.stamp = age_clock;
+    end
     decision_free = decision_update && (decision_new_state == STATE_ANSWERED) && (decision_copies == 3'd0) &&
                     ((decision_flags & ~decision_cancelled) == 2'b00);
     p3_write = (phase == 2'd3) && decision_update;
@@ -886,6 +965,10 @@ module request_tracker
   end
 
   assign free_entries = free_map;
+
+  // entries that leave the replay candidates without an answer, for the ready sets
+  assign ended_valid = flag_free_set || ((phase == 2'd1) && event_granted && event_live && event_timeout);
+  assign ended_tid = flag_tid;
 
   // a descriptor left in a queue after its copy was cancelled would come alive again under the TID's next
   // packet, so a TID is not given out while either queue holds a descriptor of it; pushes come in phase 1
@@ -1059,7 +1142,7 @@ module request_tracker
           error_write_data <= {80'd0, STATUS_TIMEOUT[7:0], STATUS_TIMEOUT[15:8], 8'd0, event_dest, event_source, TYPE_RESPONSE, 4'd0};
         end
         // a posted packet stops counting once its last copy is sent or cancelled
-        if (event_health) begin
+        if (event_health && !event_spent_blocked) begin
           health_pending <= 1'b1;
           health_op <= event_health_op;
         end else if (event_posted_done && event_free_final) begin
@@ -1118,9 +1201,9 @@ module request_tracker
     @(posedge clk) disable iff (!rst_n)
     ((idle_push_event || idle_push_decision) |-> (idle_count != 3'd4))
   );
-  // the error response overwrites the request's slot, so it waits until a copy still queued behind a sent
-  // one has been read; a copy held on a failed plane is not waited for
-  assign error_write_valid = error_pending && ((error_wait & ~plane_failed) == 2'b00);
+  // the error response overwrites the request's slot, so it waits until every copy still queued has been
+  // read or cancelled; a copy held for a failed plane is cancelled by the timeout or by the replay
+  assign error_write_valid = error_pending && (error_wait == 2'b00);
   // byte 3 of the slot still holds the host's own transaction id, so its lane is left alone
   assign error_write_mask = {80'd0, 16'hFFFF, 8'h00, 24'hFFFFFF};
   assign health_valid = health_pending;

@@ -636,6 +636,7 @@ module rpm_core #(
     .op(health_ops),
     .op_done(health_op_done),
     .op_allowed(health_op_allowed),
+    .op_discard(health_op_discard),
     .op_entry(health_op_entry),
     .plane_failed(plane_failed),
     .plane_pending(plane_pending),
@@ -674,6 +675,29 @@ module rpm_core #(
   logic [7:0]        entry_source;
   logic [2:0]        entry_kind;
   logic [10:0]       sequence_now;
+  logic [10:0]       alloc_sequence;
+  logic              entered_valid;
+  logic [7:0]        entered_tid;
+  logic [7:0]        entered_dest;
+  logic [2:0]        entered_kind;
+  logic [1:0]        entered_planes;
+  logic [10:0]       entered_sequence;
+  logic              age_view_valid;
+  logic              age_step;
+  logic [10:0]       take_sequence;
+  logic              take_moved;
+  logic [1:0][7:0]   head_dest;
+  logic [1:0][10:0]  head_sequence;
+  logic [1:0]        head_clear;
+  logic [10:0]       push_sequence;
+  logic              ended_valid;
+  logic [7:0]        ended_tid;
+  logic [7:0]        take_check_dest;
+  logic              take_drop;
+  logic              host_open_valid;
+  logic [7:0]        host_open_tid;
+  logic              health_op_discard;
+  logic [1:0]        replay_held;
   logic              window_read_valid;
   logic [7:0]        window_read_dest;
   logic [63:0]       window_read_data;
@@ -787,6 +811,13 @@ module rpm_core #(
     .host_planes(host_planes),
     .host_epoch(host_epoch),
     .sequence_now(sequence_now),
+    .alloc_sequence(alloc_sequence),
+    .entered_valid(entered_valid),
+    .entered_tid(entered_tid),
+    .entered_dest(entered_dest),
+    .entered_kind(entered_kind),
+    .entered_planes(entered_planes),
+    .entered_sequence(entered_sequence),
     .decision_read_valid(decision_read_valid),
     .decision_read_tid(decision_read_tid),
     .decision_dest(decision_dest),
@@ -811,8 +842,12 @@ module rpm_core #(
     .take_valid(take_valid),
     .take_tid(take_tid),
     .take_plane(take_plane),
+    .take_sequence(take_sequence),
+    .take_check_dest(take_check_dest),
+    .take_drop(take_drop),
     .take_done(take_done),
     .take_go(take_go),
+    .take_moved(take_moved),
     .take_kind(take_kind),
     .take_epoch(take_epoch),
     .take_dest(take_dest),
@@ -820,6 +855,8 @@ module rpm_core #(
     .scan_tid(scan_tid),
     .scan_grant(scan_grant),
     .scan_result_valid(scan_result_valid),
+    .age_view_valid(age_view_valid),
+    .age_step(age_step),
     .scan_result_tid(scan_result_tid),
     .scan_dest(scan_dest),
     .scan_kind(scan_kind),
@@ -842,6 +879,8 @@ module rpm_core #(
     .cancel_valid(cancel_valid),
     .cancel_tid(cancel_tid),
     .free_entries(free_entries),
+    .ended_valid(ended_valid),
+    .ended_tid(ended_tid),
     .ready_map(ready_map),
     .ready_clear_valid(ready_clear_valid),
     .ready_clear_tid(ready_clear_tid),
@@ -973,6 +1012,7 @@ module rpm_core #(
     .alloc_done(alloc_done[0]),
     .alloc_ok(alloc_ok),
     .alloc_tid(alloc_tid),
+    .alloc_sequence(alloc_sequence),
     .entry_source(entry_source),
     .entry_kind(entry_kind),
     .cut_offer(cut_offer),
@@ -995,6 +1035,9 @@ module rpm_core #(
     .push_kind(push_kind),
     .push_dest(push_dest),
     .push_epoch(push_epoch),
+    .push_sequence(push_sequence),
+    .open_valid(host_open_valid),
+    .open_tid(host_open_tid),
     .push_cut(push_cut),
     .push_done(push_done),
     .write_bank(host_write_bank),
@@ -1165,6 +1208,7 @@ module rpm_core #(
   replay_engine #(.DESCRIPTORS(N_REPLAY_DESC)) u_replay_engine (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .plane_failed(plane_failed),
     .scope_valid(scope_valid),
     .scope_all(scope_all),
     .scope_plane(scope_plane),
@@ -1174,6 +1218,8 @@ module rpm_core #(
     .scan_tid(scan_tid),
     .scan_grant(scan_grant),
     .scan_result_valid(scan_result_valid),
+    .age_view_valid(age_view_valid),
+    .age_step(age_step),
     .scan_result_tid(scan_result_tid),
     .scan_dest(scan_dest),
     .scan_kind(scan_kind),
@@ -1183,13 +1229,33 @@ module rpm_core #(
     .scan_live(scan_live),
     .sequence_now(sequence_now),
     .free_entries(free_entries),
+    .entered_valid(entered_valid),
+    .entered_tid(entered_tid),
+    .entered_dest(entered_dest),
+    .entered_kind(entered_kind),
+    .entered_planes(entered_planes),
+    .entered_sequence(entered_sequence),
     .answered_valid(answered_valid),
     .answered_tid(answered_tid),
+    .cancel_valid(cancel_valid),
+    .cancel_tid(cancel_tid),
+    .release_valid({take_b_valid, take_a_valid}),
+    .release_tid({take_b_tid, take_a_tid}),
+    .ended_valid(ended_valid),
+    .ended_tid(ended_tid),
+    .arriving_valid(host_open_valid),
+    .arriving_tid(host_open_tid),
+    .finishing_valid(finish_valid),
+    .finishing_tid(finish_tid),
     .take_valid(take_valid),
     .take_tid(take_tid),
     .take_plane(take_plane),
+    .take_sequence(take_sequence),
+    .take_check_dest(take_check_dest),
+    .take_drop(take_drop),
     .take_done(take_done),
     .take_go(take_go),
+    .take_moved(take_moved),
     .take_kind(take_kind),
     .take_epoch(take_epoch),
     .take_dest(take_dest),
@@ -1199,6 +1265,10 @@ module rpm_core #(
     .replay_epoch(replay_epoch),
     .replay_dest(replay_dest),
     .replay_taken(replay_taken),
+    .replay_held(replay_held),
+    .head_dest(head_dest),
+    .head_sequence(head_sequence),
+    .head_clear(head_clear),
     .plane_pending_clear(plane_pending_clear),
     .active(replay_active),
     .count_replayed(count_replayed)
@@ -1221,6 +1291,7 @@ module rpm_core #(
     .push_kind(push_kind),
     .push_dest(push_dest),
     .push_epoch(push_epoch),
+    .push_sequence(push_sequence),
     .push_cut(push_cut[0]),
     .push_done(push_done[0]),
     .push_stored(push_stored[0]),
@@ -1237,6 +1308,10 @@ module rpm_core #(
     .replay_epoch(replay_epoch),
     .replay_dest(replay_dest),
     .replay_taken(replay_taken[0]),
+    .replay_held(replay_held[0]),
+    .head_dest(head_dest[0]),
+    .head_sequence(head_sequence[0]),
+    .head_clear(head_clear[0]),
     .probe_valid(probe_valid[0]),
     .probe_dest(probe_dest[0]),
     .probe_overdue(probe_overdue_now[0]),
@@ -1249,6 +1324,7 @@ module rpm_core #(
     .check_op(health_ops[1]),
     .check_done(health_op_done[1]),
     .check_allowed(health_op_allowed),
+    .check_discard(health_op_discard),
     .cut_offer(cut_offer[0]),
     .cut_taken(cut_taken[0]),
     .cut_tid(cut_tid),
@@ -1308,6 +1384,7 @@ module rpm_core #(
     .push_kind(push_kind),
     .push_dest(push_dest),
     .push_epoch(push_epoch),
+    .push_sequence(push_sequence),
     .push_cut(push_cut[1]),
     .push_done(push_done[1]),
     .push_stored(push_stored[1]),
@@ -1324,6 +1401,10 @@ module rpm_core #(
     .replay_epoch(replay_epoch),
     .replay_dest(replay_dest),
     .replay_taken(replay_taken[1]),
+    .replay_held(replay_held[1]),
+    .head_dest(head_dest[1]),
+    .head_sequence(head_sequence[1]),
+    .head_clear(head_clear[1]),
     .probe_valid(probe_valid[1]),
     .probe_dest(probe_dest[1]),
     .probe_overdue(probe_overdue_now[1]),
@@ -1336,6 +1417,7 @@ module rpm_core #(
     .check_op(health_ops[2]),
     .check_done(health_op_done[2]),
     .check_allowed(health_op_allowed),
+    .check_discard(health_op_discard),
     .cut_offer(cut_offer[1]),
     .cut_taken(cut_taken[1]),
     .cut_tid(cut_tid),
