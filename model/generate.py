@@ -349,7 +349,7 @@ def all_counters(run, slot, expect=None, clear=True):
 
 def run_duplicates():
     run = Run("duplicates")
-    routes = {0x20: BOTH, 0x28: BOTH, 0x50: BOTH, 0x51: BOTH, 0x52: ONLY_B}
+    routes = {0x20: BOTH, 0x28: BOTH, 0x50: BOTH, 0x51: BOTH, 0x52: ONLY_B, 0x53: ONLY_A, 0x54: ONLY_B}
     setup(run, routes, [(m.REG_CONTROL, 0x10), (m.REG_REQUEST_TIMEOUT, 16), (m.REG_DRAIN_TIMEOUT, 8),
                         (m.REG_MISS_THRESHOLD, 0)])
 
@@ -410,7 +410,19 @@ def run_duplicates():
     run.check()
     counters(run, 0, {m.COUNT_REFUSED: 4, m.COUNT_TIMEOUTS: 64}, clear=False)
     run.check()
+    ready_scenario(run)
     return run
+
+
+def ready_scenario(run):
+    """Responses that become ready together, each sent to the host once and its TID given again at once."""
+    run.begin("readyonce", 6)
+    run.path(0, m.PLANE_A, 0x53, latency=24)
+    run.path(0, m.PLANE_B, 0x54, latency=16)
+    for index in range(12):
+        run.read(10 + 24 * index, 0x53, 0x0500 + index)
+        run.read(18 + 24 * index, 0x54, 0x0500 + index)
+    run.check()
 
 
 # ordering and failover: R3, R4, R5, a swap behind a held queue, a stale descriptor, automatic swap
@@ -628,6 +640,7 @@ def run_ordering():
                         "host response to 0x90 on A")
         run.allow(m.PLANE_A, wire, 0, 1)
         run.allow(m.PLANE_A, wire, 0, 1, good=False)
+        run.allow(m.PLANE_B, wire, 0, 1)
         slot = run.spi_write(slot, m.REG_CONTROL, 0x14, "fail plane A")
         slot = run.spi_write(slot, m.REG_CONTROL, 0x12, "restore plane A")
     run.check()
@@ -655,7 +668,119 @@ def run_ordering():
     slot = run.spi_read(slot, m.REG_STATUS, mask=0x000F)
     run.read(slot, 0x71, 0x0500)
     run.check()
+    replay_scenarios(run)
     return run
+
+
+# failovers that the ready sets, the head rule and the settled rules of a replay must get right
+
+REPLAY_ROUTES = {0x6A: ONLY_A, 0x6C: BOTH, 0x6E: ONLY_B}
+
+# 0x6b and 0x6d are on B in one table and on A in the other, so one swap moves them either way
+MOVED = 0x6B
+MOVED_TOO = 0x6D
+
+
+def replay_scenarios(run):
+    run.begin("replayset", 14)
+    slot = run.spi_write(0, m.REG_CONTROL, 0x10, "restore plane A")
+    slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 0, "no path failure on a miss")
+    for dest, value in sorted(REPLAY_ROUTES.items()):
+        slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
+    slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + MOVED, ONLY_B)
+    slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + MOVED_TOO, ONLY_B)
+    slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap")
+    for dest, value in sorted(REPLAY_ROUTES.items()):
+        slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
+    slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + MOVED, ONLY_A)
+    run.spi_write(slot, m.REG_ROUTE_STANDBY + MOVED_TOO, ONLY_A)
+    for dest in list(REPLAY_ROUTES) + [MOVED, MOVED_TOO]:
+        run.path(0, m.PLANE_A, dest, latency=16)
+        run.path(0, m.PLANE_B, dest, latency=16)
+    run.check()
+
+    # plane A fails by command while a plain write is cut through there: the copy under way ends with an
+    # inverted CRC, and the write reaches its destination once, by the replay on B after its last byte
+    run.begin("cutcopy", 15)
+    landing = SPI_WRITE_AT
+    run.spi_write(0, m.REG_CONTROL, 0x14, "fail plane A")
+    tid = run.next_tid()
+    run.host(landing - 12, m.packet(m.WRITE, 0x6A, HOST_ID, tid, 0x1100, bytes(range(8))), "write to 0x6a, cut through on A")
+    run.check()
+    run.spi_write(0, m.REG_CONTROL, 0x10, "restore plane A")
+    run.check()
+
+    # the same with a bad CRC from the host: the copy on A is cut, and nothing is replayed, because the
+    # replay takes an entry only once its host packet has ended
+    run.begin("badcopy", 16)
+    run.spi_write(0, m.REG_CONTROL, 0x14, "fail plane A")
+    tid = run.next_tid()
+    run.host(landing - 12, m.packet(m.WRITE_RESPONSE, 0x6A, HOST_ID, tid, 0x1200, bytes(range(8))),
+             "write to 0x6a with a bad CRC, cut through on A", invert=True)
+    run.check()
+    run.spi_write(0, m.REG_CONTROL, 0x10, "restore plane A")
+    run.check()
+
+    # a redundant read times out with its copy on B lost and its copy on A behind a held write; A then
+    # fails: the replay cancels that copy, the error response is written, and A never sends the copy
+    run.begin("failcopy", 17)
+    run.path(0, m.PLANE_B, MOVED, latency=1000)
+    run.path(0, m.PLANE_B, 0x6C, "dead")
+    slot = run.spi_write(0, m.REG_REQUEST_TIMEOUT, 4)
+    run.write(slot, MOVED, 0x1300, comment="x0 to 0x6b on B, answered late")
+    slot = run.spi_write(slot + 10, m.REG_COMMAND, 1, "swap: 0x6b to A")
+    tid = run.next_tid()
+    run.host(slot, m.packet(m.WRITE, MOVED, HOST_ID, tid, 0x1300, bytes(range(8))), "plain write w1 to 0x6b on A, held behind x0")
+    run.read(slot + 20, 0x6C, 0x1301, comment="redundant read to 0x6c, its copy on A behind w1")
+    run.spi_write(slot + 230, m.REG_CONTROL, 0x14, "fail plane A just after the timeout")
+    run.check()
+    slot = run.spi_write(0, m.REG_CONTROL, 0x10, "restore plane A")
+    slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x6b back to B")
+    run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 32)
+    run.path(slot, m.PLANE_B, MOVED, latency=16)
+    run.path(slot, m.PLANE_B, 0x6C, latency=16)
+    run.check()
+
+    # a pending set names plane A when A fails: a new write joins it on B, behind the replay of the older
+    # one, instead of waiting on the failed plane
+    run.begin("pendfail", 18)
+    run.path(0, m.PLANE_B, MOVED, latency=1000)
+    run.path(0, m.PLANE_B, MOVED_TOO, latency=300)
+    run.write(0, MOVED, 0x1400, comment="x1 to 0x6b on B, answered late")
+    run.write(10, MOVED_TOO, 0x1401, comment="x2 to 0x6d on B")
+    slot = run.spi_write(20, m.REG_COMMAND, 1, "swap: 0x6b and 0x6d to A")
+    run.write(slot, MOVED, 0x1400, comment="r1 to 0x6b on A, held behind x1")
+    tid = run.next_tid()
+    run.host(slot + 10, m.packet(m.WRITE, MOVED_TOO, HOST_ID, tid, 0x1401, bytes(range(8))), "plain write y2 to 0x6d on A, held behind x2")
+    slot = run.spi_write(slot + 20, m.REG_CONTROL, 0x14, "fail plane A")
+    run.write(slot + 20, MOVED_TOO, 0x1401, comment="w2 to 0x6d after the failure, while y2 waits behind r1")
+    run.read(slot + 40, MOVED_TOO, 0x1401)
+    run.check()
+    slot = run.spi_write(0, m.REG_CONTROL, 0x10, "restore plane A")
+    run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x6b and 0x6d back to B")
+    run.path(slot, m.PLANE_B, MOVED, latency=16)
+    run.path(slot, m.PLANE_B, MOVED_TOO, latency=16)
+    run.check()
+
+    # both planes fail at once with plain writes held on A: nothing can be sent, so the writes are dropped,
+    # the read sent on B before ends by its timeout, and neither plane sends an old packet after the restore
+    run.begin("bothfail", 20)
+    run.path(0, m.PLANE_B, MOVED, "dead")
+    slot = run.spi_write(0, m.REG_REQUEST_TIMEOUT, 4)
+    run.read(slot, MOVED, 0x1600, comment="r0 to 0x6b on B, never answered")
+    slot = run.spi_write(slot + 10, m.REG_COMMAND, 1, "swap: 0x6b to A")
+    for index in range(2):
+        tid = run.next_tid()
+        run.host(slot + 20 * index, m.packet(m.WRITE, MOVED, HOST_ID, tid, 0x1601 + index, bytes(range(8))),
+                 "plain write to 0x6b on A, held behind r0")
+    slot = run.spi_write(slot + 60, m.REG_CONTROL, 0x1C, "fail both planes")
+    slot = run.spi_write(slot, m.REG_CONTROL, 0x10, "restore both planes")
+    run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 32)
+    run.path(slot, m.PLANE_B, MOVED, latency=16)
+    run.check()
+    slot = run.spi_read(0, m.REG_STATUS, mask=0x003C, comment="status: no plane failed, no replay pending")
+    run.spi_write(slot, m.REG_MISS_THRESHOLD, 1)
+    run.check()
 
 
 # health and staging: R6, probes on a saturated plane, both planes answering at full rate, remote requests
@@ -827,7 +952,22 @@ def run_errors():
     run.check()
     counters(run, 0, {m.COUNT_FRAMING: 1})
     run.check()
+    drain_scenario(run)
     return run
+
+
+def drain_scenario(run):
+    """A response after its request's timeout counts as a duplicate while the drain that runs from the answer lasts."""
+    run.begin("drain", 8)
+    slot = run.spi_write(0, m.REG_REQUEST_TIMEOUT, 4)
+    slot = run.spi_write(slot, m.REG_DRAIN_TIMEOUT, 8)
+    run.path(0, m.PLANE_A, 0x14, latency=600)
+    run.read(slot, 0x14, 0x1000, comment="read to 0x14 on A, answered after its timeout and after a drain from allocation")
+    run.check()
+    slot = run.spi_write(0, m.REG_DRAIN_TIMEOUT, 2)
+    run.path(slot, m.PLANE_A, 0x14, latency=16)
+    counters(run, slot, {m.COUNT_TIMEOUTS: 1, m.COUNT_DUPLICATES: 1, m.COUNT_STRAYS: 0})
+    run.check()
 
 
 RING_SPACING = 12

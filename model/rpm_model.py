@@ -232,6 +232,7 @@ class Entry:
         self.body = b""
         self.complete = True
         self.waiting_host = False
+        self.timed_out = False
 
 
 class Ordering:
@@ -275,6 +276,10 @@ class Ordering:
 
     def may_leave(self, epoch):
         return epoch == self.current_epoch
+
+    def merged(self, plane):
+        """A replay has left both sets naming this plane alone."""
+        return self.pending is not None and self.pending == self.current == frozenset({plane})
 
     def drop_plane(self, plane):
         """A failover takes the failed plane out of both sets, and a set of that plane alone becomes the other."""
@@ -323,6 +328,8 @@ class Part:
         self.counters = [0] * 16
         self.probe_due = [{}, {}]
         self.replayed_order = [[], []]
+        self.started = None
+        self.cut_hook = None
 
     # registers
 
@@ -474,6 +481,9 @@ class Part:
         else:
             entry.body = bytes(body)
         planes, entry.epoch = self.ordering[head.dest].join(planes)
+        # a pending set that names a failed plane or path sends on the other plane, as the replay renames it
+        usable = {plane for plane in planes if self.usable(plane, head.dest)}
+        planes = usable or {1 - plane for plane in planes if self.usable(1 - plane, head.dest)}
         entry.planes = set(planes)
         entry.counted = True
         for plane in sorted(planes):
@@ -481,14 +491,23 @@ class Part:
             self.queues[plane].append(tid)
         return tid
 
-    def replay_blocks(self, dest):
-        return any(self.replay_flag[plane] and not self.usable(plane, dest) for plane in (PLANE_A, PLANE_B))
+    def in_scope(self, plane, dest):
+        """The destination lies in a failed scope of the plane whose replay is pending."""
+        return self.replay_flag[plane] and not self.usable(plane, dest)
 
-    def may_leave(self, tid):
+    def replay_blocks(self, dest):
+        return any(self.in_scope(plane, dest) for plane in (PLANE_A, PLANE_B))
+
+    def may_leave(self, tid, plane):
+        """Whether the queue head tid may leave on plane."""
         entry = self.entries[tid]
-        if self.replay_blocks(entry.dest):
-            return False
-        return self.ordering[entry.dest].may_leave(entry.epoch)
+        # on the surviving plane it waits for the older replays of its destination
+        if self.in_scope(1 - plane, entry.dest):
+            if any(self.entries[t].dest == entry.dest and self.entries[t].sequence <= entry.sequence
+                   for t in self.replays[plane]):
+                return False
+        order = self.ordering[entry.dest]
+        return order.may_leave(entry.epoch) or order.merged(plane)
 
     def cut_through(self, tid, plane, slot):
         """Whether a new packet may start on an idle plane at once from the receive path."""
@@ -496,7 +515,7 @@ class Part:
             return False
         if any(self.entries[t].queued[plane] for t in self.queues[plane] if t != tid):
             return False
-        if not self.may_leave(tid):
+        if self.replay_blocks(self.entries[tid].dest) or not self.ordering[self.entries[tid].dest].may_leave(self.entries[tid].epoch):
             return False
         self.take(tid, plane)
         return True
@@ -506,10 +525,24 @@ class Part:
         self.queues[plane].remove(tid)
         entry.queued[plane] = False
         entry.sent[plane] += 1
+        self.started = tid
         if entry.kind == "request":
             entry.copies_expected += 1
-        elif not any(entry.queued):
-            self.settle(entry)
+
+    def sent_done(self, tid, plane):
+        """The last byte of a copy has left: a posted packet or host response stops counting once all have."""
+        entry = self.entries[tid]
+        if entry.state != "issued" or entry.kind == "request" or any(entry.queued):
+            return
+        self.settle(entry)
+        self.free_if_done(tid)
+
+    def cut(self, tid, plane):
+        """A plane failure cuts the copy under way, which stays queued so that the replay sends it."""
+        entry = self.entries[tid]
+        if entry.state == "issued" and entry.kind in ("posted", "response"):
+            entry.queued[plane] = True
+            entry.sent[plane] -= 1
 
     def settle(self, entry):
         if entry.counted:
@@ -528,6 +561,9 @@ class Part:
                 for plane in (PLANE_A, PLANE_B):
                     if tid in self.queues[plane]:
                         self.queues[plane].remove(tid)
+                    if tid in self.replays[plane]:
+                        self.replays[plane].remove(tid)
+                        self.replay_done(1 - plane)
                 self.settle(entry)
                 entry.copies_expected = 0
                 self.free(tid)
@@ -578,20 +614,20 @@ class Part:
     def next_send(self, plane, slot):
         """Next packet the plane's transmit port starts at a packet boundary."""
         # a replay obeys the ordering rule like a queue head, and the queue goes ahead while it waits
-        if self.replays[plane] and self.ordering[self.entries[self.replays[plane][0]].dest].may_leave(
-                self.entries[self.replays[plane][0]].epoch):
+        # a replay waits for the end of its host packet, and a CRC error there cancels it
+        if self.replays[plane] and self.entries[self.replays[plane][0]].complete and self.ordering[
+                self.entries[self.replays[plane][0]].dest].may_leave(self.entries[self.replays[plane][0]].epoch):
             tid = self.replays[plane].pop(0)
             entry = self.entries[tid]
             self.count(COUNT_REPLAYED)
             self.replayed_order[plane].append(entry.sequence)
             entry.sent[plane] += 1
+            self.started = tid
             if entry.kind == "request":
                 entry.copies_expected += 1
-            else:
-                self.settle(entry)
-                self.free_if_done(tid)
             self.replay_done(1 - plane)
             return with_crc(entry.body)
+        self.started = None
         overdue = self.due_probe(plane, slot, overdue=True)
         if overdue is not None:
             return self.send_probe(plane, overdue, slot)
@@ -599,16 +635,14 @@ class Part:
         while queue:
             tid = queue[0]
             entry = self.entries[tid]
-            if not entry.queued[plane]:
+            # a head on its own failed path is dropped unsent, and the replay takes its entry
+            if not entry.queued[plane] or (self.replay_flag[plane] and entry.dest in self.path_failed[plane]):
                 queue.popleft()
                 continue
-            if not entry.complete or not self.may_leave(tid):
+            if not entry.complete or not self.may_leave(tid, plane):
                 return None
             self.take(tid, plane)
-            wire = with_crc(entry.body)
-            if entry.kind != "request" and not any(entry.queued):
-                self.free_if_done(tid)
-            return wire
+            return with_crc(entry.body)
         due = self.due_probe(plane, slot)
         if due is not None:
             return self.send_probe(plane, due, slot)
@@ -695,10 +729,10 @@ class Part:
         entry.state = "answered"
         entry.answered = slot
         # a timeout leaves the other copy of a redundant request queued once one copy has left, because it
-        # holds the request's place on its plane
+        # holds the request's place on its plane, unless that plane has failed and will never send it
         keep = timeout and any(entry.sent)
         for plane in (PLANE_A, PLANE_B):
-            if not keep:
+            if not keep or self.plane_failed(plane):
                 entry.queued[plane] = False
             if tid in self.replays[plane]:
                 self.replays[plane].remove(tid)
@@ -739,6 +773,7 @@ class Part:
     def age(self, slot):
         for tid, entry in enumerate(self.entries):
             if entry.state == "issued" and entry.kind == "request" and slot - entry.allocated > self.tick(REG_REQUEST_TIMEOUT):
+                entry.timed_out = True
                 self.count(COUNT_TIMEOUTS)
                 carried = [plane for plane in (PLANE_A, PLANE_B) if entry.sent[plane]]
                 self.answer(tid, slot, timeout=True)
@@ -755,6 +790,9 @@ class Part:
             elif entry.state == "answered" and slot - entry.answered > self.tick(REG_DRAIN_TIMEOUT):
                 entry.copies_back = entry.copies_expected
                 self.free_if_done(tid)
+            if entry.state == "answered" and entry.timed_out and not any(entry.queued) and (
+                    entry.copies_back >= entry.copies_expected or slot - entry.answered > self.tick(REG_DRAIN_TIMEOUT)):
+                self.settle(entry)
 
     def miss(self, plane, dest, slot):
         self.misses[plane][dest] = min(15, self.misses[plane][dest] + 1)
@@ -771,9 +809,22 @@ class Part:
 
     def plane_down(self, plane, slot):
         self.probe_due[plane] = {}
+        if self.cut_hook is not None:
+            self.cut_hook(plane, slot)
+        # replays offered to this plane go nowhere: posted packets are dropped, requests end by their timeout
+        for tid in self.replays[plane]:
+            self.drop(tid)
+        self.replays[plane] = []
+        self.replay_done(1 - plane)
         if self.registers[REG_CONTROL] & 2:
             self.swap_pending = True
         self.failover(plane, slot)
+
+    def drop(self, tid):
+        entry = self.entries[tid]
+        if entry.kind in ("posted", "response") and entry.state == "issued":
+            self.settle(entry)
+            self.free_if_done(tid)
 
     def failover(self, plane, slot):
         """Replay of the entries of every failed scope of a plane, oldest first."""
@@ -781,7 +832,12 @@ class Part:
         self.replay_flag[plane] = True
         scope = []
         for tid, entry in enumerate(self.entries):
-            if self.usable(plane, entry.dest) or entry.state != "issued":
+            if self.usable(plane, entry.dest):
+                continue
+            # a request that timed out sends no copy on the failed plane, so a copy still queued there goes
+            if entry.state != "issued":
+                if entry.kind == "request" and entry.queued[plane]:
+                    entry.queued[plane] = False
                 continue
             if entry.kind == "request":
                 pass
@@ -804,6 +860,9 @@ class Part:
             entry = self.entries[tid]
             entry.queued[plane] = False
             entry.planes = {survivor}
+            if self.plane_failed(survivor):
+                self.drop(tid)
+                continue
             entry.allocated = slot
             self.replays[survivor].append(tid)
         self.replay_done(plane)
@@ -849,10 +908,38 @@ class System:
         self.closed_until = 0
         self.discarded = []
         self.lookups = {}
+        self.in_flight = [None, None]
+        self.part.cut_hook = self.cut_plane
+
+    def launch(self, plane, tid, wire, start):
+        """A packet starts on a plane's transmit port and reaches the plane at its last byte."""
+        end = self.plane_tx[plane].start(wire, start)
+        record = {"tid": tid, "wire": wire, "end": end, "cut": False, "part": self.part}
+        self.in_flight[plane] = record
+        self.at(end, lambda system, plane=plane, record=record: system.land(plane, record))
+        return end
+
+    def land(self, plane, record):
+        wire = record["wire"]
+        if record["cut"]:
+            wire = with_crc(wire[:-2], invert=True)
+        self.planes[plane].receive(wire, self.slot)
+        if record["tid"] is not None and not record["cut"] and record["part"] is self.part:
+            self.part.sent_done(record["tid"], plane)
+
+    def cut_plane(self, plane, slot):
+        """A plane fails: its copy under way ends with an inverted CRC unless its last data byte has been read."""
+        record = self.in_flight[plane]
+        if record is None or record["cut"] or slot > record["end"] - 3:
+            return
+        record["cut"] = True
+        if record["tid"] is not None:
+            self.part.cut(record["tid"], plane)
 
     def core_reset(self, cycles):
         """Reset of the core alone: the sweep clears every table, registers return to reset values."""
         self.part = Part()
+        self.part.cut_hook = self.cut_plane
         self.host_queue = deque(item for item in self.host_queue if item[0] > self.slot)
         self.arrivals = []
         self.closed_until = self.slot + (cycles + SWEEP_CYCLES + QUIET_CYCLES) // SLOT_CYCLES + 2
@@ -905,8 +992,7 @@ class System:
                 # a FRAME that cuts the host packet short leaves the plane port without its next byte
                 if len(wire) < 8 + (wire[0] & 0xF):
                     part.count(COUNT_UNDERRUNS)
-                end = self.plane_tx[plane].start(sent, self.slot + 2)
-                self.planes[plane].receive(sent, end)
+                self.launch(plane, tid, sent, self.slot + 2)
 
     def step(self):
         slot = self.slot
@@ -958,8 +1044,7 @@ class System:
             if self.plane_tx[plane].idle(slot) and slot >= self.closed_until:
                 wire = part.next_send(plane, slot)
                 if wire is not None:
-                    end = self.plane_tx[plane].start(wire, slot)
-                    self.planes[plane].receive(wire, end)
+                    self.launch(plane, part.started, wire, slot)
 
         if self.host_tx.idle(slot) and slot >= self.closed_until:
             picked = part.host_next()

@@ -211,6 +211,115 @@ def test_failover_takes_the_failed_plane_out_of_the_plane_sets():
     assert sim.part.ordering[0x30].current == frozenset({m.PLANE_B})
 
 
+def plain(dest, tid, address, value):
+    return m.with_crc(m.packet(m.WRITE, dest, HOST, tid, address, bytes((value,)) * 8))
+
+
+def test_pending_head_leaves_once_the_older_replays_are_sent():
+    sim = system({0x3F: m.ROUTE_B}, latency=16)
+    sim.planes[1].set_path(0x3F, "normal", 400)
+    sim.planes[0].set_path(0x3F, "dead", 0)
+    sim.send_host(write(0x3F, 1, 0x0B00, 1))
+    sim.run_until(20)
+    sim.part.tables[sim.part.active][0x3F] = m.ROUTE_A
+    sim.send_host(write(0x3F, 2, 0x0B00, 2))
+    sim.run_until(60)
+    sim.part.tables[sim.part.active][0x3F] = m.ROUTE_B
+    sim.send_host(write(0x3F, 3, 0x0B00, 3))
+    sim.run_until(90)
+    # a pending head of the old write's plane waits for the current count, but once the replay has moved
+    # both sets onto B it leaves as soon as no older entry is left to replay
+    order = sim.part.ordering[0x3F]
+    assert order.pending == frozenset({m.PLANE_A})
+    sim.part.write(m.REG_CONTROL, 0x14, sim.slot)
+    assert order.merged(m.PLANE_B)
+    sim.run_quiet()
+    values = [m.Header(wire[:-2]).payload[0] for _, wire in sim.planes[1].received]
+    assert values == [1, 2, 3]
+
+
+def test_timeout_cancels_a_copy_queued_for_a_failed_plane():
+    sim = system({0x6C: m.ROUTE_BOTH, 0x6B: m.ROUTE_B})
+    part = sim.part
+    part.registers[m.REG_REQUEST_TIMEOUT] = 2
+    part.registers[m.REG_MISS_THRESHOLD] = 0
+    sim.planes[1].set_path(0x6C, "dead", 0)
+    sim.planes[1].set_path(0x6B, "normal", 600)
+    sim.send_host(write(0x6B, 1, 0x1300, 1))
+    sim.run_until(20)
+    part.tables[part.active][0x6B] = m.ROUTE_A
+    sim.send_host(plain(0x6B, 2, 0x1300, 2))
+    sim.send_host(read(0x6C, 3, 0x1301))
+    sim.run_until(400)
+    tid = next(t for t, entry in enumerate(part.entries) if entry.state != "free" and entry.dest == 0x6C)
+    assert part.entries[tid].state == "answered" and part.entries[tid].queued[m.PLANE_A]
+    part.write(m.REG_CONTROL, 0x14, sim.slot)
+    assert not part.entries[tid].queued[m.PLANE_A]
+    part.write(m.REG_CONTROL, 0x10, sim.slot)
+    sim.run_quiet()
+    assert not any(wire[1] == 0x6C for _, wire in sim.planes[0].received)
+
+
+def test_plane_failure_cuts_a_posted_copy_under_way_and_replays_it():
+    sim = system({0x6A: m.ROUTE_A})
+    sim.send_host(plain(0x6A, 1, 0x1100, 7))
+    sim.run_until(10)
+    sim.part.write(m.REG_CONTROL, 0x14, sim.slot)
+    sim.run_quiet()
+    assert [m.crc_good(wire) for _, wire in sim.planes[0].received] == [False]
+    assert [m.Header(wire[:-2]).payload[0] for _, wire in sim.planes[1].received] == [7]
+
+
+def test_both_planes_failed_drop_the_posted_packets():
+    sim = system({0x6B: m.ROUTE_B})
+    part = sim.part
+    sim.planes[1].set_path(0x6B, "dead", 0)
+    part.registers[m.REG_REQUEST_TIMEOUT] = 2
+    part.registers[m.REG_MISS_THRESHOLD] = 0
+    sim.send_host(read(0x6B, 1, 0x1600))
+    sim.run_until(20)
+    part.tables[part.active][0x6B] = m.ROUTE_A
+    sim.send_host(plain(0x6B, 2, 0x1601, 2))
+    sim.run_until(60)
+    part.write(m.REG_CONTROL, 0x1C, sim.slot)
+    part.write(m.REG_CONTROL, 0x10, sim.slot)
+    sim.run_quiet()
+    assert sim.planes[0].received == []
+    assert [head.word for head in heads(sim.host_received)] == [m.STATUS_TIMEOUT]
+
+
+def test_pending_set_naming_a_failed_plane_sends_on_the_other():
+    sim = system({0x6D: m.ROUTE_B})
+    part = sim.part
+    sim.planes[1].set_path(0x6D, "normal", 300)
+    sim.send_host(write(0x6D, 1, 0x1400, 1))
+    sim.run_until(20)
+    part.tables[part.active][0x6D] = m.ROUTE_A
+    sim.send_host(plain(0x6D, 2, 0x1400, 2))
+    sim.run_until(40)
+    part.path_failed[m.PLANE_A].add(0x6D)
+    part.replay_flag[m.PLANE_A] = True
+    sim.send_host(plain(0x6D, 3, 0x1400, 3))
+    sim.run_until(80)
+    tid = next(t for t, entry in enumerate(part.entries) if entry.state != "free" and entry.host_tid == 3)
+    assert part.entries[tid].planes == {m.PLANE_B}
+
+
+def test_timed_out_request_stops_counting_once_drained_before_delivery():
+    part = m.Part()
+    part.registers[m.REG_REQUEST_TIMEOUT] = 1
+    part.registers[m.REG_DRAIN_TIMEOUT] = 1
+    part.tables[0][0x61] = m.ROUTE_A
+    tid = part.host_header(read(0x61, 1, 0), 0)
+    part.host_packet(read(0x61, 1, 0), 2, tid)
+    part.next_send(m.PLANE_A, 3)
+    part.age(2 * m.TICK_SLOTS)
+    entry = part.entries[tid]
+    assert entry.timed_out and entry.waiting_host and entry.counted
+    part.age(4 * m.TICK_SLOTS)
+    assert entry.waiting_host and not entry.counted
+
+
 def test_committed_vectors_match_the_generator(tmp_path):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     committed = os.path.join(root, "tb", "vectors")
