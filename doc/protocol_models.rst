@@ -138,6 +138,18 @@ stale duplicate window and the window aliasing cases of the design review:
 two copies of one TID decided a cycle apart, and an allocation to the same
 destination one or two cycles behind a decision or another allocation.
 
+The model also holds the ready set of one plane, which the replay reads long
+after the pipeline wrote the entries it names. An allocation joins the set
+when it writes its entry, if the set is complete and has room, with its TID,
+destination and issue sequence number. A member leaves at the answer, at a
+timeout and at the free of its entry. A timeout may end the request of a
+member at any idle cycle, and its copies then come back as late copies. The
+plane may fail at any idle cycle, after which no allocation starts, and the
+set is taken oldest first: a member whose entry is issued, with the same
+sequence number and destination, is replayed, and any other is passed over.
+Sequence numbers wrap after two allocations, so a TID given again soon meets
+its old number.
+
 .. list-table:: Pipeline model size
    :header-rows: 1
 
@@ -150,11 +162,15 @@ destination one or two cycles behind a decision or another allocation.
    * - Window bits
      - 2
    * - Allocations
-     - 5
+     - 4
    * - Strays
      - 1
    * - Pipeline stages behind the read
      - 3
+   * - Ready set members, sequence numbers
+     - 2, 2
+   * - Timeouts, plane failures
+     - 1 (of a member), 1
 
 Invariants
 ----------
@@ -191,6 +207,11 @@ Invariants
    * - Replay
      - once the replay is done, no copy is left queued for a failed plane
      - message
+   * - Replay
+     - a take that passes the state, sequence number and destination checks
+       replays the allocation that its member was made from; while the ready
+       set is complete it holds every issued entry
+     - pipeline
    * - Deadlock
      - a state in which no rule can fire is an error; a rule that can fire
        only when everything is idle keeps finished states from counting
@@ -222,9 +243,9 @@ The runs below were made on the models of this commit with 8 threads, on a
      - 181 s
      - no error
    * - pipeline model, ``make model``
-     - 1,369,860
-     - 3,625,470
-     - 6 s
+     - 22,778,418
+     - 57,597,746
+     - 121 s
      - no error
    * - message model with ``RESTORES`` at 1, single run
      - 26,511,044
@@ -239,8 +260,12 @@ The runs below were made on the models of this commit with 8 threads, on a
 
 The state counts do not change between runs, and the time varies with the
 load of the machine. Generating and compiling the verifiers adds
-about 25 s, and the whole ``make model`` took 209 s. ``make model-faults``
-took 304 s.
+about 25 s, and the whole ``make model`` took 320 s with the ready set in the
+pipeline model (load average about 2); the message model took 170 s of it.
+With four threads the message model passed the 300 s limit and the run
+failed, so the runs keep 8 threads. The other rows of the table were made
+before the ready set was added to the pipeline model, whose single runs
+below used the pipeline model of that time.
 
 Fault mutations
 ---------------
@@ -330,11 +355,11 @@ trace of the same fault.
    * - 1
      - all write forwarding
      - two live TIDs share a window bit
-     - 377
+     - 760
    * - 2
      - bit mask and window forwarding (whole-window write-back)
      - window bit cleared under a live TID
-     - 313
+     - 282
    * - 3
      - bit mask only (whole-window write-back, forwarding kept)
      - not caught, see below
@@ -342,20 +367,26 @@ trace of the same fault.
    * - 4
      - window forwarding, bit mask kept
      - two live TIDs share a window bit
-     - 2,075
+     - 932
    * - 5
      - entry forwarding
      - second copy accepted
-     - 809
+     - 5,352
    * - 6
      - address compare on window forwarding
      - not caught at three TIDs, see below
      - 2,079,028
+   * - 7
+     - a timeout or free takes its member out of the ready set
+     - took a later allocation of the member's TID
+     - 519,720
 
 FAULT 3 and FAULT 6 of the pipeline model are not part of
 ``make model-faults``, because they are not caught at this size. Their
-counts come from single runs with 4 threads on the pipeline model, which
-has not changed since.
+counts come from single runs with 4 threads on the pipeline model as it was
+before the ready set was added, at five allocations, and were not run again.
+The pipeline counts in the table come from one run of ``make model-faults``
+with the ready set in the model, which took 367 s in all.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -443,6 +474,13 @@ Pipeline model, FAULT 5. TID 0 is allocated to D on both planes. Its A copy
 and its B copy are decided in consecutive cycles. The B decision reads the
 entry before the A decision has written it, and both copies are accepted.
 
+Pipeline model, FAULT 7. TID 1 is allocated to D0 and joins the ready set. Its
+request times out and both copies come back late, so the entry is freed, but
+its member stays. TID 1 is allocated to D0 again, and the sequence number has
+wrapped to the same value. The plane fails, and the take of the old member
+finds an issued entry with its number and destination, so it replays the new
+allocation in the old one's place.
+
 Whole-window write-back with forwarding kept (FAULT 3) was checked to the
 end with no error: when every write reaches every registered copy, each
 copy is current and writing it back whole changes nothing. The bit mask is
@@ -511,6 +549,13 @@ Failover and replay:
    loses a packet for a destination delivers no later one in that direction
    (FAULT 11 and FAULT 12), and no path delivers a packet twice.
 
+Ready sets:
+
+#. A member of a ready set leaves it at its answer, at its timeout and at the
+   free of its entry (FAULT 7). The take checks the entry's state, kind,
+   plane set, destination and issue sequence number, so a member that is
+   still stale is passed over.
+
 Response pipeline:
 
 #. Each tracker entry write is forwarded into the registered entry of every
@@ -548,6 +593,12 @@ state.
 
 The pipeline model sends every request on both planes and leaves out the
 ageing path, which frees an entry through the same write as the last copy.
+Its ready set belongs to one plane and treats every issued entry as a
+candidate. The scan, the refill during an ageing pass, the growth of a scope,
+the head rule on the surviving plane and timeouts of entries outside the set
+are left out, and it has four allocations, against five before the ready set
+was added, to stay under five minutes with four threads. No allocation
+starts after the plane fails, because such an allocation never joins the set.
 It does not model timing beyond the cycle count, and it lets a response
 arrive in the first cycle after its allocation has written, which is earlier
 than the wire allows.

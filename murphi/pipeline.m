@@ -1,16 +1,23 @@
 -- fault selects one removed rule: 0 none, 1 no write forwarding,
 -- 2 whole-window write-back and no window forwarding, 3 whole-window
 -- write-back with forwarding, 4 no window forwarding with bit-mask writes,
--- 5 no entry forwarding, 6 window forwarding without the address compare
+-- 5 no entry forwarding, 6 window forwarding without the address compare,
+-- 7 a timeout or free leaves its ready-set member
 const
   FAULT: 0;
 
   TID_COUNT: 3;
   WINDOW_BITS: 2;
   DESTINATIONS: 2;
-  ALLOCATIONS: 5;
+  ALLOCATIONS: 4;
   STRAYS: 1;
   STAGES: 3;
+
+  -- the ready set is shorter than the live entries, and sequence numbers
+  -- wrap after two allocations, so that a reused TID meets its old number
+  READY: 2;
+  SEQUENCES: 2;
+  TIMEOUTS: 1;
 
 type
   Tid: 0..TID_COUNT-1;
@@ -19,6 +26,8 @@ type
   Plane: enum {A, B};
   Stage: 1..STAGES;
   Generation: 0..1;
+  Sequence: 0..SEQUENCES-1;
+  Slot: 0..READY-1;
   EntryState: enum {FREE, ISSUED, ANSWERED};
   OpKind: enum {DECIDE, ALLOCATE};
 
@@ -26,6 +35,17 @@ type
     state: EntryState;
     destination: Destination;
     back: 0..2;
+    sequence: Sequence;
+  end;
+
+  -- a member holds what the take checks, and the checker's generation of
+  -- the allocation it was taken from
+  Member: record
+    valid: boolean;
+    tid: Tid;
+    destination: Destination;
+    sequence: Sequence;
+    generation: Generation;
   end;
 
   Window: array [Bit] of boolean;
@@ -61,9 +81,63 @@ var
   allocations_left: 0..ALLOCATIONS;
   strays_left: 0..STRAYS;
 
+  -- ready set of the one plane that fails, filled as allocations are written
+  ready: array [Slot] of Member;
+  complete: boolean;
+  next_sequence: Sequence;
+  failed: boolean;
+  timeouts_left: 0..TIMEOUTS;
+
+
 function bit_of(t: Tid): Bit;
 begin
   return t % WINDOW_BITS;
+end;
+
+procedure clear_member(var m: Member);
+begin
+  m.valid := false;
+  undefine m.tid;
+  undefine m.destination;
+  undefine m.sequence;
+  undefine m.generation;
+end;
+
+-- members leave at an answer, a timeout and a free; the holes close up
+procedure leave(t: Tid);
+begin
+  for i: Slot do
+    if ready[i].valid & ready[i].tid = t then
+      clear_member(ready[i]);
+    endif;
+  endfor;
+  for i: Slot do
+    if i < READY - 1 & !ready[i].valid & ready[i + 1].valid then
+      ready[i] := ready[i + 1];
+      clear_member(ready[i + 1]);
+    endif;
+  endfor;
+end;
+
+procedure join(t: Tid);
+var placed: boolean;
+begin
+  placed := false;
+  if complete then
+    for i: Slot do
+      if !placed & !ready[i].valid then
+        ready[i].valid := true;
+        ready[i].tid := t;
+        ready[i].destination := entry[t].destination;
+        ready[i].sequence := entry[t].sequence;
+        ready[i].generation := generation[t];
+        placed := true;
+      endif;
+    endfor;
+    if !placed then
+      complete := false;
+    endif;
+  endif;
 end;
 
 procedure clear_op(var o: Op);
@@ -119,6 +193,7 @@ begin
       o.new_entry.state := ISSUED;
       o.new_entry.destination := o.destination;
       o.new_entry.back := 0;
+      o.new_entry.sequence := next_sequence;
       o.new_window[b] := true;
       o.write_entry := true;
       o.write_window := true;
@@ -144,6 +219,7 @@ begin
     if o.new_entry.back = 2 then
       o.new_entry.state := FREE;
       undefine o.new_entry.destination;
+      undefine o.new_entry.sequence;
       o.new_entry.back := 0;
       o.new_window[b] := false;
       o.write_window := true;
@@ -169,11 +245,20 @@ begin
         accepted[o.tid] := false;
         response_due[o.tid][A] := true;
         response_due[o.tid][B] := true;
+        next_sequence := (next_sequence + 1) % SEQUENCES;
+        if !failed then
+          join(o.tid);
+        endif;
       else
         free_map[o.tid] := true;
       endif;
     elsif o.write_window & !o.new_window[bit_of(o.tid)] then
       free_map[o.tid] := true;
+      if FAULT != 7 then
+        leave(o.tid);
+      endif;
+    elsif o.write_entry & o.new_entry.state = ANSWERED & o.entry_copy.state = ISSUED then
+      leave(o.tid);
     endif;
   endif;
 end;
@@ -226,6 +311,12 @@ begin
   for s: Stage do clear_op(stage[s]); endfor;
   allocations_left := ALLOCATIONS;
   strays_left := STRAYS;
+  for i: Slot do clear_member(ready[i]); endfor;
+  complete := true;
+  next_sequence := 0;
+  for t: Tid do undefine entry[t].sequence; endfor;
+  failed := false;
+  timeouts_left := TIMEOUTS;
 endstartstate;
 
 -- one cycle with an idle slot
@@ -243,7 +334,7 @@ endrule;
 
 ruleset t: Tid; d: Destination do
   rule "cycle starting allocation"
-    !writes(stage[3]) & allocations_left > 0 & free_map[t]
+    !writes(stage[3]) & allocations_left > 0 & free_map[t] & !failed
   ==>
   var o: Op;
   begin
@@ -300,8 +391,53 @@ ruleset t: Tid; d: Destination do
   endrule;
 endruleset;
 
+-- a member's request times out: it is answered without a response, and its
+-- copies still come back as late copies; timeouts of other entries change
+-- nothing that the ready set reads, so they are left out
+
+ruleset t: Tid do
+  rule "timeout"
+    !busy() & timeouts_left > 0 & entry[t].state = ISSUED
+    & exists i: Slot do ready[i].valid & ready[i].tid = t endexists
+  ==>
+  begin
+    timeouts_left := timeouts_left - 1;
+    entry[t].state := ANSWERED;
+    accepted[t] := true;
+    if FAULT != 7 then
+      leave(t);
+    endif;
+  endrule;
+endruleset;
+
+-- the plane fails: from then on its ready set is taken oldest first, and a
+-- member that passes the take's checks is replayed
+
+-- allocations stop at the failure, because a later one never joins the set
+rule "plane fails"
+  !failed & !busy()
+==>
+begin
+  failed := true;
+endrule;
+
+rule "take the oldest member"
+  failed & ready[0].valid & !busy()
+==>
+var m: Member;
+begin
+  m := ready[0];
+  if entry[m.tid].state = ISSUED & entry[m.tid].sequence = m.sequence
+     & entry[m.tid].destination = m.destination then
+    if m.generation != generation[m.tid] then
+      error "took a later allocation of the member's TID";
+    endif;
+  endif;
+  leave(m.tid);
+endrule;
+
 rule "everything idle"
-  !busy() & allocations_left = 0
+  !busy() & (allocations_left = 0 | failed) & !ready[0].valid
   & forall t: Tid do !response_due[t][A] & !response_due[t][B] endforall
 ==>
 begin
@@ -323,3 +459,11 @@ invariant "window matches the live entries"
 
 invariant "a live TID is not also free for allocation"
   forall t: Tid do entry[t].state != FREE -> !free_map[t] endforall;
+
+-- an issued entry is left out of the ready set only once the set has
+-- overflowed, after which no later entry joins it
+invariant "a complete ready set holds every issued entry"
+  forall t: Tid do
+    (entry[t].state = ISSUED & !failed & complete)
+      -> exists i: Slot do ready[i].valid & ready[i].tid = t & ready[i].generation = generation[t] endexists
+  endforall;
