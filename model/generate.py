@@ -715,8 +715,10 @@ def replay_scenarios(run):
     run.begin("badcopy", 16)
     run.spi_write(0, m.REG_CONTROL, 0x14, "fail plane A")
     tid = run.next_tid()
-    run.host(landing - 12, m.packet(m.WRITE_RESPONSE, 0x6A, HOST_ID, tid, 0x1200, bytes(range(8))),
-             "write to 0x6a with a bad CRC, cut through on A", invert=True)
+    wire = run.host(landing - 6, m.packet(m.WRITE_RESPONSE, 0x6A, HOST_ID, tid, 0x1200, bytes(range(8))),
+                    "write to 0x6a with a bad CRC, cut through on A, failed early in the packet", invert=True)
+    # whether A had begun the copy when it failed depends on the cut-through latency
+    run.allow(m.PLANE_A, wire, 0, 1, good=False)
     run.check()
     run.spi_write(0, m.REG_CONTROL, 0x10, "restore plane A")
     run.check()
