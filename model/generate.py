@@ -752,8 +752,10 @@ def replay_scenarios(run):
     run.write(10, MOVED_TOO, 0x1401, comment="x2 to 0x6d on B")
     slot = run.spi_write(20, m.REG_COMMAND, 1, "swap: 0x6b and 0x6d to A")
     run.write(slot, MOVED, 0x1400, comment="r1 to 0x6b on A, held behind x1")
+    run.write(slot + 4, MOVED, 0x1400, comment="r2 to 0x6b on A, held behind x1")
     tid = run.next_tid()
-    run.host(slot + 10, m.packet(m.WRITE, MOVED_TOO, HOST_ID, tid, 0x1401, bytes(range(8))), "plain write y2 to 0x6d on A, held behind x2")
+    run.host(slot + 10, m.packet(m.WRITE, MOVED_TOO, HOST_ID, tid, 0x1401, bytes(range(8))),
+             "plain write y2 to 0x6d on A, held behind x2, whose take waits behind r1 and r2")
     slot = run.spi_write(slot + 20, m.REG_CONTROL, 0x14, "fail plane A")
     run.write(slot + 20, MOVED_TOO, 0x1401, comment="w2 to 0x6d after the failure, while y2 waits behind r1")
     run.read(slot + 40, MOVED_TOO, 0x1401)
