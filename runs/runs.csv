@@ -20,3 +20,4 @@ run-10,2026-12-21,c1e88bb,signoff --only,0.742,0.00,-0.019,0,0,,,chains end on f
 run-11,2026-12-21,6fa9ed3,signoff --only,0.819,0.00,-0.013,0,0,,,hold margin 0.1 ns and rtl passes with test_mode low; one SRAM input 3% over its slew limit and one capture hold end 13 ps short
 run-12,2026-12-21,1f5a84d,signoff --only,0.687,0.00,0.053,0,0,813564,47439,ECO in three passes: slack and limits and routing and constrained pass; shift port skew open as a fault of the command
 run-13,2026-12-21,cda921d,signoff --only,0.687,0.00,0.053,0,0,813564,47439,drc passes (main rules and density: Activ 35.89% and GatPoly 16.00%; 965 Pad.fR markers of the kit's pads not counted; extra rules not run); slack and limits and routing pass
+size-02,2026-12-21,bd3e81e,synth,,,,,,2630557,58441,N_REPLAY_DESC 16 with four sets of descriptors (ready sets of A and B; the set sent and the set built); replay engine 3717 to 21367 cells on its own; core of run-08 would start near 62%
