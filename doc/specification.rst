@@ -1168,10 +1168,10 @@ Macro                  Count   Size (um)             Area (um2)
 total                  11                            566,700
 =====================  ======  ====================  ===========
 
-With about 550,000 um2 of standard cells, the core needs (550,000 + 567,000) / 0.52 = 2,148,000 um2, which is about 1,466 um on a side.
-The core is 1,470 x 1,470 um, centred, from (485, 485) to (1,955, 1,955).
-The cell area is taken from the first synthesis, and the core side is set again from it, so that utilization starts at 52%.
-The band of 165 um between the core and the pads carries the core ring and the pad straps.
+The floorplan takes the cell area from the synthesized netlist and sizes the core for 52% at each synthesis.
+With the ready sets of the replay engine the cells take 883,000 um2, so the core needs (883,000 + 567,000) / 0.52 = 2,789,000 um2, which is 1,670 um on a side.
+The core is 1,669.92 x 1,670.76 um, centred, from about (385, 385) to (2,055, 2,055).
+The band of 65 um between the core and the pads carries the core ring (two wires of 15 um, 5 um apart, 20 um from the core) and the pad straps, so the ring keeps about 10 um from the pad row.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1207,9 +1207,9 @@ Placement follows the data flow.
      - east edge, north-east and middle
      - beside the plane B ports, the health entry read with the route and by both queues
 
-The north row is 416.64 + 40 + 784.48 = 1,241 um long, the west column 596.48 + 2 x 236.80 + 2 x 40 = 1,150 um, and the south rows 2 x 416.64 + 40 = 873 um, so every row fits the 1,470 um core with room at the corners.
-The east column starts below the north row with a 40 um channel.
-Channels between macros are at least 40 um and carry soft placement blockages.
+The north row is 416.64 + 60 + 784.48 = 1,261 um long, the west column 596.48 + 2 x 236.80 + 2 x 60 = 1,190 um, and the south rows 2 x 416.64 + 60 = 893 um, so every row fits the 1,670 um core with room at the corners.
+The east column starts 160 um below the north edge, so that the logic of the north-east corner reaches the rest of the core.
+Channels between macros are at least 60 um, since 40 um overflowed in global routing where the four replay banks meet (run-14), and carry soft placement blockages.
 Macro placement is done by a script that finds the SRAMs by query.
 
 Signals route on Metal1 to Metal5.
@@ -1225,7 +1225,7 @@ The grid is built in these layers.
 * Metal5 straps across each SRAM's Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``).
 * TopMetal1 vertical and TopMetal2 horizontal straps over the whole core.
 * A TopMetal1 and TopMetal2 ring around the core.
-* Wide straps from each of the five ``VDD`` and five ``VSS`` pads to the ring.
+* Straps of 28 um from each of the five ``VDD`` and five ``VSS`` pads to the ring, below the 30 um at which TopMetal needs slits.
 
 Static IR drop must stay within 2% per rail at 1.25 times each mode's heaviest load.
 Static drop is proportional to current, so this is 2% / 1.25 = 1.6% per rail at the load itself, and 1.6% is the figure checked.
