@@ -800,6 +800,30 @@ def replay_scenarios(run):
     run.spi_write(slot, m.REG_MISS_THRESHOLD, 1)
     run.check()
 
+    # a packet of an unknown type is posted: cut through, freed once sent, and no longer counted
+    run.begin("othertype", 21)
+    tid = run.next_tid()
+    run.host(10, m.packet(0x4, 0x6A, HOST_ID, tid, 0x1700, bytes(range(8))), "type 4 packet to 0x6a, cut through on A")
+    run.check()
+    run.spi_read(0, m.REG_HEALTH_LOW + 0x6A, mask=0x3FFF, comment="health of 0x6a: nothing counted")
+    run.check()
+
+    # the same type held on B when both planes fail: it is dropped and freed, and 0x6b counts nothing
+    run.begin("otherdrop", 22)
+    run.path(0, m.PLANE_A, MOVED, "dead")
+    slot = run.spi_write(0, m.REG_REQUEST_TIMEOUT, 4)
+    run.read(slot, MOVED, 0x1800, comment="r0 to 0x6b on A, never answered")
+    slot = run.spi_write(slot + 10, m.REG_COMMAND, 1, "swap: 0x6b to B")
+    tid = run.next_tid()
+    run.host(slot, m.packet(0x4, MOVED, HOST_ID, tid, 0x1801, bytes(range(8))), "type 4 packet to 0x6b on B, held behind r0")
+    slot = run.spi_write(slot + 40, m.REG_CONTROL, 0x1C, "fail both planes")
+    slot = run.spi_write(slot, m.REG_CONTROL, 0x10, "restore both planes")
+    run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 32)
+    run.path(slot, m.PLANE_A, MOVED, latency=16)
+    run.check()
+    run.spi_read(0, m.REG_HEALTH_LOW + MOVED, mask=0x3FFF, comment="health of 0x6b: nothing counted")
+    run.check()
+
 
 # health and staging: R6, probes on a saturated plane, both planes answering at full rate, remote requests
 
