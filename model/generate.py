@@ -821,7 +821,9 @@ def replay_scenarios(run):
     run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 32)
     run.path(slot, m.PLANE_A, MOVED, latency=16)
     run.check()
-    run.spi_read(0, m.REG_HEALTH_LOW + MOVED, mask=0x3FFF, comment="health of 0x6b: nothing counted")
+    run.read(0, 0x6E, 0x1802, comment="read to 0x6e on B")
+    slot = run.spi_read(0, m.REG_HEALTH_LOW + MOVED, mask=0x3FFF, comment="health of 0x6b: nothing counted")
+    run.spi_read(slot, m.REG_HEALTH_HIGH + 0x6E, mask=0x0FFF, comment="health of 0x6e: no miss on A")
     run.check()
 
 
