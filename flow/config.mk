@@ -83,7 +83,9 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # metal fill and the GDS
 PYTHON_EXE ?= python3
 # metal fill of the kit's sizes round the core, with Metal1 and Metal2 packed to the least fill
-# spacing of 0.6 um, and denser fill in the core (flow/fill.tcl says why)
+# spacing of 0.6 um, and denser fill in the core (flow/fill.tcl says why); Metal2 takes fill up to
+# 5 x 3 um everywhere and comes to 0.45 um of the core's metal (the kit's least is 0.42), since
+# the 65 um band round the 1,670 um core left Metal2 at 32.2% of the die against 35% (run-15)
 export FILL_RULES := flow/fill.json
 export FILL_RULES_CORE := flow/fill_core.json
 # metal fill inside the seal ring, whose corners reach 55 um into the die; Activ and GatPoly fill

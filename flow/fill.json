@@ -30,16 +30,18 @@
         "datatype": 22,
         "width": [
           5.0,
+          5.0,
           3.0,
           2.0
         ],
         "height": [
+          3.0,
           2.0,
           1.0,
           1.0
         ],
         "space_to_fill": 0.6,
-        "space_to_non_fill": 1.0
+        "space_to_non_fill": 0.6
       }
     },
     "Metal3": {

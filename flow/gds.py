@@ -63,10 +63,11 @@ top.insert(db.CellInstArray(seal.cell_index(), db.Trans()))
 
 # Activ and GatPoly fill in tiles wherever no cell, macro or pad stands, inside the seal ring and
 # 3 um clear of it, whose corners reach further into the die than its sides.
-# Each tile of 11.2 x 18.0 um holds a column of three 5.0 um Activ squares and a 4.0 x 17.0 um
+# Each tile of 12.0 x 18.0 um holds a column of three 5.0 um Activ squares and a 4.8 x 17.0 um
 # GatPoly bar 1.1 um beside them, near the widest shapes and least spaces of the kit's fill rules,
-# because the core covers only 37% of the pad-limited die and the rest must bring Activ and
-# GatPoly to their global densities.
+# because the core covers only 47% of the pad-limited die and the rest must bring Activ and
+# GatPoly to their global densities. With the core at 1,670 um a bar of 4.0 um left GatPoly at
+# 14.97% of the die against 15% (run-15).
 dbu = layout.dbu
 die = top.bbox()
 inset = int(args.fill_inset / dbu)
@@ -82,11 +83,11 @@ free = area - occupied.sized(keep_out) - sealed.sized(int(3.0 / dbu))
 def um(value):
     return int(round(value / dbu))
 
-tile_width = um(11.2)
+tile_width = um(12.0)
 tile_height = um(18.0)
 activ_square = um(5.0)
 activ_pitch = um(6.0)
-poly_box = db.Box(um(5.0 + 1.1), 0, um(5.0 + 1.1 + 4.0), um(17.0))
+poly_box = db.Box(um(5.0 + 1.1), 0, um(5.0 + 1.1 + 4.8), um(17.0))
 activ_layer = layout.layer(1, 22)
 poly_layer = layout.layer(5, 22)
 fill_cell = layout.create_cell("prospero_fill_tile")
