@@ -26,3 +26,4 @@ pd-02,2026-12-21,7c7102f with the chain-end list of the commit that records this
 pd-03,2026-12-21,d95c72c with the clock check edits of the commit that records this run,checks,0.687,0.00,0.053,0,0,813564,47439,clock tree on sign-off's parasitics of pd-02 from the clk pad pin: 2.118 ns slow and 0.922 ns fast with skew 0.459 and 0.190 ns; own extraction had put 1.62 pF of pin shapes on the pad net (4.227 ns); mean arrival 2.171 and 0.940 ns against sign-off's 2.172 and 0.940
 size-02,2026-12-21,bd3e81e,synth,,,,,,2630557,58441,N_REPLAY_DESC 16 with four sets of descriptors (ready sets of A and B; the set sent and the set built); replay engine 3717 to 21367 cells on its own; core of run-08 would start near 62%
 run-14,2026-12-21,556f57b on the RTL of 8755e6a,gds,0.436,0.00,0.102,69,0,,58441,floorplan for the ready sets: core from the netlist at 52% (1669.92 um) with a 15 um ring and 28 um pad straps; 60 um macro channels; uniform density with routability-driven placement; eleven trials judged at global route
+run-15,2026-12-21,ef19c0c,signoff,0.352,0.00,0.016,0,2,1103511,68744,full sign-off FAIL: drc (global Metal2 32.2% and GatPoly 14.97% with the 65 um band) and record (figures of the smaller RTL); 26 passed with LVS clean and gatesim on both netlists; mutants open; own checks pass (insertion 2.223 ns)
