@@ -250,7 +250,7 @@ The folder also holds ``origin``, which names the database, its date and the com
      - What it leaves out
    * - ``prospero_chip.gds``
      - a copy of the flow's final GDS, the routed chip merged with the kit's cells, pads and SRAMs, the seal ring and all fill
-     - Nothing. The kit's extra DRC rules have not been run on it.
+     - Nothing. The kit's extra DRC rules ran on it once, as run drc-extra-02.
    * - ``prospero_chip.v``
      - written from the final database by the router
      - fill, decap, pad-ring filler, corner and bond pad cells, and all supply connections, since the supplies are no ports of the netlist
@@ -282,8 +282,8 @@ The SRAMs appear in every view through the kit's abstracts, a LEF outline with p
 That covers the timing of paths into and out of the SRAMs inside the Liberty views, the capacitance of wires that run into or over an SRAM, and the SRAMs' share of the IR maps.
 The output pads' Liberty limit of 2.1 pF lies below the 10 pF board load, and the pads' tables, which reach 15 pF, give the timing into that load.
 
-The views of record views-01 were written from run-13's database (commit cda921d) by the scripts of commit 0ab1854.
-Timed on them at the slow corner in ``func``, the worst setup path has 0.63 ns of slack, against 0.69 ns on sign-off's parasitics of the same layout, and ``h_txd[3]`` leaves 1.89 ns of its output budget, against 1.78 ns.
+The views of record (views-02) were written in 6 min 49 s from the database of run-16, the release build of commit b0b6eaf, and the chain order check passed on them (8,695 flops in shift order, 28,545,995 bits over 3,277 shifts).
+The views were not timed against sign-off on this layout. On run-13's layout (views-01) the worst setup path read 0.63 ns of slack on the views, against 0.69 ns on sign-off's parasitics.
 
 
 IR maps
@@ -308,63 +308,60 @@ All figures are estimates, because the SRAMs draw their current at the pins of t
      - Run
    * - functional
      - ``VDD``
-     - 3.35 mV (0.279%)
-     - (1196, 1240) um, at the core centre
-     - 0.349%
+     - 4.08 mV (0.340%)
+     - (1610, 1161) um, east of the core centre
+     - 0.426%
      - 2%
-     - sign-off of run-09 (8f4c3c3)
+     - sign-off of run-16 (b0b6eaf)
    * - functional
      - ``VSS``
-     - 3.44 mV (0.287%)
-     - (1336, 1410) um, north-east of the core centre
-     - 0.359%
+     - 3.82 mV (0.318%)
+     - (1274, 1096) um, south of the core centre
+     - 0.398%
      - 2%
-     - sign-off of run-09 (8f4c3c3)
+     - sign-off of run-16 (b0b6eaf)
    * - shift
      - ``VDD``
-     - 6.58 mV (0.548%)
-     - (939, 937) um, at the north edge of the tracker SRAM
-     - 0.685%
+     - 7.10 mV (0.592%)
+     - (1293, 677) um, east of the replay banks
+     - 0.740%
      - 2%
-     - shift analysis of run-13 (cda921d)
+     - shift analysis of run-16 (b0b6eaf)
    * - shift
      - ``VSS``
-     - 4.68 mV (0.390%)
-     - (985, 1267) um, at the east end of the route tables
-     - 0.487%
+     - 5.29 mV (0.441%)
+     - (1668, 2041) um, in the north-east corner beside the plane B egress SRAM
+     - 0.551%
      - 2%
-     - shift analysis of run-13 (cda921d)
+     - shift analysis of run-16 (b0b6eaf)
 
-The functional maps rest on run-09's layout, the last on which the whole sign-off ran, and not on the final one.
-They must be drawn again from the final sign-off run with ``make ir-maps``.
 
 .. figure:: ir_func_vdd.png
    :width: 340
 
-   ``VDD``, functional workload (sign-off of run-09)
+   ``VDD``, functional workload (sign-off of run-16)
 
 .. figure:: ir_func_vss.png
    :width: 340
 
-   ``VSS``, functional workload (sign-off of run-09)
+   ``VSS``, functional workload (sign-off of run-16)
 
 .. figure:: ir_shift_vdd.png
    :width: 340
 
-   ``VDD``, shift workload (shift analysis of run-13)
+   ``VDD``, shift workload (shift analysis of run-16)
 
 .. figure:: ir_shift_vss.png
    :width: 340
 
-   ``VSS``, shift workload (shift analysis of run-13)
+   ``VSS``, shift workload (shift analysis of run-16)
 
 
 Open limits
 -----------
 
 The chip is not signed off.
-No run has yet given SIGNOFF PASS.
-The last complete sign-off (run-09) ran on an earlier layout, and the final layout of run-13 was judged by a partial run.
+The sign-off of the release build (run-16) ended SIGNOFF OPEN, with 29 checks passed and only the mutant check open.
 The limits below stand open with their figures.
 
 .. list-table::
@@ -374,21 +371,11 @@ The limits below stand open with their figures.
    * - Limit
      - Figure
      - Run
-   * - clock insertion from the ``clk`` pin, at most 3.5 ns
-     - 2.415 ns at the slow corner on sign-off's parasitics, and 4.227 ns on the project's own extraction, which delays the edge by about 1.9 ns before the pad
-     - run-13 (cda921d)
-   * - sustained rate, at most 4.0 core cycles per byte
-     - 4.085 on the worst port direction
-     - bench workload of run-09 (8f4c3c3)
-   * - mutants caught, 26 of 30 and 14 of 20 in control logic
-     - 25 of 30 and 12 of 20
-     - sign-off mutants (95f85ff)
-   * - gate-level resets run
-     - fails where the bench leaves test mode without the core reset that the test procedure requires
-     - run-11 (6fa9ed3)
-   * - shift-mode port skew of the sign-off command, at most 0.75 ns
-     - port registers up to 5.72 ns from their mean, by the stagger's design
-     - run-12 (1f5a84d)
-   * - the kit's extra DRC rules
-     - not run
-     - run-13 (cda921d)
+   * - mutants caught in control logic, 14 of 20
+     - 12 of 20 (26 of 30 over all modules, which meets its bar of 26)
+     - run-16 (b0b6eaf)
+   * - the kit's extra DRC rules, which the release bars leave out at this size
+     - run once on the release layout, outside the sign-off of record
+     - drc-extra-02 (b0b6eaf)
+
+The thinnest margin is hold in ``func`` at the fast corner, 16 ps (run-16).

@@ -27,3 +27,5 @@ pd-03,2026-12-21,d95c72c with the clock check edits of the commit that records t
 size-02,2026-12-21,bd3e81e,synth,,,,,,2630557,58441,N_REPLAY_DESC 16 with four sets of descriptors (ready sets of A and B; the set sent and the set built); replay engine 3717 to 21367 cells on its own; core of run-08 would start near 62%
 run-14,2026-12-21,556f57b on the RTL of 8755e6a,gds,0.436,0.00,0.102,69,0,,58441,floorplan for the ready sets: core from the netlist at 52% (1669.92 um) with a 15 um ring and 28 um pad straps; 60 um macro channels; uniform density with routability-driven placement; eleven trials judged at global route
 run-15,2026-12-21,ef19c0c,signoff,0.352,0.00,0.016,0,2,1103511,68744,full sign-off FAIL: drc (global Metal2 32.2% and GatPoly 14.97% with the 65 um band) and record (figures of the smaller RTL); 26 passed with LVS clean and gatesim on both netlists; mutants open; own checks pass (insertion 2.223 ns)
+run-16,2026-12-21,b0b6eaf,signoff,0.352,0.00,0.016,0,0,1103511,68744,release build: SIGNOFF OPEN with 29 checks passed and only mutants open (control 12 of 20); drc with density and record pass; own checks pass
+views-02,2026-12-21,b0b6eaf,views,,,,,,,,hand-off views of run-16's database in three corners in 6 min 49 s; chain order checked flop by flop in the scan shift simulation (8695 flops; 28545995 bits)

@@ -1,0 +1,23 @@
+drc-extra: the kit's extra DRC rules
+====================================
+
+The release bars leave the kit's extra rules out at this size, so they were run as runs of
+their own, each with a configuration that differs from ``signoff/prospero.toml`` only in
+``[decks] extra_rules = true``, written into the build folder, and with its own output folder::
+
+    sed 's/^extra_rules = false/extra_rules = true/' signoff/prospero.toml > build/extra_rules.toml
+    signoff run build/extra_rules.toml --only drc --out build/signoff-extra
+
+drc-extra-01 read run-13's GDS (commit cda921d) and took 5,482 s. The main rules and density
+passed, and the extra rules found six markers, all in the project's own shapes::
+
+    fail rule/Slt.c.TM1: 3 of 'Max. TopMetal1 width without requiring a slit = 30.00' at (690.00, 363.69),
+         (2005.44, 363.69), (1264.00, 2077.25)
+    fail rule/Slt.c.TM2: 3 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (572.00, 346.94),
+         (1896.00, 346.94), (1178.00, 2094.00)
+
+Each lies on one of the 40 um straps from the north and south supply pads to the core ring.
+Commit 556f57b makes them 28 um wide, below the width that needs slits. No marker lay inside the
+kit's cells, other than the 965 bond-pad markers that the command notes and does not count.
+
+drc-extra-02 reads the release layout of run-16 (commit b0b6eaf).
