@@ -29,3 +29,4 @@ run-14,2026-12-21,556f57b on the RTL of 8755e6a,gds,0.436,0.00,0.102,69,0,,58441
 run-15,2026-12-21,ef19c0c,signoff,0.352,0.00,0.016,0,2,1103511,68744,full sign-off FAIL: drc (global Metal2 32.2% and GatPoly 14.97% with the 65 um band) and record (figures of the smaller RTL); 26 passed with LVS clean and gatesim on both netlists; mutants open; own checks pass (insertion 2.223 ns)
 run-16,2026-12-21,b0b6eaf,signoff,0.352,0.00,0.016,0,0,1103511,68744,release build: SIGNOFF OPEN with 29 checks passed and only mutants open (control 12 of 20); drc with density and record pass; own checks pass
 views-02,2026-12-21,b0b6eaf,views,,,,,,,,hand-off views of run-16's database in three corners in 6 min 49 s; chain order checked flop by flop in the scan shift simulation (8695 flops; 28545995 bits)
+release-1,2026-12-21,b0b6eaf,signoff --release,0.352,0.00,0.016,0,0,1103511,68744,release bars on run-16's build: SIGNOFF FAIL with 29 checks passed and mutants failed (control 12 of 20)

@@ -65,7 +65,21 @@ Every figure below comes from run-16, a clean checkout of commit b0b6eaf built a
 
 ## Release 1.0
 
-The release run (`signoff run signoff/prospero.toml --release`) on the build of run-16 is recorded in `runs/release-1.rst`.
+Release 1.0 is the commit tagged `v1.0`. Its build is that of commit b0b6eaf, from which it
+differs only in documents and run records. From a clean checkout of b0b6eaf, `make signoff` gave
+run-16, and `signoff run signoff/prospero.toml --release` on that build (release-1) ended:
+
+    SIGNOFF FAIL prospero (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The release is not signed off. It goes out from run-16's routed database with one open row:
+
+| Open row | Figure | Cause |
+|---|---|---|
+| `prospero:mutants` | 26 of 30 caught (bar 26, met); 12 of 20 in control logic (bar 14) | eight control survivors that no test at the pins was found to reach; `signoff/pending` gives each with the test tried |
+
+The hand-off views (views-02) were built by `make views` from that database: the filled GDS, the
+netlist with its chain order, the abstract LEF, Liberty and SPEF at three corners, and the SDC of
+each mode. The integration notes say how each is made and what it leaves out.
 
 ## RTL freeze
 
