@@ -60,8 +60,8 @@ Every figure below comes from run-16, a clean checkout of commit b0b6eaf built a
   ordering run's `sending` scenario fails plane A after its host responses have left, so it does
   not reach the cut it was written for (the `cutcopy` scenario does); review rows F1, F9 and F14
   have no bench run, and the message model needs 8 threads to finish within 5 minutes.
-- CI (`.ci/run`) builds in a new empty folder and took 22.5 min at 22bb14a on a machine that was
-  also running a full sign-off.
+- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone with an empty HOME passed
+  9 of 9 steps in 16.3 min at 3af8612.
 
 ## Release 1.0
 
