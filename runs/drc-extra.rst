@@ -20,4 +20,13 @@ Each lies on one of the 40 um straps from the north and south supply pads to the
 Commit 556f57b makes them 28 um wide, below the width that needs slits. No marker lay inside the
 kit's cells, other than the 965 bond-pad markers that the command notes and does not count.
 
-drc-extra-02 reads the release layout of run-16 (commit b0b6eaf).
+drc-extra-02 read the release layout of run-16 (commit b0b6eaf), with the 28 um pad straps and
+the fill of 6261efd, and took 5,542 s beside the release run. The main rules, density and the
+extra rules passed::
+
+    PASS  drc          3 of 3 items passed, 5542 s
+            note: not counted: 965 markers inside black boxes, where a bond pad meets its I/O cell
+            (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+None of the extra rules' six tiles held a marker. The SRAMs, pads and bond pads are the kit's and
+were not checked inside.

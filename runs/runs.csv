@@ -30,3 +30,5 @@ run-15,2026-12-21,ef19c0c,signoff,0.352,0.00,0.016,0,2,1103511,68744,full sign-o
 run-16,2026-12-21,b0b6eaf,signoff,0.352,0.00,0.016,0,0,1103511,68744,release build: SIGNOFF OPEN with 29 checks passed and only mutants open (control 12 of 20); drc with density and record pass; own checks pass
 views-02,2026-12-21,b0b6eaf,views,,,,,,,,hand-off views of run-16's database in three corners in 6 min 49 s; chain order checked flop by flop in the scan shift simulation (8695 flops; 28545995 bits)
 release-1,2026-12-21,b0b6eaf,signoff --release,0.352,0.00,0.016,0,0,1103511,68744,release bars on run-16's build: SIGNOFF FAIL with 29 checks passed and mutants failed (control 12 of 20)
+drc-extra-02,2026-12-21,b0b6eaf,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the release layout of run-16 in 5542 s; 965 bond-pad markers of the kit's cells noted and not counted
+drc-extra-01,2026-12-21,cda921d,signoff --only drc (extra rules),,,,,6,,,extra rules on run-13's GDS: Slt.c.TM1 and Slt.c.TM2 on the six 40 um pad straps; fixed by 28 um straps in 556f57b

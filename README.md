@@ -53,8 +53,8 @@ Every figure below comes from run-16, a clean checkout of commit b0b6eaf built a
 - Size: the ready sets took the replay engine from 3,717 to 21,367 cells and the chip to 58,412,
   above the corrected plan of about 40,000 and within the 80,000 ceiling (size-02). The core was
   sized again from the netlist for 52% (run-14).
-- The kit's extra DRC rules are outside the release bars at this size; they were run once on the
-  release layout (runs/drc-extra.rst).
+- The kit's extra DRC rules are outside the release bars at this size; run once on the release
+  layout as a run of its own (drc-extra-02), they passed with no marker.
 - Weaknesses seen and left: hold in `func` at the fast corner has 16 ps of margin; the bench's
   seven runs take 37 to 41 s of sign-off's 40 s budget, depending on the machine's load; the
   ordering run's `sending` scenario fails plane A after its host responses have left, so it does
