@@ -6,7 +6,7 @@ It sits between the payload processor (the host) and two cross-strapped switch p
 It forwards the host's requests to the planes, returns one copy of each response, and keeps traffic moving when a plane, or the path through a plane to one destination, fails.
 The part keeps the pinout of the part it replaces.
 
-The chip is built in IHP SG13G2 as one flat layout of about 40,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
+The chip is built in IHP SG13G2 as one flat layout of about 58,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
 It runs from one 133.3 MHz core clock (``clk``, 7.5 ns).
 SPI control runs on a second clock (``spi_sclk``, 10 MHz), and scan runs on a third (``scan_clk``, 40 MHz), both asynchronous to the core clock.
 The chip has three modes, ``func`` (the main mode), ``shift`` and ``capture``.
@@ -21,11 +21,11 @@ Core (all logic and SRAMs)     ``rpm_core``, instance ``u_core``
 Sign-off level                 ``prospero``, the only one
 Modes                          ``func``, ``shift``, ``capture``
 Clocks                         ``clk`` (7.5 ns), ``spi_sclk`` (100 ns), ``scan_clk`` (25 ns)
-Sizing parameter               ``N_REPLAY_DESC``, planned 32, allowed 16 to 48
+Sizing parameter               ``N_REPLAY_DESC``, set to 16, allowed 16 to 48
 =============================  ==========================================================
 
 The chip is not partitioned.
-At 40,000 cells a flat layout takes minutes, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
+At about 58,000 cells a flat layout takes under an hour to GDS, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
 
 
 Pins and pad ring
@@ -303,7 +303,29 @@ The replay engine moves the total most, by about 250 cells per descriptor, and `
 The first synthesis gave 40,323 cells with ``N_REPLAY_DESC`` at its least setting of 16 (43,024 at 32 and 46,429 at 48), so the planned size is corrected to about 40,000 cells.
 No function can be cut to reach the first estimate, and the units other than the replay engine came out larger than their estimates.
 The engine holds four sets of ``N_REPLAY_DESC`` descriptors (the two ready sets, the set being sent and the set being built), so at 16 it has 64 descriptors in flops.
-With the ready sets the engine grew from 3,717 to 21,367 cells and the chip to 58,441 cells (size-02), above the plan and within the ceiling.
+With the ready sets the engine grew from 3,717 to 21,367 cells and the chip to 58,441 cells (size-02), so the planned size is now about 58,000 cells.
+The released netlist has 58,412 cells at synthesis (run-16).
+
+The estimate has moved as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Cause
+   * - unit estimates above
+     - 32,400
+     - first plan, ``N_REPLAY_DESC`` at 32
+   * - first synthesis (size-01)
+     - 40,323
+     - ``N_REPLAY_DESC`` at its least setting of 16, and every unit larger than its estimate
+   * - ready sets (size-02)
+     - 58,441
+     - four sets of 16 descriptors in the replay engine, and their compares
+   * - release netlist (run-16)
+     - 58,412
+     - the same RTL with the review's fixes
 
 Memories
 ~~~~~~~~
@@ -1305,6 +1327,6 @@ hold buffers                                     under 8% of cells    shift fals
 scan chains                                      16, within 5%        four per group
 ===============================================  ===================  =====================================
 
-The cell limit of 80,000 is twice the corrected plan of about 40,000 cells, because synthesis settings alone move the count by half.
+The cell limit of 80,000 was set at twice the plan of about 40,000 cells after the first synthesis, because synthesis settings alone move the count by half. It is unchanged now that the plan is about 58,000 cells (section Units and pipeline), which leaves about 38% of room.
 The planned size is held by the project's own count at the first synthesis, with ``N_REPLAY_DESC`` set to come nearest to it.
 The die outline is fixed at the RTL freeze as a goal of at most 5,953,600 um2, which is the 2,440 um square of section Floorplan, so a later change that needs a larger die is seen at sign-off.
