@@ -313,17 +313,28 @@ module request_tracker
     .index(pick_tid)
   );
 
-  // requester: the host first, then probes and remote requests
+  // requester: the host first, then remote requests, then probes
+  // a remote request that waits holds a staging buffer of its port, and a probe can wait a round
   // a requester whose commit is under way still holds its request, so it sits this round out
+  function automatic logic [2:0] ranked_client(input int rank);
+    case (rank)
+      0: ranked_client = 3'd0;
+      1: ranked_client = 3'd3;
+      2: ranked_client = 3'd4;
+      3: ranked_client = 3'd1;
+      default: ranked_client = 3'd2;
+    endcase
+  endfunction
+
   always_comb begin
     alloc_pick_valid = 1'b0;
     alloc_pick = 3'd0;
     alloc_pick_dest = 8'd0;
-    for (int client = 4; client >= 0; client--) begin
-      if (alloc_valid[client] && !(alloc_commit_stage && (alloc_client == 3'(client)))) begin
+    for (int rank = 4; rank >= 0; rank--) begin
+      if (alloc_valid[ranked_client(rank)] && !(alloc_commit_stage && (alloc_client == ranked_client(rank)))) begin
         alloc_pick_valid = 1'b1;
-        alloc_pick = 3'(client);
-        alloc_pick_dest = alloc_dest[client];
+        alloc_pick = ranked_client(rank);
+        alloc_pick_dest = alloc_dest[ranked_client(rank)];
       end
     end
   end
