@@ -219,6 +219,11 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - minor
      - None in the RTL, because choosing ahead is what lets the first word of a packet be read in time. The specification now says that a refusal is taken when the next packet is chosen, so it can wait behind the packet being sent and the one already chosen, and that at most three wait. The queue keeps four entries, and the fourth is never filled.
      - errors run (refusals), with the testbench's check that every packet chosen after a refusal's verdict is a refusal until its answer
+   * - G2
+     - Plane A sent 16-byte remote writes and 8-byte remote reads in turn at the full port rate while both planes probed 16 destinations. A probe sweep held the TID allocator for 38 cycles, because probes came before remote requests, so a staged write waited for its TID and the next write found both staging buffers full and was dropped (0x1E read 1). The interface says that the staging keeps up at the full port rate.
+     - serious
+     - Remote requests take TIDs ahead of probes, after the host. A probe waits a round, which its sweep allows for.
+     - staging run (rate), which fails on the earlier order
    * - F1
      - A path scope of 0x11 on A held the replay of y1, a pending-set write, while x1, the write it waited for, sat on B behind x2 to 0x22. Plane A then failed by command, and its scope queued behind the running one. x2 waited for that scope to start, x1 behind it, y1 for x1, so neither scope could end.
      - serious

@@ -449,6 +449,9 @@ A host packet for which no TID can be found is refused with status 0x0002.
 A remote request for which no TID is free is dropped, as given under Host-ready map and host transmitter.
 A probe waits for its next chance.
 
+The allocator serves one requester a slot, the host first, then remote requests of plane A and of plane B, then probes of plane A and of plane B.
+A remote request that waits holds a staging buffer of its port, so it goes ahead of the probes.
+
 All window writes are single-bit writes through the bit mask.
 A bit is made live at allocation and idle at free, and no write carries a stale copy of the other bits.
 
