@@ -1042,7 +1042,35 @@ def run_errors():
     counters(run, 0, {m.COUNT_REFUSED: 12, m.COUNT_REMOTE_DROPPED: 0})
     run.check()
     drain_scenario(run)
+    cut_scenario(run)
     return run
+
+
+def cut_scenario(run):
+    """Plane packets cut short, back to back behind a staged remote write, and one that idle slots complete."""
+    run.begin("cut", 9)
+    sources = ((m.PLANE_A, 0x94, 0x50), (m.PLANE_B, 0x95, 0x70))
+    for plane, source, tid in sources:
+        write = m.with_crc(m.packet(m.WRITE_RESPONSE, HOST_ID, source, tid, 0x0A40 + tid, bytes(range(8))))
+        run.inject(10, plane, write, "remote write from %02x" % source)
+        for length in (1, 2, 3, 5, 7):
+            cut = m.packet(m.READ, HOST_ID, source, tid + length, 0x0A40 + length)[:length]
+            run.inject(10, plane, cut, "read cut to %d bytes" % length)
+        run.inject(10, plane, m.with_crc(write[:9], invert=True), "write ended after 9 bytes with an inverted CRC")
+        read = m.with_crc(m.packet(m.READ, HOST_ID, source, tid + 8, 0x0A48))
+        run.inject(10, plane, read, "remote read right behind")
+        run.inject(10, plane, write[:12], "write cut after 12 bytes")
+        later = m.with_crc(m.packet(m.WRITE, HOST_ID, source, tid + 9, 0x0A49, bytes(range(4))))
+        run.inject(10, plane, later, "remote write right behind")
+    for plane, source, tid in sources:
+        response = m.packet(m.RESPONSE, HOST_ID, source, tid + 10, 0, bytes(8))
+        run.inject(200, plane, m.with_crc(response[:6], invert=True), "response ended after 6 bytes, then idle")
+    for plane, source, tid in sources:
+        run.inject(260, plane, m.with_crc(m.packet(m.READ, HOST_ID, source, tid + 11, 0x0A4B)), "remote read after the idle")
+    run.check()
+    counters(run, 0, {m.COUNT_A_CRC: 1, m.COUNT_B_CRC: 1, m.COUNT_FRAMING: 14, m.COUNT_STRAYS: 0,
+                      m.COUNT_STAGING_FULL: 0}, clear=False)
+    run.check()
 
 
 def drain_scenario(run):

@@ -62,6 +62,7 @@ COUNT_TIMEOUTS = 0xA
 COUNT_SYNC = 0xB
 COUNT_UNDERRUNS = 0xC
 COUNT_REMOTE_DROPPED = 0xD
+COUNT_STAGING_FULL = 0xE
 
 CONTROL_RESET = 0x13
 
@@ -909,6 +910,7 @@ class System:
         self.discarded = []
         self.lookups = {}
         self.in_flight = [None, None]
+        self.short = [None, None]
         self.part.cut_hook = self.cut_plane
 
     def launch(self, plane, tid, wire, start):
@@ -935,6 +937,16 @@ class System:
         record["cut"] = True
         if record["tid"] is not None:
             self.part.cut(record["tid"], plane)
+
+    def cut_short(self, plane, slot):
+        """A FRAME before the declared end of a short plane packet makes it a framing error."""
+        if self.short[plane] is None:
+            return
+        item, wire = self.short[plane]
+        self.short[plane] = None
+        if item in self.arrivals and slot < item[0]:
+            self.arrivals.remove(item)
+            self.arrivals.append((slot, plane, wire))
 
     def core_reset(self, cycles):
         """Reset of the core alone: the sweep clears every table, registers return to reset values."""
@@ -1031,8 +1043,16 @@ class System:
             if self.plane_rx[plane].idle(slot):
                 wire = self.planes[plane].pop_due(slot)
                 if wire is not None:
+                    self.cut_short(plane, slot)
                     end = self.plane_rx[plane].start(wire, slot)
-                    self.arrivals.append((end, plane, wire))
+                    declared = 8 + (wire[0] & 0xF)
+                    if (wire[0] & 0xF) <= 8 and len(wire) < declared:
+                        # the receive port takes the idle bytes that follow as the rest of the packet
+                        item = (slot + declared, plane, wire + bytes(declared - len(wire)))
+                        self.short[plane] = (item, wire)
+                        self.arrivals.append(item)
+                    else:
+                        self.arrivals.append((end, plane, wire))
 
         if slot >= self.next_sweep:
             part.start_sweep(slot)
