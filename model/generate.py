@@ -1336,6 +1336,27 @@ def run_workload():
     return run
 
 
+def run_staging():
+    """Remote requests from one node on plane A at the full port rate while both planes probe 16 destinations."""
+    run = Run("staging")
+    routes = {dest: BOTH | m.ROUTE_PROBED for dest in range(0x20, 0x30)}
+    setup(run, routes, [(m.REG_MISS_THRESHOLD, 0), (m.REG_PROBE_INTERVAL, 8), (m.REG_PROBE_TIMEOUT, 4),
+                        (m.REG_PROBE_OVERDUE, 1)])
+
+    # a 16-byte write and an 8-byte read in turn, so that a staged write has nine slots to leave; a probe
+    # sweep's allocations delay the write's TID past them
+    run.begin("rate", 1)
+    for index in range(72):
+        write = m.packet(m.WRITE_RESPONSE, HOST_ID, 0x92, 0x40 + index, 0x0A00 + index, bytes(range(8)))
+        run.inject(12, m.PLANE_A, m.with_crc(write), "remote write")
+        read = m.packet(m.READ, HOST_ID, 0x92, 0x60 + index, 0x0B00 + index)
+        run.inject(12, m.PLANE_A, m.with_crc(read), "remote read")
+    run.check()
+    counters(run, 0, {m.COUNT_REMOTE_DROPPED: 0, m.COUNT_STAGING_FULL: 0}, clear=False)
+    run.check()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1344,6 +1365,7 @@ RUNS = {
     "health": run_health,
     "errors": run_errors,
     "registers": run_registers,
+    "staging": run_staging,
 }
 
 
