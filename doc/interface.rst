@@ -138,7 +138,7 @@ Planes to host port
      - no TID free, or the remote queue (16 requests) full
      - nothing, counted in 0x1D
    * - any packet
-     - both staging buffers of the port still full when it ends
+     - both staging buffers of the port still full when its byte 0 arrives
      - nothing, counted in 0x1E
    * - packet of any other type
      -
@@ -280,6 +280,8 @@ A host packet with a CRC error is dropped and counted in 0x10, and no response i
 If it was already being cut through, the plane sees it end with an inverted CRC.
 A packet with a framing error (a length of 9 to 15, or a FRAME before the current packet has ended) is dropped and counted in 0x13 on any port.
 A FRAME that cuts a packet short starts a new packet, which is handled normally.
+A packet that ends early with no FRAME behind it is completed by the idle bytes (0x00) that follow, up to the length in its byte 0, so it fails its CRC (unless the CRC of its other bytes is 0x0000) and is counted as a CRC error of its port.
+A plane packet that is cut short or fails its CRC holds no staging buffer, so short packets back to back drop nothing but themselves.
 A cut packet that was already being cut through ends on the plane at once with an inverted CRC, and the plane port counts a transmit underrun.
 
 
@@ -306,7 +308,7 @@ Address  Event counted
 0x001B   sync error
 0x001C   transmit underrun (a cut-through packet whose host packet was cut short)
 0x001D   remote request dropped (no TID free, or the remote queue full)
-0x001E   plane packet dropped because both staging buffers of its port were full
+0x001E   plane packet dropped, both staging buffers of its port full at its byte 0
 =======  ==============================================================================
 
 Address 0x001F reads 0.

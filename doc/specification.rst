@@ -501,7 +501,8 @@ Duplicate decision and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each plane receive port stages up to two packets in flops for the decision.
-A plane packet that ends while both buffers of its port are still full is dropped and counted in counter 0x1E.
+A packet takes a buffer at its byte 0 and keeps it only when it ends with a good CRC, so a packet that is cut short or fails its CRC leaves the buffer to the packet behind it (see Short packets).
+A plane packet whose byte 0 arrives while both buffers of its port still hold packets is dropped whole and counted in counter 0x1E, even when a buffer is freed before it ends.
 At the full port rate a staged packet is decided and written away before the next one ends, so the counter stays at 0 in operation.
 
 At the end of a response (0xD or 0x9), once its CRC is good, the tracker entry of its TID and the duplicate window of its source are read, registered, and decided in one cycle.
@@ -843,6 +844,18 @@ A cut-through shorter than 12 cycles would leave no time for the mark.
 A transmit port whose source runs dry in the middle of a packet ends it at once with an inverted CRC and counts a transmit underrun.
 That happens when a host packet that is being cut through is cut short by a FRAME mid-packet, which is also counted as a framing error.
 Plane packets are acted on only after their CRC is good, so the host transmitter never needs the inverted CRC.
+
+Short packets
+~~~~~~~~~~~~~
+
+A receive port takes the length of a packet from its byte 0 and counts every slot after that byte as one of its bytes until the length is reached, whether or not the slot is idle.
+A packet that its sender ends early, as a transmit port does with an inverted CRC when its source runs dry, is therefore handled in one of two ways.
+When the next FRAME comes before the declared end, the packet is a framing error (counter 0x13).
+Otherwise the idle bytes (0x00) that follow complete it, and the last two are checked as its CRC, so it fails its CRC and is counted as a CRC error of its port (0x10, 0x11 or 0x12) unless the CRC of its other bytes happens to be 0x0000.
+Either way the packet is dropped, and the packet that follows it is handled normally.
+
+On a plane port a short packet never holds a staging buffer, because the packet that cuts it short starts in the same buffer.
+Short packets back to back therefore never fill both buffers, and they drop nothing but themselves.
 
 
 SPI protocol and registers
