@@ -159,8 +159,3 @@ reason = "The reader order is the two-bit slot count plus a turn of at most 2, s
 module = "port_tx"
 text = ["state <= source_last ? CRC_HIGH : DATA;"]
 reason = "Every packet has at least six bytes before its CRC, so the byte that starts a packet is never its last one."
-
-[[coverage.exclude]]
-module = "plane_ingress"
-text = ["if (state[fill] == STAGE_EMPTY || state[fill] == STAGE_FILL) begin"]
-reason = "A packet never starts while both staging buffers are full: at one byte a slot a staged packet is decided and written away within six slots of its end, and the next packet takes at least eight."
