@@ -185,6 +185,20 @@ def test_cut_through_cut_short_counts_an_underrun():
     assert sim.part.counters[m.COUNT_UNDERRUNS] == 1
 
 
+def test_short_plane_packet_is_a_framing_error_before_a_frame_and_a_crc_error_before_idle():
+    sim = system({})
+    body = m.packet(m.RESPONSE, HOST, 0x94, 0x50, 0, bytes(8))
+    sim.planes[0].inject(m.with_crc(body[:6], invert=True), 0)
+    sim.planes[0].inject(m.with_crc(m.packet(m.READ, HOST, 0x94, 0x51, 0x0A00)), 0)
+    sim.planes[1].inject(m.with_crc(body[:6], invert=True), 0)
+    sim.planes[1].inject(m.with_crc(m.packet(m.READ, HOST, 0x95, 0x52, 0x0A00)), 40)
+    sim.run_quiet()
+    assert sim.part.counters[m.COUNT_FRAMING] == 1
+    assert sim.part.counters[m.COUNT_A_CRC] == 0
+    assert sim.part.counters[m.COUNT_B_CRC] == 1
+    assert len(sim.host_received) == 2
+
+
 def test_replay_waits_for_an_older_request_on_the_surviving_plane():
     sim = system({0x3F: m.ROUTE_B}, latency=16)
     sim.planes[1].set_path(0x3F, "normal", 300)
