@@ -280,6 +280,7 @@ A host packet with a CRC error is dropped and counted in 0x10, and no response i
 If it was already being cut through, the plane sees it end with an inverted CRC.
 A packet with a framing error (a length of 9 to 15, or a FRAME before the current packet has ended) is dropped and counted in 0x13 on any port.
 A FRAME that cuts a packet short starts a new packet, which is handled normally.
+When that FRAME carries an illegal length, the cut packet and the illegal one add one to 0x13 together.
 A packet that ends early with no FRAME behind it is completed by the idle bytes (0x00) that follow, up to the length in its byte 0, so it fails its CRC (unless the CRC of its other bytes is 0x0000) and is counted as a CRC error of its port.
 A plane packet that is cut short or fails its CRC holds no staging buffer, so short packets back to back drop nothing but themselves.
 A cut packet that was already being cut through ends on the plane at once with an inverted CRC, and the plane port counts a transmit underrun.

@@ -851,6 +851,7 @@ Short packets
 A receive port takes the length of a packet from its byte 0 and counts every slot after that byte as one of its bytes until the length is reached, whether or not the slot is idle.
 A packet that its sender ends early, as a transmit port does with an inverted CRC when its source runs dry, is therefore handled in one of two ways.
 When the next FRAME comes before the declared end, the packet is a framing error (counter 0x13).
+When that FRAME also carries an illegal length, the two packets count as one framing error, because the port counts one per FRAME.
 Otherwise the idle bytes (0x00) that follow complete it, and the last two are checked as its CRC, so it fails its CRC and is counted as a CRC error of its port (0x10, 0x11 or 0x12) unless the CRC of its other bytes happens to be 0x0000.
 Either way the packet is dropped, and the packet that follows it is handled normally.
 

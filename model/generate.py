@@ -1062,13 +1062,16 @@ def cut_scenario(run):
         run.inject(10, plane, write[:12], "write cut after 12 bytes")
         later = m.with_crc(m.packet(m.WRITE, HOST_ID, source, tid + 9, 0x0A49, bytes(range(4))))
         run.inject(10, plane, later, "remote write right behind")
+        run.inject(10, plane, later[:4], "write cut after 4 bytes")
+        run.inject(10, plane, bytes((0x1B, HOST_ID, source, tid + 12)) + bytes(12), "length 11 right behind")
+        run.inject(10, plane, m.with_crc(m.packet(m.READ, HOST_ID, source, tid + 13, 0x0A4D)), "remote read right behind")
     for plane, source, tid in sources:
         response = m.packet(m.RESPONSE, HOST_ID, source, tid + 10, 0, bytes(8))
         run.inject(200, plane, m.with_crc(response[:6], invert=True), "response ended after 6 bytes, then idle")
     for plane, source, tid in sources:
         run.inject(260, plane, m.with_crc(m.packet(m.READ, HOST_ID, source, tid + 11, 0x0A4B)), "remote read after the idle")
     run.check()
-    counters(run, 0, {m.COUNT_A_CRC: 1, m.COUNT_B_CRC: 1, m.COUNT_FRAMING: 14, m.COUNT_STRAYS: 0,
+    counters(run, 0, {m.COUNT_A_CRC: 1, m.COUNT_B_CRC: 1, m.COUNT_FRAMING: 16, m.COUNT_STRAYS: 0,
                       m.COUNT_STAGING_FULL: 0}, clear=False)
     run.check()
 

@@ -938,7 +938,7 @@ class System:
         if record["tid"] is not None:
             self.part.cut(record["tid"], plane)
 
-    def cut_short(self, plane, slot):
+    def cut_short(self, plane, slot, following):
         """A FRAME before the declared end of a short plane packet makes it a framing error."""
         if self.short[plane] is None:
             return
@@ -946,7 +946,9 @@ class System:
         self.short[plane] = None
         if item in self.arrivals and slot < item[0]:
             self.arrivals.remove(item)
-            self.arrivals.append((slot, plane, wire))
+            # a FRAME with an illegal length gives one framing error for both packets
+            if (following[0] & 0xF) <= 8:
+                self.arrivals.append((slot, plane, wire))
 
     def core_reset(self, cycles):
         """Reset of the core alone: the sweep clears every table, registers return to reset values."""
@@ -1043,7 +1045,7 @@ class System:
             if self.plane_rx[plane].idle(slot):
                 wire = self.planes[plane].pop_due(slot)
                 if wire is not None:
-                    self.cut_short(plane, slot)
+                    self.cut_short(plane, slot, wire)
                     end = self.plane_rx[plane].start(wire, slot)
                     declared = 8 + (wire[0] & 0xF)
                     if (wire[0] & 0xF) <= 8 and len(wire) < declared:

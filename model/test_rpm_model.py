@@ -199,6 +199,17 @@ def test_short_plane_packet_is_a_framing_error_before_a_frame_and_a_crc_error_be
     assert len(sim.host_received) == 2
 
 
+def test_frame_with_an_illegal_length_that_cuts_a_plane_packet_counts_once():
+    sim = system({})
+    body = m.packet(m.RESPONSE, HOST, 0x94, 0x50, 0, bytes(8))
+    sim.planes[0].inject(body[:4], 0)
+    sim.planes[0].inject(bytes((0x1B, HOST, 0x94, 0x51)) + bytes(12), 0)
+    sim.planes[0].inject(m.with_crc(m.packet(m.READ, HOST, 0x94, 0x52, 0x0A00)), 0)
+    sim.run_quiet()
+    assert sim.part.counters[m.COUNT_FRAMING] == 1
+    assert len(sim.host_received) == 1
+
+
 def test_replay_waits_for_an_older_request_on_the_surviving_plane():
     sim = system({0x3F: m.ROUTE_B}, latency=16)
     sim.planes[1].set_path(0x3F, "normal", 300)
