@@ -40,6 +40,7 @@ OP_SPI_ABORT = 0x0E
 OP_WORKLOAD = 0x0F
 OP_EXPECT_PROBES = 0x10
 OP_SWEEP_EDGE = 0x11
+OP_PROBE_BEFORE = 0x12
 
 SPI_WRITE = 1
 SPI_EQUAL = 2
@@ -219,6 +220,13 @@ class Run:
         """Count of probes on a plane between two slots."""
         self.record(OP_EXPECT_PROBES, plane, [start, end, low << 16 | high],
                     "plane %s probes from slot %d to %d: %d..%d" % ("AB"[plane], start, end, low, high))
+
+    def probe_before(self, plane, dest, other, wire):
+        """No probe to dest on a plane starts after a packet has ended on the other plane."""
+        marker = masked(wire)
+        self.record(OP_PROBE_BEFORE, plane << 8 | dest, [other << 8 | len(marker)] + pack(marker),
+                    "no probe to %02x on plane %s after %s has ended on plane %s" % (dest, "AB"[plane], marker.hex(),
+                                                                                   "AB"[other]))
 
     def sweep_edge(self, slot, first, count, expected):
         """Core resets, each with a read of ID one cycle later after the release, across the end of the sweep."""
@@ -923,7 +931,35 @@ def run_health():
     slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 3)
     run.path(slot, m.PLANE_A, 0x40, latency=8)
     run.check()
+    fence_trial(run)
     return run
+
+
+def fence_trial(run):
+    """A path that fails as the probe to its destination is chosen."""
+    run.begin("routes", 8)
+    slot = run.spi_write(0, m.REG_CONTROL, 0x10, "probes off")
+    slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 1)
+    slot = run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 3)
+    routes = {0x14: ONLY_A, 0x20: ONLY_A | m.ROUTE_PROBED, 0xF0: ONLY_A | m.ROUTE_PROBED}
+    for dest, route in sorted(routes.items()):
+        slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, route)
+    run.spi_write(slot, m.REG_COMMAND, 1, "swap")
+    run.check()
+
+    # the writes hold the probe to 0x20 until they have left, and the read on its dead path times out meanwhile;
+    # with these slots the path fails one cycle before the probe is chosen
+    run.begin("fence", 9)
+    run.loose = True
+    run.path(0, m.PLANE_A, 0x20, "dead")
+    run.read(2, 0x20, 0x0C00, "read that times out on plane A")
+    run.spi_write(4, m.REG_CONTROL, 0x11, "probes on behind the writes")
+    for index in range(11):
+        run.write(14, 0x14, 0x0C10 + index % 4)
+        if index == 3:
+            replayed = run.write(14, 0x20, 0x0C20, comment="write replayed on plane B")
+    run.probe_before(m.PLANE_A, 0x20, m.PLANE_B, replayed)
+    run.check()
 
 
 # errors: CRC, framing, no route, timeouts, TID exhaustion

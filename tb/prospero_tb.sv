@@ -25,6 +25,7 @@ module prospero_tb;
   localparam int OP_WORKLOAD = 8'h0F;
   localparam int OP_EXPECT_PROBES = 8'h10;
   localparam int OP_SWEEP_EDGE = 8'h11;
+  localparam int OP_PROBE_BEFORE = 8'h12;
 
   localparam int MODE_NORMAL = 0;
   localparam int MODE_DEAD = 1;
@@ -855,6 +856,7 @@ module prospero_tb;
       latency_match(port, item);
       workload_plane_tx(port, item);
     end
+    order_note(port, item, probe);
     emulator_receive(port, item);
   endtask
 
@@ -941,6 +943,7 @@ module prospero_tb;
     foreach (plane_extra[i]) begin
       fail($sformatf("%s got an unexpected packet %s", port_name(plane_extra[i].origin), text(plane_extra[i].bytes)));
     end
+    order_report();
     foreach (probe_port[i]) begin
       int count;
       count = 0;
@@ -972,6 +975,7 @@ module prospero_tb;
     probe_to.delete();
     probe_low.delete();
     probe_high.delete();
+    order_clear();
     for (int port = HOST; port <= PLANE_B; port++) begin
       probe_slots[port].delete();
     end
@@ -1353,6 +1357,7 @@ module prospero_tb;
   // sustained workload
 
   `include "prospero_workload.svh"
+  `include "prospero_directed.svh"
 
   // vectors
 
@@ -1460,6 +1465,13 @@ module prospero_tb;
           probe_to.push_back(vectors[at + 2]);
           probe_low.push_back(vectors[at + 3] >> 16);
           probe_high.push_back(vectors[at + 3] & 16'hFFFF);
+        end
+        OP_PROBE_BEFORE: begin
+          packet marker;
+          marker = new();
+          marker.bytes = unpack(at + 2, vectors[at + 1] & 8'hFF);
+          order_add(argument >> 8 == 0 ? PLANE_A : PLANE_B, argument & 8'hFF,
+                    vectors[at + 1] >> 8 == 0 ? PLANE_A : PLANE_B, marker);
         end
         OP_INJECT: begin
           packet item;

@@ -21,7 +21,7 @@ BENCH_SOURCES := $(BENCH_MODELS) $(BENCH_RTL) tb/prospero_tb.sv
 bench-vectors:
 	python3 model/generate.py --out tb/vectors
 
-$(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_SOURCES) tb/prospero_workload.svh
+$(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_SOURCES) tb/prospero_workload.svh tb/prospero_directed.svh
 	mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--top-module $(BENCH_TOP) -Itb -Irtl --Mdir $(BENCH_BUILD)/verilator \
