@@ -41,6 +41,7 @@ OP_WORKLOAD = 0x0F
 OP_EXPECT_PROBES = 0x10
 OP_SWEEP_EDGE = 0x11
 OP_PROBE_BEFORE = 0x12
+OP_TURNAROUND_RESETS = 0x13
 
 SPI_WRITE = 1
 SPI_EQUAL = 2
@@ -241,6 +242,19 @@ class Run:
 
         self.system.at(self.base + last, pulse)
         self.spi_free = max(self.spi_free, last + 160)
+
+    def turnaround_resets(self, slot, first, last):
+        """Core resets that end just before each spi_sclk edge from first to last of a read of OWN_ID."""
+        self.record(OP_TURNAROUND_RESETS, 0, [slot, first << 16 | last],
+                    "core resets before spi_sclk edges %d to %d of reads of OWN_ID" % (first, last))
+        end = slot + 2 * SPI_SLOTS * (last - first + 1) + 80
+
+        def pulse(system):
+            system.core_reset(4)
+            self.reset_release = system.slot + 1
+
+        self.system.at(self.base + end, pulse)
+        self.spi_free = max(self.spi_free, end + 10)
 
     def workload(self, slot):
         self.record(OP_WORKLOAD, 0, [slot], "sustained workload")
@@ -1314,6 +1328,12 @@ def run_resets():
     # reaches the core side through its own two-flop synchronizer in cycle 258, and is the first accepted
     run.begin("edge", 5)
     run.sweep_edge(10, 248, 16, 256)
+    run.check()
+
+    # a read of OWN_ID whose request has reached the core, with a core reset inside its turnaround; the read
+    # before each one leaves the request toggle at 1
+    run.begin("turn", 6)
+    run.turnaround_resets(10, 17, 24)
     run.check()
     return run
 

@@ -56,3 +56,50 @@
     order_probe_key.delete();
     order_probe_start.delete();
   endtask
+
+  // core resets inside the turnaround of an SPI read, one turnaround edge after another
+
+  task automatic reset_pulse(realtime at);
+    #(at);
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+    forget_outstanding();
+    foreach (collecting[port]) begin
+      collecting[port] = 1'b0;
+    end
+    repeat (4) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    core_open_cycle = cycle + RESET_TO_READY_CYCLES;
+    own_id = 8'h00;
+    request_timeout = 40;
+    plane_failed_by_command[PLANE_A] = 1'b0;
+    plane_failed_by_command[PLANE_B] = 1'b0;
+  endtask
+
+  task automatic turnaround_resets(longint start, int first_edge, int last_edge);
+    logic [15:0] value;
+    wait_slot(start);
+    reset_pulse(0.0);
+    wait_slot(slot + 80);
+    for (int rising = first_edge; rising <= last_edge; rising++) begin
+      // the read of ID leaves the request toggle at 1, so the read with the reset takes it back to 0
+      spi_frame(1'b0, 15'(REG_ID), 16'h0000, 40, value);
+      if (value != ID_VALUE) begin
+        fail($sformatf("ID read %04x before the reset at spi_sclk edge %0d", value, rising));
+      end
+
+      // the pulse ends about 5 ns before the rising spi_sclk edge, so the core has been in reset for four cycles
+      // and no spi_sclk edge falls inside it
+      fork
+        spi_frame(1'b0, 15'(REG_OWN_ID), 16'h0000, 40, value);
+        reset_pulse(50.0 + 100.0 * (rising - 1) - 5.0 - 4.0 * period_ns - period_ns / 4.0 - 1.0);
+      join
+      if (value != 16'hDEAD && value != 16'h0000) begin
+        fail($sformatf("OWN_ID read %04x with a core reset before spi_sclk edge %0d, expected dead or 0000", value,
+                       rising));
+      end else begin
+        $display("OWN_ID read %04x with a core reset before spi_sclk edge %0d", value, rising);
+      end
+    end
+  endtask

@@ -26,17 +26,20 @@ module prospero_tb;
   localparam int OP_EXPECT_PROBES = 8'h10;
   localparam int OP_SWEEP_EDGE = 8'h11;
   localparam int OP_PROBE_BEFORE = 8'h12;
+  localparam int OP_TURNAROUND_RESETS = 8'h13;
 
   localparam int MODE_NORMAL = 0;
   localparam int MODE_DEAD = 1;
   localparam int MODE_TWICE = 2;
 
+  localparam int REG_ID = 16'h0000;
   localparam int REG_CONTROL = 16'h0001;
   localparam int REG_OWN_ID = 16'h0004;
   localparam int REG_REQUEST_TIMEOUT = 16'h0005;
   localparam int REG_COUNTER = 16'h0010;
 
   localparam int RESET_TO_READY_CYCLES = 16642;
+  localparam logic [15:0] ID_VALUE = 16'h5250;
 
   // pins
 
@@ -1537,6 +1540,10 @@ module prospero_tb;
         OP_SWEEP_EDGE: begin
           spi_wait();
           sweep_edge(base + vectors[at + 1], vectors[at + 2] >> 16, vectors[at + 2] & 16'hFFFF, argument);
+        end
+        OP_TURNAROUND_RESETS: begin
+          spi_wait();
+          turnaround_resets(base + vectors[at + 1], vectors[at + 2] >> 16, vectors[at + 2] & 16'hFFFF);
         end
         OP_WORKLOAD: begin
           wait_slot(base + vectors[at + 1]);
