@@ -76,7 +76,7 @@
       "+test=ordering",
       "+test=health",
       "+test=errors",
-      "+test=registers"
+      "+test=registers", "+test=staging"
     ]
   },
   "spec": "doc/specification.rst",

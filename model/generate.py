@@ -1402,8 +1402,9 @@ def run_staging():
     setup(run, routes, [(m.REG_MISS_THRESHOLD, 0), (m.REG_PROBE_INTERVAL, 8), (m.REG_PROBE_TIMEOUT, 4),
                         (m.REG_PROBE_OVERDUE, 1)])
 
-    # a 16-byte write and an 8-byte read in turn, so that a staged write has nine slots to leave; a probe
-    # sweep's allocations delay the write's TID past them
+    # a 16-byte write and an 8-byte read in turn, so that a staged write has nine slots to leave; at this
+    # start a probe sweep falls on the writes, and with probes served ahead of remote requests a write lost
+    # its TID race and the next one found both staging buffers full
     run.begin("rate", 1)
     for index in range(72):
         write = m.packet(m.WRITE_RESPONSE, HOST_ID, 0x92, 0x40 + index, 0x0A00 + index, bytes(range(8)))
