@@ -726,6 +726,7 @@ A later failure of the plane whose scope is being replayed joins that scope, whi
 A head that waited for a scope queued behind the running one could hold the very packets that the running replay waits for, so a failure of the same plane is never queued behind it.
 
 The replay of a scope of plane F starts a few cycles after the failure is declared, once the host packets that were routed before the declaration have been allocated.
+When F's ready set was complete at the declaration, the first packet that the replay sends starts on an idle surviving plane within 48 cycles of the failure, counted for a plane failed by command from the 40th ``spi_sclk`` edge of the CONTROL write (the write's crossing, the scope's start, the take and the first-byte latency of section Request path).
 The members of F's ready set that lie in the scope then become the first replay set.
 The engine sends them on the surviving plane S from their replay slots, oldest first.
 Meanwhile it scans the tracker for the candidates of the scope that are not in that set, keeps the ``N_REPLAY_DESC`` oldest of them by issue sequence number as the next set, and sends that set when the first has gone.
