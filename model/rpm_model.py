@@ -801,7 +801,7 @@ class Part:
             self.path_failed[plane].add(dest)
             self.failover(plane, slot)
             probed = {d for d in range(256) if self.tables[self.active][d] & ROUTE_PROBED}
-            if probed <= self.path_failed[plane] and not self.plane_failed(plane):
+            if probed and probed <= self.path_failed[plane] and not self.plane_failed(plane):
                 self.detected_failed[plane] = True
                 self.plane_down(plane, slot)
 
