@@ -198,7 +198,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - Software failed a healthy plane by CONTROL bit 2 while it held writes. The replays went out on B, and plane A, which was not silent, still delivered the older copies.
      - serious
      - Software first swaps in a route table that avoids the plane and waits REQUEST_TIMEOUT + DRAIN_TIMEOUT + 10 ticks, so that nothing is left to replay (integration notes, section Service).
-     - not covered by a run
+     - ordering run (service)
    * - D6
      - At a cut-through latency of 12 cycles the CRC verdict on the host packet comes one cycle after the plane port has taken the last data byte, so a port that takes the mark only with a data byte sends a bad packet with a good CRC.
      - serious
@@ -253,7 +253,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - A plane failed by command still held W1 in flight. The replay sent W1 on B at once, W2 followed on B, and W1's old copy then arrived over A.
      - serious
      - None in the design. A plane failed by command must meet the assumption of a silent failed path, and software stops a working plane before it sets the CONTROL bit (row D5). The text now says so.
-     - not covered by a run (row D5)
+     - ordering run (service), as for row D5
    * - F8
      - Plane A was failed while its ready set was empty and complete. Read as written, every head on B waited for the first scan, up to 256 slots, with nothing to replay.
      - serious

@@ -683,6 +683,7 @@ def run_ordering():
     run.read(slot, 0x71, 0x0500)
     run.check()
     replay_scenarios(run)
+    service_scenario(run)
     return run
 
 
@@ -824,6 +825,45 @@ def replay_scenarios(run):
     run.read(0, 0x6E, 0x1802, comment="read to 0x6e on B")
     slot = run.spi_read(0, m.REG_HEALTH_LOW + MOVED, mask=0x3FFF, comment="health of 0x6b: nothing counted")
     run.spi_read(slot, m.REG_HEALTH_HIGH + 0x6E, mask=0x0FFF, comment="health of 0x6e: no miss on A")
+    run.check()
+
+
+def service_scenario(run):
+    """Plane A taken out of service by command as the integration notes give it, while it still delivers."""
+    run.begin("service", 23)
+    dest = 0x44
+    request_timeout = 8
+    drain_timeout = 8
+    slot = run.spi_write(0, m.REG_COMMAND, 2, "clear counters")
+    slot = run.spi_write(slot, m.REG_REQUEST_TIMEOUT, request_timeout)
+    slot = run.spi_write(slot, m.REG_DRAIN_TIMEOUT, drain_timeout)
+    slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, ONLY_A)
+    slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x44 to A")
+    run.path(0, m.PLANE_A, dest, latency=300)
+    run.path(0, m.PLANE_B, dest, latency=16)
+
+    # writes in flight on A when the route moves away from it
+    for index in range(4):
+        run.write(slot + 20 * index, dest, 0x1900, comment="write to 0x44 on A, in flight at the swap")
+    run.read(slot + 80, dest, 0x1900)
+    slot = run.spi_write(slot + 40, m.REG_ROUTE_STANDBY + dest, ONLY_B)
+    swapped = run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x44 to B, A still holding its writes")
+    for index in range(4):
+        run.write(swapped + 100 + 10 * index, dest, 0x1900, comment="write to 0x44 on B, waits for those on A")
+    run.read(swapped + 140, dest, 0x1900)
+
+    # the wait of the integration notes, counted from the swap's own frame
+    wait = (request_timeout + drain_timeout + 10) * m.TICK_SLOTS
+    slot = run.spi_write(swapped + wait, m.REG_CONTROL, 0x14, "fail plane A by command, nothing left to replay")
+    for index in range(2):
+        run.write(slot + 10 * index, dest, 0x1900, comment="write to 0x44 on B after the failure")
+    run.read(slot + 20, dest, 0x1900)
+    run.check()
+    slot = counters(run, 0, {m.COUNT_REPLAYED: 0, m.COUNT_TIMEOUTS: 0})
+    slot = run.spi_read(slot, m.REG_STATUS, mask=0x003C, comment="status: plane A failed, no replay pending")
+    slot = run.spi_write(slot, m.REG_CONTROL, 0x10, "restore plane A")
+    slot = run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 32)
+    run.spi_write(slot, m.REG_DRAIN_TIMEOUT, 17)
     run.check()
 
 
