@@ -223,7 +223,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - A path scope of 0x11 on A held the replay of y1, a pending-set write, while x1, the write it waited for, sat on B behind x2 to 0x22. Plane A then failed by command, and its scope queued behind the running one. x2 waited for that scope to start, x1 behind it, y1 for x1, so neither scope could end.
      - serious
      - A later failure of the plane being replayed joins the running scope (up to four destinations or the whole plane), and the scan starts again. A replay that the ordering rule holds when the scope grows is taken back and offered again after the older entries of the grown scope, and the engine goes on taking while an offered replay is held. On a plane whose path has failed, a head to that destination leaves the queue unsent, so it holds up nothing.
-     - not covered by a run: the loop needs a path failure from misses while a replay is held, and the bench's miss rules then fail paths on the other plane as well; the parts of the fix are exercised by the ordering run (failcopy, pendfail)
+     - replay bench (f1), which fails on the RTL: the replay of y1, taken back when the scope grows, is offered again before the new scan has found x0, so the loop stands until x1 and x2 time out; the parts of the fix are exercised by the ordering run (failcopy, pendfail)
    * - F2
      - Plane A failed, and plane B failed before A's replay had offered P, a posted write queued on A. The scope ended without taking P, so its count kept the destination's later packets waiting after B's restore, and a timed-out request's copy queued for A was never cancelled.
      - serious
@@ -263,7 +263,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - A posted write waited at A's head behind a timed-out read whose free waited for its delivery to the host. After about 1,360 host packets the write lay outside the 1,024 of the sequence window and was sorted behind a younger write to its destination.
      - serious
      - A timed-out request stops counting once its copies are back or drained, delivered or not. Every host packet takes its own number. The window condition is given per replay and for the refill.
-     - reference model test; not covered by a run, which would need over 1,024 host packets behind a held head
+     - reference model test, replay bench (f9)
    * - F10
      - The engine holds four sets of N_REPLAY_DESC descriptors, so at 16 it has 64 in flops where the estimate assumed about 32.
      - serious
@@ -288,4 +288,4 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - Refusals take priority at the host transmitter, so a timed-out entry could wait for delivery past the 11-bit drain age.
      - minor
      - The ageing visit marks a timed-out entry whose copies are back or drained while it waits for delivery, so no age is compared after that.
-     - not covered by a run, which would need the host transmitter starved by refusals for about 1,000 units
+     - replay bench (f14), with the host transmitter held off the ready map by a force, because a stream of refused reads alone does not starve it

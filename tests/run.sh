@@ -28,6 +28,7 @@ step() {
 step function signoff run signoff/prospero.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step model python3 -m pytest -q model
 step unit-benches bash tb/unit/run.sh
+step replay-benches bash tests/replay/run.sh
 step power-up-unknowns make xcheck
 step flow make flow-ci
 step equivalence make equiv

@@ -1,0 +1,711 @@
+`timescale 1ns / 1ps
+
+module replay_tb;
+
+  logic       clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       sync = 1'b0;
+  logic [7:0] rxd[3];
+  logic       rxf[3];
+  logic [7:0] h_txd;
+  logic       h_txf;
+  logic [7:0] a_txd;
+  logic       a_txf;
+  logic [7:0] b_txd;
+  logic       b_txf;
+  logic       spi_sclk = 1'b0;
+  logic       spi_cs_n = 1'b1;
+  logic       spi_mosi = 1'b0;
+  logic       spi_miso;
+  longint     cycle = 0;
+  int         errors = 0;
+  string      case_name = "f1";
+  bit         trace = 1'b0;
+
+  localparam int HOST = 0;
+  localparam int PLANE_A = 1;
+  localparam int PLANE_B = 2;
+
+  rpm_core dut (
+    .h_rxd(rxd[HOST]),
+    .h_rxf(rxf[HOST]),
+    .h_txd(h_txd),
+    .h_txf(h_txf),
+    .a_rxd(rxd[PLANE_A]),
+    .a_rxf(rxf[PLANE_A]),
+    .a_txd(a_txd),
+    .a_txf(a_txf),
+    .b_rxd(rxd[PLANE_B]),
+    .b_rxf(rxf[PLANE_B]),
+    .b_txd(b_txd),
+    .b_txf(b_txf),
+    .clk(clk),
+    .sync(sync),
+    .rst_n(rst_n),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_clk(1'b0)
+  );
+
+  always #3.75 clk = !clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    sync <= #1 ((cycle % 4) == 0);
+  end
+
+  function automatic void fail(string message);
+    $display("ERROR cycle %0d %s: %s", cycle, case_name, message);
+    errors++;
+  endfunction
+
+  function automatic logic [15:0] crc16(logic [7:0] data[$]);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    foreach (data[index]) begin
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (crc[15] ^ data[index][bit_index]) begin
+          crc = {crc[14:0], 1'b0} ^ 16'h1021;
+        end else begin
+          crc = {crc[14:0], 1'b0};
+        end
+      end
+    end
+    return crc;
+  endfunction
+
+  // port drivers: packets back to back, one byte per slot
+
+  class packet;
+    logic [7:0] bytes[$];
+    longint     not_before;
+  endclass
+
+  class packet_queue;
+    packet items[$];
+  endclass
+
+  packet_queue host_queue = new();
+  packet_queue a_queue = new();
+  packet_queue b_queue = new();
+
+  // handles are taken from named variables, since indexing an array of handles by a variable lost pushes
+  function automatic packet_queue queue_of(int port);
+    case (port)
+      HOST: return host_queue;
+      PLANE_A: return a_queue;
+      default: return b_queue;
+    endcase
+  endfunction
+
+
+  function automatic void queue_packet(int port, logic [7:0] body[$], longint not_before);
+    packet item;
+    packet_queue queue;
+    logic [15:0] crc;
+    item = new();
+    item.bytes = body;
+    crc = crc16(body);
+    item.bytes.push_back(crc[15:8]);
+    item.bytes.push_back(crc[7:0]);
+    item.not_before = not_before;
+    queue = queue_of(port);
+    queue.items.push_back(item);
+  endfunction
+
+  initial begin
+    for (int port = 0; port < 3; port++) begin
+      rxd[port] = 8'd0;
+      rxf[port] = 1'b0;
+    end
+  end
+
+  logic [7:0] host_drive[$];
+  logic [7:0] a_drive[$];
+  logic [7:0] b_drive[$];
+
+  always @(posedge clk) begin
+    logic first;
+    logic [7:0] data;
+    if ((cycle % 4) == 1) begin
+      drive(HOST, host_drive, first, data);
+      rxf[HOST] <= #1 first;
+      rxd[HOST] <= #1 data;
+      drive(PLANE_A, a_drive, first, data);
+      rxf[PLANE_A] <= #1 first;
+      rxd[PLANE_A] <= #1 data;
+      drive(PLANE_B, b_drive, first, data);
+      rxf[PLANE_B] <= #1 first;
+      rxd[PLANE_B] <= #1 data;
+    end
+  end
+
+  task automatic drive(int port, ref logic [7:0] bytes[$], output logic first, output logic [7:0] data);
+    packet item;
+    packet_queue queue;
+    first = 1'b0;
+    data = 8'd0;
+    queue = queue_of(port);
+    if (bytes.size() == 0 && queue.items.size() != 0) begin
+      item = queue.items[0];
+      if (item.not_before <= cycle) begin
+        queue.items.delete(0);
+        bytes = item.bytes;
+        first = 1'b1;
+        if (trace) begin
+          $display("cycle %0d port %0d in %p", cycle, port, item.bytes);
+        end
+      end
+    end
+    if (bytes.size() != 0) begin
+      data = bytes.pop_front();
+    end
+  endtask
+
+  // port monitors, sampled in the middle of the slot
+
+
+  class seen_t;
+    logic [7:0] bytes[$];
+    longint     at;
+    bit         good;
+  endclass
+
+  class seen_list;
+    seen_t items[$];
+  endclass
+
+  seen_t    host_seen[$];
+  seen_list a_seen = new();
+  seen_list b_seen = new();
+
+  function automatic seen_list seen_of(int plane);
+    return (plane == PLANE_A) ? a_seen : b_seen;
+  endfunction
+
+  logic [7:0] host_bytes[$];
+  logic [7:0] a_bytes[$];
+  logic [7:0] b_bytes[$];
+  bit         host_on = 1'b0;
+  bit         a_on = 1'b0;
+  bit         b_on = 1'b0;
+
+  always @(posedge clk) begin
+    if ((cycle % 4) == 2) begin
+      monitor(HOST, h_txf, h_txd, host_bytes, host_on);
+      monitor(PLANE_A, a_txf, a_txd, a_bytes, a_on);
+      monitor(PLANE_B, b_txf, b_txd, b_bytes, b_on);
+    end
+  end
+
+  task automatic monitor(int port, logic frame, logic [7:0] data, ref logic [7:0] bytes[$], ref bit on);
+    seen_t item;
+    seen_list list;
+    logic [15:0] crc;
+    if (frame) begin
+      bytes.delete();
+      on = 1'b1;
+    end
+    if (on) begin
+      bytes.push_back(data);
+    end
+    if (on && bytes.size() >= 8 && bytes.size() == int'(bytes[0][3:0]) + 8) begin
+      item = new();
+      item.bytes = bytes[0:bytes.size() - 3];
+      crc = crc16(item.bytes);
+      item.good = (crc == {bytes[bytes.size() - 2], bytes[bytes.size() - 1]});
+      item.at = cycle;
+      on = 1'b0;
+      if (trace) begin
+        $display("cycle %0d port %0d out %p %s", cycle, port, item.bytes, item.good ? "" : "bad crc");
+      end
+      if (port == HOST) begin
+        host_seen.push_back(item);
+      end else begin
+        list = seen_of(port);
+      list.items.push_back(item);
+        node_receive(port, item);
+      end
+    end
+  endtask
+
+  // destinations behind the planes: a dead path neither delivers nor answers, and a path with reads lost
+  // loses only reads
+  bit         dead[3][256];
+  bit         reads_lost[3][256];
+  int         latency = 40;
+
+  typedef struct {
+    int     dest;
+    int     plane;
+    longint at;
+    int     number;
+  } arrival_t;
+
+  arrival_t arrivals[$];
+
+  task automatic node_receive(int plane, seen_t item);
+    int kind;
+    int dest;
+    logic [7:0] answer[$];
+    if (!item.good) begin
+      return;
+    end
+    kind = int'(item.bytes[0][7:4]);
+    dest = int'(item.bytes[1]);
+    if (dead[plane][dest] || (kind == 1 && reads_lost[plane][dest])) begin
+      return;
+    end
+    // writes from this bench carry their number in the address bytes
+    if (kind == 2 || kind == 3) begin
+      arrival_t arrival;
+      arrival.dest = dest;
+      arrival.plane = plane;
+      arrival.at = cycle + latency;
+      arrival.number = int'({item.bytes[4], item.bytes[5]});
+      arrivals.push_back(arrival);
+    end
+    if (kind == 1 || kind == 3) begin
+      answer = '{8'hD0, item.bytes[2], item.bytes[1], item.bytes[3], 8'h00, 8'h00};
+      queue_packet(plane, answer, cycle + 2 * latency);
+    end else if (kind == 8) begin
+      answer = '{8'h90, item.bytes[2], item.bytes[1], item.bytes[3], 8'h00, 8'h00};
+      queue_packet(plane, answer, cycle + 2 * latency);
+    end
+  endtask
+
+  function automatic int arrivals_to(int dest);
+    int count;
+    count = 0;
+    foreach (arrivals[index]) begin
+      if (arrivals[index].dest == dest) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // host packets
+
+  function automatic void host_read(int dest, int tid, longint not_before = 0);
+    queue_packet(HOST, '{8'h10, 8'(dest), 8'h01, 8'(tid), 8'h00, 8'h00}, not_before);
+  endfunction
+
+  // a write with response, or a plain write, numbered in its address
+  function automatic void host_write(int dest, int tid, int number, bit posted = 1'b0);
+    queue_packet(HOST, '{posted ? 8'h20 : 8'h30, 8'(dest), 8'h01, 8'(tid), 8'(number >> 8), 8'(number)}, 0);
+  endfunction
+
+  // register access over SPI, mode 0, 10 MHz
+  task automatic spi_frame(input logic write, input logic [14:0] address, input logic [15:0] data, output logic [15:0] read);
+    logic [39:0] frame;
+    frame = {write, address, 8'h00, data};
+    read = 16'd0;
+    spi_cs_n = 1'b0;
+    #50;
+    for (int index = 39; index >= 0; index--) begin
+      spi_mosi = frame[index];
+      #50;
+      spi_sclk = 1'b1;
+      if (index < 16) begin
+        read[index] = spi_miso;
+      end
+      #50;
+      spi_sclk = 1'b0;
+    end
+    #50;
+    spi_cs_n = 1'b1;
+    #400;
+  endtask
+
+  task automatic register_write(input logic [14:0] address, input logic [15:0] data);
+    logic [15:0] unused;
+    spi_frame(1'b1, address, data, unused);
+  endtask
+
+  // a read returns the value fetched by the frame before it
+  task automatic register_read(input logic [14:0] address, output logic [15:0] value);
+    spi_frame(1'b0, address, 16'h0000, value);
+    spi_frame(1'b0, address, 16'h0000, value);
+  endtask
+
+  localparam logic [14:0] CONTROL = 15'h0001;
+  localparam logic [14:0] COMMAND = 15'h0002;
+  localparam logic [14:0] STATUS = 15'h0003;
+  localparam logic [14:0] REQUEST_TIMEOUT = 15'h0005;
+  localparam logic [14:0] DRAIN_TIMEOUT = 15'h0006;
+  localparam logic [14:0] PROBE_TIMEOUT = 15'h0007;
+  localparam logic [14:0] PROBE_INTERVAL = 15'h0008;
+  localparam logic [14:0] MISS_THRESHOLD = 15'h0009;
+  localparam logic [14:0] PROBE_OVERDUE = 15'h000A;
+  localparam logic [14:0] ROUTE_STANDBY = 15'h1000;
+  localparam logic [14:0] HEALTH_LOW = 15'h1200;
+  localparam logic [14:0] HEALTH_HIGH = 15'h1300;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // checks shared by the cases
+
+  // every write numbered in the list reaches dest exactly once, in that order
+  task automatic check_order(int dest, int numbers[$]);
+    arrival_t sorted[$];
+    sorted = arrivals.find() with (item.dest == dest);
+    sorted.sort() with (item.at);
+    if (sorted.size() != numbers.size()) begin
+      fail($sformatf("destination %02x got %0d writes, expected %0d", dest, sorted.size(), numbers.size()));
+    end
+    foreach (sorted[index]) begin
+      if (index < numbers.size() && sorted[index].number != numbers[index]) begin
+        fail($sformatf("destination %02x got write %0d in place %0d, expected write %0d", dest, sorted[index].number,
+                       index, numbers[index]));
+      end
+      $display("destination %02x write %0d over plane %s at cycle %0d", dest, sorted[index].number,
+               sorted[index].plane == PLANE_A ? "A" : "B", sorted[index].at);
+    end
+  endtask
+
+  // the host gets the answer to its TID exactly once, with this status
+  task automatic check_answer(int tid, int status);
+    int count;
+    count = 0;
+    foreach (host_seen[index]) begin
+      if (host_seen[index].bytes[0][7:4] == 4'hD && int'(host_seen[index].bytes[3]) == tid) begin
+        count++;
+        if (int'({host_seen[index].bytes[4], host_seen[index].bytes[5]}) != status) begin
+          fail($sformatf("answer to host TID %02x has status %04x, expected %04x", tid,
+                         {host_seen[index].bytes[4], host_seen[index].bytes[5]}, status));
+        end
+      end
+    end
+    if (count != 1) begin
+      fail($sformatf("host TID %02x answered %0d times", tid, count));
+    end
+  endtask
+
+  function automatic int answers_to(int tid);
+    int count;
+    count = 0;
+    foreach (host_seen[index]) begin
+      if (host_seen[index].bytes[0][7:4] == 4'hD && int'(host_seen[index].bytes[3]) == tid) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // the part's TID of the first packet to dest on a plane
+  function automatic int part_tid(int plane, int dest);
+    seen_list list;
+    list = seen_of(plane);
+    foreach (list.items[index]) begin
+      if (int'(list.items[index].bytes[1]) == dest && list.items[index].bytes[0][7:4] != 4'h8) begin
+        return int'(list.items[index].bytes[3]);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int sent_on(int plane, int dest, int number);
+    seen_list list;
+    int count;
+    list = seen_of(plane);
+    count = 0;
+    foreach (list.items[index]) begin
+      if (int'(list.items[index].bytes[1]) == dest && int'({list.items[index].bytes[4], list.items[index].bytes[5]}) == number
+          && (list.items[index].bytes[0][7:4] == 4'h2 || list.items[index].bytes[0][7:4] == 4'h3)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_settled(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && (dut.u_request_tracker.free_map != '1 || host_queue.items.size() != 0)) begin
+      wait_cycles(64);
+      waited += 64;
+    end
+    if (dut.u_request_tracker.free_map != '1) begin
+      fail($sformatf("%0d entries still live", 256 - $countones(dut.u_request_tracker.free_map)));
+    end
+  endtask
+
+  // F1: a path scope of 0x11 on A holds the replay of y1, then plane A fails by command and joins the scope
+
+  task automatic case_f1();
+    logic [15:0] value;
+    longint failed_at;
+    int waited;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_OVERDUE, 16'd1);
+    register_write(REQUEST_TIMEOUT, 16'd100);
+    register_write(ROUTE_STANDBY + 15'h11, 16'h0006);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h33, 16'h0005);
+    register_write(COMMAND, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h11, 16'h0006);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h33, 16'h0005);
+    register_write(CONTROL, 16'h0011);
+    dead[PLANE_A][8'h22] = 1'b1;
+
+    // x0 to 0x22 on A is never answered, so x2 waits at the head of B and x1 behind it
+    host_write(8'h22, 8'h50, 1);
+    wait_cycles(200);
+    register_write(COMMAND, 16'h0001);
+    wait_cycles(100);
+    host_write(8'h22, 8'h51, 2);
+    host_write(8'h11, 8'h52, 3);
+
+    // y1 to 0x11 on A joins the pending set behind x1
+    register_write(ROUTE_STANDBY + 15'h11, 16'h0005);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    wait_cycles(100);
+    host_write(8'h11, 8'h53, 4);
+    wait_cycles(400);
+    if (sent_on(PLANE_B, 8'h22, 2) != 0 || sent_on(PLANE_B, 8'h11, 3) != 0 || sent_on(PLANE_A, 8'h11, 4) != 0) begin
+      fail("x2, x1 or y1 left before the scenario holds them");
+    end
+
+    // path 0x11 on A fails by its next probe, and the replay of y1 waits for x1
+    dead[PLANE_A][8'h11] = 1'b1;
+    waited = 0;
+    do begin
+      register_read(HEALTH_HIGH + 15'h11, value);
+      waited++;
+    end while (!value[10] && waited < 20);
+    if (!value[10]) begin
+      fail("path 0x11 on A did not fail");
+    end
+    register_read(STATUS, value);
+    if (!value[4]) begin
+      fail($sformatf("no replay pending on A after the path failure, status %04x", value));
+    end
+    wait_cycles(2000);
+    if (sent_on(PLANE_B, 8'h11, 4) != 0) begin
+      fail("y1 was replayed ahead of x1");
+    end
+    register_read(HEALTH_HIGH + 15'h22, value);
+    if (value[10] || value[11]) begin
+      fail($sformatf("a path of 0x22 failed, health high %04x", value));
+    end
+
+    // plane A by command: both scopes must end long before x0, x1 and x2 could time out, which would break
+    // a deadlock by themselves
+    register_write(CONTROL, 16'h0015);
+    failed_at = cycle;
+    waited = 0;
+    do begin
+      wait_cycles(256);
+      waited += 256;
+    end while (waited < 8000 && (answers_to(8'h53) == 0 || dut.u_request_tracker.free_map != '1));
+    register_read(STATUS, value);
+    if (value[5:4] != 2'b00 || answers_to(8'h53) == 0) begin
+      fail($sformatf("deadlock: y1 unanswered and a replay still pending %0d cycles after the command, status %04x",
+                     cycle - failed_at, value));
+    end
+    check_order(8'h22, '{1, 2});
+    check_order(8'h11, '{3, 4});
+    for (int tid = 8'h50; tid <= 8'h53; tid++) begin
+      check_answer(tid, 0);
+    end
+    if (sent_on(PLANE_A, 8'h11, 4) != 0) begin
+      fail("y1 was sent on A");
+    end
+    wait_settled(4000);
+  endtask
+
+  // the host transmitter is kept from the ready map, as refusals waiting at every choice would keep it; a
+  // stream of refused reads alone does not, because their answers leave no faster than they arrive
+  task automatic hold_host_transmitter(bit hold);
+    if (hold) begin
+      force dut.u_host_merge.pick_valid_q = 1'b0;
+    end else begin
+      release dut.u_host_merge.pick_valid_q;
+    end
+  endtask
+
+  // F9: a posted write held at A's head behind a timed-out read keeps its place when A fails after more than
+  // 1,024 host packets, while the read's error response cannot reach the host
+  localparam int F9_PACKETS = 1100;
+
+  task automatic case_f9();
+    int sent_before;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'd4);
+    register_write(DRAIN_TIMEOUT, 16'd4);
+    register_write(ROUTE_STANDBY + 15'h44, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h55, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h44, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h55, 16'h0002);
+    reads_lost[PLANE_B][8'h44] = 1'b1;
+    hold_host_transmitter(1'b1);
+
+    // r to 0x44 on B times out, and p to 0x44 on A waits for it
+    host_read(8'h44, 8'h60);
+    wait_cycles(100);
+    register_write(COMMAND, 16'h0001);
+    wait_cycles(100);
+    host_write(8'h44, 8'h61, 1, 1'b1);
+
+    // w2 to 0x44 comes after more than 1,024 host packets, so that a sort that has lost p's age puts it first
+    for (int index = 0; index < F9_PACKETS; index++) begin
+      host_write(8'h55, index % 16, 16 + index, 1'b1);
+    end
+    host_write(8'h44, 8'h62, 2, 1'b1);
+    while (host_queue.items.size() != 0) begin
+      wait_cycles(64);
+    end
+    wait_cycles(200);
+    sent_before = sent_on(PLANE_A, 8'h44, 1);
+    $display("p %s on A before the failure, %0d host packets after it", sent_before != 0 ? "sent" : "still held",
+             F9_PACKETS);
+
+    // plane A fails by command, then the read's error response may go
+    register_write(CONTROL, 16'h0014);
+    wait_cycles(2000);
+    hold_host_transmitter(1'b0);
+    wait_settled(20000);
+    check_order(8'h44, '{1, 2});
+    check_answer(8'h60, 1);
+    if (arrivals_to(8'h55) != F9_PACKETS) begin
+      fail($sformatf("0x55 got %0d writes, expected %0d", arrivals_to(8'h55), F9_PACKETS));
+    end
+  endtask
+
+  // F14: the host transmitter is held past the 11-bit age after a read's timeout, and the read is still freed
+  // at its delivery
+  localparam int F14_DRAIN = 255;
+
+  task automatic case_f14();
+    logic [15:0] value;
+    longint delivered_at;
+    int tid;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'd2);
+    register_write(DRAIN_TIMEOUT, 16'(F14_DRAIN));
+    register_write(ROUTE_STANDBY + 15'h45, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_B][8'h45] = 1'b1;
+    hold_host_transmitter(1'b1);
+
+    // the read times out within 2 ticks and 1,280 cycles, then its age passes 2,048 units and wraps
+    host_read(8'h45, 8'h70);
+    wait_cycles(2 * 256 + 1280 + 1100 * 64);
+
+    // the drain has passed, so the read no longer counts for 0x45 although the host has not had it
+    register_read(HEALTH_LOW + 15'h45, value);
+    if (value[6:0] != 7'd0 || value[13:7] != 7'd0) begin
+      fail($sformatf("0x45 still counts %0d packets before the read's delivery", value[6:0] + value[13:7]));
+    end
+    wait_cycles(1000 * 64);
+    if (answers_to(8'h70) != 0) begin
+      fail("the read's error response reached the host while the transmitter was held");
+    end
+    tid = part_tid(PLANE_B, 8'h45);
+    $display("read TID %02x, age clock %0d units when the host transmitter is let go", tid, dut.age_clock);
+    hold_host_transmitter(1'b0);
+    wait_cycles(2000);
+    check_answer(8'h70, 1);
+    delivered_at = -1;
+    foreach (host_seen[index]) begin
+      if (int'(host_seen[index].bytes[3]) == 8'h70) begin
+        delivered_at = host_seen[index].at;
+      end
+    end
+    if (tid < 0 || !dut.u_request_tracker.free_map[tid]) begin
+      fail($sformatf("TID %0d of the read is still live %0d cycles after its delivery", tid, cycle - delivered_at));
+    end
+    wait_settled(2000);
+  endtask
+
+  initial begin
+    logic [15:0] value;
+    void'($value$plusargs("case=%s", case_name));
+    trace = $test$plusargs("trace");
+    wait_cycles(5);
+    rst_n = 1'b1;
+    wait_cycles(400);
+    register_read(15'h0000, value);
+    if (value != 16'h5250) begin
+      fail($sformatf("ID reads %04x", value));
+    end
+    wait (dut.quiet_done && dut.locked);
+    wait_cycles(20);
+    if (trace) begin
+      register_read(STATUS, value);
+      $display("status %04x at cycle %0d", value, cycle);
+    end
+    case (case_name)
+      "f1": case_f1();
+      "f9": case_f9();
+      "f14": case_f14();
+      default: fail("unknown case");
+    endcase
+    if (trace) begin
+      for (int index = 0; index < 14; index++) begin
+        $display("counter %02x = %0d", index, dut.u_csr.counter[index]);
+      end
+    end
+    if (errors == 0) begin
+      $display("PASS replay %s", case_name);
+    end else begin
+      $display("FAIL replay %s, %0d errors", case_name, errors);
+    end
+    $finish;
+  end
+
+  always @(posedge clk) begin
+    if (trace && dut.u_health_monitor.detected_failed != $past(dut.u_health_monitor.detected_failed)) begin
+      $display("cycle %0d detected failed %b", cycle, dut.u_health_monitor.detected_failed);
+    end
+    if (trace && dut.u_health_monitor.scope_valid) begin
+      $display("cycle %0d scope all %b plane %b dest %02x", cycle, dut.u_health_monitor.scope_all,
+               dut.u_health_monitor.scope_plane, dut.u_health_monitor.scope_dest);
+    end
+  end
+
+  logic [3:0] scope_state_seen = 4'd0;
+
+  always @(posedge clk) begin
+    if (trace) begin
+      if (4'(dut.u_replay_engine.scope_state) != scope_state_seen) begin
+        $display("cycle %0d replay scope state %0d", cycle, dut.u_replay_engine.scope_state);
+      end
+      scope_state_seen <= 4'(dut.u_replay_engine.scope_state);
+      if (dut.take_valid && dut.take_done) begin
+        $display("cycle %0d take tid %02x plane %b go %b moved %b dest %02x", cycle, dut.take_tid, dut.take_plane,
+                 dut.take_go, dut.take_moved, dut.take_dest);
+      end
+      if (dut.replay_valid && dut.replay_taken) begin
+        $display("cycle %0d replay taken tid %02x dest %02x", cycle, dut.replay_tid, dut.replay_dest);
+      end
+      if (dut.u_replay_engine.absorb) begin
+        $display("cycle %0d scope absorbed", cycle);
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    #3ms;
+    fail("watchdog");
+    $display("FAIL replay %s, watchdog", case_name);
+    $finish;
+  end
+
+endmodule
