@@ -449,6 +449,7 @@ module replay_tb;
     register_write(PROBE_TIMEOUT, 16'd1);
     register_write(PROBE_OVERDUE, 16'd1);
     register_write(REQUEST_TIMEOUT, 16'd100);
+    register_write(DRAIN_TIMEOUT, 16'd8);
     register_write(ROUTE_STANDBY + 15'h11, 16'h0006);
     register_write(ROUTE_STANDBY + 15'h22, 16'h0001);
     register_write(ROUTE_STANDBY + 15'h33, 16'h0005);
@@ -523,7 +524,9 @@ module replay_tb;
     if (sent_on(PLANE_A, 8'h11, 4) != 0) begin
       fail("y1 was sent on A");
     end
-    wait_settled(4000);
+
+    // x0's copy on A is out until the drain timeout
+    wait_settled(8000);
   endtask
 
   // the host transmitter is kept from the ready map, as refusals waiting at every choice would keep it; a
