@@ -832,14 +832,14 @@ def service_scenario(run):
     """Plane A taken out of service by command as the integration notes give it, while it still delivers."""
     run.begin("service", 23)
     dest = 0x44
-    request_timeout = 8
-    drain_timeout = 8
+    request_timeout = 10
+    drain_timeout = 10
     slot = run.spi_write(0, m.REG_COMMAND, 2, "clear counters")
     slot = run.spi_write(slot, m.REG_REQUEST_TIMEOUT, request_timeout)
     slot = run.spi_write(slot, m.REG_DRAIN_TIMEOUT, drain_timeout)
     slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, ONLY_A)
     slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x44 to A")
-    run.path(0, m.PLANE_A, dest, latency=300)
+    run.path(0, m.PLANE_A, dest, latency=500)
     run.path(0, m.PLANE_B, dest, latency=16)
 
     # writes in flight on A when the route moves away from it
