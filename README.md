@@ -58,8 +58,12 @@ Every figure below comes from run-16, a clean checkout of commit b0b6eaf built a
 - Weaknesses seen and left: hold in `func` at the fast corner has 16 ps of margin; the bench's
   seven runs take 37 to 41 s of sign-off's 40 s budget, depending on the machine's load; the
   ordering run's `sending` scenario fails plane A after its host responses have left, so it does
-  not reach the cut it was written for (the `cutcopy` scenario does); review rows F1, F9 and F14
-  have no bench run, and the message model needs 8 threads to finish within 5 minutes.
+  not reach the cut it was written for (the `cutcopy` scenario does), and the message model needs
+  8 threads to finish within 5 minutes.
+- Review row F1 fails in the replay bench (`tests/replay`, case f1): when plane A fails by command
+  while a path scope of A holds a replay, the held replay is taken back and offered again before
+  the grown scope's scan has found the older entry, so the scopes end only when the waiting
+  requests time out. Rows F9 and F14 pass there.
 - CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone with an empty HOME passed
   9 of 9 steps in 16.3 min at 3af8612.
 
