@@ -564,11 +564,16 @@ module replay_tb;
     wait_cycles(100);
     host_write(8'h44, 8'h61, 1, 1'b1);
 
+    // sixteen more behind p fill A's ready set, so that the replay takes A's candidates from a sort
+    for (int number = 2; number <= 17; number++) begin
+      host_write(8'h44, 8'h62 + number, number, 1'b1);
+    end
+
     // w2 to 0x44 comes after more than 1,024 host packets, so that a sort that has lost p's age puts it first
     for (int index = 0; index < F9_PACKETS; index++) begin
-      host_write(8'h55, index % 16, 16 + index, 1'b1);
+      host_write(8'h55, index % 16, 32 + index, 1'b1);
     end
-    host_write(8'h44, 8'h62, 2, 1'b1);
+    host_write(8'h44, 8'h62, 18, 1'b1);
     while (host_queue.items.size() != 0) begin
       wait_cycles(64);
     end
@@ -582,7 +587,7 @@ module replay_tb;
     wait_cycles(2000);
     hold_host_transmitter(1'b0);
     wait_settled(20000);
-    check_order(8'h44, '{1, 2});
+    check_order(8'h44, '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18});
     check_answer(8'h60, 1);
     if (arrivals_to(8'h55) != F9_PACKETS) begin
       fail($sformatf("0x55 got %0d writes, expected %0d", arrivals_to(8'h55), F9_PACKETS));
