@@ -198,7 +198,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - Software failed a healthy plane by CONTROL bit 2 while it held writes. The replays went out on B, and plane A, which was not silent, still delivered the older copies.
      - serious
      - Software first swaps in a route table that avoids the plane and waits REQUEST_TIMEOUT + DRAIN_TIMEOUT + 10 ticks, so that nothing is left to replay (integration notes, section Service).
-     - not covered by a run
+     - ordering run (service)
    * - D6
      - At a cut-through latency of 12 cycles the CRC verdict on the host packet comes one cycle after the plane port has taken the last data byte, so a port that takes the mark only with a data byte sends a bad packet with a good CRC.
      - serious
@@ -228,7 +228,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - A path scope of 0x11 on A held the replay of y1, a pending-set write, while x1, the write it waited for, sat on B behind x2 to 0x22. Plane A then failed by command, and its scope queued behind the running one. x2 waited for that scope to start, x1 behind it, y1 for x1, so neither scope could end.
      - serious
      - A later failure of the plane being replayed joins the running scope (up to four destinations or the whole plane), and the scan starts again. A replay that the ordering rule holds when the scope grows is taken back and offered again after the older entries of the grown scope, and the engine goes on taking while an offered replay is held. On a plane whose path has failed, a head to that destination leaves the queue unsent, so it holds up nothing.
-     - not covered by a run: the loop needs a path failure from misses while a replay is held, and the bench's miss rules then fail paths on the other plane as well; the parts of the fix are exercised by the ordering run (failcopy, pendfail)
+     - replay bench (f1), which fails on the RTL: the replay of y1, taken back when the scope grows, is offered again before the new scan has found x0, so the loop stands until x1 and x2 time out; the parts of the fix are exercised by the ordering run (failcopy, pendfail)
    * - F2
      - Plane A failed, and plane B failed before A's replay had offered P, a posted write queued on A. The scope ended without taking P, so its count kept the destination's later packets waiting after B's restore, and a timed-out request's copy queued for A was never cancelled.
      - serious
@@ -258,7 +258,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - A plane failed by command still held W1 in flight. The replay sent W1 on B at once, W2 followed on B, and W1's old copy then arrived over A.
      - serious
      - None in the design. A plane failed by command must meet the assumption of a silent failed path, and software stops a working plane before it sets the CONTROL bit (row D5). The text now says so.
-     - not covered by a run (row D5)
+     - ordering run (service), as for row D5
    * - F8
      - Plane A was failed while its ready set was empty and complete. Read as written, every head on B waited for the first scan, up to 256 slots, with nothing to replay.
      - serious
@@ -268,7 +268,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - A posted write waited at A's head behind a timed-out read whose free waited for its delivery to the host. After about 1,360 host packets the write lay outside the 1,024 of the sequence window and was sorted behind a younger write to its destination.
      - serious
      - A timed-out request stops counting once its copies are back or drained, delivered or not. Every host packet takes its own number. The window condition is given per replay and for the refill.
-     - reference model test; not covered by a run, which would need over 1,024 host packets behind a held head
+     - reference model test, replay bench (f9)
    * - F10
      - The engine holds four sets of N_REPLAY_DESC descriptors, so at 16 it has 64 in flops where the estimate assumed about 32.
      - serious
@@ -293,4 +293,4 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - Refusals take priority at the host transmitter, so a timed-out entry could wait for delivery past the 11-bit drain age.
      - minor
      - The ageing visit marks a timed-out entry whose copies are back or drained while it waits for delivery, so no age is compared after that.
-     - not covered by a run, which would need the host transmitter starved by refusals for about 1,000 units
+     - replay bench (f14), with the host transmitter held off the ready map by a force, because a stream of refused reads alone does not starve it
