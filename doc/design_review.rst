@@ -228,7 +228,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - A path scope of 0x11 on A held the replay of y1, a pending-set write, while x1, the write it waited for, sat on B behind x2 to 0x22. Plane A then failed by command, and its scope queued behind the running one. x2 waited for that scope to start, x1 behind it, y1 for x1, so neither scope could end.
      - serious
      - A later failure of the plane being replayed joins the running scope (up to four destinations or the whole plane), and the scan starts again. A replay that the ordering rule holds when the scope grows is taken back and offered again after the older entries of the grown scope, and the engine goes on taking while an offered replay is held. On a plane whose path has failed, a head to that destination leaves the queue unsent, so it holds up nothing.
-     - replay bench (f1), which fails on the RTL: the replay of y1, taken back when the scope grows, is offered again before the new scan has found x0, so the loop stands until x1 and x2 time out; the parts of the fix are exercised by the ordering run (failcopy, pendfail)
+     - replay bench (f1). It failed on the first RTL of the fix, because the replay of y1, taken back when the scope grew, was offered again while the new scan had not yet found x0, so the loop stood until x1 and x2 timed out. The parked replay now waits while a scan runs with the set being sent empty. The parts of the fix are also exercised by the ordering run (failcopy, pendfail)
    * - F2
      - Plane A failed, and plane B failed before A's replay had offered P, a posted write queued on A. The scope ended without taking P, so its count kept the destination's later packets waiting after B's restore, and a timed-out request's copy queued for A was never cancelled.
      - serious

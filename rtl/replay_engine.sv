@@ -713,7 +713,9 @@ module replay_engine
   // meanwhile waits in the parked place, and the older of the parked entry and the set goes out first
   assign mailbox_free = (replay_valid == 2'b00) || ((replay_valid & replay_taken_q) != 2'b00);
   assign withdraw = park_wanted && ((replay_valid & replay_held) != 2'b00) && !parked.valid && (send_state == SEND_IDLE);
+  // while a scan runs with the set empty, the scan may still find entries older than the parked one
   assign offer_parked = parked.valid && (send_state == SEND_IDLE) && (mailbox_free || withdraw) &&
+                        !((scope_state == SCOPE_SCAN) && !sending[0].valid) &&
                         (!sending[0].valid || (parked.key < sending[0].key));
   assign taken_entry = '{valid: 1'b1, tid: sending[0].tid, key: sending[0].key, dest: take_dest, kind: take_kind,
                          epoch: take_epoch};
