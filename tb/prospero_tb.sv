@@ -108,11 +108,13 @@ module prospero_tb;
     endfunction
   endclass
 
-  function automatic logic [15:0] crc16(byte unsigned data[$], int count);
+  // Byte queues are passed by reference or inside their packet, because the simulator builds a copy of every
+  // queue argument of the per-slot blocks at each clock edge, whether or not the slot calls them.
+  function automatic logic [15:0] crc16(packet item, int count);
     logic [15:0] crc;
     crc = 16'hFFFF;
     for (int i = 0; i < count; i++) begin
-      crc = crc ^ {data[i], 8'h00};
+      crc = crc ^ {item.bytes[i], 8'h00};
       for (int bit_index = 0; bit_index < 8; bit_index++) begin
         crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
       end
@@ -120,26 +122,26 @@ module prospero_tb;
     return crc;
   endfunction
 
-  function automatic bit crc_ok(byte unsigned data[$]);
+  function automatic bit crc_ok(packet item);
     int count;
-    count = data.size();
+    count = item.bytes.size();
     if (count < 8) begin
       return 1'b0;
     end
-    return crc16(data, count - 2) == {data[count - 2], data[count - 1]};
+    return crc16(item, count - 2) == {item.bytes[count - 2], item.bytes[count - 1]};
   endfunction
 
-  function automatic void append_crc(ref byte unsigned data[$], input bit invert);
+  function automatic void append_crc(packet item, bit invert);
     logic [15:0] crc;
-    crc = crc16(data, data.size());
+    crc = crc16(item, item.bytes.size());
     if (invert) begin
       crc = ~crc;
     end
-    data.push_back(crc[15:8]);
-    data.push_back(crc[7:0]);
+    item.bytes.push_back(crc[15:8]);
+    item.bytes.push_back(crc[7:0]);
   endfunction
 
-  function automatic int kind_of(byte unsigned data[$]);
+  function automatic int kind_of(const ref byte unsigned data[$]);
     return data.size() > 0 ? int'(data[0] >> 4) : -1;
   endfunction
 
@@ -151,11 +153,11 @@ module prospero_tb;
     return kind == 1 || kind == 3 || kind == 8;
   endfunction
 
-  function automatic bit legal(byte unsigned data[$]);
+  function automatic bit legal(const ref byte unsigned data[$]);
     return data.size() >= 8 && (data[0] & 8'h0F) <= 8 && data.size() == 8 + (data[0] & 8'h0F);
   endfunction
 
-  function automatic string text(byte unsigned data[$]);
+  function automatic string text(const ref byte unsigned data[$]);
     string result;
     result = "";
     foreach (data[i]) begin
@@ -165,19 +167,19 @@ module prospero_tb;
   endfunction
 
   // same packet apart from the TID that the part chose and the CRC
-  function automatic bit same_body(byte unsigned seen[$], byte unsigned wanted[$], bit header_only);
+  function automatic bit same_body(packet seen, packet wanted, bit header_only);
     int count;
     bit mask_tid;
-    if (seen.size() < 6 || wanted.size() < 6) begin
+    if (seen.bytes.size() < 6 || wanted.bytes.size() < 6) begin
       return 1'b0;
     end
-    mask_tid = is_request(kind_of(wanted));
-    count = header_only ? 6 : wanted.size() - 2;
-    if (!header_only && seen.size() != wanted.size()) begin
+    mask_tid = is_request(kind_of(wanted.bytes));
+    count = header_only ? 6 : wanted.bytes.size() - 2;
+    if (!header_only && seen.bytes.size() != wanted.bytes.size()) begin
       return 1'b0;
     end
     for (int i = 0; i < count; i++) begin
-      if (!(mask_tid && i == 3) && seen[i] != wanted[i]) begin
+      if (!(mask_tid && i == 3) && seen.bytes[i] != wanted.bytes[i]) begin
         return 1'b0;
       end
     end
@@ -348,13 +350,13 @@ module prospero_tb;
     arriving[plane].push_back(copy);
   endtask
 
-  task automatic node_write(int plane, byte unsigned data[$]);
+  task automatic node_write(int plane, packet request);
     int key;
     string identity;
     int number;
     byte unsigned payload[$];
-    key = node_key(data[1], {data[4], data[5]});
-    payload = data[6:data.size() - 3];
+    key = node_key(request.bytes[1], {request.bytes[4], request.bytes[5]});
+    payload = request.bytes[6:request.bytes.size() - 3];
     identity = $sformatf("%0d:%s", key, text(payload));
     if (node_applied.exists(identity)) begin
       return;
@@ -364,8 +366,8 @@ module prospero_tb;
     if (payload.size() == 8 && payload[4] == 8'hC3 && payload[5] == 8'h3C) begin
       number = {payload[0], payload[1]};
       if (node_sequence.exists(key) && number < node_sequence[key] && payload[7] != 8'hBB) begin
-        fail($sformatf("node %02x address %04x got write %0d after write %0d on plane %s", data[1], {data[4], data[5]},
-                       number, node_sequence[key], plane == PLANE_A ? "A" : "B"));
+        fail($sformatf("node %02x address %04x got write %0d after write %0d on plane %s", request.bytes[1],
+                       {request.bytes[4], request.bytes[5]}, number, node_sequence[key], plane == PLANE_A ? "A" : "B"));
       end
       if (!node_sequence.exists(key) || number > node_sequence[key]) begin
         node_sequence[key] = number;
@@ -398,7 +400,7 @@ module prospero_tb;
       kind = kind_of(request.bytes);
       key = node_key(request.bytes[1], {request.bytes[4], request.bytes[5]});
       if (kind == 2 || kind == 3) begin
-        node_write(plane, request.bytes);
+        node_write(plane, request);
       end
       if (!expects_response(kind)) begin
         continue;
@@ -420,7 +422,7 @@ module prospero_tb;
       end else begin
         response.bytes = {8'hD0, request.bytes[2], request.bytes[1], request.bytes[3], 8'h00, 8'h00};
       end
-      append_crc(response.bytes, 1'b0);
+      append_crc(response, 1'b0);
       response.not_before = request.not_before;
       response.origin = 1;
       queue_send(plane, response);
@@ -547,7 +549,7 @@ module prospero_tb;
     item.first_slot = collect_first[port];
     item.last_slot = slot + 1;
     item.cut = cut;
-    item.crc_good = !cut && crc_ok(item.bytes);
+    item.crc_good = !cut && crc_ok(item);
     collecting[port] = 1'b0;
     if (port == HOST) begin
       host_received(item);
@@ -669,7 +671,7 @@ module prospero_tb;
     if (reset_cycle >= 0 && item.first_slot * 4 <= reset_cycle + 8 && item.last_slot * 4 >= reset_cycle - 8) begin
       return;
     end
-    if (legal(item.bytes) && crc_ok(item.bytes) && expects_response(kind) && item.first_slot * 4 > core_open_cycle + 8) begin
+    if (legal(item.bytes) && crc_ok(item) && expects_response(kind) && item.first_slot * 4 > core_open_cycle + 8) begin
       outstanding[item.bytes[3]].push_back(item);
     end
   endtask
@@ -838,7 +840,7 @@ module prospero_tb;
       bit found;
       found = 1'b0;
       for (int i = host_sent.size() - 1; i >= 0 && !found; i--) begin
-        if (same_body(item.bytes, host_sent[i].bytes, !item.crc_good)) begin
+        if (same_body(item, host_sent[i], !item.crc_good)) begin
           found = 1'b1;
           if (item.first_slot > host_sent[i].last_copy) begin
             host_sent[i].last_copy = item.first_slot;
@@ -893,7 +895,7 @@ module prospero_tb;
     fallback = -1;
     foreach (expect_plane[i]) begin
       if (expect_plane_port[i] == port && expect_plane_bad[i] == !item.crc_good
-          && same_body(item.bytes, expect_plane[i].bytes, !item.crc_good)) begin
+          && same_body(item, expect_plane[i], !item.crc_good)) begin
         if (expect_plane_seen[i] < expect_plane_high[i]) begin
           expect_plane_seen[i]++;
           return;
@@ -997,7 +999,7 @@ module prospero_tb;
 
   task automatic latency_start(packet item);
     // only the opening scenario of the workload sends to planes known to be idle
-    if (!legal(item.bytes) || !crc_ok(item.bytes) || item.first_slot - last_host_end < 16 || scenario != "latency") begin
+    if (!legal(item.bytes) || !crc_ok(item) || item.first_slot - last_host_end < 16 || scenario != "latency") begin
       last_host_end = item.first_slot + item.bytes.size();
       return;
     end
@@ -1014,7 +1016,7 @@ module prospero_tb;
       void'(latency_wait[plane].pop_front());
     end
     for (int i = 0; i < latency_wait[plane].size(); i++) begin
-      if (same_body(item.bytes, latency_wait[plane][i].bytes, 1'b0)) begin
+      if (same_body(item, latency_wait[plane][i], 1'b0)) begin
         latency_sample(int'(item.first_slot - latency_wait[plane][i].first_slot) * 4);
         $display("latency %0d cycles to %s for %s", int'(item.first_slot - latency_wait[plane][i].first_slot) * 4,
                  port_name(plane), text(item.bytes));

@@ -154,7 +154,7 @@
       return;
     end
     for (int i = 0; i < plane_owed[port].size(); i++) begin
-      if (same_body(item.bytes, plane_owed[port][i].bytes, !item.crc_good)) begin
+      if (same_body(item, plane_owed[port][i], !item.crc_good)) begin
         if (plane_owed[port][i].replayed) begin
           order_drop_a(item.bytes[1]);
         end
@@ -163,7 +163,7 @@
       end
     end
     for (int i = host_sent.size() - 1; i >= 0; i--) begin
-      if (same_body(item.bytes, host_sent[i].bytes, 1'b0)) begin
+      if (same_body(item, host_sent[i], 1'b0)) begin
         request = host_sent[i];
         break;
       end
@@ -248,7 +248,7 @@
         answer.bytes.push_back(8'h30 + i);
       end
     end
-    append_crc(answer.bytes, 1'b0);
+    append_crc(answer, 1'b0);
     answer.not_before = slot;
     host_queue.push_front(answer);
   endtask
@@ -388,7 +388,7 @@
     end else begin
       item.bytes = {8'h10, dest[7:0], HOST_ID, tid[7:0], address[15:8], address[7:0]};
     end
-    append_crc(item.bytes, 1'b0);
+    append_crc(item, 1'b0);
     item.not_before = slot;
     host_queue.push_back(item);
   endtask
@@ -415,7 +415,7 @@
           remote_tid++;
           item = new();
           item.bytes = {8'h10, HOST_ID, plane == PLANE_A ? 8'h90 : 8'h91, remote_tid[7:0], 8'h40, remote_tid[7:0]};
-          append_crc(item.bytes, 1'b0);
+          append_crc(item, 1'b0);
           item.not_before = slot;
           queue_send(plane, item);
         end
