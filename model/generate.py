@@ -76,7 +76,9 @@ class Run:
         self.tid = 0
         self.sequence = 0
         self.scenario = None
-        self.reset_release = -1
+        # the vectors start as the power-up reset ends, so that the first SPI frames fall in the quiet period
+        self.system.core_reset(0)
+        self.reset_release = 0
         self.overrides = {}
         self.override_wires = {}
         self.reads = []
@@ -313,14 +315,20 @@ def setup(run, routes, registers=(), standby=None, number=0):
     """Registers, then the route table written as standby and swapped in."""
     run.begin("setup", number)
     slot = 0
+    probes = [(address, value) for address, value in registers if address == m.REG_CONTROL and value & 1]
     for address, value in registers:
-        slot = run.spi_write(slot, address, value)
+        slot = run.spi_write(slot, address, value & ~1 if (address, value) in probes else value)
     for dest, value in sorted(routes.items()):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
     slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap")
     for dest, value in sorted((standby or {}).items()):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
-    run.check()
+    # Probes are enabled only once the ports are open. The part would send them in the quiet period, where their
+    # answers are discarded and count as misses, and the model sends none there.
+    for address, value in probes:
+        slot = run.spi_write(max(slot, run.system.closed_until - run.base - SPI_WRITE_AT + 8), address, value)
+    run.system.run_quiet()
+    run.check(settle=max(run.now(), run.system.closed_until - run.base))
 
 
 def counters(run, slot, expect, at_least=(), clear=True):
@@ -837,11 +845,12 @@ def run_health():
                         (m.REG_PROBE_TIMEOUT, 2), (m.REG_PROBE_INTERVAL, 4), (m.REG_PROBE_OVERDUE, 255)])
 
     # an idle plane is probed; the sweep period that the reset value set may run out first, so the
-    # window opens after 64 ticks from the opening of the ports
+    # window opens 68 ticks after the opening of the ports
     run.begin("idle", 1)
-    run.probes(m.PLANE_A, 2200, 2900, 3, 20)
-    run.probes(m.PLANE_B, 2200, 2900, 3, 20)
-    run.check(settle=2900)
+    window = run.system.closed_until - run.base + 68 * m.TICK_SLOTS
+    run.probes(m.PLANE_A, window, window + 700, 3, 20)
+    run.probes(m.PLANE_B, window, window + 700, 3, 20)
+    run.check(settle=window + 700)
 
     # a saturated plane takes no probe while its queue holds a packet
     run.begin("busy", 2)
@@ -1105,11 +1114,13 @@ def tid_ring(run):
 def run_registers():
     run = Run("registers")
     run.begin("reset", 1)
-    slot = 0
-    for address, value in ((m.REG_ID, m.ID_VALUE), (m.REG_CONTROL, 0x13), (m.REG_STATUS, 0x0340), (m.REG_OWN_ID, 0),
+    # the reads run in the quiet period, and STATUS, read last, once the ports are open
+    slot = run.system.closed_until - run.base - 12 * SPI_SLOTS - SPI_READ_AT + 16
+    for address, value in ((m.REG_ID, m.ID_VALUE), (m.REG_CONTROL, 0x13), (m.REG_OWN_ID, 0),
                            (m.REG_REQUEST_TIMEOUT, 40), (m.REG_DRAIN_TIMEOUT, 64), (m.REG_PROBE_TIMEOUT, 8),
                            (m.REG_PROBE_INTERVAL, 64), (m.REG_MISS_THRESHOLD, 3), (m.REG_PROBE_OVERDUE, 16),
-                           (0x0020, 0), (m.REG_COUNTER + m.COUNT_FRAMING, 0), (m.REG_COUNTER + 0xF, 0)):
+                           (0x0020, 0), (m.REG_COUNTER + m.COUNT_FRAMING, 0), (m.REG_COUNTER + 0xF, 0),
+                           (m.REG_STATUS, 0x0340)):
         slot = run.spi_read(slot, address, expect=value)
     run.check()
 

@@ -1606,10 +1606,8 @@ module prospero_tb;
     pin_check_from = cycle + 8;
     pin_check_enable = 1'b1;
     monitor_enable = 1'b1;
-    while (cycle < core_open_cycle + 16) begin
-      @(posedge clk);
-    end
 
+    // the vectors start in the quiet period, where SPI frames are already taken, and wait for the ports themselves
     run_vectors(test_name);
     spi_wait();
     repeat (200) @(posedge clk);
