@@ -84,6 +84,7 @@ class Run:
         self.reads = []
         self.frames = 0
         self.loose = False
+        self.paced = False
 
     # records
 
@@ -282,7 +283,8 @@ class Run:
         self.lines[self.expect_at:self.expect_at] = lines
         settled = self.now()
         limit = settled + margin
-        self.record(OP_CHECK, 0, [limit, settled], "all expected by slot %d, the part idle from slot %d" % (limit, settled))
+        self.record(OP_CHECK, int(self.paced), [limit, settled],
+                    "all expected by slot %d, the part idle from slot %d" % (limit, settled))
         self.overrides = {}
         self.override_wires = {}
         self.mark()
@@ -839,6 +841,8 @@ def replay_scenarios(run):
 
 def run_health():
     run = Run("health")
+    # the probe windows and the adjacent read of lastbit are placed for a round trip's wait after each check
+    run.paced = True
     routes = {dest: BOTH | m.ROUTE_PROBED for dest in range(0x10, 0x12)}
     routes.update({0x14: ONLY_A, 0x15: ONLY_A | m.ROUTE_PROBED, 0x40: ONLY_A, 0x41: ONLY_B, 0x90: ONLY_A, 0x91: BOTH})
     setup(run, routes, [(m.REG_CONTROL, 0x11), (m.REG_OWN_ID, OWN_ID), (m.REG_DRAIN_TIMEOUT, 2),
@@ -1253,7 +1257,7 @@ def run_resets():
     run.system.at(run.base + 30, lambda system: system.core_reset(0))
     release = 30 + 1000 * 25 // 30 + 4
     run.system.at(run.base + release, lambda system: system.core_reset(0))
-    run.check(settle=release + (m.SWEEP_CYCLES + m.QUIET_CYCLES) // m.SLOT_CYCLES + 20)
+    run.check(settle=release + m.SWEEP_CYCLES // m.SLOT_CYCLES + 20)
     setup(run, routes, [(m.REG_CONTROL, 0x10)], number=6)
 
     # a core reset in mid-traffic; a read and a write reach the core during it, and the write is still
@@ -1288,7 +1292,7 @@ def run_resets():
     # synchronizer and 256 of the sweep): a request whose 24th spi_sclk edge comes 256 cycles after rst_n rises
     # reaches the core side through its own two-flop synchronizer in cycle 258, and is the first accepted
     run.begin("edge", 5)
-    run.sweep_edge(10, 248, 16, 256)
+    run.sweep_edge(10, 252, 8, 256)
     run.check()
     return run
 

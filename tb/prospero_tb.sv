@@ -1540,8 +1540,11 @@ module prospero_tb;
             @(posedge clk);
           end
           spi_wait();
-          // late or extra packets show within a round trip
-          wait_slot(slot + 64);
+          // Late or extra packets show within a round trip. Only the last check of a run and checks marked in
+          // their record wait for them, because after any other they reach the next scenario's check.
+          if (argument != 0 || vectors[at + 1 + count][31:24] == OP_END) begin
+            wait_slot(slot + 64);
+          end
           report_expectations();
           $display("scenario %s: %0d probes on plane A, %0d on plane B", scenario, probe_slots[PLANE_A].size(),
                    probe_slots[PLANE_B].size());
