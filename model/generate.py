@@ -1118,13 +1118,15 @@ def tid_ring(run):
 def run_registers():
     run = Run("registers")
     run.begin("reset", 1)
-    # the reads run in the quiet period, and STATUS, read last, once the ports are open
-    slot = run.system.closed_until - run.base - 12 * SPI_SLOTS - SPI_READ_AT + 16
+    # This scenario and the next run in the quiet period, so STATUS shows the sweep done but not ready. The
+    # first read waits 40 slots, because the part answered 0xDEAD to a read handed over 353 cycles after the
+    # power-up reset, later than the 258 cycles seen after a core reset.
+    slot = 40
     for address, value in ((m.REG_ID, m.ID_VALUE), (m.REG_CONTROL, 0x13), (m.REG_OWN_ID, 0),
                            (m.REG_REQUEST_TIMEOUT, 40), (m.REG_DRAIN_TIMEOUT, 64), (m.REG_PROBE_TIMEOUT, 8),
                            (m.REG_PROBE_INTERVAL, 64), (m.REG_MISS_THRESHOLD, 3), (m.REG_PROBE_OVERDUE, 16),
                            (0x0020, 0), (m.REG_COUNTER + m.COUNT_FRAMING, 0), (m.REG_COUNTER + 0xF, 0),
-                           (m.REG_STATUS, 0x0340)):
+                           (m.REG_STATUS, 0x0240)):
         slot = run.spi_read(slot, address, expect=value)
     run.check()
 
@@ -1139,7 +1141,8 @@ def run_registers():
 
     run.begin("tables", 3)
     values = {0x11: 0xFFFD, 0x12: 0x0003}
-    slot = 0
+    # the read of STATUS, the sixth frame, comes once the ports are open
+    slot = max(0, run.system.closed_until - run.base - 5 * SPI_SLOTS - SPI_READ_AT + 16)
     for dest, value in sorted(values.items()):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
     slot = run.spi_read(slot, m.REG_ROUTE_STANDBY + 0x11, expect=5)
