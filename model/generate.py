@@ -313,11 +313,12 @@ ONLY_B = m.ROUTE_B
 # that differ from their reset values and reads back only the counters that its scenarios decide
 
 
-def setup(run, routes, registers=(), standby=None, number=0):
-    """Registers, then the route table written as standby and swapped in."""
+def setup(run, routes, registers=(), standby=None, number=0, opened=False):
+    """Registers, then the route table written as standby and swapped in, from the start or once the ports are open."""
     run.begin("setup", number)
-    slot = 0
-    probes = [(address, value) for address, value in registers if address == m.REG_CONTROL and value & 1]
+    slot = max(0, run.system.closed_until - run.base) if opened else 0
+    probes = [(address, value) for address, value in registers
+              if address == m.REG_CONTROL and value & 1 and not opened]
     for address, value in registers:
         slot = run.spi_write(slot, address, value & ~1 if (address, value) in probes else value)
     for dest, value in sorted(routes.items()):
@@ -1304,10 +1305,14 @@ def run_resets():
 
 def run_workload():
     run = Run("workload")
+    # The setup waits for the ports and each check for a round trip, as the workload's timing needs. Without
+    # them no packet cleared for cut-through found its plane taken meanwhile, which left that path of the egress
+    # queue uncovered, and a replay set's insert key stuck at 1 went unseen.
+    run.paced = True
     routes = {0x10: BOTH | m.ROUTE_PROBED, 0x11: BOTH | m.ROUTE_PROBED, 0x12: BOTH, 0x13: BOTH,
               0x18: ONLY_A, 0x19: ONLY_A, 0x1C: ONLY_B, 0x1D: ONLY_B, 0x90: ONLY_A, 0x91: ONLY_B}
     setup(run, routes, [(m.REG_CONTROL, 0x11), (m.REG_DRAIN_TIMEOUT, 8), (m.REG_PROBE_INTERVAL, 8),
-                        (m.REG_PROBE_OVERDUE, 4)])
+                        (m.REG_PROBE_OVERDUE, 4)], opened=True)
 
     run.begin("latency", 1)
     for dest in routes:
