@@ -78,12 +78,15 @@ class Run:
         self.tid = 0
         self.sequence = 0
         self.scenario = None
-        self.reset_release = -1
+        # the vectors start as the power-up reset ends, so that the first SPI frames fall in the quiet period
+        self.system.core_reset(0)
+        self.reset_release = 0
         self.overrides = {}
         self.override_wires = {}
         self.reads = []
         self.frames = 0
         self.loose = False
+        self.paced = False
 
     # records
 
@@ -302,7 +305,8 @@ class Run:
         self.lines[self.expect_at:self.expect_at] = lines
         settled = self.now()
         limit = settled + margin
-        self.record(OP_CHECK, 0, [limit, settled], "all expected by slot %d, the part idle from slot %d" % (limit, settled))
+        self.record(OP_CHECK, int(self.paced), [limit, settled],
+                    "all expected by slot %d, the part idle from slot %d" % (limit, settled))
         self.overrides = {}
         self.override_wires = {}
         self.mark()
@@ -331,18 +335,25 @@ ONLY_B = m.ROUTE_B
 # that differ from their reset values and reads back only the counters that its scenarios decide
 
 
-def setup(run, routes, registers=(), standby=None, number=0):
-    """Registers, then the route table written as standby and swapped in."""
+def setup(run, routes, registers=(), standby=None, number=0, opened=False):
+    """Registers, then the route table written as standby and swapped in, from the start or once the ports are open."""
     run.begin("setup", number)
-    slot = 0
+    slot = max(0, run.system.closed_until - run.base) if opened else 0
+    probes = [(address, value) for address, value in registers
+              if address == m.REG_CONTROL and value & 1 and not opened]
     for address, value in registers:
-        slot = run.spi_write(slot, address, value)
+        slot = run.spi_write(slot, address, value & ~1 if (address, value) in probes else value)
     for dest, value in sorted(routes.items()):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
     slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap")
     for dest, value in sorted((standby or {}).items()):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
-    run.check()
+    # Probes are enabled only once the ports are open. The part would send them in the quiet period, where their
+    # answers are discarded and count as misses, and the model sends none there.
+    for address, value in probes:
+        slot = run.spi_write(max(slot, run.system.closed_until - run.base - SPI_WRITE_AT + 8), address, value)
+    run.system.run_quiet()
+    run.check(settle=max(run.now(), run.system.closed_until - run.base))
 
 
 def counters(run, slot, expect, at_least=(), clear=True):
@@ -893,17 +904,20 @@ def service_scenario(run):
 
 def run_health():
     run = Run("health")
+    # the probe windows and the adjacent read of lastbit are placed for a round trip's wait after each check
+    run.paced = True
     routes = {dest: BOTH | m.ROUTE_PROBED for dest in range(0x10, 0x12)}
     routes.update({0x14: ONLY_A, 0x15: ONLY_A | m.ROUTE_PROBED, 0x40: ONLY_A, 0x41: ONLY_B, 0x90: ONLY_A, 0x91: BOTH})
     setup(run, routes, [(m.REG_CONTROL, 0x11), (m.REG_OWN_ID, OWN_ID), (m.REG_DRAIN_TIMEOUT, 2),
                         (m.REG_PROBE_TIMEOUT, 2), (m.REG_PROBE_INTERVAL, 4), (m.REG_PROBE_OVERDUE, 255)])
 
     # an idle plane is probed; the sweep period that the reset value set may run out first, so the
-    # window opens after 64 ticks from the opening of the ports
+    # window opens 68 ticks after the opening of the ports
     run.begin("idle", 1)
-    run.probes(m.PLANE_A, 2200, 2900, 3, 20)
-    run.probes(m.PLANE_B, 2200, 2900, 3, 20)
-    run.check(settle=2900)
+    window = run.system.closed_until - run.base + 68 * m.TICK_SLOTS
+    run.probes(m.PLANE_A, window, window + 700, 3, 20)
+    run.probes(m.PLANE_B, window, window + 700, 3, 20)
+    run.check(settle=window + 700)
 
     # a saturated plane takes no probe while its queue holds a packet
     run.begin("busy", 2)
@@ -1226,11 +1240,15 @@ def tid_ring(run):
 def run_registers():
     run = Run("registers")
     run.begin("reset", 1)
-    slot = 0
-    for address, value in ((m.REG_ID, m.ID_VALUE), (m.REG_CONTROL, 0x13), (m.REG_STATUS, 0x0340), (m.REG_OWN_ID, 0),
+    # This scenario and the next run in the quiet period, so STATUS shows the sweep done but not ready. The
+    # first read waits 40 slots, because the part answered 0xDEAD to a read handed over 353 cycles after the
+    # power-up reset, later than the 258 cycles seen after a core reset.
+    slot = 40
+    for address, value in ((m.REG_ID, m.ID_VALUE), (m.REG_CONTROL, 0x13), (m.REG_OWN_ID, 0),
                            (m.REG_REQUEST_TIMEOUT, 40), (m.REG_DRAIN_TIMEOUT, 64), (m.REG_PROBE_TIMEOUT, 8),
                            (m.REG_PROBE_INTERVAL, 64), (m.REG_MISS_THRESHOLD, 3), (m.REG_PROBE_OVERDUE, 16),
-                           (0x0020, 0), (m.REG_COUNTER + m.COUNT_FRAMING, 0), (m.REG_COUNTER + 0xF, 0)):
+                           (0x0020, 0), (m.REG_COUNTER + m.COUNT_FRAMING, 0), (m.REG_COUNTER + 0xF, 0),
+                           (m.REG_STATUS, 0x0240)):
         slot = run.spi_read(slot, address, expect=value)
     run.check()
 
@@ -1245,7 +1263,8 @@ def run_registers():
 
     run.begin("tables", 3)
     values = {0x11: 0xFFFD, 0x12: 0x0003}
-    slot = 0
+    # the read of STATUS, the sixth frame, comes once the ports are open
+    slot = max(0, run.system.closed_until - run.base - 5 * SPI_SLOTS - SPI_READ_AT + 16)
     for dest, value in sorted(values.items()):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
     slot = run.spi_read(slot, m.REG_ROUTE_STANDBY + 0x11, expect=5)
@@ -1363,7 +1382,7 @@ def run_resets():
     run.system.at(run.base + 30, lambda system: system.core_reset(0))
     release = 30 + 1000 * 25 // 30 + 4
     run.system.at(run.base + release, lambda system: system.core_reset(0))
-    run.check(settle=release + (m.SWEEP_CYCLES + m.QUIET_CYCLES) // m.SLOT_CYCLES + 20)
+    run.check(settle=release + m.SWEEP_CYCLES // m.SLOT_CYCLES + 20)
     setup(run, routes, [(m.REG_CONTROL, 0x10)], number=6)
 
     # a core reset in mid-traffic; a read and a write reach the core during it, and the write is still
@@ -1398,7 +1417,7 @@ def run_resets():
     # synchronizer and 256 of the sweep): a request whose 24th spi_sclk edge comes 256 cycles after rst_n rises
     # reaches the core side through its own two-flop synchronizer in cycle 258, and is the first accepted
     run.begin("edge", 5)
-    run.sweep_edge(10, 248, 16, 256)
+    run.sweep_edge(10, 252, 8, 256)
     run.check()
 
     # a read of OWN_ID whose request has reached the core, with a core reset inside its turnaround; the read
@@ -1413,10 +1432,14 @@ def run_resets():
 
 def run_workload():
     run = Run("workload")
+    # The setup waits for the ports and each check for a round trip, as the workload's timing needs. Without
+    # them no packet cleared for cut-through found its plane taken meanwhile, which left that path of the egress
+    # queue uncovered, and a replay set's insert key stuck at 1 went unseen.
+    run.paced = True
     routes = {0x10: BOTH | m.ROUTE_PROBED, 0x11: BOTH | m.ROUTE_PROBED, 0x12: BOTH, 0x13: BOTH,
               0x18: ONLY_A, 0x19: ONLY_A, 0x1C: ONLY_B, 0x1D: ONLY_B, 0x90: ONLY_A, 0x91: ONLY_B}
     setup(run, routes, [(m.REG_CONTROL, 0x11), (m.REG_DRAIN_TIMEOUT, 8), (m.REG_PROBE_INTERVAL, 8),
-                        (m.REG_PROBE_OVERDUE, 4)])
+                        (m.REG_PROBE_OVERDUE, 4)], opened=True)
 
     run.begin("latency", 1)
     for dest in routes:
