@@ -24,7 +24,7 @@
     end
     foreach (order_marker[i]) begin
       if (order_other[i] == port && order_marker_end[i] < 0 && item.crc_good
-          && same_body(item.bytes, order_marker[i].bytes, 1'b0)) begin
+          && same_body(item, order_marker[i], 1'b0)) begin
         order_marker_end[i] = item.last_slot;
       end
     end
