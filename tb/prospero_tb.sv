@@ -25,6 +25,8 @@ module prospero_tb;
   localparam int OP_WORKLOAD = 8'h0F;
   localparam int OP_EXPECT_PROBES = 8'h10;
   localparam int OP_SWEEP_EDGE = 8'h11;
+  localparam int OP_EXPECT_ONCE = 8'h12;
+  localparam int OP_EXPECT_FIRST = 8'h13;
 
   localparam int MODE_NORMAL = 0;
   localparam int MODE_DEAD = 1;
@@ -852,6 +854,7 @@ module prospero_tb;
         fail($sformatf("%s sent a whole packet after it was failed: %s", port_name(port), text(item.bytes)));
       end
       expect_plane_match(port, item);
+      once_first_match(port, item);
       latency_match(port, item);
       workload_plane_tx(port, item);
     end
@@ -875,6 +878,16 @@ module prospero_tb;
   longint probe_to[$];
   int probe_low[$];
   int probe_high[$];
+
+  // a packet that must reach the planes exactly once with a good CRC, on either plane
+  packet expect_once[$];
+  int expect_once_seen[$];
+
+  // the first copy of a packet on a plane, in slots after the other plane was failed by command
+  packet expect_first[$];
+  int expect_first_port[$];
+  int expect_first_limit[$];
+  longint expect_first_slot[$];
 
   task automatic expect_host_match(packet item);
     foreach (expect_host[i]) begin
@@ -920,6 +933,11 @@ module prospero_tb;
         return 1'b0;
       end
     end
+    foreach (expect_once_seen[i]) begin
+      if (expect_once_seen[i] == 0) begin
+        return 1'b0;
+      end
+    end
     return 1'b1;
   endfunction
 
@@ -954,6 +972,47 @@ module prospero_tb;
                        port_name(probe_port[i]), probe_from[i], probe_to[i], probe_low[i], probe_high[i]));
       end
     end
+  endtask
+
+  task automatic once_first_match(int port, packet item);
+    foreach (expect_once[i]) begin
+      if (item.crc_good && same_body(item.bytes, expect_once[i].bytes, 1'b0)) begin
+        expect_once_seen[i]++;
+      end
+    end
+    foreach (expect_first[i]) begin
+      if (expect_first_port[i] == port && expect_first_slot[i] < 0 && same_body(item.bytes, expect_first[i].bytes, 1'b1)) begin
+        expect_first_slot[i] = item.first_slot;
+      end
+    end
+  endtask
+
+  task automatic once_first_report();
+    foreach (expect_once[i]) begin
+      if (expect_once_seen[i] != 1) begin
+        fail($sformatf("planes sent %s with a good CRC %0d times, expected once", text(expect_once[i].bytes),
+                       expect_once_seen[i]));
+      end
+    end
+    foreach (expect_first[i]) begin
+      longint after;
+      after = expect_first_slot[i] - failed_slot[expect_first_port[i] == PLANE_A ? PLANE_B : PLANE_A];
+      if (expect_first_slot[i] < 0) begin
+        fail($sformatf("%s never sent %s", port_name(expect_first_port[i]), text(expect_first[i].bytes)));
+      end else if (after > expect_first_limit[i]) begin
+        fail($sformatf("%s first sent %s %0d slots after the other plane failed, expected at most %0d",
+                       port_name(expect_first_port[i]), text(expect_first[i].bytes), after, expect_first_limit[i]));
+      end else begin
+        $display("%s first sent %s %0d slots after the other plane failed", port_name(expect_first_port[i]),
+                 text(expect_first[i].bytes), after);
+      end
+    end
+    expect_once.delete();
+    expect_once_seen.delete();
+    expect_first.delete();
+    expect_first_port.delete();
+    expect_first_limit.delete();
+    expect_first_slot.delete();
   endtask
 
   task automatic clear_expectations();
@@ -1039,6 +1098,7 @@ module prospero_tb;
     bit at_least;
     int bits;
     longint not_before;
+    int delay_cycles;
     logic [15:0] address;
     logic [15:0] data;
     logic [15:0] mask;
@@ -1086,6 +1146,7 @@ module prospero_tb;
       while (slot < op.not_before) begin
         @(posedge clk);
       end
+      repeat (op.delay_cycles) @(posedge clk);
       spi_frame(op.write, op.address[14:0], op.data, op.bits, value);
       if (op.check && op.bits == 40 && !op.write) begin
         if (op.at_least ? (value & op.mask) < op.expect_value : (value & op.mask) != op.expect_value) begin
@@ -1128,6 +1189,7 @@ module prospero_tb;
     op.at_least = at_least;
     op.bits = bits;
     op.not_before = not_before;
+    op.delay_cycles = 0;
     op.address = address;
     op.data = data;
     op.mask = mask;
@@ -1431,6 +1493,8 @@ module prospero_tb;
           value = vectors[at + 3];
           spi_add(argument[0], vectors[at + 2] >> 16, vectors[at + 2] & 16'hFFFF, base + vectors[at + 1],
                   argument[2:1] != 0, argument[2], value >> 16, value & 16'hFFFF, 40, "");
+          // bits 11:8 hold the frame back by that many core cycles
+          spi_queue[spi_queue.size() - 1].delay_cycles = argument[11:8];
         end
         OP_SPI_ABORT: begin
           spi_add(1'b1, vectors[at + 2] >> 16, vectors[at + 2] & 16'hFFFF, base + vectors[at + 1], 1'b0, 1'b0, 16'h0,
@@ -1453,6 +1517,22 @@ module prospero_tb;
           expect_plane_low.push_back((vectors[at + 1] >> 12) & 12'hFFF);
           expect_plane_high.push_back(vectors[at + 1] & 12'hFFF);
           expect_plane_seen.push_back(0);
+        end
+        OP_EXPECT_ONCE: begin
+          packet item;
+          item = new();
+          item.bytes = unpack(at + 1, argument);
+          expect_once.push_back(item);
+          expect_once_seen.push_back(0);
+        end
+        OP_EXPECT_FIRST: begin
+          packet item;
+          item = new();
+          item.bytes = unpack(at + 2, argument & 8'hFF);
+          expect_first.push_back(item);
+          expect_first_port.push_back(argument >> 8 == 0 ? PLANE_A : PLANE_B);
+          expect_first_limit.push_back(vectors[at + 1]);
+          expect_first_slot.push_back(-1);
         end
         OP_EXPECT_PROBES: begin
           probe_port.push_back(argument == 0 ? PLANE_A : PLANE_B);
@@ -1541,6 +1621,7 @@ module prospero_tb;
           // late or extra packets show within a round trip
           wait_slot(slot + 64);
           report_expectations();
+          once_first_report();
           $display("scenario %s: %0d probes on plane A, %0d on plane B", scenario, probe_slots[PLANE_A].size(),
                    probe_slots[PLANE_B].size());
           clear_expectations();
