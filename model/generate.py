@@ -40,6 +40,7 @@ OP_SPI_ABORT = 0x0E
 OP_WORKLOAD = 0x0F
 OP_EXPECT_PROBES = 0x10
 OP_SWEEP_EDGE = 0x11
+OP_EXPECT_ONCE = 0x12
 
 SPI_WRITE = 1
 SPI_EQUAL = 2
@@ -142,9 +143,9 @@ class Run:
         self.spi_free = start + SPI_SLOTS
         return start
 
-    def spi_write(self, slot, address, data, comment=""):
+    def spi_write(self, slot, address, data, comment="", delay=0):
         start = self.spi_start(slot)
-        self.record(OP_SPI, SPI_WRITE, [slot, address << 16 | data, 0], comment or "write register %04x" % address)
+        self.record(OP_SPI, delay << 8 | SPI_WRITE, [slot, address << 16 | data, 0], comment or "write register %04x" % address)
         self.system.at(self.base + start + SPI_WRITE_AT, lambda system: self.apply_write(system, address, data))
         return start + SPI_SLOTS
 
@@ -285,6 +286,11 @@ class Run:
         self.override_wires = {}
         self.mark()
         self.expect_at = len(self.lines)
+
+    def once(self, wire):
+        """A packet that the planes together send exactly once with a good CRC."""
+        body = masked(wire)
+        self.record(OP_EXPECT_ONCE, len(body), pack(body), "planes send %s once" % body.hex())
 
     def allow(self, plane, wire, low, high, good=True):
         """Widen the expected count of one plane packet where the design's timing decides it."""
@@ -643,21 +649,7 @@ def run_ordering():
         run.path(slot, m.PLANE_A, dest, latency=16)
     run.check()
 
-    # plane A fails while a host response is on its way out there: the send that has started is not
-    # replayed on B, whether A finishes it or cuts it
-    run.begin("sending", 11)
-    run.path(0, m.PLANE_A, 0x90, latency=16)
-    slot = 0
-    for step in range(8):
-        landing = slot + SPI_WRITE_AT
-        wire = run.host(landing - 19 + 2 * step, m.packet(m.RESPONSE, 0x90, HOST_ID, 0x60 + step, 0, bytes(range(8))),
-                        "host response to 0x90 on A")
-        run.allow(m.PLANE_A, wire, 0, 1)
-        run.allow(m.PLANE_A, wire, 0, 1, good=False)
-        run.allow(m.PLANE_B, wire, 0, 1)
-        slot = run.spi_write(slot, m.REG_CONTROL, 0x14, "fail plane A")
-        slot = run.spi_write(slot, m.REG_CONTROL, 0x12, "restore plane A")
-    run.check()
+    sending_scenario(run)
 
     # w1 times out while its copy is still on its way through plane A, and a swap then moves 0x5c to B: w1
     # keeps its place until its copy is back, so w2 reaches the destination after it
@@ -684,6 +676,33 @@ def run_ordering():
     run.check()
     replay_scenarios(run)
     return run
+
+
+# slots from the start of the host response to the landing of the failing write, and core cycles by which that
+# write is held back: the first two fail plane A in the cycles before the last data byte is read, the others in
+# each cycle of the two slots after it
+SENDING_OFFSETS = [(19, 2), (19, 3)] + [(lead, delay) for lead in (20, 21) for delay in range(4)]
+
+
+def sending_scenario(run):
+    """Plane A fails by command at each core cycle around the end of a host response's send there."""
+    run.begin("sending", 11)
+    run.path(0, m.PLANE_A, 0x90, latency=16)
+    # each failing write waits for a slot that is still to come, so that its hold starts on a slot edge
+    slot = 1
+    for step, (lead, delay) in enumerate(SENDING_OFFSETS):
+        # the write is queued ahead of the host packet, whose record holds the vectors until its slot
+        restore = run.spi_write(slot, m.REG_CONTROL, 0x14, "fail plane A", delay=delay)
+        body = m.packet(m.RESPONSE, 0x90, HOST_ID, 0x60 + step, 0, bytes(range(8)))
+        comment = "host response to 0x90 on A, plane A failed %d slots and %d cycles after its start" % (lead, delay)
+        wire = run.host(slot + SPI_WRITE_AT - lead, body, comment)
+        # which plane carries the good copy depends on the slot reader, and never both
+        run.allow(m.PLANE_A, wire, 0, 1)
+        run.allow(m.PLANE_A, wire, 0, 1, good=False)
+        run.allow(m.PLANE_B, wire, 0, 1)
+        run.once(wire)
+        slot = run.spi_write(restore, m.REG_CONTROL, 0x12, "restore plane A") + 1
+    run.check()
 
 
 # failovers that the ready sets, the head rule and the settled rules of a replay must get right
