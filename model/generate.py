@@ -41,6 +41,7 @@ OP_WORKLOAD = 0x0F
 OP_EXPECT_PROBES = 0x10
 OP_SWEEP_EDGE = 0x11
 OP_EXPECT_ONCE = 0x12
+OP_EXPECT_FIRST = 0x13
 
 SPI_WRITE = 1
 SPI_EQUAL = 2
@@ -291,6 +292,12 @@ class Run:
         """A packet that the planes together send exactly once with a good CRC."""
         body = masked(wire)
         self.record(OP_EXPECT_ONCE, len(body), pack(body), "planes send %s once" % body.hex())
+
+    def first(self, plane, wire, limit):
+        """A packet whose first copy on a plane starts at most limit slots after the other plane failed."""
+        body = masked(wire)
+        self.record(OP_EXPECT_FIRST, plane << 8 | len(body), [limit] + pack(body),
+                    "plane %s first sends %s within %d slots of the failure" % ("AB"[plane], body.hex(), limit))
 
     def allow(self, plane, wire, low, high, good=True):
         """Widen the expected count of one plane packet where the design's timing decides it."""
@@ -675,6 +682,7 @@ def run_ordering():
     run.read(slot, 0x71, 0x0500)
     run.check()
     replay_scenarios(run)
+    stale_set_scenario(run)
     return run
 
 
@@ -702,6 +710,37 @@ def sending_scenario(run):
         run.allow(m.PLANE_B, wire, 0, 1)
         run.once(wire)
         slot = run.spi_write(restore, m.REG_CONTROL, 0x12, "restore plane A") + 1
+    run.check()
+
+
+# N_REPLAY_DESC
+READY_SET = 16
+
+# first byte of a replay from a complete ready set, in slots from the write's last SPI bit: the 28-cycle bound of
+# a first byte to an idle plane, and 20 cycles for the crossing of the write and the start of the scope, which the
+# specification gives only as a few cycles
+REPLAY_FIRST_SLOTS = 12
+
+
+def stale_set_scenario(run):
+    """Reads that time out in plane A's ready set leave their places to a later write, which is replayed at once."""
+    run.begin("staleset", 23)
+    slot = run.spi_write(0, m.REG_COMMAND, 4, "restore plane A, whose path to 0x6b failed in otherdrop")
+    slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 0, "no path failure on a miss")
+    run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 4)
+    run.path(0, m.PLANE_A, 0x6A, "dead")
+    for index in range(READY_SET):
+        run.read(SPI_SLOTS + 8 * index, 0x6A, 0x1900 + index, comment="read to 0x6a on A, lost, times out")
+
+    # the last read has timed out 4 x 256 + 1,280 cycles after its allocation, and the set is complete again
+    start = 740
+    restore = run.spi_write(start, m.REG_CONTROL, 0x14, "fail plane A")
+    wire = run.write(start + SPI_WRITE_AT - 30, 0x6A, 0x1910, comment="w1 to 0x6a on A after the timeouts, lost")
+    run.first(m.PLANE_B, wire, REPLAY_FIRST_SLOTS)
+    slot = run.spi_write(restore, m.REG_CONTROL, 0x10, "restore plane A")
+    slot = run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 32)
+    run.spi_write(slot, m.REG_MISS_THRESHOLD, 1)
+    run.path(slot, m.PLANE_A, 0x6A, latency=16)
     run.check()
 
 
