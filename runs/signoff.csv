@@ -10,7 +10,7 @@ prospero,hold_slack_ns,0.027824
 prospero,max_delays_ns,7.5
 prospero,multicycles,14
 prospero,period_ns,7.5
-prospero,power_mw,67.6082
+prospero,power_mw,68.5628
 prospero,setup_slack_ns,0.139274
 prospero,synth_cells,58299
 prospero,timed_endpoints,49605
