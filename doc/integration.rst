@@ -124,16 +124,17 @@ After a core reset the route tables are empty, so all host requests are answered
 The sequence below brings the part into service.
 
 1. Poll STATUS (0x0003) until bit 9 is set, and read ID (0x0000), which must be 0x5250.
-2. Write OWN_ID (0x0004) with the part's device ID, which probes carry as their source.
-3. Where the planes need it, write the timeouts. DRAIN_TIMEOUT must exceed the planes' longest round trip, REQUEST_TIMEOUT must be shorter than the host's own timeout, and PROBE_TIMEOUT must be shorter than PROBE_INTERVAL.
-4. Write the standby table (0x1000 + destination) for each destination in use, with the plane in bits 1:0 and the probed bit 2 set for destinations that the part should watch.
-5. Write COMMAND (0x0002) with bit 0 set, and poll STATUS until bit 1 is clear. ROUTE_ACTIVE (0x1100 + destination) now reads back the table.
-6. Write the standby table again with the routes to use after a plane failure. With CONTROL bit 1 set, a plane failure swaps this table in, and a standby table left empty would then refuse every request.
-7. Write CONTROL (0x0001) with the wanted options. Its reset value 0x0013 has probes enabled, automatic swap on, and redundant sending on for entries that say both.
+2. Write CONTROL (0x0001) with bit 0 clear (0x0012). Probes are enabled at reset, and a probe sent before the ports open has its answer discarded and counts as a miss, which can fail a path before the part is ready.
+3. Write OWN_ID (0x0004) with the part's device ID, which probes carry as their source.
+4. Where the planes need it, write the timeouts. DRAIN_TIMEOUT must exceed the planes' longest round trip, REQUEST_TIMEOUT must be shorter than the host's own timeout, and PROBE_TIMEOUT must be shorter than PROBE_INTERVAL.
+5. Write the standby table (0x1000 + destination) for each destination in use, with the plane in bits 1:0 and the probed bit 2 set for destinations that the part should watch.
+6. Write COMMAND (0x0002) with bit 0 set, and poll STATUS until bit 1 is clear. ROUTE_ACTIVE (0x1100 + destination) now reads back the table.
+7. Write the standby table again with the routes to use after a plane failure. With CONTROL bit 1 set, a plane failure swaps this table in, and a standby table left empty would then refuse every request.
 8. Poll STATUS until bits 8 (ready) and 6 (slot timer locked) are set, and write COMMAND bit 1 to clear the counters.
+9. Write CONTROL with the wanted options. Its reset value 0x0013 has probes enabled, automatic swap on, and redundant sending on for entries that say both.
 
 The host may send from then on.
-Probes start at the next probe sweep, and the first sweep after step 8 finds the probed bits in the active table.
+Probes start at the next probe sweep after step 9, which finds the probed bits in the active table.
 
 Service
 ~~~~~~~
