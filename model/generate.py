@@ -222,12 +222,13 @@ class Run:
         self.record(OP_EXPECT_PROBES, plane, [start, end, low << 16 | high],
                     "plane %s probes from slot %d to %d: %d..%d" % ("AB"[plane], start, end, low, high))
 
-    def probe_before(self, plane, dest, other, wire):
-        """No probe to dest on a plane starts after a packet has ended on the other plane."""
+    def probe_before(self, plane, dest, other, wire, start=False):
+        """No probe to dest on a plane starts after a packet has ended, or started, on the other plane."""
         marker = masked(wire)
-        self.record(OP_PROBE_BEFORE, plane << 8 | dest, [other << 8 | len(marker)] + pack(marker),
-                    "no probe to %02x on plane %s after %s has ended on plane %s" % (dest, "AB"[plane], marker.hex(),
-                                                                                   "AB"[other]))
+        self.record(OP_PROBE_BEFORE, plane << 8 | dest, [start << 16 | other << 8 | len(marker)] + pack(marker),
+                    "no probe to %02x on plane %s after %s has %s on plane %s" % (dest, "AB"[plane], marker.hex(),
+                                                                                "started" if start else "ended",
+                                                                                "AB"[other]))
 
     def sweep_edge(self, slot, first, count, expected):
         """Core resets, each with a read of ID one cycle later after the release, across the end of the sweep."""
@@ -990,29 +991,35 @@ def run_health():
 
 
 def fence_trial(run):
-    """A path that fails as the probe to its destination is chosen."""
+    """A path that fails in the cycle in which the probe to its destination is loaded."""
     run.begin("routes", 8)
     slot = run.spi_write(0, m.REG_CONTROL, 0x10, "probes off")
     slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 1)
-    slot = run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 3)
-    routes = {0x14: ONLY_A, 0x20: ONLY_A | m.ROUTE_PROBED, 0xF0: ONLY_A | m.ROUTE_PROBED}
+    slot = run.spi_write(slot, m.REG_REQUEST_TIMEOUT, 2)
+    routes = {0x14: ONLY_A, 0x20: ONLY_A | m.ROUTE_PROBED, 0x21: ONLY_A, 0xF0: ONLY_A | m.ROUTE_PROBED}
     for dest, route in sorted(routes.items()):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, route)
     run.spi_write(slot, m.REG_COMMAND, 1, "swap")
     run.check()
 
-    # the writes hold the probe to 0x20 until they have left, and the read on its dead path times out meanwhile;
-    # with these slots the path fails one cycle before the probe is chosen
+    # the writes hold the probe to 0x20 until they have left, and the reads on dead paths time out meanwhile.
+    # The miss of 0x21 is taken just before that of 0x20, which then goes second in its slot behind a response
+    # from 0x14, so the path fails in the cycle in which plane A loads the probe. The slots and the latency of
+    # 51 hold only for this sequence
     run.begin("fence", 9)
     run.loose = True
     run.path(0, m.PLANE_A, 0x20, "dead")
-    run.read(2, 0x20, 0x0C00, "read that times out on plane A")
+    run.path(0, m.PLANE_A, 0x21, "dead")
+    run.path(0, m.PLANE_A, 0x14, latency=51)
+    run.read(4, 0x21, 0x0C01, "read that times out on plane A first")
+    run.read(4, 0x20, 0x0C00, "read that times out on plane A")
     run.spi_write(4, m.REG_CONTROL, 0x11, "probes on behind the writes")
-    for index in range(11):
+    for index in range(10):
         run.write(14, 0x14, 0x0C10 + index % 4)
         if index == 3:
             replayed = run.write(14, 0x20, 0x0C20, comment="write replayed on plane B")
-    run.probe_before(m.PLANE_A, 0x20, m.PLANE_B, replayed)
+    # the path has failed before its replay starts on B, so a probe that starts later is on a failed path
+    run.probe_before(m.PLANE_A, 0x20, m.PLANE_B, replayed, start=True)
     run.check()
 
 

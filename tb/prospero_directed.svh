@@ -1,18 +1,20 @@
-  // probes that must start before a packet has ended on the other plane
+  // probes that must start before a packet has ended, or started, on the other plane
 
   int order_plane[$];
   int order_dest[$];
   int order_other[$];
   packet order_marker[$];
+  bit order_marker_start[$];
   longint order_marker_end[$];
   int order_probe_key[$];
   longint order_probe_start[$];
 
-  task automatic order_add(int plane, int dest, int other, packet marker);
+  task automatic order_add(int plane, int dest, int other, packet marker, bit start);
     order_plane.push_back(plane);
     order_dest.push_back(dest);
     order_other.push_back(other);
     order_marker.push_back(marker);
+    order_marker_start.push_back(start);
     order_marker_end.push_back(-1);
   endtask
 
@@ -25,7 +27,7 @@
     foreach (order_marker[i]) begin
       if (order_other[i] == port && order_marker_end[i] < 0 && item.crc_good
           && same_body(item.bytes, order_marker[i].bytes, 1'b0)) begin
-        order_marker_end[i] = item.last_slot;
+        order_marker_end[i] = order_marker_start[i] ? item.first_slot : item.last_slot;
       end
     end
   endtask
@@ -39,9 +41,10 @@
       end
       foreach (order_probe_key[j]) begin
         if (order_probe_key[j] == (order_plane[i] << 8 | order_dest[i]) && order_probe_start[j] > order_marker_end[i]) begin
-          fail($sformatf("probe to %02x on %s at slot %0d, after %s had ended on %s at slot %0d", order_dest[i],
+          fail($sformatf("probe to %02x on %s at slot %0d, after %s had %s on %s at slot %0d", order_dest[i],
                          port_name(order_plane[i]), order_probe_start[j] - base, text(order_marker[i].bytes),
-                         port_name(order_other[i]), order_marker_end[i] - base));
+                         order_marker_start[i] ? "started" : "ended", port_name(order_other[i]),
+                         order_marker_end[i] - base));
         end
       end
     end
@@ -52,6 +55,7 @@
     order_dest.delete();
     order_other.delete();
     order_marker.delete();
+    order_marker_start.delete();
     order_marker_end.delete();
     order_probe_key.delete();
     order_probe_start.delete();

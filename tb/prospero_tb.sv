@@ -1474,7 +1474,7 @@ module prospero_tb;
           marker = new();
           marker.bytes = unpack(at + 2, vectors[at + 1] & 8'hFF);
           order_add(argument >> 8 == 0 ? PLANE_A : PLANE_B, argument & 8'hFF,
-                    vectors[at + 1] >> 8 == 0 ? PLANE_A : PLANE_B, marker);
+                    vectors[at + 1][8] == 0 ? PLANE_A : PLANE_B, marker, vectors[at + 1][16]);
         end
         OP_INJECT: begin
           packet item;
