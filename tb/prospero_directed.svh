@@ -1,19 +1,24 @@
-  // probes that must start before a packet has ended on the other plane
+  // probes that must start before a packet has ended, or started, on the other plane, or that must follow a
+  // packet on their own plane within a few slots
 
   int order_plane[$];
   int order_dest[$];
   int order_other[$];
   packet order_marker[$];
+  bit order_marker_start[$];
   longint order_marker_end[$];
+  int order_follow[$];
   int order_probe_key[$];
   longint order_probe_start[$];
 
-  task automatic order_add(int plane, int dest, int other, packet marker);
+  task automatic order_add(int plane, int dest, int other, packet marker, bit start, int follow);
     order_plane.push_back(plane);
     order_dest.push_back(dest);
     order_other.push_back(other);
     order_marker.push_back(marker);
+    order_marker_start.push_back(start);
     order_marker_end.push_back(-1);
+    order_follow.push_back(follow);
   endtask
 
   task automatic order_note(int port, packet item, bit probe);
@@ -25,7 +30,7 @@
     foreach (order_marker[i]) begin
       if (order_other[i] == port && order_marker_end[i] < 0 && item.crc_good
           && same_body(item, order_marker[i], 1'b0)) begin
-        order_marker_end[i] = item.last_slot;
+        order_marker_end[i] = order_marker_start[i] ? item.first_slot : item.last_slot;
       end
     end
   endtask
@@ -38,10 +43,24 @@
         continue;
       end
       foreach (order_probe_key[j]) begin
+        if (order_follow[i] > 0) begin
+          // a probe to a failed path is sent only if it was chosen at the boundary after the marker
+          if (order_probe_key[j] == (order_plane[i] << 8 | order_dest[i]) && order_probe_start[j] > order_marker_end[i]) begin
+            $display("probe to %02x on %s %0d slots after %s ended", order_dest[i], port_name(order_plane[i]),
+                     order_probe_start[j] - order_marker_end[i], text(order_marker[i].bytes));
+            if (order_probe_start[j] - order_marker_end[i] > order_follow[i]) begin
+              fail($sformatf("probe to %02x on %s at slot %0d, %0d slots after %s had ended there, expected at most %0d",
+                             order_dest[i], port_name(order_plane[i]), order_probe_start[j] - base,
+                             order_probe_start[j] - order_marker_end[i], text(order_marker[i].bytes), order_follow[i]));
+            end
+          end
+          continue;
+        end
         if (order_probe_key[j] == (order_plane[i] << 8 | order_dest[i]) && order_probe_start[j] > order_marker_end[i]) begin
-          fail($sformatf("probe to %02x on %s at slot %0d, after %s had ended on %s at slot %0d", order_dest[i],
+          fail($sformatf("probe to %02x on %s at slot %0d, after %s had %s on %s at slot %0d", order_dest[i],
                          port_name(order_plane[i]), order_probe_start[j] - base, text(order_marker[i].bytes),
-                         port_name(order_other[i]), order_marker_end[i] - base));
+                         order_marker_start[i] ? "started" : "ended", port_name(order_other[i]),
+                         order_marker_end[i] - base));
         end
       end
     end
@@ -52,7 +71,9 @@
     order_dest.delete();
     order_other.delete();
     order_marker.delete();
+    order_marker_start.delete();
     order_marker_end.delete();
+    order_follow.delete();
     order_probe_key.delete();
     order_probe_start.delete();
   endtask

@@ -1556,7 +1556,8 @@ module prospero_tb;
           marker = new();
           marker.bytes = unpack(at + 2, vectors[at + 1] & 8'hFF);
           order_add(argument >> 8 == 0 ? PLANE_A : PLANE_B, argument & 8'hFF,
-                    vectors[at + 1] >> 8 == 0 ? PLANE_A : PLANE_B, marker);
+                    vectors[at + 1][8] == 0 ? PLANE_A : PLANE_B, marker, vectors[at + 1][16],
+                    int'(vectors[at + 1][31:20]));
         end
         OP_INJECT: begin
           packet item;
