@@ -690,6 +690,7 @@ A detected failure holds until COMMAND bit 2 (plane A) or bit 3 (plane B) restor
 A plane failed by CONTROL is restored by clearing the CONTROL bit.
 A restore that is requested while the plane's replay-pending flag is set takes effect when the flag clears.
 No probes are sent on a failed path or plane, and failed paths never recover by themselves.
+A probe that its plane had already loaded for sending when the failure was declared still leaves at that packet boundary, and is not held behind the replay.
 A plane failure with CONTROL bit 1 set also requests a route swap.
 
 Failover scope and replay
