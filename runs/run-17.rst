@@ -1,5 +1,5 @@
-run-17: two faults found by new tests, and the layout again
-===========================================================
+run-17: two faults found by new tests, and the layout again (run-17a, run-17b)
+============================================================================
 
 Two of the tests written for the control mutants and the review rows failed on the RTL of run-16,
 with the specification right in both cases.

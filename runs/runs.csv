@@ -32,3 +32,6 @@ views-02,2026-12-21,b0b6eaf,views,,,,,,,,hand-off views of run-16's database in 
 release-1,2026-12-21,b0b6eaf,signoff --release,0.352,0.00,0.016,0,0,1103511,68744,release bars on run-16's build: SIGNOFF FAIL with 29 checks passed and mutants failed (control 12 of 20)
 drc-extra-02,2026-12-21,b0b6eaf,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the release layout of run-16 in 5542 s; 965 bond-pad markers of the kit's cells noted and not counted
 drc-extra-01,2026-12-21,cda921d,signoff --only drc (extra rules),,,,,6,,,extra rules on run-13's GDS: Slt.c.TM1 and Slt.c.TM2 on the six 40 um pad straps; fixed by 28 um straps in 556f57b
+run-17a,2026-12-21,1ff68b9,signoff --only layout checks,0.629,0.00,0.029,,,1102200,58330,remote requests ahead of probes in the allocator (staging fault); flow to GDS again; chain ends renewed; layout figures recorded
+run-17b,2026-12-21,a2265d1,signoff --only layout checks,0.139,0.00,0.028,,,1103460,58299,parked replay waits for the new scan (review row F1 fault); flow to GDS again; chain ends renewed; layout figures recorded
+fn-01,2026-12-21,0047087,signoff --only function and power,,,,,,,,bench of the shortened runs: 13 of 13 items pass; control mutants 12 of 20 (the staleset scenario not yet merged); power 68.56 mW recorded
