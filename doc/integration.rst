@@ -283,7 +283,7 @@ The SRAMs appear in every view through the kit's abstracts, a LEF outline with p
 That covers the timing of paths into and out of the SRAMs inside the Liberty views, the capacitance of wires that run into or over an SRAM, and the SRAMs' share of the IR maps.
 The output pads' Liberty limit of 2.1 pF lies below the 10 pF board load, and the pads' tables, which reach 15 pF, give the timing into that load.
 
-The views of record (views-02) were written in 6 min 49 s from the database of run-16, the release build of commit b0b6eaf, and the chain order check passed on them (8,695 flops in shift order, 28,545,995 bits over 3,277 shifts).
+The views of record (views-03) were written in 5 min 8 s from the database of run-18, the release build of commit 9f9f48f, and the chain order check passed on them (8,695 flops in shift order, 28,545,995 bits over 3,277 shifts).
 The views were not timed against sign-off on this layout. On run-13's layout (views-01) the worst setup path read 0.63 ns of slack on the views, against 0.69 ns on sign-off's parasitics.
 
 

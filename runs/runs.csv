@@ -35,3 +35,4 @@ drc-extra-01,2026-12-21,cda921d,signoff --only drc (extra rules),,,,,6,,,extra r
 run-17a,2026-12-21,1ff68b9,signoff --only layout checks,0.629,0.00,0.029,,,1102200,58330,remote requests ahead of probes in the allocator (staging fault); flow to GDS again; chain ends renewed; layout figures recorded
 run-17b,2026-12-21,a2265d1,signoff --only layout checks,0.139,0.00,0.028,,,1103460,58299,parked replay waits for the new scan (review row F1 fault); flow to GDS again; chain ends renewed; layout figures recorded
 fn-01,2026-12-21,0047087,signoff --only function and power,,,,,,,,bench of the shortened runs: 13 of 13 items pass; control mutants 12 of 20 (the staleset scenario not yet merged); power 68.56 mW recorded
+views-03,2026-12-21,9f9f48f,views,,,,,,,,hand-off views of run-18's database in three corners in 5 min 8 s; chain order checked flop by flop in the scan shift simulation (8695 flops; 28545995 bits)

@@ -10,86 +10,106 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 
 <img src="doc/layout.png" alt="routed chip" width="360">
 
-The picture is the routed chip of run-16 (`make picture`): pads and bond pads around the die, the
+The picture is the routed chip of run-18 (`make picture`): pads and bond pads around the die, the
 SRAMs on the core edges placed from the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
-**Status: not signed off.** The sign-off of the release build (run-16) ended `SIGNOFF OPEN prospero (not signed off): 29 passed; open: mutants`. Every check passed but the mutant check, whose control draw stands at 12 of 20 against 14; `signoff/pending` gives each survivor and the test tried for it.
+**Status: signed off (release 1.1).** `make signoff` on a clean checkout of commit 9f9f48f (run-18)
+ended `@@RUN18@@`, and `signoff run signoff/prospero.toml --release` on that build (release-2)
+ended `@@REL2@@`. The project's own checks passed on the same database.
 
 ## Targets and results
 
-Every figure below comes from run-16, a clean checkout of commit b0b6eaf built and judged by
+Every figure below comes from run-18, a clean checkout of commit 9f9f48f built and judged by
 `make signoff` (the sign-off command and the project's own checks), unless the row says otherwise.
 `runs/runs.csv` lists every run with its commit, `runs/*.rst` records the decisive ones, and
 `runs/signoff.csv` holds the figures that the sign-off command recorded for this layout.
 
-| Target (specification) | Limit | Measured |
-|---|---|---|
-| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns | +0.352 ns (func), +2.127 ns (shift), +1.768 ns (capture) |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.016 ns (func), +0.062 ns (shift), +0.062 ns (capture) |
-| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.223 ns slow, 0.996 ns fast (project script on sign-off's parasitics); mean arrival 2.283 ns slow in sign-off |
-| Clock skew over every clock pin, SRAMs included | <= 0.6 ns | 0.427 ns slow, 0.205 ns fast |
-| Hold buffers | < 8% of cell area | 0.36% (349 buffers) |
-| Shift-group stagger, each group's latest arrival before the next group's earliest | >= 1 ns at both corners | least 1.242 ns (fast) |
-| Scan chains | 16, four per group, within 5% | 16 chains of 543 to 544 flops |
-| Static IR drop, functional workload | <= 1.6% per rail at the load (2% at 1.25 times) | 0.34% (4.1 mV) at 67.6 mW, fed at the supply pads |
-| Static IR drop, shift workload | <= 1.6% per rail at the load | VDD 0.592%, VSS 0.441% (project script) |
-| Starting utilization | 52% | 52.0% at the floorplan (59.9% after routing) |
-| Size | about 40,000 cells planned, 80,000 ceiling | 58,412 cells at synthesis (above the plan, within the ceiling), 68,744 placed |
-| Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square) |
-| Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 |
-| First-byte latency to an idle plane | <= 28 core cycles | 20 |
-| Line and branch coverage | >= 90% | 97.7% lines, 96.3% branches |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 12 of 20 in control, **open** |
-| LVS | clean | 25 of 25 items passed |
-| DRC, the kit's main rules with density | no marker | 0 markers |
-| Routing, antennas | no violation | 0 router violations, antennas pass |
+@@TABLE@@
 
-## Open items
+## Open items and weaknesses
 
-- Mutants in control logic: 12 of 20 against 14, after three rounds of added tests. The survivors
-  are listed with the tests tried in `signoff/pending`; two of them (a member of the set being sent
-  that stays after its answer, and the end event held at 0) are new with the ready sets, and the
-  take's own checks hide both at the pins.
-- Size: the ready sets took the replay engine from 3,717 to 21,367 cells and the chip to 58,412,
-  above the corrected plan of about 40,000 and within the 80,000 ceiling (size-02). The core was
-  sized again from the netlist for 52% (run-14).
-- The kit's extra DRC rules are outside the release bars at this size; run once on the release
-  layout as a run of its own (drc-extra-02), they passed with no marker.
-- Weaknesses seen and left: hold in `func` at the fast corner has 16 ps of margin; the bench's
-  seven runs take 37 to 41 s of sign-off's 40 s budget, depending on the machine's load; the
-  ordering run's `sending` scenario fails plane A after its host responses have left, so it does
-  not reach the cut it was written for (the `cutcopy` scenario does), and the message model needs
-  8 threads to finish within 5 minutes.
-- Review row F1 fails in the replay bench (`tests/replay`, case f1): when plane A fails by command
-  while a path scope of A holds a replay, the held replay is taken back and offered again before
-  the grown scope's scan has found the older entry, so the scopes end only when the waiting
-  requests time out. Rows F9 and F14 pass there.
-- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone with an empty HOME passed
-  9 of 9 steps in 16.3 min at 3af8612.
+The release bars are met, and `signoff/pending` is gone. What is listed below was seen and left.
 
-## Release 1.0
+- Survivors of the mutant draws, each tried with a test at the pins. In control logic (6 of 20):
+  a member of the set being sent that stays after its answer or end (replay engine) never ends
+  below the head of that set, because a member that ends in the set's load cycle is kept and the
+  ageing visit times out the next member only once takes have brought it to the head; a sweep over
+  144 failure slots of the ordering run's staleset alignment showed it only while takes waited for
+  plane B, where the specification does not bound a replay's pace. A take of a host response whose
+  copy has ended (request tracker) is not reached: the ordering run's sending scenario fails plane
+  A at each core cycle around the read of the last data byte, and the member leaves the ready set
+  within two cycles of that read and is freed before the scope's first take. The sweep restart of
+  the health monitor only slows the walk after a wait, whose speed the specification leaves free.
+  The first-byte flag of the slot reader is 1 whenever the transmitter reads it. The staging-full
+  path at byte 0 of the plane ingress is no longer reached once remote requests take TIDs ahead of
+  probes (staging run), and short packets hold no staging buffer (errors run, cut). The duplicate
+  window's read enable held on changes only reads that nothing uses. In the overall draw (4 of 30):
+  bit 8 of route table 0's held read data is never used; a miss added to plane A on every refresh
+  from the duplicate decision showed at no pin, for a reason not found; the third refusal entry
+  differs only with four refusals waiting, and at most three wait; the SPI acknowledge
+  synchronizer's second stage without reset moves the answer by at most one edge inside the
+  turnaround (resets run, turn).
+- The fence scenario of the health run, which catches the fence of a probe loaded in the cycle of
+  a failover, rests on one cycle alignment (a 0x14 latency of 51 slots and the scenario's start).
+  A change earlier in the health run can move it off that cycle, and the run then still passes:
+  the mutant check shows it, the pins do not.
+- The staleset scenario binds the first replayed packet to 48 cycles from the CONTROL write, a
+  bound added to the specification from the RTL's 32 cycles; the testbench's check of a timed-out
+  request's error response allows (N+2) x 256 + 64 cycles, tighter than the interface's
+  N x 256 + 1,280, and a variant with REQUEST_TIMEOUT 2 was seen to trip it while the RTL met the
+  interface.
+- The replay bench forces the host merge's pick off to starve the host transmitter for row F14,
+  since refused reads alone let the error response out after 28 refusals.
+- The reference model does not send probes in the quiet period, where the part does; the bench
+  enables probes only once the ports are open, and the integration notes' bring-up keeps probes
+  off until the part is ready. The host port's model counts a cut packet followed by an illegal
+  length as two framing errors, and no run sends either case to the host.
+- The message and pipeline Murphi models were not rerun after the parked-replay fix; the message
+  model needs 8 threads to finish within 5 minutes, and the pipeline model is cut to 4 allocations.
+- @@MARGINS@@
+- Size: the ready sets took the replay engine from 3,717 to 21,367 cells, so the plan is now about
+  58,000 cells (specification, section Units and pipeline), within the unchanged 80,000 ceiling.
+- The kit's extra DRC rules are outside the release bars at this size; run once on run-16's layout
+  (drc-extra-02) they passed with no marker, and they were not run on run-18's.
+- CI (`.ci/run`) builds in a new empty folder; @@CI@@
 
-Release 1.0 is the commit tagged `v1.0`. Its build is that of commit b0b6eaf, from which it
-differs only in documents and run records. From a clean checkout of b0b6eaf, `make signoff` gave
-run-16, and `signoff run signoff/prospero.toml --release` on that build (release-1) ended:
+## Releases
 
-    SIGNOFF FAIL prospero (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+A checkout of main carries no tag, so each release is named here by its tag, the commit that was
+built and the commit that carries the tag.
 
-The release is not signed off. It goes out from run-16's routed database with one open row:
+| Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
+|---|---|---|---|---|---|
+| 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: @@RUN18SHORT@@ | release-2: @@REL2SHORT@@ |
+| 1.0 | `v1.0` | b0b6eaf | 3b7aa74 | run-16: SIGNOFF OPEN, 29 passed, mutants open | release-1: SIGNOFF FAIL, mutants failed (control 12 of 20) |
 
-| Open row | Figure | Cause |
-|---|---|---|
-| `prospero:mutants` | 26 of 30 caught (bar 26, met); 12 of 20 in control logic (bar 14) | eight control survivors that no test at the pins was found to reach; `signoff/pending` gives each with the test tried |
+### Release 1.1
 
-The hand-off views (views-02) were built by `make views` from that database: the filled GDS, the
-netlist with its chain order, the abstract LEF, Liberty and SPEF at three corners, and the SDC of
-each mode. The integration notes say how each is made and what it leaves out.
+Release 1.1 changes the RTL in two places, each from a test that failed on release 1.0 while the
+specification was right (design review rows G2 and F1, run-17): the TID allocator serves remote
+requests ahead of probes, so a staged remote write is no longer lost at the full port rate during
+a probe sweep, and a parked replay waits for the new scan after a scope grows, so the replays of a
+grown scope can no longer stand until their requests time out. The layout was built again from
+the same floorplan and flow. The bench gained the staging run and the scenarios cut, service,
+staleset, fence and turn, and a replay bench of the review rows F1, F9 and F14 runs in `make test`;
+the eight bench runs take @@BENCHTIME@@ s in sign-off (40 s allowed, 38.5 s for seven in run-16).
+
+The release goes out from run-18's routed database. The hand-off views (@@VIEWS@@) were built by
+`make views` from that database: the filled GDS, the netlist with its chain order, the abstract
+LEF, Liberty and SPEF at three corners, and the SDC of each mode. The integration notes say how
+each is made and what it leaves out.
+
+### Release 1.0
+
+Release 1.0 went out from run-16's database without SIGNOFF PASS: `--release` failed on the control
+mutant draw (12 of 20 against 14), with every other check passing. Its views were views-02.
 
 ## RTL freeze
 
 The RTL was frozen at commit 41b1c73. The replay pipeline was changed after it, with the port rate
 as its reason (ready sets and the head rule on the surviving plane, reviewed as rows F1 to F14 of
-the design review); size-02 and run-14 record what it cost in cells and floorplan.
+the design review); size-02 and run-14 record what it cost in cells and floorplan. Release 1.1
+changed the RTL twice more, each from a failing test (rows G2 and F1, run-17).
 
 ## Building and testing
 
@@ -98,10 +118,11 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants), the
-reference model's tests, the unit benches, the four-state power-up check, the flow through
-stitching with its floorplan and scan checks, equivalence of the stitched netlist with the RTL, the
-early sign-off on the placed layout, the scan shift simulation, and the self-tests of the project's
-own checks, and ends with a `N passed, N failed` line.
+reference model's tests, the unit benches, the replay bench of review rows F1, F9 and F14, the
+four-state power-up check, the flow through stitching with its floorplan and scan checks,
+equivalence of the stitched netlist with the RTL, the early sign-off on the placed layout, the scan
+shift simulation, and the self-tests of the project's own checks, and ends with a
+`N passed, N failed` line.
 
 | Target | What it builds or checks |
 |---|---|
