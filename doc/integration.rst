@@ -309,71 +309,57 @@ All figures are estimates, because the SRAMs draw their current at the pins of t
      - Run
    * - functional
      - ``VDD``
-     - 4.08 mV (0.340%)
-     - (1610, 1161) um, east of the core centre
-     - 0.426%
+     - 4.57 mV (0.381%)
+     - (1620, 1108) um, east of the core centre
+     - 0.476%
      - 2%
-     - sign-off of run-16 (b0b6eaf)
+     - sign-off of run-18 (9f9f48f)
    * - functional
      - ``VSS``
-     - 3.82 mV (0.318%)
-     - (1274, 1096) um, south of the core centre
-     - 0.398%
+     - 3.93 mV (0.328%)
+     - (1256, 1096) um, south of the core centre
+     - 0.409%
      - 2%
-     - sign-off of run-16 (b0b6eaf)
+     - sign-off of run-18 (9f9f48f)
    * - shift
      - ``VDD``
-     - 7.10 mV (0.592%)
-     - (1293, 677) um, east of the replay banks
-     - 0.740%
+     - 5.92 mV (0.494%)
+     - (1314, 851) um, at a leaf clock buffer east of the replay banks
+     - 0.617%
      - 2%
-     - shift analysis of run-16 (b0b6eaf)
+     - shift analysis of run-18 (9f9f48f)
    * - shift
      - ``VSS``
-     - 5.29 mV (0.441%)
-     - (1668, 2041) um, in the north-east corner beside the plane B egress SRAM
-     - 0.551%
+     - 5.65 mV (0.471%)
+     - (1253, 1218) um, in the request tracker near the core centre
+     - 0.588%
      - 2%
-     - shift analysis of run-16 (b0b6eaf)
+     - shift analysis of run-18 (9f9f48f)
 
 
 .. figure:: ir_func_vdd.png
    :width: 340
 
-   ``VDD``, functional workload (sign-off of run-16)
+   ``VDD``, functional workload (sign-off of run-18)
 
 .. figure:: ir_func_vss.png
    :width: 340
 
-   ``VSS``, functional workload (sign-off of run-16)
+   ``VSS``, functional workload (sign-off of run-18)
 
 .. figure:: ir_shift_vdd.png
    :width: 340
 
-   ``VDD``, shift workload (shift analysis of run-16)
+   ``VDD``, shift workload (shift analysis of run-18)
 
 .. figure:: ir_shift_vss.png
    :width: 340
 
-   ``VSS``, shift workload (shift analysis of run-16)
+   ``VSS``, shift workload (shift analysis of run-18)
 
 
-Open limits
------------
+Sign-off status
+---------------
 
-The chip is not signed off.
-The sign-off of the release build (run-16) ended SIGNOFF OPEN, with 29 checks passed and only the mutant check open.
-The limits below stand open with their figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 50 20
-
-   * - Limit
-     - Figure
-     - Run
-   * - mutants caught in control logic, 14 of 20
-     - 12 of 20 (26 of 30 over all modules, which meets its bar of 26)
-     - run-16 (b0b6eaf)
-
-The thinnest margin is hold in ``func`` at the fast corner, 16 ps (run-16).
+Release 1.1 is signed off. The sign-off of its build (run-18, commit 9f9f48f) and the release run on that build (release-2) both ended SIGNOFF PASS, with 30 checks passed and nothing pending, and the project's own checks passed on the same database.
+The thinnest margins are hold in ``func`` at the fast corner, 28 ps, and setup in ``func`` at the slow corner, 139 ps (run-18).

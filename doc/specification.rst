@@ -304,7 +304,7 @@ The first synthesis gave 40,323 cells with ``N_REPLAY_DESC`` at its least settin
 No function can be cut to reach the first estimate, and the units other than the replay engine came out larger than their estimates.
 The engine holds four sets of ``N_REPLAY_DESC`` descriptors (the two ready sets, the set being sent and the set being built), so at 16 it has 64 descriptors in flops.
 With the ready sets the engine grew from 3,717 to 21,367 cells and the chip to 58,441 cells (size-02), so the planned size is now about 58,000 cells.
-The released netlist has 58,412 cells at synthesis (run-16).
+The netlist of release 1.1 has 58,299 cells at synthesis (run-18).
 
 The estimate has moved as follows.
 
@@ -323,9 +323,12 @@ The estimate has moved as follows.
    * - ready sets (size-02)
      - 58,441
      - four sets of 16 descriptors in the replay engine, and their compares
-   * - release netlist (run-16)
+   * - release 1.0 netlist (run-16)
      - 58,412
      - the same RTL with the review's fixes
+   * - release 1.1 netlist (run-18)
+     - 58,299
+     - remote requests ahead of probes in the allocator, and the parked replay's wait
 
 Memories
 ~~~~~~~~

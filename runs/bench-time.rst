@@ -160,3 +160,11 @@ same way.
    obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=RUN +period_ns=7.5
    obj/bench +verilator+seed+1 +verilator+rand+reset+1 +test=RUN +period_ns=7.5 +signoff_mutant=N
    signoff run signoff/prospero.toml --only lock,design,bench,coverage,mutants --out build/fn2
+
+In sign-off
+-----------
+
+The bench then gained an eighth run (staging) and the scenarios cut, service, staleset, fence and
+turn. In the sign-off of run-18 the eight runs took 25.5 s together (``rtl_simulation_s``), against
+38.5 s for the seven runs of run-16 and the 40 s that sign-off allows, with ``make signoff``'s
+other checks running beside them on 8 threads.

@@ -36,3 +36,6 @@ run-17a,2026-12-21,1ff68b9,signoff --only layout checks,0.629,0.00,0.029,,,11022
 run-17b,2026-12-21,a2265d1,signoff --only layout checks,0.139,0.00,0.028,,,1103460,58299,parked replay waits for the new scan (review row F1 fault); flow to GDS again; chain ends renewed; layout figures recorded
 fn-01,2026-12-21,0047087,signoff --only function and power,,,,,,,,bench of the shortened runs: 13 of 13 items pass; control mutants 12 of 20 (the staleset scenario not yet merged); power 68.56 mW recorded
 views-03,2026-12-21,9f9f48f,views,,,,,,,,hand-off views of run-18's database in three corners in 5 min 8 s; chain order checked flop by flop in the scan shift simulation (8695 flops; 28545995 bits)
+fn-02,2026-12-21,9f9f48f,signoff --only function,,,,,,,,clean clone: bench 13 of 13; coverage 97.9% and 96.6%; mutants 26 of 30 and 14 of 20 (staleset and fence scenarios catch the end event held at 0 and the probe fence)
+run-18,2026-12-21,9f9f48f,make signoff,0.139,0.00,0.028,0,0,1103464,69042,clean clone with an empty build folder: SIGNOFF PASS with 30 checks passed; own checks pass; 82 min 25 s
+release-2,2026-12-21,9f9f48f,signoff --release,0.139,0.00,0.028,0,0,1103464,69042,release bars on run-18's build: SIGNOFF PASS with 30 checks passed

@@ -14,8 +14,8 @@ The picture is the routed chip of run-18 (`make picture`): pads and bond pads ar
 SRAMs on the core edges placed from the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
 **Status: signed off (release 1.1).** `make signoff` on a clean checkout of commit 9f9f48f (run-18)
-ended `@@RUN18@@`, and `signoff run signoff/prospero.toml --release` on that build (release-2)
-ended `@@REL2@@`. The project's own checks passed on the same database.
+ended `SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and `signoff run signoff/prospero.toml --release` on that build (release-2)
+ended `SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults`. The project's own checks passed on the same database.
 
 ## Targets and results
 
@@ -24,7 +24,28 @@ Every figure below comes from run-18, a clean checkout of commit 9f9f48f built a
 `runs/runs.csv` lists every run with its commit, `runs/*.rst` records the decisive ones, and
 `runs/signoff.csv` holds the figures that the sign-off command recorded for this layout.
 
-@@TABLE@@
+| Target (specification) | Limit | Measured |
+|---|---|---|
+| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns | +0.139 ns (func), +2.292 ns (shift), +0.896 ns (capture) |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.028 ns (func), +0.075 ns (shift), +0.074 ns (capture) |
+| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.158 ns slow, 0.951 ns fast (project script on sign-off's parasitics); mean arrival 2.230 ns slow in sign-off |
+| Clock skew over every clock pin, SRAMs included | <= 0.6 ns | 0.402 ns slow, 0.194 ns fast |
+| Hold buffers | < 8% of cell area | 0.16% (167 buffers) |
+| Shift-group stagger, each group's latest arrival before the next group's earliest | >= 1 ns at both corners | least 1.285 ns (fast) |
+| Scan chains | 16, four per group, within 5% | 16 chains of 543 to 544 flops |
+| Static IR drop, functional workload | <= 1.6% per rail at the load (2% at 1.25 times) | VDD 0.381% (4.6 mV), VSS 0.328% at 68.6 mW, fed at the supply pads |
+| Static IR drop, shift workload | <= 1.6% per rail at the load | VDD 0.494%, VSS 0.471% (project script) |
+| Starting utilization | 52% | 52.0% at the floorplan (59.9% after routing) |
+| Size | about 58,000 cells planned, 80,000 ceiling | 58,299 cells at synthesis, 69,042 placed |
+| Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square) |
+| Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 |
+| First-byte latency to an idle plane | <= 28 core cycles | 20 |
+| Line and branch coverage | >= 90% | 97.9% lines, 96.6% branches |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 in control |
+| Bench run time, all runs together (the sign-off command's budget) | 40 s | 25.5 s for eight runs |
+| LVS | clean | 25 of 25 items passed |
+| DRC, the kit's main rules with density | no marker | 0 markers |
+| Routing, antennas | no violation | 0 router violations, antennas pass |
 
 ## Open items and weaknesses
 
@@ -66,7 +87,8 @@ The release bars are met, and `signoff/pending` is gone. What is listed below wa
   length as two framing errors, and no run sends either case to the host.
 - The message and pipeline Murphi models were not rerun after the parked-replay fix; the message
   model needs 8 threads to finish within 5 minutes, and the pipeline model is cut to 4 allocations.
-- @@MARGINS@@
+- The thinnest margins are hold in `func` at the fast corner (28 ps) and setup in `func` at the
+  slow corner (139 ps, from the replay engine's building set to its sending set).
 - Size: the ready sets took the replay engine from 3,717 to 21,367 cells, so the plan is now about
   58,000 cells (specification, section Units and pipeline), within the unchanged 80,000 ceiling.
 - The kit's extra DRC rules are outside the release bars at this size; run once on run-16's layout
@@ -80,7 +102,7 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
-| 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: @@RUN18SHORT@@ | release-2: @@REL2SHORT@@ |
+| 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: SIGNOFF PASS, 30 passed | release-2: SIGNOFF PASS, 30 passed |
 | 1.0 | `v1.0` | b0b6eaf | 3b7aa74 | run-16: SIGNOFF OPEN, 29 passed, mutants open | release-1: SIGNOFF FAIL, mutants failed (control 12 of 20) |
 
 ### Release 1.1
@@ -92,9 +114,9 @@ a probe sweep, and a parked replay waits for the new scan after a scope grows, s
 grown scope can no longer stand until their requests time out. The layout was built again from
 the same floorplan and flow. The bench gained the staging run and the scenarios cut, service,
 staleset, fence and turn, and a replay bench of the review rows F1, F9 and F14 runs in `make test`;
-the eight bench runs take @@BENCHTIME@@ s in sign-off (40 s allowed, 38.5 s for seven in run-16).
+the eight bench runs take 25.5 s in sign-off (40 s allowed, 38.5 s for seven in run-16).
 
-The release goes out from run-18's routed database. The hand-off views (@@VIEWS@@) were built by
+The release goes out from run-18's routed database. The hand-off views (views-03) were built by
 `make views` from that database: the filled GDS, the netlist with its chain order, the abstract
 LEF, Liberty and SPEF at three corners, and the SDC of each mode. The integration notes say how
 each is made and what it leaves out.
