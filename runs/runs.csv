@@ -39,3 +39,4 @@ views-03,2026-12-21,9f9f48f,views,,,,,,,,hand-off views of run-18's database in 
 fn-02,2026-12-21,9f9f48f,signoff --only function,,,,,,,,clean clone: bench 13 of 13; coverage 97.9% and 96.6%; mutants 26 of 30 and 14 of 20 (staleset and fence scenarios catch the end event held at 0 and the probe fence)
 run-18,2026-12-21,9f9f48f,make signoff,0.139,0.00,0.028,0,0,1103464,69042,clean clone with an empty build folder: SIGNOFF PASS with 30 checks passed; own checks pass; 82 min 25 s
 release-2,2026-12-21,9f9f48f,signoff --release,0.139,0.00,0.028,0,0,1103464,69042,release bars on run-18's build: SIGNOFF PASS with 30 checks passed
+ci-dry-03,2026-12-21,269d2b5,.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 10 steps passed in 20.8 min

@@ -13,9 +13,12 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 The picture is the routed chip of run-18 (`make picture`): pads and bond pads around the die, the
 SRAMs on the core edges placed from the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
-**Status: signed off (release 1.1).** `make signoff` on a clean checkout of commit 9f9f48f (run-18)
-ended `SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and `signoff run signoff/prospero.toml --release` on that build (release-2)
-ended `SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults`. The project's own checks passed on the same database.
+**Status: signed off (release 1.1).** `make signoff` on a clean checkout of commit 9f9f48f
+(run-18) and `signoff run signoff/prospero.toml --release` on that build (release-2) both ended
+
+    SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and the project's own checks passed on the same database.
 
 ## Targets and results
 
@@ -93,7 +96,9 @@ The release bars are met, and `signoff/pending` is gone. What is listed below wa
   58,000 cells (specification, section Units and pipeline), within the unchanged 80,000 ceiling.
 - The kit's extra DRC rules are outside the release bars at this size; run once on run-16's layout
   (drc-extra-02) they passed with no marker, and they were not run on run-18's.
-- CI (`.ci/run`) builds in a new empty folder; @@CI@@
+- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of 269d2b5 with an empty
+  HOME passed 10 of 10 steps in 20.8 min, a little over the 20 minutes that CI aims at, with the
+  scan shift simulation (8 min) the longest step after the function checks (7.5 min).
 
 ## Releases
 
