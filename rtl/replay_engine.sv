@@ -28,7 +28,6 @@ module replay_engine
   input  logic [1:0]     scan_planes,
   input  logic [10:0]    scan_sequence,
   input  logic           scan_live,
-  input  logic [10:0]    sequence_now,
   input  logic [255:0]   free_entries,
 
   // host packets as they are entered in the tracker
@@ -103,24 +102,25 @@ module replay_engine
     SEND_TAKE
   } send_state_t;
 
-  // sets in flight carry keys, the sequence number less the scope's reference
-  typedef struct packed {
-    logic        valid;
-    logic        dead;
-    logic [7:0]  dest;
-    logic [10:0] key;
-    logic [7:0]  tid;
-  } descriptor_t;
-
+  // issue numbers are kept as issued and compared as differences, so no set is rewritten
   typedef struct packed {
     logic        valid;
     logic        posted;
     logic [7:0]  dest;
-    logic [10:0] issue_sequence;
+    logic [10:0] issue;
     logic [7:0]  tid;
   } member_t;
 
-  localparam int INDEX_BITS = $clog2(DESCRIPTORS);
+  // a member of the building set that ends keeps its place, so that the set stays the oldest found
+  typedef struct packed {
+    logic        valid;
+    logic        dead;
+    logic        posted;
+    logic [7:0]  dest;
+    logic [10:0] issue;
+    logic [7:0]  tid;
+  } descriptor_t;
+
   localparam int SCOPE_DESTINATIONS = 4;
 
   logic [3:0][9:0]  scope_queue;
@@ -135,8 +135,6 @@ module replay_engine
   logic             absorb;
   logic             absorb_room;
   logic [1:0]       absorb_slot;
-  logic [10:0]      reference;
-  logic [10:0]      reference_next;
   logic [8:0]       scan_pointer;
   logic [1:0]       scan_outstanding;
   logic [7:0]       scan_group;
@@ -144,19 +142,25 @@ module replay_engine
   logic             scan_here;
   logic [2:0]       scan_step;
 
+  // one set per plane: its ready set while no scope runs, and the set being sent while its plane is replayed
   member_t [1:0][DESCRIPTORS-1:0]  ready;
   member_t [1:0][DESCRIPTORS-1:0]  ready_next;
   logic [1:0]                      complete;
   descriptor_t [DESCRIPTORS-1:0]   building;
-  descriptor_t [DESCRIPTORS-1:0]   sending;
+  descriptor_t [DESCRIPTORS-1:0]   building_next;
   logic             building_overflow;
-  logic             sending_any;
   logic             building_any;
+  logic             sending_any;
+  member_t          head;
+  logic             head_covered;
+  logic             replaying;
 
   // what the engine knows of the entries still to be replayed
   logic             known;
   logic             beyond_empty;
-  logic [10:0]      floor_key;
+  logic [10:0]      floor_sequence;
+  logic [10:0]      ready_newest;
+  logic [10:0]      building_newest;
 
   // refill of an incomplete ready set during one ageing pass
   logic             refilling;
@@ -166,6 +170,7 @@ module replay_engine
   logic             refill_start;
   logic [1:0]       ready_any;
   logic [1:0]       append_blocked;
+  logic [1:0]       load_building;
 
   logic             result_valid;
   logic             result_entered;
@@ -177,32 +182,32 @@ module replay_engine
   logic [10:0]      result_sequence;
   logic [7:0]       result_tid;
   logic             candidate_valid;
-  logic [10:0]      candidate_key;
+  logic             candidate_posted;
+  logic [10:0]      candidate_sequence;
   logic [7:0]       candidate_tid;
   logic [7:0]       candidate_dest;
   logic             insert_valid;
-  logic [10:0]      insert_key;
+  logic             insert_posted;
+  logic [10:0]      insert_sequence;
   logic [7:0]       insert_tid;
   logic [7:0]       insert_dest;
   logic [DESCRIPTORS-1:0] stays;
-  logic [DESCRIPTORS-1:0] in_sending;
+  logic             in_sending;
+  logic             in_building;
   logic             in_scope;
   logic [1:0]       result_candidate;
   logic             result_posted;
 
-  // ending events, registered once so that they reach every set in the same cycle
-  logic             answered_q;
-  logic [7:0]       answered_tid_q;
-  logic [1:0]       cancel_q;
-  logic [7:0]       cancel_tid_q;
-  logic [1:0]       release_q;
-  logic [1:0][7:0]  release_tid_q;
+  // ending events: the tracker's flag port names one TID a cycle, and answers, frees, timeouts and
+  // queued-flag clears all come on it, so one compare a member serves them all
+  logic [7:0]       end_tid;
+  logic             end_all;
+  logic [1:0]       end_release;
+  logic [1:0]       end_cancel;
+  logic             end_any;
   logic             taken_q;
-  logic [7:0]       taken_tid_q;
   logic             moved_q;
   logic             taken_plane_q;
-  logic             ended_q;
-  logic [7:0]       ended_tid_q;
 
   send_state_t      send_state;
   logic [1:0]       replay_taken_q;
@@ -212,13 +217,15 @@ module replay_engine
   logic             load_ready;
   logic             surviving_failed;
   logic             member_arriving;
+  logic             consume;
+  logic             drop_head;
 
   // a replay held by the ordering rule when the scope grows is parked, so that older entries of the grown
   // scope can go ahead of it
   typedef struct packed {
     logic        valid;
     logic [7:0]  tid;
-    logic [10:0] key;
+    logic [10:0] issue;
     logic [7:0]  dest;
     logic [2:0]  kind;
     logic        epoch;
@@ -230,8 +237,20 @@ module replay_engine
   logic             offer_parked;
   logic             mailbox_free;
   logic             withdraw;
-  logic [10:0]      mailbox_key;
-  logic [DESCRIPTORS-1:0] in_building;
+  logic [10:0]      mailbox_sequence;
+
+  // a is at or before b; every entry compared lives within 1,023 host packets of the others
+  function automatic logic at_or_before(input logic [10:0] a, input logic [10:0] b);
+    logic [10:0] difference;
+    difference = b - a;
+    return !difference[10];
+  endfunction
+
+  function automatic logic earlier(input logic [10:0] a, input logic [10:0] b);
+    logic [10:0] difference;
+    difference = a - b;
+    return difference[10];
+  endfunction
 
   // scopes wait in a short queue, two places are kept free for pulses in flight
   assign scope_ready = (scope_count < 3'd3);
@@ -283,33 +302,23 @@ module replay_engine
   // ending events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      answered_q <= 1'b0;
-      answered_tid_q <= 8'd0;
-      cancel_q <= 2'b00;
-      cancel_tid_q <= 8'd0;
-      release_q <= 2'b00;
-      release_tid_q <= '0;
-      taken_q <= 1'b0;
-      taken_tid_q <= 8'd0;
+      end_tid <= 8'd0;
+      end_all <= 1'b0;
+      end_release <= 2'b00;
       moved_q <= 1'b0;
       taken_plane_q <= 1'b0;
-      ended_q <= 1'b0;
-      ended_tid_q <= 8'd0;
     end else begin
-      ended_q <= ended_valid;
-      ended_tid_q <= ended_tid;
-      answered_q <= answered_valid;
-      answered_tid_q <= answered_tid;
-      cancel_q <= cancel_valid;
-      cancel_tid_q <= cancel_tid;
-      release_q <= release_valid;
-      release_tid_q <= release_tid;
-      taken_q <= take_done;
-      taken_tid_q <= take_tid;
+      end_tid <= ended_tid;
+      end_all <= answered_valid || ended_valid;
+      end_release <= release_valid;
       moved_q <= take_done && take_moved;
       taken_plane_q <= plane;
     end
   end
+
+  // the tracker tells a cancel a cycle after its flag port names the TID
+  assign end_cancel = cancel_valid;
+  assign end_any = end_all || (end_release != 2'b00) || (end_cancel != 2'b00);
 
   // scan results, ageing views and entered packets pass three registers before they are sorted in;
   // the tracker gives views in phases 0 and 2 and enters packets in phase 1, so they never meet
@@ -369,81 +378,79 @@ module replay_engine
     in_scope = result_live && result_planes[plane] && covers(result_dest) &&
                (((result_state == STATE_ISSUED) && (result_kind != KIND_PROBE) && (result_kind != KIND_REMOTE)) ||
                 (result_kind == KIND_EXPIRED));
+    in_sending = 1'b0;
+    in_building = 1'b0;
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-      in_sending[slot] = sending[slot].valid && (sending[slot].tid == result_tid);
-      in_building[slot] = building[slot].valid && !building[slot].dead && (building[slot].tid == result_tid);
+      in_sending = in_sending || (ready[plane][slot].valid && (ready[plane][slot].tid == result_tid));
+      in_building = in_building || (building[slot].valid && !building[slot].dead && (building[slot].tid == result_tid));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
-      candidate_key <= 11'd0;
+      candidate_posted <= 1'b0;
+      candidate_sequence <= 11'd0;
       candidate_tid <= 8'd0;
       candidate_dest <= 8'd0;
-    end else begin
-      // an entry read twice in one pass is kept once
-      if (refilling) begin
-        candidate_valid <= (result_valid || result_entered) && result_candidate[refill_plane] && (in_building == '0);
-      end else begin
-        candidate_valid <= result_valid && in_scope && (in_sending == '0) && (in_building == '0);
-      end
-      candidate_key <= result_sequence - reference;
-      candidate_tid <= result_tid;
-      candidate_dest <= result_dest;
-    end
-  end
-
-  // building set, oldest first: entries older than the candidate stay, the rest move down one place; a refill
-  // can insert in consecutive cycles, so the places are found in the cycle of the insertion
-  always_comb begin
-    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-      stays[slot] = building[slot].valid && (building[slot].key <= insert_key);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       insert_valid <= 1'b0;
-      insert_key <= 11'd0;
+      insert_posted <= 1'b0;
+      insert_sequence <= 11'd0;
       insert_tid <= 8'd0;
       insert_dest <= 8'd0;
     end else begin
+      // an entry read twice in one pass is kept once
+      if (refilling) begin
+        candidate_valid <= (result_valid || result_entered) && result_candidate[refill_plane] && !in_building;
+      end else begin
+        candidate_valid <= result_valid && in_scope && !in_sending && !in_building;
+      end
+      candidate_posted <= result_posted;
+      candidate_sequence <= result_sequence;
+      candidate_tid <= result_tid;
+      candidate_dest <= result_dest;
       insert_valid <= candidate_valid;
-      insert_key <= candidate_key;
+      insert_posted <= candidate_posted;
+      insert_sequence <= candidate_sequence;
       insert_tid <= candidate_tid;
       insert_dest <= candidate_dest;
     end
   end
 
-  // an entry that ends while it waits in the building set is marked dead and keeps its place
+  // building set, oldest first: entries at or before the candidate stay, the rest move up one place
+  always_comb begin
+    descriptor_t inserted;
+    inserted = '{valid: 1'b1, dead: 1'b0, posted: insert_posted, dest: insert_dest, issue: insert_sequence, tid: insert_tid};
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      stays[slot] = building[slot].valid && at_or_before(building[slot].issue, insert_sequence);
+    end
+    building_next = building;
+    if (insert_valid) begin
+      if (!stays[0]) begin
+        building_next[0] = inserted;
+      end
+      for (int slot = 1; slot < DESCRIPTORS; slot++) begin
+        if (!stays[slot]) begin
+          building_next[slot] = stays[slot - 1] ? inserted : building[slot - 1];
+        end
+      end
+    end
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      if ((building_next[slot].tid == end_tid) &&
+          (end_all || (refilling && (end_cancel[refill_plane] || (end_release[refill_plane] && building_next[slot].posted))))) begin
+        building_next[slot].dead = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       building <= '0;
       building_overflow <= 1'b0;
     end else begin
-      if (insert_valid) begin
-        if (building[DESCRIPTORS-1].valid) begin
-          building_overflow <= 1'b1;
-        end
-        if (!stays[0]) begin
-          building[0] <= '{valid: 1'b1, dead: 1'b0, dest: insert_dest, key: insert_key, tid: insert_tid};
-        end
-        for (int slot = 1; slot < DESCRIPTORS; slot++) begin
-          if (!stays[slot]) begin
-            building[slot] <= stays[slot - 1] ? '{valid: 1'b1, dead: 1'b0, dest: insert_dest, key: insert_key, tid: insert_tid} :
-                                                  building[slot - 1];
-          end
-        end
-      end
-      for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-        if ((answered_q && (building[slot].tid == answered_tid_q)) || (ended_q && (building[slot].tid == ended_tid_q)) ||
-            (refilling && cancel_q[refill_plane] && (building[slot].tid == cancel_tid_q)) ||
-            (refilling && release_q[refill_plane] && (building[slot].tid == release_tid_q[refill_plane]))) begin
-          if (!(insert_valid && !stays[slot])) begin
-            building[slot].dead <= 1'b1;
-          end
-        end
+      building <= building_next;
+      if (insert_valid && building[DESCRIPTORS-1].valid) begin
+        building_overflow <= 1'b1;
       end
       if (set_move || refill_done || absorb || (scope_state == SCOPE_WAIT) || ((scope_state == SCOPE_IDLE) && !refilling)) begin
         building <= '0;
@@ -454,49 +461,61 @@ module replay_engine
 
   always_comb begin
     building_any = 1'b0;
+    building_newest = 11'd0;
     sending_any = 1'b0;
+    ready_newest = 11'd0;
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
       building_any = building_any || (building[slot].valid && !building[slot].dead);
-      sending_any = sending_any || sending[slot].valid;
+      if (building[slot].valid) begin
+        building_newest = building[slot].issue;
+      end
+      sending_any = sending_any || ready[plane][slot].valid;
+      if (ready[plane][slot].valid) begin
+        ready_newest = ready[plane][slot].issue;
+      end
     end
   end
 
+  // The set of the failed plane is sent in place from its first member, which is held while it is taken.
+  // A member outside the scope is dropped when it comes first, since only a grown scope could still need it.
+  assign replaying = (scope_state == SCOPE_SCAN) || (scope_state == SCOPE_DRAIN);
+  assign head = ready[plane][0];
+  assign head_covered = covers(head.dest);
+  assign drop_head = replaying && (send_state == SEND_IDLE) && head.valid && !head_covered;
+  assign consume = drop_head || ((send_state == SEND_TAKE) && take_done);
+
   // ready sets: a hole closes by one place a cycle, ended members leave, and a packet entered while the set
-  // holds every candidate of its plane joins the end
+  // holds every candidate of its plane joins at the top place
   always_comb begin
     for (int target = 0; target < 2; target++) begin
       logic hole_below;
-      logic [INDEX_BITS:0] tail;
       hole_below = 1'b0;
       ready_any[target] = 1'b0;
+      load_building[target] = (refill_done && (refill_plane == 1'(target))) || (set_move && (plane == 1'(target)));
       for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-        hole_below = hole_below || !ready[target][slot].valid;
+        ready_any[target] = ready_any[target] || ready[target][slot].valid;
+        hole_below = hole_below || !ready[target][slot].valid || ((slot == 0) && consume && (plane == 1'(target)));
         if (hole_below) begin
           ready_next[target][slot] = (slot == DESCRIPTORS - 1) ? member_t'(0) : ready[target][slot + 1];
         end else begin
           ready_next[target][slot] = ready[target][slot];
         end
+        if (load_building[target]) begin
+          ready_next[target][slot] = '{valid: building[slot].valid && !building[slot].dead, posted: building[slot].posted,
+                                       dest: building[slot].dest, issue: building[slot].issue, tid: building[slot].tid};
+        end
       end
       for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-        if ((answered_q && (ready_next[target][slot].tid == answered_tid_q)) ||
-            (ended_q && (ready_next[target][slot].tid == ended_tid_q)) ||
-            (cancel_q[target] && (ready_next[target][slot].tid == cancel_tid_q)) ||
-            (release_q[target] && ready_next[target][slot].posted && (ready_next[target][slot].tid == release_tid_q[target])) ||
-            (taken_q && (taken_plane_q == 1'(target)) && (ready_next[target][slot].tid == taken_tid_q))) begin
+        if ((ready_next[target][slot].tid == end_tid) &&
+            (end_all || end_cancel[target] || (end_release[target] && ready_next[target][slot].posted)) &&
+            !((slot == 0) && (plane == 1'(target)) && (send_state == SEND_TAKE) && !consume)) begin
           ready_next[target][slot].valid = 1'b0;
         end
       end
-      tail = '0;
-      for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-        ready_any[target] = ready_any[target] || ready[target][slot].valid;
-        if (ready_next[target][slot].valid) begin
-          tail = (INDEX_BITS + 1)'(slot + 1);
-        end
-      end
-      append_blocked[target] = result_entered && result_candidate[target] && (tail == (INDEX_BITS + 1)'(DESCRIPTORS));
+      append_blocked[target] = result_entered && result_candidate[target] && ready_next[target][DESCRIPTORS-1].valid;
       if (result_entered && result_candidate[target] && complete[target] && !append_blocked[target]) begin
-        ready_next[target][tail[INDEX_BITS-1:0]] = '{valid: 1'b1, posted: result_posted, dest: result_dest,
-                                                     issue_sequence: result_sequence, tid: result_tid};
+        ready_next[target][DESCRIPTORS-1] = '{valid: 1'b1, posted: result_posted, dest: result_dest,
+                                               issue: result_sequence, tid: result_tid};
       end
       if (moved_q && (taken_plane_q != 1'(target))) begin
         ready_next[target] = '0;
@@ -516,19 +535,18 @@ module replay_engine
         end
       end
       if (refill_done) begin
-        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-          ready[refill_plane][slot] <= '{valid: building[slot].valid && !building[slot].dead, posted: 1'b0, dest: building[slot].dest,
-                                         issue_sequence: building[slot].key + reference, tid: building[slot].tid};
-        end
         complete[refill_plane] <= !building_overflow;
+      end
+      // the set being sent takes no new members, and is refilled once the scope has ended
+      if ((scope_state == SCOPE_WAIT) && (scope_wait == 3'd7) && load_ready) begin
+        complete[plane] <= 1'b0;
       end
     end
   end
 
   // a refill runs while no scope does, and is given up when one arrives
   assign load_ready = !insert_valid && !candidate_valid && !result_valid && !result_entered;
-  assign refill_done = refilling && (refill_steps == 9'd257) && load_ready && !answered_q && !ended_q && (cancel_q == 2'b00) &&
-                       (release_q == 2'b00);
+  assign refill_done = refilling && (refill_steps == 9'd257) && load_ready && !end_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -573,14 +591,13 @@ module replay_engine
   assign scan_end = (scope_state == SCOPE_SCAN) && scan_pointer[8] && (scan_outstanding == 2'd0) &&
                     !scan_result_valid && !result_valid && !candidate_valid && !insert_valid;
   assign set_move = scan_end && building_any && !sending_any;
-  assign reference_next = sequence_now - 11'd1024;
 
   // with the surviving plane failed as a whole too, the scope runs on and its entries are dropped
   assign surviving_failed = plane_failed[!plane];
   assign take_drop = surviving_failed;
 
   // a member is taken only once its host packet has ended and its slot is whole
-  assign member_arriving = (arriving_valid && (arriving_tid == sending[0].tid)) || (finishing_valid && (finishing_tid == sending[0].tid));
+  assign member_arriving = (arriving_valid && (arriving_tid == head.tid)) || (finishing_valid && (finishing_tid == head.tid));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -590,13 +607,12 @@ module replay_engine
       all <= 1'b0;
       dest_valid <= '0;
       dest <= '0;
-      reference <= 11'd0;
       scan_pointer <= 9'd0;
       scan_outstanding <= 2'd0;
       plane_pending_clear <= 2'b00;
       known <= 1'b0;
       beyond_empty <= 1'b0;
-      floor_key <= 11'd0;
+      floor_sequence <= 11'd0;
     end else begin
       plane_pending_clear <= 2'b00;
       if (scan_grant) begin
@@ -607,9 +623,6 @@ module replay_engine
         scan_pointer <= scan_pointer + {6'd0, scan_step};
       end
       scan_outstanding <= scan_outstanding + {1'b0, scan_grant} - {1'b0, scan_result_valid};
-      if (refill_start) begin
-        reference <= reference_next;
-      end
       case (scope_state)
         SCOPE_IDLE: begin
           if (scope_count != 3'd0) begin
@@ -626,17 +639,11 @@ module replay_engine
         SCOPE_WAIT: begin
           scope_wait <= scope_wait + 3'd1;
           if ((scope_wait == 3'd7) && load_ready) begin
-            reference <= reference_next;
             scan_pointer <= 9'd0;
             scan_outstanding <= 2'd0;
             known <= complete[plane] || ready_any[plane];
             beyond_empty <= complete[plane];
-            floor_key <= 11'd0;
-            for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-              if (ready[plane][slot].valid) begin
-                floor_key <= ready[plane][slot].issue_sequence - reference_next;
-              end
-            end
+            floor_sequence <= ready_newest;
             scope_state <= SCOPE_SCAN;
           end
         end
@@ -664,11 +671,7 @@ module replay_engine
               scan_pointer <= 9'd0;
               known <= 1'b1;
               beyond_empty <= !building_overflow;
-              for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-                if (building[slot].valid) begin
-                  floor_key <= building[slot].key;
-                end
-              end
+              floor_sequence <= building_newest;
             end
           end
         end
@@ -708,24 +711,23 @@ module replay_engine
     end
   end
 
-  // sending set, oldest first; the first comes from the ready set, the others from the scan
+  // takes, oldest first
   // a take goes on while the mailbox waits, so that cancels and drops are not held up; an entry taken
   // meanwhile waits in the parked place, and the older of the parked entry and the set goes out first
   assign mailbox_free = (replay_valid == 2'b00) || ((replay_valid & replay_taken_q) != 2'b00);
   assign withdraw = park_wanted && ((replay_valid & replay_held) != 2'b00) && !parked.valid && (send_state == SEND_IDLE);
   // while a scan runs with the set empty, the scan may still find entries older than the parked one
   assign offer_parked = parked.valid && (send_state == SEND_IDLE) && (mailbox_free || withdraw) &&
-                        !((scope_state == SCOPE_SCAN) && !sending[0].valid) &&
-                        (!sending[0].valid || (parked.key < sending[0].key));
-  assign taken_entry = '{valid: 1'b1, tid: sending[0].tid, key: sending[0].key, dest: take_dest, kind: take_kind,
+                        !((scope_state == SCOPE_SCAN) && !head.valid) &&
+                        (!head.valid || earlier(parked.issue, head.issue));
+  assign taken_entry = '{valid: 1'b1, tid: head.tid, issue: head.issue, dest: take_dest, kind: take_kind,
                          epoch: take_epoch};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sending <= '0;
       parked <= '0;
       park_wanted <= 1'b0;
-      mailbox_key <= 11'd0;
+      mailbox_sequence <= 11'd0;
       send_state <= SEND_IDLE;
       take_valid <= 1'b0;
       replay_valid <= 2'b00;
@@ -748,7 +750,8 @@ module replay_engine
       if (withdraw) begin
         // the queue holds the replay and is not checking it, so it can be taken back
         replay_valid <= 2'b00;
-        parked <= '{valid: 1'b1, tid: replay_tid, key: mailbox_key, dest: replay_dest, kind: replay_kind, epoch: replay_epoch};
+        parked <= '{valid: 1'b1, tid: replay_tid, issue: mailbox_sequence, dest: replay_dest, kind: replay_kind,
+                    epoch: replay_epoch};
         park_wanted <= 1'b0;
       end else if (offer_parked) begin
         replay_valid <= plane ? PLANE_A : PLANE_B;
@@ -756,62 +759,40 @@ module replay_engine
         replay_kind <= parked.kind;
         replay_epoch <= parked.epoch;
         replay_dest <= parked.dest;
-        mailbox_key <= parked.key;
+        mailbox_sequence <= parked.issue;
         parked.valid <= 1'b0;
       end
-      if (parked.valid && !offer_parked && ((answered_valid && (parked.tid == answered_tid)) || (ended_q && (parked.tid == ended_tid_q)))) begin
+      if (parked.valid && !offer_parked && end_all && (parked.tid == end_tid)) begin
         parked.valid <= 1'b0;
       end
 
-      // takes
-      if ((scope_state == SCOPE_WAIT) && (scope_wait == 3'd7) && load_ready) begin
-        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-          sending[slot] <= '{valid: ready[plane][slot].valid && covers(ready[plane][slot].dest), dead: 1'b0,
-                             dest: ready[plane][slot].dest, key: ready[plane][slot].issue_sequence - reference_next,
-                             tid: ready[plane][slot].tid};
-        end
-      end else if (set_move) begin
-        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-          sending[slot] <= building[slot];
-          sending[slot].valid <= building[slot].valid && !building[slot].dead;
-        end
-      end else begin
-        for (int slot = 1; slot < DESCRIPTORS; slot++) begin
-          if ((answered_valid && (sending[slot].tid == answered_tid)) || (ended_q && (sending[slot].tid == ended_tid_q))) begin
-            sending[slot].valid <= 1'b0;
+      case (send_state)
+        SEND_IDLE: begin
+          if (replaying && head.valid && head_covered && !member_arriving && !offer_parked && (mailbox_free || !parked.valid) &&
+              !(parked.valid && earlier(parked.issue, head.issue))) begin
+            take_valid <= 1'b1;
+            send_state <= SEND_TAKE;
           end
         end
-        case (send_state)
-          SEND_IDLE: begin
-            if (sending[0].valid && !member_arriving && !offer_parked && (mailbox_free || !parked.valid) &&
-                !(parked.valid && (parked.key < sending[0].key))) begin
-              take_valid <= 1'b1;
-              send_state <= SEND_TAKE;
-            end else if (sending_any && !sending[0].valid) begin
-              sending <= {descriptor_t'(0), sending[DESCRIPTORS-1:1]};
-            end
-          end
-          default: begin
-            if (take_done) begin
-              take_valid <= 1'b0;
-              sending <= {descriptor_t'(0), sending[DESCRIPTORS-1:1]};
-              send_state <= SEND_IDLE;
-              if (take_go) begin
-                if (mailbox_free) begin
-                  replay_valid <= plane ? PLANE_A : PLANE_B;
-                  replay_tid <= taken_entry.tid;
-                  replay_kind <= taken_entry.kind;
-                  replay_epoch <= taken_entry.epoch;
-                  replay_dest <= taken_entry.dest;
-                  mailbox_key <= taken_entry.key;
-                end else begin
-                  parked <= taken_entry;
-                end
+        default: begin
+          if (take_done) begin
+            take_valid <= 1'b0;
+            send_state <= SEND_IDLE;
+            if (take_go) begin
+              if (mailbox_free) begin
+                replay_valid <= plane ? PLANE_A : PLANE_B;
+                replay_tid <= taken_entry.tid;
+                replay_kind <= taken_entry.kind;
+                replay_epoch <= taken_entry.epoch;
+                replay_dest <= taken_entry.dest;
+                mailbox_sequence <= taken_entry.issue;
+              end else begin
+                parked <= taken_entry;
               end
             end
           end
-        endcase
-      end
+        end
+      endcase
     end
   end
 
@@ -825,41 +806,54 @@ module replay_engine
     end
   end
 
-  assign take_tid = sending[0].tid;
+  assign take_tid = head.tid;
   assign take_plane = plane;
-  assign take_sequence = sending[0].key + reference;
-  assign take_check_dest = sending[0].dest;
+  assign take_sequence = head.issue;
+  assign take_check_dest = head.dest;
 
-  // a surviving-plane head leaves once no older entry of its destination is still to be replayed
+  // A surviving-plane head leaves once no older entry of its destination is still to be replayed. The set
+  // being sent is the failed plane's, which is never the queue's own plane.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_clear <= 2'b00;
     end else begin
       for (int queue = 0; queue < 2; queue++) begin
-        logic [10:0] head_key;
-        logic        older_left;
-        head_key = head_sequence[queue] - reference;
-        older_left = (parked.valid && (parked.dest == head_dest[queue]) && (parked.key <= head_key)) ||
-                     ((replay_valid != 2'b00) && (replay_dest == head_dest[queue]) && (mailbox_key <= head_key));
+        logic older_left;
+        older_left = (parked.valid && (parked.dest == head_dest[queue]) && at_or_before(parked.issue, head_sequence[queue])) ||
+                     ((replay_valid != 2'b00) && (replay_dest == head_dest[queue]) &&
+                      at_or_before(mailbox_sequence, head_sequence[queue]));
         for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-          if (sending[slot].valid && (sending[slot].dest == head_dest[queue]) && (sending[slot].key <= head_key)) begin
+          if (ready[1 - queue][slot].valid && (ready[1 - queue][slot].dest == head_dest[queue]) &&
+              at_or_before(ready[1 - queue][slot].issue, head_sequence[queue])) begin
             older_left = 1'b1;
           end
         end
-        head_clear[queue] <= ((scope_state == SCOPE_SCAN) || (scope_state == SCOPE_DRAIN)) && (plane != 1'(queue)) && known &&
-                             covers(head_dest[queue]) && !older_left && (beyond_empty || (head_key < floor_key));
+        head_clear[queue] <= replaying && (plane != 1'(queue)) && known && covers(head_dest[queue]) && !older_left &&
+                             (beyond_empty || earlier(head_sequence[queue], floor_sequence));
       end
     end
   end
 
+  // every ending event names the TID on the tracker's flag port
+  end_events_on_the_flag_port : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ((!answered_valid || (answered_tid == ended_tid)) && (!release_valid[0] || (release_tid[0] == ended_tid)) &&
+     (!release_valid[1] || (release_tid[1] == ended_tid)))
+  );
+
+  cancel_after_the_flag_port : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ((cancel_valid == 2'b00) || (cancel_tid == end_tid))
+  );
+
   building_in_issue_order : assert property (
     @(posedge clk) disable iff (!rst_n)
-    ((building[0].valid && building[1].valid) |-> (building[0].key <= building[1].key))
+    ((building[0].valid && building[1].valid) |-> at_or_before(building[0].issue, building[1].issue))
   );
 
   ready_set_in_issue_order : assert property (
     @(posedge clk) disable iff (!rst_n)
-    ((ready[0][0].valid && ready[0][1].valid) |-> ((ready[0][1].issue_sequence - ready[0][0].issue_sequence) < 11'd1024))
+    ((ready[0][0].valid && ready[0][1].valid) |-> ((ready[0][1].issue - ready[0][0].issue) < 11'd1024))
   );
 
 endmodule

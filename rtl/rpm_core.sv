@@ -1227,7 +1227,6 @@ module rpm_core #(
     .scan_planes(scan_planes),
     .scan_sequence(scan_sequence),
     .scan_live(scan_live),
-    .sequence_now(sequence_now),
     .free_entries(free_entries),
     .entered_valid(entered_valid),
     .entered_tid(entered_tid),
