@@ -159,8 +159,7 @@ module replay_engine
   logic             known;
   logic             beyond_empty;
   logic [10:0]      floor_sequence;
-  logic [10:0]      ready_newest;
-  logic [10:0]      building_newest;
+  logic [1:0][10:0] newest;
 
   // refill of an incomplete ready set during one ageing pass
   logic             refilling;
@@ -183,14 +182,9 @@ module replay_engine
   logic [7:0]       result_tid;
   logic             candidate_valid;
   logic             candidate_posted;
-  logic [10:0]      candidate_sequence;
+  logic [10:0]      candidate_issue;
   logic [7:0]       candidate_tid;
   logic [7:0]       candidate_dest;
-  logic             insert_valid;
-  logic             insert_posted;
-  logic [10:0]      insert_sequence;
-  logic [7:0]       insert_tid;
-  logic [7:0]       insert_dest;
   logic [DESCRIPTORS-1:0] stays;
   logic             in_sending;
   logic             in_building;
@@ -238,6 +232,9 @@ module replay_engine
   logic             mailbox_free;
   logic             withdraw;
   logic [10:0]      mailbox_sequence;
+  logic [7:0]       surviving_dest;
+  logic [10:0]      surviving_issue;
+  logic             older_left;
 
   // a is at or before b; every entry compared lives within 1,023 host packets of the others
   function automatic logic at_or_before(input logic [10:0] a, input logic [10:0] b);
@@ -320,7 +317,7 @@ module replay_engine
   assign end_cancel = cancel_valid;
   assign end_any = end_all || (end_release != 2'b00) || (end_cancel != 2'b00);
 
-  // scan results, ageing views and entered packets pass three registers before they are sorted in;
+  // scan results, ageing views and entered packets pass two registers before they are sorted in;
   // the tracker gives views in phases 0 and 2 and enters packets in phase 1, so they never meet
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,14 +387,9 @@ module replay_engine
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_posted <= 1'b0;
-      candidate_sequence <= 11'd0;
+      candidate_issue <= 11'd0;
       candidate_tid <= 8'd0;
       candidate_dest <= 8'd0;
-      insert_valid <= 1'b0;
-      insert_posted <= 1'b0;
-      insert_sequence <= 11'd0;
-      insert_tid <= 8'd0;
-      insert_dest <= 8'd0;
     end else begin
       // an entry read twice in one pass is kept once
       if (refilling) begin
@@ -406,26 +398,21 @@ module replay_engine
         candidate_valid <= result_valid && in_scope && !in_sending && !in_building;
       end
       candidate_posted <= result_posted;
-      candidate_sequence <= result_sequence;
+      candidate_issue <= result_sequence;
       candidate_tid <= result_tid;
       candidate_dest <= result_dest;
-      insert_valid <= candidate_valid;
-      insert_posted <= candidate_posted;
-      insert_sequence <= candidate_sequence;
-      insert_tid <= candidate_tid;
-      insert_dest <= candidate_dest;
     end
   end
 
   // building set, oldest first: entries at or before the candidate stay, the rest move up one place
   always_comb begin
     descriptor_t inserted;
-    inserted = '{valid: 1'b1, dead: 1'b0, posted: insert_posted, dest: insert_dest, issue: insert_sequence, tid: insert_tid};
+    inserted = '{valid: 1'b1, dead: 1'b0, posted: candidate_posted, dest: candidate_dest, issue: candidate_issue, tid: candidate_tid};
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-      stays[slot] = building[slot].valid && at_or_before(building[slot].issue, insert_sequence);
+      stays[slot] = building[slot].valid && at_or_before(building[slot].issue, candidate_issue);
     end
     building_next = building;
-    if (insert_valid) begin
+    if (candidate_valid) begin
       if (!stays[0]) begin
         building_next[0] = inserted;
       end
@@ -437,7 +424,7 @@ module replay_engine
     end
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
       if ((building_next[slot].tid == end_tid) &&
-          (end_all || (refilling && (end_cancel[refill_plane] || (end_release[refill_plane] && building_next[slot].posted))))) begin
+          (end_all || (refilling && ((end_cancel != 2'b00) || ((end_release != 2'b00) && building_next[slot].posted))))) begin
         building_next[slot].dead = 1'b1;
       end
     end
@@ -449,11 +436,13 @@ module replay_engine
       building_overflow <= 1'b0;
     end else begin
       building <= building_next;
-      if (insert_valid && building[DESCRIPTORS-1].valid) begin
+      if (candidate_valid && building[DESCRIPTORS-1].valid) begin
         building_overflow <= 1'b1;
       end
       if (set_move || refill_done || absorb || (scope_state == SCOPE_WAIT) || ((scope_state == SCOPE_IDLE) && !refilling)) begin
-        building <= '0;
+        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+          building[slot].valid <= 1'b0;
+        end
         building_overflow <= 1'b0;
       end
     end
@@ -461,18 +450,10 @@ module replay_engine
 
   always_comb begin
     building_any = 1'b0;
-    building_newest = 11'd0;
     sending_any = 1'b0;
-    ready_newest = 11'd0;
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
       building_any = building_any || (building[slot].valid && !building[slot].dead);
-      if (building[slot].valid) begin
-        building_newest = building[slot].issue;
-      end
       sending_any = sending_any || ready[plane][slot].valid;
-      if (ready[plane][slot].valid) begin
-        ready_newest = ready[plane][slot].issue;
-      end
     end
   end
 
@@ -495,10 +476,13 @@ module replay_engine
       for (int slot = 0; slot < DESCRIPTORS; slot++) begin
         ready_any[target] = ready_any[target] || ready[target][slot].valid;
         hole_below = hole_below || !ready[target][slot].valid || ((slot == 0) && consume && (plane == 1'(target)));
+        ready_next[target][slot] = ready[target][slot];
         if (hole_below) begin
-          ready_next[target][slot] = (slot == DESCRIPTORS - 1) ? member_t'(0) : ready[target][slot + 1];
-        end else begin
-          ready_next[target][slot] = ready[target][slot];
+          if (slot == DESCRIPTORS - 1) begin
+            ready_next[target][slot].valid = 1'b0;
+          end else begin
+            ready_next[target][slot] = ready[target][slot + 1];
+          end
         end
         if (load_building[target]) begin
           ready_next[target][slot] = '{valid: building[slot].valid && !building[slot].dead, posted: building[slot].posted,
@@ -507,7 +491,7 @@ module replay_engine
       end
       for (int slot = 0; slot < DESCRIPTORS; slot++) begin
         if ((ready_next[target][slot].tid == end_tid) &&
-            (end_all || end_cancel[target] || (end_release[target] && ready_next[target][slot].posted)) &&
+            (end_all || (end_cancel != 2'b00) || ((end_release != 2'b00) && ready_next[target][slot].posted)) &&
             !((slot == 0) && (plane == 1'(target)) && (send_state == SEND_TAKE) && !consume)) begin
           ready_next[target][slot].valid = 1'b0;
         end
@@ -517,8 +501,11 @@ module replay_engine
         ready_next[target][DESCRIPTORS-1] = '{valid: 1'b1, posted: result_posted, dest: result_dest,
                                                issue: result_sequence, tid: result_tid};
       end
+      // clears touch only the valid bits
       if (moved_q && (taken_plane_q != 1'(target))) begin
-        ready_next[target] = '0;
+        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+          ready_next[target][slot].valid = 1'b0;
+        end
       end
     end
   end
@@ -527,8 +514,19 @@ module replay_engine
     if (!rst_n) begin
       ready <= '0;
       complete <= 2'b11;
+      newest <= '0;
     end else begin
       ready <= ready_next;
+      // The newest member that joined bounds every candidate left out of an incomplete set, even after it
+      // has ended. A set loaded from the building set is incomplete only when that set overflowed, and its
+      // last place then holds the newest member kept.
+      for (int target = 0; target < 2; target++) begin
+        if (load_building[target]) begin
+          newest[target] <= building[DESCRIPTORS-1].issue;
+        end else if (result_entered && result_candidate[target] && complete[target] && !append_blocked[target]) begin
+          newest[target] <= result_sequence;
+        end
+      end
       for (int target = 0; target < 2; target++) begin
         if (append_blocked[target] || (moved_q && (taken_plane_q != 1'(target)))) begin
           complete[target] <= 1'b0;
@@ -545,7 +543,7 @@ module replay_engine
   end
 
   // a refill runs while no scope does, and is given up when one arrives
-  assign load_ready = !insert_valid && !candidate_valid && !result_valid && !result_entered;
+  assign load_ready = !candidate_valid && !result_valid && !result_entered;
   assign refill_done = refilling && (refill_steps == 9'd257) && load_ready && !end_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -575,7 +573,7 @@ module replay_engine
   // free entries are passed over without a read, a group of eight in one cycle
   assign scan_group = free_entries[scan_pointer[7:3] * 8 +: 8];
   assign scan_ahead = ~scan_group >> scan_pointer[2:0];
-  assign scan_here = !free_entries[scan_pointer[7:0]];
+  assign scan_here = !scan_group[scan_pointer[2:0]];
 
   // distance to the next live entry of the group
   always_comb begin
@@ -589,7 +587,7 @@ module replay_engine
   assign scan_valid = (scope_state == SCOPE_SCAN) && !scan_pointer[8] && scan_here;
   assign scan_tid = scan_pointer[7:0];
   assign scan_end = (scope_state == SCOPE_SCAN) && scan_pointer[8] && (scan_outstanding == 2'd0) &&
-                    !scan_result_valid && !result_valid && !candidate_valid && !insert_valid;
+                    !scan_result_valid && !result_valid && !candidate_valid;
   assign set_move = scan_end && building_any && !sending_any;
 
   // with the surviving plane failed as a whole too, the scope runs on and its entries are dropped
@@ -643,7 +641,7 @@ module replay_engine
             scan_outstanding <= 2'd0;
             known <= complete[plane] || ready_any[plane];
             beyond_empty <= complete[plane];
-            floor_sequence <= ready_newest;
+            floor_sequence <= newest[plane];
             scope_state <= SCOPE_SCAN;
           end
         end
@@ -671,7 +669,7 @@ module replay_engine
               scan_pointer <= 9'd0;
               known <= 1'b1;
               beyond_empty <= !building_overflow;
-              floor_sequence <= building_newest;
+              floor_sequence <= building[DESCRIPTORS-1].issue;
             end
           end
         end
@@ -811,26 +809,28 @@ module replay_engine
   assign take_sequence = head.issue;
   assign take_check_dest = head.dest;
 
-  // A surviving-plane head leaves once no older entry of its destination is still to be replayed. The set
-  // being sent is the failed plane's, which is never the queue's own plane.
+  // A surviving-plane head leaves once no older entry of its destination is still to be replayed. Only the
+  // surviving plane's queue can be held, and the set being sent is the failed plane's.
+  always_comb begin
+    surviving_dest = head_dest[!plane];
+    surviving_issue = head_sequence[!plane];
+    older_left = (parked.valid && (parked.dest == surviving_dest) && at_or_before(parked.issue, surviving_issue)) ||
+                 ((replay_valid != 2'b00) && (replay_dest == surviving_dest) && at_or_before(mailbox_sequence, surviving_issue));
+    for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+      if (ready[plane][slot].valid && (ready[plane][slot].dest == surviving_dest) &&
+          at_or_before(ready[plane][slot].issue, surviving_issue)) begin
+        older_left = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_clear <= 2'b00;
     end else begin
-      for (int queue = 0; queue < 2; queue++) begin
-        logic older_left;
-        older_left = (parked.valid && (parked.dest == head_dest[queue]) && at_or_before(parked.issue, head_sequence[queue])) ||
-                     ((replay_valid != 2'b00) && (replay_dest == head_dest[queue]) &&
-                      at_or_before(mailbox_sequence, head_sequence[queue]));
-        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-          if (ready[1 - queue][slot].valid && (ready[1 - queue][slot].dest == head_dest[queue]) &&
-              at_or_before(ready[1 - queue][slot].issue, head_sequence[queue])) begin
-            older_left = 1'b1;
-          end
-        end
-        head_clear[queue] <= replaying && (plane != 1'(queue)) && known && covers(head_dest[queue]) && !older_left &&
-                             (beyond_empty || earlier(head_sequence[queue], floor_sequence));
-      end
+      head_clear <= 2'b00;
+      head_clear[!plane] <= replaying && known && covers(surviving_dest) && !older_left &&
+                            (beyond_empty || earlier(surviving_issue, floor_sequence));
     end
   end
 
