@@ -270,7 +270,7 @@ Units and pipeline
      - 4 x 256x32
      - 1,200
    * - ``replay_engine``
-     - ordered replay after a failover, a ready set per plane and the sets of a replay, ``N_REPLAY_DESC`` descriptors each in flops
+     - ordered replay after a failover, a set per plane (its ready set, and the set being sent while its plane is replayed) and a building set, ``N_REPLAY_DESC`` descriptors each in flops
      -
      - 8,000
    * - ``health_monitor``
@@ -302,7 +302,7 @@ The cell estimates add to 32,400.
 The replay engine moves the total most, by about 250 cells per descriptor, and ``N_REPLAY_DESC`` is set at the first synthesis of the whole chip to come nearest the planned size.
 The first synthesis gave 40,323 cells with ``N_REPLAY_DESC`` at its least setting of 16 (43,024 at 32 and 46,429 at 48), so the planned size is corrected to about 40,000 cells.
 No function can be cut to reach the first estimate, and the units other than the replay engine came out larger than their estimates.
-The engine holds four sets of ``N_REPLAY_DESC`` descriptors (the two ready sets, the set being sent and the set being built), so at 16 it has 64 descriptors in flops.
+Release 1.1's engine held four sets of ``N_REPLAY_DESC`` descriptors (the two ready sets, the set being sent and the set being built), 64 descriptors in flops at 16. Release 1.2 sends each plane's set in place, so it holds three sets, 48 descriptors at 16 (section Ready sets).
 With the ready sets the engine grew from 3,717 to 21,367 cells and the chip to 58,441 cells (size-02), so the planned size is now about 58,000 cells.
 The netlist of release 1.1 has 58,299 cells at synthesis (run-18).
 
@@ -487,14 +487,15 @@ A timed-out request is aged against its drain timeout while it waits for deliver
 No compared age therefore passes 1,040 units, well within the 11 bits.
 
 The issue sequence number counts the packets from the host, one number each, so that no two live entries share a number.
-Sequence numbers are compared only as differences in the replay engine.
-When a scope or a refill starts, the engine places its reference 1,024 numbers behind the next number, so it orders correctly every entry allocated within the 1,024 host packets before the start and the 1,023 after it.
-The host sends at most one packet every 32 cycles, so each side of the window spans at least 32,768 cycles (128 ticks).
+Sequence numbers are kept as issued and compared only as 11-bit differences in the replay engine, so no set is rewritten when a replay starts.
+Entry a comes before entry b when bit 10 of b minus a is 0, which orders two entries correctly when they were allocated within 1,023 host packets of each other.
+The host sends at most one packet every 32 cycles, so 1,023 host packets span at least 32,736 cycles (about 128 ticks).
+Every entry that the engine compares is live, or was live when it joined the set whose newest member it is, and the limits below keep such pairs within that span.
 A request can be replayed only while it is issued, which lasts at most REQUEST_TIMEOUT ticks and 1,280 cycles from its allocation and as long again from each replay, and each replay needs a failure of the plane that then carries it.
 A posted packet can be replayed only while it is queued, which the ordering rule bounds by REQUEST_TIMEOUT + DRAIN_TIMEOUT ticks and 2,560 cycles of ageing, since a timed-out request ahead of it counts only until its copies are back or drained (see the transitions below), delivered to the host or not.
 The replay order is therefore exact while REQUEST_TIMEOUT times one more than the replays of a request, and REQUEST_TIMEOUT + DRAIN_TIMEOUT, are each at most 118 ticks.
 The reset values give 80 ticks for a request replayed once and 104 ticks for the sum.
-With larger settings a packet that has waited behind more than 1,024 host packets can be replayed after a younger packet to its destination.
+With larger settings a packet that has waited behind more than 1,023 host packets can be replayed after a younger packet to its destination.
 
 .. list-table:: Entry states
    :header-rows: 1
@@ -711,16 +712,46 @@ Ready sets
 ^^^^^^^^^^
 
 The replay engine keeps a ready set for each plane, so that a replay can start sending in the cycle in which its failure is declared.
-A ready set holds up to ``N_REPLAY_DESC`` candidates of its plane, each with its TID, destination and issue sequence number, in issue order.
+A ready set holds up to ``N_REPLAY_DESC`` candidates of its plane, each with its TID, destination, issue sequence number and a posted bit, in issue order from its first place.
 It is always a prefix of the plane's candidates in issue order, which means that every candidate older than its newest member is a member.
 A set that holds every candidate of its plane is complete.
 
-* A host packet that is a candidate when it is allocated joins the end of the set if the set is complete and has room. If the set is full, the packet stays out and the set is no longer complete.
+* A host packet that is a candidate when it is allocated joins the set at its top place if the set is complete and the top place is free. If the set is full, the packet stays out and the set is no longer complete.
 * A member leaves when its request is answered or times out, when its entry is freed, when the replay engine takes it, and, for a posted packet or host response, when its queued flag for the set's plane clears, that is when its last byte has been read or its copy is cancelled.
+* A place left empty closes by one place a cycle, every member above it moving down, so the top place is free whenever the set holds fewer than ``N_REPLAY_DESC`` members.
 * A replay onto a plane, or the cancel of the failed copy of a redundant request, makes an old entry a candidate of the surviving plane out of issue order. It therefore empties the surviving plane's ready set and marks it incomplete.
-* While no scope is being replayed, the engine fills an incomplete set again during one pass of the tracker's ageing visit, which reads every live entry. It sorts the candidates that the visit reads, and those allocated during the pass, each once, by their difference from a reference taken as the pass starts, as a scope does. It keeps the ``N_REPLAY_DESC`` oldest, and the result replaces the set at the end of the pass, complete if no candidate was left out. The pass uses no tracker cycles of its own.
+* When a scope of plane F starts, F's ready set becomes the first set to be sent, in place, and is marked incomplete, so it takes no new members (section Replay).
+* While no scope is being replayed, the engine fills an incomplete set again during one pass of the tracker's ageing visit, which reads every live entry. It sorts the candidates that the visit reads, and those allocated during the pass, each once, into the building set, keeps the ``N_REPLAY_DESC`` oldest, and copies the result over the ready set at the end of the pass, complete if no candidate was left out. The pass uses no tracker cycles of its own.
 
-A failure that comes before the refill of a set has ended, such as a second failure soon after the first, starts its replay from a scan.
+A failure that comes before the refill of a set has ended, such as a second failure soon after the first, starts its replay from the set as it stands, or from a scan when the set is empty.
+The ready sets that a scope has emptied are refilled after it, one pass each, so a failure in those passes starts its replay from a scan.
+
+Every ending event reaches the engine with a TID on the tracker's flag port, which names one TID a cycle: the answer of a first copy and a free in phase 3, a timeout, free or cancel in phase 1, and a queued-flag clear of plane A in phase 0 and of plane B in phase 2.
+The engine registers that TID once and compares it with every member of the three sets, so each member has one compare for all its ending events.
+A cancel comes a cycle after its flag-port cycle and meets the registered TID.
+Assertions in the engine hold the answer, the queued-flag clears and the cancel to the flag port's TID.
+
+The engine holds three sets of ``N_REPLAY_DESC`` places in flops.
+
+.. list-table:: Replay engine sets
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Set
+     - Bits a place
+     - Use
+   * - plane A set
+     - 29
+     - ready set of plane A, and the set being sent while a scope of plane A is replayed
+   * - plane B set
+     - 29
+     - the same for plane B
+   * - building set
+     - 30
+     - the refill of a ready set, or the next set of a scope, sorted by insertion; a member that ends keeps its place as dead, so that the set stays the oldest found
+
+A place of a plane set holds a valid bit, the posted bit, the destination (8 bits), the issue sequence number (11) and the TID (8); the building set adds the dead bit.
+The building set is copied into a plane set, never the reverse, and a plane set is sent from its first place, so no set moves into another role by a copy of its contents.
 
 Replay
 ^^^^^^
@@ -731,9 +762,9 @@ A head that waited for a scope queued behind the running one could hold the very
 
 The replay of a scope of plane F starts a few cycles after the failure is declared, once the host packets that were routed before the declaration have been allocated.
 When F's ready set was complete at the declaration, the first packet that the replay sends starts on an idle surviving plane within 48 cycles of the failure, counted for a plane failed by command from the 40th ``spi_sclk`` edge of the CONTROL write (the write's crossing, the scope's start, the take and the first-byte latency of section Request path).
-The members of F's ready set that lie in the scope then become the first replay set.
-The engine sends them on the surviving plane S from their replay slots, oldest first.
-Meanwhile it scans the tracker for the candidates of the scope that are not in that set, keeps the ``N_REPLAY_DESC`` oldest of them by issue sequence number as the next set, and sends that set when the first has gone.
+F's ready set then becomes the first replay set in place.
+The engine sends its members on the surviving plane S from their replay slots, oldest first, and a member outside the scope is dropped when it comes first, unless the scope has grown to cover it by then.
+Meanwhile it scans the tracker for the candidates of the scope that are not in that set, keeps the ``N_REPLAY_DESC`` oldest of them by issue sequence number in the building set, and copies the building set into F's set when the first has gone.
 It scans again for the set after it while each set is sent, and when its ready set held nothing usable the first set comes from the first scan.
 When the scope grows, the scan starts again.
 A timed-out request of the scope whose copy is still queued for F is found by the same scan, and only that copy is cancelled.
@@ -788,7 +819,8 @@ Its queued flag stays set, so the replay takes its entry, and the queue behind i
 On the surviving plane, a queue head to a destination in a failed scope of F leaves only when no entry of its destination older than it is still to be replayed.
 The replay engine decides this while it replays the scope that holds the destination.
 Every entry of that destination still to be sent, in the set, offered or waiting beside the offered one, must be younger than the head, and the candidates not yet in a set must be known to be younger too.
-They are known to be younger than the newest member of the set being sent when that set came from a ready set or from a finished scan, and none are left when the ready set was complete at the declaration or a scan has found nothing outside the sets.
+They are known to be younger than the newest member that joined the set being sent when that set came from a ready set or from a finished scan, even if that member has since ended, and none are left when the ready set was complete at the declaration or a scan has found nothing outside the sets.
+Only the surviving plane's queue is held by this rule, so the engine compares the members of F's set with that one queue head.
 A complete ready set with no member to the head's destination therefore lets the head go at once.
 After the scope grows, the head waits for the end of the new scan.
 Until then the head waits.
