@@ -84,31 +84,31 @@ reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF sl
 # functional port registers off the chain ends, except the falling-edge u_spi_slave.miso_out, which
 # must lead its chain.
 [[timing.offset]]
-name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_a_egress.u_reader.fill_tid[5]$_DFFE_PN0P_",
-        "u_core.u_replay_ram2.read_data[1]$_DFFE_PP_", "u_core.u_a_ingress.word[1]$_DFFE_PN0P_",
-        "u_core.u_a_ingress.g_buffer[0].g_byte[8].value[5]$_DFF_P_", "u_core.u_request_tracker.window_live_dest[5]$_DFFE_PN0P_",
-        "u_core.u_b_rx.crc_index[1]$_DFFE_PN0P_", "u_core.u_request_tracker.peek_tid[1]$_DFFE_PN0P_"]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_b_ingress.word[0]$_DFFE_PN0P_",
+        "u_core.u_b_ingress.g_buffer[1].g_byte[9].value[3]$_DFF_P_", "u_core.u_a_egress.u_reader.current_dest[0]$_DFFE_PN0P_",
+        "u_core.u_b_rx.crc[12]$_DFFE_PN1P_", "u_core.u_a_rx.crc[1]$_DFFE_PN1P_",
+        "u_core.u_a_rx.crc[10]$_DFFE_PN1P_", "u_core.u_request_tracker.event_new[7]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
 
 [[timing.offset]]
-name = ["u_core.u_request_tracker.decision_tid_q[2]$_DFFE_PN0P_", "u_core.u_request_tracker.queued_b[161]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.queued_b[162]$_DFFE_PN0P_", "u_core.u_request_tracker.in_queue_a[183]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.in_queue_a[186]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[761]$_DFF_PN0_",
-        "u_core.u_request_tracker.in_queue_b[177]$_DFFE_PN0P_", "u_core.u_a_egress.read_pointer[5]$_DFFE_PN0P_"]
+name = ["u_core.u_request_tracker.queued_a[231]$_DFFE_PN0P_", "u_core.u_replay_engine.end_tid[0]$_DFF_PN0_",
+        "u_core.u_request_tracker.free_map[167]$_DFFE_PN1P_", "u_core.u_replay_engine.newest[17]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.in_queue_b[159]$_DFFE_PN0P_", "u_core.u_request_tracker.in_queue_b[174]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.in_queue_b[231]$_DFFE_PN0P_", "u_core.u_a_egress.write_pointer[1]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_dup_ram.read_data[50]$_DFFE_PP_", "u_core.u_replay_engine.candidate_key[10]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[75]$_DFF_PN0_", "u_core.u_health_monitor.y_op[3]$_DFFE_PN0P_",
-        "u_core.u_replay_engine.ready[15]$_DFF_PN0_", "u_core.u_csr.counter[33]$_DFFE_PN0P_",
-        "u_core.u_replay_engine.ready[562]$_DFF_PN0_", "u_core.u_replay_engine.ready[37]$_DFF_PN0_"]
+name = ["u_core.u_dup_ram.read_data[61]$_DFFE_PP_", "u_core.u_route_lookup.walk_stage_dest[6]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[368]$_DFF_PN0_", "u_core.u_health_monitor.interval_count[15]$_DFFE_PN0P_",
+        "u_core.u_replay_engine.building[377]$_DFF_PN0_", "u_core.u_replay_engine.ready[738]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[744]$_DFF_PN0_", "u_core.u_replay_engine.building[261]$_DFF_PN0_"]
 reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_csr.counter[9]$_DFFE_PN0P_", "u_core.u_csr.counter[171]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.ready_map[138]$_DFFE_PN0P_", "u_core.u_csr.counter[14]$_DFFE_PN0P_",
-        "u_core.u_host_merge.u_ready_search.first_q[49]$_DFFE_PN0P_", "u_core.u_replay_store.word_stage2[0]$_DFF_PN0_",
-        "u_core.u_request_tracker.ready_map[124]$_DFFE_PN0P_", "u_core.u_host_merge.refusal[8]$_DFFE_PN0P_"]
+name = ["u_core.u_csr.counter[117]$_DFFE_PN0P_", "u_core.u_csr.counter[193]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[35]$_DFFE_PN0P_", "u_core.u_csr.own_id_value[5]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[39]$_DFFE_PN0P_", "u_core.u_replay_store.word_stage2[5]$_DFF_PN0_",
+        "u_core.u_host_merge.u_ready_search.first_q[37]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.masked_any_q[10]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 # scan

@@ -13,12 +13,17 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 The picture is the routed chip of run-18 (`make picture`): pads and bond pads around the die, the
 SRAMs on the core edges placed from the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
-**Status: signed off (release 1.1).** `make signoff` on a clean checkout of commit 9f9f48f
-(run-18) and `signoff run signoff/prospero.toml --release` on that build (release-2) both ended
+**Status: release 1.1 is the signed-off release, built from commit 9f9f48f; main is not signed
+off.** Main carries release 1.2 in progress: a replay engine of about half the cells (each plane's
+ready set sent in place, sequence numbers compared as differences, one end-event compare per
+member), with its layout not yet signed off. For release 1.1, `make signoff` on a clean checkout of
+9f9f48f (run-18) and `signoff run signoff/prospero.toml --release` on that build (release-2) both
+ended
 
     SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and the project's own checks passed on the same database.
+and the project's own checks passed on the same database. Release 1.1 stays buildable from its
+commit (tag `v1.1`).
 
 ## Targets and results
 
