@@ -111,10 +111,13 @@ module replay_engine
     logic [7:0]  tid;
   } member_t;
 
-  // a member of the building set that ends keeps its place, so that the set stays the oldest found
+  // A member of the building set that ends keeps its place, so that the set stays the oldest found. A
+  // timed-out request is found only to cancel its queued copy, and its age can pass the window of the
+  // sequence compare, so it sorts ahead of every other member.
   typedef struct packed {
     logic        valid;
     logic        dead;
+    logic        expired;
     logic        posted;
     logic [7:0]  dest;
     logic [10:0] issue;
@@ -159,7 +162,6 @@ module replay_engine
   logic             known;
   logic             beyond_empty;
   logic [10:0]      floor_sequence;
-  logic [1:0][10:0] newest;
 
   // refill of an incomplete ready set during one ageing pass
   logic             refilling;
@@ -182,6 +184,7 @@ module replay_engine
   logic [7:0]       result_tid;
   logic             candidate_valid;
   logic             candidate_posted;
+  logic             candidate_expired;
   logic [10:0]      candidate_issue;
   logic [7:0]       candidate_tid;
   logic [7:0]       candidate_dest;
@@ -212,6 +215,9 @@ module replay_engine
   logic             surviving_failed;
   logic             member_arriving;
   logic             consume;
+  logic             take_start;
+  logic             holding;
+  logic             rescan;
   logic             drop_head;
 
   // a replay held by the ordering rule when the scope grows is parked, so that older entries of the grown
@@ -387,6 +393,7 @@ module replay_engine
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_posted <= 1'b0;
+      candidate_expired <= 1'b0;
       candidate_issue <= 11'd0;
       candidate_tid <= 8'd0;
       candidate_dest <= 8'd0;
@@ -398,6 +405,7 @@ module replay_engine
         candidate_valid <= result_valid && in_scope && !in_sending && !in_building;
       end
       candidate_posted <= result_posted;
+      candidate_expired <= (result_kind == KIND_EXPIRED);
       candidate_issue <= result_sequence;
       candidate_tid <= result_tid;
       candidate_dest <= result_dest;
@@ -407,9 +415,11 @@ module replay_engine
   // building set, oldest first: entries at or before the candidate stay, the rest move up one place
   always_comb begin
     descriptor_t inserted;
-    inserted = '{valid: 1'b1, dead: 1'b0, posted: candidate_posted, dest: candidate_dest, issue: candidate_issue, tid: candidate_tid};
+    inserted = '{valid: 1'b1, dead: 1'b0, expired: candidate_expired, posted: candidate_posted, dest: candidate_dest,
+                 issue: candidate_issue, tid: candidate_tid};
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-      stays[slot] = building[slot].valid && at_or_before(building[slot].issue, candidate_issue);
+      stays[slot] = building[slot].valid &&
+                    (building[slot].expired || (!candidate_expired && at_or_before(building[slot].issue, candidate_issue)));
     end
     building_next = building;
     if (candidate_valid) begin
@@ -439,7 +449,7 @@ module replay_engine
       if (candidate_valid && building[DESCRIPTORS-1].valid) begin
         building_overflow <= 1'b1;
       end
-      if (set_move || refill_done || absorb || (scope_state == SCOPE_WAIT) || ((scope_state == SCOPE_IDLE) && !refilling)) begin
+      if (set_move || rescan || refill_done || absorb || (scope_state == SCOPE_WAIT) || ((scope_state == SCOPE_IDLE) && !refilling)) begin
         for (int slot = 0; slot < DESCRIPTORS; slot++) begin
           building[slot].valid <= 1'b0;
         end
@@ -464,6 +474,11 @@ module replay_engine
   assign head_covered = covers(head.dest);
   assign drop_head = replaying && (send_state == SEND_IDLE) && head.valid && !head_covered;
   assign consume = drop_head || ((send_state == SEND_TAKE) && take_done);
+  assign take_start = replaying && (send_state == SEND_IDLE) && head.valid && head_covered && !member_arriving && !offer_parked &&
+                      (mailbox_free || !parked.valid) && !(parked.valid && earlier(parked.issue, head.issue));
+  // the first member stays in place from the cycle its take starts until the take is done, and the tracker's
+  // check passes it over if it ended meanwhile
+  assign holding = take_start || ((send_state == SEND_TAKE) && !consume);
 
   // ready sets: a hole closes by one place a cycle, ended members leave, and a packet entered while the set
   // holds every candidate of its plane joins at the top place
@@ -492,8 +507,17 @@ module replay_engine
       for (int slot = 0; slot < DESCRIPTORS; slot++) begin
         if ((ready_next[target][slot].tid == end_tid) &&
             (end_all || (end_cancel != 2'b00) || ((end_release != 2'b00) && ready_next[target][slot].posted)) &&
-            !((slot == 0) && (plane == 1'(target)) && (send_state == SEND_TAKE) && !consume)) begin
+            !((slot == 0) && (plane == 1'(target)) && holding)) begin
           ready_next[target][slot].valid = 1'b0;
+        end
+      end
+      // When the scope grows, the set being sent is dropped but for a member being taken, and the new scan
+      // finds its members again beside the older entries of the grown scope.
+      if (absorb && (plane == 1'(target))) begin
+        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
+          if (!((slot == 0) && holding)) begin
+            ready_next[target][slot].valid = 1'b0;
+          end
         end
       end
       append_blocked[target] = result_entered && result_candidate[target] && ready_next[target][DESCRIPTORS-1].valid;
@@ -514,19 +538,8 @@ module replay_engine
     if (!rst_n) begin
       ready <= '0;
       complete <= 2'b11;
-      newest <= '0;
     end else begin
       ready <= ready_next;
-      // The newest member that joined bounds every candidate left out of an incomplete set, even after it
-      // has ended. A set loaded from the building set is incomplete only when that set overflowed, and its
-      // last place then holds the newest member kept.
-      for (int target = 0; target < 2; target++) begin
-        if (load_building[target]) begin
-          newest[target] <= building[DESCRIPTORS-1].issue;
-        end else if (result_entered && result_candidate[target] && complete[target] && !append_blocked[target]) begin
-          newest[target] <= result_sequence;
-        end
-      end
       for (int target = 0; target < 2; target++) begin
         if (append_blocked[target] || (moved_q && (taken_plane_q != 1'(target)))) begin
           complete[target] <= 1'b0;
@@ -573,7 +586,7 @@ module replay_engine
   // free entries are passed over without a read, a group of eight in one cycle
   assign scan_group = free_entries[scan_pointer[7:3] * 8 +: 8];
   assign scan_ahead = ~scan_group >> scan_pointer[2:0];
-  assign scan_here = !scan_group[scan_pointer[2:0]];
+  assign scan_here = !free_entries[scan_pointer[7:0]];
 
   // distance to the next live entry of the group
   always_comb begin
@@ -589,6 +602,8 @@ module replay_engine
   assign scan_end = (scope_state == SCOPE_SCAN) && scan_pointer[8] && (scan_outstanding == 2'd0) &&
                     !scan_result_valid && !result_valid && !candidate_valid;
   assign set_move = scan_end && building_any && !sending_any;
+  // an overflowed building set whose kept members have all ended says nothing of the entries left out
+  assign rescan = scan_end && !building_any && building_overflow;
 
   // with the surviving plane failed as a whole too, the scope runs on and its entries are dropped
   assign surviving_failed = plane_failed[!plane];
@@ -639,9 +654,9 @@ module replay_engine
           if ((scope_wait == 3'd7) && load_ready) begin
             scan_pointer <= 9'd0;
             scan_outstanding <= 2'd0;
-            known <= complete[plane] || ready_any[plane];
+            known <= complete[plane] || ready[plane][DESCRIPTORS-1].valid;
             beyond_empty <= complete[plane];
-            floor_sequence <= newest[plane];
+            floor_sequence <= ready[plane][DESCRIPTORS-1].issue;
             scope_state <= SCOPE_SCAN;
           end
         end
@@ -656,6 +671,8 @@ module replay_engine
             end
             scan_pointer <= 9'd0;
             known <= 1'b0;
+          end else if (rescan) begin
+            scan_pointer <= 9'd0;
           end else if (scan_end) begin
             if (!building_any && !sending_any && !parked.valid && (replay_valid == 2'b00)) begin
               scope_state <= SCOPE_CLEAR;
@@ -667,7 +684,7 @@ module replay_engine
             end else if (set_move) begin
               // the next set is searched while this one goes out
               scan_pointer <= 9'd0;
-              known <= 1'b1;
+              known <= !(building_overflow && building[DESCRIPTORS-1].expired);
               beyond_empty <= !building_overflow;
               floor_sequence <= building[DESCRIPTORS-1].issue;
             end
@@ -766,8 +783,7 @@ module replay_engine
 
       case (send_state)
         SEND_IDLE: begin
-          if (replaying && head.valid && head_covered && !member_arriving && !offer_parked && (mailbox_free || !parked.valid) &&
-              !(parked.valid && earlier(parked.issue, head.issue))) begin
+          if (take_start) begin
             take_valid <= 1'b1;
             send_state <= SEND_TAKE;
           end
@@ -848,7 +864,8 @@ module replay_engine
 
   building_in_issue_order : assert property (
     @(posedge clk) disable iff (!rst_n)
-    ((building[0].valid && building[1].valid) |-> at_or_before(building[0].issue, building[1].issue))
+    ((building[0].valid && building[1].valid) |->
+     (building[0].expired || (!building[1].expired && at_or_before(building[0].issue, building[1].issue))))
   );
 
   ready_set_in_issue_order : assert property (
