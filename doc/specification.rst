@@ -490,10 +490,11 @@ The issue sequence number counts the packets from the host, one number each, so 
 Sequence numbers are kept as issued and compared only as 11-bit differences in the replay engine, so no set is rewritten when a replay starts.
 Entry a comes before entry b when bit 10 of b minus a is 0, which orders two entries correctly when they were allocated within 1,023 host packets of each other.
 The host sends at most one packet every 32 cycles, so 1,023 host packets span at least 32,736 cycles (about 128 ticks).
-Every entry that the engine compares is live, or was live when it joined the set whose newest member it is, and the limits below keep such pairs within that span.
+Every entry that the engine compares by number is live, and the limits below keep two live entries within that span.
+A timed-out request that a scope's scan finds only to cancel its queued copy can outlive the span (its request timeouts, one per replay, and its drain timeout add up), so it is sorted ahead of every other member of the building set and never compared with them by number.
 A request can be replayed only while it is issued, which lasts at most REQUEST_TIMEOUT ticks and 1,280 cycles from its allocation and as long again from each replay, and each replay needs a failure of the plane that then carries it.
 A posted packet can be replayed only while it is queued, which the ordering rule bounds by REQUEST_TIMEOUT + DRAIN_TIMEOUT ticks and 2,560 cycles of ageing, since a timed-out request ahead of it counts only until its copies are back or drained (see the transitions below), delivered to the host or not.
-The replay order is therefore exact while REQUEST_TIMEOUT times one more than the replays of a request, and REQUEST_TIMEOUT + DRAIN_TIMEOUT, are each at most 118 ticks.
+The replay order is therefore exact while REQUEST_TIMEOUT times one more than the replays of a request, and REQUEST_TIMEOUT + DRAIN_TIMEOUT, are each at most 117 ticks, since 117 ticks and 2,560 cycles of ageing make 32,512 cycles.
 The reset values give 80 ticks for a request replayed once and 104 ticks for the sum.
 With larger settings a packet that has waited behind more than 1,023 host packets can be replayed after a younger packet to its destination.
 
@@ -758,19 +759,22 @@ Replay
 
 Scopes of different planes are replayed one at a time, in the order in which their failures were declared.
 A later failure of the plane whose scope is being replayed joins that scope, which then covers up to four destinations or the whole plane.
+A fifth path failure of that plane is queued behind the running scope instead, which can hold traffic until a request timeout (design review row H5).
 A head that waited for a scope queued behind the running one could hold the very packets that the running replay waits for, so a failure of the same plane is never queued behind it.
 
 The replay of a scope of plane F starts a few cycles after the failure is declared, once the host packets that were routed before the declaration have been allocated.
 When F's ready set was complete at the declaration, the first packet that the replay sends starts on an idle surviving plane within 48 cycles of the failure, counted for a plane failed by command from the 40th ``spi_sclk`` edge of the CONTROL write (the write's crossing, the scope's start, the take and the first-byte latency of section Request path).
 F's ready set then becomes the first replay set in place.
-The engine sends its members on the surviving plane S from their replay slots, oldest first, and a member outside the scope is dropped when it comes first, unless the scope has grown to cover it by then.
+The engine sends its members on the surviving plane S from their replay slots, oldest first, and a member outside the scope is dropped when it comes first.
 Meanwhile it scans the tracker for the candidates of the scope that are not in that set, keeps the ``N_REPLAY_DESC`` oldest of them by issue sequence number in the building set, and copies the building set into F's set when the first has gone.
 It scans again for the set after it while each set is sent, and when its ready set held nothing usable the first set comes from the first scan.
-When the scope grows, the scan starts again.
+When the scope grows, F's set is dropped but for a member whose take has started, and the scan starts again, so the dropped members come back in issue order beside the older entries of the grown scope.
+A scan whose building set overflowed and whose kept members have all ended since is started again, because it tells nothing of the candidates left out.
 A timed-out request of the scope whose copy is still queued for F is found by the same scan, and only that copy is cancelled.
 
 The engine takes an entry only once its host packet has ended, so that the slot it sends from is whole, and a host packet that ends with a CRC or framing error is passed over.
 At the take the engine checks the entry's state, kind, plane set, destination and issue sequence number, so that an entry freed and given again since it was found is passed over.
+The member being taken stays in the first place of F's set from the cycle its take starts until the take is done, and an ending event for it in that time is left to this check.
 Taking an entry clears its queued flag for the failed plane, so the failed plane's queue discards that descriptor without sending it, and sets its queued flag for the surviving plane.
 A cancel, an accepted response or a timeout therefore stops the replayed copy like any other copy, and one that is being sent ends with an inverted CRC.
 The take also changes the entry's plane set and writes its stamp again, and the replayed copy is out once its send has finished.
@@ -819,7 +823,8 @@ Its queued flag stays set, so the replay takes its entry, and the queue behind i
 On the surviving plane, a queue head to a destination in a failed scope of F leaves only when no entry of its destination older than it is still to be replayed.
 The replay engine decides this while it replays the scope that holds the destination.
 Every entry of that destination still to be sent, in the set, offered or waiting beside the offered one, must be younger than the head, and the candidates not yet in a set must be known to be younger too.
-They are known to be younger than the newest member that joined the set being sent when that set came from a ready set or from a finished scan, even if that member has since ended, and none are left when the ready set was complete at the declaration or a scan has found nothing outside the sets.
+They are known to be younger than the member in the top place of the set being sent when that set came from a full ready set or from a finished scan, and none are left when the ready set was complete at the declaration or a scan has found nothing outside the sets.
+An incomplete ready set whose top place is empty at the declaration tells nothing of them, and a set of timed-out requests alone neither.
 Only the surviving plane's queue is held by this rule, so the engine compares the members of F's set with that one queue head.
 A complete ready set with no member to the head's destination therefore lets the head go at once.
 After the scope grows, the head waits for the end of the new scan.
