@@ -59,3 +59,14 @@ endef
 
 equiv:
 	$(run_equivalence)
+
+# cells and registers by unit, with every unit and wrapper kept as a module (tools/unit_counts.tcl)
+UNIT_COUNTS_DIR ?= $(BUILD)/unit-counts
+.PHONY: unit-counts
+unit-counts:
+	@mkdir -p $(UNIT_COUNTS_DIR)
+	SYNTH_OUT=$(UNIT_COUNTS_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_THREADS=$(TOOL_THREADS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH) tools/unit_counts.tcl > $(UNIT_COUNTS_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(UNIT_COUNTS_DIR)/synth.log; exit 1; }
+	@cat $(UNIT_COUNTS_DIR)/units.txt
