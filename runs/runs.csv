@@ -40,3 +40,4 @@ fn-02,2026-12-21,9f9f48f,signoff --only function,,,,,,,,clean clone: bench 13 of
 run-18,2026-12-21,9f9f48f,make signoff,0.139,0.00,0.028,0,0,1103464,69042,clean clone with an empty build folder: SIGNOFF PASS with 30 checks passed; own checks pass; 82 min 25 s
 release-2,2026-12-21,9f9f48f,signoff --release,0.139,0.00,0.028,0,0,1103464,69042,release bars on run-18's build: SIGNOFF PASS with 30 checks passed
 ci-dry-03,2026-12-21,269d2b5,.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 10 steps passed in 20.8 min
+size-03,2026-12-22,9f9f48f,synth,,,,,,2630041,58328,cells by unit with each unit kept as a module (60287 cells and 8759 registers against 58328 and 8695 flat); request_tracker 14562 and replay_engine 20935 and the wrappers 1545 over twice their estimates; replay engine alone 20511 cells by function; sign-off counts 58299 without the SRAMs and supply pads
