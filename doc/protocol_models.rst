@@ -57,6 +57,18 @@ is done, and the plane then delivers again. ``make model`` leaves this out to
 stay under five minutes, and a single run checks it (see Running the
 models). Faults 13 and 14 enable the restore themselves.
 
+The model holds no replay sets. The replay takes the oldest entry of the
+scope that is left to replay, and a queue head is compared with every entry
+left to replay, which is what the replay engine's sets, its scan and its
+floor must give. Its ending events are the rules that answer, time out,
+cancel and free an entry, and they act at once. The entry's sequence field is
+the host's write number, which never wraps at this size, so comparing it
+directly gives the same order as the design's 11-bit difference. Release 1.2
+changed how the engine holds its sets (the ready set of the failed plane is
+sent in place, sequence numbers are kept as issued, and every ending event
+comes on the tracker's flag port) but not which entries it replays or in
+which order, so the message model is the same as in release 1.1.
+
 The environment keeps the assumptions of the specification's section What
 the design assumes of the planes. Each plane carries packets in order, and
 a plane that drops a packet drops every later one in that direction. A path
@@ -138,17 +150,37 @@ stale duplicate window and the window aliasing cases of the design review:
 two copies of one TID decided a cycle apart, and an allocation to the same
 destination one or two cycles behind a decision or another allocation.
 
-The model also holds the ready set of one plane, which the replay reads long
-after the pipeline wrote the entries it names. An allocation joins the set
-when it writes its entry, if the set is complete and has room, with its TID,
-destination and issue sequence number. A member leaves at the answer, at a
-timeout and at the free of its entry. A timeout may end the request of a
-member at any idle cycle, and its copies then come back as late copies. The
-plane may fail at any idle cycle, after which no allocation starts, and the
-set is taken oldest first: a member whose entry is issued, with the same
-sequence number and destination, is replayed, and any other is passed over.
-Sequence numbers wrap after two allocations, so a TID given again soon meets
-its old number.
+The model also holds the set of the one plane that fails, which the replay
+reads long after the pipeline wrote the entries it names. Until the failure
+it is the plane's ready set of two places. An allocation joins at the top
+place when it writes its entry, if the set is complete and the top place is
+free, with its TID, destination and issue sequence number as issued. An
+allocation that finds the top place taken stays out, and the set is then
+incomplete. A place left empty closes by one place a cycle. Every answer,
+timeout and free names its TID on the tracker's flag port, and the member
+with that TID leaves in the next cycle. The model checks that the port never
+has two TIDs to name in one cycle. A timeout may end the request of a member
+at any idle cycle, and its copies then come back as late copies. Sequence
+numbers wrap after two allocations, so a TID given again soon meets its old
+number.
+
+The path of the plane to destination 0 may fail at any idle cycle. No
+allocation starts after it, because the set being sent takes no new member
+and the scan that would find later ones is not modelled. The set is marked
+incomplete and sent in place from its first place, one member a cycle. A
+first member of destination 1 lies outside the scope and is dropped without
+a check. A first member of destination 0 is taken: if its entry is issued,
+with the same sequence number and destination, it is replayed, and otherwise
+it is passed over. The two destinations are alike, and a failure of the
+whole plane adds nothing, because a dropped member leaves the set just as a
+taken one does.
+
+The design keeps the issue number of the newest member that joined, even
+after that member has ended, and compares a surviving-plane head with it
+(the floor). A head earlier than the floor may leave only if no entry left
+out of the set is older than the floor. The model marks the issued entries
+older than the allocation that the floor names and checks this before the
+failure.
 
 .. list-table:: Pipeline model size
    :header-rows: 1
@@ -169,8 +201,8 @@ its old number.
      - 3
    * - Ready set members, sequence numbers
      - 2, 2
-   * - Timeouts, plane failures
-     - 1 (of a member), 1
+   * - Timeouts, failures
+     - 1 (of a member), 1 (the path to destination 0)
 
 Invariants
 ----------
@@ -210,7 +242,10 @@ Invariants
    * - Replay
      - a take that passes the state, sequence number and destination checks
        replays the allocation that its member was made from; while the ready
-       set is complete it holds every issued entry
+       set is complete it holds every issued entry, and after the path
+       failure every issued entry of the other destination; no issued entry
+       left out of an incomplete set that holds a member is older than the
+       floor; the flag port names at most one TID a cycle
      - pipeline
    * - Deadlock
      - a state in which no rule can fire is an error; a rule that can fire
@@ -226,8 +261,9 @@ same file and fails unless each mutation is caught. Both targets build in
 ``build/murphi/`` with 8 threads and stop a run after 300 s, which counts as
 a failure. Rumur's deadlock detection is set to ``stuck``.
 
-The runs below were made on the models of this commit with 8 threads, on a
-15-core build machine shared with other jobs (load average about 15).
+The runs below were made on 2026-12-22 on the models of release 1.2 with 8
+threads, on a 15-core machine shared with a layout flow of 8 threads and a
+mutant run (load average 3 to 14).
 
 .. list-table:: Runs of the models
    :header-rows: 1
@@ -240,32 +276,36 @@ The runs below were made on the models of this commit with 8 threads, on a
    * - message model, ``make model``
      - 19,736,303
      - 108,824,315
-     - 181 s
+     - 140 s
      - no error
    * - pipeline model, ``make model``
-     - 22,778,418
-     - 57,597,746
-     - 121 s
+     - 34,397,316
+     - 89,886,672
+     - 191 s
      - no error
-   * - message model with ``RESTORES`` at 1, single run
+   * - message model with ``RESTORES`` at 1, single run of release 1.1
      - 26,511,044
      - 151,365,613
      - 217 s
      - no error
-   * - message model with ``SWAPS`` at 2, single run
+   * - message model with ``SWAPS`` at 2, single run of release 1.1
      - 65,336,901
      - 382,225,724
      - 685 s
      - no error
 
 The state counts do not change between runs, and the time varies with the
-load of the machine. Generating and compiling the verifiers adds
-about 25 s, and the whole ``make model`` took 320 s with the ready set in the
-pipeline model (load average about 2); the message model took 170 s of it.
-With four threads the message model passed the 300 s limit and the run
-failed, so the runs keep 8 threads. The other rows of the table were made
-before the ready set was added to the pipeline model, whose single runs
-below used the pipeline model of that time.
+load of the machine. The whole ``make model`` took 354 s, of which about 23 s
+went to generating and compiling the two verifiers. The message model
+explored the same states as in release 1.1, because it is unchanged, and its
+two single runs of release 1.1 were not repeated. With four threads it passed
+the 300 s limit in release 1.1 and the run failed, so the runs keep 8
+threads.
+
+The pipeline model of release 1.1 explored 22,778,418 states in 121 s. A
+first version of the release 1.2 model, in which the whole plane or the path
+to either destination could fail, explored 66,657,732 states in 313 s and
+passed the limit, so only the path to destination 0 fails in the model.
 
 Fault mutations
 ---------------
@@ -277,9 +317,9 @@ replay them on the chip pins. W1 and W2 are writes with response from the
 host to one address of destination D, W1 first.
 
 The state counts in the two tables below are those explored up to the error
-in one run of ``make model-faults`` on the models of this commit. The search
-is parallel, so another run can stop at a different count and print another
-trace of the same fault.
+in one run of ``make model-faults`` on 2026-12-22 on the models of release
+1.2, which took 317 s in all. The search is parallel, so another run can stop
+at a different count and print another trace of the same fault.
 
 .. list-table:: Mutations of the message model
    :header-rows: 1
@@ -295,55 +335,55 @@ trace of the same fault.
    * - 2
      - counts from sending instead of allocation
      - write out of order
-     - 29,537
+     - 34,119
    * - 3
      - replay clears the failed plane's queued flag
      - copy left queued on the failed plane
-     - 823
+     - 535
    * - 4
      - quiet period after a core reset
      - host gets another request's response
-     - 9,857
+     - 20,227
    * - 5
      - no plane delivers a response twice
      - host gets another request's response
-     - 50,655
+     - 180,405
    * - 6
      - a failed path is silent
      - write out of order
-     - 49,192
+     - 44,301
    * - 7
      - plane sets (counts alone, per plane)
-     - write out of order
-     - 167,313
+     - deadlock
+     - 41,822
    * - 8
      - byte 3 of host responses kept as received
      - remote node gets a TID it did not send
-     - 3,831
+     - 1,502
    * - 9
      - plane sets (one current plane, taken when a request leaves)
      - deadlock
-     - 46,067
+     - 14,495
    * - 10
      - a request that times out counts until it is freed
      - write out of order
-     - 185,958
+     - 74,413
    * - 11
      - a path delivers no response behind a lost one
      - destination holds a value older than an answered write
-     - 278,683
+     - 178,676
    * - 12
      - a path delivers no request behind a lost one
      - write out of order
-     - 120,458
+     - 92,288
    * - 13
      - no TID given out while a descriptor of it is queued
      - write out of order
-     - 1,243,775
+     - 2,289,531
    * - 14
      - failover takes the failed plane out of the plane sets
      - destination holds a value older than an answered write
-     - 101,768
+     - 196,534
 
 .. list-table:: Mutations of the pipeline model
    :header-rows: 1
@@ -355,11 +395,11 @@ trace of the same fault.
    * - 1
      - all write forwarding
      - two live TIDs share a window bit
-     - 760
+     - 201
    * - 2
      - bit mask and window forwarding (whole-window write-back)
      - window bit cleared under a live TID
-     - 282
+     - 252
    * - 3
      - bit mask only (whole-window write-back, forwarding kept)
      - not caught, see below
@@ -367,11 +407,11 @@ trace of the same fault.
    * - 4
      - window forwarding, bit mask kept
      - two live TIDs share a window bit
-     - 932
+     - 451
    * - 5
      - entry forwarding
      - second copy accepted
-     - 5,352
+     - 3,843
    * - 6
      - address compare on window forwarding
      - not caught at three TIDs, see below
@@ -379,14 +419,21 @@ trace of the same fault.
    * - 7
      - a timeout or free takes its member out of the ready set
      - took a later allocation of the member's TID
-     - 519,720
+     - 389,938
+   * - 8
+     - only a member that joins moves the floor
+     - entry left out of the set older than the floor
+     - 875,590
+   * - 9
+     - the set being sent is marked incomplete
+     - complete set misses an issued entry
+     - 2,943
 
 FAULT 3 and FAULT 6 of the pipeline model are not part of
 ``make model-faults``, because they are not caught at this size. Their
 counts come from single runs with 4 threads on the pipeline model as it was
-before the ready set was added, at five allocations, and were not run again.
-The pipeline counts in the table come from one run of ``make model-faults``
-with the ready set in the model, which took 367 s in all.
+before the ready set was added, at five allocations, and were not run again
+on the model of release 1.2.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -419,10 +466,14 @@ on B and W2 stays in B's queue. W1 times out with its copy still in plane B.
 Path D/B fails over, W2 is replayed on A and applied, and plane B, which has
 not gone silent, then delivers W1.
 
-Message model, FAULT 7. W1 waits in A's queue. The route swaps D to B, W2 is
-allocated on B, and then path D/B fails over. With counts alone nothing
-holds the replay of W2 on A, which leaves ahead of W1 in A's queue, and D
-applies W2 first.
+Message model, FAULT 7. The route of D is swapped to B, and W1 and W2 wait
+in B's queue. Path D/B fails over. With counts alone the replay of W1 on A
+waits for the count of W2 on B, W2 waits behind W1 in the replay, and no rule
+can fire. The trace spends the core reset and the remote read first, so that
+no rule of the environment is left either. An earlier run of the same mutation printed a write out of order
+instead: W1 waited in A's queue, the route swapped D to B, W2 was allocated
+on B, and after path D/B failed over nothing held the replay of W2 on A,
+which left ahead of W1.
 
 Message model, FAULT 8. D sends a remote read with TID 7 on plane A, and A
 then fails. The host answers the read, and the response leaves on B with the
@@ -474,12 +525,28 @@ Pipeline model, FAULT 5. TID 0 is allocated to D on both planes. Its A copy
 and its B copy are decided in consecutive cycles. The B decision reads the
 entry before the A decision has written it, and both copies are accepted.
 
-Pipeline model, FAULT 7. TID 1 is allocated to D0 and joins the ready set. Its
-request times out and both copies come back late, so the entry is freed, but
-its member stays. TID 1 is allocated to D0 again, and the sequence number has
-wrapped to the same value. The plane fails, and the take of the old member
-finds an issued entry with its number and destination, so it replays the new
+Pipeline model, FAULT 7. TID 1 is allocated to D1 and TID 0 to D0, and both
+join the ready set. TID 2 is allocated to D1, finds the top place taken and
+stays out. TID 0's request times out, and its member stays. Both copies of
+TID 0 come back late and its entry is freed, TID 1 is answered and leaves,
+and TID 0 is allocated to D0 again with the same sequence number, which has
+wrapped. The path to D0 fails, and the take of TID 0's old member finds an
+issued entry with its number and destination, so it replays the new
 allocation in the old one's place.
+
+Pipeline model, FAULT 8. TID 0 is allocated to D0 and TID 1 to D1, and both
+join the ready set. TID 2 is allocated to D1, finds the top place taken and
+stays out, and the floor takes its number. TID 0 is answered and freed and
+is allocated to D0 again, and the floor takes that number too. TID 2 is now
+older than the floor while TID 1 is still in the set. Once TID 1 has been
+replayed, a surviving-plane head to D1 issued between TID 2 and the second
+TID 0 would pass the head rule ahead of TID 2, which only the scan finds.
+
+Pipeline model, FAULT 9. TID 0 is allocated to D1 and joins the ready set.
+The path to D0 fails, and the set keeps its complete mark. TID 0 lies outside
+the scope and is dropped when it comes first, so the set is marked complete
+without an issued entry of its plane. It would not be refilled after the
+scope, and a later failure would take it as complete.
 
 Whole-window write-back with forwarding kept (FAULT 3) was checked to the
 end with no error: when every write reaches every registered copy, each
@@ -491,6 +558,13 @@ one window bit to show. A run of that mutation with five TIDs caught it in
 bit 0 of their windows; TID 0 is freed, the clear of D1's bit 0 is forwarded
 into an allocation for D0, and TID 4 is allocated to D0 on bit 0 beside
 TID 2.
+
+A mutation that compares the flag port's TID with the places as they stood
+before a hole closes ran to the end with no error, in a single run on an
+earlier version of the release 1.2 pipeline model (45,523,892 states,
+267 s). With two places a member can only move into the first place, where
+the free of its entry still meets it, so a compare missed on a moving member
+does not show at this size. The mutation is not kept in the model.
 
 Rules for the specification
 ---------------------------
@@ -552,9 +626,19 @@ Failover and replay:
 Ready sets:
 
 #. A member of a ready set leaves it at its answer, at its timeout and at the
-   free of its entry (FAULT 7). The take checks the entry's state, kind,
-   plane set, destination and issue sequence number, so a member that is
-   still stale is passed over.
+   free of its entry (FAULT 7). Each of these names the TID on the tracker's
+   flag port, one TID a cycle, and the TID is compared with every member in
+   the next cycle. The take checks the entry's state, kind, plane set,
+   destination and issue sequence number, so a member that is still stale is
+   passed over.
+#. A packet joins at the top place only while the set is complete, and one
+   that finds the top place taken leaves the set incomplete. A place left
+   empty closes by one place a cycle.
+#. The floor of the head rule is the issue number of the newest member that
+   joined, kept after that member has ended, and no other packet entered
+   moves it (FAULT 8).
+#. A ready set that becomes the set being sent is marked incomplete, because
+   members outside the scope are dropped from it (FAULT 9).
 
 Response pipeline:
 
@@ -586,22 +670,28 @@ outcome of the health monitor. A second failover, a restore before the
 replay is done, a plane failed by command (which is not silent),
 cut-through, posted writes,
 error responses other than refusal, the timeout of a request that has not
-left, the 16-entry remote queue, the staging buffers, the ``N_REPLAY_DESC``
-limit and the overlap of the replay scan with the send are not modelled.
+left, the 16-entry remote queue, the staging buffers, the replay engine's
+sets, floor and flag port, the ``N_REPLAY_DESC`` limit and the overlap of the
+replay scan with the send are not modelled.
 Cut-through follows the same ordering rule as a queue head and adds no
 state.
 
 The pipeline model sends every request on both planes and leaves out the
 ageing path, which frees an entry through the same write as the last copy.
-Its ready set belongs to one plane and treats every issued entry as a
-candidate. The scan, the refill during an ageing pass, the growth of a scope,
-the head rule on the surviving plane and timeouts of entries outside the set
-are left out, and it has four allocations, against five before the ready set
-was added, to stay under five minutes with four threads. No allocation
-starts after the plane fails, because such an allocation never joins the set.
+Its set belongs to one plane, has two places and treats every issued entry
+as a candidate, so posted packets, host responses, the queued-flag clears and
+cancels on the flag port, and the cancel of a redundant request's failed copy
+are left out. The building set, the scan and the later sets of a scope, the
+refill during an ageing pass, the growth of a scope, the parked replay, the
+head rule itself (only its floor is checked), the comparison of sequence
+numbers as 11-bit differences and timeouts of entries outside the set are
+left out. A take lasts one cycle, so the hold of the first member while a
+longer take runs is not checked. The model has four allocations, against
+five before the ready set was added, and only the path to destination 0
+fails, to stay under five minutes. No allocation starts after the failure.
 It does not model timing beyond the cycle count, and it lets a response
-arrive in the first cycle after its allocation has written, which is earlier
-than the wire allows.
+arrive in the first cycle after its allocation has written, which is
+earlier than the wire allows.
 
 The message model is cut to one route swap, and to no restore, to run in
 under five minutes. A second swap while the first is still waiting, and a

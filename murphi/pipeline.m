@@ -2,7 +2,8 @@
 -- 2 whole-window write-back and no window forwarding, 3 whole-window
 -- write-back with forwarding, 4 no window forwarding with bit-mask writes,
 -- 5 no entry forwarding, 6 window forwarding without the address compare,
--- 7 a timeout or free leaves its ready-set member
+-- 7 a timeout or free leaves its ready-set member, 8 only a member that
+-- joins moves the floor, 9 the set being sent is marked incomplete
 const
   FAULT: 0;
 
@@ -81,12 +82,23 @@ var
   allocations_left: 0..ALLOCATIONS;
   strays_left: 0..STRAYS;
 
-  -- ready set of the one plane that fails, filled as allocations are written
+  -- set of the one plane that fails: its ready set, filled as allocations
+  -- are written, and the set being sent once the plane has failed
   ready: array [Slot] of Member;
   complete: boolean;
   next_sequence: Sequence;
   failed: boolean;
+  covered: array [Destination] of boolean;
   timeouts_left: 0..TIMEOUTS;
+
+  -- the TID that the flag port named, compared with the members a cycle later
+  flag_valid: boolean;
+  flag_tid: Tid;
+
+  -- the design keeps the issue number of the newest member that joined as
+  -- the floor of the head rule; the model marks the issued entries older
+  -- than the allocation that the floor names
+  before_floor: array [Tid] of boolean;
 
 
 function bit_of(t: Tid): Bit;
@@ -103,41 +115,69 @@ begin
   undefine m.generation;
 end;
 
--- members leave at an answer, a timeout and a free; the holes close up
-procedure leave(t: Tid);
+-- answers, timeouts and frees name their TID on the flag port, one a cycle
+procedure name_on_flag_port(t: Tid);
 begin
+  if flag_valid then
+    error "two ending events in one cycle";
+  endif;
+  flag_valid := true;
+  flag_tid := t;
+end;
+
+-- one cycle of the set: the places above a hole move down by one, and the
+-- TID named in the last cycle leaves
+procedure ready_cycle();
+var hole: boolean;
+begin
+  hole := false;
   for i: Slot do
-    if ready[i].valid & ready[i].tid = t then
+    hole := hole | !ready[i].valid;
+    if hole then
+      if i < READY - 1 then
+        ready[i] := ready[i + 1];
+      else
+        clear_member(ready[i]);
+      endif;
+    endif;
+  endfor;
+  for i: Slot do
+    if flag_valid & ready[i].valid & ready[i].tid = flag_tid then
       clear_member(ready[i]);
     endif;
   endfor;
-  for i: Slot do
-    if i < READY - 1 & !ready[i].valid & ready[i + 1].valid then
-      ready[i] := ready[i + 1];
-      clear_member(ready[i + 1]);
-    endif;
+  flag_valid := false;
+  undefine flag_tid;
+end;
+
+procedure move_floor(t: Tid);
+begin
+  for e: Tid do
+    before_floor[e] := e != t & entry[e].state = ISSUED;
   endfor;
 end;
 
+-- a packet joins at the top place, which is free whenever a hole closes in
+-- that cycle; with the top place taken it stays out and the set is incomplete
 procedure join(t: Tid);
-var placed: boolean;
 begin
-  placed := false;
-  if complete then
-    for i: Slot do
-      if !placed & !ready[i].valid then
-        ready[i].valid := true;
-        ready[i].tid := t;
-        ready[i].destination := entry[t].destination;
-        ready[i].sequence := entry[t].sequence;
-        ready[i].generation := generation[t];
-        placed := true;
-      endif;
-    endfor;
-    if !placed then
-      complete := false;
-    endif;
+  if complete & !ready[READY - 1].valid then
+    ready[READY - 1].valid := true;
+    ready[READY - 1].tid := t;
+    ready[READY - 1].destination := entry[t].destination;
+    ready[READY - 1].sequence := entry[t].sequence;
+    ready[READY - 1].generation := generation[t];
+    move_floor(t);
+  else
+    complete := false;
+    if FAULT = 8 then move_floor(t); endif;
   endif;
+end;
+
+function settled(): boolean;
+begin
+  return !flag_valid
+    & !exists i: Slot do i < READY - 1 & !ready[i].valid & ready[i + 1].valid endexists;
 end;
 
 procedure clear_op(var o: Op);
@@ -246,19 +286,18 @@ begin
         response_due[o.tid][A] := true;
         response_due[o.tid][B] := true;
         next_sequence := (next_sequence + 1) % SEQUENCES;
-        if !failed then
-          join(o.tid);
-        endif;
+        join(o.tid);
       else
         free_map[o.tid] := true;
       endif;
     elsif o.write_window & !o.new_window[bit_of(o.tid)] then
       free_map[o.tid] := true;
       if FAULT != 7 then
-        leave(o.tid);
+        name_on_flag_port(o.tid);
       endif;
     elsif o.write_entry & o.new_entry.state = ANSWERED & o.entry_copy.state = ISSUED then
-      leave(o.tid);
+      before_floor[o.tid] := false;
+      name_on_flag_port(o.tid);
     endif;
   endif;
 end;
@@ -266,6 +305,7 @@ end;
 procedure clock(var incoming: Op);
 var w: Op;
 begin
+  ready_cycle();
   w := stage[3];
   retire(w);
 
@@ -305,6 +345,7 @@ begin
     free_map[t] := true;
     generation[t] := 0;
     accepted[t] := false;
+    before_floor[t] := false;
     for p: Plane do response_due[t][p] := false; endfor;
   endfor;
   for d: Destination do for b: Bit do window[d][b] := false; endfor; endfor;
@@ -316,13 +357,16 @@ begin
   next_sequence := 0;
   for t: Tid do undefine entry[t].sequence; endfor;
   failed := false;
+  for d: Destination do covered[d] := false; endfor;
   timeouts_left := TIMEOUTS;
+  flag_valid := false;
+  undefine flag_tid;
 endstartstate;
 
 -- one cycle with an idle slot
 
 rule "cycle with no new op"
-  busy()
+  busy() | !settled()
 ==>
 var o: Op;
 begin
@@ -396,33 +440,42 @@ endruleset;
 -- nothing that the ready set reads, so they are left out
 
 ruleset t: Tid do
-  rule "timeout"
+  rule "cycle with a timeout"
     !busy() & timeouts_left > 0 & entry[t].state = ISSUED
     & exists i: Slot do ready[i].valid & ready[i].tid = t endexists
   ==>
   begin
+    ready_cycle();
     timeouts_left := timeouts_left - 1;
     entry[t].state := ANSWERED;
     accepted[t] := true;
+    before_floor[t] := false;
     if FAULT != 7 then
-      leave(t);
+      name_on_flag_port(t);
     endif;
   endrule;
 endruleset;
 
--- the plane fails: from then on its ready set is taken oldest first, and a
--- member that passes the take's checks is replayed
+-- the path to destination 0 fails, and the set is then sent in place from
+-- its first place; the destinations are alike, and a whole-plane failure adds
+-- nothing, since a dropped member leaves the set as a taken one does
 
--- allocations stop at the failure, because a later one never joins the set
-rule "plane fails"
+-- allocations stop, because the set being sent takes no new member and the
+-- scan that would find later ones is left out
+
+rule "cycle in which a path fails"
   !failed & !busy()
 ==>
 begin
+  ready_cycle();
   failed := true;
+  for d: Destination do covered[d] := (d = 0); endfor;
+  if FAULT != 9 then complete := false; endif;
 endrule;
 
-rule "take the oldest member"
-  failed & ready[0].valid & !busy()
+-- a first member that passes the take's checks is replayed
+rule "cycle taking the first member"
+  failed & ready[0].valid & covered[ready[0].destination] & !busy()
 ==>
 var m: Member;
 begin
@@ -433,11 +486,21 @@ begin
       error "took a later allocation of the member's TID";
     endif;
   endif;
-  leave(m.tid);
+  clear_member(ready[0]);
+  ready_cycle();
+endrule;
+
+-- a first member outside the scope is dropped unchecked
+rule "cycle dropping the first member"
+  failed & ready[0].valid & !covered[ready[0].destination] & !busy()
+==>
+begin
+  clear_member(ready[0]);
+  ready_cycle();
 endrule;
 
 rule "everything idle"
-  !busy() & (allocations_left = 0 | failed) & !ready[0].valid
+  !busy() & settled() & (allocations_left = 0 | failed) & !ready[0].valid
   & forall t: Tid do !response_due[t][A] & !response_due[t][B] endforall
 ==>
 begin
@@ -460,10 +523,21 @@ invariant "window matches the live entries"
 invariant "a live TID is not also free for allocation"
   forall t: Tid do entry[t].state != FREE -> !free_map[t] endforall;
 
--- an issued entry is left out of the ready set only once the set has
--- overflowed, after which no later entry joins it
+-- an issued entry is left out of the ready set only once it found the top
+-- place taken, after which no later entry joins; after a path fails the
+-- entries of other destinations are still candidates of the plane
 invariant "a complete ready set holds every issued entry"
   forall t: Tid do
-    (entry[t].state = ISSUED & !failed & complete)
+    (entry[t].state = ISSUED & complete & !(failed & covered[entry[t].destination]))
       -> exists i: Slot do ready[i].valid & ready[i].tid = t & ready[i].generation = generation[t] endexists
   endforall;
+
+-- a surviving-plane head earlier than the floor then has no older entry of
+-- its destination outside the set
+invariant "no issued entry left out of an incomplete set is older than the floor"
+  (!failed & !complete & exists i: Slot do ready[i].valid endexists)
+    -> forall t: Tid do
+         (entry[t].state = ISSUED
+          & !exists i: Slot do ready[i].valid & ready[i].tid = t endexists)
+           -> !before_floor[t]
+       endforall;
