@@ -76,7 +76,7 @@
       "+test=ordering",
       "+test=health",
       "+test=errors",
-      "+test=registers", "+test=staging"
+      "+test=registers", "+test=staging", "+test=refill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1551,6 +1551,49 @@ def run_staging():
     return run
 
 
+# a ready set refilled while host packets enter the tracker
+
+# Host packets that enter the tracker while the ageing visit reads the ready set's oldest members make the
+# visit read those members again. The refill keeps them once, so the set ends complete and a head on plane B
+# leaves at once when plane A then fails. The head is a read that starts two slots after the failure and is
+# read whole before it leaves, since nothing is cut through while the flag is set.
+HEAD_FIRST_SLOTS = REPLAY_FIRST_SLOTS + 10
+
+
+def run_refill():
+    run = Run("refill")
+    routes = {0x41: ONLY_A, 0x44: ONLY_B, 0x46: ONLY_B, 0x48: ONLY_B}
+    standby = dict(routes)
+    standby[0x44] = ONLY_A
+    setup(run, routes, standby=standby)
+
+    # sixteen reads held on A fill its ready set, and a read to 0x41 before them leaves it incomplete until
+    # its answer; the refills then find the sixteen while reads to 0x48 enter the tracker every eight slots
+    run.begin("refill", 1)
+    run.path(0, m.PLANE_A, 0x41, latency=200)
+    run.path(0, m.PLANE_B, 0x44, latency=900)
+    run.path(0, m.PLANE_B, 0x46, latency=16)
+    run.path(0, m.PLANE_B, 0x48, latency=16)
+    run.write(0, 0x44, 0x2400, comment="x0 to 0x44 on B, answered late")
+    slot = run.spi_write(10, m.REG_COMMAND, 1, "swap: 0x44 to A")
+    # the failing write goes ahead of the host records, whose slots hold the vectors back
+    failed = 550
+    run.spi_write(failed - SPI_WRITE_AT, m.REG_CONTROL, 0x04, "fail plane A")
+    run.read(slot, 0x41, 0x2000, comment="read to 0x41 on A")
+    for index in range(READY_SET):
+        run.read(slot, 0x44, 0x2100 + index, comment="read to 0x44 on A, held behind x0")
+    # the start slot 397 puts one of these reads on the visit of the oldest held reads, and the failure falls
+    # in the pass after the one in which the set is first complete
+    for index in range(17):
+        run.read(397 + 8 * index, 0x48, 0x2600 + index, comment="read to 0x48 on B")
+    wire = run.read(failed + 2, 0x46, 0x2500, comment="read to 0x46 on B after the failure")
+    run.first(m.PLANE_B, wire, HEAD_FIRST_SLOTS)
+    run.check()
+    run.spi_write(0, m.REG_CONTROL, 0x00, "restore plane A")
+    run.check()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1560,6 +1603,7 @@ RUNS = {
     "errors": run_errors,
     "registers": run_registers,
     "staging": run_staging,
+    "refill": run_refill,
 }
 
 
