@@ -7,6 +7,7 @@ Rows R1 to R12 come from the first review of the architecture, and rows S1 to S6
 Rows M1 to M9 and P1 to P4 are the counterexamples of the message model and the pipeline model (document Protocol models), and rows D1 to D8 come from the decisions taken after them and from the later model runs.
 Rows G1 and on come from holding the RTL against the specification where mutants survived the testbench.
 Rows F1 to F14 come from the review of the replay change (ready sets and the head rule on the surviving plane), made by a reviewer who had only the requirements and the specification, with its fixes folded into the specification before the RTL was changed.
+Rows H1 to H7 come from the review of release 1.2's replay engine (each plane's set sent in place, sequence numbers compared as differences, one end-event compare per member), made by a reviewer who had the requirements, the specification and the new RTL, and who traced each case by hand without running anything. Rows H8 to H11 were found while the replay-bench cases of those rows were written.
 
 Testbench runs are named as in the testbench, with the scenario in parentheses, and a model fault by the value of the model's ``FAULT`` constant.
 
@@ -294,3 +295,58 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - minor
      - The ageing visit marks a timed-out entry whose copies are back or drained while it waits for delivery, so no age is compared after that.
      - replay bench (f14), with the host transmitter held off the ready map by a force, because a stream of refused reads alone does not starve it
+   * - H1
+     - A take started on the first member of the failed plane's set in the cycle in which that member's timeout, free or queued-flag clear came on the flag port. The member left its place under the take, the tracker compared the next member's sequence number with the entry it had read, the take was refused, and the next member was shifted out untaken, so it was never replayed.
+     - serious
+     - The first member stays in its place from the cycle its take starts until the take is done, and the tracker's check at the take passes over a member that ended meanwhile.
+     - none at the pins. Only plane A's queued-flag clear reaches the engine in the phase in which the tracker picks a take in the next cycle, and a covered first member's clear needs the scope to grow, which now drops the set (row H2). A replay-bench case was tried on the engine before the fix and did not show the fault at the pins, so no case stands for it.
+   * - H2
+     - Path D1 on plane A failed with A's set holding X to D2 (#10), Y to D1 (#11) and Z to D2 (#12). X was dropped as outside the scope and Y was taken. Path D2 then failed during Y's take and joined the scope, Z was taken from the set while X came only from the new scan, and D2 received #12 before #10 on plane B.
+     - serious
+     - When the scope grows, the set being sent is dropped but for a member whose take has started, and the new scan finds its members again in issue order beside the older entries of the grown scope.
+     - replay bench (r2)
+   * - H3
+     - A timed-out request that a scope's scan finds only to cancel its queued copy lives for its request timeouts and its drain timeout, 144 ticks at the reset values with one replay, which is more than the 1,023 host packets over which an 11-bit difference orders two numbers. Sorted among much younger candidates, it made the insertion write one entry twice and lose another.
+     - serious
+     - Such a request is sorted ahead of every other member of the building set and never compared with them by number. A building set that overflowed with only such requests leaves the head rule with nothing known.
+     - replay bench (r3), assertion building_in_issue_order
+   * - H4
+     - A scan found 20 candidates and kept the 16 oldest, and all 16 timed out before the scan ended. The engine took the empty building set for the end of the scope, so candidates 17 to 20 were never replayed and the head rule let younger heads on plane B go. This was already so in release 1.1.
+     - serious
+     - A scan whose building set overflowed and whose kept members have all ended is started again.
+     - replay bench (r4)
+   * - H5
+     - A running scope of plane A held four destinations when a fifth path of A failed. The fifth failure was queued behind the scope, a head on B to the fifth destination waited for it, a replay to D1 waited for a D1 request queued on B behind that head, and all waited until the D1 request timed out with status 0x0001. This was already so in release 1.1.
+     - serious
+     - Not fixed in release 1.2. Letting the scope take the whole plane needs the health monitor, the egress queues and the routing to treat the plane as failed for every destination, which changes what the pins show for the working paths, so it needs its own design and review. The specification states the limit.
+     - replay bench (r5), kept out of the runs that ``make test`` holds to, because the RTL fails it
+   * - H6
+     - The bound of 118 ticks on the request and drain timeouts gave 118 x 256 + 2,560 = 32,768 cycles, one host packet more than the 1,023 of the compare window at one packet every 32 cycles.
+     - minor
+     - The bound is 117 ticks.
+     - none; a document error
+   * - H7
+     - A member removed in the cycle in which a full ready set is offered a new candidate still holds the top place, so the candidate stays out and the set needs a refill pass.
+     - minor
+     - Not changed. The set then starts a replay as an incomplete prefix, as release 1.1 did in the same cycle.
+     - none; performance only
+   * - H8
+     - A set loaded from the building set during a scope of plane A can lead with timed-out requests (row H3), and the assertion that A's set is in issue order then failed in a variant of case r3 whose requests were answered after the scan.
+     - minor
+     - The assertion holds A's set to issue order only while A is not being replayed.
+     - replay bench (r3), the variant run by hand
+   * - H9
+     - While the error response of a timed-out redundant request waits for its copy held in a queue, the tracker's ageing visit stops, so a drain timeout that would free that queue head never comes, and the part waits for an answer that a silent path never sends. Case r3 relies on this stall, with REQUEST_TIMEOUT 4 and DRAIN_TIMEOUT 40, inside the specification's limits. Not checked on release 1.1's RTL, whose tracker is the same.
+     - serious
+     - Not fixed in release 1.2. The ageing visit's hold on a waiting error response needs its own change in the request tracker and a run of its own.
+     - replay bench (r3) holds it; no case fails on it yet
+   * - H10
+     - The assertion ``sent_release_not_lost`` of plane B's egress queue failed in variants of case r3 in which 4 or 24 redundant requests were taken while held writes were still being sent on B, each take with a health update, which held off the tracker's sent event for more than one packet. Not checked on release 1.1's RTL.
+     - serious
+     - Not fixed in release 1.2; the variants are not kept, and the bound on the sent event needs its own analysis.
+     - none kept
+   * - H11
+     - The specification bounds the wait of a posted packet by REQUEST_TIMEOUT + DRAIN_TIMEOUT, which leaves out the replays of the request that it waits behind.
+     - minor
+     - Not changed in release 1.2; the window argument of section Tracker entry and states rests on this bound.
+     - none; a document error

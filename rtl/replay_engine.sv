@@ -868,9 +868,10 @@ module replay_engine
      (building[0].expired || (!building[1].expired && at_or_before(building[0].issue, building[1].issue))))
   );
 
+  // a set loaded from the building set during a scope may lead with timed-out requests
   ready_set_in_issue_order : assert property (
     @(posedge clk) disable iff (!rst_n)
-    ((ready[0][0].valid && ready[0][1].valid) |-> ((ready[0][1].issue - ready[0][0].issue) < 11'd1024))
+    ((ready[0][0].valid && ready[0][1].valid && !(replaying && !plane)) |-> ((ready[0][1].issue - ready[0][0].issue) < 11'd1024))
   );
 
 endmodule

@@ -641,6 +641,221 @@ module replay_tb;
     wait_settled(2000);
   endtask
 
+  // a path on A shows failed in its health entry
+  task automatic wait_path_failed(int dest);
+    logic [15:0] value;
+    int waited;
+    waited = 0;
+    do begin
+      register_read(HEALTH_HIGH + 15'(dest), value);
+      waited++;
+    end while (!value[10] && waited < 20);
+    if (!value[10]) begin
+      fail($sformatf("path %02x on A did not fail", dest));
+    end
+  endtask
+
+  // R2: paths 0x11 and 0x22 on A fail by probes sent back to back, with A's set holding x to 0x22, y to 0x11
+  // and z to 0x22. x is dropped as out of scope, and path 0x22 joins the scope while y is taken.
+  task automatic case_r2();
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_OVERDUE, 16'd1);
+    register_write(REQUEST_TIMEOUT, 16'd100);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    register_write(ROUTE_STANDBY + 15'h11, 16'h0005);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0005);
+    register_write(ROUTE_STANDBY + 15'h66, 16'h0005);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_A][8'h11] = 1'b1;
+    dead[PLANE_A][8'h22] = 1'b1;
+
+    // x, y and z are lost on A, then both probes miss
+    host_write(8'h22, 8'h50, 10);
+    host_write(8'h11, 8'h51, 11);
+    host_write(8'h22, 8'h52, 12);
+    wait_cycles(300);
+    register_write(CONTROL, 16'h0011);
+    wait_path_failed(8'h11);
+    wait_path_failed(8'h22);
+    wait_settled(8000);
+    check_order(8'h11, '{11});
+    check_order(8'h22, '{10, 12});
+    for (int tid = 8'h50; tid <= 8'h52; tid++) begin
+      check_answer(tid, 0);
+    end
+  endtask
+
+  // R3: a timed-out redundant request e, whose copy on A waits behind a held head, is found by A's scan more
+  // than 1,023 host packets later beside redundant requests numbered e plus 1,023 and e plus 1,024. Redundant
+  // requests never join a ready set, so no other set compares numbers that far apart.
+  localparam int R3_PACKETS = 1022;
+
+  task automatic case_r3();
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'd4);
+    register_write(DRAIN_TIMEOUT, 16'd40);
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      register_write(ROUTE_STANDBY + 15'h44, (table_index == 0) ? 16'h0002 : 16'h0001);
+      register_write(ROUTE_STANDBY + 15'h55, 16'h0002);
+      register_write(ROUTE_STANDBY + 15'h5E, 16'h0003);
+      register_write(ROUTE_STANDBY + 15'h66, 16'h0003);
+      if (table_index == 0) begin
+        register_write(COMMAND, 16'h0001);
+      end
+    end
+    reads_lost[PLANE_B][8'h44] = 1'b1;
+    dead[PLANE_B][8'h5E] = 1'b1;
+    dead[PLANE_B][8'h66] = 1'b1;
+
+    // o to 0x44 on B times out and counts until its drain timeout, so h to 0x44 holds the head of A
+    host_read(8'h44, 8'h80);
+    wait_cycles(100);
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h44, 8'h81, 1, 1'b1);
+    while (answers_to(8'h80) == 0) begin
+      wait_cycles(64);
+    end
+
+    // e times out with its copy on B lost and its copy on A behind h. Its error response waits for that copy,
+    // and the ageing visit waits with it, so o keeps counting.
+    host_write(8'h5E, 8'h90, 500);
+    wait_cycles(4 * 256 + 1500);
+    for (int index = 0; index < R3_PACKETS; index++) begin
+      host_write(8'h55, index % 16, 1000 + index, 1'b1);
+    end
+    host_write(8'h66, 8'hA0, 300);
+    host_write(8'h66, 8'hA1, 301);
+    while (host_queue.items.size() != 0) begin
+      wait_cycles(64);
+    end
+    wait_cycles(200);
+
+    // plane A fails by command
+    register_write(CONTROL, 16'h0014);
+    wait_settled(16000);
+    check_order(8'h44, '{1});
+    check_answer(8'h80, 1);
+    check_answer(8'h90, 1);
+    for (int index = 0; index < 2; index++) begin
+      check_answer(8'hA0 + index, 1);
+      if (sent_on(PLANE_A, 8'h66, 300 + index) != 0) begin
+        fail($sformatf("copy of %0d to 0x66 was sent on A", 300 + index));
+      end
+    end
+    if (arrivals_to(8'h55) != R3_PACKETS) begin
+      fail($sformatf("0x55 got %0d writes, expected %0d", arrivals_to(8'h55), R3_PACKETS));
+    end
+  endtask
+
+  // R4: a scan keeps the sixteen oldest of twenty candidates, and all sixteen time out while the set ahead of
+  // them is held, so the four left out are found only by scanning again
+  task automatic case_r4();
+    int none[$];
+    int kept[$];
+    int left_out[$];
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'd8);
+    register_write(DRAIN_TIMEOUT, 16'd24);
+    register_write(ROUTE_STANDBY + 15'h44, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h66, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h77, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h44, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h66, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h77, 16'h0001);
+    reads_lost[PLANE_B][8'h44] = 1'b1;
+
+    // o to 0x44 on B is lost and counts until its drain timeout, so h to 0x44 holds the head of A
+    host_read(8'h44, 8'h80);
+    wait_cycles(100);
+    register_write(COMMAND, 16'h0001);
+    for (int number = 1; number <= 16; number++) begin
+      host_write(8'h44, 8'h80 + number, number, 1'b1);
+      kept.push_back(number);
+    end
+
+    // sixteen requests and four plain writes wait behind them on A
+    for (int index = 0; index < 16; index++) begin
+      host_write(8'h66, 8'hA0 + index, 100 + index);
+    end
+    for (int index = 0; index < 4; index++) begin
+      host_write(8'h77, 8'hC0 + index, 200 + index, 1'b1);
+      left_out.push_back(200 + index);
+    end
+    while (host_queue.items.size() != 0) begin
+      wait_cycles(64);
+    end
+    wait_cycles(100);
+
+    // plane A fails by command, and the requests time out long before o stops counting
+    register_write(CONTROL, 16'h0014);
+    wait_settled(12000);
+    check_order(8'h44, kept);
+    check_order(8'h66, none);
+    check_order(8'h77, left_out);
+    check_answer(8'h80, 1);
+    for (int index = 0; index < 16; index++) begin
+      check_answer(8'hA0 + index, 1);
+    end
+  endtask
+
+  // R5: four paths on A are in the running scope when a fifth fails. Its scope waits behind the running one,
+  // so s5 to 0x15 stays at the head of B, q1 to 0x11 waits behind it, and the replay of w to 0x11 waits for q1.
+  task automatic r5_routes(logic [15:0] to_11, logic [15:0] to_15);
+    for (int dest = 8'h11; dest <= 8'h16; dest++) begin
+      register_write(ROUTE_STANDBY + 15'(dest), (dest == 8'h11) ? to_11 : ((dest == 8'h15) ? to_15 : 16'h0005));
+    end
+    register_write(COMMAND, 16'h0001);
+  endtask
+
+  task automatic case_r5();
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_OVERDUE, 16'd1);
+    register_write(REQUEST_TIMEOUT, 16'd60);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    r5_routes(16'h0006, 16'h0005);
+    reads_lost[PLANE_A][8'h15] = 1'b1;
+
+    // k5 to 0x15 on A is lost, so s5, routed to B, waits at the head of B with q1 behind it
+    host_read(8'h15, 8'h50);
+    wait_cycles(100);
+    r5_routes(16'h0006, 16'h0006);
+    host_write(8'h15, 8'h51, 2, 1'b1);
+    host_write(8'h11, 8'h52, 3);
+    wait_cycles(100);
+
+    // w to 0x11 on A waits for q1
+    r5_routes(16'h0005, 16'h0006);
+    host_write(8'h11, 8'h53, 4, 1'b1);
+    wait_cycles(100);
+
+    // the probes fail paths 0x11 to 0x14 on A and then 0x15, while 0x16 keeps plane A up
+    register_write(CONTROL, 16'h0011);
+    for (int dest = 8'h11; dest <= 8'h14; dest++) begin
+      dead[PLANE_A][dest] = 1'b1;
+    end
+    for (int dest = 8'h11; dest <= 8'h14; dest++) begin
+      wait_path_failed(dest);
+    end
+    dead[PLANE_A][8'h15] = 1'b1;
+    wait_path_failed(8'h15);
+
+    // 0x15 must join the scope, so that k5 is replayed on B and answered there and s5, q1 and w follow
+    wait_settled(24000);
+    check_order(8'h15, '{2});
+    check_order(8'h11, '{3, 4});
+    check_answer(8'h50, 0);
+    check_answer(8'h52, 0);
+  endtask
+
   initial begin
     logic [15:0] value;
     void'($value$plusargs("case=%s", case_name));
@@ -662,6 +877,10 @@ module replay_tb;
       "f1": case_f1();
       "f9": case_f9();
       "f14": case_f14();
+      "r2": case_r2();
+      "r3": case_r3();
+      "r4": case_r4();
+      "r5": case_r5();
       default: fail("unknown case");
     endcase
     if (trace) begin
