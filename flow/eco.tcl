@@ -2,11 +2,17 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_constraints
 
-# parasitics of the routed wires: sign-off's own extraction where a run has left it
+# parasitics of the routed wires: sign-off's own extraction where a run has left it, else the
+# kit's extraction in the test modes' passes
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 if {$spef_dir ne ""} {
   read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
   read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+} elseif {$::env(ECO_REPAIR) ne "all"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $flow_dir/$::env(STAGE_NAME).spef
+  read_spef $flow_dir/$::env(STAGE_NAME).spef
 } else {
   estimate_parasitics -placement
 }
@@ -19,14 +25,31 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The functional pass repairs limits, setup and hold; a pass of a test mode repairs its hold
-# alone. Slew and load keep a margin, since sign-off's extraction reads a few SRAM inputs
-# slower than the router's.
+# The functional pass repairs limits, setup and hold; a pass of a test mode repairs its hold,
+# and the shift pass also sizes the drivers of the output pads. Slew and load keep a margin, since
+# sign-off's extraction reads a few SRAM inputs slower than the router's.
 remove_fillers
 global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "all"} {
   repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
   repair_timing -setup -repair_tns 100
+}
+if {$::env(ECO_REPAIR) eq "shift"} {
+  # the last inverter or buffer before each output pad drives the wire to the pad row at size 4
+  set sized 0
+  foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut16mA"} {
+      continue
+    }
+    foreach iterm [[[$pad findITerm c2p] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_(inv|buf)_[12]$} [[$driver getMaster] getName] -> kind]} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
+        incr sized
+      }
+    }
+  }
+  puts "eco $::env(STAGE_NAME): $sized output pad drivers sized up"
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -84,7 +84,7 @@ $(FLOW_DIR)/5_4_eco_capture.odb: private export STAGE_NAME = 5_4_eco_capture
 $(FLOW_DIR)/5_4_eco_capture.odb: private export ECO_REPAIR = hold
 $(FLOW_DIR)/5_5_eco_shift.odb: private export FLOW_SDC = constraints/shift.sdc
 $(FLOW_DIR)/5_5_eco_shift.odb: private export STAGE_NAME = 5_5_eco_shift
-$(FLOW_DIR)/5_5_eco_shift.odb: private export ECO_REPAIR = hold
+$(FLOW_DIR)/5_5_eco_shift.odb: private export ECO_REPAIR = shift
 
 eco: $(FLOW_DIR)/5_5_eco_shift.odb
 
