@@ -1250,9 +1250,10 @@ total                  11                            566,700
 =====================  ======  ====================  ===========
 
 The floorplan takes the cell area from the synthesized netlist and sizes the core for 52% at each synthesis.
-With the ready sets of the replay engine the cells take 883,000 um2, so the core needs (883,000 + 567,000) / 0.52 = 2,789,000 um2, which is 1,670 um on a side.
-The core is 1,669.92 x 1,670.76 um, centred, from about (385, 385) to (2,055, 2,055).
-The band of 65 um between the core and the pads carries the core ring (two wires of 15 um, 5 um apart, 20 um from the core) and the pad straps, so the ring keeps about 10 um from the pad row.
+In release 1.2 the cells take 760,000 um2, so the core needs (760,000 + 567,000) / 0.52 = 2,552,000 um2, which is 1,597 um on a side.
+The core is 1,597.44 x 1,598.94 um, centred, from about (421, 420) to (2,019, 2,018).
+The band of about 101 um between the core and the pads carries the core ring (two wires of 15 um, 5 um apart, 20 um from the core) and the pad straps, so the ring keeps about 46 um from the pad row.
+Release 1.1's cells took 883,000 um2 and its core was 1,669.92 x 1,670.76 um, with a band of 65 um and 10 um between the ring and the pad row.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1288,7 +1289,7 @@ Placement follows the data flow.
      - east edge, north-east and middle
      - beside the plane B ports, the health entry read with the route and by both queues
 
-The north row is 416.64 + 60 + 784.48 = 1,261 um long, the west column 596.48 + 2 x 236.80 + 2 x 60 = 1,190 um, and the south rows 2 x 416.64 + 60 = 893 um, so every row fits the 1,670 um core with room at the corners.
+The north row is 416.64 + 60 + 784.48 = 1,261 um long, the west column 596.48 + 2 x 236.80 + 2 x 60 = 1,190 um, and the south rows 2 x 416.64 + 60 = 893 um, so every row fits the 1,597 um core with room at the corners.
 The east column starts 160 um below the north edge, so that the logic of the north-east corner reaches the rest of the core.
 Channels between macros are at least 60 um, since 40 um overflowed in global routing where the four replay banks meet (run-14), and carry soft placement blockages.
 Macro placement is done by a script that finds the SRAMs by query.
