@@ -185,7 +185,7 @@ Group  Quadrant      Chains      Scan-in pins             Scan-out pins         
 
 Group 3 clocks about 14 ns after the ``scan_clk`` pin at the slow corner.
 Chains 3, 7, 9, 11 and 15 hold 442 flops and the others 441.
-The least separation between the latest clock of one group and the earliest of the next is 1.304 ns at the fast corner against the specification's 1 ns (run-13).
+The least separation between the latest clock of one group and the earliest of the next is 1.280 ns at the fast corner against the specification's 1 ns (run-19).
 
 Tester timing
 ~~~~~~~~~~~~~
@@ -283,7 +283,7 @@ The SRAMs appear in every view through the kit's abstracts, a LEF outline with p
 That covers the timing of paths into and out of the SRAMs inside the Liberty views, the capacitance of wires that run into or over an SRAM, and the SRAMs' share of the IR maps.
 The output pads' Liberty limit of 2.1 pF lies below the 10 pF board load, and the pads' tables, which reach 15 pF, give the timing into that load.
 
-The views of record (views-03) were written in 5 min 8 s from the database of run-18, the release build of commit 9f9f48f, and the chain order check passed on them (8,695 flops in shift order, 28,545,995 bits over 3,277 shifts).
+The views of record (views-04) were written in 4 min 45 s from the database of run-19, the release build of commit f634c8d, and the chain order check passed on them (8,196 flops in shift order, 25,383,340 bits over 3,091 shifts).
 The views were not timed against sign-off on this layout. On run-13's layout (views-01) the worst setup path read 0.63 ns of slack on the views, against 0.69 ns on sign-off's parasitics.
 
 
@@ -309,57 +309,58 @@ All figures are estimates, because the SRAMs draw their current at the pins of t
      - Run
    * - functional
      - ``VDD``
-     - 4.57 mV (0.381%)
-     - (1620, 1108) um, east of the core centre
-     - 0.476%
+     - 4.11 mV (0.343%)
+     - (1153, 1247) um, near the core centre
+     - 0.428%
      - 2%
-     - sign-off of run-18 (9f9f48f)
+     - sign-off of run-19 (f634c8d)
    * - functional
      - ``VSS``
-     - 3.93 mV (0.328%)
-     - (1256, 1096) um, south of the core centre
-     - 0.409%
+     - 3.67 mV (0.306%)
+     - (1115, 1251) um, near the core centre
+     - 0.383%
      - 2%
-     - sign-off of run-18 (9f9f48f)
+     - sign-off of run-19 (f634c8d)
    * - shift
      - ``VDD``
-     - 5.92 mV (0.494%)
-     - (1314, 851) um, at a leaf clock buffer east of the replay banks
-     - 0.617%
+     - 5.25 mV (0.437%)
+     - (752, 1059) um, at a clock buffer of group 0's tree west of the core centre
+     - 0.547%
      - 2%
-     - shift analysis of run-18 (9f9f48f)
+     - shift analysis of run-19 (f634c8d)
    * - shift
      - ``VSS``
-     - 5.65 mV (0.471%)
-     - (1253, 1218) um, in the request tracker near the core centre
-     - 0.588%
+     - 4.48 mV (0.373%)
+     - (1290, 964) um, at a leaf clock buffer of group 0 south of the core centre
+     - 0.466%
      - 2%
-     - shift analysis of run-18 (9f9f48f)
+     - shift analysis of run-19 (f634c8d)
 
 
 .. figure:: ir_func_vdd.png
    :width: 340
 
-   ``VDD``, functional workload (sign-off of run-18)
+   ``VDD``, functional workload (sign-off of run-19)
 
 .. figure:: ir_func_vss.png
    :width: 340
 
-   ``VSS``, functional workload (sign-off of run-18)
+   ``VSS``, functional workload (sign-off of run-19)
 
 .. figure:: ir_shift_vdd.png
    :width: 340
 
-   ``VDD``, shift workload (shift analysis of run-18)
+   ``VDD``, shift workload (shift analysis of run-19)
 
 .. figure:: ir_shift_vss.png
    :width: 340
 
-   ``VSS``, shift workload (shift analysis of run-18)
+   ``VSS``, shift workload (shift analysis of run-19)
 
 
 Sign-off status
 ---------------
 
-Release 1.1 is signed off. The sign-off of its build (run-18, commit 9f9f48f) and the release run on that build (release-2) both ended SIGNOFF PASS, with 30 checks passed and nothing pending, and the project's own checks passed on the same database.
-The thinnest margins are hold in ``func`` at the fast corner, 28 ps, and setup in ``func`` at the slow corner, 139 ps (run-18).
+Release 1.2 is signed off. The sign-off of its build (run-19, commit f634c8d) and the release run on that build (release-3) both ended SIGNOFF PASS, with 30 checks passed and nothing pending, and the project's own checks passed on the same database.
+The thinnest margins are hold in ``func`` at the fast corner, 61 ps, and setup in ``func`` at the slow corner, 524 ps (run-19).
+Release 1.1 (run-18 and release-2, commit 9f9f48f) stays buildable from its commit.

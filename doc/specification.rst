@@ -6,7 +6,7 @@ It sits between the payload processor (the host) and two cross-strapped switch p
 It forwards the host's requests to the planes, returns one copy of each response, and keeps traffic moving when a plane, or the path through a plane to one destination, fails.
 The part keeps the pinout of the part it replaces.
 
-The chip is built in IHP SG13G2 as one flat layout of about 58,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
+The chip is built in IHP SG13G2 as one flat layout of about 48,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
 It runs from one 133.3 MHz core clock (``clk``, 7.5 ns).
 SPI control runs on a second clock (``spi_sclk``, 10 MHz), and scan runs on a third (``scan_clk``, 40 MHz), both asynchronous to the core clock.
 The chip has three modes, ``func`` (the main mode), ``shift`` and ``capture``.
@@ -25,7 +25,7 @@ Sizing parameter               ``N_REPLAY_DESC``, set to 16, allowed 16 to 48
 =============================  ==========================================================
 
 The chip is not partitioned.
-At about 58,000 cells a flat layout takes under an hour to GDS, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
+At about 48,000 cells a flat layout takes minutes to GDS, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
 
 
 Pins and pad ring
@@ -303,8 +303,9 @@ The replay engine moves the total most, by about 250 cells per descriptor, and `
 The first synthesis gave 40,323 cells with ``N_REPLAY_DESC`` at its least setting of 16 (43,024 at 32 and 46,429 at 48), so the planned size is corrected to about 40,000 cells.
 No function can be cut to reach the first estimate, and the units other than the replay engine came out larger than their estimates.
 Release 1.1's engine held four sets of ``N_REPLAY_DESC`` descriptors (the two ready sets, the set being sent and the set being built), 64 descriptors in flops at 16. Release 1.2 sends each plane's set in place, so it holds three sets, 48 descriptors at 16 (section Ready sets).
-With the ready sets the engine grew from 3,717 to 21,367 cells and the chip to 58,441 cells (size-02), so the planned size is now about 58,000 cells.
-The netlist of release 1.1 has 58,299 cells at synthesis (run-18).
+With the ready sets the engine grew from 3,717 to 21,367 cells and the chip to 58,441 cells (size-02), and the netlist of release 1.1 has 58,299 cells at synthesis (run-18).
+Release 1.2's engine takes 10,677 cells on its own for area (20,511 at release 1.1's RTL), and the chip 47,662 cells at synthesis, so the planned size is now about 48,000 cells (size-04).
+The request tracker, at about four times its estimate, is now the largest unit, with its six 256-bit flag vectors in flops (size-03).
 
 The estimate has moved as follows.
 
@@ -329,6 +330,9 @@ The estimate has moved as follows.
    * - release 1.1 netlist (run-18)
      - 58,299
      - remote requests ahead of probes in the allocator, and the parked replay's wait
+   * - release 1.2 netlist (size-04)
+     - 47,662
+     - the replay engine's sets sent in place, sequence numbers compared as differences, one end-event compare per member
 
 Memories
 ~~~~~~~~
@@ -1198,7 +1202,7 @@ The pad's core-side pin lies at about (365 um, 320 um) from the die origin and t
 It is buffered on Metal4 and Metal5 at double width and spacing.
 A budget of 1.0 ns allows 0.57 ns per mm for that wire.
 The total leaves 0.6 ns of the 3.5 ns limit for the first tree to use, and the clock tree run gives the real figure.
-On sign-off's parasitics of the final layout the latest clock pin is 2.118 ns behind the pad pin at the slow corner and 0.922 ns at the fast one, with 0.459 ns and 0.190 ns of skew (run pd-03).
+On sign-off's parasitics of the final layout the latest clock pin is 2.085 ns behind the pad pin at the slow corner and 0.916 ns at the fast one, with 0.283 ns and 0.129 ns of skew (run-19).
 
 Staggered shift
 ~~~~~~~~~~~~~~~
@@ -1387,6 +1391,6 @@ hold buffers                                     under 8% of cells    shift fals
 scan chains                                      16, within 5%        four per group
 ===============================================  ===================  =====================================
 
-The cell limit of 80,000 was set at twice the plan of about 40,000 cells after the first synthesis, because synthesis settings alone move the count by half. It is unchanged now that the plan is about 58,000 cells (section Units and pipeline), which leaves about 38% of room.
+The cell limit of 80,000 was set at twice the plan of about 40,000 cells after the first synthesis, because synthesis settings alone move the count by half. It is unchanged now that the plan is about 48,000 cells (section Units and pipeline), which leaves about 40% of room.
 The planned size is held by the project's own count at the first synthesis, with ``N_REPLAY_DESC`` set to come nearest to it.
 The die outline is fixed at the RTL freeze as a goal of at most 5,953,600 um2, which is the 2,440 um square of section Floorplan, so a later change that needs a larger die is seen at sign-off.

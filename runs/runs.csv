@@ -41,3 +41,14 @@ run-18,2026-12-21,9f9f48f,make signoff,0.139,0.00,0.028,0,0,1103464,69042,clean 
 release-2,2026-12-21,9f9f48f,signoff --release,0.139,0.00,0.028,0,0,1103464,69042,release bars on run-18's build: SIGNOFF PASS with 30 checks passed
 ci-dry-03,2026-12-21,269d2b5,.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 10 steps passed in 20.8 min
 size-03,2026-12-22,9f9f48f,synth,,,,,,2630041,58328,cells by unit with each unit kept as a module (60287 cells and 8759 registers against 58328 and 8695 flat); request_tracker 14562 and replay_engine 20935 and the wrappers 1545 over twice their estimates; replay engine alone 20511 cells by function; sign-off counts 58299 without the SRAMs and supply pads
+fn-03,2026-12-22,12318ab,signoff --only function,,,,,,,,first release 1.2 engine: bench and coverage pass; mutants 26 of 30 and control 13 of 20 (survivors 95 and 105 in the engine and 98 in the tracker besides release 1.1's)
+fn-04,2026-12-22,b1eb5f5,signoff --only function,,,,,,,,engine with the review's fixes: mutants 26 of 30 and control 14 of 20; survivor 94 the building set's duplicate check
+fn-05,2026-12-22,f634c8d,signoff --only function,,,,,,,,with the refill run: mutants 26 of 30 and control 15 of 20; lines 97.7% and branches 96.4%; nine runs in 24.9 s
+models-01,2026-12-22,release 1.2 models,make model and make model-faults,,,,,,,,message model unchanged and pipeline model brought to the release 1.2 engine; both pass on 8 threads within 300 s and all 21 fault runs are caught
+pd-04,2026-12-22,b1eb5f5 netlist with release 1.1's flow,6_1_fill and partial signoff,0.524,0.00,0.032,,,969000,,shift and capture hold 0.032 ns at fast on SPI-to-egress scan paths and shift setup 2.087 ns on chain 14's scan-out to b_txd[6]; power 63.3 mW
+pd-05,2026-12-22,b1eb5f5 netlist,6_1_fill and partial signoff,0.599,0.00,0.047,,,,,output pad drivers sized to 4 in the shift ECO (shift setup 2.744 ns) and a test-mode hold margin of 0.15 ns (hold 0.047 ns); a margin of 0.25 ns added about 7000 hold buffers and was dropped
+pd-06,2026-12-22,b1eb5f5 netlist,6_1_fill and partial signoff,0.524,0.00,0.061,,,969263,56980,test-mode ECO passes on the kit's extraction of the routed wires: hold 0.131 ns in shift and capture at fast with 289 buffers; recorded with --record into runs/signoff.csv
+run-19,2026-12-22,f634c8d,make signoff,0.524,0.00,0.061,0,0,969263,56980,clean clone with an empty build folder: SIGNOFF PASS with 30 checks passed; own checks pass; 67 min 40 s
+release-3,2026-12-22,f634c8d,signoff --release,0.524,0.00,0.061,0,0,969263,56980,release bars on run-19's build: SIGNOFF PASS with 30 checks passed; 58 min 17 s
+views-04,2026-12-22,f634c8d,views,,,,,,,,hand-off views of run-19's database in three corners in 4 min 45 s; chain order checked flop by flop in the scan shift simulation (8196 flops; 25383340 bits)
+size-04,2026-12-22,b1eb5f5,synth,,,,,,2507471,47691,replay engine alone 10677 cells and 1704 registers against 20511 and 2201 at release 1.1; chip 47662 cells in sign-off's count; engine 11093 cells with the hierarchy kept
