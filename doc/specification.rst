@@ -731,7 +731,7 @@ A set that holds every candidate of its plane is complete.
 A failure that comes before the refill of a set has ended, such as a second failure soon after the first, starts its replay from the set as it stands, or from a scan when the set is empty.
 The ready sets that a scope has emptied are refilled after it, one pass each, so a failure in those passes starts its replay from a scan.
 
-Every ending event reaches the engine with a TID on the tracker's flag port, which names one TID a cycle: the answer of a first copy and a free in phase 3, a timeout, free or cancel in phase 1, and a queued-flag clear of plane A in phase 0 and of plane B in phase 2.
+Every ending event reaches the engine with a TID on the tracker's flag port, which names one TID a cycle: the duplicate decision's answer, free and cancel in phase 3, the ageing visit's timeout, free or cancel in phase 1, and a queued-flag clear of plane A in phase 0 and of plane B in phase 2.
 The engine registers that TID once and compares it with every member of the three sets, so each member has one compare for all its ending events.
 A cancel comes a cycle after its flag-port cycle and meets the registered TID.
 Assertions in the engine hold the answer, the queued-flag clears and the cancel to the flag port's TID.
@@ -752,11 +752,12 @@ The engine holds three sets of ``N_REPLAY_DESC`` places in flops.
      - 29
      - the same for plane B
    * - building set
-     - 30
+     - 31
      - the refill of a ready set, or the next set of a scope, sorted by insertion; a member that ends keeps its place as dead, so that the set stays the oldest found
 
-A place of a plane set holds a valid bit, the posted bit, the destination (8 bits), the issue sequence number (11) and the TID (8); the building set adds the dead bit.
-The building set is copied into a plane set, never the reverse, and a plane set is sent from its first place, so no set moves into another role by a copy of its contents.
+A place of a plane set holds a valid bit, the posted bit, the destination (8 bits), the issue sequence number (11) and the TID (8).
+The building set adds the dead bit and a bit for a timed-out request that a scan found only to cancel its copy, which sorts ahead of the others (section Tracker entry and states).
+A plane set is sent from its first place where it stands, and the building set is copied into a plane set at the end of a refill, or when the set being sent has gone.
 
 Replay
 ^^^^^^
