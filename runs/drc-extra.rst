@@ -30,3 +30,14 @@ extra rules passed::
 
 None of the extra rules' six tiles held a marker. The SRAMs, pads and bond pads are the kit's and
 were not checked inside.
+
+drc-extra-03 read the release layout of run-19 (commit f634c8d), the GDS of release 1.2, with a
+configuration that differs from ``signoff/prospero.toml`` only in ``[decks] extra_rules = true``,
+written into that build's folder as above, and took 5,018 s beside the release run (83 min 44 s
+of wall time in all). The main rules, density and the extra rules passed::
+
+    PASS  drc          3 of 3 items passed, 5018 s
+            note: not counted: 965 markers inside black boxes, where a bond pad meets its I/O cell
+            (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+As on run-16's layout, the SRAMs, pads and bond pads are the kit's and were not checked inside.

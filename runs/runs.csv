@@ -53,3 +53,4 @@ release-3,2026-12-22,f634c8d,signoff --release,0.524,0.00,0.061,0,0,969263,56980
 views-04,2026-12-22,f634c8d,views,,,,,,,,hand-off views of run-19's database in three corners in 4 min 45 s; chain order checked flop by flop in the scan shift simulation (8196 flops; 25383340 bits)
 size-04,2026-12-22,b1eb5f5,synth,,,,,,2507471,47691,replay engine alone 10677 cells and 1704 registers against 20511 and 2201 at release 1.1; chip 47662 cells in sign-off's count; engine 11093 cells with the hierarchy kept
 ci-dry-04,2026-12-22,f634c8d,.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 10 steps passed in 14.0 min
+drc-extra-03,2026-12-22,f634c8d,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the release layout of run-19 in 5018 s; 965 bond-pad markers of the kit's cells noted and not counted

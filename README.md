@@ -106,6 +106,8 @@ below was seen and left.
   and setup in `func` at the slow corner (524 ps, from the engine's building set to a plane set).
 - Hold buffers rose from 167 to 629 (0.63% of the cell area); the test modes' ECO passes, which
   now time the routed wires by the kit's extraction, inserted 289 of them (run-19).
+- The kit's extra DRC rules are outside the release bars at this size; run on run-19's layout
+  beside the release run (drc-extra-03), they passed with no marker in 5,018 s.
 - CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of f634c8d with an empty
   HOME passed 10 of 10 steps in 14.0 min, with the function checks (5.1 min) and the scan shift
   simulation (5.1 min) the longest steps.
