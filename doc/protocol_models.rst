@@ -175,12 +175,15 @@ it is passed over. The two destinations are alike, and a failure of the
 whole plane adds nothing, because a dropped member leaves the set just as a
 taken one does.
 
-The design keeps the issue number of the newest member that joined, even
+The model keeps the issue number of the newest member that joined, even
 after that member has ended, and compares a surviving-plane head with it
 (the floor). A head earlier than the floor may leave only if no entry left
 out of the set is older than the floor. The model marks the issued entries
 older than the allocation that the floor names and checks this before the
-failure.
+failure. The RTL reads the floor from the set's top place and takes an
+incomplete set whose top place is empty as telling nothing; a member in the
+top place of an incomplete set is always the newest that joined, so the RTL
+uses the floor in a subset of the cases that the model checks.
 
 .. list-table:: Pipeline model size
    :header-rows: 1

@@ -5,7 +5,8 @@ The two Murphi models had not been run since release 1.1, before the parked-repl
 replay engine of release 1.2 holds its sets in a new way: the ready set of the failed plane is sent
 in place, sequence numbers are kept as issued and compared as 11-bit differences, every ending
 event comes on the tracker's flag port, a packet joins its ready set at the top place, and the
-head rule's floor is the newest member that joined. Both models were held against the
+head rule's floor is the newest member that joined (the RTL reads it from the top place of a full
+set, a subset of the cases that the model checks). Both models were held against the
 specification's sections Ready sets, Replay and Ordering during a replay.
 
 The message model has no replay sets. Its replay takes the oldest entry of the scope left to
