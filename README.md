@@ -178,7 +178,7 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants), the
-reference model's tests, the unit benches, the replay bench of review rows F1, F9 and F14, the
+reference model's tests, the unit benches, the replay bench of review rows F1, F9, F14 and H2 to H4, the
 four-state power-up check, the flow through stitching with its floorplan and scan checks,
 equivalence of the stitched netlist with the RTL, the early sign-off on the placed layout, the scan
 shift simulation, and the self-tests of the project's own checks, and ends with a
