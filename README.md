@@ -14,14 +14,16 @@ The picture is the routed chip of run-19 (the picture script of `make picture`):
 pads around the die, the SRAMs on the core edges placed from the data flow, and the
 TopMetal1/TopMetal2 grid over the core.
 
-**Status: signed off (release 1.2).** `make signoff` on a clean checkout of commit f634c8d
-(run-19) and `signoff run signoff/prospero.toml --release` on that build (release-3) both ended
+**Status: release 1.2 is the signed-off release; main carries release 1.3 in progress, not signed
+off.** Release 1.2 was built from commit f634c8d: `make signoff` on a clean checkout of it (run-19)
+and `signoff run signoff/prospero.toml --release` on that build (release-3) both ended
 
     SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and the project's own checks passed on the same database. Release 1.2 halves the replay engine
-(10,677 cells on its own for area against 20,511 in release 1.1) with the same behaviour at the
-pins; the commits after f634c8d change only documents, pictures and run records.
+and the project's own checks passed on the same database. Release 1.2 stays buildable from that
+commit. Main now carries the failover fixes of release 1.3 (design review rows H5, H9, H10 and H11),
+whose RTL, layout and sign-off are not yet done; the figures below are release 1.2's until release
+1.3 is recorded.
 
 ## Targets and results
 
