@@ -271,12 +271,49 @@ module replay_tb;
     end
     if (kind == 1 || kind == 3) begin
       answer = '{8'hD0, item.bytes[2], item.bytes[1], item.bytes[3], 8'h00, 8'h00};
-      queue_packet(plane, answer, cycle + 2 * latency);
+      node_answer(plane, dest, answer);
     end else if (kind == 8) begin
       answer = '{8'h90, item.bytes[2], item.bytes[1], item.bytes[3], 8'h00, 8'h00};
+      node_answer(plane, dest, answer);
+    end
+  endtask
+
+  // a held path keeps its answers until the case lets them go
+  bit         answers_held[3][256];
+
+  class held_answer;
+    int         plane;
+    int         dest;
+    logic [7:0] bytes[$];
+  endclass
+
+  held_answer held_answers[$];
+
+  task automatic node_answer(int plane, int dest, logic [7:0] answer[$]);
+    held_answer item;
+    if (answers_held[plane][dest]) begin
+      item = new();
+      item.plane = plane;
+      item.dest = dest;
+      item.bytes = answer;
+      held_answers.push_back(item);
+    end else begin
       queue_packet(plane, answer, cycle + 2 * latency);
     end
   endtask
+
+  function automatic void release_answers(int plane, int dest);
+    held_answer kept[$];
+    answers_held[plane][dest] = 1'b0;
+    foreach (held_answers[index]) begin
+      if (held_answers[index].plane == plane && held_answers[index].dest == dest) begin
+        queue_packet(plane, held_answers[index].bytes, cycle);
+      end else begin
+        kept.push_back(held_answers[index]);
+      end
+    end
+    held_answers = kept;
+  endfunction
 
   function automatic int arrivals_to(int dest);
     int count;
@@ -397,6 +434,15 @@ module replay_tb;
       end
     end
     return count;
+  endfunction
+
+  function automatic longint answer_at(int tid);
+    foreach (host_seen[index]) begin
+      if (host_seen[index].bytes[0][7:4] == 4'hD && int'(host_seen[index].bytes[3]) == tid) begin
+        return host_seen[index].at;
+      end
+    end
+    return -1;
   endfunction
 
   // the part's TID of the first packet to dest on a plane
@@ -856,6 +902,167 @@ module replay_tb;
     check_answer(8'h52, 0);
   endtask
 
+  // the cycle by which the part has sampled the last byte of every host packet queued so far
+  task automatic wait_host_sent(output longint at);
+    while (host_queue.items.size() != 0 || host_drive.size() != 0) begin
+      wait_cycles(1);
+    end
+    at = cycle + 4;
+  endtask
+
+  localparam int TICK_CYCLES = 256;
+  localparam int AGEING_CYCLES = 1280;
+  localparam int PACKET_CYCLES = 32;
+
+  // R6, R6b: one or two timed-out redundant requests to 0x5E, whose copies on A wait behind the held head h,
+  // must get their error responses within the interface's bound with no plane failure. Both paths to 0x5E are
+  // silent, so only the drain timeout of o ahead of h can let the copies go.
+  task automatic case_r6(int requests);
+    int      request_timeout = 4;
+    int      drain_timeout = 40;
+    longint  o_sent;
+    longint  e_sent[$];
+    longint  held_until;
+    longint  due[$];
+    longint  at;
+    bit      missed;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'(request_timeout));
+    register_write(DRAIN_TIMEOUT, 16'(drain_timeout));
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      register_write(ROUTE_STANDBY + 15'h44, (table_index == 0) ? 16'h0002 : 16'h0001);
+      register_write(ROUTE_STANDBY + 15'h5E, 16'h0003);
+      if (table_index == 0) begin
+        register_write(COMMAND, 16'h0001);
+      end
+    end
+    reads_lost[PLANE_B][8'h44] = 1'b1;
+    dead[PLANE_A][8'h5E] = 1'b1;
+    dead[PLANE_B][8'h5E] = 1'b1;
+
+    // o to 0x44 on B times out and counts until its drain timeout, so h to 0x44 holds the head of A
+    host_read(8'h44, 8'h80);
+    wait_host_sent(o_sent);
+    wait_cycles(100);
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h44, 8'h81, 1, 1'b1);
+    while (answers_to(8'h80) == 0) begin
+      wait_cycles(64);
+    end
+
+    // each e times out with its copy on B lost and its copy on A behind h
+    for (int index = 0; index < requests; index++) begin
+      host_write(8'h5E, 8'h90 + index, 500 + index);
+      wait_host_sent(at);
+      e_sent.push_back(at);
+    end
+
+    // bound: h leaves once o has timed out and drained, then the copies ahead of e on A and the error
+    // responses ahead of it at the host each take a packet
+    held_until = o_sent + (request_timeout + drain_timeout) * TICK_CYCLES + 2 * AGEING_CYCLES;
+    for (int index = 0; index < requests; index++) begin
+      at = e_sent[index] + request_timeout * TICK_CYCLES + AGEING_CYCLES;
+      if (at < held_until + (index + 2) * PACKET_CYCLES) begin
+        at = held_until + (index + 2) * PACKET_CYCLES;
+      end
+      due.push_back(at + (index + 2) * PACKET_CYCLES);
+      $display("error response to TID %02x due by cycle %0d: o sent by %0d, e by %0d, REQUEST_TIMEOUT %0d, DRAIN_TIMEOUT %0d",
+               8'h90 + index, due[index], o_sent, e_sent[index], request_timeout, drain_timeout);
+    end
+
+    missed = 1'b0;
+    for (int index = 0; index < requests; index++) begin
+      while (cycle < due[index] && answers_to(8'h90 + index) == 0) begin
+        wait_cycles(16);
+      end
+      if (answers_to(8'h90 + index) == 0) begin
+        fail($sformatf("no error response to TID %02x by cycle %0d, its bound with the wait behind h (h %0s on A)",
+                       8'h90 + index, due[index], sent_on(PLANE_A, 8'h44, 1) != 0 ? "sent" : "still held"));
+        missed = 1'b1;
+      end else begin
+        $display("error response to TID %02x at cycle %0d", 8'h90 + index, answer_at(8'h90 + index));
+      end
+    end
+    if (missed) begin
+      return;
+    end
+
+    wait_settled(16000);
+    check_order(8'h44, '{1});
+    check_answer(8'h80, 1);
+    for (int index = 0; index < requests; index++) begin
+      check_answer(8'h90 + index, 1);
+    end
+  endtask
+
+  // R7, R8: answers held on the paths to 0x44 on B and 0x77 on A keep h at the head of A and the writes to
+  // 0x77 at the head of B, with the copies of the redundant requests behind both. Plane A fails by command
+  // while the writes to 0x77 are being sent, so the replay cancels every A copy with a health update.
+  localparam int HELD_WRITES = 40;
+
+  task automatic case_held_writes(int requests);
+    int writes[$];
+    int redundant[$];
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'd60);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      register_write(ROUTE_STANDBY + 15'h44, (table_index == 0) ? 16'h0002 : 16'h0001);
+      register_write(ROUTE_STANDBY + 15'h77, (table_index == 0) ? 16'h0001 : 16'h0002);
+      register_write(ROUTE_STANDBY + 15'h66, 16'h0003);
+      if (table_index == 0) begin
+        register_write(COMMAND, 16'h0001);
+      end
+    end
+    answers_held[PLANE_B][8'h44] = 1'b1;
+    answers_held[PLANE_A][8'h77] = 1'b1;
+
+    // o to 0x44 on B and q to 0x77 on A wait for their answers
+    host_read(8'h44, 8'h80);
+    host_write(8'h77, 8'h81, 1);
+    writes.push_back(1);
+    wait_cycles(100);
+    register_write(COMMAND, 16'h0001);
+
+    // h waits behind o, the writes behind q, and the redundant requests behind both
+    host_write(8'h44, 8'h82, 1, 1'b1);
+    for (int index = 0; index < HELD_WRITES; index++) begin
+      host_write(8'h77, index % 16, 2 + index, 1'b1);
+      writes.push_back(2 + index);
+    end
+    for (int index = 0; index < requests; index++) begin
+      host_write(8'h66, 8'hA0 + index, 100 + index);
+      redundant.push_back(100 + index);
+    end
+    while (host_queue.items.size() != 0) begin
+      wait_cycles(64);
+    end
+    wait_cycles(100);
+
+    // q's answer lets the writes go, and plane A fails by command while B sends them
+    release_answers(PLANE_A, 8'h77);
+    while (sent_on(PLANE_B, 8'h77, 2) == 0) begin
+      wait_cycles(16);
+    end
+    register_write(CONTROL, 16'h0014);
+    wait_cycles(1000);
+    release_answers(PLANE_B, 8'h44);
+    wait_settled(12000);
+    check_order(8'h77, writes);
+    check_order(8'h44, '{1});
+    check_order(8'h66, redundant);
+    check_answer(8'h80, 0);
+    check_answer(8'h81, 0);
+    for (int index = 0; index < requests; index++) begin
+      check_answer(8'hA0 + index, 0);
+      if (sent_on(PLANE_A, 8'h66, 100 + index) != 0) begin
+        fail($sformatf("copy of %0d to 0x66 was sent on A", 100 + index));
+      end
+    end
+  endtask
+
   initial begin
     logic [15:0] value;
     void'($value$plusargs("case=%s", case_name));
@@ -881,6 +1088,10 @@ module replay_tb;
       "r3": case_r3();
       "r4": case_r4();
       "r5": case_r5();
+      "r6": case_r6(1);
+      "r6b": case_r6(2);
+      "r7": case_held_writes(4);
+      "r8": case_held_writes(24);
       default: fail("unknown case");
     endcase
     if (trace) begin

@@ -2,7 +2,7 @@
 # builds the replay bench on the real rpm_core and runs its cases, one verdict line each
 set -u
 cd "$(dirname "$0")/../.."
-build=build/replay
+build=${REPLAY_BUILD:-build/replay}
 mkdir -p "$build"
 status=0
 
@@ -18,15 +18,30 @@ if ! verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -
   exit 1
 fi
 
-# r5 is left out because the engine still queues a fifth path failure behind the running scope and fails it
+passed() {
+  [ $1 -eq 0 ] && grep -q "^PASS" "$2" && ! grep -q "^FAIL\|^ERROR\|%Error" "$2"
+}
+
 for name in f1 f9 f14 r2 r3 r4; do
   log=$build/$name.log
   "$build/obj/Vreplay_tb" +case=$name > "$log" 2>&1
-  if [ $? -eq 0 ] && grep -q "^PASS" "$log" && ! grep -q "^FAIL\|^ERROR\|%Error" "$log"; then
+  if passed $? "$log"; then
     echo "pass  replay $name ($(grep -o 'walltime [0-9.]* s' "$log"))"
   else
     echo "fail  replay $name (see $log)"
     status=1
+  fi
+done
+
+# cases of review rows that release 1.2's RTL still fails, run and reported without failing the step
+declare -A row=([r5]=H5 [r6]=H9 [r6b]=H9 [r7]=H10 [r8]=H10)
+for name in r5 r6 r6b r7 r8; do
+  log=$build/$name.log
+  "$build/obj/Vreplay_tb" +case=$name > "$log" 2>&1
+  if passed $? "$log"; then
+    echo "unexpected pass  replay $name (listed as a miss of review row ${row[$name]}, take it off the list)"
+  else
+    echo "miss  replay $name (review row ${row[$name]}, see $log)"
   fi
 done
 
