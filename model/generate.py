@@ -1078,23 +1078,26 @@ def fence_trial(run):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, route)
     run.spi_write(slot, m.REG_COMMAND, 1, "swap")
     run.check()
+    fence_scenario(run, 9)
 
+
+def fence_scenario(run, number, offset=0):
     # the writes hold the probe to 0x20 until they have left, and the reads on dead paths time out meanwhile.
     # The miss of 0x21 is taken just before that of 0x20, which then goes second in its slot behind a response
     # from 0x14, so the path fails in the cycle in which plane A loads the probe. The slots and the latency of
     # 51 hold only for this sequence and this start of the scenario
-    run.begin("fence", 9)
+    run.begin("fence", number)
     run.loose = True
     run.path(0, m.PLANE_A, 0x20, "dead")
     run.path(0, m.PLANE_A, 0x21, "dead")
     run.path(0, m.PLANE_A, 0x14, latency=51)
-    run.read(14, 0x21, 0x0C01, "read that times out on plane A first")
-    run.read(14, 0x20, 0x0C00, "read that times out on plane A")
-    run.spi_write(14, m.REG_CONTROL, 0x11, "probes on behind the writes")
+    run.read(offset + 14, 0x21, 0x0C01, "read that times out on plane A first")
+    run.read(offset + 14, 0x20, 0x0C00, "read that times out on plane A")
+    run.spi_write(offset + 14, m.REG_CONTROL, 0x11, "probes on behind the writes")
     for index in range(10):
-        last = run.write(24, 0x14, 0x0C10 + index % 4)
+        last = run.write(offset + 24, 0x14, 0x0C10 + index % 4)
         if index == 3:
-            run.write(24, 0x20, 0x0C20, comment="write replayed on plane B")
+            run.write(offset + 24, 0x20, 0x0C20, comment="write replayed on plane B")
     # a due probe leaves at the boundary where plane A's queue empties, or ahead of it once overdue, and not at
     # all once its path has failed, so it never starts long after the last write
     run.probe_before(m.PLANE_A, 0x20, m.PLANE_A, last, follow=PROBE_FOLLOW)
@@ -1560,35 +1563,45 @@ def run_staging():
 HEAD_FIRST_SLOTS = REPLAY_FIRST_SLOTS + 10
 
 
-def run_refill():
-    run = Run("refill")
-    routes = {0x41: ONLY_A, 0x44: ONLY_B, 0x46: ONLY_B, 0x48: ONLY_B}
-    standby = dict(routes)
-    standby[0x44] = ONLY_A
-    setup(run, routes, standby=standby)
+REFILL_ROUTES = {0x41: ONLY_A, 0x44: ONLY_B, 0x46: ONLY_B, 0x48: ONLY_B}
 
+
+def refill_setup(run):
+    standby = dict(REFILL_ROUTES)
+    standby[0x44] = ONLY_A
+    setup(run, REFILL_ROUTES, standby=standby)
+
+
+def refill_scenario(run, number, start, failed, reads, answer=200, held=900, replayed=None):
     # sixteen reads held on A fill its ready set, and a read to 0x41 before them leaves it incomplete until
     # its answer; the refills then find the sixteen while reads to 0x48 enter the tracker every eight slots
-    run.begin("refill", 1)
-    run.path(0, m.PLANE_A, 0x41, latency=200)
-    run.path(0, m.PLANE_B, 0x44, latency=900)
+    run.begin("refill", number)
+    run.path(0, m.PLANE_A, 0x41, latency=answer)
+    run.path(0, m.PLANE_B, 0x44, latency=held)
     run.path(0, m.PLANE_B, 0x46, latency=16)
     run.path(0, m.PLANE_B, 0x48, latency=16)
     run.write(0, 0x44, 0x2400, comment="x0 to 0x44 on B, answered late")
     slot = run.spi_write(10, m.REG_COMMAND, 1, "swap: 0x44 to A")
     # the failing write goes ahead of the host records, whose slots hold the vectors back
-    failed = 550
     run.spi_write(failed - SPI_WRITE_AT, m.REG_CONTROL, 0x04, "fail plane A")
     run.read(slot, 0x41, 0x2000, comment="read to 0x41 on A")
     for index in range(READY_SET):
         run.read(slot, 0x44, 0x2100 + index, comment="read to 0x44 on A, held behind x0")
-    # the start slot 397 puts one of these reads on the visit of the oldest held reads, and the failure falls
-    # in the pass after the one in which the set is first complete
-    for index in range(17):
-        run.read(397 + 8 * index, 0x48, 0x2600 + index, comment="read to 0x48 on B")
+    for index in range(reads):
+        run.read(start + 8 * index, 0x48, 0x2600 + index, comment="read to 0x48 on B")
+    if replayed is not None:
+        run.path(failed - 10, m.PLANE_B, 0x44, latency=replayed)
     wire = run.read(failed + 2, 0x46, 0x2500, comment="read to 0x46 on B after the failure")
     run.first(m.PLANE_B, wire, HEAD_FIRST_SLOTS)
     run.check()
+
+
+def run_refill():
+    run = Run("refill")
+    refill_setup(run)
+    # the start slot 397 puts one of the reads to 0x48 on the visit of the oldest held reads, and the failure
+    # falls in the pass after the one in which the set is first complete
+    refill_scenario(run, 1, 397, failed=550, reads=17)
     run.spi_write(0, m.REG_CONTROL, 0x00, "restore plane A")
     run.check()
     return run
