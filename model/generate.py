@@ -1607,6 +1607,49 @@ def run_refill():
     return run
 
 
+# Start slots of the reads to 0x48 in the refill sweep, one for each slot of their eight-slot spacing. The
+# read to 0x41 is answered near slot 333, some 20 slots before the second refill pass starts, so the second
+# pass is the first to complete the set, and plane A fails where a third would run. A single read on the
+# visit of the oldest held reads in the second pass then leaves the set incomplete at the failure. The
+# scenarios follow one another without a reset, so each meets the ageing visit at a phase of its own.
+REFILL_STARTS = range(338, 346)
+
+
+def run_refillsweep():
+    run = Run("refillsweep")
+    refill_setup(run)
+    for number, start in enumerate(REFILL_STARTS, 1):
+        # x0 is answered after the failure, and the replays to 0x44 on B come back at once
+        refill_scenario(run, number, start, failed=460, reads=11, answer=150, held=540, replayed=16)
+        slot = run.spi_write(0, m.REG_CONTROL, 0x00, "restore plane A")
+        run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x44 back to B")
+        run.check()
+    return run
+
+
+# Offsets of the fence scenario's records, one slot apart. The failure of 0x20 must come in the one cycle in
+# which plane A loads the probe, and the ageing visit decides that cycle, so each offset runs after a core
+# reset, which starts the visit from a fixed point. A step of offset then moves the miss of 0x21, and the
+# failure of 0x20 behind it, about one slot earlier against the writes. Offset 55 meets the probe's load.
+FENCE_OFFSETS = range(52, 59)
+
+
+def run_fencesweep():
+    run = Run("fencesweep")
+    routes = {0x14: ONLY_A, 0x20: ONLY_A | m.ROUTE_PROBED, 0x21: ONLY_A, 0xF0: ONLY_A | m.ROUTE_PROBED}
+    registers = [(m.REG_CONTROL, 0x10), (m.REG_OWN_ID, OWN_ID), (m.REG_REQUEST_TIMEOUT, 2), (m.REG_DRAIN_TIMEOUT, 2),
+                 (m.REG_PROBE_TIMEOUT, 2), (m.REG_PROBE_INTERVAL, 4), (m.REG_MISS_THRESHOLD, 1),
+                 (m.REG_PROBE_OVERDUE, 255)]
+    for number, offset in enumerate(FENCE_OFFSETS, 1):
+        if number > 1:
+            run.begin("reset", number)
+            run.core_reset(0, 4)
+            run.check(settle=10)
+        setup(run, routes, registers, number=number)
+        fence_scenario(run, number, offset)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1617,6 +1660,8 @@ RUNS = {
     "registers": run_registers,
     "staging": run_staging,
     "refill": run_refill,
+    "refillsweep": run_refillsweep,
+    "fencesweep": run_fencesweep,
 }
 
 
