@@ -1078,23 +1078,26 @@ def fence_trial(run):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, route)
     run.spi_write(slot, m.REG_COMMAND, 1, "swap")
     run.check()
+    fence_scenario(run, 9)
 
+
+def fence_scenario(run, number, offset=0):
     # the writes hold the probe to 0x20 until they have left, and the reads on dead paths time out meanwhile.
     # The miss of 0x21 is taken just before that of 0x20, which then goes second in its slot behind a response
     # from 0x14, so the path fails in the cycle in which plane A loads the probe. The slots and the latency of
     # 51 hold only for this sequence and this start of the scenario
-    run.begin("fence", 9)
+    run.begin("fence", number)
     run.loose = True
     run.path(0, m.PLANE_A, 0x20, "dead")
     run.path(0, m.PLANE_A, 0x21, "dead")
     run.path(0, m.PLANE_A, 0x14, latency=51)
-    run.read(14, 0x21, 0x0C01, "read that times out on plane A first")
-    run.read(14, 0x20, 0x0C00, "read that times out on plane A")
-    run.spi_write(14, m.REG_CONTROL, 0x11, "probes on behind the writes")
+    run.read(offset + 14, 0x21, 0x0C01, "read that times out on plane A first")
+    run.read(offset + 14, 0x20, 0x0C00, "read that times out on plane A")
+    run.spi_write(offset + 14, m.REG_CONTROL, 0x11, "probes on behind the writes")
     for index in range(10):
-        last = run.write(24, 0x14, 0x0C10 + index % 4)
+        last = run.write(offset + 24, 0x14, 0x0C10 + index % 4)
         if index == 3:
-            run.write(24, 0x20, 0x0C20, comment="write replayed on plane B")
+            run.write(offset + 24, 0x20, 0x0C20, comment="write replayed on plane B")
     # a due probe leaves at the boundary where plane A's queue empties, or ahead of it once overdue, and not at
     # all once its path has failed, so it never starts long after the last write
     run.probe_before(m.PLANE_A, 0x20, m.PLANE_A, last, follow=PROBE_FOLLOW)
@@ -1560,37 +1563,90 @@ def run_staging():
 HEAD_FIRST_SLOTS = REPLAY_FIRST_SLOTS + 10
 
 
-def run_refill():
-    run = Run("refill")
-    routes = {0x41: ONLY_A, 0x44: ONLY_B, 0x46: ONLY_B, 0x48: ONLY_B}
-    standby = dict(routes)
-    standby[0x44] = ONLY_A
-    setup(run, routes, standby=standby)
+REFILL_ROUTES = {0x41: ONLY_A, 0x44: ONLY_B, 0x46: ONLY_B, 0x48: ONLY_B}
 
+
+def refill_setup(run):
+    standby = dict(REFILL_ROUTES)
+    standby[0x44] = ONLY_A
+    setup(run, REFILL_ROUTES, standby=standby)
+
+
+def refill_scenario(run, number, start, failed, reads, answer=200, held=900, replayed=None):
     # sixteen reads held on A fill its ready set, and a read to 0x41 before them leaves it incomplete until
     # its answer; the refills then find the sixteen while reads to 0x48 enter the tracker every eight slots
-    run.begin("refill", 1)
-    run.path(0, m.PLANE_A, 0x41, latency=200)
-    run.path(0, m.PLANE_B, 0x44, latency=900)
+    run.begin("refill", number)
+    run.path(0, m.PLANE_A, 0x41, latency=answer)
+    run.path(0, m.PLANE_B, 0x44, latency=held)
     run.path(0, m.PLANE_B, 0x46, latency=16)
     run.path(0, m.PLANE_B, 0x48, latency=16)
     run.write(0, 0x44, 0x2400, comment="x0 to 0x44 on B, answered late")
     slot = run.spi_write(10, m.REG_COMMAND, 1, "swap: 0x44 to A")
     # the failing write goes ahead of the host records, whose slots hold the vectors back
-    failed = 550
     run.spi_write(failed - SPI_WRITE_AT, m.REG_CONTROL, 0x04, "fail plane A")
     run.read(slot, 0x41, 0x2000, comment="read to 0x41 on A")
     for index in range(READY_SET):
         run.read(slot, 0x44, 0x2100 + index, comment="read to 0x44 on A, held behind x0")
-    # the start slot 397 puts one of these reads on the visit of the oldest held reads, and the failure falls
-    # in the pass after the one in which the set is first complete
-    for index in range(17):
-        run.read(397 + 8 * index, 0x48, 0x2600 + index, comment="read to 0x48 on B")
+    for index in range(reads):
+        run.read(start + 8 * index, 0x48, 0x2600 + index, comment="read to 0x48 on B")
+    if replayed is not None:
+        run.path(failed - 10, m.PLANE_B, 0x44, latency=replayed)
     wire = run.read(failed + 2, 0x46, 0x2500, comment="read to 0x46 on B after the failure")
     run.first(m.PLANE_B, wire, HEAD_FIRST_SLOTS)
     run.check()
+
+
+def run_refill():
+    run = Run("refill")
+    refill_setup(run)
+    # the start slot 397 puts one of the reads to 0x48 on the visit of the oldest held reads, and the failure
+    # falls in the pass after the one in which the set is first complete
+    refill_scenario(run, 1, 397, failed=550, reads=17)
     run.spi_write(0, m.REG_CONTROL, 0x00, "restore plane A")
     run.check()
+    return run
+
+
+# Start slots of the reads to 0x48 in the refill sweep, one for each slot of their eight-slot spacing. The
+# read to 0x41 is answered near slot 333, some 20 slots before the second refill pass starts, so the second
+# pass is the first to complete the set, and plane A fails where a third would run. A single read on the
+# visit of the oldest held reads in the second pass then leaves the set incomplete at the failure. The
+# scenarios follow one another without a reset, so each meets the ageing visit at a phase of its own.
+REFILL_STARTS = range(338, 346)
+
+
+def run_refillsweep():
+    run = Run("refillsweep")
+    refill_setup(run)
+    for number, start in enumerate(REFILL_STARTS, 1):
+        # x0 is answered after the failure, and the replays to 0x44 on B come back at once
+        refill_scenario(run, number, start, failed=460, reads=11, answer=150, held=540, replayed=16)
+        slot = run.spi_write(0, m.REG_CONTROL, 0x00, "restore plane A")
+        run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x44 back to B")
+        run.check()
+    return run
+
+
+# Offsets of the fence scenario's records, one slot apart. The failure of 0x20 must come in the one cycle in
+# which plane A loads the probe, and the ageing visit decides that cycle, so each offset runs after a core
+# reset, which starts the visit from a fixed point. A step of offset then moves the miss of 0x21, and the
+# failure of 0x20 behind it, about one slot earlier against the writes. Offset 55 meets the probe's load.
+FENCE_OFFSETS = range(52, 59)
+
+
+def run_fencesweep():
+    run = Run("fencesweep")
+    routes = {0x14: ONLY_A, 0x20: ONLY_A | m.ROUTE_PROBED, 0x21: ONLY_A, 0xF0: ONLY_A | m.ROUTE_PROBED}
+    registers = [(m.REG_CONTROL, 0x10), (m.REG_OWN_ID, OWN_ID), (m.REG_REQUEST_TIMEOUT, 2), (m.REG_DRAIN_TIMEOUT, 2),
+                 (m.REG_PROBE_TIMEOUT, 2), (m.REG_PROBE_INTERVAL, 4), (m.REG_MISS_THRESHOLD, 1),
+                 (m.REG_PROBE_OVERDUE, 255)]
+    for number, offset in enumerate(FENCE_OFFSETS, 1):
+        if number > 1:
+            run.begin("reset", number)
+            run.core_reset(0, 4)
+            run.check(settle=10)
+        setup(run, routes, registers, number=number)
+        fence_scenario(run, number, offset)
     return run
 
 
@@ -1604,6 +1660,8 @@ RUNS = {
     "registers": run_registers,
     "staging": run_staging,
     "refill": run_refill,
+    "refillsweep": run_refillsweep,
+    "fencesweep": run_fencesweep,
 }
 
 
