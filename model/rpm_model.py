@@ -234,6 +234,7 @@ class Entry:
         self.complete = True
         self.waiting_host = False
         self.timed_out = False
+        self.error = None
 
 
 class Ordering:
@@ -527,6 +528,7 @@ class Part:
         entry.queued[plane] = False
         entry.sent[plane] += 1
         self.started = tid
+        self.write_error(tid)
         if entry.kind == "request":
             entry.copies_expected += 1
 
@@ -581,6 +583,13 @@ class Part:
         if entry.kind != "request" and not any(entry.queued):
             self.free(tid)
         return tid
+
+    def write_error(self, tid):
+        """The error response of a timed-out request replaces its bytes in the slot, once no copy is left queued."""
+        entry = self.entries[tid]
+        if entry.error is not None and not any(entry.queued):
+            self.to_host(entry.error, tid)
+            entry.error = None
 
     def to_host(self, wire, tid):
         self.ready.append((tid, wire))
@@ -778,8 +787,10 @@ class Part:
                 self.count(COUNT_TIMEOUTS)
                 carried = [plane for plane in (PLANE_A, PLANE_B) if entry.sent[plane]]
                 self.answer(tid, slot, timeout=True)
-                self.to_host(with_crc(error_response(entry.body[:3] + bytes((entry.host_tid,)) + entry.body[4:],
-                                                     STATUS_TIMEOUT)), tid)
+                entry.error = with_crc(error_response(entry.body[:3] + bytes((entry.host_tid,)) + entry.body[4:],
+                                                      STATUS_TIMEOUT))
+                entry.waiting_host = True
+                self.write_error(tid)
                 for plane in carried:
                     self.miss(plane, entry.dest, slot)
             elif entry.state == "issued" and entry.kind == "probe" and slot - entry.allocated > self.tick(REG_PROBE_TIMEOUT):
@@ -839,6 +850,7 @@ class Part:
             if entry.state != "issued":
                 if entry.kind == "request" and entry.queued[plane]:
                     entry.queued[plane] = False
+                    self.write_error(tid)
                 continue
             if entry.kind == "request":
                 pass
@@ -866,6 +878,9 @@ class Part:
                 continue
             entry.allocated = slot
             self.replays[survivor].append(tid)
+        # A later failure of the plane grows the scope, and the replays still waiting are offered again in issue
+        # order, so that an older entry it adds goes ahead of one that the ordering rule holds.
+        self.replays[survivor].sort(key=lambda tid: self.entries[tid].sequence)
         self.replay_done(plane)
 
     def replay_done(self, plane):

@@ -345,6 +345,54 @@ def test_timed_out_request_stops_counting_once_drained_before_delivery():
     assert entry.waiting_host and not entry.counted
 
 
+
+def test_grown_scope_replays_an_older_entry_ahead_of_a_held_one():
+    sim = system({0x3E: m.ROUTE_A, 0x3F: m.ROUTE_B})
+    part = sim.part
+    part.registers[m.REG_MISS_THRESHOLD] = 1
+    sim.planes[0].set_path(0x3E, "dead", 0)
+    sim.planes[1].set_path(0x3F, "normal", 300)
+    sim.send_host(write(0x3E, 1, 0x0C00, 1))
+    sim.send_host(write(0x3F, 2, 0x0C01, 2))
+    sim.run_until(40)
+    part.tables[part.active][0x3F] = m.ROUTE_A
+    sim.send_host(write(0x3F, 3, 0x0C01, 3))
+    sim.run_until(80)
+    part.miss(m.PLANE_A, 0x3F, sim.slot)
+    sim.run_until(120)
+    part.miss(m.PLANE_A, 0x3E, sim.slot)
+    sim.run_until(200)
+    # the replay of write 3 waits for the answer to write 2, and the older write 1 goes ahead of it
+    values = [m.Header(wire[:-2]).payload[0] for _, wire in sim.planes[1].received]
+    assert values == [2, 1]
+    sim.run_quiet()
+    values = [m.Header(wire[:-2]).payload[0] for _, wire in sim.planes[1].received]
+    assert values == [2, 1, 3]
+    assert [head.word for head in heads(sim.host_received)] == [m.STATUS_GOOD] * 3
+
+
+def test_error_response_waits_for_a_copy_held_behind_a_queue_head():
+    sim = system({0x6C: m.ROUTE_BOTH, 0x6B: m.ROUTE_B})
+    part = sim.part
+    part.registers[m.REG_REQUEST_TIMEOUT] = 2
+    part.registers[m.REG_MISS_THRESHOLD] = 0
+    sim.planes[1].set_path(0x6C, "dead", 0)
+    sim.planes[1].set_path(0x6B, "normal", 600)
+    sim.send_host(write(0x6B, 1, 0x1300, 1))
+    sim.run_until(20)
+    part.tables[part.active][0x6B] = m.ROUTE_A
+    sim.send_host(plain(0x6B, 2, 0x1300, 2))
+    sim.send_host(read(0x6C, 3, 0x1301))
+    sim.run_until(400)
+    # both requests have timed out, and only the one with no copy left queued has been answered
+    assert part.counters[m.COUNT_TIMEOUTS] == 2
+    assert [wire[3] for wire in sim.host_received] == [1]
+    sim.run_quiet()
+    copy = next(slot for slot, wire in sim.plane_tx[m.PLANE_A].log if wire[1] == 0x6C)
+    error = next(slot for slot, wire in sim.host_tx.log if wire[3] == 3)
+    assert copy > 600 and error >= copy
+    assert heads([wire for _, wire in sim.host_tx.log if wire[3] == 3])[0].word == m.STATUS_TIMEOUT
+
 def test_committed_vectors_match_the_generator(tmp_path):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     committed = os.path.join(root, "tb", "vectors")
