@@ -76,7 +76,7 @@
       "+test=ordering",
       "+test=health",
       "+test=errors",
-      "+test=registers", "+test=staging", "+test=refill"
+      "+test=registers", "+test=staging", "+test=refill", "+test=failover"
     ]
   },
   "spec": "doc/specification.rst",

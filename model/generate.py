@@ -1594,6 +1594,107 @@ def run_refill():
     return run
 
 
+# path failures of plane A beyond a scope of four, and an error response behind a held queue head
+
+SCOPE_PATHS = range(0x11, 0x15)
+FIFTH = 0x15
+SIXTH = 0x16
+# probed on A and never failed, so that plane A does not fail as a whole
+LIVE = 0x17
+
+HELD_REQUEST_TIMEOUT = 4
+HELD_DRAIN_TIMEOUT = 16
+# a timeout takes effect up to one ageing pass late
+AGEING_LATE_CYCLES = 1280
+# the held head's health read, the slot readers and the host transmitter's choice, which no document gives
+HELD_SLACK_SLOTS = 16
+
+
+def run_failover():
+    run = Run("failover")
+    routes = {dest: ONLY_A | m.ROUTE_PROBED for dest in list(SCOPE_PATHS) + [FIFTH, SIXTH, LIVE]}
+    routes.update({0x11: ONLY_B | m.ROUTE_PROBED, 0x44: ONLY_B, 0x5E: BOTH})
+    standby = dict(routes)
+    standby.update({FIFTH: ONLY_B | m.ROUTE_PROBED, SIXTH: ONLY_B | m.ROUTE_PROBED, 0x44: ONLY_A})
+    setup(run, routes, [(m.REG_CONTROL, 0x10), (m.REG_DRAIN_TIMEOUT, 8), (m.REG_PROBE_INTERVAL, 2),
+                        (m.REG_PROBE_TIMEOUT, 1), (m.REG_PROBE_OVERDUE, 1), (m.REG_MISS_THRESHOLD, 1)], standby)
+    fifth_scenario(run)
+    restore_scenario(run)
+    held_copy_scenario(run)
+    return run
+
+
+def fifth_scenario(run):
+    """A fifth and then a sixth path of plane A fail while the running scope holds four."""
+    run.begin("fifth", 1)
+    for dest in SCOPE_PATHS:
+        run.path(0, m.PLANE_A, dest, "dead")
+
+    # The bench has no path that loses only data, so the paths to 0x15 and 0x16 are dead only while the lost
+    # writes pass, with probes still off, and answer the probes after them.
+    run.path(0, m.PLANE_A, FIFTH, "dead")
+    run.path(0, m.PLANE_A, SIXTH, "dead")
+    run.write(10, FIFTH, 0x2000, comment="k1 to 0x15 on A, lost")
+    run.write(10, FIFTH, 0x2000, comment="k2 to 0x15 on A, lost")
+    run.write(10, SIXTH, 0x2000, comment="k3 to 0x16 on A, lost")
+    run.path(80, m.PLANE_A, FIFTH)
+    run.path(80, m.PLANE_A, SIXTH)
+
+    # s5 and s6 wait at the head of B for the lost writes, and q1 behind them
+    slot = run.spi_write(90, m.REG_COMMAND, 1, "swap: 0x15 and 0x16 to B")
+    run.write(slot, FIFTH, 0x2000, comment="s5 to 0x15 on B, held behind k1 and k2")
+    run.write(slot, SIXTH, 0x2000, comment="s6 to 0x16 on B, held behind k3")
+    run.write(slot, 0x11, 0x2100, comment="q1 to 0x11 on B, behind s5 and s6")
+
+    # w1 waits at the head of A for q1, and so will its replay
+    slot = run.spi_write(slot + 10, m.REG_ROUTE_STANDBY + 0x11, ONLY_A | m.ROUTE_PROBED)
+    slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x11 to A")
+    run.write(slot, 0x11, 0x2100, comment="w1 to 0x11 on A, held behind q1")
+
+    # probes fail paths 0x11 to 0x14 on A together, then 0x15 and 0x16 one after the other
+    slot = run.spi_write(slot + 10, m.REG_CONTROL, 0x11, "probes on")
+    run.path(slot + 600, m.PLANE_A, FIFTH, "dead")
+    run.path(slot + 900, m.PLANE_A, SIXTH, "dead")
+    run.check()
+
+
+def restore_scenario(run):
+    """Nothing timed out in the scenario before, then plane A is restored for the next."""
+    run.begin("restore", 2)
+    slot = counters(run, 0, {m.COUNT_TIMEOUTS: 0, m.COUNT_REPLAYED: 4}, at_least=(m.COUNT_REPLAYED,), clear=False)
+    slot = run.spi_write(slot, m.REG_CONTROL, 0x10, "probes off")
+    for dest in list(SCOPE_PATHS) + [FIFTH, SIXTH]:
+        run.path(slot, m.PLANE_A, dest)
+    slot = run.spi_write(slot, m.REG_COMMAND, 4, "restore plane A")
+    slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, 0, "no path failure on a miss")
+    slot = run.spi_write(slot, m.REG_REQUEST_TIMEOUT, HELD_REQUEST_TIMEOUT)
+    run.spi_write(slot, m.REG_DRAIN_TIMEOUT, HELD_DRAIN_TIMEOUT)
+    run.check()
+
+
+def held_copy_scenario(run):
+    """A timed-out redundant write whose copy waits behind a head that a lost read holds, with no failover."""
+    run.begin("heldcopy", 3)
+    run.path(0, m.PLANE_B, 0x44, "dead")
+    run.path(0, m.PLANE_B, 0x5E, "dead")
+    start = 10
+    read = run.read(start, 0x44, 0x2200, comment="o to 0x44 on B, lost, counts until its drain timeout")
+    slot = run.spi_write(start + 10, m.REG_COMMAND, 1, "swap: 0x44 to A")
+    held = run.write(slot, 0x44, 0x2200, kind=m.WRITE, comment="plain write h to 0x44 on A, held behind o")
+    copy = run.write(slot + 20, 0x5E, 0x2300, comment="e to 0x5e on both, lost on B, its copy on A behind h")
+
+    # o stops counting within both timeouts of its last byte, each up to one ageing pass late, then h and the
+    # copy of e leave on A, and the error response of e follows
+    bound = start + len(read) + ((HELD_REQUEST_TIMEOUT + HELD_DRAIN_TIMEOUT) * m.TICK_CYCLES
+                                 + 2 * AGEING_LATE_CYCLES) // m.SLOT_CYCLES
+    error = m.with_crc(m.error_response(copy, m.STATUS_TIMEOUT))
+    bound += len(held) + len(copy) + HELD_SLACK_SLOTS + len(error)
+    run.system.run_quiet()
+    if run.now() > bound:
+        raise RuntimeError("failover heldcopy: the model settles at slot %d, after the bound of slot %d" % (run.now(), bound))
+    run.check(settle=bound, margin=0)
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1604,6 +1705,7 @@ RUNS = {
     "registers": run_registers,
     "staging": run_staging,
     "refill": run_refill,
+    "failover": run_failover,
 }
 
 
