@@ -319,7 +319,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - A running scope of plane A held four destinations when a fifth path of A failed. The fifth failure was queued behind the scope, a head on B to the fifth destination waited for it, a replay to D1 waited for a D1 request queued on B behind that head, and all waited until the D1 request timed out with status 0x0001. This was already so in release 1.1.
      - serious
      - Not fixed in release 1.2. Letting the scope take the whole plane needs the health monitor, the egress queues and the routing to treat the plane as failed for every destination, which changes what the pins show for the working paths, so it needs its own design and review. The specification states the limit.
-     - replay bench (r5), kept out of the runs that ``make test`` holds to, because the RTL fails it
+     - replay bench (r5), kept out of the runs that ``make test`` holds to, because the RTL fails it, and failover run (fifth), with a sixth path failing after the fifth, which the RTL fails and ``tb/pending`` lists
    * - H6
      - The bound of 118 ticks on the request and drain timeouts gave 118 x 256 + 2,560 = 32,768 cycles, one host packet more than the 1,023 of the compare window at one packet every 32 cycles.
      - minor
@@ -339,7 +339,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - While the error response of a timed-out redundant request waits for its copy held in a queue, the tracker's ageing visit stops, so a drain timeout that would free that queue head never comes, and the part waits for an answer that a silent path never sends. Case r3 relies on this stall, with REQUEST_TIMEOUT 4 and DRAIN_TIMEOUT 40, inside the specification's limits. Not checked on release 1.1's RTL, whose tracker is the same.
      - serious
      - Not fixed in release 1.2. The ageing visit's hold on a waiting error response needs its own change in the request tracker and a run of its own.
-     - replay bench (r3) holds it; no case fails on it yet
+     - replay bench (r3) holds it. The failover run (heldcopy) fails on it with no plane failure, because the error response never reaches the host, and ``tb/pending`` lists it
    * - H10
      - The assertion ``sent_release_not_lost`` of plane B's egress queue failed in variants of case r3 in which 4 or 24 redundant requests were taken while held writes were still being sent on B, each take with a health update, which held off the tracker's sent event for more than one packet. Not checked on release 1.1's RTL.
      - serious

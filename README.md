@@ -58,17 +58,21 @@ that the sign-off command recorded for this layout.
 
 ## Open items and weaknesses
 
-The release bars are met, and neither `tb/pending` nor `signoff/pending` exists. What is listed
-below was seen and left.
+The release bars were met at run-19. The bench has since gained the failover run, which release
+1.2's RTL fails on design review rows H5 and H9 and which `tb/pending` lists, so a `--release` run
+stops there until release 1.3. `signoff/pending` does not exist. What is listed below was seen and
+left.
 
 - Design review rows still open (document Design review): H5, a fifth path failure of a plane
   whose scope already holds four destinations is queued behind that scope and can hold traffic
-  until a request timeout; the replay bench's case r5 fails on it and is kept out of `make test`.
-  H9, the tracker's ageing visit stops while a timed-out redundant request's error response waits
-  for its held copy, so a drain that would free that copy never comes (case r3 relies on it). H10,
-  an egress assertion failed in hand-run variants of r3 with many redundant takes. H11, the
-  specification's bound on a posted packet's wait leaves out the replays of the request ahead of
-  it. H9 and H10 were not tried on release 1.1's RTL, whose tracker and queues are the same.
+  until a request timeout; the replay bench's case r5 fails on it and is kept out of `make test`,
+  and the bench's failover run (scenario fifth) fails on it. H9, the tracker's ageing visit stops
+  while a timed-out redundant request's error response waits for its held copy, so a drain that
+  would free that copy never comes (case r3 relies on it, and the failover run's scenario heldcopy
+  fails on it). H10, an egress assertion failed in hand-run variants of r3 with many redundant
+  takes. H11, the specification's bound on a posted packet's wait leaves out the replays of the
+  request ahead of it. H9 and H10 were not tried on release 1.1's RTL, whose tracker and queues are
+  the same.
 - Row H1 (a take started on a member removed in the same cycle) is fixed by construction; no case
   at the pins reaches it, because only plane A's queued-flag clear comes in that phase.
 - After a scope of plane F, F's ready set is empty and its members outside the scope are not kept,
@@ -93,6 +97,17 @@ below was seen and left.
   testbench's check of a timed-out request's error response allows (N+2) x 256 + 64 cycles,
   tighter than the interface's N x 256 + 1,280.
 - The replay bench forces the host merge's pick off to starve the host transmitter for row F14.
+- The failover run loses its first writes to 0x15 and 0x16 on plane A through paths that are dead
+  only while those writes pass and then answer probes again, because the bench has no path that
+  loses data alone. Such a path breaks the specification's rule that a path which has lost a packet
+  delivers no later one, but no data packet to those destinations follows on plane A. The deadline
+  of its heldcopy scenario adds 16 slots, which no document gives, for the held head's health read,
+  the slot readers and the host transmitter's choice.
+- On release 1.2's RTL a request that times out while its copy is still queued counts a miss on the
+  plane of that copy, because the request tracker takes the entry's plane set, where the
+  specification counts only planes that carried a copy. In the failover run's fifth scenario the
+  timeout of s5, never sent, failed path 0x15 on plane B. The reference model follows the
+  specification.
 - The reference model does not send probes in the quiet period, where the part does; the host
   port's model counts a cut packet followed by an illegal length as two framing errors.
 - The Murphi models were run again on release 1.2's design (models-01): both pass on 8 threads
