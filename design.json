@@ -76,7 +76,8 @@
       "+test=ordering",
       "+test=health",
       "+test=errors",
-      "+test=registers", "+test=staging", "+test=refill", "+test=refillsweep", "+test=fencesweep"
+      "+test=registers", "+test=staging", "+test=refill", "+test=refillsweep", "+test=fencesweep",
+      "+test=failover"
     ]
   },
   "spec": "doc/specification.rst",
