@@ -8,6 +8,7 @@ Rows M1 to M9 and P1 to P4 are the counterexamples of the message model and the 
 Rows G1 and on come from holding the RTL against the specification where mutants survived the testbench.
 Rows F1 to F14 come from the review of the replay change (ready sets and the head rule on the surviving plane), made by a reviewer who had only the requirements and the specification, with its fixes folded into the specification before the RTL was changed.
 Rows H1 to H7 come from the review of release 1.2's replay engine (each plane's set sent in place, sequence numbers compared as differences, one end-event compare per member), made by a reviewer who had the requirements, the specification and the new RTL, and who traced each case by hand without running anything. Rows H8 to H11 were found while the replay-bench cases of those rows were written.
+Rows J1 to J6 come from the review of release 1.3's fixes of rows H5, H9, H10 and H11, made by a reviewer who had the requirements and the specification with the new design, and who traced each case by hand without running anything. Their fixes were folded into the specification before the RTL of release 1.3 was committed. Row J7 was found while the failover run was written.
 
 Testbench runs are named as in the testbench, with the scenario in parentheses, and a model fault by the value of the model's ``FAULT`` constant.
 
@@ -318,8 +319,8 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
    * - H5
      - A running scope of plane A held four destinations when a fifth path of A failed. The fifth failure was queued behind the scope, a head on B to the fifth destination waited for it, a replay to D1 waited for a D1 request queued on B behind that head, and all waited until the D1 request timed out with status 0x0001. This was already so in release 1.1.
      - serious
-     - Not fixed in release 1.2. Letting the scope take the whole plane needs the health monitor, the egress queues and the routing to treat the plane as failed for every destination, which changes what the pins show for the working paths, so it needs its own design and review. The specification states the limit.
-     - replay bench (r5), kept out of the runs that ``make test`` holds to, because the RTL fails it, and failover run (fifth), with a sixth path failing after the fifth, which the RTL fails and ``tb/pending`` lists
+     - Fixed in release 1.3. For each plane the replay engine mirrors the health table's path-failed bits in a map of 256 bits, so every path failure of the plane being replayed joins the running scope, however many came before, and the scope covers exactly the destinations whose heads on the surviving plane wait for it.
+     - replay bench (r5), and failover run (fifth, with a sixth path failing after the fifth), both failing on release 1.2's RTL
    * - H6
      - The bound of 118 ticks on the request and drain timeouts gave 118 x 256 + 2,560 = 32,768 cycles, one host packet more than the 1,023 of the compare window at one packet every 32 cycles.
      - minor
@@ -338,15 +339,50 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
    * - H9
      - While the error response of a timed-out redundant request waits for its copy held in a queue, the tracker's ageing visit stops, so a drain timeout that would free that queue head never comes, and the part waits for an answer that a silent path never sends. Case r3 relies on this stall, with REQUEST_TIMEOUT 4 and DRAIN_TIMEOUT 40, inside the specification's limits. Not checked on release 1.1's RTL, whose tracker is the same.
      - serious
-     - Not fixed in release 1.2. The ageing visit's hold on a waiting error response needs its own change in the request tracker and a run of its own.
-     - replay bench (r3) holds it. The failover run (heldcopy) fails on it with no plane failure, because the error response never reaches the host, and ``tb/pending`` lists it
+     - Fixed in release 1.3. The ageing visit goes on while an error response waits for a held copy. A request that times out meanwhile keeps its error response owed in the issued state, and the ageing visit writes it once no other waits and none of its copies is queued.
+     - replay bench (r6, and r6b with two error responses waiting), and failover run (heldcopy), each failing on release 1.2's RTL
    * - H10
      - The assertion ``sent_release_not_lost`` of plane B's egress queue failed in variants of case r3 in which 4 or 24 redundant requests were taken while held writes were still being sent on B, each take with a health update, which held off the tracker's sent event for more than one packet. Not checked on release 1.1's RTL.
      - serious
-     - Not fixed in release 1.2; the variants are not kept, and the bound on the sent event needs its own analysis.
-     - none kept
+     - Fixed in release 1.3. Each egress queue keeps six sent events, which go ahead of the replay takes once two wait, and it starts no packet while four wait, so the two packets that can then be under way still find room and no sent event is lost. The assertion now holds the queue to its six places.
+     - replay bench (r7 with 4 redundant takes, r8 with 24), each failing on release 1.2's RTL by the assertion
    * - H11
      - The specification bounds the wait of a posted packet by REQUEST_TIMEOUT + DRAIN_TIMEOUT, which leaves out the replays of the request that it waits behind.
      - minor
-     - Not changed in release 1.2; the window argument of section Tracker entry and states rests on this bound.
+     - Fixed in release 1.3. The bound is (r + 1) x REQUEST_TIMEOUT + DRAIN_TIMEOUT ticks for r replays of the request ahead, which grows only when both packets are replayed onto a failed path (row J6).
      - none; a document error
+   * - J1
+     - Path 0x11 of plane A had failed and its scope had ended. A posted write H to 0x11 and W1 to 0x22 waited on B, and W2 to 0x22, moved to A by a swap, was held at A's head. Path 0x22 of A then failed. The health monitor made H wait for the engine, since 0x11's path on A had failed while A's flag was set, but the new scope held only 0x22, so H never got its clear, W1 waited behind H, the replay of W2 waited for W1, and B stopped for good. Release 1.2 behaved the same, since its four destinations were also cleared at each scope start.
+     - serious
+     - The engine mirrors every failed path of each plane, set and cleared in the same cycle as the health table, so a scope covers the destinations of earlier scopes too. A head to such a destination leaves once the scan has found nothing older.
+     - replay bench (r9), which fails on release 1.2's RTL
+   * - J2
+     - A request R2 to 0x50 timed out while another error response waited, so its error response was owed and the entry stayed issued. Once drained it was marked as no longer counting, a newer write W3 to 0x50 went out, and a later failure of path 0x50 on A would have replayed R2 behind W3 if the scan and the take had taken an issued entry of that kind for a live request.
+     - serious
+     - An issued entry of either timed-out kind is never a candidate. The scan takes it only to cancel a copy still queued for the failed plane, the take checks its kind, a response to it is a late copy, and its mark of not counting is kept through the write of its error response.
+     - replay bench (r10), which fails on an engine and tracker without that check of the kind
+   * - J3
+     - An error response R1 waited for its copy held behind a head. R2, whose copy was held behind a later head, and R3, whose only copy had been lost, timed out meanwhile. Once R1 was written, the ageing visit reached R2 first and let it wait in R1's place with its copy still held, so R3's error response came only when R2's head was let go, past the bound of the interface.
+     - minor
+     - An owed error response is written only once none of its copies is queued, and a timeout waits in the owed state while any error response is owed, so an error response waits for at most the one that was waiting at its timeout.
+     - replay bench (r11), which fails on the first draft of the release 1.3 tracker
+   * - J4
+     - Plane A failed with 200 unanswered reads. The scope's scans followed one another for about 6,600 cycles, each taking the event slots and the spare read of phase 0, and a read on B timed out about 4,000 cycles after the bound of the interface, because the ageing visit had no slot meanwhile.
+     - minor
+     - Not changed. The interface gives the extra wait: up to 512 cycles for each scan that runs meanwhile, and a failover runs one scan for each 16 packets it replays, one at its end and one each time its scope grows.
+     - none; a bound of the documents
+   * - J5
+     - With the sent events ahead of the replay takes, as first drafted, a take could wait behind a host packet's end, a delivery and the failed plane's last sent event, each with its health update, which broke the derivation of the 48-cycle bound on the first replayed packet.
+     - minor
+     - Takes go first again, as in release 1.2, and sent events go ahead of them only once an egress queue holds two. The bound's derivation is unchanged.
+     - ordering run (staleset), which checks the 48-cycle bound
+   * - J6
+     - A take renames both sets of the destination to the surviving plane, so a posted packet in the pending set leaves once the replay of the request ahead has been sent. Its wait grows with that request's replays only when both are replayed onto a failed path, from two sets, after the destination's path on the surviving plane failed first.
+     - minor
+     - The specification names that case with the corrected bound of row H11, and gives the REQUEST_TIMEOUT that keeps the engine's compares within the window for it.
+     - none; a document error
+   * - J7
+     - A request to 0x15 on plane B waited in B's queue behind a head that the ordering rule held, and timed out there without ever being sent. The tracker counted the timeout as a miss on every plane of the request's set, so with MISS_THRESHOLD 1 the healthy path 0x15 on B failed. The specification counts a miss only on the planes that carried a copy. This was already so in release 1.1. It was seen while the failover run was written.
+     - serious
+     - A timeout counts a miss only on the planes whose copy is no longer queued, that is the planes that carried a copy.
+     - replay bench (r12), which fails on release 1.2's RTL

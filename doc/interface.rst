@@ -203,6 +203,7 @@ A swap and queued requests
   Behind it, the plane's queue waits too.
 
 A failover and queued or replayed requests
+  A scope is a whole plane or the destinations whose paths on it have failed, and a path of the same plane that fails while the scope is replayed joins it, however many have failed before.
   Every unanswered request of the failed scope, whether it had been sent on the failed path or was still queued there, and every posted packet and host response still queued there, is sent on the surviving plane in the original order, before any later packet to the same destinations.
   Their descriptors on the failed plane are never sent afterwards.
   A packet that the failed plane is sending when the failure is declared ends with its next data byte and an inverted CRC, and is replayed, unless its last data byte had already been read (from its slot, or from the host receive path when it was cut through). Such a packet finishes with its CRC and is not replayed.
@@ -276,6 +277,9 @@ With REQUEST_TIMEOUT = N, the error response starts no earlier than N x 256 cycl
 It starts no later than N x 256 + 1,280 cycles after the phase-0 edge at which the request's last byte was sampled, plus any wait for the host transmitter.
 A replay starts the window again, so for a replayed request the upper bound counts from the phase-0 edge at which its replay's byte 0 leaves on the surviving plane.
 When a copy of the request is still queued behind a packet that the ordering rule holds, the error response also waits until that copy has been sent or cancelled, because it replaces the request bytes in the slot.
+One error response at a time waits in this way. When another one is waiting or owed at the timeout, this error response is owed, and it starts no later than 1,280 cycles after the later of two moments, plus any wait for the host transmitter: the start of the error response that was waiting at its timeout, and the moment when no copy of the request is queued any more.
+While a failover's scans run, ageing waits for them, so a timeout or a drain can take effect up to 512 cycles later for each scan that runs meanwhile. A failover runs one scan for each 16 packets that it replays, one more at its end, and one more each time its scope grows.
+The held copy itself waits at most until the packet ahead of it may leave, that is until every earlier request to its destination has been answered, or has timed out and had its sent copies come back or drained.
 
 A host packet with a CRC error is dropped and counted in 0x10, and no response is sent.
 If it was already being cut through, the plane sees it end with an inverted CRC.

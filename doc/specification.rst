@@ -406,7 +406,9 @@ The offset between the two phases is therefore fixed from one reset to the next,
      - head read
 
 Each health update is a read-modify-write that writes two cycles after its read, so two are in progress at once, and the second takes the result of the first when both name the same destination.
-The tracker takes its other events (sends, deliveries, replays and ageing) in the cycles that allocation and decisions leave free.
+The tracker takes its other events in the cycles that allocation and decisions leave free, at most one a slot, in this order of priority: a replay take, the end of a host packet, a delivery to the host, the sent event of plane A and then of plane B, a scan read and the ageing visit.
+An event that changes a health entry holds the next event until the health monitor has taken that update.
+A scope can take entries back to back for as long as it lasts, each take with a health update, so once an egress queue holds two sent events, the sent events go ahead of the takes (section Egress).
 Each replay bank serves one reader per slot, and the four banks rotate among the readers, so a queued packet is ready two to four slots after its slot reader starts.
 
 Request path
@@ -497,9 +499,14 @@ The host sends at most one packet every 32 cycles, so 1,023 host packets span at
 Every entry that the engine compares by number is live, and the limits below keep two live entries within that span.
 A timed-out request that a scope's scan finds only to cancel its queued copy can outlive the span (its request timeouts, one per replay, and its drain timeout add up), so it is sorted ahead of every other member of the building set and never compared with them by number.
 A request can be replayed only while it is issued, which lasts at most REQUEST_TIMEOUT ticks and 1,280 cycles from its allocation and as long again from each replay, and each replay needs a failure of the plane that then carries it.
-A posted packet can be replayed only while it is queued, which the ordering rule bounds by REQUEST_TIMEOUT + DRAIN_TIMEOUT ticks and 2,560 cycles of ageing, since a timed-out request ahead of it counts only until its copies are back or drained (see the transitions below), delivered to the host or not.
-The replay order is therefore exact while REQUEST_TIMEOUT times one more than the replays of a request, and REQUEST_TIMEOUT + DRAIN_TIMEOUT, are each at most 117 ticks, since 117 ticks and 2,560 cycles of ageing make 32,512 cycles.
-The reset values give 80 ticks for a request replayed once and 104 ticks for the sum.
+A posted packet can be replayed only while it is queued, and the ordering rule holds it there at most until the request ahead of it stops counting, which that request does once its copies are back or drained after it is answered or times out (see the transitions below), delivered to the host or not.
+Each replay of that request starts its request timeout again, and each replay needs a failure of the plane that then carries the request.
+A take renames both sets of the destination to the surviving plane, so the posted packet normally leaves once the replay ahead of it has been sent.
+Its wait grows with the replays only when it is itself replayed from the other set behind that request, which needs the destination's path on the surviving plane to have failed first, so that both travel on a failed path.
+With r replays the wait is at most (r + 1) x REQUEST_TIMEOUT + DRAIN_TIMEOUT ticks and 2,560 cycles of ageing.
+The replay order is therefore exact while (r + 1) x REQUEST_TIMEOUT + DRAIN_TIMEOUT is at most 117 ticks for the largest number r of replays that one request meets, since 117 ticks and 2,560 cycles of ageing make 32,512 cycles.
+The reset values give 104 ticks with no replay and 144 ticks with one. The second case needs a destination whose paths on both planes have failed, where nothing is delivered, but the engine still compares the numbers, so software that must allow for it sets REQUEST_TIMEOUT to 26 ticks or less at a DRAIN_TIMEOUT of 64.
+Release 1.2 gave REQUEST_TIMEOUT + DRAIN_TIMEOUT as the bound, which left out the replays of the request ahead (design review row H11).
 With larger settings a packet that has waited behind more than 1,023 host packets can be replayed after a younger packet to its destination.
 
 .. list-table:: Entry states
@@ -521,6 +528,9 @@ The transitions are these.
 * A timeout cancels the unsent copies of a request of which no copy has left. When one copy of a redundant request has left, the other is still sent, because it holds the request's place ahead of later packets on its plane, and its response is then a late copy.
 * A copy that is still queued for a failed plane is never sent by that plane. A timeout cancels such a copy whether or not another copy has left, and a replay of that plane cancels it when the plane fails after the timeout (see Failover scope and replay).
 * The error response overwrites the request bytes in the slot, so it is written only once every copy still queued has been read out or cancelled, and the TID is marked ready for the host only after that write. A copy held behind a queue head that the ordering rule holds delays the error response by that wait.
+* One error response at a time waits to be written. A request that times out while another error response waits, or while another is owed, stays in the issued state with the kind of a timed-out request, and its error response is owed. The ageing visit writes an owed error response when it next reads the entry, no other error response waits and no copy of the request is queued, so an owed one never takes the waiting place with a held copy (design review row J3). It marks an owed entry as no longer counting in the ordering rule as it does an answered one, and the entry keeps that mark through the write.
+* An issued entry of either timed-out kind is never a replay candidate. The scan takes it only to cancel a copy still queued for the failed plane, and a response to it is a late copy (design review row J2).
+* The ageing visit therefore never stops while an error response waits for a held copy, so the drain timeouts that free a held queue head still come (design review row H9). It pauses only for the few cycles in which an error response whose copies are all out of the queues is being written, and it takes only the event slots that a running scope's scans leave (row J4).
 * A timed-out request stops counting in the ordering rule once no copy of it is queued and every sent copy is back or its drain timeout has passed, whether or not its error response has reached the host. The ageing visit marks it so, and it is freed at its delivery.
 * A posted packet or host response is freed when all its copies have been sent or cancelled.
 * A remote request is freed once it has been delivered to the host.
@@ -564,11 +574,11 @@ The decision pipeline takes one response per slot, from the two plane ports in t
 
    * - Condition
      - Outcome
-   * - window bit idle, or entry free, or entry destination not S, or entry kind not request or probe
+   * - window bit idle, or entry free, or entry destination not S, or entry kind not request, timed-out request or probe
      - stray, dropped and counted
-   * - entry issued
+   * - entry issued, and not a timed-out request whose error response is owed
      - first copy, accepted, the entry becomes answered
-   * - entry answered
+   * - entry answered, or a timed-out request, its error response written or owed
      - late copy, dropped and counted as a duplicate
 
 An accepted response to a request is written into its TID's replay slot, whose request bytes are no longer needed, with byte 3 restored to the host's TID, and the TID is marked ready for the host.
@@ -630,6 +640,13 @@ The bytes are read from the replay store at send time.
 At each packet boundary the queue sends, in order of priority, a replay descriptor, then a probe that is overdue, then its head if the ordering rule and the replay-pending flags allow it, then a due probe if the queue is empty.
 A head whose queued flag for this plane is clear was cancelled and is discarded without a byte on the wire.
 
+When the last byte of a posted packet or host response has been read, or a failed plane drops a replay of one, the queue reports it to the tracker as sent, which frees the entry and ends its count in the ordering rule.
+The queue keeps up to six sent events for the tracker.
+From two waiting they go ahead of the replay takes in the tracker's choice, and from four the queue starts no packet, cut-through or replay drop.
+At most two packets are under way when that hold begins (one being sent and one loaded behind it), so the six places are never all taken and no sent event is lost, and an assertion holds the queue to this.
+The hold is reached only when the tracker has left two sent events of one plane waiting for about two packets, and a port then pauses at a packet boundary until one of them has been taken.
+Release 1.2 kept one sent event behind the takes, and a run of takes with health updates held it for longer than a packet, so that the next one overwrote it (design review row H10).
+
 All six port directions move one byte every slot whenever they have one to move, also through a failover.
 The unanswered requests of a failed plane and the new traffic behind them wait as tracker entries, and the host is refused only when no TID can be allocated.
 
@@ -684,7 +701,7 @@ Its entry times out after PROBE_TIMEOUT ticks.
 PROBE_TIMEOUT must be shorter than PROBE_INTERVAL, so that a path never has two probes out.
 
 A probe that times out is a miss on its path.
-A request that times out is a miss on each plane that carried a copy of it, so a dead path under load fails without probes.
+A request that times out is a miss on each plane that carried a copy of it, so a dead path under load fails without probes. A copy that is still queued at the timeout was not carried, and its plane counts no miss (design review row J7).
 Any good response from D on plane P sets the path's miss count to zero.
 
 Path and plane failure
@@ -763,9 +780,13 @@ Replay
 ^^^^^^
 
 Scopes of different planes are replayed one at a time, in the order in which their failures were declared.
-A later failure of the plane whose scope is being replayed joins that scope, which then covers up to four destinations or the whole plane.
-A fifth path failure of that plane is queued behind the running scope instead, which can hold traffic until a request timeout (design review row H5).
+A later failure of the plane whose scope is being replayed joins that scope, whatever the number of its failed paths, and a failure of the whole plane makes the scope cover every destination.
 A head that waited for a scope queued behind the running one could hold the very packets that the running replay waits for, so a failure of the same plane is never queued behind it.
+For each plane the engine keeps a map of 256 bits in flops, one a destination, written in the same cycle as the path-failed bit of the health table, set by a path failure and cleared by the restore sweep.
+A scope of plane F therefore covers every destination whose path on F has failed, which is exactly the set of destinations whose queue heads on the surviving plane wait for the engine (section Ordering during a replay), also those whose paths failed in an earlier scope of F that has ended.
+Every compare of a destination with the scope (the scan, the first member of the set being sent and the surviving plane's queue head) reads one bit of the map.
+A path failure shows in the map a cycle before its scope entry reaches the engine's queue, and the scan takes it in only when the entry is absorbed, so no head of the surviving plane is let go while a scope entry of the plane being replayed waits.
+Release 1.2 held the four destinations of the running scope, so a fifth path failure of the same plane waited behind the running scope until a request timed out (design review row H5), and a destination of an earlier scope held the surviving plane's queue (row J1). The two maps cost 512 registers and their decode and read multiplexers (size-05).
 
 The replay of a scope of plane F starts a few cycles after the failure is declared, once the host packets that were routed before the declaration have been allocated.
 When F's ready set was complete at the declaration, the first packet that the replay sends starts on an idle surviving plane within 48 cycles of the failure, counted for a plane failed by command from the 40th ``spi_sclk`` edge of the CONTROL write (the write's crossing, the scope's start, the take and the first-byte latency of section Request path).
