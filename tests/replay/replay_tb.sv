@@ -1063,6 +1063,75 @@ module replay_tb;
     end
   endtask
 
+  // R12: e to 0x5A on B times out while its only copy waits at B behind h, which the ordering rule holds. The
+  // copy never leaves, so the timeout is no miss on B, and path 0x5A on B, which answers everything, stays up.
+  task automatic case_r12();
+    int      request_timeout = 4;
+    int      none[$];
+    longint  e_sent;
+    longint  due;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [15:0] value;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'(request_timeout));
+    register_write(DRAIN_TIMEOUT, 16'd40);
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      register_write(ROUTE_STANDBY + 15'h44, (table_index == 0) ? 16'h0001 : 16'h0002);
+      register_write(ROUTE_STANDBY + 15'h5A, 16'h0002);
+      if (table_index == 0) begin
+        register_write(COMMAND, 16'h0001);
+      end
+    end
+    reads_lost[PLANE_A][8'h44] = 1'b1;
+
+    // o to 0x44 on A times out and counts until its drain timeout, so h to 0x44 holds the head of B
+    host_read(8'h44, 8'h80);
+    wait_cycles(100);
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h44, 8'h81, 1, 1'b1);
+    while (answers_to(8'h80) == 0) begin
+      wait_cycles(64);
+    end
+
+    // o's own miss on A was counted with the threshold off, so that path 0x44 on A does not fail
+    register_write(MISS_THRESHOLD, 16'd1);
+
+    // e times out behind h
+    host_write(8'h5A, 8'h90, 500);
+    wait_host_sent(e_sent);
+    due = e_sent + request_timeout * TICK_CYCLES + AGEING_CYCLES + 4 * PACKET_CYCLES;
+    while (cycle < due && answers_to(8'h90) == 0) begin
+      wait_cycles(16);
+    end
+    if (answers_to(8'h90) == 0) begin
+      fail($sformatf("no error response to TID 90 by cycle %0d", due));
+    end
+    if (sent_on(PLANE_B, 8'h44, 1) != 0 || sent_on(PLANE_B, 8'h5A, 500) != 0) begin
+      fail("h or e left on B before e timed out, so e's copy was not held");
+    end
+
+    // path 0x5A on B neither failed nor missed
+    register_read(STATUS, value);
+    register_read(HEALTH_LOW + 15'h5A, low);
+    register_read(HEALTH_HIGH + 15'h5A, high);
+    $display("0x5A after e's timeout: health %04x%04x, status %04x", high, low, value);
+    if (high[11] || high[9:6] != 4'd0) begin
+      fail($sformatf("path 0x5A on B %0s with %0d misses after e timed out unsent", high[11] ? "failed" : "up",
+                     high[9:6]));
+    end
+    if (value[3] || value[5]) begin
+      fail($sformatf("plane B failed or replayed after e timed out unsent, status %04x", value));
+    end
+
+    wait_settled(16000);
+    check_order(8'h44, '{1});
+    check_order(8'h5A, none);
+    check_answer(8'h80, 1);
+    check_answer(8'h90, 1);
+  endtask
+
   initial begin
     logic [15:0] value;
     void'($value$plusargs("case=%s", case_name));
@@ -1092,6 +1161,7 @@ module replay_tb;
       "r6b": case_r6(2);
       "r7": case_held_writes(4);
       "r8": case_held_writes(24);
+      "r12": case_r12();
       default: fail("unknown case");
     endcase
     if (trace) begin
