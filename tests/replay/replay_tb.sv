@@ -1132,6 +1132,318 @@ module replay_tb;
     check_answer(8'h90, 1);
   endtask
 
+  // R9: path 0x11 on A failed in a scope of A that has ended. A later scope of A, for path 0x22, must still let
+  // the heads of B to 0x11 go, or h to 0x11 holds B and w1 behind it, and the replay of w2 waits for w1.
+  task automatic r9_routes(logic [15:0] to_22, logic [15:0] to_33);
+    register_write(ROUTE_STANDBY + 15'h11, 16'h0005);
+    register_write(ROUTE_STANDBY + 15'h22, to_22);
+    register_write(ROUTE_STANDBY + 15'h33, to_33);
+    register_write(ROUTE_STANDBY + 15'h66, 16'h0005);
+    register_write(COMMAND, 16'h0001);
+  endtask
+
+  task automatic wait_replay_a(bit pending, int limit, output bit reached);
+    logic [15:0] value;
+    longint start;
+    start = cycle;
+    do begin
+      register_read(STATUS, value);
+    end while ((value[4] != pending) && (cycle - start < limit));
+    reached = (value[4] == pending);
+  endtask
+
+  function automatic int host_packets_on(int plane, longint after);
+    seen_list list;
+    int count;
+    list = seen_of(plane);
+    count = 0;
+    foreach (list.items[index]) begin
+      if ((list.items[index].at > after) && (list.items[index].bytes[0][7:4] != 4'h8)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic case_r9();
+    longint released_at;
+    longint p_sent;
+    bit reached;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_OVERDUE, 16'd1);
+    register_write(REQUEST_TIMEOUT, 16'd100);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    r9_routes(16'h0006, 16'h0001);
+    dead[PLANE_A][8'h11] = 1'b1;
+    answers_held[PLANE_A][8'h33] = 1'b1;
+
+    // path 0x11 on A fails with nothing to replay, and its scope ends
+    register_write(CONTROL, 16'h0011);
+    wait_path_failed(8'h11);
+    wait_replay_a(1'b0, 8000, reached);
+    if (!reached) begin
+      fail("the scope of path 0x11 on A did not end");
+    end
+
+    // o to 0x33 on A waits for its answer, so p to 0x33 holds the head of B, with h to 0x11 and w1 to 0x22
+    // behind it
+    host_read(8'h33, 8'h40);
+    wait_cycles(100);
+    r9_routes(16'h0006, 16'h0002);
+    host_write(8'h33, 8'h41, 30, 1'b1);
+    host_write(8'h11, 8'h42, 10, 1'b1);
+    host_write(8'h22, 8'h43, 21, 1'b1);
+    wait_cycles(100);
+
+    // w2 to 0x22 starts a pending set on A and waits at its head for w1
+    r9_routes(16'h0005, 16'h0002);
+    host_write(8'h22, 8'h44, 22, 1'b1);
+    wait_cycles(200);
+    if (sent_on(PLANE_B, 8'h33, 30) != 0 || sent_on(PLANE_B, 8'h11, 10) != 0 || sent_on(PLANE_B, 8'h22, 21) != 0 ||
+        sent_on(PLANE_A, 8'h22, 22) != 0) begin
+      fail("p, h, w1 or w2 left before the scenario holds them");
+    end
+
+    // path 0x22 on A fails and a new scope of A starts, then o's answer lets p go and h reaches the head of B
+    dead[PLANE_A][8'h22] = 1'b1;
+    wait_path_failed(8'h22);
+    wait_replay_a(1'b1, 2000, reached);
+    if (!reached) begin
+      fail("no replay pending on A after path 0x22 failed");
+    end
+    release_answers(PLANE_A, 8'h33);
+    released_at = cycle;
+    while (sent_on(PLANE_B, 8'h33, 30) == 0 && cycle - released_at < 2000) begin
+      wait_cycles(16);
+    end
+    p_sent = cycle;
+    wait_replay_a(1'b0, 12000, reached);
+    if (!reached) begin
+      fail($sformatf("replay still pending on A %0d cycles after p left, and B sent %0d host packets after p",
+                     cycle - p_sent, host_packets_on(PLANE_B, p_sent)));
+    end
+    wait_settled(4000);
+    check_order(8'h33, '{30});
+    check_order(8'h11, '{10});
+    check_order(8'h22, '{21, 22});
+    check_answer(8'h40, 0);
+    if (sent_on(PLANE_A, 8'h11, 10) != 0) begin
+      fail("h was sent on A");
+    end
+  endtask
+
+  // R10: r2 to 0x50 times out while the error response of e waits for e's copy behind h, so r2's is owed.
+  // r2's copy had not left, so the timeout cancels it and r2 stops counting at once, which lets w3 go on B.
+  // When path 0x50 on A fails later, r2 is still issued and owed, and must never reach 0x50. r2 waits behind
+  // e instead of being lost on A, because a lost r2 would have left ahead of h. It would then either time out
+  // before e, or be younger than o, whose drain ends the wait of e before r2 passes its own drain age.
+  task automatic r10_routes(logic [15:0] to_44, logic [15:0] to_50);
+    register_write(ROUTE_STANDBY + 15'h44, to_44);
+    register_write(ROUTE_STANDBY + 15'h50, to_50);
+    register_write(ROUTE_STANDBY + 15'h55, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h5E, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h66, 16'h0007);
+  endtask
+
+  task automatic case_r10();
+    longint o_sent;
+    longint r2_sent;
+    longint at;
+    bit reached;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_OVERDUE, 16'd1);
+    register_write(REQUEST_TIMEOUT, 16'd40);
+    register_write(DRAIN_TIMEOUT, 16'd48);
+    r10_routes(16'h0002, 16'h0005);
+    register_write(COMMAND, 16'h0001);
+    r10_routes(16'h0001, 16'h0005);
+    reads_lost[PLANE_B][8'h44] = 1'b1;
+    dead[PLANE_B][8'h5E] = 1'b1;
+
+    // o to 0x44 on B is lost and counts until its drain timeout, so h to 0x44 holds the head of A
+    host_read(8'h44, 8'h80);
+    wait_host_sent(o_sent);
+    wait_cycles(100);
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h44, 8'h81, 1, 1'b1);
+
+    // e's copy on B is lost and its copy on A waits behind h. r2 waits behind e, and the two writes to 0x55
+    // on B keep it at least a unit younger, so that e times out first.
+    host_read(8'h5E, 8'h90);
+    host_write(8'h55, 8'h91, 900, 1'b1);
+    host_write(8'h55, 8'h92, 901, 1'b1);
+    host_write(8'h50, 8'h20, 300);
+    wait_host_sent(r2_sent);
+
+    // w3 to 0x50 on B starts a pending set behind r2 and waits at the head of B. It comes late enough that
+    // its held answer is let go before its own timeout.
+    r10_routes(16'h0001, 16'h0006);
+    while (cycle < r2_sent + 7000) begin
+      wait_cycles(16);
+    end
+    register_write(COMMAND, 16'h0001);
+    answers_held[PLANE_B][8'h50] = 1'b1;
+    host_write(8'h50, 8'h21, 301);
+    at = cycle;
+    while (sent_on(PLANE_B, 8'h50, 301) == 0 && cycle - at < 12000) begin
+      wait_cycles(16);
+    end
+    if (sent_on(PLANE_B, 8'h50, 301) == 0) begin
+      fail("w3 did not leave on B after r2 timed out");
+    end
+    if (answers_to(8'h90) != 0 || answers_to(8'h20) != 0) begin
+      fail("the error response of e or r2 reached the host before w3 left, so r2 was not owed");
+    end
+    $display("w3 sent on B at cycle %0d, %0d cycles after r2, with the error responses of e and r2 waiting", cycle,
+             cycle - r2_sent);
+
+    // w4 to 0x50 on A starts a pending set behind w3 and waits on A behind h. Once w3 is answered, the
+    // ordering epoch of 0x50 is r2's again, so a replay of r2 would not be held.
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h50, 8'h22, 302, 1'b1);
+    wait_host_sent(at);
+    wait_cycles(50);
+    release_answers(PLANE_B, 8'h50);
+
+    // path 0x50 on A fails by probe misses while e still waits
+    dead[PLANE_A][8'h50] = 1'b1;
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(CONTROL, 16'h0011);
+    wait_path_failed(8'h50);
+    wait_replay_a(1'b0, 8000, reached);
+    if (!reached) begin
+      fail("the scope of path 0x50 on A did not end");
+    end
+    if (answers_to(8'h90) != 0) begin
+      fail("e's error response reached the host before the scope of 0x50 ended, so r2 was no longer owed");
+    end
+    $display("scope of path 0x50 on A ended by cycle %0d, the error responses of e and r2 still waiting", cycle);
+
+    wait_settled(20000);
+    foreach (arrivals[index]) begin
+      if (arrivals[index].dest == 8'h50 && arrivals[index].number == 300) begin
+        fail($sformatf("r2 reached 0x50 at cycle %0d over plane %s, after w3", arrivals[index].at,
+                       arrivals[index].plane == PLANE_A ? "A" : "B"));
+      end
+    end
+    check_order(8'h50, '{301, 302});
+    check_order(8'h44, '{1});
+    check_order(8'h55, '{900, 901});
+    check_answer(8'h80, 1);
+    check_answer(8'h90, 1);
+    check_answer(8'h20, 1);
+    check_answer(8'h21, 0);
+    if (sent_on(PLANE_A, 8'h50, 300) != 0) begin
+      fail("r2 was sent on A");
+    end
+  endtask
+
+  // R11: r1's error response waits for r1's copy behind h1 on B, and r2 and r3 time out meanwhile, so theirs
+  // are owed. r2's copy waits behind h2, which is held about 20 ticks longer than h1, while r3 has no copy
+  // queued. Once r1's is written, r3's must follow within an ageing pass and not wait for r2's copy.
+  task automatic r11_routes(logic [15:0] to_44, logic [15:0] to_45);
+    register_write(ROUTE_STANDBY + 15'h44, to_44);
+    register_write(ROUTE_STANDBY + 15'h45, to_45);
+    register_write(ROUTE_STANDBY + 15'h5E, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h5F, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h66, 16'h0001);
+  endtask
+
+  task automatic case_r11();
+    longint x1_sent;
+    longint x2_sent;
+    longint first_at;
+    longint third_at;
+    longint bound;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'd4);
+    register_write(DRAIN_TIMEOUT, 16'd40);
+    r11_routes(16'h0001, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    r11_routes(16'h0002, 16'h0001);
+    reads_lost[PLANE_A][8'h44] = 1'b1;
+    reads_lost[PLANE_A][8'h45] = 1'b1;
+    reads_lost[PLANE_A][8'h5E] = 1'b1;
+    reads_lost[PLANE_A][8'h5F] = 1'b1;
+    reads_lost[PLANE_A][8'h66] = 1'b1;
+
+    // x1 to 0x44 on A is lost and counts until its drain timeout, so h1 to 0x44 holds the head of B with
+    // r1's copy behind it
+    host_read(8'h44, 8'hB0);
+    wait_host_sent(x1_sent);
+    wait_cycles(100);
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h44, 8'hB1, 1, 1'b1);
+    host_read(8'h5E, 8'hB2);
+
+    // x2 to 0x45 on A about 20 ticks later holds h2 and r2's copy behind r1's, and r3 goes to 0x66 on A alone
+    register_write(ROUTE_STANDBY + 15'h44, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h45, 16'h0002);
+    while (cycle < x1_sent + 20 * TICK_CYCLES) begin
+      wait_cycles(16);
+    end
+    host_read(8'h45, 8'hB3);
+    wait_host_sent(x2_sent);
+    wait_cycles(100);
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h45, 8'hB4, 2, 1'b1);
+    host_read(8'h5F, 8'hB5);
+    host_read(8'h66, 8'hB6);
+
+    // r1's error response goes once x1 has drained and h1 has left
+    while (answers_to(8'hB2) == 0 && cycle < x1_sent + 60 * TICK_CYCLES) begin
+      wait_cycles(16);
+    end
+    if (answers_to(8'hB2) == 0) begin
+      fail("no error response to r1 by 60 ticks after x1");
+      return;
+    end
+    first_at = answer_at(8'hB2);
+    if (answers_to(8'hB5) != 0 || answers_to(8'hB6) != 0) begin
+      fail("the error response of r2 or r3 came before r1's, so neither was owed");
+    end
+
+    // both error responses are 8 bytes, so their last bytes are as far apart as their first
+    bound = first_at + AGEING_CYCLES + PACKET_CYCLES;
+    while (answers_to(8'hB6) == 0 && cycle < bound + 64) begin
+      wait_cycles(16);
+    end
+    $display("bound for r3's error response: %0d cycles after r1's (AGEING_CYCLES %0d + PACKET_CYCLES %0d)",
+             AGEING_CYCLES + PACKET_CYCLES, AGEING_CYCLES, PACKET_CYCLES);
+    if (answers_to(8'hB6) == 0 || answer_at(8'hB6) > bound) begin
+      while (answers_to(8'hB6) == 0 && cycle < x2_sent + 60 * TICK_CYCLES) begin
+        wait_cycles(16);
+      end
+      third_at = answer_at(8'hB6);
+      if (third_at < 0) begin
+        fail($sformatf("no error response to r3 by cycle %0d, r1's at cycle %0d", cycle, first_at));
+      end else begin
+        fail($sformatf("r3's error response at cycle %0d, %0d cycles after r1's at cycle %0d, past the bound of %0d",
+                       third_at, third_at - first_at, first_at, AGEING_CYCLES + PACKET_CYCLES));
+      end
+    end else begin
+      third_at = answer_at(8'hB6);
+      $display("r1's error response at cycle %0d, r3's at cycle %0d, %0d cycles later", first_at, third_at,
+               third_at - first_at);
+    end
+
+    wait_settled(16000);
+    check_order(8'h44, '{1});
+    check_order(8'h45, '{2});
+    for (int tid = 8'hB0; tid <= 8'hB6; tid++) begin
+      if (tid != 8'hB1 && tid != 8'hB4) begin
+        check_answer(tid, 1);
+      end
+    end
+  endtask
+
   initial begin
     logic [15:0] value;
     void'($value$plusargs("case=%s", case_name));
@@ -1162,6 +1474,9 @@ module replay_tb;
       "r7": case_held_writes(4);
       "r8": case_held_writes(24);
       "r12": case_r12();
+      "r9": case_r9();
+      "r10": case_r10();
+      "r11": case_r11();
       default: fail("unknown case");
     endcase
     if (trace) begin
