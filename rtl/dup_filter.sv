@@ -191,8 +191,9 @@ module dup_filter
   assign window_idle_bit_now = decision_window[tid[5:0]];
   assign is_stray = !decision_live || window_idle_bit_now || (decision_dest != source) ||
                     ((decision_kind != KIND_REQUEST) && (decision_kind != KIND_EXPIRED) && (decision_kind != KIND_PROBE));
-  assign is_first = !is_stray && (decision_state == STATE_ISSUED);
-  assign is_late = !is_stray && (decision_state != STATE_ISSUED);
+  // a timed-out request whose error response is still owed stays issued
+  assign is_first = !is_stray && (decision_state == STATE_ISSUED) && (decision_kind != KIND_EXPIRED);
+  assign is_late = !is_stray && !is_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

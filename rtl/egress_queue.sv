@@ -85,6 +85,7 @@ module egress_queue
   output logic        sent_valid,
   output logic [7:0]  sent_tid,
   input  logic        sent_accept,
+  output logic        sent_urgent,
 
   // replay store reader
   output logic        read_active,
@@ -167,6 +168,10 @@ module egress_queue
   logic [2:0]         cut_active_kind;
   logic               cut_ending;
   logic               release_now;
+  logic [5:0][7:0]    sent_queue;
+  logic [2:0]         sent_count;
+  logic               sent_push;
+  logic               sent_room;
   logic [7:0]         release_now_tid;
   logic [2:0]         release_now_kind;
   logic               release_valid;
@@ -265,7 +270,7 @@ module egress_queue
 
   // choice of the next packet, made in this plane's take phase; a packet chosen during a cut-through waits in
   // the reader until the cut-through has ended, so that a replay is ready when the plane comes free
-  assign choosing = take_phase && load_ready && !plane_failed;
+  assign choosing = take_phase && load_ready && !plane_failed && sent_room;
 
   // a replay waits in the mailbox until the ordering rule lets it go, and the queue goes ahead meanwhile
   assign replay_first = replay_valid && !replay_skip;
@@ -348,7 +353,7 @@ module egress_queue
     end
   end
 
-  assign replay_drop = take_phase && plane_failed && replay_valid && (choose_state == CHOOSE);
+  assign replay_drop = take_phase && plane_failed && replay_valid && (choose_state == CHOOSE) && sent_room;
 
   // the mailbox is held by the ordering rule and not under a check, so the engine may take it back
   assign replay_held = replay_valid && replay_skip && (choose_state == CHOOSE) && !plane_failed;
@@ -507,7 +512,7 @@ module egress_queue
   // cut-through stream straight from the host receive buffer; a probe that has been chosen goes first
   // the port takes a first byte in the slot that shows the last crc byte, so a cut-through follows with no gap
   assign idle = !plane_failed && reader_empty && queue_empty && !replay_valid && !probe_overdue && !cut_active &&
-                !cut_draining && tx_take && (choose_state == CHOOSE);
+                !cut_draining && tx_take && (choose_state == CHOOSE) && sent_room;
   assign cut_taken = cut_offer && idle;
   assign cut_window = {16'd0, cut_bytes};
   assign cut_byte = cut_window[cut_index * 8 +: 8];
@@ -606,8 +611,6 @@ module egress_queue
       release_valid <= 1'b0;
       release_tid <= 8'd0;
       release_kind <= 3'd0;
-      sent_valid <= 1'b0;
-      sent_tid <= 8'd0;
     end else begin
       if (release_now) begin
         release_valid <= 1'b1;
@@ -616,12 +619,32 @@ module egress_queue
       end else if (take_phase || release_cancelled) begin
         release_valid <= 1'b0;
       end
+    end
+  end
+
+  // Sent events wait for the tracker in a short queue. From two waiting they go ahead of replay takes, and
+  // from four no packet starts, so the two packets that can be under way then still find room.
+  assign sent_push = release_go && kind_posted(release_kind);
+  assign sent_valid = (sent_count != 3'd0);
+  assign sent_tid = sent_queue[0];
+  assign sent_urgent = (sent_count >= 3'd2);
+  assign sent_room = (sent_count < 3'd4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_queue <= '0;
+      sent_count <= 3'd0;
+    end else begin
       if (sent_accept) begin
-        sent_valid <= 1'b0;
-      end
-      if (release_go && kind_posted(release_kind)) begin
-        sent_valid <= 1'b1;
-        sent_tid <= release_tid;
+        sent_queue[4:0] <= sent_queue[5:1];
+        if (sent_push) begin
+          sent_queue[sent_count - 3'd1] <= release_tid;
+        end else begin
+          sent_count <= sent_count - 3'd1;
+        end
+      end else if (sent_push) begin
+        sent_queue[sent_count] <= release_tid;
+        sent_count <= sent_count + 3'd1;
       end
     end
   end
@@ -633,7 +656,7 @@ module egress_queue
 
   sent_release_not_lost : assert property (
     @(posedge clk) disable iff (!rst_n)
-    ((release_go && kind_posted(release_kind)) |-> (!sent_valid || sent_accept))
+    (sent_push |-> ((sent_count != 3'd6) || sent_accept))
   );
 
   // copies end at least a packet apart, so one flag release waits at a time

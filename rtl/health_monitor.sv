@@ -48,6 +48,9 @@ module health_monitor
   output logic        scope_plane,
   output logic [7:0]  scope_dest,
   input  logic        scope_ready,
+  output logic [1:0]  path_update,
+  output logic [7:0]  path_update_dest,
+  output logic        path_update_failed,
   output logic        swap_request,
 
   // probes waiting for their plane
@@ -516,6 +519,11 @@ module health_monitor
       end
     end
   end
+
+  // a path failure or its clearing at a restore, in the cycle the table is written
+  assign path_update = (compute_x || (compute_y && !y_host)) ? (new_entry.failed ^ old_entry.failed) : 2'b00;
+  assign path_update_dest = cur_op.dest;
+  assign path_update_failed = |(new_entry.failed & (new_entry.failed ^ old_entry.failed));
 
   // path failures become replay scopes
   always_ff @(posedge clk or negedge rst_n) begin

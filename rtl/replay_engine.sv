@@ -13,6 +13,9 @@ module replay_engine
   input  logic        scope_plane,
   input  logic [7:0]  scope_dest,
   output logic        scope_ready,
+  input  logic [1:0]  path_update,
+  input  logic [7:0]  path_update_dest,
+  input  logic        path_update_failed,
 
   // tracker scan, and the entries that the ageing visit reads
   output logic           scan_valid,
@@ -124,20 +127,15 @@ module replay_engine
     logic [7:0]  tid;
   } descriptor_t;
 
-  localparam int SCOPE_DESTINATIONS = 4;
-
   logic [3:0][9:0]  scope_queue;
   logic [2:0]       scope_count;
   scope_state_t     scope_state;
   logic [2:0]       scope_wait;
   logic             plane;
   logic             all;
-  logic [SCOPE_DESTINATIONS-1:0]      dest_valid;
-  logic [SCOPE_DESTINATIONS-1:0][7:0] dest;
+  logic [1:0][255:0] failed_paths;
   logic [2:0]       absorb_index;
   logic             absorb;
-  logic             absorb_room;
-  logic [1:0]       absorb_slot;
   logic [8:0]       scan_pointer;
   logic [1:0]       scan_outstanding;
   logic [7:0]       scan_group;
@@ -267,16 +265,7 @@ module replay_engine
         absorb_index = 3'(index);
       end
     end
-    absorb_room = 1'b0;
-    absorb_slot = 2'd0;
-    for (int slot = SCOPE_DESTINATIONS - 1; slot >= 0; slot--) begin
-      if (!dest_valid[slot]) begin
-        absorb_room = 1'b1;
-        absorb_slot = 2'(slot);
-      end
-    end
-    absorb = ((scope_state == SCOPE_SCAN) || (scope_state == SCOPE_DRAIN)) && (absorb_index != 3'd4) &&
-             (all || absorb_room || scope_queue[absorb_index[1:0]][9]);
+    absorb = ((scope_state == SCOPE_SCAN) || (scope_state == SCOPE_DRAIN)) && (absorb_index != 3'd4);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -359,14 +348,22 @@ module replay_engine
     end
   end
 
+  // a scope of plane F covers every destination whose path on F has failed, as the health table holds it
   function automatic logic covers(input logic [7:0] target);
-    logic hit;
-    hit = all;
-    for (int slot = 0; slot < SCOPE_DESTINATIONS; slot++) begin
-      hit = hit || (dest_valid[slot] && (dest[slot] == target));
-    end
-    return hit;
+    return all || failed_paths[plane][target];
   endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      failed_paths <= '0;
+    end else begin
+      for (int target = 0; target < 2; target++) begin
+        if (path_update[target]) begin
+          failed_paths[target][path_update_dest] <= path_update_failed;
+        end
+      end
+    end
+  end
 
   // candidates of each plane, and of the scope being replayed
   assign result_posted = kind_posted(result_kind);
@@ -379,7 +376,8 @@ module replay_engine
     end
     // a timed-out request is taken only to cancel a copy still queued for the failed plane
     in_scope = result_live && result_planes[plane] && covers(result_dest) &&
-               (((result_state == STATE_ISSUED) && (result_kind != KIND_PROBE) && (result_kind != KIND_REMOTE)) ||
+               (((result_state == STATE_ISSUED) && (result_kind != KIND_PROBE) && (result_kind != KIND_REMOTE) &&
+                 (result_kind != KIND_SPENT)) ||
                 (result_kind == KIND_EXPIRED));
     in_sending = 1'b0;
     in_building = 1'b0;
@@ -468,7 +466,8 @@ module replay_engine
   end
 
   // The set of the failed plane is sent in place from its first member, which is held while it is taken.
-  // A member outside the scope is dropped when it comes first, since only a grown scope could still need it.
+  // A member outside the scope is dropped when it comes first: if the scope grows later, the set is dropped
+  // and the new scan finds that member again.
   assign replaying = (scope_state == SCOPE_SCAN) || (scope_state == SCOPE_DRAIN);
   assign head = ready[plane][0];
   assign head_covered = covers(head.dest);
@@ -618,8 +617,6 @@ module replay_engine
       scope_wait <= 3'd0;
       plane <= 1'b0;
       all <= 1'b0;
-      dest_valid <= '0;
-      dest <= '0;
       scan_pointer <= 9'd0;
       scan_outstanding <= 2'd0;
       plane_pending_clear <= 2'b00;
@@ -641,8 +638,6 @@ module replay_engine
           if (scope_count != 3'd0) begin
             all <= scope_queue[0][9];
             plane <= scope_queue[0][8];
-            dest_valid <= {{(SCOPE_DESTINATIONS - 1){1'b0}}, !scope_queue[0][9]};
-            dest[0] <= scope_queue[0][7:0];
             scope_wait <= 3'd0;
             known <= 1'b0;
             scope_state <= SCOPE_WAIT;
@@ -665,9 +660,6 @@ module replay_engine
             // the scope grows, so the scan starts again and only its end tells what is left
             if (scope_queue[absorb_index[1:0]][9]) begin
               all <= 1'b1;
-            end else if (!all) begin
-              dest_valid[absorb_slot] <= 1'b1;
-              dest[absorb_slot] <= scope_queue[absorb_index[1:0]][7:0];
             end
             scan_pointer <= 9'd0;
             known <= 1'b0;
@@ -694,9 +686,6 @@ module replay_engine
           if (absorb) begin
             if (scope_queue[absorb_index[1:0]][9]) begin
               all <= 1'b1;
-            end else if (!all) begin
-              dest_valid[absorb_slot] <= 1'b1;
-              dest[absorb_slot] <= scope_queue[absorb_index[1:0]][7:0];
             end
             scan_pointer <= 9'd0;
             known <= 1'b0;
@@ -845,8 +834,11 @@ module replay_engine
       head_clear <= 2'b00;
     end else begin
       head_clear <= 2'b00;
+      // a path failure of the plane shows in the map a cycle before its scope entry, and is taken in by the
+      // scan only once absorbed, so no head goes until then
       head_clear[!plane] <= replaying && known && covers(surviving_dest) && !older_left &&
-                            (beyond_empty || earlier(surviving_issue, floor_sequence));
+                            (beyond_empty || earlier(surviving_issue, floor_sequence)) &&
+                            !same_plane_queued && !(scope_valid && (scope_plane == plane));
     end
   end
 

@@ -74,6 +74,7 @@ module request_tracker
   input  logic [1:0]       sent_valid,
   input  logic [1:0][7:0]  sent_tid,
   output logic [1:0]       sent_accept,
+  input  logic [1:0]       sent_urgent,
   input  logic        delivered_valid,
   input  logic [7:0]  delivered_tid,
   output logic        delivered_accept,
@@ -240,6 +241,10 @@ module request_tracker
   logic              event_take_match;
   logic              event_spent;
   logic              event_spent_blocked;
+  logic              event_owe;
+  logic              event_owed;
+  logic              event_owed_blocked;
+  logic [8:0]        owed_count;
   logic [1:0]        timeout_keep;
   logic [7:0]        view_tid;
   tracker_entry_t    p3_write_entry;
@@ -452,12 +457,20 @@ module request_tracker
   assign entered_planes = host_planes;
   assign entered_sequence = sequence_count;
 
-  // event choice in phase 2, replay takes first and ageing last
+  // Event choice in phase 2, replay takes first and ageing last. A scope can take entries back to back,
+  // each with a health update, so sent events go first once an egress queue holds two of them.
+  // Ageing pauses only while an error response with no queued copy is written.
   always_comb begin
     event_pick = EVENT_NONE;
     event_pick_tid = age_pointer;
     if (!event_busy) begin
-      if (take_valid) begin
+      if ((sent_urgent != 2'b00) && sent_valid[0]) begin
+        event_pick = EVENT_SENT;
+        event_pick_tid = sent_tid[0];
+      end else if (sent_urgent[1]) begin
+        event_pick = EVENT_SENT;
+        event_pick_tid = sent_tid[1];
+      end else if (take_valid) begin
         event_pick = EVENT_TAKE;
         event_pick_tid = take_tid;
       end else if (finish_valid) begin
@@ -475,7 +488,7 @@ module request_tracker
       end else if (scan_valid) begin
         event_pick = EVENT_SCAN;
         event_pick_tid = scan_tid;
-      end else if (!error_pending) begin
+      end else if (!(error_pending && (error_wait == 2'b00))) begin
         event_pick = EVENT_AGE;
         event_pick_tid = peek_skip ? (age_pointer + 8'd1) : age_pointer;
       end
@@ -508,6 +521,7 @@ module request_tracker
   assign peek_limit = (peek_view.kind == KIND_PROBE) ? probe_timeout : request_timeout;
   assign peek_action = ((peek_view.state == STATE_ISSUED) && ((peek_view.kind == KIND_REQUEST) || (peek_view.kind == KIND_PROBE)) &&
                         (peek_age > {1'b0, peek_limit, 2'b00})) ||
+                       ((peek_view.state == STATE_ISSUED) && ((peek_view.kind == KIND_EXPIRED) || (peek_view.kind == KIND_SPENT))) ||
                        ((peek_view.state == STATE_ANSWERED) && ((peek_view.copies == 2'd0) || (peek_age > {1'b0, drain_timeout, 2'b00}))) ||
                        ((peek_view.state == STATE_DELIVER) && (peek_view.kind == KIND_EXPIRED) &&
                         ((peek_view.copies == 2'd0) || (peek_age > {1'b0, drain_timeout, 2'b00})));
@@ -645,6 +659,8 @@ module request_tracker
       event_copies_cut <= 2'd0;
       event_posted_done <= 1'b0;
       event_spent <= 1'b0;
+      event_owe <= 1'b0;
+      event_owed <= 1'b0;
     end else if (phase == 2'd0) begin
       event_write <= 1'b0;
       event_new <= event_view;
@@ -662,6 +678,8 @@ module request_tracker
       event_probe_miss <= 1'b0;
       event_copies_cut <= 2'd0;
       event_spent <= 1'b0;
+      event_owe <= 1'b0;
+      event_owed <= 1'b0;
       if (event_active && event_view_live) begin
         case (event_kind)
           EVENT_FINISH: begin
@@ -699,7 +717,7 @@ module request_tracker
               event_cancel <= event_plane ? PLANE_B : PLANE_A;
               event_new.planes <= event_plane ? PLANE_A : PLANE_B;
             end else if ((event_view.state == STATE_ISSUED) && (event_view.kind != KIND_PROBE) && (event_view.kind != KIND_REMOTE) &&
-                         event_view.planes[event_plane] && event_take_match) begin
+                         (event_view.kind != KIND_SPENT) && event_view.planes[event_plane] && event_take_match) begin
               event_write <= 1'b1;
               event_cancel <= event_plane ? PLANE_B : PLANE_A;
               event_new.planes <= event_plane ? PLANE_A : PLANE_B;
@@ -728,19 +746,31 @@ module request_tracker
               event_health_op.miss <= event_view.planes;
               // the drain timeout counts from the answer
               event_new.stamp <= age_clock;
+              // with another error response waiting or owed, this one is owed and the entry stays issued
               if (event_view.kind == KIND_REQUEST) begin
-                event_new.state <= STATE_DELIVER;
                 event_new.kind <= KIND_EXPIRED;
-                event_error <= 1'b1;
                 event_timeout <= 1'b1;
+                if (!error_pending && (owed_count == 9'd0)) begin
+                  event_new.state <= STATE_DELIVER;
+                  event_error <= 1'b1;
+                end else begin
+                  event_owe <= 1'b1;
+                end
               end else begin
                 event_new.state <= STATE_ANSWERED;
                 event_probe_miss <= 1'b1;
               end
+            end else if ((event_view.state == STATE_ISSUED) && ((event_view.kind == KIND_EXPIRED) || (event_view.kind == KIND_SPENT)) &&
+                         !error_pending) begin
+              // an owed error response is written once no copy of the request is queued
+              event_write <= 1'b1;
+              event_new.state <= STATE_DELIVER;
+              event_error <= 1'b1;
+              event_owed <= 1'b1;
             end else if ((event_view.state == STATE_ANSWERED) && ((event_view.copies == 2'd0) || event_drained)) begin
               event_free <= 1'b1;
               event_posted_done <= (event_view.kind == KIND_EXPIRED);
-            end else if ((event_view.state == STATE_DELIVER) && (event_view.kind == KIND_EXPIRED) &&
+            end else if (((event_view.state == STATE_DELIVER) || (event_view.state == STATE_ISSUED)) && (event_view.kind == KIND_EXPIRED) &&
                          ((event_view.copies == 2'd0) || event_drained)) begin
               // its copies are back or drained, so its place in the ordering ends before the host takes it
               event_write <= 1'b1;
@@ -765,6 +795,7 @@ module request_tracker
 
   // a copy still queued holds the request's place, so a timed-out request stays counted until it leaves
   assign event_spent_blocked = event_spent && (event_flags != 2'b00);
+  assign event_owed_blocked = event_owed && (event_flags != 2'b00);
 
   // a posted packet whose copy on the failed plane has been read out in full is not sent again, also while
   // that queue has yet to give the flag back
@@ -854,7 +885,7 @@ module request_tracker
           ram_write = 1'b1;
           ram_address = alloc_tid_q;
           ram_write_data = commit_entry;
-        end else if (event_active && event_write && event_live && !event_spent_blocked) begin
+        end else if (event_active && event_write && event_live && !event_spent_blocked && !event_owed_blocked) begin
           ram_enable = 1'b1;
           ram_write = 1'b1;
           ram_address = event_tid;
@@ -1146,7 +1177,7 @@ module request_tracker
         error_wait <= error_wait & ~flag_queued_clear;
       end
       if (event_granted && event_live) begin
-        if (event_error) begin
+        if (event_error && !event_owed_blocked) begin
           error_pending <= 1'b1;
           error_wait <= event_flags & ~event_cancelled;
           error_write_tid <= event_tid;
@@ -1156,6 +1187,8 @@ module request_tracker
         if (event_health && !event_spent_blocked) begin
           health_pending <= 1'b1;
           health_op <= event_health_op;
+          // a timeout is a miss only on the planes that carried a copy, not where one is still queued
+          health_op.miss <= event_health_op.miss & ~event_flags;
         end else if (event_posted_done && event_free_final) begin
           health_pending <= 1'b1;
           health_op <= event_health_op;
@@ -1178,6 +1211,15 @@ module request_tracker
       if (health_pending && health_done) begin
         health_pending <= 1'b0;
       end
+    end
+  end
+
+  // timed-out requests whose error responses are owed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_count <= 9'd0;
+    end else if (event_granted && event_live) begin
+      owed_count <= owed_count + {8'd0, event_owe} - {8'd0, event_owed && !event_owed_blocked};
     end
   end
 

@@ -603,6 +603,9 @@ module rpm_core #(
   logic              scope_plane;
   logic [7:0]        scope_dest;
   logic              scope_ready;
+  logic [1:0]        path_update;
+  logic [7:0]        path_update_dest;
+  logic              path_update_failed;
   logic [1:0]        probe_valid;
   logic [1:0][7:0]   probe_dest;
   logic [1:0]        probe_overdue_now;
@@ -646,6 +649,9 @@ module rpm_core #(
     .scope_plane(scope_plane),
     .scope_dest(scope_dest),
     .scope_ready(scope_ready),
+    .path_update(path_update),
+    .path_update_dest(path_update_dest),
+    .path_update_failed(path_update_failed),
     .swap_request(health_swap_request),
     .probe_valid(probe_valid),
     .probe_dest(probe_dest),
@@ -726,6 +732,7 @@ module rpm_core #(
   logic [1:0]        sent_valid;
   logic [1:0][7:0]   sent_tid;
   logic [1:0]        sent_accept;
+  logic [1:0]        sent_urgent;
   logic              delivered_valid;
   logic [7:0]        delivered_tid;
   logic              delivered_accept;
@@ -836,6 +843,7 @@ module rpm_core #(
     .sent_valid(sent_valid),
     .sent_tid(sent_tid),
     .sent_accept(sent_accept),
+    .sent_urgent(sent_urgent),
     .delivered_valid(delivered_valid),
     .delivered_tid(delivered_tid),
     .delivered_accept(delivered_accept),
@@ -1214,6 +1222,9 @@ module rpm_core #(
     .scope_plane(scope_plane),
     .scope_dest(scope_dest),
     .scope_ready(scope_ready),
+    .path_update(path_update),
+    .path_update_dest(path_update_dest),
+    .path_update_failed(path_update_failed),
     .scan_valid(scan_valid),
     .scan_tid(scan_tid),
     .scan_grant(scan_grant),
@@ -1345,6 +1356,7 @@ module rpm_core #(
     .sent_valid(sent_valid[0]),
     .sent_tid(sent_tid[0]),
     .sent_accept(sent_accept[0]),
+    .sent_urgent(sent_urgent[0]),
     .read_active(read_active[0]),
     .read_tid(read_tid[0]),
     .read_wanted(read_wanted[0]),
@@ -1438,6 +1450,7 @@ module rpm_core #(
     .sent_valid(sent_valid[1]),
     .sent_tid(sent_tid[1]),
     .sent_accept(sent_accept[1]),
+    .sent_urgent(sent_urgent[1]),
     .read_active(read_active[1]),
     .read_tid(read_tid[1]),
     .read_wanted(read_wanted[1]),
