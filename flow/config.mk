@@ -65,10 +65,12 @@ export SCAN_BALANCE_PCT := 5
 # clock tree and hold repair; a margin of 0.05 ns left 14 capture-mode ends up to 19 ps short at
 # the fast corner on sign-off's extraction (run-10)
 export HOLD_MARGIN := 0.1
-# The ECO passes of the test modes time the routed wires by the kit's extraction rules: on the
-# placement estimate, the scan paths from the SPI flops, clocked through their own multiplexer,
-# into flops behind a group tree's clock gates read 0.07 ns more hold slack than at sign-off
-# (0.032 ns at the fast corner on the first release 1.2 layout)
+# The ECO passes time the routed wires by the kit's extraction rules. On the placement estimate,
+# the scan paths from the SPI flops, clocked through their own multiplexer, into flops behind a
+# group tree's clock gates read 0.07 ns more hold slack than at sign-off (0.032 ns at the fast
+# corner on the first release 1.2 layout), and in func the paths from the ingress byte registers
+# and the engine's scan pointer into SRAM inputs read up to 0.04 ns more (0.021 ns on the first
+# release 1.3 layout)
 export ECO_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO on the routed database: margin on slew and load, in percent of the limits; sign-off read

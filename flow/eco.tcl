@@ -3,18 +3,16 @@ set ::clock_tree_built 1
 read_constraints
 
 # parasitics of the routed wires: sign-off's own extraction where a run has left it, else the
-# kit's extraction in the test modes' passes
+# kit's extraction
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 if {$spef_dir ne ""} {
   read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
   read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
-} elseif {$::env(ECO_REPAIR) ne "all"} {
+} else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $flow_dir/$::env(STAGE_NAME).spef
   read_spef $flow_dir/$::env(STAGE_NAME).spef
-} else {
-  estimate_parasitics -placement
 }
 report_stage_timing $::env(STAGE_NAME)_before
 

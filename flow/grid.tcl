@@ -65,7 +65,12 @@ proc clear_of_other_net {net layer xc span} {
       }
     }
   }
-  foreach shift {0 2 -2 4 -4 6 -6 8 -8 10 -10 12 -12 14 -14 16 -16 18 -18 20 -20 22 -22 24 -24 26 -26 28 -28 30 -30} {
+  # half a pitch of the core's straps each way always reaches a gap between two of the other net's
+  set shifts {0}
+  for {set step 2} {$step <= $::env(GRID_TOP_PITCH) / 2.0} {incr step 2} {
+    lappend shifts $step [expr {-$step}]
+  }
+  foreach shift $shifts {
     set x [expr {$xc + $shift}]
     set sx0 [expr {$x - $strap_width / 2.0}]
     set sx1 [expr {$x + $strap_width / 2.0}]

@@ -20,7 +20,7 @@ extra_rules = false
 # east and west sides, where the ring's pad connection meets the pad row next to it.
 [power]
 sources.VDD = [["TopMetal2", 2160.0, 1321.33], ["TopMetal2", 1178.0, 2158.0], ["TopMetal2", 572.0, 282.0], ["TopMetal2", 1896.0, 282.0], ["TopMetal2", 280.0, 1237.33]]
-sources.VSS = [["TopMetal2", 2140.0, 1176.0], ["TopMetal1", 1264.0, 2139.0], ["TopMetal1", 704.0, 301.0], ["TopMetal1", 2028.0, 301.0], ["TopMetal2", 300.0, 1264.0]]
+sources.VSS = [["TopMetal2", 2140.0, 1176.0], ["TopMetal1", 1246.0, 2139.0], ["TopMetal1", 704.0, 301.0], ["TopMetal1", 1996.0, 301.0], ["TopMetal2", 300.0, 1264.0]]
 
 # the kit's views and the pad and bond pad cells, which the kit's own list leaves out
 [platform]
@@ -84,31 +84,31 @@ reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF sl
 # functional port registers off the chain ends, except the falling-edge u_spi_slave.miso_out, which
 # must lead its chain.
 [[timing.offset]]
-name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_request_tracker.error_write_data[28]$_DFFE_PN0P_",
-        "u_core.u_b_ingress.g_buffer[0].g_byte[8].value[4]$_DFF_P_", "u_core.u_a_tx.corrupt$_DFFE_PN0P_",
-        "u_core.u_a_ingress.g_buffer[1].g_byte[8].value[2]$_DFF_P_", "u_core.u_a_rx.crc[1]$_DFFE_PN1P_",
-        "u_core.u_a_rx.crc[8]$_DFFE_PN1P_", "u_core.u_request_tracker.alloc_client_dest[6]$_DFFE_PN0P_"]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_b_ingress.state[5]$_DFFE_PN0P_",
+        "u_core.u_b_ingress.g_buffer[0].g_byte[8].value[0]$_DFF_P_", "u_core.u_request_tracker.error_write_data[43]$_DFFE_PN0P_",
+        "u_core.u_a_ingress.g_buffer[1].g_byte[8].value[4]$_DFF_P_", "u_core.u_b_rx.crc[15]$_DFFE_PN1P_",
+        "u_core.tick_divider[5]$_DFF_PN0_", "u_core.u_replay_engine.result_dest[0]$_DFF_PN0_"]
 reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
 
 [[timing.offset]]
-name = ["u_core.u_request_tracker.queued_b[123]$_DFFE_PN0P_", "u_core.u_replay_engine.scope_queue[26]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.queued_a[186]$_DFFE_PN0P_", "u_core.u_request_tracker.in_queue_a[166]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.in_queue_a[43]$_DFFE_PN0P_", "u_core.u_request_tracker.in_queue_b[191]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.in_queue_a[143]$_DFFE_PN0P_", "u_core.u_request_tracker.u_alloc_search.any_q[5]$_DFFE_PN0P_"]
+name = ["u_core.u_request_tracker.queued_b[10]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[446]$_DFF_PN0_",
+        "u_core.u_request_tracker.queued_a[47]$_DFFE_PN0P_", "u_core.u_request_tracker.queued_b[116]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.queued_b[92]$_DFFE_PN0P_", "u_core.u_replay_engine.building[259]$_DFF_PN0_",
+        "u_core.u_request_tracker.queued_b[216]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[128]$_DFF_PN0_"]
 reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_dup_ram.read_data[49]$_DFFE_PP_", "u_core.u_health_monitor.walk_dest[12]$_DFFE_PN0P_",
-        "u_core.u_replay_engine.building[124]$_DFF_PN0_", "u_core.u_csr.plane_restore[0]$_DFF_PN0_",
-        "u_core.u_replay_engine.building[220]$_DFF_PN0_", "u_core.u_replay_engine.ready[438]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[817]$_DFF_PN0_", "u_core.u_replay_engine.ready[381]$_DFF_PN0_"]
+name = ["u_core.u_replay_engine.ready[158]$_DFF_PN0_", "u_core.u_health_monitor.client_busy[7]$_DFFE_PN0P_",
+        "u_core.u_replay_engine.ready[133]$_DFF_PN0_", "u_core.u_replay_engine.ready[631]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[167]$_DFF_PN0_", "u_core.u_replay_engine.building[217]$_DFF_PN0_",
+        "u_core.u_replay_engine.building[219]$_DFF_PN0_", "u_core.quiet_count[5]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_csr.counter[161]$_DFFE_PN0P_", "u_core.u_a_egress.u_reader.current_dest[4]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.ready_map[166]$_DFFE_PN0P_", "u_core.u_csr.own_id_value[3]$_DFFE_PN0P_",
-        "u_core.u_host_merge.u_ready_search.first_q[35]$_DFFE_PN0P_", "u_core.u_replay_store.word_stage1[5]$_DFF_PN0_",
-        "u_core.u_request_tracker.ready_map[185]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.first_q[34]$_DFFE_PN0P_"]
+name = ["u_core.u_csr.counter[25]$_DFFE_PN0P_", "u_core.quiet_count[11]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[7]$_DFFE_PN0P_", "u_core.u_host_ingress.refuse_tid[1]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[19]$_DFFE_PN0P_", "u_core.u_host_merge.u_reader.fill_wanted[2]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.ready_map[60]$_DFFE_PN0P_", "u_core.u_request_tracker.ready_map[228]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 # scan
