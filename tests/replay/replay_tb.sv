@@ -471,6 +471,18 @@ module replay_tb;
     return count;
   endfunction
 
+  // the cycle by which the part has sampled the last byte of every host packet queued so far
+  task automatic wait_host_sent(output longint at);
+    while (host_queue.items.size() != 0 || host_drive.size() != 0) begin
+      wait_cycles(1);
+    end
+    at = cycle + 4;
+  endtask
+
+  localparam int TICK_CYCLES = 256;
+  localparam int AGEING_CYCLES = 1280;
+  localparam int PACKET_CYCLES = 32;
+
   task automatic wait_settled(int limit);
     int waited;
     waited = 0;
@@ -738,14 +750,39 @@ module replay_tb;
   // than 1,023 host packets later beside redundant requests numbered e plus 1,023 and e plus 1,024. Redundant
   // requests never join a ready set, so no other set compares numbers that far apart.
   localparam int R3_PACKETS = 1022;
+  localparam int R3_REQUEST_TIMEOUT = 4;
+
+  // o counts for REQUEST_TIMEOUT + DRAIN_TIMEOUT, 204 ticks (52,224 cycles), so h and e's copy behind it wait
+  // past the 1,024 host packets that follow e. The sum is above the 117 ticks of exact replay order, which
+  // binds only a packet that waits that long and has a younger one to its destination, and none follows h.
+  localparam int R3_DRAIN_TIMEOUT = 200;
+
+  // the host gets the answer to its TID by the given cycle
+  task automatic check_answer_by(int tid, longint due);
+    longint at;
+    at = answer_at(tid);
+    if (at < 0 || at > due) begin
+      fail($sformatf("answer to host TID %02x %s, due by cycle %0d", tid,
+                     at < 0 ? "never came" : $sformatf("came at cycle %0d", at), due));
+    end else begin
+      $display("answer to host TID %02x at cycle %0d, due by %0d", tid, at, due);
+    end
+  endtask
 
   task automatic case_r3();
+    longint o_sent;
+    longint e_sent;
+    longint a_sent;
+    longint held_until;
+    longint failed_at;
+    longint e_answered;
     register_write(CONTROL, 16'h0010);
     register_write(MISS_THRESHOLD, 16'd0);
-    register_write(REQUEST_TIMEOUT, 16'd4);
-    register_write(DRAIN_TIMEOUT, 16'd40);
+    register_write(REQUEST_TIMEOUT, 16'(R3_REQUEST_TIMEOUT));
+    register_write(DRAIN_TIMEOUT, 16'(R3_DRAIN_TIMEOUT));
     for (int table_index = 0; table_index < 2; table_index++) begin
       register_write(ROUTE_STANDBY + 15'h44, (table_index == 0) ? 16'h0002 : 16'h0001);
+      register_write(ROUTE_STANDBY + 15'h45, 16'h0002);
       register_write(ROUTE_STANDBY + 15'h55, 16'h0002);
       register_write(ROUTE_STANDBY + 15'h5E, 16'h0003);
       register_write(ROUTE_STANDBY + 15'h66, 16'h0003);
@@ -754,11 +791,14 @@ module replay_tb;
       end
     end
     reads_lost[PLANE_B][8'h44] = 1'b1;
+    reads_lost[PLANE_B][8'h45] = 1'b1;
     dead[PLANE_B][8'h5E] = 1'b1;
     dead[PLANE_B][8'h66] = 1'b1;
 
-    // o to 0x44 on B times out and counts until its drain timeout, so h to 0x44 holds the head of A
+    // o to 0x44 on B is lost and counts until its drain timeout, so h to 0x44 holds the head of A
     host_read(8'h44, 8'h80);
+    wait_host_sent(o_sent);
+    held_until = o_sent + (R3_REQUEST_TIMEOUT + R3_DRAIN_TIMEOUT) * TICK_CYCLES;
     wait_cycles(100);
     register_write(COMMAND, 16'h0001);
     host_write(8'h44, 8'h81, 1, 1'b1);
@@ -766,34 +806,58 @@ module replay_tb;
       wait_cycles(64);
     end
 
-    // e times out with its copy on B lost and its copy on A behind h. Its error response waits for that copy,
-    // and the ageing visit waits with it, so o keeps counting.
+    // e times out with its copy on B lost and its copy on A behind h, and its error response waits for that copy
     host_write(8'h5E, 8'h90, 500);
-    wait_cycles(4 * 256 + 1500);
-    for (int index = 0; index < R3_PACKETS; index++) begin
+    wait_host_sent(e_sent);
+    wait_cycles(R3_REQUEST_TIMEOUT * TICK_CYCLES + AGEING_CYCLES);
+
+    // x times out while e's error response waits, and the writes behind it bring the count to e plus 1,022
+    host_read(8'h45, 8'h70);
+    for (int index = 1; index < R3_PACKETS; index++) begin
       host_write(8'h55, index % 16, 1000 + index, 1'b1);
     end
     host_write(8'h66, 8'hA0, 300);
     host_write(8'h66, 8'hA1, 301);
-    while (host_queue.items.size() != 0) begin
-      wait_cycles(64);
-    end
+    wait_host_sent(a_sent);
     wait_cycles(200);
 
-    // plane A fails by command
+    // the case reaches the scan only while e's copy is still queued for A
+    if (sent_on(PLANE_A, 8'h44, 1) != 0 || answers_to(8'h90) != 0) begin
+      fail($sformatf("h left A before the failure at cycle %0d, so e's copy was no longer queued (o holds h until %0d)",
+                     cycle, held_until));
+    end
+
+    // plane A fails by command, and the scope's replay cancels the copies of e, a0 and a1 on A
     register_write(CONTROL, 16'h0014);
-    wait_settled(16000);
+    failed_at = cycle;
+    $display("plane A failed by command at cycle %0d, %0d cycles after e, and o holds h until cycle %0d at least",
+             failed_at, failed_at - e_sent, held_until);
+
+    // the last entries to go are a0 and a1, whose copies on B drain
+    wait_settled(a_sent + (R3_REQUEST_TIMEOUT + R3_DRAIN_TIMEOUT) * TICK_CYCLES + 2 * AGEING_CYCLES - cycle + 1000);
     check_order(8'h44, '{1});
     check_answer(8'h80, 1);
     check_answer(8'h90, 1);
+    check_answer(8'h70, 1);
     for (int index = 0; index < 2; index++) begin
       check_answer(8'hA0 + index, 1);
       if (sent_on(PLANE_A, 8'h66, 300 + index) != 0) begin
         fail($sformatf("copy of %0d to 0x66 was sent on A", 300 + index));
       end
     end
-    if (arrivals_to(8'h55) != R3_PACKETS) begin
-      fail($sformatf("0x55 got %0d writes, expected %0d", arrivals_to(8'h55), R3_PACKETS));
+    if (arrivals_to(8'h55) != R3_PACKETS - 1) begin
+      fail($sformatf("0x55 got %0d writes, expected %0d", arrivals_to(8'h55), R3_PACKETS - 1));
+    end
+
+    // error responses within the interface's bounds
+    e_answered = answer_at(8'h90);
+    check_answer_by(8'h80, o_sent + R3_REQUEST_TIMEOUT * TICK_CYCLES + AGEING_CYCLES + 2 * PACKET_CYCLES);
+    // e's copy is cancelled once the scan has read the live entries, which takes at most a slot each
+    check_answer_by(8'h90, failed_at + 256 * 4 + AGEING_CYCLES + 2 * PACKET_CYCLES);
+    // x's error response is owed while e's waits, so its bound counts from e's
+    check_answer_by(8'h70, e_answered + AGEING_CYCLES + 3 * PACKET_CYCLES);
+    for (int index = 0; index < 2; index++) begin
+      check_answer_by(8'hA0 + index, a_sent + R3_REQUEST_TIMEOUT * TICK_CYCLES + AGEING_CYCLES + 4 * PACKET_CYCLES);
     end
   endtask
 
@@ -901,18 +965,6 @@ module replay_tb;
     check_answer(8'h50, 0);
     check_answer(8'h52, 0);
   endtask
-
-  // the cycle by which the part has sampled the last byte of every host packet queued so far
-  task automatic wait_host_sent(output longint at);
-    while (host_queue.items.size() != 0 || host_drive.size() != 0) begin
-      wait_cycles(1);
-    end
-    at = cycle + 4;
-  endtask
-
-  localparam int TICK_CYCLES = 256;
-  localparam int AGEING_CYCLES = 1280;
-  localparam int PACKET_CYCLES = 32;
 
   // R6, R6b: one or two timed-out redundant requests to 0x5E, whose copies on A wait behind the held head h,
   // must get their error responses within the interface's bound with no plane failure. Both paths to 0x5E are

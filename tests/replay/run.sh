@@ -22,7 +22,7 @@ passed() {
   [ $1 -eq 0 ] && grep -q "^PASS" "$2" && ! grep -q "^FAIL\|^ERROR\|%Error" "$2"
 }
 
-for name in f1 f9 f14 r2 r3 r4; do
+for name in f1 f9 f14 r2 r3 r4 r5 r6 r6b r7 r8 r9 r10 r11 r12; do
   log=$build/$name.log
   "$build/obj/Vreplay_tb" +case=$name > "$log" 2>&1
   if passed $? "$log"; then
@@ -33,9 +33,11 @@ for name in f1 f9 f14 r2 r3 r4; do
   fi
 done
 
-# cases of review rows that release 1.2's RTL still fails, run and reported without failing the step
-declare -A row=([r5]=H5 [r6]=H9 [r6b]=H9 [r7]=H10 [r8]=H10 [r9]=J1 [r10]=J2 [r11]=J3 [r12]=J7)
-for name in r5 r6 r6b r7 r8 r9 r10 r11 r12; do
+# cases that the RTL is known to fail are listed as misses with their review rows, and are run and reported
+# without failing the step
+misses=()
+declare -A row=()
+for name in "${misses[@]}"; do
   log=$build/$name.log
   "$build/obj/Vreplay_tb" +case=$name > "$log" 2>&1
   if passed $? "$log"; then
