@@ -21,9 +21,9 @@ and `signoff run signoff/prospero.toml --release` on that build (release-3) both
     SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 and the project's own checks passed on the same database. Release 1.2 stays buildable from that
-commit. Main now carries the failover fixes of release 1.3 (design review rows H5, H9, H10 and H11),
-whose RTL, layout and sign-off are not yet done; the figures below are release 1.2's until release
-1.3 is recorded.
+commit. Main now carries the failover fixes of release 1.3 (design review rows H5, H9, H10, H11
+and J1 to J7) in its specification, RTL and benches, which pass; its layout and sign-off are not yet
+recorded, so the figures below are release 1.2's until release 1.3 is.
 
 ## Targets and results
 
@@ -61,9 +61,9 @@ that the sign-off command recorded for this layout.
 ## Open items and weaknesses
 
 The release bars were met at run-19. The bench has since gained the failover run, which release
-1.2's RTL fails on design review rows H5 and H9 and which `tb/pending` lists, so a `--release` run
-stops there until release 1.3. `signoff/pending` does not exist. What is listed below was seen and
-left.
+1.2's RTL fails on design review rows H5 and H9 and main's RTL passes; neither `tb/pending` nor
+`signoff/pending` exists. The items below are release 1.2's and are brought up to date with the
+release 1.3 records.
 
 - Design review rows still open (document Design review): H5, a fifth path failure of a plane
   whose scope already holds four destinations is queued behind that scope and can hold traffic
