@@ -180,10 +180,10 @@ after that member has ended, and compares a surviving-plane head with it
 (the floor). A head earlier than the floor may leave only if no entry left
 out of the set is older than the floor. The model marks the issued entries
 older than the allocation that the floor names and checks this before the
-failure. The RTL reads the floor from the set's top place and takes an
-incomplete set whose top place is empty as telling nothing; a member in the
-top place of an incomplete set is always the newest that joined, so the RTL
-uses the floor in a subset of the cases that the model checks.
+failure. The design reads the floor from the top place of a full set, which
+holds the newest member that joined, and takes an incomplete set whose top
+place is empty as telling nothing, so it uses the floor in a subset of the
+cases that the model checks.
 
 .. list-table:: Pipeline model size
    :header-rows: 1
@@ -637,9 +637,9 @@ Ready sets:
 #. A packet joins at the top place only while the set is complete, and one
    that finds the top place taken leaves the set incomplete. A place left
    empty closes by one place a cycle.
-#. The floor of the head rule is the issue number of the newest member that
-   joined, kept after that member has ended, and no other packet entered
-   moves it (FAULT 8).
+#. The floor of the head rule is read from the top place of a full set,
+   which holds the newest member that joined. A packet that stays out of the
+   set never moves it (FAULT 8).
 #. A ready set that becomes the set being sent is marked incomplete, because
    members outside the scope are dropped from it (FAULT 9).
 

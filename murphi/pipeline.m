@@ -95,9 +95,10 @@ var
   flag_valid: boolean;
   flag_tid: Tid;
 
-  -- the design keeps the issue number of the newest member that joined as
-  -- the floor of the head rule; the model marks the issued entries older
-  -- than the allocation that the floor names
+  -- the design reads the floor of the head rule from the top place of a full
+  -- set, which holds the newest member that joined; the model keeps that
+  -- member's allocation as the floor even after it has ended, and marks the
+  -- issued entries older than it
   before_floor: array [Tid] of boolean;
 
 
