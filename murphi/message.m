@@ -148,13 +148,16 @@ begin
   return r = ROUTE_BOTH | (r = ROUTE_A & p = A) | (r = ROUTE_B & p = B);
 end;
 
--- unanswered from allocation, and after a timeout until the entry is freed
+-- unanswered from allocation; after a timeout, until no copy is queued and
+-- every sent copy is back or drained, whether or not the host has taken the
+-- error response
 function counted(e: Tid): boolean;
 begin
   return !entry[e].remote
     & (FAULT != 2 | entry[e].sent)
     & (entry[e].state = ISSUED
-       | (FAULT != 10 & entry[e].state = ANSWERED & entry[e].timed_out));
+       | (FAULT != 10 & entry[e].state = ANSWERED & entry[e].timed_out
+          & (entry[e].queued[A] | entry[e].queued[B] | entry[e].out[A] | entry[e].out[B])));
 end;
 
 function current_count_zero(): boolean;
@@ -589,6 +592,7 @@ ruleset p: Plane do
         settle();
       elsif window[bit_of(t)] & entry[t].state = ANSWERED & !entry[t].remote then
         entry[t].out[p] := false;
+        settle();
       endif;
     endif;
   endrule;
@@ -691,6 +695,7 @@ ruleset t: Tid; p: Plane do
   ==>
   begin
     entry[t].out[p] := false;
+    settle();
   endrule;
 endruleset;
 
@@ -733,6 +738,7 @@ ruleset f: Plane do
         entry[t].queued[f] := false;
       endif;
     endfor;
+    settle();
   endrule;
 endruleset;
 
