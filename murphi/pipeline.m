@@ -3,7 +3,9 @@
 -- write-back with forwarding, 4 no window forwarding with bit-mask writes,
 -- 5 no entry forwarding, 6 window forwarding without the address compare,
 -- 7 a timeout or free leaves its ready-set member, 8 only a member that
--- joins moves the floor, 9 the set being sent is marked incomplete
+-- joins moves the floor, 9 the set being sent is marked incomplete, 10 a
+-- later path failure joins the running scope, 11 a scope that grows drops
+-- the set being sent, 12 the decision takes an owed entry as timed out
 const
   FAULT: 0;
 
@@ -32,8 +34,12 @@ type
   EntryState: enum {FREE, ISSUED, ANSWERED};
   OpKind: enum {DECIDE, ALLOCATE};
 
+  -- an expired entry that is still issued owes its error response; a
+  -- replayed entry has the surviving plane as its plane set
   Entry: record
     state: EntryState;
+    expired: boolean;
+    replayed: boolean;
     destination: Destination;
     back: 0..2;
     sequence: Sequence;
@@ -87,9 +93,17 @@ var
   ready: array [Slot] of Member;
   complete: boolean;
   next_sequence: Sequence;
-  failed: boolean;
-  covered: array [Destination] of boolean;
   timeouts_left: 0..TIMEOUTS;
+
+  -- scope of the replay
+  failed: boolean;
+  replaying: boolean;
+  covered: array [Destination] of boolean;
+  path_failed: array [Destination] of boolean;
+
+  -- issue order of the issued entries, which the design takes from the
+  -- difference of their sequence numbers
+  older: array [Tid] of array [Tid] of boolean;
 
   -- the TID that the flag port named, compared with the members a cycle later
   flag_valid: boolean;
@@ -154,8 +168,29 @@ end;
 procedure move_floor(t: Tid);
 begin
   for e: Tid do
-    before_floor[e] := e != t & entry[e].state = ISSUED;
+    before_floor[e] := e != t & entry[e].state = ISSUED & !entry[e].expired;
   endfor;
+end;
+
+procedure enter_order(t: Tid);
+begin
+  for e: Tid do
+    older[e][t] := e != t & entry[e].state = ISSUED & !entry[e].expired;
+    older[t][e] := false;
+  endfor;
+end;
+
+procedure leave_order(t: Tid);
+begin
+  for e: Tid do
+    older[e][t] := false;
+    older[t][e] := false;
+  endfor;
+end;
+
+function candidate(t: Tid): boolean;
+begin
+  return entry[t].state = ISSUED & !entry[t].expired & !entry[t].replayed;
 end;
 
 -- a packet joins at the top place, which is free whenever a hole closes in
@@ -179,6 +214,20 @@ function settled(): boolean;
 begin
   return !flag_valid
     & !exists i: Slot do i < READY - 1 & !ready[i].valid & ready[i + 1].valid endexists;
+end;
+
+-- a free TID's destination is read again only by a stray, and its generation
+-- only by its next allocation, so each is cleared once that cannot come
+procedure release(t: Tid);
+begin
+  free_map[t] := true;
+  accepted[t] := false;
+  if failed | strays_left = 0 then
+    undefine allocated_to[t];
+  endif;
+  if failed then
+    generation[t] := 0;
+  endif;
 end;
 
 procedure clear_op(var o: Op);
@@ -232,6 +281,8 @@ begin
   if o.kind = ALLOCATE then
     if !o.window_copy[b] then
       o.new_entry.state := ISSUED;
+      o.new_entry.expired := false;
+      o.new_entry.replayed := false;
       o.new_entry.destination := o.destination;
       o.new_entry.back := 0;
       o.new_entry.sequence := next_sequence;
@@ -241,6 +292,7 @@ begin
     endif;
 
   elsif o.window_copy[b] & o.entry_copy.state = ISSUED
+        & (FAULT = 12 | !o.entry_copy.expired)
         & o.entry_copy.destination = o.destination then
     if o.generation != generation[o.tid] | o.destination != allocated_to[o.tid] then
       error "accepted the response to another request";
@@ -253,12 +305,14 @@ begin
     o.new_entry.back := 1;
     o.write_entry := true;
 
-  elsif o.window_copy[b] & o.entry_copy.state = ANSWERED
+  elsif o.window_copy[b] & o.entry_copy.state != FREE
         & o.entry_copy.destination = o.destination then
     o.new_entry.back := o.entry_copy.back + 1;
     o.write_entry := true;
-    if o.new_entry.back = 2 then
+    if o.new_entry.back = 2 & o.entry_copy.state = ANSWERED then
       o.new_entry.state := FREE;
+      o.new_entry.expired := false;
+      o.new_entry.replayed := false;
       undefine o.new_entry.destination;
       undefine o.new_entry.sequence;
       o.new_entry.back := 0;
@@ -287,17 +341,19 @@ begin
         response_due[o.tid][A] := true;
         response_due[o.tid][B] := true;
         next_sequence := (next_sequence + 1) % SEQUENCES;
+        enter_order(o.tid);
         join(o.tid);
       else
-        free_map[o.tid] := true;
+        release(o.tid);
       endif;
     elsif o.write_window & !o.new_window[bit_of(o.tid)] then
-      free_map[o.tid] := true;
+      release(o.tid);
       if FAULT != 7 then
         name_on_flag_port(o.tid);
       endif;
     elsif o.write_entry & o.new_entry.state = ANSWERED & o.entry_copy.state = ISSUED then
       before_floor[o.tid] := false;
+      leave_order(o.tid);
       name_on_flag_port(o.tid);
     endif;
   endif;
@@ -340,6 +396,8 @@ startstate
 begin
   for t: Tid do
     entry[t].state := FREE;
+    entry[t].expired := false;
+    entry[t].replayed := false;
     undefine entry[t].destination;
     undefine allocated_to[t];
     entry[t].back := 0;
@@ -347,6 +405,7 @@ begin
     generation[t] := 0;
     accepted[t] := false;
     before_floor[t] := false;
+    for e: Tid do older[t][e] := false; endfor;
     for p: Plane do response_due[t][p] := false; endfor;
   endfor;
   for d: Destination do for b: Bit do window[d][b] := false; endfor; endfor;
@@ -358,7 +417,11 @@ begin
   next_sequence := 0;
   for t: Tid do undefine entry[t].sequence; endfor;
   failed := false;
-  for d: Destination do covered[d] := false; endfor;
+  replaying := false;
+  for d: Destination do
+    covered[d] := false;
+    path_failed[d] := false;
+  endfor;
   timeouts_left := TIMEOUTS;
   flag_valid := false;
   undefine flag_tid;
@@ -426,6 +489,9 @@ ruleset t: Tid; d: Destination do
   var o: Op;
   begin
     strays_left := strays_left - 1;
+    for e: Tid do
+      if free_map[e] then release(e); endif;
+    endfor;
     clear_op(o);
     o.valid := true;
     o.kind := DECIDE;
@@ -436,11 +502,12 @@ ruleset t: Tid; d: Destination do
   endrule;
 endruleset;
 
--- a member's request times out: it is answered without a response, and its
--- copies still come back as late copies; timeouts of other entries change
--- nothing that the ready set reads, so they are left out
+-- a member's request times out, and its copies still come back as late
+-- copies; with another error response waiting, the entry stays issued and
+-- owes its error response; timeouts of other entries act on the set and
+-- the scan as an answer does, so they are left out
 
-ruleset t: Tid do
+ruleset t: Tid; owed: boolean do
   rule "cycle with a timeout"
     !busy() & timeouts_left > 0 & entry[t].state = ISSUED
     & exists i: Slot do ready[i].valid & ready[i].tid = t endexists
@@ -448,21 +515,54 @@ ruleset t: Tid do
   begin
     ready_cycle();
     timeouts_left := timeouts_left - 1;
-    entry[t].state := ANSWERED;
+    if owed then
+      entry[t].expired := true;
+    else
+      entry[t].state := ANSWERED;
+    endif;
     accepted[t] := true;
     before_floor[t] := false;
+    leave_order(t);
     if FAULT != 7 then
       name_on_flag_port(t);
     endif;
   endrule;
 endruleset;
 
--- the path to destination 0 fails, and the set is then sent in place from
--- its first place; the destinations are alike, and a whole-plane failure adds
--- nothing, since a dropped member leaves the set as a taken one does
+-- the ageing visit writes an owed error response, and frees the entry if
+-- both copies are already back
 
--- allocations stop, because the set being sent takes no new member and the
--- scan that would find later ones is left out
+ruleset t: Tid do
+  rule "cycle writing an owed error response"
+    !busy() & entry[t].state = ISSUED & entry[t].expired
+  ==>
+  begin
+    ready_cycle();
+    entry[t].expired := false;
+    if entry[t].back = 2 then
+      window[entry[t].destination][bit_of(t)] := false;
+      entry[t].state := FREE;
+      entry[t].replayed := false;
+      undefine entry[t].destination;
+      undefine entry[t].sequence;
+      entry[t].back := 0;
+      release(t);
+      if FAULT != 7 then
+        name_on_flag_port(t);
+      endif;
+    else
+      entry[t].state := ANSWERED;
+    endif;
+  endrule;
+endruleset;
+
+-- the path of the plane to destination 0 fails, and the set is then sent in
+-- place from its first place; the destinations are alike, and a whole-plane
+-- failure adds nothing, since a dropped member leaves the set as a taken one
+-- does
+
+-- allocations stop, because the set being sent takes no new member; a
+-- stray changes no table, so strays stop as well to keep the run short
 
 rule "cycle in which a path fails"
   !failed & !busy()
@@ -470,22 +570,57 @@ rule "cycle in which a path fails"
 begin
   ready_cycle();
   failed := true;
-  for d: Destination do covered[d] := (d = 0); endfor;
+  replaying := true;
+  allocations_left := 0;
+  strays_left := 0;
+  undefine next_sequence;
+  for t: Tid do
+    before_floor[t] := false;
+    if entry[t].state = FREE then release(t); endif;
+  endfor;
+  for d: Destination do
+    covered[d] := (d = 0);
+    path_failed[d] := (d = 0);
+  endfor;
   if FAULT != 9 then complete := false; endif;
+endrule;
+
+-- the path to destination 1 fails while the scope runs, and joins it; the
+-- set being sent is dropped, because members of destination 1 may have been
+-- dropped ahead of it, and the scan finds them all again in issue order
+
+rule "cycle in which the scope grows"
+  replaying & !path_failed[1] & !busy()
+==>
+begin
+  ready_cycle();
+  path_failed[1] := true;
+  if FAULT != 10 then
+    covered[1] := true;
+    if FAULT != 11 then
+      for i: Slot do clear_member(ready[i]); endfor;
+    endif;
+  endif;
 endrule;
 
 -- a first member that passes the take's checks is replayed
 rule "cycle taking the first member"
-  failed & ready[0].valid & covered[ready[0].destination] & !busy()
+  replaying & ready[0].valid & covered[ready[0].destination] & !busy()
 ==>
 var m: Member;
 begin
   m := ready[0];
-  if entry[m.tid].state = ISSUED & entry[m.tid].sequence = m.sequence
+  if candidate(m.tid) & entry[m.tid].sequence = m.sequence
      & entry[m.tid].destination = m.destination then
     if m.generation != generation[m.tid] then
       error "took a later allocation of the member's TID";
     endif;
+    if exists e: Tid do
+         candidate(e) & entry[e].destination = m.destination & older[e][m.tid]
+       endexists then
+      error "replayed ahead of an older entry of its destination";
+    endif;
+    entry[m.tid].replayed := true;
   endif;
   clear_member(ready[0]);
   ready_cycle();
@@ -493,15 +628,49 @@ endrule;
 
 -- a first member outside the scope is dropped unchecked
 rule "cycle dropping the first member"
-  failed & ready[0].valid & !covered[ready[0].destination] & !busy()
+  replaying & ready[0].valid & !covered[ready[0].destination] & !busy()
 ==>
 begin
   clear_member(ready[0]);
   ready_cycle();
 endrule;
 
+-- the scan is taken as done in the cycle in which the set being sent has
+-- gone, because no allocation comes after the failure; a member that ended
+-- during the scan would only be passed over at its take, so it is left out,
+-- and a scan that finds nothing ends the scope
+
+rule "cycle loading the scan's set"
+  replaying & !busy() & !exists i: Slot do ready[i].valid endexists
+==>
+var found: boolean;
+begin
+  ready_cycle();
+  found := false;
+  for i: Slot do
+    for t: Tid do
+      if !ready[i].valid & candidate(t) & covered[entry[t].destination]
+         & !exists j: Slot do ready[j].valid & ready[j].tid = t endexists
+         & !exists e: Tid do
+              e != t & candidate(e) & covered[entry[e].destination] & older[e][t]
+              & !exists j: Slot do ready[j].valid & ready[j].tid = e endexists
+            endexists then
+        ready[i].valid := true;
+        ready[i].tid := t;
+        ready[i].destination := entry[t].destination;
+        ready[i].sequence := entry[t].sequence;
+        ready[i].generation := generation[t];
+        found := true;
+      endif;
+    endfor;
+  endfor;
+  if !found then
+    replaying := false;
+  endif;
+endrule;
+
 rule "everything idle"
-  !busy() & settled() & (allocations_left = 0 | failed) & !ready[0].valid
+  !busy() & settled() & (allocations_left = 0 | failed) & !replaying
   & forall t: Tid do !response_due[t][A] & !response_due[t][B] endforall
 ==>
 begin
@@ -529,7 +698,7 @@ invariant "a live TID is not also free for allocation"
 -- entries of other destinations are still candidates of the plane
 invariant "a complete ready set holds every issued entry"
   forall t: Tid do
-    (entry[t].state = ISSUED & complete & !(failed & covered[entry[t].destination]))
+    (candidate(t) & complete & !(failed & covered[entry[t].destination]))
       -> exists i: Slot do ready[i].valid & ready[i].tid = t & ready[i].generation = generation[t] endexists
   endforall;
 
@@ -538,7 +707,11 @@ invariant "a complete ready set holds every issued entry"
 invariant "no issued entry left out of an incomplete set is older than the floor"
   (!failed & !complete & exists i: Slot do ready[i].valid endexists)
     -> forall t: Tid do
-         (entry[t].state = ISSUED
+         (candidate(t)
           & !exists i: Slot do ready[i].valid & ready[i].tid = t endexists)
            -> !before_floor[t]
        endforall;
+
+invariant "a scope ends with every request of its failed paths replayed"
+  (failed & !replaying)
+    -> forall t: Tid do !(candidate(t) & path_failed[entry[t].destination]) endforall;
