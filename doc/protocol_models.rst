@@ -26,8 +26,10 @@ them. The part never reads these two fields.
 The part allocates a TID whose window bit is idle and places the request in
 a plane set as the specification's ordering rule does: a current set, at
 most one pending set, and a set bit in each entry that says which of the two
-it joined. A request counts from allocation until its first good response,
-and a request that timed out counts until its entry is freed. It pushes a
+it joined. A request counts from allocation until its first good response.
+A request that timed out counts until no copy of it is queued and every copy
+that was sent is back or has drained, whether or not the host has taken its
+error response. It pushes a
 descriptor with a queued flag into the egress queue of each plane of its
 set. A queue discards a head whose queued flag is clear and otherwise sends
 it when its set is current. A response is decided as in the specification:
@@ -67,7 +69,21 @@ directly gives the same order as the design's 11-bit difference. Release 1.2
 changed how the engine holds its sets (the ready set of the failed plane is
 sent in place, sequence numbers are kept as issued, and every ending event
 comes on the tracker's flag port) but not which entries it replays or in
-which order, so the message model is the same as in release 1.1.
+which order, so the message model was the same as in release 1.1.
+
+Release 1.3 lets a scope take in every later path failure of its plane, lets
+a request that times out owe its error response, and puts the tracker's sent
+events ahead of the replay takes. The message model has one destination, so
+its scope cannot grow, and it has no cycles, so the order of the tracker's
+events does not arise. It writes the error response at the timeout and lets
+the host take it at any later step, so an error response that is owed and
+written later is one of the orders it already covers. Its ageing never
+stops, because a drain is allowed whenever the plane holds no copy. The one
+change is the count of a timed-out request, which used to end at the free,
+after the host had taken the error response. It now ends when the copies
+are done, as the ageing visit marks an answered or owed entry in the design,
+and the pending set can become current before the host has the error
+response.
 
 The environment keeps the assumptions of the specification's section What
 the design assumes of the planes. Each plane carries packets in order, and
@@ -132,10 +148,10 @@ TID, source) or an allocation (TID, destination). One op can enter per cycle.
 The op reads its tracker entry and the window of its destination in the cycle
 it enters, the registered read data are present two cycles later, the
 decision takes that cycle, and the writes go to the memories in the next
-cycle. The tables are the tracker entries (state, destination, copies back)
-and one 2-bit window per destination. The free TIDs are held in flops: a TID
-is reserved when its allocation enters and returned when it is freed or the
-allocation finds its bit live.
+cycle. The tables are the tracker entries (state, kind, plane set,
+destination, copies back) and one 2-bit window per destination. The free
+TIDs are held in flops: a TID is reserved when its allocation enters and
+returned when it is freed or the allocation finds its bit live.
 
 Two bypasses and one stall are modelled. Every write is forwarded into the
 registered entry and window of every op of the same address that is one or
@@ -159,21 +175,43 @@ allocation that finds the top place taken stays out, and the set is then
 incomplete. A place left empty closes by one place a cycle. Every answer,
 timeout and free names its TID on the tracker's flag port, and the member
 with that TID leaves in the next cycle. The model checks that the port never
-has two TIDs to name in one cycle. A timeout may end the request of a member
-at any idle cycle, and its copies then come back as late copies. Sequence
-numbers wrap after two allocations, so a TID given again soon meets its old
-number.
+has two TIDs to name in one cycle. Sequence numbers wrap after two
+allocations, so a TID given again soon meets its old number. The issue order
+of the live requests is kept apart from them, as a relation between entries
+that stands for the design's 11-bit difference.
+
+A timeout may end the request of a member at any idle cycle. It either
+writes the error response at once, and the entry is answered, or, as when
+another error response waits, it leaves the entry issued with the kind of a
+timed-out request, which owes its error response. The ageing visit writes
+an owed error response at a later idle cycle, and frees the entry in that
+write if both copies are already back. The decision takes a copy for an
+owed entry as a late copy, and the take and the scan pass the entry over.
+The model has one timeout, so which of the two it is stays a free choice.
 
 The path of the plane to destination 0 may fail at any idle cycle. No
-allocation starts after it, because the set being sent takes no new member
-and the scan that would find later ones is not modelled. The set is marked
-incomplete and sent in place from its first place, one member a cycle. A
-first member of destination 1 lies outside the scope and is dropped without
-a check. A first member of destination 0 is taken: if its entry is issued,
-with the same sequence number and destination, it is replayed, and otherwise
-it is passed over. The two destinations are alike, and a failure of the
-whole plane adds nothing, because a dropped member leaves the set just as a
-taken one does.
+allocation or stray starts after it, because the set being sent takes no
+new member and a stray writes no table. The set is marked incomplete and
+sent in place from its first place, one member a cycle. A first member of a
+destination outside the scope is dropped without a check. A first member of
+a destination in the scope is taken: if its entry is issued, not owed, not
+replayed, and has the same sequence number and destination, it is replayed
+and its plane set becomes the surviving plane, and otherwise it is passed
+over. In the idle cycle after the set being sent has gone, the scan loads
+the set with the two oldest requests of the scope that are still to be
+replayed, and a scan that finds none ends the scope. The model takes the
+scan as done at that moment, because no allocation comes after the failure.
+It leaves out a member that ended while the scan ran, which the take would
+pass over.
+
+While the scope runs, the path to destination 1 may fail at any idle cycle,
+and it joins the scope. The set being sent is dropped and the scan loads
+the oldest requests of the grown scope, so that the members of destination 1
+that were dropped while it was outside the scope come back in issue order.
+The design keeps a member whose take has started, but a take lasts one
+cycle in the model, so no take is under way when the scope grows. The two
+destinations are alike, and a failure of the whole plane adds nothing to a
+scope that already holds both.
 
 The model keeps the issue number of the newest member that joined, even
 after that member has ended, and compares a surviving-plane head with it
@@ -199,13 +237,16 @@ cases that the model checks.
    * - Allocations
      - 4
    * - Strays
-     - 1
+     - 1, before the failure
    * - Pipeline stages behind the read
      - 3
    * - Ready set members, sequence numbers
      - 2, 2
-   * - Timeouts, failures
-     - 1 (of a member), 1 (the path to destination 0)
+   * - Timeouts
+     - 1, of a member, answered or owed
+   * - Path failures
+     - 2, the path to destination 0 and then, while its scope runs, the
+       path to destination 1
 
 Invariants
 ----------
@@ -228,7 +269,7 @@ Invariants
      - message
    * - Data
      - a response is accepted only for the allocation it answers, and at most
-       one copy per allocation
+       one copy per allocation, where a timeout counts as the answer
      - pipeline
    * - Order
      - no write reaches the destination after a later write of the host,
@@ -244,11 +285,13 @@ Invariants
      - message
    * - Replay
      - a take that passes the state, sequence number and destination checks
-       replays the allocation that its member was made from; while the ready
-       set is complete it holds every issued entry, and after the path
-       failure every issued entry of the other destination; no issued entry
-       left out of an incomplete set that holds a member is older than the
-       floor; the flag port names at most one TID a cycle
+       replays the allocation that its member was made from, and no older
+       request of its destination is left to replay; while the ready set is
+       complete it holds every issued request, and after the path failure
+       every issued request of a destination outside the scope; no issued
+       request left out of an incomplete set that holds a member is older than
+       the floor; the flag port names at most one TID a cycle; a scope ends
+       only when every issued request of its failed paths has been replayed
      - pipeline
    * - Deadlock
      - a state in which no rule can fire is an error; a rule that can fire
@@ -264,11 +307,11 @@ same file and fails unless each mutation is caught. Both targets build in
 ``build/murphi/`` with 8 threads and stop a run after 300 s, which counts as
 a failure. Rumur's deadlock detection is set to ``stuck``.
 
-The runs below were made on 2026-12-22 on the models of release 1.2 with 8
-threads, on a 15-core machine shared with a layout flow of 8 threads and a
-mutant run (load average 3 to 14).
+The runs below are those of the run record models-02, made on 2026-12-22
+on the models of release 1.3 with 8 threads, on a 15-core machine shared
+with sign-off and testbench runs (load average 3 to 16).
 
-.. list-table:: Runs of the models
+.. list-table:: Runs of the models (models-02)
    :header-rows: 1
 
    * - Run
@@ -277,19 +320,19 @@ mutant run (load average 3 to 14).
      - Time
      - Result
    * - message model, ``make model``
-     - 19,736,303
-     - 108,824,315
-     - 140 s
+     - 20,937,176
+     - 114,751,710
+     - 136 s
      - no error
    * - pipeline model, ``make model``
-     - 34,397,316
-     - 89,886,672
-     - 191 s
+     - 41,837,286
+     - 100,744,710
+     - 188 s
      - no error
-   * - message model with ``RESTORES`` at 1, single run of release 1.1
-     - 26,511,044
-     - 151,365,613
-     - 217 s
+   * - message model with ``RESTORES`` at 1, single run
+     - 28,782,892
+     - 162,683,394
+     - 215 s
      - no error
    * - message model with ``SWAPS`` at 2, single run of release 1.1
      - 65,336,901
@@ -298,17 +341,22 @@ mutant run (load average 3 to 14).
      - no error
 
 The state counts do not change between runs, and the time varies with the
-load of the machine. The whole ``make model`` took 354 s, of which about 23 s
-went to generating and compiling the two verifiers. The message model
-explored the same states as in release 1.1, because it is unchanged, and its
-two single runs of release 1.1 were not repeated. With four threads it passed
-the 300 s limit in release 1.1 and the run failed, so the runs keep 8
-threads.
+load of the machine. The whole ``make model`` took 348 s, including the
+generation and compilation of the two verifiers. The run with ``SWAPS`` at 2
+takes more than twice the limit and was not repeated on the message model
+of release 1.3. With four threads the message model passed the 300 s limit
+in release 1.1 and the run failed, so the runs keep 8 threads.
 
-The pipeline model of release 1.1 explored 22,778,418 states in 121 s. A
-first version of the release 1.2 model, in which the whole plane or the path
-to either destination could fail, explored 66,657,732 states in 313 s and
-passed the limit, so only the path to destination 0 fails in the model.
+The pipeline model of release 1.2 explored 34,397,316 states, in 154 s on
+the same machine. A first version of the release 1.3 model was stopped at
+the limit after 79,150,000 states. Most of the growth came from the stray,
+which doubled every state after the failure. Strays now stop at the
+failure, because a stray writes no table, and the fields that no later rule
+reads are cleared: those of a free TID, and after the failure the
+allocations left, the next sequence number and the floor. A version of
+release 1.2 in which the whole plane or the path to either destination
+could fail explored 66,657,732 states in 313 s, so the first failure is
+still that of the path to destination 0.
 
 Fault mutations
 ---------------
@@ -320,8 +368,8 @@ replay them on the chip pins. W1 and W2 are writes with response from the
 host to one address of destination D, W1 first.
 
 The state counts in the two tables below are those explored up to the error
-in one run of ``make model-faults`` on 2026-12-22 on the models of release
-1.2, which took 317 s in all. The search is parallel, so another run can stop
+in the run of ``make model-faults`` of models-02, on the models of release
+1.3, which took 317 s in all. The search is parallel, so another run can stop
 at a different count and print another trace of the same fault.
 
 .. list-table:: Mutations of the message model
@@ -338,55 +386,55 @@ at a different count and print another trace of the same fault.
    * - 2
      - counts from sending instead of allocation
      - write out of order
-     - 34,119
+     - 30,049
    * - 3
      - replay clears the failed plane's queued flag
      - copy left queued on the failed plane
-     - 535
+     - 426
    * - 4
      - quiet period after a core reset
      - host gets another request's response
-     - 20,227
+     - 24,888
    * - 5
      - no plane delivers a response twice
      - host gets another request's response
-     - 180,405
+     - 173,287
    * - 6
      - a failed path is silent
      - write out of order
-     - 44,301
+     - 37,548
    * - 7
      - plane sets (counts alone, per plane)
      - deadlock
-     - 41,822
+     - 24,365
    * - 8
      - byte 3 of host responses kept as received
      - remote node gets a TID it did not send
-     - 1,502
+     - 1,361
    * - 9
      - plane sets (one current plane, taken when a request leaves)
      - deadlock
-     - 14,495
+     - 20,240
    * - 10
-     - a request that times out counts until it is freed
+     - a request that times out counts until its copies are back or drained
      - write out of order
-     - 74,413
+     - 56,505
    * - 11
      - a path delivers no response behind a lost one
      - destination holds a value older than an answered write
-     - 178,676
+     - 499,139
    * - 12
      - a path delivers no request behind a lost one
      - write out of order
-     - 92,288
+     - 100,508
    * - 13
      - no TID given out while a descriptor of it is queued
      - write out of order
-     - 2,289,531
+     - 2,243,537
    * - 14
      - failover takes the failed plane out of the plane sets
      - destination holds a value older than an answered write
-     - 196,534
+     - 462,940
 
 .. list-table:: Mutations of the pipeline model
    :header-rows: 1
@@ -398,45 +446,57 @@ at a different count and print another trace of the same fault.
    * - 1
      - all write forwarding
      - two live TIDs share a window bit
-     - 201
+     - 1,412
    * - 2
      - bit mask and window forwarding (whole-window write-back)
-     - window bit cleared under a live TID
-     - 252
+     - two live TIDs share a window bit
+     - 1,355
    * - 3
      - bit mask only (whole-window write-back, forwarding kept)
      - not caught, see below
-     - 1,369,860
+     - 41,837,286
    * - 4
      - window forwarding, bit mask kept
      - two live TIDs share a window bit
-     - 451
+     - 470
    * - 5
      - entry forwarding
      - second copy accepted
-     - 3,843
+     - 3,899
    * - 6
      - address compare on window forwarding
      - not caught at three TIDs, see below
-     - 2,079,028
+     - more than 55,630,000
    * - 7
      - a timeout or free takes its member out of the ready set
      - took a later allocation of the member's TID
-     - 389,938
+     - 3,211,222
    * - 8
      - only a member that joins moves the floor
      - entry left out of the set older than the floor
-     - 875,590
+     - 313,177
    * - 9
      - the set being sent is marked incomplete
      - complete set misses an issued entry
-     - 2,943
+     - 2,820
+   * - 10
+     - a later path failure of the plane joins the running scope
+     - scope ends with a request of a failed path not replayed
+     - 30,651
+   * - 11
+     - a scope that grows drops the set being sent
+     - replayed ahead of an older request of its destination
+     - 130,999
+   * - 12
+     - the decision takes a copy for an owed entry as a late copy
+     - second copy accepted
+     - 21,041
 
 FAULT 3 and FAULT 6 of the pipeline model are not part of
-``make model-faults``, because they are not caught at this size. Their
-counts come from single runs with 4 threads on the pipeline model as it was
-before the ready set was added, at five allocations, and were not run again
-on the model of release 1.2.
+``make model-faults``, because they are not caught at this size. Both were
+run once on the model of release 1.3 with 8 threads. FAULT 3 ran to the end
+with no error in 211 s, with as many states as the design itself. FAULT 6
+was stopped at the 300 s limit with no error found.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -522,28 +582,29 @@ Pipeline model, FAULT 2. Allocations of TID 1 and TID 2 to D enter two
 cycles apart, so the second reads the window before the first has written
 it. Each writes back its own copy of the whole window, and the second write
 clears bit 1 under live TID 1. A later first copy for TID 1 would be dropped
-as a stray.
+as a stray. The run of models-02 stopped earlier, at two allocations to D a
+cycle apart that both took bit 0, as under FAULT 1.
 
 Pipeline model, FAULT 5. TID 0 is allocated to D on both planes. Its A copy
 and its B copy are decided in consecutive cycles. The B decision reads the
 entry before the A decision has written it, and both copies are accepted.
 
-Pipeline model, FAULT 7. TID 1 is allocated to D1 and TID 0 to D0, and both
-join the ready set. TID 2 is allocated to D1, finds the top place taken and
-stays out. TID 0's request times out, and its member stays. Both copies of
-TID 0 come back late and its entry is freed, TID 1 is answered and leaves,
-and TID 0 is allocated to D0 again with the same sequence number, which has
-wrapped. The path to D0 fails, and the take of TID 0's old member finds an
-issued entry with its number and destination, so it replays the new
-allocation in the old one's place.
+Pipeline model, FAULT 7. TID 1 is allocated to D0 and joins the ready set.
+Its request times out, and its member stays. TID 0 is allocated to D0 and
+joins behind it. Both copies of TID 1 come back late and its entry is freed,
+and TID 1 is allocated to D0 again with the sequence number of its old
+member, which has wrapped, and stays out of the full set. The path to D0
+fails, and the take of TID 1's old member finds an issued entry with its
+number and destination, so it replays the new allocation in the old one's
+place.
 
-Pipeline model, FAULT 8. TID 0 is allocated to D0 and TID 1 to D1, and both
-join the ready set. TID 2 is allocated to D1, finds the top place taken and
-stays out, and the floor takes its number. TID 0 is answered and freed and
-is allocated to D0 again, and the floor takes that number too. TID 2 is now
-older than the floor while TID 1 is still in the set. Once TID 1 has been
-replayed, a surviving-plane head to D1 issued between TID 2 and the second
-TID 0 would pass the head rule ahead of TID 2, which only the scan finds.
+Pipeline model, FAULT 8. TID 0 and TID 1 are allocated to D0 and join the
+ready set. TID 2 is allocated to D1, finds the top place taken and stays
+out, and the floor takes its number. TID 0 is answered and freed and is
+allocated to D0 again, and the floor takes that number too. TID 2 is now
+older than the floor while TID 1 is still in the set. A surviving-plane
+head to D1 issued between TID 2 and the second TID 0 would pass the head
+rule ahead of TID 2, which only the scan finds.
 
 Pipeline model, FAULT 9. TID 0 is allocated to D1 and joins the ready set.
 The path to D0 fails, and the set keeps its complete mark. TID 0 lies outside
@@ -551,13 +612,34 @@ the scope and is dropped when it comes first, so the set is marked complete
 without an issued entry of its plane. It would not be refilled after the
 scope, and a later failure would take it as complete.
 
+Pipeline model, FAULT 10. TID 1 is allocated to D1 and joins the ready set.
+The path to D0 fails, and then the path to D1, which stays out of the
+running scope. TID 1 is dropped as outside the scope when it comes first,
+the scan finds nothing of D0, and the scope ends with TID 1's request to a
+failed path never replayed. In release 1.2 such a failure waited behind the
+running scope, which the model does not hold, and the harm at the pins was
+the wait of design review row H5.
+
+Pipeline model, FAULT 11. TID 1 and then TID 0 are allocated to D1 and join
+the ready set. The path to D0 fails, and TID 1 is dropped as outside the
+scope. The path to D1 then fails and joins the scope, but the set is kept,
+so TID 0 is taken while the older TID 1 of the same destination is left to
+the scan. This is the case of design review row H2 with two places.
+
+Pipeline model, FAULT 12. TID 0 is allocated to D0 and joins the ready set.
+Its request times out while another error response waits, so its entry
+stays issued and owes its error response. Its A copy then comes back, and
+the decision accepts it as a first copy, so the host would get both the
+error response and the plane's response.
+
 Whole-window write-back with forwarding kept (FAULT 3) was checked to the
 end with no error: when every write reaches every registered copy, each
 copy is current and writing it back whole changes nothing. The bit mask is
 still kept, because a missed forward then corrupts only the bit written.
 A missing address compare on window forwarding (FAULT 6) needs three TIDs on
-one window bit to show. A run of that mutation with five TIDs caught it in
-37 s (3,715,839 states, 4 threads): TID 0 live to D1 and TID 2 live to D0 use
+one window bit to show. A run of that mutation with five TIDs, on the model
+as it was before the ready set was added, caught it in 37 s (3,715,839
+states, 4 threads): TID 0 live to D1 and TID 2 live to D0 use
 bit 0 of their windows; TID 0 is freed, the clear of D1's bit 0 is forwarded
 into an allocation for D0, and TID 4 is allocated to D0 on bit 0 beside
 TID 2.
@@ -590,7 +672,9 @@ Allocation and free:
 Ordering:
 
 #. A request counts from allocation (FAULT 2) until its first good response.
-   A request that times out counts until its entry is freed (FAULT 10).
+   A request that times out counts until no copy of it is queued and every
+   copy that was sent is back or has drained (FAULT 10), whether or not its
+   error response has been written or delivered.
 #. Requests to a destination are ordered by plane sets: a current set, at
    most one pending set that every new request joins while it exists, and a
    set bit in each entry. A request of the pending set leaves only when the
@@ -607,6 +691,10 @@ Ordering:
 
 Failover and replay:
 
+#. A path failure of the plane being replayed joins the running scope,
+   however many have joined before (pipeline FAULT 10). The set being sent
+   is then dropped, but for a member whose take has started, and the scan
+   starts again (pipeline FAULT 11).
 #. A failover replays every unanswered request of the failed path with no
    copy on the surviving plane, sent or only queued, in issue order, and
    the host responses still queued there. Taking an entry clears its queued
@@ -652,6 +740,10 @@ Response pipeline:
    destination.
 #. A memory read cannot share a cycle with a write to that memory. The
    write goes first and the read enters one cycle later.
+#. A request that times out while another error response waits stays
+   issued with the kind of a timed-out request, and owes its error
+   response. The decision takes its copies as late copies (pipeline
+   FAULT 12), and the take and the scan pass it over.
 
 The first round of the message model replayed only requests that had never
 left, and only after every copy sent on the failed path had been answered or
@@ -679,22 +771,37 @@ replay scan with the send are not modelled.
 Cut-through follows the same ordering rule as a queue head and adds no
 state.
 
+The message model cannot show the stall of design review row H9, in which
+the ageing visit waited behind an error response whose copy was held in a
+queue behind a head of another destination, because it has one destination
+and its ageing never stops. The tracker's order of events and the sent
+events kept by each egress queue (design review row H10) are outside both
+models: the message model has no cycles, and the pipeline model has no
+posted packets and no egress queues.
+
 The pipeline model sends every request on both planes and leaves out the
-ageing path, which frees an entry through the same write as the last copy.
-Its set belongs to one plane, has two places and treats every issued entry
-as a candidate, so posted packets, host responses, the queued-flag clears and
-cancels on the flag port, and the cancel of a redundant request's failed copy
-are left out. The building set, the scan and the later sets of a scope, the
-refill during an ageing pass, the growth of a scope, the parked replay, the
-head rule itself (only its floor is checked), the comparison of sequence
-numbers as 11-bit differences and timeouts of entries outside the set are
-left out. A take lasts one cycle, so the hold of the first member while a
-longer take runs is not checked. The model has four allocations, against
-five before the ready set was added, and only the path to destination 0
-fails, to stay under five minutes. No allocation starts after the failure.
-It does not model timing beyond the cycle count, and it lets a response
-arrive in the first cycle after its allocation has written, which is
-earlier than the wire allows.
+ageing path, which frees an entry through the same write as the last copy,
+apart from the write of an owed error response. Its set belongs to one
+plane, has two places and treats every issued request as a candidate, so
+posted packets, host responses, the queued-flag clears and cancels on the
+flag port, the cancel of a redundant request's failed copy and the cancel of
+a timed-out request's copy by the scan are left out. The replayed copy is
+not sent again, and its entry only changes plane set. The scan is done at
+once in the cycle in which the set being sent has gone, so the building set,
+its sort and its dead members are left out, with the refill during an
+ageing pass, the parked replay, the head rule itself (only its floor is
+checked), the comparison of sequence numbers as 11-bit differences and
+timeouts of entries outside the set. A take lasts one cycle, so the hold of
+the first member while a longer take runs, and a scope that grows during a
+take, are not checked. The model has four allocations, against five before
+the ready set was added, and the path to destination 0 fails first, to stay
+under five minutes. No allocation or stray starts after that failure, and a
+failure after the scope has ended, which starts a scope of its own, is not
+modelled. The model has one timeout, so the rule that one error response
+waits at a time is left to a free choice at that timeout. It does not model
+timing beyond the cycle count, and it lets a response arrive in the first
+cycle after its allocation has written, which is earlier than the wire
+allows.
 
 The message model is cut to one route swap, and to no restore, to run in
 under five minutes. A second swap while the first is still waiting, and a
