@@ -214,7 +214,7 @@ A failover and queued or replayed requests
   These outcomes hold for planes that behave as the Prospero-RPM specification assumes in its section What the design assumes of the planes: a failed path delivers nothing after the failover, a path that loses a packet delivers no later one for that destination in that direction, and no path delivers a packet twice.
 
 A timeout and later requests
-  A request that times out keeps its place in the order until its entry is freed, so a later request to the same destination that a swap moves to the other plane waits until every sent copy of it is back or the drain timeout has passed.
+  A request that times out keeps its place in the order until no copy of it is queued and every sent copy is back or the drain timeout has passed, so a later request to the same destination that a swap moves to the other plane waits until every sent copy of it is back or the drain timeout has passed.
   A request none of whose copies had left when it timed out is never sent.
   A redundant request that times out after one copy has left still sends the other, whose response is then counted as a duplicate.
   Where that other copy is queued for a failed plane, it is cancelled instead, and the failed plane never sends it, also after a restore.

@@ -617,7 +617,7 @@ A packet belongs to the current set when its bit equals its destination's, and t
 The destination's bit toggles when the pending set becomes current, so no entry needs to be rewritten, and a queue head may leave when its bit equals its destination's.
 
 A packet counts from its allocation until its first good response is accepted, or, for a packet that expects no response, until all its copies have been sent or cancelled.
-A request that times out counts until its entry is freed, because a copy that has left may still reach the destination until every sent copy is back or the drain timeout has passed.
+A request that times out counts until no copy of it is queued and every sent copy is back or its drain timeout has passed, because a copy that has left may still reach the destination until then, whether or not its error response has reached the host.
 A redundant request counts once, in the set {A, B}, and leaves on both planes.
 The egress queue reads the health entry of its head's destination at each packet boundary, and holds the head while the rule forbids it to leave.
 A replay changes the rule for the destinations in its scope, as given under Failover scope and replay.
