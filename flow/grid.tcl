@@ -40,7 +40,7 @@ set strap_width $::env(GRID_PAD_STRAP_WIDTH)
 # layer along its length, and either covers a wire of its own net or keeps 5 um from it too,
 # since a narrower gap breaks the layer's spacing and a partial overlap widens the metal past
 # the width that needs slits.
-proc clear_of_other_net {net layer xc span} {
+proc clear_of_other_net {net layer xc span pad_x0 pad_x1} {
   global block strap_width
   lassign $span low high
   set boxes {}
@@ -74,6 +74,10 @@ proc clear_of_other_net {net layer xc span} {
     set x [expr {$xc + $shift}]
     set sx0 [expr {$x - $strap_width / 2.0}]
     set sx1 [expr {$x + $strap_width / 2.0}]
+    # the piece in the pad keeps at least half the strap's width under it
+    if {min($sx1, $pad_x1) - max($sx0, $pad_x0) < $strap_width / 2.0} {
+      continue
+    }
     set clear 1
     foreach box $boxes {
       lassign $box bx0 bx1 same
@@ -125,11 +129,13 @@ foreach inst [$block getInsts] {
   } else {
     set span [list [expr {$core_y1 + $reach}] [expr {$y0 - 5.0}]]
   }
-  set xc [clear_of_other_net $net $layer $xc $span]
+  set xc [clear_of_other_net $net $layer $xc $span $x0 $x1]
   set jog $strap_width
   set gap 5.0
-  set px0 [expr {min(max($xc - $strap_width / 2.0, $x0), $x1 - $strap_width)}]
-  set px1 [expr {$px0 + $strap_width}]
+  # the piece in the pad is the part of the strap's width over the pad, so that it stays as clear of
+  # the other net as the strap (run-20 had it shifted into the pad, 1.46 um from a VDD strap's end)
+  set px0 [expr {max($xc - $strap_width / 2.0, $x0)}]
+  set px1 [expr {min($xc + $strap_width / 2.0, $x1)}]
   # the piece in the pad stops at the strap's end, which lies inside the jog when the core is
   # close to the pad row, or it would cross the other net's ring wire
   if {$y1 < $core_y0} {
