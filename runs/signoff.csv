@@ -1,17 +1,17 @@
 name,figure,value
 prospero,bench_port_cycles_per_byte,4
 prospero,bench_request_latency_cycles,20
-prospero,cell_area_um2,1.03541e+06
+prospero,cell_area_um2,1.04047e+06
 prospero,core_area_um2,2.65413e+06
 prospero,die_area_um2,5.9536e+06
 prospero,excepted_endpoints,9207
 prospero,exceptions,28
-prospero,hold_slack_ns,0.129967
+prospero,hold_slack_ns,0.131477
 prospero,max_delays_ns,7.5
 prospero,multicycles,14
 prospero,period_ns,7.5
-prospero,power_mw,67.7894
-prospero,setup_slack_ns,0.563942
+prospero,power_mw,67.7855
+prospero,setup_slack_ns,0.250699
 prospero,synth_cells,51570
 prospero,timed_endpoints,49845
-prospero,wire_length_um,4.26266e+06
+prospero,wire_length_um,4.26876e+06
