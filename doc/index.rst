@@ -2,7 +2,7 @@ Prospero-RPM
 ============
 
 Prospero-RPM is a RapidIO redundant-path manager that keeps a payload processor's traffic flowing across two switch planes when a plane or a path fails.
-It is a flat chip in IHP SG13G2 at 133.3 MHz, with about 48,000 cells, 11 SRAMs and 82 pads.
+It is a flat chip in IHP SG13G2 at 133.3 MHz, with about 52,000 cells, 11 SRAMs and 82 pads.
 
 The documents of the design are listed below, in the order in which they are best read.
 

@@ -6,7 +6,7 @@ It sits between the payload processor (the host) and two cross-strapped switch p
 It forwards the host's requests to the planes, returns one copy of each response, and keeps traffic moving when a plane, or the path through a plane to one destination, fails.
 The part keeps the pinout of the part it replaces.
 
-The chip is built in IHP SG13G2 as one flat layout of about 48,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
+The chip is built in IHP SG13G2 as one flat layout of about 52,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
 It runs from one 133.3 MHz core clock (``clk``, 7.5 ns).
 SPI control runs on a second clock (``spi_sclk``, 10 MHz), and scan runs on a third (``scan_clk``, 40 MHz), both asynchronous to the core clock.
 The chip has three modes, ``func`` (the main mode), ``shift`` and ``capture``.
@@ -25,7 +25,7 @@ Sizing parameter               ``N_REPLAY_DESC``, set to 16, allowed 16 to 48
 =============================  ==========================================================
 
 The chip is not partitioned.
-At about 48,000 cells a flat layout takes minutes to GDS, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
+At about 52,000 cells a flat layout takes minutes to GDS, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
 
 
 Pins and pad ring
@@ -306,6 +306,7 @@ Release 1.1's engine held four sets of ``N_REPLAY_DESC`` descriptors (the two re
 With the ready sets the engine grew from 3,717 to 21,367 cells and the chip to 58,441 cells (size-02), and the netlist of release 1.1 has 58,299 cells at synthesis (run-18).
 Release 1.2's engine takes 10,677 cells on its own for area (20,511 at release 1.1's RTL), and the chip 47,662 cells at synthesis, so the planned size is now about 48,000 cells (size-04).
 The request tracker, at about four times its estimate, is now the largest unit, with its six 256-bit flag vectors in flops (size-03).
+Release 1.3's failover fixes add two 256-bit maps of failed paths to the replay engine (14,232 cells alone for area), owed error responses to the request tracker and six places of sent events to each egress queue, and the chip has 51,570 cells at synthesis, so the planned size is now about 52,000 cells (size-05).
 
 The estimate has moved as follows.
 
@@ -333,6 +334,9 @@ The estimate has moved as follows.
    * - release 1.2 netlist (size-04)
      - 47,662
      - the replay engine's sets sent in place, sequence numbers compared as differences, one end-event compare per member
+   * - release 1.3 netlist (size-05)
+     - 51,570
+     - the failed paths of each plane mirrored in the replay engine, owed error responses, six sent events a queue
 
 Memories
 ~~~~~~~~
@@ -1276,10 +1280,11 @@ total                  11                            566,700
 =====================  ======  ====================  ===========
 
 The floorplan takes the cell area from the synthesized netlist and sizes the core for 52% at each synthesis.
-In release 1.2 the cells take 760,000 um2, so the core needs (760,000 + 567,000) / 0.52 = 2,552,000 um2, which is 1,597 um on a side.
-The core is 1,597.44 x 1,598.94 um, centred, from about (421, 420) to (2,019, 2,018).
-The band of about 101 um between the core and the pads carries the core ring (two wires of 15 um, 5 um apart, 20 um from the core) and the pad straps, so the ring keeps about 46 um from the pad row.
-Release 1.1's cells took 883,000 um2 and its core was 1,669.92 x 1,670.76 um, with a band of 65 um and 10 um between the ring and the pad row.
+In release 1.3 the cells take 813,000 um2, so the core needs (813,000 + 567,000) / 0.52 = 2,654,000 um2, which is 1,629 um on a side.
+The core is 1,629.12 x 1,629.18 um, centred, from about (406, 404) to (2,035, 2,034).
+The band of about 85 um between the core and the pads carries the core ring (two wires of 15 um, 5 um apart, 20 um from the core) and the pad straps, so the ring keeps about 30 um from the pad row.
+Release 1.2's cells took 760,000 um2 and its core was 1,597.44 x 1,598.94 um, with a band of 101 um, and release 1.1's took 883,000 um2 in a core of 1,669.92 x 1,670.76 um, with a band of 65 um and 10 um between the ring and the pad row.
+A pad strap of the north or south supply pads moves sideways from the pad's centre until it keeps clear of the other net's straps, and it searches half a pitch of the core's straps each way, which always reaches a gap between two of them (the south-east VSS strap stands 32 um from its pad's centre in release 1.3).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1315,7 +1320,7 @@ Placement follows the data flow.
      - east edge, north-east and middle
      - beside the plane B ports, the health entry read with the route and by both queues
 
-The north row is 416.64 + 60 + 784.48 = 1,261 um long, the west column 596.48 + 2 x 236.80 + 2 x 60 = 1,190 um, and the south rows 2 x 416.64 + 60 = 893 um, so every row fits the 1,597 um core with room at the corners.
+The north row is 416.64 + 60 + 784.48 = 1,261 um long, the west column 596.48 + 2 x 236.80 + 2 x 60 = 1,190 um, and the south rows 2 x 416.64 + 60 = 893 um, so every row fits the 1,629 um core with room at the corners.
 The east column starts 160 um below the north edge, so that the logic of the north-east corner reaches the rest of the core.
 Channels between macros are at least 60 um, since 40 um overflowed in global routing where the four replay banks meet (run-14), and carry soft placement blockages.
 Macro placement is done by a script that finds the SRAMs by query.
@@ -1413,6 +1418,6 @@ hold buffers                                     under 8% of cells    shift fals
 scan chains                                      16, within 5%        four per group
 ===============================================  ===================  =====================================
 
-The cell limit of 80,000 was set at twice the plan of about 40,000 cells after the first synthesis, because synthesis settings alone move the count by half. It is unchanged now that the plan is about 48,000 cells (section Units and pipeline), which leaves about 40% of room.
+The cell limit of 80,000 was set at twice the plan of about 40,000 cells after the first synthesis, because synthesis settings alone move the count by half. It is unchanged now that the plan is about 52,000 cells (section Units and pipeline), which leaves about 35% of room.
 The planned size is held by the project's own count at the first synthesis, with ``N_REPLAY_DESC`` set to come nearest to it.
 The die outline is fixed at the RTL freeze as a goal of at most 5,953,600 um2, which is the 2,440 um square of section Floorplan, so a later change that needs a larger die is seen at sign-off.
