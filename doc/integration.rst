@@ -150,7 +150,7 @@ To take a working plane out of service, software therefore first swaps in a rout
 Test procedure
 --------------
 
-On the tester the part is a scan test object of 7,061 scan flops in 16 chains.
+On the tester the part is a scan test object of 8,735 scan flops in 16 chains (release 1.3).
 With ``test_mode`` high the SRAMs are disabled, the synchronizers are bypassed, ``rst_n`` drives every flop's reset directly, and ``scan_clk`` clocks all four groups and the SPI shift logic.
 The SRAMs are not covered by scan and have no BIST access at the pins.
 A test that goes on in functional mode leaves test mode through a core reset, as the Prospero-RPM specification, section Test mode and scan, requires, and then configures the part again.
@@ -159,7 +159,7 @@ A test runs as follows.
 
 1. With ``clk`` and ``scan_clk`` low, raise ``test_mode`` and keep it high for the whole test. ``clk``, ``sync``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` and the receive pins that carry no scan-in are held at constant levels.
 2. Hold ``rst_n`` high while shifting and capturing. A low ``rst_n`` clears every flop, and all scan-out pins then read 0.
-3. Shift with ``scan_en`` high, one bit per ``scan_clk`` period into each chain. A pattern takes 442 periods, and the chains of 441 flops are padded with one leading bit.
+3. Shift with ``scan_en`` high, one bit per ``scan_clk`` period into each chain. A pattern takes 546 periods, and the chain of 545 flops is padded with one leading bit (release 1.3).
 4. Capture with ``scan_en`` low for one or more periods. All four groups then clock on the same edge.
 5. Shift the response out while the next pattern is shifted in.
 6. Leave test mode through a core reset. With ``clk`` and ``scan_clk`` low, take ``test_mode`` low, and hold ``rst_n`` low for at least one core cycle with ``test_mode`` low and ``clk`` running. ``rst_n`` may already be low when ``test_mode`` falls, or be pulsed low afterwards.
@@ -185,7 +185,7 @@ Group  Quadrant      Chains      Scan-in pins             Scan-out pins         
 
 Group 3 clocks about 14 ns after the ``scan_clk`` pin at the slow corner.
 Chains 3, 7, 9, 11 and 15 hold 442 flops and the others 441.
-The least separation between the latest clock of one group and the earliest of the next is 1.280 ns at the fast corner against the specification's 1 ns (run-19).
+The least separation between the latest clock of one group and the earliest of the next is 1.268 ns at the fast corner against the specification's 1 ns (run-21).
 
 Tester timing
 ~~~~~~~~~~~~~
@@ -219,7 +219,7 @@ The chain order is the hand-off view ``prospero_chip.chains``, a text file of on
 
    * - Line
      - Meaning
-   * - ``chain 9 group 2 length 442 scan_in a_rxd[5] scan_out a_txd[5]``
+   * - ``chain 9 group 2 length 546 scan_in a_rxd[5] scan_out a_txd[5]``
      - chain number, shift group, number of flops, and the chip pins at its two ends
    * - two spaces and an instance name
      - One flop. The flop nearest the scan-in pin comes first, and the flop that drives the scan-out pin last.
@@ -283,7 +283,7 @@ The SRAMs appear in every view through the kit's abstracts, a LEF outline with p
 That covers the timing of paths into and out of the SRAMs inside the Liberty views, the capacitance of wires that run into or over an SRAM, and the SRAMs' share of the IR maps.
 The output pads' Liberty limit of 2.1 pF lies below the 10 pF board load, and the pads' tables, which reach 15 pF, give the timing into that load.
 
-The views of record (views-04) were written in 4 min 45 s from the database of run-19, the release build of commit f634c8d, and the chain order check passed on them (8,196 flops in shift order, 25,383,340 bits over 3,091 shifts).
+The views of record (views-05) were written in 3 min 13 s from the database of run-21, the release build of commit 40a445f, and the chain order check passed on them (8,735 flops in shift order, 28,782,087 bits over 3,289 shifts).
 The views were not timed against sign-off on this layout. On run-13's layout (views-01) the worst setup path read 0.63 ns of slack on the views, against 0.69 ns on sign-off's parasitics.
 
 
@@ -309,58 +309,58 @@ All figures are estimates, because the SRAMs draw their current at the pins of t
      - Run
    * - functional
      - ``VDD``
-     - 4.11 mV (0.343%)
-     - (1153, 1247) um, near the core centre
-     - 0.428%
+     - 4.08 mV (0.340%)
+     - (1318, 1217) um, near the core centre
+     - 0.425%
      - 2%
-     - sign-off of run-19 (f634c8d)
+     - sign-off of run-21 (40a445f)
    * - functional
      - ``VSS``
-     - 3.67 mV (0.306%)
-     - (1115, 1251) um, near the core centre
-     - 0.383%
+     - 4.01 mV (0.335%)
+     - (967, 1311) um, at a leaf clock buffer west of the core centre
+     - 0.418%
      - 2%
-     - sign-off of run-19 (f634c8d)
+     - sign-off of run-21 (40a445f)
    * - shift
      - ``VDD``
-     - 5.25 mV (0.437%)
-     - (752, 1059) um, at a clock buffer of group 0's tree west of the core centre
-     - 0.547%
+     - 5.60 mV (0.467%)
+     - (1323, 461) um, at a host merge register near the core's south edge
+     - 0.584%
      - 2%
-     - shift analysis of run-19 (f634c8d)
+     - shift analysis of run-21 (40a445f)
    * - shift
      - ``VSS``
-     - 4.48 mV (0.373%)
-     - (1290, 964) um, at a leaf clock buffer of group 0 south of the core centre
-     - 0.466%
+     - 5.70 mV (0.475%)
+     - (1606, 1228) um, at a repair buffer east of the core centre
+     - 0.594%
      - 2%
-     - shift analysis of run-19 (f634c8d)
+     - shift analysis of run-21 (40a445f)
 
 
 .. figure:: ir_func_vdd.png
    :width: 340
 
-   ``VDD``, functional workload (sign-off of run-19)
+   ``VDD``, functional workload (sign-off of run-21)
 
 .. figure:: ir_func_vss.png
    :width: 340
 
-   ``VSS``, functional workload (sign-off of run-19)
+   ``VSS``, functional workload (sign-off of run-21)
 
 .. figure:: ir_shift_vdd.png
    :width: 340
 
-   ``VDD``, shift workload (shift analysis of run-19)
+   ``VDD``, shift workload (shift analysis of run-21)
 
 .. figure:: ir_shift_vss.png
    :width: 340
 
-   ``VSS``, shift workload (shift analysis of run-19)
+   ``VSS``, shift workload (shift analysis of run-21)
 
 
 Sign-off status
 ---------------
 
-Release 1.2 is signed off. The sign-off of its build (run-19, commit f634c8d) and the release run on that build (release-3) both ended SIGNOFF PASS, with 30 checks passed and nothing pending, and the project's own checks passed on the same database.
-The thinnest margins are hold in ``func`` at the fast corner, 61 ps, and setup in ``func`` at the slow corner, 524 ps (run-19).
-Release 1.1 (run-18 and release-2, commit 9f9f48f) stays buildable from its commit.
+Release 1.3 is signed off. The sign-off of its build (run-21, commit 40a445f) and the release run on that build (release-4) both ended SIGNOFF PASS, with 30 checks passed and nothing pending, and the project's own checks passed on the same database.
+The thinnest margins are hold in ``shift`` and ``capture`` at the fast corner, 131 ps, and setup in ``func`` at the slow corner, 251 ps, from plane B's egress SRAM to its read-data register (run-21, pd-08).
+Release 1.2 (run-19 and release-3, commit f634c8d) and release 1.1 (run-18 and release-2, commit 9f9f48f) stay buildable from their commits.
