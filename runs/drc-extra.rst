@@ -41,3 +41,16 @@ of wall time in all). The main rules, density and the extra rules passed::
             (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
 As on run-16's layout, the SRAMs, pads and bond pads are the kit's and were not checked inside.
+
+drc-extra-04 read the release layout of run-21 (commit 40a445f), the GDS of release 1.3, with the
+configuration written into that build's folder as above and run on 4 threads
+(``signoff run build/extra_rules.toml --only drc -j 4 --out build/signoff-extra``), beside the
+release run, the hand-off views, the Murphi runs and a CI dry run, in 52 min 35 s of wall time. The
+main rules, density and the extra rules passed::
+
+    PASS  drc          3 of 3 items passed, 3151 s
+            note: not counted: 965 markers inside black boxes, where a bond pad meets its I/O cell
+            (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The one TM1.b marker of run-20, at the south-east VSS pad strap, is gone with the grid fix of pd-08.
+As before, the SRAMs, pads and bond pads are the kit's and were not checked inside.

@@ -54,3 +54,16 @@ views-04,2026-12-22,f634c8d,views,,,,,,,,hand-off views of run-19's database in 
 size-04,2026-12-22,b1eb5f5,synth,,,,,,2507471,47691,replay engine alone 10677 cells and 1704 registers against 20511 and 2201 at release 1.1; chip 47662 cells in sign-off's count; engine 11093 cells with the hierarchy kept
 ci-dry-04,2026-12-22,f634c8d,.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 10 steps passed in 14.0 min
 drc-extra-03,2026-12-22,f634c8d,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the release layout of run-19 in 5018 s; 965 bond-pad markers of the kit's cells noted and not counted
+sweeps-01,2026-12-22,c92140b on f634c8d's RTL,make bench and mutated copies,,,,,,,,refillsweep catches mutant 94 at start slots 341 and 344 of 338 to 345 and fencesweep catches mutant 95 at offset 55 of 52 to 58; both pass on the RTL; eleven runs in 28.9 s in the bench check
+models-02,2026-12-22,6fb6f57 on b6189f9's design,make model and make model-faults,,,,,,,,both models pass on 8 threads (message 20937176 states in 136 s; pipeline 41837286 in 188 s); all 14 message and 10 pipeline fault runs caught in 317 s; pipeline faults 3 and 6 not caught at this size
+size-05,2026-12-22,b6189f9,synth,,,,,,2560311,51599,replay engine alone 14232 cells (+3555) and request tracker 15006 (+378) against release 1.2; each egress queue 2682 (+171); chip 51570 cells in sign-off's count
+pd-07,2026-12-22,af59b69 5191ecd and 9fdc254,make gds and partial signoff,0.564,0.00,0.130,,,1035410,,three layouts of the failover fixes; the pad strap search widened; the functional ECO pass on the kit's extraction raised func hold from 0.021 to 0.132 ns; the last recorded with --record
+sweeps-02,2026-12-22,ac22bca on b6189f9's RTL,make bench and mutated copies,,,,,,,,both catches stay at the alignments of release 1.2 (mutant 94 at slots 341 and 344; mutant 95 at offset 55); twelve runs in 23.1 s with make bench
+run-20,2026-12-22,3f109bf,make signoff,0.564,0.00,0.130,0,1,1035410,,clean clone with an empty build folder: 29 checks passed and DRC failed on one TM1.b marker at (2015.55 348.73) between a pad strap's piece in its pad and a VDD strap; not released
+pd-08,2026-12-22,1c313f7 in the work tree,make gds and partial signoff,0.251,0.00,0.131,,,1040473,62517,the pad strap's piece in the pad kept to the strap's width; TM1 spacing pair gone in a spacing script; figures recorded with --record; a setup-margin ECO pass gave no gain and was dropped
+run-21,2026-12-22,40a445f,make signoff,0.251,0.00,0.131,0,0,1040473,62517,clean clone with an empty build folder: SIGNOFF PASS with 30 checks passed; own checks pass; 37 min 44 s
+release-4,2026-12-22,40a445f,signoff --release,0.251,0.00,0.131,0,0,1040473,62517,release bars on run-21's build: SIGNOFF PASS with 30 checks passed; 32 min 10 s
+views-05,2026-12-22,40a445f,views,,,,,,,,hand-off views of run-21's database in three corners in 3 min 13 s; chain order checked flop by flop in the scan shift simulation (8735 flops; 28782087 bits)
+models-03,2026-12-22,40a445f,make model and make model-faults,,,,,,,,both models pass on 8 threads (message 20937176 states in 181 s; pipeline 41837286 in 153 s) and all 14 message and 10 pipeline fault runs are caught in 3 min 24 s on the release checkout
+drc-extra-04,2026-12-22,40a445f,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the release layout of run-21 in 3151 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted
+ci-dry-05,2026-12-22,fe86dbc (code of 40a445f),.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 10 steps passed in 12.8 min beside the extra DRC rules and the Murphi runs

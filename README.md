@@ -10,76 +10,99 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 
 <img src="doc/layout.png" alt="routed chip" width="360">
 
-The picture is the routed chip of run-19 (the picture script of `make picture`): pads and bond
+The picture is the routed chip of run-21 (the picture script of `make picture`): pads and bond
 pads around the die, the SRAMs on the core edges placed from the data flow, and the
 TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.2 is the signed-off release; main carries release 1.3 in progress, not signed
-off.** Release 1.2 was built from commit f634c8d: `make signoff` on a clean checkout of it (run-19)
-and `signoff run signoff/prospero.toml --release` on that build (release-3) both ended
+**Status: release 1.3 is the signed-off release.** It was built from commit 40a445f: `make signoff`
+on a clean checkout of it (run-21) and `signoff run signoff/prospero.toml --release` on that build
+(release-4) both ended
 
     SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and the project's own checks passed on the same database. Release 1.2 stays buildable from that
-commit. Main now carries the failover fixes of release 1.3 (design review rows H5, H9, H10, H11
-and J1 to J7) in its specification, RTL and benches, which pass; its layout and sign-off are not yet
-recorded, so the figures below are release 1.2's until release 1.3 is.
+and the project's own checks passed on the same database. Release 1.3 fixes the failover path
+(design review rows H5, H9, H10 and J1 to J7, and the bound of row H11); release 1.2 (commit
+f634c8d) stays buildable from its commit. Main after 40a445f changes records and documents only.
 
 ## Targets and results
 
-Every figure below comes from run-19, a clean checkout of commit f634c8d built and judged by
+Every figure below comes from run-21, a clean checkout of commit 40a445f built and judged by
 `make signoff` (the sign-off command and the project's own checks), unless the row says otherwise;
-release 1.1's figures (run-18, commit 9f9f48f) stand beside them. `runs/runs.csv` lists every run
+release 1.2's figures (run-19, commit f634c8d) stand beside them. `runs/runs.csv` lists every run
 with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv` holds the figures
 that the sign-off command recorded for this layout.
 
-| Target (specification) | Limit | Release 1.2 (run-19) | Release 1.1 (run-18) |
+| Target (specification) | Limit | Release 1.3 (run-21) | Release 1.2 (run-19) |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns | +0.524 ns (func), +2.763 ns (shift), +1.262 ns (capture) | +0.139, +2.292, +0.896 ns |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.061 ns (func), +0.131 ns (shift), +0.131 ns (capture) | +0.028, +0.075, +0.074 ns |
-| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.085 ns slow, 0.916 ns fast (project script on sign-off's parasitics); mean arrival 2.174 ns slow in sign-off | 2.158 ns slow, 0.951 ns fast |
-| Clock skew over every clock pin, SRAMs included | <= 0.6 ns | 0.283 ns slow, 0.129 ns fast | 0.402, 0.194 ns |
-| Hold buffers | < 8% of cell area | 0.63% (629 buffers) | 0.16% (167 buffers) |
-| Shift-group stagger, each group's latest arrival before the next group's earliest | >= 1 ns at both corners | least 1.280 ns (fast) | 1.285 ns |
-| Scan chains | 16, four per group, within 5% | 16 chains of 512 to 513 flops | 543 to 544 flops |
-| Static IR drop, functional workload | <= 1.6% per rail at the load (2% at 1.25 times) | VDD 0.343% (4.1 mV), VSS 0.306% at 63.3 mW, fed at the supply pads | VDD 0.381%, VSS 0.328% at 68.6 mW |
-| Static IR drop, shift workload | <= 1.6% per rail at the load | VDD 0.437%, VSS 0.373% (project script) | VDD 0.494%, VSS 0.471% |
-| Power, functional workload | release 1.2: below release 1.1 | 63.3 mW, clock 16.9 mW | 68.6 mW, clock 18.1 mW |
-| Starting utilization | 52% | 52.0% at the floorplan (60.1% after routing) | 52.0% (59.9%) |
-| Size | about 48,000 cells planned, 80,000 ceiling | 47,662 cells at synthesis, 56,980 placed, 969,263 um2 of cells | 58,299, 69,042, 1,103,464 um2 |
-| Replay engine alone, for area (size-04) | release 1.2: at most 10,700 cells, fewer registers | 10,677 cells, 1,704 registers | 20,511 cells, 2,201 registers |
-| Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square, core 1,597 um) | the same (core 1,670 um) |
+| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns | +0.251 ns (func), +2.768 ns (shift), +1.259 ns (capture) | +0.524, +2.763, +1.262 ns |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.134 ns (func), +0.131 ns (shift), +0.131 ns (capture) | +0.061, +0.131, +0.131 ns |
+| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.174 ns slow, 0.963 ns fast (project script on sign-off's parasitics); mean arrival 2.222 ns slow in sign-off | 2.085 ns slow, 0.916 ns fast |
+| Clock skew over every clock pin, SRAMs included | <= 0.6 ns | 0.444 ns slow, 0.197 ns fast | 0.283, 0.129 ns |
+| Hold buffers | < 8% of cell area | 0.59% (635 buffers) | 0.63% (629 buffers) |
+| Shift-group stagger, each group's latest arrival before the next group's earliest | >= 1 ns at both corners | least 1.268 ns (fast) | 1.280 ns |
+| Scan chains | 16, four per group, within 5% | 16 chains of 545 to 546 flops | 512 to 513 flops |
+| Static IR drop, functional workload | <= 1.6% per rail at the load (2% at 1.25 times) | VDD 0.340% (4.08 mV), VSS 0.335% at 67.8 mW, fed at the supply pads | VDD 0.343%, VSS 0.306% at 63.3 mW |
+| Static IR drop, shift workload | <= 1.6% per rail at the load | VDD 0.467%, VSS 0.475% (project script) | VDD 0.437%, VSS 0.373% |
+| Power, functional workload | no limit; reported | 67.8 mW, clock 18.4 mW | 63.3 mW, clock 16.9 mW |
+| Starting utilization | 52% | 52.0% at the floorplan (60.6% after routing) | 52.0% (60.1%) |
+| Size | about 52,000 cells planned, 80,000 ceiling | 51,570 cells at synthesis, 62,517 placed, 1,040,473 um2 of cells | 47,662, 56,980, 969,263 um2 |
+| Replay engine and request tracker alone, for area (size-05) | growth from the new function only | engine 14,232 cells, tracker 15,006 | 10,677 and 14,628 cells |
+| Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square, core 1,629 um) | the same (core 1,597 um) |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 | 4.000 |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
-| Line and branch coverage | >= 90% | 97.7% lines, 96.4% branches | 97.9%, 96.6% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 in control | 26 of 30, 14 of 20 |
-| Bench run time, all runs together (the sign-off command's budget) | 40 s | 24.4 s for nine runs | 25.5 s for eight |
+| Line and branch coverage | >= 90% | 97.7% lines, 96.5% branches | 97.7%, 96.4% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 in control | 26 of 30, 15 of 20 |
+| Bench run time, all runs together (the sign-off command's budget) | 40 s | 29.1 s for twelve runs | 24.4 s for nine |
 | LVS | clean | 25 of 25 items passed | the same |
 | DRC, the kit's main rules with density | no marker | 0 markers | 0 |
 | Routing, antennas | no violation | 0 router violations, antennas pass | the same |
 
+Release 1.1's figures (run-18, commit 9f9f48f) are the floor for each slack: setup +0.139, +2.292
+and +0.896 ns and hold +0.028, +0.075 and +0.074 ns in func, shift and capture. Every mode stays
+above them; setup in `func` is 0.273 ns below release 1.2's, on the path named under open items.
+
 ## Open items and weaknesses
 
-The release bars were met at run-19. The bench has since gained the failover run, which release
-1.2's RTL fails on design review rows H5 and H9 and main's RTL passes; neither `tb/pending` nor
-`signoff/pending` exists. The items below are release 1.2's and are brought up to date with the
-release 1.3 records.
+The release bars were met at run-21 and release-4, and the project's list of open items is empty,
+so neither `tb/pending` nor `signoff/pending` exists. What is left open, or rests on less than a
+full check, is listed here.
 
-- Design review rows still open (document Design review): H5, a fifth path failure of a plane
-  whose scope already holds four destinations is queued behind that scope and can hold traffic
-  until a request timeout; the replay bench's case r5 fails on it and is kept out of `make test`,
-  and the bench's failover run (scenario fifth) fails on it. H9, the tracker's ageing visit stops
-  while a timed-out redundant request's error response waits for its held copy, so a drain that
-  would free that copy never comes (case r3 relies on it, and the failover run's scenario heldcopy
-  fails on it). H10, an egress assertion failed in hand-run variants of r3 with many redundant
-  takes. H11, the specification's bound on a posted packet's wait leaves out the replays of the
-  request ahead of it. H9 and H10 were not tried on release 1.1's RTL, whose tracker and queues are
-  the same.
-- Row H1 (a take started on a member removed in the same cycle) is fixed by construction; no case
-  at the pins reaches it, because only plane A's queued-flag clear comes in that phase.
-- After a scope of plane F, F's ready set is empty and its members outside the scope are not kept,
-  so a failure in the two refill passes after a scope starts its replay from a scan. Release 1.1
-  kept them; the interface's 48-cycle bound holds only for a complete ready set, as before.
+- Setup in `func` at the slow corner fell from release 1.2's +0.524 ns to +0.251 ns, which
+  is above release 1.1's +0.139 ns but 0.27 ns short of release 1.2's. The worst path starts at
+  plane B's egress SRAM (5.43 ns from clock to output) and runs through a load repair buffer of
+  size 1 at the SRAM (`max_cap16041`) over about 700 um of wire (155 fF) to the read-data register
+  `u_b_egress_ram.read_data[23]`, through an and-or-invert gate and an inverter. The flow's ECO pass
+  reads it 0.12 ns better than sign-off and repairs only negative slack, so it leaves it; a pass
+  with a setup margin of 0.6 ns stopped on the `spi_miso` output, which its own extraction reads
+  at -1.04 ns, and gained nothing (pd-08). Run-20's layout of the same RTL, before the pad strap
+  fix moved the placement, met +0.564 ns, so the loss is one of placement and not of the failover
+  fixes.
+- Row J4 of the design review is left as a bound of the documents: while a failover's scans
+  follow one another the ageing visit has no slot, and a request's error response can come up to
+  512 cycles later for each scan that runs meanwhile. No run at the pins reaches that case.
+- Reach of the new logic. The egress queues' sent events go ahead of the replay takes once two
+  wait (row H10); that state is reached only by replay cases r7 (once) and r8 (13 times), on the
+  core alone, and no chip run reaches it. No run or case found reached four waiting sent events,
+  so the rule that then starts no packet, the last guard of the six places, is not exercised
+  anywhere. Replay case r3, reworked to reach row H3's fault without the H9 stall, holds its queue
+  head for REQUEST_TIMEOUT + DRAIN_TIMEOUT = 204 ticks, above the 117 ticks within which the
+  specification keeps exact replay order; the case is legal because no younger packet follows the
+  held one to its destination, but it does not reach H3 inside that window.
+- Sweeps of the mutant catches (sweeps-01 on release 1.2, sweeps-02 on release 1.3): refillsweep
+  catches the engine's mutant 94 only at start slots 341 and 344 of 338 to 345, and fencesweep
+  catches plane A's slot-reader mutant 95 only at offset 55 of 52 to 58. The mutant check itself
+  catches each at one alignment (the refill run's slot 397 and the health run's fence scenario),
+  so both catches still rest on few alignments; a change that moves the ageing visit's phase needs
+  both sweeps run again. Neither run exercises the failover fixes, which stay idle in them.
+- The Murphi models (models-02, and models-03 on the release checkout): pipeline faults 3 and 6 are not caught
+  at the model's size (fault 6 stopped at the 300 s limit with no error) and stay out of
+  `make model-faults`. The pipeline model leaves out the building set and its sort, a scope that
+  grows during a take, a failure after the scope has ended, the head rule and the egress queues,
+  and neither model can show rows H9 and H10, which rest on the replay bench.
+- Size and power. The replay engine grew from 10,677 to 14,232 cells for the two maps of failed
+  paths and the request tracker by 378 cells (size-05); the chip has 51,570 cells at synthesis
+  against 47,662, under the 80,000 ceiling. The workload's power rose from 63.3 to 67.8 mW and
+  the clock's from 16.9 to 18.4 mW, with 539 more scan flops.
 - Survivors of the mutant draws. In control logic (5 of 20): the take of a host response whose
   copy has ended (request tracker) is not reached, as in release 1.1; the sweep restart of the
   health monitor only slows the walk after a wait; the first-byte flag of the slot reader is 1
@@ -90,11 +113,11 @@ release 1.3 records.
   the duplicate decision showed at no pin; the third refusal entry differs only with four refusals
   waiting; the SPI acknowledge synchronizer's second stage without reset moves the answer by at
   most one edge inside the turnaround.
-- The refill run, which catches the engine's survivor (its duplicate check held off at the
-  building set's three oldest places), rests on one slot alignment (reads to 0x48 from slot 397);
-  other start slots from 390 to 420 do not catch it. The fence scenario of the health run rests on
-  one cycle alignment too. A change earlier in either run can move it off, and the run then still
-  passes: the mutant check shows it, the pins do not.
+- Row H1 (a take started on a member removed in the same cycle) is fixed by construction; no case
+  at the pins reaches it, because only plane A's queued-flag clear comes in that phase.
+- After a scope of plane F, F's ready set is empty and its members outside the scope are not kept,
+  so a failure in the two refill passes after a scope starts its replay from a scan. The
+  interface's 48-cycle bound holds only for a complete ready set.
 - The staleset scenario binds the first replayed packet to 48 cycles from the CONTROL write; the
   testbench's check of a timed-out request's error response allows (N+2) x 256 + 64 cycles,
   tighter than the interface's N x 256 + 1,280.
@@ -105,29 +128,16 @@ release 1.3 records.
   delivers no later one, but no data packet to those destinations follows on plane A. The deadline
   of its heldcopy scenario adds 16 slots, which no document gives, for the held head's health read,
   the slot readers and the host transmitter's choice.
-- On release 1.2's RTL a request that times out while its copy is still queued counts a miss on the
-  plane of that copy, because the request tracker takes the entry's plane set, where the
-  specification counts only planes that carried a copy. In the failover run's fifth scenario the
-  timeout of s5, never sent, failed path 0x15 on plane B. The reference model follows the
-  specification.
 - The reference model does not send probes in the quiet period, where the part does; the host
   port's model counts a cut packet followed by an illegal length as two framing errors.
-- The Murphi models were run again on release 1.2's design (models-01): both pass on 8 threads
-  within five minutes and all 21 fault runs are caught. The pipeline model leaves out the building
-  set, the scan, scope growth, the parked replay, the head rule and the multi-cycle take, so rows
-  H1 to H4 rest on the replay bench alone.
-- The replay engine meets its 10,700 cells by a few (10,677 against half of 21,367, which is
-  10,683); any later change to it needs a new count. The request tracker, at about four times its
-  estimate, is now the largest unit (size-03, size-04).
-- The thinnest margins are hold in `func` at the fast corner (61 ps, into a replay bank's inputs)
-  and setup in `func` at the slow corner (524 ps, from the engine's building set to a plane set).
-- Hold buffers rose from 167 to 629 (0.63% of the cell area); the test modes' ECO passes, which
-  now time the routed wires by the kit's extraction, inserted 289 of them (run-19).
-- The kit's extra DRC rules are outside the release bars at this size; run on run-19's layout
-  beside the release run (drc-extra-03), they passed with no marker in 5,018 s.
-- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of f634c8d with an empty
-  HOME passed 10 of 10 steps in 14.0 min, with the function checks (5.1 min) and the scan shift
-  simulation (5.1 min) the longest steps.
+- The request tracker, at about four times its estimate, is the largest unit (size-03 to size-05).
+- Hold buffers: 635 hold buffers (0.59% of the cell area), against 629 in release 1.2; the ECO
+  passes of all three modes time the routed wires by the kit's extraction.
+- The kit's extra DRC rules are outside the release bars at this size; run on run-21's layout
+  beside the release run (drc-extra-04), they passed with no marker in 3,151 s.
+- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of fe86dbc (whose code
+  is 40a445f's) with an empty HOME passed 10 of 10 steps in 12.8 min (ci-dry-05), with the function
+  checks (5.1 min) and the scan shift simulation (4.1 min) the longest steps.
 
 ## Releases
 
@@ -136,9 +146,33 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
+| 1.3 | `v1.3` | 40a445f | the commit that records release-4 | run-21: SIGNOFF PASS, 30 passed | release-4: SIGNOFF PASS, 30 passed |
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
 | 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: SIGNOFF PASS, 30 passed | release-2: SIGNOFF PASS, 30 passed |
 | 1.0 | `v1.0` | b0b6eaf | 3b7aa74 | run-16: SIGNOFF OPEN, 29 passed, mutants open | release-1: SIGNOFF FAIL, mutants failed (control 12 of 20) |
+
+### Release 1.3
+
+Release 1.3 fixes the failover path at its causes, with the pins' behaviour specified in the
+specification and the interface before the RTL changed. Every path failure of a plane joins the
+running scope of that plane, however many came before, because the replay engine mirrors each
+plane's failed paths in a map of 256 bits (row H5; rows J1 from the review of the new design). The
+tracker's ageing visit goes on while an error response waits for a held copy, and a request that
+times out meanwhile owes its error response, written once none of its copies is queued (rows H9,
+J2, J3). Each egress queue keeps six sent events, which go ahead of the replay takes once two wait
+(row H10), and a timeout counts a miss only on the planes that carried a copy (row J7). The bound
+on a posted packet's wait now counts the replays of the request ahead (row H11, J6). Rows H5, H9,
+H10, J1 and J7 each have a case that fails on release 1.2's RTL (replay cases r5 to r9 and r12,
+r6b, and the chip's failover run, a new vector file), and rows J2 and J3 cases that fail on a
+design without their fixes (r10, r11); all pass now and run in `make test`. The bench also gained the
+refillsweep and fencesweep runs, which sweep the alignments of two mutant catches (sweeps-01,
+sweeps-02); the twelve bench runs take 29.1 s in sign-off. The engine grew to 14,232 cells
+alone and the chip to 51,570 cells at synthesis (size-05), and the layout was rebuilt from the same
+floorplan scripts in a 1,629 um core (pd-07, pd-08). The Murphi models follow the new design
+(models-02) and pass on the release checkout (models-03), and the kit's extra DRC rules were run on the release layout (drc-extra-04).
+
+The release goes out from run-21's routed database, with the hand-off views of views-05 built by
+`make views` from it, and the layout picture and IR maps drawn from the same build.
 
 ### Release 1.2
 
@@ -186,7 +220,9 @@ The RTL was frozen at commit 41b1c73. The replay pipeline was changed after it, 
 as its reason (ready sets and the head rule on the surviving plane, reviewed as rows F1 to F14 of
 the design review); size-02 and run-14 record what it cost in cells and floorplan. Release 1.1
 changed the RTL twice more, each from a failing test (rows G2 and F1, run-17), and release 1.2
-rewrote the replay engine for area with the pins' behaviour unchanged (size-04).
+rewrote the replay engine for area with the pins' behaviour unchanged (size-04). Release 1.3
+changed the failover path from failing cases of the design review (rows H5, H9, H10, J1 to J3 and
+J7, size-05).
 
 ## Building and testing
 
@@ -195,7 +231,8 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants), the
-reference model's tests, the unit benches, the replay bench of review rows F1, F9, F14 and H2 to H4, the
+reference model's tests, the unit benches, the replay bench of review rows F1, F9, F14, H2 to
+H5, H9, H10, J1 to J3 and J7 (cases f1, f9, f14, r2 to r12 and r6b), the
 four-state power-up check, the flow through stitching with its floorplan and scan checks,
 equivalence of the stitched netlist with the RTL, the early sign-off on the placed layout, the scan
 shift simulation, and the self-tests of the project's own checks, and ends with a
