@@ -94,8 +94,8 @@ full check, is listed here.
   catches each at one alignment (the refill run's slot 397 and the health run's fence scenario),
   so both catches still rest on few alignments; a change that moves the ageing visit's phase needs
   both sweeps run again. Neither run exercises the failover fixes, which stay idle in them.
-- The Murphi models (models-02, and models-03 on the release checkout): pipeline faults 3 and 6 are not caught
-  at the model's size (fault 6 stopped at the 300 s limit with no error) and stay out of
+- The Murphi models (models-02, and models-03 on the release checkout): pipeline faults 3 and 6
+  are not caught at the model's size (fault 6 stopped at the 300 s limit with no error) and stay out of
   `make model-faults`. The pipeline model leaves out the building set and its sort, a scope that
   grows during a take, a failure after the scope has ended, the head rule and the egress queues,
   and neither model can show rows H9 and H10, which rest on the replay bench.
@@ -169,7 +169,8 @@ refillsweep and fencesweep runs, which sweep the alignments of two mutant catche
 sweeps-02); the twelve bench runs take 29.1 s in sign-off. The engine grew to 14,232 cells
 alone and the chip to 51,570 cells at synthesis (size-05), and the layout was rebuilt from the same
 floorplan scripts in a 1,629 um core (pd-07, pd-08). The Murphi models follow the new design
-(models-02) and pass on the release checkout (models-03), and the kit's extra DRC rules were run on the release layout (drc-extra-04).
+(models-02) and pass on the release checkout (models-03), and the kit's extra DRC rules were run
+on the release layout (drc-extra-04).
 
 The release goes out from run-21's routed database, with the hand-off views of views-05 built by
 `make views` from it, and the layout picture and IR maps drawn from the same build.
