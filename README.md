@@ -82,7 +82,8 @@ full check, is listed here.
   512 cycles later for each scan that runs meanwhile. No run at the pins reaches that case.
 - Reach of the new logic. The egress queues' sent events go ahead of the replay takes once two
   wait (row H10); that state is reached only by replay cases r7 (once) and r8 (13 times), on the
-  core alone, and no chip run reaches it. No run or case found reached four waiting sent events,
+  core alone. No chip run was written for row H10: whether a vector file of the locked chip bench
+  can hold the tracker's sent event off for more than one packet was not worked out. No run or case found reached four waiting sent events,
   so the rule that then starts no packet, the last guard of the six places, is not exercised
   anywhere. Replay case r3, reworked to reach row H3's fault without the H9 stall, holds its queue
   head for REQUEST_TIMEOUT + DRAIN_TIMEOUT = 204 ticks, above the 117 ticks within which the
