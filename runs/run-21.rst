@@ -47,8 +47,9 @@ Mutants, all / control                 26 of 30, 15 of 20           26 of 30, 15
 Bench time (runs)                      24.4 s (9)                   29.1 s (12)
 =====================================  ===========================  ===========================
 
-Setup in ``func`` is the one figure below release 1.2's (and above release 1.1's +0.139 ns). Its
-worst path runs from plane B's egress SRAM output ``A_DOUT[23]`` through a load repair buffer of
+Two figures are below release 1.2's, both above release 1.1's. Setup in ``capture`` is 0.003 ns
+less, from the scan-in pin ``b_rxd[7]`` to chain 15's first flop ``u_request_tracker.ready_map[60]``.
+Setup in ``func`` is 0.273 ns less (release 1.1 had +0.139 ns). Its worst path runs from plane B's egress SRAM output ``A_DOUT[23]`` through a load repair buffer of
 size 1 over about 700 um of wire to the read-data register ``u_b_egress_ram.read_data[23]``
 (pd-08). The thinnest hold margin is in ``capture`` and ``shift`` at the fast corner, 131 ps, from
 a plane B ingress byte register into a replay bank's read-data register through its scan input.

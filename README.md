@@ -59,7 +59,8 @@ that the sign-off command recorded for this layout.
 
 Release 1.1's figures (run-18, commit 9f9f48f) are the floor for each slack: setup +0.139, +2.292
 and +0.896 ns and hold +0.028, +0.075 and +0.074 ns in func, shift and capture. Every mode stays
-above them; setup in `func` is 0.273 ns below release 1.2's, on the path named under open items.
+above them. Two slacks are below release 1.2's, on the paths named under open items: setup in
+`func` by 0.273 ns and setup in `capture` by 0.003 ns.
 
 ## Open items and weaknesses
 
@@ -77,6 +78,10 @@ full check, is listed here.
   at -1.04 ns, and gained nothing (pd-08). Run-20's layout of the same RTL, before the pad strap
   fix moved the placement, met +0.564 ns, so the loss is one of placement and not of the failover
   fixes.
+- Setup in `capture` at the slow corner is +1.259 ns against release 1.2's +1.262 ns, 0.003 ns
+  less. Its worst path runs from the scan-in pin `b_rxd[7]` to the first flop of chain 15
+  (`u_request_tracker.ready_map[60]`, scan input), a path of the pad's input delay and the wire from
+  the pad row to that flop, which placement sets.
 - Row J4 of the design review is left as a bound of the documents: while a failover's scans
   follow one another the ageing visit has no slot, and a request's error response can come up to
   512 cycles later for each scan that runs meanwhile. No run at the pins reaches that case.
