@@ -5,6 +5,7 @@ usage: python3 model/generate.py --out tb/vectors [RUN ...]
 """
 
 import argparse
+import copy
 import os
 import sys
 from collections import Counter
@@ -1751,6 +1752,81 @@ def held_copy_scenario(run):
     run.check(settle=bound, margin=0)
 
 
+# plain writes leave plane B back to back while the replay of plane A takes redundant requests, each take
+# with a health update, so that B's sent events wait for the tracker (design review row H10)
+
+HELD_ROUTES = {0x44: ONLY_B, 0x66: BOTH, 0x77: ONLY_A}
+HELD_STANDBY = {0x44: ONLY_A, 0x66: BOTH, 0x77: ONLY_B}
+HELD_WRITES = 40
+# A fails once this many of the held writes have ended on B
+HELD_SENT_BEFORE_FAILURE = 2
+# o's answer comes this many slots after the failure
+HELD_ANSWER_AFTER_FAILURE = 250
+
+
+def run_sentevents():
+    run = Run("sentevents")
+    setup(run, HELD_ROUTES, [(m.REG_CONTROL, 0x10), (m.REG_MISS_THRESHOLD, 0), (m.REG_REQUEST_TIMEOUT, 60),
+                             (m.REG_DRAIN_TIMEOUT, 8)], HELD_STANDBY)
+    held_writes_scenario(run, "held4", 1, 4)
+    held_writes_scenario(run, "held24", 2, 24)
+    return run
+
+
+def held_writes_scenario(run, name, number, requests):
+    """Plane A fails by command while B sends plain writes that were held at its head, with the copies on A of
+    redundant requests behind a held head there."""
+    # a trial on a copy finds where B sends the held writes, since the failure is written before them
+    trial = copy.deepcopy(run)
+    ends = held_writes(trial, name, number, requests, None)
+    if len(ends) != HELD_WRITES:
+        raise RuntimeError("sentevents %s: the model sends %d of %d held writes on B" % (name, len(ends), HELD_WRITES))
+    held_writes(run, name, number, requests, ends[HELD_SENT_BEFORE_FAILURE - 1])
+
+    slot = run.spi_write(0, m.REG_CONTROL, 0x10, "restore plane A")
+    slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x44 back to B, 0x77 back to A")
+    run.path(slot, m.PLANE_A, 0x77)
+    run.path(slot, m.PLANE_B, 0x44)
+    run.check()
+
+
+def held_writes(run, name, number, requests, failed):
+    run.begin(name, number)
+    # q is answered once every host packet is in, and o some slots after the failure; every packet of the
+    # scenario is a bare header of 8 bytes, one a slot, so that B ends a plain write every 32 cycles
+    answer = 25 + SPI_SLOTS + 8 * (2 + HELD_WRITES + requests) + 25
+    run.path(0, m.PLANE_A, 0x77, latency=answer)
+    run.path(0, m.PLANE_B, 0x44, latency=answer + 2000 if failed is None else failed + HELD_ANSWER_AFTER_FAILURE)
+
+    # o to 0x44 on B and q to 0x77 on A wait for their answers
+    tid = run.next_tid()
+    run.host(0, m.packet(m.READ, 0x44, HOST_ID, tid, 0x4400), "o to 0x44 on B, answered late")
+    tid = run.next_tid()
+    run.host(0, m.packet(m.WRITE_RESPONSE, 0x77, HOST_ID, tid, 0x7700), "q to 0x77 on A, answered late")
+    slot = run.spi_write(25, m.REG_COMMAND, 1, "swap: 0x44 to A, 0x77 to B")
+    if failed is not None:
+        run.spi_write(failed - SPI_WRITE_AT, m.REG_CONTROL, 0x14, "fail plane A")
+
+    # h waits at the head of A behind o, the writes at the head of B behind q, the redundant requests behind both
+    tid = run.next_tid()
+    run.host(slot, m.packet(m.WRITE, 0x44, HOST_ID, tid, 0x4400), "plain write h to 0x44 on A, held behind o")
+    for index in range(HELD_WRITES):
+        tid = run.next_tid()
+        run.host(slot, m.packet(m.WRITE, 0x77, HOST_ID, tid, 0x7700 + index),
+                 "plain write %d to 0x77 on B, held behind q" % index)
+    for index in range(requests):
+        tid = run.next_tid()
+        run.host(slot, m.packet(m.WRITE_RESPONSE, 0x66, HOST_ID, tid, 0x6600 + index),
+                 "redundant write %d to 0x66" % index)
+
+    if failed is None:
+        run.system.run_quiet()
+        return [when - run.base for when, wire in run.system.planes[m.PLANE_B].received[run.plane_mark[m.PLANE_B]:]
+                if wire[0] >> 4 == m.WRITE and wire[1] == 0x77]
+    run.check()
+    return None
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1764,6 +1840,7 @@ RUNS = {
     "refillsweep": run_refillsweep,
     "fencesweep": run_fencesweep,
     "failover": run_failover,
+    "sentevents": run_sentevents,
 }
 
 

@@ -2,7 +2,7 @@
 
 BENCH_TOP := prospero_tb
 BENCH_BUILD := $(BUILD)/tb
-BENCH_RUNS := workload resets duplicates ordering health errors registers staging refill refillsweep fencesweep failover
+BENCH_RUNS := workload resets duplicates ordering health errors registers staging refill refillsweep fencesweep failover sentevents
 BENCH_PERIOD_NS := 7.5
 BENCH_THREADS ?= 4
 
