@@ -345,7 +345,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - The assertion ``sent_release_not_lost`` of plane B's egress queue failed in variants of case r3 in which 4 or 24 redundant requests were taken while held writes were still being sent on B, each take with a health update, which held off the tracker's sent event for more than one packet. Not checked on release 1.1's RTL.
      - serious
      - Fixed in release 1.3. Each egress queue keeps six sent events, which go ahead of the replay takes once two wait, and it starts no packet while four wait, so the two packets that can then be under way still find room and no sent event is lost. The assertion now holds the queue to its six places.
-     - replay bench (r7 with 4 redundant takes, r8 with 24), each failing on release 1.2's RTL by the assertion
+     - replay bench (r7 with 4 redundant takes, r8 with 24), and the chip's sentevents run (the same takes at the pins, in ``make test`` but outside the sign-off bench check), each failing on release 1.2's RTL by the assertion
    * - H11
      - The specification bounds the wait of a posted packet by REQUEST_TIMEOUT + DRAIN_TIMEOUT, which leaves out the replays of the request that it waits behind.
      - minor

@@ -2,6 +2,8 @@
 
 BENCH_TOP := prospero_tb
 BENCH_BUILD := $(BUILD)/tb
+# the sign-off bench check takes the twelve runs of design.json, its limit; sentevents runs here and in
+# make test only
 BENCH_RUNS := workload resets duplicates ordering health errors registers staging refill refillsweep fencesweep failover sentevents
 BENCH_PERIOD_NS := 7.5
 BENCH_THREADS ?= 4
@@ -29,11 +31,15 @@ $(BENCH_BUILD)/verilator/V$(BENCH_TOP): $(BENCH_SOURCES) tb/prospero_workload.sv
 
 bench-build: $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 
-# every run from the project root, one verdict line each
+# every run from the project root, one verdict line each. The bench passes a run whose vector file
+# is missing, with only a warning of the simulator, so the file is checked first
 bench: bench-build
 	@mkdir -p $(BENCH_BUILD)/logs
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
+	  if [ ! -s tb/vectors/$$run.hex ]; then \
+	    failed=$$((failed + 1)); echo "FAIL $$run: no vector file tb/vectors/$$run.hex"; continue; \
+	  fi; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BUILD)/verilator/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/logs/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -44,13 +50,17 @@ bench: bench-build
 	  fi; \
 	  grep '^FIGURE' $(BENCH_BUILD)/logs/$$run.log | sed 's/^/  /'; \
 	done; \
-	echo "$$passed passed, $$failed failed"
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # the same runs in the team simulator, whose command line SIM_RUN comes from the tools include
 bench-sim:
 	@mkdir -p $(BENCH_BUILD)/sim
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
+	  if [ ! -s tb/vectors/$$run.hex ]; then \
+	    failed=$$((failed + 1)); echo "FAIL $$run: no vector file tb/vectors/$$run.hex"; continue; \
+	  fi; \
 	  $(SIM_RUN) -DFUNCTIONAL -Itb $(BENCH_SOURCES) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/sim/$$run.log 2>&1; \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_BUILD)/sim/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "PASS $$run"; \
@@ -58,4 +68,5 @@ bench-sim:
 	    failed=$$((failed + 1)); echo "FAIL $$run: $$(grep -m 1 '^BENCH ERROR\|error:\|Assertion' $(BENCH_BUILD)/sim/$$run.log)"; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -29,6 +29,7 @@ step function signoff run signoff/prospero.toml --only lock,design,bench,coverag
 step model python3 -m pytest -q model
 step unit-benches bash tb/unit/run.sh
 step replay-benches bash tests/replay/run.sh
+step extra-bench-runs make bench BENCH_RUNS=sentevents
 step power-up-unknowns make xcheck
 step flow make flow-ci
 step equivalence make equiv

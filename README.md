@@ -22,7 +22,9 @@ on a clean checkout of it (run-21) and `signoff run signoff/prospero.toml --rele
 
 and the project's own checks passed on the same database. Release 1.3 fixes the failover path
 (design review rows H5, H9, H10 and J1 to J7, and the bound of row H11); release 1.2 (commit
-f634c8d) stays buildable from its commit. Main after 40a445f changes records and documents only.
+f634c8d) stays buildable from its commit. Main after 40a445f adds the chip run sentevents of row
+H10 to `make test` and fails `make bench` on a missing vector file, with the RTL, the flow and the
+sign-off configuration unchanged; the rest is records and documents.
 
 ## Targets and results
 
@@ -86,9 +88,15 @@ full check, is listed here.
   follow one another the ageing visit has no slot, and a request's error response can come up to
   512 cycles later for each scan that runs meanwhile. No run at the pins reaches that case.
 - Reach of the new logic. The egress queues' sent events go ahead of the replay takes once two
-  wait (row H10); that state is reached only by replay cases r7 (once) and r8 (13 times), on the
-  core alone. No chip run was written for row H10: whether a vector file of the locked chip bench
-  can hold the tracker's sent event off for more than one packet was not worked out. No run or case found reached four waiting sent events,
+  wait (row H10). Replay cases r7 and r8 reach that state on the core, and the chip run sentevents
+  reaches it at the pins: with a counter on plane B's egress queue in a copy of the RTL outside the
+  repository, two sent events waited for 150 cycles in 14 stretches (1 in scenario held4, 13 in
+  held24), and release 1.2's RTL fails the run by the assertion `sent_release_not_lost`. The
+  sign-off command's bench check takes at most twelve runs, its limit, and holds the twelve of
+  `design.json`, so sentevents runs in `make test` (step extra-bench-runs) and `make bench` only.
+  Its held writes are bare headers, whose order the bench does not check, and nothing at the pins
+  shows that the state was reached, so a change of the RTL's timing can move the run off it while
+  it still passes. No run or case found reached four waiting sent events,
   so the rule that then starts no packet, the last guard of the six places, is not exercised
   anywhere. Replay case r3, reworked to reach row H3's fault without the H9 stall, holds its queue
   head for REQUEST_TIMEOUT + DRAIN_TIMEOUT = 204 ticks, above the 117 ticks within which the
@@ -128,6 +136,9 @@ full check, is listed here.
   testbench's check of a timed-out request's error response allows (N+2) x 256 + 64 cycles,
   tighter than the interface's N x 256 + 1,280.
 - The replay bench forces the host merge's pick off to starve the host transmitter for row F14.
+- The locked chip bench passes a run whose vector file is missing, with only a warning of the
+  simulator (`+test=nosuchrun` ends BENCH PASS). `make bench` and `make bench-sim` fail such a run
+  before it starts; the sign-off command's bench check was not tried on it.
 - The failover run loses its first writes to 0x15 and 0x16 on plane A through paths that are dead
   only while those writes pass and then answer probes again, because the bench has no path that
   loses data alone. Such a path breaks the specification's rule that a path which has lost a packet
@@ -170,7 +181,9 @@ J2, J3). Each egress queue keeps six sent events, which go ahead of the replay t
 on a posted packet's wait now counts the replays of the request ahead (row H11, J6). Rows H5, H9,
 H10, J1 and J7 each have a case that fails on release 1.2's RTL (replay cases r5 to r9 and r12,
 r6b, and the chip's failover run, a new vector file), and rows J2 and J3 cases that fail on a
-design without their fixes (r10, r11); all pass now and run in `make test`. The bench also gained the
+design without their fixes (r10, r11); all pass now and run in `make test`. After the release the
+chip run sentevents of row H10 joined `make test`; it fails on release 1.2's RTL and passes on
+release 1.3's, whose RTL it did not change. The bench also gained the
 refillsweep and fencesweep runs, which sweep the alignments of two mutant catches (sweeps-01,
 sweeps-02); the twelve bench runs take 29.1 s in sign-off. The engine grew to 14,232 cells
 alone and the chip to 51,570 cells at synthesis (size-05), and the layout was rebuilt from the same
@@ -239,7 +252,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants), the
 reference model's tests, the unit benches, the replay bench of review rows F1, F9, F14, H2 to
-H5, H9, H10, J1 to J3 and J7 (cases f1, f9, f14, r2 to r12 and r6b), the
+H5, H9, H10, J1 to J3 and J7 (cases f1, f9, f14, r2 to r12 and r6b), the chip run sentevents
+of row H10, the
 four-state power-up check, the flow through stitching with its floorplan and scan checks,
 equivalence of the stitched netlist with the RTL, the early sign-off on the placed layout, the scan
 shift simulation, and the self-tests of the project's own checks, and ends with a
