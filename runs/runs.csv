@@ -68,3 +68,4 @@ models-03,2026-12-22,40a445f,make model and make model-faults,,,,,,,,both models
 drc-extra-04,2026-12-22,40a445f,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the release layout of run-21 in 3151 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted
 ci-dry-05,2026-12-22,fe86dbc (code of 40a445f),.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 10 steps passed in 12.8 min beside the extra DRC rules and the Murphi runs
 sentevents-01,2026-12-22,d4fe682,make bench and RTL copies,,,,,,,,chip run of row H10: passes on release 1.3's RTL with two sent events waiting for 150 cycles (peak 2) and fails on release 1.2's by sent_release_not_lost; outside the sign-off bench check (twelve runs at most)
+ci-dry-06,2026-12-22,26132f8,.ci/run,,,,,,,,clean clone with an empty HOME: 11 of 11 steps passed in 12.0 min; extra-bench-runs (sentevents) 21 s

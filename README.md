@@ -152,9 +152,9 @@ full check, is listed here.
   passes of all three modes time the routed wires by the kit's extraction.
 - The kit's extra DRC rules are outside the release bars at this size; run on run-21's layout
   beside the release run (drc-extra-04), they passed with no marker in 3,151 s.
-- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of fe86dbc (whose code
-  is 40a445f's) with an empty HOME passed 10 of 10 steps in 12.8 min (ci-dry-05), with the function
-  checks (5.1 min) and the scan shift simulation (4.1 min) the longest steps.
+- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of 26132f8 with an empty
+  HOME passed 11 of 11 steps in 12.0 min (ci-dry-06), with the function checks (4.2 min) and the
+  scan shift simulation (3.9 min) the longest steps.
 
 ## Releases
 
