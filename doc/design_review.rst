@@ -9,6 +9,7 @@ Rows G1 and on come from holding the RTL against the specification where mutants
 Rows F1 to F14 come from the review of the replay change (ready sets and the head rule on the surviving plane), made by a reviewer who had only the requirements and the specification, with its fixes folded into the specification before the RTL was changed.
 Rows H1 to H7 come from the review of release 1.2's replay engine (each plane's set sent in place, sequence numbers compared as differences, one end-event compare per member), made by a reviewer who had the requirements, the specification and the new RTL, and who traced each case by hand without running anything. Rows H8 to H11 were found while the replay-bench cases of those rows were written.
 Rows J1 to J6 come from the review of release 1.3's fixes of rows H5, H9, H10 and H11, made by a reviewer who had the requirements and the specification with the new design, and who traced each case by hand without running anything. Their fixes were folded into the specification before the RTL of release 1.3 was committed. Row J7 was found while the failover run was written.
+Row K1 is the fault that release 1.4 mends, that probe sweeps started while the receive ports were still closed after a core reset.
 
 Testbench runs are named as in the testbench, with the scenario in parentheses, and a model fault by the value of the model's ``FAULT`` constant.
 
@@ -386,3 +387,8 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - serious
      - A timeout counts a miss only on the planes whose copy is no longer queued, that is the planes that carried a copy.
      - replay bench (r12), which fails on release 1.2's RTL
+   * - K1
+     - After a core reset, route entries with the probed bit, PROBE_INTERVAL 32 and MISS_THRESHOLD 1 were written and swapped in during the quiet period. The sweep fell due there and its probes left, while the closed receive ports discarded the answers, so each probe counted a miss, every path failed and then the plane. The generator had held probes off until the ports opened, and the reference model sent none there, so no run showed it.
+     - serious
+     - No sweep starts while the ports are closed. A sweep that falls due then, by PROBE_INTERVAL or by a restore, starts in the first cycle in which ready and the slot timer's lock are both set, one sweep to a plane.
+     - quietprobe run (single, three), which fails on release 1.3's RTL, and the model test of the rule

@@ -351,12 +351,12 @@ ONLY_B = m.ROUTE_B
 # that differ from their reset values and reads back only the counters that its scenarios decide
 
 
-def setup(run, routes, registers=(), standby=None, number=0, opened=False):
+def setup(run, routes, registers=(), standby=None, number=0, opened=False, hold_probes=False):
     """Registers, then the route table written as standby and swapped in, from the start or once the ports are open."""
     run.begin("setup", number)
     slot = max(0, run.system.closed_until - run.base) if opened else 0
     probes = [(address, value) for address, value in registers
-              if address == m.REG_CONTROL and value & 1 and not opened]
+              if address == m.REG_CONTROL and value & 1 and hold_probes and not opened]
     for address, value in registers:
         slot = run.spi_write(slot, address, value & ~1 if (address, value) in probes else value)
     for dest, value in sorted(routes.items()):
@@ -364,8 +364,8 @@ def setup(run, routes, registers=(), standby=None, number=0, opened=False):
     slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap")
     for dest, value in sorted((standby or {}).items()):
         slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
-    # Probes are enabled only once the ports are open. The part would send them in the quiet period, where their
-    # answers are discarded and count as misses, and the model sends none there.
+    # Release 1.3 sent probes in the quiet period, where their answers are discarded and count as misses, so the
+    # runs made for it enable probes only once the ports are open. Their vectors are kept as they were made.
     for address, value in probes:
         slot = run.spi_write(max(slot, run.system.closed_until - run.base - SPI_WRITE_AT + 8), address, value)
     run.system.run_quiet()
@@ -970,7 +970,8 @@ def run_health():
     routes = {dest: BOTH | m.ROUTE_PROBED for dest in range(0x10, 0x12)}
     routes.update({0x14: ONLY_A, 0x15: ONLY_A | m.ROUTE_PROBED, 0x40: ONLY_A, 0x41: ONLY_B, 0x90: ONLY_A, 0x91: BOTH})
     setup(run, routes, [(m.REG_CONTROL, 0x11), (m.REG_OWN_ID, OWN_ID), (m.REG_DRAIN_TIMEOUT, 2),
-                        (m.REG_PROBE_TIMEOUT, 2), (m.REG_PROBE_INTERVAL, 4), (m.REG_PROBE_OVERDUE, 255)])
+                        (m.REG_PROBE_TIMEOUT, 2), (m.REG_PROBE_INTERVAL, 4), (m.REG_PROBE_OVERDUE, 255)],
+          hold_probes=True)
 
     # an idle plane is probed; the sweep period that the reset value set may run out first, so the
     # window opens 68 ticks after the opening of the ports
@@ -1618,6 +1619,11 @@ REFILL_STARTS = range(338, 346)
 
 def run_refillsweep():
     run = Run("refillsweep")
+    refill_sweep(run)
+    return run
+
+
+def refill_sweep(run):
     refill_setup(run)
     for number, start in enumerate(REFILL_STARTS, 1):
         # x0 is answered after the failure, and the replays to 0x44 on B come back at once
@@ -1625,7 +1631,6 @@ def run_refillsweep():
         slot = run.spi_write(0, m.REG_CONTROL, 0x00, "restore plane A")
         run.spi_write(slot, m.REG_COMMAND, 1, "swap: 0x44 back to B")
         run.check()
-    return run
 
 
 # Offsets of the fence scenario's records, one slot apart. The failure of 0x20 must come in the one cycle in
@@ -1637,18 +1642,26 @@ FENCE_OFFSETS = range(52, 59)
 
 def run_fencesweep():
     run = Run("fencesweep")
+    fence_sweep(run, reset_first=False)
+    return run
+
+
+def fence_sweep(run, reset_first=True):
     routes = {0x14: ONLY_A, 0x20: ONLY_A | m.ROUTE_PROBED, 0x21: ONLY_A, 0xF0: ONLY_A | m.ROUTE_PROBED}
     registers = [(m.REG_CONTROL, 0x10), (m.REG_OWN_ID, OWN_ID), (m.REG_REQUEST_TIMEOUT, 2), (m.REG_DRAIN_TIMEOUT, 2),
                  (m.REG_PROBE_TIMEOUT, 2), (m.REG_PROBE_INTERVAL, 4), (m.REG_MISS_THRESHOLD, 1),
                  (m.REG_PROBE_OVERDUE, 255)]
     for number, offset in enumerate(FENCE_OFFSETS, 1):
-        if number > 1:
-            run.begin("reset", number)
-            run.core_reset(0, 4)
-            run.check(settle=10)
+        if number > 1 or reset_first:
+            core_reset_scenario(run, number)
         setup(run, routes, registers, number=number)
         fence_scenario(run, number, offset)
-    return run
+
+
+def core_reset_scenario(run, number):
+    run.begin("reset", number)
+    run.core_reset(0, 4)
+    run.check(settle=10)
 
 
 # path failures of plane A beyond a scope of four, and an error response behind a held queue head
@@ -1766,10 +1779,31 @@ HELD_ANSWER_AFTER_FAILURE = 250
 
 def run_sentevents():
     run = Run("sentevents")
+    sent_events(run)
+    return run
+
+
+def sent_events(run, after_reset=False):
     setup(run, HELD_ROUTES, [(m.REG_CONTROL, 0x10), (m.REG_MISS_THRESHOLD, 0), (m.REG_REQUEST_TIMEOUT, 60),
                              (m.REG_DRAIN_TIMEOUT, 8)], HELD_STANDBY)
+    if after_reset:
+        # The setup ends as the ports open, and the bench does not track a request that starts within 8 cycles of
+        # the opening of a core reset, so the first read waits a little.
+        run.begin("open", 0)
+        run.check(settle=16)
     held_writes_scenario(run, "held4", 1, 4)
     held_writes_scenario(run, "held24", 2, 24)
+
+
+# The refill sweep runs from the power-up reset as refillsweep does, so that its scenarios meet the ageing visit
+# at the phases that catch the replay engine's missed duplicate. The fence scenarios and the sent events each
+# start after a core reset, which starts the visit from a fixed point.
+def run_sweeps():
+    run = Run("sweeps")
+    refill_sweep(run)
+    fence_sweep(run)
+    core_reset_scenario(run, 1)
+    sent_events(run, after_reset=True)
     return run
 
 
@@ -1827,6 +1861,70 @@ def held_writes(run, name, number, requests, failed):
     return None
 
 
+# probes in the quiet period after a core reset
+
+QUIET_ROUTES = {0x30: BOTH | m.ROUTE_PROBED, 0x31: ONLY_A | m.ROUTE_PROBED, 0x32: ONLY_B | m.ROUTE_PROBED}
+# the part may open its ports a few slots ahead of the model
+OPENING_MARGIN_SLOTS = 8
+# the first sweep after the opening sends its probes within this many slots
+SWEEP_WINDOW_SLOTS = 128
+
+
+def run_quietprobe():
+    run = Run("quietprobe")
+    run.begin("open", 0)
+    run.check(settle=run.system.closed_until - run.base)
+    # one sweep falls due in the quiet period at an interval of 32 ticks, and three at 16
+    quiet_probe_scenario(run, "single", 1, threshold=1, interval=32)
+    quiet_probe_scenario(run, "three", 3, threshold=3, interval=16)
+    # an interval longer than the quiet period starts the first sweep when it falls due, after the opening
+    quiet_probe_scenario(run, "late", 5, threshold=1, interval=100)
+    return run
+
+
+def quiet_probe_scenario(run, name, number, threshold, interval):
+    core_reset_scenario(run, number)
+
+    # probed routes and registers written in the quiet period, the routes first so that every sweep finds them
+    run.begin(name, number + 1)
+    opening = run.system.closed_until - run.base
+    slot = 0
+    for dest, value in sorted(QUIET_ROUTES.items()):
+        slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + dest, value)
+    slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap")
+    slot = run.spi_write(slot, m.REG_PROBE_INTERVAL, interval, "probe interval %d ticks" % interval)
+    slot = run.spi_write(slot, m.REG_MISS_THRESHOLD, threshold, "miss threshold %d" % threshold)
+    run.spi_write(slot, m.REG_CONTROL, 0x11, "probes on, no automatic swap")
+    due = max(opening, run.system.interval_start - run.base + interval * m.TICK_SLOTS)
+
+    # traffic to every probed destination once the ports are open
+    start = opening + 16
+    for index, dest in enumerate(sorted(QUIET_ROUTES)):
+        run.read(start + 16 * index, dest, 0x3000 + index)
+    run.write(start + 48, 0x30, 0x3010)
+
+    slot = run.spi_read(start, m.REG_STATUS, expect=0x0300, mask=0x030C, comment="status: ready, no plane failed")
+    for dest in sorted(QUIET_ROUTES):
+        slot = run.spi_read(slot, m.REG_HEALTH_HIGH + dest, expect=0, mask=0x0FFC,
+                            comment="health of %02x: no miss and no failed path" % dest)
+    counters(run, slot, {m.COUNT_MISSES: 0}, clear=False)
+
+    # No probe leaves before the first sweep, which the model starts at the opening or when the interval runs
+    # out. The part's interval counts whole ticks, so a later sweep may start up to a tick before the model's.
+    settle = max(run.now(), due + SWEEP_WINDOW_SLOTS + 32)
+    run.system.run_until(run.base + settle)
+    first = max(opening, due - m.TICK_SLOTS) - OPENING_MARGIN_SLOTS
+    for plane in (m.PLANE_A, m.PLANE_B):
+        sent = [slot - run.base for slot, wire in run.system.planes[plane].received[run.plane_mark[plane]:]
+                if wire[0] >> 4 == m.PROBE]
+        if not sent or min(sent) < due:
+            raise RuntimeError("quietprobe %s: the model sends no probe on plane %s from slot %d" % (name, "AB"[plane], due))
+        count = len([slot for slot in sent if slot <= due + SWEEP_WINDOW_SLOTS])
+        run.probes(plane, 0, first - 1, 0, 0)
+        run.probes(plane, first, due + SWEEP_WINDOW_SLOTS, count, count)
+    run.check(settle=settle)
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1841,6 +1939,8 @@ RUNS = {
     "fencesweep": run_fencesweep,
     "failover": run_failover,
     "sentevents": run_sentevents,
+    "sweeps": run_sweeps,
+    "quietprobe": run_quietprobe,
 }
 
 

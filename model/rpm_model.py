@@ -920,6 +920,7 @@ class System:
         self.host_received = []
         self.slot = 0
         self.next_sweep = 0
+        self.interval_start = 0
         self.actions = []
         self.closed_until = 0
         self.discarded = []
@@ -972,7 +973,8 @@ class System:
         self.host_queue = deque(item for item in self.host_queue if item[0] > self.slot)
         self.arrivals = []
         self.closed_until = self.slot + (cycles + SWEEP_CYCLES + QUIET_CYCLES) // SLOT_CYCLES + 2
-        self.next_sweep = self.closed_until
+        self.interval_start = self.slot + (cycles + SWEEP_CYCLES) // SLOT_CYCLES
+        self.next_sweep = None
 
     def send_host(self, wire, slot=None):
         self.host_queue.append((self.slot if slot is None else slot, bytes(wire)))
@@ -1071,7 +1073,13 @@ class System:
                     else:
                         self.arrivals.append((end, plane, wire))
 
-        if slot >= self.next_sweep:
+        # After a core reset the interval counts from the end of the clearing sweep. A sweep never starts while
+        # the receive ports are closed, because its answers would be discarded, and one that fell due there starts
+        # as they open.
+        due = self.next_sweep
+        if due is None:
+            due = self.interval_start + part.registers[REG_PROBE_INTERVAL] * TICK_SLOTS
+        if slot >= due and slot >= self.closed_until:
             part.start_sweep(slot)
             self.next_sweep = slot + part.registers[REG_PROBE_INTERVAL] * TICK_SLOTS
         if slot % TICK_SLOTS == 0 and slot >= self.closed_until:

@@ -393,6 +393,22 @@ def test_error_response_waits_for_a_copy_held_behind_a_queue_head():
     assert copy > 600 and error >= copy
     assert heads([wire for _, wire in sim.host_tx.log if wire[3] == 3])[0].word == m.STATUS_TIMEOUT
 
+
+def test_sweep_waits_for_the_ports_after_a_core_reset():
+    # a sweep due in the quiet period starts as the ports open, and a later one when it falls due
+    for interval in (32, 100):
+        sim = system({})
+        sim.core_reset(4)
+        sim.part.tables[0][0x30] = m.ROUTE_BOTH | m.ROUTE_PROBED
+        sim.part.registers[m.REG_PROBE_INTERVAL] = interval
+        sim.run_until(200 * m.TICK_SLOTS)
+        opening = (4 + m.SWEEP_CYCLES + m.QUIET_CYCLES) // m.SLOT_CYCLES + 2
+        due = (4 + m.SWEEP_CYCLES) // m.SLOT_CYCLES + interval * m.TICK_SLOTS
+        for plane in (m.PLANE_A, m.PLANE_B):
+            probes = [slot for slot, wire in sim.plane_tx[plane].log if wire[0] >> 4 == m.PROBE]
+            assert probes[0] == max(opening, due), (interval, plane)
+
+
 def test_committed_vectors_match_the_generator(tmp_path):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     committed = os.path.join(root, "tb", "vectors")

@@ -14,17 +14,19 @@ The picture is the routed chip of run-21 (the picture script of `make picture`):
 pads around the die, the SRAMs on the core edges placed from the data flow, and the
 TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.3 is the signed-off release.** It was built from commit 40a445f: `make signoff`
-on a clean checkout of it (run-21) and `signoff run signoff/prospero.toml --release` on that build
-(release-4) both ended
+**Status: release 1.3 is the signed-off release, and release 1.4 is being made.** Release 1.3 was
+built from commit 40a445f: `make signoff` on a clean checkout of it (run-21) and
+`signoff run signoff/prospero.toml --release` on that build (release-4) both ended
 
     SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 and the project's own checks passed on the same database. Release 1.3 fixes the failover path
 (design review rows H5, H9, H10 and J1 to J7, and the bound of row H11); release 1.2 (commit
-f634c8d) stays buildable from its commit. Main after 40a445f adds the chip run sentevents of row
-H10 to `make test` and fails `make bench` on a missing vector file, with the RTL, the flow and the
-sign-off configuration unchanged; the rest is records and documents.
+f634c8d) stays buildable from its commit. Main after 40a445f is not signed off. It holds release
+1.3's RTL, flow and sign-off configuration unchanged, and adds the chip run quietprobe of design
+review row K1, which fails on release 1.3's RTL: probe sweeps start in the quiet period after a
+core reset, while the receive ports discard their answers, and fail paths and planes. Release 1.4
+mends it as an engineering change on release 1.3's routed database.
 
 ## Targets and results
 
@@ -70,6 +72,11 @@ The release bars were met at run-21 and release-4, and the project's list of ope
 so neither `tb/pending` nor `signoff/pending` exists. What is left open, or rests on less than a
 full check, is listed here.
 
+- Listed miss: the chip run quietprobe (design review row K1, run quietprobe-01) fails on release
+  1.3's RTL, with 44 errors in its scenarios single and three. Release 1.3's health monitor starts
+  probe sweeps in the quiet period after a core reset, whose answers the closed receive ports
+  discard, so every probed path and then both planes fail before the ports open. The run is not in
+  the sign-off bench of release 1.3, whose twelve runs are taken.
 - Setup in `func` at the slow corner fell from release 1.2's +0.524 ns to +0.251 ns, which
   is above release 1.1's +0.139 ns but 0.27 ns short of release 1.2's. The worst path starts at
   plane B's egress SRAM (5.43 ns from clock to output) and runs through a load repair buffer of
