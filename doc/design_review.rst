@@ -9,7 +9,7 @@ Rows G1 and on come from holding the RTL against the specification where mutants
 Rows F1 to F14 come from the review of the replay change (ready sets and the head rule on the surviving plane), made by a reviewer who had only the requirements and the specification, with its fixes folded into the specification before the RTL was changed.
 Rows H1 to H7 come from the review of release 1.2's replay engine (each plane's set sent in place, sequence numbers compared as differences, one end-event compare per member), made by a reviewer who had the requirements, the specification and the new RTL, and who traced each case by hand without running anything. Rows H8 to H11 were found while the replay-bench cases of those rows were written.
 Rows J1 to J6 come from the review of release 1.3's fixes of rows H5, H9, H10 and H11, made by a reviewer who had the requirements and the specification with the new design, and who traced each case by hand without running anything. Their fixes were folded into the specification before the RTL of release 1.3 was committed. Row J7 was found while the failover run was written.
-Row K1 is the fault that release 1.4 mends, that probe sweeps started while the receive ports were still closed after a core reset.
+Row K1 is the fault that release 1.4 mends, that probe sweeps started while the receive ports were still closed after a core reset, and rows K2 to K5 come from the review of its fix, made by a reviewer who had the requirements, the specification with the new rule and the RTL change, and who traced seven given cases through the RTL by hand and ran one unit bench of the health monitor.
 
 Testbench runs are named as in the testbench, with the scenario in parentheses, and a model fault by the value of the model's ``FAULT`` constant.
 
@@ -392,3 +392,23 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - serious
      - No sweep starts while the ports are closed. A sweep that falls due then, by PROBE_INTERVAL or by a restore, starts in the first cycle in which ready and the slot timer's lock are both set, one sweep to a plane.
      - quietprobe run (single, three), which fails on release 1.3's RTL, and the model test of the rule
+   * - K2
+     - With PROBE_INTERVAL 100 written in the quiet period, the interface's first text had the first sweep start as the ports opened, at cycle 16,640 after the reset, while it falls due only 100 ticks after the sweep of the reset, at cycle 25,600. The text also let a probed bit count before its table was swapped in.
+     - minor
+     - The interface says that only a sweep that has fallen due starts as the ports open, that any other starts PROBE_INTERVAL ticks after the sweep of the reset, and that the probed bit counts once COMMAND bit 0 has swapped its table in.
+     - quietprobe run (late), in which the first sweep falls due 36 ticks after the opening
+   * - K3
+     - The first text had a plane restore written in the quiet period leave the plane's paths failed until the ports opened. After a core reset nothing can be failed then, since the sweep of the reset clears every health entry and no probe or request can count a miss with the ports closed.
+     - minor
+     - Both documents say that such a restore finds nothing to clear and that its restore sweep runs when the ports open.
+     - none; a document error
+   * - K4
+     - With ``sync`` missing, STATUS reads 0x0300 and the ports stay closed, while the register table called bit 8 "ready (ports open)".
+     - minor
+     - Bit 8 is named as the end of the quiet period, with the ports open once bit 6 is set too.
+     - none; a document error
+   * - K5
+     - The first text cited a design review row that did not exist yet, and put the rules for the quiet period between the sentence on the ports' opening and the sentence that refers back to it.
+     - minor
+     - The row is K1, and the rules follow the reason for the quiet period.
+     - none; a document error

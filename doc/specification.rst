@@ -692,6 +692,11 @@ Bits        Field
 ==========  =========================================================================
 
 A probe sweep starts every PROBE_INTERVAL ticks while CONTROL bit 0 is set, or when the previous sweep ends if that is later.
+No sweep starts while the receive ports are closed, because a probe sent then would have its answer discarded and count a miss (design review row K1).
+The ports are closed from a core reset until they open after the quiet period (section Core reset), which needs both ready and the slot timer's lock.
+The interval count runs on during that time, so a sweep that falls due there, by PROBE_INTERVAL or by a plane restore, starts in the first cycle in which ready and the lock are both set.
+That is at most three cycles before the ports take their first byte, far less than a probe's round trip.
+Each plane then has one sweep and no backlog, however many intervals have passed.
 Each plane has a sweep pointer, which walks the destinations from 0 to 255.
 At each destination whose active route entry has the probed bit set, a probe becomes due on that plane unless the path or the plane has failed, or a good response from D on that plane has arrived since the pointer last passed D (bit 28 or 29 of the health entry).
 The pointer clears that bit as it passes, and it waits at a due probe until the probe has been sent.
@@ -717,6 +722,8 @@ The first condition is checked at the end of each sweep of that plane, so a plan
 A plane failure takes all paths on it out of use.
 
 A detected failure holds until COMMAND bit 2 (plane A) or bit 3 (plane B) restores the plane, which clears its path failures and miss counts.
+The plane's failure clears when the restore is taken, and its paths are cleared by a restore sweep, which waits for the ports like any other sweep.
+A restore written in the quiet period finds nothing to clear, since the sweep after the reset has cleared every path, and its restore sweep runs when the ports open.
 A plane failed by CONTROL is restored by clearing the CONTROL bit.
 A restore that is requested while the plane's replay-pending flag is set takes effect when the flag clears.
 No probes are sent on a failed path or plane, and failed paths never recover by themselves.
@@ -1002,7 +1009,7 @@ While the core is in reset, or before its post-reset sweep has finished, reads r
    * - 0x0003
      - STATUS
      - RO
-     - [0] active table (0 is ``u_route_ram0``), [1] swap pending, [2] plane A failed, [3] plane B failed, [4] replay pending on A, [5] replay pending on B, [6] slot timer locked, [7] sync error seen (sticky), [8] ready (ports open), [9] sweep done (CSR access accepted)
+     - [0] active table (0 is ``u_route_ram0``), [1] swap pending, [2] plane A failed, [3] plane B failed, [4] replay pending on A, [5] replay pending on B, [6] slot timer locked, [7] sync error seen (sticky), [8] ready (quiet period ended, the ports open once bit 6 is set too), [9] sweep done (CSR access accepted)
    * - 0x0004
      - OWN_ID
      - RW
@@ -1082,6 +1089,9 @@ Release follows in three steps.
 The receive ports open at the first slot boundary at which ready is set and the slot timer is locked.
 A packet whose first byte came before that is ignored up to the next FRAME.
 The quiet period makes sure that no response to a request from before the reset can arrive after the ports open and be taken for the answer to a new request that reuses its TID.
+Registers written over SPI in the quiet period take effect at once, apart from probes, whose sweeps wait for the ports (section Health and probes).
+A plane failed by CONTROL bit 2 or 3 in the quiet period is failed at once, since that needs no sweep.
+A core reset in the middle of a sweep clears the sweep with the rest of the health monitor's state, and no sweep starts again until the ports have opened after the new quiet period.
 The part is ready 16,642 cycles (124.8 us) after ``rst_n`` rises, given a ``sync`` by then.
 
 SPI domain
