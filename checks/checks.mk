@@ -215,3 +215,20 @@ ir-shift-bad:
 	@grep -q "gives activity to only" $(CHECKS_DIR)/ir_shift_bad.log \
 	  || { echo "the IR drop check failed, but not on the activity:"; grep -h "^FAIL" $(CHECKS_DIR)/ir_shift_bad.log; exit 1; }
 	@echo "the IR drop check failed on a dump of two pins, as it must:"; grep -h "^FAIL" $(CHECKS_DIR)/ir_shift_bad.log
+
+# spare cells of a routed DEF against their clusters, ties and regions
+SPARES_DEF ?= $(FLOW_FINAL)/$(TOP).def
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	@test -n "$(SPARES_DEF)" || { echo "FAIL spares: no DEF named (SPARES_DEF)"; exit 1; }
+	@python3 checks/spares.py $(SPARES_DEF) --lef $(LEF_STDCELL)
+
+# one input of a spare NAND left on the net of a functional gate
+check-spares-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 checks/spares.py tests/cases/spares_functional_input.def --lef $(LEF_STDCELL) > $(CHECKS_DIR)/spares_bad.log 2>&1; then \
+	  echo "the spare check passed a spare input on a functional net"; exit 1; fi
+	@grep -q "^FAIL spares: spare_000_nand2_1/B is on functional net _000123_" $(CHECKS_DIR)/spares_bad.log \
+	  || { echo "the spare check failed, but not on the functional net:"; grep -h "^FAIL" $(CHECKS_DIR)/spares_bad.log; exit 1; }
+	@echo "the spare check failed on a spare input on a functional net, as it must:"; grep -h "^FAIL" $(CHECKS_DIR)/spares_bad.log

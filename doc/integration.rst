@@ -358,6 +358,28 @@ All figures are estimates, because the SRAMs draw their current at the pins of t
    ``VSS``, shift workload (shift analysis of run-21)
 
 
+Spare cells
+-----------
+
+From release 1.4 on, the layout holds 81 clusters of spare cells for fixes that change metal layers only.
+Each cluster holds two inverters, a buffer, two NAND and two NOR gates, an AOI and an OAI gate, a multiplexer and a reset flop, with one low and one high tie cell, as the Prospero-RPM specification gives in its section Spare cells.
+There are 57 clusters on a 200 um grid over the core and 24 more where the health monitor and the units changed in release 1.3 are densest.
+
+Every spare carries the prefix ``spare_`` followed by its cluster number, so ``spare_065_mux2_0`` is the multiplexer of cluster 65.
+The ECO writes ``spares.txt`` into its flow folder, with each cluster's number, kind (``grid`` or ``dense``) and the centre of its tile in um.
+The placed position of each cell is in the final DEF and in the netlist of the hand-off views, where the spares appear as ordinary instances with their inputs on ``spare_NNN_low`` or ``spare_NNN_high`` and their outputs open.
+
+A change made with the spares follows these steps.
+
+1. Choose the cluster nearest to the logic to be changed from ``spares.txt``.
+2. Take each spare input that the change needs off its tie net and connect it to the functional net, and connect the output to its load. Inputs that stay unused keep their tie.
+3. Before a spare flop is used, connect its ``CLK`` to a leaf clock net of the group tree that serves its neighbours, and its ``RESET_B`` to the core reset net. The flop is not on a scan chain, so the change loses scan coverage of that flop unless it is also stitched.
+4. Clear dont_touch on the cells and nets that change, route only the changed nets, and rerun the whole sign-off on the result.
+
+The metal fill covers the free rows around the spares and must be removed before the change and made again afterwards, or the router finds no access to the spares' pins.
+The router also reroutes some neighbouring wires when it connects cells. When the spares were placed in run spares-01, it redrew 294 existing nets, 27 of them clock nets, and a metal-only change should expect the same unless the untouched nets are held.
+
+
 Sign-off status
 ---------------
 

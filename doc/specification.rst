@@ -1360,6 +1360,84 @@ Both are taken from the testbench's activity and checked separately.
 The strap pitch and width are set by the power grid script and confirmed by the IR analysis of both workloads, which gives the drop figures.
 
 
+Spare cells
+-----------
+
+Release 1.4 places clusters of spare cells in free sites over the core, so that a later fix can be made by changing metal layers only.
+Every cluster holds the same thirteen cells, and every spare input is tied to one of the cluster's two tie cells.
+The tie level of each cell is the one at which it leaks least at the slow corner in the kit's state tables.
+Outputs are left unconnected.
+
+======================  =====  ==================================  ===========
+Cell                    Count  Inputs                              Area (um2)
+======================  =====  ==================================  ===========
+``sg13g2_inv_2``        2      ``A`` low                           14.52
+``sg13g2_buf_4``        1      ``A`` high                          14.52
+``sg13g2_nand2_1``      2      low                                 14.52
+``sg13g2_nor2_1``       2      high                                14.52
+``sg13g2_a21oi_1``      1      low                                 9.07
+``sg13g2_o21ai_1``      1      low                                 9.07
+``sg13g2_mux2_1``       1      low                                 18.14
+``sg13g2_dfrbpq_1``     1      ``D``, ``CLK`` and ``RESET_B`` low  48.99
+``sg13g2_tielo``        1      drives the low inputs               7.26
+``sg13g2_tiehi``        1      drives the high inputs              7.26
+cluster                 13                                         157.85
+======================  =====  ==================================  ===========
+
+The flop is a plain reset flop, held in reset, with its clock tied low.
+It is on no clock tree and no scan chain, and it must be connected to a group's leaf clock net before it is used.
+
+Placement
+~~~~~~~~~
+
+The core is divided into tiles of 200 um, eight by eight, centred in the core with a margin of 14.6 um on each side.
+Every tile gets one cluster, unless rows outside macros, their halos and placement blockages cover less than a quarter of it.
+Such a tile lies almost wholly under SRAMs, and its free rows are the crossings of the macro channels, where the router is already crowded.
+
+Tiles of 100 um on the same origin get one more cluster where the cells of a recently changed unit crowd.
+A 100 um tile is dense when it holds at least 10 cells of ``u_health_monitor``, which release 1.4 changes, or at least 55 cells of ``u_replay_engine``, ``u_request_tracker``, ``u_a_egress`` and ``u_b_egress`` together, which release 1.3 changed.
+The health monitor's 314 cells lie in eleven such tiles east of the core centre.
+The other units spread over most of the core at 30 to 60 cells a tile, so the threshold picks only their densest tiles.
+
+Each cell of a cluster is placed in the free site nearest the centre of its tile, and no existing cell moves.
+All spare cells, tie cells and their nets are marked dont_touch.
+Names follow the pattern ``spare_NNN_KIND_K`` for the spares, ``spare_NNN_tielo`` and ``spare_NNN_tiehi`` for the tie cells, and ``spare_NNN_low`` and ``spare_NNN_high`` for the two nets, with the clusters numbered over the grid tiles first, row by row from the south-west, then over the dense tiles.
+
+The spare cells must be between 1% and 2% of the placed cells, which in release 1.3 are 62,517, so 625 to 1,250 cells, or 57 to 113 clusters of eleven.
+The 200 um pitch gives 57 clusters on the grid, and the dense tiles add 24.
+No point of a grid tile is more than 141 um from the tile's centre, about 30 fF of wire at the placement estimate of 0.212 fF/um.
+The free area of the core, after the SRAMs (567,000 um2) and the cells (813,000 um2), is about 1,274,000 um2, and the spares take 1% of it.
+
+Results
+~~~~~~~
+
+The regions below are squares of two by two grid tiles, north at the top.
+Each entry gives the clusters placed and the clusters that the rules above ask for, from run spares-01 on release 1.3's routed database.
+
+================  ==========  ==========  ==========  ==========
+Region            west        west-mid    east-mid    east
+================  ==========  ==========  ==========  ==========
+north             8 of 8      4 of 4      4 of 4      4 of 4
+north-mid         4 of 4      5 of 5      5 of 5      7 of 7
+south-mid         4 of 4      4 of 4      14 of 14    7 of 7
+south             0 of 0      1 of 1      6 of 6      4 of 4
+================  ==========  ==========  ==========  ==========
+
+================================  ================  ================
+Spare cells (81 clusters)         typical           slow
+================================  ================  ================
+spare cells                       891 (1.43%)
+tie cells                         162
+area                              12,786 um2
+leakage at the tie levels         0.134 uW          0.456 uW
+leakage, worst input state        0.206 uW          1.105 uW
+================================  ================  ================
+
+The area and leakage are taken from the kit's Liberty files at 1.20 V and 25 C and at 1.08 V and 125 C.
+The south-west region holds no cluster, because the replay banks, the tracker SRAM and their channels cover it.
+The spare check (``make check-spares``) counts the clusters of every tile against these rules in the final DEF, and it checks that each spare input is on its own cluster's tie net at the level above, that each spare output is open, and that no spare pin shares a net with any other cell.
+
+
 Sizes and margins
 -----------------
 
