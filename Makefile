@@ -10,6 +10,7 @@ THREADS ?= 8
 -include tb/tb.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include flow/eco.mk
 
 .PHONY: help
 help:

@@ -8,7 +8,7 @@ SYNTH_SDC ?= $(FLOW_SDC)
 SYNTH_PARAMS ?=
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: views views-check views-check-bad views-trace-bad ir-maps ir-maps-bad synth floorplan place cts groute route eco gds signoff flow-ci check-floorplan check-floorplan-bad check-place-bad equiv early picture FORCE
+.PHONY: views views-check views-check-bad views-trace-bad ir-maps ir-maps-bad synth floorplan place cts groute route eco gds flow-ci check-floorplan check-floorplan-bad check-place-bad equiv early picture FORCE
 FORCE:
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -231,14 +231,7 @@ ir-maps-bad:
 	  echo "the IR maps stopped on $$folder, as they must: $$(grep -h '^FAIL' $(BUILD)/ir-maps-bad/log)"; \
 	done
 
-# The chip from a clean checkout to GDS, then the sign-off command and the project's own
-# checks on the final database. Both run whatever the other gives, and their failures are
-# the next work.
-signoff: $(FINAL_DIR)/$(TOP).gds
-	status=0; \
-	signoff run signoff/prospero.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_DB=$(FINAL_DIR)/$(TOP).odb || status=1; \
-	exit $$status
+# make signoff and make signoff-base stand in flow/eco.mk
 
 # checks of the placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/3_2_stitch.odb

@@ -2,8 +2,8 @@
 
 BENCH_TOP := prospero_tb
 BENCH_BUILD := $(BUILD)/tb
-# the sign-off bench check takes the twelve runs of design.json, its limit; sentevents runs here and in
-# make test only
+# release 1.3's runs: the twelve of its design.json and sentevents; make eco-bench runs those of the
+# patched copy's design.json
 BENCH_RUNS := workload resets duplicates ordering health errors registers staging refill refillsweep fencesweep failover sentevents
 BENCH_PERIOD_NS := 7.5
 BENCH_THREADS ?= 4

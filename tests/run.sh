@@ -25,17 +25,17 @@ step() {
 }
 
 
-step function signoff run signoff/prospero.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step function make eco-function
 step model python3 -m pytest -q model
 step unit-benches bash tb/unit/run.sh
 step replay-benches bash tests/replay/run.sh
-step extra-bench-runs make bench BENCH_RUNS=sentevents
-step power-up-unknowns make xcheck
+step power-up-unknowns make eco-xcheck
 step flow make flow-ci
 step equivalence make equiv
 step early-signoff make early
 step scan-shift make scan-sim
 step own-checks-selftest make checks-selftest
+step engineering-change make eco-ci
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

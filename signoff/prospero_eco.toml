@@ -1,0 +1,190 @@
+include = "signoff/prospero.limits.toml"
+name = "prospero-eco"
+design = "$build/eco/design.json"
+# the decks take over an hour on this die
+patience = 3
+
+# make builds into build/; a run of another build folder names it with -D build=FOLDER
+[vars]
+build = "build"
+
+# the changed copy's netlist, so that equiv proves the layout against the changed RTL
+[files]
+synth = "$build/eco/synth/prospero_chip.v"
+def = "$build/eco/flow/final/prospero_chip.def"
+gds = "$build/eco/flow/final/prospero_chip.gds"
+
+# Release 1.3's final layout, which make rebuilds before the change. The patch and its repair add
+# cells in free sites and move none of release 1.3's.
+[frozen]
+start = "$build/flow/final/prospero_chip.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*_dfrbpq_*"]
+reason = "the spare flip-flops are added with their clock pins tied low, on no clock tree, for later metal-only changes"
+
+# The change's own targets: no cell of release 1.3 moved or removed; cells sized in place only by
+# the setup repair (up to 250); and no more cells added than the patch (341 gates), the spare cells
+# (81 clusters of 13, 1,053) and the repair's buffers (up to 250) account for.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 250
+
+[[goal]]
+figure = "cells_added"
+max = 1644
+
+# the main rules on the whole die; the extra rules would run on one core for hours
+[decks]
+extra_rules = false
+
+# Each core rail is fed at its five supply pads, where the pad's strap enters the pad or, on the
+# east and west sides, where the ring's pad connection meets the pad row next to it.
+[power]
+sources.VDD = [["TopMetal2", 2160.0, 1321.33], ["TopMetal2", 1178.0, 2158.0], ["TopMetal2", 572.0, 282.0], ["TopMetal2", 1896.0, 282.0], ["TopMetal2", 280.0, 1237.33]]
+sources.VSS = [["TopMetal2", 2140.0, 1176.0], ["TopMetal1", 1246.0, 2139.0], ["TopMetal1", 704.0, 301.0], ["TopMetal1", 1996.0, 301.0], ["TopMetal2", 300.0, 1264.0]]
+
+# the kit's views and the pad and bond pad cells, which the kit's own list leaves out
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# corners, with the pad cells' own Liberty
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# board drivers
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+
+# output pads into the board load
+[[timing.macro_pin]]
+name = ["u_pad_h_txd*/pad", "u_pad_h_txf/pad", "u_pad_a_txd*/pad", "u_pad_a_txf/pad", "u_pad_b_txd*/pad", "u_pad_b_txf/pad", "u_pad_spi_miso/pad"]
+reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF slow, 4.2 typical, 6.5 fast) and within its delay tables, which reach 15 pF"
+
+# In shift the four clock groups are clocked zero to three stagger steps after the scan_clk pad,
+# each at least 1 ns after the one before at both corners, so that no shift path needs hold
+# padding between groups. Their mean arrival lies between the groups, and none of them is near it.
+# The registers on the shift-mode port paths are the chain ends, from each chain's scan-in pin and
+# to its scan-out pin, named here in the chain order of the final layout. The stitching keeps
+# functional port registers off the chain ends, except the falling-edge u_spi_slave.miso_out, which
+# must lead its chain.
+[[timing.offset]]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_b_ingress.state[5]$_DFFE_PN0P_",
+        "u_core.u_b_ingress.g_buffer[0].g_byte[8].value[0]$_DFF_P_", "u_core.u_request_tracker.error_write_data[43]$_DFFE_PN0P_",
+        "u_core.u_a_ingress.g_buffer[1].g_byte[8].value[4]$_DFF_P_", "u_core.u_b_rx.crc[15]$_DFFE_PN1P_",
+        "u_core.tick_divider[5]$_DFF_PN0_", "u_core.u_replay_engine.result_dest[0]$_DFF_PN0_"]
+reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
+
+[[timing.offset]]
+name = ["u_core.u_request_tracker.queued_b[10]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[446]$_DFF_PN0_",
+        "u_core.u_request_tracker.queued_a[47]$_DFFE_PN0P_", "u_core.u_request_tracker.queued_b[116]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.queued_b[92]$_DFFE_PN0P_", "u_core.u_replay_engine.building[259]$_DFF_PN0_",
+        "u_core.u_request_tracker.queued_b[216]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[128]$_DFF_PN0_"]
+reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
+
+[[timing.offset]]
+name = ["u_core.u_replay_engine.ready[158]$_DFF_PN0_", "u_core.u_health_monitor.client_busy[7]$_DFFE_PN0P_",
+        "u_core.u_replay_engine.ready[133]$_DFF_PN0_", "u_core.u_replay_engine.ready[631]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[167]$_DFF_PN0_", "u_core.u_replay_engine.building[217]$_DFF_PN0_",
+        "u_core.u_replay_engine.building[219]$_DFF_PN0_", "u_core.quiet_count[5]$_DFFE_PN0P_"]
+reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
+
+[[timing.offset]]
+name = ["u_core.u_csr.counter[25]$_DFFE_PN0P_", "u_core.quiet_count[11]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[7]$_DFFE_PN0P_", "u_core.u_host_ingress.refuse_tid[1]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[19]$_DFFE_PN0P_", "u_core.u_host_merge.u_reader.fill_wanted[2]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.ready_map[60]$_DFFE_PN0P_", "u_core.u_request_tracker.ready_map[228]$_DFFE_PN0P_"]
+reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["h_txd", "a_txd[4]", "a_txd[5]", "a_txd[6]", "a_txd[7]", "b_txd[4]", "b_txd[5]", "b_txd[6]", "b_txd[7]"]
+stage = "layout"
+reason = "The flow swaps every flop for its scan twin after the floorplan and stitches 16 chains after global placement. The chain ends drive these pins through u_scan_out0..15 while test_mode is high. It also moves the registers and SRAMs of quadrants 1 to 3 from group_clk[0], which the RTL gives them all, to their own group clocks, and the four group clocks are clk itself while test_mode is low."
+
+# crossings and asynchronous inputs, functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset_sync.stage1", "u_core.u_reset_sync.stage2"]
+modes = ["func"]
+reason = "core reset, asserted at any time and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.held_write", "u_core.u_spi_slave.held_address", "u_core.u_spi_slave.held_data", "u_core.u_spi_slave.u_sync_request.*", "u_core.u_spi_slave.u_sync_acknowledge.*"]
+modes = ["func"]
+reason = "The SPI clock may be stopped, so the held request and both handshake synchronizers take the pin directly. A request caught by the release reaches the core during the post-reset sweep, which discards a write and answers a read with 0xDEAD. Both synchronizer inputs are low while the core is in reset."
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+modes = ["func"]
+reason = "The pin clears the SPI frame logic. It changes only while spi_sclk is low, at least 10 ns before the next rising edge, and its paths are bounded to 7.5 ns."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.acknowledge"]
+reason = "toggle handshake of each SPI access, through u_sync_request into the core and u_sync_acknowledge back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.held_write", "u_core.u_spi_slave.held_address", "u_core.u_spi_slave.held_data", "u_core.u_spi_slave.read_data_held"]
+reason = "Loaded with their toggle and held until the other side has acknowledged it, and taken only on the synchronized toggle."
+
+# coverage: code that no input reaches
+[[coverage.exclude]]
+module = "replay_store"
+text = ["reader = (order >= 3'd6)"]
+reason = "The reader order is the two-bit slot count plus a turn of at most 2, so it never reaches 6."
+
+[[coverage.exclude]]
+module = "port_tx"
+text = ["state <= source_last ? CRC_HIGH : DATA;"]
+reason = "Every packet has at least six bytes before its CRC, so the byte that starts a packet is never its last one."
