@@ -67,9 +67,10 @@ hold-share-bad:
 	$(call expect_failure,hold_share_bad,checks/hold_share.tcl,tests/cases/hold_padding.tcl,^FAIL hold share: [0-9]+ hold buffers)
 
 # four-state simulation of the chip from power-up, in the simulator that tools/tools.mk names
+XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_SOURCES = tb/models/kit_cells.sv $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach size,$(SRAM_SIZES),$(SRAM_MODELS)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
-  $(RTL_FILES) tests/xcheck/xcheck_tb.sv
+  $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv
 
 define run_xcheck
 	@mkdir -p $(CHECKS_DIR)

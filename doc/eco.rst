@@ -24,12 +24,13 @@ The copy is synthesized with release 1.3's synthesis script.
 Its netlist is compared with the netlist of release 1.3's routed database, written from the database itself because the repairs of the flow have moved some net names off the function that synthesis gave them.
 Both netlists are simulated on the same 4,096 random patterns at the registers, SRAM outputs and input ports, in functional mode, with ones at densities from 1/32 to 31/32 so that wide decodes are reached.
 A register input whose values differ has changed.
-Its new logic is taken from the copy's netlist gate by gate, and a gate is created only where no net of the database already carries the same values.
+Its new logic is taken from the copy's netlist gate by gate, and a gate is left out only where a net of the database has the same structure, up to buffers, inverter pairs, drive strength and the order of a symmetric gate's inputs, since equal structure proves equal function.
+Equal values alone did not serve: on the first draft they took over nets that differ on patterns that the random values missed, and sign-off's equivalence check found 27 registers wrong (run eco-01).
 The changed register inputs are then moved to the new logic, and the gates that fed them before stay in their sites without loads.
-Equal values on random patterns are not a proof, so the layout is checked twice: the same simulation on the final database must find every register input of the copy's netlist, and sign-off's equivalence check proves the final netlist against the copy's netlist.
+Equal values on random patterns are no proof either where they find an endpoint unchanged, so the layout is checked twice: the same simulation on the final database must find every register input of the copy's netlist, and sign-off's equivalence check proves the final netlist against the copy's netlist.
 
-The patch reaches the 62 register inputs of the two sweep state machines (``walk_state``, ``walk_issue``, ``walk_expect``, ``interval_count``, ``walk_restore``, ``restore_pending``, ``walk_alive`` and ``walk_any``) and costs 219 gates, of which the routed database already held every input but the new gating term.
-About 200 gates of the old logic are left without loads.
+The patch reaches the 62 register inputs of the two sweep state machines (``walk_state``, ``walk_issue``, ``walk_expect``, ``interval_count``, ``walk_restore``, ``restore_pending``, ``walk_alive`` and ``walk_any``) and costs 341 gates.
+238 gates of the old logic are left without loads.
 
 Layout steps
 ------------
@@ -50,8 +51,10 @@ Setup repair
 
 Release 1.3's worst func path runs from plane B's egress SRAM output ``A_DOUT[23]`` through the load repair buffer ``max_cap16041`` of size 1, which drives about 155 fF of wire to the read-data register, and read +0.251 ns at sign-off.
 The buffer cannot be sized up in its site, since a tie cell stands next to it.
-The repair therefore finds, on every func path below the aim, each driver of size 1 or 2 whose net carries more than the given load, and puts a strong buffer in a free site next to it to drive the wire, so that the weak driver drives only the buffer's input.
+The repair therefore finds, on every func path below the aim of +0.7 ns, each driver of size 1 or 2 whose net carries more than 80 fF, and puts a buffer of size 8 in a free site next to it to drive the wire, so that the weak driver drives only the buffer's input.
+It then sizes the gates of the paths still below the aim, without buffering, and keeps a new size only where the cell still fits its site with no neighbour moved.
 The timing that decides this is read from the session's own extraction, with the nets from the pads to their bond pads left without parasitics and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off reads it (run timing-01).
+The aim lies above release 1.2's +0.524 ns, because cells that do not fit take their old size back and the session's reading can differ from sign-off's by a few picoseconds.
 
 Spare cells
 -----------

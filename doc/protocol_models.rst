@@ -761,7 +761,12 @@ Reads are not modelled apart from the remote read, because a write with
 response exercises the same tracker path and adds the order check. Probes,
 miss counting, the probe overdue rule and the timeout counted as a miss are
 left out: the failover is a free choice of the environment, which covers any
-outcome of the health monitor. A second failover, a restore before the
+outcome of the health monitor. For the same reason release 1.4's rule that no
+probe sweep starts while the receive ports are closed (design review row K1)
+lies outside both models, and they were not run again for it: a failure that
+probes in the quiet period would have caused is one of the environment's free
+choices, and neither model has probes or the ports' opening to state the rule
+on. A second failover, a restore before the
 replay is done, a plane failed by command (which is not silent),
 cut-through, posted writes,
 error responses other than refusal, the timeout of a request that has not

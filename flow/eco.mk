@@ -49,7 +49,7 @@ eco-bench: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory bench BENCH_RTL="$(ECO_RTL_FILES)" BENCH_RUNS="$(ECO_BENCH_RUNS)" BENCH_BUILD=$(ECO_DIR)/tb
 
 eco-bench-sim: $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory bench-sim BENCH_RTL="$(ECO_RTL_FILES)" BENCH_RUNS="$(ECO_BENCH_RUNS)" BENCH_BUILD=$(ECO_DIR)/tb
+	$(MAKE) --no-print-directory bench-sim BENCH_RTL="$(realpath $(ECO_RTL_FILES))" BENCH_RUNS="$(ECO_BENCH_RUNS)" BENCH_BUILD=$(ECO_DIR)/tb
 
 # The patch: the gates that the changed register inputs need, found by comparing the copy's
 # netlist with the netlist of release 1.3's routed database, in functional mode.
@@ -137,7 +137,8 @@ signoff: eco-layout
 	status=0; \
 	signoff run signoff/prospero_eco.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco-verify checks check-spares CHECK_DB=$(ECO_FINAL)/$(TOP).odb SPARES_DEF=$(ECO_FINAL)/$(TOP).def \
-	  CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CHECKS_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	  CHECK_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  CHECKS_DIR=$(ECO_DIR)/checks XCHECK_RTL="$(realpath $(ECO_RTL_FILES))" || status=1; \
 	exit $$status
 
 # release 1.3 alone, with its own configuration
@@ -155,7 +156,7 @@ eco-function: $(ECO_DIR)/design.json
 	  --out $(BUILD)/ci/function
 
 eco-xcheck: $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(realpath $(ECO_RTL_FILES))" CHECKS_DIR=$(ECO_DIR)/checks
 
 eco-ci: eco-verify eco-verify-bad check-spares-bad
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO_FINAL)/$(TOP).def
