@@ -93,7 +93,7 @@ $(ECO_FLOW)/5_5_base.odb: $(FLOW_DIR)/5_5_eco_shift.odb
 	cp $< $@.new
 	mv -f $@.new $@
 
-$(ECO_FLOW)/5_6_patch.stamp: $(ECO_FLOW)/5_5_base.odb $(ECO_DIR)/patch.tcl flow/eco_patch.tcl flow/spares.tcl \
+$(ECO_FLOW)/5_6_patch.stamp: $(ECO_FLOW)/5_5_base.odb $(ECO_DIR)/patch.tcl flow/eco_patch.tcl flow/eco_keepout.tcl flow/spares.tcl \
     flow/eco_config.mk $(FLOW_LIBRARY) $(FLOW_SDC) FORCE
 	$(write_stamp)
 
@@ -103,7 +103,7 @@ $(ECO_FLOW)/5_6_patch.odb: private export ECO_PATCH = $(ECO_DIR)/patch.tcl
 $(ECO_FLOW)/5_6_patch.odb: $(ECO_FLOW)/5_6_patch.stamp
 	$(call run_stage,5_6_patch,flow/eco_patch.tcl,5_5_base)
 
-$(ECO_FLOW)/5_7_repair.stamp: $(ECO_FLOW)/5_6_patch.odb flow/eco_repair.tcl flow/eco_parasitics.tcl flow/eco_config.mk \
+$(ECO_FLOW)/5_7_repair.stamp: $(ECO_FLOW)/5_6_patch.odb flow/eco_repair.tcl flow/eco_keepout.tcl flow/eco_parasitics.tcl flow/eco_config.mk \
     $(FLOW_LIBRARY) $(FLOW_SDC) FORCE
 	$(write_stamp)
 
@@ -158,5 +158,5 @@ eco-function: $(ECO_DIR)/design.json
 eco-xcheck: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL="$(realpath $(ECO_RTL_FILES))" CHECKS_DIR=$(ECO_DIR)/checks
 
-eco-ci: eco-verify eco-verify-bad check-spares-bad
+eco-ci: $(ECO_FINAL)/$(TOP).gds eco-verify eco-verify-bad check-spares-bad
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(ECO_FINAL)/$(TOP).def

@@ -16,3 +16,6 @@ export SPARE_DENSE := {10 u_core.u_health_monitor} {55 u_core.u_replay_engine u_
 export ECO_SETUP_AIM := 0.7
 export ECO_LONG_LOAD := 0.08
 export ECO_BUFFER := sg13g2_buf_8
+
+# margin in um round the clock groups' cells, in which no new cell is placed
+export ECO_CLOCK_KEEPOUT := 30

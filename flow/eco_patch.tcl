@@ -149,6 +149,8 @@ set listing [open $flow_dir/$::env(STAGE_NAME).unloaded w]
 puts $listing [join [lsort [dict keys $dead]] "\n"]
 close $listing
 
+source flow/eco_keepout.tcl
+
 # The patch's gates start at the mean place of the cells that they connect to, found over a few
 # rounds since gates of the patch feed one another, and the placer then takes them to free sites
 # with every other cell locked.
@@ -203,15 +205,31 @@ foreach inst $new_cells {
   if {$place_x($name) eq ""} {
     error "eco: no place found for $name"
   }
-  $inst setLocation $place_x($name) $place_y($name)
+  $inst setLocation {*}[keep_clear $place_x($name) $place_y($name)]
   $inst setPlacementStatus PLACED
 }
 detailed_placement
 
-# timing of the patch on the placement estimate; the repair may size and buffer the patch, never
-# a cell of the frozen layout
+# Timing of the patch on the placement estimate. The repair may size and buffer the patch and its
+# own nets, never a cell or another net of the frozen layout: left free, it buffered release 1.3's
+# reset net from the pad and cost capture setup 0.25 ns (run-22).
 foreach inst $held {
   $inst setDoNotTouch 1
+}
+set patch_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set patch_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $patch_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
 }
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
@@ -220,6 +238,9 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 check_placement
 

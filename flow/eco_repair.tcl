@@ -31,11 +31,14 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::env(E
 }
 
 array set before {}
+array set start {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  set start([$inst getName]) [list [$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
 global_route -start_incremental
+source flow/eco_keepout.tcl
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -63,7 +66,7 @@ dict for {name entry} $weak {
   }
   [$buffer findITerm A] connect $long_net
   [$buffer findITerm X] connect $wire_net
-  $buffer setLocation {*}[$driver getLocation]
+  $buffer setLocation {*}[keep_clear {*}[$driver getLocation]]
   $buffer setPlacementStatus PLACED
   puts [format "eco repair: %s (%s, %.1f fF) drives %s" $name [[$driver getMaster] getName] [expr {$load * 1000}] [$buffer getName]]
   incr count
@@ -132,8 +135,9 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# A sized cell that moved, or that overlaps a neighbour or leaves its row, takes its old size and
-# place back, in rounds, since a cell put back can overlap a sized neighbour.
+# A cell that moved, since the repair also moves neighbours, or a sized cell that overlaps a
+# neighbour or leaves its row, takes its old size and place back, in rounds, since a cell put back
+# can overlap a sized neighbour.
 proc box_of {inst} {
   set box [$inst getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -153,9 +157,15 @@ while {$changed} {
       dict lappend by_row [lindex [box_of $inst] 1] $inst
     }
   }
-  foreach inst $resized {
+  foreach inst [$block getInsts] {
+    if {![info exists sizes([$inst getName])]} {
+      continue
+    }
     lassign $sizes([$inst getName]) location master orient
-    if {[[$inst getMaster] getName] eq $master} {
+    if {[info exists start([$inst getName])]} {
+      lassign $start([$inst getName]) location orient
+    }
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
       continue
     }
     lassign [box_of $inst] x0 y0 x1 y1
@@ -180,9 +190,12 @@ while {$changed} {
       }
     }
     if {$clash} {
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
       $inst swapMaster [[ord::get_db] findMaster $master]
       $inst setOrient $orient
       $inst setLocation {*}$location
+      $inst setPlacementStatus $status
       incr restored
       set changed 1
     }
@@ -192,6 +205,13 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start($name)] && [list [$inst getLocation] [$inst getOrient]] ne $start($name)
+      && [[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
+    error "eco repair: $name moved from $start($name) to [$inst getLocation] [$inst getOrient]"
+  }
+}
 puts "eco repair: [llength $resized] cells sized in place, $restored of them given their old size back"
 
 set touched [dict create]

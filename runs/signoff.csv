@@ -17,17 +17,17 @@ prospero,timed_endpoints,49845
 prospero,wire_length_um,4.26876e+06
 prospero-eco,bench_port_cycles_per_byte,4
 prospero-eco,bench_request_latency_cycles,20
-prospero-eco,cell_area_um2,1.05885e+06
+prospero-eco,cell_area_um2,1.05793e+06
 prospero-eco,core_area_um2,2.65413e+06
 prospero-eco,die_area_um2,5.9536e+06
 prospero-eco,excepted_endpoints,9207
 prospero-eco,exceptions,28
-prospero-eco,hold_slack_ns,0.131542
+prospero-eco,hold_slack_ns,0.131537
 prospero-eco,max_delays_ns,7.5
 prospero-eco,multicycles,14
 prospero-eco,period_ns,7.5
-prospero-eco,power_mw,67.8584
-prospero-eco,setup_slack_ns,0.657486
+prospero-eco,power_mw,67.853
+prospero-eco,setup_slack_ns,0.639575
 prospero-eco,synth_cells,51574
 prospero-eco,timed_endpoints,49845
-prospero-eco,wire_length_um,4.29836e+06
+prospero-eco,wire_length_um,4.2966e+06
