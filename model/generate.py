@@ -1879,6 +1879,7 @@ def run_quietprobe():
     quiet_probe_scenario(run, "three", 3, threshold=3, interval=16)
     # an interval longer than the quiet period starts the first sweep when it falls due, after the opening
     quiet_probe_scenario(run, "late", 5, threshold=1, interval=100)
+    direct_push_scenario(run, 7)
     return run
 
 
@@ -1923,6 +1924,30 @@ def quiet_probe_scenario(run, name, number, threshold, interval):
         run.probes(plane, 0, first - 1, 0, 0)
         run.probes(plane, first, due + SWEEP_WINDOW_SLOTS, count, count)
     run.check(settle=settle)
+
+
+# the write behind starts this many slots after the read's answer is due, so that its last byte arrives in the
+# slot before plane A finishes the held write; one slot earlier it is queued, one later it is cut through
+DIRECT_PUSH_SLOTS = 35
+
+
+def direct_push_scenario(run, number):
+    """A write cleared for cut-through whose plane is busy until its last byte, pushed as the plane falls idle."""
+    run.begin("direct", number)
+    latency = 400
+    slot = run.spi_write(0, m.REG_ROUTE_STANDBY + 0x34, BOTH)
+    slot = run.spi_write(slot, m.REG_ROUTE_STANDBY + 0x35, ONLY_A)
+    slot = run.spi_write(slot, m.REG_COMMAND, 1, "swap")
+    for plane in (m.PLANE_A, m.PLANE_B):
+        run.path(0, plane, 0x34, latency=latency)
+
+    # a redundant read to 0x34, then a write to it on plane A alone, which waits in plane A's queue for the answer
+    answer = slot + latency
+    run.read(slot, 0x34, 0x3400, "redundant read to 34")
+    slot = run.spi_write(slot + 4, m.REG_CONTROL, 0x00, "probes off, no redundant send")
+    run.write(slot, 0x34, 0x3401, comment="write to 34 on A, held by the read")
+    run.write(answer + DIRECT_PUSH_SLOTS, 0x35, 0x3500, comment="write to 35 on A as the held write leaves")
+    run.check()
 
 
 RUNS = {

@@ -95,9 +95,50 @@ file is written byte for byte as before. A model test of the rule (intervals 32 
 fails on the previous model, which started the first sweep at the opening for an interval of 100
 (first probe at slot 4163 instead of 6465).
 
+Direct push
+-----------
+
+The patched copy's coverage check missed the branch of the egress queue that loads a descriptor straight
+into an idle reader (egress_queue.sv line 300, ``push_direct``), which release 1.3's workload run had
+reached exactly once. That happens only to a packet cleared for cut-through whose plane stays busy until
+its last byte has arrived and falls idle before its descriptor is pushed in the next phase 1. The window
+is one slot wide, so the change's shift of the sweep timing by a few cycles lost it.
+
+The direct scenario, added at the end of the quietprobe run, swaps in 0x34 on both planes and 0x35 on
+plane A, with a path latency of 400 slots to 0x34. A redundant read to 0x34 is sent, CONTROL is
+written to 0x00 (probes and redundant send off), and a 16-byte write to 0x34 then goes to plane A alone
+and starts a pending set, so it waits in plane A's queue for the read's answer. A 16-byte write to
+0x35 is sent 35 slots after the answer is due, so its last byte arrives in the slot before plane A
+finishes the held write. The run checks that plane A sends each write once with a good CRC and that the
+host gets both write responses and the read's response.
+
+A monitor in a scratch copy of the patched RTL showed the write to 0x35 pushed straight to the reader at
+35 slots, stored in the queue at 34 and cut through at 36. With the branch's load removed from that copy,
+quietprobe failed in direct alone:
+
+::
+
+    BENCH ERROR 704734000 ns slot 23491 direct: host never got d001350f0000bc68 (1 missing)
+    BENCH ERROR 704734000 ns slot 23491 direct: plane A got 38350100350000053500c33c0f992303 0 times, expected 1 to 1
+
+On release 1.3's RTL the run still fails with the same 44 errors, none of them in direct, and on the
+patched copy it passes (88,224 cycles). All other vector files were written byte for byte as before.
+The sign-off coverage and bench checks were run on the patched copy's build with the new vector file.
+
+====================  ====================  =====================  ==========================
+Figure                release 1.3 (run-21)  patched copy (run-23)  patched copy, direct added
+====================  ====================  =====================  ==========================
+lines                 97.74 %               97.63 %                97.85 % (2643 of 2701)
+branches              96.48 %               96.56 %                96.65 % (1153 of 1193)
+line 300 reached      once (workload)       never                  once (quietprobe)
+====================  ====================  =====================  ==========================
+
+The bench check passed its twelve runs with ``rtl_simulation_s`` 22.8 s on a shared machine.
+
 Not run
 -------
 
 A restore written in the quiet period, whose sweep also waits for the ports, is in no run, and the
-model does not model restore sweeps. Gate-level simulation, coverage and the mutant check were not
-run with quietprobe.
+model does not model restore sweeps. Gate-level simulation and the mutant check were not run
+with quietprobe, and the simulator's bench (``make bench-sim``) was not rerun after the direct
+scenario was added.
