@@ -30,6 +30,7 @@ The changed register inputs are then moved to the new logic, and the gates that 
 Equal values on random patterns are no proof either where they find an endpoint unchanged, so the layout is checked twice: the same simulation on the final database must find every register input of the copy's netlist, and sign-off's equivalence check proves the final netlist against the copy's netlist.
 
 The patch reaches the 62 register inputs of the two sweep state machines (``walk_state``, ``walk_issue``, ``walk_expect``, ``interval_count``, ``walk_restore``, ``restore_pending``, ``walk_alive`` and ``walk_any``) and costs 341 gates.
+21 buffers of the patch's own repair, 34 buffers and 197 cells sized in place of the setup repair, and 1,053 spare and tie cells come on top (run eco-02).
 238 gates of the old logic are left without loads.
 
 Layout steps
@@ -40,11 +41,15 @@ Stage          Work
 =============  ==========================================================================================
 5_5_base       copy of release 1.3's database after its last repair, before metal fill
 5_6_patch      patch gates at the mean place of their connections, legalized with every other cell locked;
-               slew, load, fanout and setup repair of the patch on the placement estimate, with the
-               cells of release 1.3 held as they are; spare cells; the touched nets routed again
+               slew, load, fanout and setup repair of the patch's own cells and nets on the placement
+               estimate; spare cells; the touched nets routed again
 5_7_repair     func setup repair on the routed extraction (section Setup repair)
 6_1_fill       release 1.3's metal fill, then the GDS as in release 1.3
 =============  ==========================================================================================
+
+No new cell starts within 30 um of the clock groups' delay lines and multiplexers, whose delays set the shift stagger and the shift mode's port paths, because the wires of new cells beside them added coupling there and cost shift setup 9 ps (run eco-02).
+With the margin 2 ps are left, from new wires beside the trunk of group 3's clock tree, which crosses the health monitor's area and which no margin round the groups' cells can clear.
+The repair of the patch stage touches only the patch's own cells and nets, since on the first clean build it buffered release 1.3's reset net from the pad and cost capture setup 0.25 ns (run-23).
 
 Setup repair
 ------------
@@ -52,7 +57,7 @@ Setup repair
 Release 1.3's worst func path runs from plane B's egress SRAM output ``A_DOUT[23]`` through the load repair buffer ``max_cap16041`` of size 1, which drives about 155 fF of wire to the read-data register, and read +0.251 ns at sign-off.
 The buffer cannot be sized up in its site, since a tie cell stands next to it.
 The repair therefore finds, on every func path below the aim of +0.7 ns, each driver of size 1 or 2 whose net carries more than 80 fF, and puts a buffer of size 8 in a free site next to it to drive the wire, so that the weak driver drives only the buffer's input.
-It then sizes the gates of the paths still below the aim, without buffering, and keeps a new size only where the cell still fits its site with no neighbour moved.
+It then sizes the gates of the paths still below the aim, without buffering, and keeps a new size only where the cell still fits its site with no neighbour moved. The sizing also moves neighbours, and every moved cell is put back.
 The timing that decides this is read from the session's own extraction, with the nets from the pads to their bond pads left without parasitics and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off reads it (run timing-01).
 The aim lies above release 1.2's +0.524 ns, because cells that do not fit take their old size back and the session's reading can differ from sign-off's by a few picoseconds.
 

@@ -69,9 +69,9 @@ drc-extra-04,2026-12-22,40a445f,signoff --only drc (extra rules),,,,,0,,,the kit
 ci-dry-05,2026-12-22,fe86dbc (code of 40a445f),.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 10 steps passed in 12.8 min beside the extra DRC rules and the Murphi runs
 sentevents-01,2026-12-22,d4fe682,make bench and RTL copies,,,,,,,,chip run of row H10: passes on release 1.3's RTL with two sent events waiting for 150 cycles (peak 2) and fails on release 1.2's by sent_release_not_lost; outside the sign-off bench check (twelve runs at most)
 ci-dry-06,2026-12-22,26132f8,.ci/run,,,,,,,,clean clone with an empty HOME: 11 of 11 steps passed in 12.0 min; extra-bench-runs (sentevents) 21 s
-eco-01,2026-12-22,work tree of 04461aa to e6af2a0,5_7_repair and sign-off runs full1 and full2,0.657,0.00,0.131,0,0,1058850,63034,patch of 62 register inputs: reuse by synthesis names failed gatesim (421 names moved by repairs); reuse by random values failed equiv (27 registers); reuse by structure 341 gates passes; repair by 9 buffers and sizing in place; change run twice gives the same DEF
-run-22,2026-12-22,e6af2a0,make signoff,0.657,0.00,0.131,0,0,1058850,63034,clean clone: SIGNOFF FAIL on record alone (no row for prospero-eco); own checks failed on a recipe fault that resynthesized release 1.3 from the changed RTL; 31 min 32 s
-record-01,2026-12-22,e6af2a0 with the recipe fix,signoff --record (partial),0.657,0.00,0.132,,,1058850,63034,figures of the change's layout written to runs/signoff.csv for prospero-eco; own checks on the same layout all pass
-run-23,2026-12-22,18eed50,make signoff,0.657,0.00,0.132,0,0,1058850,63034,clean clone: SIGNOFF PASS prospero-eco with 31 checks passed and every own check passed in 36 min 38 s; capture setup +1.010 ns below release 1.3's +1.259 ns (the patch's repair had buffered the reset net)
-eco-02,2026-12-22,work tree of 18eed50,5_6_patch and 5_7_repair with signoff --only slack,frozen,0.640,0.00,0.132,0,0,1057930,62912,repair held to the patch's own nets: capture +1.262 ns; new cells kept 30 um clear of the clock groups: shift +2.766 ns (release 1.3 +2.768); moved cells put back: cells_moved 0
-record-02,2026-12-22,work tree of 18eed50,signoff --record (partial),0.640,0.00,0.132,,,1057930,62912,figures of the revised change written to runs/signoff.csv
+eco-01,2026-12-22,work tree of 04461aa to e6af2a0,5_7_repair and sign-off runs full1 and full2,0.657,0.00,0.131,0,0,1058850,64087,patch of 62 register inputs: reuse by synthesis names failed gatesim (421 names moved by repairs); reuse by random values failed equiv (27 registers); reuse by structure 341 gates passes; repair by 9 buffers and sizing in place; change run twice gives the same DEF
+run-22,2026-12-22,e6af2a0,make signoff,0.657,0.00,0.131,0,0,1058850,64087,clean clone: SIGNOFF FAIL on record alone (no row for prospero-eco); own checks failed on a recipe fault that resynthesized release 1.3 from the changed RTL; 31 min 32 s
+record-01,2026-12-22,e6af2a0 with the recipe fix,signoff --record (partial),0.657,0.00,0.132,,,1058850,64087,figures of the change's layout written to runs/signoff.csv for prospero-eco; own checks on the same layout all pass
+run-23,2026-12-22,18eed50,make signoff,0.657,0.00,0.132,0,0,1058850,64087,clean clone: SIGNOFF PASS prospero-eco with 31 checks passed and every own check passed in 36 min 38 s; capture setup +1.010 ns below release 1.3's +1.259 ns (the patch's repair had buffered the reset net)
+eco-02,2026-12-22,work tree of 18eed50,5_6_patch and 5_7_repair with signoff --only slack,frozen,0.640,0.00,0.132,0,0,1057930,63966,repair held to the patch's own nets: capture +1.262 ns; new cells kept 30 um clear of the clock groups: shift +2.766 ns (release 1.3 +2.768); moved cells put back: cells_moved 0
+record-02,2026-12-22,work tree of 18eed50,signoff --record (partial),0.640,0.00,0.132,,,1057930,63966,figures of the revised change written to runs/signoff.csv

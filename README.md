@@ -10,87 +10,100 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 
 <img src="doc/layout.png" alt="routed chip" width="360">
 
-The picture is the routed chip of run-21 (the picture script of `make picture`): pads and bond
+The picture is the routed chip of release 1.4 (run-24, the picture script of `make picture` on the change's routed DEF before fill): pads and bond
 pads around the die, the SRAMs on the core edges placed from the data flow, and the
 TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.3 is the signed-off release, and release 1.4 is being made.** Release 1.3 was
-built from commit 40a445f: `make signoff` on a clean checkout of it (run-21) and
-`signoff run signoff/prospero.toml --release` on that build (release-4) both ended
+**Status: release 1.4 is the signed-off release.** It is release 1.3 (commit 40a445f) with the fix
+of design review row K1, a func setup repair and spare cells, made as an engineering change on
+release 1.3's routed database (`doc/eco.rst`). `make signoff` on a clean checkout (run-24) rebuilds
+release 1.3's database, runs the change on it and judges it with `signoff/prospero_eco.toml` and
+the project's own checks; the sign-off command ended
 
-    SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS prospero-eco: 31 passed; not applicable: rebuilt, levels, faults
 
-and the project's own checks passed on the same database. Release 1.3 fixes the failover path
-(design review rows H5, H9, H10 and J1 to J7, and the bound of row H11); release 1.2 (commit
-f634c8d) stays buildable from its commit. Main after 40a445f is not signed off. It holds release
-1.3's RTL, flow and sign-off configuration unchanged, and adds the chip run quietprobe of design
-review row K1, which fails on release 1.3's RTL: probe sweeps start in the quiet period after a
-core reset, while the receive ports discard their answers, and fail paths and planes. Release 1.4
-mends it as an engineering change on release 1.3's routed database.
+with the `frozen` check passing, and `--release` on that build (release-5) passed too. Release 1.3
+stays buildable from 40a445f, and `make signoff-base` judges its database alone with its own
+configuration. Two figures fall short of the change's own aims and are named under open items:
+shift setup is 2 ps below release 1.3's, and line coverage 0.11 points below.
 
 ## Targets and results
 
-Every figure below comes from run-21, a clean checkout of commit 40a445f built and judged by
-`make signoff` (the sign-off command and the project's own checks), unless the row says otherwise;
-release 1.2's figures (run-19, commit f634c8d) stand beside them. `runs/runs.csv` lists every run
-with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv` holds the figures
-that the sign-off command recorded for this layout.
+Every figure below comes from run-24, a clean checkout built and judged by `make signoff` (the
+sign-off command with the change's configuration and the project's own checks), unless the row
+says otherwise; release 1.3's figures (run-21, commit 40a445f) stand beside them. `runs/runs.csv`
+lists every run with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv`
+holds the figures that the sign-off command recorded for each configuration.
 
-| Target (specification) | Limit | Release 1.3 (run-21) | Release 1.2 (run-19) |
+| Target (specification) | Limit | Release 1.4 (run-24) | Release 1.3 (run-21) |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns | +0.251 ns (func), +2.768 ns (shift), +1.259 ns (capture) | +0.524, +2.763, +1.262 ns |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.134 ns (func), +0.131 ns (shift), +0.131 ns (capture) | +0.061, +0.131, +0.131 ns |
-| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.174 ns slow, 0.963 ns fast (project script on sign-off's parasitics); mean arrival 2.222 ns slow in sign-off | 2.085 ns slow, 0.916 ns fast |
-| Clock skew over every clock pin, SRAMs included | <= 0.6 ns | 0.444 ns slow, 0.197 ns fast | 0.283, 0.129 ns |
-| Hold buffers | < 8% of cell area | 0.59% (635 buffers) | 0.63% (629 buffers) |
-| Shift-group stagger, each group's latest arrival before the next group's earliest | >= 1 ns at both corners | least 1.268 ns (fast) | 1.280 ns |
-| Scan chains | 16, four per group, within 5% | 16 chains of 545 to 546 flops | 512 to 513 flops |
-| Static IR drop, functional workload | <= 1.6% per rail at the load (2% at 1.25 times) | VDD 0.340% (4.08 mV), VSS 0.335% at 67.8 mW, fed at the supply pads | VDD 0.343%, VSS 0.306% at 63.3 mW |
-| Static IR drop, shift workload | <= 1.6% per rail at the load | VDD 0.467%, VSS 0.475% (project script) | VDD 0.437%, VSS 0.373% |
-| Power, functional workload | no limit; reported | 67.8 mW, clock 18.4 mW | 63.3 mW, clock 16.9 mW |
-| Starting utilization | 52% | 52.0% at the floorplan (60.6% after routing) | 52.0% (60.1%) |
-| Size | about 52,000 cells planned, 80,000 ceiling | 51,570 cells at synthesis, 62,517 placed, 1,040,473 um2 of cells | 47,662, 56,980, 969,263 um2 |
-| Replay engine and request tracker alone, for area (size-05) | growth from the new function only | engine 14,232 cells, tracker 15,006 | 10,677 and 14,628 cells |
-| Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square, core 1,629 um) | the same (core 1,597 um) |
+| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns | +0.640 ns (func), +2.766 ns (shift), +1.261 ns (capture) | +0.251, +2.768, +1.259 ns |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.134 ns (func), +0.132 ns (shift), +0.132 ns (capture) | +0.134, +0.131, +0.131 ns |
+| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.174 ns slow, 0.962 ns fast (project script on sign-off's parasitics) | 2.174, 0.963 ns |
+| Clock skew over every clock pin, SRAMs included | <= 0.6 ns | 0.444 ns slow, 0.196 ns fast (tree of release 1.3, frozen) | 0.444, 0.197 ns |
+| Hold buffers | < 8% of cell area | 0.58% (635 buffers) | 0.59% (635 buffers) |
+| Shift-group stagger, each group's latest arrival before the next group's earliest | >= 1 ns at both corners | least 1.269 ns (fast) | 1.268 ns |
+| Scan chains | 16, four per group, within 5% | 16 chains of 545 to 546 flops, spare flops on none | the same |
+| Static IR drop, functional workload | <= 1.6% per rail at the load (2% at 1.25 times) | 0.341% (4.10 mV) at 67.9 mW, fed at the supply pads | VDD 0.340%, VSS 0.335% at 67.8 mW |
+| Static IR drop, shift workload | <= 1.6% per rail at the load | VDD 0.467%, VSS 0.476% (project script) | VDD 0.467%, VSS 0.475% |
+| Power, functional workload | no limit; reported | 67.9 mW, clock 18.4 mW | 67.8 mW, clock 18.4 mW |
+| Starting utilization | 52% | 52.0% at release 1.3's floorplan (61.2% after the change) | 52.0% (60.6%) |
+| Size | about 52,000 cells planned, 80,000 ceiling | 51,574 cells at synthesis of the changed RTL, 63,966 placed, 1,057,933 um2 of cells | 51,570, 62,517, 1,040,473 um2 |
+| Cells of the change (`frozen` figures) | goals: none moved, removed; at most 250 resized, 1,644 added | 0 moved, 0 removed, 197 resized, 1,449 added (341 patch gates, 55 repair buffers, 1,053 spare and tie cells) | not applicable |
+| Spare cells | 1% to 2% of placed cells (specification, section Spare cells) | 81 clusters, 891 spares (1.41%) and 162 tie cells, 12,786 um2 | none |
+| Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square, core 1,629 um) | the same |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 | 4.000 |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
-| Line and branch coverage | >= 90% | 97.7% lines, 96.5% branches | 97.7%, 96.4% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 in control | 26 of 30, 15 of 20 |
-| Bench run time, all runs together (the sign-off command's budget) | 40 s | 29.1 s for twelve runs | 24.4 s for nine |
+| Line and branch coverage | >= 90% | 97.63% lines, 96.56% branches | 97.74%, 96.48% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in control | 26 of 30, 15 of 20 |
+| Bench run time, all runs together (the sign-off command's budget) | 40 s | 17.7 s for twelve runs | 29.1 s for twelve |
+| Equivalence, final netlist against the changed RTL's netlist and RTL | proved | equiv 6 of 6, rtl 6 of 6 items | the same against release 1.3's |
 | LVS | clean | 25 of 25 items passed | the same |
 | DRC, the kit's main rules with density | no marker | 0 markers | 0 |
 | Routing, antennas | no violation | 0 router violations, antennas pass | the same |
 
-Release 1.1's figures (run-18, commit 9f9f48f) are the floor for each slack: setup +0.139, +2.292
-and +0.896 ns and hold +0.028, +0.075 and +0.074 ns in func, shift and capture. Every mode stays
-above them. Two slacks are below release 1.2's, on the paths named under open items: setup in
-`func` by 0.273 ns and setup in `capture` by 0.003 ns.
+Release 1.3's figures are the floor for each slack. Shift setup is 2 ps below it, and every other
+slack is at or above it; func setup rose by 0.389 ns, above release 1.2's +0.524 ns.
 
 ## Open items and weaknesses
 
-The release bars were met at run-21 and release-4, and the project's list of open items is empty,
-so neither `tb/pending` nor `signoff/pending` exists. What is left open, or rests on less than a
-full check, is listed here.
+Release 1.4's release run (release-5) passed with no open item, so neither `tb/pending` nor
+`signoff/pending` exists. What falls short of the change's own aims, is left open, or rests on
+less than a full check, is listed here.
 
-- Listed miss: the chip run quietprobe (design review row K1, run quietprobe-01) fails on release
-  1.3's RTL, with 44 errors in its scenarios single and three. Release 1.3's health monitor starts
-  probe sweeps in the quiet period after a core reset, whose answers the closed receive ports
-  discard, so every probed path and then both planes fail before the ports open. The run is not in
-  the sign-off bench of release 1.3, whose twelve runs are taken.
-- Setup in `func` at the slow corner fell from release 1.2's +0.524 ns to +0.251 ns, which
-  is above release 1.1's +0.139 ns but 0.27 ns short of release 1.2's. The worst path starts at
-  plane B's egress SRAM (5.43 ns from clock to output) and runs through a load repair buffer of
-  size 1 at the SRAM (`max_cap16041`) over about 700 um of wire (155 fF) to the read-data register
-  `u_b_egress_ram.read_data[23]`, through an and-or-invert gate and an inverter. The flow's ECO pass
-  reads it 0.12 ns better than sign-off and repairs only negative slack, so it leaves it; a pass
-  with a setup margin of 0.6 ns stopped on the `spi_miso` output, which its own extraction reads
-  at -1.04 ns, and gained nothing (pd-08). Run-20's layout of the same RTL, before the pad strap
-  fix moved the placement, met +0.564 ns, so the loss is one of placement and not of the failover
-  fixes.
-- Setup in `capture` at the slow corner is +1.259 ns against release 1.2's +1.262 ns, 0.003 ns
-  less. Its worst path runs from the scan-in pin `b_rxd[7]` to the first flop of chain 15
-  (`u_request_tracker.ready_map[60]`, scan input), a path of the pad's input delay and the wire from
-  the pad row to that flop, which placement sets.
+- Shift setup at the slow corner is +2.766 ns against release 1.3's +2.768 ns, 2 ps less, on the
+  same path (chain 15's last flop to `b_txd[7]` through the staggered group clocks). The change
+  adds coupling beside the clock trunk of group 3, whose root net reads 119.5 fF against 116.6 fF.
+  Three attempts: the first clean build lost 9 ps there and 0.25 ns of capture setup, because the
+  patch's repair buffered release 1.3's reset net (run-23); holding that repair to the patch's own
+  nets restored capture (+1.261 ns); keeping new cells 30 um clear of the clock groups' cells cut
+  the shift loss to 2 ps (eco-02). The rest comes from new wires along the trunk, which crosses
+  the health monitor's area, and only holding the trunk's neighbours as they were routed would clear
+  it.
+- Line coverage on the changed copy is 97.63% against release 1.3's 97.74% (branches 96.56%
+  against 96.48%). The cut-through load of the egress queue (`egress_queue.sv`, `push_direct`)
+  was reached once, by chance, in release 1.3's workload run, and the change moved the health
+  monitor's sweep timing off that coincidence.
+- Func setup is +0.640 ns, above release 1.2's +0.524 ns. The worst paths left are the replay
+  engine's `scan_pointer` increment and its `ready` flags from `plane`, chains of small gates with
+  the frozen clock tree's skew against them. Release 1.3's worst path (plane B's egress SRAM
+  output through the size-1 load buffer `max_cap16041`) reads +0.9 ns with a buffer of size 8
+  beside that driver.
+- The change leaves 238 gates of the old sweep logic in place without loads, so that no cell of
+  release 1.3 moves or goes; a later base layout drops them. The change's own check that the final
+  database computes what the changed RTL's netlist does (`make eco-verify`) rests on 4,096 random
+  patterns; the proof is sign-off's equivalence check, which passed.
+- The router redrew 1,872 nets of release 1.3 beside the new ones (`nets_rerouted`), clock nets
+  among them, while their cells stayed in place.
+- Clock skew is 0.444 ns, release 1.3's, since the tree is frozen. Its rise from release 1.2's
+  0.283 ns comes from three SRAM clock pins on short branches and one late register branch
+  (timing-01); the next base layout should balance the SRAM branches at the registers' depth.
+- The flow's own ECO stages of release 1.3 read `spi_miso` at -1.04 ns, because the router's
+  extraction gives each net between a pad and its bond pad about 1.6 pF that sign-off leaves out
+  (timing-01). Sign-off reads the port at +2.247 ns against the specification's 40 ns budget,
+  which is not kinder than the budget. The change's repair reads its timing as sign-off scales it
+  (`flow/eco_parasitics.tcl`): func within 23 ps of sign-off; its readings of shift and capture stay
+  about 0.12 ns off for via and trunk resistances, and the change repairs neither mode.
 - Row J4 of the design review is left as a bound of the documents: while a failover's scans
   follow one another the ageing visit has no slot, and a request's error response can come up to
   512 cycles later for each scan that runs meanwhile. No run at the pins reaches that case.
@@ -98,9 +111,9 @@ full check, is listed here.
   wait (row H10). Replay cases r7 and r8 reach that state on the core, and the chip run sentevents
   reaches it at the pins: with a counter on plane B's egress queue in a copy of the RTL outside the
   repository, two sent events waited for 150 cycles in 14 stretches (1 in scenario held4, 13 in
-  held24), and release 1.2's RTL fails the run by the assertion `sent_release_not_lost`. The
-  sign-off command's bench check takes at most twelve runs, its limit, and holds the twelve of
-  `design.json`, so sentevents runs in `make test` (step extra-bench-runs) and `make bench` only.
+  held24), and release 1.2's RTL fails the run by the assertion `sent_release_not_lost`. In
+  release 1.4 the run sweeps carries sentevents, refillsweep and fencesweep in the sign-off
+  command's bench check (sweeps-03).
   Its held writes are bare headers, whose order the bench does not check, and nothing at the pins
   shows that the state was reached, so a change of the RTL's timing can move the run off it while
   it still passes. No run or case found reached four waiting sent events,
@@ -109,31 +122,31 @@ full check, is listed here.
   head for REQUEST_TIMEOUT + DRAIN_TIMEOUT = 204 ticks, above the 117 ticks within which the
   specification keeps exact replay order; the case is legal because no younger packet follows the
   held one to its destination, but it does not reach H3 inside that window.
-- Sweeps of the mutant catches (sweeps-01 on release 1.2, sweeps-02 on release 1.3): refillsweep
-  catches the engine's mutant 94 only at start slots 341 and 344 of 338 to 345, and fencesweep
-  catches plane A's slot-reader mutant 95 only at offset 55 of 52 to 58. The mutant check itself
-  catches each at one alignment (the refill run's slot 397 and the health run's fence scenario),
-  so both catches still rest on few alignments; a change that moves the ageing visit's phase needs
-  both sweeps run again. Neither run exercises the failover fixes, which stay idle in them.
-- The Murphi models (models-02, and models-03 on the release checkout): pipeline faults 3 and 6
-  are not caught at the model's size (fault 6 stopped at the 300 s limit with no error) and stay out of
-  `make model-faults`. The pipeline model leaves out the building set and its sort, a scope that
-  grows during a take, a failure after the scope has ended, the head rule and the egress queues,
-  and neither model can show rows H9 and H10, which rest on the replay bench.
+- Sweeps of the mutant catches (sweeps-01 on release 1.2, sweeps-02 on release 1.3, sweeps-03 in
+  the merged run sweeps): the engine's mutant 94 is caught at start slots 341 and 344 of 338 to 345,
+  and plane A's slot-reader mutant 95 at offset 55 of 52 to 58, in sweeps as in the runs it
+  replaced. Both catches rest on few alignments; a change that moves the ageing visit's phase needs
+  the sweeps run again. The release 1.4 change did not move them.
+- The Murphi models (models-02, and models-03 on release 1.3's checkout): pipeline faults 3 and 6
+  are not caught at the model's size and stay out of `make model-faults`. The models were not run
+  again for release 1.4, since its rule lies outside them (Protocol models, section What the models
+  leave out). The pipeline model leaves out the building set and its sort, a scope that grows
+  during a take, a failure after the scope has ended, the head rule and the egress queues, and
+  neither model can show rows H9 and H10, which rest on the replay bench.
 - Size and power. The replay engine grew from 10,677 to 14,232 cells for the two maps of failed
   paths and the request tracker by 378 cells (size-05); the chip has 51,570 cells at synthesis
   against 47,662, under the 80,000 ceiling. The workload's power rose from 63.3 to 67.8 mW and
   the clock's from 16.9 to 18.4 mW, with 539 more scan flops.
-- Survivors of the mutant draws. In control logic (5 of 20): the take of a host response whose
-  copy has ended (request tracker) is not reached, as in release 1.1; the sweep restart of the
-  health monitor only slows the walk after a wait; the first-byte flag of the slot reader is 1
-  whenever the transmitter reads it; the staging-full path at byte 0 of the plane ingress is not
+- Survivors of the mutant draws on the changed copy (run-24), the same faults as in release 1.3
+  under new numbers. In control logic (4 of 20): the take of a host response whose copy has ended
+  (request tracker, 97) is not reached; the first-byte flag of the slot reader (96) is 1 whenever
+  the transmitter reads it; the staging-full path at byte 0 of the plane ingress (99) is not
   reached once remote requests take TIDs ahead of probes; the duplicate window's read enable held
-  on changes only reads that nothing uses. In the overall draw (4 of 30), as in release 1.1: bit 8
-  of route table 0's held read data is never used; a miss added to plane A on every refresh from
-  the duplicate decision showed at no pin; the third refusal entry differs only with four refusals
-  waiting; the SPI acknowledge synchronizer's second stage without reset moves the answer by at
-  most one edge inside the turnaround.
+  on (100) changes only reads that nothing uses. In the overall draw (4 of 30): bit 8 of route
+  table 0's held read data is never used (15); a duplicate decision's health operation bit
+  inverted (16) showed at no pin; the third refusal entry differs only with four refusals waiting
+  (20); the SPI acknowledge synchronizer's second stage without reset moves the answer by at most
+  one edge inside the turnaround (23). No new test was written for them in release 1.4.
 - Row H1 (a take started on a member removed in the same cycle) is fixed by construction; no case
   at the pins reaches it, because only plane A's queued-flag clear comes in that phase.
 - After a scope of plane F, F's ready set is empty and its members outside the scope are not kept,
@@ -152,11 +165,9 @@ full check, is listed here.
   delivers no later one, but no data packet to those destinations follows on plane A. The deadline
   of its heldcopy scenario adds 16 slots, which no document gives, for the held head's health read,
   the slot readers and the host transmitter's choice.
-- The reference model does not send probes in the quiet period, where the part does; the host
-  port's model counts a cut packet followed by an illegal length as two framing errors.
+- The host port's model counts a cut packet followed by an illegal length as two framing errors.
 - The request tracker, at about four times its estimate, is the largest unit (size-03 to size-05).
-- Hold buffers: 635 hold buffers (0.59% of the cell area), against 629 in release 1.2; the ECO
-  passes of all three modes time the routed wires by the kit's extraction.
+- Hold buffers: 635, release 1.3's, since the change adds none (0.58% of the cell area).
 - The kit's extra DRC rules are outside the release bars at this size; run on run-21's layout
   beside the release run (drc-extra-04), they passed with no marker in 3,151 s.
 - CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of 26132f8 with an empty
@@ -170,10 +181,36 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
+| 1.4 | `v1.4` | the commit of run-24 | the commit that records release-5 | run-24: SIGNOFF PASS prospero-eco, 31 passed | release-5: SIGNOFF PASS prospero-eco |
 | 1.3 | `v1.3` | 40a445f | the commit that records release-4 | run-21: SIGNOFF PASS, 30 passed | release-4: SIGNOFF PASS, 30 passed |
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
 | 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: SIGNOFF PASS, 30 passed | release-2: SIGNOFF PASS, 30 passed |
 | 1.0 | `v1.0` | b0b6eaf | 3b7aa74 | run-16: SIGNOFF OPEN, 29 passed, mutants open | release-1: SIGNOFF FAIL, mutants failed (control 12 of 20) |
+
+### Release 1.4
+
+Release 1.4 mends design review row K1: after a core reset, release 1.3's health monitor started
+probe sweeps while the receive ports were still closed in the quiet period, whose answers were
+discarded, so that every probed path and then both planes could fail before the ports opened. No
+sweep now starts while the ports are closed, and one that falls due there starts in the first cycle
+in which ready and the slot timer's lock are both set (specification, sections Health and probes
+and Core reset; interface, Probes and the quiet period; rows K2 to K5 from the review of the rule).
+The chip run quietprobe fails on release 1.3's RTL and passes now (quietprobe-01), and the run
+sweeps merges refillsweep, fencesweep and sentevents to stay within the bench's twelve runs
+(sweeps-03).
+
+The change was made as an engineering change on release 1.3's routed database, whose RTL, flow
+and sign-off configuration stay as released: `make` rebuilds release 1.3's database exactly, the
+patch in `eco/` is applied to a copy and synthesized with release 1.3's script, 341 gates are
+placed into the database for the 62 changed register inputs, func setup is repaired by buffers
+beside weak drivers and by sizing in place, 81 clusters of spare cells are added for later
+metal-only changes, and metal fill is laid again (`doc/eco.rst`, eco-01, eco-02). The `frozen`
+check holds placement, pins, pin order, outline and clock tree against release 1.3's final DEF,
+and the spare flip-flops are its one listed exception. The change run twice on the same database
+gives the same DEF, and the rebuilt release 1.3 database equals run-21's (eco-01).
+
+The release goes out from run-24's database, with the hand-off views of views-06 built from it,
+and the layout picture and IR maps drawn from the same build.
 
 ### Release 1.3
 
@@ -249,7 +286,8 @@ the design review); size-02 and run-14 record what it cost in cells and floorpla
 changed the RTL twice more, each from a failing test (rows G2 and F1, run-17), and release 1.2
 rewrote the replay engine for area with the pins' behaviour unchanged (size-04). Release 1.3
 changed the failover path from failing cases of the design review (rows H5, H9, H10, J1 to J3 and
-J7, size-05).
+J7, size-05). Release 1.4 changes the health monitor's sweep start by a patch in `eco/` on a copy,
+from the failing case of row K1, and leaves `rtl/` as release 1.3 froze it.
 
 ## Building and testing
 
@@ -257,21 +295,24 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants), the
-reference model's tests, the unit benches, the replay bench of review rows F1, F9, F14, H2 to
-H5, H9, H10, J1 to J3 and J7 (cases f1, f9, f14, r2 to r12 and r6b), the chip run sentevents
-of row H10, the
-four-state power-up check, the flow through stitching with its floorplan and scan checks,
-equivalence of the stitched netlist with the RTL, the early sign-off on the placed layout, the scan
-shift simulation, and the self-tests of the project's own checks, and ends with a
-`N passed, N failed` line.
+It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants) on the
+copy of the RTL with the release 1.4 patch, the reference model's tests, the unit benches, the
+replay bench of review rows F1, F9, F14, H2 to H5, H9, H10, J1 to J3 and J7 (cases f1, f9, f14, r2
+to r12 and r6b), the four-state power-up check of the patched copy, release 1.3's flow through
+stitching with its floorplan and scan checks, equivalence of the stitched netlist with the RTL,
+the early sign-off on the placed layout, the scan shift simulation, the self-tests of the
+project's own checks, and the change itself on release 1.3's database with its patch check and
+spare check and their bad cases, and ends with a `N passed, N failed` line.
 
 | Target | What it builds or checks |
 |---|---|
 | `make synth` | synthesis of the whole chip into `build/synth/` |
 | `make floorplan`, `make place` | die, pads, macros, scan swap, power grid; placement, clock re-hanging by quadrant, chain stitching |
 | `make cts`, `make route`, `make eco`, `make gds` | clock trees and hold repair in every mode; routing and antennas; the ECO stage on the routed database; fill, seal ring and the merged GDS |
-| `make signoff` | the whole chip from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | release 1.3's database from a clean checkout, the release 1.4 change on it, then the sign-off command with `signoff/prospero_eco.toml` and the project's own checks |
+| `make signoff-base` | release 1.3's database judged alone with `signoff/prospero.toml` |
+| `make eco-copy`, `make eco-synth`, `make eco-layout` | the copy of the RTL with the patches of `eco/`, its synthesis, and the change on release 1.3's database in `build/eco/flow` |
+| `make eco-bench`, `make eco-verify`, `make check-spares` | the chip-pin testbench on the copy; the random-pattern comparison of the changed database with the copy's netlist; the spare cells of the final DEF |
 | `make views` | hand-off views in `build/views` from the final database (or `FINAL_DIR`): filled GDS, netlist, chain order checked in the scan shift simulation, abstract LEF, SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners |
 | `make ir-maps` | pictures of each rail's static IR drop for both workloads in `doc/`, from sign-off's voltages (`SIGNOFF_OUT`) and the shift analysis |
 | `make bench`, `make bench-sim` | the chip-pin testbench in Verilator and in the simulator |
@@ -291,4 +332,5 @@ versions and which tool runs each step.
 
 The specification and the other documents are in `doc/` (start at `doc/index.rst`): the
 specification with its floorplan and clocking, the interface as seen at the pins and registers,
-the design review table, the protocol models, the timing constraints and the integration notes.
+the design review table, the protocol models, the timing constraints, the integration notes, and
+the plan of the release 1.4 engineering change.
