@@ -150,7 +150,7 @@ To take a working plane out of service, software therefore first swaps in a rout
 Test procedure
 --------------
 
-On the tester the part is a scan test object of 8,735 scan flops in 16 chains (release 1.3).
+On the tester the part is a scan test object of 8,735 scan flops in 16 chains (release 1.3, kept in release 1.4).
 With ``test_mode`` high the SRAMs are disabled, the synchronizers are bypassed, ``rst_n`` drives every flop's reset directly, and ``scan_clk`` clocks all four groups and the SPI shift logic.
 The SRAMs are not covered by scan and have no BIST access at the pins.
 A test that goes on in functional mode leaves test mode through a core reset, as the Prospero-RPM specification, section Test mode and scan, requires, and then configures the part again.
@@ -159,7 +159,7 @@ A test runs as follows.
 
 1. With ``clk`` and ``scan_clk`` low, raise ``test_mode`` and keep it high for the whole test. ``clk``, ``sync``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` and the receive pins that carry no scan-in are held at constant levels.
 2. Hold ``rst_n`` high while shifting and capturing. A low ``rst_n`` clears every flop, and all scan-out pins then read 0.
-3. Shift with ``scan_en`` high, one bit per ``scan_clk`` period into each chain. A pattern takes 546 periods, and the chain of 545 flops is padded with one leading bit (release 1.3).
+3. Shift with ``scan_en`` high, one bit per ``scan_clk`` period into each chain. A pattern takes 546 periods, and the chain of 545 flops is padded with one leading bit (release 1.3, kept in release 1.4).
 4. Capture with ``scan_en`` low for one or more periods. All four groups then clock on the same edge.
 5. Shift the response out while the next pattern is shifted in.
 6. Leave test mode through a core reset. With ``clk`` and ``scan_clk`` low, take ``test_mode`` low, and hold ``rst_n`` low for at least one core cycle with ``test_mode`` low and ``clk`` running. ``rst_n`` may already be low when ``test_mode`` falls, or be pulsed low afterwards.
@@ -185,7 +185,7 @@ Group  Quadrant      Chains      Scan-in pins             Scan-out pins         
 
 Group 3 clocks about 14 ns after the ``scan_clk`` pin at the slow corner.
 Chains 3, 7, 9, 11 and 15 hold 442 flops and the others 441.
-The least separation between the latest clock of one group and the earliest of the next is 1.268 ns at the fast corner against the specification's 1 ns (run-21).
+The least separation between the latest clock of one group and the earliest of the next is 1.268 ns at the fast corner against the specification's 1 ns (run-25).
 
 Tester timing
 ~~~~~~~~~~~~~
@@ -283,7 +283,7 @@ The SRAMs appear in every view through the kit's abstracts, a LEF outline with p
 That covers the timing of paths into and out of the SRAMs inside the Liberty views, the capacitance of wires that run into or over an SRAM, and the SRAMs' share of the IR maps.
 The output pads' Liberty limit of 2.1 pF lies below the 10 pF board load, and the pads' tables, which reach 15 pF, give the timing into that load.
 
-The views of record (views-05) were written in 3 min 13 s from the database of run-21, the release build of commit 40a445f, and the chain order check passed on them (8,735 flops in shift order, 28,782,087 bits over 3,289 shifts).
+The views of record (views-06) were written in 2 min 29 s from the change's final database of run-25, the release 1.4 build, and the chain order check passed on them (8,735 flops in shift order, 28,782,087 bits over 3,289 shifts).
 The views were not timed against sign-off on this layout. On run-13's layout (views-01) the worst setup path read 0.63 ns of slack on the views, against 0.69 ns on sign-off's parasitics.
 
 
@@ -309,53 +309,53 @@ All figures are estimates, because the SRAMs draw their current at the pins of t
      - Run
    * - functional
      - ``VDD``
-     - 4.08 mV (0.340%)
-     - (1318, 1217) um, near the core centre
-     - 0.425%
+     - 4.09 mV (0.341%)
+     - (1333, 1217) um, near the core centre
+     - 0.426%
      - 2%
-     - sign-off of run-21 (40a445f)
+     - sign-off of run-25 (release 1.4)
    * - functional
      - ``VSS``
-     - 4.01 mV (0.335%)
-     - (967, 1311) um, at a leaf clock buffer west of the core centre
-     - 0.418%
+     - 4.02 mV (0.335%)
+     - (958, 1312) um, at a filler cell west of the core centre
+     - 0.419%
      - 2%
-     - sign-off of run-21 (40a445f)
+     - sign-off of run-25 (release 1.4)
    * - shift
      - ``VDD``
-     - 5.60 mV (0.467%)
+     - 5.61 mV (0.467%)
      - (1323, 461) um, at a host merge register near the core's south edge
      - 0.584%
      - 2%
-     - shift analysis of run-21 (40a445f)
+     - shift analysis of run-25 (release 1.4)
    * - shift
      - ``VSS``
-     - 5.70 mV (0.475%)
+     - 5.71 mV (0.476%)
      - (1606, 1228) um, at a repair buffer east of the core centre
-     - 0.594%
+     - 0.595%
      - 2%
-     - shift analysis of run-21 (40a445f)
+     - shift analysis of run-25 (release 1.4)
 
 
 .. figure:: ir_func_vdd.png
    :width: 340
 
-   ``VDD``, functional workload (sign-off of run-21)
+   ``VDD``, functional workload (sign-off of run-25)
 
 .. figure:: ir_func_vss.png
    :width: 340
 
-   ``VSS``, functional workload (sign-off of run-21)
+   ``VSS``, functional workload (sign-off of run-25)
 
 .. figure:: ir_shift_vdd.png
    :width: 340
 
-   ``VDD``, shift workload (shift analysis of run-21)
+   ``VDD``, shift workload (shift analysis of run-25)
 
 .. figure:: ir_shift_vss.png
    :width: 340
 
-   ``VSS``, shift workload (shift analysis of run-21)
+   ``VSS``, shift workload (shift analysis of run-25)
 
 
 Spare cells
@@ -383,6 +383,7 @@ The router also reroutes some neighbouring wires when it connects cells. When th
 Sign-off status
 ---------------
 
-Release 1.3 is signed off. The sign-off of its build (run-21, commit 40a445f) and the release run on that build (release-4) both ended SIGNOFF PASS, with 30 checks passed and nothing pending, and the project's own checks passed on the same database.
-The thinnest margins are hold in ``shift`` and ``capture`` at the fast corner, 131 ps, and setup in ``func`` at the slow corner, 251 ps, from plane B's egress SRAM to its read-data register (run-21, pd-08).
+Release 1.4 is signed off. It is release 1.3's layout with the change of the Release 1.4 engineering change document. The sign-off of a clean build (run-25) with the change's configuration and the release run on that build (release-5) both ended SIGNOFF PASS, with 31 checks passed, the frozen check among them, and nothing pending, and the project's own checks passed on the same database.
+The thinnest margins are hold in ``shift`` and ``capture`` at the fast corner, 132 ps, and setup in ``func`` at the slow corner, 640 ps (run-25).
+Release 1.3 (run-21 and release-4, commit 40a445f) stays buildable from its commit, and ``make signoff-base`` judges its database alone.
 Release 1.2 (run-19 and release-3, commit f634c8d) and release 1.1 (run-18 and release-2, commit 9f9f48f) stay buildable from their commits.

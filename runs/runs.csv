@@ -75,3 +75,8 @@ record-01,2026-12-22,e6af2a0 with the recipe fix,signoff --record (partial),0.65
 run-23,2026-12-22,18eed50,make signoff,0.657,0.00,0.132,0,0,1058850,64087,clean clone: SIGNOFF PASS prospero-eco with 31 checks passed and every own check passed in 36 min 38 s; capture setup +1.010 ns below release 1.3's +1.259 ns (the patch's repair had buffered the reset net)
 eco-02,2026-12-22,work tree of 18eed50,5_6_patch and 5_7_repair with signoff --only slack,frozen,0.640,0.00,0.132,0,0,1057930,63966,repair held to the patch's own nets: capture +1.262 ns; new cells kept 30 um clear of the clock groups: shift +2.766 ns (release 1.3 +2.768); moved cells put back: cells_moved 0
 record-02,2026-12-22,work tree of 18eed50,signoff --record (partial),0.640,0.00,0.132,,,1057930,63966,figures of the revised change written to runs/signoff.csv
+ci-dry-07,2026-12-22,18eed50,.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 11 steps passed in 17.3 min; engineering-change failed on a final DEF that the step had not built
+ci-dry-08,2026-12-22,56f5754,.ci/run,,,,,,,,clean clone with an empty HOME: 11 of 11 steps passed in 15.5 min; function checks on the patched copy 352 s
+run-24,2026-12-22,56f5754,make signoff,0.640,0.00,0.132,0,0,1057933,63966,clean clone: SIGNOFF PASS prospero-eco with 31 checks passed and every own check passed in 36 min; lines 97.63% before the quietprobe scenario direct
+views-06,2026-12-22,e78ca26,views,,,,,,,,hand-off views of run-25's changed database in 2 min 29 s; chain order checked flop by flop (8735 flops; 28782087 bits)
+run-25,2026-12-22,e78ca26,make signoff,0.640,0.00,0.132,0,0,1057933,63966,clean clone with an empty build folder: SIGNOFF PASS prospero-eco with 31 checks passed (frozen among them); own checks pass; 33 min 20 s
