@@ -16,13 +16,13 @@ TopMetal1/TopMetal2 grid over the core.
 
 **Status: release 1.4 is the signed-off release.** It is release 1.3 (commit 40a445f) with the fix
 of design review row K1, a func setup repair and spare cells, made as an engineering change on
-release 1.3's routed database (`doc/eco.rst`). `make signoff` on a clean checkout (run-25) rebuilds
+release 1.3's routed database (`doc/eco.rst`). `make signoff` on a clean checkout of e78ca26 (run-25) rebuilds
 release 1.3's database, runs the change on it and judges it with `signoff/prospero_eco.toml` and
 the project's own checks; the sign-off command ended
 
     SIGNOFF PASS prospero-eco: 31 passed; not applicable: rebuilt, levels, faults
 
-with the `frozen` check passing, and `--release` on that build (release-5) passed too. Release 1.3
+with the `frozen` check passing, and `--release` on that build (release-5) ended the same way. Release 1.3
 stays buildable from 40a445f, and `make signoff-base` judges its database alone with its own
 configuration. One figure falls short of the change's own aims and is named under open items:
 shift setup is 2 ps below release 1.3's.
@@ -172,8 +172,11 @@ less than a full check, is listed here.
 - The host port's model counts a cut packet followed by an illegal length as two framing errors.
 - The request tracker, at about four times its estimate, is the largest unit (size-03 to size-05).
 - Hold buffers: 635, release 1.3's, since the change adds none (0.58% of the cell area).
-- The kit's extra DRC rules are outside the release bars at this size; run on run-21's layout
-  beside the release run (drc-extra-04), they passed with no marker in 3,151 s.
+- The kit's extra DRC rules are outside the release bars at this size; run on run-25's changed
+  GDS beside the release run (drc-extra-05), they passed with no marker in 2,763 s, the kit's own
+  965 bond-pad markers aside.
+- The unit benches and the replay bench run on release 1.3's `rtl/` in `make test`; on a copy with
+  the patch applied they passed too (release-5), as did quietprobe and sweeps in the simulator.
 - CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of 56f5754 with an empty
   HOME passed 11 of 11 steps in 15.5 min (ci-dry-08), with the function checks on the patched copy
   (5.9 min), the scan shift simulation (3.9 min) and the change on release 1.3's database (2.1 min)
@@ -187,7 +190,7 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
-| 1.4 | `v1.4` | the commit of run-25 | the commit that records release-5 | run-25: SIGNOFF PASS prospero-eco, 31 passed | release-5: SIGNOFF PASS prospero-eco |
+| 1.4 | `v1.4` | e78ca26 | the commit that records release-5 | run-25: SIGNOFF PASS prospero-eco, 31 passed | release-5: SIGNOFF PASS prospero-eco, 31 passed |
 | 1.3 | `v1.3` | 40a445f | the commit that records release-4 | run-21: SIGNOFF PASS, 30 passed | release-4: SIGNOFF PASS, 30 passed |
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
 | 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: SIGNOFF PASS, 30 passed | release-2: SIGNOFF PASS, 30 passed |
