@@ -65,3 +65,26 @@ Release 1.3's database rebuilt by ``make`` on 8 threads equals run-21's: the fin
 file, byte for byte, and so is the synthesis netlist. The GDS files have the same length and differ only
 inside the date fields of their library and structure headers (a script walked the records). The change
 run twice on it, on 4 and on 8 threads, gave the same patch and the same final DEF, byte for byte.
+
+eco-02: the repair held to the patch, and the clock groups kept clear
+---------------------------------------------------------------------
+
+Run-23, the first clean build with sign-off passing, read capture setup at +1.010 ns against
+release 1.3's +1.259 ns, and shift setup 5 ps lower. The capture path was the reset recovery from
+``rst_n``: the patch stage's repair had put eight buffers on release 1.3's reset net from the pad,
+1.1 ns more to the reset bypass. The repair of the patch stage now sees every net of release 1.3
+as dont_touch but the patch's own, and capture came back to +1.262 ns. Shift setup then read 9 ps
+low, on the staggered group clocks: the delay lines' nets of group 3 read up to 0.16 fF more beside
+patch gates placed among the clock groups' cells at the core centre. New cells now start outside a
+margin of 30 um round those cells, which left 2 ps, from 2.9 fF more on the group's clock trunk. In
+the same runs the sizing of the setup repair moved one neighbour one row (``rebuffer17134``), which
+the frozen check caught; the repair now puts every moved cell back. Figures from ``signoff --only
+slack,electrical,frozen`` on the scratch build:
+
+===========================  ===========  ===========  ===========  ===========
+Setup, slow corner (ns)      release 1.3  run-23       repair held  clock margin
+===========================  ===========  ===========  ===========  ===========
+func                         +0.251       +0.657       +0.611       +0.640
+shift                        +2.768       +2.764       +2.759       +2.766
+capture                      +1.259       +1.010       +1.262       +1.261
+===========================  ===========  ===========  ===========  ===========
