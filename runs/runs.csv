@@ -82,3 +82,4 @@ views-06,2026-12-22,e78ca26,views,,,,,,,,hand-off views of run-25's changed data
 run-25,2026-12-22,e78ca26,make signoff,0.640,0.00,0.132,0,0,1057933,63966,clean clone with an empty build folder: SIGNOFF PASS prospero-eco with 31 checks passed (frozen among them); own checks pass; 33 min 20 s
 release-5,2026-12-22,e78ca26,signoff --release (prospero_eco),0.640,0.00,0.132,0,0,1057933,63966,release bars on run-25's build: SIGNOFF PASS prospero-eco with 31 checks passed; 25 min 47 s
 drc-extra-05,2026-12-22,e78ca26,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the change's GDS of run-25 in 2763 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted
+ci-dry-09,2026-12-22,22cfee0,.ci/run,,,,,,,,clean clone with an empty HOME: 11 of 11 steps passed in 16.9 min; function checks on the patched copy 388 s, the change on release 1.3's database 112 s

@@ -177,8 +177,8 @@ less than a full check, is listed here.
   965 bond-pad markers aside.
 - The unit benches and the replay bench run on release 1.3's `rtl/` in `make test`; on a copy with
   the patch applied they passed too (release-5), as did quietprobe and sweeps in the simulator.
-- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of 56f5754 with an empty
-  HOME passed 11 of 11 steps in 15.5 min (ci-dry-08), with the function checks on the patched copy
+- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of 22cfee0 with an empty
+  HOME passed 11 of 11 steps in 16.9 min (ci-dry-09), as did one of 56f5754 in 15.5 min (ci-dry-08), with the function checks on the patched copy
   (5.9 min), the scan shift simulation (3.9 min) and the change on release 1.3's database (2.1 min)
   the longest steps. The dry run before it (ci-dry-07, 18eed50) failed the change's step, which
   read the final DEF before building it.
