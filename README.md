@@ -14,7 +14,10 @@ The picture is the routed chip of release 1.4 (run-25, the picture script of `ma
 pads around the die, the SRAMs on the core edges placed from the data flow, and the
 TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.4 is the signed-off release.** It is release 1.3 (commit 40a445f) with the fix
+**Status: release 1.4 (built from e78ca26) is the signed-off release.** Main is moving to release
+1.5, a new base layout that gates the register banks' clocks to save power and takes in release
+1.4's change. Nothing on main after e78ca26 is signed off: its figures below are release 1.4's
+until release 1.5 is recorded. Release 1.4 is release 1.3 (commit 40a445f) with the fix
 of design review row K1, a func setup repair and spare cells, made as an engineering change on
 release 1.3's routed database (`doc/eco.rst`). `make signoff` on a clean checkout of e78ca26 (run-25) rebuilds
 release 1.3's database, runs the change on it and judges it with `signoff/prospero_eco.toml` and
