@@ -11,6 +11,7 @@ THREADS ?= 8
 -include flow/flow.mk
 -include checks/checks.mk
 -include flow/eco.mk
+-include tests/power/power.mk
 
 .PHONY: help
 help:

@@ -22,9 +22,9 @@ export CHECK_SPEF_SLOW CHECK_SPEF_FAST
 
 checks: clock-tree stagger hold-share scan-sim xcheck ir-shift
 
-# Every check must fail on its bad case. The first group runs on any database with a grid and
+# Every check must fail on its bad case. The first group needs at most a database with a grid and
 # the RTL, as CI has them; the second needs a clock tree and a netlist build of a few minutes.
-checks-selftest: xcheck-bad ir-shift-bad
+checks-selftest: xcheck-bad ir-shift-bad power-breakdown-bad bank-activity-bad
 
 checks-selftest-layout: clock-tree-bad stagger-bad hold-share-bad scan-sim-bad
 

@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
-// The testbench's sustained workload on the netlist, with the chip's pins and cells dumped over
-// a window while every port is saturated and plane B replays what plane A left unanswered.
+// The testbench's workload with the chip dumped over a window, on the netlist for the IR drop of a
+// saturated stretch and on the patched RTL for the register activity of the whole run.
 module func_activity;
 
   prospero_tb bench ();
