@@ -83,3 +83,4 @@ run-25,2026-12-22,e78ca26,make signoff,0.640,0.00,0.132,0,0,1057933,63966,clean 
 release-5,2026-12-22,e78ca26,signoff --release (prospero_eco),0.640,0.00,0.132,0,0,1057933,63966,release bars on run-25's build: SIGNOFF PASS prospero-eco with 31 checks passed; 25 min 47 s
 drc-extra-05,2026-12-22,e78ca26,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the change's GDS of run-25 in 2763 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted
 ci-dry-09,2026-12-22,22cfee0,.ci/run,,,,,,,,clean clone with an empty HOME: 11 of 11 steps passed in 16.9 min; function checks on the patched copy 388 s, the change on release 1.3's database 112 s
+power-01,2026-12-23,e78ca26,make signoff,0.640,0.00,0.132,,0,1057933,63966,power baseline of release 1.4 in a clean clone: SIGNOFF PASS prospero-eco with 30 checks passed (lock not applicable); own checks pass; 67.853 mW with clock 18.372 and registers 39.989 (30.290 in the 5570 enabled registers); bank activity from the workload run on the RTL; 40 min 26 s
