@@ -330,7 +330,7 @@ Timed against the stagger, they would need several nanoseconds of hold padding e
 
 The flops become scan flops only in the flow, after the floorplan.
 ``shift.sdc`` collects the scan flops and the clock gates by their cells and writes each false path only where such cells exist.
-The RTL instantiates no ``clock_gate`` at present, so the clock-gate false path is not written.
+The RTL instantiates its clock gates through ``clock_gate`` (94 in release 1.4, on the ingress bytes and the slot readers' words, and about 530 in release 1.5), so the clock-gate false path is written in every scanned netlist.
 On a netlist from before the swap it cuts nothing, which is right there, because no scan path exists yet, and sign-off then finds no constraint that matches nothing.
 On the scanned netlist it cuts every functional ``D`` pin, so one file serves both stages.
 

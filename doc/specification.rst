@@ -1256,6 +1256,126 @@ That is 1.3 ns of pad and trunk, 10.8 ns for three steps, and about 2 ns of swit
 The tester therefore drives inputs 16 to 18 ns after each ``scan_clk`` rising edge and strobes outputs 2 ns before the next one.
 
 
+Clock gates
+~~~~~~~~~~~
+
+Release 1.5 gates the register banks that hold their value in most cycles.
+In release 1.4 the registers took 40.0 mW of the workload's 67.9 mW and the clock tree 18.4 mW, while the other logic took 2.8 mW (power-01).
+Of the registers' share, 30.3 mW was in the 5,570 registers whose enable synthesis built as a hold multiplexer, and the multiplexers themselves took 0.04 mW.
+A register that is clocked in every cycle costs about 5.4 uW at its own pins whether it loads or not, and one behind a gate about 0.08 uW, so the gain lies at the registers' clock pins and in the leaves of the tree, not in the multiplexers.
+A gate with its buffer costs about as much as one leaf buffer, so a slice of eight bits that loads in few cycles saves about 50 uW.
+
+Each gate is a latch-based ``sg13g2_slgcp_1`` inside the wrapper ``clock_gate``, with ``SCE`` on ``scan_en``, so every gate is open in shift.
+In ``capture`` the gates follow their enables, so a capture pulse loads a gated register only where its enable is high, and a register behind a closed gate keeps its scan data.
+The RTL instantiates the gates, and synthesis infers none.
+Synthesis's own clock-gate inference, tried on release 1.4's RTL, gated only the read-data registers of the SRAM wrappers (366 bits under 80 gates), because the other banks are written one bit at a time (the flag vectors) or through next-state logic, and it ties the scan enable of an inferred gate low, which would need an edit of the netlist to reach ``scan_en``.
+An instantiated gate also names its bank in the source, so the placement, the chains and this document can follow it.
+
+A gate's enable must cover its registers' next state.
+Wherever the enable is low, the code behind the gate must give every register its own value for every input and every state, so each register holds in every cycle exactly the value that it holds in release 1.4.
+The assignments behind a gate are the ones of release 1.4, moved under the gated clock without change, and the enable is either the condition of the assignment itself or a coarser term of it (the group of TIDs that an update names).
+Each gate drives one slice of one bank, at most eight register bits, so that a gate stands for one leaf cluster of the tree under the kit's fanout limit of eight.
+A bank narrower than eight bits stays free.
+The gate has the drive of a size-1 cell, and eight clock pins with their leaf wire take about 40 fF, on which its edge would pass the 150 ps slew limit at the typical corner.
+The tree builder therefore puts a buffer, sized by the load, behind every gate, as it put one ``sg13g2_buf_16`` behind each of release 1.4's 94 gates, and the gate's own output drives only that buffer.
+The buffer switches only in cycles in which its gate is open.
+Registers keep their asynchronous resets behind a gate, so a core reset needs no clock edge.
+
+.. list-table:: Gated banks of release 1.5, with the share of workload cycles in which any bit of the bank changes and the mean share over its 8-bit slices (power-01)
+   :header-rows: 1
+   :widths: 28 8 8 12 44
+
+   * - Bank
+     - Bits
+     - Gates
+     - Changes (%)
+     - Enable of slice g
+   * - ``u_request_tracker`` ``free_map``, ``queued_a``, ``queued_b``
+     - 768
+     - 96
+     - 0.5 to 1.6, slices under 0.05
+     - flag port on a TID of group g (TIDs 8g to 8g+7), with a set or clear of that vector
+   * - ``u_request_tracker`` ``in_queue_a``, ``in_queue_b``
+     - 512
+     - 64
+     - 0 and 0.5, slices under 0.02
+     - queue port on a TID of group g, with a set or clear of that plane's flag
+   * - ``u_request_tracker`` ``ready_map``
+     - 256
+     - 32
+     - 1.1, slices 0.03
+     - ready-map port on a TID of group g, with a set or clear
+   * - ``u_replay_engine`` ``failed_paths``
+     - 512
+     - 64
+     - 0
+     - path update of that plane for a destination of group g (destinations 8g to 8g+7)
+   * - ``u_replay_engine`` ``building``, every field but valid and dead
+     - 464
+     - 64
+     - 1.3, slices 0.4
+     - a candidate enters the building set
+   * - ``u_csr`` ``counter``
+     - 240
+     - 30
+     - 0.2, slices 0.006
+     - the counter's own load: a clear, or an event to count
+   * - ``u_host_merge`` ``refusal``, ``arrival``
+     - 320
+     - 40
+     - 0 and 0.1
+     - a write or a move of the entry
+   * - read data of the eleven SRAM wrappers
+     - 368
+     - 46
+     - 0 to 12, slices 0 to 8
+     - a read was issued in the cycle before
+   * - ingress bytes and slot-reader words (release 1.0)
+     - 1,328
+     - 94
+     - 0 to 4.8
+     - unchanged (70 gates of a byte, 24 gates of a 32-bit word)
+
+A change rate is a lower bound on an enable's duty, because a load of an equal value changes nothing.
+Gates that are open in a cycle in which nothing changes cost that cycle's clock power, so the tracker SRAM's read data, whose read is issued in 55% of cycles, saves about half of its share.
+
+The 436 new gates take 30.8 um2 each, about 13,400 um2, and their buffers about as much again.
+Only the read-data registers of the SRAM wrappers and the counters lose a hold multiplexer, because the other banks keep their per-bit conditions behind a coarser enable, so the gates are mostly added area.
+The planned banks hold 3,440 registers, and at the workload's write rates they are expected to save 14 to 18 mW, so the workload should take about 50 to 54 mW against the goal of at most 61.0 mW.
+The largest bank that stays free is the replay engine's pair of ready sets (928 bits, 4.7 mW, changing in 4.9% of cycles).
+Its places move down one place whenever a place below is empty, so its next state differs from its value in nearly every cycle in which a set is not full, and only a compare of every place with the one above would give an enable that covers it.
+The valid and dead bits of the building set are cleared in every idle cycle and stay free too.
+
+The following stay free by rule:
+
+- the synchronizers and the reset synchronizer, which must take every edge to settle;
+- the SPI domain, on its own 10 MHz clock, which may stop;
+- the port registers (receive samplers, transmit output registers and the ``sync`` register), whose clocks must stay near the mean arrival for the port budgets, which a gate's delay would move;
+- registers that load in most cycles (pipeline stages, counters that count every cycle, the slot timer).
+
+Gates and registers in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate is placed beside its registers, and the chain stitching moves a gate and all its registers into one shift-clock group as one unit, so a gate drives registers of its own group only.
+The same step hangs the gate's ``CLK`` pin on that group's clock, so the gate and its registers never take clocks of two groups.
+A bank whose slices lie on both sides of a quadrant boundary is split by slice, so each slice goes whole to one group and the chains stay balanced.
+The group trees are built from the clock sources, so each gate's ``CLK`` pin is a sink of its group tree and the tree builder balances the gated branches, gate included, against the free ones.
+An SRAM clock pin has no gate, and its branch came out short in release 1.3 (skew 0.444 ns against 0.283 ns, timing-01).
+After the tree, each SRAM clock pin whose arrival lies more than 0.1 ns before the registers' earliest arrival at the slow corner is padded with delay buffers on its own leaf net, down to the registers' depth.
+The aim is a skew of at most 0.30 ns at the slow corner, with insertion within 3.5 ns.
+Skew and stagger count the clock pins of registers and SRAMs.
+A gate's ``CLK`` pin comes about 0.4 ns before its registers' pins by design, and it is judged by its gating checks, not by skew.
+The clock tree check and the stagger check name the earliest and latest pins that they count, so a gate pin among them would show.
+
+The gate's latch closes at the rising edge of its ``CLK`` pin, which comes the gate's delay and its buffer's (about 0.4 to 0.5 ns at the slow corner) before its registers' clock, and the latch's setup is 0.25 to 0.37 ns, so an enable has about 6.5 ns of the 7.5 ns period for its register's clock-to-output and its logic.
+Sign-off times the enable through the cell's own setup and hold arcs as gating slack, in every mode.
+The deepest enables are those of the tracker's flag port, whose TID and strobes pass the copy count and the decision's state compare and a phase multiplexer before the group compare, and their gating slack is read in the first timing run.
+In ``shift`` the enables cross groups but are false paths, because ``SCE`` holds every gate open; in ``capture`` they are timed at ``scan_clk``.
+A gate's hold check at the fast corner is against its own earlier clock, which eases hold from free registers into it, while a path from a gated register into a free one sees the gate's delay as launch delay and is repaired like any other.
+
+In ``shift`` every gate is open, so every register is clocked in every shift cycle as in release 1.4, and the shift workload's IR drop adds only the gates' own current.
+
+
 Floorplan
 ---------
 
