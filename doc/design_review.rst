@@ -10,6 +10,7 @@ Rows F1 to F14 come from the review of the replay change (ready sets and the hea
 Rows H1 to H7 come from the review of release 1.2's replay engine (each plane's set sent in place, sequence numbers compared as differences, one end-event compare per member), made by a reviewer who had the requirements, the specification and the new RTL, and who traced each case by hand without running anything. Rows H8 to H11 were found while the replay-bench cases of those rows were written.
 Rows J1 to J6 come from the review of release 1.3's fixes of rows H5, H9, H10 and H11, made by a reviewer who had the requirements and the specification with the new design, and who traced each case by hand without running anything. Their fixes were folded into the specification before the RTL of release 1.3 was committed. Row J7 was found while the failover run was written.
 Row K1 is the fault that release 1.4 mends, that probe sweeps started while the receive ports were still closed after a core reset, and rows K2 to K5 come from the review of its fix, made by a reviewer who had the requirements, the specification with the new rule and the RTL change, and who traced seven given cases through the RTL by hand and ran one unit bench of the health monitor.
+Rows L1 to L5 come from the review of release 1.5's plan to gate the register banks' clocks, made by a reviewer who had the requirements, the specification with the plan and the constraints document, and who worked eight given cases through the plan by hand, with the kit's Liberty tables, without running anything. The plan was corrected before the RTL and the flow were changed.
 
 Testbench runs are named as in the testbench, with the scenario in parentheses, and a model fault by the value of the model's ``FAULT`` constant.
 
@@ -412,3 +413,28 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - minor
      - The row is K1, and the rules follow the reason for the quiet period.
      - none; a document error
+   * - L1
+     - The gate is a size-1 cell. Eight scan-flop clock pins (8 x 2.94 fF) and about 130 um of leaf wire give about 42 fF, on which the gate's edge is about 0.18 ns at the typical corner, over the 150 ps clock-pin slew limit, and its delay at the slow corner grows to about 0.37 ns. The rule of at most eight bits a gate meets the fanout limit but not the slew limit.
+     - serious
+     - The tree builder puts a buffer sized by the load behind every gate, as it put one ``sg13g2_buf_16`` behind each of release 1.4's 94 gates, and the gate's own output drives only that buffer. The specification says so, and the first layout's tree is read for it.
+     - sign-off ``clocks`` (clock-pin slew at the typical corner) and ``electrical`` (slew) on the first gated layout
+   * - L2
+     - A gate's clock pin comes about 0.47 ns before its registers' at the slow corner by design. Counted as a clock pin, it alone passes the skew aim of 0.30 ns, and with the registers' spread the 0.6 ns limit, and at the fast corner it would cut the stagger's 1 ns separation to about 0.94 ns at the skew limit.
+     - serious
+     - Skew and stagger count register and SRAM clock pins, and the gate's pin is judged by its gating checks. The clock tree and stagger checks name the earliest and latest pins that they count, so a gate pin among them shows; the sign-off figure of release 1.4, with 94 gates in the tree, had a register as its earliest pin.
+     - the project's clock tree and stagger checks, which print their earliest and latest pins, and sign-off ``clocks``
+   * - L3
+     - The plan gave an enable about 0.2 ns less than a data input, while gate and buffer come 0.4 to 0.5 ns ahead of the registers at the slow corner, with a latch setup of 0.25 to 0.37 ns. The flag port's enable is no plain decode: its TID and strobes pass the copy count, the decision's state compare and a phase multiplexer before the group compare.
+     - minor
+     - The figure is corrected to about 6.5 ns for clock-to-output and logic, and the flag port is named as the deepest enable, whose gating slack is read in the first timing run.
+     - sign-off ``slack`` (gating, ``func``, slow corner)
+   * - L4
+     - The table's rows added to 3,438 bits, not the stated 3,380, and the release 1.0 row gave 1,200 bits under 94 gates, 12.8 bits a gate, against the rule of eight.
+     - minor
+     - The table gives 1,328 bits under the 94 gates of release 1.0 (70 gates of a byte and 24 of a 32-bit word, each behind its buffer) and 3,440 bits in the new banks, with the SRAM read data at 368 bits.
+     - none; a document error
+   * - L5
+     - The plan counted the gates against the hold multiplexers and the TID decode that they replace, but the assignments stay behind the gate with their per-bit conditions, so synthesis keeps both, and the gates' area is mostly added.
+     - minor
+     - The plan counts the gates and their buffers as added area, and names the SRAM read data and the counters as the banks that lose a multiplexer.
+     - the cell count and area of the first gated synthesis and layout
