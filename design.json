@@ -76,8 +76,8 @@
       "+test=ordering",
       "+test=health",
       "+test=errors",
-      "+test=registers", "+test=staging", "+test=refill", "+test=refillsweep", "+test=fencesweep",
-      "+test=failover"
+      "+test=registers", "+test=staging", "+test=refill", "+test=failover", "+test=sweeps",
+      "+test=quietprobe"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,6 +10,9 @@ module health_monitor
   input  logic        sweep_active,
   input  logic [7:0]  sweep_address,
 
+  // receive ports open after the quiet period, so probe answers can be taken
+  input  logic        ports_open,
+
   // settings
   input  logic        probes_enabled,
   input  logic        auto_swap,
@@ -627,7 +630,8 @@ module health_monitor
         end
         case (walk_state[plane])
           WALK_IDLE: begin
-            if ((probes_enabled && (interval_count[plane] >= probe_interval)) || restore_pending[plane]) begin
+            // a sweep that falls due while the receive ports are closed waits for them to open
+            if (ports_open && ((probes_enabled && (interval_count[plane] >= probe_interval)) || restore_pending[plane])) begin
               walk_state[plane] <= WALK_READ;
               walk_issue[plane] <= 9'd0;
               walk_expect[plane] <= 9'd0;

@@ -618,6 +618,7 @@ module rpm_core #(
     .tick(tick),
     .sweep_active(sweep_active),
     .sweep_address(sweep_address),
+    .ports_open(ports_open),
     .probes_enabled(probes_enabled),
     .auto_swap(auto_swap),
     .redundant_enable(redundant_enable),

@@ -2,9 +2,8 @@
 
 BENCH_TOP := prospero_tb
 BENCH_BUILD := $(BUILD)/tb
-# release 1.3's runs: the twelve of its design.json and sentevents; make eco-bench runs those of the
-# patched copy's design.json
-BENCH_RUNS := workload resets duplicates ordering health errors registers staging refill refillsweep fencesweep failover sentevents
+# the runs of design.json; make eco-bench runs those of a patched copy's design.json
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
 BENCH_PERIOD_NS := 7.5
 BENCH_THREADS ?= 4
 
