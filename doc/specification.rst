@@ -1280,6 +1280,9 @@ The gate has the drive of a size-1 cell, and eight clock pins with their leaf wi
 The tree builder therefore puts a buffer, sized by the load, behind every gate, as it put one ``sg13g2_buf_16`` behind each of release 1.4's 94 gates, and the gate's own output drives only that buffer.
 The buffer switches only in cycles in which its gate is open.
 Registers keep their asynchronous resets behind a gate, so a core reset needs no clock edge.
+Every gate of a bank with an asynchronous reset is also open while the core reset is asserted.
+A reset that is held low from power-up gives a simulator no falling edge, so registers behind a closed gate would keep their start values, and the testbench failed in eleven of its twelve runs that way.
+The term costs no cell, and in silicon the reset acts without it.
 
 .. list-table:: Gated banks of release 1.5, with the share of workload cycles in which any bit of the bank changes and the mean share over its 8-bit slices (power-01)
    :header-rows: 1

@@ -3,6 +3,7 @@ module csr
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // register access from the SPI side
   input  logic        reg_request,
@@ -198,18 +199,38 @@ module csr
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter <= '0;
-      sync_error_seen <= 1'b0;
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (clear_counters) begin
-          counter[index] <= 16'd0;
-        end else if (count_enable && (count_add[index] != 2'd0)) begin
-          counter[index] <= counter_sum[index][16] ? 16'hFFFF : counter_sum[index][15:0];
+  // each counter on two gated bytes, open for its own clear or count, and in reset
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic counter_load;
+
+    assign counter_load = clear_counters || (count_enable && (count_add[index] != 2'd0));
+
+    for (genvar part = 0; part < 2; part++) begin : g_byte
+      logic byte_clk;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(counter_load || !rst_n),
+        .scan_en(scan_en),
+        .clk_gated(byte_clk)
+      );
+
+      always_ff @(posedge byte_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          counter[index][part * 8 +: 8] <= 8'd0;
+        end else if (clear_counters) begin
+          counter[index][part * 8 +: 8] <= 8'd0;
+        end else begin
+          counter[index][part * 8 +: 8] <= counter_sum[index][16] ? 8'hFF : counter_sum[index][part * 8 +: 8];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_error_seen <= 1'b0;
+    end else begin
       if (clear_counters) begin
         sync_error_seen <= 1'b0;
       end else if (sync_error) begin

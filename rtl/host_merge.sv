@@ -48,6 +48,7 @@ module host_merge
 );
 
   logic [3:0][47:0]  refusal;
+  logic [3:0][47:0]  refusal_next;
   logic [2:0]        refusal_count;
   logic [47:0]       refusal_header;
   logic [7:0]        pointer;
@@ -82,21 +83,60 @@ module host_merge
   // refusals wait here and go ahead of slot traffic, so the queue cannot fill
   assign refusal_header = {refuse_status[7:0], refuse_status[15:8], refuse_tid, refuse_dest, refuse_source, TYPE_RESPONSE, 4'd0};
 
+  always_comb begin
+    refusal_next = refusal;
+    if (load_refusal) begin
+      refusal_next[2:0] = refusal[3:1];
+      if (refuse_valid) begin
+        refusal_next[refusal_count - 3'd1] = refusal_header;
+      end
+    end else if (refuse_valid && (refusal_count != 3'd4)) begin
+      refusal_next[refusal_count[1:0]] = refusal_header;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      refusal <= '0;
       refusal_count <= 3'd0;
     end else begin
       if (load_refusal) begin
-        refusal[2:0] <= refusal[3:1];
-        if (refuse_valid) begin
-          refusal[refusal_count - 3'd1] <= refusal_header;
-        end else begin
+        if (!refuse_valid) begin
           refusal_count <= refusal_count - 3'd1;
         end
       end else if (refuse_valid && (refusal_count != 3'd4)) begin
-        refusal[refusal_count[1:0]] <= refusal_header;
         refusal_count <= refusal_count + 3'd1;
+      end
+    end
+  end
+
+  // Refusal entries on gated clocks. A load moves the first three down, and a header goes to the place
+  // that the count names, which for the last place is a count of 3, or of 4 while a load frees a place.
+  // Each gate is open in reset too.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_refusal
+    logic entry_load;
+
+    if (entry < 3) begin : g_moving
+      assign entry_load = load_refusal || (refuse_valid && (refusal_count[1:0] == 2'(entry)));
+    end else begin : g_last
+      assign entry_load = refuse_valid && ((refusal_count[1:0] == 2'd3) || refusal_count[2]);
+    end
+
+    for (genvar part = 0; part < 6; part++) begin : g_byte
+      logic byte_clk;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(entry_load || !rst_n),
+        .scan_en(scan_en),
+        .clk_gated(byte_clk)
+      );
+
+      always_ff @(posedge byte_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          refusal[entry][part * 8 +: 8] <= 8'd0;
+        end else begin
+          refusal[entry][part * 8 +: 8] <= refusal_next[entry][part * 8 +: 8];
+        end
       end
     end
   end
@@ -137,16 +177,34 @@ module host_merge
   assign arrival_push_tid = remote_push[1] ? remote_tid[1] : remote_tid[0];
   assign remote_room = (arrival_taken != 5'd16);
 
+  // each arrival entry on its own gated clock, open when a push names it, and in reset
+  for (genvar entry = 0; entry < 16; entry++) begin : g_arrival
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable((arrival_push && (arrival_write == 4'(entry))) || !rst_n),
+      .scan_en(scan_en),
+      .clk_gated(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        arrival[entry] <= 8'd0;
+      end else begin
+        arrival[entry] <= arrival_push_tid;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arrival <= '0;
       arrival_read <= 4'd0;
       arrival_write <= 4'd0;
       arrival_stored <= 5'd0;
       arrival_taken <= 5'd0;
     end else begin
       if (arrival_push) begin
-        arrival[arrival_write] <= arrival_push_tid;
         arrival_write <= arrival_write + 4'd1;
       end
       if (load_remote) begin

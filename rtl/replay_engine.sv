@@ -5,6 +5,7 @@ module replay_engine
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  plane_failed,
 
   // failover scopes
@@ -150,6 +151,7 @@ module replay_engine
   descriptor_t [DESCRIPTORS-1:0]   building;
   descriptor_t [DESCRIPTORS-1:0]   building_next;
   logic             building_overflow;
+  logic             building_clear;
   logic             building_any;
   logic             sending_any;
   member_t          head;
@@ -353,13 +355,30 @@ module replay_engine
     return all || failed_paths[plane][target];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      failed_paths <= '0;
-    end else begin
-      for (int target = 0; target < 2; target++) begin
-        if (path_update[target]) begin
-          failed_paths[target][path_update_dest] <= path_update_failed;
+  // Path maps on gated clocks, one gate per plane and group of eight destinations. The gate opens for
+  // an update of its own group and in reset, so the low three bits of the destination pick the bit.
+  for (genvar target = 0; target < 2; target++) begin : g_failed_paths
+    for (genvar group = 0; group < 32; group++) begin : g_group
+      logic       group_clk;
+      logic [7:0] group_next;
+
+      always_comb begin
+        group_next = failed_paths[target][group * 8 +: 8];
+        group_next[path_update_dest[2:0]] = path_update_failed;
+      end
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable((path_update[target] && (path_update_dest[7:3] == 5'(group))) || !rst_n),
+        .scan_en(scan_en),
+        .clk_gated(group_clk)
+      );
+
+      always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          failed_paths[target][group * 8 +: 8] <= 8'd0;
+        end else begin
+          failed_paths[target][group * 8 +: 8] <= group_next;
         end
       end
     end
@@ -438,20 +457,53 @@ module replay_engine
     end
   end
 
+  assign building_clear = set_move || rescan || refill_done || absorb || (scope_state == SCOPE_WAIT) ||
+                          ((scope_state == SCOPE_IDLE) && !refilling);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      building <= '0;
       building_overflow <= 1'b0;
     end else begin
-      building <= building_next;
       if (candidate_valid && building[DESCRIPTORS-1].valid) begin
         building_overflow <= 1'b1;
       end
-      if (set_move || rescan || refill_done || absorb || (scope_state == SCOPE_WAIT) || ((scope_state == SCOPE_IDLE) && !refilling)) begin
-        for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-          building[slot].valid <= 1'b0;
-        end
+      if (building_clear) begin
         building_overflow <= 1'b0;
+      end
+    end
+  end
+
+  // The valid and dead flags change in most idle cycles and stay on the free clock. The other fields
+  // change only when a candidate enters, so they load through four gates a slot, also open in reset.
+  for (genvar slot = 0; slot < DESCRIPTORS; slot++) begin : g_building
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        building[slot].valid <= 1'b0;
+        building[slot].dead <= 1'b0;
+      end else begin
+        building[slot].valid <= building_next[slot].valid && !building_clear;
+        building[slot].dead <= building_next[slot].dead;
+      end
+    end
+
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      localparam int LOW = part * 8;
+      localparam int WIDTH = (part == 3) ? 5 : 8;
+      logic part_clk;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(candidate_valid || !rst_n),
+        .scan_en(scan_en),
+        .clk_gated(part_clk)
+      );
+
+      always_ff @(posedge part_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          building[slot][LOW +: WIDTH] <= '0;
+        end else begin
+          building[slot][LOW +: WIDTH] <= building_next[slot][LOW +: WIDTH];
+        end
       end
     end
   end

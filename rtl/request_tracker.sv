@@ -3,6 +3,7 @@ module request_tracker
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  phase,
   input  logic [10:0] age_clock,
   input  logic [7:0]  request_timeout,
@@ -1039,22 +1040,57 @@ module request_tracker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_queue_a <= '0;
-      in_queue_b <= '0;
-    end else begin
-      for (int tid = 0; tid < 256; tid++) begin
-        if (queue_select[tid]) begin
-          if (queue_set[0]) begin
-            in_queue_a[tid] <= 1'b1;
-          end else if (queue_clear[0]) begin
-            in_queue_a[tid] <= 1'b0;
+  // queue flags, a gate per eight TIDs
+  // the gates of the flag vectors are held open while rst_n is low, because a simulation that starts in
+  // reset sees no falling edge of rst_n, and a register behind a closed gate would miss its reset value
+  for (genvar group = 0; group < 32; group++) begin : g_queue_group
+    logic group_selected;
+    logic queue_a_clk;
+    logic queue_b_clk;
+
+    assign group_selected = (queue_tid[7:3] == 5'(group));
+
+    clock_gate u_queue_a_gate (
+      .clk(clk),
+      .enable((group_selected && (queue_set[0] || queue_clear[0])) || !rst_n),
+      .scan_en(scan_en),
+      .clk_gated(queue_a_clk)
+    );
+
+    clock_gate u_queue_b_gate (
+      .clk(clk),
+      .enable((group_selected && (queue_set[1] || queue_clear[1])) || !rst_n),
+      .scan_en(scan_en),
+      .clk_gated(queue_b_clk)
+    );
+
+    always_ff @(posedge queue_a_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_queue_a[8 * group +: 8] <= '0;
+      end else begin
+        for (int tid = 8 * group; tid < 8 * group + 8; tid++) begin
+          if (queue_select[tid]) begin
+            if (queue_set[0]) begin
+              in_queue_a[tid] <= 1'b1;
+            end else if (queue_clear[0]) begin
+              in_queue_a[tid] <= 1'b0;
+            end
           end
-          if (queue_set[1]) begin
-            in_queue_b[tid] <= 1'b1;
-          end else if (queue_clear[1]) begin
-            in_queue_b[tid] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge queue_b_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_queue_b[8 * group +: 8] <= '0;
+      end else begin
+        for (int tid = 8 * group; tid < 8 * group + 8; tid++) begin
+          if (queue_select[tid]) begin
+            if (queue_set[1]) begin
+              in_queue_b[tid] <= 1'b1;
+            end else if (queue_clear[1]) begin
+              in_queue_b[tid] <= 1'b0;
+            end
           end
         end
       end
@@ -1082,28 +1118,79 @@ module request_tracker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_map <= '1;
-      queued_a <= '0;
-      queued_b <= '0;
-    end else begin
-      for (int tid = 0; tid < 256; tid++) begin
-        if (flag_select[tid]) begin
-          if (flag_free_set) begin
-            free_map[tid] <= 1'b1;
-          end else if (flag_free_clear) begin
-            free_map[tid] <= 1'b0;
+  // free and queued flags, a gate per eight TIDs
+  for (genvar group = 0; group < 32; group++) begin : g_flag_group
+    logic group_selected;
+    logic free_clk;
+    logic queued_a_clk;
+    logic queued_b_clk;
+
+    assign group_selected = (flag_tid[7:3] == 5'(group));
+
+    clock_gate u_free_gate (
+      .clk(clk),
+      .enable((group_selected && (flag_free_set || flag_free_clear)) || !rst_n),
+      .scan_en(scan_en),
+      .clk_gated(free_clk)
+    );
+
+    clock_gate u_queued_a_gate (
+      .clk(clk),
+      .enable((group_selected && (flag_queued_set[0] || flag_queued_clear[0])) || !rst_n),
+      .scan_en(scan_en),
+      .clk_gated(queued_a_clk)
+    );
+
+    clock_gate u_queued_b_gate (
+      .clk(clk),
+      .enable((group_selected && (flag_queued_set[1] || flag_queued_clear[1])) || !rst_n),
+      .scan_en(scan_en),
+      .clk_gated(queued_b_clk)
+    );
+
+    always_ff @(posedge free_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        free_map[8 * group +: 8] <= '1;
+      end else begin
+        for (int tid = 8 * group; tid < 8 * group + 8; tid++) begin
+          if (flag_select[tid]) begin
+            if (flag_free_set) begin
+              free_map[tid] <= 1'b1;
+            end else if (flag_free_clear) begin
+              free_map[tid] <= 1'b0;
+            end
           end
-          if (flag_queued_set[0]) begin
-            queued_a[tid] <= 1'b1;
-          end else if (flag_queued_clear[0]) begin
-            queued_a[tid] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge queued_a_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queued_a[8 * group +: 8] <= '0;
+      end else begin
+        for (int tid = 8 * group; tid < 8 * group + 8; tid++) begin
+          if (flag_select[tid]) begin
+            if (flag_queued_set[0]) begin
+              queued_a[tid] <= 1'b1;
+            end else if (flag_queued_clear[0]) begin
+              queued_a[tid] <= 1'b0;
+            end
           end
-          if (flag_queued_set[1]) begin
-            queued_b[tid] <= 1'b1;
-          end else if (flag_queued_clear[1]) begin
-            queued_b[tid] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge queued_b_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queued_b[8 * group +: 8] <= '0;
+      end else begin
+        for (int tid = 8 * group; tid < 8 * group + 8; tid++) begin
+          if (flag_select[tid]) begin
+            if (flag_queued_set[1]) begin
+              queued_b[tid] <= 1'b1;
+            end else if (flag_queued_clear[1]) begin
+              queued_b[tid] <= 1'b0;
+            end
           end
         end
       end
@@ -1141,16 +1228,28 @@ module request_tracker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready_map <= '0;
-    end else begin
-      for (int tid = 0; tid < 256; tid++) begin
-        if (ready_select[tid]) begin
-          if (ready_set) begin
-            ready_map[tid] <= 1'b1;
-          end else if (ready_clear) begin
-            ready_map[tid] <= 1'b0;
+  // ready map, a gate per eight TIDs
+  for (genvar group = 0; group < 32; group++) begin : g_ready_group
+    logic ready_clk;
+
+    clock_gate u_ready_gate (
+      .clk(clk),
+      .enable(((ready_tid[7:3] == 5'(group)) && (ready_set || ready_clear)) || !rst_n),
+      .scan_en(scan_en),
+      .clk_gated(ready_clk)
+    );
+
+    always_ff @(posedge ready_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ready_map[8 * group +: 8] <= '0;
+      end else begin
+        for (int tid = 8 * group; tid < 8 * group + 8; tid++) begin
+          if (ready_select[tid]) begin
+            if (ready_set) begin
+              ready_map[tid] <= 1'b1;
+            end else if (ready_clear) begin
+              ready_map[tid] <= 1'b0;
+            end
           end
         end
       end

@@ -415,6 +415,7 @@ module rpm_core #(
   sram_256x16 u_route_ram0 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(route_enable[0]),
     .write(route_write[0]),
     .address(route_address[0]),
@@ -426,6 +427,7 @@ module rpm_core #(
   sram_256x16 u_route_ram1 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(route_enable[1]),
     .write(route_write[1]),
     .address(route_address[1]),
@@ -437,6 +439,7 @@ module rpm_core #(
   sram_256x48 u_tracker_ram (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(tracker_enable),
     .write(tracker_write),
     .address(tracker_address),
@@ -448,6 +451,7 @@ module rpm_core #(
   sram_256x32 u_replay_ram0 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(replay_enable[0]),
     .write(replay_write[0]),
     .address(replay_address[0]),
@@ -459,6 +463,7 @@ module rpm_core #(
   sram_256x32 u_replay_ram1 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(replay_enable[1]),
     .write(replay_write[1]),
     .address(replay_address[1]),
@@ -470,6 +475,7 @@ module rpm_core #(
   sram_256x32 u_replay_ram2 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(replay_enable[2]),
     .write(replay_write[2]),
     .address(replay_address[2]),
@@ -481,6 +487,7 @@ module rpm_core #(
   sram_256x32 u_replay_ram3 (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(replay_enable[3]),
     .write(replay_write[3]),
     .address(replay_address[3]),
@@ -492,6 +499,7 @@ module rpm_core #(
   sram_256x32 u_health_ram (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(health_enable),
     .write(health_write),
     .address(health_address),
@@ -503,6 +511,7 @@ module rpm_core #(
   sram_256x64 u_dup_ram (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(dup_enable),
     .write(dup_write),
     .address(dup_address),
@@ -514,6 +523,7 @@ module rpm_core #(
   sram_256x32 u_a_egress_ram (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(egress_enable[0]),
     .write(egress_write[0]),
     .address(egress_address[0]),
@@ -525,6 +535,7 @@ module rpm_core #(
   sram_256x32 u_b_egress_ram (
     .clk(core_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .enable(egress_enable[1]),
     .write(egress_write[1]),
     .address(egress_address[1]),
@@ -787,6 +798,7 @@ module rpm_core #(
   request_tracker u_request_tracker (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .phase(core_phase),
     .age_clock(age_clock),
     .request_timeout(request_timeout),
@@ -1217,6 +1229,7 @@ module rpm_core #(
   replay_engine #(.DESCRIPTORS(N_REPLAY_DESC)) u_replay_engine (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .plane_failed(plane_failed),
     .scope_valid(scope_valid),
     .scope_all(scope_all),
@@ -1523,6 +1536,7 @@ module rpm_core #(
   csr u_csr (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .reg_request(reg_request),
     .reg_write(reg_write),
     .reg_address(reg_address),

@@ -1,6 +1,7 @@
 module sram_256x48 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -48,9 +49,19 @@ module sram_256x48 (
   always_ff @(posedge clk) begin
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      read_data <= macro_data;
+  // read data on gated clocks, one gate a byte, loaded only in the cycle after a read
+  for (genvar part = 0; part < 6; part++) begin : g_byte
+    logic byte_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(read_issued),
+      .scan_en(scan_en),
+      .clk_gated(byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      read_data[part * 8 +: 8] <= macro_data[part * 8 +: 8];
     end
   end
 
