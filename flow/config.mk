@@ -62,9 +62,19 @@ export SCAN_CHAINS := 16
 export SCAN_GROUPS := 4
 export SCAN_BALANCE_PCT := 5
 
-# clock tree and hold repair; a margin of 0.05 ns left 14 capture-mode ends up to 19 ps short at
-# the fast corner on sign-off's extraction (run-10)
-export HOLD_MARGIN := 0.1
+# clock tree: the skew bound of the tree builder (0.25 left the registers 0.51 ns apart by the
+# timer, 0.12 took them to 0.38 ns at 0.1 ns more insertion, and 0.06 gave the same tree as 0.12).
+# The functional ECO pass then buffers the clock leaves that come earliest on the routed wires;
+# buffers put in at the tree on the placement estimate overshot and widened the spread. An aim of
+# 0.11 ns gave 0.299 ns of skew at sign-off, against 0.302 ns at 0.12 and 0.310 ns at 0.10.
+export CTS_MAX_SKEW := 0.12
+export CLOCK_SPREAD_AIM := 0.11
+export CLOCK_LEAF_BUFFER := sg13g2_buf_8
+
+# hold repair; a margin of 0.05 ns left 14 capture-mode ends up to 19 ps short at
+# the fast corner on sign-off's extraction (run-10), and 0.1 ns left the least hold slack at
+# 0.127 ns in the test modes, below release 1.4's 0.132 ns
+export HOLD_MARGIN := 0.12
 # The ECO passes time the routed wires by the kit's extraction rules. On the placement estimate,
 # the scan paths from the SPI flops, clocked through their own multiplexer, into flops behind a
 # group tree's clock gates read 0.07 ns more hold slack than at sign-off (0.032 ns at the fast
@@ -76,6 +86,23 @@ export ECO_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # ECO on the routed database: margin on slew and load, in percent of the limits; sign-off read
 # an SRAM data input 3% over its slew limit on run-11
 export ECO_LIMIT_MARGIN := 10
+# The functional ECO pass repairs setup to this margin on the scaled extraction. Without it the
+# pass stopped at zero, and release 1.3 closed at +0.251 ns; the change of release 1.4 repaired its
+# own paths to +0.7 ns on the same parasitics and signed off at +0.640 ns.
+export SETUP_MARGIN := 0.7
+# the test modes' ECO passes repair setup on their port paths to these margins, a little above
+# release 1.4's slack in each mode (shift +2.766 ns, capture +1.261 ns)
+export SHIFT_SETUP_MARGIN := 2.9
+export CAPTURE_SETUP_MARGIN := 1.4
+
+# spare cells, placed before global routing: one cluster a tile of SPARE_PITCH um where a quarter
+# of the tile is free rows, and one more a 100 um tile that holds at least the given number of
+# cells of the named units
+export SPARE_PITCH := 200
+export SPARE_OPEN_SHARE := 0.25
+export SPARE_CELLS := sg13g2_dfrbpq_1 sg13g2_mux2_1 sg13g2_buf_4 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_inv_2
+export SPARE_TIE_HIGH := sg13g2_buf_4 sg13g2_nor2_1
+export SPARE_DENSE := {10 u_core.u_health_monitor} {55 u_core.u_replay_engine u_core.u_request_tracker u_core.u_a_egress u_core.u_b_egress}
 
 # global routing
 # 0.65 and 0.5 left 188 overflowing tracks on one placement and 0.55 and 0.4 half as many, and

@@ -103,11 +103,10 @@ build_trunk spi_sclk 0.0
 detailed_placement
 
 # group trees
-# Built from the clock sources, so that the branches behind the 85 clock gates are balanced
-# against the free ones and the SRAM clock pins count with their own insertion. Leaves keep to
-# the kit's fanout limit of eight.
+# Built from the clock sources, so that the branches behind the clock gates, gate included, are
+# balanced against the free ones. Leaves keep to the kit's fanout limit of eight.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -max_skew 0.25 -apply_ndr half
+  -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 
@@ -117,6 +116,7 @@ report_clock_skew -corner fast
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -1,6 +1,7 @@
-# Release 1.4: an engineering change on release 1.3's routed database. Release 1.3's RTL, flow and
-# sign-off configuration stay as they are, so that the stages of flow/flow.mk rebuild its database.
-# The change's RTL and tests come as patches in eco/, applied to a copy of design.json and rtl/.
+# An engineering change on release 1.5's routed database. Release 1.5's RTL, flow and sign-off
+# configuration stay as they are, so that the stages of flow/flow.mk rebuild its database. A
+# change's RTL and tests come as patches in eco/, applied to a copy of design.json and rtl/; with
+# no patch the change adds, moves and removes nothing.
 
 include flow/eco_config.mk
 
@@ -17,7 +18,7 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
 ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(ECO_DIR)/design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 
-.PHONY: eco-copy eco-synth eco-layout eco-bench eco-bench-sim signoff signoff-base
+.PHONY: eco-copy eco-synth eco-layout eco-bench eco-bench-sim
 
 # the patched copy, with a design.json that names its files from the project's root
 $(ECO_DIR)/src.stamp: design.json $(RTL_FILES) $(ECO_PATCHES) FORCE
@@ -33,7 +34,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.stamp
 
 eco-copy: $(ECO_DIR)/design.json
 
-# synthesis of the copy with release 1.3's script and settings
+# synthesis of the copy with release 1.5's script and settings
 $(ECO_SYNTH_DIR)/synth.stamp: $(ECO_DIR)/design.json $(SYNTH_SDC) tools/synth.tcl flow/config.mk FORCE
 	$(write_stamp)
 
@@ -52,7 +53,7 @@ eco-bench-sim: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory bench-sim BENCH_RTL="$(realpath $(ECO_RTL_FILES))" BENCH_RUNS="$(ECO_BENCH_RUNS)" BENCH_BUILD=$(ECO_DIR)/tb
 
 # The patch: the gates that the changed register inputs need, found by comparing the copy's
-# netlist with the netlist of release 1.3's routed database, in functional mode.
+# netlist with the netlist of release 1.5's routed database, in functional mode.
 ECO_COMPARE = python3 flow/eco_cones.py --lib $(LIB_STDCELL_SLOW) $(LIB_IO_SLOW) $(LIB_SRAM_SLOW) \
   --hold scan_en=0 test_mode=0 --ignore-cells bondpad_70x70 --new $(ECO_NETLIST)
 
@@ -71,7 +72,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/base.v $(ECO_NETLIST) flow/eco_cones.py
 	$(ECO_COMPARE) --database $(ECO_DIR)/base.v --tcl $@.new --report $(ECO_DIR)/patch.rpt
 	mv -f $@.new $@
 
-# the changed layout must compute what the copy's netlist does, and release 1.3's must not
+# the changed layout must compute what the copy's netlist does
 $(ECO_DIR)/final.v: $(ECO_FLOW)/6_1_fill.odb flow/eco_netlist.tcl
 	$(call write_database_netlist,6_1_fill,$(ECO_FLOW),$@)
 
@@ -79,21 +80,27 @@ $(ECO_DIR)/final.v: $(ECO_FLOW)/6_1_fill.odb flow/eco_netlist.tcl
 eco-verify: $(ECO_DIR)/final.v $(ECO_NETLIST)
 	@$(ECO_COMPARE) --database $(ECO_DIR)/final.v --report $(ECO_DIR)/verify.rpt
 
-eco-verify-bad: $(ECO_DIR)/base.v $(ECO_NETLIST)
-	@if $(ECO_COMPARE) --database $(ECO_DIR)/base.v --report $(ECO_DIR)/verify_bad.rpt > $(ECO_DIR)/verify_bad.log 2>&1; then \
-	  echo "the patch check passed release 1.3's database against the changed netlist"; exit 1; fi
+# a copy of the changed netlist with one NAND gate of the request tracker made a NOR, which the
+# check must find in the changed layout
+eco-verify-bad: $(ECO_DIR)/final.v $(ECO_NETLIST)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  bad, count = re.subn(r"sg13g2_nand2_1(\s+\\?u_core\.u_request_tracker\.)", r"sg13g2_nor2_1\1", text, count=1); \
+	  assert count == 1, "no NAND gate of the request tracker"; open(sys.argv[2], "w").write(bad)' $(ECO_NETLIST) $(ECO_DIR)/bad_new.v
+	@if $(subst --new $(ECO_NETLIST),--new $(ECO_DIR)/bad_new.v,$(ECO_COMPARE)) --database $(ECO_DIR)/final.v \
+	    --report $(ECO_DIR)/verify_bad.rpt > $(ECO_DIR)/verify_bad.log 2>&1; then \
+	  echo "the patch check passed the layout against a netlist with one gate changed"; exit 1; fi
 	@grep -q "^FAIL eco cones: [0-9]* of [0-9]* endpoints differ" $(ECO_DIR)/verify_bad.log \
 	  || { echo "the patch check failed, but not on differing endpoints:"; cat $(ECO_DIR)/verify_bad.log; exit 1; }
-	@echo "the patch check failed on release 1.3's database, as it must:"; tail -1 $(ECO_DIR)/verify_bad.log
+	@echo "the patch check failed on a netlist with one gate changed, as it must:"; tail -1 $(ECO_DIR)/verify_bad.log
 
-# The layout starts from release 1.3's last repair, before metal fill: the patch, the setup
-# repair and the spare cells in one session, then metal fill and the GDS as in release 1.3.
+# The layout starts from release 1.5's last repair, before metal fill: the patch on the base's spare
+# cells and free sites, the repair of its paths, then metal fill and the GDS as in release 1.5.
 $(ECO_FLOW)/5_5_base.odb: $(FLOW_DIR)/5_5_eco_shift.odb
 	@mkdir -p $(@D)
 	cp $< $@.new
 	mv -f $@.new $@
 
-$(ECO_FLOW)/5_6_patch.stamp: $(ECO_FLOW)/5_5_base.odb $(ECO_DIR)/patch.tcl flow/eco_patch.tcl flow/eco_keepout.tcl flow/spares.tcl \
+$(ECO_FLOW)/5_6_patch.stamp: $(ECO_FLOW)/5_5_base.odb $(ECO_DIR)/patch.tcl flow/eco_patch.tcl flow/eco_keepout.tcl \
     flow/eco_config.mk $(FLOW_LIBRARY) $(FLOW_SDC) FORCE
 	$(write_stamp)
 
@@ -103,12 +110,13 @@ $(ECO_FLOW)/5_6_patch.odb: private export ECO_PATCH = $(ECO_DIR)/patch.tcl
 $(ECO_FLOW)/5_6_patch.odb: $(ECO_FLOW)/5_6_patch.stamp
 	$(call run_stage,5_6_patch,flow/eco_patch.tcl,5_5_base)
 
-$(ECO_FLOW)/5_7_repair.stamp: $(ECO_FLOW)/5_6_patch.odb flow/eco_repair.tcl flow/eco_keepout.tcl flow/eco_parasitics.tcl flow/eco_config.mk \
+$(ECO_FLOW)/5_7_repair.stamp: $(ECO_FLOW)/5_6_patch.odb $(ECO_DIR)/patch.tcl flow/eco_repair.tcl flow/eco_keepout.tcl flow/eco_parasitics.tcl flow/eco_config.mk \
     $(FLOW_LIBRARY) $(FLOW_SDC) FORCE
 	$(write_stamp)
 
 $(ECO_FLOW)/5_7_repair.odb: private export FLOW_DIR = $(ECO_FLOW)
 $(ECO_FLOW)/5_7_repair.odb: private export STAGE_NAME = 5_7_repair
+$(ECO_FLOW)/5_7_repair.odb: private export ECO_PATCH = $(ECO_DIR)/patch.tcl
 $(ECO_FLOW)/5_7_repair.odb: $(ECO_FLOW)/5_7_repair.stamp
 	$(call run_stage,5_7_repair,flow/eco_repair.tcl,5_6_patch)
 
@@ -130,10 +138,11 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_FLOW)/6_1_fill.odb $(FLOW_DIR)/sealring.gds flow/
 
 eco-layout: $(ECO_FINAL)/$(TOP).gds $(FLOW_FINAL)/$(TOP).gds
 
-# Release 1.3's database rebuilt from a clean checkout, the change on it, then the sign-off command
+# The change on release 1.5's database, rebuilt from a clean checkout, then the sign-off command
 # with the change's configuration and the project's own checks on the changed database. Both run
 # whatever the other gives, and their failures are the next work.
-signoff: eco-layout
+.PHONY: eco-signoff
+eco-signoff: eco-layout
 	status=0; \
 	signoff run signoff/prospero_eco.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k eco-verify checks check-spares CHECK_DB=$(ECO_FINAL)/$(TOP).odb SPARES_DEF=$(ECO_FINAL)/$(TOP).def \
@@ -141,15 +150,8 @@ signoff: eco-layout
 	  CHECKS_DIR=$(ECO_DIR)/checks XCHECK_RTL="$(realpath $(ECO_RTL_FILES))" || status=1; \
 	exit $$status
 
-# release 1.3 alone, with its own configuration
-signoff-base: $(FINAL_DIR)/$(TOP).gds
-	status=0; \
-	signoff run signoff/prospero.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_DB=$(FINAL_DIR)/$(TOP).odb || status=1; \
-	exit $$status
-
 # CI on the patched copy: the sign-off command's function checks, the four-state check, and the
-# change on release 1.3's database with its own checks
+# change on release 1.5's database with its own checks
 .PHONY: eco-function eco-xcheck eco-ci
 eco-function: $(ECO_DIR)/design.json
 	signoff run signoff/prospero_eco.toml -j $(TOOL_THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants \

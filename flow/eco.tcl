@@ -3,16 +3,13 @@ set ::clock_tree_built 1
 read_constraints
 
 # parasitics of the routed wires: sign-off's own extraction where a run has left it, else the
-# kit's extraction
+# kit's extraction scaled as sign-off scales it
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 if {$spef_dir ne ""} {
   read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
   read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-  write_spef $flow_dir/$::env(STAGE_NAME).spef
-  read_spef $flow_dir/$::env(STAGE_NAME).spef
+  source flow/eco_parasitics.tcl
 }
 report_stage_timing $::env(STAGE_NAME)_before
 
@@ -29,8 +26,35 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "all"} {
+  # Early clock leaves, on the routed wires: a gated branch takes a gate and one or two buffers
+  # more than a free one, and the tree builder stops at about 0.12 ns of spread. Each leaf net whose
+  # earliest late arrival at the slow corner lies more than CLOCK_SPREAD_AIM below the latest
+  # register or SRAM pin gets one buffer after its driver, which adds less than that aim.
+  set clock [get_clocks clk]
+  set leaves [dict create]
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $leaves $net] || $arrival < [dict get $leaves $net]} {
+      dict set leaves $net $arrival
+    }
+  }
+  set padded 0
+  dict for {net arrival} $leaves {
+    if {$arrival < $latest - $::env(CLOCK_SPREAD_AIM)} {
+      insert_buffer -buffer_cell $::env(CLOCK_LEAF_BUFFER) -net $net -buffer_name clock_leaf_pad -net_name clock_leaf_pad
+      incr padded
+    }
+  }
+  puts [format "eco %s: %d clock leaves more than %.2f ns before the latest pin (%.3f ns) buffered" \
+    $::env(STAGE_NAME) $padded $::env(CLOCK_SPREAD_AIM) $latest]
   repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
 if {$::env(ECO_REPAIR) eq "shift"} {
   # the last inverter or buffer before each output pad drives the wire to the pad row at size 4
@@ -48,6 +72,12 @@ if {$::env(ECO_REPAIR) eq "shift"} {
     }
   }
   puts "eco $::env(STAGE_NAME): $sized output pad drivers sized up"
+}
+# The test modes' port paths: the chain ends through their scan-out buffers to the pins in shift,
+# and the scan-in pins to the chains' first flops in capture. Their group trees are as deep as the
+# gated branches in func, so these paths are repaired to a margin of their own.
+if {$::env(ECO_REPAIR) in {shift hold}} {
+  repair_timing -setup -setup_margin $::env(ECO_TEST_SETUP_MARGIN) -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -65,6 +65,13 @@ global_route -start_incremental
 source $::env(ECO_PATCH)
 puts "eco: [llength $new_cells] cells created, [llength $moved_pins] register inputs moved"
 
+# without a patch the database goes on unchanged, so that the frozen check starts from zero
+if {[llength $new_cells] == 0 && [llength $moved_pins] == 0} {
+  global_route -end_incremental
+  save_stage $::env(STAGE_NAME)
+  exit 0
+}
+
 # every created net must have a driver, so an unmatched name in the patch stops here
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -244,8 +251,6 @@ foreach net $held_nets {
 }
 check_placement
 
-# spare cells in the free sites that are left
-source flow/spares.tcl
 check_placement
 
 # nets of new, moved or resized cells, and of the moved register inputs, lose their wires, so the

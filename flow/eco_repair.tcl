@@ -1,6 +1,16 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_constraints
+
+# the repair serves a patch's paths, so without a patch the database goes on unchanged
+set patch [open $::env(ECO_PATCH)]
+set patch_gates [regexp -all -line {^\s*eco_gate } [read $patch]]
+close $patch
+if {$patch_gates == 0} {
+  puts "eco repair: no patch gates, nothing repaired"
+  save_stage $::env(STAGE_NAME)
+  exit 0
+}
 source flow/eco_parasitics.tcl
 report_stage_timing $::env(STAGE_NAME)_before
 

@@ -8,7 +8,7 @@ SYNTH_SDC ?= $(FLOW_SDC)
 SYNTH_PARAMS ?=
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: views views-check views-check-bad views-trace-bad ir-maps ir-maps-bad synth floorplan place cts groute route eco gds flow-ci check-floorplan check-floorplan-bad check-place-bad equiv early picture FORCE
+.PHONY: views views-check views-check-bad views-trace-bad ir-maps ir-maps-bad synth floorplan place cts spares groute route eco gds flow-ci check-floorplan check-floorplan-bad check-place-bad equiv early picture FORCE
 FORCE:
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes,
@@ -63,8 +63,13 @@ $(FLOW_DIR)/4_3_capture.odb: private export STAGE_NAME = 4_3_capture
 
 cts: $(FLOW_DIR)/4_3_capture.odb
 
+# spare cells in the free sites that the tree and its repairs left
+$(eval $(call stage,4_4_spares,$(FLOW_DIR)/4_3_capture.odb flow/spares.tcl,spares_stage.tcl,4_3_capture))
+
+spares: $(FLOW_DIR)/4_4_spares.odb
+
 # routing
-$(eval $(call stage,5_1_groute,$(FLOW_DIR)/4_3_capture.odb $(FLOW_SDC),global_route.tcl,4_3_capture))
+$(eval $(call stage,5_1_groute,$(FLOW_DIR)/4_4_spares.odb $(FLOW_SDC),global_route.tcl,4_4_spares))
 
 $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_groute.odb $(FLOW_SDC),route.tcl,5_1_groute))
 
@@ -82,9 +87,11 @@ $(FLOW_DIR)/5_3_eco.odb: private export ECO_REPAIR = all
 $(FLOW_DIR)/5_4_eco_capture.odb: private export FLOW_SDC = constraints/capture.sdc
 $(FLOW_DIR)/5_4_eco_capture.odb: private export STAGE_NAME = 5_4_eco_capture
 $(FLOW_DIR)/5_4_eco_capture.odb: private export ECO_REPAIR = hold
+$(FLOW_DIR)/5_4_eco_capture.odb: private export ECO_TEST_SETUP_MARGIN = $(CAPTURE_SETUP_MARGIN)
 $(FLOW_DIR)/5_5_eco_shift.odb: private export FLOW_SDC = constraints/shift.sdc
 $(FLOW_DIR)/5_5_eco_shift.odb: private export STAGE_NAME = 5_5_eco_shift
 $(FLOW_DIR)/5_5_eco_shift.odb: private export ECO_REPAIR = shift
+$(FLOW_DIR)/5_5_eco_shift.odb: private export ECO_TEST_SETUP_MARGIN = $(SHIFT_SETUP_MARGIN)
 
 eco: $(FLOW_DIR)/5_5_eco_shift.odb
 
@@ -109,6 +116,20 @@ $(FLOW_FINAL)/$(TOP).gds: $(FLOW_DIR)/6_1_fill.odb $(FLOW_DIR)/sealring.gds flow
 	mv -f $@.new $@
 
 gds: $(FLOW_FINAL)/$(TOP).gds
+
+# The release rebuilt from a clean checkout, then the sign-off command and the project's own checks
+# on its final database. Both run whatever the other gives, and their failures are the next work.
+.PHONY: signoff function
+signoff: $(FLOW_FINAL)/$(TOP).gds
+	status=0; \
+	signoff run signoff/prospero.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory -k checks check-spares CHECK_DB=$(FLOW_FINAL)/$(TOP).odb || status=1; \
+	exit $$status
+
+# the sign-off command's function checks, as CI runs them
+function:
+	signoff run signoff/prospero.toml -j $(TOOL_THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/ci/function
 
 # Hand-off views of the final database, each mode and each corner in a session of its own.
 # FINAL_DIR may name the final folder of another build, whose files are then read as they stand

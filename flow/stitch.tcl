@@ -302,6 +302,11 @@ proc may_end_chain {inst} {
   }
 }
 
+proc is_gated {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
 set chain_file [open $flow_dir/3_2_stitch.chains w]
 set lengths {}
 for {set group 0} {$group < 4} {incr group} {
@@ -369,10 +374,28 @@ for {set group 0} {$group < 4} {incr group} {
       puts "chain $chain starts on [$head getName], a functional port register on the falling edge, which must lead"
     }
 
-    # last flop
-    set index [expr {[llength $ordered] - 1}]
-    while {$index > 1 && ![may_end_chain [lindex $ordered $index]]} {
-      incr index -1
+    # Last flop: of the last 32 in the band, the one on a free clock with the fewest loads on its
+    # output. The path from the chain end through its scan-out buffer to the pin sets shift setup,
+    # a register behind a clock gate takes its clock about 0.4 ns later at the slow corner, and a
+    # chain end with six loads took 0.8 ns from clock to output.
+    set index -1
+    set fewest 1000000
+    for {set candidate [expr {[llength $ordered] - 1}]} {$candidate > 1 && $candidate >= [llength $ordered] - 32} {incr candidate -1} {
+      set flop [lindex $ordered $candidate]
+      if {![may_end_chain $flop] || [is_gated $flop]} {
+        continue
+      }
+      set loads [llength [[[$flop findITerm Q] getNet] getITerms]]
+      if {$loads < $fewest} {
+        set fewest $loads
+        set index $candidate
+      }
+    }
+    if {$index < 0} {
+      set index [expr {[llength $ordered] - 1}]
+      while {$index > 1 && ![may_end_chain [lindex $ordered $index]]} {
+        incr index -1
+      }
     }
     set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
     if {![may_end_chain [lindex $ordered end]]} {

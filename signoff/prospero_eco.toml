@@ -14,17 +14,14 @@ synth = "$build/eco/synth/prospero_chip.v"
 def = "$build/eco/flow/final/prospero_chip.def"
 gds = "$build/eco/flow/final/prospero_chip.gds"
 
-# Release 1.3's final layout, which make rebuilds before the change. The patch and its repair add
-# cells in free sites and move none of release 1.3's.
+# Release 1.5's final layout, which make rebuilds before the change. A patch and its repair add
+# cells in free sites and on the base's spare cells, and move none of release 1.5's.
 [frozen]
 start = "$build/flow/final/prospero_chip.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_dfrbpq_*"]
-reason = "the spare flip-flops are added with their clock pins tied low, on no clock tree, for later metal-only changes"
 
-# The change's own targets: no cell of release 1.3 moved or removed; cells sized in place only by
-# the setup repair (up to 250); and no more cells added than the patch (341 gates), the spare cells
-# (81 clusters of 13, 1,053) and the repair's buffers (up to 250) account for.
+# With no patch in eco/ the change adds, moves, removes and sizes nothing. A change raises these
+# goals by what its patch and repair account for.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -35,11 +32,11 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 250
+max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1644
+max = 0
 
 # the main rules on the whole die; the extra rules would run on one core for hours
 [decks]
@@ -113,31 +110,31 @@ reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF sl
 # functional port registers off the chain ends, except the falling-edge u_spi_slave.miso_out, which
 # must lead its chain.
 [[timing.offset]]
-name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_b_ingress.state[5]$_DFFE_PN0P_",
-        "u_core.u_b_ingress.g_buffer[0].g_byte[8].value[0]$_DFF_P_", "u_core.u_request_tracker.error_write_data[43]$_DFFE_PN0P_",
-        "u_core.u_a_ingress.g_buffer[1].g_byte[8].value[4]$_DFF_P_", "u_core.u_b_rx.crc[15]$_DFFE_PN1P_",
-        "u_core.tick_divider[5]$_DFF_PN0_", "u_core.u_replay_engine.result_dest[0]$_DFF_PN0_"]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_a_egress.alloc_tid_q[2]$_DFFE_PN0P_",
+        "u_core.u_b_ingress.g_buffer[0].g_byte[8].value[1]$_DFF_P_", "u_core.u_b_egress.u_reader.sent$_DFF_PN0_",
+        "u_core.u_a_ingress.g_buffer[1].g_byte[8].value[1]$_DFF_P_", "u_core.u_request_tracker.p1_write_entry[15]$_DFFE_PN0P_",
+        "u_core.u_b_rx.crc_index[0]$_DFFE_PN0P_", "u_core.u_request_tracker.age_pointer[3]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
 
 [[timing.offset]]
-name = ["u_core.u_request_tracker.queued_b[10]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[446]$_DFF_PN0_",
-        "u_core.u_request_tracker.queued_a[47]$_DFFE_PN0P_", "u_core.u_request_tracker.queued_b[116]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.queued_b[92]$_DFFE_PN0P_", "u_core.u_replay_engine.building[259]$_DFF_PN0_",
-        "u_core.u_request_tracker.queued_b[216]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[128]$_DFF_PN0_"]
+name = ["u_core.u_request_tracker.queued_b[148]$_DFFE_PN0P_", "u_core.u_replay_engine.end_tid[3]$_DFF_PN0_",
+        "u_core.u_request_tracker.queued_a[145]$_DFFE_PN0P_", "u_core.u_request_tracker.in_queue_a[159]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.in_queue_b[154]$_DFFE_PN0P_", "u_core.u_request_tracker.in_queue_b[228]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.in_queue_b[128]$_DFFE_PN0P_", "u_core.u_a_egress.read_pointer[4]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_replay_engine.ready[158]$_DFF_PN0_", "u_core.u_health_monitor.client_busy[7]$_DFFE_PN0P_",
-        "u_core.u_replay_engine.ready[133]$_DFF_PN0_", "u_core.u_replay_engine.ready[631]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[167]$_DFF_PN0_", "u_core.u_replay_engine.building[217]$_DFF_PN0_",
-        "u_core.u_replay_engine.building[219]$_DFF_PN0_", "u_core.quiet_count[5]$_DFFE_PN0P_"]
+name = ["u_core.u_replay_engine.ready[357]$_DFF_PN0_", "u_core.u_health_monitor.rotate[0]$_DFFE_PN1P_",
+        "u_core.u_replay_engine.building[318]$_DFF_PN0_", "u_core.u_replay_engine.ready[201]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[212]$_DFF_PN0_", "u_core.u_replay_engine.ready[487]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[126]$_DFF_PN0_", "u_core.u_replay_engine.ready[476]$_DFF_PN0_"]
 reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_csr.counter[25]$_DFFE_PN0P_", "u_core.quiet_count[11]$_DFFE_PN0P_",
-        "u_core.u_host_merge.u_ready_search.first_q[7]$_DFFE_PN0P_", "u_core.u_host_ingress.refuse_tid[1]$_DFFE_PN0P_",
-        "u_core.u_host_merge.u_ready_search.first_q[19]$_DFFE_PN0P_", "u_core.u_host_merge.u_reader.fill_wanted[2]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.ready_map[60]$_DFFE_PN0P_", "u_core.u_request_tracker.ready_map[228]$_DFFE_PN0P_"]
+name = ["u_core.u_csr.control[13]$_DFFE_PN0P_", "u_core.u_health_monitor.failed_seen[0]$_DFF_PN0_",
+        "u_core.u_request_tracker.ready_map[169]$_DFFE_PN0P_", "u_core.u_b_tx.crc[7]$_DFFE_PN1P_",
+        "u_core.u_request_tracker.ready_map[81]$_DFFE_PN0P_", "u_core.u_host_merge.u_reader.fill_tid[1]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[17]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.masked_first_q[6]$_DFF_PN0_"]
 reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 # scan

@@ -25,11 +25,11 @@ step() {
 }
 
 
-step function make eco-function
+step function make function
 step model python3 -m pytest -q model
 step unit-benches bash tb/unit/run.sh
 step replay-benches bash tests/replay/run.sh
-step power-up-unknowns make eco-xcheck
+step power-up-unknowns make xcheck
 step flow make flow-ci
 step equivalence make equiv
 step early-signoff make early
