@@ -3,11 +3,12 @@
 set -u
 cd "$(dirname "$0")/../.."
 build=${REPLAY_BUILD:-build/replay}
+design=${REPLAY_DESIGN:-design.json}
 mkdir -p "$build"
 status=0
 
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-rtl=$(python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if not f.endswith('prospero_chip.sv')))")
+rtl=$(python3 -c "import json; print(' '.join(f for f in json.load(open('$design'))['files'] if not f.endswith('prospero_chip.sv')))")
 if ! verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module replay_tb \
     -Irtl --Mdir "$build/obj" tb/models/kit_cells.sv "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     "$sram"/RM_IHPSG13_1P_256x16_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
