@@ -237,6 +237,7 @@ module replay_tb;
   // loses only reads
   bit         dead[3][256];
   bit         reads_lost[3][256];
+  int         answer_length[256];
   int         latency = 40;
 
   typedef struct {
@@ -270,7 +271,10 @@ module replay_tb;
       arrivals.push_back(arrival);
     end
     if (kind == 1 || kind == 3) begin
-      answer = '{8'hD0, item.bytes[2], item.bytes[1], item.bytes[3], 8'h00, 8'h00};
+      answer = '{8'hD0 | 8'(answer_length[dest]), item.bytes[2], item.bytes[1], item.bytes[3], 8'h00, 8'h00};
+      for (int index = 0; index < answer_length[dest]; index++) begin
+        answer.push_back(8'(dest + index));
+      end
       node_answer(plane, dest, answer);
     end else if (kind == 8) begin
       answer = '{8'h90, item.bytes[2], item.bytes[1], item.bytes[3], 8'h00, 8'h00};
@@ -1496,6 +1500,116 @@ module replay_tb;
     end
   endtask
 
+  // a good response from a destination refreshes its path on the plane that carried it and counts a miss
+  // on neither plane, so a path never fails under answered traffic
+  task automatic case_refresh();
+    logic [15:0] value;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+
+    host_read(8'h21, 8'h30);
+    host_read(8'h22, 8'h31);
+    wait_cycles(600);
+    wait_settled(4000);
+    check_answer(8'h30, 0);
+    check_answer(8'h31, 0);
+
+    for (int dest = 8'h21; dest <= 8'h22; dest++) begin
+      register_read(HEALTH_HIGH + 15'(dest), value);
+      if (value[11:10] != 2'b00 || value[9:2] != 8'd0) begin
+        fail($sformatf("destination %02x after its answer: %0d misses on A, %0d on B, failed paths %b", dest,
+                       value[5:2], value[9:6], value[11:10]));
+      end
+    end
+    register_read(STATUS, value);
+    if (value[5:4] != 2'b00) begin
+      fail($sformatf("a replay is pending after answered reads, status %04x", value));
+    end
+  endtask
+
+  // Both staging buffers of plane A are still taken when a third answer starts: a 16-byte answer waits
+  // for a decision of B and its health update behind the sweeps, and the 8-byte answer behind it has
+  // ended before the 16-byte one is written away. The third answer is dropped whole and counted, and the
+  // staged ones reach the host unchanged. The state rests on one alignment of answers and sweeps, so the
+  // rounds step the answer latency.
+  localparam int STAGING_DESTINATIONS = 32;
+  localparam int STAGING_ROUNDS = 12;
+  localparam int STAGING_READS = 60;
+
+  task automatic case_staging();
+    logic [15:0] value;
+    int dest;
+    int tid;
+    int answered;
+    register_write(CONTROL, 16'h0011);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_OVERDUE, 16'd1);
+    for (dest = 8'h40; dest < 8'h40 + STAGING_DESTINATIONS; dest++) begin
+      register_write(ROUTE_STANDBY + 15'(dest), 16'h0007);
+      answer_length[dest] = (dest % 2 == 0) ? 8 : 0;
+    end
+    register_write(COMMAND, 16'h0001);
+
+    // redundant reads, answered on both planes
+    for (int round = 0; round < STAGING_ROUNDS; round++) begin
+      latency = 2 + round;
+      for (int index = 0; index < STAGING_READS; index++) begin
+        host_read(8'h40 + index % STAGING_DESTINATIONS, index);
+      end
+      while (host_queue.items.size() != 0) begin
+        wait_cycles(16);
+      end
+      wait_cycles(600);
+    end
+
+    // the sweeps keep probe entries live, so the case waits for the answers alone
+    for (int waited = 0; waited < 20000 && host_seen.size() < STAGING_ROUNDS * STAGING_READS; waited += 64) begin
+      wait_cycles(64);
+    end
+
+    // every answer that the host got is the one its destination sent
+    answered = 0;
+    foreach (host_seen[index]) begin
+      tid = int'(host_seen[index].bytes[3]);
+      dest = int'(host_seen[index].bytes[2]);
+      if (!host_seen[index].good || host_seen[index].bytes[0][7:4] != 4'hD || dest < 8'h40 ||
+          dest >= 8'h40 + STAGING_DESTINATIONS) begin
+        fail($sformatf("host got %p", host_seen[index].bytes));
+        continue;
+      end
+      answered++;
+      if ({host_seen[index].bytes[4], host_seen[index].bytes[5]} != 16'h0000 ||
+          int'(host_seen[index].bytes[0][3:0]) != answer_length[dest] ||
+          host_seen[index].bytes.size() != 6 + answer_length[dest]) begin
+        fail($sformatf("answer to host TID %02x from %02x has status %02x%02x and length %0d in %0d bytes, expected 0 and %0d",
+                       tid, dest, host_seen[index].bytes[4], host_seen[index].bytes[5], host_seen[index].bytes[0][3:0],
+                       host_seen[index].bytes.size(), answer_length[dest]));
+        continue;
+      end
+      for (int position = 0; position < answer_length[dest]; position++) begin
+        if (host_seen[index].bytes[6 + position] != 8'(dest + position)) begin
+          fail($sformatf("answer to host TID %02x from %02x has payload byte %0d %02x", tid, dest, position,
+                         host_seen[index].bytes[6 + position]));
+        end
+      end
+    end
+
+    // the case must reach a full staging, or it shows nothing
+    register_read(15'h001E, value);
+    $display("plane packets dropped with the staging full: %0d, answers to the host: %0d", value, answered);
+    if (answered != STAGING_ROUNDS * STAGING_READS) begin
+      fail($sformatf("host got %0d answers to %0d reads", answered, STAGING_ROUNDS * STAGING_READS));
+    end
+    if (value == 16'd0) begin
+      fail("no plane packet found both staging buffers taken, so the case no longer reaches that state");
+    end
+  endtask
+
   initial begin
     logic [15:0] value;
     void'($value$plusargs("case=%s", case_name));
@@ -1529,6 +1643,8 @@ module replay_tb;
       "r9": case_r9();
       "r10": case_r10();
       "r11": case_r11();
+      "refresh": case_refresh();
+      "staging": case_staging();
       default: fail("unknown case");
     endcase
     if (trace) begin
