@@ -160,7 +160,7 @@ A test runs as follows.
 1. With ``clk`` and ``scan_clk`` low, raise ``test_mode`` and keep it high for the whole test. ``clk``, ``sync``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` and the receive pins that carry no scan-in are held at constant levels.
 2. Hold ``rst_n`` high while shifting and capturing. A low ``rst_n`` clears every flop, and all scan-out pins then read 0.
 3. Shift with ``scan_en`` high, one bit per ``scan_clk`` period into each chain. A pattern takes 546 periods, and the chain of 545 flops is padded with one leading bit (release 1.3, kept in release 1.4).
-4. Capture with ``scan_en`` low for one or more periods. All four groups then clock on the same edge.
+4. Capture with ``scan_en`` low for one or more periods. All four groups then clock on the same edge. The 530 clock gates follow their enables in capture, so a register behind a gate loads only where its enable, computed from the shifted-in state, is high, and keeps its scan data otherwise; a pattern generator must model the gates, which are open in every shift cycle.
 5. Shift the response out while the next pattern is shifted in.
 6. Leave test mode through a core reset. With ``clk`` and ``scan_clk`` low, take ``test_mode`` low, and hold ``rst_n`` low for at least one core cycle with ``test_mode`` low and ``clk`` running. ``rst_n`` may already be low when ``test_mode`` falls, or be pulsed low afterwards.
 
@@ -366,7 +366,7 @@ Each cluster holds two inverters, a buffer, two NAND and two NOR gates, an AOI a
 There are 57 clusters on a 200 um grid over the core and 24 more where the health monitor and the units changed in release 1.3 are densest.
 
 Every spare carries the prefix ``spare_`` followed by its cluster number, so ``spare_065_mux2_0`` is the multiplexer of cluster 65.
-The ECO writes ``spares.txt`` into its flow folder, with each cluster's number, kind (``grid`` or ``dense``) and the centre of its tile in um.
+The flow writes ``spares.txt`` into its folder (``build/flow``), with each cluster's number, kind (``grid`` or ``dense``) and the centre of its tile in um.
 The placed position of each cell is in the final DEF and in the netlist of the hand-off views, where the spares appear as ordinary instances with their inputs on ``spare_NNN_low`` or ``spare_NNN_high`` and their outputs open.
 
 A change made with the spares follows these steps.

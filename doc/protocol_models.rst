@@ -766,7 +766,11 @@ probe sweep starts while the receive ports are closed (design review row K1)
 lies outside both models, and they were not run again for it: a failure that
 probes in the quiet period would have caused is one of the environment's free
 choices, and neither model has probes or the ports' opening to state the rule
-on. A second failover, a restore before the
+on. Release 1.5's clock gates lie outside both models too, and they were not
+run again for them: every register behind a gate holds in every cycle exactly
+the value that it held before (the gated units were proved equal to release
+1.4's RTL, run gating-01), so no state, message or order of the protocol
+changes, and the models have no clocks to gate. A second failover, a restore before the
 replay is done, a plane failed by command (which is not silent),
 cut-through, posted writes,
 error responses other than refusal, the timeout of a request that has not

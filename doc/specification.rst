@@ -1364,8 +1364,13 @@ The same step hangs the gate's ``CLK`` pin on that group's clock, so the gate an
 A bank whose slices lie on both sides of a quadrant boundary is split by slice, so each slice goes whole to one group and the chains stay balanced.
 The group trees are built from the clock sources, so each gate's ``CLK`` pin is a sink of its group tree and the tree builder balances the gated branches, gate included, against the free ones.
 An SRAM clock pin has no gate, and its branch came out short in release 1.3 (skew 0.444 ns against 0.283 ns, timing-01).
-After the tree, each SRAM clock pin whose arrival lies more than 0.1 ns before the registers' earliest arrival at the slow corner is padded with delay buffers on its own leaf net, down to the registers' depth.
 The aim is a skew of at most 0.30 ns at the slow corner, with insertion within 3.5 ns.
+
+Behind each gate the tree builder puts two levels of buffers, so a gated branch is two to three cells deeper than a free one, and the builder balances them only to about 0.12 ns of spread, whatever skew bound it is given (0.12 and 0.06 ns gave the same tree).
+On the first gated layout the registers' late arrivals at the slow corner spread over 0.19 ns, and with the derates on the part of the tree that no two pins share, about 0.16 ns, the skew was 0.355 ns.
+The functional ECO pass therefore times the routed wires and gives every leaf net whose earliest late arrival lies more than 0.11 ns before the latest register or SRAM pin one ``sg13g2_buf_8`` after its driver, which delays that leaf by less than 0.11 ns.
+The early end of the spread then moves up, the SRAM pins included, and the latest pin stays where it was.
+Buffers put in at the tree, on the placement estimate, overshot the latest pin and widened the spread, because that estimate orders the leaves differently from the routed wires.
 Skew and stagger count the clock pins of registers and SRAMs.
 A gate's ``CLK`` pin comes about 0.4 ns before its registers' pins by design, and it is judged by its gating checks, not by skew.
 The clock tree check and the stagger check name the earliest and latest pins that they count, so a gate pin among them would show.
@@ -1486,7 +1491,9 @@ The strap pitch and width are set by the power grid script and confirmed by the 
 Spare cells
 -----------
 
-Release 1.4 places clusters of spare cells in free sites over the core, so that a later fix can be made by changing metal layers only.
+Clusters of spare cells stand in free sites over the core, so that a later fix can be made by changing metal layers only.
+The base flow places them once the clock tree and its hold repairs are in, before global routing (stage ``4_4_spares``), and every later stage leaves them where they are.
+Release 1.4 placed them with its change on release 1.3's routed database.
 Every cluster holds the same thirteen cells, and every spare input is tied to one of the cluster's two tie cells.
 The tie level of each cell is the one at which it leaks least at the slow corner in the kit's state tables.
 Outputs are left unconnected.
@@ -1523,7 +1530,7 @@ The health monitor's 314 cells lie in eleven such tiles east of the core centre.
 The other units spread over most of the core at 30 to 60 cells a tile, so the threshold picks only their densest tiles.
 
 Each cell of a cluster is placed in the free site nearest the centre of its tile, and no existing cell moves.
-All spare cells, tie cells and their nets are marked dont_touch.
+All spare cells, tie cells and their nets are marked dont_touch, and the cells are locked in place for the repairs of the later stages.
 Names follow the pattern ``spare_NNN_KIND_K`` for the spares, ``spare_NNN_tielo`` and ``spare_NNN_tiehi`` for the tie cells, and ``spare_NNN_low`` and ``spare_NNN_high`` for the two nets, with the clusters numbered over the grid tiles first, row by row from the south-west, then over the dense tiles.
 
 The spare cells must be between 1% and 2% of the placed cells, which in release 1.3 are 62,517, so 625 to 1,250 cells, or 57 to 113 clusters of eleven.
