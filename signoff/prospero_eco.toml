@@ -14,10 +14,13 @@ synth = "$build/eco/synth/prospero_chip.v"
 def = "$build/eco/flow/final/prospero_chip.def"
 gds = "$build/eco/flow/final/prospero_chip.gds"
 
-# Release 1.5's final layout, which make rebuilds before the change. A patch and its repair add
-# cells in free sites and on the base's spare cells, and move none of release 1.5's.
+# Release 1.5's layout after its last repair, before metal fill, which make rebuilds before the
+# change and from which the change starts. A patch and its repair add cells in free sites and on
+# the base's spare cells, and move none of release 1.5's. The release's final DEF is no start
+# here: without a patch the change's final DEF equals it, and the check refuses a start that is
+# the final layout itself.
 [frozen]
-start = "$build/flow/final/prospero_chip.def"
+start = "$build/flow/5_5_eco_shift.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 
 # With no patch in eco/ the change adds, moves, removes and sizes nothing. A change raises these

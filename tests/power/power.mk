@@ -2,11 +2,14 @@
 
 POWER_DIR ?= $(BUILD)/power
 
-# the build whose sign-off tables and final netlist are read; make signoff leaves them in BUILD
+# The build whose sign-off tables and final netlist are read: make signoff leaves the tables in
+# BUILD/signoff and make views the netlist. A change's sign-off is read with POWER_SIGNOFF=signoff-eco
+# and POWER_NETLIST naming the change's final.v, as for release 1.4 (power-01).
 POWER_BUILD ?= $(BUILD)
-POWER_REPORT = $(POWER_BUILD)/signoff-eco/report.json
-POWER_INSTANCES = $(POWER_BUILD)/signoff-eco/power/instances.tsv
-POWER_NETLIST = $(POWER_BUILD)/eco/final.v
+POWER_SIGNOFF ?= signoff
+POWER_REPORT ?= $(POWER_BUILD)/$(POWER_SIGNOFF)/report.json
+POWER_INSTANCES ?= $(POWER_BUILD)/$(POWER_SIGNOFF)/power/instances.tsv
+POWER_NETLIST ?= $(POWER_BUILD)/views/prospero_chip.v
 
 .PHONY: power-breakdown power-breakdown-bad bank-activity bank-activity-bad
 
