@@ -150,7 +150,7 @@ To take a working plane out of service, software therefore first swaps in a rout
 Test procedure
 --------------
 
-On the tester the part is a scan test object of 8,735 scan flops in 16 chains (release 1.3, kept in release 1.4).
+On the tester the part is a scan test object of 8,735 scan flops in 16 chains (release 1.5).
 With ``test_mode`` high the SRAMs are disabled, the synchronizers are bypassed, ``rst_n`` drives every flop's reset directly, and ``scan_clk`` clocks all four groups and the SPI shift logic.
 The SRAMs are not covered by scan and have no BIST access at the pins.
 A test that goes on in functional mode leaves test mode through a core reset, as the Prospero-RPM specification, section Test mode and scan, requires, and then configures the part again.
@@ -159,7 +159,7 @@ A test runs as follows.
 
 1. With ``clk`` and ``scan_clk`` low, raise ``test_mode`` and keep it high for the whole test. ``clk``, ``sync``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` and the receive pins that carry no scan-in are held at constant levels.
 2. Hold ``rst_n`` high while shifting and capturing. A low ``rst_n`` clears every flop, and all scan-out pins then read 0.
-3. Shift with ``scan_en`` high, one bit per ``scan_clk`` period into each chain. A pattern takes 546 periods, and the chain of 545 flops is padded with one leading bit (release 1.3, kept in release 1.4).
+3. Shift with ``scan_en`` high, one bit per ``scan_clk`` period into each chain. A pattern takes 546 periods, and the chain of 545 flops is padded with one leading bit (release 1.5).
 4. Capture with ``scan_en`` low for one or more periods. All four groups then clock on the same edge. The 530 clock gates follow their enables in capture, so a register behind a gate loads only where its enable, computed from the shifted-in state, is high, and keeps its scan data otherwise; a pattern generator must model the gates, which are open in every shift cycle.
 5. Shift the response out while the next pattern is shifted in.
 6. Leave test mode through a core reset. With ``clk`` and ``scan_clk`` low, take ``test_mode`` low, and hold ``rst_n`` low for at least one core cycle with ``test_mode`` low and ``clk`` running. ``rst_n`` may already be low when ``test_mode`` falls, or be pulsed low afterwards.
@@ -184,8 +184,8 @@ Group  Quadrant      Chains      Scan-in pins             Scan-out pins         
 =====  ============  ==========  =======================  ========================  =========================
 
 Group 3 clocks about 14 ns after the ``scan_clk`` pin at the slow corner.
-Chains 3, 7, 9, 11 and 15 hold 442 flops and the others 441.
-The least separation between the latest clock of one group and the earliest of the next is 1.268 ns at the fast corner against the specification's 1 ns (run-25).
+Chain 4 holds 545 flops and the others 546 (run-26).
+The least separation between the latest clock of one group and the earliest of the next is 1.235 ns at the fast corner against the specification's 1 ns (run-26).
 
 Tester timing
 ~~~~~~~~~~~~~
@@ -283,7 +283,7 @@ The SRAMs appear in every view through the kit's abstracts, a LEF outline with p
 That covers the timing of paths into and out of the SRAMs inside the Liberty views, the capacitance of wires that run into or over an SRAM, and the SRAMs' share of the IR maps.
 The output pads' Liberty limit of 2.1 pF lies below the 10 pF board load, and the pads' tables, which reach 15 pF, give the timing into that load.
 
-The views of record (views-06) were written in 2 min 29 s from the change's final database of run-25, the release 1.4 build, and the chain order check passed on them (8,735 flops in shift order, 28,782,087 bits over 3,289 shifts).
+The views of record (views-07) were written in 3 min 45 s on 4 threads from the final database of run-26, the release 1.5 build, and the chain order check passed on them (8,735 flops in shift order, 28,782,087 bits over 3,289 shifts).
 The views were not timed against sign-off on this layout. On run-13's layout (views-01) the worst setup path read 0.63 ns of slack on the views, against 0.69 ns on sign-off's parasitics.
 
 
@@ -309,61 +309,61 @@ All figures are estimates, because the SRAMs draw their current at the pins of t
      - Run
    * - functional
      - ``VDD``
-     - 4.09 mV (0.341%)
-     - (1333, 1217) um, near the core centre
-     - 0.426%
+     - 3.26 mV (0.271%)
+     - (1207, 1232) um, at a group tree's root buffer near the core centre
+     - 0.339%
      - 2%
-     - sign-off of run-25 (release 1.4)
+     - sign-off of run-26 (release 1.5)
    * - functional
      - ``VSS``
-     - 4.02 mV (0.335%)
-     - (958, 1312) um, at a filler cell west of the core centre
-     - 0.419%
+     - 3.42 mV (0.285%)
+     - (1581, 1092) um, at a filler cell east of the core centre
+     - 0.356%
      - 2%
-     - sign-off of run-25 (release 1.4)
+     - sign-off of run-26 (release 1.5)
    * - shift
      - ``VDD``
-     - 5.61 mV (0.467%)
-     - (1323, 461) um, at a host merge register near the core's south edge
-     - 0.584%
+     - 7.37 mV (0.614%)
+     - (1318, 665) um, at an SRAM wrapper's clock gate south of the core centre
+     - 0.768%
      - 2%
-     - shift analysis of run-25 (release 1.4)
+     - shift analysis of run-26 (release 1.5)
    * - shift
      - ``VSS``
-     - 5.71 mV (0.476%)
-     - (1606, 1228) um, at a repair buffer east of the core centre
-     - 0.595%
+     - 7.56 mV (0.630%)
+     - (1604, 1743) um, at a clock buffer north-east of the core centre
+     - 0.787%
      - 2%
-     - shift analysis of run-25 (release 1.4)
+     - shift analysis of run-26 (release 1.5)
 
 
 .. figure:: ir_func_vdd.png
    :width: 340
 
-   ``VDD``, functional workload (sign-off of run-25)
+   ``VDD``, functional workload (sign-off of run-26)
 
 .. figure:: ir_func_vss.png
    :width: 340
 
-   ``VSS``, functional workload (sign-off of run-25)
+   ``VSS``, functional workload (sign-off of run-26)
 
 .. figure:: ir_shift_vdd.png
    :width: 340
 
-   ``VDD``, shift workload (shift analysis of run-25)
+   ``VDD``, shift workload (shift analysis of run-26)
 
 .. figure:: ir_shift_vss.png
    :width: 340
 
-   ``VSS``, shift workload (shift analysis of run-25)
+   ``VSS``, shift workload (shift analysis of run-26)
 
 
 Spare cells
 -----------
 
-From release 1.4 on, the layout holds 81 clusters of spare cells for fixes that change metal layers only.
+From release 1.4 on, the layout holds clusters of spare cells for fixes that change metal layers only, 89 of them in release 1.5, placed by the base flow.
 Each cluster holds two inverters, a buffer, two NAND and two NOR gates, an AOI and an OAI gate, a multiplexer and a reset flop, with one low and one high tie cell, as the Prospero-RPM specification gives in its section Spare cells.
-There are 57 clusters on a 200 um grid over the core and 24 more where the health monitor and the units changed in release 1.3 are densest.
+There are 57 clusters on a 200 um grid over the core and 32 more where the health monitor and the units changed in release 1.3 are densest.
 
 Every spare carries the prefix ``spare_`` followed by its cluster number, so ``spare_065_mux2_0`` is the multiplexer of cluster 65.
 The flow writes ``spares.txt`` into its folder (``build/flow``), with each cluster's number, kind (``grid`` or ``dense``) and the centre of its tile in um.
@@ -383,7 +383,8 @@ The router also reroutes some neighbouring wires when it connects cells. When th
 Sign-off status
 ---------------
 
-Release 1.4 is signed off. It is release 1.3's layout with the change of the Release 1.4 engineering change document. The sign-off of a clean build (run-25) with the change's configuration and the release run on that build (release-5) both ended SIGNOFF PASS, with 31 checks passed, the frozen check among them, and nothing pending, and the project's own checks passed on the same database.
-The thinnest margins are hold in ``shift`` and ``capture`` at the fast corner, 132 ps, and setup in ``func`` at the slow corner, 640 ps (run-25).
-Release 1.3 (run-21 and release-4, commit 40a445f) stays buildable from its commit, and ``make signoff-base`` judges its database alone.
+Release 1.5 is signed off. It is release 1.4's function on a new base layout with 436 more clock gates on the register banks (Prospero-RPM specification, section Clock gates). The sign-off of a clean build (run-26) and the release run on that build (release-6) both ended SIGNOFF PASS with 30 checks passed and nothing pending, and the project's own checks passed on the same database.
+The thinnest margins are the skew at the slow corner, 0.299 ns against the release's goal of 0.30 ns and the specification's limit of 0.6 ns, hold at the fast corner, 147 ps in every mode, and setup in ``func`` at the slow corner, 653 ps (run-26).
+The engineering-change flow stands on release 1.5's database: without a patch in ``eco/`` it leaves the database as it is (eco-03), and a change adds its cells in free sites or on the spare cells listed above.
+Release 1.4 (run-25 and release-5, commit e78ca26) and release 1.3 (run-21 and release-4, commit 40a445f) stay buildable from their commits.
 Release 1.2 (run-19 and release-3, commit f634c8d) and release 1.1 (run-18 and release-2, commit 9f9f48f) stay buildable from their commits.

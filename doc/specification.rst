@@ -6,7 +6,7 @@ It sits between the payload processor (the host) and two cross-strapped switch p
 It forwards the host's requests to the planes, returns one copy of each response, and keeps traffic moving when a plane, or the path through a plane to one destination, fails.
 The part keeps the pinout of the part it replaces.
 
-The chip is built in IHP SG13G2 as one flat layout of about 52,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
+The chip is built in IHP SG13G2 as one flat layout of about 50,000 standard cells and 11 single-port SRAMs in an 82-pad ring.
 It runs from one 133.3 MHz core clock (``clk``, 7.5 ns).
 SPI control runs on a second clock (``spi_sclk``, 10 MHz), and scan runs on a third (``scan_clk``, 40 MHz), both asynchronous to the core clock.
 The chip has three modes, ``func`` (the main mode), ``shift`` and ``capture``.
@@ -25,7 +25,7 @@ Sizing parameter               ``N_REPLAY_DESC``, set to 16, allowed 16 to 48
 =============================  ==========================================================
 
 The chip is not partitioned.
-At about 52,000 cells a flat layout takes minutes to GDS, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
+At about 50,000 cells a flat layout takes minutes to GDS, one clock tree can be built from the corner pad, and timing, IR drop and sign-off need no budgets between levels.
 
 
 Pins and pad ring
@@ -306,7 +306,8 @@ Release 1.1's engine held four sets of ``N_REPLAY_DESC`` descriptors (the two re
 With the ready sets the engine grew from 3,717 to 21,367 cells and the chip to 58,441 cells (size-02), and the netlist of release 1.1 has 58,299 cells at synthesis (run-18).
 Release 1.2's engine takes 10,677 cells on its own for area (20,511 at release 1.1's RTL), and the chip 47,662 cells at synthesis, so the planned size is now about 48,000 cells (size-04).
 The request tracker, at about four times its estimate, is now the largest unit, with its six 256-bit flag vectors in flops (size-03).
-Release 1.3's failover fixes add two 256-bit maps of failed paths to the replay engine (14,232 cells alone for area), owed error responses to the request tracker and six places of sent events to each egress queue, and the chip has 51,570 cells at synthesis, so the planned size is now about 52,000 cells (size-05).
+Release 1.3's failover fixes add two 256-bit maps of failed paths to the replay engine (14,232 cells alone for area), owed error responses to the request tracker and six places of sent events to each egress queue, and the chip has 51,570 cells at synthesis, so the planned size was about 52,000 cells (size-05).
+Release 1.5's clock gates take the hold multiplexers out of the counters and the SRAM wrappers and bring the chip to 50,252 cells at synthesis, so the planned size is now about 50,000 cells (run-26).
 
 The estimate has moved as follows.
 
@@ -337,6 +338,12 @@ The estimate has moved as follows.
    * - release 1.3 netlist (size-05)
      - 51,570
      - the failed paths of each plane mirrored in the replay engine, owed error responses, six sent events a queue
+   * - release 1.4 netlist (run-25)
+     - 51,574
+     - no sweep started while the ports are closed
+   * - release 1.5 netlist (run-26)
+     - 50,252
+     - 436 clock gates on eight register banks, which take the hold multiplexers out of the counters and the SRAM wrappers
 
 Memories
 ~~~~~~~~
@@ -1238,7 +1245,7 @@ The pad's core-side pin lies at about (365 um, 320 um) from the die origin and t
 It is buffered on Metal4 and Metal5 at double width and spacing.
 A budget of 1.0 ns allows 0.57 ns per mm for that wire.
 The total leaves 0.6 ns of the 3.5 ns limit for the first tree to use, and the clock tree run gives the real figure.
-On sign-off's parasitics of the final layout the latest clock pin is 2.085 ns behind the pad pin at the slow corner and 0.916 ns at the fast one, with 0.283 ns and 0.129 ns of skew (run-19).
+On sign-off's parasitics of the final layout the latest clock pin is 2.411 ns behind the pad pin at the slow corner and 1.071 ns at the fast one, with 0.299 ns and 0.172 ns of skew (run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
 
 Staggered shift
 ~~~~~~~~~~~~~~~
@@ -1342,9 +1349,9 @@ The term costs no cell, and in silicon the reset acts without it.
 A change rate is a lower bound on an enable's duty, because a load of an equal value changes nothing.
 Gates that are open in a cycle in which nothing changes cost that cycle's clock power, so the tracker SRAM's read data, whose read is issued in 55% of cycles, saves about half of its share.
 
-The 436 new gates take 30.8 um2 each, about 13,400 um2, and their buffers about as much again.
+The 436 new gates take 30.8 um2 each, about 13,400 um2, and the two buffers that the tree builder puts behind each of the 530 gates about 36,500 um2 (run-26).
 Only the read-data registers of the SRAM wrappers and the counters lose a hold multiplexer, because the other banks keep their per-bit conditions behind a coarser enable, so the gates are mostly added area.
-The planned banks hold 3,440 registers, and at the workload's write rates they are expected to save 14 to 18 mW, so the workload should take about 50 to 54 mW against the goal of at most 61.0 mW.
+The planned banks hold 3,440 registers, and at the workload's write rates they were expected to save 14 to 18 mW, so that the workload would take about 50 to 54 mW against the goal of at most 61.0 mW. Release 1.5 takes 48.7 mW (power-02).
 The largest bank that stays free is the replay engine's pair of ready sets (928 bits, 4.7 mW, changing in 4.9% of cycles).
 Its places move down one place whenever a place below is empty, so its next state differs from its value in nearly every cycle in which a set is not full, and only a compare of every place with the one above would give an enable that covers it.
 The valid and dead bits of the building set are cleared in every idle cycle and stay free too.
@@ -1377,7 +1384,7 @@ The clock tree check and the stagger check name the earliest and latest pins tha
 
 The gate's latch closes at the rising edge of its ``CLK`` pin, which comes the gate's delay and its buffer's (about 0.4 to 0.5 ns at the slow corner) before its registers' clock, and the latch's setup is 0.25 to 0.37 ns, so an enable has about 6.5 ns of the 7.5 ns period for its register's clock-to-output and its logic.
 Sign-off times the enable through the cell's own setup and hold arcs as gating slack, in every mode.
-The deepest enables are those of the tracker's flag port, whose TID and strobes pass the copy count and the decision's state compare and a phase multiplexer before the group compare, and their gating slack is read in the first timing run.
+The deepest enables are those of the tracker's flag port, whose TID and strobes pass the copy count and the decision's state compare and a phase multiplexer before the group compare. On run-26's sign-off parasitics the worst enable is one of them, at +0.763 ns of setup from ``core_phase[1]`` at the slow corner, and the least enable hold is +0.271 ns at the fast corner.
 In ``shift`` the enables cross groups but are false paths, because ``SCE`` holds every gate open; in ``capture`` they are timed at ``scan_clk``.
 A gate's hold check at the fast corner is against its own earlier clock, which eases hold from free registers into it, while a path from a gated register into a free one sees the gate's delay as launch delay and is repaired like any other.
 
@@ -1418,8 +1425,8 @@ total                  11                            566,700
 =====================  ======  ====================  ===========
 
 The floorplan takes the cell area from the synthesized netlist and sizes the core for 52% at each synthesis.
-In release 1.3 the cells take 813,000 um2, so the core needs (813,000 + 567,000) / 0.52 = 2,654,000 um2, which is 1,629 um on a side.
-The core is 1,629.12 x 1,629.18 um, centred, from about (406, 404) to (2,035, 2,034).
+In release 1.5 the cells take 811,600 um2 at the floorplan, so the core needs (811,600 + 567,000) / 0.52 = 2,651,000 um2, which is 1,628 um on a side.
+The core is 1,628.16 x 1,629.18 um, centred (run-26), and release 1.3's was 1,629.12 x 1,629.18 um for 813,000 um2 of cells.
 The band of about 85 um between the core and the pads carries the core ring (two wires of 15 um, 5 um apart, 20 um from the core) and the pad straps, so the ring keeps about 30 um from the pad row.
 Release 1.2's cells took 760,000 um2 and its core was 1,597.44 x 1,598.94 um, with a band of 101 um, and release 1.1's took 883,000 um2 in a core of 1,669.92 x 1,670.76 um, with a band of 65 um and 10 um between the ring and the pad row.
 A pad strap of the north or south supply pads moves sideways from the pad's centre until it keeps clear of the other net's straps, and it searches half a pitch of the core's straps each way, which always reaches a gap between two of them (the south-east VSS strap stands 32 um from its pad's centre in release 1.3).
@@ -1533,8 +1540,8 @@ Each cell of a cluster is placed in the free site nearest the centre of its tile
 All spare cells, tie cells and their nets are marked dont_touch, and the cells are locked in place for the repairs of the later stages.
 Names follow the pattern ``spare_NNN_KIND_K`` for the spares, ``spare_NNN_tielo`` and ``spare_NNN_tiehi`` for the tie cells, and ``spare_NNN_low`` and ``spare_NNN_high`` for the two nets, with the clusters numbered over the grid tiles first, row by row from the south-west, then over the dense tiles.
 
-The spare cells must be between 1% and 2% of the placed cells, which in release 1.3 are 62,517, so 625 to 1,250 cells, or 57 to 113 clusters of eleven.
-The 200 um pitch gives 57 clusters on the grid, and the dense tiles add 24.
+The spare cells must be between 1% and 2% of the placed cells, which in release 1.5 are 62,549 (the spare and tie cells aside), so 625 to 1,251 cells, or 57 to 113 clusters of eleven.
+The 200 um pitch gives 57 clusters on the grid, and the dense tiles add 32 in release 1.5 (24 on release 1.3's placement).
 No point of a grid tile is more than 141 um from the tile's centre, about 30 fF of wire at the placement estimate of 0.212 fF/um.
 The free area of the core, after the SRAMs (567,000 um2) and the cells (813,000 um2), is about 1,274,000 um2, and the spares take 1% of it.
 
@@ -1542,28 +1549,28 @@ Results
 ~~~~~~~
 
 The regions below are squares of two by two grid tiles, north at the top.
-Each entry gives the clusters placed and the clusters that the rules above ask for, from run spares-01 on release 1.3's routed database.
+Each entry gives the clusters placed and the clusters that the rules above ask for, from the spare check on run-26's final DEF.
 
 ================  ==========  ==========  ==========  ==========
 Region            west        west-mid    east-mid    east
 ================  ==========  ==========  ==========  ==========
-north             8 of 8      4 of 4      4 of 4      4 of 4
-north-mid         4 of 4      5 of 5      5 of 5      7 of 7
-south-mid         4 of 4      4 of 4      14 of 14    7 of 7
-south             0 of 0      1 of 1      6 of 6      4 of 4
+north             5 of 5      5 of 5      4 of 4      6 of 6
+north-mid         8 of 8      6 of 6      7 of 7      10 of 10
+south-mid         4 of 4      4 of 4      12 of 12    6 of 6
+south             0 of 0      1 of 1      7 of 7      4 of 4
 ================  ==========  ==========  ==========  ==========
 
 ================================  ================  ================
-Spare cells (81 clusters)         typical           slow
+Spare cells (89 clusters)         typical           slow
 ================================  ================  ================
-spare cells                       891 (1.43%)
-tie cells                         162
-area                              12,786 um2
-leakage at the tie levels         0.134 uW          0.456 uW
-leakage, worst input state        0.206 uW          1.105 uW
+spare cells                       979 (1.57%)
+tie cells                         178
+area                              14,049 um2
+leakage at the tie levels         0.147 uW          0.501 uW
+leakage, worst input state        0.226 uW          1.215 uW
 ================================  ================  ================
 
-The area and leakage are taken from the kit's Liberty files at 1.20 V and 25 C and at 1.08 V and 125 C.
+The area and leakage are taken from the kit's Liberty files at 1.20 V and 25 C and at 1.08 V and 125 C, as 89 times a cluster's.
 The south-west region holds no cluster, because the replay banks, the tracker SRAM and their channels cover it.
 The spare check (``make check-spares``) counts the clusters of every tile against these rules in the final DEF, and it checks that each spare input is on its own cluster's tie net at the level above, that each spare output is open, and that no spare pin shares a net with any other cell.
 
@@ -1636,6 +1643,6 @@ hold buffers                                     under 8% of cells    shift fals
 scan chains                                      16, within 5%        four per group
 ===============================================  ===================  =====================================
 
-The cell limit of 80,000 was set at twice the plan of about 40,000 cells after the first synthesis, because synthesis settings alone move the count by half. It is unchanged now that the plan is about 52,000 cells (section Units and pipeline), which leaves about 35% of room.
+The cell limit of 80,000 was set at twice the plan of about 40,000 cells after the first synthesis, because synthesis settings alone move the count by half. It is unchanged now that the plan is about 50,000 cells (section Units and pipeline), which leaves about 37% of room.
 The planned size is held by the project's own count at the first synthesis, with ``N_REPLAY_DESC`` set to come nearest to it.
 The die outline is fixed at the RTL freeze as a goal of at most 5,953,600 um2, which is the 2,440 um square of section Floorplan, so a later change that needs a larger die is seen at sign-off.

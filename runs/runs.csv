@@ -84,3 +84,13 @@ release-5,2026-12-22,e78ca26,signoff --release (prospero_eco),0.640,0.00,0.132,0
 drc-extra-05,2026-12-22,e78ca26,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the change's GDS of run-25 in 2763 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted
 ci-dry-09,2026-12-22,22cfee0,.ci/run,,,,,,,,clean clone with an empty HOME: 11 of 11 steps passed in 16.9 min; function checks on the patched copy 388 s, the change on release 1.3's database 112 s
 power-01,2026-12-23,e78ca26,make signoff,0.640,0.00,0.132,,0,1057933,63966,power baseline of release 1.4 in a clean clone: SIGNOFF PASS prospero-eco with 30 checks passed (lock not applicable); own checks pass; 67.853 mW with clock 18.372 and registers 39.989 (30.290 in the 5570 enabled registers); bank activity from the workload run on the RTL; 40 min 26 s
+gating-01,2026-12-23,work tree of ec9a527,synthesis and unit proofs,,,,,,,50281,436 new clock gates on eight banks: synthesis 50281 cells (FLOW-040) against 51603; twelve bench runs and unit and replay benches pass; each gated unit proved equal to release 1.4's RTL by the equivalence checker
+clock-04/1,2026-12-23,work tree of e4c443e,signoff --only slack,0.710,0.00,0.127,,,,,trial build: release 1.4's RTL merged without new gates; tree bound 0.25; skew 0.358 ns; hold 0.127 ns in the test modes
+clock-04/2,2026-12-23,work tree of ec9a527,signoff --only slack,0.699,0.00,0.137,,,,,trial build: gates in; tree bound 0.12; hold margin 0.12; shift setup 2.345 ns; skew 0.355 ns; 46.2 mW
+clock-04/7,2026-12-23,work tree of d2bf286,signoff --only slack,0.653,0.00,0.147,,,,,trial build: leaf buffers in the func ECO pass at 0.11 ns and test-mode port repair; shift 2.956 and capture 1.406 ns; skew 0.299 ns
+clock-04/8,2026-12-23,work tree of d2bf286,signoff --only slack power,0.653,0.00,,,,,,trial build: leaf buffer aim 0.10 ns; skew 0.310 ns; 49.4 mW
+run-26,2026-12-23,d2bf286,make signoff,0.653,0.00,0.147,0,0,1094268,63706,clean clone with an empty build folder: SIGNOFF PASS prospero with 30 checks passed; every own check passed; 48.66 mW; skew 0.299 ns; 37 min 47 s
+record-03,2026-12-23,d2bf286,signoff --record (partial),0.653,0.00,0.147,,,1094268,63706,release 1.5's figures written to runs/signoff.csv from run-26's build
+eco-03,2026-12-23,d2bf286 with 81248b8's ECO make file,make eco-layout and signoff --only frozen goals (prospero_eco),,,,,,1094268,63706,engineering change without a patch on run-26's database: final DEF equals the release's; frozen 5 of 5 and goals 7 of 7 with 0 cells added moved removed or resized
+power-02,2026-12-23,d2bf286,make power-breakdown,,,,,,,,power of run-26 by group unit and kind beside power-01: 48.656 against 67.853 mW; registers 21.242 against 39.989 mW
+views-07,2026-12-23,d2bf286,make views,,,,,,,,hand-off views from run-26's database in 3 min 45 s on 4 threads; chain order check passed (8735 flops; 28782087 bits)
