@@ -116,6 +116,46 @@ clock to output down to 0.60 ns. A leaf buffer then landed on that chain end in 
 and run 7 repairs setup in the shift and capture ECO passes to margins of their own, 2.9 and 1.4
 ns, which sized the scan-out path and the scan-in paths (+2.956 and +1.406 ns).
 
+Area
+----
+
+Run 7's layout, rebuilt as run-26, holds 1,094,268 um2 of cells, 3.4% above release 1.4's. Two
+more trial builds, a and b, started from d2bf286 on 6 threads after run-26, each against one cost
+of that area: trial a took the hold margin down to 0.11 ns and left out the capture pass's setup
+repair, which run 7 had shown to change capture setup by 2 ps; trial b did the same and gave the
+tree builder a root buffer of size 8 behind each gate in place of size 16.
+
+.. list-table:: Area trials against run 7, slack in ns, movable cell area after the shift pass
+   :header-rows: 1
+
+   * - Trial
+     - Movable cells (um2)
+     - func setup / hold
+     - shift setup / hold
+     - capture setup / hold
+     - skew
+   * - run 7
+     - 1,080,219
+     - +0.653 / +0.147
+     - +2.956 / +0.147
+     - +1.406 / +0.147
+     - 0.299
+   * - a
+     - 1,076,982
+     - +0.728 / +0.131
+     - +2.966 / +0.136
+     - +1.283 / +0.136
+     - 0.297
+   * - b
+     - 1,070,864
+     - +0.713 / +0.116
+     - +3.025 / +0.135
+     - +1.291 / +0.135
+     - 0.311
+
+Both broke func hold against release 1.4's +0.134 ns, and b the skew goal too, for under 1% of the
+area, so run 7's settings stand.
+
 Not checked
 -----------
 

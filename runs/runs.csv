@@ -94,3 +94,6 @@ record-03,2026-12-23,d2bf286,signoff --record (partial),0.653,0.00,0.147,,,10942
 eco-03,2026-12-23,d2bf286 with 81248b8's ECO make file,make eco-layout and signoff --only frozen goals (prospero_eco),,,,,,1094268,63706,engineering change without a patch on run-26's database: final DEF equals the release's; frozen 5 of 5 and goals 7 of 7 with 0 cells added moved removed or resized
 power-02,2026-12-23,d2bf286,make power-breakdown,,,,,,,,power of run-26 by group unit and kind beside power-01: 48.656 against 67.853 mW; registers 21.242 against 39.989 mW
 views-07,2026-12-23,d2bf286,make views,,,,,,,,hand-off views from run-26's database in 3 min 45 s on 4 threads; chain order check passed (8735 flops; 28782087 bits)
+release-6,2026-12-23,d2bf286,signoff --release,0.653,0.00,0.147,0,0,1094268,63706,release bars on run-26's build: SIGNOFF PASS prospero with 30 checks passed; nothing pending; 33 min on a loaded machine
+clock-04/a,2026-12-23,work tree of d2bf286,signoff --only slack,0.728,0.00,0.131,,,,,area trial: hold margin 0.11 and no capture setup repair; 3200 um2 of cells saved; func hold below release 1.4's
+clock-04/b,2026-12-23,work tree of d2bf286,signoff --only slack,0.713,0.00,0.116,,,,,area trial: as a with a size-8 root buffer behind each gate; 9400 um2 saved; func hold and skew (0.311 ns) below their goals

@@ -10,107 +10,117 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 
 <img src="doc/layout.png" alt="routed chip" width="360">
 
-The picture is the routed chip of release 1.4 (run-25, the picture script of `make picture` on the change's routed DEF before fill): pads and bond
-pads around the die, the SRAMs on the core edges placed from the data flow, and the
-TopMetal1/TopMetal2 grid over the core.
+The picture is the routed chip of release 1.5 (run-26, the picture script of `make picture` on the
+routed DEF before fill): pads and bond pads around the die, the SRAMs on the core edges placed from
+the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.4 (built from e78ca26) is the signed-off release.** Main is moving to release
-1.5, a new base layout that gates the register banks' clocks to save power and takes in release
-1.4's change. Nothing on main after e78ca26 is signed off: its figures below are release 1.4's
-until release 1.5 is recorded. Release 1.4 is release 1.3 (commit 40a445f) with the fix
-of design review row K1, a func setup repair and spare cells, made as an engineering change on
-release 1.3's routed database (`doc/eco.rst`). `make signoff` on a clean checkout of e78ca26 (run-25) rebuilds
-release 1.3's database, runs the change on it and judges it with `signoff/prospero_eco.toml` and
-the project's own checks; the sign-off command ended
+**Status: release 1.5 (built from d2bf286) is the signed-off release.** It is release 1.4's
+function, now in `rtl/`, with 436 more clock gates on eight register banks that hold their value in
+most cycles, on a new base layout (specification, section Clock gates; design review rows L1 to
+L5). `make signoff` on a clean checkout of d2bf286 with an empty build folder (run-26) ended
 
-    SIGNOFF PASS prospero-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with the `frozen` check passing, and `--release` on that build (release-5) ended the same way. Release 1.3
-stays buildable from 40a445f, and `make signoff-base` judges its database alone with its own
-configuration. One figure falls short of the change's own aims and is named under open items:
-shift setup is 2 ps below release 1.3's.
+and every own check passed; `--release` on that build (release-6) ended the same way. The
+workload's power fell from 67.9 to 48.7 mW. Two of the release's own goals are missed and named
+under open items: the cell area is 3.4% above release 1.4's, and branch coverage is 0.04 points
+below it. The engineering-change flow stands on release 1.5's database and leaves it unchanged
+without a patch (eco-03). Release 1.4 stays buildable from e78ca26.
 
 ## Targets and results
 
-Every figure below comes from run-25, a clean checkout built and judged by `make signoff` (the
-sign-off command with the change's configuration and the project's own checks), unless the row
-says otherwise; release 1.3's figures (run-21, commit 40a445f) stand beside them. `runs/runs.csv`
-lists every run with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv`
-holds the figures that the sign-off command recorded for each configuration.
+Every figure below comes from run-26, a clean checkout built and judged by `make signoff` (the
+sign-off command and the project's own checks), unless the row says otherwise; release 1.4's
+figures (run-25, commit e78ca26) stand beside them. `runs/runs.csv` lists every run with its
+commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv` holds the figures that the
+sign-off command recorded for each configuration.
 
-| Target (specification) | Limit | Release 1.4 (run-25) | Release 1.3 (run-21) |
+| Target (specification) | Limit | Release 1.5 (run-26) | Release 1.4 (run-25) |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns | +0.640 ns (func), +2.766 ns (shift), +1.261 ns (capture) | +0.251, +2.768, +1.259 ns |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.134 ns (func), +0.132 ns (shift), +0.132 ns (capture) | +0.134, +0.131, +0.131 ns |
-| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.175 ns slow, 0.962 ns fast (project script on sign-off's parasitics) | 2.174, 0.963 ns |
-| Clock skew over every clock pin, SRAMs included | <= 0.6 ns | 0.445 ns slow, 0.196 ns fast (tree of release 1.3, frozen) | 0.444, 0.197 ns |
-| Hold buffers | < 8% of cell area | 0.58% (635 buffers) | 0.59% (635 buffers) |
-| Shift-group stagger, each group's latest arrival before the next group's earliest | >= 1 ns at both corners | least 1.269 ns (fast) | 1.268 ns |
-| Scan chains | 16, four per group, within 5% | 16 chains of 545 to 546 flops, spare flops on none (views-06) | the same |
-| Static IR drop, functional workload | <= 1.6% per rail at the load (2% at 1.25 times) | VDD 0.341% (4.09 mV), VSS 0.335% at 67.9 mW, fed at the supply pads | VDD 0.340%, VSS 0.335% at 67.8 mW |
-| Static IR drop, shift workload | <= 1.6% per rail at the load | VDD 0.467%, VSS 0.476% (project script) | VDD 0.467%, VSS 0.475% |
-| Power, functional workload | no limit; reported | 67.9 mW, clock 18.4 mW | 67.8 mW, clock 18.4 mW |
-| Starting utilization | 52% | 52.0% at release 1.3's floorplan (61.2% after the change) | 52.0% (60.6%) |
-| Size | about 52,000 cells planned, 80,000 ceiling | 51,574 cells at synthesis of the changed RTL, 63,966 placed, 1,057,933 um2 of cells | 51,570, 62,517, 1,040,473 um2 |
-| Cells of the change (`frozen` figures) | goals: none moved, removed; at most 250 resized, 1,644 added | 0 moved, 0 removed, 197 resized, 1,449 added (341 patch gates, 55 repair buffers, 1,053 spare and tie cells) | not applicable |
-| Spare cells | 1% to 2% of placed cells (specification, section Spare cells) | 81 clusters, 891 spares (1.41%) and 162 tie cells, 12,786 um2 | none |
-| Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square, core 1,629 um) | the same |
+| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns | +0.653 ns (func), +2.956 ns (shift), +1.406 ns (capture) | +0.640, +2.766, +1.261 ns |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.147 ns (func), +0.147 ns (shift), +0.147 ns (capture) | +0.134, +0.132, +0.132 ns |
+| Gating checks of the 530 clock gates (enable against the gate's clock) | slack >= 0 | setup +0.763 ns (func, the tracker's flag port from `core_phase[1]`), hold +0.271 ns, read by the timer on run-26's sign-off parasitics; inside sign-off's setup and hold items | 94 gates, not read apart |
+| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.411 ns slow, 1.071 ns fast (project script on sign-off's parasitics) | 2.175, 0.962 ns |
+| Clock skew over every register and SRAM clock pin | <= 0.6 ns (release goal 0.30 ns) | 0.299 ns slow, 0.172 ns fast | 0.445, 0.196 ns |
+| Hold buffers | < 8% of cell area | 1.75% (2,261 buffers) | 0.58% (635 buffers) |
+| Shift-group stagger, each group's latest arrival before the next group's earliest | >= 1 ns at both corners | least 1.235 ns (fast), gates in the groups' trees | 1.269 ns |
+| Scan chains | 16, four per group, within 5% | 16 chains of 545 to 546 flops (0.18%), spare flops on none (views-07) | the same |
+| Static IR drop, functional workload | <= 1.6% per rail at the load (2% at 1.25 times) | VDD 0.271% (3.26 mV), VSS 0.285% at 48.7 mW, fed at the supply pads | VDD 0.341%, VSS 0.335% at 67.9 mW |
+| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.614%, VSS 0.630% (project script) | VDD 0.467%, VSS 0.476% |
+| Power, functional workload | release goal <= 61.0 mW | 48.7 mW, clock 17.9 mW, registers 21.2 mW (power-02) | 67.9 mW, clock 18.4, registers 40.0 mW (power-01) |
+| Starting utilization | 52% | 52.0% (core 1,628 um, 62.6% after routing) | 52.0% at release 1.3's floorplan (61.2%) |
+| Size | about 50,000 cells planned, 80,000 ceiling | 50,252 cells at synthesis, 63,706 placed | 51,574, 63,966 |
+| Standard-cell area | release goal below release 1.4's | 1,094,268 um2, 3.4% above (missed, see open items) | 1,057,933 um2 |
+| Spare cells, placed by the base flow | 1% to 2% of placed cells | 89 clusters, 979 spares (1.57%) and 178 tie cells | 81 clusters by the change, 891 (1.41%) |
+| Engineering change without a patch (`frozen`, eco-03) | nothing added, moved, removed or sized | 0, 0, 0, 0; the change's final DEF equals the release's | 0 moved, 0 removed, 197 resized, 1,449 added |
+| Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square) | the same |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 | 4.000 |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
-| Line and branch coverage | >= 90% | 97.85% lines, 96.65% branches | 97.74%, 96.48% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 in control | 26 of 30, 15 of 20 |
-| Bench run time, all runs together (the sign-off command's budget) | 40 s | 19.5 s for twelve runs | 29.1 s for twelve |
-| Equivalence, final netlist against the changed RTL's netlist and RTL | proved | equiv 6 of 6, rtl 6 of 6 items | the same against release 1.3's |
+| Line and branch coverage | >= 90% (release goal: release 1.4's) | 97.88% lines, 96.61% branches (branches missed by 0.04 points) | 97.85%, 96.65% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control | 26 of 30, 16 of 20 |
+| Bench run time, all runs together (the sign-off command's advice) | 40 s | 44 s in run-26 on a loaded machine, 21 s in `make bench` | 19.5 s |
+| Equivalence, final netlist against the netlist and the RTL, gates proved as enables | proved | equiv 6 of 6, rtl 6 of 6 items (8,264 of 8,264 registers) | the same |
 | LVS | clean | 25 of 25 items passed | the same |
 | DRC, the kit's main rules with density | no marker | 0 markers | 0 |
 | Routing, antennas | no violation | 0 router violations, antennas pass | the same |
 
-Release 1.3's figures are the floor for each slack. Shift setup is 2 ps below it, and every other
-slack is at or above it; func setup rose by 0.389 ns, above release 1.2's +0.524 ns.
+Release 1.4's figures are the floor for each slack, and every slack of release 1.5 lies above
+them. The skew is within the release's goal of 0.30 ns by 1 ps.
 
 ## Open items and weaknesses
 
-Release 1.4's release run (release-5) passed with no open item, so neither `tb/pending` nor
-`signoff/pending` exists. What falls short of the change's own aims, is left open, or rests on
+Release 1.5's release run (release-6) passed with no open item, so neither `tb/pending` nor
+`signoff/pending` exists. What falls short of the release's own goals, is left open, or rests on
 less than a full check, is listed here.
 
-- Shift setup at the slow corner is +2.766 ns against release 1.3's +2.768 ns, 2 ps less, on the
-  same path (chain 15's last flop to `b_txd[7]` through the staggered group clocks). The change
-  adds coupling beside the clock trunk of group 3, whose root net reads 119.5 fF against 116.6 fF.
-  Three attempts: the first clean build lost 9 ps there and 0.25 ns of capture setup, because the
-  patch's repair buffered release 1.3's reset net (run-23); holding that repair to the patch's own
-  nets restored capture (+1.261 ns); keeping new cells 30 um clear of the clock groups' cells cut
-  the shift loss to 2 ps (eco-02). The rest comes from new wires along the trunk, which crosses
-  the health monitor's area, and only holding the trunk's neighbours as they were routed would clear
-  it.
-- Line coverage on the changed copy first came to 97.63% against release 1.3's 97.74%. The
-  cut-through load of the egress queue (`egress_queue.sv`, `push_direct`) had been reached once, by
-  chance, in release 1.3's workload run, and the change moved the health monitor's sweep timing off
-  that coincidence. The quietprobe run's scenario direct now reaches it on purpose (quietprobe-01),
-  and coverage is 97.85% of lines and 96.65% of branches. The specification's section on
-  cut-through does not describe this case, a packet cleared for cut-through that is handed to the
-  reader because its plane falls idle just after the offer ends.
-- Func setup is +0.640 ns, above release 1.2's +0.524 ns. The worst paths left are the replay
-  engine's `scan_pointer` increment and its `ready` flags from `plane`, chains of small gates with
-  the frozen clock tree's skew against them. Release 1.3's worst path (plane B's egress SRAM
-  output through the size-1 load buffer `max_cap16041`) reads +0.9 ns with a buffer of size 8
-  beside that driver.
-- The change leaves 238 gates of the old sweep logic in place without loads, so that no cell of
-  release 1.3 moves or goes; a later base layout drops them. The change's own check that the final
-  database computes what the changed RTL's netlist does (`make eco-verify`) rests on 4,096 random
-  patterns; the proof is sign-off's equivalence check, which passed.
-- The router redrew 1,872 nets of release 1.3 beside the new ones (`nets_rerouted`), clock nets
-  among them, while their cells stayed in place.
-- Clock skew is 0.445 ns against release 1.3's 0.444 ns, since the tree is frozen and only its
-  wires' neighbours changed. Its rise from release 1.2's
-  0.283 ns comes from three SRAM clock pins on short branches and one late register branch
-  (timing-01); the next base layout should balance the SRAM branches at the registers' depth.
-- The flow's own ECO stages of release 1.3 read `spi_miso` at -1.04 ns, because the router's
-  extraction gives each net between a pad and its bond pad about 1.6 pF that sign-off leaves out
-  (timing-01). Sign-off reads the port at +2.247 ns against the specification's 40 ns budget,
-  which is not kinder than the budget. The change's repair reads its timing as sign-off scales it
-  (`flow/eco_parasitics.tcl`): func within 23 ps of sign-off; its readings of shift and capture stay
-  about 0.12 ns off for via and trunk resistances, and the change repairs neither mode.
+- Standard-cell area is 1,094,268 um2, 3.4% above release 1.4's 1,057,933 um2, although synthesis
+  gives 1,322 cells fewer. The 530 gates (16,300 um2), the tree builder's two buffers behind each
+  gate (about 36,500 um2), the 541 leaf buffers of the skew repair (12,800 um2) and the hold
+  buffers (19,100 um2 against 6,100 um2) are added. Two trial builds with a hold margin of 0.11 ns
+  and no capture-mode setup repair, one of them also with a size-8 root buffer behind each gate,
+  saved 3,200 and 9,400 um2 and broke func hold (+0.131 and +0.116 ns), so neither was taken
+  (run-26, clock-04). Gates of four bits that drive their registers without a buffer would save
+  most of the buffers' area, at about twice the gates; that was not tried.
+- Branch coverage is 96.61% (1,167 of 1,208) against release 1.4's 96.65%. The one branch that
+  release 1.4's report counted and this one does not is a refusal arriving in the cycle in which a
+  waiting refusal is loaded (`host_merge.sv`, the refusal count), which the gated refusal entries
+  made a branch of its own. Why the locked workload reached it at a clock edge in release 1.4 and
+  not now was not traced; the host merge is proved equal to release 1.4's (gating-01). Lines rose
+  to 97.88%.
+- The skew is 0.299 ns against the release's goal of 0.30 ns. It rests on 541 buffers that the
+  functional ECO pass puts after the earliest clock leaves (clock-04), which cost 3.3 mW of the
+  clock's power and 12,800 um2; without them the skew was 0.355 ns. The tree builder puts two
+  levels of buffers behind each gate and balances gated against free branches only to about
+  0.12 ns, whatever bound it is given.
+- The sign-off command's bench check noted 44 s for the twelve runs in run-26, over its advice of
+  40 s, against 19.5 s in run-25; `make bench` takes 21 s for them on a quiet machine. Gate-level
+  and mutant runs repeat the bench, so a slow bench makes them slow; they passed.
+- Each gated unit was proved equal to its release 1.4 RTL by the equivalence checker with its
+  registers free (`mode: replace`), not paired by name, which the checker refused beside the gates.
+  The engine, counter and host-merge jobs take `race: hold` (the reset's release meets recovery,
+  which sign-off times), and the tracker's job `control_rule: off` (no glitch search on clocks and
+  resets). The jobs are described in gating-01 and are not kept as a make target.
+- In capture the gates follow their enables, so a pattern generator must model them; the scan
+  shift simulation covers shift only, where every gate is open (integration notes, Test procedure).
+- Survivors of run-26's mutant draws (28 of 30 and 16 of 20 caught). In the overall draw: a
+  duplicate decision's health operation bit inverted (16) is caught by the replay case refresh, and
+  the SPI acknowledge synchronizer's second stage without reset (24) moves the answer by at most
+  one edge inside the turnaround. In control logic: the first-byte flag of the slot reader (96) is 1
+  whenever the transmitter reads it; the take of a host response whose copy has ended (97) is not
+  reached by any case, and no proof that it cannot be was found; the only window seen needs a path
+  failure, a head change and the response's last byte read within about three cycles of each other
+  during a running scope; the staging-full path at byte 0 of plane A's ingress (99) is caught by
+  the replay case staging, on one alignment of traffic that a change can lose, in which case its
+  check of counter 0x1E fails rather than passes; the duplicate window's read enable held on (100)
+  changes only reads that nothing uses. The replay cases run in `make test`, not in the sign-off
+  command's bench, whose vector files are locked, so its verdicts on 16 and 99 still read survived.
+  Release 1.4's survivor 20 (the third refusal entry) is not in this draw; no input can reach it,
+  because a refusal loads only when the reader has no slot packet, refusals come at most one every
+  32 cycles and each load follows within 64 to 128 cycles, so no more than three ever wait.
+- Hold buffers rose from 635 to 2,261 (1.75% of the cell area) with the hold margin of 0.12 ns,
+  which release 1.4's hold slack needed on the new tree.
+- The shift workload's IR drop rose from 0.467% to 0.614% on VDD and from 0.476% to 0.630% on VSS,
+  within the 1.6% limit; the tree has 3,237 cells against 1,691 and all of them switch in shift.
 - Row J4 of the design review is left as a bound of the documents: while a failover's scans
   follow one another the ageing visit has no slot, and a request's error response can come up to
   512 cycles later for each scan that runs meanwhile. No run at the pins reaches that case.
@@ -129,31 +139,6 @@ less than a full check, is listed here.
   head for REQUEST_TIMEOUT + DRAIN_TIMEOUT = 204 ticks, above the 117 ticks within which the
   specification keeps exact replay order; the case is legal because no younger packet follows the
   held one to its destination, but it does not reach H3 inside that window.
-- Sweeps of the mutant catches (sweeps-01 on release 1.2, sweeps-02 on release 1.3, sweeps-03 in
-  the merged run sweeps): the engine's mutant 94 is caught at start slots 341 and 344 of 338 to 345,
-  and plane A's slot-reader mutant 95 at offset 55 of 52 to 58, in sweeps as in the runs it
-  replaced. Both catches rest on few alignments; a change that moves the ageing visit's phase needs
-  the sweeps run again. The release 1.4 change did not move them.
-- The Murphi models (models-02, and models-03 on release 1.3's checkout): pipeline faults 3 and 6
-  are not caught at the model's size and stay out of `make model-faults`. The models were not run
-  again for release 1.4, since its rule lies outside them (Protocol models, section What the models
-  leave out). The pipeline model leaves out the building set and its sort, a scope that grows
-  during a take, a failure after the scope has ended, the head rule and the egress queues, and
-  neither model can show rows H9 and H10, which rest on the replay bench.
-- Size and power. The replay engine grew from 10,677 to 14,232 cells for the two maps of failed
-  paths and the request tracker by 378 cells (size-05); the chip has 51,570 cells at synthesis
-  against 47,662, under the 80,000 ceiling. The workload's power rose from 63.3 to 67.8 mW and
-  the clock's from 16.9 to 18.4 mW, with 539 more scan flops.
-- Survivors of the mutant draws on the changed copy (run-25), the same faults as in release 1.3
-  under new numbers. In control logic (4 of 20): the take of a host response whose copy has ended
-  (request tracker, 97) is not reached; the first-byte flag of the slot reader (96) is 1 whenever
-  the transmitter reads it; the staging-full path at byte 0 of the plane ingress (99) is not
-  reached once remote requests take TIDs ahead of probes; the duplicate window's read enable held
-  on (100) changes only reads that nothing uses. In the overall draw (4 of 30): bit 8 of route
-  table 0's held read data is never used (15); a duplicate decision's health operation bit
-  inverted (16) showed at no pin; the third refusal entry differs only with four refusals waiting
-  (20); the SPI acknowledge synchronizer's second stage without reset moves the answer by at most
-  one edge inside the turnaround (23). No new test was written for them in release 1.4.
 - Row H1 (a take started on a member removed in the same cycle) is fixed by construction; no case
   at the pins reaches it, because only plane A's queued-flag clear comes in that phase.
 - After a scope of plane F, F's ready set is empty and its members outside the scope are not kept,
@@ -174,17 +159,17 @@ less than a full check, is listed here.
   the slot readers and the host transmitter's choice.
 - The host port's model counts a cut packet followed by an illegal length as two framing errors.
 - The request tracker, at about four times its estimate, is the largest unit (size-03 to size-05).
-- Hold buffers: 635, release 1.3's, since the change adds none (0.58% of the cell area).
-- The kit's extra DRC rules are outside the release bars at this size; run on run-25's changed
-  GDS beside the release run (drc-extra-05), they passed with no marker in 2,763 s, the kit's own
-  965 bond-pad markers aside.
-- The unit benches and the replay bench run on release 1.3's `rtl/` in `make test`; on a copy with
-  the patch applied they passed too (release-5), as did quietprobe and sweeps in the simulator.
-- CI (`.ci/run`) builds in a new empty folder; a dry run in a clean clone of 22cfee0 with an empty
-  HOME passed 11 of 11 steps in 16.9 min (ci-dry-09), as did one of 56f5754 in 15.5 min (ci-dry-08), with the function checks on the patched copy
-  (5.9 min), the scan shift simulation (3.9 min) and the change on release 1.3's database (2.1 min)
-  the longest steps. The dry run before it (ci-dry-07, 18eed50) failed the change's step, which
-  read the final DEF before building it.
+- Sweeps of the mutant catches (sweeps-01 to sweeps-03): the engine's mutant 94 is caught at start
+  slots 341 and 344 of 338 to 345, and plane A's slot-reader mutant 95 at offset 55 of 52 to 58.
+  Both catches rest on few alignments; release 1.5 keeps every register's value in every cycle, so
+  the run sweeps still catches them (run-26's draws hold neither as a survivor).
+- The Murphi models (models-03 on release 1.3's checkout): pipeline faults 3 and 6 are not caught at
+  the model's size and stay out of `make model-faults`. The models were not run again for releases
+  1.4 and 1.5, whose rule and clock gates lie outside them (Protocol models, section What the models
+  leave out).
+- The kit's extra DRC rules are outside the release bars at this size; they were run on run-26's
+  GDS beside the release run (drc-extra-06).
+- CI (`.ci/run`) builds in a new empty folder; the dry run of release 1.5 is recorded as ci-dry-10.
 
 ## Releases
 
@@ -193,11 +178,40 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
+| 1.5 | `v1.5` | d2bf286 | the commit that records release-6 | run-26: SIGNOFF PASS, 30 passed | release-6: SIGNOFF PASS, 30 passed |
 | 1.4 | `v1.4` | e78ca26 | the commit that records release-5 | run-25: SIGNOFF PASS prospero-eco, 31 passed | release-5: SIGNOFF PASS prospero-eco, 31 passed |
 | 1.3 | `v1.3` | 40a445f | the commit that records release-4 | run-21: SIGNOFF PASS, 30 passed | release-4: SIGNOFF PASS, 30 passed |
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
 | 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: SIGNOFF PASS, 30 passed | release-2: SIGNOFF PASS, 30 passed |
 | 1.0 | `v1.0` | b0b6eaf | 3b7aa74 | run-16: SIGNOFF OPEN, 29 passed, mutants open | release-1: SIGNOFF FAIL, mutants failed (control 12 of 20) |
+
+### Release 1.5
+
+Release 1.5 gates the clocks of the register banks that hold their value in most cycles, to save
+power, on a new base layout that takes in release 1.4's change. Power-01 measured release 1.4 first:
+the registers took 40.0 mW of 67.9 mW, nearly all of it at their clock pins, and their hold
+multiplexers 0.04 mW. The plan in the specification (section Clock gates) puts 436 gates of the
+kit's `sg13g2_slgcp_1`, with the scan enable on `scan_en`, on the request tracker's six flag
+vectors, the replay engine's failed paths and building set, the counters, the host merge's refusal
+and arrival entries and the SRAM wrappers' read data, each over at most eight bits, with an
+enable that covers its registers' next state, so that every register holds in every cycle the value
+it held in release 1.4. The RTL instantiates the gates, because synthesis's own inference gated
+only the SRAMs' read data and tied the scan enable low (gating-01). A fresh review found two
+serious faults in the plan's clock tree and skew budget and three minor ones (rows L1 to L5), and
+the plan was corrected before the RTL. Each gated unit was proved equal to release 1.4's RTL, and
+the twelve bench runs, the unit benches and the replay bench pass.
+
+The layout was built anew from release 1.5's netlist: the core at 52% start in the same die, the
+spare cells placed by the base flow before routing, the ECO passes timed on the extraction as
+sign-off scales it, func setup repaired to +0.7 ns, the test modes' port paths to their own
+margins, and the earliest clock leaves buffered on the routed wires to bring the skew to 0.299 ns
+(clock-04). The workload takes 48.7 mW (power-02), every slack is above release 1.4's, and the old
+sweep logic that release 1.4's frozen database had to keep is gone. Two replay cases catch the
+mutants 16 and 99. The engineering-change flow now starts from release 1.5's database, and without
+a patch its final layout equals the release's, with nothing added, moved, removed or sized (eco-03).
+
+The release goes out from run-26's database, with the hand-off views of views-07 built from it,
+and the layout picture and IR maps drawn from the same build.
 
 ### Release 1.4
 
@@ -298,8 +312,10 @@ the design review); size-02 and run-14 record what it cost in cells and floorpla
 changed the RTL twice more, each from a failing test (rows G2 and F1, run-17), and release 1.2
 rewrote the replay engine for area with the pins' behaviour unchanged (size-04). Release 1.3
 changed the failover path from failing cases of the design review (rows H5, H9, H10, J1 to J3 and
-J7, size-05). Release 1.4 changes the health monitor's sweep start by a patch in `eco/` on a copy,
-from the failing case of row K1, and leaves `rtl/` as release 1.3 froze it.
+J7, size-05). Release 1.4 changed the health monitor's sweep start by a patch in `eco/` on a copy,
+from the failing case of row K1, and left `rtl/` as release 1.3 froze it. Release 1.5 takes that
+patch into `rtl/` and adds clock gates to eight register banks, with every register's value
+unchanged in every cycle (gating-01).
 
 ## Building and testing
 
@@ -307,24 +323,25 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants) on the
-copy of the RTL with the release 1.4 patch, the reference model's tests, the unit benches, the
-replay bench of review rows F1, F9, F14, H2 to H5, H9, H10, J1 to J3 and J7 (cases f1, f9, f14, r2
-to r12 and r6b), the four-state power-up check of the patched copy, release 1.3's flow through
-stitching with its floorplan and scan checks, equivalence of the stitched netlist with the RTL,
-the early sign-off on the placed layout, the scan shift simulation, the self-tests of the
-project's own checks, and the change itself on release 1.3's database with its patch check and
-spare check and their bad cases, and ends with a `N passed, N failed` line.
+It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants), the
+reference model's tests, the unit benches, the replay bench of review rows F1, F9, F14, H2 to H5,
+H9, H10, J1 to J3 and J7 and of the mutants 16 and 99 (cases f1, f9, f14, r2 to r12, r6b,
+refresh and staging), the four-state power-up check, the flow through stitching with its floorplan
+and scan checks, equivalence of the stitched netlist with the RTL, the early sign-off on the
+placed layout, the scan shift simulation, the self-tests of the project's own checks, and the
+engineering-change flow on the release's database without a patch, with its patch check and spare
+check and their bad cases, and ends with a `N passed, N failed` line.
 
 | Target | What it builds or checks |
 |---|---|
 | `make synth` | synthesis of the whole chip into `build/synth/` |
 | `make floorplan`, `make place` | die, pads, macros, scan swap, power grid; placement, clock re-hanging by quadrant, chain stitching |
-| `make cts`, `make route`, `make eco`, `make gds` | clock trees and hold repair in every mode; routing and antennas; the ECO stage on the routed database; fill, seal ring and the merged GDS |
-| `make signoff` | release 1.3's database from a clean checkout, the release 1.4 change on it, then the sign-off command with `signoff/prospero_eco.toml` and the project's own checks |
-| `make signoff-base` | release 1.3's database judged alone with `signoff/prospero.toml` |
-| `make eco-copy`, `make eco-synth`, `make eco-layout` | the copy of the RTL with the patches of `eco/`, its synthesis, and the change on release 1.3's database in `build/eco/flow` |
+| `make cts`, `make spares`, `make route`, `make eco`, `make gds` | clock trees and hold repair in every mode; the spare cells; routing and antennas; the ECO passes on the routed database (leaf buffers, setup and hold in each mode); fill, seal ring and the merged GDS |
+| `make signoff` | the release's database from a clean checkout, then the sign-off command with `signoff/prospero.toml` and the project's own checks, the spare check among them |
+| `make eco-signoff` | the same database with the change of `eco/` on it, judged with `signoff/prospero_eco.toml` and the own checks |
+| `make eco-copy`, `make eco-synth`, `make eco-layout` | the copy of the RTL with the patches of `eco/`, its synthesis, and the change on the release's database in `build/eco/flow` |
 | `make eco-bench`, `make eco-verify`, `make check-spares` | the chip-pin testbench on the copy; the random-pattern comparison of the changed database with the copy's netlist; the spare cells of the final DEF |
+| `make power-breakdown`, `make bank-activity` | the workload's power by group, unit and kind from a sign-off run's tables; the change rate of every register bank in the workload run |
 | `make views` | hand-off views in `build/views` from the final database (or `FINAL_DIR`): filled GDS, netlist, chain order checked in the scan shift simulation, abstract LEF, SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners |
 | `make ir-maps` | pictures of each rail's static IR drop for both workloads in `doc/`, from sign-off's voltages (`SIGNOFF_OUT`) and the shift analysis |
 | `make bench`, `make bench-sim` | the chip-pin testbench in Verilator and in the simulator |
@@ -345,4 +362,4 @@ versions and which tool runs each step.
 The specification and the other documents are in `doc/` (start at `doc/index.rst`): the
 specification with its floorplan and clocking, the interface as seen at the pins and registers,
 the design review table, the protocol models, the timing constraints, the integration notes, and
-the plan of the release 1.4 engineering change.
+the flow of engineering changes on the release's database.
