@@ -54,3 +54,15 @@ main rules, density and the extra rules passed::
 
 The one TM1.b marker of run-20, at the south-east VSS pad strap, is gone with the grid fix of pd-08.
 As before, the SRAMs, pads and bond pads are the kit's and were not checked inside.
+
+drc-extra-06 read the release layout of run-26 (commit d2bf286), the GDS of release 1.5, with the
+configuration written into that build's folder as above, on 4 threads beside the release run
+(release-6), two trial builds and a CI dry run, from 05:05 to 05:55 on 2026-12-23. The main rules,
+density and the extra rules passed::
+
+    PASS  drc          3 of 3 items passed, 3013 s
+            note: not counted: 965 markers inside black boxes, where a bond pad meets its I/O cell
+            (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The 530 clock gates, their buffers and the spare cells placed before routing added no marker. The
+SRAMs, pads and bond pads are the kit's and were not checked inside.

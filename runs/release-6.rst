@@ -26,5 +26,6 @@ synthesis, 1,094,268 um2 of cells, coverage 97.88% of lines and 96.61% of branch
 mutant survivors (16 and 24 overall, 96, 97, 99 and 100 in control). Nothing was pending, and
 neither ``tb/pending`` nor ``signoff/pending`` exists.
 
-The bench's 49 s, against run-26's 44 s on the same build, follows the load of the machine; no
-run of the bench alone on a quiet machine was made for the sign-off command's figure.
+The bench's 49 s, against run-26's 44 s on the same build, follows the load of the machine. The
+bench check alone on the same build with the machine quiet (bench-quiet, ``--only bench`` with its
+own output folder) passed in 28 s with no note, so its runs took under 40 s.

@@ -109,8 +109,9 @@ now was not traced; the host merge is proved equal to release 1.4's (gating-01),
 runs give the same figures. Line coverage rose to 97.88%.
 
 The bench check noted that the twelve runs took 44 s together, against 19.5 s in run-25 and the
-command's advice of 40 s; in ``make bench`` on 4 threads the same runs take 21 s. Part of the
-difference is the load of the machine, since a trial build ran beside run-26's bench.
+command's advice of 40 s. A trial build ran beside run-26's bench, and the check alone on the
+same build with the machine quiet gave no note (release-6); ``make bench`` on 4 threads takes 21 s
+for the same runs.
 
 Not run in this build: the kit's extra DRC rules (drc-extra-06 beside the release run), the hand-off
 views (views-07 from this build's database) and the engineering change without a patch (eco-03).

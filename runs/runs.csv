@@ -97,3 +97,6 @@ views-07,2026-12-23,d2bf286,make views,,,,,,,,hand-off views from run-26's datab
 release-6,2026-12-23,d2bf286,signoff --release,0.653,0.00,0.147,0,0,1094268,63706,release bars on run-26's build: SIGNOFF PASS prospero with 30 checks passed; nothing pending; 33 min on a loaded machine
 clock-04/a,2026-12-23,work tree of d2bf286,signoff --only slack,0.728,0.00,0.131,,,,,area trial: hold margin 0.11 and no capture setup repair; 3200 um2 of cells saved; func hold below release 1.4's
 clock-04/b,2026-12-23,work tree of d2bf286,signoff --only slack,0.713,0.00,0.116,,,,,area trial: as a with a size-8 root buffer behind each gate; 9400 um2 saved; func hold and skew (0.311 ns) below their goals
+bench-quiet,2026-12-23,d2bf286 (checkout at 63c6ee6),signoff --only bench,,,,,,,,the bench check alone on run-26's build with the machine quiet: 17 of 17 items in 28 s and no note on its run time (under 40 s)
+ci-dry-10,2026-12-23,6bf858b,.ci/run,,,,,,,,clean clone with an empty HOME beside release-6 and drc-extra-06: 11 of 11 steps passed in 21.9 min; function checks 718 s on the loaded machine
+drc-extra-06,2026-12-23,d2bf286,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on run-26's GDS in 3013 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted

@@ -58,7 +58,7 @@ sign-off command recorded for each configuration.
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
 | Line and branch coverage | >= 90% (release goal: release 1.4's) | 97.88% lines, 96.61% branches (branches missed by 0.04 points) | 97.85%, 96.65% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control | 26 of 30, 16 of 20 |
-| Bench run time, all runs together (the sign-off command's advice) | 40 s | 44 s in run-26 on a loaded machine, 21 s in `make bench` | 19.5 s |
+| Bench run time, all runs together (the sign-off command's advice) | 40 s | under 40 s on a quiet machine (bench-quiet, no note); 44 s in run-26 and 49 s in release-6 beside other runs | 19.5 s |
 | Equivalence, final netlist against the netlist and the RTL, gates proved as enables | proved | equiv 6 of 6, rtl 6 of 6 items (8,264 of 8,264 registers) | the same |
 | LVS | clean | 25 of 25 items passed | the same |
 | DRC, the kit's main rules with density | no marker | 0 markers | 0 |
@@ -92,9 +92,10 @@ less than a full check, is listed here.
   clock's power and 12,800 um2; without them the skew was 0.355 ns. The tree builder puts two
   levels of buffers behind each gate and balances gated against free branches only to about
   0.12 ns, whatever bound it is given.
-- The sign-off command's bench check noted 44 s for the twelve runs in run-26, over its advice of
-  40 s, against 19.5 s in run-25; `make bench` takes 21 s for them on a quiet machine. Gate-level
-  and mutant runs repeat the bench, so a slow bench makes them slow; they passed.
+- The sign-off command's bench check noted 44 s for the twelve runs in run-26 and 49 s in
+  release-6, over its advice of 40 s, against 19.5 s in run-25. Both ran beside other builds; the
+  same check alone on the quiet machine (bench-quiet, on run-26's build) gave no note, so the runs
+  took under 40 s, and `make bench` takes 21 s for them. Its exact time was not printed.
 - Each gated unit was proved equal to its release 1.4 RTL by the equivalence checker with its
   registers free (`mode: replace`), not paired by name, which the checker refused beside the gates.
   The engine, counter and host-merge jobs take `race: hold` (the reset's release meets recovery,
@@ -167,8 +168,9 @@ less than a full check, is listed here.
   the model's size and stay out of `make model-faults`. The models were not run again for releases
   1.4 and 1.5, whose rule and clock gates lie outside them (Protocol models, section What the models
   leave out).
-- The kit's extra DRC rules are outside the release bars at this size; they were run on run-26's
-  GDS beside the release run (drc-extra-06).
+- The kit's extra DRC rules are outside the release bars at this size; run on run-26's GDS beside
+  the release run (drc-extra-06), they passed with no marker in 3,013 s, the kit's own 965 bond-pad
+  markers aside.
 - CI (`.ci/run`) builds in a new empty folder; the dry run of release 1.5 is recorded as ci-dry-10.
 
 ## Releases
