@@ -100,3 +100,4 @@ clock-04/b,2026-12-23,work tree of d2bf286,signoff --only slack,0.713,0.00,0.116
 bench-quiet,2026-12-23,d2bf286 (checkout at 63c6ee6),signoff --only bench,,,,,,,,the bench check alone on run-26's build with the machine quiet: 17 of 17 items in 28 s and no note on its run time (under 40 s)
 ci-dry-10,2026-12-23,6bf858b,.ci/run,,,,,,,,clean clone with an empty HOME beside release-6 and drc-extra-06: 11 of 11 steps passed in 21.9 min; function checks 718 s on the loaded machine
 drc-extra-06,2026-12-23,d2bf286,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on run-26's GDS in 3013 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted
+ci-dry-11,2026-12-23,c1eabec,.ci/run,,,,,,,,clean clone with an empty HOME on a quiet machine: 11 of 11 steps passed in 15.9 min; function checks 393 s; scan shift 262 s; the engineering change 94 s
