@@ -183,7 +183,7 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
-| 1.5 | `v1.5` | d2bf286 | the commit that records release-6 | run-26: SIGNOFF PASS, 30 passed | release-6: SIGNOFF PASS, 30 passed |
+| 1.5 | `v1.5` | d2bf286 | the last commit of its records | run-26: SIGNOFF PASS, 30 passed | release-6: SIGNOFF PASS, 30 passed |
 | 1.4 | `v1.4` | e78ca26 | the commit that records release-5 | run-25: SIGNOFF PASS prospero-eco, 31 passed | release-5: SIGNOFF PASS prospero-eco, 31 passed |
 | 1.3 | `v1.3` | 40a445f | the commit that records release-4 | run-21: SIGNOFF PASS, 30 passed | release-4: SIGNOFF PASS, 30 passed |
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
