@@ -2,9 +2,8 @@ release-6: the release run of release 1.5
 =========================================
 
 ``signoff run signoff/prospero.toml --release -j 8 --out <own folder>`` ran on run-26's build
-(commit d2bf286), from 05:05 to 05:38 on 2026-12-23, in the same clone beside the project's
-shared folder, after that clone had taken in the commits up to 63c6ee6 (documents, the replay
-cases, the ECO make file's bad case and ``runs/signoff.csv`` of record-03). None of those touches
+(commit d2bf286), from 05:05 to 05:38 on 2026-12-23, in the same clone as run-26, after that
+clone had taken in the commits up to 63c6ee6 (documents, the replay cases, the ECO make file's bad case and ``runs/signoff.csv`` of record-03). None of those touches
 the design, its constraints or ``signoff/prospero.toml``. The kit's extra DRC rules ran beside it
 (drc-extra-06), as did trial builds a and b of the area and CI's dry run, so the machine was loaded
 throughout. The command ended::

@@ -1,8 +1,8 @@
 run-26: release 1.5, clean build and sign-off
 =============================================
 
-Commit d2bf286 was cloned afresh beside the project's shared folder, so that the lock check
-compares, and built with ``make signoff`` on 8 threads into an empty build folder on 2026-12-23,
+Commit d2bf286 was cloned afresh into a folder where the lock check finds the locked files, and
+built with ``make signoff`` on 8 threads into an empty build folder on 2026-12-23,
 in 37 min 47 s: synthesis, the layout to the filled GDS, then the sign-off command with
 ``signoff/prospero.toml`` and the project's own checks on the final database. The command ended::
 
