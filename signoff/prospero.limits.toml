@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 40,000 cells, corrected from 32,000 at the first synthesis with the
-# replay descriptors at 16; synthesis settings alone move the count by half
+# planned size is about 50,000 cells with the replay descriptors at 16, corrected from 32,000 at
+# the first synthesis and by the later releases; the ceiling stays at 80,000
 cells = 80000
 
 [limits]

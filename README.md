@@ -14,7 +14,9 @@ The picture is the routed chip of release 1.5 (run-26, the picture script of `ma
 routed DEF before fill): pads and bond pads around the die, the SRAMs on the core edges placed from
 the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.5 (built from d2bf286) is the signed-off release.** It is release 1.4's
+**Status: release 1.5 (built from d2bf286) is the signed-off release.** Work on main after it
+(release 1.6: a cheaper clock structure behind the gates and timing of the scan-enable change in
+the test modes) is not signed off, and the figures below are release 1.5's. Release 1.5 is release 1.4's
 function, now in `rtl/`, with 436 more clock gates on eight register banks that hold their value in
 most cycles, on a new base layout (specification, section Clock gates; design review rows L1 to
 L5). `make signoff` on a clean checkout of d2bf286 with an empty build folder (run-26) ended
