@@ -24,9 +24,9 @@ checks: clock-tree stagger hold-share scan-sim xcheck ir-shift
 
 # Every check must fail on its bad case. The first group needs at most a database with a grid and
 # the RTL, as CI has them; the second needs a clock tree and a netlist build of a few minutes.
-checks-selftest: xcheck-bad ir-shift-bad power-breakdown-bad bank-activity-bad
+checks-selftest: xcheck-bad ir-shift-bad power-breakdown-bad power-clock-parts-bad bank-activity-bad
 
-checks-selftest-layout: clock-tree-bad stagger-bad hold-share-bad scan-sim-bad
+checks-selftest-layout: clock-tree-bad stagger-bad hold-share-bad scan-sim-bad clock-structure-bad
 
 # one check on the database: name, script, case (may be empty)
 define run_check
@@ -65,6 +65,33 @@ hold-share:
 
 hold-share-bad:
 	$(call expect_failure,hold_share_bad,checks/hold_share.tcl,tests/cases/hold_padding.tcl,^FAIL hold share: [0-9]+ hold buffers)
+
+# cells of the clock tree by gate and group, and hold buffers by path class, in any build folder
+CLOCK_BUILD ?= $(BUILD)
+CLOCK_DB ?= $(lastword $(sort $(wildcard $(CLOCK_BUILD)/flow/[0-9]_[0-9]_*.odb)))
+CLOCK_STAGES ?= $(sort $(wildcard $(CLOCK_BUILD)/flow/[0-9]_[0-9]_*.def))
+CLOCK_REPORT ?= $(CHECKS_DIR)/clock_structure.txt
+
+.PHONY: clock-structure clock-structure-bad
+clock-structure:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(CLOCK_DB)" || { echo "FAIL clock structure: no database in $(CLOCK_BUILD)/flow"; exit 1; }
+	@CHECK_DB=$(CLOCK_DB) CLOCK_STAGES="$(CLOCK_STAGES)" $(PNR_RUN) -log $(CHECKS_DIR)/clock_structure.log \
+	  checks/clock_structure.tcl > /dev/null 2>&1; status=$$?; \
+	  sed -n '/^clock structure:/,$$p' $(CHECKS_DIR)/clock_structure.log | grep -v "^\[" > $(CLOCK_REPORT); \
+	  grep -h "^FAIL" $(CHECKS_DIR)/clock_structure.log; \
+	  grep -q "^  all " $(CLOCK_REPORT) && test $$status -eq 0 || { echo "FAIL clock structure: no tables, see $(CHECKS_DIR)/clock_structure.log"; exit 1; }; \
+	  cat $(CLOCK_REPORT)
+
+# the duplicate window's SRAM cut off the tree, so the tables would miss one clock pin
+clock-structure-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if CHECK_CASE=tests/cases/clock_sram_off_tree.tcl CHECK_DB=$(CLOCK_DB) CLOCK_STAGES="$(CLOCK_STAGES)" \
+	    $(PNR_RUN) -log $(CHECKS_DIR)/clock_structure_bad.log checks/clock_structure.tcl > /dev/null 2>&1; then \
+	  echo "the clock structure passed an SRAM off the tree"; exit 1; fi
+	@grep -q "^FAIL clock structure: the tree reaches 10 SRAM clock pins, and the core holds 11 SRAMs" $(CHECKS_DIR)/clock_structure_bad.log \
+	  || { echo "the clock structure failed, but not on the SRAM:"; grep -h "^FAIL" $(CHECKS_DIR)/clock_structure_bad.log; exit 1; }
+	@echo "the clock structure failed on an SRAM off the tree, as it must:"; grep -h "^FAIL" $(CHECKS_DIR)/clock_structure_bad.log
 
 # four-state simulation of the chip from power-up, in the simulator that tools/tools.mk names
 XCHECK_RTL ?= $(RTL_FILES)

@@ -11,7 +11,7 @@ POWER_REPORT ?= $(POWER_BUILD)/$(POWER_SIGNOFF)/report.json
 POWER_INSTANCES ?= $(POWER_BUILD)/$(POWER_SIGNOFF)/power/instances.tsv
 POWER_NETLIST ?= $(POWER_BUILD)/views/prospero_chip.v
 
-.PHONY: power-breakdown power-breakdown-bad bank-activity bank-activity-bad
+.PHONY: power-breakdown power-breakdown-bad power-clock-parts-bad bank-activity bank-activity-bad
 
 power-breakdown:
 	@python3 tests/power/power_breakdown.py --report $(POWER_REPORT) --instances $(POWER_INSTANCES) --netlist $(POWER_NETLIST)
@@ -26,6 +26,18 @@ power-breakdown-bad:
 	  || { echo "the power breakdown failed, but not on the cut row:"; cat $(POWER_DIR)/breakdown_bad.log; exit 1; }
 	@grep -q "^power by" $(POWER_DIR)/breakdown_bad.log && { echo "the power breakdown printed a table before it failed"; exit 1; } || true
 	@echo "the power breakdown failed on a truncated table, as it must:"; cat $(POWER_DIR)/breakdown_bad.log
+
+# a report whose clock group is not the sum of the clock network's cells in a whole table
+power-clock-parts-bad:
+	@mkdir -p $(POWER_DIR)
+	@if python3 tests/power/power_breakdown.py --report tests/cases/power_report_clock_off.json \
+	    --instances tests/cases/power_instances_whole.tsv --netlist tests/cases/power_netlist.v > $(POWER_DIR)/clock_parts_bad.log 2>&1; then \
+	  echo "the power breakdown passed clock parts that miss the report's clock group"; exit 1; fi
+	@grep -q "^FAIL power breakdown: the clock network's parts add up to 0.0030 mW, and the report's clock group is 0.0032 mW" \
+	    $(POWER_DIR)/clock_parts_bad.log \
+	  || { echo "the power breakdown failed, but not on the clock parts:"; cat $(POWER_DIR)/clock_parts_bad.log; exit 1; }
+	@grep -q "^power by" $(POWER_DIR)/clock_parts_bad.log && { echo "the power breakdown printed a table before it failed"; exit 1; } || true
+	@echo "the power breakdown failed on clock parts that miss the report's clock group, as it must:"; cat $(POWER_DIR)/clock_parts_bad.log
 
 # The workload run of the testbench on the patched RTL, dumped from time 0 past its end, so that
 # the counts cover the same run as sign-off's power.

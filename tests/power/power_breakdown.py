@@ -234,6 +234,64 @@ def gated_leaves(cells, loads, gates):
     return nets
 
 
+# The clock network by part. Cells behind a bank's gate and cells on branches that reach only
+# SRAM clock pins are found by walking the tree down from the group selectors.
+def clock_parts(cells, loads, clock):
+    parts = defaultdict(set)
+    selectors = [f"u_core.u_clock_groups.u_mux{group}.u_mux" for group in range(4)]
+    sinks = {}
+
+    def reach(name):
+        if name in sinks:
+            return sinks[name]
+        found = set()
+        for pin, net in cells[name][1].items():
+            if pin not in OUTPUTS:
+                continue
+            for load, _ in loads.get(net, []):
+                load_cell = cells[load][0]
+                if load_cell.startswith("RM_"):
+                    found.add("sram")
+                elif is_register(load_cell):
+                    found.add("register")
+                elif load in clock and load not in selectors:
+                    found |= reach(load)
+        sinks[name] = found
+        return found
+
+    tree = set()
+    pending = [name for name in selectors if name in cells]
+    behind = set()
+    while pending:
+        name = pending.pop()
+        for pin, net in cells[name][1].items():
+            if pin not in OUTPUTS:
+                continue
+            for load, _ in loads.get(net, []):
+                if load in clock and load not in tree:
+                    tree.add(load)
+                    pending.append(load)
+                    if "gcp" in cells[load][0] or name in behind:
+                        behind.add(load)
+    for name in clock | {name for name, (cell, _) in cells.items() if "gcp" in cell}:
+        cell = cells[name][0]
+        if name.startswith("clk_trunk_buffer_"):
+            part = "trunk"
+        elif name.startswith("clock_leaf_pad"):
+            part = "leaf buffers of the functional ECO pass"
+        elif "gcp" in cell and name in tree:
+            part = "gates"
+        elif name in behind:
+            part = "buffers behind gates"
+        elif name in tree and reach(name) == {"sram"}:
+            part = "SRAM branches"
+        elif name in tree:
+            part = "group trees"
+        else:
+            part = "selectors, stagger steps, scan and SPI clocks"
+        parts[part].add(name)
+    return parts
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -310,6 +368,12 @@ def main():
         by_kind[kind][0] += 1
         by_kind[kind][1] += power
 
+    parts = clock_parts(cells, loads, clock)
+    clock_total = sum(instances[name][1] for names in parts.values() for name in names)
+    if abs(clock_total - figures["clock"]) > 0.0005 * figures["clock"]:
+        fail(f"the clock network's parts add up to {clock_total:.4f} mW, and the report's clock group is "
+             f"{figures['clock']:.4f} mW")
+
     # groups of the report
     print(f"sign-off {report.get('name', '')}: {report.get('verdict', 'no verdict')}, "
           f"workload {figures['workload_ns']:.1f} ns, {figures['workload_energy_nj']:.1f} nJ")
@@ -323,6 +387,11 @@ def main():
     order = ["clock tree", "registers", "hold multiplexers of enabled registers", "Q-to-D feedback of other registers",
              "SRAMs", "pads", "other logic"]
     table("power by kind", [(kind, by_kind[kind][0], by_kind[kind][1]) for kind in order], total)
+
+    order = ["trunk", "group trees", "gates", "buffers behind gates", "leaf buffers of the functional ECO pass",
+             "SRAM branches", "selectors, stagger steps, scan and SPI clocks"]
+    table("clock network by part", [(part, len(parts[part]), sum(instances[name][1] for name in parts[part]))
+                                    for part in order], clock_total)
 
     order = ["behind a clock gate", "inferred enable", "inferred enable, no hold multiplexer found", "no enable",
              "spare, clock tied"]
