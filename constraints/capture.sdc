@@ -12,10 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode high selects the scan clock at the four group multiplexers and at the spi one,
 # holds every memory disabled and takes the reset synchronizers out of the reset path
 set_case_analysis 1 [get_ports test_mode]
-# scan_en low selects the functional D input of every scan flop and leaves each clock gate to its enable
-set_case_analysis 0 [get_ports scan_en]
-# with scan_en low the latch of each switch's delayed branch stays closed, so that branch is held
-# low and the group gets the undelayed copy alone (the timer cannot carry the constant through the latch)
+# scan_en is low at the capture edge, as its own checks below show, so the latch of each switch's
+# delayed branch stays closed and the group gets the undelayed copy alone. The timer cannot carry
+# that through the latch, so the branch is held low at the gate's output.
 set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *u_shift_gate] -filter "direction == output"]
 
 # tester
@@ -30,7 +29,9 @@ set_timing_derate -late 1.05 -net_delay
 
 # tester timing
 # the same strobes as in shift, so one tester program serves both
-set tester_inputs [get_ports {h_rxd* h_rxf a_rxd* a_rxf b_rxd* b_rxf sync rst_n spi_cs_n spi_mosi}]
+# scan_en is driven like the other inputs, so its fall is set up before the capture edge and its
+# rise holds past it at every SCE pin and at the switch latches
+set tester_inputs [get_ports {h_rxd* h_rxf a_rxd* a_rxf b_rxd* b_rxf sync rst_n spi_cs_n spi_mosi scan_en}]
 set_input_delay -clock scan_clk -max 18.0 $tester_inputs
 set_input_delay -clock scan_clk -min 16.0 $tester_inputs
 set_output_delay -clock scan_clk -max 2.0 [all_outputs]

@@ -16,7 +16,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode low selects clk at the four group multiplexers and spi_sclk at the spi one,
 # enables the memories and puts the reset synchronizer in the reset path
 set_case_analysis 0 [get_ports test_mode]
-# scan_en low selects the functional D input of every scan flop and leaves each clock gate to its enable
+# the board holds scan_en low outside test mode, so every scan flop loads D and every clock gate
+# follows its enable
 set_case_analysis 0 [get_ports scan_en]
 # the board ties scan_clk low outside test mode, and test_mode deselects it at every multiplexer
 set_case_analysis 0 [get_ports scan_clk]

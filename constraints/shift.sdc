@@ -12,13 +12,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test_mode high selects the scan clock at the four group multiplexers and at the spi one,
 # holds every memory disabled and takes the reset synchronizers out of the reset path
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high selects SCD at every scan flop and opens every clock gate through SCE
-set_case_analysis 1 [get_ports scan_en]
 # rst_n clears every flop directly in test mode, so the tester holds it high while it shifts and
 # pulses it only with scan_en low, where capture.sdc times it
 set_case_analysis 1 [get_ports rst_n]
-# with scan_en high the latch of each switch's undelayed branch stays closed, so that branch is held
-# low and the group gets its delayed copy alone (the timer cannot carry the constant through the latch)
+# scan_en is high at every edge of a shift cycle, as its own checks below show, so the latch of each
+# switch's undelayed branch stays closed and the group gets its delayed copy alone. The timer cannot
+# carry that through the latch, so the branch is held low at the gate's output.
 set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *u_capture_gate] -filter "direction == output"]
 
 # tester
@@ -34,7 +33,9 @@ set_timing_derate -late 1.05 -net_delay
 # tester timing
 # inputs change 16 to 18 ns after the pad edge, once group 3 has clocked, and outputs are strobed
 # 2 ns before the next pad edge
-set tester_inputs [get_ports {h_rxd* h_rxf a_rxd* a_rxf b_rxd* b_rxf sync rst_n spi_cs_n spi_mosi}]
+# scan_en is driven like the other inputs, so its rise is set up before the first shift edge and
+# its fall holds past the last one at every SCE pin and at the switch latches
+set tester_inputs [get_ports {h_rxd* h_rxf a_rxd* a_rxf b_rxd* b_rxf sync rst_n spi_cs_n spi_mosi scan_en}]
 set_input_delay -clock scan_clk -max 18.0 $tester_inputs
 set_input_delay -clock scan_clk -min 16.0 $tester_inputs
 set_output_delay -clock scan_clk -max 2.0 [all_outputs]
@@ -52,22 +53,23 @@ set_multicycle_path -setup 2 -from $tester_inputs -fall_to [get_clocks scan_clk]
 
 # functional paths
 # these cross the groups and would need hold padding against the stagger, though nothing on them is
-# captured while scan_en is high
+# captured at a shift edge, where scan_en is high; the first capture edge after the last shift edge
+# takes them in capture.sdc and in the scan-enable check
 
 # the flow turns every flop into a scan flop before placement, and on a netlist from before that
 # nothing is cut here
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
 if {[llength $scan_flops]} {
-    # with SCE high a scan flop loads SCD, so its D input is never captured in shift
-    # (the cell's next state SCE ? SCD : D, and the scan shift simulation through every chain)
+    # with SCE high a scan flop loads SCD, so its D input is never captured at a shift edge
+    # (the cell's next state SCE ? SCD : D, the SCE checks of this mode, and the scan shift simulation)
     set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
 }
 
 # clock gates are written only where the RTL instantiates clock_gate, so there may be none
 set clock_gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $clock_gates]} {
-    # with SCE high a clock gate passes every edge whatever its enable holds
-    # (the cell's latch input GATE | SCE, and the scan shift simulation through every chain)
+    # with SCE high a clock gate passes every shift edge whatever its enable holds
+    # (the cell's latch input GATE | SCE, the SCE checks of this mode, and the scan shift simulation)
     set_false_path -to [get_pins -of_objects $clock_gates -filter "name == GATE"]
 }
 
