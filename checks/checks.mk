@@ -18,21 +18,21 @@ CHECK_SPEF_FAST ?= $(CHECK_SPEF_DIR)/fast_1p32V_m40C.spef
 export CHECK_SPEF_SLOW CHECK_SPEF_FAST
 
 .PHONY: checks checks-selftest checks-selftest-layout clock-tree stagger hold-share clock-tree-bad stagger-bad hold-share-bad xcheck xcheck-bad \
-  scan-sim scan-sim-bad ir-shift ir-shift-bad ir-func
+  scan-enable scan-enable-bad scan-sim scan-sim-bad ir-shift ir-shift-bad ir-func
 
-checks: clock-tree stagger hold-share scan-sim xcheck ir-shift
+checks: clock-tree stagger scan-enable hold-share scan-sim xcheck ir-shift
 
 # Every check must fail on its bad case. The first group needs at most a database with a grid and
 # the RTL, as CI has them; the second needs a clock tree and a netlist build of a few minutes.
 checks-selftest: xcheck-bad ir-shift-bad power-breakdown-bad bank-activity-bad
 
-checks-selftest-layout: clock-tree-bad stagger-bad hold-share-bad scan-sim-bad
+checks-selftest-layout: clock-tree-bad stagger-bad scan-enable-bad hold-share-bad scan-sim-bad
 
 # one check on the database: name, script, case (may be empty)
 define run_check
 	@mkdir -p $(CHECKS_DIR)
 	@CHECK_CASE=$(3) $(PNR_RUN) -log $(CHECKS_DIR)/$(1).log $(2) > /dev/null 2>&1; status=$$?; \
-	  grep -h -E "^(PASS|FAIL|ERROR|clock tree|stagger|  )" $(CHECKS_DIR)/$(1).log; \
+	  grep -h -E "^(PASS|FAIL|ERROR|clock tree|stagger|scan enable|  )" $(CHECKS_DIR)/$(1).log; \
 	  grep -q -E "^(PASS|FAIL)" $(CHECKS_DIR)/$(1).log || { echo "FAIL $(1): no verdict, see $(CHECKS_DIR)/$(1).log"; exit 1; }; \
 	  exit $$status
 endef
@@ -47,7 +47,7 @@ define expect_failure
 	@echo "$(2) failed on $(3), as it must:"; grep -h "^FAIL" $(CHECKS_DIR)/$(1).log
 endef
 
-# clock tree, stagger and hold buffers
+# clock tree, stagger, scan enable and hold buffers
 clock-tree:
 	$(call run_check,clock_tree,checks/clock_tree.tcl,)
 
@@ -59,6 +59,12 @@ stagger:
 
 stagger-bad:
 	$(call expect_failure,stagger_bad,checks/stagger.tcl,tests/cases/stagger_short_step.tcl,^FAIL stagger: separations slow [0-9.]+, -)
+
+scan-enable:
+	$(call run_check,scan_enable,checks/scan_enable.tcl,)
+
+scan-enable-bad:
+	$(call expect_failure,scan_enable_bad,checks/scan_enable.tcl,tests/cases/scan_enable_slow_net.tcl,^FAIL scan enable: shift slow [0-9]+ of [0-9]+ timed. setup -[0-9.]+.*capture slow [0-9]+ of [0-9]+ timed. setup -)
 
 hold-share:
 	$(call run_check,hold_share,checks/hold_share.tcl,)
