@@ -167,8 +167,11 @@ if {$mode eq "capture"} {
   }
   set end [lindex $ends 0]
   set transition [get_property $end slack]
-  puts [format "scan enable capture %s: last shift edge to capture edge, setup %+.3f ns from %s to %s" \
-    $corner $transition [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  set delayed [get_property [get_pins u_core.u_clock_groups.u_switch3.u_merge/A] arrival_max_rise]
+  set undelayed [get_property [get_pins u_core.u_clock_groups.u_switch3.u_merge/B] arrival_max_rise]
+  puts [format "scan enable capture %s: last shift edge to capture edge, setup %+.3f ns from %s to %s, group 3 %.3f ns behind the pad's copy" \
+    $corner $transition [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+    [expr {$delayed - $undelayed}]]
 
   # The delayed copy must fall before the undelayed one rises, or the merge joins the last shift
   # pulse to the capture pulse and the group loses its capture edge. The late fall and the early
