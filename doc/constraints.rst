@@ -59,8 +59,8 @@ Every register takes its clock through one multiplexer, ``u_mux0`` to ``u_mux3``
      - 1
    * - ``scan_en``
      - 0
-     - 1
-     - 0
+     - timed
+     - timed
    * - ``scan_clk``
      - 0
      - clock
@@ -79,16 +79,20 @@ Every register takes its clock through one multiplexer, ``u_mux0`` to ``u_mux3``
      - 0
 
 Each ``clock_switch`` holds a latch-based clock gate (``sg13g2_lgcp_1``) on each of its two branches.
-The cell's enable passes through an internal latch, so the timer does not carry a constant from ``scan_en`` to the gate's output.
-In ``shift`` the undelayed branch is therefore held at 0 at its gate output, and in ``capture`` the delayed branch is, which states what the latch does while ``scan_en`` is steady.
+``scan_en`` is timed as a tester input in both test modes, and its checks (under Scan enable) show that it is high at every edge of a shift cycle and low at every capture edge.
+The latch of the unused branch then stays closed, but the timer cannot carry that through the latch to the gate's output.
+In ``shift`` the undelayed branch is therefore held at 0 at its gate output, and in ``capture`` the delayed branch is.
+These two are the only case analysis on the scan clock path in the test modes.
 Group k then sees ``scan_clk`` through k stagger steps in ``shift`` and undelayed in ``capture``.
 In ``func`` the board ties ``scan_clk`` low, and the case analysis says so, because the pin otherwise reaches the switch latches as an unclocked input.
+The board also holds ``scan_en`` low there, so every scan flop loads ``D`` and every clock gate follows its enable.
 In ``shift`` the tester holds ``rst_n`` high, because in test mode the pin clears every flop directly and a reset would empty the chains.
 It pulses ``rst_n`` only with ``scan_en`` low, where ``capture.sdc`` times it like any other input.
 
 The clock gates (``sg13g2_slgcp_1``) check their enable against the rising edge of their clock through the cell's own setup and hold arcs, so no ``set_clock_gating_check`` is written.
 In ``func`` and ``capture`` the enable is timed from its register like any data pin, and in ``shift`` it is cut, as described under Test modes.
-The switch gates see ``scan_en`` and the group multiplexers see ``test_mode``, both constant in every mode, so no gating check arises at them.
+The switch gates check ``scan_en`` and its inverse against their own branch clock through the same arcs, in both test modes.
+The group multiplexers see ``test_mode``, which is constant in every mode, so no gating check arises at them.
 
 No generated clock is needed.
 A multiplexer output that carries one clock needs none, and the group trees are timed by propagating the master through them.
@@ -274,10 +278,118 @@ The only such register is the SPI ``miso`` flop, which ``rst_n`` clears in test 
 The separation between the groups is set by the stagger, which the stagger script measures at both corners, and no constraint states it.
 Each chain stays inside one group, so no shift path crosses groups.
 
-``scan_en`` is held by case analysis in both test modes, so its own change is not timed.
-The tester changes it 16 to 18 ns after the pad edge like any input.
-By then every copy of the scan clock has risen, and the next rising edge of any copy is at least 25 ns after the pad edge, so each switch latch has more than 5 ns of setup and about 2 ns of hold at the slow corner.
-The scan shift simulation across shift, capture and shift covers the switch itself.
+Scan enable
+~~~~~~~~~~~
+
+The tester drives ``scan_en`` like its other inputs, 16 to 18 ns after the ``scan_clk`` pad edge, and both test files give it that input delay.
+Its pad drives a buffer tree to 9,271 pins, each checked for setup and hold against the clock of its own cell:
+
+- ``SCE`` of the 8,735 scan flops, against their group clock;
+- ``SCE`` of the 530 clock gates, against their group clock;
+- ``GATE`` of ``u_shift_gate`` in each switch, against the delayed copy of its group;
+- ``GATE`` of ``u_capture_gate`` in each switch, through ``u_enable_inv``, against the undelayed ``scan_clk``.
+
+A switch latch has its own clock in both modes, because the case analysis holds only its output.
+The flops and gates see the delayed group clocks in ``shift`` and the undelayed ones in ``capture``.
+The tester changes ``scan_en`` in the period after the last shift edge and in the period after the capture edge, so each change meets one edge of each kind.
+
+.. list-table:: Transitions of ``scan_en`` and the checks that cover them
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Transition
+     - Requirement
+     - Check
+   * - fall after the last shift edge
+     - stays high until the hold time after the last delayed edge of every group
+     - hold in ``shift``
+   * - the same fall before the capture edge
+     - low a setup time before the undelayed edge at every pin
+     - setup in ``capture``
+   * - rise after the capture edge
+     - stays low until the hold time after the undelayed edge
+     - hold in ``capture``
+   * - the same rise before the next shift edge
+     - high a setup time before the delayed edge of every group
+     - setup in ``shift``
+
+Each mode checks both edges of ``scan_en`` at each pin, so it also times the two transitions that belong to the other mode.
+Those checks are met whenever the ones in the table are, since a delayed edge comes later than the undelayed one of the same period.
+
+.. list-table:: Scan-enable endpoints on release 1.5's layout (run scanen-01), worst slack in ns
+   :header-rows: 1
+   :widths: 22 16 14 14 34
+
+   * - Mode and corner
+     - Timed
+     - Setup
+     - Hold
+     - Worst setup at
+   * - ``shift``, slow
+     - 9,271 of 9,271
+     - +0.018
+     - +3.390
+     - ``u_a_rx.sample_data[3]`` ``SCE``, group 0
+   * - ``shift``, fast
+     - 9,271 of 9,271
+     - +4.413
+     - +3.312
+     - ``u_csr.route_write_data[9]`` ``SCE``, group 0
+   * - ``capture``, slow
+     - 9,271 of 9,271
+     - +0.018
+     - +3.585
+     - ``u_a_rx.sample_data[3]`` ``SCE``
+   * - ``capture``, fast
+     - 9,271 of 9,271
+     - +4.413
+     - +3.312
+     - ``u_csr.route_write_data[9]`` ``SCE``
+
+Setup is smallest in group 0, whose clock is undelayed in both modes, and it is the same figure in both.
+The buffer tree of that layout is a chain of 22 buffers and inverters behind the pad, 8.5 ns from the pin to its deepest ``SCE`` pin at the slow corner, so the flow must shorten it (section Constraints at each stage).
+Hold is smallest at the group 3 gates in ``shift`` and at the ``miso_out`` flop, whose falling edge at 12.5 ns precedes the change.
+
+Last shift edge into the capture edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register of group k launches at the last shift edge, k stagger steps after the pad, and every register captures at the next edge undelayed.
+These paths see neither mode, because each mode clocks both ends alike.
+The scan-enable check times them in a session of its own on ``capture.sdc``, with a second clock on the ``scan_clk`` port that passes only the delayed branch of each switch, while ``scan_clk`` passes only the undelayed one.
+Setup from the second clock to the first is the step from the last shift edge to the capture edge, with the stagger of that corner and the 5% derates.
+Paths to the outputs are left out, because the strobe after the last shift edge belongs to the shift cycle.
+
+Hold is checked between edges of one scan clock period.
+Within one period every group takes the same kind of edge, because all three switches follow the one ``scan_en``, whose checks above hold it steady around both kinds of edge.
+At the last shift edge the destination loads ``SCD`` and ``shift`` times it, and at the capture edge both ends are undelayed and ``capture`` times it, so the mixed paths have no hold check of their own.
+
+.. list-table:: Last shift edge into the capture edge on release 1.5's layout (run scanen-01), in ns
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Corner
+     - Group 3 behind ``scan_clk``
+     - Worst setup
+     - Path
+   * - slow
+     - 11.021
+     - +7.594
+     - ``u_a_egress.u_reader.fill_pending[0]`` in group 3 to ``g_next_word[0].value[20]`` ``D``
+   * - fast
+     - 4.740
+     - +11.600
+     - ``u_spi_slave.miso_out`` to ``u_replay_ram0.read_data[20]`` ``SCD``
+
+The hold of these paths is that of ``capture``, +0.431 ns at the slow corner and +0.147 ns at the fast one on the same layout (run scanen-01).
+
+The same session gives the low phase that each group clock keeps between the last shift pulse and the capture pulse.
+The delayed copy falls half a period after its rise plus the difference between the fall and rise delays of its stagger steps, and the undelayed copy rises 25 ns after the pad edge.
+The delay cells fall more slowly than they rise, so at the slow corner the last shift pulse of group 3 ends about 1.25 ns later than half a period after it began.
+At the register clock pins the low phase is then 0.635 ns without derates and -0.242 ns with the late derate on the fall and the early one on the rise, at ``u_host_merge.pointer[2]`` (run scanen-01).
+A negative low phase means that the OR in the switch can join the two pulses, and group 3 would then miss its capture edge.
+At the fast corner the low phase is 7.171 ns.
+This is a fault of the clock structure, not of the constraints, and it stands in ``signoff/pending`` until the switch or the tester timing is changed.
+The scan shift simulation gives each delay cell the same rise and fall delay, so it cannot show it.
 
 Port registers in shift
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,8 +417,9 @@ Functional paths in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In ``shift`` the functional paths still reach timing checks, and they cross the groups.
-Timed against the stagger, they would need several nanoseconds of hold padding each, though nothing on them is captured while ``scan_en`` is high.
+Timed against the stagger, they would need several nanoseconds of hold padding each, though nothing on them is captured at a shift edge, where ``scan_en`` is high.
 ``shift.sdc`` therefore removes them.
+The scan data pins keep their checks in ``capture``, because the chains stay inside their groups and the hold of ``SCD`` at the capture edge is the hold of the first shift edge after it.
 
 .. list-table::
    :header-rows: 1
@@ -316,11 +429,11 @@ Timed against the stagger, they would need several nanoseconds of hold padding e
      - Reason
      - Proof
    * - ``D`` of every ``sg13g2_sdf*`` scan flop
-     - With ``SCE`` high the flop loads ``SCD``, so ``D`` is never captured.
-     - the cell's next-state function ``SCE ? SCD : D``, and the scan shift simulation through every chain
+     - With ``SCE`` high the flop loads ``SCD``, so ``D`` is never captured at a shift edge. The capture edge that follows takes ``D`` in ``capture`` and in the scan-enable check.
+     - the cell's next-state function ``SCE ? SCD : D``, the ``SCE`` setup and hold checks of ``shift``, and the scan shift simulation through every chain
    * - ``GATE`` of every ``sg13g2_slgcp_1``
-     - With ``SCE`` high the gate passes every edge, whatever ``GATE`` holds.
-     - the cell's latch input ``GATE | SCE``, and the scan shift simulation through every chain
+     - With ``SCE`` high the gate passes every shift edge, whatever ``GATE`` holds.
+     - the cell's latch input ``GATE | SCE``, the ``SCE`` setup and hold checks of ``shift``, and the scan shift simulation through every chain
    * - SRAM address, data and mask
      - None is written. The case analysis on ``test_mode`` holds ``A_MEN`` low through each wrapper, and the macros check these pins only when ``A_MEN`` is high.
      - the wrapper's enable ``enable & ~test_mode``, traced by the timer itself, and the assertion ``memories_off_in_test_mode`` in ``rpm_core``
@@ -352,14 +465,21 @@ Constraints at each stage
      - ``func.sdc`` again with ``::clock_tree_built`` set to 1, so that the clocks propagate and the tree's insertion delay counts against every port budget
    * - hold repair in the test modes (``4_2_shift``, ``4_3_capture``)
      - ``shift.sdc``, then ``capture.sdc``, each in a session of its own with ``::clock_tree_built`` set to 1
+   * - repair on the routed database in the test modes (``5_4_eco_capture``, ``5_5_eco_shift``)
+     - ``capture.sdc``, then ``shift.sdc``, with setup repaired to the margins of the flow's settings and hold repaired
    * - early check in CI
      - all three, on the placed design after stitching, or on the synthesized netlist
    * - sign-off
      - all three, on the final layout
 
-No single flow file with ``test_mode`` and ``scan_en`` left free is used.
-With ``scan_en`` free each switch passes both copies of ``scan_clk``, so every group tree would carry arrivals up to three stagger steps apart, and hold repair would pad every shift path by that much.
+No flow file leaves both branches of the switches free.
+Each switch would then pass both copies of ``scan_clk``, so every group tree would carry arrivals up to three stagger steps apart, and hold repair would pad every shift path by that much.
 Hold in ``shift`` is repaired against ``shift.sdc`` instead, where the only paths left between flops are the chains, each inside its group.
+
+The test-mode passes of the flow read the same files, so from this revision on they also see the ``scan_en`` paths.
+The routed passes repair setup in ``capture`` and ``shift`` to margins of 1.4 and 2.9 ns, and the ``scan_en`` paths of release 1.5's layout have +0.018 ns, so the next build will try to shorten the chain behind the pad by the repair's own buffering.
+Whether that repair builds a tree of the needed depth from a chain of 22 cells has not been tried.
+A step that builds a balanced buffer tree for ``scan_en`` after placement, as for a clock, would leave the repair little to do, and the flow is to be changed so wherever the next build misses the margins.
 
 
 Checks run
@@ -395,5 +515,11 @@ The full sign-off of run-09 timed the routed layout with extracted parasitics in
 Slack, electrical limits, exceptions, the constrained paths and the SDC checks passed.
 Of the clock checks only the port skew in ``shift`` failed, because every register of the four groups was held to one mean.
 
-The partial sign-off of run pd-02 timed the final layout with the constraints as they stand now, in all three modes at the three corners.
+The partial sign-off of run pd-02 timed the final layout with the constraints of that time, in all three modes at the three corners.
 Slack, the clock checks with the shift port skew, the SDC checks, the constrained paths and the exceptions passed.
+
+The partial sign-off of run scanen-01 timed release 1.5's layout with the constraints as they stand now, with ``scan_en`` timed in both test modes.
+Slack, the SDC checks, the constrained paths and the exceptions passed.
+The clock check failed only on the port skew in ``shift``, because every scan flop is a register on a port path there through its ``SCE`` pin, while the groups are clocked apart.
+A register listed under ``[[timing.offset]]`` leaves the port skew check in every mode, and 55 of the scan flops are the ``clk`` port registers of ``func``, so no list can free them in ``shift`` alone.
+That item stands in ``signoff/pending``, and the scan-enable check stands in for it at both corners.
