@@ -101,3 +101,4 @@ bench-quiet,2026-12-23,d2bf286 (checkout at 63c6ee6),signoff --only bench,,,,,,,
 ci-dry-10,2026-12-23,6bf858b,.ci/run,,,,,,,,clean clone with an empty HOME beside release-6 and drc-extra-06: 11 of 11 steps passed in 21.9 min; function checks 718 s on the loaded machine
 drc-extra-06,2026-12-23,d2bf286,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on run-26's GDS in 3013 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted
 ci-dry-11,2026-12-23,c1eabec,.ci/run,,,,,,,,clean clone with an empty HOME on a quiet machine: 11 of 11 steps passed in 15.9 min; function checks 393 s; scan shift 262 s; the engineering change 94 s
+scanen-01,2026-12-23,fcf35a0 on the layout of d2bf286,signoff --only slack constrained exceptions sdc clocks,0.019,,0.147,,,,,scan_en timed in shift and capture: its SCE paths +0.019 ns slow in both modes; port skew in shift fails on every scan flop (pending); own check fails on a -0.242 ns low phase of group 3 before the capture edge (pending)
