@@ -138,12 +138,11 @@ proc least_low_phase {pins} {
   return [list $least $at]
 }
 
-# The shift edge before the capture edge
-# Only capture: a second clock is propagated through each switch's delayed branch alone, as the
-# last shift edge reaches the groups, and scan_clk through the undelayed one. Paths from the
-# first to the second are the paths from the last shift edge into the capture edge. Hold pairs
-# edges of one scan clock period, in which every group takes the same kind of edge, so it is
-# left to the two modes.
+# last shift edge into the capture edge
+# A second clock passes each switch's delayed branch alone, as the last shift edge reaches the
+# groups, and scan_clk passes the undelayed one, so paths from the first to the second are the
+# paths into the capture edge. Hold pairs edges of one period, in which every group takes the same
+# kind of edge, so it is left to the two modes.
 if {$mode eq "capture"} {
   set shift_branch [get_pins -of_objects [get_cells -hierarchical *u_shift_gate] -filter "direction == output"]
   set capture_branch [get_pins -of_objects [get_cells -hierarchical *u_capture_gate] -filter "direction == output"]
