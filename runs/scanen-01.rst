@@ -56,6 +56,8 @@ It passes, but the flow's test-mode passes now see these paths and will repair t
 The port skew fails because every scan flop is now a register on a port path in ``shift``, where the groups are clocked apart by design.
 The only list of registers freed from that check frees them in every mode, and 55 of the flops are the ``clk`` port registers of ``func``, so the item stands in ``signoff/pending`` with ``tool:`` and the scan-enable check stands in for it.
 
+With the row in ``signoff/pending``, ``--only clocks`` on the same layout ends ``OPEN  clocks  15 of 18 items passed`` and SIGNOFF PARTIAL.
+
 The record check will differ at the next whole sign-off, because the timed endpoints rose from 50,717 to 69,259 and the exceptions fell from 28 to 26 (the two case analyses on ``scan_en``).
 ``runs/signoff.csv`` was not renewed here.
 
