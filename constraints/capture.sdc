@@ -1,6 +1,9 @@
 # scan clock
 # every group takes the pad's clock undelayed through its switch (u_switch1..3)
-create_clock -name scan_clk -period 25.0 [get_ports scan_clk]
+# The tester's scan clock is high for 10 ns of its 25 ns period. The stagger steps fall about 1.25 ns
+# slower than they rise over three steps, and at half duty group 3's last shift pulse would end within
+# a few tenths of a nanosecond of the capture pulse at its switch.
+create_clock -name scan_clk -period 25.0 -waveform {0.0 10.0} [get_ports scan_clk]
 set_clock_uncertainty -setup 0.23 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
@@ -37,7 +40,7 @@ set_input_delay -clock scan_clk -min 16.0 $tester_inputs
 set_output_delay -clock scan_clk -max 2.0 [all_outputs]
 set_output_delay -clock scan_clk -min 0.0 [all_outputs]
 
-# the tester changes inputs after the falling edge at 12.5 ns has passed, so a falling-edge register
+# the tester changes inputs after the falling edge at 10 ns has passed, so a falling-edge register
 # (the spi miso flop, cleared by rst_n in test mode) first sees them at the next falling edge, and
 # the hold check stays on the falling edge they follow
 set_multicycle_path -setup 2 -from $tester_inputs -fall_to [get_clocks scan_clk]

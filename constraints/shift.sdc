@@ -1,6 +1,9 @@
 # scan clock
 # group k takes the pad's clock through k stagger steps (u_delay1..3) and its switch (u_switch1..3)
-create_clock -name scan_clk -period 25.0 [get_ports scan_clk]
+# The tester's scan clock is high for 10 ns of its 25 ns period. The stagger steps fall about 1.25 ns
+# slower than they rise over three steps, and at half duty group 3's last shift pulse would end within
+# a few tenths of a nanosecond of the capture pulse at its switch.
+create_clock -name scan_clk -period 25.0 -waveform {0.0 10.0} [get_ports scan_clk]
 set_clock_uncertainty -setup 0.23 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
@@ -33,20 +36,27 @@ set_timing_derate -late 1.05 -net_delay
 # tester timing
 # inputs change 16 to 18 ns after the pad edge, once group 3 has clocked, and outputs are strobed
 # 2 ns before the next pad edge
-# scan_en is driven like the other inputs, so its rise is set up before the first shift edge and
-# its fall holds past the last one at every SCE pin and at the switch latches
-set tester_inputs [get_ports {h_rxd* h_rxf a_rxd* a_rxf b_rxd* b_rxf sync rst_n spi_cs_n spi_mosi scan_en}]
+set tester_inputs [get_ports {h_rxd* h_rxf a_rxd* a_rxf b_rxd* b_rxf sync rst_n spi_cs_n spi_mosi}]
 set_input_delay -clock scan_clk -max 18.0 $tester_inputs
 set_input_delay -clock scan_clk -min 16.0 $tester_inputs
 set_output_delay -clock scan_clk -max 2.0 [all_outputs]
 set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+
+# scan enable
+# The groups clock apart in shift, so scan_en timed against scan_clk would put every scan flop on a
+# port path far from the mode's mean clock arrival. Its change is bounded from the pin instead, and
+# the timer adds each pin's own clock latency to the bound. The tester moves it 16 to 18 ns after a
+# pad edge, so it must reach each pin by that pin's next edge, 25 - 18 = 7 ns later, and not before
+# the pin's own edge of the same period, 16 ns earlier.
+set_max_delay 7.0 -from [get_ports scan_en]
+set_min_delay -16.0 -from [get_ports scan_en]
 
 # The tester strobes only the sixteen scan-out pins in shift. The other outputs show their
 # functional registers shifting through the chains and are not compared, so their paths are cut.
 set unstrobed_outputs [get_ports {h_txf a_txd[0] a_txd[1] a_txd[2] a_txd[3] a_txf b_txd[0] b_txd[1] b_txd[2] b_txd[3] b_txf spi_miso}]
 set_false_path -to $unstrobed_outputs
 
-# the tester changes inputs after the falling edge at 12.5 ns has passed, so a falling-edge register
+# the tester changes inputs after the falling edge at 10 ns has passed, so a falling-edge register
 # (the spi miso flop, cleared by rst_n in test mode) first sees them at the next falling edge, and
 # the hold check stays on the falling edge they follow
 set_multicycle_path -setup 2 -from $tester_inputs -fall_to [get_clocks scan_clk]
