@@ -73,7 +73,7 @@ eco-01,2026-12-22,work tree of 04461aa to e6af2a0,5_7_repair and sign-off runs f
 run-22,2026-12-22,e6af2a0,make signoff,0.657,0.00,0.131,0,0,1058850,64087,clean clone: SIGNOFF FAIL on record alone (no row for prospero-eco); own checks failed on a recipe fault that resynthesized release 1.3 from the changed RTL; 31 min 32 s
 record-01,2026-12-22,e6af2a0 with the recipe fix,signoff --record (partial),0.657,0.00,0.132,,,1058850,64087,figures of the change's layout written to runs/signoff.csv for prospero-eco; own checks on the same layout all pass
 run-23,2026-12-22,18eed50,make signoff,0.657,0.00,0.132,0,0,1058850,64087,clean clone: SIGNOFF PASS prospero-eco with 31 checks passed and every own check passed in 36 min 38 s; capture setup +1.010 ns below release 1.3's +1.259 ns (the patch's repair had buffered the reset net)
-eco-02,2026-12-22,work tree of 18eed50,5_6_patch and 5_7_repair with signoff --only slack,frozen,0.640,0.00,0.132,0,0,1057930,63966,repair held to the patch's own nets: capture +1.262 ns; new cells kept 30 um clear of the clock groups: shift +2.766 ns (release 1.3 +2.768); moved cells put back: cells_moved 0
+eco-02,2026-12-22,work tree of 18eed50,"5_6_patch and 5_7_repair with signoff --only slack,frozen",0.640,0.00,0.132,0,0,1057930,63966,repair held to the patch's own nets: capture +1.262 ns; new cells kept 30 um clear of the clock groups: shift +2.766 ns (release 1.3 +2.768); moved cells put back: cells_moved 0
 record-02,2026-12-22,work tree of 18eed50,signoff --record (partial),0.640,0.00,0.132,,,1057930,63966,figures of the revised change written to runs/signoff.csv
 ci-dry-07,2026-12-22,18eed50,.ci/run,,,,,,,,clean clone with an empty HOME: 10 of 11 steps passed in 17.3 min; engineering-change failed on a final DEF that the step had not built
 ci-dry-08,2026-12-22,56f5754,.ci/run,,,,,,,,clean clone with an empty HOME: 11 of 11 steps passed in 15.5 min; function checks on the patched copy 352 s
@@ -82,7 +82,7 @@ views-06,2026-12-22,e78ca26,views,,,,,,,,hand-off views of run-25's changed data
 run-25,2026-12-22,e78ca26,make signoff,0.640,0.00,0.132,0,0,1057933,63966,clean clone with an empty build folder: SIGNOFF PASS prospero-eco with 31 checks passed (frozen among them); own checks pass; 33 min 20 s
 release-5,2026-12-22,e78ca26,signoff --release (prospero_eco),0.640,0.00,0.132,0,0,1057933,63966,release bars on run-25's build: SIGNOFF PASS prospero-eco with 31 checks passed; 25 min 47 s
 drc-extra-05,2026-12-22,e78ca26,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on the change's GDS of run-25 in 2763 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted
-ci-dry-09,2026-12-22,22cfee0,.ci/run,,,,,,,,clean clone with an empty HOME: 11 of 11 steps passed in 16.9 min; function checks on the patched copy 388 s, the change on release 1.3's database 112 s
+ci-dry-09,2026-12-22,22cfee0,.ci/run,,,,,,,,"clean clone with an empty HOME: 11 of 11 steps passed in 16.9 min; function checks on the patched copy 388 s, the change on release 1.3's database 112 s"
 power-01,2026-12-23,e78ca26,make signoff,0.640,0.00,0.132,,0,1057933,63966,power baseline of release 1.4 in a clean clone: SIGNOFF PASS prospero-eco with 30 checks passed (lock not applicable); own checks pass; 67.853 mW with clock 18.372 and registers 39.989 (30.290 in the 5570 enabled registers); bank activity from the workload run on the RTL; 40 min 26 s
 gating-01,2026-12-23,work tree of ec9a527,synthesis and unit proofs,,,,,,,50281,436 new clock gates on eight banks: synthesis 50281 cells (FLOW-040) against 51603; twelve bench runs and unit and replay benches pass; each gated unit proved equal to release 1.4's RTL by the equivalence checker
 clock-04/1,2026-12-23,work tree of e4c443e,signoff --only slack,0.710,0.00,0.127,,,,,trial build: release 1.4's RTL merged without new gates; tree bound 0.25; skew 0.358 ns; hold 0.127 ns in the test modes
