@@ -46,9 +46,6 @@ module sram_256x32 (
     read_issued <= macro_read;
   end
 
-  always_ff @(posedge clk) begin
-  end
-
   // read data on gated clocks, one gate a byte, loaded only in the cycle after a read
   for (genvar part = 0; part < 4; part++) begin : g_byte
     logic byte_clk;
