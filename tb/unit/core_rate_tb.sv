@@ -265,9 +265,9 @@ module core_rate_tb;
       errors++;
     end
     if (errors == 0) begin
-      $display("RATE PASS");
+      $display("PASS core_rate_tb");
     end else begin
-      $display("RATE FAIL %0d", errors);
+      $display("FAIL core_rate_tb: %0d errors", errors);
     end
     $finish;
   end

@@ -486,9 +486,9 @@ module core_smoke_tb;
 
     repeat (100) @(posedge clk);
     if (errors == 0) begin
-      $display("SMOKE PASS");
+      $display("PASS core_smoke_tb");
     end else begin
-      $display("SMOKE FAIL %0d", errors);
+      $display("FAIL core_smoke_tb: %0d errors", errors);
     end
     $finish;
   end
