@@ -70,3 +70,38 @@ unit-counts:
 	$(SYNTH) tools/unit_counts.tcl > $(UNIT_COUNTS_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(UNIT_COUNTS_DIR)/synth.log; exit 1; }
 	@cat $(UNIT_COUNTS_DIR)/units.txt
+
+# Each unit that the clock gates changed, proved equal to its RTL before the gates (a2c29aa), with
+# the settings of gating-01. The bad case leaves one term out of an enable and must be disproved
+# (exit 1) before the proofs count.
+GATING_BASE ?= a2c29aa
+GATING_EQUIV_DIR ?= $(BUILD)/gating-equiv
+GATING_EQUIV_BUDGET_S ?= 900
+GATING_RESET := "constants: {scan_en: 0}" "reset: {rst_n: 0}" "reset_cycles: 2"
+GATING_UNITS := request_tracker replay_engine csr host_merge sram_256x16 sram_256x32 sram_256x48 sram_256x64
+gating_settings_request_tracker := $(GATING_RESET) "control_rule: off"
+gating_settings_replay_engine := $(GATING_RESET) "race: hold"
+gating_settings_csr := $(GATING_RESET) "race: hold"
+gating_settings_host_merge := $(GATING_RESET) "race: hold"
+gating_settings_sram_256x16 := "constants: {scan_en: 0}"
+gating_settings_sram_256x32 := "constants: {scan_en: 0}"
+gating_settings_sram_256x48 := "constants: {scan_en: 0}"
+gating_settings_sram_256x64 := "constants: {scan_en: 0}"
+
+unit_equiv = TOOL_THREADS=$(TOOL_THREADS) UNIT_EQUIV_BUDGET_S=$(GATING_EQUIV_BUDGET_S) \
+  bash tools/unit_equiv.sh $(GATING_EQUIV_DIR)/$(2) $(GATING_BASE) $(1) $(gating_settings_$(1))
+
+.PHONY: gating-equiv gating-equiv-bad
+gating-equiv: gating-equiv-bad
+	@status=0; for unit in $(GATING_UNITS); do \
+	  $(MAKE) -s gating-equiv-unit GATING_UNIT=$$unit || status=1; done; \
+	  if [ $$status -eq 0 ]; then echo "PASS gating-equiv"; else echo "FAIL gating-equiv"; fi; exit $$status
+
+.PHONY: gating-equiv-unit
+gating-equiv-unit:
+	@set -o pipefail; $(call unit_equiv,$(GATING_UNIT),$(GATING_UNIT)) | cut -c1-160
+
+gating-equiv-bad:
+	@UNIT_EQUIV_PATCH=tests/cases/gating_enable_missing.patch $(call unit_equiv,host_merge,bad) > /dev/null; status=$$?; \
+	  grep -h -m1 "Verdict" $(GATING_EQUIV_DIR)/bad/run.log | cut -c1-160; \
+	  if [ $$status -eq 1 ]; then echo "pass  gating-equiv-bad disproved"; else echo "fail  gating-equiv-bad ended $$status, not disproved"; exit 1; fi
