@@ -50,6 +50,7 @@ module host_merge
   logic [3:0][47:0]  refusal;
   logic [3:0][47:0]  refusal_next;
   logic [2:0]        refusal_count;
+  logic [2:0]        refusal_count_next;
   logic [47:0]       refusal_header;
   logic [7:0]        pointer;
   logic              pick_found;
@@ -85,13 +86,17 @@ module host_merge
 
   always_comb begin
     refusal_next = refusal;
+    refusal_count_next = refusal_count;
     if (load_refusal) begin
       refusal_next[2:0] = refusal[3:1];
       if (refuse_valid) begin
         refusal_next[refusal_count - 3'd1] = refusal_header;
+      end else begin
+        refusal_count_next = refusal_count - 3'd1;
       end
     end else if (refuse_valid && (refusal_count != 3'd4)) begin
       refusal_next[refusal_count[1:0]] = refusal_header;
+      refusal_count_next = refusal_count + 3'd1;
     end
   end
 
@@ -99,13 +104,7 @@ module host_merge
     if (!rst_n) begin
       refusal_count <= 3'd0;
     end else begin
-      if (load_refusal) begin
-        if (!refuse_valid) begin
-          refusal_count <= refusal_count - 3'd1;
-        end
-      end else if (refuse_valid && (refusal_count != 3'd4)) begin
-        refusal_count <= refusal_count + 3'd1;
-      end
+      refusal_count <= refusal_count_next;
     end
   end
 
