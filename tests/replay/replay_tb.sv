@@ -53,9 +53,14 @@ module replay_tb;
 
   always #3.75 clk = !clk;
 
+  // A case may end the reset later and start the board strobe after the clear sweep. The slot timer
+  // then locks after the memory schedule has begun to run free, so the two keep another alignment.
+  longint sync_from = 0;
+  int     reset_cycles = 5;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    sync <= #1 ((cycle % 4) == 0);
+    sync <= #1 ((cycle % 4) == 0) && (cycle >= sync_from);
   end
 
   function automatic void fail(string message);
@@ -1610,11 +1615,58 @@ module replay_tb;
     end
   endtask
 
+  // A refusal arrives in the cycle in which a waiting one is loaded. That needs the memory schedule in
+  // step with the port slots, which only a strobe that starts after the clear sweep gives, and a refusal
+  // waiting behind an answer that ends in the slot of the next one. Random reads, half of them refused,
+  // with answers of odd lengths reach it several times.
+  task automatic case_refusals();
+    int kinds[$];
+    register_write(CONTROL, 16'h0010);
+    for (int dest = 8'h21; dest <= 8'h24; dest++) begin
+      register_write(ROUTE_STANDBY + 15'(dest), 16'h0001);
+      answer_length[dest] = 2 * (dest - 8'h20) - 1;
+    end
+    register_write(COMMAND, 16'h0001);
+    if (dut.core_phase != dut.phase) begin
+      fail($sformatf("memory phase %0d beside port phase %0d, so no refusal can meet a load", dut.core_phase, dut.phase));
+    end
+
+    for (int index = 0; index < 200; index++) begin
+      kinds.push_back($urandom_range(0, 7));
+      if (kinds[index] < 4) begin
+        host_read(8'h21 + kinds[index], index);
+      end else begin
+        host_read(8'h40, index);
+      end
+    end
+    wait_cycles(9000);
+
+    foreach (kinds[index]) begin
+      check_answer(index, kinds[index] < 4 ? 16'h0000 : 16'h0003);
+    end
+    $display("a refusal arrived as a waiting one was loaded %0d times", refusal_meets_load);
+    if (refusal_meets_load == 0) begin
+      fail("no refusal arrived as one was loaded, so the case no longer reaches that state");
+    end
+  endtask
+
+  int refusal_meets_load = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_host_merge.load_refusal && dut.u_host_merge.refuse_valid) begin
+      refusal_meets_load++;
+    end
+  end
+
   initial begin
     logic [15:0] value;
     void'($value$plusargs("case=%s", case_name));
     trace = $test$plusargs("trace");
-    wait_cycles(5);
+    if (case_name == "refusals") begin
+      reset_cycles = 8;
+      sync_from = 1000;
+    end
+    wait_cycles(reset_cycles);
     rst_n = 1'b1;
     wait_cycles(400);
     register_read(15'h0000, value);
@@ -1645,6 +1697,7 @@ module replay_tb;
       "r11": case_r11();
       "refresh": case_refresh();
       "staging": case_staging();
+      "refusals": case_refusals();
       default: fail("unknown case");
     endcase
     if (trace) begin

@@ -23,7 +23,7 @@ passed() {
   [ $1 -eq 0 ] && grep -q "^PASS" "$2" && ! grep -q "^FAIL\|^ERROR\|%Error" "$2"
 }
 
-for name in f1 f9 f14 r2 r3 r4 r5 r6 r6b r7 r8 r9 r10 r11 r12 refresh staging; do
+for name in ${REPLAY_CASES:-f1 f9 f14 r2 r3 r4 r5 r6 r6b r7 r8 r9 r10 r11 r12 refresh staging refusals}; do
   log=$build/$name.log
   "$build/obj/Vreplay_tb" +case=$name > "$log" 2>&1
   if passed $? "$log"; then
