@@ -53,14 +53,9 @@ module replay_tb;
 
   always #3.75 clk = !clk;
 
-  // A case may end the reset later and start the board strobe after the clear sweep. The slot timer
-  // then locks after the memory schedule has begun to run free, so the two keep another alignment.
-  longint sync_from = 0;
-  int     reset_cycles = 5;
-
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    sync <= #1 ((cycle % 4) == 0) && (cycle >= sync_from);
+    sync <= #1 ((cycle % 4) == 0);
   end
 
   function automatic void fail(string message);
@@ -1615,10 +1610,9 @@ module replay_tb;
     end
   endtask
 
-  // A refusal arrives in the cycle in which a waiting one is loaded. That needs the memory schedule in
-  // step with the port slots, which only a strobe that starts after the clear sweep gives, and a refusal
-  // waiting behind an answer that ends in the slot of the next one. Random reads, half of them refused,
-  // with answers of odd lengths reach it several times.
+  // A refusal arrives in the cycle in which a waiting one is loaded. That needs a refusal waiting behind
+  // an answer that ends in the slot of the next one, and the memory schedule in step with the port slots.
+  // Random reads, half of them refused, with answers of odd lengths reach it several times.
   task automatic case_refusals();
     int kinds[$];
     register_write(CONTROL, 16'h0010);
@@ -1662,11 +1656,7 @@ module replay_tb;
     logic [15:0] value;
     void'($value$plusargs("case=%s", case_name));
     trace = $test$plusargs("trace");
-    if (case_name == "refusals") begin
-      reset_cycles = 8;
-      sync_from = 1000;
-    end
-    wait_cycles(reset_cycles);
+    wait_cycles(5);
     rst_n = 1'b1;
     wait_cycles(400);
     register_read(15'h0000, value);
