@@ -2,7 +2,7 @@ gating-01: clock gates on eight register banks
 ===============================================
 
 The RTL of ec9a527 puts 436 new clock gates on the register banks that the Clock gates section of
-the specification lists, on top of release 1.4's function, which e4c443e takes
+the specification lists, on top of release 1.4's function, which a2c29aa takes
 into ``rtl/``. Each gate is a ``clock_gate`` wrapper over at most eight bits. Everything below ran
 on 4 threads in scratch clones of the work tree.
 
@@ -75,7 +75,8 @@ out of the counters' enable (exit 1, ``counter`` points differ), host merge with
 last refusal entry's enable left out (exit 1), and the tracker with ``flag_free_clear`` left out of
 ``free_map``'s enable (exit 1, 256 points differ). A pairing of registers by name was refused by
 the checker on the engine and the counters ("registers without partner (clock gates)"), so the
-proofs free the registers. The jobs stood in scratch folders and are not kept in the repository.
+proofs free the registers. The jobs first stood in scratch folders, and they now run as
+``make gating-equiv`` (function-01).
 
 Cells
 -----

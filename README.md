@@ -83,12 +83,14 @@ less than a full check, is listed here.
   saved 3,200 and 9,400 um2 and broke func hold (+0.131 and +0.116 ns), so neither was taken
   (run-26, clock-04). Gates of four bits that drive their registers without a buffer would save
   most of the buffers' area, at about twice the gates; that was not tried.
-- Branch coverage is 96.61% (1,167 of 1,208) against release 1.4's 96.65%. The one branch that
-  release 1.4's report counted and this one does not is a refusal arriving in the cycle in which a
-  waiting refusal is loaded (`host_merge.sv`, the refusal count), which the gated refusal entries
-  made a branch of its own. Why the locked workload reached it at a clock edge in release 1.4 and
-  not now was not traced; the host merge is proved equal to release 1.4's (gating-01). Lines rose
-  to 97.88%.
+- Branch coverage is 96.61% (1,167 of 1,208) in run-26 against release 1.4's 96.65%. Neither
+  release reached a refusal arriving in the cycle in which a waiting one loads (`host_merge.sv`),
+  but release 1.4 wrote it as one branch and release 1.5's gated refusal entries split it into two.
+  On main the refusal count is set in the same block and branches as the entries again, proved
+  equal to the previous host merge and to release 1.4's, and the coverage check alone gives 96.67%
+  (1,163 of 1,203) with lines at 97.88% and the same mutant verdicts (function-01). That figure is
+  not yet from a whole sign-off run. The replay case refusals reaches the state, which the locked
+  bench's runs do not.
 - The skew is 0.299 ns against the release's goal of 0.30 ns. It rests on 541 buffers that the
   functional ECO pass puts after the earliest clock leaves (clock-04), which cost 3.3 mW of the
   clock's power and 12,800 um2; without them the skew was 0.355 ns. The tree builder puts two
@@ -102,7 +104,7 @@ less than a full check, is listed here.
   registers free (`mode: replace`), not paired by name, which the checker refused beside the gates.
   The engine, counter and host-merge jobs take `race: hold` (the reset's release meets recovery,
   which sign-off times), and the tracker's job `control_rule: off` (no glitch search on clocks and
-  resets). The jobs are described in gating-01 and are not kept as a make target.
+  resets). The jobs are described in gating-01 and run as `make gating-equiv`, outside CI.
 - In capture the gates follow their enables, so a pattern generator must model them; the scan
   shift simulation covers shift only, where every gate is open (integration notes, Test procedure).
 - Survivors of run-26's mutant draws (28 of 30 and 16 of 20 caught). In the overall draw: a
@@ -112,7 +114,8 @@ less than a full check, is listed here.
   whenever the transmitter reads it; the take of a host response whose copy has ended (97) is not
   reached by any case, and no proof that it cannot be was found; the only window seen needs a path
   failure, a head change and the response's last byte read within about three cycles of each other
-  during a running scope; the staging-full path at byte 0 of plane A's ingress (99) is caught by
+  during a running scope, and no replay case reaches a refused take of any posted packet
+  (function-01); the staging-full path at byte 0 of plane A's ingress (99) is caught by
   the replay case staging, on one alignment of traffic that a change can lose, in which case its
   check of counter 0x1E fails rather than passes; the duplicate window's read enable held on (100)
   changes only reads that nothing uses. The replay cases run in `make test`, not in the sign-off
@@ -332,12 +335,12 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants), the
 reference model's tests, the unit benches, the replay bench of review rows F1, F9, F14, H2 to H5,
-H9, H10, J1 to J3 and J7 and of the mutants 16 and 99 (cases f1, f9, f14, r2 to r12, r6b,
-refresh and staging), the four-state power-up check, the flow through stitching with its floorplan
-and scan checks, equivalence of the stitched netlist with the RTL, the early sign-off on the
-placed layout, the scan shift simulation, the self-tests of the project's own checks, and the
-engineering-change flow on the release's database without a patch, with its patch check and spare
-check and their bad cases, and ends with a `N passed, N failed` line.
+H9, H10, J1 to J3 and J7, of the mutants 16 and 99 and of a refusal that arrives as one loads (cases
+f1, f9, f14, r2 to r12, r6b, refresh, staging and refusals), the four-state power-up check, the flow
+through stitching with its floorplan and scan checks, equivalence of the stitched netlist with the
+RTL, the early sign-off on the placed layout, the scan shift simulation, the self-tests of the
+project's own checks, and the engineering-change flow on the release's database without a patch,
+with its patch check and spare check and their bad cases, and ends with a `N passed, N failed` line.
 
 | Target | What it builds or checks |
 |---|---|
@@ -354,6 +357,7 @@ check and their bad cases, and ends with a `N passed, N failed` line.
 | `make bench`, `make bench-sim` | the chip-pin testbench in Verilator and in the simulator |
 | `make model`, `make model-faults` | the two Murphi models of the protocol and of the response pipeline (needs Debian's `rumur`) |
 | `make checks` | the project's own checks of `checks/README.rst` |
+| `make gating-equiv` | each unit that the clock gates changed, proved equal to its RTL before the gates, after a bad case that must be disproved (outside CI, about 2 min) |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files.
 
