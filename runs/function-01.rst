@@ -1,9 +1,10 @@
 function-01: the host merge's refusal branch, unit benches and gate proofs
 ============================================================================
 
-Everything below ran on 4 threads in the work tree of main after release 1.5, with the sign-off
-command's checks run one at a time (``--only coverage`` and ``--only mutants``) into folders of
-their own. No whole sign-off run was made, so the release's figures in the README stay run-26's.
+Everything below ran in the work tree of main after release 1.5, with the project's tools on 4
+threads and the sign-off command's checks run one at a time (``--only coverage`` and ``--only
+mutants``) into folders of their own. Those checks set their own parallelism, and the mutant check
+took 40 CPU minutes in 7.4 minutes. No whole sign-off run was made, so the release's figures in the README stay run-26's.
 
 The branch that release 1.5 lost
 --------------------------------

@@ -101,3 +101,4 @@ bench-quiet,2026-12-23,d2bf286 (checkout at 63c6ee6),signoff --only bench,,,,,,,
 ci-dry-10,2026-12-23,6bf858b,.ci/run,,,,,,,,clean clone with an empty HOME beside release-6 and drc-extra-06: 11 of 11 steps passed in 21.9 min; function checks 718 s on the loaded machine
 drc-extra-06,2026-12-23,d2bf286,signoff --only drc (extra rules),,,,,0,,,the kit's main and extra rules and density pass on run-26's GDS in 3013 s on 4 threads; 965 bond-pad markers of the kit's cells noted and not counted
 ci-dry-11,2026-12-23,c1eabec,.ci/run,,,,,,,,clean clone with an empty HOME on a quiet machine: 11 of 11 steps passed in 15.9 min; function checks 393 s; scan shift 262 s; the engineering change 94 s
+function-01,2026-12-23,97cdb14,signoff --only coverage then --only mutants,,,,,,,,"host merge with the count in the entries' branches: branches 96.67% (1163 of 1203) against 96.61%, lines 97.88%, mutants 28 of 30 and 16 of 20 with the same draw and survivors; the replay case refusals reaches the branch 5 times"
