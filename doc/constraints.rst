@@ -272,8 +272,8 @@ In ``shift`` the case analysis holds ``rst_n`` constant, so its delay times noth
 Hold into group 3 from the tester is then 16 + d > 14 + 0.05 + hold time at the slow corner.
 An input driven at 18 ns reaches a group 0 flop well before that group's next edge, about 27 ns after the first one.
 A group 3 scan-out flop must bring its pin to a valid level within 23 ns of the pad edge.
-The tester's inputs change after the falling edge at 12.5 ns has passed, so a register clocked on the falling edge first takes them at the next falling edge, 37.5 ns after the launch.
-Both test files move the setup check of such paths there with ``set_multicycle_path -setup 2 -fall_to scan_clk``, and the hold check follows to the falling edge at 12.5 ns, which the inputs must not disturb.
+The tester's inputs change after the falling edge at 10 ns has passed, so a register clocked on the falling edge first takes them at the next falling edge, 35 ns after the launch.
+Both test files move the setup check of such paths there with ``set_multicycle_path -setup 2 -fall_to scan_clk``, and the hold check follows to the falling edge at 10 ns, which the inputs must not disturb.
 The only such register is the SPI ``miso`` flop, which ``rst_n`` clears in test mode.
 The separation between the groups is set by the stagger, which the stagger script measures at both corners, and no constraint states it.
 Each chain stays inside one group, so no shift path crosses groups.
@@ -281,7 +281,11 @@ Each chain stays inside one group, so no shift path crosses groups.
 Scan enable
 ~~~~~~~~~~~
 
-The tester drives ``scan_en`` like its other inputs, 16 to 18 ns after the ``scan_clk`` pad edge, and both test files give it that input delay.
+The tester drives ``scan_en`` like its other inputs, 16 to 18 ns after the ``scan_clk`` pad edge.
+``capture.sdc`` gives it that input delay.
+In ``shift`` the four groups clock apart by design, so an input delay would make every scan flop a register on a port path, several nanoseconds from the mode's mean clock arrival, and sign-off's port skew check would fail on all of them.
+``shift.sdc`` therefore bounds the change from the pin, ``set_max_delay 7.0`` and ``set_min_delay -16.0`` from ``scan_en``, and the timer adds the clock latency of each endpoint to both bounds.
+The change may then reach a pin no later than 25 - 18 = 7 ns before that pin's next edge, counted from the pad edge that precedes the change, and no sooner than 16 ns after the pin's own edge of that period, which are the setup and hold checks of an input delay of 16 to 18 ns.
 Its pad drives a buffer tree to 9,271 pins, each checked for setup and hold against the clock of its own cell:
 
 - ``SCE`` of the 8,735 scan flops, against their group clock;
@@ -348,7 +352,7 @@ Those checks are met whenever the ones in the table are, since a delayed edge co
 
 Setup is smallest in group 0, whose clock is undelayed in both modes, and it is the same figure in both.
 The buffer tree of that layout is a chain of 22 buffers and inverters behind the pad, 8.5 ns from the pin to its deepest ``SCE`` pin at the slow corner, so the flow must shorten it (section Constraints at each stage).
-Hold is smallest at the group 3 gates in ``shift`` and at the ``miso_out`` flop, whose falling edge at 12.5 ns precedes the change.
+Hold is smallest at the group 3 gates in ``shift`` and at the ``miso_out`` flop, whose falling edge at 10 ns precedes the change.
 
 Last shift edge into the capture edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,8 +392,9 @@ The delay cells fall more slowly than they rise, so at the slow corner the last 
 At the register clock pins the low phase is then 0.635 ns without derates and -0.242 ns with the late derate on the fall and the early one on the rise, at ``u_host_merge.pointer[2]`` (run scanen-01).
 A negative low phase means that the OR in the switch can join the two pulses, and group 3 would then miss its capture edge.
 At the fast corner the low phase is 7.171 ns.
-This is a fault of the clock structure, not of the constraints, and it stands in ``signoff/pending`` until the switch or the tester timing is changed.
-The scan shift simulation gives each delay cell the same rise and fall delay, so it cannot show it.
+The tester's scan clock is therefore high for 10 ns of its 25 ns period, and both test files give ``scan_clk`` the waveform ``{0 10}``.
+The last shift pulse of group 3 then ends about 2.5 ns earlier, and the low phase grows by that much at both corners.
+The scan shift simulation gives each delay cell the same rise and fall delay, so it cannot show the low phase, and the scan-enable check measures it at both corners.
 
 Port registers in shift
 ~~~~~~~~~~~~~~~~~~~~~~~

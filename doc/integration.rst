@@ -172,7 +172,7 @@ Shift groups and stagger
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 In shift, group k clocks k stagger steps after group 0, and each step is six ``sg13g2_dlygate4sd3_1``, about 3.6 ns at the slow corner and 1.56 ns at the fast corner.
-Each chain stays inside its group, so no shift path crosses groups, and ``scan_en`` can change in any period, because each group's clock switch changes over only while its clock is low.
+Each chain stays inside its group, so no shift path crosses groups, and ``scan_en`` can change in any period, 16 to 18 ns after the ``scan_clk`` edge like the other inputs, because each group's clock switch changes over only while its clock is low. The scan clock must be high for no more than 10 ns of its 25 ns period, so that group 3's last shift pulse ends before the capture pulse reaches its switch.
 
 =====  ============  ==========  =======================  ========================  =========================
 Group  Quadrant      Chains      Scan-in pins             Scan-out pins             Shift clock behind group 0
@@ -197,7 +197,7 @@ Tester timing
    * - Item
      - Value
    * - ``scan_clk``
-     - 25 ns period, high for 12.5 ns
+     - 25 ns period, high for 10 ns
    * - input drive (scan-in, ``scan_en``, ``rst_n`` and other inputs)
      - 16 to 18 ns after each rising edge of ``scan_clk``
    * - output strobe (scan-out)

@@ -1171,6 +1171,15 @@ The testbench assertion ``memories_off_in_test_mode`` in ``rpm_core`` checks tha
 In ``func`` the reverse holds, and the scan data pins of the scan flops carry a false path, because ``scan_en`` is held low and no scan flop captures its scan data.
 The proof behind each exception is given in the document Timing constraints.
 
+The change of ``scan_en`` is timed in both test modes at every pin that it reaches: the ``SCE`` pins of the scan flops and the clock gates, and the enables of the six latches in the clock switches.
+The tester moves it 16 to 18 ns after a ``scan_clk`` edge.
+Its fall after the last shift edge must hold past the delayed edge of every group and be set up before the undelayed capture edge, and its rise after the capture edge must hold past that edge and be set up before the next delayed shift edge.
+``capture.sdc`` times it as an input with that delay against the undelayed group clocks.
+In ``shift`` the groups clock apart, so the same two checks are written as a bound from the pin that the timer adds to each endpoint's own clock latency (the document Timing constraints, section Scan enable).
+The only case analysis left on the scan path is the one on each switch's unused branch, which states which copy the switch passes in each mode.
+The paths from a delayed group's last shift edge into the first capture edge, on which neither mode times both ends, are timed by the scan-enable check with a second clock on the delayed branches, and the same check gives the low phase of each group clock between the last shift pulse and the capture pulse.
+The buffer tree of ``scan_en`` comes from the repairs of placement, on which ``scan_en`` is constant, and the routed passes of the test modes repair it to their setup margins.
+
 Leaving test mode
 ~~~~~~~~~~~~~~~~~
 
@@ -1284,7 +1293,7 @@ The assignments behind a gate are the ones of release 1.4, moved under the gated
 Each gate drives one slice of one bank, at most eight register bits, so that a gate stands for one leaf cluster of the tree under the kit's fanout limit of eight.
 A bank narrower than eight bits stays free.
 The gate has the drive of a size-1 cell, and eight clock pins with their leaf wire take about 40 fF, on which its edge would pass the 150 ps slew limit at the typical corner.
-The tree builder therefore puts a buffer, sized by the load, behind every gate, as it put one ``sg13g2_buf_16`` behind each of release 1.4's 94 gates, and the gate's own output drives only that buffer.
+A gate of at most eight pins therefore drives one buffer of its own, sized by the spread of its registers, and the gate's own output drives only that buffer (section Branches behind the gates).
 The buffer switches only in cycles in which its gate is open.
 Registers keep their asynchronous resets behind a gate, so a core reset needs no clock edge.
 Every gate of a bank with an asynchronous reset is also open while the core reset is asserted.
@@ -1349,7 +1358,8 @@ The term costs no cell, and in silicon the reset acts without it.
 A change rate is a lower bound on an enable's duty, because a load of an equal value changes nothing.
 Gates that are open in a cycle in which nothing changes cost that cycle's clock power, so the tracker SRAM's read data, whose read is issued in 55% of cycles, saves about half of its share.
 
-The 436 new gates take 30.8 um2 each, about 13,400 um2, and the two buffers that the tree builder puts behind each of the 530 gates about 36,500 um2 (run-26).
+The 436 new gates take 30.8 um2 each, about 13,400 um2.
+In release 1.5 the tree builder put a size-16 root buffer, and in most gates one or two more levels, behind each of the 530 gates, 44,150 um2 with the leaf buffers of the functional ECO pass (clock-05).
 Only the read-data registers of the SRAM wrappers and the counters lose a hold multiplexer, because the other banks keep their per-bit conditions behind a coarser enable, so the gates are mostly added area.
 The planned banks hold 3,440 registers, and at the workload's write rates they were expected to save 14 to 18 mW, so that the workload would take about 50 to 54 mW against the goal of at most 61.0 mW. Release 1.5 takes 48.7 mW (power-02).
 The largest bank that stays free is the replay engine's pair of ready sets (928 bits, 4.7 mW, changing in 4.9% of cycles).
@@ -1623,8 +1633,10 @@ The master changes ``spi_mosi`` and ``spi_cs_n`` within 40 ns of a falling edge,
 Tester timing
 ~~~~~~~~~~~~~
 
-The scan clock is 25 ns.
-The tester drives inputs 16 to 18 ns after a rising edge of ``scan_clk``, after the last group (about 14 ns at the slow corner) has clocked, and strobes outputs 2 ns before the next rising edge.
+The scan clock is 25 ns, high for 10 ns.
+The tester drives inputs, ``scan_en`` among them, 16 to 18 ns after a rising edge of ``scan_clk``, after the last group (about 14 ns at the slow corner) has clocked, and strobes outputs 2 ns before the next rising edge.
+The stagger steps fall about 1.25 ns more slowly than they rise over three steps, so group 3's last shift pulse ends about 11 + 10 + 1.25 = 22.3 ns after the pad edge at the slow corner and the capture pulse reaches its switch after 25 ns.
+At half duty the two would lie a few tenths of a nanosecond apart, and the switch's OR could join them.
 A group 3 scan-out flop launches at about 14 ns, and with 0.5 ns of flop, 0.5 ns of wire and 4.2 ns of pad its pin is valid at about 19.2 ns, 3.8 ns before the strobe at 23 ns.
 An input driven at 18 ns reaches a group 0 flop through about 1.5 ns of pad and wire, well before that group's next edge at about 28 ns.
 
