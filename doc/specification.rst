@@ -1373,21 +1373,77 @@ The following stay free by rule:
 - the port registers (receive samplers, transmit output registers and the ``sync`` register), whose clocks must stay near the mean arrival for the port budgets, which a gate's delay would move;
 - registers that load in most cycles (pipeline stages, counters that count every cycle, the slot timer).
 
+Branches behind the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.5 the tree builder took each gate's output as a clock root of its own and put an ``sg13g2_buf_16`` behind every one of the 530 gates, with one or two more levels behind most of them, although 506 gates drive at most eight clock pins.
+It then balanced the free branches against these by adding levels to them, so gated and free register pins alike lay 7 to 10 cells below the group selector, the group trees took 13.0 mW of the clock network's 17.9 mW, and the 541 leaf buffers that the functional ECO pass added for skew took another 3.4 mW and 12,800 um2 (clock-05).
+Four ways to drive a gate's slice were weighed, three of them in trial builds of the whole flow on release 1.5's netlist (clock-06).
+
+.. list-table:: Options for a gated branch; area of every clock tree cell with the leaf buffers, clock network power in the workload, skew at the slow corner before any leaf buffer
+   :header-rows: 1
+   :widths: 34 14 12 16 24
+
+   * - Option
+     - Clock cells (um2)
+     - Clock (mW)
+     - Cells behind a gate
+     - Skew (ns)
+   * - release 1.5: the builder's root buffer and levels behind each gate (run-26)
+     - 69,400
+     - 17.9
+     - 1 to 5
+     - 0.355, 0.299 with 541 leaf buffers
+   * - the builder's own choice of root cell behind each gate (trial 1)
+     - 42,200
+     - 14.5
+     - 1 to 3
+     - 0.361
+   * - one buffer sized by the spread of the gate's registers, placed at their centre and kept out of the builder's buffering (trial 3)
+     - 30,700
+     - 15.0
+     - 1
+     - 0.454
+   * - no buffer, slices of four bits (estimate)
+     - about 23,000, and 13,400 more in gates
+     - about 15.5
+     - 0
+     - not built
+   * - fewer gates of 32 bits, each with a sub-tree of four leaf buffers (estimate)
+     - about 36,000, and 10,000 less in gates
+     - about 16
+     - 2
+     - not built
+
+Four-bit slices need no buffer, because four clock pins and about 60 um of wire keep a size-1 gate's edge near 0.10 ns at the typical corner, but they double the gates and change eight banks of the RTL with new proofs.
+Gates of 32 bits stand one level up in the tree like any tree buffer, but an enable that covers 32 TIDs or destinations is high about four times as often, which gives back much of the registers' saving, and it changes the RTL as well.
+The one buffer per gate is chosen: it leaves the RTL, the slices and their proofs as they are, takes the cells behind the gates from 1,474 to 506 and the clock network's cells to less than half of release 1.5's, and a gate with its buffer is no deeper than a free leaf with the level above it.
+
+Each gate of at most eight pins drives one buffer of its own, ``sg13g2_buf_2`` where its registers span less than 60 um, ``sg13g2_buf_4`` below 200 um and ``sg13g2_buf_8`` beyond, at the median of their places.
+The 24 gates of 32-bit words keep a tree from the builder.
+The builder is told that each such gate is a leaf of the tree and that the buffer's net is not its to build, so it stops at the gate's ``CLK`` pin and takes the gate, the buffer and the leaf wire behind it as that pin's insertion delay, which it balances against the free register and SRAM pins.
+Its estimate of that delay comes from the placement, and on the routed wires a gated leaf lands up to about 0.15 ns early or late (trial 3), while the free leaves keep the builder's spread.
+The functional ECO pass therefore still times the routed wires and corrects the leaves against the latest free leaf.
+A gate whose registers come later than that has its ``CLK`` pin moved one level up the tree, to the input net of the buffer that drove it, which takes the delay of that buffer off the branch.
+A gate whose registers come earlier than the aim gets an ``sg13g2_buf_1`` between the gate and its buffer, about 0.09 ns at the slow corner, which switches only while the gate is open.
+A free leaf earlier than the aim gets one buffer after its driver, as in release 1.5.
+The aim is 0.17 ns of spread in the late arrivals, because the derates on the part of the tree that no two pins share add about 0.11 ns at the slow corner, which leaves the skew within 0.30 ns.
+
+The flops of one gate share its leaf, so the chain stitching gives them the gate's centre as their place and they follow each other in their chain.
+Their shift paths then see no skew between leaves, and the hold buffers on chain paths, 1,370 of release 1.5's 2,261 (clock-05), fall with them (1,903 to 1,144 hold buffers in trials 2 and 3).
+The hold margin stays at 0.12 ns, because a margin of 0.11 ns read func hold at +0.131 ns at sign-off (clock-04, trial a), below release 1.4's +0.134 ns.
+The expected result is about 1,048,000 um2 of cells and 14.9 mW of clock network in a workload of about 45.6 mW (trial 3), against 1,094,268 um2, 17.9 mW and 48.7 mW in release 1.5.
+
 Gates and registers in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A gate is placed beside its registers, and the chain stitching moves a gate and all its registers into one shift-clock group as one unit, so a gate drives registers of its own group only.
 The same step hangs the gate's ``CLK`` pin on that group's clock, so the gate and its registers never take clocks of two groups.
 A bank whose slices lie on both sides of a quadrant boundary is split by slice, so each slice goes whole to one group and the chains stay balanced.
-The group trees are built from the clock sources, so each gate's ``CLK`` pin is a sink of its group tree and the tree builder balances the gated branches, gate included, against the free ones.
+The group trees are built from the clock sources, so each gate's ``CLK`` pin is a sink of its group tree and the tree builder balances the gated branches, gate and buffer included, against the free ones (section Branches behind the gates).
 An SRAM clock pin has no gate, and its branch came out short in release 1.3 (skew 0.444 ns against 0.283 ns, timing-01).
 The aim is a skew of at most 0.30 ns at the slow corner, with insertion within 3.5 ns.
 
-Behind each gate the tree builder puts two levels of buffers, so a gated branch is two to three cells deeper than a free one, and the builder balances them only to about 0.12 ns of spread, whatever skew bound it is given (0.12 and 0.06 ns gave the same tree).
-On the first gated layout the registers' late arrivals at the slow corner spread over 0.19 ns, and with the derates on the part of the tree that no two pins share, about 0.16 ns, the skew was 0.355 ns.
-The functional ECO pass therefore times the routed wires and gives every leaf net whose earliest late arrival lies more than 0.11 ns before the latest register or SRAM pin one ``sg13g2_buf_8`` after its driver, which delays that leaf by less than 0.11 ns.
-The early end of the spread then moves up, the SRAM pins included, and the latest pin stays where it was.
-Buffers put in at the tree, on the placement estimate, overshot the latest pin and widened the spread, because that estimate orders the leaves differently from the routed wires.
 Skew and stagger count the clock pins of registers and SRAMs.
 A gate's ``CLK`` pin comes about 0.4 ns before its registers' pins by design, and it is judged by its gating checks, not by skew.
 The clock tree check and the stagger check name the earliest and latest pins that they count, so a gate pin among them would show.
