@@ -11,6 +11,7 @@ Rows H1 to H7 come from the review of release 1.2's replay engine (each plane's 
 Rows J1 to J6 come from the review of release 1.3's fixes of rows H5, H9, H10 and H11, made by a reviewer who had the requirements and the specification with the new design, and who traced each case by hand without running anything. Their fixes were folded into the specification before the RTL of release 1.3 was committed. Row J7 was found while the failover run was written.
 Row K1 is the fault that release 1.4 mends, that probe sweeps started while the receive ports were still closed after a core reset, and rows K2 to K5 come from the review of its fix, made by a reviewer who had the requirements, the specification with the new rule and the RTL change, and who traced seven given cases through the RTL by hand and ran one unit bench of the health monitor.
 Rows L1 to L5 come from the review of release 1.5's plan to gate the register banks' clocks, made by a reviewer who had the requirements, the specification with the plan and the constraints document, and who worked eight given cases through the plan by hand, with the kit's Liberty tables, without running anything. The plan was corrected before the RTL and the flow were changed.
+Rows N1 to N6 come from the review of release 1.6's plan (one buffer behind each gate and the leaf corrections after routing, and the timing of ``scan_en`` in the test modes), made by a reviewer who had the requirements and the plan, and who worked eight given cases through it with the kit's Liberty tables, without running anything. Where a run answers a finding, the row names it.
 
 Testbench runs are named as in the testbench, with the scenario in parentheses, and a model fault by the value of the model's ``FAULT`` constant.
 
@@ -438,3 +439,33 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - minor
      - The plan counts the gates and their buffers as added area, and names the SRAM read data and the counters as the banks that lose a multiplexer.
      - the cell count and area of the first gated synthesis and layout
+   * - N1
+     - The bound on ``scan_en`` in ``shift`` (``set_max_delay 7.0``, ``set_min_delay -16.0``) is the same check as the input delay, but it still starts at a port, so every scan flop would stay a register on a port path. A group 3 flop clocks about 6 ns after the mode's mean arrival at the slow corner, against a window of 0.75 ns, and the 55 functional port registers cannot be listed as clocked apart.
+     - serious
+     - None needed. Sign-off's port skew check counts the registers of ports with an input delay, and a bound leaves them out: on release 1.5's layout the clock check passed with the bound, 15 of 15 items, and failed on every scan flop with the input delay (scanen-02 against scanen-01).
+     - sign-off ``clocks`` (port skew in ``shift``), which fails with an input delay on ``scan_en`` in ``shift`` (scanen-01)
+   * - N2
+     - The ``scan_en`` tree of release 1.5 is a chain of 22 cells, 8.5 ns from the pad, which leaves +0.018 ns of setup at a group 0 flop, and one buffer per gate takes insertion down by up to 0.3 ns, about 0.29 ns of that slack. ``scan_en`` is constant in every repair before routing, and the switch latches, clocked after the pad and trunk alone, have the least budget.
+     - serious
+     - The routed passes of the test modes time ``scan_en`` and repair it to their setup margins of 1.4 and 2.9 ns. The first trial build with the new constraints read +1.491 ns in ``capture`` and +3.035 ns in ``shift`` (clock-06, trial 9), and the release's figures are read at sign-off and by the scan-enable check.
+     - sign-off ``slack`` in both test modes, and the scan-enable check, which fails on a copy with eight delay cells on ``scan_en`` (its bad case)
+   * - N3
+     - The stagger's margin at the fast corner was derived from a slow-to-fast ratio of 2.3, while run-26 measured 0.299 ns against 0.172 ns of skew, a ratio of 1.74. At the 0.6 ns skew limit the separation is then about 1.02 ns rather than 1.14 ns, and the gates' clock pins, 0.14 to 0.33 ns ahead of their registers at the fast corner, would take it below 1 ns if they counted.
+     - minor
+     - The gates' pins do not count, because ``SCE`` holds every gate open in ``shift`` and a gate's latch never changes there. The stagger is read on the final routed layout at both corners.
+     - the stagger check on the final layout
+   * - N4
+     - A gate moved one level up the tree that also takes a pad comes about 0.76 ns ahead of its registers, which leaves an enable about 6.1 ns, not 6.5 ns.
+     - minor
+     - The figure is corrected in the specification. The worst enable is read as gating slack at sign-off after the ECO pass.
+     - sign-off ``slack`` (gating, ``func``, slow corner)
+   * - N5
+     - The unshared part of the tree between two pins of different groups is 1.5 to 1.7 ns at the slow corner, so the 5% derates add about 0.16 ns, not 0.11 ns, and a spread of 0.17 ns gives about 0.33 ns of skew. A level of 0.25 to 0.3 ns with a pad of 0.10 to 0.12 ns does not always land inside a window of 0.17 ns.
+     - minor
+     - The aim is 0.14 ns, a moved gate may take pads as well, the pad is counted at 0.10 ns, and a second round corrects the leaves on the wires of the first.
+     - the clock tree check on sign-off's parasitics
+   * - N6
+     - The section Insertion and skew says that skew counts all clock pins, while section Gates and registers in the layout counts register and SRAM pins only.
+     - minor
+     - One definition, register and SRAM pins, in both sections.
+     - none; a document error

@@ -1235,7 +1235,7 @@ Insertion and skew
 Insertion delay must be at most 3.5 ns, and skew at most 0.6 ns.
 Insertion counts from the pad pin of the ``clk`` pad cell ``u_pad_clk``, where the board's clock edge is defined and where the port budgets are timed.
 The pad cell and the whole tree lie behind that pin, and the delay of the board's driver into the pad does not count.
-Skew counts all clock pins, the SRAMs included.
+Skew counts the clock pins of registers and SRAMs, and not those of the clock gates.
 The budget at the slow corner is built up as follows.
 
 ==========================================================  ========
@@ -1263,7 +1263,7 @@ In shift, each group's latest clock arrival must precede the next group's earlie
 A step of six ``sg13g2_dlygate4sd3_1`` is about 3.6 ns at the slow corner and 1.56 ns at the fast corner, from the kit's tables at a load of one delay cell.
 At the fast corner the early derate takes the step to 1.48 ns, which leaves about 0.48 ns after the 1 ns separation.
 The derates on the two group trees, about 0.8 ns each at the fast corner, take about 0.08 ns of that, so about 0.4 ns is left for the difference between the latest pin of one group tree and the earliest pin of the next.
-A skew of 0.6 ns at the slow corner is about 0.26 ns at the fast corner, scaled by the delay cells' slow-to-fast ratio of 2.3, so it fits with about 0.14 ns to spare.
+The tree's skew scales from the slow to the fast corner by about 1.74 (0.299 against 0.172 ns in run-26), so a skew of 0.6 ns at the slow corner would leave about 0.02 ns of the 1 ns separation, and the skew aim of 0.30 ns about 0.2 ns. The gates' clock pins do not count, because ``SCE`` holds every gate open in ``shift`` and its latch never changes there.
 The stagger script confirms the separation at both corners after the first clock tree.
 A four-cell step (about 1.06 ns at the fast corner) would leave no room for tree spread or derate.
 
@@ -1425,9 +1425,10 @@ The builder is told that each such gate is a leaf of the tree and that the buffe
 Its estimate of that delay comes from the placement, and on the routed wires a gated leaf lands up to about 0.15 ns early or late (trial 3), while the free leaves keep the builder's spread.
 The functional ECO pass therefore still times the routed wires and corrects the leaves against the latest free leaf.
 A gate whose registers come later than that has its ``CLK`` pin moved one level up the tree, to the input net of the buffer that drove it, which takes the delay of that buffer off the branch.
-A gate whose registers come earlier than the aim gets an ``sg13g2_buf_1`` between the gate and its buffer, about 0.09 ns at the slow corner, which switches only while the gate is open.
+A gate then takes up to two ``sg13g2_buf_1`` between itself and its buffer, about 0.10 ns each at the slow corner, as many as bring its registers nearest the middle of the aim without passing the latest free leaf, and these switch only while the gate is open.
 A free leaf earlier than the aim gets one buffer after its driver, as in release 1.5.
-The aim is 0.17 ns of spread in the late arrivals, because the derates on the part of the tree that no two pins share add about 0.11 ns at the slow corner, which leaves the skew within 0.30 ns.
+A second round does the same on the wires of the first, which the first could only estimate.
+The aim is 0.14 ns of spread in the late arrivals, because the unshared part of the tree between two pins of different groups is 1.5 to 1.7 ns at the slow corner and its 5% derates add about 0.16 ns, which leaves the skew within 0.30 ns.
 
 The flops of one gate share its leaf, so the chain stitching gives them the gate's centre as their place and they follow each other in their chain.
 Their shift paths then see no skew between leaves, and the hold buffers on chain paths, 1,370 of release 1.5's 2,261 (clock-05), fall with them (1,903 to 1,144 hold buffers in trials 2 and 3).
@@ -1448,7 +1449,7 @@ Skew and stagger count the clock pins of registers and SRAMs.
 A gate's ``CLK`` pin comes about 0.4 ns before its registers' pins by design, and it is judged by its gating checks, not by skew.
 The clock tree check and the stagger check name the earliest and latest pins that they count, so a gate pin among them would show.
 
-The gate's latch closes at the rising edge of its ``CLK`` pin, which comes the gate's delay and its buffer's (about 0.4 to 0.5 ns at the slow corner) before its registers' clock, and the latch's setup is 0.25 to 0.37 ns, so an enable has about 6.5 ns of the 7.5 ns period for its register's clock-to-output and its logic.
+The gate's latch closes at the rising edge of its ``CLK`` pin, which comes the gate's delay and its buffer's (about 0.4 to 0.5 ns at the slow corner) before its registers' clock, and the latch's setup is 0.25 to 0.37 ns, so an enable has about 6.5 ns of the 7.5 ns period for its register's clock-to-output and its logic, and about 6.1 ns behind a gate that the ECO pass moved one level up and padded.
 Sign-off times the enable through the cell's own setup and hold arcs as gating slack, in every mode.
 The deepest enables are those of the tracker's flag port, whose TID and strobes pass the copy count and the decision's state compare and a phase multiplexer before the group compare. On run-26's sign-off parasitics the worst enable is one of them, at +0.763 ns of setup from ``core_phase[1]`` at the slow corner, and the least enable hold is +0.271 ns at the fast corner.
 In ``shift`` the enables cross groups but are false paths, because ``SCE`` holds every gate open; in ``capture`` they are timed at ``scan_clk``.
