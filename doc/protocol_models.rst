@@ -770,7 +770,11 @@ on. Release 1.5's clock gates lie outside both models too, and they were not
 run again for them: every register behind a gate holds in every cycle exactly
 the value that it held before (the gated units were proved equal to release
 1.4's RTL, run gating-01), so no state, message or order of the protocol
-changes, and the models have no clocks to gate. A second failover, a restore before the
+changes, and the models have no clocks to gate. Release 1.6 changes the
+layout's clock structure, the timing of ``scan_en`` in the test modes and the
+form of the host merge's refusal count, which was proved equal to release 1.5's
+(run function-01), so it lies outside both models as well and they were not run
+again for it. A second failover, a restore before the
 replay is done, a plane failed by command (which is not silent),
 cut-through, posted writes,
 error responses other than refusal, the timeout of a request that has not
