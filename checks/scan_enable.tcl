@@ -119,6 +119,7 @@ set figures [format "%d %d %.6f %.6f" $expected $timed $worst_setup $worst_hold]
 
 # least low phase of a group clock between the last shift pulse and the capture pulse
 proc least_low_phase {pins} {
+  set period [expr {[[lindex [get_clocks scan_clk] 0] period] * 1e9}]
   set least 1e9
   foreach pin $pins {
     set fall [get_property $pin arrival_max_fall]
@@ -126,7 +127,7 @@ proc least_low_phase {pins} {
     if {![string is double -strict $fall] || ![string is double -strict $rise] || abs($fall) > 1e6 || abs($rise) > 1e6} {
       continue
     }
-    set low [expr {25.0 + $rise - $fall}]
+    set low [expr {$period + $rise - $fall}]
     if {$low < $least} {
       set least $low
       set at [get_full_name $pin]
@@ -147,7 +148,10 @@ if {$mode eq "capture"} {
   set shift_branch [get_pins -of_objects [get_cells -hierarchical *u_shift_gate] -filter "direction == output"]
   set capture_branch [get_pins -of_objects [get_cells -hierarchical *u_capture_gate] -filter "direction == output"]
   unset_case_analysis $shift_branch
-  create_clock -name scan_clk_shift -period 25.0 -add [get_ports scan_clk]
+  # the second clock takes the tester's period and high phase from scan_clk
+  set tester [lindex [get_clocks scan_clk] 0]
+  set edges [lmap time [$tester waveform] {expr {$time * 1e9}}]
+  create_clock -name scan_clk_shift -period [expr {[$tester period] * 1e9}] -waveform $edges -add [get_ports scan_clk]
   set_clock_uncertainty -setup 0.23 [get_clocks scan_clk_shift]
   set_clock_uncertainty -hold 0.05 [get_clocks scan_clk_shift]
   set_propagated_clock [get_clocks scan_clk_shift]
