@@ -64,17 +64,31 @@ export SCAN_BALANCE_PCT := 5
 
 # clock tree: the skew bound of the tree builder (0.25 left the registers 0.51 ns apart by the
 # timer, 0.12 took them to 0.38 ns at 0.1 ns more insertion, and 0.06 gave the same tree as 0.12).
-# The functional ECO pass then buffers the clock leaves that come earliest on the routed wires;
-# buffers put in at the tree on the placement estimate overshot and widened the spread. An aim of
-# 0.11 ns gave 0.299 ns of skew at sign-off, against 0.302 ns at 0.12 and 0.310 ns at 0.10.
+# A gate's buffer is size 2 for registers within 150 um, size 4 within 300 um and size 8 beyond.
 export CTS_MAX_SKEW := 0.12
-export CLOCK_SPREAD_AIM := 0.11
+export GATE_SPAN_SMALL := 150
+export GATE_SPAN_LARGE := 300
+
+# The functional ECO pass corrects the clock leaves on the routed wires in two rounds. A gated leaf
+# later than the latest free one moves one level up the tree, and a gated leaf takes up to two
+# size-1 pads of about CLOCK_GATE_PAD_DELAY each towards the middle of the aim; a free leaf earlier
+# than CLOCK_SPREAD_AIM before the latest free one gets one buffer after its driver. The derates on
+# the unshared part of the tree, about 1.5 ns at the slow corner, add some 0.15 ns to the spread.
+export CLOCK_SPREAD_AIM := 0.13
+export CLOCK_LATE_TOLERANCE := 0.03
+export CLOCK_ROUNDS := 3
+export CLOCK_GATE_PAD := sg13g2_buf_1
+export CLOCK_GATE_PAD_DELAY := 0.10
 export CLOCK_LEAF_BUFFER := sg13g2_buf_8
+export CLOCK_LEAF_PAD_DELAY := 0.09
 
 # hold repair; a margin of 0.05 ns left 14 capture-mode ends up to 19 ps short at
 # the fast corner on sign-off's extraction (run-10), and 0.1 ns left the least hold slack at
-# 0.127 ns in the test modes, below release 1.4's 0.132 ns
+# 0.127 ns in the test modes, below release 1.4's 0.132 ns. The functional passes take 0.10 ns:
+# after the leaf corrections, 0.12 ns left func hold at +0.159 ns at sign-off with 1,278 hold
+# buffers (clock-06, trial 15).
 export HOLD_MARGIN := 0.12
+export FUNC_HOLD_MARGIN := 0.10
 # The ECO passes time the routed wires by the kit's extraction rules. On the placement estimate,
 # the scan paths from the SPI flops, clocked through their own multiplexer, into flops behind a
 # group tree's clock gates read 0.07 ns more hold slack than at sign-off (0.032 ns at the fast

@@ -103,10 +103,12 @@ build_trunk spi_sclk 0.0
 detailed_placement
 
 # group trees
-# Built from the clock sources, so that the branches behind the clock gates, gate included, are
-# balanced against the free ones. Leaves keep to the kit's fanout limit of eight.
+# Built from the clock sources, so that the gated branches, gate and buffer included, are balanced
+# against the free ones. Leaves keep to the kit's fanout limit of eight, and the builder makes no
+# copies of the gates.
+source flow/gate_buffers.tcl
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half
+  -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half -no_gate_clones
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 
@@ -119,7 +121,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(FUNC_HOLD_MARGIN)
 detailed_placement
 check_placement
 global_connect

@@ -1,7 +1,8 @@
 source flow/setup.tcl
 read_constraints
 
-# repair of slew, load and fanout, scan_en's tree among them, then legal sites
+# the trees of scan_en and the core reset, then repair of slew, load and fanout, then legal sites
+source flow/fanout_trees.tcl
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -15,10 +15,54 @@ report_stage_timing $::env(STAGE_NAME)_before
 
 # where each cell stands and what it is, to find the nets that the repair touches
 set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+proc take_places {} {
+  global before
+  array unset before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set ::clock_moved_nets {}
 }
+
+# nets of new, moved or resized cells, and of clock pins moved to another net, lose their wires,
+# so the router draws them again
+proc route_again {} {
+  global before flow_dir
+  set touched 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  foreach net [lsort -unique $::clock_moved_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "eco $::env(STAGE_NAME): $touched nets to route again"
+  global_route -end_incremental
+
+  detailed_route -output_drc $flow_dir/$::env(STAGE_NAME).drc.rpt \
+    -bottom_routing_layer $::env(SIGNAL_MIN_LAYER) -top_routing_layer $::env(SIGNAL_MAX_LAYER) -verbose 1
+  set round 0
+  while {[check_antennas] > 0 && $round < 3} {
+    repair_antennas -ratio_margin 30
+    detailed_route -output_drc $flow_dir/$::env(STAGE_NAME).drc.rpt \
+      -bottom_routing_layer $::env(SIGNAL_MIN_LAYER) -top_routing_layer $::env(SIGNAL_MAX_LAYER) -verbose 1
+    incr round
+  }
+}
+take_places
 
 # The functional pass repairs limits, setup and hold; a pass of a test mode repairs its hold,
 # and the shift pass also sizes the drivers of the output pads. Slew and load keep a margin, since
@@ -26,33 +70,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "all"} {
-  # Early clock leaves, on the routed wires: a gated branch takes a gate and one or two buffers
-  # more than a free one, and the tree builder stops at about 0.12 ns of spread. Each leaf net whose
-  # earliest late arrival at the slow corner lies more than CLOCK_SPREAD_AIM below the latest
-  # register or SRAM pin gets one buffer after its driver, which adds less than that aim.
-  set clock [get_clocks clk]
-  set leaves [dict create]
-  set latest 0.0
-  foreach pin [all_registers -clock_pins] {
-    if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    set net [get_full_name [get_nets -of_objects $pin]]
-    if {![dict exists $leaves $net] || $arrival < [dict get $leaves $net]} {
-      dict set leaves $net $arrival
-    }
-  }
-  set padded 0
-  dict for {net arrival} $leaves {
-    if {$arrival < $latest - $::env(CLOCK_SPREAD_AIM)} {
-      insert_buffer -buffer_cell $::env(CLOCK_LEAF_BUFFER) -net $net -buffer_name clock_leaf_pad -net_name clock_leaf_pad
-      incr padded
-    }
-  }
-  puts [format "eco %s: %d clock leaves more than %.2f ns before the latest pin (%.3f ns) buffered" \
-    $::env(STAGE_NAME) $padded $::env(CLOCK_SPREAD_AIM) $latest]
+  set ::clock_round 1
+  source flow/clock_leaves.tcl
   repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
@@ -79,37 +98,25 @@ if {$::env(ECO_REPAIR) eq "shift"} {
 if {$::env(ECO_REPAIR) in {shift hold}} {
   repair_timing -setup -setup_margin $::env(ECO_TEST_SETUP_MARGIN) -repair_tns 100
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin [expr {$::env(ECO_REPAIR) eq "all" ? $::env(FUNC_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
 detailed_placement
 check_placement
 
-# nets of new, moved or resized cells lose their wires, so the router draws them again
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "eco $::env(STAGE_NAME): $touched nets to route again"
-global_route -end_incremental
+route_again
 
-detailed_route -output_drc $flow_dir/$::env(STAGE_NAME).drc.rpt \
-  -bottom_routing_layer $::env(SIGNAL_MIN_LAYER) -top_routing_layer $::env(SIGNAL_MAX_LAYER) -verbose 1
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  repair_antennas -ratio_margin 30
-  detailed_route -output_drc $flow_dir/$::env(STAGE_NAME).drc.rpt \
-    -bottom_routing_layer $::env(SIGNAL_MIN_LAYER) -top_routing_layer $::env(SIGNAL_MAX_LAYER) -verbose 1
-  incr round
+# Further rounds of the clock leaves on the wires of the one before, which it could only estimate,
+# each with the hold repair again, since a leaf that moves changes the hold of its registers.
+if {$::env(ECO_REPAIR) eq "all"} {
+  for {set ::clock_round 2} {$::clock_round <= $::env(CLOCK_ROUNDS)} {incr ::clock_round} {
+    source flow/eco_parasitics.tcl
+    take_places
+    global_route -start_incremental
+    source flow/clock_leaves.tcl
+    repair_timing -hold -hold_margin $::env(FUNC_HOLD_MARGIN)
+    detailed_placement
+    check_placement
+    route_again
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

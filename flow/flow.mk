@@ -45,7 +45,7 @@ $(eval $(call stage,2_3_scan,$(FLOW_DIR)/2_2_macros.odb,scan_swap.tcl,2_2_macros
 $(eval $(call stage,2_4_grid,$(FLOW_DIR)/2_3_scan.odb,grid.tcl,2_3_scan))
 $(eval $(call stage,3_1_global,$(FLOW_DIR)/2_4_grid.odb $(FLOW_SDC),global_place.tcl,2_4_grid))
 $(eval $(call stage,3_2_stitch,$(FLOW_DIR)/3_1_global.odb,stitch.tcl,3_1_global))
-$(eval $(call stage,3_3_detail,$(FLOW_DIR)/3_2_stitch.odb $(FLOW_SDC),detail_place.tcl,3_2_stitch))
+$(eval $(call stage,3_3_detail,$(FLOW_DIR)/3_2_stitch.odb $(FLOW_SDC) flow/fanout_trees.tcl,detail_place.tcl,3_2_stitch))
 
 floorplan: $(FLOW_DIR)/2_4_grid.odb
 
@@ -53,7 +53,7 @@ place: $(FLOW_DIR)/3_3_detail.odb
 
 # clock trees with setup and functional hold repair, then hold in each test mode, one
 # constraint file to a session
-$(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_3_detail.odb $(FLOW_SDC),cts.tcl,3_3_detail))
+$(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_3_detail.odb $(FLOW_SDC) flow/gate_buffers.tcl,cts.tcl,3_3_detail))
 $(eval $(call stage,4_2_shift,$(FLOW_DIR)/4_1_cts.odb constraints/shift.sdc,hold.tcl,4_1_cts))
 $(eval $(call stage,4_3_capture,$(FLOW_DIR)/4_2_shift.odb constraints/capture.sdc,hold.tcl,4_2_shift))
 $(FLOW_DIR)/4_2_shift.odb: private export FLOW_SDC = constraints/shift.sdc
@@ -79,7 +79,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 
 # last repairs on the routed database, on sign-off's parasitics where ECO_SPEF_DIR names a run's:
 # limits, setup and hold in func, then hold in capture and in shift, one mode to a session
-$(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb $(FLOW_SDC),eco.tcl,5_2_route))
+$(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb $(FLOW_SDC) flow/clock_leaves.tcl flow/eco_parasitics.tcl,eco.tcl,5_2_route))
 $(eval $(call stage,5_4_eco_capture,$(FLOW_DIR)/5_3_eco.odb constraints/capture.sdc,eco.tcl,5_3_eco))
 $(eval $(call stage,5_5_eco_shift,$(FLOW_DIR)/5_4_eco_capture.odb constraints/shift.sdc,eco.tcl,5_4_eco_capture))
 $(FLOW_DIR)/5_3_eco.odb: private export STAGE_NAME = 5_3_eco

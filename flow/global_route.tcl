@@ -18,7 +18,7 @@ report_stage_timing 5_1_groute_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(FUNC_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_groute.congestion_after.rpt
 

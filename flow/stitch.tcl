@@ -311,9 +311,15 @@ set chain_file [open $flow_dir/3_2_stitch.chains w]
 set lengths {}
 for {set group 0} {$group < 4} {incr group} {
   set members {}
+  # the flops of one gate share its leaf, so they take the gate's centre and follow each other
   foreach unit $quadrant($group) {
+    set gated [expr {[[[lindex $unit 0] getInst] findITerm GCLK] ne "NULL"}]
     foreach flop [lindex $unit 1] {
-      lappend members [list $flop {*}[centre $flop]]
+      if {$gated} {
+        lappend members [list $flop [lindex $unit 2] [lindex $unit 3]]
+      } else {
+        lappend members [list $flop {*}[centre $flop]]
+      }
     }
   }
   if {$group == 0} {
