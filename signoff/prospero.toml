@@ -67,6 +67,24 @@ role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # board drivers
+# aims of release 1.6: cell area below release 1.4's 1,057,933 um2 with the gates in, the workload
+# at most 47 mW, and release 1.4's least setup and hold slack over the three modes
+[[goal]]
+figure = "cell_area_um2"
+max = 1050000
+
+[[goal]]
+figure = "power_mw"
+max = 47.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.640
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.134
+
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
