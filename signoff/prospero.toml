@@ -102,31 +102,31 @@ reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF sl
 # functional port registers off the chain ends, except the falling-edge u_spi_slave.miso_out, which
 # must lead its chain.
 [[timing.offset]]
-name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_a_egress.alloc_tid_q[2]$_DFFE_PN0P_",
-        "u_core.u_b_ingress.g_buffer[0].g_byte[8].value[1]$_DFF_P_", "u_core.u_b_egress.u_reader.sent$_DFF_PN0_",
-        "u_core.u_a_ingress.g_buffer[1].g_byte[8].value[1]$_DFF_P_", "u_core.u_request_tracker.p1_write_entry[15]$_DFFE_PN0P_",
-        "u_core.u_b_rx.crc_index[0]$_DFFE_PN0P_", "u_core.u_request_tracker.age_pointer[3]$_DFFE_PN0P_"]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_spi_slave.held_address[14]$_DFFE_PN0P_",
+        "u_core.u_b_ingress.g_buffer[0].g_byte[9].value[0]$_DFF_P_", "u_core.u_b_egress.u_reader.sent$_DFF_PN0_",
+        "u_core.u_a_ingress.g_buffer[1].g_byte[8].value[0]$_DFF_P_", "u_core.u_request_tracker.p1_write_entry[9]$_DFFE_PN0P_",
+        "u_core.u_a_rx.crc[6]$_DFFE_PN1P_", "u_core.u_replay_engine.replay_valid[0]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
 
 [[timing.offset]]
-name = ["u_core.u_request_tracker.queued_b[148]$_DFFE_PN0P_", "u_core.u_replay_engine.end_tid[3]$_DFF_PN0_",
-        "u_core.u_request_tracker.queued_a[145]$_DFFE_PN0P_", "u_core.u_request_tracker.in_queue_a[159]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.in_queue_b[154]$_DFFE_PN0P_", "u_core.u_request_tracker.in_queue_b[228]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.in_queue_b[128]$_DFFE_PN0P_", "u_core.u_a_egress.read_pointer[4]$_DFFE_PN0P_"]
+name = ["u_core.u_request_tracker.decision_tid_q[6]$_DFFE_PN0P_", "u_core.u_request_tracker.sequence_count[4]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.u_alloc_search.any_q[15]$_DFFE_PN0P_", "u_core.u_request_tracker.u_alloc_search.any_q[6]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.u_alloc_search.first_q[11]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[438]$_DFF_PN0_",
+        "u_core.u_request_tracker.u_alloc_search.any_q[11]$_DFFE_PN0P_", "u_core.u_a_egress.read_pointer[0]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_replay_engine.ready[357]$_DFF_PN0_", "u_core.u_health_monitor.rotate[0]$_DFFE_PN1P_",
-        "u_core.u_replay_engine.building[318]$_DFF_PN0_", "u_core.u_replay_engine.ready[201]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[212]$_DFF_PN0_", "u_core.u_replay_engine.ready[487]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[126]$_DFF_PN0_", "u_core.u_replay_engine.ready[476]$_DFF_PN0_"]
+name = ["u_core.u_replay_engine.ready[786]$_DFF_PN0_", "u_core.u_replay_engine.ready[752]$_DFF_PN0_",
+        "u_core.u_replay_engine.building[370]$_DFF_PN0_", "u_core.u_health_monitor.x_written_entry[13]$_DFFE_PN0P_",
+        "u_core.u_replay_engine.ready[368]$_DFF_PN0_", "u_core.u_health_monitor.x_written_entry[23]$_DFFE_PN0P_",
+        "u_core.u_replay_engine.ready[364]$_DFF_PN0_", "u_core.u_b_egress.read_pointer[6]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_csr.control[13]$_DFFE_PN0P_", "u_core.u_health_monitor.failed_seen[0]$_DFF_PN0_",
-        "u_core.u_request_tracker.ready_map[169]$_DFFE_PN0P_", "u_core.u_b_tx.crc[7]$_DFFE_PN1P_",
-        "u_core.u_request_tracker.ready_map[81]$_DFFE_PN0P_", "u_core.u_host_merge.u_reader.fill_tid[1]$_DFFE_PN0P_",
-        "u_core.u_host_merge.u_ready_search.first_q[17]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.masked_first_q[6]$_DFF_PN0_"]
+name = ["u_core.u_spi_slave.reg_address[12]$_DFFE_PN0P_", "u_core.u_health_monitor.op_done[4]$_DFF_PN0_",
+        "u_core.quiet_count[10]$_DFFE_PN0P_", "u_core.u_spi_slave.reg_write_data[0]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.ready_map[200]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.first_q[41]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.ready_map[216]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.masked_first_q[59]$_DFF_PN0_"]
 reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 # scan
