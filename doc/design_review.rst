@@ -447,7 +447,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
    * - N2
      - The ``scan_en`` tree of release 1.5 is a chain of 22 cells, 8.5 ns from the pad, which leaves +0.018 ns of setup at a group 0 flop, and one buffer per gate takes insertion down by up to 0.3 ns, about 0.29 ns of that slack. ``scan_en`` is constant in every repair before routing, and the switch latches, clocked after the pad and trunk alone, have the least budget.
      - serious
-     - The routed passes of the test modes time ``scan_en`` and repair it to their setup margins of 1.4 and 2.9 ns. The first trial build with the new constraints read +1.491 ns in ``capture`` and +3.035 ns in ``shift`` (clock-06, trial 9), and the release's figures are read at sign-off and by the scan-enable check.
+     - The routed passes of the test modes time ``scan_en`` and repair it to their setup margins of 1.4 and 2.9 ns. The first trial build with the new constraints read +1.491 ns in ``capture`` and +3.035 ns in ``shift`` (clock-06, trial 7), and the release's figures are read at sign-off and by the scan-enable check.
      - sign-off ``slack`` in both test modes, and the scan-enable check, which fails on a copy with eight delay cells on ``scan_en`` (its bad case)
    * - N3
      - The stagger's margin at the fast corner was derived from a slow-to-fast ratio of 2.3, while run-26 measured 0.299 ns against 0.172 ns of skew, a ratio of 1.74. At the 0.6 ns skew limit the separation is then about 1.02 ns rather than 1.14 ns, and the gates' clock pins, 0.14 to 0.33 ns ahead of their registers at the fast corner, would take it below 1 ns if they counted.

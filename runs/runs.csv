@@ -103,3 +103,5 @@ drc-extra-06,2026-12-23,d2bf286,signoff --only drc (extra rules),,,,,0,,,the kit
 ci-dry-11,2026-12-23,c1eabec,.ci/run,,,,,,,,clean clone with an empty HOME on a quiet machine: 11 of 11 steps passed in 15.9 min; function checks 393 s; scan shift 262 s; the engineering change 94 s
 scanen-01,2026-12-23,fcf35a0 on the layout of d2bf286,signoff --only slack constrained exceptions sdc clocks,0.019,,0.147,,,,,scan_en timed in shift and capture: its SCE paths +0.019 ns slow in both modes; port skew in shift fails on every scan flop (pending); own check fails on a -0.242 ns low phase of group 3 before the capture edge (pending)
 function-01,2026-12-23,97cdb14,signoff --only coverage then --only mutants,,,,,,,,"host merge with the count in the entries' branches: branches 96.67% (1163 of 1203) against 96.61%, lines 97.88%, mutants 28 of 30 and 16 of 20 with the same draw and survivors; the replay case refusals reaches the branch 5 times"
+scanen-02,2026-12-23,d48fe15 with the shift bound on the layout of d2bf286,signoff --only slack clocks sdc constrained exceptions,0.019,,0.147,,,,,"scan_en bounded from its pin in shift: clocks 15 of 15, sdc, constrained, exceptions and slack pass; the port skew row goes"
+clock-06,2026-12-23,trial builds from e121f86 to 1068464,signoff --only slack clocks power and own clock checks,0.698,0.00,0.144,,,1051321,,"19 trial builds of the branches behind the gates and the leaf corrections; the chosen flow (trial 19) skew 0.306 ns, 46.42 mW, clock 15.77 mW, hold buffers 0.86%"

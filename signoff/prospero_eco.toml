@@ -14,9 +14,9 @@ synth = "$build/eco/synth/prospero_chip.v"
 def = "$build/eco/flow/final/prospero_chip.def"
 gds = "$build/eco/flow/final/prospero_chip.gds"
 
-# Release 1.5's layout after its last repair, before metal fill, which make rebuilds before the
+# Release 1.6's layout after its last repair, before metal fill, which make rebuilds before the
 # change and from which the change starts. A patch and its repair add cells in free sites and on
-# the base's spare cells, and move none of release 1.5's. The release's final DEF is no start
+# the base's spare cells, and move none of release 1.6's. The release's final DEF is no start
 # here: without a patch the change's final DEF equals it, and the check refuses a start that is
 # the final layout itself.
 [frozen]
