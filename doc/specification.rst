@@ -1178,7 +1178,7 @@ Its fall after the last shift edge must hold past the delayed edge of every grou
 In ``shift`` the groups clock apart, so the same two checks are written as a bound from the pin that the timer adds to each endpoint's own clock latency (the document Timing constraints, section Scan enable).
 The only case analysis left on the scan path is the one on each switch's unused branch, which states which copy the switch passes in each mode.
 The paths from a delayed group's last shift edge into the first capture edge, on which neither mode times both ends, are timed by the scan-enable check with a second clock on the delayed branches, and the same check gives the low phase of each group clock between the last shift pulse and the capture pulse.
-The buffer tree of ``scan_en`` comes from the repairs of placement, on which ``scan_en`` is constant, and the routed passes of the test modes repair it to their setup margins.
+Placement's repairs buffer ``scan_en`` and the core reset for fanout alone, since both are constant in the functional timing, and left chains up to 22 cells deep (design review row N2). After placement the flow builds both trees again from their sinks, in groups of at most eight pins by place with one buffer at the centre of each, four levels for the 9,271 pins of ``scan_en`` and the 6,997 of the reset, and the routed passes of the test modes repair ``scan_en`` to their setup margins.
 
 Leaving test mode
 ~~~~~~~~~~~~~~~~~
@@ -1419,20 +1419,20 @@ Four-bit slices need no buffer, because four clock pins and about 60 um of wire 
 Gates of 32 bits stand one level up in the tree like any tree buffer, but an enable that covers 32 TIDs or destinations is high about four times as often, which gives back much of the registers' saving, and it changes the RTL as well.
 The one buffer per gate is chosen: it leaves the RTL, the slices and their proofs as they are, takes the cells behind the gates from 1,474 to 506 and the clock network's cells to less than half of release 1.5's, and a gate with its buffer is no deeper than a free leaf with the level above it.
 
-Each gate of at most eight pins drives one buffer of its own, ``sg13g2_buf_2`` where its registers span less than 60 um, ``sg13g2_buf_4`` below 200 um and ``sg13g2_buf_8`` beyond, at the median of their places.
+Each gate of at most eight pins drives one buffer of its own, ``sg13g2_buf_2`` where its registers span less than 150 um, ``sg13g2_buf_4`` below 300 um and ``sg13g2_buf_8`` beyond, at the median of their places.
 The 24 gates of 32-bit words keep a tree from the builder.
 The builder is told that each such gate is a leaf of the tree and that the buffer's net is not its to build, so it stops at the gate's ``CLK`` pin and takes the gate, the buffer and the leaf wire behind it as that pin's insertion delay, which it balances against the free register and SRAM pins.
 Its estimate of that delay comes from the placement, and on the routed wires a gated leaf lands up to about 0.15 ns early or late (trial 3), while the free leaves keep the builder's spread.
 The functional ECO pass therefore still times the routed wires and corrects the leaves against the latest free leaf.
 A gate whose registers come later than that has its ``CLK`` pin moved one level up the tree, to the input net of the buffer that drove it, which takes the delay of that buffer off the branch.
 A gate then takes up to two ``sg13g2_buf_1`` between itself and its buffer, about 0.10 ns each at the slow corner, as many as bring its registers nearest the middle of the aim without passing the latest free leaf, and these switch only while the gate is open.
-A free leaf earlier than the aim gets one buffer after its driver, as in release 1.5.
-A second round does the same on the wires of the first, which the first could only estimate.
-The aim is 0.14 ns of spread in the late arrivals, because the unshared part of the tree between two pins of different groups is 1.5 to 1.7 ns at the slow corner and its 5% derates add about 0.16 ns, which leaves the skew within 0.30 ns.
+A free leaf earlier than the aim gets one ``sg13g2_buf_8`` after its driver, as in release 1.5, where the buffer leaves it before the latest free leaf.
+Three rounds do this, each on the wires of the one before, which it could only estimate, and each is followed by the functional hold repair, since a leaf that moves changes the hold of its registers.
+The aim is 0.13 ns of spread in the late arrivals, because the unshared part of the tree between two pins of different groups is 1.5 to 1.7 ns at the slow corner and its 5% derates add about 0.16 ns, which leaves the skew near 0.30 ns.
 
 The flops of one gate share its leaf, so the chain stitching gives them the gate's centre as their place and they follow each other in their chain.
 Their shift paths then see no skew between leaves, and the hold buffers on chain paths, 1,370 of release 1.5's 2,261 (clock-05), fall with them (1,903 to 1,144 hold buffers in trials 2 and 3).
-The hold margin stays at 0.12 ns, because a margin of 0.11 ns read func hold at +0.131 ns at sign-off (clock-04, trial a), below release 1.4's +0.134 ns.
+The test modes keep a hold margin of 0.12 ns, because 0.11 ns read their hold below release 1.4's +0.132 ns (clock-04). The functional passes take 0.10 ns: after the leaf corrections a margin of 0.12 ns left func hold at +0.159 ns with 1,278 hold buffers (clock-06, trial 15), and 0.10 ns left +0.144 ns over all modes with 943 (trial 19).
 The expected result is about 1,048,000 um2 of cells and 14.9 mW of clock network in a workload of about 45.6 mW (trial 3), against 1,094,268 um2, 17.9 mW and 48.7 mW in release 1.5.
 
 Gates and registers in the layout
