@@ -56,6 +56,40 @@ dict for {net span} $leaves {
 }
 set earliest_aim [expr {$free_latest - $::env(CLOCK_SPREAD_AIM)}]
 
+# the net one level above a leaf driver's input with room for one more pin: that net itself, else
+# the nearest output net of the other buffers on the net above it, which arrive at the same level
+proc upper_net {driver_input gate} {
+  set upper [get_nets -of_objects $driver_input]
+  if {[llength [get_pins -of_objects $upper -filter "direction == input"]] < $::env(CLOCK_MAX_FANOUT)} {
+    return [get_full_name $upper]
+  }
+  set upper_driver [get_cells -of_objects [get_pins -of_objects $upper -filter "direction == output"]]
+  set upper_input [get_pins -of_objects $upper_driver -filter "direction == input"]
+  if {[llength $upper_input] != 1} {
+    return ""
+  }
+  lassign [[[ord::get_db_block] findInst $gate] getLocation] gate_x gate_y
+  set best ""
+  set nearest 1e12
+  foreach pin [get_pins -of_objects [get_nets -of_objects $upper_input] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] >= $::env(CLOCK_MAX_FANOUT)} {
+      continue
+    }
+    lassign [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set best [get_full_name $net]
+    }
+  }
+  return $best
+}
+
 set pad_delay $::env(CLOCK_GATE_PAD_DELAY)
 set middle [expr {$free_latest - $::env(CLOCK_SPREAD_AIM) / 2.0}]
 set counts [dict create raised 0 delayed 0]
@@ -63,24 +97,28 @@ foreach entry $gated {
   lassign $entry net gate buffer
   lassign [dict get $leaves $net] earliest latest
   if {$latest > $free_latest + $::env(CLOCK_LATE_TOLERANCE)} {
-    # one level up: the gate's clock pin joins the input net of the buffer that drives it
+    # One level up: the gate's clock pin joins the input net of the buffer that drives it, or, where
+    # that net has its eight loads, the nearest net of that level with room.
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $gate/CLK]] -filter "direction == output"]]
     set driver_input [get_pins -of_objects $driver -filter "direction == input"]
     if {[llength $driver_input] == 1 && [string match sg13g2_buf_* [get_property $driver ref_name]]} {
       set step [expr {[get_property [get_pins -of_objects $driver -filter "direction == output"] arrival_max_rise] \
         - [get_property $driver_input arrival_max_rise]}]
-      set gate_inst [$block findInst $gate]
-      set iterm [$gate_inst findITerm CLK]
-      set old_net [$iterm getNet]
-      set kept [$gate_inst isDoNotTouch]
-      $gate_inst setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect [$block findNet [get_full_name [get_nets -of_objects $driver_input]]]
-      $gate_inst setDoNotTouch $kept
-      lappend ::clock_moved_nets $old_net [$iterm getNet]
-      dict incr counts raised
-      set earliest [expr {$earliest - $step}]
-      set latest [expr {$latest - $step}]
+      set target [upper_net $driver_input $gate]
+      if {$target ne ""} {
+        set gate_inst [$block findInst $gate]
+        set iterm [$gate_inst findITerm CLK]
+        set old_net [$iterm getNet]
+        set kept [$gate_inst isDoNotTouch]
+        $gate_inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect [$block findNet $target]
+        $gate_inst setDoNotTouch $kept
+        lappend ::clock_moved_nets $old_net [$iterm getNet]
+        dict incr counts raised
+        set earliest [expr {$earliest - $step}]
+        set latest [expr {$latest - $step}]
+      }
     }
   }
 

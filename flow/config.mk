@@ -76,6 +76,7 @@ export GATE_SPAN_LARGE := 300
 # the unshared part of the tree, about 1.5 ns at the slow corner, add some 0.15 ns to the spread.
 export CLOCK_SPREAD_AIM := 0.13
 export CLOCK_LATE_TOLERANCE := 0.03
+export CLOCK_MAX_FANOUT := 8
 export CLOCK_ROUNDS := 3
 export CLOCK_GATE_PAD := sg13g2_buf_1
 export CLOCK_GATE_PAD_DELAY := 0.10
