@@ -105,3 +105,6 @@ scanen-01,2026-12-23,fcf35a0 on the layout of d2bf286,signoff --only slack const
 function-01,2026-12-23,97cdb14,signoff --only coverage then --only mutants,,,,,,,,"host merge with the count in the entries' branches: branches 96.67% (1163 of 1203) against 96.61%, lines 97.88%, mutants 28 of 30 and 16 of 20 with the same draw and survivors; the replay case refusals reaches the branch 5 times"
 scanen-02,2026-12-23,d48fe15 with the shift bound on the layout of d2bf286,signoff --only slack clocks sdc constrained exceptions,0.019,,0.147,,,,,"scan_en bounded from its pin in shift: clocks 15 of 15, sdc, constrained, exceptions and slack pass; the port skew row goes"
 clock-06,2026-12-23,trial builds from e121f86 to 1068464,signoff --only slack clocks power and own clock checks,0.698,0.00,0.144,,,1051321,,"19 trial builds of the branches behind the gates and the leaf corrections; the chosen flow (trial 19) skew 0.306 ns, 46.42 mW, clock 15.77 mW, hold buffers 0.86%"
+record-04,2026-12-23,bab4e61 on trial 19's build,signoff --record --only slack power size placement routing sdc constrained exceptions,0.698,0.00,0.144,,,1051320,50190,runs/signoff.csv renewed for this flow
+run-27,2026-12-23,df94d59,make signoff (clean clone),0.698,0.00,0.144,,0,1051321,61614,"SIGNOFF FAIL: electrical (three clock nets over fanout 8 from the leaf moves); goals open (cell area); skew 0.306 ns, 46.42 mW"
+run-28,2026-12-23,4abdb2a,make signoff (clean clone),0.698,0.00,0.144,,0,1051283,61612,"SIGNOFF OPEN: 29 passed, goals open (cell area 1,051,283 against 1,050,000); every own check passes; skew 0.355 ns, 46.43 mW, clock 15.78 mW"
