@@ -14,88 +14,75 @@ The picture is the routed chip of release 1.5 (run-26, the picture script of `ma
 routed DEF before fill): pads and bond pads around the die, the SRAMs on the core edges placed from
 the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.5 (built from d2bf286) is the signed-off release.** Work on main after it
-(release 1.6: a cheaper clock structure behind the gates and timing of the scan-enable change in
-the test modes) is not signed off, and the figures below are release 1.5's. Release 1.5 is release 1.4's
-function, now in `rtl/`, with 436 more clock gates on eight register banks that hold their value in
-most cycles, on a new base layout (specification, section Clock gates; design review rows L1 to
-L5). `make signoff` on a clean checkout of d2bf286 with an empty build folder (run-26) ended
+**Status: release 1.5 (built from d2bf286) is the signed-off release. Release 1.6 is not made.**
+Main holds release 1.6's work: one buffer behind each clock gate in place of the tree builder's
+root buffer and levels, chains stitched by gate, clock leaves corrected on the routed wires, fanout
+trees for `scan_en` and the core reset, and the change of `scan_en` timed in both test modes
+(specification, sections Branches behind the gates and Test mode and scan; design review rows N1
+to N6). `make signoff` on a clean checkout of 4abdb2a (run-28) ended
 
-    SIGNOFF PASS prospero: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN prospero (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-and every own check passed; `--release` on that build (release-6) ended the same way. The
-workload's power fell from 67.9 to 48.7 mW. Two of the release's own goals are missed and named
-under open items: the cell area is 3.4% above release 1.4's, and branch coverage is 0.04 points
-below it. The engineering-change flow stands on release 1.5's database and leaves it unchanged
-without a patch (eco-03). Release 1.4 stays buildable from e78ca26.
+with every own check passed. The one open item is release 1.6's cell area goal: 1,051,283 um2
+against at most 1,050,000 um2, 0.12% over, listed in `signoff/pending`, so the release bars cannot
+pass and no release run was made. The workload falls from 48.7 to 46.4 mW and the clock network
+from 17.9 to 15.8 mW, every slack lies above release 1.4's, and the hold buffers fall from 1.75%
+to 0.86% of the cell area; the skew is 0.355 ns against the release's aim of 0.30 ns (open items).
+The figures below are run-28's beside release 1.5's.
 
 ## Targets and results
 
-Every figure below comes from run-26, a clean checkout built and judged by `make signoff` (the
-sign-off command and the project's own checks), unless the row says otherwise; release 1.4's
-figures (run-25, commit e78ca26) stand beside them. `runs/runs.csv` lists every run with its
-commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv` holds the figures that the
-sign-off command recorded for each configuration.
+Every figure below comes from run-28, a clean checkout of main (4abdb2a) built and judged by `make
+signoff` (the sign-off command and the project's own checks), unless the row says otherwise;
+release 1.5's figures (run-26, commit d2bf286) stand beside them. `runs/runs.csv` lists every run
+with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv` holds the figures
+that the sign-off command recorded for each configuration.
 
-| Target (specification) | Limit | Release 1.5 (run-26) | Release 1.4 (run-25) |
+| Target (specification) | Limit | Main (run-28) | Release 1.5 (run-26) |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns | +0.653 ns (func), +2.956 ns (shift), +1.406 ns (capture) | +0.640, +2.766, +1.261 ns |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | +0.147 ns (func), +0.147 ns (shift), +0.147 ns (capture) | +0.134, +0.132, +0.132 ns |
-| Gating checks of the 530 clock gates (enable against the gate's clock) | slack >= 0 | setup +0.763 ns (func, the tracker's flag port from `core_phase[1]`), hold +0.271 ns, read by the timer on run-26's sign-off parasitics; inside sign-off's setup and hold items | 94 gates, not read apart |
-| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.411 ns slow, 1.071 ns fast (project script on sign-off's parasitics) | 2.175, 0.962 ns |
-| Clock skew over every register and SRAM clock pin | <= 0.6 ns (release goal 0.30 ns) | 0.299 ns slow, 0.172 ns fast | 0.445, 0.196 ns |
-| Hold buffers | < 8% of cell area | 1.75% (2,261 buffers) | 0.58% (635 buffers) |
-| Shift-group stagger, each group's latest arrival before the next group's earliest | >= 1 ns at both corners | least 1.235 ns (fast), gates in the groups' trees | 1.269 ns |
-| Scan chains | 16, four per group, within 5% | 16 chains of 545 to 546 flops (0.18%), spare flops on none (views-07) | the same |
-| Static IR drop, functional workload | <= 1.6% per rail at the load (2% at 1.25 times) | VDD 0.271% (3.26 mV), VSS 0.285% at 48.7 mW, fed at the supply pads | VDD 0.341%, VSS 0.335% at 67.9 mW |
-| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.614%, VSS 0.630% (project script) | VDD 0.467%, VSS 0.476% |
-| Power, functional workload | release goal <= 61.0 mW | 48.7 mW, clock 17.9 mW, registers 21.2 mW (power-02) | 67.9 mW, clock 18.4, registers 40.0 mW (power-01) |
-| Starting utilization | 52% | 52.0% (core 1,628 um, 62.6% after routing) | 52.0% at release 1.3's floorplan (61.2%) |
-| Size | about 50,000 cells planned, 80,000 ceiling | 50,252 cells at synthesis, 63,706 placed | 51,574, 63,966 |
-| Standard-cell area | release goal below release 1.4's | 1,094,268 um2, 3.4% above (missed, see open items) | 1,057,933 um2 |
-| Spare cells, placed by the base flow | 1% to 2% of placed cells | 89 clusters, 979 spares (1.57%) and 178 tie cells | 81 clusters by the change, 891 (1.41%) |
-| Engineering change without a patch (`frozen`, eco-03) | nothing added, moved, removed or sized | 0, 0, 0, 0; the change's final DEF equals the release's | 0 moved, 0 removed, 197 resized, 1,449 added |
+| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; release 1.6 goal +0.640 ns | +0.698 ns (func), +3.081 ns (shift), +1.329 ns (capture) | +0.653, +2.956, +1.406 ns |
+| Hold at fast, 50 ps uncertainty | slack >= 0; release 1.6 goal +0.134 ns | +0.155 ns (func), +0.144 ns (shift), +0.144 ns (capture) | +0.147, +0.147, +0.147 ns |
+| Change of `scan_en` at its 9,271 pins (scan flops, gates, switch latches) | slack >= 0 in shift and capture | all timed; setup +4.064 ns, hold +3.791 ns at slow (scan-enable check) | not timed |
+| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.280 ns slow, 0.987 ns fast | 2.411, 1.071 ns |
+| Clock skew over every register and SRAM clock pin | <= 0.6 ns (release aim 0.30 ns) | 0.355 ns slow, 0.172 ns fast (aim missed, open items) | 0.299, 0.172 ns |
+| Hold buffers | < 8% of cell area (release aim 1.0%) | 0.86% (942 buffers) | 1.75% (2,261) |
+| Shift-group stagger | >= 1 ns at both corners | least 1.251 ns (fast) | 1.235 ns |
+| Scan chains | 16, four per group, within 5% | 16 chains of 545 to 547 flops, stitched by gate | 545 to 546 |
+| Static IR drop, functional workload | <= 1.6% per rail at the load | 0.29% | VDD 0.271%, VSS 0.285% |
+| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.525%, VSS 0.548% | VDD 0.614%, VSS 0.630% |
+| Power, functional workload | release 1.6 goal <= 47.0 mW | 46.43 mW | 48.66 mW |
+| Clock network power | release aim <= 16.0 mW | 15.78 mW | 17.91 mW |
+| Size | about 50,000 cells planned, 80,000 ceiling | 50,190 cells at synthesis, 61,612 placed | 50,252, 63,706 |
+| Standard-cell area | release 1.6 goal <= 1,050,000 um2 | 1,051,283 um2 (open, 0.12% over) | 1,094,268 um2 |
+| Spare cells, placed by the base flow | 1% to 2% of placed cells | 89 clusters, 979 spares (1.62%) and 178 tie cells | 89, 979 (1.57%) |
 | Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square) | the same |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 | 4.000 |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
-| Line and branch coverage | >= 90% (release goal: release 1.4's) | 97.88% lines, 96.61% branches (branches missed by 0.04 points) | 97.85%, 96.65% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control | 26 of 30, 16 of 20 |
-| Bench run time, all runs together (the sign-off command's advice) | 40 s | under 40 s on a quiet machine (bench-quiet, no note); 44 s in run-26 and 49 s in release-6 beside other runs | 19.5 s |
-| Equivalence, final netlist against the netlist and the RTL, gates proved as enables | proved | equiv 6 of 6, rtl 6 of 6 items (8,264 of 8,264 registers) | the same |
-| LVS | clean | 25 of 25 items passed | the same |
-| DRC, the kit's main rules with density | no marker | 0 markers | 0 |
-| Routing, antennas | no violation | 0 router violations, antennas pass | the same |
-
-Release 1.4's figures are the floor for each slack, and every slack of release 1.5 lies above
-them. The skew is within the release's goal of 0.30 ns by 1 ps.
+| Line and branch coverage | >= 90% (release aim: 97.88%, 96.65%) | 97.88% lines, 96.67% branches | 97.88%, 96.61% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control | the same |
+| Equivalence, LVS, DRC (main rules with density), routing, antennas | proved, clean | all pass | all pass |
 
 ## Open items and weaknesses
 
-Release 1.5's release run (release-6) passed with no open item, so neither `tb/pending` nor
-`signoff/pending` exists. What falls short of the release's own goals, is left open, or rests on
-less than a full check, is listed here.
+`signoff/pending` holds one row, release 1.6's cell area goal. What falls short of the release's
+own aims, is left open, or rests on less than a full check, is listed here.
 
-- Standard-cell area is 1,094,268 um2, 3.4% above release 1.4's 1,057,933 um2, although synthesis
-  gives 1,322 cells fewer. The 530 gates (16,300 um2), the tree builder's two buffers behind each
-  gate (about 36,500 um2), the 541 leaf buffers of the skew repair (12,800 um2) and the hold
-  buffers (19,100 um2 against 6,100 um2) are added. Two trial builds with a hold margin of 0.11 ns
-  and no capture-mode setup repair, one of them also with a size-8 root buffer behind each gate,
-  saved 3,200 and 9,400 um2 and broke func hold (+0.131 and +0.116 ns), so neither was taken
-  (run-26, clock-04). Gates of four bits that drive their registers without a buffer would save
-  most of the buffers' area, at about twice the gates; that was not tried.
-- Branch coverage is 96.61% (1,167 of 1,208) in run-26 against release 1.4's 96.65%. Neither
-  release reached a refusal arriving in the cycle in which a waiting one loads (`host_merge.sv`),
-  but release 1.4 wrote it as one branch and release 1.5's gated refusal entries split it into two.
-  On main the refusal count is set in the same block and branches as the entries again, proved
-  equal to the previous host merge and to release 1.4's, and the coverage check alone gives 96.67%
-  (1,163 of 1,203) with lines at 97.88% and the same mutant verdicts (function-01). That figure is
-  not yet from a whole sign-off run. The replay case refusals reaches the state, which the locked
-  bench's runs do not.
-- The skew is 0.299 ns against the release's goal of 0.30 ns. It rests on 541 buffers that the
-  functional ECO pass puts after the earliest clock leaves (clock-04), which cost 3.3 mW of the
-  clock's power and 12,800 um2; without them the skew was 0.355 ns. The tree builder puts two
-  levels of buffers behind each gate and balances gated against free branches only to about
-  0.12 ns, whatever bound it is given.
+- Cell area is 1,051,283 um2 against the goal of 1,050,000 um2 (run-28). The cells behind the gates
+  fell from 44,150 to about 8,900 um2, the leaf buffers from 12,761 to about 1,440 um2 and the hold
+  buffers from 19,098 to 9,001 um2, but placement's repairs of this netlist took about 5,000 um2
+  more than on release 1.5's, and each further trial of the flow (buffer sizes, spare tiles, area
+  recovery, slack spent in placement) moved the area by several thousand um2 either way without
+  meeting the goal (clock-06). Release 1.6 is therefore not made.
+- The skew is 0.355 ns against the release's aim of 0.30 ns (limit 0.6 ns). The free leaves of the
+  tree builder already spread about 0.15 ns on the routed wires, and the derates on the unshared
+  tree add about 0.16 ns. The leaf corrections brought gated leaves inside the free ones' range,
+  and run-27 reached 0.306 ns, but only by moving gates' clock pins onto nets already at the fanout
+  limit of eight; with that limit kept, the request tracker's late gates in group 1 set the latest
+  pin (run-28).
+- The trial builds of clock-06 were judged by slack, clocks and power alone; run-27 showed that the
+  electrical check must be among them.
+- Survivor 97 of the mutant draw (the take of a host response whose copy has ended) still has no
+  case and no proof that no input reaches it (function-01).
 - The sign-off command's bench check noted 44 s for the twelve runs in run-26 and 49 s in
   release-6, over its advice of 40 s, against 19.5 s in run-25. Both ran beside other builds; the
   same check alone on the quiet machine (bench-quiet, on run-26's build) gave no note, so the runs
@@ -123,10 +110,6 @@ less than a full check, is listed here.
   Release 1.4's survivor 20 (the third refusal entry) is not in this draw; no input can reach it,
   because a refusal loads only when the reader has no slot packet, refusals come at most one every
   32 cycles and each load follows within 64 to 128 cycles, so no more than three ever wait.
-- Hold buffers rose from 635 to 2,261 (1.75% of the cell area) with the hold margin of 0.12 ns,
-  which release 1.4's hold slack needed on the new tree.
-- The shift workload's IR drop rose from 0.467% to 0.614% on VDD and from 0.476% to 0.630% on VSS,
-  within the 1.6% limit; the tree has 3,237 cells against 1,691 and all of them switch in shift.
 - Row J4 of the design review is left as a bound of the documents: while a failover's scans
   follow one another the ageing visit has no slot, and a request's error response can come up to
   512 cycles later for each scan that runs meanwhile. No run at the pins reaches that case.
@@ -194,6 +177,19 @@ built and the commit that carries the tag.
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
 | 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: SIGNOFF PASS, 30 passed | release-2: SIGNOFF PASS, 30 passed |
 | 1.0 | `v1.0` | b0b6eaf | 3b7aa74 | run-16: SIGNOFF OPEN, 29 passed, mutants open | release-1: SIGNOFF FAIL, mutants failed (control 12 of 20) |
+
+### Release 1.6 (not made)
+
+Release 1.6 was to cut the cost of the gated clock tree and time the change of `scan_en` in the
+test modes. Clock-05 found the cause of release 1.5's area: a size-16 root buffer and further levels
+behind every gate, free branches deepened to match, and 541 leaf buffers for skew. The plan
+(specification, section Branches behind the gates) puts one buffer of the gate's own behind each
+gate of at most eight pins, with the gate as the tree builder's leaf, stitches each gate's flops in
+a row, corrects the clock leaves on the routed wires and times `scan_en` in both test modes, with a
+bound from the pin in shift and a 10 ns high phase of the scan clock (rows N1 to N6). Nineteen trial
+builds chose the flow (clock-06), and run-28 judged it: every check but the cell area goal passes,
+which is 0.12% over, so release 1.5 stays the signed-off release. The engineering-change flow
+stands on this database (eco-04).
 
 ### Release 1.5
 
