@@ -1254,7 +1254,7 @@ The pad's core-side pin lies at about (365 um, 320 um) from the die origin and t
 It is buffered on Metal4 and Metal5 at double width and spacing.
 A budget of 1.0 ns allows 0.57 ns per mm for that wire.
 The total leaves 0.6 ns of the 3.5 ns limit for the first tree to use, and the clock tree run gives the real figure.
-On sign-off's parasitics of the final layout the latest clock pin is 2.411 ns behind the pad pin at the slow corner and 1.071 ns at the fast one, with 0.299 ns and 0.172 ns of skew (run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
+On sign-off's parasitics of the final layout the latest clock pin is 2.280 ns behind the pad pin at the slow corner and 0.987 ns at the fast one, with 0.355 ns and 0.172 ns of skew (run-28; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
 
 Staggered shift
 ~~~~~~~~~~~~~~~
@@ -1434,6 +1434,7 @@ The flops of one gate share its leaf, so the chain stitching gives them the gate
 Their shift paths then see no skew between leaves, and the hold buffers on chain paths, 1,370 of release 1.5's 2,261 (clock-05), fall with them (1,903 to 1,144 hold buffers in trials 2 and 3).
 The test modes keep a hold margin of 0.12 ns, because 0.11 ns read their hold below release 1.4's +0.132 ns (clock-04). The functional passes take 0.10 ns: after the leaf corrections a margin of 0.12 ns left func hold at +0.159 ns with 1,278 hold buffers (clock-06, trial 15), and 0.10 ns left +0.144 ns over all modes with 943 (trial 19).
 The expected result is about 1,048,000 um2 of cells and 14.9 mW of clock network in a workload of about 45.6 mW (trial 3), against 1,094,268 um2, 17.9 mW and 48.7 mW in release 1.5.
+Run-28 measured 1,051,283 um2 of cells, 15.78 mW of clock network in a workload of 46.43 mW, 942 hold buffers and a skew of 0.355 ns at the slow corner, where the kit's fanout limit of eight kept some late gates from moving up a level.
 
 Gates and registers in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
