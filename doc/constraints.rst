@@ -351,7 +351,7 @@ Those checks are met whenever the ones in the table are, since a delayed edge co
      - ``u_csr.route_write_data[9]`` ``SCE``
 
 Setup is smallest in group 0, whose clock is undelayed in both modes, and it is the same figure in both.
-On run-28's layout, with the fanout trees of ``scan_en`` built after placement, all 9,271 endpoints are timed in both modes at both corners, with a least setup of +4.064 ns and a least hold of +3.791 ns at the slow corner, and the least low phase of a group clock before the capture edge is +2.282 ns at the slow corner (scan-enable check, the figure of a trial build of the same flow).
+On run-28's layout, with the fanout trees of ``scan_en`` built after placement, all 9,271 endpoints are timed in both modes at both corners, with a least setup of +4.064 ns and a least hold of +3.791 ns at the slow corner, and the least low phase of a group clock before the capture edge is +2.221 ns at the slow corner and +9.662 ns at the fast one (scan-enable check).
 The buffer tree of that layout is a chain of 22 buffers and inverters behind the pad, 8.5 ns from the pin to its deepest ``SCE`` pin at the slow corner, so the flow must shorten it (section Constraints at each stage).
 Hold is smallest at the group 3 gates in ``shift`` and at the ``miso_out`` flop, whose falling edge at 10 ns precedes the change.
 
