@@ -66,5 +66,5 @@ and flag gates in group 1, set the latest pin. The skew meets the specification'
 release's aim of 0.30 ns.
 
 Not run: ``--release`` (the area goal is open, so the release bars cannot pass), the kit's extra DRC
-rules on this GDS, the hand-off views, the layout picture and the IR maps of this build; the
-picture and maps in ``doc/`` are still release 1.5's.
+rules on this GDS and the hand-off views of this build. The layout picture and the IR maps of both
+workloads in ``doc/`` were drawn from this build with ``make picture`` and ``make ir-maps``.

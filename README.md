@@ -10,7 +10,7 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 
 <img src="doc/layout.png" alt="routed chip" width="360">
 
-The picture is the routed chip of release 1.5 (run-26, the picture script of `make picture` on the
+The picture is the routed chip of run-28 on main (the picture script of `make picture` on the
 routed DEF before fill): pads and bond pads around the die, the SRAMs on the core edges placed from
 the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
