@@ -109,3 +109,4 @@ record-04,2026-12-23,bab4e61 on trial 19's build,signoff --record --only slack p
 run-27,2026-12-23,df94d59,make signoff (clean clone),0.698,0.00,0.144,,0,1051321,61614,"SIGNOFF FAIL: electrical (three clock nets over fanout 8 from the leaf moves); goals open (cell area); skew 0.306 ns, 46.42 mW"
 run-28,2026-12-23,4abdb2a,make signoff (clean clone),0.698,0.00,0.144,,0,1051283,61612,"SIGNOFF OPEN: 29 passed, goals open (cell area 1,051,283 against 1,050,000); every own check passes; skew 0.355 ns, 46.43 mW, clock 15.78 mW"
 eco-04,2026-12-23,4abdb2a on run-28's build,make eco-layout eco-verify eco-verify-bad; signoff --only lock design bench size frozen goals placement equiv,,,,,,1051283,,"no patch: final DEF equals run-28's; frozen 5 of 5, goals 7 of 7, nothing added, moved, removed or resized"
+power-03,2026-12-23,4abdb2a on run-28's build,make power-breakdown,,,,,,1051283,,"46.432 mW (clock 15.781, group trees 13.451, ECO leaf buffers 0.966) against 48.656 mW"
