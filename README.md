@@ -171,6 +171,7 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
+| 1.6 | none, not made | 4abdb2a | none | run-28: SIGNOFF OPEN, 29 passed, cell area goal open | none |
 | 1.5 | `v1.5` | d2bf286 | the last commit of its records | run-26: SIGNOFF PASS, 30 passed | release-6: SIGNOFF PASS, 30 passed |
 | 1.4 | `v1.4` | e78ca26 | the commit that records release-5 | run-25: SIGNOFF PASS prospero-eco, 31 passed | release-5: SIGNOFF PASS prospero-eco, 31 passed |
 | 1.3 | `v1.3` | 40a445f | the commit that records release-4 | run-21: SIGNOFF PASS, 30 passed | release-4: SIGNOFF PASS, 30 passed |
@@ -353,6 +354,7 @@ with its patch check and spare check and their bad cases, and ends with a `N pas
 | `make bench`, `make bench-sim` | the chip-pin testbench in Verilator and in the simulator |
 | `make model`, `make model-faults` | the two Murphi models of the protocol and of the response pipeline (needs Debian's `rumur`) |
 | `make checks` | the project's own checks of `checks/README.rst` |
+| `make clock-structure`, `make scan-enable` | the clock tree by gate and group, branch depth and hold buffers by path class of a build (`CLOCK_BUILD`); the timing of `scan_en` at all its pins in both test modes with the low phase before the capture edge |
 | `make gating-equiv` | each unit that the clock gates changed, proved equal to its RTL before the gates, after a bad case that must be disproved (outside CI, about 2 min) |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files.
