@@ -110,3 +110,5 @@ run-27,2026-12-23,df94d59,make signoff (clean clone),0.698,0.00,0.144,,0,1051321
 run-28,2026-12-23,4abdb2a,make signoff (clean clone),0.698,0.00,0.144,,0,1051283,61612,"SIGNOFF OPEN: 29 passed, goals open (cell area 1,051,283 against 1,050,000); every own check passes; skew 0.355 ns, 46.43 mW, clock 15.78 mW"
 eco-04,2026-12-23,4abdb2a on run-28's build,make eco-layout eco-verify eco-verify-bad; signoff --only lock design bench size frozen goals placement equiv,,,,,,1051283,,"no patch: final DEF equals run-28's; frozen 5 of 5, goals 7 of 7, nothing added, moved, removed or resized"
 power-03,2026-12-23,4abdb2a on run-28's build,make power-breakdown,,,,,,1051283,,"46.432 mW (clock 15.781, group trees 13.451, ECO leaf buffers 0.966) against 48.656 mW"
+views-08,2026-12-23,4abdb2a on run-28's build,make views,,,,,,1051283,,"hand-off views of run-28's final database; chain order check passed (8,735 flops in 16 chains, 28,834,593 bits over 3,295 shifts)"
+ci-dry-12,2026-12-23,ebda505,.ci/run,,,,,,,,"clean clone with an empty HOME beside other runs: 11 of 11 steps passed in about 13 min of steps (function 328 s, scan shift 157 s, engineering change 87 s)"

@@ -159,10 +159,11 @@ own aims, is left open, or rests on less than a full check, is listed here.
 - The kit's extra DRC rules are outside the release bars at this size; run on run-26's GDS beside
   the release run (drc-extra-06), they passed with no marker in 3,013 s, the kit's own 965 bond-pad
   markers aside.
-- CI (`.ci/run`) builds in a new empty folder. Dry runs in clean clones with an empty HOME passed 11
-  of 11 steps in 15.9 min on a quiet machine (ci-dry-11, c1eabec) and in 21.9 min beside the release
-  run (ci-dry-10), with the function checks (6.6 min), the scan shift simulation (4.4 min) and the
-  engineering change on the release's database (1.6 min) the longest steps of ci-dry-11.
+- CI (`.ci/run`) builds in a new empty folder. A dry run in a clean clone of ebda505 with an empty
+  HOME, beside the extra DRC rules and the views, passed 11 of 11 steps, the function checks
+  (328 s), the scan shift simulation (157 s) and the engineering change (87 s) the longest
+  (ci-dry-12). The kit's extra DRC rules were started on run-28's GDS and had not finished when
+  this was written; views-08 from run-28's database passed its chain order check.
 
 ## Releases
 
