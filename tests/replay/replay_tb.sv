@@ -1652,6 +1652,14 @@ module replay_tb;
     end
   end
 
+  `include "health_cases.svh"
+
+  `include "tracker_cases.svh"
+
+  `include "order_cases.svh"
+
+  `include "ingress_cases.svh"
+
   initial begin
     logic [15:0] value;
     void'($value$plusargs("case=%s", case_name));
@@ -1688,7 +1696,22 @@ module replay_tb;
       "refresh": case_refresh();
       "staging": case_staging();
       "refusals": case_refusals();
-      default: fail("unknown case");
+      default: begin
+        bit found;
+        run_health_case(case_name, found);
+        if (!found) begin
+          run_tracker_case(case_name, found);
+        end
+        if (!found) begin
+          run_order_case(case_name, found);
+        end
+        if (!found) begin
+          run_ingress_case(case_name, found);
+        end
+        if (!found) begin
+          fail("unknown case");
+        end
+      end
     endcase
     if (trace) begin
       for (int index = 0; index < 14; index++) begin

@@ -10,7 +10,7 @@ status=0
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl=$(python3 -c "import json; print(' '.join(f for f in json.load(open('$design'))['files'] if not f.endswith('prospero_chip.sv')))")
 if ! verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module replay_tb \
-    -Irtl --Mdir "$build/obj" tb/models/kit_cells.sv "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    -Irtl -Itests/replay --Mdir "$build/obj" tb/models/kit_cells.sv "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     "$sram"/RM_IHPSG13_1P_256x16_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
     "$sram"/RM_IHPSG13_1P_256x48_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
     $rtl tests/replay/replay_tb.sv > "$build/build.log" 2>&1; then
@@ -23,7 +23,21 @@ passed() {
   [ $1 -eq 0 ] && grep -q "^PASS" "$2" && ! grep -q "^FAIL\|^ERROR\|%Error" "$2"
 }
 
-for name in ${REPLAY_CASES:-f1 f9 f14 r2 r3 r4 r5 r6 r6b r7 r8 r9 r10 r11 r12 refresh staging refusals}; do
+base_cases="f1 f9 f14 r2 r3 r4 r5 r6 r6b r7 r8 r9 r10 r11 r12 refresh staging refusals"
+
+# health and probes
+health_cases=""
+
+# tracker and responses
+tracker_cases=""
+
+# ordering and replay
+order_cases=""
+
+# host ingress
+ingress_cases=""
+
+for name in ${REPLAY_CASES:-$base_cases $health_cases $tracker_cases $order_cases $ingress_cases}; do
   log=$build/$name.log
   "$build/obj/Vreplay_tb" +case=$name > "$log" 2>&1
   if passed $? "$log"; then
