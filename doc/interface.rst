@@ -223,7 +223,9 @@ Redundant writes
   The second copy of a redundant write can reach the destination after a later write to it, and a destination that is sent redundant writes must drop a copy of a write that it has already applied.
 
 Remote requests and host responses
-  Remote requests reach the host unchanged, in the order in which their last bytes arrived at the part, so the requests of one source keep their order through one plane.
+  Remote requests reach the host unchanged.
+  Remote requests of one plane reach the host in the order in which their last bytes arrived, and between the planes the order is free.
+  The requests of one source therefore keep their order only when they travel through one plane.
   Between remote requests and responses to the host, the order is free.
   The part keeps no record of remote requests once they are delivered, and forwards each host response by its route, with byte 3 as the host sent it.
   At most 16 remote requests wait for the host at once, and remote requests and host packets share the 256 TIDs, so under heavy load a remote request can find the queue full or no TID free, and it is then dropped and counted in 0x1D.

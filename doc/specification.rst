@@ -904,7 +904,7 @@ The host transmitter picks the next ready TID in cyclic order from a rotating po
 The bit is cleared when the TID is loaded into the host slot reader, so that the search cannot pick the TID a second time while its words are still being read.
 The reader counts as delivery the moment that it holds the whole slot, and only then may the entry be freed and its slot written again.
 
-Remote requests are kept apart, in a queue of 16 TIDs in flops beside the ready map, in the order in which their last bytes arrived.
+Remote requests are kept apart, in a queue of 16 TIDs in flops beside the ready map, in the order in which their slots are filled.
 A rotating pointer alone could not keep that order, because the allocator hands out TIDs across a wrap.
 A remote request that finds the queue full, or no TID free, is dropped and counted in counter 0x1D.
 Refusals are sent from a refusal queue of four entries in flops.
@@ -913,7 +913,9 @@ When it chooses, it takes a refusal if one waits, and otherwise alternates betwe
 A refusal can therefore wait behind the packet being sent and the one already chosen.
 Refused packets and their error responses are at least 8 bytes long, so at most three refusals wait at once and the queue cannot overflow.
 The order of responses to the host is therefore free.
-Remote requests reach the host in the order in which their last bytes arrived at the part, so the requests of one remote source keep their order when they travel through one plane.
+Remote requests of one plane reach the host in the order in which their last bytes arrived, so the requests of one remote source keep their order when they travel through one plane.
+Between the planes the order is free.
+The allocator serves plane A's remote requests before plane B's in a slot, and a request from B can follow one from A whose last byte came a slot or two later.
 The testbench compares the packets to the host as sets, apart from that order.
 
 Error responses
