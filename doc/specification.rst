@@ -705,6 +705,7 @@ The interval count runs on during that time, so a sweep that falls due there, by
 That is at most three cycles before the ports take their first byte, far less than a probe's round trip.
 Each plane then has one sweep and no backlog, however many intervals have passed.
 Each plane has a sweep pointer, which walks the destinations from 0 to 255.
+A sweep ends when its pointer has passed destination 255.
 At each destination whose active route entry has the probed bit set, a probe becomes due on that plane unless the path or the plane has failed, or a good response from D on that plane has arrived since the pointer last passed D (bit 28 or 29 of the health entry).
 The pointer clears that bit as it passes, and it waits at a due probe until the probe has been sent.
 A good response of any kind refreshes its path as a probe answer would, so a busy path needs no probes.
