@@ -666,7 +666,7 @@ Route tables and swap
 
 Two 256x16 tables, indexed by destination ID, hold the route entries.
 One is active and the other is the standby table.
-Bits 1:0 of an entry give the plane (0 none, 1 A, 2 B, 3 both), and bit 2 says whether the destination is probed.
+Bits 1:0 of an entry give the plane (0 none, 1 A, 2 B, 3 both), and bit 2 says whether the destination is probed, which it is only when the plane is other than 0.
 The SPI writes only the standby table and reads both.
 
 A swap is requested by COMMAND bit 0, or by a plane failure while CONTROL bit 1 (automatic swap) is set.
@@ -706,7 +706,7 @@ That is at most three cycles before the ports take their first byte, far less th
 Each plane then has one sweep and no backlog, however many intervals have passed.
 Each plane has a sweep pointer, which walks the destinations from 0 to 255.
 A sweep ends when its pointer has passed destination 255.
-At each destination whose active route entry has the probed bit set, a probe becomes due on that plane unless the path or the plane has failed, or a good response from D on that plane has arrived since the pointer last passed D (bit 28 or 29 of the health entry).
+At each destination whose active route entry has the probed bit set and a plane other than 0, a probe becomes due on that plane unless the path or the plane has failed, or a good response from D on that plane has arrived since the pointer last passed D (bit 28 or 29 of the health entry).
 The pointer clears that bit as it passes, and it waits at a due probe until the probe has been sent.
 A good response of any kind refreshes its path as a probe answer would, so a busy path needs no probes.
 
@@ -725,7 +725,7 @@ Path and plane failure
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A path fails when its consecutive misses reach MISS_THRESHOLD (a threshold of 0 disables this).
-A plane fails when at least one destination has the probed bit set and every such destination has a failed path on it, or while CONTROL bit 2 (plane A) or bit 3 (plane B) is set.
+A plane fails when at least one destination has the probed bit set and a plane other than 0, and every such destination has a failed path on it, or while CONTROL bit 2 (plane A) or bit 3 (plane B) is set.
 The first condition is checked at the end of each sweep of that plane, so a plane failure follows the failure of its last path within one sweep.
 A plane failure takes all paths on it out of use.
 
