@@ -169,6 +169,7 @@ A moved ``sync`` gives one error, and the timer follows the new position at the 
 It never shortens a slot that a transmit port is using.
 A missing ``sync`` gives one error until ``sync`` returns, and meanwhile the counter runs on.
 Each error sets STATUS bit 7 and adds one to the sync error counter.
+A sync error before the ports open sets STATUS bit 7 but is not counted.
 Lock itself is kept until the next core reset.
 
 
