@@ -282,7 +282,7 @@ A refused write, response or packet of another type is dropped without an answer
 A request that is not answered within REQUEST_TIMEOUT ticks of its allocation, or of its last replay, is answered with status 0x0001 and counted in 0x1A.
 A tick is 256 core cycles, and the request is allocated between the arrival of its byte 1 and that of its last byte.
 With REQUEST_TIMEOUT = N, the error response starts no earlier than N x 256 cycles after the phase-0 edge of the request's byte 0.
-It starts no later than N x 256 + 1,280 cycles after the phase-0 edge at which the request's last byte was sampled, plus any wait for the host transmitter.
+It starts no later than N x 256 + 1,280 cycles after the phase-0 edge that follows the sample of the request's last byte, plus any wait for the host transmitter.
 A replay starts the window again, so for a replayed request the upper bound counts from the phase-0 edge at which its replay's byte 0 leaves on the surviving plane.
 When a copy of the request is still queued behind a packet that the ordering rule holds, the error response also waits until that copy has been sent or cancelled, because it replaces the request bytes in the slot.
 One error response at a time waits in this way. When another one is waiting or owed at the timeout, this error response is owed, and it starts no later than 1,280 cycles after the later of two moments, plus any wait for the host transmitter: the start of the error response that was waiting at its timeout, and the moment when no copy of the request is queued any more.
