@@ -397,7 +397,7 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
    * - K2
      - With PROBE_INTERVAL 100 written in the quiet period, the interface's first text had the first sweep start as the ports opened, at cycle 16,640 after the reset, while it falls due only 100 ticks after the sweep of the reset, at cycle 25,600. The text also let a probed bit count before its table was swapped in.
      - minor
-     - The interface says that only a sweep that has fallen due starts as the ports open, that any other starts PROBE_INTERVAL ticks after the sweep of the reset, and that the probed bit counts once COMMAND bit 0 has swapped its table in.
+     - The interface says that only a sweep that has fallen due starts as the ports open, that any other starts within one tick before PROBE_INTERVAL ticks after the sweep of the reset, and that the probed bit counts once COMMAND bit 0 has swapped its table in.
      - quietprobe run (late), in which the first sweep falls due 36 ticks after the opening
    * - K3
      - The first text had a plane restore written in the quiet period leave the plane's paths failed until the ports opened. After a core reset nothing can be failed then, since the sweep of the reset clears every health entry and no probe or request can count a miss with the ports closed.

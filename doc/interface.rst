@@ -248,7 +248,7 @@ SPI accesses during a core reset
 Probes and the quiet period
   No probe is sent before the receive ports open after a core reset, which needs ready (STATUS bit 8) and the slot timer's lock (STATUS bit 6).
   Route tables, PROBE_INTERVAL, MISS_THRESHOLD and CONTROL bit 0 may be written in the quiet period, and a route entry's probed bit counts once COMMAND bit 0 has swapped its table in.
-  A sweep that has fallen due by the time STATUS bits 8 and 6 are both set, by PROBE_INTERVAL or by a restore, starts in that cycle. Otherwise the first sweep starts PROBE_INTERVAL ticks after the sweep of the reset ended.
+  A sweep that has fallen due by the time STATUS bits 8 and 6 are both set, by PROBE_INTERVAL or by a restore, starts in that cycle. Otherwise the first sweep starts within one tick before PROBE_INTERVAL ticks after the sweep of the reset ended.
   A plane restore written in the quiet period finds nothing to clear, and its restore sweep runs when the ports open.
 
 Two swap requests
