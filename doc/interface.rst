@@ -305,9 +305,9 @@ Counters
 Counters are 16 bits, saturate at 0xFFFF, clear at a core reset and when COMMAND bit 1 is written.
 Nothing is counted before the ports open after a reset.
 
-=======  ==============================================================================
+=======  ================================================================================
 Address  Event counted
-=======  ==============================================================================
+=======  ================================================================================
 0x0010   host packet with a bad CRC
 0x0011   plane A packet with a bad CRC
 0x0012   plane B packet with a bad CRC
@@ -317,13 +317,13 @@ Address  Event counted
 0x0016   stray dropped (response with no live request, or a plane packet of another type)
 0x0017   probe sent
 0x0018   probe miss (probe timeout)
-0x0019   request replayed on the surviving plane
+0x0019   packet replayed on the surviving plane (request, posted packet or host response)
 0x001A   request timeout
 0x001B   sync error
 0x001C   transmit underrun (a cut-through packet whose host packet was cut short)
 0x001D   remote request dropped (no TID free, or the remote queue full)
 0x001E   plane packet dropped, both staging buffers of its port full at its byte 0
-=======  ==============================================================================
+=======  ================================================================================
 
 Address 0x001F reads 0.
 Counter 0x001E must read 0 after the sustained workload, because the staging keeps up with both planes at the full port rate.
