@@ -375,7 +375,7 @@ Each memory is shared by time slots or a fixed-priority arbiter, and no memory t
 
 The time slots follow a memory phase that counts 0 to 3 like the slot phase.
 It is aligned with the slot phase during the post-reset sweep and runs on its own afterwards, because a later realignment of the slot timer must not cut a memory access short.
-The offset between the two phases is therefore fixed from one reset to the next, but any of the four values can occur.
+The offset between the two phases is therefore fixed until the next core reset, or until the slot timer follows a moved sync, and any of the four values can occur.
 
 .. list-table:: Memory time slots
    :header-rows: 1
