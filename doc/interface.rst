@@ -89,7 +89,7 @@ Host port to planes
      - route entry plane 0, or no usable plane
      - error response, status 0x0003, to the host
    * - the same
-     - no TID free, or 64 packets live to the destination
+     - no TID can be allocated
      - error response, status 0x0002, to the host
    * - write
      - route and TID found
@@ -274,7 +274,7 @@ Error responses and refusals
 ----------------------------
 
 A host packet is refused when no plane is usable for it, or when no TID can be allocated for it.
-No TID can be allocated when all 256 are in use, or when 64 packets are live to its destination.
+No TID can be allocated when no TID is free with no descriptor left in a queue and with its window bit of the destination idle, which can happen below 256 in use, or when 64 packets are live to the destination.
 Refusal is decided at byte 1, but it is acted on only when the packet's CRC is found good. Each such refusal adds one to counter 0x14, and a refused packet with a bad CRC counts only as a CRC error.
 A refused read, write with response or maintenance read is answered with an error response, status 0x0002 or 0x0003.
 A refused write, response or packet of another type is dropped without an answer.
@@ -312,7 +312,7 @@ Address  Event counted
 0x0011   plane A packet with a bad CRC
 0x0012   plane B packet with a bad CRC
 0x0013   framing error on any port (illegal length, FRAME mid-packet)
-0x0014   host packet refused (no TID, 64 live to the destination, or no route)
+0x0014   host packet refused (no TID can be allocated, or no route)
 0x0015   late copy of a response dropped as a duplicate
 0x0016   stray dropped (response with no live request, or a plane packet of another type)
 0x0017   probe sent

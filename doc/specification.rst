@@ -930,7 +930,7 @@ It is a response (0xD) of payload length 0, with byte 1 the request's source ID,
 Status    Cause
 ========  =====================================================================
 0x0001    request timeout
-0x0002    refused, no TID free or 64 packets live to the destination
+0x0002    refused, no TID can be allocated
 0x0003    no route, route entry plane 0 or no usable plane
 ========  =====================================================================
 
@@ -939,7 +939,8 @@ Good responses from the planes are passed with their status bytes untouched and 
 Refusals
 ~~~~~~~~
 
-A host packet is refused at byte 1 when no plane is usable for it (status 0x0003), or when no TID can be allocated for it because all 256 are in use or 64 packets are live to its destination (status 0x0002).
+A host packet is refused at byte 1 when no plane is usable for it (status 0x0003), or when no TID can be allocated for it (status 0x0002).
+That is the case when 64 packets are live to its destination, and it can also happen with fewer than 256 TIDs in use, because a free TID is taken only when no descriptor of it is left in either queue and its window bit of the destination is idle (section TID allocation and the duplicate window).
 A refused packet gets no tracker entry and sends nothing to the planes.
 A refused read, write with response or maintenance read is answered from the refusal queue, and a refused packet that expects no response is dropped without an answer.
 Each refusal of a packet with a good CRC adds one to the refusal counter.
