@@ -36,45 +36,11 @@ proc connect_kept {iterm net} {
   $inst setDoNotTouch $kept
 }
 
-proc rebuild_tree {label root} {
+# levels of buffers over the sinks, up to the root net, numbered on from count; returns the depth
+proc build_levels {label sinks root count_name} {
+  upvar $count_name count
   set block [ord::get_db_block]
   set db [ord::get_db]
-
-  # sinks behind the repair cells, each with the number of inverters on its way
-  set sinks {}
-  set cells {}
-  set stack [list [list $root 0]]
-  while {[llength $stack]} {
-    lassign [lindex $stack end] net inverted
-    set stack [lrange $stack 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[repair_cell $inst]} {
-        lappend cells $inst
-        set next [expr {$inverted + [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
-        lappend stack [list [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet] $next]
-      } else {
-        if {$inverted % 2} {
-          error "$label tree: [$inst getName] takes the inverse of [$root getName]"
-        }
-        lappend sinks $iterm
-      }
-    }
-  }
-
-  # the old tree goes, and its sinks hang on the driver's net until the new one is built
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        lappend old_nets $net
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
   set items {}
   foreach iterm $sinks {
     lappend items [list $iterm {*}[pin_place $iterm]]
@@ -82,7 +48,6 @@ proc rebuild_tree {label root} {
 
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set level 0
-  set count 0
   while {[llength $items] > 8} {
     set master [$db findMaster [lindex $sizes [expr {min($level, 4)}]]]
     set next {}
@@ -111,12 +76,73 @@ proc rebuild_tree {label root} {
   foreach item $items {
     connect_kept [lindex $item 0] $root
   }
+  return $level
+}
+
+proc rebuild_tree {label root} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # sinks behind the repair cells, each with the number of inverters on its way
+  set sinks {}
+  set inverse_sinks {}
+  set cells {}
+  set stack [list [list $root 0]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] net inverted
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[repair_cell $inst]} {
+        lappend cells $inst
+        set next [expr {$inverted + [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
+        lappend stack [list [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet] $next]
+      } elseif {$inverted % 2} {
+        lappend inverse_sinks $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+
+  # the old tree goes, and its sinks hang on the driver's net until the new one is built
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        lappend old_nets $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  # Sinks that take the inverse, where the repair moved a logic inverter into the net, hang on one
+  # inverter at the driver with a tree of their own.
+  set count 0
+  set level [build_levels $label $sinks $root count]
+  if {[llength $inverse_sinks]} {
+    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] ${label}_tree_inverter]
+    set inverse [odb::dbNet_create $block ${label}_tree_inverse]
+    [$inverter findITerm A] connect $root
+    [$inverter findITerm Y] connect $inverse
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [pin_place $iterm] x y
+      }
+    }
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    incr count
+    build_levels $label $inverse_sinks $inverse count
+  }
   foreach net [lsort -unique $old_nets] {
     if {[llength [$net getITerms]] == 0} {
       odb::dbNet_destroy $net
     }
   }
-  puts "fanout tree $label: [llength $sinks] sinks, [llength $cells] repair cells replaced by $count buffers in $level levels"
+  puts "fanout tree $label: [llength $sinks] sinks and [llength $inverse_sinks] inverse sinks, [llength $cells] repair cells replaced by $count cells, $level levels"
 }
 
 set block [ord::get_db_block]
