@@ -54,8 +54,9 @@ proc utilization {block} {
   }
   return $area
 }
-set figures [open $flow_dir/2_1_floorplan.area]
-lassign [gets $figures] - start_cells - start_macros - start_width start_height
+set area_file [expr {[info exists ::env(CHECK_AREA)] ? $::env(CHECK_AREA) : "$flow_dir/2_1_floorplan.area"}]
+set figures [open $area_file]
+lassign [gets $figures] - start_cells - start_macros - start_width start_height - start_flops
 close $figures
 set start_util [expr {100.0 * ($start_cells + $start_macros) / ($start_width * $start_height)}]
 set placed_util [expr {100.0 * [utilization $block] / $core_area}]
@@ -63,6 +64,17 @@ puts [format "utilization %.1f%% at the floorplan, %.1f%% placed" $start_util $p
 set problems {}
 if {abs($start_util - $::env(CORE_UTILIZATION)) > 1.0} {
   lappend problems [format "%.1f%% at the floorplan against %s%%" $start_util $::env(CORE_UTILIZATION)]
+}
+
+# the starting figure must count every flop at its scan twin's area
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$start_flops eq "" || $start_flops != $scan_flops} {
+  lappend problems "the floorplan counted [expr {$start_flops eq {} ? 0 : $start_flops}] flops as scan flops, the placed design has $scan_flops"
 }
 verdict utilization $problems
 

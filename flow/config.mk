@@ -24,8 +24,8 @@ export RC_SETUP := $(PLATFORM_DIR)/setRC.tcl
 # floorplan
 export DIE_SIDE := 2440
 export CORE_UTILIZATION := 52
-# core side in um; empty sizes it from the netlist for the starting utilization, which the replay
-# engine's ready sets moved from 1,525 to about 1,670 um (run-14)
+# core side in um; empty sizes it from the netlist, with every flop at its scan twin's area, for
+# the starting utilization
 export CORE_SIDE ?=
 export IO_SEALRING_OFFSET := 70
 export IO_BONDPAD_SIZE := 70
@@ -40,10 +40,11 @@ export MACRO_HALO := 10
 # power grid
 export GRID_TOP_WIDTH := 6.0
 export GRID_TOP_PITCH := 150.0
-# with the core at 1,670 um the ring's outer edge comes within 10 um of the pad row
-export GRID_RING_WIDTH := 15.0
+# the core of about 1,700 um leaves 50 um between its edge and the pad row, and the ring keeps
+# 10 um of it clear
+export GRID_RING_WIDTH := 12.0
 export GRID_RING_SPACING := 5.0
-export GRID_RING_OFFSET := 20.0
+export GRID_RING_OFFSET := 10.0
 # TopMetal wider than 30 um needs slits (Slt.c in the kit's extra rules)
 export GRID_PAD_STRAP_WIDTH := 28.0
 export GRID_MACRO_WIDTH := 2.0

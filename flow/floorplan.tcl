@@ -18,15 +18,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "$kept cells kept as the RTL instantiates them"
 
-# core sized for the target utilization of cells and macros, unless fixed in the settings
+# Core sized for the target utilization of cells and macros, unless fixed in the settings. A flop
+# counts at the width of its scan twin, which the scan swap puts in its place before placement.
 set block [ord::get_db_block]
+set db [ord::get_db]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set cell_area 0.0
 set macro_area 0.0
+set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[info exists ::scan_twin([$master getName])]} {
+    set master [$db findMaster $::scan_twin([$master getName])]
+    incr flops
+  }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   switch [$master getType] {
     CORE - CORE_TIEHIGH - CORE_TIELOW {
@@ -43,12 +50,12 @@ if {$core_side eq ""} {
 }
 set core_width [expr {round($core_side / $site_width) * $site_width}]
 set core_height [expr {round($core_side / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: cells %.0f um2 with %d flops as scan flops, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $flops $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set figures [open $::env(FLOW_DIR)/2_1_floorplan.area w]
-puts $figures "cells $cell_area macros $macro_area core $core_width $core_height"
+puts $figures "cells $cell_area macros $macro_area core $core_width $core_height flops $flops"
 close $figures
 
 # centred core, origin on the site and track grid

@@ -259,8 +259,8 @@ check-floorplan: $(FLOW_DIR)/3_2_stitch.odb
 	$(PNR_RUN) -log $(FLOW_DIR)/check_floorplan.log checks/floorplan.tcl > /dev/null 2>&1; status=$$?; \
 	  grep -h "^PASS\|^FAIL\|^Error" $(FLOW_DIR)/check_floorplan.log; exit $$status
 
-# the same checks must fail on the chip with the duplicate windows turned the wrong way, and on a
-# list of chain ends that an earlier stitching left
+# the same checks must fail on the chip with the duplicate windows turned the wrong way, on a
+# list of chain ends that an earlier stitching left, and on a core sized with plain flops
 check-floorplan-bad: $(FLOW_DIR)/3_2_stitch.odb
 	@if CHECK_PLACEMENT=tests/cases/macro_flipped.def $(PNR_RUN) -log $(FLOW_DIR)/check_floorplan_bad.log \
 	    checks/floorplan.tcl > /dev/null 2>&1; then \
@@ -274,6 +274,12 @@ check-floorplan-bad: $(FLOW_DIR)/3_2_stitch.odb
 	@grep -h "^FAIL chain_ends: .* lists u_core.u_host_rx.sample_data\[0\]\$$_DFFE_PP_ .* which ends no chain" $(FLOW_DIR)/check_floorplan_offsets.log \
 	  || { echo "the floorplan checks failed, but not on the stale chain end"; exit 1; }
 	@echo "the floorplan checks failed on a stale list of chain ends, as they must"
+	@if CHECK_AREA=tests/cases/floorplan_plain_flops.area $(PNR_RUN) -log $(FLOW_DIR)/check_floorplan_area.log \
+	    checks/floorplan.tcl > /dev/null 2>&1; then \
+	  echo "the floorplan checks passed a core sized with plain flops"; exit 1; fi
+	@grep -h "^FAIL utilization: the floorplan counted 0 flops as scan flops" $(FLOW_DIR)/check_floorplan_area.log \
+	  || { echo "the floorplan checks failed, but not on the plain flops"; exit 1; }
+	@echo "the floorplan checks failed on a core sized with plain flops, as they must"
 
 # the checks before global placement must fail on each of these cases, with the message given
 PLACE_CASES := unmatched.sdc:match_nothing unconstrained.sdc:unconstrained_endpoints \

@@ -8,22 +8,16 @@ set scan_en [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 if {$scan_en eq "NULL"} {
   error "scan_en pad drives no net"
 }
-array set twin {
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![info exists twin($name)]} {
+  if {![info exists ::scan_twin($name)]} {
     continue
   }
   # the twin has more pins, so a new instance takes over the name and the nets
   set inst_name [$inst getName]
   $inst rename ${inst_name}.plain
-  set scan [odb::dbInst_create $block [$db findMaster $twin($name)] $inst_name]
+  set scan [odb::dbInst_create $block [$db findMaster $::scan_twin($name)] $inst_name]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL"} {

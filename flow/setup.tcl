@@ -26,6 +26,14 @@ if {![info exists ::env(STAGE_INPUT)]} {
 }
 
 set flow_dir $::env(FLOW_DIR)
+# each flop and its scan twin, which the scan swap puts in its place after the floorplan
+array set scan_twin {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
 set block_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # a constraint that names nothing fails the stage
