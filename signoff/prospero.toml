@@ -18,9 +18,15 @@ extra_rules = false
 
 # Each core rail is fed at its five supply pads, where the pad's strap enters the pad or, on the
 # east and west sides, where the ring's pad connection meets the pad row next to it.
+# Functional power and IR drop over the workload's saturated window, at the slow corner: slots 6,975
+# to 10,975 of the bench's workload run (30 ns each), in which all six port directions carry traffic,
+# probes run, plane A fails and its requests are replayed on plane B
 [power]
+corner = "slow_1p08V_125C"
+from_ns = 209250
+to_ns = 329250
 sources.VDD = [["TopMetal2", 2160.0, 1321.33], ["TopMetal2", 1178.0, 2158.0], ["TopMetal2", 572.0, 282.0], ["TopMetal2", 1896.0, 282.0], ["TopMetal2", 280.0, 1237.33]]
-sources.VSS = [["TopMetal2", 2140.0, 1176.0], ["TopMetal1", 1246.0, 2139.0], ["TopMetal1", 704.0, 301.0], ["TopMetal1", 1996.0, 301.0], ["TopMetal2", 300.0, 1264.0]]
+sources.VSS = [["TopMetal2", 2140.0, 1176.0], ["TopMetal1", 1264.0, 2139.0], ["TopMetal1", 704.0, 301.0], ["TopMetal1", 2028.0, 301.0], ["TopMetal2", 300.0, 1264.0]]
 
 # the kit's views and the pad and bond pad cells, which the kit's own list leaves out
 [platform]

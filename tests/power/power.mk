@@ -66,3 +66,12 @@ bank-activity-bad:
 	@grep -q "^FAIL bank activity: the dump holds 3 rising edges" $(POWER_DIR)/activity_bad.log \
 	  || { echo "the bank activity failed, but not on the short dump:"; cat $(POWER_DIR)/activity_bad.log; exit 1; }
 	@echo "the bank activity failed on a short dump, as it must:"; cat $(POWER_DIR)/activity_bad.log
+
+# The sign-off's power is taken over the workload's saturated window. The same run's average over
+# its whole length, at the same corner, comes from a copy of the configuration without the window.
+.PHONY: power-average
+power-average:
+	@mkdir -p $(POWER_DIR)
+	@grep -v -E '^(from_ns|to_ns) = ' signoff/prospero.toml > $(POWER_DIR)/average.toml
+	@test $$(grep -c -E '^(from_ns|to_ns) = ' signoff/prospero.toml) -eq 2 || { echo "FAIL power average: no window in signoff/prospero.toml"; exit 1; }
+	signoff run $(POWER_DIR)/average.toml -j $(TOOL_THREADS) -D build=$(POWER_BUILD) --only power --out $(POWER_BUILD)/power-average
