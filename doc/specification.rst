@@ -1068,7 +1068,7 @@ While the core is in reset, or before its post-reset sweep has finished, reads r
 
 Bits of a register that are not listed read 0 and ignore writes.
 Unused addresses read 0 and ignore writes.
-A timeout or interval register written with 0 behaves as 1.
+A timeout or interval register (REQUEST_TIMEOUT, DRAIN_TIMEOUT, PROBE_TIMEOUT, PROBE_INTERVAL) written with 0 reads 0 and behaves as 1.
 A table or health access waits for its memory's next free access slot, which the SPI frame's turnaround always covers.
 A write to the standby table during a swap goes to the table that is standby when the write reaches the core.
 

@@ -245,10 +245,11 @@ module csr
   assign plane_command_failed = control[3:2];
   assign redundant_enable = control[4];
   assign own_id = own_id_value[7:0];
-  assign request_timeout = request_timeout_value[7:0];
-  assign drain_timeout = drain_timeout_value[7:0];
-  assign probe_timeout = probe_timeout_value[7:0];
-  assign probe_interval = probe_interval_value[7:0];
+  // a limit written 0 reads back 0 and acts as 1 tick
+  assign request_timeout = (request_timeout_value[7:0] == 8'd0) ? 8'd1 : request_timeout_value[7:0];
+  assign drain_timeout = (drain_timeout_value[7:0] == 8'd0) ? 8'd1 : drain_timeout_value[7:0];
+  assign probe_timeout = (probe_timeout_value[7:0] == 8'd0) ? 8'd1 : probe_timeout_value[7:0];
+  assign probe_interval = (probe_interval_value[7:0] == 8'd0) ? 8'd1 : probe_interval_value[7:0];
   assign probe_overdue = probe_overdue_value[7:0];
   assign miss_threshold = miss_threshold_value[3:0];
 

@@ -1,6 +1,124 @@
+  localparam logic [14:0] COUNT_DUPLICATE = 15'h0015;
+  localparam logic [14:0] COUNT_STRAY = 15'h0016;
+  localparam logic [14:0] COUNT_PROBE_SENT = 15'h0017;
+  localparam logic [14:0] COUNT_PROBE_MISS = 15'h0018;
+
+  // probes seen on a plane, to one destination or to any (dest -1), whose last byte came at or after a cycle
+  function automatic int probes_seen(int plane, int dest, longint after);
+    seen_list list;
+    int count;
+    list = seen_of(plane);
+    count = 0;
+    foreach (list.items[index]) begin
+      if (list.items[index].bytes[0][7:4] == 4'h8 && (dest < 0 || int'(list.items[index].bytes[1]) == dest) &&
+          list.items[index].at >= after) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_answer(int tid, int limit);
+    int waited;
+    waited = 0;
+    while (answers_to(tid) == 0 && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+  endtask
+
+  // a timeout or interval register written with 0 reads 0 and acts as 1 tick
+  task automatic case_zero_timeouts();
+    logic [15:0] value;
+    logic [15:0] duplicates;
+    logic [15:0] strays;
+    logic [14:0] zeroed[4];
+    longint queued_at[$];
+    longint start;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h23, 16'h0005);
+    register_write(COMMAND, 16'h0001);
+
+    zeroed = '{REQUEST_TIMEOUT, DRAIN_TIMEOUT, PROBE_TIMEOUT, PROBE_INTERVAL};
+    foreach (zeroed[index]) begin
+      register_write(zeroed[index], 16'd0);
+    end
+    foreach (zeroed[index]) begin
+      register_read(zeroed[index], value);
+      if (value != 16'd0) begin
+        fail($sformatf("register %04x written 0 reads %04x", zeroed[index], value));
+      end
+    end
+    // the probe interval has no effect at the pins that one tick would show, so the values passed on are read
+    if ({dut.request_timeout, dut.drain_timeout, dut.probe_timeout, dut.probe_interval} != {4{8'd1}}) begin
+      fail($sformatf("limits passed on as %0d, %0d, %0d and %0d ticks", dut.request_timeout, dut.drain_timeout,
+                     dut.probe_timeout, dut.probe_interval));
+    end
+
+    // reads whose answers plane A keeps end by their timeout, at least a tick after their byte 0
+    answers_held[PLANE_A][8'h21] = 1'b1;
+    for (int index = 0; index < 6; index++) begin
+      while ((cycle % 4) != 0) begin
+        wait_cycles(1);
+      end
+      queued_at.push_back(cycle);
+      host_read(8'h21, 8'h40 + index, cycle);
+      wait_cycles(300 + 37 * index);
+    end
+    wait_cycles(AGEING_CYCLES + 2 * TICK_CYCLES);
+    foreach (queued_at[index]) begin
+      check_answer(8'h40 + index, 1);
+      start = answer_at(8'h40 + index) - 7 * 4;
+      $display("read %0d: error response %0d cycles after byte 0", index, start - queued_at[index]);
+      if (start - queued_at[index] < TICK_CYCLES) begin
+        fail($sformatf("read %0d answered with status 0x0001 %0d cycles after its byte 0", index,
+                       start - queued_at[index]));
+      end
+    end
+
+    // the late B copy of a redundant read comes back within a tick of the answer, so it is a duplicate
+    register_read(COUNT_DUPLICATE, duplicates);
+    register_read(COUNT_STRAY, strays);
+    answers_held[PLANE_B][8'h22] = 1'b1;
+    host_read(8'h22, 8'h50);
+    wait_answer(8'h50, 2000);
+    wait_cycles(100);
+    release_answers(PLANE_B, 8'h22);
+    wait_cycles(600);
+    check_answer(8'h50, 0);
+    register_read(COUNT_DUPLICATE, value);
+    if (value != duplicates + 16'd1) begin
+      fail($sformatf("%0d duplicates counted for the late copy", value - duplicates));
+    end
+    register_read(COUNT_STRAY, value);
+    if (value != strays) begin
+      fail($sformatf("the late copy counted as a stray (%0d)", value - strays));
+    end
+
+    // probes to 0x23 on A come back within a tick, so none is a miss
+    register_write(CONTROL, 16'h0011);
+    wait_cycles(4000);
+    register_write(CONTROL, 16'h0010);
+    wait_cycles(AGEING_CYCLES + 2 * TICK_CYCLES);
+    register_read(COUNT_PROBE_SENT, value);
+    $display("%0d probes sent, %0d seen on A and %0d on B", value, probes_seen(PLANE_A, 8'h23, 0),
+             probes_seen(PLANE_B, 8'h23, 0));
+    if (value == 16'd0) begin
+      fail("no probe was sent");
+    end
+    register_read(COUNT_PROBE_MISS, value);
+    if (value != 16'd0) begin
+      fail($sformatf("%0d probes answered within a tick counted as misses", value));
+    end
+  endtask
+
   task automatic run_health_case(input string name, output bit found);
     found = 1'b1;
     case (name)
+      "zero_timeouts": case_zero_timeouts();
       default: found = 1'b0;
     endcase
   endtask
