@@ -260,6 +260,8 @@ A table write during a swap
 Plane failure by command and by detection
   A plane is failed while its CONTROL bit is set, and after a detected failure until its COMMAND restore bit is written.
   Writing the restore bit while the CONTROL bit is set has no effect on the plane.
+  Detection counts only failed paths, so a plane whose paths answer is back in service once its CONTROL bit is cleared and its replay is done.
+  A restored plane stays in service until its paths fail again.
   A restore requested while the plane's replay is pending (STATUS bit 4 or 5) takes effect when the replay is done.
   When the failed plane's ready set was complete, byte 0 of the first replayed packet shows on an idle surviving plane within 48 core cycles of the CONTROL write's 40th ``spi_sclk`` edge.
   After a restore, a new request routed to the restored plane waits until the requests replayed away from it have been answered, so the destination still sees the host's order.

@@ -726,10 +726,12 @@ Path and plane failure
 A path fails when its consecutive misses reach MISS_THRESHOLD (a threshold of 0 disables this).
 A plane fails when at least one destination has the probed bit set and every such destination has a failed path on it, or while CONTROL bit 2 (plane A) or bit 3 (plane B) is set.
 The first condition is checked at the end of each sweep of that plane, so a plane failure follows the failure of its last path within one sweep.
+The check reads only the path failure bits, so a sweep that runs while the CONTROL bit fails the plane finds its good paths alive.
 A plane failure takes all paths on it out of use.
 
 A detected failure holds until COMMAND bit 2 (plane A) or bit 3 (plane B) restores the plane, which clears its path failures and miss counts.
 The plane's failure clears when the restore is taken, and its paths are cleared by a restore sweep, which waits for the ports like any other sweep.
+A sweep of the plane that is under way when the restore is taken runs to its end without the check, and the restore sweep starts when it ends.
 A restore written in the quiet period finds nothing to clear, since the sweep after the reset has cleared every path, and its restore sweep runs when the ports open.
 A plane failed by CONTROL is restored by clearing the CONTROL bit.
 A restore that is requested while the plane's replay-pending flag is set takes effect when the flag clears.

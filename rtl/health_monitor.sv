@@ -663,7 +663,7 @@ module health_monitor
             end
           end
           WALK_PROBE: begin
-            if (walk_probed[plane] && !plane_failed[plane] && !sweep_failed[plane]) begin
+            if (walk_probed[plane] && !sweep_failed[plane]) begin
               walk_alive[plane] <= 1'b1;
             end
             walk_state[plane] <= WALK_WAIT;
@@ -682,9 +682,11 @@ module health_monitor
             end
           end
         endcase
+        // a sweep under way when the restore is taken ends without a verdict, and the restore sweep follows it
         if (restore_wait[plane] && !plane_restore[plane] && !plane_pending[plane]) begin
           restore_wait[plane] <= 1'b0;
           restore_pending[plane] <= 1'b1;
+          walk_alive[plane] <= 1'b1;
           if (restore_effective[plane]) begin
             detected_failed[plane] <= 1'b0;
           end

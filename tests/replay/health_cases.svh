@@ -115,10 +115,107 @@
     end
   endtask
 
+  // plane B failed by CONTROL while probes run on paths that all answer is back once the bit clears
+  task automatic case_command_fail();
+    logic [15:0] value;
+    longint cleared_at;
+    register_write(CONTROL, 16'h0000);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(ROUTE_STANDBY + 15'h31, 16'h0007);
+    register_write(ROUTE_STANDBY + 15'h32, 16'h0007);
+    register_write(COMMAND, 16'h0001);
+    register_write(CONTROL, 16'h0001);
+    wait_cycles(1500);
+
+    for (int round = 0; round < 2; round++) begin
+      dead[PLANE_B][8'h31] = 1'b1;
+      dead[PLANE_B][8'h32] = 1'b1;
+      register_write(CONTROL, 16'h0009);
+      wait_cycles(4000 + 300 * round);
+      register_write(CONTROL, 16'h0001);
+      dead[PLANE_B][8'h31] = 1'b0;
+      dead[PLANE_B][8'h32] = 1'b0;
+      cleared_at = cycle;
+      wait_cycles(2000);
+      register_read(STATUS, value);
+      if (value[3]) begin
+        fail($sformatf("round %0d: plane B still failed %0d cycles after its CONTROL bit cleared, status %04x", round,
+                       cycle - cleared_at, value));
+      end
+      for (int dest = 8'h31; dest <= 8'h32; dest++) begin
+        register_read(HEALTH_HIGH + 15'(dest), value);
+        if (value[11:10] != 2'b00) begin
+          fail($sformatf("round %0d: a path of %02x failed, health high %04x", round, dest, value));
+        end
+        if (probes_seen(PLANE_B, dest, cleared_at) == 0) begin
+          fail($sformatf("round %0d: no probe to %02x on B after the bit cleared", round, dest));
+        end
+      end
+    end
+  endtask
+
+  // plane B failed by its probes, then restored by COMMAND at offsets across the sweep period, stays back
+  task automatic case_restore_sweep();
+    logic [15:0] value;
+    longint restored_at;
+    int tries;
+    register_write(CONTROL, 16'h0000);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(MISS_THRESHOLD, 16'd1);
+    for (int dest = 8'h41; dest <= 8'h45; dest++) begin
+      register_write(ROUTE_STANDBY + 15'(dest), 16'h0007);
+    end
+    register_write(COMMAND, 16'h0001);
+    register_write(CONTROL, 16'h0001);
+
+    for (int round = 0; round < 4; round++) begin
+      register_write(PROBE_INTERVAL, 16'(2 + round % 3));
+      for (int dest = 8'h41; dest <= 8'h45; dest++) begin
+        dead[PLANE_B][dest] = 1'b1;
+      end
+      tries = 0;
+      do begin
+        wait_cycles(500);
+        register_read(STATUS, value);
+        tries++;
+      end while (!(value[3] && !value[5]) && tries < 30);
+      if (!value[3] || value[5]) begin
+        fail($sformatf("round %0d: plane B not failed with its replay done, status %04x", round, value));
+      end
+      for (int dest = 8'h41; dest <= 8'h45; dest++) begin
+        dead[PLANE_B][dest] = 1'b0;
+      end
+
+      wait_cycles(170 * round);
+      register_write(COMMAND, 16'h0008);
+      restored_at = cycle;
+      wait_cycles(1500);
+      register_read(STATUS, value);
+      if (value[3]) begin
+        fail($sformatf("round %0d: plane B failed %0d cycles after the restore, status %04x", round,
+                       cycle - restored_at, value));
+      end
+      wait_cycles(1500);
+      register_read(STATUS, value);
+      if (value[3]) begin
+        fail($sformatf("round %0d: plane B failed again %0d cycles after the restore, status %04x", round,
+                       cycle - restored_at, value));
+      end
+      for (int dest = 8'h41; dest <= 8'h45; dest++) begin
+        if (probes_seen(PLANE_B, dest, restored_at) == 0) begin
+          fail($sformatf("round %0d: no probe to %02x on B after the restore", round, dest));
+        end
+      end
+    end
+  endtask
+
   task automatic run_health_case(input string name, output bit found);
     found = 1'b1;
     case (name)
       "zero_timeouts": case_zero_timeouts();
+      "command_fail": case_command_fail();
+      "restore_sweep": case_restore_sweep();
       default: found = 1'b0;
     endcase
   endtask
