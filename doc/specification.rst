@@ -706,7 +706,7 @@ That is at most three cycles before the ports take their first byte, far less th
 Each plane then has one sweep and no backlog, however many intervals have passed.
 Each plane has a sweep pointer, which walks the destinations from 0 to 255.
 At each destination whose active route entry has the probed bit set, a probe becomes due on that plane unless the path or the plane has failed, or a good response from D on that plane has arrived since the pointer last passed D (bit 28 or 29 of the health entry).
-The pointer clears that bit as it passes, and it waits at a due probe until the probe has been sent.
+The pointer clears that bit as it passes, and it waits at a due probe until the probe has been sent or dropped.
 A good response of any kind refreshes its path as a probe answer would, so a busy path needs no probes.
 
 A due probe is sent at a packet boundary of its plane when the plane's queue is empty.
@@ -737,6 +737,8 @@ A plane failed by CONTROL is restored by clearing the CONTROL bit.
 A restore that is requested while the plane's replay-pending flag is set takes effect when the flag clears.
 No probes are sent on a failed path or plane, and failed paths never recover by themselves.
 A probe that its plane had already loaded for sending when the failure was declared still leaves at that packet boundary, and is not held behind the replay.
+A due probe that is not yet loaded when its path or its plane fails is dropped, also when it already has a TID.
+It is never sent and counts neither as sent nor as a miss, and the queue reports its TID to the tracker as sent, which frees the entry.
 A plane failure with CONTROL bit 1 set also requests a route swap.
 
 Failover scope and replay

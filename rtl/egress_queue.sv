@@ -126,7 +126,9 @@ module egress_queue
     CHECK,
     CHECK_WAIT,
     PROBE_ALLOC,
-    PROBE_WAIT
+    PROBE_WAIT,
+    PROBE_ALLOC_DROPPED,
+    PROBE_DROPPED
   } choose_state_t;
 
   logic [7:0]         write_pointer;
@@ -208,6 +210,8 @@ module egress_queue
   logic               alloc_ok_q;
   logic [7:0]         alloc_tid_q;
   logic               replay_drop;
+  logic               probe_release;
+  logic [7:0]         sent_push_tid;
 
   assign take_phase = (phase == TAKE_PHASE);
   assign queue_empty = (stored == 9'd0) && !head_valid && !head_reading;
@@ -337,14 +341,16 @@ module egress_queue
           end
         end
         PROBE_WAIT: begin
-          probe_taken = 1'b1;
-          if (alloc_ok_q) begin
-            load_valid = 1'b1;
-            load_tid = alloc_tid_q;
-            load_dest = probe_dest_q;
-            load_kind = KIND_PROBE;
-            load_generated = 1'b1;
-            load_header = {16'd0, alloc_tid_q, own_id, probe_dest_q, TYPE_MAINT_READ, 4'd0};
+          if (probe_valid) begin
+            probe_taken = 1'b1;
+            if (alloc_ok_q) begin
+              load_valid = 1'b1;
+              load_tid = alloc_tid_q;
+              load_dest = probe_dest_q;
+              load_kind = KIND_PROBE;
+              load_generated = 1'b1;
+              load_header = {16'd0, alloc_tid_q, own_id, probe_dest_q, TYPE_MAINT_READ, 4'd0};
+            end
           end
         end
         default: begin
@@ -421,17 +427,34 @@ module egress_queue
             end
           end
         end
+        // the mailbox drops a probe whose plane or path fails, and a probe not yet loaded is then dropped here too
         PROBE_ALLOC: begin
           if (alloc_done) begin
             alloc_ok_q <= alloc_ok;
             alloc_tid_q <= alloc_tid;
-            choose_state <= PROBE_WAIT;
+            choose_state <= probe_valid ? PROBE_WAIT : PROBE_DROPPED;
+          end else if (!probe_valid) begin
+            choose_state <= PROBE_ALLOC_DROPPED;
+          end
+        end
+        PROBE_ALLOC_DROPPED: begin
+          if (alloc_done) begin
+            alloc_ok_q <= alloc_ok;
+            alloc_tid_q <= alloc_tid;
+            choose_state <= PROBE_DROPPED;
+          end
+        end
+        PROBE_WAIT: begin
+          if (!probe_valid) begin
+            choose_state <= PROBE_DROPPED;
+          end else if (choosing) begin
+            choose_state <= CHOOSE;
+            count_probe_sent <= alloc_ok_q;
           end
         end
         default: begin
-          if (choosing) begin
+          if (!alloc_ok_q || probe_release) begin
             choose_state <= CHOOSE;
-            count_probe_sent <= alloc_ok_q;
           end
         end
       endcase
@@ -456,7 +479,10 @@ module egress_queue
       check_op.guard = 1'b1;
     end
   end
-  assign alloc_valid = (choose_state == PROBE_ALLOC);
+  assign alloc_valid = (choose_state == PROBE_ALLOC) || (choose_state == PROBE_ALLOC_DROPPED);
+
+  // a dropped probe gives its TID back as a sent event, outside the take phase so that it never meets a release
+  assign probe_release = (choose_state == PROBE_DROPPED) && alloc_ok_q && !take_phase && sent_room;
 
   slot_reader u_reader (
     .clk(clk),
@@ -624,7 +650,8 @@ module egress_queue
 
   // Sent events wait for the tracker in a short queue. From two waiting they go ahead of replay takes, and
   // from four no packet starts, so the two packets that can be under way then still find room.
-  assign sent_push = release_go && kind_posted(release_kind);
+  assign sent_push = (release_go && kind_posted(release_kind)) || probe_release;
+  assign sent_push_tid = probe_release ? alloc_tid_q : release_tid;
   assign sent_valid = (sent_count != 3'd0);
   assign sent_tid = sent_queue[0];
   assign sent_urgent = (sent_count >= 3'd2);
@@ -638,12 +665,12 @@ module egress_queue
       if (sent_accept) begin
         sent_queue[4:0] <= sent_queue[5:1];
         if (sent_push) begin
-          sent_queue[sent_count - 3'd1] <= release_tid;
+          sent_queue[sent_count - 3'd1] <= sent_push_tid;
         end else begin
           sent_count <= sent_count - 3'd1;
         end
       end else if (sent_push) begin
-        sent_queue[sent_count] <= release_tid;
+        sent_queue[sent_count] <= sent_push_tid;
         sent_count <= sent_count + 3'd1;
       end
     end

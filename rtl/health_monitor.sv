@@ -142,6 +142,7 @@ module health_monitor
   logic [1:0]         sweep_failed;
   logic [1:0]         sweep_x;
   logic [1:0]         sweep_y;
+  logic [1:0]         probe_fenced;
 
   walk_state_t [1:0]  walk_state;
   logic [1:0][8:0]    walk_issue;
@@ -595,6 +596,8 @@ module health_monitor
       walk_read_dest[plane] = walk_issue[plane][7:0];
       walk_hit[plane] = walk_result_valid[plane] && (walk_state[plane] == WALK_READ) &&
                         (walk_result_dest == walk_expect[plane][7:0]) && !walk_expect[plane][8];
+      // a path failure drops the probe at the pointer, which is the mailbox probe while one waits
+      probe_fenced[plane] = scope_valid && (scope_plane == 1'(plane)) && (scope_dest == walk_dest[plane]);
     end
   end
 
@@ -718,7 +721,7 @@ module health_monitor
       probe_age <= '0;
     end else begin
       for (int plane = 0; plane < 2; plane++) begin
-        if (probe_taken[plane] || plane_failed[plane]) begin
+        if (probe_taken[plane] || plane_failed[plane] || probe_fenced[plane]) begin
           probe_valid[plane] <= 1'b0;
         end else if ((walk_state[plane] == WALK_PROBE) && walk_probe_plane[plane]) begin
           probe_valid[plane] <= 1'b1;

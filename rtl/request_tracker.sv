@@ -698,6 +698,9 @@ module request_tracker
             if (kind_posted(event_view.kind)) begin
               event_free <= 1'b1;
               event_posted_done <= 1'b1;
+            end else if (event_view.kind == KIND_PROBE) begin
+              // a probe dropped before it was loaded
+              event_free <= 1'b1;
             end
           end
           EVENT_DELIVERED: begin

@@ -210,12 +210,159 @@
     end
   endtask
 
+  // a probe that waits for its busy plane is dropped when a request's timeout fails its path
+  bit health_writes_on = 1'b0;
+
+  task automatic keep_host_writing(int dest);
+    int number;
+    number = 0;
+    health_writes_on = 1'b1;
+    fork
+      while (health_writes_on) begin
+        if (host_queue.items.size() < 2) begin
+          host_write(dest, number % 256, number, 1'b1);
+          number++;
+        end
+        wait_cycles(8);
+      end
+    join_none
+  endtask
+
+  task automatic case_probe_path_fail();
+    logic [15:0] value;
+    longint failed_at;
+    int tries;
+    register_write(CONTROL, 16'h0000);
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(REQUEST_TIMEOUT, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_OVERDUE, 16'd255);
+    register_write(ROUTE_STANDBY + 15'h05, 16'h0006);
+    register_write(ROUTE_STANDBY + 15'h06, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_B][8'h05] = 1'b1;
+
+    keep_host_writing(8'h06);
+    wait_cycles(200);
+    register_write(CONTROL, 16'h0001);
+    wait_cycles(1000);
+    host_read(8'h05, 8'h60);
+    wait_answer(8'h60, 4000);
+    check_answer(8'h60, 1);
+    failed_at = answer_at(8'h60) - 7 * 4;
+    tries = 0;
+    do begin
+      register_read(HEALTH_HIGH + 15'h05, value);
+      tries++;
+    end while (!value[11] && tries < 5);
+    if (!value[11]) begin
+      fail($sformatf("path 0x05 on B did not fail, health high %04x", value));
+    end
+    if (probes_seen(PLANE_B, 8'h05, 0) != 0) begin
+      fail("the probe to 0x05 left before the path failed, so the case does not reach its state");
+    end
+
+    health_writes_on = 1'b0;
+    wait_cycles(3000);
+    if (probes_seen(PLANE_B, 8'h05, failed_at) != 0) begin
+      fail($sformatf("%0d probes to 0x05 left on B after its path failed", probes_seen(PLANE_B, 8'h05, failed_at)));
+    end
+  endtask
+
+  // a probe allocated as its plane fails by command is never sent, counts as neither sent nor missed, and
+  // gives its TID back
+  localparam int PLANE_FAIL_ROUNDS = 12;
+
+  int plane_fail_hits = 0;
+  logic [15:0] control_seen = 16'h0013;
+  longint control_at = 0;
+
+  always @(posedge clk) begin
+    control_seen <= dut.u_csr.control;
+    if (dut.u_csr.control != control_seen) begin
+      control_at = cycle;
+    end
+    if (case_name == "probe_plane_fail" && dut.u_csr.control[3] && !control_seen[3] &&
+        (dut.u_b_egress.choose_state == 3'd3 || dut.u_b_egress.choose_state == 3'd4)) begin
+      plane_fail_hits++;
+    end
+  end
+
+  task automatic case_probe_plane_fail();
+    logic [15:0] sent;
+    logic [15:0] missed;
+    longint write_delay;
+    longint first_alloc;
+    longint failed_at;
+    longint probes_on_at;
+    int seen;
+
+    // plane A stays failed, so that every probe goes to B, where none is answered
+    write_delay = cycle;
+    register_write(CONTROL, 16'h0004);
+    write_delay = control_at - write_delay;
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(DRAIN_TIMEOUT, 16'd2);
+    for (int dest = 8'h80; dest < 8'hA0; dest++) begin
+      register_write(ROUTE_STANDBY + 15'(dest), 16'h0006);
+      dead[PLANE_B][dest] = 1'b1;
+    end
+    register_write(COMMAND, 16'h0001);
+
+    // B's sweep sends a probe every 32 cycles, and the CONTROL write that fails B lands at steps of 3 cycles
+    // across that period
+    for (int round = 0; round < PLANE_FAIL_ROUNDS; round++) begin
+      register_write(CONTROL, 16'h0005);
+      probes_on_at = cycle;
+      wait (dut.u_b_egress.alloc_valid && dut.u_b_egress.probe_dest_q == 8'h80);
+      first_alloc = cycle;
+      wait_cycles(int'(first_alloc + 18 * 32 + (3 * round) % 32 - write_delay - cycle));
+      register_write(CONTROL, 16'h000D);
+      failed_at = control_at;
+
+      // every probe entry that has timed out by now was counted as sent
+      wait_cycles(2 * AGEING_CYCLES);
+      register_read(COUNT_PROBE_SENT, sent);
+      register_read(COUNT_PROBE_MISS, missed);
+      if (missed != sent) begin
+        fail($sformatf("round %0d: %0d probe misses with B failed, %0d probes sent", round, missed, sent));
+      end
+
+      register_write(CONTROL, 16'h000C);
+      register_write(CONTROL, 16'h0004);
+      register_write(COMMAND, 16'h0008);
+      wait_cycles(2 * AGEING_CYCLES + 2 * TICK_CYCLES);
+      seen = probes_seen(PLANE_B, -1, failed_at + 40);
+      if (seen != 0) begin
+        fail($sformatf("round %0d: %0d probes left on B after it failed", round, seen));
+      end
+      register_read(COUNT_PROBE_SENT, sent);
+      register_read(COUNT_PROBE_MISS, missed);
+      seen = probes_seen(PLANE_B, -1, 0);
+      $display("round %0d: %0d probes seen on B, %0d counted sent and %0d missed", round, seen, sent, missed);
+      if (missed != sent || 16'(seen) > sent) begin
+        fail($sformatf("round %0d: %0d probes seen on B, %0d counted sent and %0d missed", round, seen, sent, missed));
+      end
+    end
+    $display("%0d of %0d rounds failed B while its probe was allocated and not loaded", plane_fail_hits,
+             PLANE_FAIL_ROUNDS);
+    if (plane_fail_hits == 0) begin
+      fail("no round failed B between a probe's allocation and its load, so the case no longer reaches that state");
+    end
+    wait_settled(8000);
+  endtask
+
   task automatic run_health_case(input string name, output bit found);
     found = 1'b1;
     case (name)
       "zero_timeouts": case_zero_timeouts();
       "command_fail": case_command_fail();
       "restore_sweep": case_restore_sweep();
+      "probe_path_fail": case_probe_path_fail();
+      "probe_plane_fail": case_probe_plane_fail();
       default: found = 1'b0;
     endcase
   endtask
