@@ -708,7 +708,7 @@ Each plane then has one sweep and no backlog, however many intervals have passed
 Each plane has a sweep pointer, which walks the destinations from 0 to 255.
 A sweep ends when its pointer has passed destination 255.
 At each destination whose active route entry has the probed bit set and a plane other than 0, a probe becomes due on that plane unless the path or the plane has failed, or a good response from D on that plane has arrived since the pointer last passed D (bit 28 or 29 of the health entry).
-The pointer clears that bit as it passes, and it waits at a due probe until the probe has been sent.
+The pointer clears that bit as it passes, and it waits at a due probe until the probe has been sent or dropped.
 A good response of any kind refreshes its path as a probe answer would, so a busy path needs no probes.
 
 A due probe is sent at a packet boundary of its plane when the plane's queue is empty.
@@ -728,15 +728,19 @@ Path and plane failure
 A path fails when its consecutive misses reach MISS_THRESHOLD (a threshold of 0 disables this).
 A plane fails when at least one destination has the probed bit set and a plane other than 0, and every such destination has a failed path on it, or while CONTROL bit 2 (plane A) or bit 3 (plane B) is set.
 The first condition is checked at the end of each sweep of that plane, so a plane failure follows the failure of its last path within one sweep.
+The check reads only the path failure bits, so a sweep that runs while the CONTROL bit fails the plane finds its good paths alive.
 A plane failure takes all paths on it out of use.
 
 A detected failure holds until COMMAND bit 2 (plane A) or bit 3 (plane B) restores the plane, which clears its path failures and miss counts.
 The plane's failure clears when the restore is taken, and its paths are cleared by a restore sweep, which waits for the ports like any other sweep.
+A sweep of the plane that is under way when the restore is taken runs to its end without the check, and the restore sweep starts when it ends.
 A restore written in the quiet period finds nothing to clear, since the sweep after the reset has cleared every path, and its restore sweep runs when the ports open.
 A plane failed by CONTROL is restored by clearing the CONTROL bit.
 A restore that is requested while the plane's replay-pending flag is set takes effect when the flag clears.
 No probes are sent on a failed path or plane, and failed paths never recover by themselves.
 A probe that its plane had already loaded for sending when the failure was declared still leaves at that packet boundary, and is not held behind the replay.
+A due probe that is not yet loaded when its path or its plane fails is dropped, also when it already has a TID.
+It is never sent and counts neither as sent nor as a miss, and the queue reports its TID to the tracker as sent, which frees the entry.
 A plane failure with CONTROL bit 1 set also requests a route swap.
 
 Failover scope and replay
@@ -1073,7 +1077,7 @@ While the core is in reset, or before its post-reset sweep has finished, reads r
 
 Bits of a register that are not listed read 0 and ignore writes.
 Unused addresses read 0 and ignore writes.
-A timeout or interval register written with 0 reads 0 and behaves as 1.
+A timeout or interval register (REQUEST_TIMEOUT, DRAIN_TIMEOUT, PROBE_TIMEOUT, PROBE_INTERVAL) written with 0 reads 0 and behaves as 1.
 A table or health access waits for its memory's next free access slot, which the SPI frame's turnaround always covers.
 A write to the standby table during a swap goes to the table that is standby when the write reaches the core.
 

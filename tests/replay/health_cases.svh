@@ -1,6 +1,368 @@
+  localparam logic [14:0] COUNT_DUPLICATE = 15'h0015;
+  localparam logic [14:0] COUNT_STRAY = 15'h0016;
+  localparam logic [14:0] COUNT_PROBE_SENT = 15'h0017;
+  localparam logic [14:0] COUNT_PROBE_MISS = 15'h0018;
+
+  // probes seen on a plane, to one destination or to any (dest -1), whose last byte came at or after a cycle
+  function automatic int probes_seen(int plane, int dest, longint after);
+    seen_list list;
+    int count;
+    list = seen_of(plane);
+    count = 0;
+    foreach (list.items[index]) begin
+      if (list.items[index].bytes[0][7:4] == 4'h8 && (dest < 0 || int'(list.items[index].bytes[1]) == dest) &&
+          list.items[index].at >= after) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_answer(int tid, int limit);
+    int waited;
+    waited = 0;
+    while (answers_to(tid) == 0 && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+  endtask
+
+  // a timeout or interval register written with 0 reads 0 and acts as 1 tick
+  task automatic case_zero_timeouts();
+    logic [15:0] value;
+    logic [15:0] duplicates;
+    logic [15:0] strays;
+    logic [14:0] zeroed[4];
+    longint queued_at[$];
+    longint start;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h23, 16'h0005);
+    register_write(COMMAND, 16'h0001);
+
+    zeroed = '{REQUEST_TIMEOUT, DRAIN_TIMEOUT, PROBE_TIMEOUT, PROBE_INTERVAL};
+    foreach (zeroed[index]) begin
+      register_write(zeroed[index], 16'd0);
+    end
+    foreach (zeroed[index]) begin
+      register_read(zeroed[index], value);
+      if (value != 16'd0) begin
+        fail($sformatf("register %04x written 0 reads %04x", zeroed[index], value));
+      end
+    end
+    // the probe interval has no effect at the pins that one tick would show, so the values passed on are read
+    if ({dut.request_timeout, dut.drain_timeout, dut.probe_timeout, dut.probe_interval} != {4{8'd1}}) begin
+      fail($sformatf("limits passed on as %0d, %0d, %0d and %0d ticks", dut.request_timeout, dut.drain_timeout,
+                     dut.probe_timeout, dut.probe_interval));
+    end
+
+    // reads whose answers plane A keeps end by their timeout, at least a tick after their byte 0
+    answers_held[PLANE_A][8'h21] = 1'b1;
+    for (int index = 0; index < 6; index++) begin
+      while ((cycle % 4) != 0) begin
+        wait_cycles(1);
+      end
+      queued_at.push_back(cycle);
+      host_read(8'h21, 8'h40 + index, cycle);
+      wait_cycles(300 + 37 * index);
+    end
+    wait_cycles(AGEING_CYCLES + 2 * TICK_CYCLES);
+    foreach (queued_at[index]) begin
+      check_answer(8'h40 + index, 1);
+      start = answer_at(8'h40 + index) - 7 * 4;
+      $display("read %0d: error response %0d cycles after byte 0", index, start - queued_at[index]);
+      if (start - queued_at[index] < TICK_CYCLES) begin
+        fail($sformatf("read %0d answered with status 0x0001 %0d cycles after its byte 0", index,
+                       start - queued_at[index]));
+      end
+    end
+
+    // the late B copy of a redundant read comes back within a tick of the answer, so it is a duplicate
+    register_read(COUNT_DUPLICATE, duplicates);
+    register_read(COUNT_STRAY, strays);
+    answers_held[PLANE_B][8'h22] = 1'b1;
+    host_read(8'h22, 8'h50);
+    wait_answer(8'h50, 2000);
+    wait_cycles(100);
+    release_answers(PLANE_B, 8'h22);
+    wait_cycles(600);
+    check_answer(8'h50, 0);
+    register_read(COUNT_DUPLICATE, value);
+    if (value != duplicates + 16'd1) begin
+      fail($sformatf("%0d duplicates counted for the late copy", value - duplicates));
+    end
+    register_read(COUNT_STRAY, value);
+    if (value != strays) begin
+      fail($sformatf("the late copy counted as a stray (%0d)", value - strays));
+    end
+
+    // probes to 0x23 on A come back within a tick, so none is a miss
+    register_write(CONTROL, 16'h0011);
+    wait_cycles(4000);
+    register_write(CONTROL, 16'h0010);
+    wait_cycles(AGEING_CYCLES + 2 * TICK_CYCLES);
+    register_read(COUNT_PROBE_SENT, value);
+    $display("%0d probes sent, %0d seen on A and %0d on B", value, probes_seen(PLANE_A, 8'h23, 0),
+             probes_seen(PLANE_B, 8'h23, 0));
+    if (value == 16'd0) begin
+      fail("no probe was sent");
+    end
+    register_read(COUNT_PROBE_MISS, value);
+    if (value != 16'd0) begin
+      fail($sformatf("%0d probes answered within a tick counted as misses", value));
+    end
+  endtask
+
+  // plane B failed by CONTROL while probes run on paths that all answer is back once the bit clears
+  task automatic case_command_fail();
+    logic [15:0] value;
+    longint cleared_at;
+    register_write(CONTROL, 16'h0000);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(ROUTE_STANDBY + 15'h31, 16'h0007);
+    register_write(ROUTE_STANDBY + 15'h32, 16'h0007);
+    register_write(COMMAND, 16'h0001);
+    register_write(CONTROL, 16'h0001);
+    wait_cycles(1500);
+
+    for (int round = 0; round < 2; round++) begin
+      dead[PLANE_B][8'h31] = 1'b1;
+      dead[PLANE_B][8'h32] = 1'b1;
+      register_write(CONTROL, 16'h0009);
+      wait_cycles(4000 + 300 * round);
+      register_write(CONTROL, 16'h0001);
+      dead[PLANE_B][8'h31] = 1'b0;
+      dead[PLANE_B][8'h32] = 1'b0;
+      cleared_at = cycle;
+      wait_cycles(2000);
+      register_read(STATUS, value);
+      if (value[3]) begin
+        fail($sformatf("round %0d: plane B still failed %0d cycles after its CONTROL bit cleared, status %04x", round,
+                       cycle - cleared_at, value));
+      end
+      for (int dest = 8'h31; dest <= 8'h32; dest++) begin
+        register_read(HEALTH_HIGH + 15'(dest), value);
+        if (value[11:10] != 2'b00) begin
+          fail($sformatf("round %0d: a path of %02x failed, health high %04x", round, dest, value));
+        end
+        if (probes_seen(PLANE_B, dest, cleared_at) == 0) begin
+          fail($sformatf("round %0d: no probe to %02x on B after the bit cleared", round, dest));
+        end
+      end
+    end
+  endtask
+
+  // plane B failed by its probes, then restored by COMMAND at offsets across the sweep period, stays back
+  task automatic case_restore_sweep();
+    logic [15:0] value;
+    longint restored_at;
+    int tries;
+    register_write(CONTROL, 16'h0000);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(MISS_THRESHOLD, 16'd1);
+    for (int dest = 8'h41; dest <= 8'h45; dest++) begin
+      register_write(ROUTE_STANDBY + 15'(dest), 16'h0007);
+    end
+    register_write(COMMAND, 16'h0001);
+    register_write(CONTROL, 16'h0001);
+
+    for (int round = 0; round < 4; round++) begin
+      register_write(PROBE_INTERVAL, 16'(2 + round % 3));
+      for (int dest = 8'h41; dest <= 8'h45; dest++) begin
+        dead[PLANE_B][dest] = 1'b1;
+      end
+      tries = 0;
+      do begin
+        wait_cycles(500);
+        register_read(STATUS, value);
+        tries++;
+      end while (!(value[3] && !value[5]) && tries < 30);
+      if (!value[3] || value[5]) begin
+        fail($sformatf("round %0d: plane B not failed with its replay done, status %04x", round, value));
+      end
+      for (int dest = 8'h41; dest <= 8'h45; dest++) begin
+        dead[PLANE_B][dest] = 1'b0;
+      end
+
+      wait_cycles(170 * round);
+      register_write(COMMAND, 16'h0008);
+      restored_at = cycle;
+      wait_cycles(1500);
+      register_read(STATUS, value);
+      if (value[3]) begin
+        fail($sformatf("round %0d: plane B failed %0d cycles after the restore, status %04x", round,
+                       cycle - restored_at, value));
+      end
+      wait_cycles(1500);
+      register_read(STATUS, value);
+      if (value[3]) begin
+        fail($sformatf("round %0d: plane B failed again %0d cycles after the restore, status %04x", round,
+                       cycle - restored_at, value));
+      end
+      for (int dest = 8'h41; dest <= 8'h45; dest++) begin
+        if (probes_seen(PLANE_B, dest, restored_at) == 0) begin
+          fail($sformatf("round %0d: no probe to %02x on B after the restore", round, dest));
+        end
+      end
+    end
+  endtask
+
+  // a probe that waits for its busy plane is dropped when a request's timeout fails its path
+  bit health_writes_on = 1'b0;
+
+  task automatic keep_host_writing(int dest);
+    int number;
+    number = 0;
+    health_writes_on = 1'b1;
+    fork
+      while (health_writes_on) begin
+        if (host_queue.items.size() < 2) begin
+          host_write(dest, number % 256, number, 1'b1);
+          number++;
+        end
+        wait_cycles(8);
+      end
+    join_none
+  endtask
+
+  task automatic case_probe_path_fail();
+    logic [15:0] value;
+    longint failed_at;
+    int tries;
+    register_write(CONTROL, 16'h0000);
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(REQUEST_TIMEOUT, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_OVERDUE, 16'd255);
+    register_write(ROUTE_STANDBY + 15'h05, 16'h0006);
+    register_write(ROUTE_STANDBY + 15'h06, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_B][8'h05] = 1'b1;
+
+    keep_host_writing(8'h06);
+    wait_cycles(200);
+    register_write(CONTROL, 16'h0001);
+    wait_cycles(1000);
+    host_read(8'h05, 8'h60);
+    wait_answer(8'h60, 4000);
+    check_answer(8'h60, 1);
+    failed_at = answer_at(8'h60) - 7 * 4;
+    tries = 0;
+    do begin
+      register_read(HEALTH_HIGH + 15'h05, value);
+      tries++;
+    end while (!value[11] && tries < 5);
+    if (!value[11]) begin
+      fail($sformatf("path 0x05 on B did not fail, health high %04x", value));
+    end
+    if (probes_seen(PLANE_B, 8'h05, 0) != 0) begin
+      fail("the probe to 0x05 left before the path failed, so the case does not reach its state");
+    end
+
+    health_writes_on = 1'b0;
+    wait_cycles(3000);
+    if (probes_seen(PLANE_B, 8'h05, failed_at) != 0) begin
+      fail($sformatf("%0d probes to 0x05 left on B after its path failed", probes_seen(PLANE_B, 8'h05, failed_at)));
+    end
+  endtask
+
+  // a probe allocated as its plane fails by command is never sent, counts as neither sent nor missed, and
+  // gives its TID back
+  localparam int PLANE_FAIL_ROUNDS = 12;
+
+  int plane_fail_hits = 0;
+  logic [15:0] control_seen = 16'h0013;
+  longint control_at = 0;
+
+  always @(posedge clk) begin
+    control_seen <= dut.u_csr.control;
+    if (dut.u_csr.control != control_seen) begin
+      control_at = cycle;
+    end
+    if (case_name == "probe_plane_fail" && dut.u_csr.control[3] && !control_seen[3] &&
+        (dut.u_b_egress.choose_state == 3'd3 || dut.u_b_egress.choose_state == 3'd4)) begin
+      plane_fail_hits++;
+    end
+  end
+
+  task automatic case_probe_plane_fail();
+    logic [15:0] sent;
+    logic [15:0] missed;
+    longint write_delay;
+    longint first_alloc;
+    longint failed_at;
+    longint probes_on_at;
+    int seen;
+
+    // plane A stays failed, so that every probe goes to B, where none is answered
+    write_delay = cycle;
+    register_write(CONTROL, 16'h0004);
+    write_delay = control_at - write_delay;
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(DRAIN_TIMEOUT, 16'd2);
+    for (int dest = 8'h80; dest < 8'hA0; dest++) begin
+      register_write(ROUTE_STANDBY + 15'(dest), 16'h0006);
+      dead[PLANE_B][dest] = 1'b1;
+    end
+    register_write(COMMAND, 16'h0001);
+
+    // B's sweep sends a probe every 32 cycles, and the CONTROL write that fails B lands at steps of 3 cycles
+    // across that period
+    for (int round = 0; round < PLANE_FAIL_ROUNDS; round++) begin
+      register_write(CONTROL, 16'h0005);
+      probes_on_at = cycle;
+      wait (dut.u_b_egress.alloc_valid && dut.u_b_egress.probe_dest_q == 8'h80);
+      first_alloc = cycle;
+      wait_cycles(int'(first_alloc + 18 * 32 + (3 * round) % 32 - write_delay - cycle));
+      register_write(CONTROL, 16'h000D);
+      failed_at = control_at;
+
+      // every probe entry that has timed out by now was counted as sent
+      wait_cycles(2 * AGEING_CYCLES);
+      register_read(COUNT_PROBE_SENT, sent);
+      register_read(COUNT_PROBE_MISS, missed);
+      if (missed != sent) begin
+        fail($sformatf("round %0d: %0d probe misses with B failed, %0d probes sent", round, missed, sent));
+      end
+
+      register_write(CONTROL, 16'h000C);
+      register_write(CONTROL, 16'h0004);
+      register_write(COMMAND, 16'h0008);
+      wait_cycles(2 * AGEING_CYCLES + 2 * TICK_CYCLES);
+      seen = probes_seen(PLANE_B, -1, failed_at + 40);
+      if (seen != 0) begin
+        fail($sformatf("round %0d: %0d probes left on B after it failed", round, seen));
+      end
+      register_read(COUNT_PROBE_SENT, sent);
+      register_read(COUNT_PROBE_MISS, missed);
+      seen = probes_seen(PLANE_B, -1, 0);
+      $display("round %0d: %0d probes seen on B, %0d counted sent and %0d missed", round, seen, sent, missed);
+      if (missed != sent || 16'(seen) > sent) begin
+        fail($sformatf("round %0d: %0d probes seen on B, %0d counted sent and %0d missed", round, seen, sent, missed));
+      end
+    end
+    $display("%0d of %0d rounds failed B while its probe was allocated and not loaded", plane_fail_hits,
+             PLANE_FAIL_ROUNDS);
+    if (plane_fail_hits == 0) begin
+      fail("no round failed B between a probe's allocation and its load, so the case no longer reaches that state");
+    end
+    wait_settled(8000);
+  endtask
+
   task automatic run_health_case(input string name, output bit found);
     found = 1'b1;
     case (name)
+      "zero_timeouts": case_zero_timeouts();
+      "command_fail": case_command_fail();
+      "restore_sweep": case_restore_sweep();
+      "probe_path_fail": case_probe_path_fail();
+      "probe_plane_fail": case_probe_plane_fail();
       default: found = 1'b0;
     endcase
   endtask
