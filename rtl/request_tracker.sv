@@ -955,7 +955,8 @@ module request_tracker
     p3_write_entry = decision_entry_q;
     p3_write_entry.state = decision_new_state;
     p3_write_entry.copies = decision_copies[1:0];
-    if ((decision_new_state == STATE_ANSWERED) && (decision_entry_q.state == STATE_ISSUED)) begin
+    // the drain timeout counts from the answer, also for a request that waits for the host
+    if (decision_new_state != decision_entry_q.state) begin
       p3_write_entry.stamp = age_clock;
     end
     decision_free = decision_update && (decision_new_state == STATE_ANSWERED) && (decision_copies == 3'd0) &&

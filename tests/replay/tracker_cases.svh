@@ -1,6 +1,130 @@
+  localparam logic [14:0] DUPLICATE_COUNTER = 15'h0015;
+
+  // A redundant read whose B copy is lost keeps its entry until the drain timeout after its answer. With 64
+  // such reads live to 0x21, a read sent before the first of them can drain is refused, and one sent after
+  // every one of them has drained is accepted.
+  localparam int DRAIN_REQUESTS = 64;
+  localparam int DRAIN_TICKS = 20;
+
+  task automatic case_drain_refusal();
+    longint first_answer;
+    longint free_from;
+    register_write(CONTROL, 16'h0012);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'd100);
+    register_write(DRAIN_TIMEOUT, 16'(DRAIN_TICKS));
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0003);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_B][8'h21] = 1'b1;
+    latency = 1000;
+
+    for (int index = 0; index < DRAIN_REQUESTS; index++) begin
+      host_read(8'h21, index);
+    end
+    while (answers_to(0) == 0) begin
+      wait_cycles(16);
+    end
+    first_answer = answer_at(0);
+
+    // the allocation of the first read lies over 2,000 cycles before its answer, so this read comes after
+    // the drain timeout counted from that allocation and before the one counted from the answer
+    wait_cycles(DRAIN_TICKS * TICK_CYCLES - 500);
+    host_read(8'h21, 8'h80);
+    wait_cycles(400);
+    if (answers_to(8'h80) == 0) begin
+      fail($sformatf("a read sent %0d cycles after the first answer was accepted with 64 reads to 0x21 not yet drained",
+                     cycle - 400 - first_answer));
+    end else begin
+      check_answer(8'h80, 2);
+    end
+
+    // the first read has drained by now, so the next one is accepted
+    free_from = first_answer + DRAIN_TICKS * TICK_CYCLES + AGEING_CYCLES + 200;
+    while (cycle < free_from) begin
+      wait_cycles(16);
+    end
+    host_read(8'h21, 8'h81);
+    while (answers_to(8'h81) == 0 && cycle < free_from + 4000) begin
+      wait_cycles(16);
+    end
+    check_answer(8'h81, 0);
+    for (int index = 0; index < DRAIN_REQUESTS; index++) begin
+      check_answer(index, 0);
+    end
+    latency = 40;
+    wait_settled(DRAIN_TICKS * TICK_CYCLES + 2 * AGEING_CYCLES);
+  endtask
+
+  // The late A copy of a redundant read r1 to 0x83 comes back within the drain timeout of r1's answer, after
+  // 255 posted writes have brought the allocation pointer round to r1's TID and r2 to 0x83 has been
+  // allocated. The late copy must be counted as a duplicate, not taken as r2's response.
+  localparam int LATE_COPY_DRAIN_TICKS = 32;
+  localparam int LATE_COPY_ANSWER_CYCLES = 3000;
+
+  task automatic case_drain_late_copy();
+    longint r1_sent;
+    logic [15:0] duplicates_before;
+    logic [15:0] duplicates_after;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(REQUEST_TIMEOUT, 16'd100);
+    register_write(DRAIN_TIMEOUT, 16'(LATE_COPY_DRAIN_TICKS));
+    register_write(ROUTE_STANDBY + 15'h83, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h84, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    answers_held[PLANE_A][8'h83] = 1'b1;
+    answers_held[PLANE_B][8'h83] = 1'b1;
+
+    host_read(8'h83, 8'h31);
+    wait_host_sent(r1_sent);
+    for (int index = 0; index < 255; index++) begin
+      host_write(8'h84, index % 16, index, 1'b1);
+    end
+
+    // r1 is answered on B well after its allocation, so the two ways of counting its drain part
+    wait_cycles(LATE_COPY_ANSWER_CYCLES);
+    release_answers(PLANE_B, 8'h83);
+    answers_held[PLANE_B][8'h83] = 1'b1;
+    while (answers_to(8'h31) == 0) begin
+      wait_cycles(16);
+    end
+    $display("r1 answered at cycle %0d, %0d cycles after it was sent", answer_at(8'h31), answer_at(8'h31) - r1_sent);
+    register_read(DUPLICATE_COUNTER, duplicates_before);
+
+    // r2 comes after r1's drain counted from its allocation, and its A copy is never answered
+    while (cycle < r1_sent + LATE_COPY_DRAIN_TICKS * TICK_CYCLES + AGEING_CYCLES + 600 || host_queue.items.size() != 0) begin
+      wait_cycles(16);
+    end
+    if (cycle > answer_at(8'h31) + LATE_COPY_DRAIN_TICKS * TICK_CYCLES - 400) begin
+      fail("r2 comes too late to meet r1's late copy within its drain timeout");
+    end
+    dead[PLANE_A][8'h83] = 1'b1;
+    host_read(8'h83, 8'h32);
+    wait_cycles(300);
+
+    // r1's late copy, while both copies of r2 are still unanswered
+    release_answers(PLANE_A, 8'h83);
+    wait_cycles(400);
+    if (answers_to(8'h32) != 0) begin
+      fail("the host got an answer to r2 while both its copies were unanswered, r1's late copy was taken for it");
+    end
+    register_read(DUPLICATE_COUNTER, duplicates_after);
+    if (duplicates_after != duplicates_before + 16'd1) begin
+      fail($sformatf("r1's late copy counted %0d duplicates", duplicates_after - duplicates_before));
+    end
+
+    release_answers(PLANE_B, 8'h83);
+    wait_cycles(400);
+    check_answer(8'h31, 0);
+    check_answer(8'h32, 0);
+    wait_settled(LATE_COPY_DRAIN_TICKS * TICK_CYCLES + 2 * AGEING_CYCLES);
+  endtask
+
   task automatic run_tracker_case(input string name, output bit found);
     found = 1'b1;
     case (name)
+      "drain_refusal": case_drain_refusal();
+      "drain_late_copy": case_drain_late_copy();
       default: found = 1'b0;
     endcase
   endtask
