@@ -237,6 +237,7 @@ A probe and traffic
 
 A response and the reuse of its slot
   A response that is accepted while the other plane is still sending a copy of its request cuts that copy off with an inverted CRC, which the plane drops.
+  A copy whose last data byte had already left when the response was accepted ends with its good CRC, and the response to it is counted as a duplicate.
 
 SPI accesses during a core reset
   While the core is in reset and until its sweep has finished (STATUS bit 9), reads return 0xDEAD and writes are discarded.

@@ -487,6 +487,7 @@ A copy is out from the end of its send until a response to it comes back or the 
 The queued flags, one per TID and plane, are held in flops beside the tracker.
 A queued flag is set when a descriptor is pushed and cleared when the last byte of that copy has been read from the slot, or when the copy is cancelled.
 A cancel while the copy is being sent makes the transmit port finish it with an inverted CRC, and such a copy is not expected back.
+A copy whose last data byte has already been read when the cancel is made, or is read in that cycle, leaves whole, so it is not cancelled but stays out.
 A TID is never allocated while a descriptor naming it is still in either queue, whether its copy is still to be sent or was cancelled.
 A cancelled descriptor that is still waiting in a queue would otherwise come alive again under the next packet of that TID and send it ahead of the packets queued between them.
 Each TID therefore also has a flag per plane that is set when a descriptor is pushed and cleared when the queue drops that descriptor, sent or discarded.
@@ -595,6 +596,7 @@ The decision pipeline takes one response per slot, from the two plane ports in t
 An accepted response to a request is written into its TID's replay slot, whose request bytes are no longer needed, with byte 3 restored to the host's TID, and the TID is marked ready for the host.
 The request's queued flags are cleared in the same cycle, which cancels its unsent copies.
 A copy that is being sent at that moment finishes with an inverted CRC, because the rest of its bytes now come from the response, and the plane drops it.
+A copy whose last data byte has already been read stays out, and its response is a late copy.
 An accepted maintenance response to a probe goes to the health monitor and never to the host.
 A good response, first, late or probe, takes one from the copies out, and refreshes its path (see Health and probes).
 

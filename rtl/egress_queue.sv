@@ -179,6 +179,8 @@ module egress_queue
   logic [2:0]         release_kind;
   logic               release_go;
   logic               release_cancelled;
+  logic               reader_ending;
+  logic               cut_cancelled;
   logic               fence_match;
   logic               check_stale;
   logic               cut_replace;
@@ -507,7 +509,7 @@ module egress_queue
 
   // the top descriptor bit and the load report are not needed here
   logic unused_reader;
-  assign unused_reader = ^{ram_read_data[31], reader_loaded, reader_loaded_tid, reader_current_tid};
+  assign unused_reader = ^{ram_read_data[31], reader_loaded, reader_loaded_tid};
 
   // cut-through stream straight from the host receive buffer; a probe that has been chosen goes first
   // the port takes a first byte in the slot that shows the last crc byte, so a cut-through follows with no gap
@@ -579,7 +581,7 @@ module egress_queue
       source_data = ((cut_index == 4'd3) && cut_replace) ? cut_active_tid : (((cut_index < cut_count) || cut_all_in) ? cut_byte : 8'd0);
       source_first = (cut_index == 4'd0);
       source_last = (cut_index == cut_last) || (cut_killed && !cut_all_in && (cut_index >= cut_count));
-      source_corrupt = cut_killed && source_last;
+      source_corrupt = (cut_killed || cut_cancelled) && source_last;
     end else begin
       source_valid = reader_valid && !cut_draining;
       source_data = reader_data;
@@ -591,7 +593,9 @@ module egress_queue
 
   // a copy whose last byte has been read gives its queued flag back in the next take phase, unless a cancel
   // got there first; plain writes and host responses are then released to the tracker
-  assign cut_ending = cut_taking && source_last && !cut_killed;
+  // a cancel that arrives with the last byte still cuts the copy, because the tracker counts it cancelled
+  assign cut_cancelled = cancel_valid && (cancel_tid == cut_active_tid);
+  assign cut_ending = cut_taking && source_last && !cut_killed && !cut_cancelled;
   assign release_now = (reader_sent && (reader_sent_kind != KIND_PROBE)) || cut_ending || replay_drop;
   assign release_now_tid = replay_drop ? replay_tid : (cut_active ? cut_active_tid : reader_sent_tid);
   assign release_now_kind = replay_drop ? replay_kind : (cut_active ? cut_active_kind : reader_sent_kind);
@@ -599,8 +603,12 @@ module egress_queue
   assign release_go = take_phase && release_valid && !release_cancelled;
   assign take_valid = release_go;
   assign pop_valid = head_pop;
-  assign releasing = release_valid || release_now;
-  assign releasing_tid = release_valid ? release_tid : release_now_tid;
+
+  // the tracker counts a copy out from the cycle in which its last byte is read, so that a cancel made in that
+  // cycle leaves it alone
+  assign reader_ending = reader_take && reader_valid && reader_last && !reader_corrupt;
+  assign releasing = release_valid || reader_ending || release_now;
+  assign releasing_tid = release_valid ? release_tid : (reader_ending ? reader_current_tid : release_now_tid);
   assign pop_tid = head.tid;
   assign head_dest = head.dest;
   assign head_sequence = head.issue_sequence;

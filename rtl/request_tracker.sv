@@ -226,6 +226,8 @@ module request_tracker
   logic [1:0]        event_cancelled;
   logic              event_take_ok;
   logic              event_released;
+  logic [1:0]        event_read_out;
+  logic [1:0]        event_kept;
 
   // decision
   tracker_entry_t    decision_view;
@@ -250,6 +252,7 @@ module request_tracker
   logic [7:0]        view_tid;
   tracker_entry_t    p3_write_entry;
   logic [1:0]        decision_flags;
+  logic [1:0]        decision_read_out;
   logic [1:0]        decision_cancelled;
   logic [2:0]        decision_copies;
   logic              decision_free;
@@ -798,16 +801,25 @@ module request_tracker
   assign event_spent_blocked = event_spent && (event_flags != 2'b00);
   assign event_owed_blocked = event_owed && (event_flags != 2'b00);
 
-  // a posted packet whose copy on the failed plane has been read out in full is not sent again, also while
-  // that queue has yet to give the flag back
+  // A copy whose last byte has been read, or is read in this cycle, has left whole while its queue has yet to
+  // give the flag back. A cancel would reach it too late, so it stays out.
+  always_comb begin
+    for (int plane = 0; plane < 2; plane++) begin
+      event_read_out[plane] = releasing[plane] && (releasing_tid[plane] == event_tid);
+      decision_read_out[plane] = releasing[plane] && (releasing_tid[plane] == decision_tid_q);
+    end
+  end
+
+  // a posted packet whose copy on the failed plane has been read out in full is not sent again
   always_comb begin
     event_flags = lookup_flags_q;
-    event_released = (event_kind == EVENT_TAKE) && kind_posted(event_new.kind) && releasing[event_plane] &&
-                     (releasing_tid[event_plane] == event_tid);
+    event_released = (event_kind == EVENT_TAKE) && kind_posted(event_new.kind) && event_read_out[event_plane];
+    event_kept = (event_kind == EVENT_AGE) ? event_read_out : 2'b00;
     // a timeout cancels the unsent copies only when no copy has left, since a copy still queued behind a sent
     // one holds the request's place on its plane; a failed plane sends nothing, so its copy goes in any case
-    timeout_keep = (event_timeout && (event_flags != event_new.planes)) ? ~plane_failed : 2'b00;
-    event_cancelled = event_cancel & event_flags & ~(event_released ? (event_plane ? PLANE_B : PLANE_A) : 2'b00) & ~timeout_keep;
+    timeout_keep = (event_timeout && ((event_flags & ~event_kept) != event_new.planes)) ? ~plane_failed : 2'b00;
+    event_cancelled = event_cancel & event_flags & ~(event_released ? (event_plane ? PLANE_B : PLANE_A) : 2'b00) &
+                      ~event_kept & ~timeout_keep;
     event_take_ok = !kind_posted(event_new.kind) || (event_flags[event_plane] && !event_released);
   end
 
@@ -947,7 +959,7 @@ module request_tracker
   // decision write in phase 3, with copies cancelled at the same edge as their flags
   always_comb begin
     decision_flags = lookup_flags_q;
-    decision_cancelled = decision_cancel ? decision_flags : 2'b00;
+    decision_cancelled = decision_cancel ? (decision_flags & ~decision_read_out) : 2'b00;
     decision_copies = {1'b0, decision_entry_q.copies} - 3'd1 - {2'b00, decision_cancelled[0]} - {2'b00, decision_cancelled[1]};
     if (decision_copies[2]) begin
       decision_copies = 3'd0;

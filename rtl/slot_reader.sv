@@ -236,7 +236,8 @@ module slot_reader
   assign source_data = ((current_index == 4'd3) && current_replace) ? current_tid : current_byte;
   assign source_first = (current_index == 4'd0);
   assign source_last = (current_index == current_last) || ending;
-  assign corrupt = ending;
+  // a cancel that arrives with the last byte still cuts the packet
+  assign corrupt = ending || current_cancelled;
   assign empty = !current_valid && !next_valid;
 
   // a packet under way that is cancelled or fenced ends with its next byte, one not started is dropped or held
@@ -266,7 +267,7 @@ module slot_reader
         if (source_last) begin
           current_valid <= 1'b0;
           ending <= 1'b0;
-          sent <= !ending;
+          sent <= !corrupt;
           sent_tid <= current_tid;
           sent_kind <= current_kind;
         end

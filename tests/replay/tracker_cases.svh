@@ -1,4 +1,5 @@
   localparam logic [14:0] DUPLICATE_COUNTER = 15'h0015;
+  localparam logic [14:0] STRAY_COUNTER = 15'h0016;
 
   // A redundant read whose B copy is lost keeps its entry until the drain timeout after its answer. With 64
   // such reads live to 0x21, a read sent before the first of them can drain is refused, and one sent after
@@ -120,11 +121,82 @@
     wait_settled(LATE_COPY_DRAIN_TICKS * TICK_CYCLES + 2 * AGEING_CYCLES);
   endtask
 
+  // A read to 0x44 on B, whose answer B holds, keeps the next write to 0x44 at A's head after a swap, and the
+  // A copy of a redundant read to 0x21 waits behind it while its B copy leaves at once. The two held answers
+  // are let go at offsets that step by a slot, so that B's answer to 0x21 is accepted at every point around
+  // the end of the A copy. Each A copy either ends with an inverted CRC or is out, so that its answer counts
+  // as a duplicate and never as a stray.
+  localparam int COPY_ROUNDS = 40;
+
+  task automatic case_copy_at_answer();
+    logic [15:0] strays;
+    logic [15:0] duplicates;
+    seen_list    list;
+    int          whole;
+    int          cut;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h44, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h44, 16'h0002);
+
+    for (int round = 0; round < COPY_ROUNDS; round++) begin
+      answers_held[PLANE_B][8'h44] = 1'b1;
+      answers_held[PLANE_B][8'h21] = 1'b1;
+      register_write(COMMAND, 16'h0001);
+      host_read(8'h44, 8'h80 + round);
+      wait_cycles(100);
+      register_write(COMMAND, 16'h0001);
+      host_write(8'h44, 8'h40 + round, round, 1'b1);
+      host_read(8'h21, round);
+      wait_cycles(300);
+      release_answers(PLANE_B, 8'h44);
+      wait_cycles(4 * round);
+      release_answers(PLANE_B, 8'h21);
+      wait_cycles(600);
+    end
+    wait_settled(4000);
+
+    // the A copies of the reads
+    whole = 0;
+    cut = 0;
+    list = seen_of(PLANE_A);
+    foreach (list.items[index]) begin
+      if (int'(list.items[index].bytes[1]) == 8'h21) begin
+        if (list.items[index].good) begin
+          whole++;
+        end else begin
+          cut++;
+        end
+      end
+    end
+    register_read(STRAY_COUNTER, strays);
+    register_read(DUPLICATE_COUNTER, duplicates);
+    $display("A copies of the reads: %0d whole, %0d cut, %0d not sent; %0d duplicates, %0d strays", whole, cut,
+             COPY_ROUNDS - whole - cut, duplicates, strays);
+    if (strays != 16'd0) begin
+      fail($sformatf("%0d answers to whole A copies were counted as strays", strays));
+    end
+    if (int'(duplicates) != whole) begin
+      fail($sformatf("%0d duplicates for %0d whole A copies", duplicates, whole));
+    end
+    if (whole == 0 || cut + whole == COPY_ROUNDS) begin
+      fail("the answers no longer meet the A copies both before and after their ends");
+    end
+    for (int round = 0; round < COPY_ROUNDS; round++) begin
+      check_answer(round, 0);
+      check_answer(8'h80 + round, 0);
+    end
+  endtask
+
   task automatic run_tracker_case(input string name, output bit found);
     found = 1'b1;
     case (name)
       "drain_refusal": case_drain_refusal();
       "drain_late_copy": case_drain_late_copy();
+      "copy_at_answer": case_copy_at_answer();
       default: found = 1'b0;
     endcase
   endtask
