@@ -544,7 +544,7 @@ The transitions are these.
 * An issued entry of either timed-out kind is never a replay candidate. The scan takes it only to cancel a copy still queued for the failed plane, and a response to it is a late copy (design review row J2).
 * The ageing visit therefore never stops while an error response waits for a held copy, so the drain timeouts that free a held queue head still come (design review row H9). It pauses only for the few cycles in which an error response whose copies are all out of the queues is being written, and it takes only the event slots that a running scope's scans leave (row J4).
 * A timed-out request stops counting in the ordering rule once no copy of it is queued and every sent copy is back or its drain timeout has passed, whether or not its error response has reached the host. The ageing visit marks it so, and it is freed at its delivery.
-* A posted packet or host response is freed when all its copies have been sent or cancelled.
+* A posted packet or host response is freed when all its copies have been sent or cancelled. This happens at the sent event of the last copy to leave, or at the take that cancels a copy on a failed plane after the other copy has left.
 * A remote request is freed once it has been delivered to the host.
 * An answered entry is freed when its packet to the host has been delivered (where there is one), no queued flag is set, and either every copy that was sent is back or its age has passed the drain timeout.
 

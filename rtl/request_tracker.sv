@@ -740,6 +740,12 @@ module request_tracker
                 event_set_queued <= event_plane ? PLANE_A : PLANE_B;
                 event_copies_cut <= 2'd1;
               end
+              // the other copy of a posted packet may have left already, and then its sent event found this flag
+              // still set, so the take frees the entry when no flag is left
+              if (kind_posted(event_view.kind) && (event_view.planes == 2'b11)) begin
+                event_free <= 1'b1;
+                event_posted_done <= 1'b1;
+              end
             end
           end
           EVENT_AGE: begin
@@ -1301,6 +1307,7 @@ module request_tracker
           health_op <= event_health_op;
           // a timeout is a miss only on the planes that carried a copy, not where one is still queued
           health_op.miss <= event_health_op.miss & ~event_flags;
+          health_op.decrement <= event_health_op.decrement || (event_posted_done && event_free_final);
         end else if (event_posted_done && event_free_final) begin
           health_pending <= 1'b1;
           health_op <= event_health_op;

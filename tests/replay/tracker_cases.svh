@@ -1,6 +1,16 @@
   localparam logic [14:0] DUPLICATE_COUNTER = 15'h0015;
   localparam logic [14:0] STRAY_COUNTER = 15'h0016;
 
+  // a destination has nothing counted in the ordering rule
+  task automatic check_uncounted(int dest);
+    logic [15:0] value;
+    register_read(HEALTH_LOW + 15'(dest), value);
+    if (value[13:0] != 14'd0) begin
+      fail($sformatf("destination %02x still counts %0d current and %0d pending packets, health low %04x", dest,
+                     value[6:0], value[13:7], value));
+    end
+  endtask
+
   // A redundant read whose B copy is lost keeps its entry until the drain timeout after its answer. With 64
   // such reads live to 0x21, a read sent before the first of them can drain is refused, and one sent after
   // every one of them has drained is accepted.
@@ -191,12 +201,58 @@
     end
   endtask
 
+  // B's head is held by the ordering rule, so the B copies of a redundant write, a packet of another type
+  // and a host response to 0x44 wait in B's queue while their A copies leave. Plane B then fails by
+  // command, and the take of each B copy must free its entry and end its count.
+  task automatic case_failover_posted();
+    logic [15:0] value;
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(ROUTE_STANDBY + 15'h50, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h44, 16'h0003);
+    register_write(COMMAND, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h50, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h44, 16'h0003);
+    answers_held[PLANE_A][8'h50] = 1'b1;
+
+    // a read to 0x50 on A is held, and after the swap a write to 0x50 waits at B's head
+    host_read(8'h50, 8'h60);
+    wait_cycles(200);
+    register_write(COMMAND, 16'h0001);
+    wait_cycles(100);
+    host_write(8'h50, 8'h61, 1, 1'b1);
+    wait_cycles(100);
+
+    host_write(8'h44, 8'h62, 2, 1'b1);
+    queue_packet(HOST, '{8'h50, 8'h44, 8'h01, 8'h63, 8'h00, 8'h03}, 0);
+    queue_packet(HOST, '{8'hD0, 8'h44, 8'h01, 8'h64, 8'h00, 8'h00}, 0);
+    wait_cycles(400);
+    if (sent_on(PLANE_A, 8'h44, 2) != 1 || sent_on(PLANE_B, 8'h44, 2) != 0 || sent_on(PLANE_B, 8'h50, 1) != 0) begin
+      fail("the write to 0x44 is not out on A alone, or the write to 0x50 was not held on B");
+    end
+
+    register_write(CONTROL, 16'h0018);
+    wait_cycles(1000);
+    release_answers(PLANE_A, 8'h50);
+    wait_settled(6000);
+    check_uncounted(8'h44);
+    check_uncounted(8'h50);
+    check_order(8'h44, '{2});
+    check_order(8'h50, '{1});
+    check_answer(8'h60, 0);
+    register_read(STATUS, value);
+    if (value[5:4] != 2'b00) begin
+      fail($sformatf("a replay is still pending, status %04x", value));
+    end
+  endtask
+
   task automatic run_tracker_case(input string name, output bit found);
     found = 1'b1;
     case (name)
       "drain_refusal": case_drain_refusal();
       "drain_late_copy": case_drain_late_copy();
       "copy_at_answer": case_copy_at_answer();
+      "failover_posted": case_failover_posted();
       default: found = 1'b0;
     endcase
   endtask
