@@ -564,6 +564,8 @@ At the full port rate a staged packet is decided and written away before the nex
 At the end of a response (0xD or 0x9), once its CRC is good, the tracker entry of its TID and the duplicate window of its source are read, registered, and decided in one cycle.
 The decision selects bit ``TID[5:0]`` of the registered window and compares it, with the entry's state, kind and destination.
 The decision pipeline takes one response per slot, from the two plane ports in turn, and runs on the memory phase.
+The path refresh and count update of a decision go to the health monitor through a one-entry holding register, so the next decision does not wait for the monitor to take them.
+A decision starts only while that register is empty.
 
 .. list-table:: Decision pipeline
    :header-rows: 1

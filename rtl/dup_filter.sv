@@ -83,8 +83,13 @@ module dup_filter
   logic        late_q;
   logic        probe_q;
   logic        expired_q;
+  logic        epoch_q;
+  logic        decrement_q;
   logic [1:0]  new_state_q;
   logic        decided;
+  health_op_t  decided_op;
+  logic        held_valid;
+  health_op_t  held_op;
 
   // one decision per slot, the planes take turns
   assign pick_valid = (stage_valid != 2'b00) && !busy && !sweep_active;
@@ -201,9 +206,10 @@ module dup_filter
       late_q <= 1'b0;
       probe_q <= 1'b0;
       expired_q <= 1'b0;
+      epoch_q <= 1'b0;
+      decrement_q <= 1'b0;
       new_state_q <= 2'd0;
       decided <= 1'b0;
-      health_op <= '0;
       count_duplicate <= 1'b0;
       count_stray <= 1'b0;
     end else begin
@@ -219,17 +225,19 @@ module dup_filter
         new_state_q <= is_first ? ((decision_kind == KIND_PROBE) ? STATE_ANSWERED : STATE_DELIVER) : decision_state;
         count_duplicate <= is_late;
         count_stray <= is_stray;
-        health_op <= '0;
-        health_op.dest <= source;
-        health_op.refresh <= plane ? PLANE_B : PLANE_A;
-        health_op.epoch <= decision_epoch;
-        health_op.decrement <= is_first && (decision_kind == KIND_REQUEST);
-      end
-      // the late copy that frees a timed-out request ends its place in the ordering rule
-      if (decided && late_q && expired_q && decision_freed) begin
-        health_op.decrement <= 1'b1;
+        epoch_q <= decision_epoch;
+        decrement_q <= is_first && (decision_kind == KIND_REQUEST);
       end
     end
+  end
+
+  always_comb begin
+    decided_op = '0;
+    decided_op.dest = source;
+    decided_op.refresh = plane ? PLANE_B : PLANE_A;
+    decided_op.epoch = epoch_q;
+    // the late copy that frees a timed-out request ends its place in the ordering rule
+    decided_op.decrement = decrement_q || (late_q && expired_q && decision_freed);
   end
 
   assign decision_update = decided && (first_q || late_q);
@@ -245,18 +253,34 @@ module dup_filter
   assign answered_valid = decided && first_q;
   assign answered_tid = tid;
 
-  // the path refresh goes out after the decision, new decisions wait for it
+  // The path refresh goes out after the decision. One that the health monitor has not taken yet waits in
+  // the holding register, and a new decision starts only while that register is empty.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       health_valid <= 1'b0;
-    end else if (decided) begin
+      health_op <= '0;
+      held_valid <= 1'b0;
+      held_op <= '0;
+    end else if (decided && (!health_valid || health_done)) begin
       health_valid <= 1'b1;
+      health_op <= decided_op;
+    end else if (decided) begin
+      held_valid <= 1'b1;
+      held_op <= decided_op;
+    end else if (health_done && held_valid) begin
+      health_op <= held_op;
+      held_valid <= 1'b0;
     end else if (health_done) begin
       health_valid <= 1'b0;
     end
   end
 
-  assign busy = active || decided || health_valid;
+  assign busy = held_valid;
+
+  hold_free_at_decision : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (decided |-> !held_valid)
+  );
 
   decide_in_phase_three : assert property (
     @(posedge clk) disable iff (!rst_n)

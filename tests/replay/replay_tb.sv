@@ -1530,11 +1530,10 @@ module replay_tb;
     end
   endtask
 
-  // Both staging buffers of plane A are still taken when a third answer starts: a 16-byte answer waits
-  // for a decision of B and its health update behind the sweeps, and the 8-byte answer behind it has
-  // ended before the 16-byte one is written away. The third answer is dropped whole and counted, and the
-  // staged ones reach the host unchanged. The state rests on one alignment of answers and sweeps, so the
-  // rounds step the answer latency.
+  // Both staging buffers of plane A are still taken when a third answer starts. The decision pipeline keeps
+  // up at the full port rate, so the case holds plane A's decisions for 200 cycles in each round while the
+  // answers come back to back. The third answer is dropped whole and counted, its B copy is accepted, and
+  // the staged ones reach the host unchanged.
   localparam int STAGING_DESTINATIONS = 32;
   localparam int STAGING_ROUNDS = 12;
   localparam int STAGING_READS = 60;
@@ -1561,6 +1560,10 @@ module replay_tb;
       for (int index = 0; index < STAGING_READS; index++) begin
         host_read(8'h40 + index % STAGING_DESTINATIONS, index);
       end
+      wait_cycles(400);
+      force dut.u_a_ingress.decide_valid = 1'b0;
+      wait_cycles(200);
+      release dut.u_a_ingress.decide_valid;
       while (host_queue.items.size() != 0) begin
         wait_cycles(16);
       end

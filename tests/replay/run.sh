@@ -29,7 +29,7 @@ base_cases="f1 f9 f14 r2 r3 r4 r5 r6 r6b r7 r8 r9 r10 r11 r12 refresh staging re
 health_cases=""
 
 # tracker and responses
-tracker_cases="drain_refusal drain_late_copy copy_at_answer failover_posted"
+tracker_cases="drain_refusal drain_late_copy copy_at_answer failover_posted decision_rate"
 
 # ordering and replay
 order_cases=""

@@ -1,5 +1,6 @@
   localparam logic [14:0] DUPLICATE_COUNTER = 15'h0015;
   localparam logic [14:0] STRAY_COUNTER = 15'h0016;
+  localparam logic [14:0] STAGING_FULL_COUNTER = 15'h001E;
 
   // a destination has nothing counted in the ordering rule
   task automatic check_uncounted(int dest);
@@ -246,6 +247,62 @@
     end
   endtask
 
+  // Redundant reads to 32 probed destinations are answered on both planes, with 16 and 8 bytes in turn, so
+  // answers come back to back at the full port rate while the sweeps of both planes share the health
+  // monitor with the decisions. The rounds step the answer latency. No plane packet may be dropped for a full
+  // staging.
+  localparam int RATE_DESTINATIONS = 32;
+  localparam int RATE_ROUNDS = 12;
+  localparam int RATE_READS = 60;
+
+  task automatic case_decision_rate();
+    logic [15:0] value;
+    int          answered;
+    register_write(CONTROL, 16'h0011);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_OVERDUE, 16'd1);
+    for (int dest = 8'h40; dest < 8'h40 + RATE_DESTINATIONS; dest++) begin
+      register_write(ROUTE_STANDBY + 15'(dest), 16'h0007);
+      answer_length[dest] = (dest % 2 == 0) ? 8 : 0;
+    end
+    register_write(COMMAND, 16'h0001);
+
+    for (int round = 0; round < RATE_ROUNDS; round++) begin
+      latency = 2 + round;
+      for (int index = 0; index < RATE_READS; index++) begin
+        host_read(8'h40 + index % RATE_DESTINATIONS, index);
+      end
+      while (host_queue.items.size() != 0) begin
+        wait_cycles(16);
+      end
+      wait_cycles(600);
+    end
+    for (int waited = 0; waited < 20000 && host_seen.size() < RATE_ROUNDS * RATE_READS; waited += 64) begin
+      wait_cycles(64);
+    end
+
+    answered = 0;
+    foreach (host_seen[index]) begin
+      if (host_seen[index].bytes[0][7:4] == 4'hD && {host_seen[index].bytes[4], host_seen[index].bytes[5]} == 16'h0000) begin
+        answered++;
+      end
+    end
+    register_read(STAGING_FULL_COUNTER, value);
+    $display("plane packets dropped with the staging full: %0d, answers to the host: %0d", value, answered);
+    if (value != 16'd0) begin
+      fail($sformatf("%0d plane packets dropped for a full staging at the full port rate", value));
+    end
+    if (answered != RATE_ROUNDS * RATE_READS || host_seen.size() != RATE_ROUNDS * RATE_READS) begin
+      fail($sformatf("host got %0d good answers in %0d packets to %0d reads", answered, host_seen.size(),
+                     RATE_ROUNDS * RATE_READS));
+    end
+    register_write(CONTROL, 16'h0010);
+    latency = 40;
+    wait_settled(4000);
+  endtask
+
   task automatic run_tracker_case(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -253,6 +310,7 @@
       "drain_late_copy": case_drain_late_copy();
       "copy_at_answer": case_copy_at_answer();
       "failover_posted": case_failover_posted();
+      "decision_rate": case_decision_rate();
       default: found = 1'b0;
     endcase
   endtask
