@@ -488,6 +488,7 @@ A copy is out from the end of its send until a response to it comes back or the 
 The queued flags, one per TID and plane, are held in flops beside the tracker.
 A queued flag is set when a descriptor is pushed and cleared when the last byte of that copy has been read from the slot, or when the copy is cancelled.
 A cancel while the copy is being sent makes the transmit port finish it with an inverted CRC, and such a copy is not expected back.
+A copy whose last data byte has already been read when the cancel is made, or is read in that cycle, leaves whole, so it is not cancelled but stays out.
 A TID is never allocated while a descriptor naming it is still in either queue, whether its copy is still to be sent or was cancelled.
 A cancelled descriptor that is still waiting in a queue would otherwise come alive again under the next packet of that TID and send it ahead of the packets queued between them.
 Each TID therefore also has a flag per plane that is set when a descriptor is pushed and cleared when the queue drops that descriptor, sent or discarded.
@@ -544,7 +545,7 @@ The transitions are these.
 * An issued entry of either timed-out kind is never a replay candidate. The scan takes it only to cancel a copy still queued for the failed plane, and a response to it is a late copy (design review row J2).
 * The ageing visit therefore never stops while an error response waits for a held copy, so the drain timeouts that free a held queue head still come (design review row H9). It pauses only for the few cycles in which an error response whose copies are all out of the queues is being written, and it takes only the event slots that a running scope's scans leave (row J4).
 * A timed-out request stops counting in the ordering rule once no copy of it is queued and every sent copy is back or its drain timeout has passed, whether or not its error response has reached the host. The ageing visit marks it so, and it is freed at its delivery.
-* A posted packet or host response is freed when all its copies have been sent or cancelled.
+* A posted packet or host response is freed when all its copies have been sent or cancelled. This happens at the sent event of the last copy to leave, or at the take that cancels a copy on a failed plane after the other copy has left.
 * A remote request is freed once it has been delivered to the host.
 * An answered entry is freed when its packet to the host has been delivered (where there is one), no queued flag is set, and either every copy that was sent is back or its age has passed the drain timeout.
 
@@ -564,6 +565,8 @@ At the full port rate a staged packet is decided and written away before the nex
 At the end of a response (0xD or 0x9), once its CRC is good, the tracker entry of its TID and the duplicate window of its source are read, registered, and decided in one cycle.
 The decision selects bit ``TID[5:0]`` of the registered window and compares it, with the entry's state, kind and destination.
 The decision pipeline takes one response per slot, from the two plane ports in turn, and runs on the memory phase.
+The path refresh and count update of a decision go to the health monitor through a one-entry holding register, so the next decision does not wait for the monitor to take them.
+A decision starts only while that register is empty.
 
 .. list-table:: Decision pipeline
    :header-rows: 1
@@ -596,6 +599,7 @@ The decision pipeline takes one response per slot, from the two plane ports in t
 An accepted response to a request is written into its TID's replay slot, whose request bytes are no longer needed, with byte 3 restored to the host's TID, and the TID is marked ready for the host.
 The request's queued flags are cleared in the same cycle, which cancels its unsent copies.
 A copy that is being sent at that moment finishes with an inverted CRC, because the rest of its bytes now come from the response, and the plane drops it.
+A copy whose last data byte has already been read stays out, and its response is a late copy.
 An accepted maintenance response to a probe goes to the health monitor and never to the host.
 A good response, first, late or probe, takes one from the copies out, and refreshes its path (see Health and probes).
 
