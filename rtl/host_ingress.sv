@@ -17,7 +17,6 @@ module host_ingress
   // route, health and allocation, all started in the same phase 1
   output logic        lookup_valid,
   output logic [7:0]  lookup_dest,
-  output logic [2:0]  lookup_kind,
   input  logic        health_done,
   input  logic [1:0]  health_planes,
   input  logic [1:0]  health_cut,
@@ -112,13 +111,14 @@ module host_ingress
   logic         dead;
   logic         word_ready;
   logic         heading;
+  logic [2:0]   byte_kind;
 
   always_comb begin
     case (byte_data[7:4])
-      TYPE_READ, TYPE_WRITE_RESPONSE, TYPE_MAINT_READ: lookup_kind = KIND_REQUEST;
-      TYPE_RESPONSE, TYPE_MAINT_RESPONSE: lookup_kind = KIND_HOST_RESPONSE;
-      TYPE_WRITE: lookup_kind = KIND_WRITE;
-      default: lookup_kind = KIND_OTHER;
+      TYPE_READ, TYPE_WRITE_RESPONSE, TYPE_MAINT_READ: byte_kind = KIND_REQUEST;
+      TYPE_RESPONSE, TYPE_MAINT_RESPONSE: byte_kind = KIND_HOST_RESPONSE;
+      TYPE_WRITE: byte_kind = KIND_WRITE;
+      default: byte_kind = KIND_OTHER;
     endcase
   end
 
@@ -196,7 +196,7 @@ module host_ingress
       // a new packet, possibly cutting the last one short
       if (byte_valid && (byte_index == 4'd0)) begin
         length <= byte_data[3:0] + 4'd6;
-        kind <= lookup_kind;
+        kind <= byte_kind;
         lookup_wait <= 1'b0;
         refused <= 1'b0;
         entered <= 1'b0;

@@ -548,7 +548,7 @@ module rpm_core #(
   logic [1:0]  lookup_planes;
   logic        lookup_valid;
   logic [7:0]  lookup_dest;
-  logic [2:0]  lookup_kind;
+  logic [2:0]  entry_kind;
   logic        active_table;
   logic        swap_pending;
   logic        health_swap_request;
@@ -640,7 +640,7 @@ module rpm_core #(
     .probe_overdue(probe_overdue),
     .host_valid(lookup_valid && (core_phase == 2'd1)),
     .host_dest(lookup_dest),
-    .host_kind(lookup_kind),
+    .host_kind(entry_kind),
     .host_route(lookup_planes),
     .host_done(host_health_done),
     .host_planes(host_planes),
@@ -691,7 +691,6 @@ module rpm_core #(
   logic              alloc_ok;
   logic [7:0]        alloc_tid;
   logic [7:0]        entry_source;
-  logic [2:0]        entry_kind;
   logic [10:0]       sequence_now;
   logic [10:0]       alloc_sequence;
   logic              entered_valid;
@@ -1023,7 +1022,6 @@ module rpm_core #(
     .packet_abort(h_packet_abort),
     .lookup_valid(lookup_valid),
     .lookup_dest(lookup_dest),
-    .lookup_kind(lookup_kind),
     .health_done(host_health_done),
     .health_planes(host_planes),
     .health_cut(host_cut),
