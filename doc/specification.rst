@@ -440,6 +440,8 @@ The offer stands from the decision until the packet's last byte has arrived, so 
 Latency is measured from edge 0 to the phase-0 edge at which the plane's transmit pins first show byte 0, so it is always a multiple of four cycles.
 It is 12, 16 or 20 cycles, depending on the offset between the memory phase and the slot phase, against a limit of 28 cycles.
 A packet that is not cut through is sent from its replay slot when its descriptor reaches the head of the queue.
+A copy that a plane starts late can still be leaving when the next host packet is dropped for its CRC or its framing, or when a FRAME with an illegal length follows.
+It ends whole with its own good CRC, because the inverted CRC and the stop of a packet cut short apply only to the copies of the dropped packet, which is named by its TID.
 
 The plane set of a packet comes from the active route table and the path state of its destination D.
 

@@ -193,6 +193,7 @@ module egress_queue
   logic               cut_byte_ready;
   logic [7:0]         cut_byte;
   logic               cut_taking;
+  logic               cut_own;
   logic [7:0]         probe_dest_q;
   logic               choosing;
   logic               replay_first;
@@ -520,6 +521,9 @@ module egress_queue
   assign cut_all_in = cut_arrived || (cut_count > cut_last);
   assign cut_byte_ready = (cut_index < cut_count) || cut_all_in || cut_killed;
   assign cut_taking = cut_active && (port_phase == 2'd3) && tx_take && cut_byte_ready;
+  // a kill or abort from the host is for the packet of cut_tid only, because a late copy of the packet before
+  // it can still be leaving here
+  assign cut_own = (cut_tid == cut_active_tid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -551,11 +555,11 @@ module egress_queue
         if (cut_active && (cut_count > cut_last)) begin
           cut_arrived <= 1'b1;
         end
-        if ((cut_kill || plane_failed || (cancel_valid && (cancel_tid == cut_active_tid)) ||
+        if (((cut_kill && cut_own) || plane_failed || (cancel_valid && (cancel_tid == cut_active_tid)) ||
              (fence_valid && (fence_all || (fence_dest == cut_active_dest)))) && cut_active) begin
           cut_killed <= 1'b1;
         end
-        if (cut_abort && cut_active) begin
+        if (cut_abort && cut_own && cut_active) begin
           cut_active <= 1'b0;
           cut_draining <= 1'b1;
         end

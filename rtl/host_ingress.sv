@@ -275,12 +275,9 @@ module host_ingress
         cut_planes <= cut_planes | cut_taken;
       end
 
-      // end of packet
-      if (packet_last || (packet_abort && !(byte_valid && (byte_index == 4'd0)))) begin
+      // end of packet, where an illegal length after a complete packet ends nothing
+      if ((packet_last || (packet_abort && !(byte_valid && (byte_index == 4'd0)))) && !complete) begin
         complete <= 1'b1;
-        if (packet_abort) begin
-          cut_abort <= 1'b1;
-        end
         // only requests are answered, a refused posted packet is just counted
         if (packet_last && packet_good && refused) begin
           refuse_valid <= (kind == KIND_REQUEST);
@@ -298,6 +295,9 @@ module host_ingress
             push_valid <= planes & ~(cut_planes | cut_taken);
           end else begin
             cut_kill <= 1'b1;
+          end
+          if (packet_abort) begin
+            cut_abort <= 1'b1;
           end
         end
         if (alloc_wait || lookup_wait) begin

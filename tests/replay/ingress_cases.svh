@@ -1,4 +1,4 @@
-  // host packets of any type
+  // host packets of any type, with a good or a bad crc
   function automatic void host_packet(int kind, int dest, int tid, int length, longint not_before = 0);
     logic [7:0] body[$];
     body = '{8'(kind << 4) | 8'(length), 8'(dest), 8'h01, 8'(tid), 8'h00, 8'(tid)};
@@ -6,6 +6,34 @@
       body.push_back(8'(tid + index));
     end
     queue_packet(HOST, body, not_before);
+  endfunction
+
+  function automatic void host_raw(logic [7:0] bytes[$], longint not_before = 0);
+    packet item;
+    item = new();
+    item.bytes = bytes;
+    item.not_before = not_before;
+    host_queue.items.push_back(item);
+  endfunction
+
+  // a 16-byte write numbered in its address, which keeps a plane busy for as long as the host port
+  function automatic void host_long_write(int dest, int tid, int number);
+    logic [7:0] body[$];
+    body = '{8'h28, 8'(dest), 8'h01, 8'(tid), 8'(number >> 8), 8'(number)};
+    for (int index = 0; index < 8; index++) begin
+      body.push_back(8'(number + index));
+    end
+    queue_packet(HOST, body, 0);
+  endfunction
+
+  function automatic void host_bad_write(int dest, int tid);
+    logic [7:0] body[$];
+    logic [15:0] crc;
+    body = '{8'h20, 8'(dest), 8'h01, 8'(tid), 8'hEE, 8'hEE};
+    crc = ~crc16(body);
+    body.push_back(crc[15:8]);
+    body.push_back(crc[7:0]);
+    host_raw(body);
   endfunction
 
   // copies on a plane of a host packet, which carries its host TID in byte 5 as well
@@ -22,6 +50,15 @@
     end
     return count;
   endfunction
+
+  // sample cycle of every host FRAME, in the order the packets were sent
+  longint host_frames[$];
+
+  always @(posedge clk) begin
+    if ((cycle % 4) == 2 && rxf[HOST]) begin
+      host_frames.push_back(cycle);
+    end
+  end
 
   // route entry 3 gives both planes to requests and writes, and one plane to host responses, whatever the
   // destination ID
@@ -73,10 +110,117 @@
     wait_settled(4000);
   endtask
 
+  // A host packet dropped for its crc or its framing ends its own copies only. Writes to A come back to back,
+  // so that a due probe waits until it is overdue and then delays the write arriving. The copies of the next
+  // writes then start about 52 cycles late, and the last of them is still leaving when the packet behind it
+  // is dropped.
+  localparam int LATE_PATTERNS = 32;
+
+  function automatic longint copy_end(int plane, int dest, int number, output bit good);
+    seen_list list;
+    list = seen_of(plane);
+    good = 1'b0;
+    foreach (list.items[index]) begin
+      if (int'(list.items[index].bytes[1]) == dest && int'({list.items[index].bytes[4], list.items[index].bytes[5]}) == number) begin
+        good = list.items[index].good;
+        return list.items[index].at;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic case_ingress_late_cut();
+    logic [15:0] value;
+    longint end_at;
+    longint drop_at;
+    longint sent_at;
+    bit good;
+    int base;
+    int frames;
+    int number;
+    int numbers[$];
+    int reached[3];
+    register_write(CONTROL, 16'h0001);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_OVERDUE, 16'd1);
+    register_write(ROUTE_STANDBY + 15'h05, 16'h0005);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    wait_cycles(2000);
+
+    // three writes, then a bad crc, a packet cut short by a good one to B, or an illegal length
+    number = 1;
+    for (int form = 0; form < 3; form++) begin
+      base = host_frames.size();
+      frames = (form == 0) ? 6 : 5;
+      for (int pattern = 0; pattern < LATE_PATTERNS; pattern++) begin
+        for (int index = 0; index < 3; index++) begin
+          host_long_write(8'h21, (number + index) % 64, number + index);
+        end
+        case (form)
+          0: begin
+            for (int index = 0; index < 3; index++) begin
+              host_bad_write(8'h21, 8'h60 + index);
+            end
+          end
+          1: begin
+            host_raw('{8'h20, 8'h21, 8'h01, 8'h60, 8'hEE});
+            host_write(8'h22, 8'h61, number, 1'b1);
+          end
+          default: begin
+            host_raw('{8'h2F, 8'h21, 8'h01, 8'h60, 8'hEE, 8'hEE, 8'hEE, 8'hEE, 8'hEE, 8'hEE, 8'hEE, 8'hEE, 8'hEE, 8'hEE,
+                       8'hEE, 8'hEE});
+            host_bad_write(8'h21, 8'h61);
+          end
+        endcase
+        number += 3;
+      end
+      wait_host_sent(sent_at);
+      wait_cycles(400);
+
+      // each write's copy on A is whole, and the last of three was still leaving when the next packet was dropped
+      number -= 3 * LATE_PATTERNS;
+      for (int pattern = 0; pattern < LATE_PATTERNS; pattern++) begin
+        for (int index = 0; index < 3; index++) begin
+          end_at = copy_end(PLANE_A, 8'h21, number, good);
+          if (end_at < 0) begin
+            fail($sformatf("write %0d never left on A", number));
+          end else if (!good) begin
+            fail($sformatf("write %0d left on A with a bad crc, host byte 0 at %0d, copy from %0d", number,
+                           host_frames[base + pattern * frames + index], end_at - 60));
+          end
+          numbers.push_back(number);
+          number++;
+        end
+        drop_at = host_frames[base + pattern * frames + ((form == 1) ? 4 : 3)] + ((form == 0) ? 28 : 0);
+        if (end_at - 8 > drop_at) begin
+          reached[form]++;
+        end
+      end
+    end
+
+    foreach (reached[index]) begin
+      $display("form %0d: %0d writes still leaving when the packet behind them was dropped", index, reached[index]);
+      if (reached[index] == 0) begin
+        fail($sformatf("no write of form %0d was still leaving at the drop, so the case no longer reaches that state",
+                       index));
+      end
+    end
+    register_write(CONTROL, 16'h0000);
+    wait_settled(4000);
+    check_order(8'h21, numbers);
+    register_read(HEALTH_LOW + 15'h21, value);
+    if (value[13:0] != 14'd0) begin
+      fail($sformatf("0x21 still counts packets, health low %04x", value));
+    end
+  endtask
+
   task automatic run_ingress_case(input string name, output bit found);
     found = 1'b1;
     case (name)
       "ingress_kinds": case_ingress_kinds();
+      "ingress_late_cut": case_ingress_late_cut();
       default: found = 1'b0;
     endcase
   endtask

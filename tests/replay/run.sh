@@ -35,7 +35,7 @@ tracker_cases=""
 order_cases=""
 
 # host ingress
-ingress_cases="ingress_kinds"
+ingress_cases="ingress_kinds ingress_late_cut"
 
 for name in ${REPLAY_CASES:-$base_cases $health_cases $tracker_cases $order_cases $ingress_cases}; do
   log=$build/$name.log
