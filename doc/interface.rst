@@ -201,6 +201,9 @@ A swap and queued requests
   Requests already allocated keep their planes.
   A request that the swap moves to the other plane leaves only after every earlier packet to the same destination has been answered, or sent where it expects no response, so the destination sees them in host order.
   Behind it, the plane's queue waits too.
+  Where the newest earlier packet to the destination expects no response, the next packet is not moved: it is sent on the planes of that earlier packet and reaches the destination behind it, whatever the planes' transit times.
+  The next packet that expects a response is kept on those planes as well, and the move takes effect for the packets after it, as above.
+  A plane set within the old one ({A} after {A, B}) is not held back this way.
 
 A failover and queued or replayed requests
   A scope is a whole plane or the destinations whose paths on it have failed, and a path of the same plane that fails while the scope is replayed joins it, however many have failed before.
@@ -211,6 +214,7 @@ A failover and queued or replayed requests
   A plain write that had already been sent on the failed plane is not replayed.
   Each request still gets one packet at the host.
   Requests to destinations outside the scope keep flowing, but a replay goes first at each packet boundary of the surviving plane unless the ordering rule holds it.
+  A packet of the surviving plane in the scope can wait for the replay, but the replay never waits for a packet queued behind it, so the replay always ends (STATUS bit 4 or 5 clears) and both planes send again.
   These outcomes hold for planes that behave as the Prospero-RPM specification assumes in its section What the design assumes of the planes: a failed path delivers nothing after the failover, a path that loses a packet delivers no later one for that destination in that direction, and no path delivers a packet twice.
 
 A timeout and later requests

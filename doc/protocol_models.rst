@@ -18,16 +18,21 @@ Prospero-RPM specification gives it.
 Message model
 -------------
 
-The host sends writes with response to one address of one destination.
-Each write carries its host sequence number and the reset epoch in which it
+The host sends two writes to one address of one destination. The first is
+a posted write or a write with response, and the second is a write with
+response. Each write carries its host sequence number and the reset epoch in which it
 was sent, the destination returns both in its response, and the host checks
 them. The part never reads these two fields.
 
 The part allocates a TID whose window bit is idle and places the request in
 a plane set as the specification's ordering rule does: a current set, at
 most one pending set, and a set bit in each entry that says which of the two
-it joined. A request counts from allocation until its first good response.
-A request that timed out counts until no copy of it is queued and every copy
+it joined. A request counts from allocation until its first good response, and a
+posted write until its copies have been sent or cancelled, when it is
+freed. A write whose plane set adds a plane to the current set, while no
+set is pending, joins the current set instead when the newest write before
+it was posted and no plane of the current set has failed. A request that
+timed out counts until no copy of it is queued and every copy
 that was sent is back or has drained, whether or not the host has taken its
 error response. It pushes a
 descriptor with a queued flag into the egress queue of each plane of its
@@ -47,9 +52,15 @@ The environment may at any time swap the route (A, B or both), fail a path
 over to the other plane, reset the core, and drop requests or responses.
 A failover replays every unanswered request of the failed path that has no
 copy on the surviving plane, whether it was sent or only queued, in issue
-order, together with a host response still queued there. While the replay
-is pending, a queue head leaves only when it is older than every request
-left to replay. A failed path sends nothing. The failover also takes the
+order, together with a posted write or host response still queued there.
+While the replay is pending, a queue head leaves only when it is older than
+every request left to replay. The replay engine knows which requests are
+left once its scan has ended. A head that waits for a scan under way waits
+only for a step that can always fire, so the model takes the scan as ended
+at the failover. ``FAULT`` 16 restores the earlier rule, under which a head
+of a scope that started without that knowledge also waited for the set
+being sent to go, which the model takes to hold the oldest request left to
+replay. A failed path sends nothing. The failover also takes the
 failed plane out of the destination's current and pending sets. A TID is
 given out only when no descriptor of it is left in either queue, sent or
 cancelled.
@@ -122,7 +133,7 @@ deadlock of the ordering rule cannot hide behind timeouts.
      - 2 (TID 0 and TID 2 share bit 0)
      - 64
    * - Host writes
-     - 2
+     - 2, the first posted or with response, the second with response
      - unbounded
    * - Remote reads
      - 1
@@ -223,6 +234,13 @@ holds the newest member that joined, and takes an incomplete set whose top
 place is empty as telling nothing, so it uses the floor in a subset of the
 cases that the model checks.
 
+Once a scan has ended, the design also takes the oldest member of the
+building set as the floor, so that a surviving-plane head older than the
+first member of the set being sent never waits for the next set while that
+member waits for a copy queued behind the head. The model checks the fact
+that this rests on: while the set being sent holds a member, no candidate of
+the scope outside the set is older than its first member.
+
 .. list-table:: Pipeline model size
    :header-rows: 1
 
@@ -272,9 +290,9 @@ Invariants
        one copy per allocation, where a timeout counts as the answer
      - pipeline
    * - Order
-     - no write reaches the destination after a later write of the host,
-       apart from a replayed copy and the second copy of a redundant write
-       that the destination has already applied
+     - no write, posted or with response, reaches the destination after a
+       later write of the host, apart from a replayed copy and the second
+       copy of a redundant write that the destination has already applied
      - message
    * - Order
      - the destination never holds a value older than a write that the host
@@ -290,8 +308,10 @@ Invariants
        complete it holds every issued request, and after the path failure
        every issued request of a destination outside the scope; no issued
        request left out of an incomplete set that holds a member is older than
-       the floor; the flag port names at most one TID a cycle; a scope ends
-       only when every issued request of its failed paths has been replayed
+       the floor; no candidate of the scope outside the set being sent is
+       older than its first member; the flag port names at most one TID a
+       cycle; a scope ends only when every issued request of its failed paths
+       has been replayed
      - pipeline
    * - Deadlock
      - a state in which no rule can fire is an error; a rule that can fire
@@ -307,11 +327,13 @@ same file and fails unless each mutation is caught. Both targets build in
 ``build/murphi/`` with 8 threads and stop a run after 300 s, which counts as
 a failure. Rumur's deadlock detection is set to ``stuck``.
 
-The runs below are those of the run record models-02, made on 2026-12-22
-on the models of release 1.3 with 8 threads, on a 15-core machine shared
-with sign-off and testbench runs (load average 3 to 16).
+The runs below were made on 2026-12-24 on the models of this release with
+``MURPHI_THREADS=4``, on a 15-core machine shared with testbench and
+model-checking runs (load average 5 to 10). The single runs with
+``RESTORES`` or ``SWAPS`` raised were made on earlier models and were not
+repeated.
 
-.. list-table:: Runs of the models (models-02)
+.. list-table:: Runs of the models
    :header-rows: 1
 
    * - Run
@@ -320,32 +342,37 @@ with sign-off and testbench runs (load average 3 to 16).
      - Time
      - Result
    * - message model, ``make model``
-     - 20,937,176
-     - 114,751,710
-     - 136 s
+     - 22,006,276
+     - 119,273,032
+     - 266 s
      - no error
    * - pipeline model, ``make model``
      - 41,837,286
      - 100,744,710
-     - 188 s
+     - 293 s
      - no error
-   * - message model with ``RESTORES`` at 1, single run
+   * - message model of release 1.3 with ``RESTORES`` at 1, single run
      - 28,782,892
      - 162,683,394
-     - 215 s
+     - 215 s, 8 threads
      - no error
-   * - message model with ``SWAPS`` at 2, single run of release 1.1
+   * - message model of release 1.1 with ``SWAPS`` at 2, single run
      - 65,336,901
      - 382,225,724
-     - 685 s
+     - 685 s, 8 threads
      - no error
 
 The state counts do not change between runs, and the time varies with the
-load of the machine. The whole ``make model`` took 348 s, including the
-generation and compilation of the two verifiers. The run with ``SWAPS`` at 2
-takes more than twice the limit and was not repeated on the message model
-of release 1.3. With four threads the message model passed the 300 s limit
-in release 1.1 and the run failed, so the runs keep 8 threads.
+load of the machine. The whole ``make model`` took 574 s, including the
+generation and compilation of the two verifiers. With 4 threads both models
+finish within 35 s of the limit, so a loaded machine can push them past it,
+and the targets keep 8 threads by default.
+
+The posted writes raised the message model from 20,937,176 states to
+25.0 million when either write could be posted, which took 295 s with 4
+threads. Only the first write may now be posted, which is the smallest case
+of a plane change behind a posted write. The pipeline model's new invariant
+adds no state.
 
 The pipeline model of release 1.2 explored 34,397,316 states, in 154 s on
 the same machine. A first version of the release 1.3 model was stopped at
@@ -368,8 +395,8 @@ replay them on the chip pins. W1 and W2 are writes with response from the
 host to one address of destination D, W1 first.
 
 The state counts in the two tables below are those explored up to the error
-in the run of ``make model-faults`` of models-02, on the models of release
-1.3, which took 317 s in all. The search is parallel, so another run can stop
+in a run of ``make model-faults`` with 4 threads on the models of this
+release, which took 272 s in all. The search is parallel, so another run can stop
 at a different count and print another trace of the same fault.
 
 .. list-table:: Mutations of the message model
@@ -382,59 +409,67 @@ at a different count and print another trace of the same fault.
    * - 1
      - window-bit rule at allocation
      - two live TIDs share a window bit
-     - 12
+     - 15
    * - 2
      - counts from sending instead of allocation
      - write out of order
-     - 30,049
+     - 29,376
    * - 3
      - replay clears the failed plane's queued flag
      - copy left queued on the failed plane
-     - 426
+     - 474
    * - 4
      - quiet period after a core reset
      - host gets another request's response
-     - 24,888
+     - 15,357
    * - 5
      - no plane delivers a response twice
      - host gets another request's response
-     - 173,287
+     - 156,032
    * - 6
      - a failed path is silent
      - write out of order
-     - 37,548
+     - 6,371
    * - 7
      - plane sets (counts alone, per plane)
      - deadlock
-     - 24,365
+     - 12,963
    * - 8
      - byte 3 of host responses kept as received
      - remote node gets a TID it did not send
-     - 1,361
+     - 5,852
    * - 9
      - plane sets (one current plane, taken when a request leaves)
      - deadlock
-     - 20,240
+     - 38,048
    * - 10
      - a request that times out counts until its copies are back or drained
      - write out of order
-     - 56,505
+     - 42,527
    * - 11
      - a path delivers no response behind a lost one
      - destination holds a value older than an answered write
-     - 499,139
+     - 328,465
    * - 12
      - a path delivers no request behind a lost one
      - write out of order
-     - 100,508
+     - 458,279
    * - 13
      - no TID given out while a descriptor of it is queued
      - write out of order
-     - 2,243,537
+     - 4,963,954
    * - 14
      - failover takes the failed plane out of the plane sets
      - destination holds a value older than an answered write
-     - 462,940
+     - 465,732
+   * - 15
+     - the packet after a posted write keeps its planes
+     - write out of order
+     - 8,877
+   * - 16
+     - a head older than the set being sent leaves once the scan has ended
+     - deadlock
+     - 319,858
 
 .. list-table:: Mutations of the pipeline model
    :header-rows: 1
@@ -446,11 +481,11 @@ at a different count and print another trace of the same fault.
    * - 1
      - all write forwarding
      - two live TIDs share a window bit
-     - 1,412
+     - 1,307
    * - 2
      - bit mask and window forwarding (whole-window write-back)
      - two live TIDs share a window bit
-     - 1,355
+     - 1,014
    * - 3
      - bit mask only (whole-window write-back, forwarding kept)
      - not caught, see below
@@ -458,11 +493,11 @@ at a different count and print another trace of the same fault.
    * - 4
      - window forwarding, bit mask kept
      - two live TIDs share a window bit
-     - 470
+     - 1,856
    * - 5
      - entry forwarding
      - second copy accepted
-     - 3,899
+     - 1,512
    * - 6
      - address compare on window forwarding
      - not caught at three TIDs, see below
@@ -470,27 +505,27 @@ at a different count and print another trace of the same fault.
    * - 7
      - a timeout or free takes its member out of the ready set
      - took a later allocation of the member's TID
-     - 3,211,222
+     - 1,505,894
    * - 8
      - only a member that joins moves the floor
      - entry left out of the set older than the floor
-     - 313,177
+     - 2,549,296
    * - 9
      - the set being sent is marked incomplete
      - complete set misses an issued entry
-     - 2,820
+     - 1,286
    * - 10
      - a later path failure of the plane joins the running scope
      - scope ends with a request of a failed path not replayed
-     - 30,651
+     - 11,205
    * - 11
      - a scope that grows drops the set being sent
      - replayed ahead of an older request of its destination
-     - 130,999
+     - 15,540
    * - 12
      - the decision takes a copy for an owed entry as a late copy
      - second copy accepted
-     - 21,041
+     - 10,984
 
 FAULT 3 and FAULT 6 of the pipeline model are not part of
 ``make model-faults``, because they are not caught at this size. Both were
@@ -573,6 +608,21 @@ plane, and leaves on B at once. D applies W2 and then W1, after the host has
 seen W2 answered. An earlier run found the same with both planes in the
 route: W2 matched the current set {A, B} after A was restored and left on A
 ahead of W1's copy on B.
+
+Message model, FAULT 15. The route of D is plane A. The host sends W1 as a
+posted write, which leaves on A and is freed, so the current count is zero.
+The route swaps D to B, and W2 takes B as the current set at once, leaves on
+B and is applied while W1 is still in plane A, which delivers it after W2.
+This is the case of a slow plane A and a fast plane B: W1 has been sent but
+has not arrived.
+
+Message model, FAULT 16. The route of D is plane A, and W1 waits in A's
+queue. The route swaps D to B, and W2 starts the pending set {B}. Path D/B
+fails over, and W2, the first member of the set being sent, is offered to A,
+where the ordering rule holds it until W1 is answered. W1 is A's queue head
+in the scope, and under the old rule it waits until the set being sent has
+gone. No rule can fire. The trace spends the core reset and the remote read
+first.
 
 Pipeline model, FAULT 1 and FAULT 4. Allocations of TID 0 and TID 2 to D
 enter in two consecutive cycles. Both read bit 0 of D's window as idle and
@@ -680,6 +730,12 @@ Ordering:
    set bit in each entry. A request of the pending set leaves only when the
    current count is zero (FAULT 7 and FAULT 9 replace this by per-plane
    counts and by one current plane).
+#. A posted write stops counting once its copies have been sent or
+   cancelled, which says nothing of its arrival. A write whose plane set
+   adds a plane to the current set, while no set is pending, therefore joins
+   the current set when the newest write before it was posted and no plane
+   of the current set has failed (FAULT 15). The move waits for a write with
+   response, whose answer shows that the posted one has arrived.
 #. The second copy of a redundant write may reach the destination behind a
    later write, and the destination drops it. Holding each copy for the
    other plane's copy of the previous request is not done.
@@ -702,7 +758,9 @@ Failover and replay:
    copy there. A failed path sends nothing.
 #. A replay obeys the ordering rule like a queue head. While replay is
    pending, a queue head of the destination leaves only when it is older
-   than every request left to replay.
+   than every request left to replay. The engine knows this once its scan
+   has ended, and does not wait for the set being sent to go, because that
+   set's first member can wait for a copy queued behind the head (FAULT 16).
 #. The failover takes the failed plane out of the destination's current and
    pending sets, so that after a restore a new request routed to the
    restored plane waits for the replayed ones (FAULT 14). A restore takes
@@ -776,7 +834,7 @@ form of the host merge's refusal count, which was proved equal to release 1.5's
 (run function-01), so it lies outside both models as well and they were not run
 again for it. A second failover, a restore before the
 replay is done, a plane failed by command (which is not silent),
-cut-through, posted writes,
+cut-through, a posted write after a write with response,
 error responses other than refusal, the timeout of a request that has not
 left, the 16-entry remote queue, the staging buffers, the replay engine's
 sets, floor and flag port, the ``N_REPLAY_DESC`` limit and the overlap of the
@@ -815,6 +873,17 @@ waits at a time is left to a free choice at that timeout. It does not model
 timing beyond the cycle count, and it lets a response arrive in the first
 cycle after its allocation has written, which is earlier than the wire
 allows.
+
+The message model has one destination, so the circular wait that it finds
+without the head rule of a finished scan runs through one destination, where
+the design's case runs through a head of another destination (replay bench
+case ``replay_circular``). The set being sent, the building set and its
+floor are not modelled: the model takes the engine's knowledge as complete
+once the scan has ended, and the pipeline model checks only that no
+candidate outside the set being sent is older than its first member. The
+newest-posted bit that a dropped host packet sets is not modelled. A plane
+may hold a packet for any number of steps, which covers any difference
+between the transit times of the planes.
 
 The message model is cut to one route swap, and to no restore, to run in
 under five minutes. A second swap while the first is still waiting, and a

@@ -619,7 +619,8 @@ The rule works on plane sets ({A}, {B} or {A, B}) and on counts of unanswered pa
 * D has a current plane set and the count of unanswered packets allocated under it.
 * D has at most one pending plane set, with a second count.
 * A host packet to D whose plane set equals the current set, while no set is pending, joins the current set and may leave as soon as it reaches the head of its queues.
-* A packet whose plane set differs from the current set, while none is pending, starts the pending set. If the current count is zero it becomes current at once instead.
+* A packet whose plane set holds a plane outside the current set, while none is pending, joins the current set instead when the newest host packet allocated to D before it expects no response and every plane of the current set is usable.
+* Any other packet whose plane set differs from the current set, while none is pending, starts the pending set. If the current count is zero it becomes current at once instead.
 * While a set is pending, each new packet to D joins the pending set, whatever its route says. This defers a second route change for D until the first has taken effect.
 * A packet of the pending set does not leave until the current count reaches zero. At that moment the pending set becomes current with its count, and no set is pending.
 
@@ -628,6 +629,14 @@ A packet belongs to the current set when its bit equals its destination's, and t
 The destination's bit toggles when the pending set becomes current, so no entry needs to be rewritten, and a queue head may leave when its bit equals its destination's.
 
 A packet counts from its allocation until its first good response is accepted, or, for a packet that expects no response, until all its copies have been sent or cancelled.
+A sent copy of a posted packet says nothing of when it arrives, and the transit times of the two planes can differ by thousands of cycles, so a packet moved to another plane behind it could reach D first.
+The packet after a posted one therefore keeps its planes and follows it on each path, and the move waits for a packet that expects a response, whose answer shows that every packet ahead of it on its path has arrived.
+Bit 31 of the health entry records whether the newest host packet allocated to D expects no response.
+It is written at each allocation, and set when a host packet to D is dropped after its allocation, because the bit then no longer describes the packet before it.
+A plane set within the current set, such as {A} after {A, B}, is taken as before, because each of its planes already carries a copy of the posted packet ahead of the new one.
+This holds no TID and needs no timer, so posted packets to one destination keep the full rate, and nothing changes while the route does not.
+The cost is that a route change of a destination that is sent only posted packets waits for its next request, and software that moves such a destination sends it a read after the swap.
+Holding a posted packet until the drain timeout after its send would also keep the order, but it holds a TID for each destination written in the last 64 ticks at the reset value, and a read behind a swap would wait longer than the reset request timeout of 40 ticks.
 A request that times out counts until no copy of it is queued and every sent copy is back or its drain timeout has passed, because a copy that has left may still reach the destination until then, whether or not its error response has reached the host.
 A redundant request counts once, in the set {A, B}, and leaves on both planes.
 The egress queue reads the health entry of its head's destination at each packet boundary, and holds the head while the rule forbids it to leave.
@@ -636,7 +645,12 @@ Cut-through is taken only when the rule lets the packet leave at once.
 The counts change by read-modify-write of the health entry, from allocation, answer, send and timeout, so, as in the duplicate decision, each health write is forwarded into the registered entries of the same destination still in the pipeline.
 This covers a route swap and a failover alike, and a replayed request keeps its place in the set under which it was allocated.
 
-A packet waits only for packets allocated before it, and those on its own plane are ahead of it in that plane's queue, so the rule cannot deadlock.
+The rule cannot deadlock, because no packet waits for a younger one, and a scan under way ends by itself.
+A packet of the pending set waits for packets of the current set, which were allocated before it.
+A queue holds its descriptors in allocation order, so each of those that is still queued is ahead of every younger packet of its plane.
+During a replay a queue head of the surviving plane also waits for the replay engine, first for a scan under way and then only for members older than itself (section Ordering during a replay).
+The engine sends its members oldest first, and a member that the rule holds waits only for older packets of its destination, which are ahead of every head younger than the member, or already sent.
+Each wait therefore ends with an answer, a send, or a request timeout and its drain, so a replay always ends and both planes send again.
 The reset value of the current set does not matter, because no packet is counted after a reset.
 
 Note that the second copy of a redundant write can reach D after a later request, because a request counts only until its first copy is answered.
@@ -695,7 +709,7 @@ Bits        Field
 28          good response from plane A since the sweep pointer last passed
 29          good response from plane B since the sweep pointer last passed
 30          epoch bit of the current plane set
-31          0
+31          newest host packet allocated to the destination expects no response
 ==========  =========================================================================
 
 A probe sweep starts every PROBE_INTERVAL ticks while CONTROL bit 0 is set, or when the previous sweep ends if that is later.
@@ -869,6 +883,10 @@ The replay engine decides this while it replays the scope that holds the destina
 Every entry of that destination still to be sent, in the set, offered or waiting beside the offered one, must be younger than the head, and the candidates not yet in a set must be known to be younger too.
 They are known to be younger than the member in the top place of the set being sent when that set came from a full ready set or from a finished scan, and none are left when the ready set was complete at the declaration or a scan has found nothing outside the sets.
 An incomplete ready set whose top place is empty at the declaration tells nothing of them, and a set of timed-out requests alone neither.
+Once a scan has ended, the candidates outside the set being sent are those that it kept for the next set and those that it left out, which are younger than every kept one.
+A head older than the oldest kept member that is not a timed-out request therefore leaves under the rule above, also while the next set waits for the set being sent to go.
+Without this a head could wait for the next set, the first member of the set being sent for the ordering count of its destination, and that count for a copy queued behind the head.
+Every kept member is younger than the first member of the set being sent, so a head older than that member is never held by the next set.
 Only the surviving plane's queue is held by this rule, so the engine compares the members of F's set with that one queue head.
 A complete ready set with no member to the head's destination therefore lets the head go at once.
 After the scope grows, the head waits for the end of the new scan.

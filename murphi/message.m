@@ -6,7 +6,9 @@
 -- taken when a request leaves, 10 a timeout ends the ordering count, 11 a
 -- path may deliver responses behind a lost one, 12 a path may deliver
 -- requests behind a lost one, 13 a TID is given out while a cancelled
--- descriptor of it is still queued, 14 plane sets keep a failed plane;
+-- descriptor of it is still queued, 14 plane sets keep a failed plane,
+-- 15 a posted packet ends its set's hold once sent, 16 the replay engine
+-- clears a surviving-plane head only once the set being sent has gone;
 -- faults 13 and 14 need a plane restore, which they enable
 const
   FAULT: 0;
@@ -31,7 +33,7 @@ type
   Route: enum {ROUTE_A, ROUTE_B, ROUTE_BOTH};
   Depth: 0..CHANNEL_DEPTH;
   Slot: 0..CHANNEL_DEPTH-1;
-  Kind: enum {WRITE, RESPONSE, REMOTE_READ, HOST_RESPONSE};
+  Kind: enum {WRITE, POSTED_WRITE, RESPONSE, REMOTE_READ, HOST_RESPONSE};
   Copy: enum {PLAIN, TWIN, REPLAY};
 
   -- seq and epoch travel with a write and come back in its response so the
@@ -54,6 +56,7 @@ type
   Entry: record
     state: EntryState;
     remote: boolean;
+    posted: boolean;
     seq: Seq;
     epoch: Epoch;
     plane: array [Plane] of boolean;
@@ -72,7 +75,7 @@ type
     slot: array [Tid] of Tid;
   end;
 
-  HostState: enum {UNSENT, WAITING, GOOD, FAILED, ABANDONED};
+  HostState: enum {UNSENT, WAITING, POSTED, GOOD, FAILED, ABANDONED};
 
   RemoteState: enum {REMOTE_IDLE, REMOTE_WAITING, REMOTE_DONE};
 
@@ -87,11 +90,15 @@ var
   set_pending: boolean;
   set_bit: 0..1;
   current: Plane;
+  newest_posted: boolean;
 
   route: Route;
   failed: array [Plane] of boolean;
   pending: boolean;
   quiet: boolean;
+
+  -- first member of the set being sent, kept for the old head rule only
+  sending: Tid;
 
   -- planes, destination and host
   to_destination: array [Plane] of Channel;
@@ -200,9 +207,23 @@ begin
   endif;
 end;
 
--- plane set of a new request, which may override its route
+function set_usable(r: Route): boolean;
+begin
+  return forall p: Plane do mode_of(r, p) -> !failed[p] endforall;
+end;
+
+function adds_plane(r: Route): boolean;
+begin
+  return exists p: Plane do mode_of(r, p) & !mode_of(current_set, p) endexists;
+end;
+
+-- plane set of a new request, which may override its route; a posted packet
+-- gives no proof of its arrival, so the packet after it keeps its planes
 procedure join_set(t: Tid; var r: Route);
 begin
+  if FAULT != 15 & !set_pending & newest_posted & adds_plane(r) & set_usable(current_set) then
+    r := current_set;
+  endif;
   if set_pending then
     r := pending_set;
     entry[t].set_bit := 1 - set_bit;
@@ -271,6 +292,7 @@ begin
   endif;
   entry[t].state := FREE;
   entry[t].remote := false;
+  entry[t].posted := false;
   entry[t].sent := false;
   entry[t].timed_out := false;
   entry[t].ready := false;
@@ -362,8 +384,10 @@ begin
   undefine pending_set;
   set_pending := false;
   set_bit := 0;
+  newest_posted := false;
   route := ROUTE_A;
   pending := false;
+  undefine sending;
   quiet := false;
   for h := 1 to HOST_WRITES do
     host[h] := UNSENT;
@@ -382,18 +406,22 @@ endstartstate;
 
 -- host writes and allocation
 
-ruleset t: Tid do
+-- a posted write gets no response, and the host does not wait for one; only
+-- the first write may be posted, to stay under five minutes
+ruleset t: Tid; posted: boolean do
   rule "host write allocated"
-    !quiet & host_next() != 0 & allocatable(t)
+    !quiet & host_next() != 0 & allocatable(t) & (!posted | host_next() = 1)
   ==>
   var h: 1..HOST_WRITES;
   var r: Route;
   begin
     h := host_next();
-    host[h] := WAITING;
+    if posted then host[h] := POSTED; else host[h] := WAITING; endif;
     host_epoch[h] := epoch;
     r := effective(route);
     if FAULT != 7 & FAULT != 9 then join_set(t, r); else entry[t].set_bit := 0; endif;
+    newest_posted := posted;
+    entry[t].posted := posted;
     entry[t].state := ISSUED;
     entry[t].seq := h;
     entry[t].epoch := epoch;
@@ -423,13 +451,14 @@ begin
 end;
 
 -- every unanswered request of the failed path with no copy on the surviving
--- plane, sent or only queued, and every host response queued there
+-- plane, sent or only queued, and every posted packet and host response
+-- queued there
 function in_scope(t: Tid): boolean;
 var f: Plane;
 begin
   f := other(surviving());
-  if entry[t].remote then
-    return entry[t].queued[f];
+  if entry[t].remote | entry[t].posted then
+    return entry[t].queued[f] & !entry[t].plane[surviving()];
   endif;
   return entry[t].state = ISSUED & entry[t].plane[f] & !entry[t].plane[surviving()];
 end;
@@ -439,6 +468,14 @@ function ahead_of_replay(t: Tid): boolean;
 begin
   return entry[t].remote
     | forall e: Tid do in_scope(e) -> entry[e].seq > entry[t].seq endforall;
+end;
+
+-- A head that waits for a running scan waits for a step that can always
+-- fire, so the scan is taken as ended at the failover. The old rule gave the
+-- engine that knowledge only once the set being sent had gone.
+function engine_knows(): boolean;
+begin
+  return FAULT != 16 | isundefined(sending) | !in_scope(sending);
 end;
 
 function oldest_in_scope(t: Tid): boolean;
@@ -460,7 +497,7 @@ ruleset p: Plane do
   -- a failed path sends nothing, its heads wait for the replay to take them
   rule "queue head sent"
     queue[p].count > 0 & entry[queue[p].slot[0]].queued[p] & !failed[p]
-    & (!pending | ahead_of_replay(queue[p].slot[0]))
+    & (!pending | entry[queue[p].slot[0]].remote | (engine_knows() & ahead_of_replay(queue[p].slot[0])))
     & to_destination[p].count < CHANNEL_DEPTH
     & (entry[queue[p].slot[0]].remote | may_leave(queue[p].slot[0], p))
   ==>
@@ -477,6 +514,14 @@ ruleset p: Plane do
         send(p, HOST_RESPONSE, REMOTE_TID, 0, entry[t].epoch, PLAIN);
       endif;
       free_entry(t);
+    elsif entry[t].posted then
+      if entry[t].plane[A] & entry[t].plane[B] then
+        send(p, POSTED_WRITE, t, entry[t].seq, entry[t].epoch, TWIN);
+      else
+        send(p, POSTED_WRITE, t, entry[t].seq, entry[t].epoch, PLAIN);
+      endif;
+      if !entry[t].queued[other(p)] then free_entry(t); endif;
+      settle();
     else
       entry[t].out[p] := true;
       take_plane(p);
@@ -496,8 +541,9 @@ endruleset;
 -- write, and the invariants check that the replays after it restore the value
 ruleset p: Plane do
   rule "destination applies write"
-    to_destination[p].count > 0 & to_destination[p].slot[0].kind = WRITE
-    & to_part[p].count < CHANNEL_DEPTH & !lost_request[p]
+    to_destination[p].count > 0 & !lost_request[p]
+    & ((to_destination[p].slot[0].kind = WRITE & to_part[p].count < CHANNEL_DEPTH)
+       | to_destination[p].slot[0].kind = POSTED_WRITE)
   ==>
   var w: Packet;
   begin
@@ -511,7 +557,9 @@ ruleset p: Plane do
       error "write reached the destination out of host order";
     endif;
     applied_once[w.seq] := true;
-    push(to_part[p], RESPONSE, w.tid, w.seq, w.epoch, PLAIN);
+    if w.kind = WRITE then
+      push(to_part[p], RESPONSE, w.tid, w.seq, w.epoch, PLAIN);
+    endif;
   endrule;
 
   rule "destination gets host response"
@@ -665,7 +713,7 @@ ruleset t: Tid do
   -- once a copy has left, the other copy of a redundant request is still
   -- sent, because it holds the place of the request ahead of later ones
   rule "request timeout"
-    entry[t].state = ISSUED & !entry[t].remote & entry[t].sent
+    entry[t].state = ISSUED & !entry[t].remote & !entry[t].posted & entry[t].sent
   ==>
   begin
     entry[t].state := ANSWERED;
@@ -736,8 +784,14 @@ ruleset f: Plane do
       if live(t) & !entry[t].remote & entry[t].plane[f] & entry[t].plane[other(f)]
          & FAULT != 3 then
         entry[t].queued[f] := false;
+        if entry[t].posted & !entry[t].queued[other(f)] then free_entry(t); endif;
       endif;
     endfor;
+    if FAULT = 16 then
+      for t: Tid do
+        if oldest_in_scope(t) then sending := t; endif;
+      endfor;
+    endif;
     settle();
   endrule;
 endruleset;
@@ -755,6 +809,10 @@ ruleset t: Tid do
     if entry[t].remote then
       send(s, HOST_RESPONSE, REMOTE_TID, 0, entry[t].epoch, PLAIN);
       free_entry(t);
+    elsif entry[t].posted then
+      send(s, POSTED_WRITE, t, entry[t].seq, entry[t].epoch, REPLAY);
+      free_entry(t);
+      settle();
     else
       entry[t].plane[other(s)] := false;
       entry[t].plane[s] := true;
@@ -785,6 +843,7 @@ rule "replay done"
 ==>
 begin
   pending := false;
+  undefine sending;
 endrule;
 
 -- core reset and quiet period
@@ -806,7 +865,9 @@ begin
   undefine pending_set;
   set_pending := false;
   set_bit := 0;
+  newest_posted := false;
   pending := false;
+  undefine sending;
   if FAULT != 4 then quiet := true; endif;
   for h := 1 to HOST_WRITES do
     if host[h] = WAITING then host[h] := ABANDONED; endif;

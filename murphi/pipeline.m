@@ -712,6 +712,17 @@ invariant "no issued entry left out of an incomplete set is older than the floor
            -> !before_floor[t]
        endforall;
 
+-- a surviving-plane head older than the first member of the set being sent
+-- then has no older entry of its destination left to replay outside the set,
+-- once the scan has ended
+invariant "no entry of the scope outside the set being sent is older than its first member"
+  (replaying & ready[0].valid)
+    -> forall t: Tid do
+         (candidate(t) & covered[entry[t].destination]
+          & !exists i: Slot do ready[i].valid & ready[i].tid = t endexists)
+           -> !older[t][ready[0].tid]
+       endforall;
+
 invariant "a scope ends with every request of its failed paths replayed"
   (failed & !replaying)
     -> forall t: Tid do !(candidate(t) & path_failed[entry[t].destination]) endforall;
