@@ -144,7 +144,8 @@ A plane that has failed stays failed until software writes COMMAND bit 2 (plane 
 Restoring a plane does not move traffic back by itself, and software does that with a new standby table and a swap.
 A plane can be taken out of service by setting CONTROL bit 2 or 3, which replays its unanswered requests on the other plane, and is put back by clearing the bit.
 The replay assumes that a failed plane delivers nothing after the failover, and a healthy plane taken out by command still delivers what it holds, which could then reach a destination behind a replay.
-To take a working plane out of service, software therefore first swaps in a route table that avoids it, waits REQUEST_TIMEOUT + DRAIN_TIMEOUT + 10 ticks (114 ticks, 219 us, at the reset values), and only then sets the CONTROL bit, so that nothing is left to replay.
+To take a working plane out of service, software therefore first swaps in a route table that avoids it, sends each moved destination a read and waits for its answer, then waits REQUEST_TIMEOUT + DRAIN_TIMEOUT + 10 ticks (114 ticks, 219 us, at the reset values), and only then sets the CONTROL bit, so that nothing is left to replay.
+The read is needed because a packet that follows a posted packet keeps the planes of the posted one until a packet that expects a response has been answered (Prospero-RPM specification, Ordering), so without it a destination that receives only posted packets or host responses would still be sent them on the plane that is about to be taken out.
 
 
 Test procedure

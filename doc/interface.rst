@@ -244,7 +244,7 @@ A probe and traffic
 
 A response and the reuse of its slot
   A response that is accepted while the other plane is still sending a copy of its request cuts that copy off with an inverted CRC, which the plane drops.
-  A copy whose last data byte had already left when the response was accepted ends with its good CRC, and the response to it is counted as a duplicate.
+  A copy whose last data byte had already been read (from its slot, or from the host receive path when it was cut through) when the response was accepted ends with its good CRC, and the response to it is counted as a duplicate.
 
 SPI accesses during a core reset
   While the core is in reset and until its sweep has finished (STATUS bit 9), reads return 0xDEAD and writes are discarded.
@@ -268,6 +268,7 @@ A table write during a swap
 Plane failure by command and by detection
   A plane is failed while its CONTROL bit is set, and after a detected failure until its COMMAND restore bit is written.
   Writing the restore bit while the CONTROL bit is set has no effect on the plane.
+  A working plane is taken out by command only after a swap away from it, a read to each moved destination answered, and REQUEST_TIMEOUT + DRAIN_TIMEOUT + 10 ticks, because a plane failed by command may still deliver what it holds (integration notes, Service).
   Detection counts only failed paths, so a plane whose paths answer is back in service once its CONTROL bit is cleared and its replay is done.
   A restored plane stays in service until its paths fail again.
   A restore requested while the plane's replay is pending (STATUS bit 4 or 5) takes effect when the replay is done.
@@ -290,6 +291,7 @@ A refused write, response or packet of another type is dropped without an answer
 A request that is not answered within REQUEST_TIMEOUT ticks of its allocation, or of its last replay, is answered with status 0x0001 and counted in 0x1A.
 A tick is 256 core cycles, and the request is allocated between the arrival of its byte 1 and that of its last byte.
 With REQUEST_TIMEOUT = N, the error response starts no earlier than N x 256 cycles after the phase-0 edge of the request's byte 0.
+A timeout or interval register written with 0 reads 0 and behaves as 1, so N is 1 in these bounds, and likewise in the bounds of DRAIN_TIMEOUT, PROBE_TIMEOUT and PROBE_INTERVAL.
 It starts no later than N x 256 + 1,280 cycles after the phase-0 edge that follows the sample of the request's last byte, plus any wait for the host transmitter.
 A replay starts the window again, so for a replayed request the upper bound counts from the phase-0 edge at which its replay's byte 0 leaves on the surviving plane.
 When a copy of the request is still queued behind a packet that the ordering rule holds, the error response also waits until that copy has been sent or cancelled, because it replaces the request bytes in the slot.
