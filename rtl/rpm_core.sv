@@ -640,7 +640,7 @@ module rpm_core #(
     .probe_overdue(probe_overdue),
     .host_valid(lookup_valid && (core_phase == 2'd1)),
     .host_dest(lookup_dest),
-    .host_kind(lookup_kind),
+    .host_kind(entry_kind),
     .host_route(lookup_planes),
     .host_done(host_health_done),
     .host_planes(host_planes),
