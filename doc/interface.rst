@@ -201,7 +201,8 @@ A swap and queued requests
   Requests already allocated keep their planes.
   A request that the swap moves to the other plane leaves only after every earlier packet to the same destination has been answered, or sent where it expects no response, so the destination sees them in host order.
   Behind it, the plane's queue waits too.
-  Where the newest earlier packet to the destination expects no response, the next packet is not moved: it is sent on the planes of that earlier packet and reaches the destination behind it, whatever the planes' transit times.
+  Where the newest earlier packet to the destination expects no response and may still be on its way, the next packet is not moved: it is sent on the planes of that earlier packet and reaches the destination behind it, whatever the planes' transit times.
+  The earlier packet may be on its way while a packet to the destination is unanswered, or while a packet that expects no response has been sent on one of its planes within DRAIN_TIMEOUT ticks.
   The next packet that expects a response is kept on those planes as well, and the move takes effect for the packets after it, as above.
   A plane set within the old one ({A} after {A, B}) is not held back this way.
 

@@ -31,7 +31,11 @@ it joined. A request counts from allocation until its first good response, and a
 posted write until its copies have been sent or cancelled, when it is
 freed. A write whose plane set adds a plane to the current set, while no
 set is pending, joins the current set instead when the newest write before
-it was posted and no plane of the current set has failed. A request that
+it was posted, no plane of the current set has failed, and the posted write
+may still be on its way: the current count is not zero or a posted write is
+still in a plane of the current set. The design bounds that time by the
+drain timeout, which exceeds the planes' longest round trip, as the model
+bounds a drain. A request that
 timed out counts until no copy of it is queued and every copy
 that was sent is back or has drained, whether or not the host has taken its
 error response. It pushes a
@@ -342,9 +346,9 @@ repeated.
      - Time
      - Result
    * - message model, ``make model``
-     - 22,006,276
-     - 119,273,032
-     - 266 s
+     - 22,042,899
+     - 119,417,340
+     - 275 s
      - no error
    * - pipeline model, ``make model``
      - 41,837,286
@@ -365,8 +369,10 @@ repeated.
 The state counts do not change between runs, and the time varies with the
 load of the machine. The whole ``make model`` took 574 s, including the
 generation and compilation of the two verifiers. With 4 threads both models
-finish within 35 s of the limit, so a loaded machine can push them past it,
-and the targets keep 8 threads by default.
+finish within 35 s of the limit, and a second ``make model`` run, beside
+testbench runs, stopped the pipeline model at the limit; run alone again it
+finished in 289 s with no error. The targets therefore keep 8 threads by
+default.
 
 The posted writes raised the message model from 20,937,176 states to
 25.0 million when either write could be posted, which took 295 s with 4
@@ -396,7 +402,7 @@ host to one address of destination D, W1 first.
 
 The state counts in the two tables below are those explored up to the error
 in a run of ``make model-faults`` with 4 threads on the models of this
-release, which took 272 s in all. The search is parallel, so another run can stop
+release, which took about 300 s in all. The search is parallel, so another run can stop
 at a different count and print another trace of the same fault.
 
 .. list-table:: Mutations of the message model
@@ -413,63 +419,63 @@ at a different count and print another trace of the same fault.
    * - 2
      - counts from sending instead of allocation
      - write out of order
-     - 29,376
+     - 12,814
    * - 3
      - replay clears the failed plane's queued flag
      - copy left queued on the failed plane
-     - 474
+     - 837
    * - 4
      - quiet period after a core reset
      - host gets another request's response
-     - 15,357
+     - 16,410
    * - 5
      - no plane delivers a response twice
      - host gets another request's response
-     - 156,032
+     - 305,764
    * - 6
      - a failed path is silent
      - write out of order
-     - 6,371
+     - 24,771
    * - 7
      - plane sets (counts alone, per plane)
      - deadlock
-     - 12,963
+     - 4,092
    * - 8
      - byte 3 of host responses kept as received
      - remote node gets a TID it did not send
-     - 5,852
+     - 4,231
    * - 9
      - plane sets (one current plane, taken when a request leaves)
      - deadlock
-     - 38,048
+     - 41,102
    * - 10
      - a request that times out counts until its copies are back or drained
      - write out of order
-     - 42,527
+     - 30,345
    * - 11
      - a path delivers no response behind a lost one
      - destination holds a value older than an answered write
-     - 328,465
+     - 333,102
    * - 12
      - a path delivers no request behind a lost one
      - write out of order
-     - 458,279
+     - 333,723
    * - 13
      - no TID given out while a descriptor of it is queued
      - write out of order
-     - 4,963,954
+     - 5,268,061
    * - 14
      - failover takes the failed plane out of the plane sets
      - destination holds a value older than an answered write
-     - 465,732
+     - 21,906
    * - 15
      - the packet after a posted write keeps its planes
      - write out of order
-     - 8,877
+     - 11,885
    * - 16
      - a head older than the set being sent leaves once the scan has ended
      - deadlock
-     - 319,858
+     - 286,882
 
 .. list-table:: Mutations of the pipeline model
    :header-rows: 1
@@ -481,11 +487,11 @@ at a different count and print another trace of the same fault.
    * - 1
      - all write forwarding
      - two live TIDs share a window bit
-     - 1,307
+     - 1,718
    * - 2
      - bit mask and window forwarding (whole-window write-back)
      - two live TIDs share a window bit
-     - 1,014
+     - 794
    * - 3
      - bit mask only (whole-window write-back, forwarding kept)
      - not caught, see below
@@ -493,11 +499,11 @@ at a different count and print another trace of the same fault.
    * - 4
      - window forwarding, bit mask kept
      - two live TIDs share a window bit
-     - 1,856
+     - 780
    * - 5
      - entry forwarding
      - second copy accepted
-     - 1,512
+     - 1,759
    * - 6
      - address compare on window forwarding
      - not caught at three TIDs, see below
@@ -505,27 +511,27 @@ at a different count and print another trace of the same fault.
    * - 7
      - a timeout or free takes its member out of the ready set
      - took a later allocation of the member's TID
-     - 1,505,894
+     - 2,307,477
    * - 8
      - only a member that joins moves the floor
      - entry left out of the set older than the floor
-     - 2,549,296
+     - 272,071
    * - 9
      - the set being sent is marked incomplete
      - complete set misses an issued entry
-     - 1,286
+     - 12,209
    * - 10
      - a later path failure of the plane joins the running scope
      - scope ends with a request of a failed path not replayed
-     - 11,205
+     - 10,505
    * - 11
      - a scope that grows drops the set being sent
      - replayed ahead of an older request of its destination
-     - 15,540
+     - 18,062
    * - 12
      - the decision takes a copy for an owed entry as a late copy
      - second copy accepted
-     - 10,984
+     - 13,016
 
 FAULT 3 and FAULT 6 of the pipeline model are not part of
 ``make model-faults``, because they are not caught at this size. Both were
@@ -733,9 +739,10 @@ Ordering:
 #. A posted write stops counting once its copies have been sent or
    cancelled, which says nothing of its arrival. A write whose plane set
    adds a plane to the current set, while no set is pending, therefore joins
-   the current set when the newest write before it was posted and no plane
-   of the current set has failed (FAULT 15). The move waits for a write with
-   response, whose answer shows that the posted one has arrived.
+   the current set when the newest write before it was posted, may still be
+   on its way, and no plane of the current set has failed (FAULT 15). The
+   move waits for a write with response, whose answer shows that the posted
+   one has arrived, or for the drain timeout after the posted write's send.
 #. The second copy of a redundant write may reach the destination behind a
    later write, and the destination drops it. Holding each copy for the
    other plane's copy of the previous request is not done.
@@ -881,9 +888,11 @@ case ``replay_circular``). The set being sent, the building set and its
 floor are not modelled: the model takes the engine's knowledge as complete
 once the scan has ended, and the pipeline model checks only that no
 candidate outside the set being sent is older than its first member. The
-newest-posted bit that a dropped host packet sets is not modelled. A plane
-may hold a packet for any number of steps, which covers any difference
-between the transit times of the planes.
+newest-posted bit that a dropped host packet sets is not modelled, and the
+design's drain counter of posted packets, which is kept per plane, is
+modelled by the posted writes left in the planes, which with one
+destination is the same. A plane may hold a packet for any number of steps,
+which covers any difference between the transit times of the planes.
 
 The message model is cut to one route swap, and to no restore, to run in
 under five minutes. A second swap while the first is still waiting, and a

@@ -619,7 +619,7 @@ The rule works on plane sets ({A}, {B} or {A, B}) and on counts of unanswered pa
 * D has a current plane set and the count of unanswered packets allocated under it.
 * D has at most one pending plane set, with a second count.
 * A host packet to D whose plane set equals the current set, while no set is pending, joins the current set and may leave as soon as it reaches the head of its queues.
-* A packet whose plane set holds a plane outside the current set, while none is pending, joins the current set instead when the newest host packet allocated to D before it expects no response and every plane of the current set is usable.
+* A packet whose plane set holds a plane outside the current set, while none is pending, joins the current set instead when the newest host packet allocated to D before it expects no response and may still be on its way, and every plane of the current set is usable. The posted packet may still be on its way while the current count is not zero, or while a posted packet has been sent on a plane of the current set within the last DRAIN_TIMEOUT ticks.
 * Any other packet whose plane set differs from the current set, while none is pending, starts the pending set. If the current count is zero it becomes current at once instead.
 * While a set is pending, each new packet to D joins the pending set, whatever its route says. This defers a second route change for D until the first has taken effect.
 * A packet of the pending set does not leave until the current count reaches zero. At that moment the pending set becomes current with its count, and no set is pending.
@@ -634,8 +634,11 @@ The packet after a posted one therefore keeps its planes and follows it on each 
 Bit 31 of the health entry records whether the newest host packet allocated to D expects no response.
 It is written at each allocation, and set when a host packet to D is dropped after its allocation, because the bit then no longer describes the packet before it.
 A plane set within the current set, such as {A} after {A, B}, is taken as before, because each of its planes already carries a copy of the posted packet ahead of the new one.
-This holds no TID and needs no timer, so posted packets to one destination keep the full rate, and nothing changes while the route does not.
-The cost is that a route change of a destination that is sent only posted packets waits for its next request, and software that moves such a destination sends it a read after the swap.
+The drain timeout exceeds the planes' longest round trip, so a posted packet sent before it has arrived.
+Each plane has a counter that is loaded with DRAIN_TIMEOUT + 1 while a sent event of a posted packet waits in its queue, and counts down once a tick, and a plane's posted packets may still be on their way until its counter reaches zero.
+The counters are kept per plane, not per destination, so posted traffic to other destinations can keep the rule in force longer, which only defers the move.
+No TID is held, so posted packets to one destination keep the full rate, and nothing changes while the route does not.
+The cost is that a route change of a destination that is sent posted packets waits for its next request, or for the drain timeout after the posted traffic on its planes stops, and software that must move such a destination at once sends it a read after the swap.
 Holding a posted packet until the drain timeout after its send would also keep the order, but it holds a TID for each destination written in the last 64 ticks at the reset value, and a read behind a swap would wait longer than the reset request timeout of 40 ticks.
 A request that times out counts until no copy of it is queued and every sent copy is back or its drain timeout has passed, because a copy that has left may still reach the destination until then, whether or not its error response has reached the host.
 A redundant request counts once, in the set {A, B}, and leaves on both planes.

@@ -217,11 +217,22 @@ begin
   return exists p: Plane do mode_of(r, p) & !mode_of(current_set, p) endexists;
 end;
 
+-- the design keeps a posted packet in flight for the drain timeout after its
+-- send, which exceeds the planes' longest round trip, so here until no posted
+-- write is left on the way to the destination
+function posted_in_flight(r: Route): boolean;
+begin
+  return exists p: Plane do exists i: Slot do
+    mode_of(r, p) & i < to_destination[p].count & to_destination[p].slot[i].kind = POSTED_WRITE
+  endexists endexists;
+end;
+
 -- plane set of a new request, which may override its route; a posted packet
 -- gives no proof of its arrival, so the packet after it keeps its planes
 procedure join_set(t: Tid; var r: Route);
 begin
-  if FAULT != 15 & !set_pending & newest_posted & adds_plane(r) & set_usable(current_set) then
+  if FAULT != 15 & !set_pending & newest_posted & adds_plane(r) & set_usable(current_set)
+     & (!current_count_zero() | posted_in_flight(current_set)) then
     r := current_set;
   endif;
   if set_pending then
