@@ -247,10 +247,16 @@ class Ordering:
         self.pending = None
         self.pending_count = 0
         self.epochs = 0
+        self.newest_posted = False
 
-    def join(self, planes):
+    def join(self, planes, posted=False, current_usable=True):
         """Plane set and epoch of a new packet to this destination."""
         planes = frozenset(planes)
+        # a sent posted packet may still be on its way, so the packet after it keeps its planes
+        if (self.pending is None and self.newest_posted and self.current is not None and current_usable
+                and not planes <= self.current):
+            planes = self.current
+        self.newest_posted = posted
         if self.pending is not None:
             self.pending_count += 1
             return self.pending, self.current_epoch + 1
@@ -324,6 +330,7 @@ class Part:
         self.replays = [[], []]
         self.queues = [deque(), deque()]
         self.refusals = deque()
+        self.sent_until = [0, 0]
         self.ready = []
         self.remote = deque()
         self.host_turn = 0
@@ -383,6 +390,7 @@ class Part:
         value |= self.misses[PLANE_A][dest] << 18 | self.misses[PLANE_B][dest] << 22
         value |= int(dest in self.path_failed[PLANE_A]) << 26 | int(dest in self.path_failed[PLANE_B]) << 27
         value |= int(dest in self.refreshed[PLANE_A]) << 28 | int(dest in self.refreshed[PLANE_B]) << 29
+        value |= int(order.newest_posted) << 31
         return value
 
     def write(self, address, data, slot=0):
@@ -462,6 +470,7 @@ class Part:
             return None
         tid = self.allocate(head.dest)
         if tid is None:
+            self.ordering[head.dest].newest_posted = True
             return None
         entry = self.entries[tid]
         entry.__init__()
@@ -482,7 +491,13 @@ class Part:
             entry.body = body[:3] + bytes((tid,)) + body[4:]
         else:
             entry.body = bytes(body)
-        planes, entry.epoch = self.ordering[head.dest].join(planes)
+        order = self.ordering[head.dest]
+        # a packet sent on a plane more than the drain timeout ago has arrived
+        recent = self.tick(REG_DRAIN_TIMEOUT)
+        current_usable = order.current is not None and all(self.usable(plane, head.dest) for plane in order.current)
+        in_flight = order.current is not None and (order.current_count > 0 or any(
+            slot - self.sent_until[plane] < recent for plane in order.current))
+        planes, entry.epoch = order.join(planes, entry.kind != "request", current_usable and in_flight)
         # a pending set that names a failed plane or path sends on the other plane, as the replay renames it
         usable = {plane for plane in planes if self.usable(plane, head.dest)}
         planes = usable or {1 - plane for plane in planes if self.usable(1 - plane, head.dest)}
@@ -568,6 +583,7 @@ class Part:
                         self.replays[plane].remove(tid)
                         self.replay_done(1 - plane)
                 self.settle(entry)
+                self.ordering[entry.dest].newest_posted = True
                 entry.copies_expected = 0
                 self.free(tid)
             return None
@@ -932,6 +948,8 @@ class System:
     def launch(self, plane, tid, wire, start):
         """A packet starts on a plane's transmit port and reaches the plane at its last byte."""
         end = self.plane_tx[plane].start(wire, start)
+        if tid is not None and self.part.entries[tid].kind in ("posted", "response"):
+            self.part.sent_until[plane] = end
         record = {"tid": tid, "wire": wire, "end": end, "cut": False, "part": self.part}
         self.in_flight[plane] = record
         self.at(end, lambda system, plane=plane, record=record: system.land(plane, record))

@@ -22,6 +22,10 @@ module health_monitor
   input  logic [3:0]  miss_threshold,
   input  logic [7:0]  probe_interval,
   input  logic [7:0]  probe_overdue,
+  input  logic [7:0]  drain_timeout,
+
+  // posted packets sent on each plane, which the ordering rule follows until they must have arrived
+  input  logic [1:0]  posted_sent,
 
   // host request, read in phase 1 and decided in phase 3 with the route entry
   input  logic        host_valid,
@@ -81,6 +85,7 @@ module health_monitor
 );
 
   localparam int CLIENTS = 8;
+  localparam int UNDO_CLIENT = 5;
   localparam int SWEEP_CLIENT = 6;
 
   typedef enum logic [2:0] {
@@ -120,6 +125,10 @@ module health_monitor
   health_entry_t      new_entry;
   health_op_t         cur_op;
   logic               cur_host;
+  logic               cur_dropped;
+  logic               keeps_planes;
+  logic [1:0][8:0]    posted_age;
+  logic [1:0]         posted_recent;
   logic [1:0]         usable;
   logic [1:0]         route_planes;
   logic [1:0]         chosen;
@@ -312,6 +321,7 @@ module health_monitor
   // one update datapath, x in phase 2 and y in phase 3
   assign cur_op = (phase == 2'd3) ? y_op : x_op;
   assign cur_host = (phase == 2'd3) && y_host;
+  assign cur_dropped = cur_op.dropped || (((phase == 2'd3) ? y_client : x_client) == 3'(UNDO_CLIENT));
   assign old_entry = ((phase == 2'd3) && x_written && (x_written_dest == y_op.dest)) ? x_written_entry : health_entry_t'(ram_read_data);
   assign usable = ~plane_failed & ~old_entry.failed;
 
@@ -340,6 +350,30 @@ module health_monitor
     end
   end
 
+  // the drain timeout bounds a plane's transit, so a posted packet sent before it has arrived
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      posted_age <= '0;
+    end else begin
+      for (int plane = 0; plane < 2; plane++) begin
+        if (posted_sent[plane]) begin
+          posted_age[plane] <= {1'b0, drain_timeout} + 9'd1;
+        end else if (tick && (posted_age[plane] != 9'd0)) begin
+          posted_age[plane] <= posted_age[plane] - 9'd1;
+        end
+      end
+    end
+  end
+
+  assign posted_recent[0] = (posted_age[0] != 9'd0);
+  assign posted_recent[1] = (posted_age[1] != 9'd0);
+
+  // A posted packet may still be on its way, so the packet after it stays on its planes and the move waits
+  // for a request, whose answer shows that everything ahead of it on its path has arrived.
+  assign keeps_planes = old_entry.newest_posted && (old_entry.pending_set == 2'b00) && (old_entry.current_set != 2'b00) &&
+                        ((chosen & ~old_entry.current_set) != 2'b00) && ((old_entry.current_set & ~usable) == 2'b00) &&
+                        ((old_entry.current_count != 7'd0) || ((old_entry.current_set & posted_recent) != 2'b00));
+
   // the packet joins the current set, takes it over, starts the pending set or joins it
   always_comb begin
     host_set = chosen;
@@ -357,7 +391,8 @@ module health_monitor
       if (old_entry.pending_set != 2'b00) begin
         host_set = pending_usable;
         joins_pending = 1'b1;
-      end else if (chosen == old_entry.current_set) begin
+      end else if ((chosen == old_entry.current_set) || keeps_planes) begin
+        host_set = old_entry.current_set;
         joins_current = 1'b1;
       end else if (old_entry.current_count == 7'd0) begin
         takes_over = 1'b1;
@@ -392,7 +427,14 @@ module health_monitor
       if (joins_pending) begin
         new_entry.pending_count = old_entry.pending_count + 7'd1;
       end
+      if (chosen != 2'b00) begin
+        new_entry.newest_posted = kind_posted(y_kind);
+      end
     end else begin
+      // a dropped packet leaves the bit unknown, so it is taken as posted
+      if (cur_dropped) begin
+        new_entry.newest_posted = 1'b1;
+      end
       if (cur_op.decrement) begin
         if (cur_op.epoch == old_entry.epoch) begin
           if (old_entry.current_count != 7'd0) begin
@@ -479,7 +521,6 @@ module health_monitor
       new_entry.pending_count = 7'd0;
       new_entry.epoch = !old_entry.epoch;
     end
-    new_entry.zero = 1'b0;
   end
 
   // results

@@ -65,7 +65,7 @@ package prospero_pkg;
   // the current plane set counts its unanswered packets, a second set may wait behind it,
   // and the epoch bit tells a packet of the current set from one of the pending set
   typedef struct packed {
-    logic       zero;
+    logic       newest_posted;
     logic       epoch;
     logic [1:0] refreshed;
     logic [1:0] failed;
@@ -92,6 +92,7 @@ package prospero_pkg;
     logic [1:0] sweep;
     logic       restore;
     logic       probed;
+    logic       dropped;
   } health_op_t;
 
   // one word of an egress queue

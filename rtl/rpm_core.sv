@@ -638,6 +638,8 @@ module rpm_core #(
     .miss_threshold(miss_threshold),
     .probe_interval(probe_interval),
     .probe_overdue(probe_overdue),
+    .drain_timeout(drain_timeout),
+    .posted_sent(sent_valid),
     .host_valid(lookup_valid && (core_phase == 2'd1)),
     .host_dest(lookup_dest),
     .host_kind(entry_kind),

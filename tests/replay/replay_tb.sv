@@ -1251,7 +1251,7 @@ module replay_tb;
     r9_routes(16'h0006, 16'h0002);
     host_write(8'h33, 8'h41, 30, 1'b1);
     host_write(8'h11, 8'h42, 10, 1'b1);
-    host_write(8'h22, 8'h43, 21, 1'b1);
+    host_write(8'h22, 8'h43, 21);
     wait_cycles(100);
 
     // w2 to 0x22 starts a pending set on A and waits at its head for w1

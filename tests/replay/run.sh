@@ -32,7 +32,7 @@ health_cases=""
 tracker_cases=""
 
 # ordering and replay
-order_cases=""
+order_cases="swap_posted"
 
 # host ingress
 ingress_cases=""
