@@ -154,6 +154,8 @@ module replay_engine
   logic             building_clear;
   logic             building_any;
   logic             sending_any;
+  logic             building_floor_found;
+  logic [10:0]      building_floor;
   member_t          head;
   logic             head_covered;
   logic             replaying;
@@ -517,6 +519,18 @@ module replay_engine
     end
   end
 
+  // oldest member of the building set that can be replayed; timed-out requests sort ahead of it
+  always_comb begin
+    building_floor_found = 1'b0;
+    building_floor = building[0].issue;
+    for (int slot = DESCRIPTORS - 1; slot >= 0; slot--) begin
+      if (building[slot].valid && !building[slot].expired) begin
+        building_floor_found = 1'b1;
+        building_floor = building[slot].issue;
+      end
+    end
+  end
+
   // The set of the failed plane is sent in place from its first member, which is held while it is taken.
   // A member outside the scope is dropped when it comes first: if the scope grows later, the set is dropped
   // and the new scan finds that member again.
@@ -731,6 +745,12 @@ module replay_engine
               known <= !(building_overflow && building[DESCRIPTORS-1].expired);
               beyond_empty <= !building_overflow;
               floor_sequence <= building[DESCRIPTORS-1].issue;
+            end else begin
+              // The next set waits for the set being sent, whose first member can wait for a copy queued behind
+              // a surviving-plane head, so the head takes its floor from the finished scan instead.
+              known <= !(building_overflow && building[DESCRIPTORS-1].expired);
+              beyond_empty <= !building_floor_found;
+              floor_sequence <= building_floor;
             end
           end
         end

@@ -120,10 +120,112 @@
     check_answer(8'h54, 0);
   endtask
 
+  // A circular wait at a command failover of B. H to 0x0E waits at A's head for the replay engine, W1 and r to
+  // 0x05 wait behind H, and the replay of w2 to 0x05, a pending set on B, waits for their count. W1, w2, p1, p2
+  // and z are plain writes, so no timeout ends the wait. B's ready set
+  // is full with y1 to y12, o, w2, p1 and p2, so z stays out. y1 is answered as B fails, inside the refill pass
+  // that z starts, so the set enters the scope incomplete with its top place empty. The scan finds z, which
+  // waits for the set being sent, and p2 stays in that set while w2 is offered and p1 waits beside it.
+  task automatic circular_routes(logic [15:0] to_0e, logic [15:0] to_05);
+    register_write(ROUTE_STANDBY + 15'h0A, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h0B, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h0C, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h0D, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h0E, to_0e);
+    register_write(ROUTE_STANDBY + 15'h05, to_05);
+    register_write(ROUTE_STANDBY + 15'h06, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+  endtask
+
+  task automatic case_replay_circular();
+    logic [15:0] value;
+    longint at;
+    longint failed_at;
+    longint limit;
+    bit reached;
+
+    register_write(REQUEST_TIMEOUT, 16'd60);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    circular_routes(16'h0002, 16'h0001);
+    answers_held[PLANE_B][8'h0A] = 1'b1;
+    answers_held[PLANE_B][8'h0B] = 1'b1;
+    answers_held[PLANE_B][8'h0C] = 1'b1;
+    answers_held[PLANE_B][8'h0E] = 1'b1;
+
+    // y1 to y12 and o on B
+    host_read(8'h0A, 8'h10);
+    for (int index = 1; index < 12; index++) begin
+      host_read(8'h0B, 8'h10 + index);
+    end
+    host_read(8'h0E, 8'h20);
+    wait_host_sent(at);
+
+    // H waits at A's head for o, and W1 and r queue behind it
+    circular_routes(16'h0001, 16'h0001);
+    host_write(8'h0E, 8'h21, 40, 1'b1);
+    host_write(8'h05, 8'h22, 1, 1'b1);
+    host_read(8'h05, 8'h23);
+    wait_host_sent(at);
+
+    // w2 starts a pending set on B, then p1 and p2
+    circular_routes(16'h0001, 16'h0002);
+    host_write(8'h05, 8'h24, 2, 1'b1);
+    host_write(8'h0C, 8'h25, 50, 1'b1);
+    host_write(8'h0C, 8'h26, 51, 1'b1);
+    wait_host_sent(at);
+    wait_cycles(40);
+    if (sent_on(PLANE_A, 8'h0E, 40) != 0 || sent_on(PLANE_A, 8'h05, 1) != 0 || sent_on(PLANE_B, 8'h05, 2) != 0) begin
+      fail("H, W1 or w2 left before the failover");
+    end
+
+    // The CONTROL write takes about 550 cycles, and the refill pass that z starts at least 257, so z and y1's
+    // answer are placed late in the write.
+    fork
+      register_write(CONTROL, 16'h0008);
+      begin
+        wait_cycles(400);
+        host_write(8'h0C, 8'h27, 52, 1'b1);
+        wait_host_sent(at);
+        release_answers(PLANE_B, 8'h0A);
+      end
+    join
+    failed_at = cycle;
+    limit = (60 + 8) * TICK_CYCLES;
+    do begin
+      register_read(STATUS, value);
+    end while (value[5] && cycle - failed_at < limit);
+    if (value[5]) begin
+      fail($sformatf("replay pending on B %0d cycles after the failover, STATUS %04x, A sent %0d host packets after it",
+                     cycle - failed_at, value, host_packets_on(PLANE_A, failed_at)));
+      return;
+    end
+    $display("replay on B ended %0d cycles after the failover", cycle - failed_at);
+
+    // B back in service, and both planes send
+    register_write(CONTROL, 16'h0000);
+    wait_cycles(200);
+    at = cycle;
+    host_read(8'h0D, 8'h30);
+    host_read(8'h06, 8'h31);
+    wait_settled(8000);
+    wait_cycles(200);
+    if (host_packets_on(PLANE_B, at) == 0 || host_packets_on(PLANE_A, at) == 0) begin
+      fail("a plane sent nothing after the restore");
+    end
+    check_order(8'h05, '{1, 2});
+    check_order(8'h0C, '{50, 51, 52});
+    check_order(8'h0E, '{40});
+    check_answer(8'h20, 0);
+    check_answer(8'h23, 0);
+    check_answer(8'h30, 0);
+    check_answer(8'h31, 0);
+  endtask
+
   task automatic run_order_case(input string name, output bit found);
     found = 1'b1;
     case (name)
       "swap_posted": case_swap_posted();
+      "replay_circular": case_replay_circular();
       default: found = 1'b0;
     endcase
   endtask

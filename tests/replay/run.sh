@@ -32,7 +32,7 @@ health_cases=""
 tracker_cases=""
 
 # ordering and replay
-order_cases="swap_posted"
+order_cases="swap_posted replay_circular"
 
 # host ingress
 ingress_cases=""
