@@ -1,6 +1,231 @@
+  // packets of a kind to dest on a plane, in the order in which they ended at the pins
+  function automatic longint departure(int plane, int dest, logic [3:0] kind, int index);
+    seen_list list;
+    int count;
+    list = seen_of(plane);
+    count = 0;
+    foreach (list.items[position]) begin
+      if (int'(list.items[position].bytes[1]) == dest && list.items[position].bytes[0][7:4] == kind) begin
+        if (count == index) begin
+          return list.items[position].at;
+        end
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int packets_on(int plane, int dest, logic [3:0] kind);
+    seen_list list;
+    int count;
+    list = seen_of(plane);
+    count = 0;
+    foreach (list.items[position]) begin
+      if (int'(list.items[position].bytes[1]) == dest && list.items[position].bytes[0][7:4] == kind) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // W: a 16-byte plain write to 0x21 leaves on A, whose transit to 0x21 takes 3,000 cycles. A swap moves 0x21 to
+  // B, 20 cycles away, and a read r1 follows. r1 must reach 0x21 behind W, so it stays on A, and the move takes
+  // effect for r2, once r1's answer has come back. Once the drain timeout has passed since the last plain write
+  // on A, a read to 0x22 behind one moves to B at once.
+  localparam int SLOW_TRANSIT = 3000;
+  localparam int FAST_TRANSIT = 20;
+
+  task automatic case_swap_posted();
+    longint write_end;
+    longint read_end;
+    longint start;
+    longint write_arrival;
+    longint read_arrival;
+    longint second_arrival;
+    int read_plane;
+    int second_plane;
+
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    answers_held[PLANE_A][8'h21] = 1'b1;
+
+    queue_packet(HOST, '{8'h28, 8'h21, 8'h01, 8'h50, 8'h00, 8'h01, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77,
+                         8'h88}, 0);
+    start = cycle;
+    while (sent_on(PLANE_A, 8'h21, 1) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+    write_end = departure(PLANE_A, 8'h21, 4'h2, 0);
+    if (write_end < 0) begin
+      fail("W did not leave on A");
+      return;
+    end
+
+    // swap, then r1
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    host_read(8'h21, 8'h51);
+    start = cycle;
+    while (packets_on(PLANE_A, 8'h21, 4'h1) + packets_on(PLANE_B, 8'h21, 4'h1) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+    read_plane = (packets_on(PLANE_B, 8'h21, 4'h1) != 0) ? PLANE_B : PLANE_A;
+    read_end = departure(read_plane, 8'h21, 4'h1, 0);
+    write_arrival = write_end + SLOW_TRANSIT;
+    read_arrival = read_end + ((read_plane == PLANE_A) ? SLOW_TRANSIT : FAST_TRANSIT);
+    $display("W left A at cycle %0d and reaches 0x21 at %0d, r1 left %s at %0d and reaches it at %0d", write_end,
+             write_arrival, (read_plane == PLANE_A) ? "A" : "B", read_end, read_arrival);
+    if (read_arrival <= write_arrival) begin
+      fail($sformatf("r1 reaches 0x21 at cycle %0d, before W at %0d", read_arrival, write_arrival));
+    end
+
+    // r1's answer comes back after A's round trip, and r2 then takes the new route
+    wait_cycles(2 * SLOW_TRANSIT);
+    release_answers(PLANE_A, 8'h21);
+    host_read(8'h21, 8'h52);
+    start = cycle;
+    while (packets_on(PLANE_A, 8'h21, 4'h1) + packets_on(PLANE_B, 8'h21, 4'h1) < 2 && cycle - start < 4000) begin
+      wait_cycles(4);
+    end
+    second_plane = (packets_on(PLANE_B, 8'h21, 4'h1) != 0) ? PLANE_B : PLANE_A;
+    second_arrival = departure(second_plane, 8'h21, 4'h1, (second_plane == read_plane) ? 1 : 0) +
+                     ((second_plane == PLANE_A) ? SLOW_TRANSIT : FAST_TRANSIT);
+    if (second_plane != PLANE_B) begin
+      fail("r2 did not take the new route to B");
+    end
+    if (second_arrival <= read_arrival) begin
+      fail($sformatf("r2 reaches 0x21 at cycle %0d, before r1 at %0d", second_arrival, read_arrival));
+    end
+    wait_settled(8000);
+    check_answer(8'h51, 0);
+    check_answer(8'h52, 0);
+
+    // the drain timeout of 30 ticks exceeds A's round trip of 6,000 cycles
+    register_write(DRAIN_TIMEOUT, 16'd30);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h22, 8'h53, 2, 1'b1);
+    wait_host_sent(start);
+    wait_cycles(31 * TICK_CYCLES);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h22, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    host_read(8'h22, 8'h54);
+    wait_settled(4000);
+    wait_cycles(200);
+    if (packets_on(PLANE_B, 8'h22, 4'h1) != 1) begin
+      fail("the read to 0x22 did not move to B after the drain timeout");
+    end
+    check_answer(8'h54, 0);
+  endtask
+
+  // A circular wait at a command failover of B. H to 0x0E waits at A's head for the replay engine, W1 and r to
+  // 0x05 wait behind H, and the replay of w2 to 0x05, a pending set on B, waits for their count. W1, w2, p1, p2
+  // and z are plain writes, so no timeout ends the wait. B's ready set
+  // is full with y1 to y12, o, w2, p1 and p2, so z stays out. y1 is answered as B fails, inside the refill pass
+  // that z starts, so the set enters the scope incomplete with its top place empty. The scan finds z, which
+  // waits for the set being sent, and p2 stays in that set while w2 is offered and p1 waits beside it.
+  task automatic circular_routes(logic [15:0] to_0e, logic [15:0] to_05);
+    register_write(ROUTE_STANDBY + 15'h0A, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h0B, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h0C, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h0D, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h0E, to_0e);
+    register_write(ROUTE_STANDBY + 15'h05, to_05);
+    register_write(ROUTE_STANDBY + 15'h06, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+  endtask
+
+  task automatic case_replay_circular();
+    logic [15:0] value;
+    longint at;
+    longint failed_at;
+    longint limit;
+    bit reached;
+
+    register_write(REQUEST_TIMEOUT, 16'd60);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    circular_routes(16'h0002, 16'h0001);
+    answers_held[PLANE_B][8'h0A] = 1'b1;
+    answers_held[PLANE_B][8'h0B] = 1'b1;
+    answers_held[PLANE_B][8'h0C] = 1'b1;
+    answers_held[PLANE_B][8'h0E] = 1'b1;
+
+    // y1 to y12 and o on B
+    host_read(8'h0A, 8'h10);
+    for (int index = 1; index < 12; index++) begin
+      host_read(8'h0B, 8'h10 + index);
+    end
+    host_read(8'h0E, 8'h20);
+    wait_host_sent(at);
+
+    // H waits at A's head for o, and W1 and r queue behind it
+    circular_routes(16'h0001, 16'h0001);
+    host_write(8'h0E, 8'h21, 40, 1'b1);
+    host_write(8'h05, 8'h22, 1, 1'b1);
+    host_read(8'h05, 8'h23);
+    wait_host_sent(at);
+
+    // w2 starts a pending set on B, then p1 and p2
+    circular_routes(16'h0001, 16'h0002);
+    host_write(8'h05, 8'h24, 2, 1'b1);
+    host_write(8'h0C, 8'h25, 50, 1'b1);
+    host_write(8'h0C, 8'h26, 51, 1'b1);
+    wait_host_sent(at);
+    wait_cycles(40);
+    if (sent_on(PLANE_A, 8'h0E, 40) != 0 || sent_on(PLANE_A, 8'h05, 1) != 0 || sent_on(PLANE_B, 8'h05, 2) != 0) begin
+      fail("H, W1 or w2 left before the failover");
+    end
+
+    // The CONTROL write takes about 550 cycles, and the refill pass that z starts at least 257, so z and y1's
+    // answer are placed late in the write.
+    fork
+      register_write(CONTROL, 16'h0008);
+      begin
+        wait_cycles(400);
+        host_write(8'h0C, 8'h27, 52, 1'b1);
+        wait_host_sent(at);
+        release_answers(PLANE_B, 8'h0A);
+      end
+    join
+    failed_at = cycle;
+    limit = (60 + 8) * TICK_CYCLES;
+    do begin
+      register_read(STATUS, value);
+    end while (value[5] && cycle - failed_at < limit);
+    if (value[5]) begin
+      fail($sformatf("replay pending on B %0d cycles after the failover, STATUS %04x, A sent %0d host packets after it",
+                     cycle - failed_at, value, host_packets_on(PLANE_A, failed_at)));
+      return;
+    end
+    $display("replay on B ended %0d cycles after the failover", cycle - failed_at);
+
+    // B back in service, and both planes send
+    register_write(CONTROL, 16'h0000);
+    wait_cycles(200);
+    at = cycle;
+    host_read(8'h0D, 8'h30);
+    host_read(8'h06, 8'h31);
+    wait_settled(8000);
+    wait_cycles(200);
+    if (host_packets_on(PLANE_B, at) == 0 || host_packets_on(PLANE_A, at) == 0) begin
+      fail("a plane sent nothing after the restore");
+    end
+    check_order(8'h05, '{1, 2});
+    check_order(8'h0C, '{50, 51, 52});
+    check_order(8'h0E, '{40});
+    check_answer(8'h20, 0);
+    check_answer(8'h23, 0);
+    check_answer(8'h30, 0);
+    check_answer(8'h31, 0);
+  endtask
+
   task automatic run_order_case(input string name, output bit found);
     found = 1'b1;
     case (name)
+      "swap_posted": case_swap_posted();
+      "replay_circular": case_replay_circular();
       default: found = 1'b0;
     endcase
   endtask
