@@ -23,11 +23,13 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# a gated leaf is driven by the buffer behind a gate, with pads between them
+# A gated leaf is driven by the buffer behind a gate, with the pads of earlier rounds between
+# them. The walk goes past more pads than a gate can get, so that a gated leaf is never taken for
+# a free one.
 proc leaf_gate {net} {
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
   set buffer $driver
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 8} {incr depth} {
     set input [get_pins -of_objects $driver -filter "direction == input"]
     if {[llength $input] != 1} {
       return ""
@@ -37,7 +39,7 @@ proc leaf_gate {net} {
       return ""
     }
     if {[get_property $before ref_name] eq "sg13g2_slgcp_1"} {
-      return [list [get_full_name $before] [get_full_name $buffer]]
+      return [list [get_full_name $before] [get_full_name $buffer] $depth]
     }
     set driver $before
   }
@@ -45,11 +47,15 @@ proc leaf_gate {net} {
 }
 
 set free_latest 0.0
+set latest_net ""
 set gated {}
 dict for {net span} $leaves {
   set gate [leaf_gate $net]
   if {$gate eq ""} {
-    set free_latest [expr {max($free_latest, [lindex $span 1])}]
+    if {[lindex $span 1] > $free_latest} {
+      set free_latest [lindex $span 1]
+      set latest_net $net
+    }
   } else {
     lappend gated [list $net {*}$gate]
   }
@@ -60,10 +66,15 @@ set earliest_aim [expr {$free_latest - $::env(CLOCK_SPREAD_AIM)}]
 # the nearest output net of the other buffers on the net above it, which arrive at the same level
 proc upper_net {driver_input gate} {
   set upper [get_nets -of_objects $driver_input]
+  # The tree's own buffers only. The group clock multiplexers drive the roots of the trees, and a
+  # gate pin on a multiplexer's output put 0.67 ns on every leaf of its group.
+  set upper_driver [get_cells -of_objects [get_pins -of_objects $upper -filter "direction == output"]]
+  if {[llength $upper_driver] != 1 || ![string match sg13g2_buf_* [get_property $upper_driver ref_name]]} {
+    return ""
+  }
   if {[llength [get_pins -of_objects $upper -filter "direction == input"]] < $::env(CLOCK_MAX_FANOUT)} {
     return [get_full_name $upper]
   }
-  set upper_driver [get_cells -of_objects [get_pins -of_objects $upper -filter "direction == output"]]
   set upper_input [get_pins -of_objects $upper_driver -filter "direction == input"]
   if {[llength $upper_input] != 1} {
     return ""
@@ -94,7 +105,7 @@ set pad_delay $::env(CLOCK_GATE_PAD_DELAY)
 set middle [expr {$free_latest - $::env(CLOCK_SPREAD_AIM) / 2.0}]
 set counts [dict create raised 0 delayed 0]
 foreach entry $gated {
-  lassign $entry net gate buffer
+  lassign $entry net gate buffer pads_before
   lassign [dict get $leaves $net] earliest latest
   if {$latest > $free_latest + $::env(CLOCK_LATE_TOLERANCE)} {
     # One level up: the gate's clock pin joins the input net of the buffer that drives it, or, where
@@ -123,9 +134,9 @@ foreach entry $gated {
   }
 
   # pads before the gate's buffer, towards the middle of the aim, while the leaf stays within
-  # the latest free one
+  # the latest free one, and at most two over all rounds
   set pads [expr {int(round(($middle - ($earliest + $latest) / 2.0) / $pad_delay))}]
-  for {set pad 0} {$pad < min($pads, 2) && $latest + $pad_delay <= $free_latest} {incr pad} {
+  for {set pad 0} {$pad < min($pads, 2 - $pads_before) && $latest + $pad_delay <= $free_latest} {incr pad} {
     insert_buffer -buffer_cell $::env(CLOCK_GATE_PAD) -load_pins [list $buffer/A] -buffer_name clock_gate_pad -net_name clock_gate_pad
     set latest [expr {$latest + $pad_delay}]
     dict incr counts delayed
@@ -140,5 +151,5 @@ dict for {net span} $leaves {
     incr padded
   }
 }
-puts [format "eco %s round $::clock_round: latest free leaf %.3f ns; gates %d one level up, %d pads before their buffers; %d early free leaves buffered" \
-  $::env(STAGE_NAME) $free_latest [dict get $counts raised] [dict get $counts delayed] $padded]
+puts [format "eco %s round $::clock_round: latest free leaf %.3f ns (%s); gates %d one level up, %d pads before their buffers; %d early free leaves buffered" \
+  $::env(STAGE_NAME) $free_latest $latest_net [dict get $counts raised] [dict get $counts delayed] $padded]
