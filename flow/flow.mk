@@ -295,6 +295,11 @@ check-place-bad: $(FLOW_DIR)/2_4_grid.odb
 	  echo "$$case failed with '$$expected', as it must"; \
 	done
 
+# the chain ends of the sign-off configurations, written from the stitching's chain file
+.PHONY: chain-ends
+chain-ends: $(FLOW_DIR)/3_2_stitch.odb
+	python3 flow/chain_ends.py --chains $(FLOW_DIR)/3_2_stitch.chains signoff/prospero.toml signoff/prospero_eco.toml
+
 equiv: $(FLOW_DIR)/3_2_stitch.odb
 
 flow-ci: $(FLOW_DIR)/3_2_stitch.odb check-floorplan check-floorplan-bad check-place-bad

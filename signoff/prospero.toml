@@ -104,9 +104,9 @@ reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF sl
 # each at least 1 ns after the one before at both corners, so that no shift path needs hold
 # padding between groups. Their mean arrival lies between the groups, and none of them is near it.
 # The registers on the shift-mode port paths are the chain ends, from each chain's scan-in pin and
-# to its scan-out pin, named here in the chain order of the final layout. The stitching keeps
-# functional port registers off the chain ends, except the falling-edge u_spi_slave.miso_out, which
-# must lead its chain.
+# to its scan-out pin, named here in the chain order of the final layout and written by make
+# chain-ends. The stitching keeps functional port registers off the chain ends, except the
+# falling-edge u_spi_slave.miso_out, which must lead its chain.
 [[timing.offset]]
 name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_spi_slave.held_address[14]$_DFFE_PN0P_",
         "u_core.u_b_ingress.g_buffer[0].g_byte[9].value[0]$_DFF_P_", "u_core.u_b_egress.u_reader.sent$_DFF_PN0_",
