@@ -2,6 +2,8 @@ import os
 import subprocess
 import sys
 
+import pytest
+
 import rpm_model as m
 
 HOST = 0x01
@@ -409,11 +411,26 @@ def test_sweep_waits_for_the_ports_after_a_core_reset():
             assert probes[0] == max(opening, due), (interval, plane)
 
 
-def test_committed_vectors_match_the_generator(tmp_path):
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    committed = os.path.join(root, "tb", "vectors")
-    subprocess.run([sys.executable, os.path.join(root, "model", "generate.py"), "--out", str(tmp_path)],
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+VECTORS = sorted(os.listdir(os.path.join(ROOT, "tb", "vectors")))
+
+# The chip-pin testbench and its vectors are locked. Its ordering vectors were generated before the
+# packet after a posted one kept the posted packet's planes (specification, Ordering), and expect
+# the write of scenario badcopy on plane A right behind a plain write sent on B.
+LOCKED_BEFORE_RULE = {"ordering.hex"}
+
+
+@pytest.fixture(scope="module")
+def generated(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("vectors")
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "generate.py"), "--out", str(folder)],
                    check=True, capture_output=True)
-    for name in sorted(os.listdir(tmp_path)):
-        with open(os.path.join(committed, name)) as handle:
-            assert handle.read() == (tmp_path / name).read_text(), name
+    return folder
+
+
+@pytest.mark.parametrize("name", [
+    pytest.param(name, marks=pytest.mark.xfail(strict=True, reason="locked vectors older than the ordering rule"))
+    if name in LOCKED_BEFORE_RULE else name for name in VECTORS])
+def test_committed_vectors_match_the_generator(generated, name):
+    with open(os.path.join(ROOT, "tb", "vectors", name)) as handle:
+        assert handle.read() == (generated / name).read_text(), name
