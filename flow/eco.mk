@@ -1,4 +1,4 @@
-# An engineering change on release 1.6's routed database. Release 1.6's RTL, flow and sign-off
+# An engineering change on the release's routed database. The release's RTL, flow and sign-off
 # configuration stay as they are, so that the stages of flow/flow.mk rebuild its database. A
 # change's RTL and tests come as patches in eco/, applied to a copy of design.json and rtl/; with
 # no patch the change adds, moves and removes nothing.
@@ -34,7 +34,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.stamp
 
 eco-copy: $(ECO_DIR)/design.json
 
-# synthesis of the copy with release 1.6's script and settings
+# synthesis of the copy with the release's script and settings
 $(ECO_SYNTH_DIR)/synth.stamp: $(ECO_DIR)/design.json $(SYNTH_SDC) tools/synth.tcl flow/config.mk FORCE
 	$(write_stamp)
 
@@ -53,7 +53,7 @@ eco-bench-sim: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory bench-sim BENCH_RTL="$(realpath $(ECO_RTL_FILES))" BENCH_RUNS="$(ECO_BENCH_RUNS)" BENCH_BUILD=$(ECO_DIR)/tb
 
 # The patch: the gates that the changed register inputs need, found by comparing the copy's
-# netlist with the netlist of release 1.6's routed database, in functional mode.
+# netlist with the netlist of the release's routed database, in functional mode.
 ECO_COMPARE = python3 flow/eco_cones.py --lib $(LIB_STDCELL_SLOW) $(LIB_IO_SLOW) $(LIB_SRAM_SLOW) \
   --hold scan_en=0 test_mode=0 --ignore-cells bondpad_70x70 --new $(ECO_NETLIST)
 
@@ -93,8 +93,8 @@ eco-verify-bad: $(ECO_DIR)/final.v $(ECO_NETLIST)
 	  || { echo "the patch check failed, but not on differing endpoints:"; cat $(ECO_DIR)/verify_bad.log; exit 1; }
 	@echo "the patch check failed on a netlist with one gate changed, as it must:"; tail -1 $(ECO_DIR)/verify_bad.log
 
-# The layout starts from release 1.6's last repair, before metal fill: the patch on the base's spare
-# cells and free sites, the repair of its paths, then metal fill and the GDS as in release 1.6.
+# The layout starts from the release's last repair, before metal fill: the patch on the base's spare
+# cells and free sites, the repair of its paths, then metal fill and the GDS as in the release.
 $(ECO_FLOW)/5_5_base.odb: $(FLOW_DIR)/5_5_eco_shift.odb
 	@mkdir -p $(@D)
 	cp $< $@.new
@@ -138,7 +138,7 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_FLOW)/6_1_fill.odb $(FLOW_DIR)/sealring.gds flow/
 
 eco-layout: $(ECO_FINAL)/$(TOP).gds $(FLOW_FINAL)/$(TOP).gds
 
-# The change on release 1.6's database, rebuilt from a clean checkout, then the sign-off command
+# The change on the release's database, rebuilt from a clean checkout, then the sign-off command
 # with the change's configuration and the project's own checks on the changed database. Both run
 # whatever the other gives, and their failures are the next work.
 .PHONY: eco-signoff
@@ -151,7 +151,7 @@ eco-signoff: eco-layout
 	exit $$status
 
 # CI on the patched copy: the sign-off command's function checks, the four-state check, and the
-# change on release 1.6's database with its own checks
+# change on the release's database with its own checks
 .PHONY: eco-function eco-xcheck eco-ci
 eco-function: $(ECO_DIR)/design.json
 	signoff run signoff/prospero_eco.toml -j $(TOOL_THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants \

@@ -14,9 +14,9 @@ synth = "$build/eco/synth/prospero_chip.v"
 def = "$build/eco/flow/final/prospero_chip.def"
 gds = "$build/eco/flow/final/prospero_chip.gds"
 
-# Release 1.6's layout after its last repair, before metal fill, which make rebuilds before the
+# The release's layout after its last repair, before metal fill, which make rebuilds before the
 # change and from which the change starts. A patch and its repair add cells in free sites and on
-# the base's spare cells, and move none of release 1.6's. The release's final DEF is no start
+# the base's spare cells, and move none of the release's. The release's final DEF is no start
 # here: without a patch the change's final DEF equals it, and the check refuses a start that is
 # the final layout itself.
 [frozen]
@@ -45,11 +45,15 @@ max = 0
 [decks]
 extra_rules = false
 
-# Each core rail is fed at its five supply pads, where the pad's strap enters the pad or, on the
-# east and west sides, where the ring's pad connection meets the pad row next to it.
+# Power and functional IR drop over the workload's saturated window at the slow corner, as for the
+# release. Each core rail is fed at its five supply pads, where the pad's strap enters the pad or,
+# on the east and west sides, where the ring's pad connection meets the pad row next to it.
 [power]
+corner = "slow_1p08V_125C"
+from_ns = 209250
+to_ns = 329250
 sources.VDD = [["TopMetal2", 2160.0, 1321.33], ["TopMetal2", 1178.0, 2158.0], ["TopMetal2", 572.0, 282.0], ["TopMetal2", 1896.0, 282.0], ["TopMetal2", 280.0, 1237.33]]
-sources.VSS = [["TopMetal2", 2140.0, 1176.0], ["TopMetal1", 1246.0, 2139.0], ["TopMetal1", 704.0, 301.0], ["TopMetal1", 1996.0, 301.0], ["TopMetal2", 300.0, 1264.0]]
+sources.VSS = [["TopMetal2", 2140.0, 1176.0], ["TopMetal1", 1264.0, 2139.0], ["TopMetal1", 704.0, 301.0], ["TopMetal1", 2028.0, 301.0], ["TopMetal2", 300.0, 1264.0]]
 
 # the kit's views and the pad and bond pad cells, which the kit's own list leaves out
 [platform]
@@ -113,31 +117,31 @@ reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF sl
 # chain-ends. The stitching keeps functional port registers off the chain ends, except the
 # falling-edge u_spi_slave.miso_out, which must lead its chain.
 [[timing.offset]]
-name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_spi_slave.held_address[14]$_DFFE_PN0P_",
-        "u_core.u_b_ingress.g_buffer[0].g_byte[9].value[0]$_DFF_P_", "u_core.u_b_egress.u_reader.sent$_DFF_PN0_",
-        "u_core.u_a_ingress.g_buffer[1].g_byte[8].value[0]$_DFF_P_", "u_core.u_request_tracker.p1_write_entry[9]$_DFFE_PN0P_",
-        "u_core.u_a_rx.crc[6]$_DFFE_PN1P_", "u_core.u_replay_engine.replay_valid[0]$_DFFE_PN0P_"]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_host_merge.delivered_queue[13]$_DFFE_PN0P_",
+        "u_core.u_b_ingress.g_buffer[1].g_byte[9].value[0]$_DFF_P_", "u_core.u_request_tracker.error_write_data[35]$_DFFE_PN0P_",
+        "u_core.u_b_ingress.g_buffer[0].g_byte[1].value[0]$_DFF_P_", "u_core.u_host_ingress.kind[0]$_DFFE_PN1P_",
+        "u_core.u_b_rx.crc[15]$_DFFE_PN1P_", "u_core.u_request_tracker.age_pointer[2]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
 
 [[timing.offset]]
-name = ["u_core.u_request_tracker.decision_tid_q[6]$_DFFE_PN0P_", "u_core.u_request_tracker.sequence_count[4]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.u_alloc_search.any_q[15]$_DFFE_PN0P_", "u_core.u_request_tracker.u_alloc_search.any_q[6]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.u_alloc_search.first_q[11]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[438]$_DFF_PN0_",
-        "u_core.u_request_tracker.u_alloc_search.any_q[11]$_DFFE_PN0P_", "u_core.u_a_egress.read_pointer[0]$_DFFE_PN0P_"]
+name = ["u_core.u_request_tracker.queued_b[144]$_DFFE_PN0P_", "u_core.u_replay_engine.result_tid[4]$_DFF_PN0_",
+        "u_core.u_request_tracker.queued_a[176]$_DFFE_PN0P_", "u_core.u_b_egress.head[3]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.in_queue_b[168]$_DFFE_PN0P_", "u_core.u_replay_engine.candidate_issue[10]$_DFF_PN0_",
+        "u_core.u_request_tracker.in_queue_b[144]$_DFFE_PN0P_", "u_core.u_a_egress.read_pointer[4]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_replay_engine.ready[786]$_DFF_PN0_", "u_core.u_replay_engine.ready[752]$_DFF_PN0_",
-        "u_core.u_replay_engine.building[370]$_DFF_PN0_", "u_core.u_health_monitor.x_written_entry[13]$_DFFE_PN0P_",
-        "u_core.u_replay_engine.ready[368]$_DFF_PN0_", "u_core.u_health_monitor.x_written_entry[23]$_DFFE_PN0P_",
-        "u_core.u_replay_engine.ready[364]$_DFF_PN0_", "u_core.u_b_egress.read_pointer[6]$_DFFE_PN0P_"]
+name = ["u_core.u_replay_engine.ready[386]$_DFF_PN0_", "u_core.u_health_monitor.failed_hold[0]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[358]$_DFF_PN0_", "u_core.u_replay_engine.ready[325]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[95]$_DFF_PN0_", "u_core.u_replay_engine.ready[727]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[272]$_DFF_PN0_", "u_core.u_replay_engine.ready[214]$_DFF_PN0_"]
 reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_spi_slave.reg_address[12]$_DFFE_PN0P_", "u_core.u_health_monitor.op_done[4]$_DFF_PN0_",
-        "u_core.quiet_count[10]$_DFFE_PN0P_", "u_core.u_spi_slave.reg_write_data[0]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.ready_map[200]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.first_q[41]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.ready_map[216]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.masked_first_q[59]$_DFF_PN0_"]
+name = ["u_core.u_csr.reg_read_data[4]$_DFFE_PN0P_", "u_core.u_health_monitor.op_done[4]$_DFF_PN0_",
+        "u_core.u_host_merge.u_ready_search.masked_first_q[40]$_DFF_PN0_", "u_core.u_csr.reg_read_data[1]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[20]$_DFFE_PN0P_", "u_core.u_host_merge.u_reader.next_tid[2]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[45]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.first_q[59]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 # scan

@@ -40,7 +40,7 @@ power-clock-parts-bad:
 	@echo "the power breakdown failed on clock parts that miss the report's clock group, as it must:"; cat $(POWER_DIR)/clock_parts_bad.log
 
 # The workload run of the testbench on the patched RTL, dumped from time 0 past its end, so that
-# the counts cover the same run as sign-off's power.
+# the counts cover the whole run, whose saturated window sign-off's power takes.
 POWER_WINDOW_NS ?= 0 400000
 
 $(POWER_DIR)/workload.vcd: $(ECO_DIR)/design.json tb/prospero_tb.sv tb/prospero_workload.svh tests/power/func_activity.sv
