@@ -266,11 +266,15 @@ A table write during a swap
   Software waits for STATUS bit 1 to clear before it writes the next standby table.
 
 Plane failure by command and by detection
-  A plane is failed while its CONTROL bit is set, and after a detected failure until its COMMAND restore bit is written.
+  A plane is failed while its CONTROL bit is set, and after a detected failure until the restore sweep that follows its COMMAND restore bit has ended.
   Writing the restore bit while the CONTROL bit is set has no effect on the plane.
   Detection counts only failed paths, so a plane whose paths answer is back in service once its CONTROL bit is cleared and its replay is done.
   A restored plane stays in service until its paths fail again.
   A restore requested while the plane's replay is pending (STATUS bit 4 or 5) takes effect when the replay is done.
+  The restore sweep starts as soon as the restore takes effect, and it ends 3,072 cycles later when no other health update competes with it.
+  A plane that is failed while its restore sweep is pending or under way, by detection or by its CONTROL bit, stays failed until the sweep ends.
+  A path of it that fails after the restore is therefore never cleared by the sweep.
+  A restore of a plane in service does not take it out of service, and a path that fails before the restore sweep reaches its destination is cleared by that sweep.
   When the failed plane's ready set was complete, byte 0 of the first replayed packet shows on an idle surviving plane within 48 core cycles of the CONTROL write's 40th ``spi_sclk`` edge.
   After a restore, a new request routed to the restored plane waits until the requests replayed away from it have been answered, so the destination still sees the host's order.
 
@@ -346,7 +350,7 @@ Bit  Name                          Set and cleared
 ===  ============================  =====================================================================
 0    active table                  changes when a swap takes effect
 1    swap pending                  from a swap request until it takes effect
-2    plane A failed                while CONTROL bit 2 is set, or from a detected failure until COMMAND bit 2
+2    plane A failed                while CONTROL bit 2 is set, or from a detected failure until the restore sweep after COMMAND bit 2 ends
 3    plane B failed                the same for plane B, CONTROL bit 3 and COMMAND bit 3
 4    replay pending on A           from a failure of plane A or of a path on A until every replay is sent and a scan finds nothing left
 5    replay pending on B           the same for plane B

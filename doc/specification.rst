@@ -752,11 +752,15 @@ The check reads only the path failure bits, so a sweep that runs while the CONTR
 A plane failure takes all paths on it out of use.
 
 A detected failure holds until COMMAND bit 2 (plane A) or bit 3 (plane B) restores the plane, which clears its path failures and miss counts.
-The plane's failure clears when the restore is taken, and its paths are cleared by a restore sweep, which waits for the ports like any other sweep.
-A sweep of the plane that is under way when the restore is taken runs to its end without the check, and the restore sweep starts when it ends.
+The restore is taken when it is written, or when the plane's replay-pending flag clears if the flag is set then.
+Its paths are cleared by a restore sweep, which waits for the ports like any other sweep.
+A sweep of the plane that is under way when the restore is taken stops at its next route read without the check, and the restore sweep starts in its place.
+A plane that is failed when the restore is taken, or at any time while its restore sweep is pending or under way, stays failed until that sweep has passed destination 255.
+No path of it can then fail ahead of the sweep and be cleared by it.
+The restore sweep takes 12 cycles a destination (3,072 cycles) when no other health update competes with it.
+A restore of a plane that is in service leaves it in service, and a path of that plane that fails ahead of the restore sweep is cleared by it.
 A restore written in the quiet period finds nothing to clear, since the sweep after the reset has cleared every path, and its restore sweep runs when the ports open.
-A plane failed by CONTROL is restored by clearing the CONTROL bit.
-A restore that is requested while the plane's replay-pending flag is set takes effect when the flag clears.
+A plane failed by CONTROL is restored by clearing the CONTROL bit, or at the end of a restore sweep that runs then.
 No probes are sent on a failed path or plane, and failed paths never recover by themselves.
 A probe that its plane had already loaded for sending when the failure was declared still leaves at that packet boundary, and is not held behind the replay.
 A due probe that is not yet loaded when its path or its plane fails is dropped, also when it already has a TID.

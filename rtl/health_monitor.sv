@@ -576,8 +576,10 @@ module health_monitor
     end
   end
 
-  // a restore, by command or by clearing the control bit, takes effect only once the plane's replay has ended
-  assign plane_failed = detected_failed | plane_command_failed | (failed_hold & plane_pending);
+  // a restore, by command or by clearing the control bit, takes effect only once the plane's replay has ended.
+  // a plane failed while its restore sweep is pending or running stays failed until the sweep ends, so that no
+  // path of it can fail ahead of the sweep and be cleared by it
+  assign plane_failed = detected_failed | plane_command_failed | (failed_hold & (plane_pending | restore_pending | walk_restore));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -647,7 +649,9 @@ module health_monitor
           end
           WALK_READ: begin
             // reads already under way past a destination that needs an update are dropped and read again
-            if (walk_hit[plane]) begin
+            if (restore_pending[plane]) begin
+              walk_state[plane] <= WALK_END;
+            end else if (walk_hit[plane]) begin
               walk_expect[plane] <= walk_expect[plane] + 9'd1;
               if (walk_result_used || walk_restore[plane]) begin
                 walk_state[plane] <= WALK_OP;
@@ -685,7 +689,8 @@ module health_monitor
             end
           end
         endcase
-        // a sweep under way when the restore is taken ends without a verdict, and the restore sweep follows it
+        // a sweep under way when the restore is taken ends at its next read without a verdict, and the restore
+        // sweep starts at once
         if (restore_wait[plane] && !plane_restore[plane] && !plane_pending[plane]) begin
           restore_wait[plane] <= 1'b0;
           restore_pending[plane] <= 1'b1;

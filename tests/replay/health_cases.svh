@@ -187,15 +187,19 @@
         dead[PLANE_B][dest] = 1'b0;
       end
 
+      // B is back once its restore sweep has passed every destination, 12 cycles each
       wait_cycles(170 * round);
       register_write(COMMAND, 16'h0008);
       restored_at = cycle;
-      wait_cycles(1500);
-      register_read(STATUS, value);
+      do begin
+        wait_cycles(250);
+        register_read(STATUS, value);
+      end while (value[3] && cycle - restored_at < 4000);
       if (value[3]) begin
         fail($sformatf("round %0d: plane B failed %0d cycles after the restore, status %04x", round,
                        cycle - restored_at, value));
       end
+      $display("round %0d: plane B back %0d cycles after the restore", round, cycle - restored_at);
       wait_cycles(1500);
       register_read(STATUS, value);
       if (value[3]) begin
@@ -355,6 +359,122 @@
     wait_settled(8000);
   endtask
 
+  // plane A is out of service until its restore sweep has ended, and a path of A that fails after that stays failed
+  localparam int WINDOW_READS = 12;
+
+  longint window_failed_at = -1;
+  longint window_cleared_at = -1;
+  longint window_sweep_at = -1;
+
+  always @(posedge clk) begin
+    if (case_name == "restore_window") begin
+      if (dut.u_health_monitor.path_update[0] && dut.u_health_monitor.path_update_dest == 8'hF0) begin
+        if (dut.u_health_monitor.path_update_failed) begin
+          window_failed_at = cycle;
+        end else if (window_failed_at >= 0) begin
+          window_cleared_at = cycle;
+        end
+      end
+      if (dut.u_health_monitor.walk_state[0] != 3'd0 && $past(dut.u_health_monitor.walk_state[0]) == 3'd0) begin
+        window_sweep_at = cycle;
+        if (trace) begin
+          $display("cycle %0d sweep of A starts, restore %b", cycle, dut.u_health_monitor.restore_pending[0]);
+        end
+      end
+      if (trace && dut.u_health_monitor.walk_state[0] == 3'd0 && $past(dut.u_health_monitor.walk_state[0]) != 3'd0) begin
+        $display("cycle %0d sweep of A ends, restore %b", cycle, $past(dut.u_health_monitor.walk_restore[0]));
+      end
+    end
+  end
+
+  task automatic case_restore_window();
+    logic [15:0] value;
+    longint write_delay;
+    longint restored_at;
+    longint sent_at;
+    int tries;
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(REQUEST_TIMEOUT, 16'd4);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(ROUTE_STANDBY + 15'h41, 16'h0005);
+    register_write(ROUTE_STANDBY + 15'hF0, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+
+    // plane A fails by its probes and its replay ends
+    dead[PLANE_A][8'h41] = 1'b1;
+    write_delay = cycle;
+    register_write(CONTROL, 16'h0001);
+    write_delay = control_at - write_delay;
+    tries = 0;
+    do begin
+      wait_cycles(500);
+      register_read(STATUS, value);
+      tries++;
+    end while (!(value[2] && !value[4]) && tries < 30);
+    if (!value[2] || value[4]) begin
+      fail($sformatf("plane A not failed with its replay done, status %04x", value));
+      return;
+    end
+    dead[PLANE_A][8'h41] = 1'b0;
+    dead[PLANE_A][8'hF0] = 1'b1;
+
+    // the restore reaches the core a few cycles after a sweep of A has started, and reads to F0 follow it
+    window_sweep_at = -1;
+    wait (window_sweep_at >= 0);
+    wait_cycles(int'(window_sweep_at + 2 * TICK_CYCLES + 8 - write_delay - cycle));
+    register_write(COMMAND, 16'h0004);
+    restored_at = cycle;
+    $display("restore at cycle %0d, %0d cycles after a sweep of A started", restored_at, restored_at - window_sweep_at);
+    for (int index = 0; index < WINDOW_READS; index++) begin
+      host_read(8'hF0, 8'h80 + index);
+    end
+
+    // reads sent before the restore sweep has ended are carried by B
+    wait (dut.u_health_monitor.walk_restore[0]);
+    wait (!dut.u_health_monitor.walk_restore[0] && !dut.u_health_monitor.restore_pending[0]);
+    $display("restore sweep of A ended %0d cycles after the restore", cycle - restored_at);
+    wait_settled(8000);
+    wait_answer(8'h80 + WINDOW_READS - 1, 500);
+    for (int index = 0; index < WINDOW_READS; index++) begin
+      check_answer(8'h80 + index, 0);
+    end
+    $display("path F0 on A failed at cycle %0d and cleared at cycle %0d", window_failed_at, window_cleared_at);
+    if (window_cleared_at >= 0) begin
+      fail($sformatf("path F0 on A failed %0d cycles after the restore and was cleared by the restore sweep %0d cycles later",
+                     window_failed_at - restored_at, window_cleared_at - window_failed_at));
+    end
+
+    // once A is back, reads to F0 fail its path, which stays failed
+    for (int index = 0; index < WINDOW_READS; index++) begin
+      host_read(8'hF0, 8'hA0 + index);
+    end
+    wait_host_sent(sent_at);
+    wait_settled(8000);
+    register_read(HEALTH_HIGH + 15'hF0, value);
+    if (!value[10]) begin
+      fail($sformatf("path F0 on A not failed after reads were lost on it, health high %04x", value));
+    end
+    for (int index = 0; index < WINDOW_READS; index++) begin
+      host_read(8'hF0, 8'hC0 + index);
+    end
+    wait_host_sent(sent_at);
+    wait_settled(8000);
+    wait_answer(8'hC0 + WINDOW_READS - 1, 500);
+    for (int index = 0; index < WINDOW_READS; index++) begin
+      check_answer(8'hC0 + index, 0);
+    end
+    register_read(HEALTH_HIGH + 15'hF0, value);
+    if (!value[10]) begin
+      fail($sformatf("path F0 on A recovered without a restore, health high %04x", value));
+    end
+    register_read(STATUS, value);
+    if (value[4] || value[2]) begin
+      fail($sformatf("plane A failed or its replay pending at the end, status %04x", value));
+    end
+  endtask
+
   task automatic run_health_case(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -363,6 +483,7 @@
       "restore_sweep": case_restore_sweep();
       "probe_path_fail": case_probe_path_fail();
       "probe_plane_fail": case_probe_plane_fail();
+      "restore_window": case_restore_window();
       default: found = 1'b0;
     endcase
   endtask
