@@ -205,6 +205,7 @@ A swap and queued requests
   The earlier packet may be on its way while a packet to the destination is unanswered, or while a packet that expects no response has been sent on one of its planes within DRAIN_TIMEOUT ticks.
   The next packet that expects a response is kept on those planes as well, and the move takes effect for the packets after it, as above.
   A plane set within the old one ({A} after {A, B}) is not held back this way.
+  A packet dropped for its CRC or its framing after its lookup is taken as one that expects no response.
 
 A failover and queued or replayed requests
   A scope is a whole plane or the destinations whose paths on it have failed, and a path of the same plane that fails while the scope is replayed joins it, however many have failed before.

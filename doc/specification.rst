@@ -640,6 +640,8 @@ A sent copy of a posted packet says nothing of when it arrives, and the transit 
 The packet after a posted one therefore keeps its planes and follows it on each path, and the move waits for a packet that expects a response, whose answer shows that every packet ahead of it on its path has arrived.
 Bit 31 of the health entry records whether the newest host packet allocated to D expects no response.
 It is written at each allocation, and set when a host packet to D is dropped after its allocation, because the bit then no longer describes the packet before it.
+The host ingress sets it in the host's own health access, at the first phase 1 after the drop and before the next packet is looked up, since the tracker can take the dropped packet's end many slots later, behind replay takes.
+A packet cut short while its TID is being found therefore delays the lookup of the packet that cut it by one slot.
 A plane set within the current set, such as {A} after {A, B}, is taken as before, because each of its planes already carries a copy of the posted packet ahead of the new one.
 The drain timeout exceeds the planes' longest round trip, so a posted packet sent before it has arrived.
 Each plane has a counter that is loaded with DRAIN_TIMEOUT + 1 while a sent event of a posted packet waits in its queue, and counts down once a tick, and a plane's posted packets may still be on their way until its counter reaches zero.

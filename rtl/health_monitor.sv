@@ -29,6 +29,7 @@ module health_monitor
 
   // host request, read in phase 1 and decided in phase 3 with the route entry
   input  logic        host_valid,
+  input  logic        host_drop,
   input  logic [7:0]  host_dest,
   input  logic [2:0]  host_kind,
   input  logic [1:0]  host_route,
@@ -85,7 +86,6 @@ module health_monitor
 );
 
   localparam int CLIENTS = 8;
-  localparam int UNDO_CLIENT = 5;
   localparam int SWEEP_CLIENT = 6;
 
   typedef enum logic [2:0] {
@@ -125,7 +125,6 @@ module health_monitor
   health_entry_t      new_entry;
   health_op_t         cur_op;
   logic               cur_host;
-  logic               cur_dropped;
   logic               keeps_planes;
   logic [1:0][8:0]    posted_age;
   logic [1:0]         posted_recent;
@@ -239,6 +238,7 @@ module health_monitor
           y_host <= 1'b1;
           y_op <= '0;
           y_op.dest <= host_dest;
+          y_op.dropped <= host_drop;
           y_kind <= host_kind;
         end else begin
           y_valid <= pick_y_valid;
@@ -321,8 +321,7 @@ module health_monitor
 
   // one update datapath, x in phase 2 and y in phase 3
   assign cur_op = (phase == 2'd3) ? y_op : x_op;
-  assign cur_host = (phase == 2'd3) && y_host;
-  assign cur_dropped = cur_op.dropped || (((phase == 2'd3) ? y_client : x_client) == 3'(UNDO_CLIENT));
+  assign cur_host = (phase == 2'd3) && y_host && !y_op.dropped;
   assign old_entry = ((phase == 2'd3) && x_written && (x_written_dest == y_op.dest)) ? x_written_entry : health_entry_t'(ram_read_data);
   assign usable = ~plane_failed & ~old_entry.failed;
 
@@ -433,7 +432,7 @@ module health_monitor
       end
     end else begin
       // a dropped packet leaves the bit unknown, so it is taken as posted
-      if (cur_dropped) begin
+      if (cur_op.dropped) begin
         new_entry.newest_posted = 1'b1;
       end
       if (cur_op.decrement) begin
@@ -538,9 +537,9 @@ module health_monitor
       op_entry <= 32'd0;
       walk_probe_plane <= 2'b00;
     end else begin
-      host_done <= compute_y && y_host;
+      host_done <= cur_host;
       op_done <= '0;
-      if (compute_y && y_host) begin
+      if (cur_host) begin
         host_planes <= host_set;
         host_cut <= cut;
         host_counted <= (chosen != 2'b00);

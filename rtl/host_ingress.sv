@@ -85,6 +85,9 @@ module host_ingress
   output health_op_t  undo_op,
   input  logic        undo_done,
 
+  // a counted packet that was dropped marks its destination in the next phase 1, ahead of the next lookup
+  output logic        drop_mark,
+
   output logic        count_refused
 );
 
@@ -173,6 +176,7 @@ module host_ingress
       refuse_status <= 16'd0;
       undo_valid <= 1'b0;
       undo_op <= '0;
+      drop_mark <= 1'b0;
       count_refused <= 1'b0;
       cut_kill <= 1'b0;
       cut_abort <= 1'b0;
@@ -187,6 +191,9 @@ module host_ingress
       end
       if (undo_done) begin
         undo_valid <= 1'b0;
+      end
+      if (phase == 2'd1) begin
+        drop_mark <= 1'b0;
       end
 
       if (byte_valid && (byte_index < 4'd14)) begin
@@ -205,6 +212,7 @@ module host_ingress
         dead <= 1'b0;
         if (entered && !complete) begin
           cut_abort <= 1'b1;
+          drop_mark <= 1'b1;
           finish_valid <= 1'b1;
           finish_tid <= tid;
           finish_good <= 1'b0;
@@ -220,7 +228,7 @@ module host_ingress
         lookup_wait <= 1'b1;
       end
       // a packet cut short while its transaction id is being found holds the next lookup until that ends
-      if (lookup_wait && !alloc_wait && (phase == 2'd1)) begin
+      if (lookup_wait && !alloc_wait && !drop_mark && (phase == 2'd1)) begin
         lookup_wait <= 1'b0;
         alloc_wait <= 1'b1;
         alloc_dest <= dest;
@@ -239,6 +247,7 @@ module host_ingress
         alloc_wait <= 1'b0;
         if (dead) begin
           dead <= 1'b0;
+          drop_mark <= health_counted;
           if (alloc_ok) begin
             finish_valid <= 1'b1;
             finish_tid <= alloc_tid;
@@ -259,6 +268,7 @@ module host_ingress
           end else if (!alloc_ok) begin
             refused <= 1'b1;
             refused_status <= STATUS_REFUSED;
+            drop_mark <= health_counted;
             if (health_counted) begin
               undo_valid <= 1'b1;
               undo_op <= '0;
@@ -295,6 +305,7 @@ module host_ingress
             push_valid <= planes & ~(cut_planes | cut_taken);
           end else begin
             cut_kill <= 1'b1;
+            drop_mark <= 1'b1;
           end
           if (packet_abort) begin
             cut_abort <= 1'b1;
@@ -307,9 +318,9 @@ module host_ingress
     end
   end
 
-  assign lookup_valid = lookup_wait && !alloc_wait;
-  assign lookup_dest = dest;
-  assign alloc_valid = lookup_wait && !alloc_wait && (phase == 2'd1);
+  assign lookup_valid = lookup_wait && !alloc_wait && !drop_mark;
+  assign lookup_dest = drop_mark ? alloc_dest : dest;
+  assign alloc_valid = lookup_valid && (phase == 2'd1);
   assign entry_source = bytes[23:16];
   assign entry_kind = kind;
 

@@ -692,7 +692,6 @@ module request_tracker
               event_cancel <= 2'b11;
               event_health <= 1'b1;
               event_health_op.decrement <= 1'b1;
-              event_health_op.dropped <= 1'b1;
             end else if (kind_posted(event_view.kind)) begin
               event_free <= 1'b1;
               event_posted_done <= 1'b1;

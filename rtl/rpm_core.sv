@@ -597,6 +597,7 @@ module rpm_core #(
 
   // health table and failover state
   logic              host_health_done;
+  logic              host_drop_mark;
   logic [1:0]        host_planes;
   logic [1:0]        host_cut;
   logic              host_counted;
@@ -640,7 +641,8 @@ module rpm_core #(
     .probe_overdue(probe_overdue),
     .drain_timeout(drain_timeout),
     .posted_sent(sent_valid),
-    .host_valid(lookup_valid && (core_phase == 2'd1)),
+    .host_valid((lookup_valid || host_drop_mark) && (core_phase == 2'd1)),
+    .host_drop(host_drop_mark),
     .host_dest(lookup_dest),
     .host_kind(entry_kind),
     .host_route(lookup_planes),
@@ -1077,6 +1079,7 @@ module rpm_core #(
     .undo_valid(health_op_valid[5]),
     .undo_op(health_ops[5]),
     .undo_done(health_op_done[5]),
+    .drop_mark(host_drop_mark),
     .count_refused(count_refused)
   );
 

@@ -221,11 +221,52 @@
     check_answer(8'h31, 0);
   endtask
 
+  // W, a plain write to 0x21, leaves on A, and a swap moves 0x21 to B. A read to 0x21 is cut short after its
+  // destination byte by a second read r, whose lookup comes before the tracker has ended the dropped read. W may
+  // still be on its way on A, so r must keep to A.
+  task automatic case_drop_after_posted();
+    longint start;
+    int read_plane;
+
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    answers_held[PLANE_A][8'h21] = 1'b1;
+    host_write(8'h21, 8'h60, 1, 1'b1);
+    start = cycle;
+    while (sent_on(PLANE_A, 8'h21, 1) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+    if (sent_on(PLANE_A, 8'h21, 1) == 0) begin
+      fail("W did not leave on A");
+      return;
+    end
+
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    host_raw('{8'h10, 8'h21});
+    host_read(8'h21, 8'h61);
+    start = cycle;
+    while (packets_on(PLANE_A, 8'h21, 4'h1) + packets_on(PLANE_B, 8'h21, 4'h1) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+    read_plane = (packets_on(PLANE_B, 8'h21, 4'h1) != 0) ? PLANE_B : PLANE_A;
+    if (packets_on(PLANE_A, 8'h21, 4'h1) + packets_on(PLANE_B, 8'h21, 4'h1) == 0) begin
+      fail("r did not leave");
+    end else if (read_plane == PLANE_B) begin
+      fail($sformatf("r left on B at cycle %0d, ahead of W on A", departure(PLANE_B, 8'h21, 4'h1, 0)));
+    end
+
+    release_answers(PLANE_A, 8'h21);
+    wait_settled(4000);
+    check_answer(8'h61, 0);
+  endtask
+
   task automatic run_order_case(input string name, output bit found);
     found = 1'b1;
     case (name)
       "swap_posted": case_swap_posted();
       "replay_circular": case_replay_circular();
+      "drop_after_posted": case_drop_after_posted();
       default: found = 1'b0;
     endcase
   endtask
