@@ -234,6 +234,7 @@ Remote requests and host responses
   The requests of one source therefore keep their order only when they travel through one plane.
   Between remote requests and responses to the host, the order is free.
   The part keeps no record of remote requests once they are delivered, and forwards each host response by its route, with byte 3 as the host sent it.
+  A host response always leaves on one plane, also when a route change has given its destination a pending set of both planes, and it keeps its order only against the later packets to its destination on that plane.
   At most 16 remote requests wait for the host at once, and remote requests and host packets share the 256 TIDs, so under heavy load a remote request can find the queue full or no TID free, and it is then dropped and counted in 0x1D.
 
 A probe and traffic

@@ -643,6 +643,7 @@ It is written at each allocation, and set when a host packet to D is dropped aft
 The host ingress sets it in the host's own health access, at the first phase 1 after the drop and before the next packet is looked up, since the tracker can take the dropped packet's end many slots later, behind replay takes.
 A packet cut short while its TID is being found therefore delays the lookup of the packet that cut it by one slot.
 A plane set within the current set, such as {A} after {A, B}, is taken as before, because each of its planes already carries a copy of the posted packet ahead of the new one.
+A host response is the exception, because it always travels on one plane. One that joins a pending set of both planes is sent on the plane that it chose (section Request path), so a later packet on the other plane alone can reach D before it, and a host response keeps its order only against the packets on its own plane.
 The drain timeout exceeds the planes' longest round trip, so a posted packet sent before it has arrived.
 Each plane has a counter that is loaded with DRAIN_TIMEOUT + 1 while a sent event of a posted packet waits in its queue, and counts down once a tick, and a plane's posted packets may still be on their way until its counter reaches zero.
 The counters are kept per plane, not per destination, so posted traffic to other destinations can keep the rule in force longer, which only defers the move.

@@ -249,7 +249,7 @@ class Ordering:
         self.epochs = 0
         self.newest_posted = False
 
-    def join(self, planes, posted=False, current_usable=True):
+    def join(self, planes, posted=False, current_usable=True, one_plane=False):
         """Plane set and epoch of a new packet to this destination."""
         planes = frozenset(planes)
         # a sent posted packet may still be on its way, so the packet after it keeps its planes
@@ -259,6 +259,9 @@ class Ordering:
         self.newest_posted = posted
         if self.pending is not None:
             self.pending_count += 1
+            # a host response keeps to its own plane in a pending set of both
+            if one_plane and len(self.pending) == 2:
+                return planes, self.current_epoch + 1
             return self.pending, self.current_epoch + 1
         if self.current is None or planes == self.current or self.current_count == 0:
             if planes != self.current:
@@ -497,7 +500,8 @@ class Part:
         current_usable = order.current is not None and all(self.usable(plane, head.dest) for plane in order.current)
         in_flight = order.current is not None and (order.current_count > 0 or any(
             slot - self.sent_until[plane] < recent for plane in order.current))
-        planes, entry.epoch = order.join(planes, entry.kind != "request", current_usable and in_flight)
+        planes, entry.epoch = order.join(planes, entry.kind != "request", current_usable and in_flight,
+                                         entry.kind == "response")
         # a pending set that names a failed plane or path sends on the other plane, as the replay renames it
         usable = {plane for plane in planes if self.usable(plane, head.dest)}
         planes = usable or {1 - plane for plane in planes if self.usable(1 - plane, head.dest)}

@@ -391,6 +391,10 @@ module health_monitor
       if (old_entry.pending_set != 2'b00) begin
         host_set = pending_usable;
         joins_pending = 1'b1;
+        // a host response goes on one plane, so in a set of both it keeps the plane of its own choice
+        if ((pending_usable == 2'b11) && (y_kind == KIND_HOST_RESPONSE)) begin
+          host_set = chosen;
+        end
       end else if ((chosen == old_entry.current_set) || keeps_planes) begin
         host_set = old_entry.current_set;
         joins_current = 1'b1;

@@ -261,12 +261,46 @@
     check_answer(8'h61, 0);
   endtask
 
+  // 0x31 is on B with a read open when a swap gives it both planes under redundant send, so the next read
+  // starts the pending set {A, B}. The host response h that follows joins that set, and must leave on one plane.
+  task automatic case_host_response_plane();
+    longint at;
+    int copies;
+
+    register_write(CONTROL, 16'h0010);
+    register_write(ROUTE_STANDBY + 15'h31, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    answers_held[PLANE_B][8'h31] = 1'b1;
+    host_read(8'h31, 8'h70);
+    wait_host_sent(at);
+    wait_cycles(100);
+
+    register_write(ROUTE_STANDBY + 15'h31, 16'h0003);
+    register_write(COMMAND, 16'h0001);
+    host_read(8'h31, 8'h71);
+    host_packet(4'hD, 8'h31, 8'h72, 0);
+    wait_host_sent(at);
+    wait_cycles(400);
+    release_answers(PLANE_B, 8'h31);
+    wait_settled(4000);
+    wait_cycles(200);
+
+    copies = copies_of(PLANE_A, 8'h31, 4'hD, 8'h72) + copies_of(PLANE_B, 8'h31, 4'hD, 8'h72);
+    if (copies != 1) begin
+      fail($sformatf("h left on %0d planes (A %0d, B %0d)", copies, copies_of(PLANE_A, 8'h31, 4'hD, 8'h72),
+                     copies_of(PLANE_B, 8'h31, 4'hD, 8'h72)));
+    end
+    check_answer(8'h70, 0);
+    check_answer(8'h71, 0);
+  endtask
+
   task automatic run_order_case(input string name, output bit found);
     found = 1'b1;
     case (name)
       "swap_posted": case_swap_posted();
       "replay_circular": case_replay_circular();
       "drop_after_posted": case_drop_after_posted();
+      "host_response_plane": case_host_response_plane();
       default: found = 1'b0;
     endcase
   endtask
