@@ -894,6 +894,17 @@ modelled by the posted writes left in the planes, which with one
 destination is the same. A plane may hold a packet for any number of steps,
 which covers any difference between the transit times of the planes.
 
+The message model cancels the failed plane's queued copy of a redundant
+packet at the failover itself. The design cancels it at the next ageing
+visit of a timed-out request or posted packet, or at the take, so the
+circular wait in which a member of the set being sent waits for a count that
+only a later set's take would end cannot arise in the model, which has no
+sets, and the models were not run again for that change. Two other ordering
+rules lie outside the model as well: the time at which a dropped host packet
+sets the newest-posted bit, since the bit is not modelled, and the single
+plane of a host response that joins a pending set of both planes, which
+needs a second route swap.
+
 The message model is cut to one route swap, and to no restore, to run in
 under five minutes. A second swap while the first is still waiting, and a
 restore after a failover, are checked only by the single runs above.

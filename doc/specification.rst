@@ -541,7 +541,7 @@ The transitions are these.
 
 * A request or probe becomes answered at its first good response, or when its age passes the request timeout (probe timeout for a probe). A request that has not left can time out too. The error response for a request is written into its slot, and the entry leaves the replay engine.
 * A timeout cancels the unsent copies of a request of which no copy has left. When one copy of a redundant request has left, the other is still sent, because it holds the request's place ahead of later packets on its plane, and its response is then a late copy.
-* A copy that is still queued for a failed plane is never sent by that plane. A timeout cancels such a copy whether or not another copy has left, and a replay of that plane cancels it when the plane fails after the timeout (see Failover scope and replay).
+* A copy that is still queued for a failed plane is never sent by that plane. A timeout cancels such a copy whether or not another copy has left. When the plane or the path fails after the timeout, the ageing visit or the replay of that plane cancels it, whichever comes first (see Ordering during a replay).
 * The error response overwrites the request bytes in the slot, so it is written only once every copy still queued has been read out or cancelled, and the TID is marked ready for the host only after that write. A copy held behind a queue head that the ordering rule holds delays the error response by that wait.
 * One error response at a time waits to be written. A request that times out while another error response waits, or while another is owed, stays in the issued state with the kind of a timed-out request, and its error response is owed. The ageing visit writes an owed error response when it next reads the entry, no other error response waits and no copy of the request is queued, so an owed one never takes the waiting place with a held copy (design review row J3). It marks an owed entry as no longer counting in the ordering rule as it does an answered one, and the entry keeps that mark through the write.
 * An issued entry of either timed-out kind is never a replay candidate. The scan takes it only to cancel a copy still queued for the failed plane, and a response to it is a late copy (design review row J2).
@@ -663,6 +663,7 @@ A packet of the pending set waits for packets of the current set, which were all
 A queue holds its descriptors in allocation order, so each of those that is still queued is ahead of every younger packet of its plane.
 During a replay a queue head of the surviving plane also waits for the replay engine, first for a scan under way and then only for members older than itself (section Ordering during a replay).
 The engine sends its members oldest first, and a member that the rule holds waits only for older packets of its destination, which are ahead of every head younger than the member, or already sent.
+A count that is held only by a copy queued for a failed plane or path ends at the next ageing visit of its entry, which cancels that copy (section Ordering during a replay).
 Each wait therefore ends with an answer, a send, or a request timeout and its drain, so a replay always ends and both planes send again.
 The reset value of the current set does not matter, because no packet is counted after a reset.
 
@@ -914,6 +915,12 @@ A take that empties the failed plane out of a destination's sets can leave both 
 A queue head of that pending set on S may then leave without waiting for the current count to reach zero, under the rule above while the flag is set and at once after it has cleared.
 Every packet of the current set that has still to reach the destination travels on S ahead of it, either from the queue or as a replay that the rule makes it wait for, and S delivers in order.
 A replay descriptor of that pending set still waits for the current count, because it goes ahead of the queue.
+
+A copy queued for a failed plane, or for a failed path, is never sent, and the take that cancels it comes only with the set into which the scan sorted its entry, after the set being sent has gone.
+A member of the set being sent can wait for the ordering count of that entry, so the replay would wait for itself.
+The ageing visit therefore cancels such a copy when its entry has a copy on each plane and is a timed-out request or a posted packet.
+A timed-out request then drops the failed plane from its plane set, and a posted packet whose other copy has left is freed.
+The count of the entry then ends as it would after the take, and the take finds nothing left to cancel.
 
 Until a take renames it, a pending set can still name a failed plane, or a plane whose path to the destination has failed.
 A new packet that joins such a set is sent on the other plane, as the take will rename the set, and never waits on the failed plane.

@@ -33,6 +33,7 @@ module replay_engine
   input  logic [10:0]    scan_sequence,
   input  logic           scan_live,
   input  logic [255:0]   free_entries,
+  output logic [1:0]     view_paths_failed,
 
   // host packets as they are entered in the tracker
   input  logic           entered_valid,
@@ -385,6 +386,8 @@ module replay_engine
       end
     end
   end
+
+  assign view_paths_failed = {failed_paths[1][scan_dest], failed_paths[0][scan_dest]};
 
   // candidates of each plane, and of the scope being replayed
   assign result_posted = kind_posted(result_kind);

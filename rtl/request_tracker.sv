@@ -10,6 +10,8 @@ module request_tracker
   input  logic [7:0]  drain_timeout,
   input  logic [7:0]  probe_timeout,
   input  logic [1:0]  plane_failed,
+  // failed paths of the destination in scan_dest
+  input  logic [1:0]  view_paths_failed,
 
   // entry table
   output logic        ram_enable,
@@ -528,7 +530,9 @@ module request_tracker
                        ((peek_view.state == STATE_ISSUED) && ((peek_view.kind == KIND_EXPIRED) || (peek_view.kind == KIND_SPENT))) ||
                        ((peek_view.state == STATE_ANSWERED) && ((peek_view.copies == 2'd0) || (peek_age > {1'b0, drain_timeout, 2'b00}))) ||
                        ((peek_view.state == STATE_DELIVER) && (peek_view.kind == KIND_EXPIRED) &&
-                        ((peek_view.copies == 2'd0) || (peek_age > {1'b0, drain_timeout, 2'b00})));
+                        ((peek_view.copies == 2'd0) || (peek_age > {1'b0, drain_timeout, 2'b00}))) ||
+                       ((peek_view.planes == 2'b11) && (((peek_view.kind == KIND_EXPIRED) && (peek_view.state != STATE_ANSWERED)) ||
+                                                         ((peek_view.state == STATE_ISSUED) && kind_posted(peek_view.kind))));
   assign peek_skip = (phase == 2'd2) && peek_pending && (age_pointer == peek_tid) && !peek_action;
 
   // the ageing look and the view for the ready sets leave these fields
@@ -772,6 +776,19 @@ module request_tracker
               end else begin
                 event_new.state <= STATE_ANSWERED;
                 event_probe_miss <= 1'b1;
+              end
+            end else if ((event_view.planes == 2'b11) && ((plane_failed | view_paths_failed) != 2'b00) &&
+                         (((event_view.kind == KIND_EXPIRED) && (event_view.state != STATE_ANSWERED)) ||
+                          ((event_view.state == STATE_ISSUED) && kind_posted(event_view.kind)))) begin
+              // A copy queued for a failed plane or path is never sent, and the take that cancels it can wait for
+              // the set being sent, whose first member can wait for this entry's count. The visit cancels it.
+              event_write <= 1'b1;
+              event_cancel <= plane_failed | view_paths_failed;
+              if (event_view.kind == KIND_EXPIRED) begin
+                event_new.planes <= event_view.planes & ~(plane_failed | view_paths_failed);
+              end else begin
+                event_free <= 1'b1;
+                event_posted_done <= 1'b1;
               end
             end else if ((event_view.state == STATE_ISSUED) && ((event_view.kind == KIND_EXPIRED) || (event_view.kind == KIND_SPENT)) &&
                          !error_pending) begin

@@ -770,6 +770,7 @@ module rpm_core #(
   logic [1:0]        scan_planes;
   logic [10:0]       scan_sequence;
   logic              scan_live;
+  logic [1:0]        view_paths_failed;
   logic              take_a_valid;
   logic [7:0]        take_a_tid;
   logic              take_b_valid;
@@ -888,6 +889,7 @@ module rpm_core #(
     .scan_planes(scan_planes),
     .scan_sequence(scan_sequence),
     .scan_live(scan_live),
+    .view_paths_failed(view_paths_failed),
     .take_a_valid(take_a_valid),
     .take_a_tid(take_a_tid),
     .take_b_valid(take_b_valid),
@@ -1255,6 +1257,7 @@ module rpm_core #(
     .scan_planes(scan_planes),
     .scan_sequence(scan_sequence),
     .scan_live(scan_live),
+    .view_paths_failed(view_paths_failed),
     .free_entries(free_entries),
     .entered_valid(entered_valid),
     .entered_tid(entered_tid),

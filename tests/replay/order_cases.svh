@@ -294,6 +294,78 @@
     check_answer(8'h71, 0);
   endtask
 
+  // C, a redundant read to 0x42, leaves on B while its A copy waits behind w, a plain write to 0x41 that
+  // starts a pending set on A behind a read to 0x41 whose answer B holds. h, a host response to 0x42, starts
+  // the pending set {A} behind C, and the plain writes y1 and y2 to 0x43 queue on A behind it. C times out, and
+  // A then fails by command. The replay offers w and then h, parks y1, and y2 stays in the set being sent,
+  // while h waits for C's count, which holds until C's A copy is cancelled.
+  task automatic case_failed_copy_wait();
+    logic [15:0] value;
+    longint at;
+    longint failed_at;
+
+    register_write(REQUEST_TIMEOUT, 16'd4);
+    register_write(DRAIN_TIMEOUT, 16'd40);
+    register_write(CONTROL, 16'h0010);
+    register_write(ROUTE_STANDBY + 15'h41, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h43, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    answers_held[PLANE_B][8'h41] = 1'b1;
+    answers_held[PLANE_B][8'h42] = 1'b1;
+    host_read(8'h41, 8'h80);
+    wait_host_sent(at);
+    wait_cycles(100);
+
+    register_write(ROUTE_STANDBY + 15'h41, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h43, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h41, 8'h81, 1, 1'b1);
+    host_read(8'h42, 8'h82);
+    host_packet(4'hD, 8'h42, 8'h83, 0);
+    host_write(8'h43, 8'h84, 1, 1'b1);
+    host_write(8'h43, 8'h85, 2, 1'b1);
+    wait_host_sent(at);
+
+    // C times out with its A copy still queued
+    wait_cycles(4 * TICK_CYCLES + AGEING_CYCLES + 400);
+    if (packets_on(PLANE_A, 8'h41, 4'h2) + packets_on(PLANE_A, 8'h42, 4'h1) != 0) begin
+      fail("w or C left on A before the failover");
+    end
+    if (answers_to(8'h82) != 0) begin
+      fail("C was answered before the failover");
+    end
+
+    dead[PLANE_A][8'h41] = 1'b1;
+    dead[PLANE_A][8'h42] = 1'b1;
+    dead[PLANE_A][8'h43] = 1'b1;
+    register_write(CONTROL, 16'h0014);
+    failed_at = cycle;
+    release_answers(PLANE_B, 8'h41);
+    release_answers(PLANE_B, 8'h42);
+    do begin
+      register_read(STATUS, value);
+    end while (value[4] && cycle - failed_at < 12000);
+    if (value[4]) begin
+      fail($sformatf("replay pending on A %0d cycles after the failover, STATUS %04x, h sent %0d times on B",
+                     cycle - failed_at, value, copies_of(PLANE_B, 8'h42, 4'hD, 8'h83)));
+      return;
+    end
+    $display("replay on A ended %0d cycles after the failover", cycle - failed_at);
+
+    register_write(CONTROL, 16'h0010);
+    wait_settled(12000);
+    wait_cycles(200);
+    if (copies_of(PLANE_B, 8'h42, 4'hD, 8'h83) != 1 || copies_of(PLANE_A, 8'h42, 4'hD, 8'h83) != 0) begin
+      fail("h was not sent once on B");
+    end
+    check_order(8'h41, '{1});
+    check_order(8'h43, '{1, 2});
+    check_answer(8'h80, 16'h0001);
+    check_answer(8'h82, 16'h0001);
+  endtask
+
   task automatic run_order_case(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -301,6 +373,7 @@
       "replay_circular": case_replay_circular();
       "drop_after_posted": case_drop_after_posted();
       "host_response_plane": case_host_response_plane();
+      "failed_copy_wait": case_failed_copy_wait();
       default: found = 1'b0;
     endcase
   endtask
