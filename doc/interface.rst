@@ -205,6 +205,7 @@ A swap and queued requests
   The earlier packet may be on its way while a packet to the destination is unanswered, or while a packet that expects no response has been sent on one of its planes within DRAIN_TIMEOUT ticks.
   The next packet that expects a response is kept on those planes as well, and the move takes effect for the packets after it, as above.
   A plane set within the old one ({A} after {A, B}) is not held back this way.
+  A packet dropped for its CRC or its framing after its lookup is taken as one that expects no response.
 
 A failover and queued or replayed requests
   A scope is a whole plane or the destinations whose paths on it have failed, and a path of the same plane that fails while the scope is replayed joins it, however many have failed before.
@@ -233,6 +234,7 @@ Remote requests and host responses
   The requests of one source therefore keep their order only when they travel through one plane.
   Between remote requests and responses to the host, the order is free.
   The part keeps no record of remote requests once they are delivered, and forwards each host response by its route, with byte 3 as the host sent it.
+  A host response always leaves on one plane, also when a route change has given its destination a pending set of both planes, and it keeps its order only against the later packets to its destination on that plane.
   At most 16 remote requests wait for the host at once, and remote requests and host packets share the 256 TIDs, so under heavy load a remote request can find the queue full or no TID free, and it is then dropped and counted in 0x1D.
 
 A probe and traffic
