@@ -12,6 +12,7 @@ Rows J1 to J6 come from the review of release 1.3's fixes of rows H5, H9, H10 an
 Row K1 is the fault that release 1.4 mends, that probe sweeps started while the receive ports were still closed after a core reset, and rows K2 to K5 come from the review of its fix, made by a reviewer who had the requirements, the specification with the new rule and the RTL change, and who traced seven given cases through the RTL by hand and ran one unit bench of the health monitor.
 Rows L1 to L5 come from the review of release 1.5's plan to gate the register banks' clocks, made by a reviewer who had the requirements, the specification with the plan and the constraints document, and who worked eight given cases through the plan by hand, with the kit's Liberty tables, without running anything. The plan was corrected before the RTL and the flow were changed.
 Rows N1 to N6 come from the review of release 1.6's plan (one buffer behind each gate and the leaf corrections after routing, and the timing of ``scan_en`` in the test modes), made by a reviewer who had the requirements and the plan, and who worked eight given cases through it with the kit's Liberty tables, without running anything. Where a run answers a finding, the row names it.
+Rows M10 and M11 are the counterexamples of the message model under the earlier ordering and replay rules (``FAULT`` 15 and 16). Rows T1 to T7 come from the review of release 1.7's rules (the packet after a posted one keeps its planes, the floor of a finished scan, the plane check and the restore sweep, probes dropped at a failure, copies that stay out, the one-entry holding register of the decision, and the cut-through kill named by TID), made by a reviewer who had the requirements and the specification and interface with the new rules, and who worked eight given cases through them by hand, reading the RTL only to confirm a reading, without running anything. Their fixes were made before the layout of release 1.7, and each has its replay case.
 
 Testbench runs are named as in the testbench, with the scenario in parentheses, and a model fault by the value of the model's ``FAULT`` constant.
 
@@ -469,3 +470,48 @@ Testbench runs are named as in the testbench, with the scenario in parentheses, 
      - minor
      - One definition, register and SRAM pins, in both sections.
      - none; a document error
+   * - M10
+     - Under the earlier rule a posted packet stopped counting once sent. W1 (posted) to D leaves on A, a swap moves D to B, and W2 leaves on B at once and is applied first, since the planes' transit times differ.
+     - serious
+     - The packet after a posted one keeps the current set's planes while the posted one may be on its way, and the move waits for a packet that expects a response or for the drain timeout since the last posted send on those planes (specification, Ordering).
+     - message model ``FAULT`` 15; replay case ``swap_posted``
+   * - M11
+     - Under the earlier replay rule W1 is queued on A, a swap moves D to B, W2 is pending on B, the path D/B fails, and W1 and the replay of W2 wait for each other.
+     - serious
+     - After a finished scan a surviving-plane head older than the oldest kept member that is not a timed-out request leaves (specification, Ordering during a replay).
+     - message model ``FAULT`` 16; replay case ``replay_circular``
+   * - T1
+     - D receives only posted writes on {A}. Software swaps D to {B}, waits 114 ticks as the integration notes said and sets CONTROL bit 2. Under the new rule W2 to Wn still leave on A, because no request follows them, so Wn-1 is still on its way on a healthy A when Wn, queued, is replayed on B and can reach D first.
+     - serious
+     - The service procedure sends each moved destination a read after the swap and waits for its answer before the timed wait (integration notes, Service; interface, Plane failure by command and by detection).
+     - none run; a procedure of the documents
+   * - T2
+     - Bit 31 could be stale at the next lookup. W1 (posted) leaves on A, D is swapped to {B}, R joins {A} behind W1 and clears the bit, then R is dropped for its CRC or its framing. The next packet Y to D is looked up before R's end reaches the health entry, reads the bit clear, starts the pending set {B}, and leaves on B ahead of W1 once R's count ends.
+     - serious
+     - The host ingress sets the bit in the host's own health access at the first phase 1 after the drop, before the next lookup, and a packet cut short while its TID is being found delays the lookup of the packet that cut it by one slot (specification, Ordering).
+     - replay case ``drop_after_posted``
+   * - T3
+     - A redundant read C to D2 leaves on B, its A copy held in A's queue. A host response H to D2 starts the pending set {A}. C times out with its A copy still queued, so it keeps counting, and A then fails. H is the first member of the set being sent and waits for D2's count, which waits for the cancel of C's A copy, which the scan kept for the next set, which waits for H's set to go.
+     - serious
+     - The ageing visit cancels a copy queued for a failed plane or path of a timed-out request, or of a posted packet with a copy on each plane, and frees the posted packet whose other copy has left (specification, Ordering during a replay).
+     - replay case ``failed_copy_wait``
+   * - T4
+     - A is restored just after one of its sweeps starts. A is back in service, but its restore sweep waits for the sweep under way. A read to 0xF0, whose path on A is dead and not probed, times out and fails the path, and the restore sweep then clears that failure, so later reads to 0xF0 go to A again and time out.
+     - serious
+     - The sweep under way stops at its next route read and the restore sweep starts at once, and a plane that is failed when the restore is taken stays failed until its restore sweep has passed destination 255. A restore of a plane in service keeps the window, because stopping new path failures ahead of the pointer would delay detection (specification, Path and plane failure).
+     - replay case ``restore_window``
+   * - T5
+     - A host response H that joined a pending set of both planes went out on both planes, which the interface forbids, and a later route of D to one plane within that set could let a request overtake H on the other.
+     - minor
+     - A host response always leaves on one plane, and keeps its order only against the later packets to its destination on that plane (specification, Ordering; interface, Remote requests and host responses).
+     - replay case ``host_response_plane``
+   * - T6
+     - The interface said that a copy whose last data byte had already left ends whole, the specification that it must have been read. A response accepted between the read and the byte's departure is a cut copy by one and a whole copy by the other.
+     - minor
+     - The interface says "read", as it does for a failover.
+     - replay case ``copy_at_answer``; a document error
+   * - T7
+     - The interface did not say that a timeout register written 0 acts as 1, so its bounds with REQUEST_TIMEOUT = 0 (1,280 cycles) were shorter than the part's (1,536).
+     - minor
+     - The interface states the rule where the timeout bounds are given.
+     - replay case ``zero_timeouts``; a document error
