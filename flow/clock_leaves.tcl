@@ -7,6 +7,19 @@
 set clock [get_clocks clk]
 set block [ord::get_db_block]
 
+# a gate's buffer that drives a long routed leaf wire is size 8
+set long_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match *u_gate_buffer [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_buf_8"} {
+    continue
+  }
+  set wire [[[$inst findITerm X] getNet] getWire]
+  if {$wire ne "NULL" && [ord::dbu_to_microns [$wire getLength]] > $::env(CLOCK_LEAF_LONG_WIRE)} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr long_leaves
+  }
+}
+
 # earliest and latest late arrival at the register and SRAM pins of each leaf net
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -151,5 +164,5 @@ dict for {net span} $leaves {
     incr padded
   }
 }
-puts [format "eco %s round $::clock_round: latest free leaf %.3f ns (%s); gates %d one level up, %d pads before their buffers; %d early free leaves buffered" \
-  $::env(STAGE_NAME) $free_latest $latest_net [dict get $counts raised] [dict get $counts delayed] $padded]
+puts [format "eco %s round $::clock_round: %d gate buffers on long leaf wires sized up; latest free leaf %.3f ns (%s); gates %d one level up, %d pads before their buffers; %d early free leaves buffered" \
+  $::env(STAGE_NAME) $long_leaves $free_latest $latest_net [dict get $counts raised] [dict get $counts delayed] $padded]

@@ -75,7 +75,10 @@ export GATE_SPAN_LARGE := 300
 # size-1 pads of about CLOCK_GATE_PAD_DELAY each towards the middle of the aim; a free leaf earlier
 # than CLOCK_SPREAD_AIM before the latest free one gets one buffer after its driver. The derates on
 # the unshared part of the tree, about 1.5 ns at the slow corner, add some 0.15 ns to the spread.
-export CLOCK_SPREAD_AIM := 0.13
+# An aim of 0.13 ns put a size-8 buffer on 124 free leaves behind a latest leaf at the end of a
+# deep branch, for 14.3 mW of clock power and 47.8 mW in all; 0.20 ns put one on 2 leaves, for
+# 13.1 and 46.6 mW (clock-07).
+export CLOCK_SPREAD_AIM := 0.20
 export CLOCK_LATE_TOLERANCE := 0.03
 export CLOCK_MAX_FANOUT := 8
 export CLOCK_ROUNDS := 3
@@ -83,6 +86,16 @@ export CLOCK_GATE_PAD := sg13g2_buf_1
 export CLOCK_GATE_PAD_DELAY := 0.10
 export CLOCK_LEAF_BUFFER := sg13g2_buf_8
 export CLOCK_LEAF_PAD_DELAY := 0.09
+# a gate's buffer whose routed leaf wire is longer than this is size 8, since a size-4 buffer on
+# 726 um of wire gave 151 ps at sign-off's typical corner against the clock slew limit of 150 ps
+export CLOCK_LEAF_LONG_WIRE := 500
+
+# The SPI registers in capture: buffers of about SPI_CLOCK_STEP each after the SPI clock
+# multiplexer bring the earliest within SPI_CLOCK_AIM of the mean arrival, against sign-off's
+# 0.75 ns (0.774 ns without them).
+export SPI_CLOCK_AIM := 0.50
+export SPI_CLOCK_STEP := 0.12
+export SPI_CLOCK_BUFFER := sg13g2_buf_4
 
 # hold repair; a margin of 0.05 ns left 14 capture-mode ends up to 19 ps short at
 # the fast corner on sign-off's extraction (run-10), and 0.1 ns left the least hold slack at

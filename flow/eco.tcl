@@ -75,6 +75,9 @@ if {$::env(ECO_REPAIR) eq "all"} {
   repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
+if {$::env(ECO_REPAIR) eq "hold"} {
+  source flow/spi_clock.tcl
+}
 if {$::env(ECO_REPAIR) eq "shift"} {
   # the last inverter or buffer before each output pad drives the wire to the pad row at size 4
   set sized 0
