@@ -117,31 +117,31 @@ reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF sl
 # chain-ends. The stitching keeps functional port registers off the chain ends, except the
 # falling-edge u_spi_slave.miso_out, which must lead its chain.
 [[timing.offset]]
-name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_host_merge.delivered_queue[13]$_DFFE_PN0P_",
-        "u_core.u_b_ingress.g_buffer[1].g_byte[9].value[0]$_DFF_P_", "u_core.u_request_tracker.error_write_data[35]$_DFFE_PN0P_",
-        "u_core.u_b_ingress.g_buffer[0].g_byte[1].value[0]$_DFF_P_", "u_core.u_host_ingress.kind[0]$_DFFE_PN1P_",
-        "u_core.u_b_rx.crc[15]$_DFFE_PN1P_", "u_core.u_request_tracker.age_pointer[2]$_DFFE_PN0P_"]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_spi_slave.shift_in[10]$_DFF_PN0_",
+        "u_core.u_spi_slave.read_data_held[14]$_DFFE_PP_", "u_core.u_csr.reg_read_data[12]$_DFFE_PN0P_",
+        "u_core.u_csr.reg_read_data[10]$_DFFE_PN0P_", "u_core.u_a_egress.u_reader.next_valid$_DFFE_PN0P_",
+        "u_core.u_csr.probe_overdue_value[13]$_DFFE_PN0P_", "u_core.tick_count[7]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
 
 [[timing.offset]]
-name = ["u_core.u_request_tracker.queued_b[144]$_DFFE_PN0P_", "u_core.u_replay_engine.result_tid[4]$_DFF_PN0_",
-        "u_core.u_request_tracker.queued_a[176]$_DFFE_PN0P_", "u_core.u_b_egress.head[3]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.in_queue_b[168]$_DFFE_PN0P_", "u_core.u_replay_engine.candidate_issue[10]$_DFF_PN0_",
-        "u_core.u_request_tracker.in_queue_b[144]$_DFFE_PN0P_", "u_core.u_a_egress.read_pointer[4]$_DFFE_PN0P_"]
+name = ["u_core.u_request_tracker.p1_write_entry[25]$_DFFE_PN0P_", "u_core.u_request_tracker.queued_a[119]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.queued_b[112]$_DFFE_PN0P_", "u_core.u_host_merge.delivered_queue[8]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.queued_a[248]$_DFFE_PN0P_", "u_core.u_request_tracker.u_alloc_search.first_q[63]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.queued_a[216]$_DFFE_PN0P_", "u_core.u_request_tracker.u_alloc_search.first_q[35]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_replay_engine.ready[386]$_DFF_PN0_", "u_core.u_health_monitor.failed_hold[0]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[358]$_DFF_PN0_", "u_core.u_replay_engine.ready[325]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[95]$_DFF_PN0_", "u_core.u_replay_engine.ready[727]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[272]$_DFF_PN0_", "u_core.u_replay_engine.ready[214]$_DFF_PN0_"]
+name = ["u_core.u_dup_ram.read_data[40]$_DFF_P_", "u_core.u_b_egress.head[21]$_DFFE_PN0P_",
+        "u_core.u_replay_engine.ready[67]$_DFF_PN0_", "u_core.u_replay_engine.candidate_issue[1]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[561]$_DFF_PN0_", "u_core.u_replay_engine.ready[839]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[187]$_DFF_PN0_", "u_core.u_replay_engine.ready[242]$_DFF_PN0_"]
 reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_csr.reg_read_data[4]$_DFFE_PN0P_", "u_core.u_health_monitor.op_done[4]$_DFF_PN0_",
-        "u_core.u_host_merge.u_ready_search.masked_first_q[40]$_DFF_PN0_", "u_core.u_csr.reg_read_data[1]$_DFFE_PN0P_",
-        "u_core.u_host_merge.u_ready_search.first_q[20]$_DFFE_PN0P_", "u_core.u_host_merge.u_reader.next_tid[2]$_DFFE_PN0P_",
-        "u_core.u_host_merge.u_ready_search.first_q[45]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.first_q[59]$_DFFE_PN0P_"]
+name = ["u_core.u_replay_engine.failed_paths[344]$_DFFE_PN0P_", "u_core.u_b_tx.crc_low_on_pins$_DFFE_PN0P_",
+        "u_core.u_request_tracker.ready_map[40]$_DFFE_PN0P_", "u_core.u_replay_engine.failed_paths[335]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.ready_map[208]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.any_q[0]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[41]$_DFFE_PN0P_", "u_core.u_host_ingress.refuse_status[1]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 # scan
