@@ -1529,7 +1529,7 @@ The south side holds 16 pads in the same length, and its spare length goes to fi
 Without the 40 um of fillers the side would be 2,400 um, which leaves no room for the fillers that the supply pads need, and the kit allows no DRC waiver.
 
 The pad cells are 180 um deep, so the inner edge of the pad ring is 140 + 180 = 320 um from the die edge, and 1,800 um of space is left inside it.
-The core is sized for 52% utilization of standard cells and macros at the first synthesis.
+The core is sized for 52% utilization of standard cells and macros.
 The eleven SRAMs take 567,000 um2 from the kit's abstracts.
 
 =====================  ======  ====================  ===========
@@ -1543,10 +1543,9 @@ total                  11                            566,700
 =====================  ======  ====================  ===========
 
 The floorplan takes the cell area from the synthesized netlist and sizes the core for 52% at each synthesis.
-In release 1.5 the cells take 811,600 um2 at the floorplan, so the core needs (811,600 + 567,000) / 0.52 = 2,651,000 um2, which is 1,628 um on a side.
-The core is 1,628.16 x 1,629.18 um, centred (run-26), and release 1.3's was 1,629.12 x 1,629.18 um for 813,000 um2 of cells.
-The band of about 85 um between the core and the pads carries the core ring (two wires of 15 um, 5 um apart, 20 um from the core) and the pad straps, so the ring keeps about 30 um from the pad row.
-Release 1.2's cells took 760,000 um2 and its core was 1,597.44 x 1,598.94 um, with a band of 101 um, and release 1.1's took 883,000 um2 in a core of 1,669.92 x 1,670.76 um, with a band of 65 um and 10 um between the ring and the pad row.
+A flop counts at the area of its scan twin, since the scan swap replaces every flop before placement and the twins are 3.84 um (``sg13g2_sdfrbpq_1``) or 4.32 um (``sg13g2_sdfrbp_1``) wider on the 3.78 um row.
+With the cells of release 1.7's netlist at 952,961 um2, the core needs (952,961 + 566,700) / 0.52 = 2,922,400 um2, which is 1,709 um on a side, and it is 1,709.28 x 1,708.56 um, centred (run-29).
+The band of about 45 um between the core and the pads carries the core ring (two wires of 12 um, 5 um apart, 10 um from the core) and the pad straps, so the ring keeps about 6 um from the pad row.
 A pad strap of the north or south supply pads moves sideways from the pad's centre until it keeps clear of the other net's straps, and it searches half a pitch of the core's straps each way, which always reaches a gap between two of them (the south-east VSS strap stands 32 um from its pad's centre in release 1.3).
 
 Macro placement

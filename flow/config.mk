@@ -40,8 +40,8 @@ export MACRO_HALO := 10
 # power grid
 export GRID_TOP_WIDTH := 6.0
 export GRID_TOP_PITCH := 150.0
-# the core of about 1,700 um leaves 50 um between its edge and the pad row, and the ring keeps
-# 10 um of it clear
+# the core of about 1,709 um leaves 45 um between its edge and the pad row, and the ring keeps
+# about 6 um of it clear
 export GRID_RING_WIDTH := 12.0
 export GRID_RING_SPACING := 5.0
 export GRID_RING_OFFSET := 10.0
