@@ -236,8 +236,11 @@ views-trace-bad: $(FINAL_DIR)/$(TOP).gds
 SIGNOFF_OUT ?= $(BUILD)/signoff
 IR_SHIFT_OUT ?= $(CHECKS_DIR)/ir_shift
 
+# the functional voltages are sign-off's, at the supply of its power corner (slow, 1.08 V)
+IR_FUNC_SUPPLY := 1.08
+
 ir-maps:
-	$(PYTHON_EXE) flow/ir_map.py --workload functional --voltages $(SIGNOFF_OUT)/ir --out doc/ir_func
+	$(PYTHON_EXE) flow/ir_map.py --workload functional --voltages $(SIGNOFF_OUT)/ir --supply $(IR_FUNC_SUPPLY) --out doc/ir_func
 	$(PYTHON_EXE) flow/ir_map.py --workload shift --voltages $(IR_SHIFT_OUT) --out doc/ir_shift
 
 # a missing voltage file and one with a short line must each stop the maps
