@@ -309,6 +309,7 @@ Release 1.2's engine takes 10,677 cells on its own for area (20,511 at release 1
 The request tracker, at about four times its estimate, is now the largest unit, with its six 256-bit flag vectors in flops (size-03).
 Release 1.3's failover fixes add two 256-bit maps of failed paths to the replay engine (14,232 cells alone for area), owed error responses to the request tracker and six places of sent events to each egress queue, and the chip has 51,570 cells at synthesis, so the planned size was about 52,000 cells (size-05).
 Release 1.5's clock gates take the hold multiplexers out of the counters and the SRAM wrappers and bring the chip to 50,252 cells at synthesis, so the planned size is now about 50,000 cells (run-26).
+Release 1.7's mends bring it to 51,415 cells at synthesis (run-29), so the planned size is now about 51,000 cells.
 
 The estimate has moved as follows.
 
@@ -1304,7 +1305,7 @@ The pad's core-side pin lies at about (365 um, 320 um) from the die origin and t
 It is buffered on Metal4 and Metal5 at double width and spacing.
 A budget of 1.0 ns allows 0.57 ns per mm for that wire.
 The total leaves 0.6 ns of the 3.5 ns limit for the first tree to use, and the clock tree run gives the real figure.
-On sign-off's parasitics of the final layout the latest clock pin is 2.280 ns behind the pad pin at the slow corner and 0.987 ns at the fast one, with 0.355 ns and 0.172 ns of skew (run-28; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
+On sign-off's parasitics of the final layout the latest clock pin is 2.607 ns behind the pad pin at the slow corner and 1.180 ns at the fast one, with 0.404 ns and 0.228 ns of skew (run-29; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
 
 Staggered shift
 ~~~~~~~~~~~~~~~
@@ -1474,17 +1475,19 @@ The 24 gates of 32-bit words keep a tree from the builder.
 The builder is told that each such gate is a leaf of the tree and that the buffer's net is not its to build, so it stops at the gate's ``CLK`` pin and takes the gate, the buffer and the leaf wire behind it as that pin's insertion delay, which it balances against the free register and SRAM pins.
 Its estimate of that delay comes from the placement, and on the routed wires a gated leaf lands up to about 0.15 ns early or late (trial 3), while the free leaves keep the builder's spread.
 The functional ECO pass therefore still times the routed wires and corrects the leaves against the latest free leaf.
-A gate whose registers come later than that has its ``CLK`` pin moved one level up the tree, to the input net of the buffer that drove it, which takes the delay of that buffer off the branch.
-A gate then takes up to two ``sg13g2_buf_1`` between itself and its buffer, about 0.10 ns each at the slow corner, as many as bring its registers nearest the middle of the aim without passing the latest free leaf, and these switch only while the gate is open.
+A gate whose registers come later than that has its ``CLK`` pin moved one level up the tree, to the input net of the buffer that drove it, which takes the delay of that buffer off the branch. The net must be driven by a clock buffer, never by a group multiplexer, whose output carries a whole group's tree.
+A gate then takes up to two ``sg13g2_buf_1`` in all rounds between itself and its buffer, about 0.10 ns each at the slow corner, as many as bring its registers nearest the middle of the aim without passing the latest free leaf, and these switch only while the gate is open.
 A free leaf earlier than the aim gets one ``sg13g2_buf_8`` after its driver, as in release 1.5, where the buffer leaves it before the latest free leaf.
 Three rounds do this, each on the wires of the one before, which it could only estimate, and each is followed by the functional hold repair, since a leaf that moves changes the hold of its registers.
-The aim is 0.13 ns of spread in the late arrivals, because the unshared part of the tree between two pins of different groups is 1.5 to 1.7 ns at the slow corner and its 5% derates add about 0.16 ns, which leaves the skew near 0.30 ns.
+The aim is 0.20 ns of spread in the late arrivals. The unshared part of the tree between two pins of different groups is 1.5 to 1.7 ns at the slow corner and its 5% derates add about 0.16 ns, so the skew is near 0.40 ns, within the limit of 0.6 ns. An aim of 0.13 ns, which would leave it near 0.30 ns, put a size-8 buffer on 124 free leaves behind the end of a deep branch of the builder and took the workload past its power goal (clock-07).
+A gate's buffer whose routed leaf wire is longer than 500 um becomes ``sg13g2_buf_8``, because a size-4 buffer over 726 um of wire gave a clock slew of 151 ps at sign-off's typical corner, against the limit of 150 ps.
+In the capture pass, buffers after the SPI clock multiplexer bring the earliest SPI register within 0.5 ns of the mean arrival of the mode's registers, since the SPI registers, on their own shallow tree, came 0.77 ns ahead of it against sign-off's limit of 0.75 ns for registers on port paths.
 
 The flops of one gate share its leaf, so the chain stitching gives them the gate's centre as their place and they follow each other in their chain.
 Their shift paths then see no skew between leaves, and the hold buffers on chain paths, 1,370 of release 1.5's 2,261 (clock-05), fall with them (1,903 to 1,144 hold buffers in trials 2 and 3).
 The test modes keep a hold margin of 0.12 ns, because 0.11 ns read their hold below release 1.4's +0.132 ns (clock-04). The functional passes take 0.10 ns: after the leaf corrections a margin of 0.12 ns left func hold at +0.159 ns with 1,278 hold buffers (clock-06, trial 15), and 0.10 ns left +0.144 ns over all modes with 943 (trial 19).
 The expected result is about 1,048,000 um2 of cells and 14.9 mW of clock network in a workload of about 45.6 mW (trial 3), against 1,094,268 um2, 17.9 mW and 48.7 mW in release 1.5.
-Run-28 measured 1,051,283 um2 of cells, 15.78 mW of clock network in a workload of 46.43 mW, 942 hold buffers and a skew of 0.355 ns at the slow corner, where the kit's fanout limit of eight kept some late gates from moving up a level.
+Run-29 measured 1,068,440 um2 of cells on release 1.7's netlist, 13.09 mW of clock network in a workload of 46.55 mW over the saturated window at the slow corner, 1,101 hold buffers and a skew of 0.404 ns at the slow corner.
 
 Gates and registers in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -112,3 +112,14 @@ eco-04,2026-12-23,4abdb2a on run-28's build,make eco-layout eco-verify eco-verif
 power-03,2026-12-23,4abdb2a on run-28's build,make power-breakdown,,,,,,1051283,,"46.432 mW (clock 15.781, group trees 13.451, ECO leaf buffers 0.966) against 48.656 mW"
 views-08,2026-12-23,4abdb2a on run-28's build,make views,,,,,,1051283,,"hand-off views of run-28's final database; chain order check passed (8,735 flops in 16 chains, 28,834,593 bits over 3,295 shifts)"
 ci-dry-12,2026-12-23,ebda505,.ci/run,,,,,,,,"clean clone with an empty HOME beside other runs: 11 of 11 steps passed in about 13 min of steps (function 328 s, scan shift 157 s, engineering change 87 s)"
+place-03,2026-12-24,9c4ae70 with the previous RTL,signoff --only slack clocks power ir electrical placement goals,,,,,,,,"core sized with scan twins (1,701 um) at 52.0%; 47.60 mW over the saturated window at slow, IR 0.30%; chain ends stale"
+clock-07 trial 2,2026-12-24,bb246ea with the tracker and ingress mends merged,signoff --only slack clocks electrical power goals,-0.187,,0.145,,,,,"third leaf round read the latest free leaf at 3.204 ns after a gate moved onto group 0's multiplexer output; 51.15 mW"
+clock-07 trial 3,2026-12-24,08f1274,signoff --only slack clocks electrical power ir goals placement,0.660,0.00,0.142,,,1059000,,"gate moves only onto buffer-driven nets; 45.97 mW, clock 12.46 mW; all listed checks pass but the cell area goal"
+clock-07 trial A,2026-12-24,125745b with every mend merged,signoff --only slack clocks electrical power goals,0.628,0.00,0.147,,,,,"aim 0.13 ns: 130 free leaves buffered, 47.75 mW, clock 14.27 mW; clock slew 151 ps and capture port skew 0.792 ns fail"
+clock-07 trial B,2026-12-24,125745b with every mend merged,signoff --only slack clocks electrical power goals,0.649,0.00,0.141,,,,,"aim 0.20 ns: 2 free leaves buffered, 46.56 mW, clock 13.10 mW; clock slew 151 ps and capture port skew 0.774 ns fail"
+clock-07 trial C,2026-12-24,d603ab4,signoff --only slack clocks electrical power goals,0.649,0.00,0.141,,,1068440,51415,"long leaf wires size 8, three SPI clock buffers in capture: slack, clocks, electrical and power pass, 46.55 mW"
+record-05,2026-12-24,1011278 on trial C's build,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.649,0.00,0.141,,0,1068440,51415,"ten checks passed; 14 figures written to runs/signoff.csv"
+function-02,2026-12-24,ff7d39d's RTL,signoff --only bench coverage mutants on a copy without +test=ordering,,,,,,,,"lines 96.04%, branches 94.25%, mutants 26 of 30 and 13 of 20 in control (below 14)"
+run-29,2026-12-24,ff7d39d,make signoff (clean clone),0.649,0.00,0.141,,0,1068440,63587,"SIGNOFF OPEN: 25 passed; open bench (locked ordering run), coverage, mutants, gatesim, goals (cell area 1,068,440 against 1,050,000); every own check passes; 46.55 mW over the saturated window at slow, skew 0.404 ns"
+ci-dry-13,2026-12-24,ff7d39d,.ci/run,,,,,,,,"clean clone with an empty HOME beside run-29: 11 of 11 steps in 23 min 27 s (replay benches 644 s under load)"
+power-04,2026-12-24,ff7d39d on run-29's build,make power-average,,,,,,,,"whole workload run at slow 38.03 mW against 46.55 mW over the saturated window (sign-off)"

@@ -10,79 +10,98 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 
 <img src="doc/layout.png" alt="routed chip" width="360">
 
-The picture is the routed chip of run-28 on main (the picture script of `make picture` on the
+The picture is the routed chip of run-29 on main (the picture script of `make picture` on the
 routed DEF before fill): pads and bond pads around the die, the SRAMs on the core edges placed from
 the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.5 (built from d2bf286) is the signed-off release. Release 1.6 is not made.**
-Main holds release 1.6's work: one buffer behind each clock gate in place of the tree builder's
-root buffer and levels, chains stitched by gate, clock leaves corrected on the routed wires, fanout
-trees for `scan_en` and the core reset, and the change of `scan_en` timed in both test modes
-(specification, sections Branches behind the gates and Test mode and scan; design review rows N1
-to N6). `make signoff` on a clean checkout of 4abdb2a (run-28) ended
+**Status: release 1.5 (built from d2bf286) is the signed-off release. Release 1.7 is not signed
+off.** Main holds release 1.7: the RTL mends of sixteen faults found at the chip pins and by the
+design review of their rules (defects-01, design review rows M10, M11 and T1 to T7),
+the core sized for 52% with the scan flops counted, and functional power and IR drop taken over the
+workload's saturated window at the slow corner. `make signoff` on a clean checkout of ff7d39d
+(run-29) ended
 
-    SIGNOFF OPEN prospero (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN prospero (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: frozen, rebuilt, levels, faults
 
-with every own check passed. The one open item is release 1.6's cell area goal: 1,051,283 um2
-against at most 1,050,000 um2, 0.12% over, listed in `signoff/pending`, so the release bars cannot
-pass and no release run was made. The workload falls from 48.7 to 46.4 mW and the clock network
-from 17.9 to 15.8 mW, every slack lies above release 1.4's, and the hold buffers fall from 1.75%
-to 0.86% of the cell area; the skew is 0.355 ns against the release's aim of 0.30 ns (open items).
-The figures below are run-28's beside release 1.5's.
+with every own check passed. Two things stand open in `signoff/pending`. The locked testbench's run
+`ordering` expects the behaviour of the old ordering rule after a failover and a restore, and fails;
+the coverage, mutant and gatesim checks of the sign-off command stop on that run, and a copy of the
+configuration without it gives 96.04% of lines, 94.25% of branches and 26 of 30 and 13 of 20
+mutants caught, the last below its limit of 14 (function-02). The cell area is 1,068,440 um2
+against the goal of 1,050,000 um2. Every timing, power, clock and layout check passes, and the
+power (46.55 mW over the saturated window at the slow corner), setup and hold goals are met.
+The figures below are run-29's beside release 1.5's.
 
 ## Targets and results
 
-Every figure below comes from run-28, a clean checkout of main (4abdb2a) built and judged by `make
+Every figure below comes from run-29, a clean checkout of main (ff7d39d) built and judged by `make
 signoff` (the sign-off command and the project's own checks), unless the row says otherwise;
-release 1.5's figures (run-26, commit d2bf286) stand beside them. `runs/runs.csv` lists every run
-with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv` holds the figures
-that the sign-off command recorded for each configuration.
+release 1.5's figures (run-26, commit d2bf286) stand beside them. Release 1.5's power and
+functional IR drop were taken over the whole workload run at the typical corner. `runs/runs.csv`
+lists every run with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv`
+holds the figures that the sign-off command recorded for each configuration.
 
-| Target (specification) | Limit | Main (run-28) | Release 1.5 (run-26) |
+| Target (specification) | Limit | Main (run-29) | Release 1.5 (run-26) |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; release 1.6 goal +0.640 ns | +0.698 ns (func), +3.081 ns (shift), +1.329 ns (capture) | +0.653, +2.956, +1.406 ns |
-| Hold at fast, 50 ps uncertainty | slack >= 0; release 1.6 goal +0.134 ns | +0.155 ns (func), +0.144 ns (shift), +0.144 ns (capture) | +0.147, +0.147, +0.147 ns |
-| Change of `scan_en` at its 9,271 pins (scan flops, gates, switch latches) | slack >= 0 in shift and capture | all timed; setup +4.064 ns, hold +3.791 ns at slow (scan-enable check) | not timed |
-| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.280 ns slow, 0.987 ns fast | 2.411, 1.071 ns |
-| Clock skew over every register and SRAM clock pin | <= 0.6 ns (release aim 0.30 ns) | 0.355 ns slow, 0.172 ns fast (aim missed, open items) | 0.299, 0.172 ns |
-| Hold buffers | < 8% of cell area (release aim 1.0%) | 0.86% (942 buffers) | 1.75% (2,261) |
-| Shift-group stagger | >= 1 ns at both corners | least 1.251 ns (fast) | 1.235 ns |
-| Scan chains | 16, four per group, within 5% | 16 chains of 545 to 547 flops, stitched by gate | 545 to 546 |
-| Static IR drop, functional workload | <= 1.6% per rail at the load | 0.29% | VDD 0.271%, VSS 0.285% |
-| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.525%, VSS 0.548% | VDD 0.614%, VSS 0.630% |
-| Power, functional workload | release 1.6 goal <= 47.0 mW | 46.43 mW | 48.66 mW |
-| Clock network power | release aim <= 16.0 mW | 15.78 mW | 17.91 mW |
-| Size | about 50,000 cells planned, 80,000 ceiling | 50,190 cells at synthesis, 61,612 placed | 50,252, 63,706 |
-| Standard-cell area | release 1.6 goal <= 1,050,000 um2 | 1,051,283 um2 (open, 0.12% over) | 1,094,268 um2 |
-| Spare cells, placed by the base flow | 1% to 2% of placed cells | 89 clusters, 979 spares (1.62%) and 178 tie cells | 89, 979 (1.57%) |
+| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; goal +0.640 ns | +0.649 ns (func), +2.754 ns (shift), +1.276 ns (capture) | +0.653, +2.956, +1.406 ns |
+| Hold at fast, 50 ps uncertainty | slack >= 0; goal +0.134 ns | +0.141 ns (func), +0.146 ns (shift), +0.146 ns (capture) | +0.147, +0.147, +0.147 ns |
+| Change of `scan_en` at its pins (scan flops, gates, switch latches) | slack >= 0 in shift and capture | all 9,324 timed; setup +4.688 ns, hold +3.885 ns in shift at slow (scan-enable check) | not timed |
+| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.607 ns slow, 1.180 ns fast | 2.411, 1.071 ns |
+| Clock skew over every register and SRAM clock pin | <= 0.6 ns | 0.404 ns slow, 0.228 ns fast | 0.299, 0.172 ns |
+| Hold buffers | < 8% of cell area | 1.04% (1,101 buffers) | 1.75% (2,261) |
+| Shift-group stagger | >= 1 ns at both corners | least 1.189 ns (fast) | 1.235 ns |
+| Scan chains | 16, four per group, within 5% | 16 chains of 548 to 551 flops, stitched by gate | 545 to 546 |
+| Starting utilization | 52% | 52.0% of a core of 1,709.28 x 1,708.56 um, with every flop at its scan twin's area (the floorplan check) | 52% before the scan swap, about 57% after it |
+| Static IR drop, functional, saturated window at the slow corner | <= 1.6% per rail at the load | VDD 0.288%, VSS 0.269% | VDD 0.271%, VSS 0.285% (whole run, typical) |
+| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.591%, VSS 0.447% | VDD 0.614%, VSS 0.630% |
+| Power, functional workload | goal <= 47.0 mW over the saturated window at slow | 46.55 mW over the window at slow, clock 13.09 mW; 38.03 mW over the whole run at slow (power-04) | 48.66 mW (whole run, typical) |
+| Size | about 50,000 cells planned, 80,000 ceiling | 51,415 cells at synthesis, 63,587 placed | 50,252, 63,706 |
+| Standard-cell area | goal <= 1,050,000 um2 | 1,068,440 um2 | 1,094,268 um2 |
+| Spare cells, placed by the base flow | 1% to 2% of placed cells | 78 clusters, 858 spares (1.37%) and 156 tie cells | 89, 979 (1.57%) |
 | Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square) | the same |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 | 4.000 |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
-| Line and branch coverage | >= 90% (release aim: 97.88%, 96.65%) | 97.88% lines, 96.67% branches | 97.88%, 96.61% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control | the same |
-| Equivalence, LVS, DRC (main rules with density), routing, antennas | proved, clean | all pass | all pass |
+| Chip-pin testbench | every run passes | 11 of 12; `ordering` fails on its locked vectors (open items) | 12 of 12 |
+| Line and branch coverage | >= 90% | not measured by sign-off (open items); 96.04%, 94.25% without `ordering` (function-02) | 97.88%, 96.61% |
+| Mutants caught | 26 of 30, 14 of 20 in control | not drawn by sign-off (open items); 26 of 30, 13 of 20 without `ordering` (function-02) | 28 of 30, 16 of 20 |
+| Equivalence, LVS, DRC (main rules with density), routing, antennas | proved, clean | all pass; extra DRC rules not run (open items) | all pass |
 
 ## Open items and weaknesses
 
-`signoff/pending` holds one row, release 1.6's cell area goal. What falls short of the release's
-own aims, is left open, or rests on less than a full check, is listed here.
+`signoff/pending` holds the rows that run-29 leaves open. What falls short of the release's own
+aims, is left open, or rests on less than a full check, is listed here.
 
-- Cell area is 1,051,283 um2 against the goal of 1,050,000 um2 (run-28). The cells behind the gates
-  fell from 44,150 to about 8,900 um2, the leaf buffers from 12,761 to about 1,440 um2 and the hold
-  buffers from 19,098 to 9,001 um2, but placement's repairs of this netlist took about 5,000 um2
-  more than on release 1.5's, and each further trial of the flow (buffer sizes, spare tiles, area
-  recovery, slack spent in placement) moved the area by several thousand um2 either way without
-  meeting the goal (clock-06). Release 1.6 is therefore not made.
-- The skew is 0.355 ns against the release's aim of 0.30 ns (limit 0.6 ns). The free leaves of the
-  tree builder already spread about 0.15 ns on the routed wires, and the derates on the unshared
-  tree add about 0.16 ns. The leaf corrections brought gated leaves inside the free ones' range,
-  and run-27 reached 0.306 ns, but only by moving gates' clock pins onto nets already at the fanout
-  limit of eight; with that limit kept, the request tracker's late gates in group 1 set the latest
-  pin (run-28).
-- The trial builds of clock-06 were judged by slack, clocks and power alone; run-27 showed that the
-  electrical check must be among them.
-- Survivor 97 of the mutant draw (the take of a host response whose copy has ended) still has no
-  case and no proof that no input reaches it (function-01).
+- The locked chip-pin testbench's run `ordering` fails at scenario badcopy. Its vectors were made
+  before the packet after a posted one kept the posted packet's planes (specification, Ordering):
+  after a plain write to 0x6a is replayed on plane B and plane A is restored, they expect the next
+  write to 0x6a on A, where the rule keeps it on B behind the replayed write, since the two planes'
+  transit times can differ. The reference model follows the rule and writes a different
+  `ordering.hex`; the locked file would have to be generated again. Because the run fails, the
+  sign-off command's coverage and mutant checks measure nothing and gatesim fails that run on both
+  netlists; all four stand in `signoff/pending`. The coverage and mutant figures in the table come
+  from a copy of the configuration without that run (function-02).
+- Cell area is 1,068,440 um2 against the goal of 1,050,000 um2. The mends take the netlist from 50,190
+  to 51,415 cells at synthesis, and release 1.6's area work, which left 1,051,283 um2, was not
+  taken further.
+- A probe that its plane has already loaded when the plane fails is dropped, and counted as sent
+  and later as a miss, although the specification says that it still leaves. It was found while
+  the probe mends were written and is not mended.
+- A restore of a plane that is in service, written to clear failed paths, leaves the plane in
+  service during its restore sweep, so a path that fails ahead of the sweep's pointer is still
+  cleared (specification, Path and plane failure; design review row T4).
+- The host ingress keeps one packet end waiting for the tracker, with no back-pressure; whether
+  replay takes can hold the tracker long enough for a second end to overwrite the first, and leak
+  an ordering count, was not shown or tested.
+- The reference model still leaves a waiting probe due after its path fails, because its fix would
+  change the locked vectors of the failover, health and ordering runs.
+- No replay case reaches a cancel that lands on a copy's last-byte take, because the replay bench
+  runs with the memory phase equal to the port phase (defects-01).
+- The message model reaches rows M10 and M11 but not T2, T3 and T5, which need plane sets beyond a
+  failover and cancels of failed-plane copies after it (document Protocol models).
+- The skew aim of 0.30 ns set for release 1.6 is not pursued: the leaf corrections aim at a spread
+  of 0.20 ns, which keeps the power and setup goals (clock-07); the limit is 0.6 ns.
+- The flow's own timer cannot judge clock slew against the sign-off command's figure (0.062 ns
+  against 151 ps on the same pin), so gate buffers are sized up by routed leaf wire length (clock-07).
 - The sign-off command's bench check noted 44 s for the twelve runs in run-26 and 49 s in
   release-6, over its advice of 40 s, against 19.5 s in run-25. Both ran beside other builds; the
   same check alone on the quiet machine (bench-quiet, on run-26's build) gave no note, so the runs
@@ -94,22 +113,11 @@ own aims, is left open, or rests on less than a full check, is listed here.
   resets). The jobs are described in gating-01 and run as `make gating-equiv`, outside CI.
 - In capture the gates follow their enables, so a pattern generator must model them; the scan
   shift simulation covers shift only, where every gate is open (integration notes, Test procedure).
-- Survivors of run-26's mutant draws (28 of 30 and 16 of 20 caught). In the overall draw: a
-  duplicate decision's health operation bit inverted (16) is caught by the replay case refresh, and
-  the SPI acknowledge synchronizer's second stage without reset (24) moves the answer by at most
-  one edge inside the turnaround. In control logic: the first-byte flag of the slot reader (96) is 1
-  whenever the transmitter reads it; the take of a host response whose copy has ended (97) is not
-  reached by any case, and no proof that it cannot be was found; the only window seen needs a path
-  failure, a head change and the response's last byte read within about three cycles of each other
-  during a running scope, and no replay case reaches a refused take of any posted packet
-  (function-01); the staging-full path at byte 0 of plane A's ingress (99) is caught by
-  the replay case staging, on one alignment of traffic that a change can lose, in which case its
-  check of counter 0x1E fails rather than passes; the duplicate window's read enable held on (100)
-  changes only reads that nothing uses. The replay cases run in `make test`, not in the sign-off
-  command's bench, whose vector files are locked, so its verdicts on 16 and 99 still read survived.
-  Release 1.4's survivor 20 (the third refusal entry) is not in this draw; no input can reach it,
-  because a refusal loads only when the reader has no slot packet, refusals come at most one every
-  32 cycles and each load follows within 64 to 128 cycles, so no more than three ever wait.
+- Survivors of the mutant draw without the ordering run (function-02): 6, 15, 24 and 26 over all
+  modules (26 of 30, the limit) and 93, 95, 97, 98, 99, 101 and 102 in control logic (13 of 20,
+  below the limit of 14). None was answered with a better test in this release. The replay cases
+  run in `make test`, not in the sign-off command's bench, whose vector files are locked, so they
+  do not count there.
 - Row J4 of the design review is left as a bound of the documents: while a failover's scans
   follow one another the ageing visit has no slot, and a request's error response can come up to
   512 cycles later for each scan that runs meanwhile. No run at the pins reaches that case.
@@ -152,18 +160,16 @@ own aims, is left open, or rests on less than a full check, is listed here.
   slots 341 and 344 of 338 to 345, and plane A's slot-reader mutant 95 at offset 55 of 52 to 58.
   Both catches rest on few alignments; release 1.5 keeps every register's value in every cycle, so
   the run sweeps still catches them (run-26's draws hold neither as a survivor).
-- The Murphi models (models-03 on release 1.3's checkout): pipeline faults 3 and 6 are not caught at
-  the model's size and stay out of `make model-faults`. The models were not run again for releases
-  1.4 and 1.5, whose rule and clock gates lie outside them (Protocol models, section What the models
-  leave out).
-- The kit's extra DRC rules are outside the release bars at this size; run on run-26's GDS beside
-  the release run (drc-extra-06), they passed with no marker in 3,013 s, the kit's own 965 bond-pad
-  markers aside.
-- CI (`.ci/run`) builds in a new empty folder. A dry run in a clean clone of ebda505 with an empty
-  HOME, beside the extra DRC rules and the views, passed 11 of 11 steps, the function checks
-  (328 s), the scan shift simulation (157 s) and the engineering change (87 s) the longest
-  (ci-dry-12). The kit's extra DRC rules were started on run-28's GDS and had not finished when
-  this was written; views-08 from run-28's database passed its chain order check.
+- The Murphi models: pipeline faults 3 and 6 are not caught at the model's size and stay out of
+  `make model-faults`. Release 1.7's models passed `make model` and `make model-faults` with 4
+  threads, the pipeline model in 289 s against the limit of 300 s, and once over it while
+  testbenches ran beside it (document Protocol models).
+- The kit's extra DRC rules are outside the release bars at this size and were not run on
+  run-29's GDS; they last passed on run-26's (drc-extra-06).
+- CI (`.ci/run`) builds in a new empty folder. A dry run in a clean clone of ff7d39d with an empty HOME, beside
+  run-29, passed 11 of 11 steps in 23 min 27 s, over the aim of 20 min because the replay bench's
+  build and cases took 644 s beside the sign-off run; the function checks took 131 s and the scan
+  shift simulation 254 s (ci-dry-13).
 
 ## Releases
 
@@ -172,6 +178,7 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
+| 1.7 | none, not signed off | ff7d39d | none | run-29: SIGNOFF OPEN, 25 passed; bench, coverage, mutants, gatesim and the cell area goal open | none |
 | 1.6 | none, not made | 4abdb2a | none | run-28: SIGNOFF OPEN, 29 passed, cell area goal open | none |
 | 1.5 | `v1.5` | d2bf286 | the last commit of its records | run-26: SIGNOFF PASS, 30 passed | release-6: SIGNOFF PASS, 30 passed |
 | 1.4 | `v1.4` | e78ca26 | the commit that records release-5 | run-25: SIGNOFF PASS prospero-eco, 31 passed | release-5: SIGNOFF PASS prospero-eco, 31 passed |
@@ -179,6 +186,24 @@ built and the commit that carries the tag.
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
 | 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: SIGNOFF PASS, 30 passed | release-2: SIGNOFF PASS, 30 passed |
 | 1.0 | `v1.0` | b0b6eaf | 3b7aa74 | run-16: SIGNOFF OPEN, 29 passed, mutants open | release-1: SIGNOFF FAIL, mutants failed (control 12 of 20) |
+
+### Release 1.7 (not signed off)
+
+Release 1.7 mends twelve faults that runs at the chip pins found in release 1.6's RTL, each with a
+replay case that failed before its mend (defects-01): the plane set of route entry 3, timeout
+registers written 0, the drain timeout of an answered request, plane failure detection against a
+CONTROL failure and a restore, a posted write overtaken after a swap, a copy read out whole while
+its request was answered, probes at a path or plane failure, the cut-through kill of a dropped host
+packet, a replay that waited in a circle, a posted packet never freed after a failover, and the
+duplicate decision's rate. The new ordering and replay rules were written in the specification and
+model-checked before their RTL (message model faults 15 and 16, rows M10 and M11), and a review of
+all the new rules found seven more faults, four of them serious, whose fixes went in before the
+layout (rows T1 to T7). The core is now sized for 52% with every flop at its scan twin's area, and
+the functional power and IR drop are taken over the workload's saturated window at the slow corner
+(place-03, power-04). A new base layout carries it all (clock-07, run-29). The locked testbench's
+ordering run expects the behaviour of the old ordering rule and fails, which also stops the sign-off
+command's coverage and mutant checks, and the cell area goal is missed, so release 1.7 is not
+signed off and no release run was made. The engineering-change flow stands on this database.
 
 ### Release 1.6 (not made)
 
@@ -323,7 +348,8 @@ changed the failover path from failing cases of the design review (rows H5, H9, 
 J7, size-05). Release 1.4 changed the health monitor's sweep start by a patch in `eco/` on a copy,
 from the failing case of row K1, and left `rtl/` as release 1.3 froze it. Release 1.5 takes that
 patch into `rtl/` and adds clock gates to eight register banks, with every register's value
-unchanged in every cycle (gating-01).
+unchanged in every cycle (gating-01). Release 1.7 changes the RTL from the failing cases of
+defects-01 and of design review rows T2 to T5.
 
 ## Building and testing
 
@@ -331,10 +357,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants), the
-reference model's tests, the unit benches, the replay bench of review rows F1, F9, F14, H2 to H5,
-H9, H10, J1 to J3 and J7, of the mutants 16 and 99 and of a refusal that arrives as one loads (cases
-f1, f9, f14, r2 to r12, r6b, refresh, staging and refusals), the four-state power-up check, the flow
+It runs the function checks of the sign-off command (lock, design, bench, coverage, mutants, with
+the rows of `signoff/pending`), the reference model's tests, the unit benches, the replay bench of
+review rows F1, F9, F14, H2 to H5, H9, H10, J1 to J3, J7 and T2 to T5, of the mutants 16 and 99, of
+a refusal that arrives as one loads and of the faults of defects-01 (cases in
+`tests/replay/*_cases.svh`), the four-state power-up check, the flow
 through stitching with its floorplan and scan checks, equivalence of the stitched netlist with the
 RTL, the early sign-off on the placed layout, the scan shift simulation, the self-tests of the
 project's own checks, and the engineering-change flow on the release's database without a patch,
@@ -349,6 +376,8 @@ with its patch check and spare check and their bad cases, and ends with a `N pas
 | `make eco-signoff` | the same database with the change of `eco/` on it, judged with `signoff/prospero_eco.toml` and the own checks |
 | `make eco-copy`, `make eco-synth`, `make eco-layout` | the copy of the RTL with the patches of `eco/`, its synthesis, and the change on the release's database in `build/eco/flow` |
 | `make eco-bench`, `make eco-verify`, `make check-spares` | the chip-pin testbench on the copy; the random-pattern comparison of the changed database with the copy's netlist; the spare cells of the final DEF |
+| `make power-average` | the workload's power over its whole run at the sign-off corner, beside the sign-off's figure over the saturated window |
+| `make chain-ends` | the chain ends of both sign-off configurations, written from the stitching's chain file |
 | `make power-breakdown`, `make bank-activity` | the workload's power by group, unit and kind from a sign-off run's tables; the change rate of every register bank in the workload run |
 | `make views` | hand-off views in `build/views` from the final database (or `FINAL_DIR`): filled GDS, netlist, chain order checked in the scan shift simulation, abstract LEF, SDC of each mode, and Liberty and SPEF at the slow, typical and fast corners |
 | `make ir-maps` | pictures of each rail's static IR drop for both workloads in `doc/`, from sign-off's voltages (`SIGNOFF_OUT`) and the shift analysis |
