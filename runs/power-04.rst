@@ -37,5 +37,9 @@ window at the slow corner. The first trial on the scan-sized floorplan with the 
 47.60 mW over the window (place-03), and the whole run of trial 3 of clock-07 read 37.48 mW.
 Release 1.5's run-26 gave 48.66 mW over the whole run at the typical corner, which is not comparable.
 
-Not run: the power breakdown by unit and kind (``make power-breakdown``), which reads the netlist of
-``make views``, and the bank activity of the window.
+``make power-breakdown`` on run-29's tables and the netlist of views-09 puts the window's 46.55 mW
+into the clock tree (13.09 mW, of which the group trees 11.94 mW, the gates 0.87 mW and the buffers
+behind them 0.11 mW; the ECO pass added no free-leaf buffer), the registers (17.44 mW), the pads
+(11.12 mW), the SRAMs (1.58 mW) and other logic (3.28 mW).
+
+Not run: the bank activity of the window.

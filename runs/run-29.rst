@@ -80,5 +80,5 @@ and every own check::
      - 942 (0.86%)
      - 2,261 (1.75%)
 
-Not run: the kit's extra DRC rules, the hand-off views of ``make views`` and the power breakdown by
-unit, which reads the views' netlist.
+Not run in this run: the kit's extra DRC rules, the hand-off views and the power breakdown, which
+ran afterwards on its build (drc-extra, views-09, power-04).

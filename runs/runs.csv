@@ -123,3 +123,4 @@ function-02,2026-12-24,ff7d39d's RTL,signoff --only bench coverage mutants on a 
 run-29,2026-12-24,ff7d39d,make signoff (clean clone),0.649,0.00,0.141,,0,1068440,63587,"SIGNOFF OPEN: 25 passed; open bench (locked ordering run), coverage, mutants, gatesim, goals (cell area 1,068,440 against 1,050,000); every own check passes; 46.55 mW over the saturated window at slow, skew 0.404 ns"
 ci-dry-13,2026-12-24,ff7d39d,.ci/run,,,,,,,,"clean clone with an empty HOME beside run-29: 11 of 11 steps in 23 min 27 s (replay benches 644 s under load)"
 power-04,2026-12-24,ff7d39d on run-29's build,make power-average,,,,,,,,"whole workload run at slow 38.03 mW against 46.55 mW over the saturated window (sign-off)"
+views-09,2026-12-24,ff7d39d on run-29's build,make views; make power-breakdown,,,,,,1068440,,"hand-off views of run-29's final database; chain order check passed (8,788 flops in 16 chains, 29,220,524 bits over 3,319 shifts); power by part: group trees 11.94 mW of 13.09 mW"
