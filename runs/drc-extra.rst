@@ -66,3 +66,11 @@ density and the extra rules passed::
 
 The 530 clock gates, their buffers and the spare cells placed before routing added no marker. The
 SRAMs, pads and bond pads are the kit's and were not checked inside.
+
+drc-extra-07 read run-29's GDS (commit ff7d39d), with the core sized for the scan flops and the
+narrower core ring 6 um from the pad row, in 3,137 s beside the hand-off views. The main rules,
+density and the extra rules passed::
+
+    PASS  drc          3 of 3 items passed, 3137 s
+            note: not counted: 965 markers inside black boxes, where a bond pad meets its I/O cell
+            (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)

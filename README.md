@@ -64,7 +64,7 @@ holds the figures that the sign-off command recorded for each configuration.
 | Chip-pin testbench | every run passes | 11 of 12; `ordering` fails on its locked vectors (open items) | 12 of 12 |
 | Line and branch coverage | >= 90% | not measured by sign-off (open items); 96.04%, 94.25% without `ordering` (function-02) | 97.88%, 96.61% |
 | Mutants caught | 26 of 30, 14 of 20 in control | not drawn by sign-off (open items); 26 of 30, 13 of 20 without `ordering` (function-02) | 28 of 30, 16 of 20 |
-| Equivalence, LVS, DRC (main rules with density), routing, antennas | proved, clean | all pass; extra DRC rules not run (open items) | all pass |
+| Equivalence, LVS, DRC (main rules with density), routing, antennas | proved, clean | all pass; the kit's extra DRC rules pass too (drc-extra-07) | all pass |
 
 ## Open items and weaknesses
 
@@ -164,8 +164,9 @@ aims, is left open, or rests on less than a full check, is listed here.
   `make model-faults`. Release 1.7's models passed `make model` and `make model-faults` with 4
   threads, the pipeline model in 289 s against the limit of 300 s, and once over it while
   testbenches ran beside it (document Protocol models).
-- The kit's extra DRC rules are outside the release bars at this size and were not run on
-  run-29's GDS; they last passed on run-26's (drc-extra-06).
+- The kit's extra DRC rules are outside the release bars at this size; run on run-29's GDS after
+  the sign-off run (drc-extra-07), they passed with no marker in 3,137 s, the kit's own 965
+  bond-pad markers aside.
 - CI (`.ci/run`) builds in a new empty folder. A dry run in a clean clone of ff7d39d with an empty HOME, beside
   run-29, passed 11 of 11 steps in 23 min 27 s, over the aim of 20 min because the replay bench's
   build and cases took 644 s beside the sign-off run; the function checks took 131 s and the scan
