@@ -414,10 +414,6 @@ def test_sweep_waits_for_the_ports_after_a_core_reset():
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 VECTORS = sorted(os.listdir(os.path.join(ROOT, "tb", "vectors")))
 
-# The chip-pin testbench and its vectors are locked. Its ordering vectors were generated before the
-# packet after a posted one kept the posted packet's planes (specification, Ordering), and expect
-# the write of scenario badcopy on plane A right behind a plain write sent on B.
-LOCKED_BEFORE_RULE = {"ordering.hex"}
 
 
 @pytest.fixture(scope="module")
@@ -428,9 +424,7 @@ def generated(tmp_path_factory):
     return folder
 
 
-@pytest.mark.parametrize("name", [
-    pytest.param(name, marks=pytest.mark.xfail(strict=True, reason="locked vectors older than the ordering rule"))
-    if name in LOCKED_BEFORE_RULE else name for name in VECTORS])
+@pytest.mark.parametrize("name", VECTORS)
 def test_committed_vectors_match_the_generator(generated, name):
     with open(os.path.join(ROOT, "tb", "vectors", name)) as handle:
         assert handle.read() == (generated / name).read_text(), name
