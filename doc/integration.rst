@@ -140,7 +140,7 @@ Service
 ~~~~~~~
 
 STATUS bits 2 to 5 show failed planes and replays in progress, and HEALTH_LOW and HIGH (0x1200 and 0x1300 + destination) show the miss counts and failed paths of each destination.
-A plane that has failed stays failed until software writes COMMAND bit 2 (plane A) or bit 3 (plane B) after repair.
+A plane that has failed stays failed until the restore sweep that follows software's write of COMMAND bit 2 (plane A) or bit 3 (plane B) after repair has ended, about 3,072 cycles later.
 Restoring a plane does not move traffic back by itself, and software does that with a new standby table and a swap.
 A plane can be taken out of service by setting CONTROL bit 2 or 3, which replays its unanswered requests on the other plane, and is put back by clearing the bit.
 The replay assumes that a failed plane delivers nothing after the failover, and a healthy plane taken out by command still delivers what it holds, which could then reach a destination behind a replay.

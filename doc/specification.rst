@@ -440,7 +440,7 @@ A descriptor (TID, kind, destination, epoch bit and issue sequence number) is pu
 When that plane's queue is empty, its transmit port is between packets, no replay or overdue probe waits for it, and the ordering rule lets the packet leave at once, the transmit port starts it straight from the receive path (cut-through).
 The offer stands from the decision until the packet's last byte has arrived, so a plane that falls idle while the packet arrives still takes it.
 Latency is measured from edge 0 to the phase-0 edge at which the plane's transmit pins first show byte 0, so it is always a multiple of four cycles.
-It is 12, 16 or 20 cycles, depending on the offset between the memory phase and the slot phase, against a limit of 28 cycles.
+It is 12, 16 or 20 cycles, depending on the offset between the memory phase and the slot phase, against a limit of 28 cycles, or 4 cycles more (at most 24) for a packet whose byte 0 cuts short a packet whose TID is being found.
 A packet that is not cut through is sent from its replay slot when its descriptor reaches the head of the queue.
 A copy that a plane starts late can still be leaving when the next host packet is dropped for its CRC or its framing, or when a FRAME with an illegal length follows.
 It ends whole with its own good CRC, because the inverted CRC and the stop of a packet cut short apply only to the copies of the dropped packet, which is named by its TID.
