@@ -125,3 +125,4 @@ ci-dry-13,2026-12-24,ff7d39d,.ci/run,,,,,,,,"clean clone with an empty HOME besi
 power-04,2026-12-24,ff7d39d on run-29's build,make power-average,,,,,,,,"whole workload run at slow 38.03 mW against 46.55 mW over the saturated window (sign-off)"
 views-09,2026-12-24,ff7d39d on run-29's build,make views; make power-breakdown,,,,,,1068440,,"hand-off views of run-29's final database; chain order check passed (8,788 flops in 16 chains, 29,220,524 bits over 3,319 shifts); power by part: group trees 11.94 mW of 13.09 mW"
 drc-extra-07,2026-12-24,ff7d39d on run-29's GDS,signoff --only drc with extra_rules = true,,,,,0,,,"main rules, density and the kit's extra rules passed in 3,137 s; 965 bond-pad markers in black boxes not counted"
+function-03,2026-12-24,b53477a,make function (3 threads),,,,,,,,"ordering run with the regenerated vectors: bench 12 of 12, lines 96.75%, branches 95.29%, mutants 28 of 30 and 14 of 20 in control; only the stale pending rows failed"
