@@ -126,3 +126,4 @@ power-04,2026-12-24,ff7d39d on run-29's build,make power-average,,,,,,,,"whole w
 views-09,2026-12-24,ff7d39d on run-29's build,make views; make power-breakdown,,,,,,1068440,,"hand-off views of run-29's final database; chain order check passed (8,788 flops in 16 chains, 29,220,524 bits over 3,319 shifts); power by part: group trees 11.94 mW of 13.09 mW"
 drc-extra-07,2026-12-24,ff7d39d on run-29's GDS,signoff --only drc with extra_rules = true,,,,,0,,,"main rules, density and the kit's extra rules passed in 3,137 s; 965 bond-pad markers in black boxes not counted"
 function-03,2026-12-24,b53477a,make function (3 threads),,,,,,,,"ordering run with the regenerated vectors: bench 12 of 12, lines 96.75%, branches 95.29%, mutants 28 of 30 and 14 of 20 in control; only the stale pending rows failed"
+run-30,2026-12-24,00c13a7,make signoff (clean clone),0.649,0.00,0.141,,0,1068440,63587,"SIGNOFF OPEN: 29 passed; open goals (cell area 1,068,440 against 1,050,000); every own check passes; netlist and final DEF equal run-29's; 29 min 55 s on 8 threads"

@@ -18,30 +18,28 @@ the data flow, and the TopMetal1/TopMetal2 grid over the core.
 off.** Main holds release 1.7: the RTL mends of sixteen faults found at the chip pins and by the
 design review of their rules (defects-01, design review rows M10, M11 and T1 to T7),
 the core sized for 52% with the scan flops counted, and functional power and IR drop taken over the
-workload's saturated window at the slow corner. `make signoff` on a clean checkout of ff7d39d
-(run-29) ended
+workload's saturated window at the slow corner. The chip-pin testbench's ordering run now has
+vectors generated under the posted-packet rule. `make signoff` on a clean checkout of 00c13a7
+(run-30) ended
 
-    SIGNOFF OPEN prospero (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN prospero (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-with every own check passed. Two things stand open in `signoff/pending`. The locked testbench's run
-`ordering` expects the behaviour of the old ordering rule after a failover and a restore, and fails;
-the coverage, mutant and gatesim checks of the sign-off command stop on that run, and a copy of the
-configuration without it gives 96.04% of lines, 94.25% of branches and 26 of 30 and 13 of 20
-mutants caught, the last below its limit of 14 (function-02). The cell area is 1,068,440 um2
-against the goal of 1,050,000 um2. Every timing, power, clock and layout check passes, and the
-power (46.55 mW over the saturated window at the slow corner), setup and hold goals are met.
-The figures below are run-29's beside release 1.5's.
+with every own check passed. The one open item in `signoff/pending` is the cell area, 1,068,440 um2
+against the goal of 1,050,000 um2. Every function, timing, power, clock and layout check passes, and
+the power (46.55 mW over the saturated window at the slow corner), setup and hold goals are met.
+Run-30's netlist and final DEF equal run-29's (ff7d39d) byte for byte, since the two share RTL
+and flow, and the 16 recorded figures in `runs/signoff.csv` are unchanged. The figures below are run-30's beside release 1.5's.
 
 ## Targets and results
 
-Every figure below comes from run-29, a clean checkout of main (ff7d39d) built and judged by `make
+Every figure below comes from run-30, a clean checkout of main (00c13a7) built and judged by `make
 signoff` (the sign-off command and the project's own checks), unless the row says otherwise;
 release 1.5's figures (run-26, commit d2bf286) stand beside them. Release 1.5's power and
 functional IR drop were taken over the whole workload run at the typical corner. `runs/runs.csv`
 lists every run with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv`
 holds the figures that the sign-off command recorded for each configuration.
 
-| Target (specification) | Limit | Main (run-29) | Release 1.5 (run-26) |
+| Target (specification) | Limit | Main (run-30) | Release 1.5 (run-26) |
 |---|---|---|---|
 | Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; goal +0.640 ns | +0.649 ns (func), +2.754 ns (shift), +1.276 ns (capture) | +0.653, +2.956, +1.406 ns |
 | Hold at fast, 50 ps uncertainty | slack >= 0; goal +0.134 ns | +0.141 ns (func), +0.146 ns (shift), +0.146 ns (capture) | +0.147, +0.147, +0.147 ns |
@@ -61,25 +59,16 @@ holds the figures that the sign-off command recorded for each configuration.
 | Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square) | the same |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 | 4.000 |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
-| Chip-pin testbench | every run passes | 11 of 12; `ordering` fails on its locked vectors (open items) | 12 of 12 |
-| Line and branch coverage | >= 90% | not measured by sign-off (open items); 96.04%, 94.25% without `ordering` (function-02) | 97.88%, 96.61% |
-| Mutants caught | 26 of 30, 14 of 20 in control | not drawn by sign-off (open items); 26 of 30, 13 of 20 without `ordering` (function-02) | 28 of 30, 16 of 20 |
+| Chip-pin testbench | every run passes | 12 of 12 | 12 of 12 |
+| Line and branch coverage | >= 90% | 96.75%, 95.29% | 97.88%, 96.61% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 16 of 20 |
 | Equivalence, LVS, DRC (main rules with density), routing, antennas | proved, clean | all pass; the kit's extra DRC rules pass too (drc-extra-07) | all pass |
 
 ## Open items and weaknesses
 
-`signoff/pending` holds the rows that run-29 leaves open. What falls short of the release's own
+`signoff/pending` holds the row that run-30 leaves open. What falls short of the release's own
 aims, is left open, or rests on less than a full check, is listed here.
 
-- The locked chip-pin testbench's run `ordering` fails at scenario badcopy. Its vectors were made
-  before the packet after a posted one kept the posted packet's planes (specification, Ordering):
-  after a plain write to 0x6a is replayed on plane B and plane A is restored, they expect the next
-  write to 0x6a on A, where the rule keeps it on B behind the replayed write, since the two planes'
-  transit times can differ. The reference model follows the rule and writes a different
-  `ordering.hex`; the locked file would have to be generated again. Because the run fails, the
-  sign-off command's coverage and mutant checks measure nothing and gatesim fails that run on both
-  netlists; all four stand in `signoff/pending`. The coverage and mutant figures in the table come
-  from a copy of the configuration without that run (function-02).
 - Cell area is 1,068,440 um2 against the goal of 1,050,000 um2. The mends take the netlist from 50,190
   to 51,415 cells at synthesis, and release 1.6's area work, which left 1,051,283 um2, was not
   taken further.
@@ -113,11 +102,10 @@ aims, is left open, or rests on less than a full check, is listed here.
   resets). The jobs are described in gating-01 and run as `make gating-equiv`, outside CI.
 - In capture the gates follow their enables, so a pattern generator must model them; the scan
   shift simulation covers shift only, where every gate is open (integration notes, Test procedure).
-- Survivors of the mutant draw without the ordering run (function-02): 6, 15, 24 and 26 over all
-  modules (26 of 30, the limit) and 93, 95, 97, 98, 99, 101 and 102 in control logic (13 of 20,
-  below the limit of 14). None was answered with a better test in this release. The replay cases
-  run in `make test`, not in the sign-off command's bench, whose vector files are locked, so they
-  do not count there.
+- Survivors of the mutant draw (run-30): 15 and 24 over all modules (28 of 30) and 93, 95, 98, 99,
+  101 and 102 in control logic (14 of 20, the limit). None was answered with a better test in this
+  release. The replay cases run in `make test`, not in the sign-off command's bench, whose vector
+  files are locked, so they do not count there.
 - Row J4 of the design review is left as a bound of the documents: while a failover's scans
   follow one another the ageing visit has no slot, and a request's error response can come up to
   512 cycles later for each scan that runs meanwhile. No run at the pins reaches that case.
@@ -179,7 +167,7 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
-| 1.7 | none, not signed off | ff7d39d | none | run-29: SIGNOFF OPEN, 25 passed; bench, coverage, mutants, gatesim and the cell area goal open | none |
+| 1.7 | none, not signed off | 00c13a7 | none | run-30: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.6 | none, not made | 4abdb2a | none | run-28: SIGNOFF OPEN, 29 passed, cell area goal open | none |
 | 1.5 | `v1.5` | d2bf286 | the last commit of its records | run-26: SIGNOFF PASS, 30 passed | release-6: SIGNOFF PASS, 30 passed |
 | 1.4 | `v1.4` | e78ca26 | the commit that records release-5 | run-25: SIGNOFF PASS prospero-eco, 31 passed | release-5: SIGNOFF PASS prospero-eco, 31 passed |
@@ -201,10 +189,9 @@ model-checked before their RTL (message model faults 15 and 16, rows M10 and M11
 all the new rules found seven more faults, four of them serious, whose fixes went in before the
 layout (rows T1 to T7). The core is now sized for 52% with every flop at its scan twin's area, and
 the functional power and IR drop are taken over the workload's saturated window at the slow corner
-(place-03, power-04). A new base layout carries it all (clock-07, run-29). The locked testbench's
-ordering run expects the behaviour of the old ordering rule and fails, which also stops the sign-off
-command's coverage and mutant checks, and the cell area goal is missed, so release 1.7 is not
-signed off and no release run was made. The engineering-change flow stands on this database.
+(place-03, power-04). A new base layout carries it all (clock-07, run-29). With the ordering run's
+vectors generated under the new rule, run-30 passes every check but the cell area goal, so release
+1.7 is not signed off and no release run was made. The engineering-change flow stands on this database.
 
 ### Release 1.6 (not made)
 
