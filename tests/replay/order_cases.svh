@@ -366,6 +366,125 @@
     check_answer(8'h82, 16'h0001);
   endtask
 
+  // q, a read to 0x42, leaves on B, which loses every packet to 0x42. A swap moves 0x42 to A, where x, a plain
+  // write to 0x42, starts a pending set and holds A's queue until q has timed out and drained. w, a 16-byte
+  // posted packet to 0x21, queues on A behind x, and a second swap moves 0x21 to B. r1, a request to 0x21, is
+  // kept on A behind w and times out there unsent. The packet after r1 must still reach 0x21 behind w, whether
+  // it comes after r1's timeout (variant 0), before it as a pending set (variant 1), or after w has left
+  // (variant 2).
+  function automatic longint arrival_of(int dest, logic [3:0] kind, output int plane);
+    longint on_a;
+    longint on_b;
+    on_a = departure(PLANE_A, dest, kind, 0);
+    on_b = departure(PLANE_B, dest, kind, 0);
+    plane = (on_b >= 0 && (on_a < 0 || on_b < on_a)) ? PLANE_B : PLANE_A;
+    if (on_a < 0 && on_b < 0) begin
+      return -1;
+    end
+    return (plane == PLANE_A) ? on_a + SLOW_TRANSIT : on_b + FAST_TRANSIT;
+  endfunction
+
+  task automatic case_timeout_after_posted(int variant);
+    logic [3:0] first_kind;
+    logic [3:0] request_kind;
+    logic [3:0] next_kind;
+    longint start;
+    longint first_arrival;
+    longint next_arrival;
+    int first_plane;
+    int next_plane;
+
+    first_kind = (variant == 1) ? 4'hF : 4'h2;
+    request_kind = (variant == 1) ? 4'h8 : 4'h1;
+    next_kind = (variant == 1) ? 4'h5 : 4'h1;
+
+    register_write(CONTROL, 16'h0000);
+    register_write(REQUEST_TIMEOUT, 16'd8);
+    register_write(DRAIN_TIMEOUT, 16'd24);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_B][8'h42] = 1'b1;
+    host_read(8'h42, 8'h90);
+    start = cycle;
+    while (packets_on(PLANE_B, 8'h42, 4'h1) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+
+    // 0x42 to A, and the next table moves 0x21 to B
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0001);
+    host_write(8'h42, 8'h91, 1, 1'b1);
+    if (variant == 1) begin
+      host_packet(4'hF, 8'h21, 8'h92, 8);
+    end else begin
+      host_long_write(8'h21, 8'h92, 2);
+    end
+    wait_host_sent(start);
+    register_write(COMMAND, 16'h0001);
+
+    // r1, and in variant 1 the posted packet behind it at once
+    host_packet(int'(request_kind), 8'h21, 8'h93, 0);
+    if (variant == 1) begin
+      host_packet(4'h5, 8'h21, 8'h94, 4);
+    end
+    start = cycle;
+    while (answers_to(8'h93) == 0 && cycle - start < 14 * TICK_CYCLES) begin
+      wait_cycles(4);
+    end
+    if (answers_to(8'h93) == 0 || packets_on(PLANE_A, 8'h21, request_kind) + packets_on(PLANE_B, 8'h21, request_kind) != 0) begin
+      fail("r1 did not time out unsent");
+      return;
+    end
+    if (packets_on(PLANE_A, 8'h21, first_kind) != 0) begin
+      fail("w left before r1 timed out");
+      return;
+    end
+
+    if (variant == 0) begin
+      register_write(REQUEST_TIMEOUT, 16'd60);
+      host_read(8'h21, 8'h94);
+    end else if (variant == 2) begin
+      start = cycle;
+      while (packets_on(PLANE_A, 8'h21, first_kind) == 0 && cycle - start < 40 * TICK_CYCLES) begin
+        wait_cycles(1);
+      end
+      host_read(8'h21, 8'h94);
+    end
+
+    // the packet after r1 leaves, and its arrival is worked out from the planes' transit times
+    start = cycle;
+    while ((packets_on(PLANE_A, 8'h21, first_kind) == 0 ||
+            packets_on(PLANE_A, 8'h21, next_kind) + packets_on(PLANE_B, 8'h21, next_kind) == 0) && cycle - start < 60000) begin
+      wait_cycles(4);
+    end
+    first_arrival = arrival_of(8'h21, first_kind, first_plane);
+    next_arrival = arrival_of(8'h21, next_kind, next_plane);
+    if (first_arrival < 0 || next_arrival < 0) begin
+      fail("w or the packet after r1 did not leave");
+      return;
+    end
+    $display("w left A at cycle %0d and reaches 0x21 at %0d, the packet after r1 left %s at %0d and reaches it at %0d",
+             first_arrival - SLOW_TRANSIT, first_arrival, (next_plane == PLANE_A) ? "A" : "B",
+             next_arrival - ((next_plane == PLANE_A) ? SLOW_TRANSIT : FAST_TRANSIT), next_arrival);
+    if (next_arrival <= first_arrival) begin
+      fail($sformatf("the packet after r1 reaches 0x21 at cycle %0d, before w at %0d", next_arrival, first_arrival));
+    end
+
+    wait_settled(40000);
+    check_answer(8'h90, 16'h0001);
+    check_answer(8'h93, 16'h0001);
+    if (variant != 1) begin
+      check_answer(8'h94, 0);
+      check_order(8'h21, '{2});
+    end
+    check_order(8'h42, '{1});
+  endtask
+
   task automatic run_order_case(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -374,6 +493,9 @@
       "drop_after_posted": case_drop_after_posted();
       "host_response_plane": case_host_response_plane();
       "failed_copy_wait": case_failed_copy_wait();
+      "timeout_after_posted": case_timeout_after_posted(0);
+      "timeout_pending_posted": case_timeout_after_posted(1);
+      "timeout_take_over": case_timeout_after_posted(2);
       default: found = 1'b0;
     endcase
   endtask
