@@ -630,7 +630,8 @@ The rule works on plane sets ({A}, {B} or {A, B}) and on counts of unanswered pa
 * A packet whose plane set holds a plane outside the current set, while none is pending, joins the current set instead when the newest host packet allocated to D before it expects no response and may still be on its way, and every plane of the current set is usable. The posted packet may still be on its way while the current count is not zero, or while a posted packet has been sent on a plane of the current set within the last DRAIN_TIMEOUT ticks.
 * Any other packet whose plane set differs from the current set, while none is pending, starts the pending set. If the current count is zero it becomes current at once instead.
 * While a set is pending, each new packet to D joins the pending set, whatever its route says. This defers a second route change for D until the first has taken effect.
-* A packet of the pending set does not leave until the current count reaches zero. At that moment the pending set becomes current with its count, and no set is pending.
+* A packet of the pending set does not leave until the current count reaches zero. The pending set then becomes current with its count, and no set is pending.
+* The pending set becomes current at the moment the count reaches zero only when that end is an answer, or the drain of a request sent on the current set, or when the pending set lies within the current set. A current set that ends in any other way (a posted send, a request that timed out unsent, an undo) hands over at a later access of the entry, once no posted packet has been sent on a plane of the current set within the last DRAIN_TIMEOUT ticks. Such an end with no set pending sets bit 31, so that the next packet keeps the current planes under the same condition.
 
 Each destination keeps an epoch bit (bit 30 of its health entry) that names its current set, and each tracker entry records the epoch bit under which it was allocated.
 A packet belongs to the current set when its bit equals its destination's, and to the pending set otherwise.
@@ -639,6 +640,7 @@ The destination's bit toggles when the pending set becomes current, so no entry 
 A packet counts from its allocation until its first good response is accepted, or, for a packet that expects no response, until all its copies have been sent or cancelled.
 A sent copy of a posted packet says nothing of when it arrives, and the transit times of the two planes can differ by thousands of cycles, so a packet moved to another plane behind it could reach D first.
 The packet after a posted one therefore keeps its planes and follows it on each path, and the move waits for a packet that expects a response, whose answer shows that every packet ahead of it on its path has arrived.
+A request that ends by its timeout shows this only when a copy of it was sent and its drain timeout has passed, so a request that timed out unsent is treated as the posted packets ahead of it.
 Bit 31 of the health entry records whether the newest host packet allocated to D expects no response.
 It is written at each allocation, and set when a host packet to D is dropped after its allocation, because the bit then no longer describes the packet before it.
 The host ingress sets it in the host's own health access, at the first phase 1 after the drop and before the next packet is looked up, since the tracker can take the dropped packet's end many slots later, behind replay takes.
@@ -666,6 +668,7 @@ During a replay a queue head of the surviving plane also waits for the replay en
 The engine sends its members oldest first, and a member that the rule holds waits only for older packets of its destination, which are ahead of every head younger than the member, or already sent.
 A count that is held only by a copy queued for a failed plane or path ends at the next ageing visit of its entry, which cancels that copy (section Ordering during a replay).
 Each wait therefore ends with an answer, a send, or a request timeout and its drain, so a replay always ends and both planes send again.
+A hand-over that waits for the posted-packet counters ends once the old set's planes have sent no posted packet for DRAIN_TIMEOUT ticks. Posted traffic to other destinations on those planes can defer it for as long as it lasts, and the counters are not stopped by the wait.
 The reset value of the current set does not matter, because no packet is counted after a reset.
 
 Note that the second copy of a redundant write can reach D after a later request, because a request counts only until its first copy is answered.

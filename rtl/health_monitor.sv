@@ -142,6 +142,10 @@ module health_monitor
   logic               takes_over;
   logic               starts_pending;
   logic               joins_pending;
+  logic               decision_op;
+  logic               answered;
+  logic               current_ends;
+  logic               set_arrived;
   logic [1:0]         cut;
   logic               check_ok;
   logic [1:0]         fail_now;
@@ -374,6 +378,15 @@ module health_monitor
                         ((chosen & ~old_entry.current_set) != 2'b00) && ((old_entry.current_set & ~usable) == 2'b00) &&
                         ((old_entry.current_count != 7'd0) || ((old_entry.current_set & posted_recent) != 2'b00));
 
+  // Only an answer, or the drain of a sent request, shows that the packets ahead of it have arrived. A current
+  // set that ends any other way, by a send, an unsent timeout or an undo, hands over only at a later access of
+  // the entry, once its planes' counters are out.
+  assign decision_op = (phase == 2'd3) ? (!y_host && (y_client == 3'd0)) : (x_client == 3'd0);
+  assign answered = (decision_op || cur_op.arrived) && cur_op.decrement && (cur_op.epoch == old_entry.epoch);
+  assign current_ends = !cur_host && cur_op.decrement && (cur_op.epoch == old_entry.epoch) && (old_entry.current_count == 7'd1);
+  assign set_arrived = answered || ((old_entry.pending_set & ~old_entry.current_set) == 2'b00) ||
+                       ((old_entry.current_count == 7'd0) && ((old_entry.current_set & posted_recent) == 2'b00));
+
   // the packet joins the current set, takes it over, starts the pending set or joins it
   always_comb begin
     host_set = chosen;
@@ -435,8 +448,8 @@ module health_monitor
         new_entry.newest_posted = kind_posted(y_kind);
       end
     end else begin
-      // a dropped packet leaves the bit unknown, so it is taken as posted
-      if (cur_op.dropped) begin
+      // a dropped packet leaves the bit unknown, so it is taken as posted, and so does a set that ends unanswered
+      if (cur_op.dropped || (current_ends && !answered && (old_entry.pending_set == 2'b00))) begin
         new_entry.newest_posted = 1'b1;
       end
       if (cur_op.decrement) begin
@@ -517,8 +530,8 @@ module health_monitor
       end
     end
 
-    // the pending set becomes current once the current set has nothing unanswered
-    if ((new_entry.current_count == 7'd0) && (new_entry.pending_set != 2'b00) && !(cur_host && (joins_current || takes_over))) begin
+    // the pending set becomes current once the current set has nothing unanswered and has arrived
+    if ((new_entry.current_count == 7'd0) && (new_entry.pending_set != 2'b00) && !(cur_host && (joins_current || takes_over)) && set_arrived) begin
       new_entry.current_set = new_entry.pending_set;
       new_entry.current_count = new_entry.pending_count;
       new_entry.pending_set = 2'b00;

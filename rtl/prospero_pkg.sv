@@ -93,6 +93,7 @@ package prospero_pkg;
     logic       restore;
     logic       probed;
     logic       dropped;
+    logic       arrived;
   } health_op_t;
 
   // one word of an egress queue

@@ -809,6 +809,7 @@ module request_tracker
               event_spent <= 1'b1;
               event_health <= 1'b1;
               event_health_op.decrement <= 1'b1;
+              event_health_op.arrived <= event_drained && (event_view.copies != 2'd0);
             end
           end
           default: begin
