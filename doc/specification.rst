@@ -908,9 +908,14 @@ Every entry of that destination still to be sent, in the set, offered or waiting
 They are known to be younger than the member in the top place of the set being sent when that set came from a full ready set or from a finished scan, and none are left when the ready set was complete at the declaration or a scan has found nothing outside the sets.
 An incomplete ready set whose top place is empty at the declaration tells nothing of them, and a set of timed-out requests alone neither.
 Once a scan has ended, the candidates outside the set being sent are those that it kept for the next set and those that it left out, which are younger than every kept one.
-A head older than the oldest kept member that is not a timed-out request therefore leaves under the rule above, also while the next set waits for the set being sent to go.
-Without this a head could wait for the next set, the first member of the set being sent for the ordering count of its destination, and that count for a copy queued behind the head.
-Every kept member is younger than the first member of the set being sent, so a head older than that member is never held by the next set.
+A kept member can be older than every member of the set being sent, because the ready set holds only entries of the failed plane alone.
+A timed-out request, and an entry with a copy on each plane, is found only so that its take cancels the failed-plane copy, and it never sends a packet.
+Such a member, and a member that has ended, never holds a head, and the head can be the surviving copy of such an entry.
+A head older than every kept member that sends therefore leaves under the rule above, also while the next set waits for the set being sent to go.
+Where the kept set was full, the entries left out are younger than its top member, which then bounds them also when it has ended.
+A head thus waits only for members that send and are at or before it in host order.
+Such a member waits only for the ordering count of its destination, which copies older than the member hold, and these are ahead of the head on the surviving plane or are replays ahead of the member.
+No wait closes a circle, so every wait of the replay ends.
 Only the surviving plane's queue is held by this rule, so the engine compares the members of F's set with that one queue head.
 A complete ready set with no member to the head's destination therefore lets the head go at once.
 After the scope grows, the head waits for the end of the new scan.

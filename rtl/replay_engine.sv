@@ -117,12 +117,13 @@ module replay_engine
   } member_t;
 
   // A member of the building set that ends keeps its place, so that the set stays the oldest found. A
-  // timed-out request is found only to cancel its queued copy, and its age can pass the window of the
-  // sequence compare, so it sorts ahead of every other member.
+  // timed-out request or an entry with a copy on each plane is found only to cancel its failed-plane copy,
+  // and never sends, so it sorts ahead of every other member. A timed-out request's age can pass the window
+  // of the sequence compare.
   typedef struct packed {
     logic        valid;
     logic        dead;
-    logic        expired;
+    logic        cancelling;
     logic        posted;
     logic [7:0]  dest;
     logic [10:0] issue;
@@ -148,6 +149,8 @@ module replay_engine
   // one set per plane: its ready set while no scope runs, and the set being sent while its plane is replayed
   member_t [1:0][DESCRIPTORS-1:0]  ready;
   member_t [1:0][DESCRIPTORS-1:0]  ready_next;
+  logic [DESCRIPTORS-1:0]          sending_cancels;
+  logic [DESCRIPTORS-1:0]          sending_cancels_next;
   logic [1:0]                      complete;
   descriptor_t [DESCRIPTORS-1:0]   building;
   descriptor_t [DESCRIPTORS-1:0]   building_next;
@@ -187,7 +190,7 @@ module replay_engine
   logic [7:0]       result_tid;
   logic             candidate_valid;
   logic             candidate_posted;
-  logic             candidate_expired;
+  logic             candidate_cancelling;
   logic [10:0]      candidate_issue;
   logic [7:0]       candidate_tid;
   logic [7:0]       candidate_dest;
@@ -415,7 +418,7 @@ module replay_engine
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_posted <= 1'b0;
-      candidate_expired <= 1'b0;
+      candidate_cancelling <= 1'b0;
       candidate_issue <= 11'd0;
       candidate_tid <= 8'd0;
       candidate_dest <= 8'd0;
@@ -427,7 +430,7 @@ module replay_engine
         candidate_valid <= result_valid && in_scope && !in_sending && !in_building;
       end
       candidate_posted <= result_posted;
-      candidate_expired <= (result_kind == KIND_EXPIRED);
+      candidate_cancelling <= (result_kind == KIND_EXPIRED) || (result_planes == 2'b11);
       candidate_issue <= result_sequence;
       candidate_tid <= result_tid;
       candidate_dest <= result_dest;
@@ -437,11 +440,11 @@ module replay_engine
   // building set, oldest first: entries at or before the candidate stay, the rest move up one place
   always_comb begin
     descriptor_t inserted;
-    inserted = '{valid: 1'b1, dead: 1'b0, expired: candidate_expired, posted: candidate_posted, dest: candidate_dest,
+    inserted = '{valid: 1'b1, dead: 1'b0, cancelling: candidate_cancelling, posted: candidate_posted, dest: candidate_dest,
                  issue: candidate_issue, tid: candidate_tid};
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
       stays[slot] = building[slot].valid &&
-                    (building[slot].expired || (!candidate_expired && at_or_before(building[slot].issue, candidate_issue)));
+                    (building[slot].cancelling || (!candidate_cancelling && at_or_before(building[slot].issue, candidate_issue)));
     end
     building_next = building;
     if (candidate_valid) begin
@@ -522,12 +525,14 @@ module replay_engine
     end
   end
 
-  // oldest member of the building set that can be replayed; timed-out requests sort ahead of it
+  // oldest member of the building set that will be replayed; the entries left out of a full set are younger
+  // than its top member, which bounds them even when it has ended
   always_comb begin
     building_floor_found = 1'b0;
     building_floor = building[0].issue;
     for (int slot = DESCRIPTORS - 1; slot >= 0; slot--) begin
-      if (building[slot].valid && !building[slot].expired) begin
+      if (building[slot].valid && !building[slot].cancelling &&
+          (!building[slot].dead || ((slot == DESCRIPTORS - 1) && building_overflow))) begin
         building_floor_found = 1'b1;
         building_floor = building[slot].issue;
       end
@@ -551,6 +556,7 @@ module replay_engine
   // ready sets: a hole closes by one place a cycle, ended members leave, and a packet entered while the set
   // holds every candidate of its plane joins at the top place
   always_comb begin
+    sending_cancels_next = sending_cancels;
     for (int target = 0; target < 2; target++) begin
       logic hole_below;
       hole_below = 1'b0;
@@ -570,6 +576,15 @@ module replay_engine
         if (load_building[target]) begin
           ready_next[target][slot] = '{valid: building[slot].valid && !building[slot].dead, posted: building[slot].posted,
                                        dest: building[slot].dest, issue: building[slot].issue, tid: building[slot].tid};
+        end
+        if (plane == 1'(target)) begin
+          if (load_building[target]) begin
+            sending_cancels_next[slot] = building[slot].cancelling;
+          end else if (hole_below) begin
+            sending_cancels_next[slot] = (slot != DESCRIPTORS - 1) && sending_cancels[slot + 1];
+          end else begin
+            sending_cancels_next[slot] = sending_cancels[slot];
+          end
         end
       end
       for (int slot = 0; slot < DESCRIPTORS; slot++) begin
@@ -592,6 +607,9 @@ module replay_engine
       if (result_entered && result_candidate[target] && complete[target] && !append_blocked[target]) begin
         ready_next[target][DESCRIPTORS-1] = '{valid: 1'b1, posted: result_posted, dest: result_dest,
                                                issue: result_sequence, tid: result_tid};
+        if (plane == 1'(target)) begin
+          sending_cancels_next[DESCRIPTORS-1] = 1'b0;
+        end
       end
       // clears touch only the valid bits
       if (moved_q && (taken_plane_q != 1'(target))) begin
@@ -606,8 +624,11 @@ module replay_engine
     if (!rst_n) begin
       ready <= '0;
       complete <= 2'b11;
+      sending_cancels <= '0;
     end else begin
       ready <= ready_next;
+      // only a set loaded from the building set holds such members, and none is left once its scope has ended
+      sending_cancels <= replaying ? sending_cancels_next : '0;
       for (int target = 0; target < 2; target++) begin
         if (append_blocked[target] || (moved_q && (taken_plane_q != 1'(target)))) begin
           complete[target] <= 1'b0;
@@ -745,13 +766,13 @@ module replay_engine
             end else if (set_move) begin
               // the next set is searched while this one goes out
               scan_pointer <= 9'd0;
-              known <= !(building_overflow && building[DESCRIPTORS-1].expired);
+              known <= !(building_overflow && building[DESCRIPTORS-1].cancelling);
               beyond_empty <= !building_overflow;
               floor_sequence <= building[DESCRIPTORS-1].issue;
             end else begin
               // The next set waits for the set being sent, whose first member can wait for a copy queued behind
               // a surviving-plane head, so the head takes its floor from the finished scan instead.
-              known <= !(building_overflow && building[DESCRIPTORS-1].expired);
+              known <= !(building_overflow && building[DESCRIPTORS-1].cancelling);
               beyond_empty <= !building_floor_found;
               floor_sequence <= building_floor;
             end
@@ -889,15 +910,16 @@ module replay_engine
   assign take_sequence = head.issue;
   assign take_check_dest = head.dest;
 
-  // A surviving-plane head leaves once no older entry of its destination is still to be replayed. Only the
-  // surviving plane's queue can be held, and the set being sent is the failed plane's.
+  // A surviving-plane head leaves once no older entry of its destination is still to be sent. Only the
+  // surviving plane's queue can be held, and the set being sent is the failed plane's. A member that only
+  // cancels its failed-plane copy sends nothing, and the head can be its own surviving copy.
   always_comb begin
     surviving_dest = head_dest[!plane];
     surviving_issue = head_sequence[!plane];
     older_left = (parked.valid && (parked.dest == surviving_dest) && at_or_before(parked.issue, surviving_issue)) ||
                  ((replay_valid != 2'b00) && (replay_dest == surviving_dest) && at_or_before(mailbox_sequence, surviving_issue));
     for (int slot = 0; slot < DESCRIPTORS; slot++) begin
-      if (ready[plane][slot].valid && (ready[plane][slot].dest == surviving_dest) &&
+      if (ready[plane][slot].valid && !sending_cancels[slot] && (ready[plane][slot].dest == surviving_dest) &&
           at_or_before(ready[plane][slot].issue, surviving_issue)) begin
         older_left = 1'b1;
       end
@@ -932,7 +954,7 @@ module replay_engine
   building_in_issue_order : assert property (
     @(posedge clk) disable iff (!rst_n)
     ((building[0].valid && building[1].valid) |->
-     (building[0].expired || (!building[1].expired && at_or_before(building[0].issue, building[1].issue))))
+     (building[0].cancelling || (!building[1].cancelling && at_or_before(building[0].issue, building[1].issue))))
   );
 
   // a set loaded from the building set during a scope may lead with timed-out requests

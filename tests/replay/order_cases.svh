@@ -366,6 +366,187 @@
     check_answer(8'h82, 16'h0001);
   endtask
 
+  // Q, a read to 0x26 on A, waits for its answer when a swap gives 0x26 both planes. R1, a redundant read to 0x26,
+  // starts a pending set and waits at both queue heads, and R2, a redundant read to 0x0A, queues behind it. A
+  // swap moves 0x0A to A alone, and M, a read to 0x0A, starts a pending set behind R2, with reads to 0x0B on A
+  // behind it. A then fails by command for the first time. M waits for R2's count and the first read to 0x0B
+  // waits beside it. R1 leaves B and is answered. With a second read to 0x0B the set being sent stays, and R2 at
+  // B's head must not wait for the ended R1 in the next set. With one, the next set of R1 and R2 is being sent,
+  // and R2 must not wait for the take that cancels its own A copy.
+  task automatic case_redundant_head_wait(int reads);
+    logic [15:0] value;
+    longint at;
+    longint failed_at;
+
+    register_write(REQUEST_TIMEOUT, 16'd250);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    register_write(CONTROL, 16'h0010);
+    register_write(ROUTE_STANDBY + 15'h26, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h0A, 16'h0003);
+    register_write(COMMAND, 16'h0001);
+    answers_held[PLANE_A][8'h26] = 1'b1;
+    answers_held[PLANE_A][8'h0A] = 1'b1;
+    host_read(8'h26, 8'h90);
+    wait_host_sent(at);
+    wait_cycles(100);
+
+    register_write(ROUTE_STANDBY + 15'h26, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h0A, 16'h0003);
+    register_write(COMMAND, 16'h0001);
+    host_read(8'h26, 8'h91);
+    host_read(8'h0A, 8'h92);
+    wait_host_sent(at);
+    register_write(ROUTE_STANDBY + 15'h26, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h0A, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h0B, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    answers_held[PLANE_A][8'h0B] = 1'b1;
+    host_read(8'h0A, 8'h93);
+    for (int index = 0; index < reads; index++) begin
+      host_read(8'h0B, 8'h96 + index);
+    end
+    wait_host_sent(at);
+    wait_cycles(100);
+    if (packets_on(PLANE_B, 8'h26, 4'h1) + packets_on(PLANE_B, 8'h0A, 4'h1) != 0) begin
+      fail("R1 or R2 left on B before the failover");
+    end
+
+    dead[PLANE_A][8'h26] = 1'b1;
+    dead[PLANE_A][8'h0A] = 1'b1;
+    dead[PLANE_A][8'h0B] = 1'b1;
+    register_write(CONTROL, 16'h0014);
+    failed_at = cycle;
+    do begin
+      register_read(STATUS, value);
+    end while (value[4] && cycle - failed_at < 12000);
+    if (value[4]) begin
+      fail($sformatf("replay pending on A %0d cycles after the failover, STATUS %04x, B sent %0d host packets after it",
+                     cycle - failed_at, value, host_packets_on(PLANE_B, failed_at)));
+      return;
+    end
+    $display("replay on A ended %0d cycles after the failover", cycle - failed_at);
+
+    // A back in service, and both planes send
+    register_write(CONTROL, 16'h0010);
+    dead[PLANE_A][8'h26] = 1'b0;
+    dead[PLANE_A][8'h0A] = 1'b0;
+    release_answers(PLANE_A, 8'h26);
+    release_answers(PLANE_A, 8'h0A);
+    release_answers(PLANE_A, 8'h0B);
+    dead[PLANE_A][8'h0B] = 1'b0;
+    register_write(ROUTE_STANDBY + 15'h26, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h0A, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    wait_cycles(4000);
+    at = cycle;
+    host_read(8'h26, 8'h94);
+    host_read(8'h0A, 8'h95);
+    wait_settled(8000);
+    wait_cycles(200);
+    if (host_packets_on(PLANE_A, at) == 0 || host_packets_on(PLANE_B, at) == 0) begin
+      fail("a plane sent nothing after the restore");
+    end
+    for (int tid = 8'h90; tid < 8'h96 + reads; tid++) begin
+      check_answer(tid, 0);
+    end
+  endtask
+
+  // R, a redundant read to 0x52, waits with both copies queued behind p, a read to 0x52 on B whose answer B
+  // holds, and x, a read to 0x51 on B, queues behind R's B copy. A swap moves 0x51 to A, and the plain writes
+  // m1 to m3 to 0x51 start a pending set on A behind x. A stops delivering and fails by command. The set being
+  // sent is m1 to m3, and m1 waits in the mailbox for x, while the scan keeps R, older than m1, for its take to
+  // cancel the A copy. B's head is R's own B copy, and x waits behind it. The case runs a second time after A
+  // is restored, so the second failover of the plane is covered too.
+  task automatic older_kept_routes(logic [15:0] to_51, logic [15:0] to_52);
+    register_write(ROUTE_STANDBY + 15'h51, to_51);
+    register_write(ROUTE_STANDBY + 15'h52, to_52);
+    register_write(COMMAND, 16'h0001);
+  endtask
+
+  task automatic case_replay_older_kept();
+    logic [15:0] value;
+    longint at;
+    longint failed_at;
+    longint sent_at;
+    int base;
+    int reads_52;
+    int reads_51;
+
+    register_write(REQUEST_TIMEOUT, 16'd200);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    register_write(CONTROL, 16'h0010);
+    for (int round = 0; round < 2; round++) begin
+      base = 8'h90 + 16 * round;
+      arrivals = {};
+      reads_52 = packets_on(PLANE_A, 8'h52, 4'h1) + packets_on(PLANE_B, 8'h52, 4'h1);
+      reads_51 = packets_on(PLANE_B, 8'h51, 4'h1);
+
+      // p on B, then R on both planes and x on B
+      older_kept_routes(16'h0002, 16'h0002);
+      answers_held[PLANE_B][8'h52] = 1'b1;
+      host_read(8'h52, base);
+      wait_host_sent(at);
+      wait_cycles(100);
+      older_kept_routes(16'h0002, 16'h0003);
+      host_read(8'h52, base + 1);
+      host_read(8'h51, base + 2);
+      wait_host_sent(at);
+      wait_cycles(100);
+
+      // m1 to m3 on A behind x
+      older_kept_routes(16'h0001, 16'h0003);
+      host_write(8'h51, base + 3, 1, 1'b1);
+      host_write(8'h51, base + 4, 2, 1'b1);
+      host_write(8'h51, base + 5, 3, 1'b1);
+      wait_host_sent(at);
+      wait_cycles(100);
+      if (packets_on(PLANE_A, 8'h52, 4'h1) + packets_on(PLANE_B, 8'h52, 4'h1) != reads_52 + 1 ||
+          packets_on(PLANE_B, 8'h51, 4'h1) != reads_51 || sent_on(PLANE_A, 8'h51, 1) != 0) begin
+        fail($sformatf("round %0d: R, x or m1 left before the failover", round));
+      end
+
+      dead[PLANE_A][8'h51] = 1'b1;
+      dead[PLANE_A][8'h52] = 1'b1;
+      register_write(CONTROL, 16'h0014);
+      failed_at = cycle;
+      release_answers(PLANE_B, 8'h52);
+      do begin
+        register_read(STATUS, value);
+      end while (value[4] && cycle - failed_at < 12000);
+      if (value[4]) begin
+        fail($sformatf("round %0d: replay pending on A %0d cycles after the failover, STATUS %04x, B sent %0d reads to 0x52",
+                       round, cycle - failed_at, value, packets_on(PLANE_B, 8'h52, 4'h1)));
+        return;
+      end
+      $display("round %0d: replay on A ended %0d cycles after the failover", round, cycle - failed_at);
+
+      // A back in service
+      dead[PLANE_A][8'h51] = 1'b0;
+      dead[PLANE_A][8'h52] = 1'b0;
+      register_write(CONTROL, 16'h0010);
+      wait_settled(12000);
+      wait_cycles(200);
+      check_order(8'h51, '{1, 2, 3});
+      check_answer(base, 0);
+      check_answer(base + 1, 0);
+      check_answer(base + 2, 0);
+    end
+
+    // both planes send again
+    older_kept_routes(16'h0001, 16'h0002);
+    at = cycle;
+    host_read(8'h51, 8'hB0);
+    host_read(8'h52, 8'hB1);
+    wait_host_sent(sent_at);
+    wait_settled(8000);
+    wait_cycles(200);
+    if (host_packets_on(PLANE_A, at) == 0 || host_packets_on(PLANE_B, at) == 0) begin
+      fail("a plane sent nothing after the restore");
+    end
+    check_answer(8'hB0, 0);
+    check_answer(8'hB1, 0);
+  endtask
+
   task automatic run_order_case(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -374,6 +555,9 @@
       "drop_after_posted": case_drop_after_posted();
       "host_response_plane": case_host_response_plane();
       "failed_copy_wait": case_failed_copy_wait();
+      "replay_older_kept": case_replay_older_kept();
+      "redundant_head_wait": case_redundant_head_wait(2);
+      "redundant_head_take": case_redundant_head_wait(1);
       default: found = 1'b0;
     endcase
   endtask
