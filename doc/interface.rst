@@ -243,7 +243,8 @@ A probe and traffic
   Probes of one plane go out in order of destination ID within a sweep.
   A path that has answered any packet since the sweep pointer last passed its destination is not probed.
   Probe responses never reach the host.
-  A probe that is due when its path or its plane fails and has not started is never sent, and counts in neither 0x17 nor 0x18.
+  A probe that is due when its path or its plane fails and has not yet been loaded for sending is never sent, and counts in neither 0x17 nor 0x18.
+  A probe already loaded then still leaves whole with its own CRC, counts in 0x17, and counts in 0x18 if it goes unanswered.
 
 A response and the reuse of its slot
   A response that is accepted while the other plane is still sending a copy of its request cuts that copy off with an inverted CRC, which the plane drops.

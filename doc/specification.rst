@@ -770,7 +770,8 @@ A restore of a plane that is in service leaves it in service, and a path of that
 A restore written in the quiet period finds nothing to clear, since the sweep after the reset has cleared every path, and its restore sweep runs when the ports open.
 A plane failed by CONTROL is restored by clearing the CONTROL bit, or at the end of a restore sweep that runs then.
 No probes are sent on a failed path or plane, and failed paths never recover by themselves.
-A probe that its plane had already loaded for sending when the failure was declared still leaves at that packet boundary, and is not held behind the replay.
+A probe that its plane had already loaded for sending when the failure was declared still leaves at that packet boundary, whole and with its own CRC, and is not held behind the replay.
+It counts as sent, and as a miss if it goes unanswered, because a probe is counted as sent when it is loaded.
 A due probe that is not yet loaded when its path or its plane fails is dropped, also when it already has a TID.
 It is never sent and counts neither as sent nor as a miss, and the queue reports its TID to the tracker as sent, which frees the entry.
 A plane failure with CONTROL bit 1 set also requests a route swap.

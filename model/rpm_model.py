@@ -968,9 +968,10 @@ class System:
             self.part.sent_done(record["tid"], plane)
 
     def cut_plane(self, plane, slot):
-        """A plane fails: its copy under way ends with an inverted CRC unless its last data byte has been read."""
+        """A plane fails: its copy under way ends with an inverted CRC unless its last data byte has been read.
+        A probe under way is never cut, since it was counted as sent when it was loaded."""
         record = self.in_flight[plane]
-        if record is None or record["cut"] or slot > record["end"] - 3:
+        if record is None or record["cut"] or slot > record["end"] - 3 or record["wire"][0] >> 4 == PROBE:
             return
         record["cut"] = True
         if record["tid"] is not None:

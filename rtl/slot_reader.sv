@@ -61,6 +61,7 @@ module slot_reader
   logic         next_fenced;
   logic         next_cancelled;
   logic         next_fence_hit;
+  logic         next_dropped;
   logic [2:0]   next_kind;
   logic         next_replace;
   logic         next_ready;
@@ -97,7 +98,8 @@ module slot_reader
   // no word is on its way, so the registered word strobe picks the data and the late load choice drives the gate alone
   assign next_cancelled = cancel_valid && next_valid && !next_generated && (cancel_tid == next_tid);
   assign next_fence_hit = fence_valid && next_valid && !next_generated && (fence_all || (fence_dest == next_dest));
-  assign transfer = next_ready && (!current_valid || (taking && source_last)) && !hold && !abort_drop &&
+  assign next_dropped = abort_drop && !next_generated;
+  assign transfer = next_ready && (!current_valid || (taking && source_last)) && !hold && !next_dropped &&
                     !next_fenced && !next_fence_hit && !next_cancelled;
   assign header_load = load_valid && !next_valid && load_generated;
 
@@ -151,7 +153,7 @@ module slot_reader
   // words of a dropped packet may still be on their way, so the buffer waits for them
   assign load_ready = !next_valid && (fill_wanted == 4'd0) && (fill_pending == 4'd0);
   // a packet dropped before all its words were read asks for no more of them
-  assign fill_stop = fill_current ? !current_valid : (next_valid && !transfer && (abort_drop || next_cancelled));
+  assign fill_stop = fill_current ? !current_valid : (next_valid && !transfer && (next_dropped || next_cancelled));
   assign read_active = (fill_wanted != 4'd0);
   assign read_tid = fill_tid;
   assign read_wanted = fill_wanted;
@@ -221,7 +223,7 @@ module slot_reader
         end else if (fence_release) begin
           next_fenced <= 1'b0;
         end
-        if (transfer || abort_drop || next_cancelled) begin
+        if (transfer || next_dropped || next_cancelled) begin
           next_valid <= 1'b0;
         end
       end
@@ -240,10 +242,11 @@ module slot_reader
   assign corrupt = ending || current_cancelled;
   assign empty = !current_valid && !next_valid;
 
-  // a packet under way that is cancelled or fenced ends with its next byte, one not started is dropped or held
+  // a packet under way that is cancelled or fenced ends with its next byte, one not started is dropped or held;
+  // a probe, once loaded, is never aborted, because it was counted as sent when it was loaded
   assign current_cancelled = cancel_valid && current_valid && !current_generated && (cancel_tid == current_tid);
   assign current_fence_hit = fence_valid && current_valid && !current_generated && (fence_all || (fence_dest == current_dest));
-  assign current_stop = abort || current_cancelled || (current_fence_hit && ((current_index != 4'd0) || taking));
+  assign current_stop = (abort && !current_generated) || current_cancelled || (current_fence_hit && ((current_index != 4'd0) || taking));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

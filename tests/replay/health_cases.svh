@@ -339,7 +339,8 @@
       register_write(CONTROL, 16'h0004);
       register_write(COMMAND, 16'h0008);
       wait_cycles(2 * AGEING_CYCLES + 2 * TICK_CYCLES);
-      seen = probes_seen(PLANE_B, -1, failed_at + 40);
+      // a probe under way and one loaded behind it both still leave, so the last can end two packets later
+      seen = probes_seen(PLANE_B, -1, failed_at + 40 + PACKET_CYCLES);
       if (seen != 0) begin
         fail($sformatf("round %0d: %0d probes left on B after it failed", round, seen));
       end
@@ -475,6 +476,124 @@
     end
   endtask
 
+  // a probe loaded when its plane fails by command still leaves whole, counts as sent, and counts as a miss
+  // when unanswered; both planes probe 0x46, and only B's path to it is dead
+  localparam int LOADED_FAIL_FIRST = -40;
+  localparam int LOADED_FAIL_LAST = 16;
+  localparam int LOADED_FAIL_ROUNDS = 80;
+
+  longint probe_starts[$];
+  int     loaded_fail_hits = 0;
+  logic   b_frame_seen = 1'b0;
+
+  always @(posedge clk) begin
+    b_frame_seen <= b_txf;
+    if (case_name == "probe_loaded_fail") begin
+      if (b_txf && !b_frame_seen && b_txd == 8'h80) begin
+        probe_starts.push_back(cycle);
+      end
+      if (dut.u_csr.control[3] && !control_seen[3] &&
+          ((dut.u_b_egress.u_reader.next_valid && dut.u_b_egress.u_reader.next_generated) ||
+           (dut.u_b_egress.u_reader.current_valid && dut.u_b_egress.u_reader.current_generated))) begin
+        loaded_fail_hits++;
+      end
+    end
+  end
+
+  function automatic int probes_by_crc(int plane, bit good, longint after);
+    seen_list list;
+    int count;
+    list = seen_of(plane);
+    count = 0;
+    foreach (list.items[index]) begin
+      if (list.items[index].bytes[0] == 8'h80 && list.items[index].good == good && list.items[index].at >= after) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic case_probe_loaded_fail();
+    logic [15:0] sent;
+    logic [15:0] missed;
+    longint write_delay;
+    longint period;
+    longint due_at;
+    longint round_at;
+    int correction;
+    int whole;
+    int whole_a;
+    int cut;
+    int offset;
+    int reached;
+
+    register_write(PROBE_INTERVAL, 16'd1);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(DRAIN_TIMEOUT, 16'd2);
+    register_write(ROUTE_STANDBY + 15'h46, 16'h0006);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_B][8'h46] = 1'b1;
+    write_delay = cycle;
+    register_write(CONTROL, 16'h0011);
+    write_delay = control_at - write_delay;
+
+    // B probes 0x46 at a steady period
+    wait (probe_starts.size() >= 3);
+    period = probe_starts[2] - probe_starts[1];
+    $display("a probe to 0x46 on B every %0d cycles, CONTROL applied %0d cycles after its write starts", period,
+             write_delay);
+
+    // the write lands on the SPI clock's grid, so each round is aimed again from the last one's miss, and an
+    // alignment that was missed is tried again
+    correction = 0;
+    offset = LOADED_FAIL_FIRST;
+    for (int round = 0; round < LOADED_FAIL_ROUNDS && offset <= LOADED_FAIL_LAST; round++) begin
+      round_at = cycle;
+      wait (probe_starts.size() != 0 && probe_starts[$] >= round_at);
+      due_at = probe_starts[$] + 2 * period;
+      wait_cycles(int'(due_at + offset - write_delay - cycle) + correction);
+      register_write(CONTROL, 16'h0019);
+      reached = int'(control_at - due_at);
+      correction += offset - reached;
+      wait_cycles(2000);
+      register_write(CONTROL, 16'h0011);
+      whole = probes_by_crc(PLANE_B, 1'b1, round_at);
+      cut = probes_by_crc(PLANE_B, 1'b0, round_at);
+      $display("CONTROL %0d cycles from the due probe: %0d probes whole and %0d cut on B", reached, whole, cut);
+      if (reached == offset) begin
+        offset++;
+      end
+    end
+    if (offset <= LOADED_FAIL_LAST) begin
+      fail($sformatf("no round failed B %0d cycles from a due probe", offset));
+    end
+    if (loaded_fail_hits == 0) begin
+      fail("no round failed B while it held a loaded probe, so the case no longer reaches that state");
+    end
+
+    // probes off, and every probe out has timed out
+    register_write(CONTROL, 16'h0010);
+    wait_cycles(3 * AGEING_CYCLES);
+    register_read(COUNT_PROBE_SENT, sent);
+    register_read(COUNT_PROBE_MISS, missed);
+    whole_a = probes_by_crc(PLANE_A, 1'b1, 0);
+    whole = probes_by_crc(PLANE_B, 1'b1, 0);
+    cut = probes_by_crc(PLANE_B, 1'b0, 0);
+    $display("%0d rounds failed B with a probe loaded; %0d probes on A, %0d whole and %0d cut on B, 0x17 %0d, 0x18 %0d",
+             loaded_fail_hits, whole_a, whole, cut, sent, missed);
+    if (int'(sent) != whole_a + whole) begin
+      fail($sformatf("counter 0x17 reads %0d, but %0d probes left whole", sent, whole_a + whole));
+    end
+    if (int'(missed) != whole) begin
+      fail($sformatf("counter 0x18 reads %0d, but %0d probes left whole on B and none was answered", missed, whole));
+    end
+    if (cut != 0) begin
+      fail($sformatf("%0d probes cut on B with an inverted CRC", cut));
+    end
+    wait_settled(8000);
+  endtask
+
   task automatic run_health_case(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -484,6 +603,7 @@
       "probe_path_fail": case_probe_path_fail();
       "probe_plane_fail": case_probe_plane_fail();
       "restore_window": case_restore_window();
+      "probe_loaded_fail": case_probe_loaded_fail();
       default: found = 1'b0;
     endcase
   endtask

@@ -26,7 +26,7 @@ passed() {
 base_cases="f1 f9 f14 r2 r3 r4 r5 r6 r6b r7 r8 r9 r10 r11 r12 refresh staging refusals"
 
 # health and probes
-health_cases="zero_timeouts command_fail restore_sweep probe_path_fail probe_plane_fail restore_window"
+health_cases="zero_timeouts command_fail restore_sweep probe_path_fail probe_plane_fail restore_window probe_loaded_fail"
 
 # tracker and responses
 tracker_cases="drain_refusal drain_late_copy copy_at_answer failover_posted decision_rate"
