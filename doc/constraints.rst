@@ -473,6 +473,8 @@ Constraints at each stage
      - ``shift.sdc``, then ``capture.sdc``, each in a session of its own with ``::clock_tree_built`` set to 1
    * - repair on the routed database in the test modes (``5_4_eco_capture``, ``5_5_eco_shift``)
      - ``capture.sdc``, then ``shift.sdc``, with setup repaired to the margins of the flow's settings and hold repaired
+   * - last func setup repair on the routed database (``5_6_eco_setup``)
+     - ``func.sdc``, with setup repaired to the func margin without removing any buffer, and hold repaired, because the test modes' hold buffers sit on D pins that func paths share
    * - early check in CI
      - all three, on the placed design after stitching, or on the synthesized netlist
    * - sign-off

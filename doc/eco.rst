@@ -58,7 +58,7 @@ Sign-off of a change
 
 ``signoff/prospero_eco.toml`` includes the same locked limits as the release's configuration.
 It takes the copy's ``design.json``, so that the testbench, coverage and mutants run on the patched RTL, and the copy's netlist as ``files.synth``, so that the equivalence check proves the final netlist against the changed RTL.
-Its ``[frozen]`` table starts from the release's database after its last repair, before metal fill (``5_5_eco_shift.def``), which ``make`` rebuilds first and from which the change starts. The release's final DEF serves no more as the start, because without a patch the change's final DEF equals it, and the check refuses a start that is the final layout itself (run eco-04).
+Its ``[frozen]`` table starts from the release's database after its last repair, before metal fill (``5_6_eco_setup.def``), which ``make`` rebuilds first and from which the change starts. The release's final DEF serves no more as the start, because without a patch the change's final DEF equals it, and the check refuses a start that is the final layout itself (run eco-04).
 Its goals allow no cell added, moved, removed or sized, which is what a run with no patch must give, and a change raises them by what its patch and repair account for.
 ``make eco-signoff`` rebuilds the release's database from a clean checkout, runs the change on it, and judges the result with this configuration and the project's own checks, among them the simulation of the patch and the count of the spare cells.
 ``make signoff`` judges the release's database alone with ``signoff/prospero.toml``.

@@ -65,8 +65,8 @@ define write_database_netlist
 	mv -f $(3).new $(3)
 endef
 
-$(ECO_DIR)/base.v: $(FLOW_DIR)/5_5_eco_shift.odb flow/eco_netlist.tcl
-	$(call write_database_netlist,5_5_eco_shift,$(FLOW_DIR),$@)
+$(ECO_DIR)/base.v: $(FLOW_DIR)/5_6_eco_setup.odb flow/eco_netlist.tcl
+	$(call write_database_netlist,5_6_eco_setup,$(FLOW_DIR),$@)
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/base.v $(ECO_NETLIST) flow/eco_cones.py
 	$(ECO_COMPARE) --database $(ECO_DIR)/base.v --tcl $@.new --report $(ECO_DIR)/patch.rpt
@@ -95,7 +95,7 @@ eco-verify-bad: $(ECO_DIR)/final.v $(ECO_NETLIST)
 
 # The layout starts from the release's last repair, before metal fill: the patch on the base's spare
 # cells and free sites, the repair of its paths, then metal fill and the GDS as in the release.
-$(ECO_FLOW)/5_5_base.odb: $(FLOW_DIR)/5_5_eco_shift.odb
+$(ECO_FLOW)/5_5_base.odb: $(FLOW_DIR)/5_6_eco_setup.odb
 	@mkdir -p $(@D)
 	cp $< $@.new
 	mv -f $@.new $@

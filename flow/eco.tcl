@@ -101,7 +101,10 @@ if {$::env(ECO_REPAIR) eq "shift"} {
 if {$::env(ECO_REPAIR) in {shift hold}} {
   repair_timing -setup -setup_margin $::env(ECO_TEST_SETUP_MARGIN) -repair_tns 100
 }
-repair_timing -hold -hold_margin [expr {$::env(ECO_REPAIR) eq "all" ? $::env(FUNC_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
+if {$::env(ECO_REPAIR) eq "setup"} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin [expr {$::env(ECO_REPAIR) in {all setup} ? $::env(FUNC_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
 detailed_placement
 check_placement
 

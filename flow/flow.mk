@@ -93,11 +93,17 @@ $(FLOW_DIR)/5_5_eco_shift.odb: private export STAGE_NAME = 5_5_eco_shift
 $(FLOW_DIR)/5_5_eco_shift.odb: private export ECO_REPAIR = shift
 $(FLOW_DIR)/5_5_eco_shift.odb: private export ECO_TEST_SETUP_MARGIN = $(SHIFT_SETUP_MARGIN)
 
-eco: $(FLOW_DIR)/5_5_eco_shift.odb
+# the test modes' hold buffers land on D pins that func paths share, so func setup is repaired
+# once more after them, keeping every buffer
+$(eval $(call stage,5_6_eco_setup,$(FLOW_DIR)/5_5_eco_shift.odb $(FLOW_SDC) flow/eco_parasitics.tcl,eco.tcl,5_5_eco_shift))
+$(FLOW_DIR)/5_6_eco_setup.odb: private export STAGE_NAME = 5_6_eco_setup
+$(FLOW_DIR)/5_6_eco_setup.odb: private export ECO_REPAIR = setup
+
+eco: $(FLOW_DIR)/5_6_eco_setup.odb
 
 # metal fill, then the GDS: the DEF merged with the kit's layouts of cells, pads and SRAMs,
 # the seal ring and the tiles of Activ and GatPoly fill
-$(eval $(call stage,6_1_fill,$(FLOW_DIR)/5_5_eco_shift.odb flow/fill.json flow/fill_core.json,fill.tcl,5_5_eco_shift))
+$(eval $(call stage,6_1_fill,$(FLOW_DIR)/5_6_eco_setup.odb flow/fill.json flow/fill_core.json,fill.tcl,5_6_eco_setup))
 
 FLOW_FINAL := $(FLOW_DIR)/final
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts

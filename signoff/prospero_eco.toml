@@ -20,7 +20,7 @@ gds = "$build/eco/flow/final/prospero_chip.gds"
 # here: without a patch the change's final DEF equals it, and the check refuses a start that is
 # the final layout itself.
 [frozen]
-start = "$build/flow/5_5_eco_shift.def"
+start = "$build/flow/5_6_eco_setup.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 
 # With no patch in eco/ the change adds, moves, removes and sizes nothing. A change raises these
@@ -117,31 +117,31 @@ reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF sl
 # chain-ends. The stitching keeps functional port registers off the chain ends, except the
 # falling-edge u_spi_slave.miso_out, which must lead its chain.
 [[timing.offset]]
-name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_spi_slave.shift_in[10]$_DFF_PN0_",
-        "u_core.u_spi_slave.read_data_held[14]$_DFFE_PP_", "u_core.u_csr.reg_read_data[12]$_DFFE_PN0P_",
-        "u_core.u_csr.reg_read_data[10]$_DFFE_PN0P_", "u_core.u_a_egress.u_reader.next_valid$_DFFE_PN0P_",
-        "u_core.u_csr.probe_overdue_value[13]$_DFFE_PN0P_", "u_core.tick_count[7]$_DFFE_PN0P_"]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.quiet_count[6]$_DFFE_PN0P_",
+        "u_core.quiet_count[14]$_DFFE_PN0P_", "u_core.u_spi_slave.held_address[6]$_DFFE_PN0P_",
+        "u_core.u_spi_slave.held_address[5]$_DFFE_PN0P_", "u_core.u_health_monitor.restore_wait[1]$_DFFE_PN0P_",
+        "u_core.u_csr.counter[72]$_DFF_PN0_", "u_core.u_dup_filter.alloc_dest[0]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
 
 [[timing.offset]]
-name = ["u_core.u_request_tracker.p1_write_entry[25]$_DFFE_PN0P_", "u_core.u_request_tracker.queued_a[119]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.queued_b[112]$_DFFE_PN0P_", "u_core.u_host_merge.delivered_queue[8]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.queued_a[248]$_DFFE_PN0P_", "u_core.u_request_tracker.u_alloc_search.first_q[63]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.queued_a[216]$_DFFE_PN0P_", "u_core.u_request_tracker.u_alloc_search.first_q[35]$_DFFE_PN0P_"]
+name = ["u_core.u_request_tracker.decision_entry_q[39]$_DFFE_PN0P_", "u_core.u_replay_engine.replay_valid[1]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.queued_b[64]$_DFFE_PN0P_", "u_core.u_a_egress.sent_queue[41]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.in_queue_a[136]$_DFFE_PN0P_", "u_core.u_request_tracker.queued_b[224]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.queued_a[224]$_DFFE_PN0P_", "u_core.u_request_tracker.in_queue_a[223]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_dup_ram.read_data[40]$_DFF_P_", "u_core.u_b_egress.head[21]$_DFFE_PN0P_",
-        "u_core.u_replay_engine.ready[67]$_DFF_PN0_", "u_core.u_replay_engine.candidate_issue[1]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[561]$_DFF_PN0_", "u_core.u_replay_engine.ready[839]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[187]$_DFF_PN0_", "u_core.u_replay_engine.ready[242]$_DFF_PN0_"]
+name = ["u_core.u_dup_ram.read_data[40]$_DFF_P_", "u_core.u_health_monitor.op_done_sweep[1]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[176]$_DFF_PN0_", "u_core.u_replay_engine.ready[702]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[632]$_DFF_PN0_", "u_core.u_replay_engine.ready[743]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[161]$_DFF_PN0_", "u_core.u_replay_engine.ready[704]$_DFF_PN0_"]
 reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_replay_engine.failed_paths[344]$_DFFE_PN0P_", "u_core.u_b_tx.crc_low_on_pins$_DFFE_PN0P_",
-        "u_core.u_request_tracker.ready_map[40]$_DFFE_PN0P_", "u_core.u_replay_engine.failed_paths[335]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.ready_map[208]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.any_q[0]$_DFFE_PN0P_",
-        "u_core.u_host_merge.u_ready_search.first_q[41]$_DFFE_PN0P_", "u_core.u_host_ingress.refuse_status[1]$_DFFE_PN0P_"]
+name = ["u_core.u_replay_engine.failed_paths[488]$_DFFE_PN0P_", "u_core.u_host_merge.delivered_queue[3]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.ready_map[10]$_DFFE_PN0P_", "u_core.u_replay_engine.failed_paths[247]$_DFFE_PN0P_",
+        "u_core.u_request_tracker.ready_map[104]$_DFFE_PN0P_", "u_core.u_host_merge.u_reader.next_valid$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_ready_search.first_q[54]$_DFFE_PN0P_", "u_core.u_host_merge.refusal[47]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 # scan
