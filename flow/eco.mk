@@ -80,12 +80,16 @@ $(ECO_DIR)/final.v: $(ECO_FLOW)/6_1_fill.odb flow/eco_netlist.tcl
 eco-verify: $(ECO_DIR)/final.v $(ECO_NETLIST)
 	@$(ECO_COMPARE) --database $(ECO_DIR)/final.v --report $(ECO_DIR)/verify.rpt
 
-# a copy of the changed netlist with its first NAND gate made a NOR, which the check must find in
-# the changed layout
+# A copy of the changed netlist with one NAND gate made a NOR, which the check must find in the
+# changed layout. The gate is the first that drives a register's D pin, since random patterns
+# can miss a change deep in a cone that wide conditions mask.
 eco-verify-bad: $(ECO_DIR)/final.v $(ECO_NETLIST)
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  bad, count = re.subn(r"\bsg13g2_nand2_1(\s)", r"sg13g2_nor2_1\1", text, count=1); \
-	  assert count == 1, "no NAND gate"; open(sys.argv[2], "w").write(bad)' $(ECO_NETLIST) $(ECO_DIR)/bad_new.v
+	  data = set(re.findall(r"\.D\(([^()]*?)\)", text)); \
+	  gates = [m for m in re.finditer(r"\bsg13g2_nand2_1(\s+\S+\s*\(\s*\.Y\(([^()]*?)\))", text) if m.group(2) in data]; \
+	  assert gates, "no NAND gate at a D pin"; \
+	  bad = text[:gates[0].start()] + "sg13g2_nor2_1" + gates[0].group(1) + text[gates[0].end():]; \
+	  open(sys.argv[2], "w").write(bad)' $(ECO_NETLIST) $(ECO_DIR)/bad_new.v
 	@if $(subst --new $(ECO_NETLIST),--new $(ECO_DIR)/bad_new.v,$(ECO_COMPARE)) --database $(ECO_DIR)/final.v \
 	    --report $(ECO_DIR)/verify_bad.rpt > $(ECO_DIR)/verify_bad.log 2>&1; then \
 	  echo "the patch check passed the layout against a netlist with one gate changed"; exit 1; fi
