@@ -2,7 +2,7 @@ Engineering changes
 ===================
 
 A change that reaches only a few registers is made on the routed database of the signed-off release rather than by a new layout, whose placement, clock tree and timing would all have to be judged afresh.
-The flow for it stands ready on release 1.7's database, and with no patch in ``eco/`` it leaves that database as it is.
+The flow for it stands ready on release 1.8's database, and with no patch in ``eco/`` it leaves that database as it is.
 Release 1.4 was made this way on release 1.3's database (commit e78ca26 holds its patch, its plan and its records).
 
 What is frozen

@@ -309,7 +309,7 @@ Release 1.2's engine takes 10,677 cells on its own for area (20,511 at release 1
 The request tracker, at about four times its estimate, is now the largest unit, with its six 256-bit flag vectors in flops (size-03).
 Release 1.3's failover fixes add two 256-bit maps of failed paths to the replay engine (14,232 cells alone for area), owed error responses to the request tracker and six places of sent events to each egress queue, and the chip has 51,570 cells at synthesis, so the planned size was about 52,000 cells (size-05).
 Release 1.5's clock gates take the hold multiplexers out of the counters and the SRAM wrappers and bring the chip to 50,252 cells at synthesis, so the planned size is now about 50,000 cells (run-26).
-Release 1.7's mends bring it to 51,415 cells at synthesis (run-29), so the planned size is now about 51,000 cells.
+The mends of releases 1.7 and 1.8 bring it to 51,443 cells at synthesis (run-32), so the planned size is now about 51,000 cells.
 
 The estimate has moved as follows.
 
@@ -1314,7 +1314,7 @@ The pad's core-side pin lies at about (365 um, 320 um) from the die origin and t
 It is buffered on Metal4 and Metal5 at double width and spacing.
 A budget of 1.0 ns allows 0.57 ns per mm for that wire.
 The total leaves 0.6 ns of the 3.5 ns limit for the first tree to use, and the clock tree run gives the real figure.
-On sign-off's parasitics of the final layout the latest clock pin is 2.607 ns behind the pad pin at the slow corner and 1.180 ns at the fast one, with 0.404 ns and 0.228 ns of skew (run-29; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
+On sign-off's parasitics of the final layout the latest clock pin is 2.492 ns behind the pad pin at the slow corner and 1.063 ns at the fast one, with 0.553 ns and 0.217 ns of skew (run-32; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
 
 Staggered shift
 ~~~~~~~~~~~~~~~
@@ -1496,7 +1496,7 @@ The flops of one gate share its leaf, so the chain stitching gives them the gate
 Their shift paths then see no skew between leaves, and the hold buffers on chain paths, 1,370 of release 1.5's 2,261 (clock-05), fall with them (1,903 to 1,144 hold buffers in trials 2 and 3).
 The test modes keep a hold margin of 0.12 ns, because 0.11 ns read their hold below release 1.4's +0.132 ns (clock-04). The functional passes take 0.10 ns: after the leaf corrections a margin of 0.12 ns left func hold at +0.159 ns with 1,278 hold buffers (clock-06, trial 15), and 0.10 ns left +0.144 ns over all modes with 943 (trial 19).
 The expected result is about 1,048,000 um2 of cells and 14.9 mW of clock network in a workload of about 45.6 mW (trial 3), against 1,094,268 um2, 17.9 mW and 48.7 mW in release 1.5.
-Run-29 measured 1,068,440 um2 of cells on release 1.7's netlist, 13.09 mW of clock network in a workload of 46.55 mW over the saturated window at the slow corner, 1,101 hold buffers and a skew of 0.404 ns at the slow corner.
+Run-32 measured 1,073,827 um2 of cells on release 1.8's netlist, 13.14 mW of clock network in a workload of 46.80 mW over the saturated window at the slow corner, 1,025 hold buffers and a skew of 0.553 ns at the slow corner.
 
 Gates and registers in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1556,7 +1556,7 @@ total                  11                            566,700
 
 The floorplan takes the cell area from the synthesized netlist and sizes the core for 52% at each synthesis.
 A flop counts at the area of its scan twin, since the scan swap replaces every flop before placement and the twins are 3.84 um (``sg13g2_sdfrbpq_1``) or 4.32 um (``sg13g2_sdfrbp_1``) wider on the 3.78 um row.
-With the cells of release 1.7's netlist at 952,961 um2, the core needs (952,961 + 566,700) / 0.52 = 2,922,400 um2, which is 1,709 um on a side, and it is 1,709.28 x 1,708.56 um, centred (run-29).
+With the cells of release 1.8's netlist at 956,283 um2, the core needs (956,283 + 566,704) / 0.52 = 2,928,821 um2, which is 1,711 um on a side, and it is 1,711.20 x 1,712.34 um, centred (run-32).
 The band of about 45 um between the core and the pads carries the core ring (two wires of 12 um, 5 um apart, 10 um from the core) and the pad straps, so the ring keeps about 6 um from the pad row.
 A pad strap of the north or south supply pads moves sideways from the pad's centre until it keeps clear of the other net's straps, and it searches half a pitch of the core's straps each way, which always reaches a gap between two of them (the south-east VSS strap stands 32 um from its pad's centre in release 1.3).
 

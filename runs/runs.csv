@@ -127,3 +127,8 @@ views-09,2026-12-24,ff7d39d on run-29's build,make views; make power-breakdown,,
 drc-extra-07,2026-12-24,ff7d39d on run-29's GDS,signoff --only drc with extra_rules = true,,,,,0,,,"main rules, density and the kit's extra rules passed in 3,137 s; 965 bond-pad markers in black boxes not counted"
 function-03,2026-12-24,b53477a,make function (3 threads),,,,,,,,"ordering run with the regenerated vectors: bench 12 of 12, lines 96.75%, branches 95.29%, mutants 28 of 30 and 14 of 20 in control; only the stale pending rows failed"
 run-30,2026-12-24,00c13a7,make signoff (clean clone),0.649,0.00,0.141,,0,1068440,63587,"SIGNOFF OPEN: 29 passed; open goals (cell area 1,068,440 against 1,050,000); every own check passes; netlist and final DEF equal run-29's; 29 min 55 s on 8 threads"
+ci-dry-14,2026-12-24,dc5df45,.ci/run,,,,,,,,"clean clone with an empty HOME beside run-31: 10 of 11 steps in 34 min 39 s; engineering-change failed, its bad case changed a NAND gate that random patterns did not reach"
+run-31,2026-12-24,dc5df45,make signoff (clean clone),0.645,0.00,0.140,,0,1073827,63471,"SIGNOFF FAIL: 28 passed; failed record (excepted endpoints 28,421 against 28,349 recorded); open goals (cell area); every own check passes"
+record-06,2026-12-24,dc5df45 on run-31's build,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.645,0.00,0.140,,0,1073827,51443,"ten checks passed; figures written to runs/signoff.csv"
+run-32,2026-12-24,243c69f on run-31's build,make signoff,0.645,0.00,0.140,,0,1073827,63471,"SIGNOFF OPEN: 29 passed; open goals (cell area 1,073,827 against 1,050,000); every own check passes; 30 min 41 s"
+ci-dry-15,2026-12-24,243c69f,.ci/run,,,,,,,,"clean clone with an empty HOME beside run-32: 11 of 11 steps in 33 min 50 s (replay benches 910 s, function 568 s under load)"
