@@ -47,8 +47,9 @@ against the goal of +0.640 ns, on one path::
 
 Its last 0.227 ns were two hold buffers that the capture-mode pass (``5_4_eco_capture``) put on the
 D pin, where func setup is not loaded, and the flow's own extraction read the path at +0.564 ns after
-``5_5_eco_shift``. A func repair margin of 0.8 ns in ``5_3_eco`` in place of 0.7 did not help (the
-flow read +0.470 ns after it), since the later passes add the buffers. Stage ``5_6_eco_setup``
+``5_5_eco_shift``. A func repair margin of 0.8 ns in ``5_3_eco`` in place of 0.7 did not help (that stage's own
+report, on placement estimates, read +0.470 ns against +0.545 ns), since the later passes add the
+buffers. Stage ``5_6_eco_setup``
 repairs func setup to 0.7 ns after the test modes' passes, without removing any buffer, and then
 func hold; the flow then read +0.661 ns, and the trial +0.645 ns.
 
