@@ -1480,6 +1480,7 @@ Gates of 32 bits stand one level up in the tree like any tree buffer, but an ena
 The one buffer per gate is chosen: it leaves the RTL, the slices and their proofs as they are, takes the cells behind the gates from 1,474 to 506 and the clock network's cells to less than half of release 1.5's, and a gate with its buffer is no deeper than a free leaf with the level above it.
 
 Each gate of at most eight pins drives one buffer of its own, ``sg13g2_buf_2`` where its registers span less than 150 um, ``sg13g2_buf_4`` below 300 um and ``sg13g2_buf_8`` beyond, at the median of their places.
+The gate is moved to the same place, beside its buffer, because placement puts it by the logic of its enable, a median of 65 um and up to 400 um from its registers, and the gate's weak output then drives that wire inside the clock path. On release 1.8's netlist the move took the skew at the slow corner from 0.553 ns to 0.276 ns and the latest pin from 2.492 ns to 2.243 ns (clock-08).
 The 24 gates of 32-bit words keep a tree from the builder.
 The builder is told that each such gate is a leaf of the tree and that the buffer's net is not its to build, so it stops at the gate's ``CLK`` pin and takes the gate, the buffer and the leaf wire behind it as that pin's insertion delay, which it balances against the free register and SRAM pins.
 Its estimate of that delay comes from the placement, and on the routed wires a gated leaf lands up to about 0.15 ns early or late (trial 3), while the free leaves keep the builder's spread.

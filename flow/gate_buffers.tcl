@@ -2,6 +2,8 @@
 # placed at their median, so the gate's own output drives only that buffer. The gate is a leaf of
 # the tree and the buffer's net is left to this script, so the tree builder stops at the gate's
 # clock pin and counts the gate, its buffer and the leaf wire as that pin's insertion delay.
+# The gate moves to the buffer, because placement puts it by the logic of its enable, up to
+# 400 um away, and the gate's weak output then drives that wire in the clock path.
 set leaf_gates {}
 set leaf_nets {}
 set sizes [dict create]
@@ -51,6 +53,7 @@ foreach inst [$block getInsts] {
   [$buffer findITerm X] connect $leaf
   $buffer setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
   $buffer setPlacementStatus PLACED
+  $inst setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
   lappend leaf_gates [get_cells [$inst getName]]
   lappend leaf_nets [$leaf getName]
 }
