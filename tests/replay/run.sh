@@ -37,10 +37,21 @@ order_cases="swap_posted replay_circular drop_after_posted host_response_plane f
 # host ingress
 ingress_cases="ingress_kinds ingress_late_cut"
 
-for name in ${REPLAY_CASES:-$base_cases $health_cases $tracker_cases $order_cases $ingress_cases}; do
+# cases run side by side, each writing its log and exit status, and are reported in list order
+cases=${REPLAY_CASES:-$base_cases $health_cases $tracker_cases $order_cases $ingress_cases}
+jobs=${REPLAY_JOBS:-4}
+for name in $cases; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  rm -f "$build/$name.status"
+  ( "$build/obj/Vreplay_tb" +case=$name > "$build/$name.log" 2>&1; echo $? > "$build/$name.status" ) &
+done
+wait
+
+for name in $cases; do
   log=$build/$name.log
-  "$build/obj/Vreplay_tb" +case=$name > "$log" 2>&1
-  if passed $? "$log"; then
+  if passed "$(cat "$build/$name.status" 2>/dev/null || echo 1)" "$log"; then
     echo "pass  replay $name ($(grep -o 'walltime [0-9.]* s' "$log"))"
   else
     echo "fail  replay $name (see $log)"
