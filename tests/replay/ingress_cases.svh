@@ -216,11 +216,123 @@
     end
   endtask
 
+  // a write with response whose crc fails
+  function automatic void host_bad_request(int dest, int tid);
+    logic [7:0] body[$];
+    logic [15:0] crc;
+    body = '{8'h30, 8'(dest), 8'h01, 8'(tid), 8'h00, 8'(tid)};
+    crc = ~crc16(body);
+    body.push_back(crc[15:8]);
+    body.push_back(crc[7:0]);
+    host_raw(body);
+  endfunction
+
+  // ends of host packets that come while the replay takes entries, and the longest wait of an end
+  int     ends_among_takes = 0;
+  int     longest_end_wait = 0;
+  int     end_wait = 0;
+  longint last_take = -100;
+
+  always @(posedge clk) begin
+    if (dut.take_valid && dut.take_done) begin
+      last_take <= cycle;
+    end
+    if (dut.finish_valid && !dut.finish_accept) begin
+      end_wait <= end_wait + 1;
+      if (end_wait + 1 > longest_end_wait) begin
+        longest_end_wait <= end_wait + 1;
+      end
+      if (end_wait == 0 && cycle - last_take <= 8) begin
+        ends_among_takes <= ends_among_takes + 1;
+      end
+    end else begin
+      end_wait <= 0;
+    end
+  end
+
+  // Redundant reads to 0x31 to 0x34 are out on both planes with their answers held, so that the failover of
+  // plane B by command takes them back to back, each take with a health update. Meanwhile the host sends good
+  // writes and bad-crc requests to 0x1D on A alone, back to back, and no bad one may be answered.
+  task automatic case_ingress_end_kept();
+    logic [15:0] value;
+    longint at;
+    int numbers[$];
+    int dests[4] = '{8'h31, 8'h32, 8'h33, 8'h34};
+    register_write(REQUEST_TIMEOUT, 16'd24);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    register_write(CONTROL, 16'h0010);
+    register_write(ROUTE_STANDBY + 15'h1D, 16'h0001);
+    foreach (dests[index]) begin
+      register_write(ROUTE_STANDBY + 15'(dests[index]), 16'h0003);
+      answers_held[PLANE_A][dests[index]] = 1'b1;
+      answers_held[PLANE_B][dests[index]] = 1'b1;
+    end
+    register_write(COMMAND, 16'h0001);
+    wait_cycles(200);
+
+    for (int index = 0; index < 24; index++) begin
+      host_read(dests[index % 4], 8'h40 + index);
+    end
+    wait_host_sent(at);
+    wait_cycles(200);
+    if (packets_on(PLANE_A, 8'h31, 4'h1) != 6 || packets_on(PLANE_B, 8'h31, 4'h1) != 6) begin
+      fail("the reads to 0x31 did not leave on both planes");
+    end
+
+    // the stream covers the command's write and the replay behind it
+    fork
+      register_write(CONTROL, 16'h0018);
+      begin
+        for (int index = 0; index < 40; index++) begin
+          host_write(8'h1D, 8'h80 + index, index, 1'b1);
+          numbers.push_back(index);
+          host_bad_request(8'h1D, 8'hC0 + index);
+        end
+        wait_host_sent(at);
+      end
+    join
+    wait_cycles(200);
+    foreach (dests[index]) begin
+      release_answers(PLANE_A, dests[index]);
+    end
+    $display("%0d packet ends came among the replay's takes, the longest wait of an end was %0d cycles",
+             ends_among_takes, longest_end_wait);
+    if (ends_among_takes == 0) begin
+      fail("no packet end came among the replay's takes, so the case no longer reaches that state");
+    end
+
+    // a lost end leaves its request to time out, which would answer it
+    wait_cycles(24 * TICK_CYCLES + 2 * AGEING_CYCLES);
+    register_write(CONTROL, 16'h0010);
+    wait_settled(8000);
+    for (int index = 0; index < 40; index++) begin
+      if (answers_to(8'hC0 + index) != 0) begin
+        fail($sformatf("bad-crc request with host TID %02x was answered at cycle %0d", 8'hC0 + index,
+                       answer_at(8'hC0 + index)));
+      end
+    end
+    for (int index = 0; index < 24; index++) begin
+      check_answer(8'h40 + index, 0);
+    end
+    check_order(8'h1D, numbers);
+    register_read(HEALTH_LOW + 15'h1D, value);
+    if (value[13:0] != 14'd0) begin
+      fail($sformatf("0x1D still counts packets, health low %04x", value));
+    end
+    foreach (dests[index]) begin
+      register_read(HEALTH_LOW + 15'(dests[index]), value);
+      if (value[13:0] != 14'd0) begin
+        fail($sformatf("%02x still counts packets, health low %04x", dests[index], value));
+      end
+    end
+  endtask
+
   task automatic run_ingress_case(input string name, output bit found);
     found = 1'b1;
     case (name)
       "ingress_kinds": case_ingress_kinds();
       "ingress_late_cut": case_ingress_late_cut();
+      "ingress_end_kept": case_ingress_end_kept();
       default: found = 1'b0;
     endcase
   endtask

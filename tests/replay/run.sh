@@ -35,7 +35,7 @@ tracker_cases="drain_refusal drain_late_copy copy_at_answer failover_posted deci
 order_cases="swap_posted replay_circular drop_after_posted host_response_plane failed_copy_wait timeout_after_posted timeout_pending_posted timeout_take_over redundant_head_wait redundant_head_take replay_older_kept"
 
 # host ingress
-ingress_cases="ingress_kinds ingress_late_cut"
+ingress_cases="ingress_kinds ingress_late_cut ingress_end_kept"
 
 for name in ${REPLAY_CASES:-$base_cases $health_cases $tracker_cases $order_cases $ingress_cases}; do
   log=$build/$name.log
