@@ -62,6 +62,7 @@ A failed plane is left out of that figure after it fails.
 The latency of a request is counted from the phase-0 edge at which the host launches its byte 0 to the phase-0 edge at which the plane's transmit pins first show byte 0.
 It is at most 28 core cycles when that plane is idle, meaning that its queue is empty, its transmit port is between packets, no replay or overdue probe waits for it, and the ordering rule lets the request leave at once.
 It is 12, 16 or 20 cycles, set by the offset between the memory schedule and the slot phase, or 4 cycles more (at most 24) for a packet whose byte 0 cuts short a packet whose TID is being found.
+A packet that follows a dropped or refused host packet can start later than that, because its lookup waits until the part has ended the earlier packets (Prospero-RPM specification, section Units and pipeline).
 The offset is fixed until the next core reset, or until the slot timer follows a moved sync.
 The testbench prints the worst case as ``FIGURE request_latency_cycles``.
 

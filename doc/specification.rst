@@ -419,9 +419,14 @@ The offset between the two phases is therefore fixed until the next core reset, 
      - head read
 
 Each health update is a read-modify-write that writes two cycles after its read, so two are in progress at once, and the second takes the result of the first when both name the same destination.
-The tracker takes its other events in the cycles that allocation and decisions leave free, at most one a slot, in this order of priority: a replay take, the end of a host packet, a delivery to the host, the sent event of plane A and then of plane B, a scan read and the ageing visit.
+The tracker takes its other events in the cycles that allocation and decisions leave free, at most one a slot, in this order of priority: the end of a host packet, a replay take, a delivery to the host, the sent event of plane A and then of plane B, a scan read and the ageing visit.
 An event that changes a health entry holds the next event until the health monitor has taken that update.
 A scope can take entries back to back for as long as it lasts, each take with a health update, so once an egress queue holds two sent events, the sent events go ahead of the takes (section Egress).
+The host port cannot be held, so the end of a host packet goes first.
+Each host packet that was given a TID ends once: when its CRC verdict comes, when a FRAME cuts it short, or, when it was dropped while its TID was being found, when that TID is known.
+The host ingress keeps two ends for the tracker.
+While the second waits, the lookup of the next host packet is held, so no packet is allocated and no third end can come.
+The lookup is held in the same way while the count of a dropped or refused packet is being taken back from its health entry, so no count is lost either.
 Each replay bank serves one reader per slot, and the four banks rotate among the readers, so a queued packet is ready two to four slots after its slot reader starts.
 
 Request path
@@ -441,6 +446,7 @@ When that plane's queue is empty, its transmit port is between packets, no repla
 The offer stands from the decision until the packet's last byte has arrived, so a plane that falls idle while the packet arrives still takes it.
 Latency is measured from edge 0 to the phase-0 edge at which the plane's transmit pins first show byte 0, so it is always a multiple of four cycles.
 It is 12, 16 or 20 cycles, depending on the offset between the memory phase and the slot phase, against a limit of 28 cycles, or 4 cycles more (at most 24) for a packet whose byte 0 cuts short a packet whose TID is being found.
+A packet whose lookup is held behind two waiting ends or a count being taken back (section Units and pipeline) starts later by that wait.
 A packet that is not cut through is sent from its replay slot when its descriptor reaches the head of the queue.
 A copy that a plane starts late can still be leaving when the next host packet is dropped for its CRC or its framing, or when a FRAME with an illegal length follows.
 It ends whole with its own good CRC, because the inverted CRC and the stop of a packet cut short apply only to the copies of the dropped packet, which is named by its TID.
@@ -643,7 +649,7 @@ The packet after a posted one therefore keeps its planes and follows it on each 
 A request that ends by its timeout shows this only when a copy of it was sent and its drain timeout has passed, so a request that timed out unsent is treated as the posted packets ahead of it.
 Bit 31 of the health entry records whether the newest host packet allocated to D expects no response.
 It is written at each allocation, and set when a host packet to D is dropped after its allocation, because the bit then no longer describes the packet before it.
-The host ingress sets it in the host's own health access, at the first phase 1 after the drop and before the next packet is looked up, since the tracker can take the dropped packet's end many slots later, behind replay takes.
+The host ingress sets it in the host's own health access, at the first phase 1 after the drop and before the next packet is looked up, since the tracker can take the dropped packet's end some slots later.
 A packet cut short while its TID is being found therefore delays the lookup of the packet that cut it by one slot.
 A plane set within the current set, such as {A} after {A, B}, is taken as before, because each of its planes already carries a copy of the posted packet ahead of the new one.
 A host response is the exception, because it always travels on one plane. One that joins a pending set of both planes is sent on the plane that it chose (section Request path), so a later packet on the other plane alone can reach D before it, and a host response keeps its order only against the packets on its own plane.

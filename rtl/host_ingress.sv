@@ -115,6 +115,11 @@ module host_ingress
   logic         word_ready;
   logic         heading;
   logic [2:0]   byte_kind;
+  logic         end_valid;
+  logic [7:0]   end_tid;
+  logic         end_good;
+  logic         held_valid;
+  logic         held_good;
 
   always_comb begin
     case (byte_data[7:4])
@@ -169,6 +174,8 @@ module host_ingress
       finish_valid <= 1'b0;
       finish_tid <= 8'd0;
       finish_good <= 1'b0;
+      held_valid <= 1'b0;
+      held_good <= 1'b0;
       refuse_valid <= 1'b0;
       refuse_source <= 8'd0;
       refuse_dest <= 8'd0;
@@ -186,9 +193,6 @@ module host_ingress
       cut_abort <= 1'b0;
       refuse_valid <= 1'b0;
       push_valid <= push_valid & ~push_done;
-      if (finish_accept) begin
-        finish_valid <= 1'b0;
-      end
       if (undo_done) begin
         undo_valid <= 1'b0;
       end
@@ -213,9 +217,6 @@ module host_ingress
         if (entered && !complete) begin
           cut_abort <= 1'b1;
           drop_mark <= 1'b1;
-          finish_valid <= 1'b1;
-          finish_tid <= tid;
-          finish_good <= 1'b0;
         end
         if (alloc_wait) begin
           dead <= 1'b1;
@@ -227,8 +228,7 @@ module host_ingress
         dest <= byte_data;
         lookup_wait <= 1'b1;
       end
-      // a packet cut short while its transaction id is being found holds the next lookup until that ends
-      if (lookup_wait && !alloc_wait && !drop_mark && (phase == 2'd1)) begin
+      if (lookup_valid && (phase == 2'd1)) begin
         lookup_wait <= 1'b0;
         alloc_wait <= 1'b1;
         alloc_dest <= dest;
@@ -245,14 +245,11 @@ module host_ingress
       // transaction id known in phase 2
       if (alloc_done && alloc_wait) begin
         alloc_wait <= 1'b0;
+        tid <= alloc_tid;
         if (dead) begin
           dead <= 1'b0;
           drop_mark <= health_counted;
-          if (alloc_ok) begin
-            finish_valid <= 1'b1;
-            finish_tid <= alloc_tid;
-            finish_good <= 1'b0;
-          end else if (health_counted) begin
+          if (!alloc_ok && health_counted) begin
             undo_valid <= 1'b1;
             undo_op <= '0;
             undo_op.dest <= alloc_dest;
@@ -260,7 +257,6 @@ module host_ingress
             undo_op.epoch <= epoch;
           end
         end else begin
-          tid <= alloc_tid;
           issue_sequence <= alloc_sequence;
           if (planes == 2'b00) begin
             refused <= 1'b1;
@@ -298,9 +294,6 @@ module host_ingress
           count_refused <= 1'b1;
         end
         if (entered) begin
-          finish_valid <= 1'b1;
-          finish_tid <= tid;
-          finish_good <= packet_last && packet_good;
           if (packet_last && packet_good) begin
             push_valid <= planes & ~(cut_planes | cut_taken);
           end else begin
@@ -315,10 +308,50 @@ module host_ingress
           dead <= 1'b1;
         end
       end
+
+      // packet ends for the tracker, where a second end waits behind the first
+      if (finish_valid && !finish_accept) begin
+        if (end_valid) begin
+          held_valid <= 1'b1;
+          held_good <= end_good;
+        end
+      end else if (held_valid) begin
+        finish_valid <= 1'b1;
+        finish_tid <= tid;
+        finish_good <= held_good;
+        held_valid <= 1'b0;
+      end else begin
+        finish_valid <= end_valid;
+        if (end_valid) begin
+          finish_tid <= end_tid;
+          finish_good <= end_good;
+        end
+      end
     end
   end
 
-  assign lookup_valid = lookup_wait && !alloc_wait && !drop_mark;
+  // every allocated packet ends once: cut short by the next byte 0, dropped while its id was found, or complete
+  always_comb begin
+    end_valid = 1'b0;
+    end_tid = tid;
+    end_good = 1'b0;
+    if (byte_valid && (byte_index == 4'd0) && entered && !complete) begin
+      end_valid = 1'b1;
+    end
+    if (alloc_done && alloc_wait && dead && alloc_ok) begin
+      end_valid = 1'b1;
+      end_tid = alloc_tid;
+    end
+    if ((packet_last || (packet_abort && !(byte_valid && (byte_index == 4'd0)))) && !complete && entered) begin
+      end_valid = 1'b1;
+      end_good = packet_last && packet_good;
+    end
+  end
+
+  // The next lookup waits while a packet cut short has its transaction id found, while a second end waits, and
+  // while a count taken back waits. No packet is then allocated, so no further end or count can follow, and the
+  // second end keeps its transaction id in tid.
+  assign lookup_valid = lookup_wait && !alloc_wait && !drop_mark && !held_valid && !undo_valid;
   assign lookup_dest = drop_mark ? alloc_dest : dest;
   assign alloc_valid = lookup_valid && (phase == 2'd1);
   assign entry_source = bytes[23:16];
@@ -351,7 +384,8 @@ module host_ingress
   assign push_dest = dest;
   assign push_epoch = epoch;
   assign push_sequence = issue_sequence;
-  assign open_valid = entered && !complete;
+  // a packet whose end waits in the second place is still open, so the replay takes none of it
+  assign open_valid = (entered && !complete) || held_valid;
   assign open_tid = tid;
   assign push_cut = cut_allowed;
 
@@ -378,6 +412,16 @@ module host_ingress
       words_written <= words_written + 3'd1;
     end
   end
+
+  no_end_written_over : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (end_valid |-> !held_valid)
+  );
+
+  no_count_written_over : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ((alloc_done && alloc_wait) |-> !undo_valid)
+  );
 
   offer_only_while_the_packet_arrives : assert property (
     @(posedge clk) disable iff (!rst_n)

@@ -463,14 +463,18 @@ module request_tracker
   assign entered_planes = host_planes;
   assign entered_sequence = sequence_count;
 
-  // Event choice in phase 2, replay takes first and ageing last. A scope can take entries back to back,
-  // each with a health update, so sent events go first once an egress queue holds two of them.
+  // Event choice in phase 2, the end of a host packet first and ageing last. The host port cannot wait, so
+  // its end goes ahead of everything. A scope can take entries back to back, each with a health update, so
+  // sent events go ahead of the takes once an egress queue holds two of them.
   // Ageing pauses only while an error response with no queued copy is written.
   always_comb begin
     event_pick = EVENT_NONE;
     event_pick_tid = age_pointer;
     if (!event_busy) begin
-      if ((sent_urgent != 2'b00) && sent_valid[0]) begin
+      if (finish_valid) begin
+        event_pick = EVENT_FINISH;
+        event_pick_tid = finish_tid;
+      end else if ((sent_urgent != 2'b00) && sent_valid[0]) begin
         event_pick = EVENT_SENT;
         event_pick_tid = sent_tid[0];
       end else if (sent_urgent[1]) begin
@@ -479,9 +483,6 @@ module request_tracker
       end else if (take_valid) begin
         event_pick = EVENT_TAKE;
         event_pick_tid = take_tid;
-      end else if (finish_valid) begin
-        event_pick = EVENT_FINISH;
-        event_pick_tid = finish_tid;
       end else if (delivered_valid) begin
         event_pick = EVENT_DELIVERED;
         event_pick_tid = delivered_tid;
