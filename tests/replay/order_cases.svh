@@ -666,6 +666,101 @@
     check_answer(8'hB1, 0);
   endtask
 
+  // As in replay_older_kept, R waits with both copies queued behind p, x queues on B behind R's B copy, and
+  // m1 to m3 start a pending set on A behind x. Seventeen redundant reads d0 to d16 to 0x53 queue on both
+  // planes between them, so that the scan after A fails finds eighteen members that only cancel, more than
+  // the building set holds. m1 waits in the mailbox for x, m2 waits beside it and m3 stays in the set being
+  // sent. p's answer comes after the scan has ended, and B's head R must then leave.
+  task automatic case_cancel_overflow();
+    logic [15:0] value;
+    longint at;
+    longint failed_at;
+    bit overflowed;
+
+    register_write(REQUEST_TIMEOUT, 16'd200);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    register_write(CONTROL, 16'h0010);
+    register_write(ROUTE_STANDBY + 15'h53, 16'h0003);
+    older_kept_routes(16'h0002, 16'h0002);
+    answers_held[PLANE_B][8'h52] = 1'b1;
+    host_read(8'h52, 8'h90);
+    wait_host_sent(at);
+    wait_cycles(100);
+
+    register_write(ROUTE_STANDBY + 15'h53, 16'h0003);
+    older_kept_routes(16'h0002, 16'h0003);
+    host_read(8'h52, 8'h91);
+    for (int index = 0; index < 17; index++) begin
+      host_read(8'h53, 8'hA0 + index);
+    end
+    host_read(8'h51, 8'h92);
+    wait_host_sent(at);
+    wait_cycles(100);
+
+    register_write(ROUTE_STANDBY + 15'h53, 16'h0003);
+    older_kept_routes(16'h0001, 16'h0003);
+    host_write(8'h51, 8'h93, 1, 1'b1);
+    host_write(8'h51, 8'h94, 2, 1'b1);
+    host_write(8'h51, 8'h95, 3, 1'b1);
+    wait_host_sent(at);
+    wait_cycles(100);
+    if (packets_on(PLANE_A, 8'h52, 4'h1) + packets_on(PLANE_B, 8'h52, 4'h1) != 1 ||
+        packets_on(PLANE_A, 8'h53, 4'h1) + packets_on(PLANE_B, 8'h53, 4'h1) != 0 ||
+        packets_on(PLANE_B, 8'h51, 4'h1) != 0 || sent_on(PLANE_A, 8'h51, 1) != 0) begin
+      fail("R, a read to 0x53, x or m1 left before the failover");
+    end
+
+    dead[PLANE_A][8'h51] = 1'b1;
+    dead[PLANE_A][8'h52] = 1'b1;
+    dead[PLANE_A][8'h53] = 1'b1;
+    register_write(CONTROL, 16'h0014);
+    failed_at = cycle;
+    overflowed = 1'b0;
+    for (int index = 0; index < 1000; index++) begin
+      wait_cycles(1);
+      overflowed |= dut.u_replay_engine.building_overflow;
+    end
+    if (!overflowed) begin
+      fail("the scan after the failover did not overflow the building set");
+    end
+    release_answers(PLANE_B, 8'h52);
+    do begin
+      register_read(STATUS, value);
+    end while (value[4] && cycle - failed_at < 12000);
+    if (value[4]) begin
+      fail($sformatf("replay pending on A %0d cycles after the failover, STATUS %04x, B sent %0d reads to 0x52 and %0d to 0x51",
+                     cycle - failed_at, value, packets_on(PLANE_B, 8'h52, 4'h1), packets_on(PLANE_B, 8'h51, 4'h1)));
+      return;
+    end
+    $display("replay on A ended %0d cycles after the failover", cycle - failed_at);
+
+    // A back in service, and both planes send
+    dead[PLANE_A][8'h51] = 1'b0;
+    dead[PLANE_A][8'h52] = 1'b0;
+    dead[PLANE_A][8'h53] = 1'b0;
+    register_write(CONTROL, 16'h0010);
+    wait_settled(12000);
+    wait_cycles(200);
+    check_order(8'h51, '{1, 2, 3});
+    for (int tid = 8'h90; tid < 8'h93; tid++) begin
+      check_answer(tid, 0);
+    end
+    for (int index = 0; index < 17; index++) begin
+      check_answer(8'hA0 + index, 0);
+    end
+    older_kept_routes(16'h0001, 16'h0002);
+    at = cycle;
+    host_read(8'h51, 8'hC0);
+    host_read(8'h52, 8'hC1);
+    wait_settled(8000);
+    wait_cycles(200);
+    if (host_packets_on(PLANE_A, at) == 0 || host_packets_on(PLANE_B, at) == 0) begin
+      fail("a plane sent nothing after the restore");
+    end
+    check_answer(8'hC0, 0);
+    check_answer(8'hC1, 0);
+  endtask
+
   task automatic run_order_case(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -680,6 +775,7 @@
       "replay_older_kept": case_replay_older_kept();
       "redundant_head_wait": case_redundant_head_wait(2);
       "redundant_head_take": case_redundant_head_wait(1);
+      "cancel_overflow": case_cancel_overflow();
       default: found = 1'b0;
     endcase
   endtask
