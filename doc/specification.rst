@@ -910,13 +910,16 @@ On the surviving plane, a queue head to a destination in a failed scope of F lea
 The replay engine decides this while it replays the scope that holds the destination.
 Every entry of that destination still to be sent, in the set, offered or waiting beside the offered one, must be younger than the head, and the candidates not yet in a set must be known to be younger too.
 They are known to be younger than the member in the top place of the set being sent when that set came from a full ready set or from a finished scan, and none are left when the ready set was complete at the declaration or a scan has found nothing outside the sets.
-An incomplete ready set whose top place is empty at the declaration tells nothing of them, and a set of timed-out requests alone neither.
-Once a scan has ended, the candidates outside the set being sent are those that it kept for the next set and those that it left out, which are younger than every kept one.
+An incomplete ready set whose top place is empty at the declaration tells nothing of them.
+Once a scan has ended, the candidates outside the set being sent are those that it kept for the next set and those that it left out.
 A kept member can be older than every member of the set being sent, because the ready set holds only entries of the failed plane alone.
 A timed-out request, and an entry with a copy on each plane, is found only so that its take cancels the failed-plane copy, and it never sends a packet.
 Such a member, and a member that has ended, never holds a head, and the head can be the surviving copy of such an entry.
+A member that only cancels sorts ahead of those that send, whatever its age, and is never let into the top place of the building set.
+When every other place holds such a member, the next one is left out and the set is marked overflowed, so that a later scan finds it again.
+The top place of a full set therefore holds a member that sends, or is empty when only members that cancel were left out.
+The entries left out that send are younger than that top member, which bounds them also when it has ended.
 A head older than every kept member that sends therefore leaves under the rule above, also while the next set waits for the set being sent to go.
-Where the kept set was full, the entries left out are younger than its top member, which then bounds them also when it has ended.
 A head thus waits only for members that send and are at or before it in host order.
 Such a member waits only for the ordering count of its destination, which copies older than the member hold, and these are ahead of the head on the surviving plane or are replays ahead of the member.
 No wait closes a circle, so every wait of the replay ends.

@@ -119,7 +119,8 @@ module replay_engine
   // A member of the building set that ends keeps its place, so that the set stays the oldest found. A
   // timed-out request or an entry with a copy on each plane is found only to cancel its failed-plane copy,
   // and never sends, so it sorts ahead of every other member. A timed-out request's age can pass the window
-  // of the sequence compare.
+  // of the sequence compare. Such members are kept out of the top place, so that the top member of a full set
+  // bounds the entries that send and were left out.
   typedef struct packed {
     logic        valid;
     logic        dead;
@@ -195,6 +196,8 @@ module replay_engine
   logic [7:0]       candidate_tid;
   logic [7:0]       candidate_dest;
   logic [DESCRIPTORS-1:0] stays;
+  logic             cancel_refused;
+  logic             inserting;
   logic             in_sending;
   logic             in_building;
   logic             in_scope;
@@ -437,6 +440,10 @@ module replay_engine
     end
   end
 
+  // a member that only cancels is not let into the top place, and is found again by a later scan
+  assign cancel_refused = candidate_cancelling && building[DESCRIPTORS-2].valid && building[DESCRIPTORS-2].cancelling;
+  assign inserting = candidate_valid && !cancel_refused;
+
   // building set, oldest first: entries at or before the candidate stay, the rest move up one place
   always_comb begin
     descriptor_t inserted;
@@ -447,7 +454,7 @@ module replay_engine
                     (building[slot].cancelling || (!candidate_cancelling && at_or_before(building[slot].issue, candidate_issue)));
     end
     building_next = building;
-    if (candidate_valid) begin
+    if (inserting) begin
       if (!stays[0]) begin
         building_next[0] = inserted;
       end
@@ -472,7 +479,7 @@ module replay_engine
     if (!rst_n) begin
       building_overflow <= 1'b0;
     end else begin
-      if (candidate_valid && building[DESCRIPTORS-1].valid) begin
+      if (candidate_valid && (building[DESCRIPTORS-1].valid || cancel_refused)) begin
         building_overflow <= 1'b1;
       end
       if (building_clear) begin
@@ -766,13 +773,13 @@ module replay_engine
             end else if (set_move) begin
               // the next set is searched while this one goes out
               scan_pointer <= 9'd0;
-              known <= !(building_overflow && building[DESCRIPTORS-1].cancelling);
+              known <= 1'b1;
               beyond_empty <= !building_overflow;
               floor_sequence <= building[DESCRIPTORS-1].issue;
             end else begin
               // The next set waits for the set being sent, whose first member can wait for a copy queued behind
               // a surviving-plane head, so the head takes its floor from the finished scan instead.
-              known <= !(building_overflow && building[DESCRIPTORS-1].cancelling);
+              known <= 1'b1;
               beyond_empty <= !building_floor_found;
               floor_sequence <= building_floor;
             end
