@@ -874,6 +874,7 @@ Taken entries are offered to the surviving plane's queue one at a time.
 While the queue holds an offered descriptor back under the ordering rule, the engine goes on taking, so that cancels and drops are not held up, and one more taken entry can wait beside the offered one.
 Of that entry and the next one of the set, the older is offered first.
 When the scope grows while the queue holds an offered descriptor back, the engine takes it back and offers it again in issue order, after any older entry that the grown scope adds.
+An entry whose take is under way when the scope grows is treated in the same way once it has been offered.
 
 When a plane fails, a packet that its transmit port is sending ends with its next data byte and an inverted CRC, so that its receiver drops it.
 Its copy is still queued until its last data byte has been read, from the slot or, for a packet cut through, from the host receive path, so the replay sends it on the surviving plane.
@@ -922,7 +923,11 @@ The entries left out that send are younger than that top member, which bounds th
 A head older than every kept member that sends therefore leaves under the rule above, also while the next set waits for the set being sent to go.
 A head thus waits only for members that send and are at or before it in host order.
 Such a member waits only for the ordering count of its destination, which copies older than the member hold, and these are ahead of the head on the surviving plane or are replays ahead of the member.
-No wait closes a circle, so every wait of the replay ends.
+Apart from the two cases below, no wait closes a circle, so every wait of the replay ends.
+
+* A timed-out request whose plane set has become the failed plane alone, with its copy still queued there, holds the count of its destination until its take, which comes only after the set being sent has gone. The ageing visit cancels such a copy only while the entry has a copy on each plane.
+* When the scope grows while one taken entry is offered and held and another waits beside it, the held one cannot be taken back, so an older entry that the grown scope adds has no place to be taken into.
+
 Only the surviving plane's queue is held by this rule, so the engine compares the members of F's set with that one queue head.
 A complete ready set with no member to the head's destination therefore lets the head go at once.
 After the scope grows, the head waits for the end of the new scan.

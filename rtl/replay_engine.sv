@@ -851,7 +851,8 @@ module replay_engine
         replay_valid <= 2'b00;
         count_replayed <= !surviving_failed;
         park_wanted <= 1'b0;
-      end else if (absorb && (replay_valid != 2'b00)) begin
+      end else if (absorb && ((replay_valid != 2'b00) || (send_state == SEND_TAKE) || take_start)) begin
+        // an entry whose take is under way when the scope grows reaches the mailbox afterwards
         park_wanted <= 1'b1;
       end
       if (withdraw) begin
