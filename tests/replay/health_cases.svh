@@ -604,6 +604,213 @@
       "probe_plane_fail": case_probe_plane_fail();
       "restore_window": case_restore_window();
       "probe_loaded_fail": case_probe_loaded_fail();
+      "handover_drain_answered": case_handover_drain_answered();
+      "handover_empty_pending": case_handover_empty_pending();
+      "handover_other_traffic": case_handover_other_traffic();
       default: found = 1'b0;
     endcase
+  endtask
+
+  // q to 0x42 leaves on B, which loses it, and a swap moves 0x42 to A. x, a plain write to 0x42, waits at A's
+  // head for q's timeout and drain, with w, a 16-byte plain write to 0x21, behind it. A second swap moves 0x21
+  // to B, and r1 to 0x21 is kept on A behind w and times out there unsent. 0x21's set on A then ends with w's
+  // send, unanswered.
+  task automatic handover_posted_setup(output bit reached);
+    longint start;
+
+    reached = 1'b0;
+    register_write(CONTROL, 16'h0000);
+    register_write(REQUEST_TIMEOUT, 16'd8);
+    register_write(DRAIN_TIMEOUT, 16'd24);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h63, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h54, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_B][8'h42] = 1'b1;
+    host_read(8'h42, 8'h90);
+    start = cycle;
+    while (packets_on(PLANE_B, 8'h42, 4'h1) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0001);
+    host_write(8'h42, 8'h91, 1, 1'b1);
+    host_long_write(8'h21, 8'h92, 2);
+    wait_host_sent(start);
+    register_write(COMMAND, 16'h0001);
+
+    host_read(8'h21, 8'h93);
+    start = cycle;
+    while (answers_to(8'h93) == 0 && cycle - start < 14 * TICK_CYCLES) begin
+      wait_cycles(4);
+    end
+    if (answers_to(8'h93) == 0 || packets_on(PLANE_A, 8'h21, 4'h1) + packets_on(PLANE_B, 8'h21, 4'h1) != 0) begin
+      fail("r1 did not time out unsent");
+      return;
+    end
+    if (packets_on(PLANE_A, 8'h21, 4'h2) != 0) begin
+      fail("w left before r1 timed out");
+      return;
+    end
+    reached = 1'b1;
+  endtask
+
+  // After the setup, r2 to 0x21 moves to B, and p to 0x21 and e to 0x54 queue on B behind it. Plain writes to
+  // 0x63 leave on A every 1,000 cycles. r2 may leave once w has arrived, DRAIN_TIMEOUT ticks after its send.
+  localparam int OTHER_TRAFFIC_CYCLES = 60000;
+
+  task automatic case_handover_other_traffic();
+    longint start;
+    longint write_end;
+    longint read_end;
+    int number;
+    bit reached;
+
+    handover_posted_setup(reached);
+    if (!reached) begin
+      return;
+    end
+    register_write(REQUEST_TIMEOUT, 16'd60);
+    host_read(8'h21, 8'h94);
+    host_write(8'h21, 8'h95, 3, 1'b1);
+    host_read(8'h54, 8'h96);
+
+    start = cycle;
+    number = 0;
+    while ((answers_to(8'h94) == 0 || answers_to(8'h96) == 0) && cycle - start < OTHER_TRAFFIC_CYCLES) begin
+      host_write(8'h63, 8'hA0 + number % 32, 100 + number, 1'b1);
+      number++;
+      wait_cycles(1000);
+    end
+
+    write_end = departure(PLANE_A, 8'h21, 4'h2, 0);
+    read_end = departure(PLANE_B, 8'h21, 4'h1, 0);
+    $display("w left A at cycle %0d, r2 left B at %0d, %0d writes to 0x63", write_end, read_end, number);
+    if (write_end < 0) begin
+      fail("w did not leave on A");
+      return;
+    end
+    if (read_end < 0) begin
+      fail($sformatf("r2 did not leave on B, %0d cycles after w left A", cycle - write_end));
+    end else if (read_end > write_end + (24 + 11) * TICK_CYCLES) begin
+      fail($sformatf("r2 left B %0d cycles after w left A, past the bound", read_end - write_end));
+    end else if (read_end + FAST_TRANSIT <= write_end + SLOW_TRANSIT) begin
+      fail($sformatf("r2 reaches 0x21 at cycle %0d, before w at %0d", read_end + FAST_TRANSIT, write_end + SLOW_TRANSIT));
+    end
+    check_answer(8'h94, 0);
+    check_answer(8'h96, 0);
+    wait_settled(8000);
+    check_order(8'h21, '{2, 3});
+  endtask
+
+  // After the setup, r2 to 0x21 starts a pending set on B and times out unsent at B's head, after w's send and
+  // within its drain timeout. 0x21 is then moved back to A, whose path now works where B's does not, and a read
+  // long after w's bound must take A.
+  task automatic case_handover_empty_pending();
+    logic [15:0] low;
+    logic [15:0] high;
+    longint start;
+    longint write_end;
+    longint expired_at;
+    bit reached;
+
+    handover_posted_setup(reached);
+    if (!reached) begin
+      return;
+    end
+    register_write(REQUEST_TIMEOUT, 16'd16);
+    wait_cycles(int'(answer_at(8'h90) + 16 * TICK_CYCLES - cycle));
+    host_read(8'h21, 8'h94);
+    start = cycle;
+    while (answers_to(8'h94) == 0 && cycle - start < 24 * TICK_CYCLES) begin
+      wait_cycles(4);
+    end
+    write_end = departure(PLANE_A, 8'h21, 4'h2, 0);
+    expired_at = answer_at(8'h94);
+    $display("w left A at cycle %0d, r2 answered at %0d", write_end, expired_at);
+    if (answers_to(8'h94) == 0 || packets_on(PLANE_B, 8'h21, 4'h1) + packets_on(PLANE_A, 8'h21, 4'h1) != 0 ||
+        write_end < 0 || write_end > expired_at || expired_at > write_end + 24 * TICK_CYCLES) begin
+      fail("r2 did not time out unsent within w's drain timeout, so the case no longer reaches its state");
+      return;
+    end
+
+    // a register read of the entry is an access of it too, so none comes before r3
+    dead[PLANE_B][8'h21] = 1'b1;
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    wait_cycles(36 * TICK_CYCLES);
+    host_read(8'h21, 8'h95);
+    wait_answer(8'h95, 20 * TICK_CYCLES + AGEING_CYCLES);
+    if (packets_on(PLANE_B, 8'h21, 4'h1) != 0) begin
+      fail($sformatf("r3 left on B at cycle %0d, against the route to A", departure(PLANE_B, 8'h21, 4'h1, 0)));
+    end
+    check_answer(8'h95, 0);
+    wait_settled(8000);
+    register_read(HEALTH_LOW + 15'h21, low);
+    register_read(HEALTH_HIGH + 15'h21, high);
+    $display("health of 0x21 at the end: high %04x low %04x", high, low);
+  endtask
+
+  // h1 to 0x19 leaves on A, whose path to 0x19 loses everything, and a swap moves 0x19 to B, where h2 starts
+  // the pending set. h1 times out with its error response delivered before its drain, and h2 times out unsent.
+  // h1's drain makes B current at once, and a read after a swap back to A takes A.
+  task automatic case_handover_drain_answered();
+    logic [31:0] entry;
+    longint start;
+    longint drained_at;
+
+    register_write(CONTROL, 16'h0000);
+    register_write(REQUEST_TIMEOUT, 16'd3);
+    register_write(DRAIN_TIMEOUT, 16'd16);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(ROUTE_STANDBY + 15'h19, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_A][8'h19] = 1'b1;
+    host_read(8'h19, 8'hA0);
+    start = cycle;
+    while (packets_on(PLANE_A, 8'h19, 4'h1) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+
+    register_write(ROUTE_STANDBY + 15'h19, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    host_read(8'h19, 8'hA1);
+    wait_answer(8'hA0, 6 * TICK_CYCLES + AGEING_CYCLES);
+    wait_answer(8'hA1, 6 * TICK_CYCLES + AGEING_CYCLES);
+    if (answers_to(8'hA0) == 0 || answers_to(8'hA1) == 0 || packets_on(PLANE_B, 8'h19, 4'h1) != 0) begin
+      fail("h1 and h2 did not both time out with h2 unsent, so the case no longer reaches its state");
+      return;
+    end
+
+    // h1 drains 16 ticks after its timeout, and the ageing visit then frees it
+    // A register read of the entry is an access that can make a waiting hand-over, so the table word is read
+    // inside the part instead.
+    drained_at = answer_at(8'hA0) + 17 * TICK_CYCLES + 2 * AGEING_CYCLES;
+    while (dut.u_request_tracker.free_map != '1 && cycle < drained_at) begin
+      wait_cycles(64);
+    end
+    wait_cycles(64);
+    entry = dut.u_health_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[8'h19];
+    $display("health entry of 0x19 after h1's drain: %08x", entry);
+    if (entry[17:16] != 2'b00 || entry[15:14] != 2'b10) begin
+      fail($sformatf("after h1's drain 0x19 has current set %0d and pending set %0d (entry %08x)", entry[15:14],
+                     entry[17:16], entry));
+    end
+
+    dead[PLANE_A][8'h19] = 1'b0;
+    register_write(ROUTE_STANDBY + 15'h19, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    host_read(8'h19, 8'hA2);
+    wait_answer(8'hA2, 6 * TICK_CYCLES + AGEING_CYCLES);
+    if (packets_on(PLANE_B, 8'h19, 4'h1) != 0) begin
+      fail($sformatf("h3 left on B at cycle %0d, against the route to A", departure(PLANE_B, 8'h19, 4'h1, 0)));
+    end
+    check_answer(8'hA2, 0);
+    wait_settled(8000);
   endtask

@@ -26,7 +26,7 @@ passed() {
 base_cases="f1 f9 f14 r2 r3 r4 r5 r6 r6b r7 r8 r9 r10 r11 r12 refresh staging refusals"
 
 # health and probes
-health_cases="zero_timeouts command_fail restore_sweep probe_path_fail probe_plane_fail restore_window probe_loaded_fail"
+health_cases="zero_timeouts command_fail restore_sweep probe_path_fail probe_plane_fail restore_window probe_loaded_fail handover_drain_answered handover_empty_pending handover_other_traffic"
 
 # tracker and responses
 tracker_cases="drain_refusal drain_late_copy copy_at_answer failover_posted decision_rate"
