@@ -627,11 +627,12 @@ The rule works on plane sets ({A}, {B} or {A, B}) and on counts of unanswered pa
 * D has a current plane set and the count of unanswered packets allocated under it.
 * D has at most one pending plane set, with a second count.
 * A host packet to D whose plane set equals the current set, while no set is pending, joins the current set and may leave as soon as it reaches the head of its queues.
-* A packet whose plane set holds a plane outside the current set, while none is pending, joins the current set instead when the newest host packet allocated to D before it expects no response and may still be on its way, and every plane of the current set is usable. The posted packet may still be on its way while the current count is not zero, or while a posted packet has been sent on a plane of the current set within the last DRAIN_TIMEOUT ticks.
+* A packet whose plane set holds a plane outside the current set, while none is pending, joins the current set instead when the newest host packet allocated to D before it expects no response and may still be on its way, and every plane of the current set is usable. The posted packet may still be on its way while the current count is not zero, and after the count has ended until the current set's bound (below) has passed.
 * Any other packet whose plane set differs from the current set, while none is pending, starts the pending set. If the current count is zero it becomes current at once instead.
 * While a set is pending, each new packet to D joins the pending set, whatever its route says. This defers a second route change for D until the first has taken effect.
 * A packet of the pending set does not leave until the current count reaches zero. The pending set then becomes current with its count, and no set is pending.
-* The pending set becomes current at the moment the count reaches zero only when that end is an answer, or the drain of a request sent on the current set, or when the pending set lies within the current set. A current set that ends in any other way (a posted send, a request that timed out unsent, an undo) hands over at a later access of the entry, once no posted packet has been sent on a plane of the current set within the last DRAIN_TIMEOUT ticks. Such an end with no set pending sets bit 31, so that the next packet keeps the current planes under the same condition.
+* The pending set becomes current at the moment the count reaches zero when that end is an answer, or the drain of a request sent on the current set, or when the pending set lies within the current set. A request that timed out is drained once its sent copies are back or its drain timeout has passed, whether or not its error response has reached the host.
+* A current set that ends in any other way (a posted send, a request that timed out unsent, an undo) hands over at once when no posted packet has been sent on its planes within the last DRAIN_TIMEOUT ticks, and otherwise at its bound, which passes DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks after the count reached zero. Such an end with no set pending sets bit 31, so that the next packet keeps the current planes until the bound has passed.
 
 Each destination keeps an epoch bit (bit 30 of its health entry) that names its current set, and each tracker entry records the epoch bit under which it was allocated.
 A packet belongs to the current set when its bit equals its destination's, and to the pending set otherwise.
@@ -647,11 +648,19 @@ The host ingress sets it in the host's own health access, at the first phase 1 a
 A packet cut short while its TID is being found therefore delays the lookup of the packet that cut it by one slot.
 A plane set within the current set, such as {A} after {A, B}, is taken as before, because each of its planes already carries a copy of the posted packet ahead of the new one.
 A host response is the exception, because it always travels on one plane. One that joins a pending set of both planes is sent on the plane that it chose (section Request path), so a later packet on the other plane alone can reach D before it, and a host response keeps its order only against the packets on its own plane.
-The drain timeout exceeds the planes' longest round trip, so a posted packet sent before it has arrived.
-Each plane has a counter that is loaded with DRAIN_TIMEOUT + 1 while a sent event of a posted packet waits in its queue, and counts down once a tick, and a plane's posted packets may still be on their way until its counter reaches zero.
-The counters are kept per plane, not per destination, so posted traffic to other destinations can keep the rule in force longer, which only defers the move.
+A posted packet counts until all its copies have been sent or cancelled, so every posted packet of a set has been sent when the set's count reaches zero, and the drain timeout, which exceeds the planes' longest round trip, bounds their arrival from then on.
+Each plane has a counter that is loaded with DRAIN_TIMEOUT + 1 while a sent event of a posted packet waits in its queue, and counts down once a tick.
+When a set ends with the counters of its planes at zero, no posted packet is on its way on them and the bound has passed already.
+Otherwise the bound is fixed when the set ends, so traffic that follows, to D or to other destinations, does not move it.
+The health entry keeps the bound of a set that ended unanswered as a deadline, rounded up to a multiple of eight ticks, in a count field that is free while it waits.
+With a set pending, the current plane set (bits 15:14) is 0 and bits 6:0 hold the deadline while it waits.
+With none pending, bits 13:7 hold it, and each access writes them afresh until the current set has ended, so that the access in which it ends leaves its deadline.
+HEALTH_LOW reads a deadline as a count of 0.
+A pending set sends nothing before it becomes current, so it becomes current with its own bound passed, unless a replay has merged it into the current set.
+Every access of the entry applies a bound that has passed before anything else, so a packet whose lookup comes after the bound is routed by the sets that follow it.
+The deadline is compared with a tick counter that wraps every 1,024 ticks, so a visit of the entries in turn, two destinations a tick, applies a passed bound within 128 ticks where no traffic comes.
 No TID is held, so posted packets to one destination keep the full rate, and nothing changes while the route does not.
-The cost is that a route change of a destination that is sent posted packets waits for its next request, or for the drain timeout after the posted traffic on its planes stops, and software that must move such a destination at once sends it a read after the swap.
+The cost is that a route change of a destination that is sent posted packets waits for its next request, or for the bound after its own posted traffic stops, and software that must move such a destination at once sends it a read after the swap.
 Holding a posted packet until the drain timeout after its send would also keep the order, but it holds a TID for each destination written in the last 64 ticks at the reset value, and a read behind a swap would wait longer than the reset request timeout of 40 ticks.
 A request that times out counts until no copy of it is queued and every sent copy is back or its drain timeout has passed, because a copy that has left may still reach the destination until then, whether or not its error response has reached the host.
 A redundant request counts once, in the set {A, B}, and leaves on both planes.
@@ -668,7 +677,7 @@ During a replay a queue head of the surviving plane also waits for the replay en
 The engine sends its members oldest first, and a member that the rule holds waits only for older packets of its destination, which are ahead of every head younger than the member, or already sent.
 A count that is held only by a copy queued for a failed plane or path ends at the next ageing visit of its entry, which cancels that copy (section Ordering during a replay).
 Each wait therefore ends with an answer, a send, or a request timeout and its drain, so a replay always ends and both planes send again.
-A hand-over that waits for the posted-packet counters ends once the old set's planes have sent no posted packet for DRAIN_TIMEOUT ticks. Posted traffic to other destinations on those planes can defer it for as long as it lasts, and the counters are not stopped by the wait.
+A hand-over that waits for its bound ends at most DRAIN_TIMEOUT + 10 ticks after the old set's count reached zero.
 The reset value of the current set does not matter, because no packet is counted after a reset.
 
 Note that the second copy of a redundant write can reach D after a later request, because a request counts only until its first copy is answered.

@@ -248,6 +248,7 @@ class Ordering:
         self.pending_count = 0
         self.epochs = 0
         self.newest_posted = False
+        self.sent_until = 0
 
     def join(self, planes, posted=False, current_usable=True, one_plane=False):
         """Plane set and epoch of a new packet to this destination."""
@@ -333,7 +334,6 @@ class Part:
         self.replays = [[], []]
         self.queues = [deque(), deque()]
         self.refusals = deque()
-        self.sent_until = [0, 0]
         self.ready = []
         self.remote = deque()
         self.host_turn = 0
@@ -495,11 +495,10 @@ class Part:
         else:
             entry.body = bytes(body)
         order = self.ordering[head.dest]
-        # a packet sent on a plane more than the drain timeout ago has arrived
+        # a posted packet to the destination sent more than the drain timeout ago has arrived
         recent = self.tick(REG_DRAIN_TIMEOUT)
         current_usable = order.current is not None and all(self.usable(plane, head.dest) for plane in order.current)
-        in_flight = order.current is not None and (order.current_count > 0 or any(
-            slot - self.sent_until[plane] < recent for plane in order.current))
+        in_flight = order.current is not None and (order.current_count > 0 or slot - order.sent_until < recent)
         planes, entry.epoch = order.join(planes, entry.kind != "request", current_usable and in_flight,
                                          entry.kind == "response")
         # a pending set that names a failed plane or path sends on the other plane, as the replay renames it
@@ -953,7 +952,7 @@ class System:
         """A packet starts on a plane's transmit port and reaches the plane at its last byte."""
         end = self.plane_tx[plane].start(wire, start)
         if tid is not None and self.part.entries[tid].kind in ("posted", "response"):
-            self.part.sent_until[plane] = end
+            self.part.ordering[self.part.entries[tid].dest].sent_until = end
         record = {"tid": tid, "wire": wire, "end": end, "cut": False, "part": self.part}
         self.in_flight[plane] = record
         self.at(end, lambda system, plane=plane, record=record: system.land(plane, record))

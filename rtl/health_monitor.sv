@@ -107,6 +107,7 @@ module health_monitor
   logic               pick_y_valid;
 
   logic               x_valid;
+  logic               x_visit;
   logic [2:0]         x_client;
   health_op_t         x_op;
   logic               y_valid;
@@ -121,13 +122,34 @@ module health_monitor
 
   logic               compute_x;
   logic               compute_y;
+  health_entry_t      read_entry;
+  logic               forwarded;
+  health_entry_t      stored_entry;
   health_entry_t      old_entry;
   health_entry_t      new_entry;
+  health_entry_t      shown_entry;
   health_op_t         cur_op;
+  health_op_t         visit_op;
   logic               cur_host;
   logic               keeps_planes;
   logic [1:0][8:0]    posted_age;
   logic [1:0]         posted_recent;
+  logic [6:0]         set_deadline;
+  logic [9:0]         tick_count;
+  logic               tick_held;
+  logic [9:0]         deadline_sum;
+  logic [6:0]         deadline_now;
+  logic [6:0]         current_left;
+  logic [6:0]         pending_left;
+  logic               hands_over;
+  logic               posted_arrived;
+  logic               stored_waits_pending;
+  logic               stored_waits_posted;
+  logic               waits_pending;
+  logic               waits_posted;
+  logic [7:0]         visit_dest;
+  logic               visit_due;
+  logic               visit_taken;
   logic [1:0]         usable;
   logic [1:0]         route_planes;
   logic [1:0]         chosen;
@@ -213,10 +235,19 @@ module health_monitor
   assign pick_y = pick_x;
   assign pick_y_valid = pick_x_valid;
 
+  // a due visit goes ahead of the clients, twice in a tick at most, so that held queue heads can't starve it
+  assign visit_taken = !sweep_active && (phase == 2'd0) && visit_due;
+
+  always_comb begin
+    visit_op = '0;
+    visit_op.dest = visit_dest;
+  end
+
   // x is read in phase 0 and written in phase 2, y read in phase 1 and written in phase 3
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
+      x_visit <= 1'b0;
       x_client <= 3'd0;
       x_op <= '0;
       y_valid <= 1'b0;
@@ -228,10 +259,11 @@ module health_monitor
       rotate <= '1;
     end else if (!sweep_active) begin
       if (phase == 2'd0) begin
-        x_valid <= pick_x_valid;
+        x_valid <= pick_x_valid || visit_due;
+        x_visit <= visit_due;
         x_client <= pick_x;
-        x_op <= client_op[pick_x];
-        if (pick_x_valid) begin
+        x_op <= visit_due ? visit_op : client_op[pick_x];
+        if (pick_x_valid && !visit_due) begin
           client_busy[pick_x] <= 1'b1;
           rotate <= CLIENTS'(~((9'd2 << pick_x) - 9'd1));
         end
@@ -255,7 +287,7 @@ module health_monitor
           end
         end
       end
-      if ((phase == 2'd2) && x_valid) begin
+      if ((phase == 2'd2) && x_valid && !x_visit) begin
         client_busy[x_client] <= 1'b0;
       end
       // a y op is done in phase 3 and its client sees that only in phase 0, so it stays busy through the
@@ -283,8 +315,8 @@ module health_monitor
     end else begin
       case (phase)
         2'd0: begin
-          ram_enable = pick_x_valid;
-          ram_address = client_op[pick_x].dest;
+          ram_enable = pick_x_valid || visit_due;
+          ram_address = visit_due ? visit_dest : client_op[pick_x].dest;
         end
         2'd1: begin
           ram_enable = host_valid || pick_y_valid;
@@ -326,7 +358,71 @@ module health_monitor
   // one update datapath, x in phase 2 and y in phase 3
   assign cur_op = (phase == 2'd3) ? y_op : x_op;
   assign cur_host = (phase == 2'd3) && y_host && !y_op.dropped;
-  assign old_entry = ((phase == 2'd3) && x_written && (x_written_dest == y_op.dest)) ? x_written_entry : health_entry_t'(ram_read_data);
+  assign read_entry = health_entry_t'(ram_read_data);
+  assign forwarded = (phase == 2'd3) && x_written && (x_written_dest == y_op.dest);
+  assign stored_entry = forwarded ? x_written_entry : read_entry;
+
+  // Hand-over bound. A current set that ends unanswered keeps its deadline, in units of eight ticks, in a
+  // count field that is free meanwhile: with a set pending the current set reads 0 and its count holds the
+  // deadline, and with none pending the pending count holds it. Every posted packet of the set has been sent
+  // by its end, so all have arrived once DRAIN_TIMEOUT ticks have passed. The deadline is rounded up, and the
+  // visits below keep it within 64 units of the tick counter, so that the sign of the difference tells
+  // whether it has passed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= 10'd0;
+      tick_held <= 1'b0;
+    end else if (phase == 2'd0) begin
+      if (tick || tick_held) begin
+        tick_count <= tick_count + 10'd1;
+      end
+      tick_held <= 1'b0;
+    end else if (tick) begin
+      tick_held <= 1'b1;
+    end
+  end
+
+  assign deadline_sum = tick_count + {2'b00, drain_timeout} + 10'd9;
+  assign deadline_now = deadline_sum[9:3];
+
+  // The deadline is compared on the table word only, to keep the compare off the forward path. The counter
+  // moves only at phase 0, so x and y of one period see one count, and a word that x has just written has no
+  // deadline that y would find passed.
+  assign current_left = tick_count[9:3] - read_entry.current_count;
+  assign pending_left = tick_count[9:3] - read_entry.pending_count;
+  assign hands_over = !forwarded && (read_entry.pending_set != 2'b00) && (read_entry.current_set == 2'b00) && !current_left[6];
+  assign posted_arrived = !forwarded && read_entry.newest_posted && (read_entry.current_count == 7'd0) &&
+                          (read_entry.pending_set == 2'b00) && (read_entry.current_set != 2'b00) && !pending_left[6];
+
+  // A hand-over whose bound has passed is made before anything else in the access, so no later packet is
+  // routed by the old sets. Nothing of the pending set has been sent, so its own deadline has passed.
+  always_comb begin
+    old_entry = stored_entry;
+    if (hands_over) begin
+      old_entry.current_set = stored_entry.pending_set;
+      old_entry.current_count = stored_entry.pending_count;
+      old_entry.pending_set = 2'b00;
+      old_entry.pending_count = tick_count[9:3];
+      old_entry.epoch = !stored_entry.epoch;
+    end
+  end
+
+  assign stored_waits_pending = (stored_entry.pending_set != 2'b00) && (stored_entry.current_set == 2'b00);
+  assign stored_waits_posted = stored_entry.newest_posted && (stored_entry.current_count == 7'd0) &&
+                               (stored_entry.pending_set == 2'b00) && (stored_entry.current_set != 2'b00);
+  assign waits_pending = stored_waits_pending && !hands_over;
+  assign waits_posted = stored_waits_posted && !posted_arrived;
+
+  // the register view shows a deadline as a count of 0
+  always_comb begin
+    shown_entry = old_entry;
+    if (waits_pending) begin
+      shown_entry.current_count = 7'd0;
+    end
+    if (old_entry.pending_set == 2'b00) begin
+      shown_entry.pending_count = 7'd0;
+    end
+  end
   assign usable = ~plane_failed & ~old_entry.failed;
 
   // while a plane's replay is pending, a destination whose path on it failed, or every destination when the
@@ -372,20 +468,23 @@ module health_monitor
   assign posted_recent[0] = (posted_age[0] != 9'd0);
   assign posted_recent[1] = (posted_age[1] != 9'd0);
 
+  // A set whose planes have sent no posted packet for DRAIN_TIMEOUT ticks has nothing on its way, and its
+  // deadline has passed at once. Otherwise it is fixed when the set ends, so later traffic can't move it.
+  assign set_deadline = ((old_entry.current_set & posted_recent) != 2'b00) ? deadline_now : tick_count[9:3];
+
   // A posted packet may still be on its way, so the packet after it stays on its planes and the move waits
-  // for a request, whose answer shows that everything ahead of it on its path has arrived.
-  assign keeps_planes = old_entry.newest_posted && (old_entry.pending_set == 2'b00) && (old_entry.current_set != 2'b00) &&
-                        ((chosen & ~old_entry.current_set) != 2'b00) && ((old_entry.current_set & ~usable) == 2'b00) &&
-                        ((old_entry.current_count != 7'd0) || ((old_entry.current_set & posted_recent) != 2'b00));
+  // for a request, whose answer shows that everything ahead of it on its path has arrived, or for the bound.
+  assign keeps_planes = old_entry.newest_posted && !posted_arrived && (old_entry.pending_set == 2'b00) && (old_entry.current_set != 2'b00) &&
+                        ((chosen & ~old_entry.current_set) != 2'b00) && ((old_entry.current_set & ~usable) == 2'b00);
 
   // Only an answer, or the drain of a sent request, shows that the packets ahead of it have arrived. A current
-  // set that ends any other way, by a send, an unsent timeout or an undo, hands over only at a later access of
-  // the entry, once its planes' counters are out.
-  assign decision_op = (phase == 2'd3) ? (!y_host && (y_client == 3'd0)) : (x_client == 3'd0);
+  // set that ends any other way, by a send, an unsent timeout or an undo, hands over at the bound.
+  assign decision_op = (phase == 2'd3) ? (!y_host && (y_client == 3'd0)) : ((x_client == 3'd0) && !x_visit);
   assign answered = (decision_op || cur_op.arrived) && cur_op.decrement && (cur_op.epoch == old_entry.epoch);
-  assign current_ends = !cur_host && cur_op.decrement && (cur_op.epoch == old_entry.epoch) && (old_entry.current_count == 7'd1);
+  assign current_ends = !cur_host && cur_op.decrement && (cur_op.epoch == old_entry.epoch) && (old_entry.current_set != 2'b00) &&
+                        (old_entry.current_count == 7'd1);
   assign set_arrived = answered || ((old_entry.pending_set & ~old_entry.current_set) == 2'b00) ||
-                       ((old_entry.current_count == 7'd0) && ((old_entry.current_set & posted_recent) == 2'b00));
+                       ((old_entry.current_set & posted_recent) == 2'b00);
 
   // the packet joins the current set, takes it over, starts the pending set or joins it
   always_comb begin
@@ -429,6 +528,14 @@ module health_monitor
     new_entry = old_entry;
     fail_now = 2'b00;
     want_probe = 2'b00;
+    if (posted_arrived) begin
+      new_entry.newest_posted = 1'b0;
+    end
+    // With no set pending, the pending count holds the deadline that the current set would have if it ended
+    // now, so a set that ends in this access has its deadline already. A deadline that waits is kept.
+    if ((old_entry.pending_set == 2'b00) && !waits_posted && !hands_over) begin
+      new_entry.pending_count = set_deadline;
+    end
     if (cur_host) begin
       if (joins_current) begin
         new_entry.current_count = old_entry.current_count + 7'd1;
@@ -439,7 +546,7 @@ module health_monitor
       end
       if (starts_pending) begin
         new_entry.pending_set = chosen;
-        new_entry.pending_count = old_entry.pending_count + 7'd1;
+        new_entry.pending_count = 7'd1;
       end
       if (joins_pending) begin
         new_entry.pending_count = old_entry.pending_count + 7'd1;
@@ -454,10 +561,10 @@ module health_monitor
       end
       if (cur_op.decrement) begin
         if (cur_op.epoch == old_entry.epoch) begin
-          if (old_entry.current_count != 7'd0) begin
+          if ((old_entry.current_count != 7'd0) && !waits_pending) begin
             new_entry.current_count = old_entry.current_count - 7'd1;
           end
-        end else if (old_entry.pending_count != 7'd0) begin
+        end else if ((old_entry.pending_set != 2'b00) && (old_entry.pending_count != 7'd0)) begin
           new_entry.pending_count = old_entry.pending_count - 7'd1;
         end
       end
@@ -530,13 +637,20 @@ module health_monitor
       end
     end
 
-    // the pending set becomes current once the current set has nothing unanswered and has arrived
-    if ((new_entry.current_count == 7'd0) && (new_entry.pending_set != 2'b00) && !(cur_host && (joins_current || takes_over)) && set_arrived) begin
-      new_entry.current_set = new_entry.pending_set;
-      new_entry.current_count = new_entry.pending_count;
-      new_entry.pending_set = 2'b00;
-      new_entry.pending_count = 7'd0;
-      new_entry.epoch = !old_entry.epoch;
+    // the pending set becomes current once the current set has nothing unanswered and has arrived, and
+    // otherwise waits for the bound
+    if ((new_entry.current_count == 7'd0) && (new_entry.pending_set != 2'b00) && (new_entry.current_set != 2'b00)) begin
+      // a pending set sends nothing before it is current, unless a replay merged it into the current set
+      if (set_arrived) begin
+        new_entry.current_set = new_entry.pending_set;
+        new_entry.current_count = new_entry.pending_count;
+        new_entry.pending_set = 2'b00;
+        new_entry.pending_count = (old_entry.pending_set == old_entry.current_set) ? set_deadline : tick_count[9:3];
+        new_entry.epoch = !old_entry.epoch;
+      end else begin
+        new_entry.current_set = 2'b00;
+        new_entry.current_count = deadline_now;
+      end
     end
   end
 
@@ -562,10 +676,10 @@ module health_monitor
         host_counted <= (chosen != 2'b00);
         host_epoch <= (joins_pending || starts_pending) ? !old_entry.epoch : old_entry.epoch;
       end
-      if ((compute_x || (compute_y && !y_host))) begin
+      if ((compute_x && !x_visit) || (compute_y && !y_host)) begin
         op_allowed <= check_ok;
         op_discard <= cur_op.guard && own_path_wait;
-        op_entry <= old_entry;
+        op_entry <= shown_entry;
         if (compute_x && (x_client < 3'(SWEEP_CLIENT))) begin
           op_done[x_client] <= 1'b1;
         end
@@ -649,7 +763,7 @@ module health_monitor
   // probe sweeps, one pointer per plane; destinations without the probed bit are passed on the route read alone
   always_comb begin
     for (int plane = 0; plane < 2; plane++) begin
-      sweep_x[plane] = compute_x && (x_client == 3'(SWEEP_CLIENT + plane));
+      sweep_x[plane] = compute_x && !x_visit && (x_client == 3'(SWEEP_CLIENT + plane));
       sweep_y[plane] = compute_y && !y_host && (y_client == 3'(SWEEP_CLIENT + plane));
       walk_read_valid[plane] = (walk_state[plane] == WALK_READ) && !walk_issue[plane][8];
       walk_read_dest[plane] = walk_issue[plane][7:0];
@@ -756,6 +870,24 @@ module health_monitor
             detected_failed[plane] <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  // every destination is visited once in 128 ticks, so that a deadline is taken before it could read as
+  // in the future again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit_due <= 1'b0;
+      visit_dest <= 8'd0;
+    end else begin
+      if (visit_taken) begin
+        visit_dest <= visit_dest + 8'd1;
+      end
+      if (tick) begin
+        visit_due <= 1'b1;
+      end else if (visit_taken && visit_dest[0]) begin
+        visit_due <= 1'b0;
       end
     end
   end

@@ -798,8 +798,10 @@ module request_tracker
               event_error <= 1'b1;
               event_owed <= 1'b1;
             end else if ((event_view.state == STATE_ANSWERED) && ((event_view.copies == 2'd0) || event_drained)) begin
+              // a timed-out request delivered before its drain ends its place here, and its drain shows arrival
               event_free <= 1'b1;
               event_posted_done <= (event_view.kind == KIND_EXPIRED);
+              event_health_op.arrived <= event_drained && (event_view.copies != 2'd0);
             end else if (((event_view.state == STATE_DELIVER) || (event_view.state == STATE_ISSUED)) && (event_view.kind == KIND_EXPIRED) &&
                          ((event_view.copies == 2'd0) || event_drained)) begin
               // its copies are back or drained, so its place in the ordering ends before the host takes it
