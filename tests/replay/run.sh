@@ -9,7 +9,10 @@ status=0
 
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl=$(python3 -c "import json; print(' '.join(f for f in json.load(open('$design'))['files'] if not f.endswith('prospero_chip.sv')))")
+# built without C++ optimization: its largest file took 19 min to compile at the default -Os and
+# under 2 min at -O0, and the cases then take 1.5 min four at a time
 if ! verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module replay_tb \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     -Irtl -Itests/replay --Mdir "$build/obj" tb/models/kit_cells.sv "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     "$sram"/RM_IHPSG13_1P_256x16_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
     "$sram"/RM_IHPSG13_1P_256x48_c2_bm_bist.v "$sram"/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
