@@ -745,6 +745,8 @@ Bits        Field
 31          newest host packet allocated to the destination expects no response
 ==========  =========================================================================
 
+While a hand-over waits for its bound, bits 6:0 or 13:7 hold its deadline in place of a count, and HEALTH_LOW reads that field as 0 (section Ordering).
+
 A probe sweep starts every PROBE_INTERVAL ticks while CONTROL bit 0 is set, or when the previous sweep ends if that is later.
 No sweep starts while the receive ports are closed, because a probe sent then would have its answer discarded and count a miss (design review row K1).
 The ports are closed from a core reset until they open after the quiet period (section Core reset), which needs both ready and the slot timer's lock.
