@@ -7,7 +7,7 @@ BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(arg.split('=')[1] 
 BENCH_PERIOD_NS := 7.5
 BENCH_THREADS ?= 4
 
-SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 BENCH_MODELS := tb/models/kit_cells.sv \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
