@@ -776,6 +776,181 @@
       "redundant_head_wait": case_redundant_head_wait(2);
       "redundant_head_take": case_redundant_head_wait(1);
       "cancel_overflow": case_cancel_overflow();
+      "expired_failed_alone": case_expired_failed_alone();
+      "growth_places_full": case_growth_places_full();
       default: found = 1'b0;
     endcase
+  endtask
+
+  // As in failed_copy_wait, C leaves on B, its A copy waits behind w and it times out. B then fails by command
+  // and is restored, which leaves C with plane A alone and its copy still queued there. When A fails, C's copy
+  // must still be cancelled, or h waits for C's count in the set being sent and the take that would cancel the
+  // copy never comes.
+  task automatic case_expired_failed_alone();
+    logic [15:0] value;
+    longint at;
+    longint failed_at;
+
+    register_write(REQUEST_TIMEOUT, 16'd4);
+    register_write(DRAIN_TIMEOUT, 16'd40);
+    register_write(CONTROL, 16'h0010);
+    register_write(ROUTE_STANDBY + 15'h41, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h43, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    answers_held[PLANE_B][8'h41] = 1'b1;
+    answers_held[PLANE_B][8'h42] = 1'b1;
+    host_read(8'h41, 8'h80);
+    wait_host_sent(at);
+    wait_cycles(100);
+
+    register_write(ROUTE_STANDBY + 15'h41, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0003);
+    register_write(ROUTE_STANDBY + 15'h43, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    host_write(8'h41, 8'h81, 1, 1'b1);
+    host_read(8'h42, 8'h82);
+    host_packet(4'hD, 8'h42, 8'h83, 0);
+    host_write(8'h43, 8'h84, 1, 1'b1);
+    host_write(8'h43, 8'h85, 2, 1'b1);
+    wait_host_sent(at);
+
+    wait_cycles(4 * TICK_CYCLES + AGEING_CYCLES + 400);
+    if (packets_on(PLANE_B, 8'h42, 4'h1) != 1 || packets_on(PLANE_A, 8'h42, 4'h1) != 0) begin
+      fail("C did not leave on B alone before its timeout");
+      return;
+    end
+
+    // B fails and comes back, and C keeps plane A alone
+    dead[PLANE_B][8'h41] = 1'b1;
+    dead[PLANE_B][8'h42] = 1'b1;
+    register_write(CONTROL, 16'h0018);
+    failed_at = cycle;
+    do begin
+      register_read(STATUS, value);
+    end while (value[5] && cycle - failed_at < 6000);
+    wait_cycles(AGEING_CYCLES + 400);
+    register_write(CONTROL, 16'h0010);
+    wait_cycles(400);
+    if (value[5] || packets_on(PLANE_A, 8'h42, 4'h1) + packets_on(PLANE_A, 8'h41, 4'h2) != 0) begin
+      fail($sformatf("B's replay did not end with C's A copy and w still queued, STATUS %04x", value));
+      return;
+    end
+    dead[PLANE_B][8'h41] = 1'b0;
+    dead[PLANE_B][8'h42] = 1'b0;
+    answers_held[PLANE_B][8'h41] = 1'b0;
+    answers_held[PLANE_B][8'h42] = 1'b0;
+
+    // the drain of the read to 0x41 ends within 40 ticks, and C's own within as many after A fails
+    dead[PLANE_A][8'h41] = 1'b1;
+    dead[PLANE_A][8'h42] = 1'b1;
+    dead[PLANE_A][8'h43] = 1'b1;
+    register_write(CONTROL, 16'h0014);
+    failed_at = cycle;
+    do begin
+      register_read(STATUS, value);
+    end while (value[4] && cycle - failed_at < 44 * TICK_CYCLES + 2 * AGEING_CYCLES);
+    if (value[4]) begin
+      fail($sformatf("replay pending on A %0d cycles after the failover, STATUS %04x, h sent %0d times on B",
+                     cycle - failed_at, value, copies_of(PLANE_B, 8'h42, 4'hD, 8'h83)));
+      return;
+    end
+    $display("replay on A ended %0d cycles after the failover", cycle - failed_at);
+
+    register_write(CONTROL, 16'h0010);
+    wait_settled(12000);
+    wait_cycles(200);
+    if (copies_of(PLANE_B, 8'h42, 4'hD, 8'h83) != 1 || copies_of(PLANE_A, 8'h42, 4'hD, 8'h83) != 0) begin
+      fail("h was not sent once on B");
+    end
+    if (packets_on(PLANE_A, 8'h42, 4'h1) + packets_on(PLANE_B, 8'h42, 4'h1) != 1) begin
+      fail("C's queued copy was sent after its timeout");
+    end
+    check_order(8'h41, '{1});
+    check_order(8'h43, '{1, 2});
+    check_answer(8'h80, 16'h0001);
+    check_answer(8'h82, 16'h0001);
+  endtask
+
+  // A's queue stops behind z, a plain write to 0x53 that waits for r, a read to 0x53 whose answer B holds. o, a
+  // read to 0x52, queues on A behind z, and h, a plain write to 0x52 moved to B, waits at B's head for o. c, a
+  // read to 0x51, queues on B behind h, and the plain writes m and p to 0x51, moved to A, queue there behind o.
+  // Path 0x51 on A fails, and the replay offers m, which waits for c. Path 0x52 on A then fails, and the grown
+  // scope must send o, the oldest of them, so that h, c, m and p follow.
+  task automatic growth_routes(logic [15:0] to_51, logic [15:0] to_52, logic [15:0] to_53);
+    register_write(ROUTE_STANDBY + 15'h51, to_51);
+    register_write(ROUTE_STANDBY + 15'h52, to_52);
+    register_write(ROUTE_STANDBY + 15'h53, to_53);
+    register_write(ROUTE_STANDBY + 15'h66, 16'h0005);
+    register_write(COMMAND, 16'h0001);
+  endtask
+
+  task automatic case_growth_places_full();
+    logic [15:0] value;
+    longint grown_at;
+    bit reached;
+
+    register_write(CONTROL, 16'h0010);
+    register_write(MISS_THRESHOLD, 16'd1);
+    register_write(PROBE_INTERVAL, 16'd2);
+    register_write(PROBE_TIMEOUT, 16'd1);
+    register_write(PROBE_OVERDUE, 16'd1);
+    register_write(REQUEST_TIMEOUT, 16'd200);
+    register_write(DRAIN_TIMEOUT, 16'd8);
+    growth_routes(16'h0006, 16'h0005, 16'h0002);
+    answers_held[PLANE_B][8'h53] = 1'b1;
+    host_read(8'h53, 8'h60);
+    wait_cycles(100);
+
+    growth_routes(16'h0006, 16'h0005, 16'h0001);
+    host_write(8'h53, 8'h61, 1, 1'b1);
+    host_read(8'h52, 8'h62);
+    wait_cycles(100);
+    growth_routes(16'h0006, 16'h0006, 16'h0001);
+    host_write(8'h52, 8'h63, 3, 1'b1);
+    host_read(8'h51, 8'h64);
+    wait_cycles(100);
+    growth_routes(16'h0005, 16'h0006, 16'h0001);
+    host_write(8'h51, 8'h65, 5, 1'b1);
+    host_write(8'h51, 8'h66, 6, 1'b1);
+    wait_cycles(200);
+    if (packets_on(PLANE_A, 8'h53, 4'h2) + packets_on(PLANE_A, 8'h52, 4'h1) + packets_on(PLANE_B, 8'h52, 4'h2) +
+        packets_on(PLANE_B, 8'h51, 4'h1) + packets_on(PLANE_A, 8'h51, 4'h2) != 0) begin
+      fail("z, o, h, c, m or p left before the scenario holds them");
+      return;
+    end
+
+    // the scope of path 0x51 offers m, which waits for c behind h
+    dead[PLANE_A][8'h51] = 1'b1;
+    register_write(CONTROL, 16'h0011);
+    wait_path_failed(8'h51);
+    wait_replay_a(1'b1, 2000, reached);
+    wait_cycles(400);
+    if (!reached || packets_on(PLANE_B, 8'h51, 4'h2) != 0) begin
+      fail("m did not wait for c in the replay of path 0x51");
+      return;
+    end
+    $display("before the growth the mailbox holds TID %02x and the parked place %s",
+             dut.u_replay_engine.replay_tid, dut.u_replay_engine.parked.valid ? "another" : "nothing");
+
+    dead[PLANE_A][8'h52] = 1'b1;
+    wait_path_failed(8'h52);
+    grown_at = cycle;
+    wait_replay_a(1'b0, 12000, reached);
+    if (!reached) begin
+      fail($sformatf("replay pending on A %0d cycles after path 0x52 failed, B sent o %0d, h %0d, m %0d times",
+                     cycle - grown_at, packets_on(PLANE_B, 8'h52, 4'h1), packets_on(PLANE_B, 8'h52, 4'h2),
+                     sent_on(PLANE_B, 8'h51, 5)));
+      return;
+    end
+    $display("replay on A ended %0d cycles after path 0x52 failed", cycle - grown_at);
+
+    release_answers(PLANE_B, 8'h53);
+    wait_settled(8000);
+    check_order(8'h51, '{5, 6});
+    check_order(8'h52, '{3});
+    check_order(8'h53, '{1});
+    check_answer(8'h60, 0);
+    check_answer(8'h62, 0);
+    check_answer(8'h64, 0);
   endtask

@@ -32,7 +32,7 @@ health_cases="zero_timeouts command_fail restore_sweep probe_path_fail probe_pla
 tracker_cases="drain_refusal drain_late_copy copy_at_answer failover_posted decision_rate"
 
 # ordering and replay
-order_cases="swap_posted replay_circular drop_after_posted host_response_plane failed_copy_wait timeout_after_posted timeout_pending_posted timeout_take_over redundant_head_wait redundant_head_take replay_older_kept cancel_overflow"
+order_cases="swap_posted replay_circular drop_after_posted host_response_plane failed_copy_wait timeout_after_posted timeout_pending_posted timeout_take_over redundant_head_wait redundant_head_take replay_older_kept cancel_overflow expired_failed_alone growth_places_full"
 
 # host ingress
 ingress_cases="ingress_kinds ingress_late_cut ingress_end_kept"
