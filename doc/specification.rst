@@ -887,7 +887,7 @@ The replayed packets then belong to a set that names the plane they travel on, s
 
 Taken entries are offered to the surviving plane's queue one at a time.
 While the queue holds an offered descriptor back under the ordering rule, the engine goes on taking, so that cancels and drops are not held up, and one more taken entry can wait beside the offered one.
-Of that entry and the next one of the set, the older is offered first.
+Of that entry and the next one of the set, the older is offered first, unless the next one is held back as given under Ordering during a replay.
 When the scope grows while the queue holds an offered descriptor back, the engine takes it back and offers it again in issue order, after any older entry that the grown scope adds.
 An entry whose take is under way when the scope grows is treated in the same way once it has been offered.
 
@@ -938,10 +938,12 @@ The entries left out that send are younger than that top member, which bounds th
 A head older than every kept member that sends therefore leaves under the rule above, also while the next set waits for the set being sent to go.
 A head thus waits only for members that send and are at or before it in host order.
 Such a member waits only for the ordering count of its destination, which copies older than the member hold, and these are ahead of the head on the surviving plane or are replays ahead of the member.
-Apart from the two cases below, no wait closes a circle, so every wait of the replay ends.
-
-* A timed-out request whose plane set has become the failed plane alone, with its copy still queued there, holds the count of its destination until its take, which comes only after the set being sent has gone. The ageing visit cancels such a copy only while the entry has a copy on each plane.
-* When the scope grows while one taken entry is offered and held and another waits beside it, the held one cannot be taken back, so an older entry that the grown scope adds has no place to be taken into.
+A taken entry older than the surviving plane's queue head waits only for copies older than itself, and none of these is queued on that plane, since the head is the oldest packet queued there, so the entry never waits for the head or a packet behind it.
+A taken entry younger than the head can wait for a copy queued behind the head, and the head can then come to wait for an older entry that a grown scope adds.
+A member younger than the head is therefore not taken while the offered entry, or the one waiting beside it, is younger than the head too, and the waiting entry is then offered first.
+While the queue holds an offered descriptor back, a waiting entry older than it takes its place and is offered first.
+The older entry of a grown scope thus finds the other place and is offered ahead of the held one, however often the scope grows.
+No wait closes a circle, so every wait of the replay ends.
 
 Only the surviving plane's queue is held by this rule, so the engine compares the members of F's set with that one queue head.
 A complete ready set with no member to the head's destination therefore lets the head go at once.
@@ -955,7 +957,7 @@ A replay descriptor of that pending set still waits for the current count, becau
 
 A copy queued for a failed plane, or for a failed path, is never sent, and the take that cancels it comes only with the set into which the scan sorted its entry, after the set being sent has gone.
 A member of the set being sent can wait for the ordering count of that entry, so the replay would wait for itself.
-The ageing visit therefore cancels such a copy when its entry has a copy on each plane and is a timed-out request or a posted packet.
+The ageing visit therefore cancels such a copy of a timed-out request, and of a posted packet with a copy on each plane.
 A timed-out request then drops the failed plane from its plane set, and a posted packet whose other copy has left is freed.
 The count of the entry then ends as it would after the take, and the take finds nothing left to cancel.
 

@@ -246,6 +246,10 @@ module replay_engine
   logic             offer_parked;
   logic             mailbox_free;
   logic             withdraw;
+  logic             exchange;
+  logic             head_behind;
+  logic             behind_waiting;
+  logic             behind_refused;
   logic [10:0]      mailbox_sequence;
   logic [7:0]       surviving_dest;
   logic [10:0]      surviving_issue;
@@ -555,7 +559,7 @@ module replay_engine
   assign drop_head = replaying && (send_state == SEND_IDLE) && head.valid && !head_covered;
   assign consume = drop_head || ((send_state == SEND_TAKE) && take_done);
   assign take_start = replaying && (send_state == SEND_IDLE) && head.valid && head_covered && !member_arriving && !offer_parked &&
-                      (mailbox_free || !parked.valid) && !(parked.valid && earlier(parked.issue, head.issue));
+                      (mailbox_free || !parked.valid) && !(parked.valid && earlier(parked.issue, head.issue)) && !behind_refused;
   // the first member stays in place from the cycle its take starts until the take is done, and the tracker's
   // check passes it over if it ended meanwhile
   assign holding = take_start || ((send_state == SEND_TAKE) && !consume);
@@ -822,11 +826,25 @@ module replay_engine
   // a take goes on while the mailbox waits, so that cancels and drops are not held up; an entry taken
   // meanwhile waits in the parked place, and the older of the parked entry and the set goes out first
   assign mailbox_free = (replay_valid == 2'b00) || ((replay_valid & replay_taken_q) != 2'b00);
-  assign withdraw = park_wanted && ((replay_valid & replay_held) != 2'b00) && !parked.valid && (send_state == SEND_IDLE);
+  assign withdraw = park_wanted && ((replay_valid & replay_held) != 2'b00) && !mailbox_free && !parked.valid &&
+                    (send_state == SEND_IDLE);
+  // a held replay gives the mailbox to an older parked entry, which an older entry of a grown scope can be
+  assign exchange = parked.valid && ((replay_valid & replay_held) != 2'b00) && !mailbox_free &&
+                    earlier(parked.issue, mailbox_sequence) && (send_state == SEND_IDLE);
   // while a scan runs with the set empty, the scan may still find entries older than the parked one
-  assign offer_parked = parked.valid && (send_state == SEND_IDLE) && (mailbox_free || withdraw) &&
+  assign offer_parked = parked.valid && (send_state == SEND_IDLE) && mailbox_free &&
                         !((scope_state == SCOPE_SCAN) && !head.valid) &&
-                        (!head.valid || earlier(parked.issue, head.issue));
+                        (!head.valid || earlier(parked.issue, head.issue) || behind_refused);
+
+  // An entry younger than the surviving plane's queue head can wait for a copy queued behind that head, and the
+  // head can come to wait for an older entry that a grown scope adds. Only one such entry is taken at a time,
+  // so that the older entry always finds a place and the exchange brings it to the mailbox. A refused member is
+  // passed by the parked entry, which only a grown scope can make younger than it, so their destinations differ.
+  // An empty queue leaves the last head sent in these fields, which only refuses more.
+  assign head_behind = !sending_cancels[0] && earlier(head_sequence[!plane], head.issue);
+  assign behind_waiting = ((replay_valid != 2'b00) && earlier(head_sequence[!plane], mailbox_sequence)) ||
+                          (parked.valid && earlier(head_sequence[!plane], parked.issue));
+  assign behind_refused = head.valid && head_behind && behind_waiting;
   assign taken_entry = '{valid: 1'b1, tid: head.tid, issue: head.issue, dest: take_dest, kind: take_kind,
                          epoch: take_epoch};
 
@@ -855,22 +873,26 @@ module replay_engine
         // an entry whose take is under way when the scope grows reaches the mailbox afterwards
         park_wanted <= 1'b1;
       end
-      if (withdraw) begin
+      if (withdraw || exchange) begin
         // the queue holds the replay and is not checking it, so it can be taken back
-        replay_valid <= 2'b00;
         parked <= '{valid: 1'b1, tid: replay_tid, issue: mailbox_sequence, dest: replay_dest, kind: replay_kind,
                     epoch: replay_epoch};
         park_wanted <= 1'b0;
-      end else if (offer_parked) begin
+      end
+      if (exchange || offer_parked) begin
         replay_valid <= plane ? PLANE_A : PLANE_B;
         replay_tid <= parked.tid;
         replay_kind <= parked.kind;
         replay_epoch <= parked.epoch;
         replay_dest <= parked.dest;
         mailbox_sequence <= parked.issue;
+      end else if (withdraw) begin
+        replay_valid <= 2'b00;
+      end
+      if (offer_parked) begin
         parked.valid <= 1'b0;
       end
-      if (parked.valid && !offer_parked && end_all && (parked.tid == end_tid)) begin
+      if (parked.valid && !offer_parked && !exchange && end_all && (parked.tid == end_tid)) begin
         parked.valid <= 1'b0;
       end
 

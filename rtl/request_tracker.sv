@@ -778,9 +778,9 @@ module request_tracker
                 event_new.state <= STATE_ANSWERED;
                 event_probe_miss <= 1'b1;
               end
-            end else if ((event_view.planes == 2'b11) && ((plane_failed | view_paths_failed) != 2'b00) &&
+            end else if (((event_view.planes & (plane_failed | view_paths_failed)) != 2'b00) &&
                          (((event_view.kind == KIND_EXPIRED) && (event_view.state != STATE_ANSWERED)) ||
-                          ((event_view.state == STATE_ISSUED) && kind_posted(event_view.kind)))) begin
+                          ((event_view.planes == 2'b11) && (event_view.state == STATE_ISSUED) && kind_posted(event_view.kind)))) begin
               // A copy queued for a failed plane or path is never sent, and the take that cancels it can wait for
               // the set being sent, whose first member can wait for this entry's count. The visit cancels it.
               event_write <= 1'b1;
