@@ -70,6 +70,7 @@ take_places
 remove_fillers
 global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "all"} {
+  source flow/scan_en_root.tcl
   set ::clock_round 1
   source flow/clock_leaves.tcl
   repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)

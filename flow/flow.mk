@@ -79,7 +79,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 
 # last repairs on the routed database, on sign-off's parasitics where ECO_SPEF_DIR names a run's:
 # limits, setup and hold in func, then hold in capture and in shift, one mode to a session
-$(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb $(FLOW_SDC) flow/clock_leaves.tcl flow/eco_parasitics.tcl,eco.tcl,5_2_route))
+$(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb $(FLOW_SDC) flow/clock_leaves.tcl flow/scan_en_root.tcl flow/eco_parasitics.tcl,eco.tcl,5_2_route))
 $(eval $(call stage,5_4_eco_capture,$(FLOW_DIR)/5_3_eco.odb constraints/capture.sdc flow/spi_clock.tcl,eco.tcl,5_3_eco))
 $(eval $(call stage,5_5_eco_shift,$(FLOW_DIR)/5_4_eco_capture.odb constraints/shift.sdc,eco.tcl,5_4_eco_capture))
 $(FLOW_DIR)/5_3_eco.odb: private export STAGE_NAME = 5_3_eco
