@@ -309,7 +309,7 @@ Release 1.2's engine takes 10,677 cells on its own for area (20,511 at release 1
 The request tracker, at about four times its estimate, is now the largest unit, with its six 256-bit flag vectors in flops (size-03).
 Release 1.3's failover fixes add two 256-bit maps of failed paths to the replay engine (14,232 cells alone for area), owed error responses to the request tracker and six places of sent events to each egress queue, and the chip has 51,570 cells at synthesis, so the planned size was about 52,000 cells (size-05).
 Release 1.5's clock gates take the hold multiplexers out of the counters and the SRAM wrappers and bring the chip to 50,252 cells at synthesis, so the planned size is now about 50,000 cells (run-26).
-The mends of releases 1.7 and 1.8 bring it to 51,443 cells at synthesis (run-32), so the planned size is now about 51,000 cells.
+The mends of releases 1.7 to 1.9 bring it to 51,906 cells at synthesis (run-33), so the planned size is now about 52,000 cells.
 
 The estimate has moved as follows.
 
@@ -1265,7 +1265,8 @@ Its fall after the last shift edge must hold past the delayed edge of every grou
 In ``shift`` the groups clock apart, so the same two checks are written as a bound from the pin that the timer adds to each endpoint's own clock latency (the document Timing constraints, section Scan enable).
 The only case analysis left on the scan path is the one on each switch's unused branch, which states which copy the switch passes in each mode.
 The paths from a delayed group's last shift edge into the first capture edge, on which neither mode times both ends, are timed by the scan-enable check with a second clock on the delayed branches, and the same check gives the low phase of each group clock between the last shift pulse and the capture pulse.
-Placement's repairs buffer ``scan_en`` and the core reset for fanout alone, since both are constant in the functional timing, and left chains up to 22 cells deep (design review row N2). After placement the flow builds both trees again from their sinks, in groups of at most eight pins by place with one buffer at the centre of each, four levels for the 9,271 pins of ``scan_en`` and the 6,997 of the reset, and the routed passes of the test modes repair ``scan_en`` to their setup margins.
+Placement's repairs buffer ``scan_en`` and the core reset for fanout alone, since both are constant in the functional timing, and left chains up to 22 cells deep (design review row N2). After placement the flow builds both trees again from their sinks, in groups of at most eight pins by place with one buffer at the centre of each, four levels for the 9,371 pins of ``scan_en`` and the 7,102 of the reset (run-33), and the routed passes of the test modes repair ``scan_en`` to their setup margins.
+The ``scan_en`` pad drives the top of its tree through one ``sg13g2_buf_16`` just inside the core, straight in from the pad, which the first routed pass puts in, because the pad's own output over the wires to the top buffers read a slew of 1.23 ns at the slow corner against the limit of 1.2 ns.
 
 Leaving test mode
 ~~~~~~~~~~~~~~~~~
@@ -1341,7 +1342,7 @@ The pad's core-side pin lies at about (365 um, 320 um) from the die origin and t
 It is buffered on Metal4 and Metal5 at double width and spacing.
 A budget of 1.0 ns allows 0.57 ns per mm for that wire.
 The total leaves 0.6 ns of the 3.5 ns limit for the first tree to use, and the clock tree run gives the real figure.
-On sign-off's parasitics of the final layout the latest clock pin is 2.492 ns behind the pad pin at the slow corner and 1.063 ns at the fast one, with 0.553 ns and 0.217 ns of skew (run-32; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
+On sign-off's parasitics of the final layout the latest clock pin is 2.197 ns behind the pad pin at the slow corner and 0.971 ns at the fast one, with 0.300 ns and 0.135 ns of skew (run-33; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
 
 Staggered shift
 ~~~~~~~~~~~~~~~
@@ -1524,7 +1525,7 @@ The flops of one gate share its leaf, so the chain stitching gives them the gate
 Their shift paths then see no skew between leaves, and the hold buffers on chain paths, 1,370 of release 1.5's 2,261 (clock-05), fall with them (1,903 to 1,144 hold buffers in trials 2 and 3).
 The test modes keep a hold margin of 0.12 ns, because 0.11 ns read their hold below release 1.4's +0.132 ns (clock-04). The functional passes take 0.10 ns: after the leaf corrections a margin of 0.12 ns left func hold at +0.159 ns with 1,278 hold buffers (clock-06, trial 15), and 0.10 ns left +0.144 ns over all modes with 943 (trial 19).
 The expected result is about 1,048,000 um2 of cells and 14.9 mW of clock network in a workload of about 45.6 mW (trial 3), against 1,094,268 um2, 17.9 mW and 48.7 mW in release 1.5.
-Run-32 measured 1,073,827 um2 of cells on release 1.8's netlist, 13.14 mW of clock network in a workload of 46.80 mW over the saturated window at the slow corner, 1,025 hold buffers and a skew of 0.553 ns at the slow corner.
+Run-33 measured 1,077,993 um2 of cells on release 1.9's netlist, 11.89 mW of clock network in a workload of 45.65 mW over the saturated window at the slow corner, 754 hold buffers and a skew of 0.300 ns at the slow corner.
 
 Gates and registers in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1584,7 +1585,7 @@ total                  11                            566,700
 
 The floorplan takes the cell area from the synthesized netlist and sizes the core for 52% at each synthesis.
 A flop counts at the area of its scan twin, since the scan swap replaces every flop before placement and the twins are 3.84 um (``sg13g2_sdfrbpq_1``) or 4.32 um (``sg13g2_sdfrbp_1``) wider on the 3.78 um row.
-With the cells of release 1.8's netlist at 956,283 um2, the core needs (956,283 + 566,704) / 0.52 = 2,928,821 um2, which is 1,711 um on a side, and it is 1,711.20 x 1,712.34 um, centred (run-32).
+With the cells of release 1.9's netlist at 960,770 um2, the core needs (960,770 + 566,704) / 0.52 = 2,937,450 um2, which is 1,714 um on a side, and it is 1,714.08 x 1,712.34 um, centred (run-33).
 The band of about 45 um between the core and the pads carries the core ring (two wires of 12 um, 5 um apart, 10 um from the core) and the pad straps, so the ring keeps about 6 um from the pad row.
 A pad strap of the north or south supply pads moves sideways from the pad's centre until it keeps clear of the other net's straps, and it searches half a pitch of the core's straps each way, which always reaches a gap between two of them (the south-east VSS strap stands 32 um from its pad's centre in release 1.3).
 

@@ -132,3 +132,9 @@ run-31,2026-12-24,dc5df45,make signoff (clean clone),0.645,0.00,0.140,,0,1073827
 record-06,2026-12-24,dc5df45 on run-31's build,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.645,0.00,0.140,,0,1073827,51443,"ten checks passed; figures written to runs/signoff.csv"
 run-32,2026-12-24,243c69f on run-31's build,make signoff,0.645,0.00,0.140,,0,1073827,63471,"SIGNOFF OPEN: 29 passed; open goals (cell area 1,073,827 against 1,050,000); every own check passes; 30 min 41 s"
 ci-dry-15,2026-12-24,243c69f,.ci/run,,,,,,,,"clean clone with an empty HOME beside run-32: 11 of 11 steps in 33 min 50 s (replay benches 910 s, function 568 s under load)"
+clock-08,2026-12-24,aeb8e93 with the gate move (trial t11),signoff --only parasitics slack clocks electrical,0.688,0.00,0.144,,,1071309,63263,"clock gates moved beside their buffers: skew 0.276 ns slow (0.553 in run-32), insertion 2.243 ns; electrical and clocks passed"
+size-06,2026-12-24,aeb8e93 with one change a trial,make gds (8 threads),,,,,,1067965,,"ten area trials on release 1.8's netlist; best 1,067,965 um2 with slack spent for area, which lost the setup goal; none within 20,000 um2 of the goal"
+ci-dry-16,2026-12-24,173fa56,.ci/run under env -i,,,,,,,,"pip refused by the system Python (PEP 668), then three steps without the SRAM models for want of PDK_ROOT; mended in .ci/run and tb/tb.mk"
+record-07,2026-12-25,49b6c8d on main's build,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.679,0.00,0.149,,0,1077993,51906,"ten checks passed; 14 figures written to runs/signoff.csv"
+run-33,2026-12-25,9d3af0b,make signoff (clean clone),0.679,0.00,0.149,,0,1077993,64548,"SIGNOFF OPEN: 29 passed; open goals (cell area 1,077,993 against 1,050,000); every own check passes; skew 0.300 ns, 45.65 mW; 39 min 31 s on 8 threads"
+ci-dry-17,2026-12-25,9d3af0b,.ci/run under env -i,,,,,,,,"clean clone with an empty HOME beside run-33: 11 of 11 steps in 12 min 7 s (function 695 s, replay benches 293 s)"

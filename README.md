@@ -10,84 +10,91 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 
 <img src="doc/layout.png" alt="routed chip" width="360">
 
-The picture is the routed chip of run-32 on main (the picture script of `make picture` on the
+The picture is the routed chip of run-33 on main (the picture script of `make picture` on the
 routed DEF before fill): pads and bond pads around the die, the SRAMs on the core edges placed from
 the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.5 (built from d2bf286) is the signed-off release. Release 1.8 is not signed
-off.** Main holds release 1.8: release 1.7's mends of sixteen faults (defects-01, design review rows
-M10, M11 and T1 to T7), three more mends of faults that those left (defects-02: the ordering
-hand-over after a request that timed out, a replay that waited in a circle on members older than
-the set being sent, and a probe loaded when its plane failed), the chip-pin testbench's ordering
-vectors generated under the posted-packet rule, and a new layout with a last func setup repair after
-the test modes' hold passes. `make signoff` on a checkout of 243c69f (run-32, on run-31's build of a clean clone) ended
+**Status: release 1.5 (built from d2bf286) is the signed-off release. Release 1.9 is not signed
+off.** Main holds release 1.9: the mends of releases 1.7 and 1.8 (defects-01, defects-02, design
+review rows M10, M11 and T1 to T7), six more mends of causes that those left (defects-03: the
+ordering hand-over after an unanswered end bounded by the destination's own set, a hand-over whose
+bound has passed made before the next packet is routed, three forms of the replay's circular wait,
+and host packet ends kept for the tracker), and a new layout with the clock gates beside their
+buffers and a root buffer for the `scan_en` pad. `make signoff` on a clean clone of 9d3af0b (run-33)
+ended
 
     SIGNOFF OPEN prospero (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-with every own check passed. The one open item in `signoff/pending` is the cell area, 1,073,827 um2
+with every own check passed. The one open item in `signoff/pending` is the cell area, 1,077,993 um2
 against the goal of 1,050,000 um2. Every function, timing, power, clock and layout check passes, and
-the power (46.80 mW over the saturated window at the slow corner), setup (+0.645 ns) and hold
-(+0.140 ns) goals are met, setup by 5 ps.
+the power (45.65 mW over the saturated window at the slow corner), setup (+0.679 ns) and hold
+(+0.149 ns) goals are met.
 
 ## Targets and results
 
-Every figure below comes from run-32, a checkout of main (243c69f) built and judged by `make
+Every figure below comes from run-33, a clean clone of main (9d3af0b) built and judged by `make
 signoff` (the sign-off command and the project's own checks), unless the row says otherwise;
 release 1.5's figures (run-26, commit d2bf286) stand beside them. Release 1.5's power and
 functional IR drop were taken over the whole workload run at the typical corner. `runs/runs.csv`
 lists every run with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv`
 holds the figures that the sign-off command recorded for each configuration.
 
-| Target (specification) | Limit | Main (run-32) | Release 1.5 (run-26) |
+| Target (specification) | Limit | Main (run-33) | Release 1.5 (run-26) |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; goal +0.640 ns | +0.645 ns (func), +2.923 ns (shift), +1.285 ns (capture) | +0.653, +2.956, +1.406 ns |
-| Hold at fast, 50 ps uncertainty | slack >= 0; goal +0.134 ns | +0.142 ns (func), +0.140 ns (shift), +0.140 ns (capture) | +0.147, +0.147, +0.147 ns |
-| Change of `scan_en` at its pins (scan flops, gates, switch latches) | slack >= 0 in shift and capture | all 9,348 timed; setup +4.521 ns, hold +4.177 ns in shift at slow (scan-enable check) | not timed |
-| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.492 ns slow, 1.063 ns fast | 2.411, 1.071 ns |
-| Clock skew over every register and SRAM clock pin | <= 0.6 ns | 0.553 ns slow, 0.217 ns fast | 0.299, 0.172 ns |
-| Hold buffers | < 8% of cell area | 0.93% (1,025 buffers) | 1.75% (2,261) |
-| Shift-group stagger | >= 1 ns at both corners | least 1.233 ns (fast) | 1.235 ns |
-| Scan chains | 16, four per group, within 5% | 16 chains of 550 to 551 flops, stitched by gate | 545 to 546 |
-| Starting utilization | 52% | 52.0% of a core of 1,711.20 x 1,712.34 um, with every flop at its scan twin's area (the floorplan check) | 52% before the scan swap, about 57% after it |
-| Static IR drop, functional, saturated window at the slow corner | <= 1.6% per rail at the load | VDD 0.280%, VSS 0.258% | VDD 0.271%, VSS 0.285% (whole run, typical) |
-| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.561%, VSS 0.446% | VDD 0.614%, VSS 0.630% |
-| Power, functional workload | goal <= 47.0 mW over the saturated window at slow | 46.80 mW over the window at slow, clock 13.14 mW (the whole run was not measured on this layout; 38.03 mW on release 1.7's, power-04) | 48.66 mW (whole run, typical) |
-| Size | about 50,000 cells planned, 80,000 ceiling | 51,443 cells at synthesis, 63,471 placed | 50,252, 63,706 |
-| Standard-cell area | goal <= 1,050,000 um2 | 1,073,827 um2 | 1,094,268 um2 |
-| Spare cells, placed by the base flow | 1% to 2% of placed cells | 78 clusters, 858 spares (1.37%) and 156 tie cells | 89, 979 (1.57%) |
+| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; goal +0.640 ns | +0.679 ns (func), +2.792 ns (shift), +1.467 ns (capture) | +0.653, +2.956, +1.406 ns |
+| Hold at fast, 50 ps uncertainty | slack >= 0; goal +0.134 ns | +0.157 ns (func), +0.149 ns (shift), +0.149 ns (capture) | +0.147, +0.147, +0.147 ns |
+| Change of `scan_en` at its pins (scan flops, gates, switch latches) | slack >= 0 in shift and capture | all 9,371 timed; setup +3.006 ns, hold +3.883 ns in shift at slow (scan-enable check) | not timed |
+| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.197 ns slow, 0.971 ns fast | 2.411, 1.071 ns |
+| Clock skew over every register and SRAM clock pin | <= 0.6 ns | 0.300 ns slow, 0.135 ns fast | 0.299, 0.172 ns |
+| Hold buffers | < 8% of cell area | 0.69% (754 buffers) | 1.75% (2,261) |
+| Shift-group stagger | >= 1 ns at both corners | least 1.276 ns (fast) | 1.235 ns |
+| Scan chains | 16, four per group, within 5% | 16 chains of 552 to 553 flops, stitched by gate | 545 to 546 |
+| Starting utilization | 52% | 52.0% of a core of 1,714.08 x 1,712.34 um, with every flop at its scan twin's area (the floorplan check) | 52% before the scan swap, about 57% after it |
+| Static IR drop, functional, saturated window at the slow corner | <= 1.6% per rail at the load | VDD 0.296%, VSS 0.246% | VDD 0.271%, VSS 0.285% (whole run, typical) |
+| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.600%, VSS 0.402% | VDD 0.614%, VSS 0.630% |
+| Power, functional workload | goal <= 47.0 mW over the saturated window at slow | 45.65 mW over the window at slow, clock 11.89 mW (the whole run was not measured on this layout; 38.03 mW on release 1.7's, power-04) | 48.66 mW (whole run, typical) |
+| Size | about 50,000 cells planned, 80,000 ceiling | 51,906 cells at synthesis, 64,548 placed | 50,252, 63,706 |
+| Standard-cell area | goal <= 1,050,000 um2 | 1,077,993 um2 | 1,094,268 um2 |
+| Spare cells, placed by the base flow | 1% to 2% of placed cells | 80 clusters, 880 spares (1.39%) and 160 tie cells | 89, 979 (1.57%) |
 | Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square) | the same |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 | 4.000 |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
 | Chip-pin testbench | every run passes | 12 of 12 | 12 of 12 |
-| Line and branch coverage | >= 90% | 96.76%, 95.33% | 97.88%, 96.61% |
+| Line and branch coverage | >= 90% | 96.39%, 95.27% | 97.88%, 96.61% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | 28 of 30, 16 of 20 |
 | Equivalence, LVS, DRC (main rules with density), routing, antennas | proved, clean | all pass; the kit's extra DRC rules were not run on this layout (drc-extra-07 passed on release 1.7's) | all pass |
 
 ## Open items and weaknesses
 
-`signoff/pending` holds the row that run-32 leaves open. What falls short of the release's own
+`signoff/pending` holds the row that run-33 leaves open. What falls short of the release's own
 aims, is left open, or rests on less than a full check, is listed here.
 
-- Cell area is 1,073,827 um2 against the goal of 1,050,000 um2. The mends take the netlist from 50,190
-  to 51,443 cells at synthesis, and release 1.6's area work, which left 1,051,283 um2, was not
-  taken further.
-- Setup meets its goal of +0.640 ns by 5 ps, and only after the last func repair (stage
-  `5_6_eco_setup`); without it sign-off read +0.589 ns. Skew at the slow corner rose from 0.404 to
-  0.553 ns against the limit of 0.6 ns with the new netlist, and its cause was not traced.
-- The ordering hand-over that waits for the posted-packet timers (after a request that timed out
-  unsent) waits until the old planes have sent no posted packet for DRAIN_TIMEOUT ticks, so busy
-  posted traffic to other destinations on those planes defers it for as long as it lasts
-  (specification, Ordering). A timer started at the end of the set would bound it (defects-02).
+- Cell area is 1,077,993 um2 against the goal of 1,050,000 um2. The mends take the netlist from 50,190
+  to 51,906 cells at synthesis. Ten layout trials on release 1.8's netlist (size-06) came no nearer
+  than 1,067,965 um2, and that one lost the setup goal; thinning the spares (1.39% against a floor
+  of 1%) was not tried.
+- Setup meets its goal of +0.640 ns by 39 ps. Layouts of one netlist move it by about 0.2 ns: a
+  root buffer for `scan_en` put in before detailed placement gave +0.472 ns, so it goes in on the
+  routed database instead (defects-03).
+- A set of the ordering rule that an older request's answer ends, after a later posted member of
+  the set was sent, hands over at once, while that posted packet may still be on its way on its
+  plane. This was found by reading and is neither shown by a case nor mended (defects-03).
 - The drain of a timed-out request counts as its arrival only when the tracker entry's copy count is
-  not zero; that the count holds only sent copies was not checked.
-- The reference model and the message model follow neither the new hand-over rule nor the new
-  replay floor. The generated vectors are unchanged.
-- No case reaches the second form of the replay's circular wait (a posted packet queued behind the
+  not zero; that the count holds only sent copies was not checked. A timed-out request whose late
+  copies came back before the ageing visit marked it spent still ends without the arrival, and its
+  hand-over then waits the bound of DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks. No packet is
+  misordered by it.
+- The reference model hands a destination over as soon as its count ends, without the bound after
+  an unanswered end, and neither it nor the message model has the replay's building set, its
+  overflow or the parked place. The generated vectors are unchanged.
+- No case reaches the second form of release 1.7's circular wait (a posted packet queued behind the
   surviving head holding the destination's count at a later failover), and no random stream was
-  run. Three further forms were found by reading the RTL and not shown by a case: a building set that
-  overflows with cancelling members alone, a timed-out request on the failed plane alone whose queued
-  copy holds the count of a member of the set being sent, and a scope that grows while a member is
-  being taken (defects-02).
+  run. Of the forms found by reading, the building set's overflow, the timed-out request on the
+  failed plane alone and the scope growth with both places full are shown by cases and mended; the
+  scope growth during a take with the mailbox empty is mended by reading and not reached at the pins
+  (defects-03). The timed-out copy on the failed plane alone is shown with the other plane failed
+  by command, not by a path failure. The new take rule lets fewer takes overlap while the surviving
+  queue holds older traffic; the workload run still gives 4.000 cycles a byte.
 - Counter 0x19 counts a replayed packet when the surviving plane's queue takes it, so a replay that
   the surviving plane then drops or cuts at its own failure is still counted.
 - Plane A's sweep probes destinations routed to plane B alone; the specification does not say
@@ -95,9 +102,11 @@ aims, is left open, or rests on less than a full check, is listed here.
 - A restore of a plane that is in service, written to clear failed paths, leaves the plane in
   service during its restore sweep, so a path that fails ahead of the sweep's pointer is still
   cleared (specification, Path and plane failure; design review row T4).
-- The host ingress keeps one packet end waiting for the tracker, with no back-pressure; whether
-  replay takes can hold the tracker long enough for a second end to overwrite the first, and leak
-  an ordering count, was not shown or tested.
+- The host ingress keeps two packet ends for the tracker and holds the next lookup while the second
+  waits. Case ingress_end_kept shows ends waiting among replay takes, but no case fills the second
+  place or holds a lookup, and the hold behind a count being taken back was argued, not run. A host
+  that cuts every packet short after its first bytes could take most of the tracker's event slots
+  from replay takes while it lasts; no case shows it (defects-03).
 - The reference model still leaves a waiting probe due after its path fails, because its fix would
   change the locked vectors of the failover, health and ordering runs.
 - No replay case reaches a cancel that lands on a copy's last-byte take, because the replay bench
@@ -119,7 +128,7 @@ aims, is left open, or rests on less than a full check, is listed here.
   resets). The jobs are described in gating-01 and run as `make gating-equiv`, outside CI.
 - In capture the gates follow their enables, so a pattern generator must model them; the scan
   shift simulation covers shift only, where every gate is open (integration notes, Test procedure).
-- Survivors of the mutant draw (run-32): 24 over all modules (29 of 30) and 93, 95, 98, 99,
+- Survivors of the mutant draw (run-33): 24 over all modules (29 of 30) and 93, 95, 98, 99,
   101 and 102 in control logic (14 of 20, the limit). None was answered with a better test in this
   release. The replay cases run in `make test`, not in the sign-off command's bench, whose vector
   files are locked, so they do not count there.
@@ -170,16 +179,12 @@ aims, is left open, or rests on less than a full check, is listed here.
   threads, the pipeline model in 289 s against the limit of 300 s, and once over it while
   testbenches ran beside it (document Protocol models).
 - The kit's extra DRC rules are outside the release bars at this size. They were not run on
-  release 1.8's GDS; on release 1.7's (run-29, drc-extra-07) they passed with no marker in 3,137 s,
+  release 1.8's or 1.9's GDS; on release 1.7's (run-29, drc-extra-07) they passed with no marker in 3,137 s,
   the kit's own 965 bond-pad markers aside.
-- CI (`.ci/run`) builds in a new empty folder. A dry run in a clean clone of dc5df45 with an empty
-  HOME, beside run-31, failed one step of 11 (ci-dry-14): the engineering-change check's bad case
-  changed a NAND gate whose change no register input showed on random patterns, and the bad case
-  now changes the first NAND gate at a D pin (make eco-verify-bad fails as it must). Its replay bench
-  took 894 s beside the sign-off run, so CI overran the aim of 20 minutes (34 min 39 s in all).
-  A second dry run in a clean clone of 243c69f beside run-32 passed 11 of 11 steps in 33 min 50 s,
-  again over the aim because the replay bench took 910 s and the function checks 568 s beside the
-  sign-off run (ci-dry-15).
+- CI (`.ci/run`) builds in a new empty folder and runs its steps in three lanes side by side; the
+  replay bench is built without C++ optimization (2 min against 19 min) and runs its cases four at
+  a time. A dry run in a clean clone of 9d3af0b under `env -i` with an empty HOME, beside run-33,
+  passed 11 of 11 steps in 12 min 7 s (ci-dry-17). CI's own runner was not timed on this layout.
 
 ## Releases
 
@@ -188,6 +193,7 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
+| 1.9 | none, not signed off | 9d3af0b | none | run-33: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.8 | none, not signed off | 243c69f | none | run-32: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.7 | none, not signed off | 00c13a7 | none | run-30: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.6 | none, not made | 4abdb2a | none | run-28: SIGNOFF OPEN, 29 passed, cell area goal open | none |
@@ -197,6 +203,28 @@ built and the commit that carries the tag.
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
 | 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: SIGNOFF PASS, 30 passed | release-2: SIGNOFF PASS, 30 passed |
 | 1.0 | `v1.0` | b0b6eaf | 3b7aa74 | run-16: SIGNOFF OPEN, 29 passed, mutants open | release-1: SIGNOFF FAIL, mutants failed (control 12 of 20) |
+
+### Release 1.9 (not signed off)
+
+Release 1.9 mends causes that runs at the chip pins found in release 1.8's RTL, each with replay
+cases that failed on release 1.8 and pass now (defects-03). After a set of the ordering rule ends
+unanswered, the hand-over waits for a bound fixed at the set's end, DRAIN_TIMEOUT to DRAIN_TIMEOUT
++ 10 ticks, or not at all where the set's planes sent no posted packet within DRAIN_TIMEOUT, so
+traffic to other destinations no longer holds it; a drain counts as an arrival whether or not the
+error response went out, and every access of a health entry makes a due hand-over before it routes
+(specification, Ordering). The replay's building set keeps a member that only cancels out of its
+top place, the ageing visit cancels a timed-out request's copy on a failed plane whatever its plane
+set, and a replay takes no entry younger than the surviving head while another such entry waits, so
+three more forms of the circular wait end (specification, Ordering during a replay). A host packet's
+end goes first among the tracker's events and the host ingress keeps two, so none is written over
+(specification, Units and pipeline).
+
+The layout moves each clock gate beside its buffer, which took the skew from 0.553 to 0.300 ns at
+the slow corner and the clock network from 13.14 to 11.89 mW (clock-08, run-33), and the first
+routed pass puts a root buffer between the `scan_en` pad and its tree, whose pad pin otherwise read a
+slew of 1.23 ns against the limit of 1.2 ns. Run-33 passes every check but the cell area goal, so
+release 1.9 is not signed off and no release run was made. The engineering-change flow stands on
+this database.
 
 ### Release 1.8 (not signed off)
 
