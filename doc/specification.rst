@@ -1588,6 +1588,9 @@ A flop counts at the area of its scan twin, since the scan swap replaces every f
 With the cells of release 1.9's netlist at 960,770 um2, the core needs (960,770 + 566,704) / 0.52 = 2,937,450 um2, which is 1,714 um on a side, and it is 1,714.08 x 1,712.34 um, centred (run-33).
 The band of about 45 um between the core and the pads carries the core ring (two wires of 12 um, 5 um apart, 10 um from the core) and the pad straps, so the ring keeps about 6 um from the pad row.
 A pad strap of the north or south supply pads moves sideways from the pad's centre until it keeps clear of the other net's straps, and it searches half a pitch of the core's straps each way, which always reaches a gap between two of them (the south-east VSS strap stands 32 um from its pad's centre in release 1.3).
+The grid draws no TopVia2 where a pad or a bond pad has a supply pin on both TopMetal1 and TopMetal2 at the same place, that is on each supply bond pad and on the rail of each VDD pad: the kit's cells draw their own cuts there, on their own grid, and a second array over them would merge with theirs into cuts wider and closer than the TopVia2 rules allow.
+A via that joins a strap or the ring to a pad pin drawn on one of the two layers only, as on the signal and I/O supply pads, stays.
+Because the sign-off command takes the kit's pads, bond pads and SRAMs as black boxes, the project's cut-window DRC check (``make drc-cut``) runs the kit's main and extra rules on windows cut from the GDS around them.
 
 Macro placement
 ~~~~~~~~~~~~~~~

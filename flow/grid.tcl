@@ -165,4 +165,99 @@ define_pdn_grid -name pad_straps -existing
 add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
 pdngen
 
+# The grid puts a via wherever one of the kit's pads or bond pads has a supply pin on both of the
+# via's layers at the same place: on each bond pad, and on the supply pads' rails. The kit's cells
+# draw their own cuts there, on a grid of their own, and a second array over them merges with
+# theirs into cuts wider than the one allowed TopVia2 width and closer than its space. Such a
+# via joins nothing that the cell does not join itself, so it goes; a via that joins the design's
+# wire to a pin drawn on one of its layers only stays.
+proc pin_shapes_by_layer {inst} {
+  set shapes {}
+  set transform [$inst getTransform]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL"} {
+          continue
+        }
+        set rect [odb::Rect [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+        $transform apply $rect
+        dict lappend shapes "[$mterm getName] [$layer getName]" \
+          [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc covered_by {shapes key x0 y0 x1 y1} {
+  if {![dict exists $shapes $key]} {
+    return 0
+  }
+  foreach rect [dict get $shapes $key] {
+    lassign $rect rx0 ry0 rx1 ry1
+    if {$rx0 <= $x0 && $ry0 <= $y0 && $rx1 >= $x1 && $ry1 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set kit_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER PAD_SPACER PAD_AREAIO COVER COVER_BUMP}} {
+    lappend kit_cells $inst
+  }
+}
+# pads and bond pads all stand outside the core
+set core_dbu [lmap v [core_box] {ord::microns_to_dbu $v}]
+set dropped 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      if {[$box xMin] >= [lindex $core_dbu 0] && [$box yMin] >= [lindex $core_dbu 1] &&
+          [$box xMax] <= [lindex $core_dbu 2] && [$box yMax] <= [lindex $core_dbu 3]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      foreach inst $kit_cells {
+        set bbox [$inst getBBox]
+        if {$x0 < [$bbox xMin] || $y0 < [$bbox yMin] || $x1 > [$bbox xMax] || $y1 > [$bbox yMax]} {
+          continue
+        }
+        set shapes [pin_shapes_by_layer $inst]
+        set joined 0
+        foreach mterm [[$inst getMaster] getMTerms] {
+          set term [$mterm getName]
+          if {[covered_by $shapes "$term $bottom" $x0 $y0 $x1 $y1] && [covered_by $shapes "$term $top" $x0 $y0 $x1 $y1]} {
+            set joined 1
+            break
+          }
+        }
+        if {$joined} {
+          puts [format "grid: %s via %s-%s at (%.2f, %.2f) um lies on %s's own pin on both layers; removed" \
+            [$net getName] $bottom $top [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}] [$inst getName]]
+          odb::dbSBox_destroy $box
+          incr dropped
+        }
+        break
+      }
+    }
+  }
+}
+puts "grid: $dropped vias over the kit's own joined pins removed"
+
 save_stage 2_4_grid
