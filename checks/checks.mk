@@ -266,3 +266,28 @@ check-spares-bad:
 	@grep -q "^FAIL spares: spare_000_nand2_1/B is on functional net _000123_" $(CHECKS_DIR)/spares_bad.log \
 	  || { echo "the spare check failed, but not on the functional net:"; grep -h "^FAIL" $(CHECKS_DIR)/spares_bad.log; exit 1; }
 	@echo "the spare check failed on a spare input on a functional net, as it must:"; grep -h "^FAIL" $(CHECKS_DIR)/spares_bad.log
+
+# The kit's main and extra DRC rules on windows cut from the GDS around the kit's pads, bond pads
+# and SRAMs, whose insides sign-off takes as black boxes and so never holds against the design's
+# own shapes. One window a job, each on one thread.
+DRC_CUT_GDS ?= $(FLOW_FINAL)/$(TOP).gds
+DRC_CUT_JOBS ?= $(TOOL_THREADS)
+
+.PHONY: drc-cut drc-cut-bad
+drc-cut:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) checks/drc_cut.py --gds $(DRC_CUT_GDS) --out $(CHECKS_DIR)/drc_cut --jobs $(DRC_CUT_JOBS) \
+	  > $(CHECKS_DIR)/drc_cut.log 2>&1; status=$$?; cat $(CHECKS_DIR)/drc_cut.log; \
+	  grep -q -E "^(PASS|FAIL) drc-cut" $(CHECKS_DIR)/drc_cut.log || { echo "FAIL drc-cut: no verdict"; exit 1; }; exit $$status
+
+# a 3 x 3 TopVia2 array over a bond pad's own cuts, 0.04 um off their grid, in one window
+drc-cut-bad:
+	@mkdir -p $(CHECKS_DIR)/drc_cut_bad
+	@window=$$($(PYTHON_EXE) tests/cases/drc_cut_bad_via.py $(DRC_CUT_GDS) $(CHECKS_DIR)/drc_cut_bad/chip.gds) || exit 1; \
+	  if $(PYTHON_EXE) checks/drc_cut.py --gds $(CHECKS_DIR)/drc_cut_bad/chip.gds --window $$window \
+	    --out $(CHECKS_DIR)/drc_cut_bad --jobs 1 > $(CHECKS_DIR)/drc_cut_bad.log 2>&1; then \
+	    echo "the cut-window DRC check passed a TopVia2 array over a bond pad's cuts"; exit 1; fi
+	@grep -q -E "^FAIL drc-cut: [0-9]+ markers: .*'TV2.a'.*'TV2.b'" $(CHECKS_DIR)/drc_cut_bad.log \
+	  || { echo "the cut-window DRC check failed, but not on TV2.a and TV2.b:"; tail -5 $(CHECKS_DIR)/drc_cut_bad.log; exit 1; }
+	@echo "the cut-window DRC check failed on a TopVia2 array over a bond pad's cuts, as it must:"; \
+	  grep -h -E "^    TV2|^FAIL" $(CHECKS_DIR)/drc_cut_bad.log

@@ -126,10 +126,14 @@ gds: $(FLOW_FINAL)/$(TOP).gds
 # The release rebuilt from a clean checkout, then the sign-off command and the project's own checks
 # on its final database. Both run whatever the other gives, and their failures are the next work.
 .PHONY: signoff function
+# the cut-window DRC runs beside the sign-off command, on the cores that it leaves free
+SIGNOFF_DRC_CUT_JOBS ?= 6
 signoff: $(FLOW_FINAL)/$(TOP).gds
 	status=0; \
+	$(MAKE) --no-print-directory drc-cut DRC_CUT_JOBS=$(SIGNOFF_DRC_CUT_JOBS) > $(BUILD)/drc_cut.out 2>&1 & cut=$$!; \
 	signoff run signoff/prospero.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks check-spares CHECK_DB=$(FLOW_FINAL)/$(TOP).odb || status=1; \
+	wait $$cut || status=1; cat $(BUILD)/drc_cut.out; \
 	exit $$status
 
 # the sign-off command's function checks, as CI runs them
