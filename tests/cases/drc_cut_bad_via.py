@@ -1,5 +1,5 @@
 """A bad input for the cut-window DRC check: the chip's GDS with a 3 x 3 TopVia2 array of the
-design drawn over the first bond pad's own cuts, 0.04 um off their grid, as the grid once drew it.
+design drawn over the first bond pad's own cuts, 0.04 um off their grid.
 The check must fail on it with TV2.a and TV2.b. Writes the GDS and prints the window around it
 as x0,y0,x1,y1 in um.
 
