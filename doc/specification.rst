@@ -1342,7 +1342,7 @@ The pad's core-side pin lies at about (365 um, 320 um) from the die origin and t
 It is buffered on Metal4 and Metal5 at double width and spacing.
 A budget of 1.0 ns allows 0.57 ns per mm for that wire.
 The total leaves 0.6 ns of the 3.5 ns limit for the first tree to use, and the clock tree run gives the real figure.
-On sign-off's parasitics of the final layout the latest clock pin is 2.197 ns behind the pad pin at the slow corner and 0.971 ns at the fast one, with 0.300 ns and 0.135 ns of skew (run-33; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
+On sign-off's parasitics of the final layout the latest clock pin is 2.207 ns behind the pad pin at the slow corner and 0.966 ns at the fast one, with 0.315 ns and 0.133 ns of skew (run-34; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
 
 Staggered shift
 ~~~~~~~~~~~~~~~
@@ -1588,9 +1588,6 @@ A flop counts at the area of its scan twin, since the scan swap replaces every f
 With the cells of release 1.9's netlist at 960,770 um2, the core needs (960,770 + 566,704) / 0.52 = 2,937,450 um2, which is 1,714 um on a side, and it is 1,714.08 x 1,712.34 um, centred (run-33).
 The band of about 45 um between the core and the pads carries the core ring (two wires of 12 um, 5 um apart, 10 um from the core) and the pad straps, so the ring keeps about 6 um from the pad row.
 A pad strap of the north or south supply pads moves sideways from the pad's centre until it keeps clear of the other net's straps, and it searches half a pitch of the core's straps each way, which always reaches a gap between two of them (the south-east VSS strap stands 32 um from its pad's centre in release 1.3).
-The grid draws no TopVia2 where a pad or a bond pad has a supply pin on both TopMetal1 and TopMetal2 at the same place, that is on each supply bond pad and on the rail of each VDD pad: the kit's cells draw their own cuts there, on their own grid, and a second array over them would merge with theirs into cuts wider and closer than the TopVia2 rules allow.
-A via that joins a strap or the ring to a pad pin drawn on one of the two layers only, as on the signal and I/O supply pads, stays.
-Because the sign-off command takes the kit's pads, bond pads and SRAMs as black boxes, the project's cut-window DRC check (``make drc-cut``) runs the kit's main and extra rules on windows cut from the GDS around them.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1645,6 +1642,10 @@ The grid is built in these layers.
 * TopMetal1 vertical and TopMetal2 horizontal straps over the whole core.
 * A TopMetal1 and TopMetal2 ring around the core.
 * Straps of 28 um from each of the five ``VDD`` and five ``VSS`` pads to the ring, below the 30 um at which TopMetal needs slits.
+
+The grid draws no TopVia2 where a pad or a bond pad has a supply pin on both TopMetal1 and TopMetal2 at the same place, that is on each supply bond pad and on the rail of each VDD pad: the kit's cells draw their own cuts there, on their own grid, and a second array over them would merge with theirs into cuts wider and closer than the TopVia2 rules allow.
+A via that joins a strap or the ring to a pad pin drawn on one of the two layers only, as on the signal and I/O supply pads, stays.
+Because the sign-off command takes the kit's pads, bond pads and SRAMs as black boxes, the project's cut-window DRC check (``make drc-cut``) runs the kit's main and extra rules on windows cut from the GDS around them.
 
 Static IR drop must stay within 2% per rail at 1.25 times each mode's heaviest load.
 Static drop is proportional to current, so this is 2% / 1.25 = 1.6% per rail at the load itself, and 1.6% is the figure checked.

@@ -138,3 +138,9 @@ ci-dry-16,2026-12-24,173fa56,.ci/run under env -i,,,,,,,,"pip refused by the sys
 record-07,2026-12-25,49b6c8d on main's build,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.679,0.00,0.149,,0,1077993,51906,"ten checks passed; 14 figures written to runs/signoff.csv"
 run-33,2026-12-25,9d3af0b,make signoff (clean clone),0.679,0.00,0.149,,0,1077993,64548,"SIGNOFF OPEN: 29 passed; open goals (cell area 1,077,993 against 1,050,000); every own check passes; skew 0.300 ns, 45.65 mW; 39 min 31 s on 8 threads"
 ci-dry-17,2026-12-25,9d3af0b,.ci/run under env -i,,,,,,,,"clean clone with an empty HOME beside run-33: 11 of 11 steps in 12 min 7 s (function 695 s, replay benches 293 s)"
+record-08,2026-12-25,e8e4d25 on main's build,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.667,0.00,0.146,,,1078603,51906,"grid without the vias over the pads' own cuts: ten checks passed; 14 figures written to runs/signoff.csv"
+drc-cut-00,2026-12-25,11b63da on main's build,make drc-cut (42 windows; 8 jobs),,,,,24370,,,"release 1.9's GDS: TV2.a 3,820, TV2.b 8,260, Pad.gR 1,400, Pad.kR 10,890 markers of the design at the 10 supply bond pads and 5 VDD pads"
+drc-cut-01,2026-12-25,e8e4d25 on main's build,make drc-cut (42 windows; 6 jobs),,,,,0,,,"no marker of the design's shapes in 42 windows; the kit's cells alone raise Pad.d1R, Pad.fR, Pad.kR and metal1_pin_Offgrid; about 73 min beside drc-cut-00"
+drc-cut-02,2026-12-25,d2bf286 in a work tree,drc_cut.py --window 512 60 632 310,,,,,2869,,,"release 1.5's GDS at the south-west VDD pad and its bond pad: TV2.a 564, TV2.b 1,076, Pad.gR 140, Pad.kR 1,089"
+run-34,2026-12-25,32a2e70,make signoff (clean clone),0.667,0.00,0.146,,0,1078603,64629,"SIGNOFF OPEN: 29 passed; open goals (cell area 1,078,603 against 1,050,000); every own check passes, the cut-window DRC in 42 windows among them; 4,138 s on 8 threads with the cut-window DRC on 6 jobs beside"
+ci-dry-18,2026-12-25,32a2e70,.ci/run under env -i,,,,,,,,"clean clone with an empty HOME beside the end of run-34: 11 of 11 steps in 11 min 39 s"

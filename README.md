@@ -10,70 +10,74 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 
 <img src="doc/layout.png" alt="routed chip" width="360">
 
-The picture is the routed chip of run-33 on main (the picture script of `make picture` on the
+The picture is the routed chip of run-34 on main (the picture script of `make picture` on the
 routed DEF before fill): pads and bond pads around the die, the SRAMs on the core edges placed from
 the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
-**Status: release 1.5 (built from d2bf286) is the signed-off release. Release 1.9 is not signed
-off.** Main holds release 1.9: the mends of releases 1.7 and 1.8 (defects-01, defects-02, design
+**Status: release 1.5 (built from d2bf286) is the signed-off release, but its GDS breaks the kit's
+TopVia2 and pad rules at its supply pads, which the sign-off command does not see (drc-cut-02).
+Release 1.9 is not signed off.** Main holds release 1.9: the mends of releases 1.7 and 1.8 (defects-01, defects-02, design
 review rows M10, M11 and T1 to T7), six more mends of causes that those left (defects-03: the
 ordering hand-over after an unanswered end bounded by the destination's own set, a hand-over whose
 bound has passed made before the next packet is routed, three forms of the replay's circular wait,
 and host packet ends kept for the tracker), and a new layout with the clock gates beside their
-buffers and a root buffer for the `scan_en` pad. `make signoff` on a clean clone of 9d3af0b (run-33)
-ended
+buffers and a root buffer for the `scan_en` pad. Its power grid no longer draws TopVia2 arrays over
+the supply pads' and bond pads' own cuts, which merged with them into cuts that broke TV2.a, TV2.b,
+Pad.gR and Pad.kR in every GDS so far (drc-cut-00). `make signoff` on a clean clone of 32a2e70
+(run-34) ended
 
     SIGNOFF OPEN prospero (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
-with every own check passed. The one open item in `signoff/pending` is the cell area, 1,077,993 um2
-against the goal of 1,050,000 um2. Every function, timing, power, clock and layout check passes, and
-the power (45.65 mW over the saturated window at the slow corner), setup (+0.679 ns) and hold
-(+0.149 ns) goals are met.
+with every own check passed, the cut-window DRC of the kit's main and extra rules around its pads,
+bond pads and SRAMs among them. The one open item in `signoff/pending` is the cell area, 1,078,603
+um2 against the goal of 1,050,000 um2. Every function, timing, power, clock and layout check passes,
+and the power (45.63 mW over the saturated window at the slow corner), setup (+0.667 ns) and hold
+(+0.146 ns) goals are met.
 
 ## Targets and results
 
-Every figure below comes from run-33, a clean clone of main (9d3af0b) built and judged by `make
+Every figure below comes from run-34, a clean clone of main (32a2e70) built and judged by `make
 signoff` (the sign-off command and the project's own checks), unless the row says otherwise;
 release 1.5's figures (run-26, commit d2bf286) stand beside them. Release 1.5's power and
 functional IR drop were taken over the whole workload run at the typical corner. `runs/runs.csv`
 lists every run with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv`
 holds the figures that the sign-off command recorded for each configuration.
 
-| Target (specification) | Limit | Main (run-33) | Release 1.5 (run-26) |
+| Target (specification) | Limit | Main (run-34) | Release 1.5 (run-26) |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; goal +0.640 ns | +0.679 ns (func), +2.792 ns (shift), +1.467 ns (capture) | +0.653, +2.956, +1.406 ns |
-| Hold at fast, 50 ps uncertainty | slack >= 0; goal +0.134 ns | +0.157 ns (func), +0.149 ns (shift), +0.149 ns (capture) | +0.147, +0.147, +0.147 ns |
-| Change of `scan_en` at its pins (scan flops, gates, switch latches) | slack >= 0 in shift and capture | all 9,371 timed; setup +3.006 ns, hold +3.883 ns in shift at slow (scan-enable check) | not timed |
-| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.197 ns slow, 0.971 ns fast | 2.411, 1.071 ns |
-| Clock skew over every register and SRAM clock pin | <= 0.6 ns | 0.300 ns slow, 0.135 ns fast | 0.299, 0.172 ns |
-| Hold buffers | < 8% of cell area | 0.69% (754 buffers) | 1.75% (2,261) |
+| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; goal +0.640 ns | +0.667 ns (func), +2.979 ns (shift), +1.315 ns (capture) | +0.653, +2.956, +1.406 ns |
+| Hold at fast, 50 ps uncertainty | slack >= 0; goal +0.134 ns | +0.149 ns (func), +0.146 ns (shift), +0.146 ns (capture) | +0.147, +0.147, +0.147 ns |
+| Change of `scan_en` at its pins (scan flops, gates, switch latches) | slack >= 0 in shift and capture | all 9,371 timed; setup +3.433 ns, hold +3.833 ns in shift at slow (scan-enable check) | not timed |
+| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.207 ns slow, 0.966 ns fast | 2.411, 1.071 ns |
+| Clock skew over every register and SRAM clock pin | <= 0.6 ns | 0.315 ns slow, 0.133 ns fast | 0.299, 0.172 ns |
+| Hold buffers | < 8% of cell area | 0.70% (763 buffers) | 1.75% (2,261) |
 | Shift-group stagger | >= 1 ns at both corners | least 1.276 ns (fast) | 1.235 ns |
 | Scan chains | 16, four per group, within 5% | 16 chains of 552 to 553 flops, stitched by gate | 545 to 546 |
 | Starting utilization | 52% | 52.0% of a core of 1,714.08 x 1,712.34 um, with every flop at its scan twin's area (the floorplan check) | 52% before the scan swap, about 57% after it |
-| Static IR drop, functional, saturated window at the slow corner | <= 1.6% per rail at the load | VDD 0.296%, VSS 0.246% | VDD 0.271%, VSS 0.285% (whole run, typical) |
-| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.600%, VSS 0.402% | VDD 0.614%, VSS 0.630% |
-| Power, functional workload | goal <= 47.0 mW over the saturated window at slow | 45.65 mW over the window at slow, clock 11.89 mW (the whole run was not measured on this layout; 38.03 mW on release 1.7's, power-04) | 48.66 mW (whole run, typical) |
-| Size | about 50,000 cells planned, 80,000 ceiling | 51,906 cells at synthesis, 64,548 placed | 50,252, 63,706 |
-| Standard-cell area | goal <= 1,050,000 um2 | 1,077,993 um2 | 1,094,268 um2 |
-| Spare cells, placed by the base flow | 1% to 2% of placed cells | 80 clusters, 880 spares (1.39%) and 160 tie cells | 89, 979 (1.57%) |
+| Static IR drop, functional, saturated window at the slow corner | <= 1.6% per rail at the load | VDD 0.295%, VSS 0.240% | VDD 0.271%, VSS 0.285% (whole run, typical) |
+| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.594%, VSS 0.406% | VDD 0.614%, VSS 0.630% |
+| Power, functional workload | goal <= 47.0 mW over the saturated window at slow | 45.63 mW over the window at slow, clock 11.91 mW (the whole run was not measured on this layout; 38.03 mW on release 1.7's, power-04) | 48.66 mW (whole run, typical) |
+| Size | about 50,000 cells planned, 80,000 ceiling | 51,906 cells at synthesis, 64,629 placed | 50,252, 63,706 |
+| Standard-cell area | goal <= 1,050,000 um2 | 1,078,603 um2 | 1,094,268 um2 |
+| Spare cells, placed by the base flow | 1% to 2% of placed cells | 80 clusters, 880 spares (1.38%) and 160 tie cells | 89, 979 (1.57%) |
 | Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square) | the same |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 | 4.000 |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
 | Chip-pin testbench | every run passes | 12 of 12 | 12 of 12 |
 | Line and branch coverage | >= 90% | 96.39%, 95.27% | 97.88%, 96.61% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | 28 of 30, 16 of 20 |
-| Equivalence, LVS, DRC (main rules with density), routing, antennas | proved, clean | all pass; the kit's extra DRC rules were not run on this layout (drc-extra-07 passed on release 1.7's) | all pass |
+| Equivalence, LVS, DRC (main rules with density), routing, antennas; the kit's main and extra DRC rules around its pads, bond pads and SRAMs | proved, clean | all pass; cut-window DRC passes in 42 windows; the kit's extra rules over the rest of the die were not run on this layout | sign-off's checks pass; the GDS breaks TV2.a, TV2.b, Pad.gR and Pad.kR at its supply pads (drc-cut-02) |
 
 ## Open items and weaknesses
 
-`signoff/pending` holds the row that run-33 leaves open. What falls short of the release's own
+`signoff/pending` holds the row that run-34 leaves open. What falls short of the release's own
 aims, is left open, or rests on less than a full check, is listed here.
 
-- Cell area is 1,077,993 um2 against the goal of 1,050,000 um2. The mends take the netlist from 50,190
+- Cell area is 1,078,603 um2 against the goal of 1,050,000 um2. The mends take the netlist from 50,190
   to 51,906 cells at synthesis. Ten layout trials on release 1.8's netlist (size-06) came no nearer
   than 1,067,965 um2, and that one lost the setup goal; thinning the spares (1.39% against a floor
   of 1%) was not tried.
-- Setup meets its goal of +0.640 ns by 39 ps. Layouts of one netlist move it by about 0.2 ns: a
+- Setup meets its goal of +0.640 ns by 27 ps. Layouts of one netlist move it by about 0.2 ns: a
   root buffer for `scan_en` put in before detailed placement gave +0.472 ns, so it goes in on the
   routed database instead (defects-03).
 - A set of the ordering rule that an older request's answer ends, after a later posted member of
@@ -128,7 +132,7 @@ aims, is left open, or rests on less than a full check, is listed here.
   resets). The jobs are described in gating-01 and run as `make gating-equiv`, outside CI.
 - In capture the gates follow their enables, so a pattern generator must model them; the scan
   shift simulation covers shift only, where every gate is open (integration notes, Test procedure).
-- Survivors of the mutant draw (run-33): 24 over all modules (29 of 30) and 93, 95, 98, 99,
+- Survivors of the mutant draw (run-34): 24 over all modules (29 of 30) and 93, 95, 98, 99,
   101 and 102 in control logic (14 of 20, the limit). None was answered with a better test in this
   release. The replay cases run in `make test`, not in the sign-off command's bench, whose vector
   files are locked, so they do not count there.
@@ -178,13 +182,22 @@ aims, is left open, or rests on less than a full check, is listed here.
   `make model-faults`. Release 1.7's models passed `make model` and `make model-faults` with 4
   threads, the pipeline model in 289 s against the limit of 300 s, and once over it while
   testbenches ran beside it (document Protocol models).
-- The kit's extra DRC rules are outside the release bars at this size. They were not run on
-  release 1.8's or 1.9's GDS; on release 1.7's (run-29, drc-extra-07) they passed with no marker in 3,137 s,
-  the kit's own 965 bond-pad markers aside.
+- The sign-off command's DRC takes the kit's pads, bond pads and SRAMs as black boxes, so it passed
+  every GDS so far although the grid's TopVia2 arrays over the supply pads' own cuts broke TV2.a,
+  TV2.b, Pad.gR and Pad.kR there: 24,370 markers on release 1.9's first GDS (drc-cut-00) and the same
+  at the one pad run on release 1.5's (drc-cut-02). Release 1.5's GDS, the signed-off one, was not
+  redrawn, and the GDS of earlier releases was not run. The project's cut-window DRC (`make
+  drc-cut`, project checks) stands in for what the command leaves out there; it passes on run-34's
+  GDS. It leaves out density, any marker of the design's shapes that falls at the same place and
+  under the same rule as one that the kit's cells raise alone, and the kit's extra rules away from
+  the kit's cells, which are outside the release bars at this size: over the whole die they were
+  last run on release 1.7's GDS (run-29, drc-extra-07, no marker in 3,137 s, the kit's own 965
+  bond-pad markers aside) and not on release 1.8's, 1.9's or run-34's. It takes about an hour on
+  six jobs, so `make signoff` ran 69 min in run-34 against 40 min in run-33.
 - CI (`.ci/run`) builds in a new empty folder and runs its steps in three lanes side by side; the
   replay bench is built without C++ optimization (2 min against 19 min) and runs its cases four at
-  a time. A dry run in a clean clone of 9d3af0b under `env -i` with an empty HOME, beside run-33,
-  passed 11 of 11 steps in 12 min 7 s (ci-dry-17). CI's own runner was not timed on this layout.
+  a time. A dry run in a clean clone of 32a2e70 under `env -i` with an empty HOME, beside the end of
+  run-34, passed 11 of 11 steps in 11 min 39 s (ci-dry-18). CI's own runner was not timed on this layout.
 
 ## Releases
 
@@ -193,11 +206,11 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
-| 1.9 | none, not signed off | 9d3af0b | none | run-33: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
+| 1.9 | none, not signed off | 9d3af0b; again from 32a2e70 with the grid fix | none | run-33 and run-34: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.8 | none, not signed off | 243c69f | none | run-32: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.7 | none, not signed off | 00c13a7 | none | run-30: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.6 | none, not made | 4abdb2a | none | run-28: SIGNOFF OPEN, 29 passed, cell area goal open | none |
-| 1.5 | `v1.5` | d2bf286 | the last commit of its records | run-26: SIGNOFF PASS, 30 passed | release-6: SIGNOFF PASS, 30 passed |
+| 1.5 | `v1.5` | d2bf286 | the last commit of its records | run-26: SIGNOFF PASS, 30 passed; its GDS breaks TV2.a, TV2.b, Pad.gR and Pad.kR at the supply pads (drc-cut-02) | release-6: SIGNOFF PASS, 30 passed |
 | 1.4 | `v1.4` | e78ca26 | the commit that records release-5 | run-25: SIGNOFF PASS prospero-eco, 31 passed | release-5: SIGNOFF PASS prospero-eco, 31 passed |
 | 1.3 | `v1.3` | 40a445f | the commit that records release-4 | run-21: SIGNOFF PASS, 30 passed | release-4: SIGNOFF PASS, 30 passed |
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
@@ -225,6 +238,14 @@ routed pass puts a root buffer between the `scan_en` pad and its tree, whose pad
 slew of 1.23 ns against the limit of 1.2 ns. Run-33 passes every check but the cell area goal, so
 release 1.9 is not signed off and no release run was made. The engineering-change flow stands on
 this database.
+
+Run-33's GDS, like every GDS before it, held a TopMetal1-TopMetal2 via array of the grid over each
+supply bond pad and each VDD pad's rail, where the kit's cells draw their own cuts on a grid 0.04 um
+off the grid's; the arrays merged into cuts that broke TV2.a, TV2.b, Pad.gR and Pad.kR (drc-cut-00).
+The grid now draws no via where a pad or bond pad has one pin on both of the via's layers
+(specification, Power grid), and run-34 (commit 32a2e70) rebuilt and judged the layout with the
+cut-window DRC beside the sign-off command. Placement is unchanged; the clock tree and routing
+differ, and every figure in the table above is run-34's.
 
 ### Release 1.8 (not signed off)
 
@@ -431,7 +452,7 @@ with its patch check and spare check and their bad cases, and ends with a `N pas
 | `make synth` | synthesis of the whole chip into `build/synth/` |
 | `make floorplan`, `make place` | die, pads, macros, scan swap, power grid; placement, clock re-hanging by quadrant, chain stitching |
 | `make cts`, `make spares`, `make route`, `make eco`, `make gds` | clock trees and hold repair in every mode; the spare cells; routing and antennas; the ECO passes on the routed database (leaf buffers, setup and hold in each mode); fill, seal ring and the merged GDS |
-| `make signoff` | the release's database from a clean checkout, then the sign-off command with `signoff/prospero.toml` and the project's own checks, the spare check among them |
+| `make signoff` | the release's database from a clean checkout, then the sign-off command with `signoff/prospero.toml` and the project's own checks, the spare check among them, with the cut-window DRC beside the command |
 | `make eco-signoff` | the same database with the change of `eco/` on it, judged with `signoff/prospero_eco.toml` and the own checks |
 | `make eco-copy`, `make eco-synth`, `make eco-layout` | the copy of the RTL with the patches of `eco/`, its synthesis, and the change on the release's database in `build/eco/flow` |
 | `make eco-bench`, `make eco-verify`, `make check-spares` | the chip-pin testbench on the copy; the random-pattern comparison of the changed database with the copy's netlist; the spare cells of the final DEF |
@@ -443,6 +464,7 @@ with its patch check and spare check and their bad cases, and ends with a `N pas
 | `make bench`, `make bench-sim` | the chip-pin testbench in Verilator and in the simulator |
 | `make model`, `make model-faults` | the two Murphi models of the protocol and of the response pipeline (needs Debian's `rumur`) |
 | `make checks` | the project's own checks of `checks/README.rst` |
+| `make drc-cut`, `make drc-cut-bad` | the kit's main and extra DRC rules on windows cut from the GDS around the kit's pads, bond pads and SRAMs, which the sign-off command takes as black boxes (42 windows, about an hour on six jobs beside another run); its bad case, a TopVia2 array over a bond pad's own cuts |
 | `make clock-structure`, `make scan-enable` | the clock tree by gate and group, branch depth and hold buffers by path class of a build (`CLOCK_BUILD`); the timing of `scan_en` at all its pins in both test modes with the low phase before the capture edge |
 | `make gating-equiv` | each unit that the clock gates changed, proved equal to its RTL before the gates, after a bad case that must be disproved (outside CI, about 2 min) |
 
