@@ -40,13 +40,14 @@ step() {
   step scan-shift make scan-sim
   step own-checks-selftest make checks-selftest
   step engineering-change make eco-ci
+  step cut-window-drc-selftest make drc-cut-bad DRC_CUT_GDS=build/eco/flow/final/prospero_chip.gds
 ) &
 wait
 
 passed=0
 failed=0
 for name in function model unit-benches replay-benches power-up-unknowns flow equivalence early-signoff \
-    scan-shift own-checks-selftest engineering-change; do
+    scan-shift own-checks-selftest engineering-change cut-window-drc-selftest; do
   if [ ! -f "build/ci/$name.verdict" ]; then
     echo "FAIL $name (no verdict written)"
     failed=$((failed + 1))

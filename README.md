@@ -445,7 +445,8 @@ a refusal that arrives as one loads and of the faults of defects-01 (cases in
 through stitching with its floorplan and scan checks, equivalence of the stitched netlist with the
 RTL, the early sign-off on the placed layout, the scan shift simulation, the self-tests of the
 project's own checks, and the engineering-change flow on the release's database without a patch,
-with its patch check and spare check and their bad cases, and ends with a `N passed, N failed` line.
+with its patch check and spare check and their bad cases, then the bad case of the cut-window DRC
+on that flow's GDS, and ends with a `N passed, N failed` line.
 
 | Target | What it builds or checks |
 |---|---|
