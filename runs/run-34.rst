@@ -68,5 +68,6 @@ again on main's build folder for drc-cut-00); the clock tree and routing differ.
      - 0 in 42 windows
      - 24,370 (drc-cut-00, on 11b63da built again on main's build folder)
 
-Not run on this layout: the kit's extra DRC rules over the whole die, the hand-off views, the
-whole-run power average and the engineering-change sign-off.
+The kit's extra DRC rules over the whole die ran afterwards on this build and passed
+(drc-extra-08). Not run on this layout: the hand-off views, the whole-run power average and the
+engineering-change sign-off.

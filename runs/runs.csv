@@ -144,3 +144,5 @@ drc-cut-01,2026-12-25,e8e4d25 on main's build,make drc-cut (42 windows; 6 jobs),
 drc-cut-02,2026-12-25,d2bf286 in a work tree,drc_cut.py --window 512 60 632 310,,,,,2869,,,"release 1.5's GDS at the south-west VDD pad and its bond pad: TV2.a 564, TV2.b 1,076, Pad.gR 140, Pad.kR 1,089"
 run-34,2026-12-25,32a2e70,make signoff (clean clone),0.667,0.00,0.146,,0,1078603,64629,"SIGNOFF OPEN: 29 passed; open goals (cell area 1,078,603 against 1,050,000); every own check passes, the cut-window DRC in 42 windows among them; 4,138 s on 8 threads with the cut-window DRC on 6 jobs beside"
 ci-dry-18,2026-12-25,32a2e70,.ci/run under env -i,,,,,,,,"clean clone with an empty HOME beside the end of run-34: 11 of 11 steps in 11 min 39 s"
+ci-dry-19,2026-12-25,bbf5d8f,.ci/run under env -i,,,,,,,,"clean clone with an empty HOME beside drc-extra-08: 12 of 12 steps in 11 min 8 s (function 592 s, scan shift 316 s, cut-window DRC bad case 40 s)"
+drc-extra-08,2026-12-25,32a2e70 on run-34's GDS,signoff --only drc with extra_rules = true,,,,,0,,,"main rules, density and the kit's extra rules passed in 3,076 s on 8 threads; 965 bond-pad markers in black boxes not counted"

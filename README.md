@@ -66,7 +66,7 @@ holds the figures that the sign-off command recorded for each configuration.
 | Chip-pin testbench | every run passes | 12 of 12 | 12 of 12 |
 | Line and branch coverage | >= 90% | 96.39%, 95.27% | 97.88%, 96.61% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | 28 of 30, 16 of 20 |
-| Equivalence, LVS, DRC (main rules with density), routing, antennas; the kit's main and extra DRC rules around its pads, bond pads and SRAMs | proved, clean | all pass; cut-window DRC passes in 42 windows; the kit's extra rules over the rest of the die were not run on this layout | sign-off's checks pass; the GDS breaks TV2.a, TV2.b, Pad.gR and Pad.kR at its supply pads (drc-cut-02) |
+| Equivalence, LVS, DRC (main rules with density), routing, antennas; the kit's main and extra DRC rules around its pads, bond pads and SRAMs | proved, clean | all pass; cut-window DRC passes in 42 windows; the kit's extra rules over the whole die pass (drc-extra-08) | sign-off's checks pass; the GDS breaks TV2.a, TV2.b, Pad.gR and Pad.kR at its supply pads (drc-cut-02) |
 
 ## Open items and weaknesses
 
@@ -190,14 +190,15 @@ aims, is left open, or rests on less than a full check, is listed here.
   drc-cut`, project checks) stands in for what the command leaves out there; it passes on run-34's
   GDS. It leaves out density, any marker of the design's shapes that falls at the same place and
   under the same rule as one that the kit's cells raise alone, and the kit's extra rules away from
-  the kit's cells, which are outside the release bars at this size: over the whole die they were
-  last run on release 1.7's GDS (run-29, drc-extra-07, no marker in 3,137 s, the kit's own 965
-  bond-pad markers aside) and not on release 1.8's, 1.9's or run-34's. It takes about an hour on
-  six jobs, so `make signoff` ran 69 min in run-34 against 40 min in run-33.
+  the kit's cells, which are outside the release bars at this size; over the whole die, with the
+  kit's cells as black boxes, they passed on run-34's GDS in 3,076 s (drc-extra-08), the kit's own
+  965 bond-pad markers aside, and were not run on release 1.8's or run-33's. The cut-window DRC
+  takes about an hour on six jobs, so `make signoff` ran 69 min in run-34 against 40 min in run-33.
 - CI (`.ci/run`) builds in a new empty folder and runs its steps in three lanes side by side; the
   replay bench is built without C++ optimization (2 min against 19 min) and runs its cases four at
-  a time. A dry run in a clean clone of 32a2e70 under `env -i` with an empty HOME, beside the end of
-  run-34, passed 11 of 11 steps in 11 min 39 s (ci-dry-18). CI's own runner was not timed on this layout.
+  a time, and the cut-window DRC's bad case runs on the engineering-change flow's GDS. A dry run in
+  a clean clone of bbf5d8f under `env -i` with an empty HOME, beside a sign-off DRC run, passed 12 of
+  12 steps in 11 min 8 s (ci-dry-19). CI's own runner was not timed on this layout.
 
 ## Releases
 
