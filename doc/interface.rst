@@ -206,7 +206,7 @@ A swap and queued requests
   Where the newest earlier packet to the destination expects no response and may still be on its way, the next packet is not moved: it is sent on the planes of that earlier packet and reaches the destination behind it, whatever the planes' transit times.
   The earlier packet may be on its way while a packet to the destination is unanswered, and for DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks after every earlier packet to it has been answered or sent, unless no packet that expects no response had then been sent on its planes within DRAIN_TIMEOUT ticks.
   The next packet that expects a response is kept on those planes as well, and the move takes effect for the packets after it, as above.
-  The move then waits for that packet's answer, or, when the packet times out unanswered with a sent copy, for its drain timeout, whether or not its error response has been delivered. When it times out unsent, the move waits DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks after every earlier packet to the destination has been answered, sent or ended, or not at all when no packet that expects no response had then been sent on the earlier planes within DRAIN_TIMEOUT ticks. Traffic that follows, to any destination, does not lengthen that wait.
+  The move then waits for that packet's answer, or, when the packet times out unanswered with a sent copy, for its drain timeout, whether or not its error response has been delivered. When it times out unsent, or another request to the destination allocated before the move does, the move waits DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks after every earlier packet to the destination has been answered, sent or ended, even where the last of them to end is an answer, or not at all when no packet that expects no response had then been sent on the earlier planes within DRAIN_TIMEOUT ticks. Traffic that follows, to any destination, does not lengthen that wait.
   A move whose wait has ended takes effect before the next packet to the destination is routed, so that packet follows the table in force.
   A plane set within the old one ({A} after {A, B}) is not held back this way.
   A packet dropped for its CRC or its framing after its lookup is taken as one that expects no response.

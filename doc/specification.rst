@@ -637,8 +637,9 @@ The rule works on plane sets ({A}, {B} or {A, B}) and on counts of unanswered pa
 * Any other packet whose plane set differs from the current set, while none is pending, starts the pending set. If the current count is zero it becomes current at once instead.
 * While a set is pending, each new packet to D joins the pending set, whatever its route says. This defers a second route change for D until the first has taken effect.
 * A packet of the pending set does not leave until the current count reaches zero. The pending set then becomes current with its count, and no set is pending.
-* The pending set becomes current at the moment the count reaches zero when that end is an answer, or the drain of a request sent on the current set, or when the pending set lies within the current set. A request that timed out is drained once its sent copies are back or its drain timeout has passed, whether or not its error response has reached the host.
-* A current set that ends in any other way (a posted send, a request that timed out unsent, an undo) hands over at once when no posted packet has been sent on its planes within the last DRAIN_TIMEOUT ticks, and otherwise at its bound, which passes DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks after the count reached zero. Such an end with no set pending sets bit 31, so that the next packet keeps the current planes until the bound has passed.
+* The pending set becomes current at the moment the count reaches zero when that end is an answer, or the drain of a request sent on the current set, and the current set is not marked (below), or when the pending set lies within the current set. A request that timed out is drained once its sent copies are back or its drain timeout has passed, whether or not its error response has reached the host.
+* A current set that ends in any other way (a posted send, a request that timed out unsent, an undo), or that is marked, hands over at once when no posted packet has been sent on its planes within the last DRAIN_TIMEOUT ticks, and otherwise at its bound, which passes DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks after the count reached zero. Such an end with no set pending sets bit 31, so that the next packet keeps the current planes until the bound has passed.
+* A current set is marked once one of its requests has ended unsent, that is when the request's count ended after its timeout with no sent copy out.
 
 Each destination keeps an epoch bit (bit 30 of its health entry) that names its current set, and each tracker entry records the epoch bit under which it was allocated.
 A packet belongs to the current set when its bit equals its destination's, and to the pending set otherwise.
@@ -648,8 +649,16 @@ A packet counts from its allocation until its first good response is accepted, o
 A sent copy of a posted packet says nothing of when it arrives, and the transit times of the two planes can differ by thousands of cycles, so a packet moved to another plane behind it could reach D first.
 The packet after a posted one therefore keeps its planes and follows it on each path, and the move waits for a packet that expects a response, whose answer shows that every packet ahead of it on its path has arrived.
 A request that ends by its timeout shows this only when a copy of it was sent and its drain timeout has passed, so a request that timed out unsent is treated as the posted packets ahead of it.
+An answer shows only what was sent ahead of the answered request: a posted packet sent after it, ahead of a later request that then timed out unsent, may still be on its way when the answer comes.
+The mark therefore makes a set in which a request ended unsent end as one that ended unanswered, whichever packet ends it.
+It is set for every request of the set that ends unsent, also one that a later answered request follows, which only makes such a move wait longer.
+With no set pending, bit 0 of the pending count field (bits 13:7) holds the mark while the current set counts.
+When a set starts pending, the mark moves into the current count: no packet joins the current set while a set is pending, and the host ingress takes back a refused packet's count before the next lookup, so the current count is then at most 64, and a marked set holds 64 + its count in bits 6:0.
+A marked set of 64 packets leaves no room for that, so the next packet to D keeps the current planes; it finds no free TID and is taken back (section TID allocation and the duplicate window).
+The mark is kept in these fields because the entry's 32 bits are all taken.
 Bit 31 of the health entry records whether the newest host packet allocated to D expects no response.
 It is written at each allocation, and set when a host packet to D is dropped after its allocation, because the bit then no longer describes the packet before it.
+It is also set when a request of a pending set ends unsent, which is then treated as the posted packets ahead of it once its set has become current.
 The host ingress sets it in the host's own health access, at the first phase 1 after the drop and before the next packet is looked up, since the tracker can take the dropped packet's end some slots later.
 A packet cut short while its TID is being found therefore delays the lookup of the packet that cut it by one slot.
 A plane set within the current set, such as {A} after {A, B}, is taken as before, because each of its planes already carries a copy of the posted packet ahead of the new one.
@@ -660,7 +669,7 @@ When a set ends with the counters of its planes at zero, no posted packet is on 
 Otherwise the bound is fixed when the set ends, so traffic that follows, to D or to other destinations, does not move it.
 The health entry keeps the bound of a set that ended unanswered as a deadline, rounded up to a multiple of eight ticks, in a count field that is free while it waits.
 With a set pending, the current plane set (bits 15:14) is 0 and bits 6:0 hold the deadline while it waits.
-With none pending, bits 13:7 hold it, and each access writes them afresh until the current set has ended, so that the access in which it ends leaves its deadline.
+With none pending, bits 13:7 hold it once the current set has ended: the access in which the set ends writes it, and later accesses keep it while bit 31 is set.
 HEALTH_LOW reads a deadline as a count of 0.
 A pending set sends nothing before it becomes current, so it becomes current with its own bound passed, unless a replay has merged it into the current set.
 Every access of the entry applies a bound that has passed before anything else, so a packet whose lookup comes after the bound is routed by the sets that follow it.
@@ -731,8 +740,8 @@ The SPI reads it through HEALTH_LOW and HEALTH_HIGH.
 ==========  =========================================================================
 Bits        Field
 ==========  =========================================================================
-6:0         unanswered packets under the current plane set (0 to 64)
-13:7        unanswered packets under the pending plane set (0 to 64)
+6:0         unanswered packets under the current plane set (0 to 64, or 64 + the count when marked beside a pending set, section Ordering)
+13:7        unanswered packets under the pending plane set (0 to 64; with none pending, the mark in bit 7, section Ordering, and HEALTH_LOW reads the field as 0)
 15:14       current plane set (0 none, 1 A, 2 B, 3 both)
 17:16       pending plane set (0 none)
 21:18       consecutive misses on plane A

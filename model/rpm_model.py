@@ -249,6 +249,8 @@ class Ordering:
         self.epochs = 0
         self.newest_posted = False
         self.sent_until = 0
+        # a request of the current set ended unsent, so the set ends as one that ended unanswered
+        self.marked = False
 
     def join(self, planes, posted=False, current_usable=True, one_plane=False):
         """Plane set and epoch of a new packet to this destination."""
@@ -265,6 +267,8 @@ class Ordering:
                 return planes, self.current_epoch + 1
             return self.pending, self.current_epoch + 1
         if self.current is None or planes == self.current or self.current_count == 0:
+            if self.current_count == 0:
+                self.marked = False
             if planes != self.current:
                 self.current = planes
                 self.current_epoch += 1
@@ -274,17 +278,26 @@ class Ordering:
         self.pending_count = 1
         return planes, self.current_epoch + 1
 
-    def settle(self, epoch):
+    def settle(self, epoch, unsent=False):
+        """A packet stops counting; an unsent one is a request that timed out with no copy sent."""
         if epoch == self.current_epoch:
             self.current_count -= 1
+            if unsent and self.current_count > 0:
+                self.marked = True
+            # the bound after a marked end, as after an unanswered one, is not kept here
+            if self.current_count == 0 and self.pending is None and self.marked:
+                self.newest_posted = True
         else:
             self.pending_count -= 1
+            if unsent:
+                self.newest_posted = True
         if self.current_count == 0 and self.pending is not None:
             self.current = self.pending
             self.current_count = self.pending_count
             self.current_epoch += 1
             self.pending = None
             self.pending_count = 0
+            self.marked = False
 
     def may_leave(self, epoch):
         return epoch == self.current_epoch
@@ -565,10 +578,10 @@ class Part:
             entry.queued[plane] = True
             entry.sent[plane] -= 1
 
-    def settle(self, entry):
+    def settle(self, entry, unsent=False):
         if entry.counted:
             entry.counted = False
-            self.ordering[entry.dest].settle(entry.epoch)
+            self.ordering[entry.dest].settle(entry.epoch, unsent)
 
     def host_packet(self, wire, slot, tid=None):
         """The end of a packet from the host, given whole with its CRC."""
@@ -823,7 +836,7 @@ class Part:
                 self.free_if_done(tid)
             if entry.state == "answered" and entry.timed_out and not any(entry.queued) and (
                     entry.copies_back >= entry.copies_expected or slot - entry.answered > self.tick(REG_DRAIN_TIMEOUT)):
-                self.settle(entry)
+                self.settle(entry, unsent=entry.copies_expected == 0)
 
     def miss(self, plane, dest, slot):
         self.misses[plane][dest] = min(15, self.misses[plane][dest] + 1)

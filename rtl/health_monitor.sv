@@ -166,6 +166,13 @@ module health_monitor
   logic               joins_pending;
   logic               decision_op;
   logic               answered;
+  logic               unsent_end;
+  logic               pending_marked;
+  logic               alone_marked;
+  logic               current_marked;
+  logic [6:0]         current_number;
+  logic               marks_current;
+  logic               mark_full;
   logic               current_ends;
   logic               set_arrived;
   logic [1:0]         cut;
@@ -391,8 +398,11 @@ module health_monitor
   assign current_left = tick_count[9:3] - read_entry.current_count;
   assign pending_left = tick_count[9:3] - read_entry.pending_count;
   assign hands_over = !forwarded && (read_entry.pending_set != 2'b00) && (read_entry.current_set == 2'b00) && !current_left[6];
-  assign posted_arrived = !forwarded && read_entry.newest_posted && (read_entry.current_count == 7'd0) &&
-                          (read_entry.pending_set == 2'b00) && (read_entry.current_set != 2'b00) && !pending_left[6];
+  // a pending set that becomes current by the bound with nothing left to count has sent nothing, so its newest
+  // packet has arrived as well, if it was posted
+  assign posted_arrived = !forwarded && read_entry.newest_posted && (((read_entry.current_count == 7'd0) &&
+                          (read_entry.pending_set == 2'b00) && (read_entry.current_set != 2'b00) && !pending_left[6]) ||
+                          (hands_over && (read_entry.pending_count == 7'd0)));
 
   // A hand-over whose bound has passed is made before anything else in the access, so no later packet is
   // routed by the old sets. Nothing of the pending set has been sent, so its own deadline has passed.
@@ -481,9 +491,28 @@ module health_monitor
   // set that ends any other way, by a send, an unsent timeout or an undo, hands over at the bound.
   assign decision_op = (phase == 2'd3) ? (!y_host && (y_client == 3'd0)) : ((x_client == 3'd0) && !x_visit);
   assign answered = (decision_op || cur_op.arrived) && cur_op.decrement && (cur_op.epoch == old_entry.epoch);
+
+  // An answer shows only what was sent ahead of the answered request. A request that ends unsent shows nothing
+  // of the packets ahead of it, so once one has ended in the current set, the answer that ends that set shows
+  // nothing of them either, and the set is marked to end as one that ended unanswered. With no set pending the
+  // pending count field holds the mark while the current set counts (it holds a deadline only once the set has
+  // ended). With a set pending the current count holds it: no packet joins the current set then, and the host
+  // ingress takes back a refused packet's count before the next lookup, so the count is at most 64, and a marked
+  // set holds 64 + its count. A request of the pending set that ends unsent sets bit 31 instead, as a dropped
+  // packet does, since the bit describes the pending set.
+  assign unsent_end = !cur_host && cur_op.decrement && cur_op.unsent;
+  assign pending_marked = (old_entry.pending_set != 2'b00) && (old_entry.current_set != 2'b00) && (old_entry.current_count > 7'd64);
+  assign alone_marked = (old_entry.pending_set == 2'b00) && (old_entry.current_count != 7'd0) && old_entry.pending_count[0];
+  assign current_marked = pending_marked || alone_marked;
+  assign current_number = pending_marked ? {1'b0, old_entry.current_count[5:0]} : old_entry.current_count;
+  assign marks_current = unsent_end && (cur_op.epoch == old_entry.epoch) && (old_entry.current_set != 2'b00) && !current_marked &&
+                         (current_number > 7'd1);
+  // a marked set of 64 has no room for the mark beside a pending set, so the next packet keeps its planes; it
+  // finds no free TID and is taken back
+  assign mark_full = alone_marked && (old_entry.current_count == 7'd64) && ((old_entry.current_set & ~usable) == 2'b00);
   assign current_ends = !cur_host && cur_op.decrement && (cur_op.epoch == old_entry.epoch) && (old_entry.current_set != 2'b00) &&
-                        (old_entry.current_count == 7'd1);
-  assign set_arrived = answered || ((old_entry.pending_set & ~old_entry.current_set) == 2'b00) ||
+                        (current_number == 7'd1);
+  assign set_arrived = (answered && !pending_marked) || ((old_entry.pending_set & ~old_entry.current_set) == 2'b00) ||
                        ((old_entry.current_set & posted_recent) == 2'b00);
 
   // the packet joins the current set, takes it over, starts the pending set or joins it
@@ -507,7 +536,7 @@ module health_monitor
         if ((pending_usable == 2'b11) && (y_kind == KIND_HOST_RESPONSE)) begin
           host_set = chosen;
         end
-      end else if ((chosen == old_entry.current_set) || keeps_planes) begin
+      end else if ((chosen == old_entry.current_set) || keeps_planes || mark_full) begin
         host_set = old_entry.current_set;
         joins_current = 1'b1;
       end else if (old_entry.current_count == 7'd0) begin
@@ -531,11 +560,6 @@ module health_monitor
     if (posted_arrived) begin
       new_entry.newest_posted = 1'b0;
     end
-    // With no set pending, the pending count holds the deadline that the current set would have if it ended
-    // now, so a set that ends in this access has its deadline already. A deadline that waits is kept.
-    if ((old_entry.pending_set == 2'b00) && !waits_posted && !hands_over) begin
-      new_entry.pending_count = set_deadline;
-    end
     if (cur_host) begin
       if (joins_current) begin
         new_entry.current_count = old_entry.current_count + 7'd1;
@@ -547,6 +571,9 @@ module health_monitor
       if (starts_pending) begin
         new_entry.pending_set = chosen;
         new_entry.pending_count = 7'd1;
+        if (alone_marked) begin
+          new_entry.current_count = old_entry.current_count + 7'd64;
+        end
       end
       if (joins_pending) begin
         new_entry.pending_count = old_entry.pending_count + 7'd1;
@@ -556,13 +583,21 @@ module health_monitor
       end
     end else begin
       // a dropped packet leaves the bit unknown, so it is taken as posted, and so does a set that ends unanswered
-      if (cur_op.dropped || (current_ends && !answered && (old_entry.pending_set == 2'b00))) begin
+      // or marked, and a request of the pending set that ends unsent
+      if (cur_op.dropped || (current_ends && (!answered || current_marked) && (old_entry.pending_set == 2'b00)) ||
+          (unsent_end && (old_entry.pending_set != 2'b00) && (cur_op.epoch != old_entry.epoch))) begin
         new_entry.newest_posted = 1'b1;
       end
       if (cur_op.decrement) begin
         if (cur_op.epoch == old_entry.epoch) begin
           if ((old_entry.current_count != 7'd0) && !waits_pending) begin
-            new_entry.current_count = old_entry.current_count - 7'd1;
+            if (marks_current && (old_entry.pending_set != 2'b00)) begin
+              new_entry.current_count = old_entry.current_count + 7'd63;
+            end else if (pending_marked && (current_number == 7'd1)) begin
+              new_entry.current_count = 7'd0;
+            end else begin
+              new_entry.current_count = old_entry.current_count - 7'd1;
+            end
           end
         end else if ((old_entry.pending_set != 2'b00) && (old_entry.pending_count != 7'd0)) begin
           new_entry.pending_count = old_entry.pending_count - 7'd1;
@@ -637,6 +672,22 @@ module health_monitor
       end
     end
 
+    // With no set pending, the pending count field holds the mark while the current set counts, and once it
+    // has ended the deadline that it ended with: each access writes the deadline that the set would have if it
+    // ended now, so a set that ends in this access has its deadline already. A deadline that waits is kept, and
+    // a set that starts or becomes current starts unmarked.
+    if (new_entry.pending_set == 2'b00) begin
+      if (new_entry.current_count == 7'd0) begin
+        if (!waits_posted && !hands_over) begin
+          new_entry.pending_count = set_deadline;
+        end
+      end else if (hands_over || (old_entry.current_count == 7'd0)) begin
+        new_entry.pending_count = 7'd0;
+      end else if (marks_current) begin
+        new_entry.pending_count = 7'd1;
+      end
+    end
+
     // the pending set becomes current once the current set has nothing unanswered and has arrived, and
     // otherwise waits for the bound
     if ((new_entry.current_count == 7'd0) && (new_entry.pending_set != 2'b00) && (new_entry.current_set != 2'b00)) begin
@@ -645,7 +696,11 @@ module health_monitor
         new_entry.current_set = new_entry.pending_set;
         new_entry.current_count = new_entry.pending_count;
         new_entry.pending_set = 2'b00;
-        new_entry.pending_count = (old_entry.pending_set == old_entry.current_set) ? set_deadline : tick_count[9:3];
+        if (new_entry.pending_count != 7'd0) begin
+          new_entry.pending_count = 7'd0;
+        end else begin
+          new_entry.pending_count = (old_entry.pending_set == old_entry.current_set) ? set_deadline : tick_count[9:3];
+        end
         new_entry.epoch = !old_entry.epoch;
       end else begin
         new_entry.current_set = 2'b00;
@@ -939,5 +994,11 @@ module health_monitor
       end
     end
   end
+
+  // the mark of the current count beside a pending set relies on a count of at most 64, and 63 when marked
+  count_room_for_mark : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ((cur_host && starts_pending) |-> (old_entry.current_count <= (alone_marked ? 7'd63 : 7'd64)))
+  );
 
 endmodule

@@ -94,6 +94,7 @@ package prospero_pkg;
     logic       probed;
     logic       dropped;
     logic       arrived;
+    logic       unsent;
   } health_op_t;
 
   // one word of an egress queue

@@ -719,6 +719,7 @@ module request_tracker
               event_write <= 1'b1;
               event_free <= (event_view.copies == 2'd0);
               event_posted_done <= (event_view.kind == KIND_EXPIRED);
+              event_health_op.unsent <= (event_view.kind == KIND_EXPIRED);
             end
           end
           // an entry freed and given again since it was found has another sequence number, and is passed over
@@ -803,6 +804,7 @@ module request_tracker
               event_free <= 1'b1;
               event_posted_done <= (event_view.kind == KIND_EXPIRED);
               event_health_op.arrived <= event_drained && (event_view.copies != 2'd0);
+              event_health_op.unsent <= (event_view.kind == KIND_EXPIRED) && !(event_drained && (event_view.copies != 2'd0));
             end else if (((event_view.state == STATE_DELIVER) || (event_view.state == STATE_ISSUED)) && (event_view.kind == KIND_EXPIRED) &&
                          ((event_view.copies == 2'd0) || event_drained)) begin
               // its copies are back or drained, so its place in the ordering ends before the host takes it
@@ -813,6 +815,8 @@ module request_tracker
               event_health <= 1'b1;
               event_health_op.decrement <= 1'b1;
               event_health_op.arrived <= event_drained && (event_view.copies != 2'd0);
+              // a request that ends with no copy out shows nothing of the packets ahead of it
+              event_health_op.unsent <= !(event_drained && (event_view.copies != 2'd0));
             end
           end
           default: begin

@@ -778,6 +778,9 @@
       "cancel_overflow": case_cancel_overflow();
       "expired_failed_alone": case_expired_failed_alone();
       "growth_places_full": case_growth_places_full();
+      "answer_after_unsent": case_answer_after_unsent(0);
+      "answer_after_unsent_late": case_answer_after_unsent(1);
+      "answer_after_unsent_pending": case_answer_after_unsent(2);
       default: found = 1'b0;
     endcase
   endtask
@@ -953,4 +956,147 @@
     check_answer(8'h60, 0);
     check_answer(8'h62, 0);
     check_answer(8'h64, 0);
+  endtask
+
+  // q, a read to 0x42, leaves on B, which loses every packet to 0x42. r1, a read to 0x21, leaves on A, whose
+  // transit to 0x21 takes 9,000 cycles forward and 4 back, and its answer is held until that round trip has
+  // passed. w, a 16-byte plain write to 0x21, follows on A. A swap moves 0x42 to A, where ew, a plain write to
+  // 0x42, starts a pending set and holds A's head until q has drained, and r2, a read to 0x21, queues behind ew.
+  // r1 times out with its copy out and r2 times out unsent. A second swap moves 0x21 to B, and x, a read to
+  // 0x21, follows after r2's timeout and before r1's late answer (variant 0), after r1's late answer (variant 1),
+  // or before r2's timeout as a pending set (variant 2). r1's late answer, the last end of 0x21's set, shows
+  // nothing of w, which left after r1, so x must reach 0x21 behind w.
+  localparam int UNSENT_SLOW_FORWARD = 9000;
+  localparam int UNSENT_SLOW_BACK = 4;
+  localparam int UNSENT_FAST = 4;
+
+  task automatic case_answer_after_unsent(int variant);
+    longint start;
+    longint r1_sent;
+    longint r2_queued;
+    longint released;
+    longint w_sent;
+    longint x_sent;
+    longint w_arrival;
+    longint x_arrival;
+    int x_plane;
+
+    register_write(CONTROL, 16'h0000);
+    register_write(REQUEST_TIMEOUT, 16'd8);
+    register_write(DRAIN_TIMEOUT, 16'd60);
+    register_write(MISS_THRESHOLD, 16'd0);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0002);
+    register_write(COMMAND, 16'h0001);
+    dead[PLANE_B][8'h42] = 1'b1;
+    answers_held[PLANE_A][8'h21] = 1'b1;
+
+    host_read(8'h42, 8'h90);
+    start = cycle;
+    while (packets_on(PLANE_B, 8'h42, 4'h1) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+    host_read(8'h21, 8'h93);
+    start = cycle;
+    while (packets_on(PLANE_A, 8'h21, 4'h1) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+    r1_sent = departure(PLANE_A, 8'h21, 4'h1, 0);
+    if (packets_on(PLANE_B, 8'h42, 4'h1) == 0 || r1_sent < 0) begin
+      fail("q or r1 did not leave");
+      return;
+    end
+    wait_cycles(200);
+    host_long_write(8'h21, 8'h92, 2);
+    start = cycle;
+    while (packets_on(PLANE_A, 8'h21, 4'h2) == 0 && cycle - start < 2000) begin
+      wait_cycles(4);
+    end
+    w_sent = departure(PLANE_A, 8'h21, 4'h2, 0);
+    if (w_sent < 0) begin
+      fail("w did not leave on A");
+      return;
+    end
+
+    // 0x42 to A, and the next table moves 0x21 to B
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0001);
+    register_write(COMMAND, 16'h0001);
+    register_write(ROUTE_STANDBY + 15'h21, 16'h0002);
+    register_write(ROUTE_STANDBY + 15'h42, 16'h0001);
+    host_write(8'h42, 8'h91, 1, 1'b1);
+    host_read(8'h21, 8'h94);
+    wait_host_sent(r2_queued);
+    register_write(COMMAND, 16'h0001);
+
+    if (variant == 2) begin
+      while (cycle < r2_queued + 1700) begin
+        wait_cycles(4);
+      end
+      if (answers_to(8'h94) != 0) begin
+        fail("r2 timed out before x");
+        return;
+      end
+      host_read(8'h21, 8'h95);
+    end
+    start = cycle;
+    while (answers_to(8'h94) == 0 && cycle - start < 12 * TICK_CYCLES) begin
+      wait_cycles(4);
+    end
+    if (answers_to(8'h93) == 0 || answers_to(8'h94) == 0 || packets_on(PLANE_A, 8'h21, 4'h1) + packets_on(PLANE_B, 8'h21, 4'h1) != 1) begin
+      fail("r1 did not time out with its copy out, or r2 did not time out unsent");
+      return;
+    end
+    register_write(REQUEST_TIMEOUT, 16'd200);
+    if (variant == 0) begin
+      host_read(8'h21, 8'h95);
+    end
+
+    // r1's answer comes back once A's round trip has passed, and is counted as a duplicate
+    while (cycle < r1_sent + UNSENT_SLOW_FORWARD + UNSENT_SLOW_BACK) begin
+      wait_cycles(4);
+    end
+    if (packets_on(PLANE_A, 8'h21, 4'h1) + packets_on(PLANE_B, 8'h21, 4'h1) != 1) begin
+      fail("x left before r1's answer");
+      return;
+    end
+    released = cycle;
+    release_answers(PLANE_A, 8'h21);
+    if (variant == 1) begin
+      wait_cycles(40);
+      host_read(8'h21, 8'h95);
+    end
+
+    start = cycle;
+    while (packets_on(PLANE_A, 8'h21, 4'h1) + packets_on(PLANE_B, 8'h21, 4'h1) < 2 && cycle - start < 100 * TICK_CYCLES) begin
+      wait_cycles(4);
+    end
+    x_plane = (packets_on(PLANE_B, 8'h21, 4'h1) != 0) ? PLANE_B : PLANE_A;
+    x_sent = departure(x_plane, 8'h21, 4'h1, (x_plane == PLANE_A) ? 1 : 0);
+    if (x_sent < 0) begin
+      fail("x did not leave");
+      return;
+    end
+    w_arrival = w_sent + UNSENT_SLOW_FORWARD;
+    x_arrival = x_sent + ((x_plane == PLANE_A) ? UNSENT_SLOW_FORWARD : UNSENT_FAST);
+    $display("r1 left A at cycle %0d and its answer came back at %0d, w left A at %0d and reaches 0x21 at %0d, x left %s at %0d and reaches it at %0d",
+             r1_sent, released, w_sent, w_arrival, (x_plane == PLANE_A) ? "A" : "B", x_sent, x_arrival);
+    if (x_arrival <= w_arrival) begin
+      fail($sformatf("x reaches 0x21 at cycle %0d, before w at %0d", x_arrival, w_arrival));
+    end
+    // as a pending set, x moves DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks after r1's late answer, which ends
+    // 0x21's set; after that answer and before that bound, x keeps w's plane
+    if (variant == 1 && x_plane != PLANE_A) begin
+      fail("x did not keep plane A within the bound after r1's late answer");
+    end
+    if (variant != 1 && (x_plane != PLANE_B || x_sent < released + 60 * TICK_CYCLES || x_sent > released + 71 * TICK_CYCLES)) begin
+      fail($sformatf("x left %s %0d cycles after r1's answer, not on B within 60 to 70 ticks",
+                     (x_plane == PLANE_A) ? "A" : "B", x_sent - released));
+    end
+
+    wait_settled(120 * TICK_CYCLES);
+    check_answer(8'h90, 16'h0001);
+    check_answer(8'h93, 16'h0001);
+    check_answer(8'h94, 16'h0001);
+    check_answer(8'h95, 0);
   endtask
