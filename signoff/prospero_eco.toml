@@ -117,31 +117,31 @@ reason = "the board's 10 pF is above the output pad's max_capacitance (2.1 pF sl
 # chain-ends. The stitching keeps functional port registers off the chain ends, except the
 # falling-edge u_spi_slave.miso_out, which must lead its chain.
 [[timing.offset]]
-name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_b_ingress.word[0]$_DFFE_PN0P_",
-        "u_core.u_a_ingress.g_buffer[0].g_byte[9].value[0]$_DFF_P_", "u_core.u_spi_slave.u_sync_acknowledge.stage2$_DFF_PN0_",
-        "u_core.u_a_ingress.g_buffer[1].g_byte[8].value[0]$_DFF_P_", "u_core.u_health_monitor.op_done[1]$_DFF_PN0_",
-        "u_core.u_b_rx.crc[12]$_DFFE_PN1P_", "u_core.u_b_egress.replay_skip$_DFFE_PN0P_"]
+name = ["u_core.u_spi_slave.miso_out$_DFF_NN0_", "u_core.u_host_merge.u_reader.next_tid[5]$_DFFE_PN0P_",
+        "u_core.u_host_tx.crc[8]$_DFFE_PN1P_", "u_core.u_request_tracker.error_write_data[1]$_DFFE_PN0P_",
+        "u_core.u_host_merge.u_reader.g_current_word[0].value[0]$_DFF_P_", "u_core.u_host_merge.refusal[39]$_DFFE_PN0P_",
+        "u_core.u_host_merge.refusal[80]$_DFFE_PN0P_", "u_core.u_replay_engine.replay_taken_q[1]$_DFF_PN0_"]
 reason = "first and last flops of chains 0 to 3 in shift-clock group 0, which takes the scan clock undelayed, about 5.5 ns before the mean of all four groups at the slow corner; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again. u_spi_slave.miso_out, the only flop on the falling edge, leads chain 0 because only there does it make a whole shift stage, and is a functional port register of spi_miso as well"
 
 [[timing.offset]]
-name = ["u_core.u_request_tracker.queued_a[64]$_DFFE_PN0P_", "u_core.u_replay_engine.result_tid[6]$_DFF_PN0_",
-        "u_core.u_request_tracker.queued_b[200]$_DFFE_PN0P_", "u_core.u_request_tracker.free_map[223]$_DFFE_PN1P_",
-        "u_core.u_request_tracker.in_queue_b[216]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[611]$_DFF_PN0_",
-        "u_core.u_request_tracker.in_queue_b[200]$_DFFE_PN0P_", "u_core.u_request_tracker.u_alloc_search.any_q[7]$_DFFE_PN0P_"]
+name = ["u_core.u_request_tracker.queued_a[192]$_DFFE_PN0P_", "u_core.u_replay_engine.candidate_posted$_DFF_PN0_",
+        "u_core.u_request_tracker.queued_b[100]$_DFFE_PN0P_", "u_core.u_replay_engine.building[432]$_DFF_PN0_",
+        "u_core.u_request_tracker.in_queue_a[168]$_DFFE_PN0P_", "u_core.u_replay_engine.ready[317]$_DFF_PN0_",
+        "u_core.u_request_tracker.in_queue_a[176]$_DFFE_PN0P_", "u_core.u_request_tracker.u_alloc_search.any_q[15]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 4 to 7 in shift-clock group 1, which is clocked one stagger step (about 3.6 ns slow, 1.5 ns fast) after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_replay_engine.ready[667]$_DFF_PN0_", "u_core.u_replay_engine.building[123]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[227]$_DFF_PN0_", "u_core.u_replay_engine.ready[484]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[661]$_DFF_PN0_", "u_core.u_replay_engine.ready[473]$_DFF_PN0_",
-        "u_core.u_replay_engine.ready[622]$_DFF_PN0_", "u_core.u_replay_engine.ready[767]$_DFF_PN0_"]
+name = ["u_core.u_replay_engine.ready[205]$_DFF_PN0_", "u_core.u_request_tracker.event_health_op[17]$_DFFE_PN0P_",
+        "u_core.u_replay_engine.ready[200]$_DFF_PN0_", "u_core.u_replay_engine.ready[22]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[195]$_DFF_PN0_", "u_core.u_replay_engine.ready[388]$_DFF_PN0_",
+        "u_core.u_replay_engine.ready[651]$_DFF_PN0_", "u_core.u_b_egress.head[28]$_DFFE_PN0P_"]
 reason = "first and last flops of chains 8 to 11 in shift-clock group 2, which is clocked two stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 [[timing.offset]]
-name = ["u_core.u_spi_slave.read_data_held[3]$_DFFE_PP_", "u_core.u_health_monitor.x_written_entry[14]$_DFFE_PN0P_",
-        "u_core.u_host_merge.u_ready_search.first_q[41]$_DFFE_PN0P_", "u_core.u_health_monitor.probe_age[11]$_DFFE_PN0P_",
-        "u_core.u_request_tracker.ready_map[184]$_DFFE_PN0P_", "u_core.u_replay_store.word_stage1[5]$_DFF_PN0_",
-        "u_core.u_host_merge.u_ready_search.first_q[27]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.masked_first_q[2]$_DFF_PN0_"]
+name = ["u_core.u_csr.counter[10]$_DFF_PN0_", "u_core.u_health_monitor.y_kind[2]$_DFFE_PN0P_",
+        "u_core.quiet_count[6]$_DFFE_PN0P_", "u_core.u_reset_sync.stage2$_DFF_PN0_",
+        "u_core.u_request_tracker.ready_map[88]$_DFFE_PN0P_", "u_core.u_b_rx.crc[6]$_DFFE_PN1P_",
+        "u_core.u_host_merge.u_ready_search.first_q[49]$_DFFE_PN0P_", "u_core.u_host_merge.u_ready_search.masked_first_q[52]$_DFF_PN0_"]
 reason = "first and last flops of chains 12 to 15 in shift-clock group 3, which is clocked three stagger steps after group 0; the tester drives the scan-in pins after group 3 has clocked and strobes the scan-out pins before group 0 clocks again"
 
 # scan
