@@ -1543,6 +1543,7 @@ A gate is placed beside its registers, and the chain stitching moves a gate and 
 The same step hangs the gate's ``CLK`` pin on that group's clock, so the gate and its registers never take clocks of two groups.
 A bank whose slices lie on both sides of a quadrant boundary is split by slice, so each slice goes whole to one group and the chains stay balanced.
 The group trees are built from the clock sources, so each gate's ``CLK`` pin is a sink of its group tree and the tree builder balances the gated branches, gate and buffer included, against the free ones (section Branches behind the gates).
+Each cluster of at most eight clock pins at the bottom of a group tree is driven by an ``sg13g2_buf_4``. Where the builder chose the size itself, it took size 8 for 298 of 809 cluster buffers on release 1.9's netlist and for 473 of 832 on the mended one, and the clock network's power went from 11.91 to 13.41 mW in the workload (clock-09).
 An SRAM clock pin has no gate, and its branch came out short in release 1.3 (skew 0.444 ns against 0.283 ns, timing-01).
 The aim is a skew of at most 0.30 ns at the slow corner, with insertion within 3.5 ns.
 

@@ -105,10 +105,12 @@ detailed_placement
 # group trees
 # Built from the clock sources, so that the gated branches, gate and buffer included, are balanced
 # against the free ones. Leaves keep to the kit's fanout limit of eight, and the builder makes no
-# copies of the gates.
+# copies of the gates. A size-4 buffer drives each cluster of at most eight clock pins: left to
+# itself the builder took size 8 for 298 to 473 of about 830 leaves from one netlist to the next,
+# which moved the clock network's power by 1.5 mW (clock-09).
 source flow/gate_buffers.tcl
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half -no_gate_clones
+  -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half -no_gate_clones
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 
