@@ -1,20 +1,20 @@
 name,figure,value
 prospero,bench_port_cycles_per_byte,4
 prospero,bench_request_latency_cycles,20
-prospero,cell_area_um2,1.0786e+06
-prospero,core_area_um2,2.93509e+06
+prospero,cell_area_um2,1.07603e+06
+prospero,core_area_um2,2.94321e+06
 prospero,die_area_um2,5.9536e+06
-prospero,excepted_endpoints,28488
+prospero,excepted_endpoints,28514
 prospero,exceptions,28
-prospero,hold_slack_ns,0.146161
+prospero,hold_slack_ns,0.139147
 prospero,max_delays_ns,14.5
 prospero,multicycles,14
 prospero,period_ns,7.5
-prospero,power_mw,45.6279
-prospero,setup_slack_ns,0.666538
-prospero,synth_cells,51906
-prospero,timed_endpoints,70061
-prospero,wire_length_um,4.83253e+06
+prospero,power_mw,45.9108
+prospero,setup_slack_ns,0.677266
+prospero,synth_cells,51970
+prospero,timed_endpoints,70126
+prospero,wire_length_um,4.8691e+06
 prospero-eco,bench_port_cycles_per_byte,4
 prospero-eco,bench_request_latency_cycles,20
 prospero-eco,cell_area_um2,1.05793e+06
