@@ -147,6 +147,6 @@ ci-dry-18,2026-12-25,32a2e70,.ci/run under env -i,,,,,,,,"clean clone with an em
 ci-dry-19,2026-12-25,bbf5d8f,.ci/run under env -i,,,,,,,,"clean clone with an empty HOME beside drc-extra-08: 12 of 12 steps in 11 min 8 s (function 592 s, scan shift 316 s, cut-window DRC bad case 40 s)"
 drc-extra-08,2026-12-25,32a2e70 on run-34's GDS,signoff --only drc with extra_rules = true,,,,,0,,,"main rules, density and the kit's extra rules passed in 3,076 s on 8 threads; 965 bond-pad markers in black boxes not counted"
 defects-04,2026-12-26,16f0eaa and d7fc4a2 with the case in a work tree,replay bench,,,,,,,,"answer_after_unsent in three forms: on release 1.9's RTL the read reaches 0x21 at 30070 before the write at 30250 in each; after the mend it leaves B 67 ticks after the late answer or keeps plane A; 53 of 53 replay cases pass"
-record-09,2026-12-26,3e3a686 in a work tree,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.673,0.00,0.145,,,1083996,51970,"first layout of the mended netlist: ten checks passed, but 47.27 mW of workload power against the goal of 47.0 (clock network 13.41 mW); figures not committed"
+record-09,2026-12-26,3e3a686 in a work tree,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.673,0.00,0.145,,,1083999,51970,"first layout of the mended netlist: ten checks passed, but 47.27 mW of workload power against the goal of 47.0 (clock network 13.41 mW); figures not committed"
 clock-09,2026-12-26,b3ba224 in a work tree,signoff --only parasitics slack clocks electrical power,0.677,0.00,0.139,,,,,"size-4 cluster buffers: 45.91 mW (clock network 12.14 mW); skew 0.333 ns slow and 0.180 ns fast; insertion 2.233 and 1.000 ns"
 record-10,2026-12-26,b3ba224 in a work tree,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.677,0.00,0.139,,,1076030,51970,"the release's layout: ten checks passed; 14 figures written to runs/signoff.csv"

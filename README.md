@@ -80,17 +80,30 @@ aims, is left open, or rests on less than a full check, is listed here.
 - Setup meets its goal of +0.640 ns by 27 ps. Layouts of one netlist move it by about 0.2 ns: a
   root buffer for `scan_en` put in before detailed placement gave +0.472 ns, so it goes in on the
   routed database instead (defects-03).
-- A set of the ordering rule that an older request's answer ends, after a later posted member of
-  the set was sent, hands over at once, while that posted packet may still be on its way on its
-  plane. This was found by reading and is neither shown by a case nor mended (defects-03).
+- A set of the ordering rule in which a request ended unsent is marked and ends as one that ended
+  unanswered, even when a later request of the set was answered and so showed the packets ahead of
+  it; such a move waits the bound of DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks where it need not.
+  A request of a pending set that ends unsent sets bit 31 for the set once it becomes current, with
+  the same cost (specification, Ordering; defects-04).
+- The mark beside a pending set is kept as 64 + the current count, which rests on the count being at
+  most 64 when the set starts pending: the host ingress holds the next lookup while a refused
+  packet's count is taken back. An assertion in the RTL checks it in every simulation with
+  assertions on; it was not proved. A marked set of 64 packets keeps the next packet on its planes,
+  where it finds no free TID; no case reaches that.
+- Cases answer_after_unsent, answer_after_unsent_late and answer_after_unsent_pending run in the
+  replay bench on `rpm_core`, whose plane models answer within 80 cycles: the 9,000-cycle transit of plane A is
+  applied to the departure times at the pins, and plane A's late answer is held back by the case.
+  No chip-pin run of the locked testbench reaches the mark; the generated vectors are unchanged.
 - The drain of a timed-out request counts as its arrival only when the tracker entry's copy count is
   not zero; that the count holds only sent copies was not checked. A timed-out request whose late
   copies came back before the ageing visit marked it spent still ends without the arrival, and its
   hand-over then waits the bound of DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks. No packet is
   misordered by it.
 - The reference model hands a destination over as soon as its count ends, without the bound after
-  an unanswered end, and neither it nor the message model has the replay's building set, its
-  overflow or the parked place. The generated vectors are unchanged.
+  an unanswered or marked end, and neither it nor the message model has the replay's building set,
+  its overflow or the parked place. The reference model keeps the mark of a request that ended
+  unsent; the message model, whose only posted packet is the first write, has no such set. The
+  generated vectors are unchanged.
 - No case reaches the second form of release 1.7's circular wait (a posted packet queued behind the
   surviving head holding the destination's count at a later failover), and no random stream was
   run. Of the forms found by reading, the building set's overflow, the timed-out request on the
