@@ -252,7 +252,7 @@ The folder also holds ``origin``, which names the database, its date and the com
      - What it leaves out
    * - ``prospero_chip.gds``
      - a copy of the flow's final GDS, the routed chip merged with the kit's cells, pads and SRAMs, the seal ring and all fill
-     - Nothing. The sign-off command's DRC takes the kit's pads, bond pads and SRAMs as black boxes; the cut-window DRC check runs the kit's main and extra rules around them (runs drc-cut). The kit's extra rules over the whole die, which the release bars leave out at this size, passed on run-34's GDS with the kit's cells as black boxes (drc-extra-08).
+     - Nothing. The sign-off command's DRC takes the kit's pads, bond pads and SRAMs as black boxes; the cut-window DRC check runs the kit's main and extra rules around them (runs drc-cut). The kit's extra rules over the whole die, which the release bars leave out at this size, passed on run-34's and run-35's GDS with the kit's cells as black boxes (drc-extra-08, drc-extra-09).
    * - ``prospero_chip.v``
      - written from the final database by the router
      - fill, decap, pad-ring filler, corner and bond pad cells, and all supply connections, since the supplies are no ports of the netlist

@@ -1351,7 +1351,7 @@ The pad's core-side pin lies at about (365 um, 320 um) from the die origin and t
 It is buffered on Metal4 and Metal5 at double width and spacing.
 A budget of 1.0 ns allows 0.57 ns per mm for that wire.
 The total leaves 0.6 ns of the 3.5 ns limit for the first tree to use, and the clock tree run gives the real figure.
-On sign-off's parasitics of the final layout the latest clock pin is 2.207 ns behind the pad pin at the slow corner and 0.966 ns at the fast one, with 0.315 ns and 0.133 ns of skew (run-34; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
+On sign-off's parasitics of the final layout the latest clock pin is 2.233 ns behind the pad pin at the slow corner and 1.000 ns at the fast one, with 0.333 ns and 0.180 ns of skew (run-35; release 1.5 read 2.411 ns, 1.071 ns, 0.299 ns and 0.172 ns in run-26); the gated branches and the leaf buffers of section Gates and registers in the layout took the insertion up from release 1.2's 2.085 ns.
 
 Staggered shift
 ~~~~~~~~~~~~~~~
@@ -1595,7 +1595,7 @@ total                  11                            566,700
 
 The floorplan takes the cell area from the synthesized netlist and sizes the core for 52% at each synthesis.
 A flop counts at the area of its scan twin, since the scan swap replaces every flop before placement and the twins are 3.84 um (``sg13g2_sdfrbpq_1``) or 4.32 um (``sg13g2_sdfrbp_1``) wider on the 3.78 um row.
-With the cells of release 1.9's netlist at 960,770 um2, the core needs (960,770 + 566,704) / 0.52 = 2,937,450 um2, which is 1,714 um on a side, and it is 1,714.08 x 1,712.34 um, centred (run-33).
+With the cells of release 1.10's netlist at 962,873 um2, the core needs (962,873 + 566,704) / 0.52 = 2,941,494 um2, which is 1,715 um on a side, and it is 1,715.04 x 1,716.12 um, centred (run-35).
 The band of about 45 um between the core and the pads carries the core ring (two wires of 12 um, 5 um apart, 10 um from the core) and the pad straps, so the ring keeps about 6 um from the pad row.
 A pad strap of the north or south supply pads moves sideways from the pad's centre until it keeps clear of the other net's straps, and it searches half a pitch of the core's straps each way, which always reaches a gap between two of them (the south-east VSS strap stands 32 um from its pad's centre in release 1.3).
 

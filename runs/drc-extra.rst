@@ -87,3 +87,12 @@ rules, density and the extra rules passed::
 The command checks no black box inside, so none of these runs saw the grid's vias over the supply
 pads' own cuts that every GDS before run-34's held; the cut-window DRC (drc-cut) runs the kit's
 rules there.
+
+drc-extra-09 read run-35's GDS (commit 9ae5e4b, release 1.10's layout), in its build folder, with
+``-j 8``, in 3,407 s, started beside the end of run-35's cut-window DRC. The main rules, density and
+the extra rules passed::
+
+    PASS  drc          3 of 3 items passed, 3407 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, ... bondpad_70x70, sg13g2_Corner, ...
+            note: not counted: 965 markers inside black boxes, where a bond pad meets its I/O cell
+            (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)

@@ -150,3 +150,6 @@ defects-04,2026-12-26,16f0eaa and d7fc4a2 with the case in a work tree,replay be
 record-09,2026-12-26,3e3a686 in a work tree,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.673,0.00,0.145,,,1083999,51970,"first layout of the mended netlist: ten checks passed, but 47.27 mW of workload power against the goal of 47.0 (clock network 13.41 mW); figures not committed"
 clock-09,2026-12-26,b3ba224 in a work tree,signoff --only parasitics slack clocks electrical power,0.677,0.00,0.139,,,,,"size-4 cluster buffers: 45.91 mW (clock network 12.14 mW); skew 0.333 ns slow and 0.180 ns fast; insertion 2.233 and 1.000 ns"
 record-10,2026-12-26,b3ba224 in a work tree,signoff --record (size placement slack routing power clocks sdc exceptions constrained ir),0.677,0.00,0.139,,,1076030,51970,"the release's layout: ten checks passed; 14 figures written to runs/signoff.csv"
+run-35,2026-12-26,9ae5e4b,make signoff (clean clone),0.677,0.00,0.139,,0,1076032,64069,"SIGNOFF OPEN: 29 passed; open goals (cell area 1,076,032 against 1,050,000); every own check passes, the cut-window DRC in 42 windows among them; 4,360 s on 8 threads with the cut-window DRC on 6 jobs and ci-dry-20 beside"
+ci-dry-20,2026-12-26,9ae5e4b,.ci/run under env -i,,,,,,,,"clean clone with an empty HOME beside run-35: 12 of 12 steps in 15 min 12 s"
+drc-extra-09,2026-12-26,9ae5e4b on run-35's GDS,signoff --only drc with extra_rules = true,,,,,0,,,"main rules, density and the kit's extra rules passed in 3,407 s on 8 threads; 965 bond-pad markers in black boxes not counted"

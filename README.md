@@ -10,76 +10,82 @@ clock: one flat core (`rpm_core`) with 11 single-port SRAMs inside an 82-pad rin
 
 <img src="doc/layout.png" alt="routed chip" width="360">
 
-The picture is the routed chip of run-34 on main (the picture script of `make picture` on the
+The picture is the routed chip of run-35 on main (the picture script of `make picture` on the
 routed DEF before fill): pads and bond pads around the die, the SRAMs on the core edges placed from
 the data flow, and the TopMetal1/TopMetal2 grid over the core.
 
 **Status: release 1.5 (built from d2bf286) is the signed-off release, but its GDS breaks the kit's
 TopVia2 and pad rules at its supply pads, which the sign-off command does not see (drc-cut-02).
-Release 1.9 is not signed off.** Main holds release 1.9: the mends of releases 1.7 and 1.8 (defects-01, defects-02, design
-review rows M10, M11 and T1 to T7), six more mends of causes that those left (defects-03: the
-ordering hand-over after an unanswered end bounded by the destination's own set, a hand-over whose
-bound has passed made before the next packet is routed, three forms of the replay's circular wait,
-and host packet ends kept for the tracker), and a new layout with the clock gates beside their
-buffers and a root buffer for the `scan_en` pad. Its power grid no longer draws TopVia2 arrays over
-the supply pads' and bond pads' own cuts, which merged with them into cuts that broke TV2.a, TV2.b,
-Pad.gR and Pad.kR in every GDS so far (drc-cut-00). `make signoff` on a clean clone of 32a2e70
-(run-34) ended
+Release 1.10 on main is not signed off.** It holds the mends of releases 1.7 to 1.9 (defects-01 to
+defects-03, design review rows M10, M11 and T1 to T7) and one more of the ordering rule
+(defects-04): a set of a destination in which a request ended unsent no longer hands over at once
+when an answer ends it, since a posted packet sent after the answered request could still be on its
+way, so a request that a swap moves to the other plane no longer overtakes an earlier write. Its
+new layout drives each clock tree's sink clusters with size-4 buffers, which keeps the workload
+power under its goal (clock-09). `make signoff` on a clean clone of 9ae5e4b (run-35) ended
 
     SIGNOFF OPEN prospero (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
 with every own check passed, the cut-window DRC of the kit's main and extra rules around its pads,
-bond pads and SRAMs among them. The one open item in `signoff/pending` is the cell area, 1,078,603
+bond pads and SRAMs among them. The one open item in `signoff/pending` is the cell area, 1,076,032
 um2 against the goal of 1,050,000 um2. Every function, timing, power, clock and layout check passes,
-and the power (45.63 mW over the saturated window at the slow corner), setup (+0.667 ns) and hold
-(+0.146 ns) goals are met.
+and the power (45.91 mW over the saturated window at the slow corner), setup (+0.677 ns) and hold
+(+0.139 ns) goals are met.
 
 ## Targets and results
 
-Every figure below comes from run-34, a clean clone of main (32a2e70) built and judged by `make
+Every figure below comes from run-35, a clean clone of main (9ae5e4b) built and judged by `make
 signoff` (the sign-off command and the project's own checks), unless the row says otherwise;
 release 1.5's figures (run-26, commit d2bf286) stand beside them. Release 1.5's power and
 functional IR drop were taken over the whole workload run at the typical corner. `runs/runs.csv`
 lists every run with its commit, `runs/*.rst` records the decisive ones, and `runs/signoff.csv`
 holds the figures that the sign-off command recorded for each configuration.
 
-| Target (specification) | Limit | Main (run-34) | Release 1.5 (run-26) |
+| Target (specification) | Limit | Main (run-35) | Release 1.5 (run-26) |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; goal +0.640 ns | +0.667 ns (func), +2.979 ns (shift), +1.315 ns (capture) | +0.653, +2.956, +1.406 ns |
-| Hold at fast, 50 ps uncertainty | slack >= 0; goal +0.134 ns | +0.149 ns (func), +0.146 ns (shift), +0.146 ns (capture) | +0.147, +0.147, +0.147 ns |
-| Change of `scan_en` at its pins (scan flops, gates, switch latches) | slack >= 0 in shift and capture | all 9,371 timed; setup +3.433 ns, hold +3.833 ns in shift at slow (scan-enable check) | not timed |
-| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.207 ns slow, 0.966 ns fast | 2.411, 1.071 ns |
-| Clock skew over every register and SRAM clock pin | <= 0.6 ns | 0.315 ns slow, 0.133 ns fast | 0.299, 0.172 ns |
-| Hold buffers | < 8% of cell area | 0.70% (763 buffers) | 1.75% (2,261) |
-| Shift-group stagger | >= 1 ns at both corners | least 1.276 ns (fast) | 1.235 ns |
+| Core clock, setup at slow with 5% OCV and 0.23 ns uncertainty | slack >= 0 at 7.5 ns; goal +0.640 ns | +0.677 ns (func), +3.169 ns (shift), +1.397 ns (capture) | +0.653, +2.956, +1.406 ns |
+| Hold at fast, 50 ps uncertainty | slack >= 0; goal +0.134 ns | +0.143 ns (func), +0.139 ns (shift), +0.139 ns (capture) | +0.147, +0.147, +0.147 ns |
+| Change of `scan_en` at its pins (scan flops, gates, switch latches) | slack >= 0 in shift and capture | all 9,379 timed; setup +4.522 ns, hold +3.685 ns in shift at slow (scan-enable check) | not timed |
+| Clock insertion from the pad pin of `clk` | <= 3.5 ns | 2.233 ns slow, 1.000 ns fast | 2.411, 1.071 ns |
+| Clock skew over every register and SRAM clock pin | <= 0.6 ns | 0.333 ns slow, 0.180 ns fast | 0.299, 0.172 ns |
+| Hold buffers | < 8% of cell area | 0.72% (750 buffers) | 1.75% (2,261) |
+| Shift-group stagger | >= 1 ns at both corners | least 1.256 ns (fast) | 1.235 ns |
 | Scan chains | 16, four per group, within 5% | 16 chains of 552 to 553 flops, stitched by gate | 545 to 546 |
-| Starting utilization | 52% | 52.0% of a core of 1,714.08 x 1,712.34 um, with every flop at its scan twin's area (the floorplan check) | 52% before the scan swap, about 57% after it |
-| Static IR drop, functional, saturated window at the slow corner | <= 1.6% per rail at the load | VDD 0.295%, VSS 0.240% | VDD 0.271%, VSS 0.285% (whole run, typical) |
-| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.594%, VSS 0.406% | VDD 0.614%, VSS 0.630% |
-| Power, functional workload | goal <= 47.0 mW over the saturated window at slow | 45.63 mW over the window at slow, clock 11.91 mW (the whole run was not measured on this layout; 38.03 mW on release 1.7's, power-04) | 48.66 mW (whole run, typical) |
-| Size | about 50,000 cells planned, 80,000 ceiling | 51,906 cells at synthesis, 64,629 placed | 50,252, 63,706 |
-| Standard-cell area | goal <= 1,050,000 um2 | 1,078,603 um2 | 1,094,268 um2 |
-| Spare cells, placed by the base flow | 1% to 2% of placed cells | 80 clusters, 880 spares (1.38%) and 160 tie cells | 89, 979 (1.57%) |
+| Starting utilization | 52% | 52.0% of a core of 1,715.04 x 1,716.12 um, with every flop at its scan twin's area (the floorplan check) | 52% before the scan swap, about 57% after it |
+| Static IR drop, functional, saturated window at the slow corner | <= 1.6% per rail at the load | VDD 0.296%, VSS 0.258% | VDD 0.271%, VSS 0.285% (whole run, typical) |
+| Static IR drop, shift workload, every gate open | <= 1.6% per rail at the load | VDD 0.586%, VSS 0.420% | VDD 0.614%, VSS 0.630% |
+| Power, functional workload | goal <= 47.0 mW over the saturated window at slow | 45.91 mW over the window at slow, clock 12.14 mW (the whole run was not measured on this layout; 38.03 mW on release 1.7's, power-04) | 48.66 mW (whole run, typical) |
+| Size | about 50,000 cells planned, 80,000 ceiling | 51,970 cells at synthesis, 64,069 placed | 50,252, 63,706 |
+| Standard-cell area | goal <= 1,050,000 um2 | 1,076,032 um2 | 1,094,268 um2 |
+| Spare cells, placed by the base flow | 1% to 2% of placed cells | 78 clusters, 858 spares (1.36%) and 156 tie cells | 89, 979 (1.57%) |
 | Die outline | <= 5,953,600 um2 | 5,953,600 um2 (2,440 um square) | the same |
 | Sustained rate, worst port direction | <= 4.0 core cycles per byte | 4.000 | 4.000 |
 | First-byte latency to an idle plane | <= 28 core cycles | 20 | 20 |
 | Chip-pin testbench | every run passes | 12 of 12 | 12 of 12 |
-| Line and branch coverage | >= 90% | 96.39%, 95.27% | 97.88%, 96.61% |
+| Line and branch coverage | >= 90% | 96.14%, 94.87% | 97.88%, 96.61% |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | 28 of 30, 16 of 20 |
-| Equivalence, LVS, DRC (main rules with density), routing, antennas; the kit's main and extra DRC rules around its pads, bond pads and SRAMs | proved, clean | all pass; cut-window DRC passes in 42 windows; the kit's extra rules over the whole die pass (drc-extra-08) | sign-off's checks pass; the GDS breaks TV2.a, TV2.b, Pad.gR and Pad.kR at its supply pads (drc-cut-02) |
+| Equivalence, LVS, DRC (main rules with density), routing, antennas; the kit's main and extra DRC rules around its pads, bond pads and SRAMs | proved, clean | all pass; cut-window DRC passes in 42 windows; the kit's extra rules over the whole die pass (drc-extra-09) | sign-off's checks pass; the GDS breaks TV2.a, TV2.b, Pad.gR and Pad.kR at its supply pads (drc-cut-02) |
 
 ## Open items and weaknesses
 
-`signoff/pending` holds the row that run-34 leaves open. What falls short of the release's own
+`signoff/pending` holds the row that run-35 leaves open. What falls short of the release's own
 aims, is left open, or rests on less than a full check, is listed here.
 
-- Cell area is 1,078,603 um2 against the goal of 1,050,000 um2. The mends take the netlist from 50,190
-  to 51,906 cells at synthesis. Ten layout trials on release 1.8's netlist (size-06) came no nearer
-  than 1,067,965 um2, and that one lost the setup goal; thinning the spares (1.39% against a floor
+- Cell area is 1,076,032 um2 against the goal of 1,050,000 um2. The mends take the netlist from 50,190
+  to 51,970 cells at synthesis. Ten layout trials on release 1.8's netlist (size-06) came no nearer
+  than 1,067,965 um2, and that one lost the setup goal; thinning the spares (1.36% against a floor
   of 1%) was not tried.
-- Setup meets its goal of +0.640 ns by 27 ps. Layouts of one netlist move it by about 0.2 ns: a
-  root buffer for `scan_en` put in before detailed placement gave +0.472 ns, so it goes in on the
-  routed database instead (defects-03).
+- Setup meets its goal of +0.640 ns by 37 ps and hold its goal of +0.134 ns by 5 ps. Layouts of one
+  netlist move setup by about 0.2 ns: a root buffer for `scan_en` put in before detailed placement
+  gave +0.472 ns, so it goes in on the routed database instead (defects-03).
+- The tree builder's own choice of buffer size for the sink clusters moved the clock network's
+  power by 1.5 mW between two netlists that differ by 64 cells (clock-09); the flow now names a
+  size-4 buffer. The flow's last setup pass reports its timing on placement estimates, which read
+  +0.514 ns where sign-off read +0.693 ns on the same trial layout; the stage's figure before its
+  repair is taken on extraction and is the one to read.
+- The scan shift simulation failed once in a local `make test` on this netlist (10,163 wrong bits
+  in six chains) and passed when run again on the same database, in the layout build of the same
+  files, in run-35 and in the CI dry run ci-dry-20; the cause was not found.
 - A set of the ordering rule in which a request ended unsent is marked and ends as one that ended
   unanswered, even when a later request of the set was answered and so showed the packets ahead of
   it; such a move waits the bound of DRAIN_TIMEOUT to DRAIN_TIMEOUT + 10 ticks where it need not.
@@ -145,7 +151,7 @@ aims, is left open, or rests on less than a full check, is listed here.
   resets). The jobs are described in gating-01 and run as `make gating-equiv`, outside CI.
 - In capture the gates follow their enables, so a pattern generator must model them; the scan
   shift simulation covers shift only, where every gate is open (integration notes, Test procedure).
-- Survivors of the mutant draw (run-34): 24 over all modules (29 of 30) and 93, 95, 98, 99,
+- Survivors of the mutant draw (run-35): 24 over all modules (29 of 30) and 93, 95, 98, 99,
   101 and 102 in control logic (14 of 20, the limit). None was answered with a better test in this
   release. The replay cases run in `make test`, not in the sign-off command's bench, whose vector
   files are locked, so they do not count there.
@@ -201,17 +207,19 @@ aims, is left open, or rests on less than a full check, is listed here.
   at the one pad run on release 1.5's (drc-cut-02). Release 1.5's GDS, the signed-off one, was not
   redrawn, and the GDS of earlier releases was not run. The project's cut-window DRC (`make
   drc-cut`, project checks) stands in for what the command leaves out there; it passes on run-34's
-  GDS. It leaves out density, any marker of the design's shapes that falls at the same place and
+  and run-35's GDS. It leaves out density, any marker of the design's shapes that falls at the same place and
   under the same rule as one that the kit's cells raise alone, and the kit's extra rules away from
   the kit's cells, which are outside the release bars at this size; over the whole die, with the
-  kit's cells as black boxes, they passed on run-34's GDS in 3,076 s (drc-extra-08), the kit's own
-  965 bond-pad markers aside, and were not run on release 1.8's or run-33's. The cut-window DRC
-  takes about an hour on six jobs, so `make signoff` ran 69 min in run-34 against 40 min in run-33.
+  kit's cells as black boxes, they passed on run-34's GDS in 3,076 s (drc-extra-08) and on run-35's
+  (drc-extra-09), the kit's own 965 bond-pad markers aside, and were not run on release 1.8's or
+  run-33's. The cut-window DRC takes about an hour on six jobs, so `make signoff` ran 73 min in
+  run-35 and 69 min in run-34 against 40 min in run-33.
 - CI (`.ci/run`) builds in a new empty folder and runs its steps in three lanes side by side; the
   replay bench is built without C++ optimization (2 min against 19 min) and runs its cases four at
   a time, and the cut-window DRC's bad case runs on the engineering-change flow's GDS. A dry run in
-  a clean clone of bbf5d8f under `env -i` with an empty HOME, beside a sign-off DRC run, passed 12 of
-  12 steps in 11 min 8 s (ci-dry-19). CI's own runner was not timed on this layout.
+  a clean clone of 9ae5e4b under `env -i` with an empty HOME, beside run-35's sign-off, passed 12 of
+  12 steps in 15 min 12 s (ci-dry-20); ci-dry-19 took 11 min 8 s on release 1.9 beside a DRC run. CI's own
+  runner was not timed on this layout.
 
 ## Releases
 
@@ -220,6 +228,7 @@ built and the commit that carries the tag.
 
 | Release | Tag | Built from | Tagged commit | Sign-off of the build | Release run |
 |---|---|---|---|---|---|
+| 1.10 | none, not signed off | 9ae5e4b | none | run-35: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.9 | none, not signed off | 9d3af0b; again from 32a2e70 with the grid fix | none | run-33 and run-34: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.8 | none, not signed off | 243c69f | none | run-32: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
 | 1.7 | none, not signed off | 00c13a7 | none | run-30: SIGNOFF OPEN, 29 passed; the cell area goal open | none |
@@ -230,6 +239,26 @@ built and the commit that carries the tag.
 | 1.2 | `v1.2` | f634c8d | the commit that records release-3 | run-19: SIGNOFF PASS, 30 passed | release-3: SIGNOFF PASS, 30 passed |
 | 1.1 | `v1.1` | 9f9f48f | the commit that records release-2 | run-18: SIGNOFF PASS, 30 passed | release-2: SIGNOFF PASS, 30 passed |
 | 1.0 | `v1.0` | b0b6eaf | 3b7aa74 | run-16: SIGNOFF OPEN, 29 passed, mutants open | release-1: SIGNOFF FAIL, mutants failed (control 12 of 20) |
+
+### Release 1.10 (not signed off)
+
+Release 1.10 mends one cause of the ordering rule found by reading release 1.9's RTL, with replay
+cases that fail on release 1.9 and pass now (defects-04). An answer, or the drain of a sent request,
+that ended a destination's count was taken as proof that the whole set had arrived, but it shows
+only what was sent ahead of the answered request. After a request of the set timed out unsent, a
+posted packet sent after the answered request could still be on its way, and a request that a swap
+had moved to the other plane reached the destination first. Such a set is now marked and ends as one
+that ended unanswered, whatever ends it, so the move waits for the bound of DRAIN_TIMEOUT to
+DRAIN_TIMEOUT + 10 ticks (specification, Ordering; interface, A swap and queued requests). The
+mark is kept in count fields that are free while it matters, since the health entry's 32 bits are
+all taken.
+
+The mend goes into a new layout from the same flow, with one change: the clock tree builder drives
+each sink cluster with a size-4 buffer. Left to itself it took size 8 for 473 of 832 clusters on
+the mended netlist, and the workload power went to 47.27 mW against the goal of 47.0 mW (record-09,
+clock-09). Run-35 passes every check but the cell area goal, so release 1.10 is not signed off and
+no release run was made. No engineering change was used, and no patch or engineering-change script
+was left out of the build. The engineering-change flow stands on this database.
 
 ### Release 1.9 (not signed off)
 
@@ -259,7 +288,8 @@ off the grid's; the arrays merged into cuts that broke TV2.a, TV2.b, Pad.gR and 
 The grid now draws no via where a pad or bond pad has one pin on both of the via's layers
 (specification, Power grid), and run-34 (commit 32a2e70) rebuilt and judged the layout with the
 cut-window DRC beside the sign-off command. Placement is unchanged; the clock tree and routing
-differ, and every figure in the table above is run-34's.
+differ. Run-34 passed every check but the cell area goal, with setup +0.667 ns, hold +0.146 ns and
+45.63 mW.
 
 ### Release 1.8 (not signed off)
 
