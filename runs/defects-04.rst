@@ -58,3 +58,12 @@ in that access mends it. Both cases pass on release 1.9's RTL and after the mend
 
 All 53 replay cases pass after the mend. Regenerated from the reference model with the mark, the
 chip-pin testbench's vectors are unchanged, and the model's tests pass.
+
+The mark beside a pending set relies on a current count of at most 64 when a set starts pending,
+which the assertion ``count_room_for_mark`` in ``rtl/health_monitor.sv`` checks in every simulation
+with assertions on (the replay bench, the unit benches). Its bad case,
+``tests/cases/health_mark_bound.sh``, runs a bounded model check of the health monitor alone from
+reset, with the table's read data and the host inputs free, and passes only when the assertion
+fails. Run by hand on 4f302c3's RTL, it failed at step 3 of 16: a host lookup in phase 1 and a
+table word with a current count of 96 in phase 3. The script is not part of CI or ``make test``,
+and the bound itself was not proved, since it rests on the host ingress, outside that model.

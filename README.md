@@ -94,7 +94,9 @@ aims, is left open, or rests on less than a full check, is listed here.
 - The mark beside a pending set is kept as 64 + the current count, which rests on the count being at
   most 64 when the set starts pending: the host ingress holds the next lookup while a refused
   packet's count is taken back. An assertion in the RTL checks it in every simulation with
-  assertions on; it was not proved. A marked set of 64 packets keeps the next packet on its planes,
+  assertions on; it was not proved. Its bad case (`tests/cases/health_mark_bound.sh`, a bounded
+  model check of the health monitor alone with free inputs) fails it as it must, and is run by hand,
+  not in CI. A marked set of 64 packets keeps the next packet on its planes,
   where it finds no free TID; no case reaches that.
 - Cases answer_after_unsent, answer_after_unsent_late and answer_after_unsent_pending run in the
   replay bench on `rpm_core`, whose plane models answer within 80 cycles: the 9,000-cycle transit of plane A is
